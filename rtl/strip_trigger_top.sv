@@ -475,6 +475,13 @@ module strip_trigger_top (
   );
 
   // Trigger pipeline
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic              shaped_strobe, record_strobe;
+  logic [63:0][9:0]  shaped;
+  logic [15:0][31:0] record;
+  logic [5:0]        record_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   trigger_pipeline pipeline (
     .clk           (pipe_clk),
     .rst           (rst_pipe),
@@ -492,7 +499,12 @@ module strip_trigger_top (
     .word_strobe,
     .trigger_word,
     .word_label,
-    .word_valid
+    .word_valid,
+    .shaped_strobe,
+    .shaped,
+    .record_strobe,
+    .record,
+    .record_total
   );
 
   // Pipeline-domain registers and the error handling block share the bus

@@ -30,7 +30,14 @@ module trigger_pipeline (
   output logic              word_strobe,
   output logic [83:0]       trigger_word,
   output logic [3:0]        word_label,
-  output logic              word_valid
+  output logic              word_valid,
+
+  // Readout taps
+  output logic              shaped_strobe,
+  output logic [63:0][9:0]  shaped,
+  output logic              record_strobe,
+  output logic [15:0][31:0] record,
+  output logic [5:0]        record_total
 );
 
   // Lane errors to strips
@@ -44,9 +51,6 @@ module trigger_pipeline (
   // Conditioning
   logic             conditioned_strobe;
   logic [63:0][9:0] hit_charge;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0][9:0] shaped;          // for the readout
-  /* verilator lint_on UNUSEDSIGNAL */
 
   strip_conditioning conditioning (
     .clk,
@@ -92,9 +96,9 @@ module trigger_pipeline (
   // Sort
   logic              sorted_strobe;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0]       sorted_valid;   // for the readout
-  logic [15:0][31:0] sorted_record;
+  logic [15:0]       sorted_valid;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0][31:0] sorted_record;
   logic [2:0][19:0]  best_field;
   logic [5:0]        sorted_total;
   logic              sorted_overflow;
@@ -174,5 +178,11 @@ module trigger_pipeline (
   // it writes the output buffer.
   assign word_label = framer_label;
   assign word_valid = trigger_word[83];
+
+  // Readout taps
+  assign shaped_strobe = conditioned_strobe;
+  assign record_strobe = sorted_strobe;
+  assign record        = sorted_record;
+  assign record_total  = sorted_total;
 
 endmodule
