@@ -477,7 +477,7 @@ module strip_trigger_top (
   // Trigger pipeline
   /* verilator lint_off UNUSEDSIGNAL */
   logic              shaped_strobe, record_strobe;
-  logic [63:0][9:0]  shaped;
+  logic [63:0][9:0]  shaped, hit;
   logic [15:0][31:0] record;
   logic [5:0]        record_total;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -502,6 +502,7 @@ module strip_trigger_top (
     .word_valid,
     .shaped_strobe,
     .shaped,
+    .hit,
     .record_strobe,
     .record,
     .record_total

@@ -35,6 +35,7 @@ module trigger_pipeline (
   // Readout taps
   output logic              shaped_strobe,
   output logic [63:0][9:0]  shaped,
+  output logic [63:0][9:0]  hit,
   output logic              record_strobe,
   output logic [15:0][31:0] record,
   output logic [5:0]        record_total
@@ -181,6 +182,7 @@ module trigger_pipeline (
 
   // Readout taps
   assign shaped_strobe = conditioned_strobe;
+  assign hit           = hit_charge;
   assign record_strobe = sorted_strobe;
   assign record        = sorted_record;
   assign record_total  = sorted_total;
