@@ -64,7 +64,6 @@ The testbench figures below come from commit 0efec3d and the place-and-route fig
 * nextpnr-ecp5 0.11.1 cannot route a DCSC output, so the reference select is a glitch-free multiplexer in logic (`rtl/clock_reference_mux.sv`).
 * The strip lanes of a side share one aligner, so delay sweeps run one lane at a time. A retrain of all lanes takes about 3.6 ms, and several lanes needing a sweep after a clock loss would break the 1 ms recovery.
 * A side that is reset alone, or a relock, leaves up to three words whose halves come from different sides or from stopped edge clocks. A fix needs the pipeline to zero the words of both sides before a side reset.
-* `FRAME_DELAY` and `MARK_CYCLE` accept out-of-range values (12 to 15, and 3) without a check, and `REF_LANE` stores 4 bits where the map gives 5.
 * A mark error keeps trigger words invalid for one orbit longer than the specification states, because the label reload also moves the bunch counter off its wrap.
 * The readout and Ethernet rules (overlapping windows, full stores, pauses) are checked only in the reference model.
 * The timing lane keeps its own full receiver (`rtl/lane_receiver.sv`), whose candidate search and sweep are repeated in the shared aligner (`rtl/lane_aligner.sv`). One search engine should serve both.
