@@ -1,0 +1,465 @@
+// Slice, record and descriptor stores and the event builder.
+//
+// The builder takes one descriptor at a time. It first reads the third row of
+// every slice of the window to learn the record length and the event flags,
+// sends the event header, and then sends each crossing's block from its three
+// slice rows. The record reader copies the crossing's cluster records from the
+// record store into the hit FIFO, or the empty-crossing control word when
+// there are none, and the builder takes them from there. Overflow records go
+// ahead of any waiting event.
+module readout_builder
+  import readout_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic [3:0]                 window_length,
+
+  // Store writes
+  input  logic                       slice_write,
+  input  logic [8:0]                 slice_write_row,
+  input  logic [SLICE_ROW_BITS-1:0]  slice_write_data,
+  input  logic                       record_write,
+  input  logic [8:0]                 record_write_row,
+  input  logic [RECORD_ROW_BITS-1:0] record_write_data,
+  input  logic                       descriptor_write,
+  input  logic [35:0]                descriptor_data,
+
+  // Overflow
+  input  logic                       overflow_pending,
+  input  logic [23:0]                overflow_first,
+  input  logic [31:0]                overflow_count,
+  input  logic [11:0]                overflow_bunch,
+  output logic                       overflow_taken,
+
+  // Event finished, its own slices free
+  output logic                       event_built,
+  output logic [3:0]                 event_slices,
+
+  // Record stream
+  output logic                       out_valid,
+  output logic [31:0]                out_data,
+  output logic                       out_last,
+  input  logic                       out_ready
+);
+
+  // Stores
+  (* no_rw_check *) logic [SLICE_ROW_BITS-1:0]  slice_store  [512];
+  (* no_rw_check *) logic [RECORD_ROW_BITS-1:0] record_store [512];
+  (* no_rw_check *) logic [35:0]                descriptor_store [DESCRIPTORS];
+
+  logic                       slice_read, record_read, descriptor_read;
+  logic [8:0]                 slice_read_row, record_read_row;
+  logic [SLICE_ROW_BITS-1:0]  slice_row;
+  logic [RECORD_ROW_BITS-1:0] record_row;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0]                descriptor;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0]                 descriptor_write_pointer, descriptor_read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (slice_write) slice_store[slice_write_row] <= slice_write_data;
+    if (slice_read)  slice_row <= slice_store[slice_read_row];
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_write) record_store[record_write_row] <= record_write_data;
+    if (record_read)  record_row <= record_store[record_read_row];
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_write) descriptor_store[descriptor_write_pointer] <= descriptor_data;
+    if (descriptor_read)  descriptor <= descriptor_store[descriptor_read_pointer];
+  end
+
+  function automatic logic [8:0] slice_base(input logic [7:0] slice);
+    return {slice, 1'b0} + 9'(slice);
+  endfunction
+
+  function automatic logic [7:0] slice_step(input logic [7:0] slice, input logic [3:0] step);
+    logic [8:0] next;
+    next = 9'(slice) + 9'(step);
+    return next >= 9'(SLICES) ? 8'(next - 9'(SLICES)) : next[7:0];
+  endfunction
+
+  // Hit FIFO: {control word, last record, record}
+  logic [33:0] hit_entries [16];
+  logic [4:0]  hit_write_pointer, hit_read_pointer;
+  logic        hit_push, hit_pop, hit_empty;
+  logic [33:0] hit_in, hit_head;
+
+  assign hit_empty = hit_write_pointer == hit_read_pointer;
+  assign hit_head  = hit_entries[hit_read_pointer[3:0]];
+
+  always_ff @(posedge clk)
+    if (hit_push) hit_entries[hit_write_pointer[3:0]] <= hit_in;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      hit_write_pointer <= '0;
+      hit_read_pointer  <= '0;
+    end else begin
+      if (hit_push) hit_write_pointer <= hit_write_pointer + 5'd1;
+      if (hit_pop)  hit_read_pointer  <= hit_read_pointer + 5'd1;
+    end
+
+  // Record reader
+  typedef enum logic [2:0] {
+    READER_IDLE, READER_ROW0, READER_ROW1, READER_ROW2, READER_TAKE, READER_PUSH
+  } reader_state_t;
+
+  reader_state_t                   reader_state;
+  logic                            records_request;
+  logic [7:0]                      records_slice;
+  logic [4:0]                      records_wanted;
+  logic [7:0]                      reader_slice;
+  logic [4:0]                      reader_count, reader_index;
+  logic [2:0][RECORD_ROW_BITS-1:0] reader_rows;
+  logic [15:0][31:0]               reader_records;
+
+  assign reader_records  = {reader_rows[2], reader_rows[1], reader_rows[0][127:0]};
+  assign record_read     = reader_state inside {READER_ROW0, READER_ROW1, READER_ROW2};
+  assign record_read_row = slice_base(reader_slice)
+                           + (reader_state == READER_ROW1 ? 9'd1 : reader_state == READER_ROW2 ? 9'd2 : 9'd0);
+
+  assign hit_push = reader_state == READER_PUSH && hit_write_pointer - hit_read_pointer != 5'd16;
+  assign hit_in   = reader_count == 5'd0 ? {2'b11, 32'd0}
+                                         : {1'b0, reader_index + 5'd1 == reader_count, reader_records[reader_index]};
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      reader_state <= READER_IDLE;
+    end else begin
+      case (reader_state)
+        READER_IDLE:
+          if (records_request) begin
+            reader_slice <= records_slice;
+            reader_count <= records_wanted;
+            reader_index <= '0;
+            reader_state <= records_wanted == 5'd0 ? READER_PUSH : READER_ROW0;
+          end
+        READER_ROW0: reader_state <= READER_ROW1;
+        READER_ROW1: begin
+          reader_rows[0] <= record_row;
+          reader_state   <= READER_ROW2;
+        end
+        READER_ROW2: begin
+          reader_rows[1] <= record_row;
+          reader_state   <= READER_TAKE;
+        end
+        READER_TAKE: begin
+          reader_rows[2] <= record_row;
+          reader_state   <= READER_PUSH;
+        end
+        READER_PUSH:
+          if (hit_push) begin
+            reader_index <= reader_index + 5'd1;
+            if (hit_in[32]) reader_state <= READER_IDLE;
+          end
+        default: reader_state <= READER_IDLE;
+      endcase
+    end
+
+  // Builder
+  typedef enum logic [3:0] {
+    BUILD_IDLE, BUILD_DESCRIPTOR, BUILD_SCAN_READ, BUILD_SCAN_TAKE, BUILD_HEADER,
+    BUILD_LOAD, BUILD_BLOCK, BUILD_SHAPED, BUILD_RAW_FILL, BUILD_RAW_DRAIN, BUILD_RECORDS,
+    BUILD_OVERFLOW, BUILD_DONE
+  } build_state_t;
+
+  build_state_t     state;
+  logic [23:0]      event_number;
+  logic [7:0]       first_slice, slice;
+  logic [3:0]       own_slices;
+  logic [2:0]       crossing;
+  logic [1:0]       word;
+  logic [4:0]       shaped_word;
+  logic [1:0]       load_step;
+  logic [12:0]      event_words;
+  logic [3:0]       event_flags;
+  logic [31:0]      first_error_count;
+  logic [11:0]      accept_bunch;
+  logic [7:0][4:0]  crossing_records;
+  /* verilator lint_off UNUSEDSIGNAL */
+  slice_meta_t      scan_meta, meta;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0][SLICE_ROW_BITS-1:0] rows;
+  logic [31:0]      remaining_lanes;
+  logic [95:0]      raw_group;
+  logic [3:0]       raw_slots;
+  logic [1:0]       drain_word, drain_words;
+  logic [31:0]      overflow_words [4];
+  logic             last_crossing;
+
+  assign scan_meta     = slice_row[SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
+  assign meta          = rows[2][SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
+  assign last_crossing = 4'(crossing) + 4'd1 == window_length;
+
+  // Slice rows: {shaped 3..0, raw 1..0}, {shaped 7..4, raw 3..2}, {meta, shaped 9..8, raw 5..4}
+  logic [383:0]     raw_bits;
+  logic [639:0]     shaped_bits;
+  logic [639:0]     shaped_stream;
+  logic [31:0][11:0] lane_samples;
+
+  assign raw_bits    = {rows[2][127:0], rows[1][127:0], rows[0][127:0]};
+  assign shaped_bits = {rows[2][255:128], rows[1][383:128], rows[0][383:128]};
+
+  for (genvar s = 0; s < 64; s++) begin : g_shaped_stream
+    assign shaped_stream[639 - 10 * s -: 10] = shaped_bits[10 * s +: 10];
+  end
+
+  for (genvar l = 0; l < 32; l++) begin : g_lane_samples
+    assign lane_samples[l] = {raw_bits[12 * l +: 6], raw_bits[12 * l + 6 +: 6]};
+  end
+
+  // Lowest remaining lane
+  logic [4:0] next_lane;
+
+  always_comb begin
+    next_lane = '0;
+    for (int l = 31; l >= 0; l--)
+      if (remaining_lanes[l]) next_lane = 5'(l);
+  end
+
+  // Scan arithmetic
+  logic [5:0]  scan_lane_count;
+  logic [4:0]  scan_records;
+  logic [5:0]  scan_words;
+
+  always_comb begin
+    scan_lane_count = '0;
+    for (int l = 0; l < 32; l++) scan_lane_count += 6'(scan_meta.lanes[l]);
+  end
+
+  assign scan_records = scan_meta.total > 6'd16 ? 5'd16 : 5'(scan_meta.total);
+  assign scan_words   = 6'd24 + 6'((9'(scan_lane_count) * 9'd3 + 9'd7) >> 3) + 6'(scan_records);
+
+  // Output word
+  logic [31:0] header_word, block_word;
+  logic [15:0] event_bytes;
+
+  assign event_bytes = 16'({event_words, 2'b00}) + 16'd16;
+
+  always_comb
+    case (word)
+      2'd0:    header_word = {EVENT_TYPE, 4'd0, event_flags, 4'd0, window_length, 8'd0};
+      2'd1:    header_word = {8'd0, event_number};
+      2'd2:    header_word = {4'd0, accept_bunch, event_bytes};
+      default: header_word = first_error_count;
+    endcase
+
+  always_comb
+    case (word)
+      2'd0:    block_word = {4'd0, meta.bunch, 2'd0, meta.total,
+                             4'd0, meta.uncorrectable, meta.corrected, meta.timing_flag, meta.error_check};
+      2'd1:    block_word = meta.lane_error[31:0];
+      2'd2:    block_word = {7'd0, meta.lane_error[32], meta.lanes[31:8]};
+      default: block_word = {meta.lanes[7:0], 24'd0};
+    endcase
+
+  always_comb begin
+    out_valid = 1'b0;
+    out_data  = '0;
+    out_last  = 1'b0;
+    case (state)
+      BUILD_OVERFLOW: begin
+        out_valid = 1'b1;
+        out_data  = overflow_words[word];
+        out_last  = word == 2'd3;
+      end
+      BUILD_HEADER: begin
+        out_valid = 1'b1;
+        out_data  = header_word;
+      end
+      BUILD_BLOCK: begin
+        out_valid = 1'b1;
+        out_data  = block_word;
+      end
+      BUILD_SHAPED: begin
+        out_valid = 1'b1;
+        out_data  = shaped_stream[639 - 32 * shaped_word -: 32];
+        out_last  = last_crossing && shaped_word == 5'd19 && meta.lanes == '0 && crossing_records[crossing] == '0;
+      end
+      BUILD_RAW_DRAIN: begin
+        out_valid = 1'b1;
+        out_data  = raw_group[95 - 32 * drain_word -: 32];
+        out_last  = last_crossing && drain_word == drain_words && remaining_lanes == '0
+                    && crossing_records[crossing] == '0;
+      end
+      BUILD_RECORDS: begin
+        out_valid = !hit_empty && !hit_head[33];
+        out_data  = hit_head[31:0];
+        out_last  = last_crossing && hit_head[32];
+      end
+      default: ;
+    endcase
+  end
+
+  assign hit_pop = state == BUILD_RECORDS && !hit_empty && (hit_head[33] || out_ready);
+
+  // Store reads
+  assign descriptor_read = state == BUILD_IDLE && !overflow_pending
+                           && descriptor_read_pointer != descriptor_write_pointer;
+  assign slice_read      = state == BUILD_SCAN_READ || (state == BUILD_LOAD && load_step != 2'd3);
+  assign slice_read_row  = slice_base(slice) + (state == BUILD_SCAN_READ ? 9'd2 : 9'(load_step));
+
+  assign records_request = state == BUILD_LOAD && load_step == 2'd0;
+  assign records_slice   = slice;
+  assign records_wanted  = crossing_records[crossing];
+
+  always_ff @(posedge clk)
+    if (rst) descriptor_write_pointer <= '0;
+    else if (descriptor_write) descriptor_write_pointer <= descriptor_write_pointer + 9'd1;
+
+  always_ff @(posedge clk) begin
+    overflow_taken <= 1'b0;
+    event_built    <= 1'b0;
+
+    if (rst) begin
+      state                   <= BUILD_IDLE;
+      descriptor_read_pointer <= '0;
+    end else begin
+      case (state)
+        BUILD_IDLE:
+          if (overflow_pending) begin
+            overflow_words[0] <= {OVERFLOW_TYPE, 24'd0};
+            overflow_words[1] <= {8'd0, overflow_first};
+            overflow_words[2] <= overflow_count;
+            overflow_words[3] <= {4'd0, overflow_bunch, 16'd0};
+            overflow_taken    <= 1'b1;
+            word              <= '0;
+            state             <= BUILD_OVERFLOW;
+          end else if (descriptor_read) begin
+            state <= BUILD_DESCRIPTOR;
+          end
+
+        BUILD_OVERFLOW:
+          if (out_ready) begin
+            word <= word + 2'd1;
+            if (word == 2'd3) state <= BUILD_IDLE;
+          end
+
+        BUILD_DESCRIPTOR: begin
+          event_number  <= descriptor[35:12];
+          first_slice   <= descriptor[10:3];
+          own_slices    <= 4'(descriptor[2:0]) + 4'd1;
+          slice         <= descriptor[10:3];
+          crossing      <= '0;
+          event_words   <= '0;
+          event_flags   <= '0;
+          state         <= BUILD_SCAN_READ;
+        end
+
+        BUILD_SCAN_READ: state <= BUILD_SCAN_TAKE;
+
+        BUILD_SCAN_TAKE: begin
+          event_words <= event_words + 13'(scan_words);
+          event_flags <= event_flags | {scan_meta.lanes != '0, scan_meta.corrected,
+                                        scan_meta.uncorrectable, scan_meta.timing_flag};
+          crossing_records[crossing] <= scan_records;
+          if (crossing == 3'd0) begin
+            first_error_count <= scan_meta.error_count;
+            accept_bunch      <= scan_meta.accept_bunch;
+          end
+          if (last_crossing) begin
+            crossing <= '0;
+            slice    <= first_slice;
+            word     <= '0;
+            state    <= BUILD_HEADER;
+          end else begin
+            crossing <= crossing + 3'd1;
+            slice    <= slice_step(slice, 4'd1);
+            state    <= BUILD_SCAN_READ;
+          end
+        end
+
+        BUILD_HEADER:
+          if (out_ready) begin
+            word <= word + 2'd1;
+            if (word == 2'd3) begin
+              load_step <= '0;
+              state     <= BUILD_LOAD;
+            end
+          end
+
+        BUILD_LOAD: begin
+          load_step <= load_step + 2'd1;
+          if (load_step != 2'd0) rows[load_step - 2'd1] <= slice_row;
+          if (load_step == 2'd3) begin
+            word  <= '0;
+            state <= BUILD_BLOCK;
+          end
+        end
+
+        BUILD_BLOCK:
+          if (out_ready) begin
+            word <= word + 2'd1;
+            if (word == 2'd3) begin
+              shaped_word <= '0;
+              state       <= BUILD_SHAPED;
+            end
+          end
+
+        BUILD_SHAPED:
+          if (out_ready) begin
+            shaped_word <= shaped_word + 5'd1;
+            if (shaped_word == 5'd19) begin
+              remaining_lanes <= meta.lanes;
+              raw_group       <= '0;
+              raw_slots       <= '0;
+              state           <= BUILD_RAW_FILL;
+            end
+          end
+
+        BUILD_RAW_FILL:
+          if (remaining_lanes != '0) begin
+            raw_group[95 - 12 * raw_slots[2:0] -: 12] <= lane_samples[next_lane];
+            remaining_lanes[next_lane] <= 1'b0;
+            raw_slots  <= raw_slots + 4'd1;
+            if (raw_slots == 4'd7) begin
+              drain_word  <= '0;
+              drain_words <= 2'd2;
+              state       <= BUILD_RAW_DRAIN;
+            end
+          end else if (raw_slots != 4'd0) begin
+            drain_word  <= '0;
+            drain_words <= raw_slots > 4'd5 ? 2'd2 : raw_slots > 4'd2 ? 2'd1 : 2'd0;
+            state       <= BUILD_RAW_DRAIN;
+          end else begin
+            state <= BUILD_RECORDS;
+          end
+
+        BUILD_RAW_DRAIN:
+          if (out_ready) begin
+            drain_word <= drain_word + 2'd1;
+            if (drain_word == drain_words) begin
+              raw_group <= '0;
+              raw_slots <= '0;
+              state     <= BUILD_RAW_FILL;
+            end
+          end
+
+        BUILD_RECORDS:
+          if (hit_pop && hit_head[32]) begin
+            if (last_crossing) begin
+              state <= BUILD_DONE;
+            end else begin
+              crossing  <= crossing + 3'd1;
+              slice     <= slice_step(slice, 4'd1);
+              load_step <= '0;
+              state     <= BUILD_LOAD;
+            end
+          end
+
+        BUILD_DONE: begin
+          event_built             <= 1'b1;
+          event_slices            <= own_slices;
+          descriptor_read_pointer <= descriptor_read_pointer + 9'd1;
+          state                   <= BUILD_IDLE;
+        end
+
+        default: state <= BUILD_IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,122 @@
+// One group of latency pipeline words, each in its own 1Kx72 SECDED memory.
+//
+// A crossing's words are taken in the write_strobe cycle and encoded a third
+// at a time over the next three cycles, so the group needs only a third of the
+// encoders. Reading works the same way: every memory is read in the
+// read_strobe cycle and a third of the words is decoded in each of the three
+// cycles after it.
+module readout_pipeline
+  import readout_pkg::*;
+#(
+  parameter int WORDS = 6
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   write_strobe,
+  input  logic [WORDS-1:0][63:0] write_data,
+  input  logic [9:0]             write_address,
+
+  input  logic                   inject_armed,
+  input  logic [4:0]             inject_word,
+  input  logic [71:0]            inject_mask,
+  output logic                   inject_done,
+
+  input  logic                   read_strobe,
+  input  logic [9:0]             read_address,
+  output logic [WORDS-1:0][63:0] read_data,
+  output logic [WORDS-1:0]       corrected,
+  output logic [WORDS-1:0]       uncorrectable
+);
+
+  localparam int PER = (WORDS + 2) / 3;
+
+  // Write side
+  logic [WORDS-1:0][63:0] held;
+  logic [9:0]             held_address;
+  logic [2:0]             write_phase;
+
+  always_ff @(posedge clk)
+    if (write_strobe) begin
+      held         <= write_data;
+      held_address <= write_address;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) write_phase <= '0;
+    else     write_phase <= {write_phase[1:0], write_strobe};
+
+  logic [PER-1:0][71:0] codeword;
+  logic [PER-1:0]       injected;
+
+  for (genvar e = 0; e < PER; e++) begin : g_encoder
+    logic [63:0] data;
+    logic [4:0]  word;
+    logic        used;
+
+    always_comb begin
+      data = held[e];
+      word = 5'(e);
+      used = write_phase[0];
+      if (write_phase[1]) begin
+        data = held[(PER + e) % WORDS];
+        word = 5'(PER + e);
+        used = PER + e < WORDS;
+      end else if (write_phase[2]) begin
+        data = held[(2 * PER + e) % WORDS];
+        word = 5'(2 * PER + e);
+        used = 2 * PER + e < WORDS;
+      end
+    end
+
+    assign injected[e] = inject_armed && inject_word == word && used;
+    assign codeword[e] = secded_encode(data) ^ (injected[e] ? inject_mask : 72'd0);
+  end
+
+  always_ff @(posedge clk)
+    if (rst) inject_done <= 1'b0;
+    else     inject_done <= |injected;
+
+  // Memories and read side
+  logic [WORDS-1:0][71:0] stored;
+  logic [2:0]             decode_phase;
+
+  always_ff @(posedge clk)
+    if (rst) decode_phase <= '0;
+    else     decode_phase <= {decode_phase[1:0], read_strobe};
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    (* no_rw_check *) logic [71:0] memory [1024];
+
+    always_ff @(posedge clk)
+      if (write_phase[w / PER]) memory[held_address] <= codeword[w % PER];
+
+    always_ff @(posedge clk)
+      if (read_strobe) stored[w] <= memory[read_address];
+  end
+
+  for (genvar e = 0; e < PER; e++) begin : g_decoder
+    logic [71:0] word;
+    decoded_t    decoded;
+
+    always_comb begin
+      word = stored[e];
+      if (decode_phase[1])      word = stored[(PER + e) % WORDS];
+      else if (decode_phase[2]) word = stored[(2 * PER + e) % WORDS];
+    end
+
+    assign decoded = secded_decode(word);
+
+    for (genvar k = 0; k < 3; k++) begin : g_phase
+      if (k * PER + e < WORDS) begin : g_used
+        always_ff @(posedge clk)
+          if (decode_phase[k]) begin
+            read_data[k * PER + e]     <= decoded.data;
+            corrected[k * PER + e]     <= decoded.corrected;
+            uncorrectable[k * PER + e] <= decoded.uncorrectable;
+          end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,84 @@
+// Readout constants and the (72,64) SECDED code of the latency pipeline
+package readout_pkg;
+
+  localparam int SLICES          = 170;
+  localparam int DESCRIPTORS     = 512;
+  localparam int SLICE_ROW_BITS  = 387;
+  localparam int RECORD_ROW_BITS = 192;
+  localparam int MAX_LATENCY     = 1000;
+
+  // Crossing fields kept with each slice, in the top bits of its third row
+  typedef struct packed {
+    logic [11:0] accept_bunch;
+    logic [31:0] error_count;
+    logic        corrected;
+    logic        uncorrectable;
+    logic [31:0] lanes;
+    logic [5:0]  total;
+    logic        timing_flag;
+    logic        error_check;
+    logic [32:0] lane_error;
+    logic [11:0] bunch;
+  } slice_meta_t;
+
+  localparam logic [7:0] EVENT_TYPE    = 8'h01;
+  localparam logic [7:0] OVERFLOW_TYPE = 8'h02;
+
+  // Position (1 to 71) of data bit j in the Hamming codeword, skipping powers of two
+  function automatic logic [6:0] data_position(input int j);
+    int count;
+    count = 0;
+    for (int position = 1; position < 72; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if (count == j) return 7'(position);
+        count++;
+      end
+    end
+    return 7'd0;
+  endfunction
+
+  function automatic logic [6:0][63:0] check_masks();
+    logic [6:0][63:0] masks;
+    masks = '0;
+    for (int j = 0; j < 64; j++)
+      for (int i = 0; i < 7; i++)
+        masks[i][j] = data_position(j)[i];
+    return masks;
+  endfunction
+
+  localparam logic [6:0][63:0] CHECK_MASK = check_masks();
+
+  function automatic logic [6:0] check_bits(input logic [63:0] data);
+    logic [6:0] check;
+    for (int i = 0; i < 7; i++) check[i] = ^(data & CHECK_MASK[i]);
+    return check;
+  endfunction
+
+  function automatic logic [71:0] secded_encode(input logic [63:0] data);
+    logic [6:0] check;
+    check = check_bits(data);
+    return {^{data, check}, check, data};
+  endfunction
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic        corrected;
+    logic        uncorrectable;
+  } decoded_t;
+
+  // A single error in a check bit is counted as corrected and leaves the data alone
+  function automatic decoded_t secded_decode(input logic [71:0] word);
+    decoded_t   result;
+    logic [6:0] syndrome;
+    logic       parity;
+    syndrome = word[70:64] ^ check_bits(word[63:0]);
+    parity   = ^word;
+    result.data = word[63:0];
+    for (int j = 0; j < 64; j++)
+      if (parity && syndrome == data_position(j)) result.data[j] = !word[j];
+    result.corrected     = parity;
+    result.uncorrectable = !parity && syndrome != 7'd0;
+    return result;
+  endfunction
+
+endpackage

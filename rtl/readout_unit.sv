@@ -1,0 +1,570 @@
+// Readout: latency pipeline, accept selection, stores, event builder and the record stream.
+//
+// Raw samples, shaped samples and cluster records are written into their own
+// pipeline memories when each arrives, each group at its own running crossing
+// address, so the three meet by order. Every record_strobe is one readout step:
+// the crossing's commands are taken from the status queue, and the crossing
+// READOUT_LATENCY + WINDOW_BEFORE before it leaves the pipeline and is copied
+// into the stores if an accept needs it. Step cycles are counted from
+// record_strobe (step[k] is k cycles later), and record_strobe must come at
+// least three cycles apart.
+module readout_unit
+  import readout_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              read_strobe,
+  input  logic [63:0][5:0]  raw,
+  input  logic [31:0]       lane_error,
+  input  logic              timing_error,
+  input  logic [3:0]        command,
+  input  logic              timing_flag,
+  input  logic [11:0]       bunch_counter,
+  input  logic              error_result,
+  input  logic [31:0]       error_count,
+  input  logic              shaped_strobe,
+  input  logic [63:0][9:0]  shaped,
+  input  logic              record_strobe,
+  input  logic [15:0][31:0] record,
+  input  logic [5:0]        record_total,
+
+  input  logic              reg_strobe,
+  input  logic              reg_write,
+  input  logic [15:0]       reg_addr,
+  input  logic [31:0]       reg_wdata,
+  output logic [31:0]       reg_rdata,
+  output logic              reg_ack,
+  output logic              reg_error,
+
+  input  logic              eth_clk,
+  input  logic              eth_rst,
+  output logic [31:0]       record_data,
+  output logic              record_valid,
+  output logic              record_last,
+  input  logic              record_ready
+);
+
+  // Registers
+  logic        readout_enable, input_readout_mode;
+  logic [9:0]  readout_latency;
+  logic [3:0]  window_length;
+  logic [2:0]  window_before;
+  logic [31:0] lane_mask;
+  logic [8:0]  readout_veto;
+  logic [31:0] secded_corrected, secded_uncorrectable, accepts_dropped;
+  logic [8:0]  slices_reserved;
+  logic [9:0]  events_held;
+  logic        inject_armed;
+  logic [6:0]  inject_bit, inject_second_bit;
+  logic        inject_two;
+  logic [4:0]  inject_word;
+  logic        inject_done;
+
+  // Status queue, written when the error count of the crossing is known
+  localparam int STATUS_BITS = 83;
+
+  logic [2:0]             read_delay;
+  logic [STATUS_BITS-1:0] status_queue [32];
+  logic [4:0]             queue_write, queue_read;
+  logic [3:0]             held_command;
+  logic                   held_timing_flag, held_timing_error;
+  logic [31:0]            held_lane_error;
+  logic [11:0]            held_bunch;
+
+  always_ff @(posedge clk)
+    if (rst) read_delay <= '0;
+    else     read_delay <= {read_delay[1:0], read_strobe};
+
+  always_ff @(posedge clk) begin
+    if (read_strobe) begin
+      held_command      <= command;
+      held_timing_flag  <= timing_flag;
+      held_timing_error <= timing_error;
+      held_lane_error   <= lane_error;
+    end
+    if (read_delay[0]) held_bunch <= bunch_counter;
+    if (read_delay[2])
+      status_queue[queue_write] <= {held_command, held_timing_flag, error_result, held_timing_error,
+                                    held_lane_error, held_bunch, error_count};
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+    end else begin
+      if (read_delay[2]) queue_write <= queue_write + 5'd1;
+      if (record_strobe) queue_read  <= queue_read + 5'd1;
+    end
+
+  logic [3:0]  head_command;
+  logic        head_timing_flag, head_error_check, head_timing_error;
+  logic [31:0] head_lane_error;
+  logic [11:0] head_bunch;
+  logic [31:0] head_error_count;
+
+  assign {head_command, head_timing_flag, head_error_check, head_timing_error,
+          head_lane_error, head_bunch, head_error_count} = status_queue[queue_read];
+
+  // Latency pipeline
+  logic [9:0]        raw_address, shaped_address, late_address, leave_address;
+  logic [8:0]        step;
+  logic [2:0]        raw_inject_done;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      raw_address    <= '0;
+      shaped_address <= '0;
+      late_address   <= '0;
+    end else begin
+      if (read_strobe)   raw_address    <= raw_address + 10'd1;
+      if (shaped_strobe) shaped_address <= shaped_address + 10'd1;
+      if (record_strobe) late_address   <= late_address + 10'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) step <= '0;
+    else     step <= {step[7:0], record_strobe};
+
+
+  logic [15:0][31:0] kept_records;
+  logic [63:0]       status_word;
+
+  for (genvar k = 0; k < 16; k++) begin : g_kept_records
+    assign kept_records[k] = 6'(k) < record_total ? record[k] : 32'd0;
+  end
+
+  assign status_word = {head_error_count[10:0], record_total, head_timing_flag, head_error_check,
+                        head_timing_error, head_lane_error, head_bunch};
+
+  logic [5:0][63:0]  raw_words;
+  logic [9:0][63:0]  shaped_words;
+  logic [8:0][63:0]  late_words;
+  logic [5:0]        raw_corrected, raw_uncorrectable;
+  logic [9:0]        shaped_corrected, shaped_uncorrectable;
+  logic [8:0]        late_corrected, late_uncorrectable;
+  logic [71:0]       inject_mask;
+  logic [2:0]        inject_group;
+  logic [4:0]        inject_local;
+
+  assign inject_mask = (72'd1 << inject_bit) | (inject_two ? 72'd1 << inject_second_bit : 72'd0);
+
+  always_comb begin
+    inject_group = 3'b100;
+    inject_local = inject_word == 5'd0 ? 5'd0 : inject_word - 5'd16;
+    if (inject_word >= 5'd1 && inject_word <= 5'd6) begin
+      inject_group = 3'b001;
+      inject_local = inject_word - 5'd1;
+    end else if (inject_word >= 5'd7 && inject_word <= 5'd16) begin
+      inject_group = 3'b010;
+      inject_local = inject_word - 5'd7;
+    end
+  end
+
+  assign inject_done = |raw_inject_done;
+
+  readout_pipeline #(.WORDS(6)) raw_pipeline (
+    .clk, .rst,
+    .write_strobe  (read_strobe),
+    .write_data    (raw),
+    .write_address (raw_address),
+    .inject_armed  (inject_armed && inject_group[0]),
+    .inject_word   (inject_local),
+    .inject_mask,
+    .inject_done   (raw_inject_done[0]),
+    .read_strobe   (step[4]),
+    .read_address  (leave_address),
+    .read_data     (raw_words),
+    .corrected     (raw_corrected),
+    .uncorrectable (raw_uncorrectable)
+  );
+
+  readout_pipeline #(.WORDS(10)) shaped_pipeline (
+    .clk, .rst,
+    .write_strobe  (shaped_strobe),
+    .write_data    (shaped),
+    .write_address (shaped_address),
+    .inject_armed  (inject_armed && inject_group[1]),
+    .inject_word   (inject_local),
+    .inject_mask,
+    .inject_done   (raw_inject_done[1]),
+    .read_strobe   (step[4]),
+    .read_address  (leave_address),
+    .read_data     (shaped_words),
+    .corrected     (shaped_corrected),
+    .uncorrectable (shaped_uncorrectable)
+  );
+
+  readout_pipeline #(.WORDS(9)) late_pipeline (
+    .clk, .rst,
+    .write_strobe  (record_strobe),
+    .write_data    ({kept_records, status_word}),
+    .write_address (late_address),
+    .inject_armed  (inject_armed && inject_group[2]),
+    .inject_word   (inject_local),
+    .inject_mask,
+    .inject_done   (raw_inject_done[2]),
+    .read_strobe   (step[4]),
+    .read_address  (leave_address),
+    .read_data     (late_words),
+    .corrected     (late_corrected),
+    .uncorrectable (late_uncorrectable)
+  );
+
+  // Step fields, taken at record_strobe and passed on in step[3] and step[6]
+  // because the next step begins three cycles later
+  logic [3:0]  taken_command, step_command;
+  logic [11:0] taken_bunch, step_bunch, row_bunch;
+  logic [31:0] taken_error_count, step_error_count;
+  logic [9:0]  taken_address;
+
+  always_ff @(posedge clk) begin
+    if (record_strobe) begin
+      taken_command     <= head_command;
+      taken_bunch       <= head_bunch;
+      taken_error_count <= head_error_count;
+      taken_address     <= late_address - readout_latency - 10'(window_before);
+    end
+    if (step[3]) begin
+      step_command     <= taken_command;
+      step_bunch       <= taken_bunch;
+      step_error_count <= taken_error_count;
+      leave_address    <= taken_address;
+    end
+    if (step[6]) row_bunch <= step_bunch;
+  end
+
+  // Accept selection, in step[5]
+  localparam int L1A = 3, ECR = 1;
+
+  logic [23:0] event_counter, accept_number;
+  logic        accept, accept_fits, accept_stored, accept_dropped, kept;
+  logic [6:0]  stored_history;
+  logic [3:0]  accept_gap, accept_new_slices;
+  logic [7:0]  window_mask;
+  logic [7:0]  slice_pointer, row_slice;
+  logic        row_kept;
+  logic        event_built;
+  logic [3:0]  event_slices;
+
+  assign accept_number     = step_command[ECR] ? 24'd0 : event_counter;
+  assign accept            = step[5] && step_command[L1A];
+  assign accept_fits       = 10'(slices_reserved) + 10'(window_length) <= 10'(SLICES)
+                             && 11'(events_held) < 11'(DESCRIPTORS);
+  assign accept_stored     = accept && readout_enable && accept_fits;
+  assign accept_dropped    = accept && readout_enable && !accept_fits;
+  assign accept_new_slices = accept_gap < window_length ? accept_gap : window_length;
+  assign window_mask       = 8'hFF >> (4'd8 - window_length);
+  assign kept              = |({stored_history[6:0], accept_stored} & window_mask);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      event_counter  <= '0;
+      stored_history <= '0;
+      accept_gap     <= 4'd8;
+      slice_pointer  <= '0;
+      row_kept       <= 1'b0;
+    end else if (step[5]) begin
+      if (step_command[L1A])      event_counter <= accept_number + 24'd1;
+      else if (step_command[ECR]) event_counter <= '0;
+      stored_history <= {stored_history[5:0], accept_stored};
+      accept_gap     <= accept_stored ? 4'd1 : accept_gap == 4'd8 ? 4'd8 : accept_gap + 4'd1;
+      row_kept       <= kept;
+      row_slice      <= slice_pointer;
+      if (kept) slice_pointer <= slice_pointer == 8'(SLICES - 1) ? 8'd0 : slice_pointer + 8'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      slices_reserved <= '0;
+      events_held     <= '0;
+    end else begin
+      slices_reserved <= slices_reserved + (accept_stored ? 9'(accept_new_slices) : 9'd0)
+                         - (event_built ? 9'(event_slices) : 9'd0);
+      events_held     <= events_held + 10'(accept_stored) - 10'(event_built);
+    end
+
+  // Overflow record fields
+  logic        overflow_taken;
+  logic [31:0] overflow_count;
+  logic [23:0] overflow_first;
+  logic [11:0] overflow_bunch;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      overflow_count  <= '0;
+      accepts_dropped <= '0;
+    end else begin
+      if (accept_dropped && (overflow_count == '0 || overflow_taken)) begin
+        overflow_count <= 32'd1;
+        overflow_first <= accept_number;
+        overflow_bunch <= step_bunch;
+      end else if (accept_dropped) begin
+        overflow_count <= overflow_count + 32'd1;
+      end else if (overflow_taken) begin
+        overflow_count <= '0;
+      end
+      if (accept_dropped && accepts_dropped != '1) accepts_dropped <= accepts_dropped + 32'd1;
+    end
+
+  // Events waiting for the rest of their window
+  typedef struct packed {
+    logic [23:0] number;
+    logic [7:0]  first_slice;
+    logic [3:0]  countdown;
+    logic [3:0]  owned;
+  } waiting_t;
+
+  waiting_t [7:0] waiting;
+  logic [3:0]     waiting_count;
+  logic           row_done, commit;
+
+  assign row_done = step[8];
+  assign commit   = row_done && waiting_count != '0 && waiting[0].countdown == 4'd1;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      waiting_count <= '0;
+    end else begin
+      automatic waiting_t [7:0] next = waiting;
+      automatic logic [3:0]     count = waiting_count;
+
+      if (row_done)
+        for (int i = 0; i < 8; i++)
+          if (4'(i) < count) next[i].countdown = next[i].countdown - 4'd1;
+
+      if (commit) begin
+        for (int i = 0; i < 7; i++) next[i] = next[i + 1];
+        count = count - 4'd1;
+      end
+      if (accept_stored) begin
+        next[count[2:0]] = '{number: accept_number, first_slice: slice_pointer,
+                             countdown: window_length, owned: 4'd0};
+        count = count + 4'd1;
+      end
+      if (step[5] && kept && count != '0) next[count[2:0] - 3'd1].owned = next[count[2:0] - 3'd1].owned + 4'd1;
+
+      waiting       <= next;
+      waiting_count <= count;
+    end
+
+  // Lane selection and veto, in step[6] when the status word is decoded
+  logic [31:0] lanes;
+  logic [8:0]  veto_left;
+  logic [31:0] full_error_count;
+  logic [10:0] count_distance;
+
+  assign count_distance = step_error_count[10:0] - late_words[0][63:53];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      veto_left <= '0;
+    end else if (step[6]) begin
+      if (row_kept && veto_left == '0) begin
+        lanes <= ~lane_mask & (input_readout_mode ? 32'hFFFF_FFFF : late_words[0][43:12]);
+        if ((~lane_mask & (input_readout_mode ? 32'hFFFF_FFFF : late_words[0][43:12])) != '0)
+          veto_left <= readout_veto;
+      end else begin
+        lanes <= '0;
+        if (veto_left != '0) veto_left <= veto_left - 9'd1;
+      end
+      full_error_count <= step_error_count - 32'(count_distance);
+    end
+
+  // Store writes, rows in step[6] to step[8]
+  slice_meta_t                meta;
+  logic [SLICE_ROW_BITS-1:0]  slice_data;
+  logic [RECORD_ROW_BITS-1:0] record_data_row;
+  logic [8:0]                 row_base;
+  logic                       crossing_corrected, crossing_uncorrectable;
+
+  assign crossing_corrected     = |{raw_corrected, shaped_corrected, late_corrected};
+  assign crossing_uncorrectable = |{raw_uncorrectable, shaped_uncorrectable, late_uncorrectable};
+
+  assign meta = '{accept_bunch: row_bunch, error_count: full_error_count,
+                  corrected: crossing_corrected, uncorrectable: crossing_uncorrectable, lanes: lanes,
+                  total: late_words[0][52:47], timing_flag: late_words[0][46],
+                  error_check: late_words[0][45], lane_error: late_words[0][44:12],
+                  bunch: late_words[0][11:0]};
+
+  assign row_base = {row_slice, 1'b0} + 9'(row_slice);
+
+  always_comb begin
+    slice_data      = {3'd0, shaped_words[3:0], raw_words[1:0]};
+    record_data_row = {64'd0, late_words[2:1]};
+    if (step[7]) begin
+      slice_data      = {3'd0, shaped_words[7:4], raw_words[3:2]};
+      record_data_row = late_words[5:3];
+    end else if (step[8]) begin
+      slice_data      = {meta, shaped_words[9:8], raw_words[5:4]};
+      record_data_row = late_words[8:6];
+    end
+  end
+
+  // SECDED counts, every crossing that leaves
+  logic [4:0] corrected_words, uncorrectable_words;
+
+  always_comb begin
+    corrected_words     = '0;
+    uncorrectable_words = '0;
+    for (int i = 0; i < 6; i++) begin
+      corrected_words     += 5'(raw_corrected[i]);
+      uncorrectable_words += 5'(raw_uncorrectable[i]);
+    end
+    for (int i = 0; i < 10; i++) begin
+      corrected_words     += 5'(shaped_corrected[i]);
+      uncorrectable_words += 5'(shaped_uncorrectable[i]);
+    end
+    for (int i = 0; i < 9; i++) begin
+      corrected_words     += 5'(late_corrected[i]);
+      uncorrectable_words += 5'(late_uncorrectable[i]);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      secded_corrected     <= '0;
+      secded_uncorrectable <= '0;
+    end else if (step[8]) begin
+      secded_corrected     <= 33'(secded_corrected) + 33'(corrected_words) > 33'hFFFF_FFFF
+                              ? '1 : secded_corrected + 32'(corrected_words);
+      secded_uncorrectable <= 33'(secded_uncorrectable) + 33'(uncorrectable_words) > 33'hFFFF_FFFF
+                              ? '1 : secded_uncorrectable + 32'(uncorrectable_words);
+    end
+
+  // Event builder and stores
+  logic        out_valid, out_last, out_ready;
+  logic [31:0] out_data;
+
+  readout_builder builder (
+    .clk, .rst,
+    .window_length,
+    .slice_write       (row_kept && |step[8:6]),
+    .slice_write_row   (row_base + (step[7] ? 9'd1 : step[8] ? 9'd2 : 9'd0)),
+    .slice_write_data  (slice_data),
+    .record_write      (row_kept && |step[8:6]),
+    .record_write_row  (row_base + (step[7] ? 9'd1 : step[8] ? 9'd2 : 9'd0)),
+    .record_write_data (record_data_row),
+    .descriptor_write  (commit),
+    .descriptor_data   ({waiting[0].number, 1'b0, waiting[0].first_slice, 3'(waiting[0].owned - 4'd1)}),
+    .overflow_pending  (overflow_count != '0),
+    .overflow_first,
+    .overflow_count,
+    .overflow_bunch,
+    .overflow_taken,
+    .event_built,
+    .event_slices,
+    .out_valid,
+    .out_data,
+    .out_last,
+    .out_ready
+  );
+
+  // Record stream into the Ethernet domain. While the FIFO is in reset the
+  // builder's words are dropped up to the end of the record, so the Ethernet
+  // side never sees the tail of a record without its head.
+  logic write_ready, write_in_reset, dropping, in_record;
+
+  assign out_ready = dropping || write_in_reset || write_ready;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      dropping  <= 1'b1;
+      in_record <= 1'b0;
+    end else begin
+      if (out_valid && out_ready) in_record <= !out_last;
+      if (write_in_reset)
+        dropping <= 1'b1;
+      else if (out_valid && out_ready && out_last)
+        dropping <= 1'b0;
+      else if (!in_record && !(out_valid && out_ready))
+        dropping <= 1'b0;
+    end
+
+  readout_fifo #(.WIDTH(33)) stream_fifo (
+    .write_clk        (clk),
+    .write_domain_rst (rst),
+    .write_enable     (out_valid && !dropping && !write_in_reset),
+    .write_data       ({out_last, out_data}),
+    .write_ready,
+    .write_in_reset,
+    .read_clk         (eth_clk),
+    .read_domain_rst  (eth_rst),
+    .read_enable      (record_ready),
+    .read_data        ({record_last, record_data}),
+    .read_valid       (record_valid)
+  );
+
+  // Register block 0x0300 to 0x03FF, except EVENTS_SENT (0x0307) in the Ethernet domain
+  logic       in_block, mapped, writable;
+  logic [7:0] offset;
+
+  assign offset   = reg_addr[7:0];
+  assign in_block = reg_addr[15:8] == 8'h03 && offset != 8'h07;
+  assign mapped   = offset <= 8'h0A;
+  assign writable = offset <= 8'h04 || offset == 8'h0A;
+
+  always_ff @(posedge clk) begin
+    reg_ack   <= reg_strobe && in_block;
+    reg_error <= reg_strobe && in_block && (rst || !mapped || (reg_write && !writable));
+    reg_rdata <= '0;
+    if (reg_strobe && in_block && !reg_write && !rst && mapped) begin
+      case (offset)
+        8'h00:   reg_rdata <= {30'd0, input_readout_mode, readout_enable};
+        8'h01:   reg_rdata <= {22'd0, readout_latency};
+        8'h02:   reg_rdata <= {21'd0, window_before, 4'd0, window_length};
+        8'h03:   reg_rdata <= lane_mask;
+        8'h04:   reg_rdata <= {23'd0, readout_veto};
+        8'h05:   reg_rdata <= secded_corrected;
+        8'h06:   reg_rdata <= secded_uncorrectable;
+        8'h08:   reg_rdata <= accepts_dropped;
+        8'h09:   reg_rdata <= {6'd0, events_held, 7'd0, slices_reserved};
+        8'h0A:   reg_rdata <= {inject_armed, 10'd0, inject_word, inject_two, inject_second_bit, 1'b0, inject_bit};
+        default: reg_rdata <= '0;
+      endcase
+    end
+  end
+
+  logic register_write;
+
+  assign register_write = reg_strobe && reg_write && in_block && !rst;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      readout_enable     <= 1'b0;
+      input_readout_mode <= 1'b0;
+      readout_latency    <= 10'd100;
+      window_length      <= 4'd4;
+      window_before      <= 3'd1;
+      lane_mask          <= '0;
+      readout_veto       <= '0;
+      inject_armed       <= 1'b0;
+      inject_bit         <= '0;
+      inject_second_bit  <= '0;
+      inject_two         <= 1'b0;
+      inject_word        <= '0;
+    end else begin
+      if (inject_done) inject_armed <= 1'b0;
+      if (register_write)
+        case (offset)
+          8'h00: {input_readout_mode, readout_enable} <= reg_wdata[1:0];
+          8'h01: readout_latency <= reg_wdata[9:0] > 10'(MAX_LATENCY) ? 10'(MAX_LATENCY) : reg_wdata[9:0];
+          8'h02: begin
+            window_length <= reg_wdata[3:0] == 4'd0 ? 4'd1 : reg_wdata[3:0] > 4'd8 ? 4'd8 : reg_wdata[3:0];
+            window_before <= reg_wdata[10:8];
+          end
+          8'h03: lane_mask    <= reg_wdata;
+          8'h04: readout_veto <= reg_wdata[8:0] > 9'd256 ? 9'd256 : reg_wdata[8:0];
+          8'h0A: begin
+            inject_bit        <= reg_wdata[6:0] > 7'd71 ? 7'd71 : reg_wdata[6:0];
+            inject_second_bit <= reg_wdata[14:8] > 7'd71 ? 7'd71 : reg_wdata[14:8];
+            inject_two        <= reg_wdata[15];
+            inject_word       <= reg_wdata[20:16] > 5'd24 ? 5'd24 : reg_wdata[20:16];
+            inject_armed      <= reg_wdata[31];
+          end
+          default: ;
+        endcase
+    end
+
+endmodule
