@@ -116,7 +116,7 @@ module readout_builder
   logic [2:0][RECORD_ROW_BITS-1:0] reader_rows;
   logic [15:0][31:0]               reader_records;
 
-  assign reader_records  = {reader_rows[2], reader_rows[1], reader_rows[0][127:0]};
+  assign reader_records  = {reader_rows[2], reader_rows[1], reader_rows[0][191:64]};
   assign record_read     = reader_state inside {READER_ROW0, READER_ROW1, READER_ROW2};
   assign record_read_row = slice_base(reader_slice)
                            + (reader_state == READER_ROW1 ? 9'd1 : reader_state == READER_ROW2 ? 9'd2 : 9'd0);
@@ -231,7 +231,7 @@ module readout_builder
   end
 
   assign scan_records = scan_meta.total > 6'd16 ? 5'd16 : 5'(scan_meta.total);
-  assign scan_words   = 6'd24 + 6'((9'(scan_lane_count) * 9'd3 + 9'd7) >> 3) + 6'(scan_records);
+  assign scan_words   = 6'd24 + 6'(({3'd0, scan_lane_count, 1'b0} + 9'(scan_lane_count) + 9'd7) >> 3) + 6'(scan_records);
 
   // Output word
   logic [31:0] header_word, block_word;

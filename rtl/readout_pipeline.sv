@@ -3,12 +3,14 @@
 // A crossing's words are taken in the write_strobe cycle and encoded a third
 // at a time over the next three cycles, so the group needs only a third of the
 // encoders. Reading works the same way: every memory is read in the
-// read_strobe cycle and a third of the words is decoded in each of the three
-// cycles after it.
+// read_strobe cycle, and in each of the three cycles after it a third of the
+// words is decoded. read_data holds words PER*k to PER*k+PER-1 in the k-th
+// cycle after that.
 module readout_pipeline
   import readout_pkg::*;
 #(
-  parameter int WORDS = 6
+  parameter int WORDS = 6,
+  localparam int PER  = (WORDS + 2) / 3
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -24,12 +26,10 @@ module readout_pipeline
 
   input  logic                   read_strobe,
   input  logic [9:0]             read_address,
-  output logic [WORDS-1:0][63:0] read_data,
-  output logic [WORDS-1:0]       corrected,
-  output logic [WORDS-1:0]       uncorrectable
+  output logic [PER-1:0][63:0]   read_data,
+  output logic [PER-1:0]         corrected,
+  output logic [PER-1:0]         uncorrectable
 );
-
-  localparam int PER = (WORDS + 2) / 3;
 
   // Write side
   logic [WORDS-1:0][63:0] held;
@@ -107,15 +107,11 @@ module readout_pipeline
 
     assign decoded = secded_decode(word);
 
-    for (genvar k = 0; k < 3; k++) begin : g_phase
-      if (k * PER + e < WORDS) begin : g_used
-        always_ff @(posedge clk)
-          if (decode_phase[k]) begin
-            read_data[k * PER + e]     <= decoded.data;
-            corrected[k * PER + e]     <= decoded.corrected;
-            uncorrectable[k * PER + e] <= decoded.uncorrectable;
-          end
-      end
+    // Unused slots of a short last third are flagged as clean
+    always_ff @(posedge clk) begin
+      read_data[e]     <= decoded.data;
+      corrected[e]     <= decoded.corrected && (!decode_phase[2] || 2 * PER + e < WORDS);
+      uncorrectable[e] <= decoded.uncorrectable && (!decode_phase[2] || 2 * PER + e < WORDS);
     end
   end
 

@@ -66,16 +66,22 @@ package readout_pkg;
     logic        uncorrectable;
   } decoded_t;
 
-  // A single error in a check bit is counted as corrected and leaves the data alone
+  // A single error in a check bit is counted as corrected and leaves the data alone.
+  // The syndrome is decoded in two halves, so each data bit takes one 4-input LUT.
   function automatic decoded_t secded_decode(input logic [71:0] word);
-    decoded_t   result;
-    logic [6:0] syndrome;
-    logic       parity;
+    decoded_t    result;
+    logic [6:0]  syndrome, position;
+    logic        parity;
+    logic [7:0]  high;
+    logic [15:0] low;
     syndrome = word[70:64] ^ check_bits(word[63:0]);
     parity   = ^word;
-    result.data = word[63:0];
-    for (int j = 0; j < 64; j++)
-      if (parity && syndrome == data_position(j)) result.data[j] = !word[j];
+    for (int h = 0; h < 8; h++)  high[h] = syndrome[6:4] == 3'(h);
+    for (int l = 0; l < 16; l++) low[l]  = parity && syndrome[3:0] == 4'(l);
+    for (int j = 0; j < 64; j++) begin
+      position       = data_position(j);
+      result.data[j] = word[j] ^ (high[position[6:4]] && low[position[3:0]]);
+    end
     result.corrected     = parity;
     result.uncorrectable = !parity && syndrome != 7'd0;
     return result;

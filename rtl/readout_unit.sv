@@ -128,22 +128,19 @@ module readout_unit
     else     step <= {step[7:0], record_strobe};
 
 
-  logic [15:0][31:0] kept_records;
+  // Record slots past the total are stored as they come, because only the
+  // first min(N, 16) are ever read out.
   logic [63:0]       status_word;
-
-  for (genvar k = 0; k < 16; k++) begin : g_kept_records
-    assign kept_records[k] = 6'(k) < record_total ? record[k] : 32'd0;
-  end
 
   assign status_word = {head_error_count[10:0], record_total, head_timing_flag, head_error_check,
                         head_timing_error, head_lane_error, head_bunch};
 
-  logic [5:0][63:0]  raw_words;
-  logic [9:0][63:0]  shaped_words;
-  logic [8:0][63:0]  late_words;
-  logic [5:0]        raw_corrected, raw_uncorrectable;
-  logic [9:0]        shaped_corrected, shaped_uncorrectable;
-  logic [8:0]        late_corrected, late_uncorrectable;
+  logic [1:0][63:0]  raw_words;
+  logic [3:0][63:0]  shaped_words;
+  logic [2:0][63:0]  late_words;
+  logic [1:0]        raw_corrected, raw_uncorrectable;
+  logic [3:0]        shaped_corrected, shaped_uncorrectable;
+  logic [2:0]        late_corrected, late_uncorrectable;
   logic [71:0]       inject_mask;
   logic [2:0]        inject_group;
   logic [4:0]        inject_local;
@@ -199,7 +196,7 @@ module readout_unit
   readout_pipeline #(.WORDS(9)) late_pipeline (
     .clk, .rst,
     .write_strobe  (record_strobe),
-    .write_data    ({kept_records, status_word}),
+    .write_data    ({record, status_word}),
     .write_address (late_address),
     .inject_armed  (inject_armed && inject_group[2]),
     .inject_word   (inject_local),
@@ -350,6 +347,7 @@ module readout_unit
     end
 
   // Lane selection and veto, in step[6] when the status word is decoded
+  logic [52:0] status;
   logic [31:0] lanes;
   logic [8:0]  veto_left;
   logic [31:0] full_error_count;
@@ -370,55 +368,55 @@ module readout_unit
         if (veto_left != '0) veto_left <= veto_left - 9'd1;
       end
       full_error_count <= step_error_count - 32'(count_distance);
+      status           <= late_words[0][52:0];
     end
 
-  // Store writes, rows in step[6] to step[8]
+  // Store writes, rows in step[6] to step[8]. The third slice row carries
+  // the crossing fields in place of the two shaped slots that are unused there.
   slice_meta_t                meta;
   logic [SLICE_ROW_BITS-1:0]  slice_data;
-  logic [RECORD_ROW_BITS-1:0] record_data_row;
   logic [8:0]                 row_base;
-  logic                       crossing_corrected, crossing_uncorrectable;
+  logic                       flagged_corrected, flagged_uncorrectable;
+  logic                       phase_corrected, phase_uncorrectable;
 
-  assign crossing_corrected     = |{raw_corrected, shaped_corrected, late_corrected};
-  assign crossing_uncorrectable = |{raw_uncorrectable, shaped_uncorrectable, late_uncorrectable};
+  assign phase_corrected     = |{raw_corrected, shaped_corrected, late_corrected};
+  assign phase_uncorrectable = |{raw_uncorrectable, shaped_uncorrectable, late_uncorrectable};
+
+  always_ff @(posedge clk)
+    if (step[6]) begin
+      flagged_corrected     <= phase_corrected;
+      flagged_uncorrectable <= phase_uncorrectable;
+    end else if (step[7]) begin
+      flagged_corrected     <= flagged_corrected || phase_corrected;
+      flagged_uncorrectable <= flagged_uncorrectable || phase_uncorrectable;
+    end
 
   assign meta = '{accept_bunch: row_bunch, error_count: full_error_count,
-                  corrected: crossing_corrected, uncorrectable: crossing_uncorrectable, lanes: lanes,
-                  total: late_words[0][52:47], timing_flag: late_words[0][46],
-                  error_check: late_words[0][45], lane_error: late_words[0][44:12],
-                  bunch: late_words[0][11:0]};
+                  corrected: flagged_corrected || phase_corrected,
+                  uncorrectable: flagged_uncorrectable || phase_uncorrectable, lanes: lanes,
+                  total: status[52:47], timing_flag: status[46], error_check: status[45],
+                  lane_error: status[44:12], bunch: status[11:0]};
 
-  assign row_base = {row_slice, 1'b0} + 9'(row_slice);
-
-  always_comb begin
-    slice_data      = {3'd0, shaped_words[3:0], raw_words[1:0]};
-    record_data_row = {64'd0, late_words[2:1]};
-    if (step[7]) begin
-      slice_data      = {3'd0, shaped_words[7:4], raw_words[3:2]};
-      record_data_row = late_words[5:3];
-    end else if (step[8]) begin
-      slice_data      = {meta, shaped_words[9:8], raw_words[5:4]};
-      record_data_row = late_words[8:6];
-    end
-  end
+  assign row_base   = {row_slice, 1'b0} + 9'(row_slice);
+  assign slice_data = {step[8] ? meta : {3'd0, shaped_words[3:2]}, shaped_words[1:0], raw_words};
 
   // SECDED counts, every crossing that leaves
-  logic [4:0] corrected_words, uncorrectable_words;
+  logic [3:0] corrected_words, uncorrectable_words;
 
   always_comb begin
     corrected_words     = '0;
     uncorrectable_words = '0;
-    for (int i = 0; i < 6; i++) begin
-      corrected_words     += 5'(raw_corrected[i]);
-      uncorrectable_words += 5'(raw_uncorrectable[i]);
+    for (int i = 0; i < 2; i++) begin
+      corrected_words     += 4'(raw_corrected[i]);
+      uncorrectable_words += 4'(raw_uncorrectable[i]);
     end
-    for (int i = 0; i < 10; i++) begin
-      corrected_words     += 5'(shaped_corrected[i]);
-      uncorrectable_words += 5'(shaped_uncorrectable[i]);
+    for (int i = 0; i < 4; i++) begin
+      corrected_words     += 4'(shaped_corrected[i]);
+      uncorrectable_words += 4'(shaped_uncorrectable[i]);
     end
-    for (int i = 0; i < 9; i++) begin
-      corrected_words     += 5'(late_corrected[i]);
-      uncorrectable_words += 5'(late_uncorrectable[i]);
+    for (int i = 0; i < 3; i++) begin
+      corrected_words     += 4'(late_corrected[i]);
+      uncorrectable_words += 4'(late_uncorrectable[i]);
     end
   end
 
@@ -426,11 +424,11 @@ module readout_unit
     if (rst) begin
       secded_corrected     <= '0;
       secded_uncorrectable <= '0;
-    end else if (step[8]) begin
-      secded_corrected     <= 33'(secded_corrected) + 33'(corrected_words) > 33'hFFFF_FFFF
-                              ? '1 : secded_corrected + 32'(corrected_words);
-      secded_uncorrectable <= 33'(secded_uncorrectable) + 33'(uncorrectable_words) > 33'hFFFF_FFFF
-                              ? '1 : secded_uncorrectable + 32'(uncorrectable_words);
+    end else if (|step[8:6]) begin
+      if (secded_corrected > 32'hFFFF_FFF0)     secded_corrected     <= '1;
+      else                                      secded_corrected     <= secded_corrected + 32'(corrected_words);
+      if (secded_uncorrectable > 32'hFFFF_FFF0) secded_uncorrectable <= '1;
+      else                                      secded_uncorrectable <= secded_uncorrectable + 32'(uncorrectable_words);
     end
 
   // Event builder and stores
@@ -445,7 +443,7 @@ module readout_unit
     .slice_write_data  (slice_data),
     .record_write      (row_kept && |step[8:6]),
     .record_write_row  (row_base + (step[7] ? 9'd1 : step[8] ? 9'd2 : 9'd0)),
-    .record_write_data (record_data_row),
+    .record_write_data (late_words),
     .descriptor_write  (commit),
     .descriptor_data   ({waiting[0].number, 1'b0, waiting[0].first_slice, 3'(waiting[0].owned - 4'd1)}),
     .overflow_pending  (overflow_count != '0),
