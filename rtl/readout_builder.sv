@@ -412,7 +412,8 @@ module readout_builder
 
         BUILD_RAW_FILL:
           if (remaining_lanes != '0) begin
-            raw_group[95 - 12 * raw_slots[2:0] -: 12] <= lane_samples[next_lane];
+            for (int k = 0; k < 8; k++)
+              if (raw_slots[2:0] == 3'(k)) raw_group[95 - 12 * k -: 12] <= lane_samples[next_lane];
             remaining_lanes[next_lane] <= 1'b0;
             raw_slots  <= raw_slots + 4'd1;
             if (raw_slots == 4'd7) begin

@@ -4,8 +4,8 @@
 // at a time over the next three cycles, so the group needs only a third of the
 // encoders. Reading works the same way: every memory is read in the
 // read_strobe cycle, and in each of the three cycles after it a third of the
-// words is decoded. read_data holds words PER*k to PER*k+PER-1 in the k-th
-// cycle after that.
+// words is decoded. read_data holds words PER*k to PER*k+PER-1 in the
+// (k+2)-th cycle after read_strobe.
 module readout_pipeline
   import readout_pkg::*;
 #(
@@ -77,13 +77,18 @@ module readout_pipeline
     if (rst) inject_done <= 1'b0;
     else     inject_done <= |injected;
 
-  // Memories and read side
+  // Memories and read side. Each third is read in its own cycle and the
+  // other memories' output registers are held at zero, so the decoders take
+  // an OR of the outputs instead of a multiplexer.
   logic [WORDS-1:0][71:0] stored;
-  logic [2:0]             decode_phase;
+  logic [2:0]             read_phase;
+  logic [1:0]             read_delay;
+
+  assign read_phase = {read_delay, read_strobe};
 
   always_ff @(posedge clk)
-    if (rst) decode_phase <= '0;
-    else     decode_phase <= {decode_phase[1:0], read_strobe};
+    if (rst) read_delay <= '0;
+    else     read_delay <= {read_delay[0], read_strobe};
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     (* no_rw_check *) logic [71:0] memory [1024];
@@ -92,7 +97,8 @@ module readout_pipeline
       if (write_phase[w / PER]) memory[held_address] <= codeword[w % PER];
 
     always_ff @(posedge clk)
-      if (read_strobe) stored[w] <= memory[read_address];
+      if (!read_phase[w / PER]) stored[w] <= '0;
+      else                      stored[w] <= memory[read_address];
   end
 
   for (genvar e = 0; e < PER; e++) begin : g_decoder
@@ -101,17 +107,16 @@ module readout_pipeline
 
     always_comb begin
       word = stored[e];
-      if (decode_phase[1])      word = stored[(PER + e) % WORDS];
-      else if (decode_phase[2]) word = stored[(2 * PER + e) % WORDS];
+      if (PER + e < WORDS)     word = word | stored[(PER + e) % WORDS];
+      if (2 * PER + e < WORDS) word = word | stored[(2 * PER + e) % WORDS];
     end
 
     assign decoded = secded_decode(word);
 
-    // Unused slots of a short last third are flagged as clean
     always_ff @(posedge clk) begin
       read_data[e]     <= decoded.data;
-      corrected[e]     <= decoded.corrected && (!decode_phase[2] || 2 * PER + e < WORDS);
-      uncorrectable[e] <= decoded.uncorrectable && (!decode_phase[2] || 2 * PER + e < WORDS);
+      corrected[e]     <= decoded.corrected;
+      uncorrectable[e] <= decoded.uncorrectable;
     end
   end
 
