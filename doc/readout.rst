@@ -10,31 +10,97 @@ crossings need no extra bandwidth. The trigger path never waits for the
 readout. This follows the readout data path of the L1Topo Technical
 Specification, section 4.4, with our own formats.
 
-The readout unit is not built yet. This document fixes its behaviour, and the
-tests named in ``doc/design_review.rst`` are planned against it.
+The unit is ``readout_unit`` (``rtl/readout_unit.sv``) in the pipeline domain
+at 120.24 MHz, with the record FIFO into the 125 MHz Ethernet domain.
+
+Ports
+-----
+
+==================  =====  ================  =================================================
+Signal              Dir    Width             Meaning
+==================  =====  ================  =================================================
+``clk``, ``rst``    in     1                 pipeline clock and its reset
+``read_strobe``     in     1                 one per crossing, every third cycle
+``raw``             in     64 × 6            samples as received, with ``read_strobe``
+``lane_error``      in     32                strip lane errors, with ``read_strobe``
+``timing_error``    in     1                 timing lane error, with ``read_strobe``
+``command``         in     4                 L1A, BCR, ECR, TP (bits 3 to 0), with ``read_strobe``
+``timing_flag``     in     1                 timing lane not trusted, with ``read_strobe``
+``bunch_counter``   in     12                one cycle after ``read_strobe``
+``error_result``    in     1                 three cycles after ``read_strobe``
+``error_count``     in     32                three cycles after ``read_strobe``, this crossing included
+``shaped_strobe``   in     1                 shaped samples of the next crossing
+``shaped``          in     64 × 10           with ``shaped_strobe``
+``record_strobe``   in     1                 sorted records of the next crossing
+``record``          in     16 × 32           with ``record_strobe``, best first
+``record_total``    in     6                 cluster total ``N``, with ``record_strobe``
+``reg_*``           both                     pipeline-domain register bus (``doc/interface.rst``)
+``eth_clk``         in     1                 Ethernet clock, 125 MHz
+``eth_rst``         in     1                 Ethernet-domain reset
+``record_data``     out    32                record word, byte 0 in bits 31:24
+``record_valid``    out    1                 word available
+``record_last``     out    1                 last word of a record
+``record_ready``    in     1                 word taken when valid and ready
+==================  =====  ================  =================================================
+
+The three input groups are paired by order, not by delay. The unit counts
+``read_strobe``, ``shaped_strobe`` and ``record_strobe`` separately from reset,
+and the k-th strobe of each group belongs to the same crossing. In this image
+the conditioning releases crossing ``n`` nine cycles after its read, once
+crossing ``n + 1`` has entered for the peak test, so the shaped samples at a
+``shaped_strobe`` are those of the crossing read three crossings earlier, as in
+the model. ``shaped_strobe`` may come one to eight crossings after its
+``read_strobe``, and ``record_strobe`` one to eight crossings after that.
+``record_strobe`` must come at least three cycles apart, which the sorter
+guarantees.
 
 Latency pipeline
 ----------------
 
 Each crossing is written as 25 words of 72 bits, each a (72,64) SECDED
-codeword spread over four 1Kx18 EBRs, so the pipeline takes 100 EBRs. Each
-EBR is written once and read once per crossing.
+codeword in four 1Kx18 EBRs, so the pipeline takes 100 EBRs. Each EBR is
+written once and read once per crossing.
 
-=====  ==========================================  ======  =====
-Words  Content                                     Bits    EBRs
-=====  ==========================================  ======  =====
-0      status                                      64      4
-1-6    raw samples, 64 × 6 bits as received        384     24
-7-16   shaped samples, 64 × 10 bits                640     40
-17-24  cluster records, 16 × 32 bits               512     32
-=====  ==========================================  ======  =====
+=====  ==========================================  ======  =====  ==================
+Words  Content                                     Bits    EBRs   Written at
+=====  ==========================================  ======  =====  ==================
+0      status                                      64      4      ``record_strobe``
+1-6    raw samples, 64 × 6 bits as received        384     24     ``read_strobe``
+7-16   shaped samples, 64 × 10 bits                640     40     ``shaped_strobe``
+17-24  cluster records, 16 × 32 bits               512     32     ``record_strobe``
+=====  ==========================================  ======  =====  ==================
+
+Each group is written at its own running crossing address (modulo 1,024) when
+it arrives, three to nine words a cycle, so the encoders are shared over the
+three cycles of a crossing. The status and command fields of a crossing wait in
+a 32-entry status queue from three cycles after ``read_strobe`` until its
+``record_strobe``.
 
 The status word holds, from bit 0 up: the bunch counter (12 bits), the lane
 error flags of strip lanes 0 to 31 and the timing lane (33 bits), the error
 check result (1), the timing flag (1), the cluster total ``N`` (6 bits) and
 bits 10:0 of the input error count (11 bits). Raw samples are stored as
 received, errors included, strip 0 in the lowest bits. Cluster records are in
-sorted order, and slots past the sixteenth or past ``N`` are zero.
+sorted order. Record slots past ``N`` are stored as the sorter gives them,
+because only the first ``min(N, 16)`` are ever read out.
+
+Every ``record_strobe`` is one readout step. The step takes the commands of its
+own crossing ``t`` from the status queue, and crossing ``t - READOUT_LATENCY -
+WINDOW_BEFORE`` leaves the pipeline. Because the raw group is written up to 16
+crossings ahead of the record group, ``READOUT_LATENCY + WINDOW_BEFORE`` must
+be at most 1,007 (1,023 less 16), so ``READOUT_LATENCY`` is clamped at 1,000.
+Within a step, the work is spread over the cycles after ``record_strobe``:
+
+=====  ==============================================================
+Cycle  Work
+=====  ==============================================================
+0      step fields taken from the status queue, status and records written in cycles 1 to 3
+4-6    pipeline read, one third of every group per cycle
+5      ECR and L1A, event number, keep decision, slice allocation
+6      lane selection and input readout veto, from the decoded status word
+6-8    decoded thirds written as slice rows 0 to 2 and record rows 0 to 2
+8      an event whose last crossing was just written goes to the descriptor store
+=====  ==============================================================
 
 SECDED code
 ~~~~~~~~~~~
@@ -57,8 +123,27 @@ any    1      single error at position ``s`` (``c[7]`` if 0)  corrected, counted
 ≠ 0    0      double error                                    counted, flagged
 =====  =====  ==============================================  ====================
 
-Corrected and uncorrectable words are counted in ``SECDED_CORRECTED`` and
-``SECDED_UNCORRECTABLE``, and set flags in the crossing block of the event.
+Every word of every crossing that leaves the pipeline is decoded, kept or not,
+and counted in ``SECDED_CORRECTED`` and ``SECDED_UNCORRECTABLE``. A single
+error in a check bit counts as corrected. A crossing with a corrected or
+uncorrectable word sets the matching flags in its crossing block and in the
+event header. The model has no memory errors, so it never sets these flags.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+``SECDED_INJECT`` flips one or two bits of one stored codeword, so a test can
+show both paths in the real memories. Writing it with bit 31 set arms it. The
+next write of the chosen word (its group's next strobe) stores the codeword
+with the chosen bits inverted, and bit 31 then reads 0 again. Bit numbers count
+in the stored word ``{c[7:0], d[63:0]}``.
+
+For example, ``0x8007_0005`` flips ``d[5]`` of word 7 (shaped samples of
+strips 0 to 6) of the next crossing that arrives at ``shaped_strobe``. When
+that crossing leaves the pipeline ``SECDED_CORRECTED`` grows by one, and an
+event that contains the crossing carries the corrected flag with the data
+unchanged. ``0x8007_8A05`` flips bits 5 and 10, which is counted in
+``SECDED_UNCORRECTABLE`` and read out as stored.
 
 Accept selection
 ----------------
@@ -67,44 +152,88 @@ An L1A reaches the pipeline with the timing commands of crossing ``t``. Its
 event contains the ``WINDOW_LENGTH`` crossings (1 to 8, default 4) starting at
 ``t - READOUT_LATENCY - WINDOW_BEFORE``. Each crossing ``c`` leaves the
 pipeline at ``c + READOUT_LATENCY + WINDOW_BEFORE``, when every accept whose
-window can hold it is already known, and is kept when an accept came in any of
-the last ``WINDOW_LENGTH`` crossings. ``READOUT_LATENCY + WINDOW_BEFORE`` must
-be at most 1,023. For example, with a latency of 100, one crossing before and
-a length of 4, an L1A at crossing 500 reads out crossings 399 to 402, and an
-L1A at 501 reads 400 to 403, sharing three crossings with the first.
+window can hold it is already known, and is kept when a stored accept came in
+any of the last ``WINDOW_LENGTH`` crossings, this one included. For example,
+with a latency of 100, one crossing before and a length of 4, an L1A at
+crossing 500 reads out crossings 399 to 402, and an L1A at 501 reads 400 to
+403, sharing three crossings with the first.
 
 Every L1A takes the next event number, and the first L1A after an ECR has
 event number 0. An ECR in the same crossing as an L1A acts first. An accept
-that does not fit in the stores still takes its event number.
+that does not fit in the stores still takes its event number. While readout is
+disabled (``READOUT_CONTROL`` bit 0, clear after reset) L1As still take their
+numbers, but nothing is stored and nothing is counted as dropped.
 
-A kept crossing is written whole in its own three pipeline cycles, because the
-next one follows straight after it. Its slice (status, raw and shaped samples,
-1,088 bits) goes to the slice store and its records to the record store, both
-at the same slice index.
+The window registers, the latency and the lane selection must only be changed
+while readout is disabled and ``STORE_OCCUPANCY`` reads zero, because the keep
+decisions and the slice counts of events in flight depend on them.
 
 Stores
 ------
 
 An EBR writes at most 36 bits a cycle, so the stores are sized by write width.
+A kept crossing is written in the three cycles that the decoders take, one row
+per cycle. Three rows per slice in 512-row EBRs give 170 slices.
 
-==================  =======================  ====  ========================
-Store               Bits per kept crossing    EBR   Depth
-==================  =======================  ====  ========================
-slice store         1,088                    11    512 slices
-record store        512                      6     512 slices
-event descriptors   36                       1     512 events
-==================  =======================  ====  ========================
+==================  ===================  ====  ============  ==============
+Store               Row                  EBR   Rows per      Depth
+                                               crossing
+==================  ===================  ====  ============  ==============
+slice store         387 bits             11    3             170 slices
+record store        192 bits             6     3             170 slices
+event descriptors   36 bits              1                   512 events
+==================  ===================  ====  ============  ==============
 
-The readout uses 100 + 18 = 118 EBRs. A descriptor holds the event number (24
-bits), the first slice index (9 bits) and the window length minus one (3
-bits). A slice is freed when the last event that names it has been sent, so
-512 slices hold 128 events of four crossings without overlap.
+A slice holds status, raw and shaped samples and the crossing's readout fields.
+Its record rows, at the same slice index, hold the status word and the 16
+record slots.
 
-Between the record store and the formatter, the hit FIFO carries each
-crossing's records in sorted order. A crossing with no cluster gets the
-empty-crossing control word instead, so the formatter always sees one entry
-per crossing. The control word marks the crossing boundary for flow control
-and never leaves the image (L1Topo Technical Specification, section 4.4).
+=====  ==========================================================================
+Row    Slice store content, from bit 0 up
+=====  ==========================================================================
+0      raw words 1-2, shaped words 7-10, three zero bits
+1      raw words 3-4, shaped words 11-14, three zero bits
+2      raw words 5-6, shaped words 15-16, crossing fields (131 bits)
+=====  ==========================================================================
+
+The crossing fields are, from bit 256 up: bunch counter (12), lane error flags
+(33), error check result, timing flag, ``N`` (6), the included raw lanes (32),
+uncorrectable and corrected flags, the full input error count (32) and the
+bunch counter of the step's own crossing (12). The full error count is rebuilt
+from the 11 stored bits and the count of the crossing that is being written,
+which is at most 1,007 crossings later and so less than 2,048 counts further.
+A clear of the error count between the two makes it wrong for that event.
+
+A descriptor holds the event number (24 bits), the first slice index (9 bits)
+and, minus one, the number of slices for which it is the last event that
+names them (3 bits). The bunch counter of the L1A crossing is taken from the first slice,
+because the first crossing of a window leaves the pipeline in the very step of
+its accept. An event waits in an eight-entry queue until its last crossing is
+written, and only then enters the descriptor store, so the builder never
+reads a slice that is still being written.
+
+The readout uses 100 + 18 = 118 EBRs. 170 slices hold 42 events of four
+crossings without overlap.
+
+Between the record store and the builder, the hit FIFO carries each crossing's
+records in sorted order. A crossing with no cluster gets the empty-crossing
+control word instead, so the builder always sees one entry per crossing. The
+control word marks the crossing boundary for flow control and never leaves the
+image (L1Topo Technical Specification, section 4.4).
+
+Freeing slices
+~~~~~~~~~~~~~~
+
+A slice is freed after the last event that names it has been built, which is
+when the builder has written the event's last word into the record FIFO. The
+model frees it when that event starts to be sent. With the link running the
+difference is small, because the 16-word FIFO is all that lies between the
+two. During a pause the event that the builder has started keeps its slices
+until the pause ends, while the model has either sent it before the pause or
+not started it. Overflow can then begin one accept earlier than in the model.
+In a development run with a pause from crossing 300 the model dropped from
+event 39 and the unit from event 38, and with a pause from crossing 150, before
+the first event was ready, both dropped from event 38.
 
 Input data selection
 --------------------
@@ -118,10 +247,10 @@ The raw samples of lane ``l`` are included in a crossing's block when
 
 The veto runs for ``READOUT_VETO`` crossings (0 to 256) after every kept
 crossing that included raw samples of any lane, counting every crossing that
-leaves the pipeline, kept or not. The decision is made once per
-crossing, when it leaves the pipeline, so every event that shares the crossing
-carries the same lanes. These are the input readout mode, channel mask and
-input readout veto of the L1Topo Technical Specification, section 4.4.
+leaves the pipeline, kept or not. The decision is made once per crossing, when
+it leaves the pipeline, so every event that shares the crossing carries the
+same lanes. These are the input readout mode, channel mask and input readout
+veto of the L1Topo Technical Specification, section 4.4.
 
 Event record
 ------------
@@ -165,20 +294,25 @@ Offset  Size   Field
                sorted
 ======  =====  =============================================================
 
-A full event of four crossings with every lane's raw samples and ``n``
-clusters per crossing is 16 + 4 × (96 + 48 + 4n) = 592 + 16n bytes. With 74
-bytes of Ethernet, IP, UDP and readout header overhead, preamble and gap, that
-is 698 bytes at ``n = 2`` and 922 bytes at ``n = 16``, or 558 to 738 Mb/s at
-100 kHz. In the default input readout mode only errored lanes carry raw
-samples, so events are smaller.
+The builder first reads the third row of every slice of the window to add up
+the record length and the flags, sends the header, and then sends each block
+from its three slice rows and the hit FIFO. A full event of four crossings
+with every lane's raw samples and ``n`` clusters per crossing is 16 + 4 × (96
++ 48 + 4n) = 592 + 16n bytes. With 74 bytes of Ethernet, IP, UDP and readout
+header overhead, preamble and gap, that is 698 bytes at ``n = 2`` and 922
+bytes at ``n = 16``, or 558 to 738 Mb/s at 100 kHz. In the default input
+readout mode only errored lanes carry raw samples, so events are smaller. The
+builder needs about 300 pipeline cycles (2.5 µs) for the largest event, well
+under the 7.4 µs that the link takes to send it.
 
 Overflow record
 ---------------
 
-If an accept finds the slice store or the descriptor store full, its event is
-not stored. The builder counts such accepts and keeps the first event number,
-and sends one overflow record as soon as the link is free, ahead of any event
-that is waiting.
+If an accept finds fewer than ``WINDOW_LENGTH`` free slices or the descriptor
+store full, its event is not stored. The unit counts such accepts and keeps the
+first event number and its bunch counter, and the builder sends one overflow
+record with them as soon as it is free, ahead of any event it has not started.
+The count then starts again from zero.
 
 ======  ====  ==============================================
 Offset  Size  Field
@@ -191,21 +325,63 @@ Offset  Size  Field
 14      2     zero
 ======  ====  ==============================================
 
+Note that an event that the builder has already started is finished before
+the overflow record, while the model sends the overflow record ahead of every
+event that has not been sent. The count in that record can therefore be larger
+than the model's by the accepts dropped while the started event was finished.
+
+Record stream
+-------------
+
+The builder writes 32-bit words with a last-word flag into a 16-entry
+asynchronous FIFO (Gray pointers, LUT RAM) whose read side is the record
+stream of ``doc/interface.rst`` in the Ethernet domain. Both sides of the FIFO
+are reset as a pair by the OR of ``rst`` and ``eth_rst``, asserted at once on
+both sides and released through a three-stage synchronizer on each side. A
+side moves only after it has seen the other side out of reset, so
+``record_valid`` stays low until both are. An Ethernet reset alone leaves the
+stores and the builder running. The words of a record that the builder writes
+while the FIFO is in reset are dropped up to the end of that record, so the
+Ethernet side never sees the tail of a record without its head. That event is
+lost, and it is not counted in ``EVENTS_SENT``.
+
 Flow control
 ------------
 
 Pause frames from the DAQ host are honoured for their full time, renewals
 included, until they expire or a pause of zero quanta cancels them
-(``doc/ethernet.rst``). The stores then absorb the accepts, and accepts that
-do not fit go into the overflow record. The trigger path never stalls. An
-earlier rule that resumed sending after a 200 µs limit was dropped, because a
-host that asked for a longer pause discards what it receives and the events
-were counted as sent.
+(``doc/ethernet.rst``). The stores then absorb the accepts, 42 events of four
+crossings or 420 µs at 100 kHz, and accepts that do not fit go into the
+overflow record. The trigger path never stalls.
 
 Without pauses the derandomizer is a queue with Poisson arrivals at 100 kHz
 and a fixed service time of at most 7.4 µs (922 bytes at 1 Gb/s), a load of
-at most 0.74. The 128 events that the stores hold make an overflow without a
-pause negligible at that load.
+at most 0.74. For such a queue the probability of more than ``n`` events
+waiting falls as about 0.56\ :sup:`n`, which is about 3 × 10\ :sup:`-11` for
+the 42 events that the stores hold.
+
+Memory budget
+-------------
+
+The synthesized figures are from ``synth_ecp5 -nowidelut`` of
+``readout_unit`` alone, as run by ``make readout-ooc``
+(``runs/2026-12-20-readout-out-of-context``).
+
+==============================  =============  ===============
+Store                           EBR planned    EBR synthesized
+==============================  =============  ===============
+latency pipeline, 25 words      100            100
+slice store                     11             11
+record store                    6              6
+descriptor store                1              1
+queues and FIFOs (LUT RAM)      0              0
+total                           118            118
+==============================  =============  ===============
+
+The unit takes about 9,000 LUT4 against the estimate of 4,000. Most of it is
+the SECDED logic of the pipeline: nine encoders and nine decoders, shared over
+the three cycles of a crossing, with their word selection and the error
+injection, about 6,000 LUT4.
 
 Reference model
 ---------------
@@ -215,6 +391,8 @@ records of a case (``python3 -m stripmodel.readout CASE OUTDIR`` with
 ``PYTHONPATH=model``). It sends one record at a time at 1 Gb/s with the
 overhead above and holds the link during the pause intervals that the case
 gives, so the overflow records follow from the same arithmetic as the stores.
+Its store sizes are parameters. A comparison with the unit must set
+``slices`` to 170, and gives the same records whenever no accept is dropped.
 
 Readout registers
 -----------------
@@ -224,17 +402,26 @@ Address  Name                         Access  Reset   Fields
 =======  ===========================  ======  ======  =================================
 0x0300   ``READOUT_CONTROL``          RW      0       0 readout enable, 1
                                                       ``INPUT_READOUT_MODE``
-0x0301   ``READOUT_LATENCY``          RW      100     9:0 crossings
-0x0302   ``READOUT_WINDOW``           RW      0x0104  3:0 ``WINDOW_LENGTH``, 10:8
+0x0301   ``READOUT_LATENCY``          RW      100     9:0 crossings, clamped at 1,000
+0x0302   ``READOUT_WINDOW``           RW      0x0104  3:0 ``WINDOW_LENGTH`` (0 reads
+                                                      as 1, above 8 as 8), 10:8
                                                       ``WINDOW_BEFORE``
 0x0303   ``LANE_MASK``                RW      0       bit ``l`` masks strip lane ``l``
-0x0304   ``READOUT_VETO``             RW      0       8:0 crossings, 0 to 256
+0x0304   ``READOUT_VETO``             RW      0       8:0 crossings, clamped at 256
 0x0305   ``SECDED_CORRECTED``         RO      0       31:0 saturating
 0x0306   ``SECDED_UNCORRECTABLE``     RO      0       31:0 saturating
-0x0307   ``EVENTS_SENT``              RO      0       31:0
-0x0308   ``ACCEPTS_DROPPED``          RO      0       31:0
-0x0309   ``STORE_OCCUPANCY``          RO      0       9:0 slices in use, 25:16 events
+0x0307   ``EVENTS_SENT``              RO      0       31:0, in the Ethernet domain
+0x0308   ``ACCEPTS_DROPPED``          RO      0       31:0 saturating
+0x0309   ``STORE_OCCUPANCY``          RO      0       8:0 slices in use, 25:16 events
+0x030A   ``SECDED_INJECT``            RW      0       6:0 first bit, 14:8 second bit, 15
+                                                      flip the second bit too, 20:16
+                                                      word, 31 armed
 =======  ===========================  ======  ======  =================================
 
-All readout registers are in the pipeline domain except ``EVENTS_SENT``, which
-is in the Ethernet domain.
+All readout registers except ``EVENTS_SENT`` are in the pipeline domain and
+answer one cycle after ``reg_strobe``. Bit numbers above 71 are clamped to 71
+and word numbers above 24 to 24. Writes to read-only registers and any access
+to 0x030B to 0x03FF are answered with ``reg_error``, and so is every access
+during ``rst``. ``STORE_OCCUPANCY`` counts the slices named by stored events,
+including crossings that have not left the pipeline yet, and the events from
+their accept until they are built.
