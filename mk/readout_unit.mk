@@ -7,10 +7,14 @@ READOUT_SEEDS ?= 1 2 3
 .PHONY: readout-lint readout-ooc
 TEST_TARGETS += readout-lint
 
+# Icarus must compile the files too, for the four-state run of the top level.
 # The second half lints a copy with a planted width error, which must be refused
 readout-lint:
 	@mkdir -p $(READOUT_BUILD)/planted
 	verilator --lint-only -Wall --top-module readout_unit $(READOUT_RTL)
+	rm -f $(READOUT_BUILD)/readout_lint.vvp
+	iverilog -g2012 -o $(READOUT_BUILD)/readout_lint.vvp $(READOUT_RTL) 2>&1 | { grep -v "sorry: constant selects" || true; }
+	test -s $(READOUT_BUILD)/readout_lint.vvp
 	yosys -q -l $(READOUT_BUILD)/elaborate.log -p "read_slang $(READOUT_RTL) --top readout_unit; \
 	  hierarchy -check -top readout_unit"
 	@if grep -E "warning:" $(READOUT_BUILD)/elaborate.log; then echo "readout-lint: read_slang warned"; exit 1; fi
@@ -22,7 +26,7 @@ readout-lint:
 	  echo "readout-lint: Verilator passed the planted width error"; exit 1; fi
 	@grep -q "WIDTH" $(READOUT_BUILD)/planted/lint.log || { echo "readout-lint: planted run failed for another reason"; \
 	  cat $(READOUT_BUILD)/planted/lint.log; exit 1; }
-	@echo "readout-lint: Verilator and read_slang accept the readout files and refuse the planted width error"
+	@echo "readout-lint: Verilator, Icarus and read_slang accept the readout files and refuse the planted width error"
 
 # Wrapper that registers every input and output in its own clock domain
 define READOUT_OOC_WRAPPER

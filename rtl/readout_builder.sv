@@ -117,7 +117,8 @@ module readout_builder
   logic [15:0][31:0]               reader_records;
 
   assign reader_records  = {reader_rows[2], reader_rows[1], reader_rows[0][191:64]};
-  assign record_read     = reader_state inside {READER_ROW0, READER_ROW1, READER_ROW2};
+  assign record_read     = reader_state == READER_ROW0 || reader_state == READER_ROW1
+                           || reader_state == READER_ROW2;
   assign record_read_row = slice_base(reader_slice)
                            + (reader_state == READER_ROW1 ? 9'd1 : reader_state == READER_ROW2 ? 9'd2 : 9'd0);
 
@@ -135,7 +136,8 @@ module readout_builder
             reader_slice <= records_slice;
             reader_count <= records_wanted;
             reader_index <= '0;
-            reader_state <= records_wanted == 5'd0 ? READER_PUSH : READER_ROW0;
+            if (records_wanted == 5'd0) reader_state <= READER_PUSH;
+            else                        reader_state <= READER_ROW0;
           end
         READER_ROW0: reader_state <= READER_ROW1;
         READER_ROW1: begin
@@ -225,9 +227,13 @@ module readout_builder
   logic [4:0]  scan_records;
   logic [5:0]  scan_words;
 
+  logic [31:0] scan_lanes;
+
+  assign scan_lanes = scan_meta.lanes;
+
   always_comb begin
     scan_lane_count = '0;
-    for (int l = 0; l < 32; l++) scan_lane_count += 6'(scan_meta.lanes[l]);
+    for (int l = 0; l < 32; l++) scan_lane_count += 6'(scan_lanes[l]);
   end
 
   assign scan_records = scan_meta.total > 6'd16 ? 5'd16 : 5'(scan_meta.total);

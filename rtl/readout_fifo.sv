@@ -55,8 +55,7 @@ module readout_fifo #(
   logic [WIDTH-1:0] entries [16];
   logic [4:0]       write_pointer, read_pointer;
   logic [4:0]       write_gray, read_gray;
-  logic [4:0]       write_gray_seen [2];
-  logic [4:0]       read_gray_seen [2];
+  logic [1:0][4:0]  write_gray_seen, read_gray_seen;
 
   function automatic logic [4:0] to_gray(input logic [4:0] value);
     return value ^ (value >> 1);
@@ -82,8 +81,8 @@ module readout_fifo #(
     end
 
   always_ff @(posedge write_clk or posedge write_rst)
-    if (write_rst) read_gray_seen <= '{default: '0};
-    else           read_gray_seen <= '{read_gray, read_gray_seen[0]};
+    if (write_rst) read_gray_seen <= '0;
+    else           read_gray_seen <= {read_gray_seen[0], read_gray};
 
   // Read side
   logic empty;
@@ -102,7 +101,7 @@ module readout_fifo #(
     end
 
   always_ff @(posedge read_clk or posedge read_rst)
-    if (read_rst) write_gray_seen <= '{default: '0};
-    else          write_gray_seen <= '{write_gray, write_gray_seen[0]};
+    if (read_rst) write_gray_seen <= '0;
+    else          write_gray_seen <= {write_gray_seen[0], write_gray};
 
 endmodule

@@ -37,20 +37,31 @@ package readout_pkg;
     return 7'd0;
   endfunction
 
-  function automatic logic [6:0][63:0] check_masks();
-    logic [6:0][63:0] masks;
+  // Check bit i covers the data bits in CHECK_MASK[64*i +: 64]. The masks and
+  // positions are plain vectors because Icarus takes no packed-array parameters.
+  function automatic logic [447:0] check_masks();
+    logic [447:0] masks;
+    logic [6:0]   position;
     masks = '0;
-    for (int j = 0; j < 64; j++)
-      for (int i = 0; i < 7; i++)
-        masks[i][j] = data_position(j)[i];
+    for (int j = 0; j < 64; j++) begin
+      position = data_position(j);
+      for (int i = 0; i < 7; i++) masks[64 * i + j] = position[i];
+    end
     return masks;
   endfunction
 
-  localparam logic [6:0][63:0] CHECK_MASK = check_masks();
+  function automatic logic [447:0] data_positions();
+    logic [447:0] positions;
+    for (int j = 0; j < 64; j++) positions[7 * j +: 7] = data_position(j);
+    return positions;
+  endfunction
+
+  localparam logic [447:0] CHECK_MASK = check_masks();
+  localparam logic [447:0] POSITION   = data_positions();
 
   function automatic logic [6:0] check_bits(input logic [63:0] data);
     logic [6:0] check;
-    for (int i = 0; i < 7; i++) check[i] = ^(data & CHECK_MASK[i]);
+    for (int i = 0; i < 7; i++) check[i] = ^(data & CHECK_MASK[64 * i +: 64]);
     return check;
   endfunction
 
@@ -74,14 +85,16 @@ package readout_pkg;
     logic        parity;
     logic [7:0]  high;
     logic [15:0] low;
+    logic [63:0] data;
     syndrome = word[70:64] ^ check_bits(word[63:0]);
     parity   = ^word;
     for (int h = 0; h < 8; h++)  high[h] = syndrome[6:4] == 3'(h);
     for (int l = 0; l < 16; l++) low[l]  = parity && syndrome[3:0] == 4'(l);
     for (int j = 0; j < 64; j++) begin
-      position       = data_position(j);
-      result.data[j] = word[j] ^ (high[position[6:4]] && low[position[3:0]]);
+      position = POSITION[7 * j +: 7];
+      data[j]  = word[j] ^ (high[position[6:4]] && low[position[3:0]]);
     end
+    result.data          = data;
     result.corrected     = parity;
     result.uncorrectable = !parity && syndrome != 7'd0;
     return result;

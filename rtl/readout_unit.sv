@@ -306,45 +306,58 @@ module readout_unit
     end
 
   // Events waiting for the rest of their window
-  typedef struct packed {
-    logic [23:0] number;
-    logic [7:0]  first_slice;
-    logic [3:0]  countdown;
-    logic [3:0]  owned;
-  } waiting_t;
-
-  waiting_t [7:0] waiting;
-  logic [3:0]     waiting_count;
-  logic           row_done, commit;
+  logic [7:0][23:0] waiting_number, number_next;
+  logic [7:0][7:0]  waiting_first, first_next;
+  logic [7:0][3:0]  waiting_countdown, countdown_next, waiting_owned, owned_next;
+  logic [3:0]       waiting_count, count_next;
+  logic             row_done, commit;
 
   assign row_done = step[8];
-  assign commit   = row_done && waiting_count != '0 && waiting[0].countdown == 4'd1;
+  assign commit   = row_done && waiting_count != '0 && waiting_countdown[0] == 4'd1;
+
+  // Order within a cycle: the finished step counts down, the head leaves,
+  // the new accept joins, and the newest event takes the kept slice.
+  always_comb begin
+    number_next    = waiting_number;
+    first_next     = waiting_first;
+    countdown_next = waiting_countdown;
+    owned_next     = waiting_owned;
+    count_next     = waiting_count;
+
+    if (row_done)
+      for (int i = 0; i < 8; i++)
+        if (4'(i) < count_next) countdown_next[i] = countdown_next[i] - 4'd1;
+
+    if (commit) begin
+      number_next    = {24'd0, number_next[7:1]};
+      first_next     = {8'd0, first_next[7:1]};
+      countdown_next = {4'd0, countdown_next[7:1]};
+      owned_next     = {4'd0, owned_next[7:1]};
+      count_next     = count_next - 4'd1;
+    end
+
+    if (accept_stored) begin
+      number_next[count_next[2:0]]    = accept_number;
+      first_next[count_next[2:0]]     = slice_pointer;
+      countdown_next[count_next[2:0]] = window_length;
+      owned_next[count_next[2:0]]     = 4'd0;
+      count_next = count_next + 4'd1;
+    end
+
+    if (step[5] && kept && count_next != '0)
+      owned_next[count_next[2:0] - 3'd1] = owned_next[count_next[2:0] - 3'd1] + 4'd1;
+  end
 
   always_ff @(posedge clk)
-    if (rst) begin
-      waiting_count <= '0;
-    end else begin
-      automatic waiting_t [7:0] next = waiting;
-      automatic logic [3:0]     count = waiting_count;
+    if (rst) waiting_count <= '0;
+    else     waiting_count <= count_next;
 
-      if (row_done)
-        for (int i = 0; i < 8; i++)
-          if (4'(i) < count) next[i].countdown = next[i].countdown - 4'd1;
-
-      if (commit) begin
-        for (int i = 0; i < 7; i++) next[i] = next[i + 1];
-        count = count - 4'd1;
-      end
-      if (accept_stored) begin
-        next[count[2:0]] = '{number: accept_number, first_slice: slice_pointer,
-                             countdown: window_length, owned: 4'd0};
-        count = count + 4'd1;
-      end
-      if (step[5] && kept && count != '0) next[count[2:0] - 3'd1].owned = next[count[2:0] - 3'd1].owned + 4'd1;
-
-      waiting       <= next;
-      waiting_count <= count;
-    end
+  always_ff @(posedge clk) begin
+    waiting_number    <= number_next;
+    waiting_first     <= first_next;
+    waiting_countdown <= countdown_next;
+    waiting_owned     <= owned_next;
+  end
 
   // Lane selection and veto, in step[6] when the status word is decoded
   logic [52:0] status;
@@ -391,11 +404,18 @@ module readout_unit
       flagged_uncorrectable <= flagged_uncorrectable || phase_uncorrectable;
     end
 
-  assign meta = '{accept_bunch: row_bunch, error_count: full_error_count,
-                  corrected: flagged_corrected || phase_corrected,
-                  uncorrectable: flagged_uncorrectable || phase_uncorrectable, lanes: lanes,
-                  total: status[52:47], timing_flag: status[46], error_check: status[45],
-                  lane_error: status[44:12], bunch: status[11:0]};
+  always_comb begin
+    meta.accept_bunch  = row_bunch;
+    meta.error_count   = full_error_count;
+    meta.corrected     = flagged_corrected || phase_corrected;
+    meta.uncorrectable = flagged_uncorrectable || phase_uncorrectable;
+    meta.lanes         = lanes;
+    meta.total         = status[52:47];
+    meta.timing_flag   = status[46];
+    meta.error_check   = status[45];
+    meta.lane_error    = status[44:12];
+    meta.bunch         = status[11:0];
+  end
 
   assign row_base   = {row_slice, 1'b0} + 9'(row_slice);
   assign slice_data = {step[8] ? meta : {3'd0, shaped_words[3:2]}, shaped_words[1:0], raw_words};
@@ -445,7 +465,7 @@ module readout_unit
     .record_write_row  (row_base + (step[7] ? 9'd1 : step[8] ? 9'd2 : 9'd0)),
     .record_write_data (late_words),
     .descriptor_write  (commit),
-    .descriptor_data   ({waiting[0].number, 1'b0, waiting[0].first_slice, 3'(waiting[0].owned - 4'd1)}),
+    .descriptor_data   ({waiting_number[0], 1'b0, waiting_first[0], 3'(waiting_owned[0] - 4'd1)}),
     .overflow_pending  (overflow_count != '0),
     .overflow_first,
     .overflow_count,
