@@ -402,12 +402,14 @@ Address  Name                         Access  Reset   Fields
 =======  ===========================  ======  ======  =================================
 0x0300   ``READOUT_CONTROL``          RW      0       0 readout enable, 1
                                                       ``INPUT_READOUT_MODE``
-0x0301   ``READOUT_LATENCY``          RW      100     9:0 crossings, clamped at 1,000
+0x0301   ``READOUT_LATENCY``          RW      100     9:0 crossings, a larger value
+                                                      sets 1,000
 0x0302   ``READOUT_WINDOW``           RW      0x0104  3:0 ``WINDOW_LENGTH`` (0 reads
                                                       as 1, above 8 as 8), 10:8
                                                       ``WINDOW_BEFORE``
 0x0303   ``LANE_MASK``                RW      0       bit ``l`` masks strip lane ``l``
-0x0304   ``READOUT_VETO``             RW      0       8:0 crossings, clamped at 256
+0x0304   ``READOUT_VETO``             RW      0       8:0 crossings, a larger value
+                                                      sets 256
 0x0305   ``SECDED_CORRECTED``         RO      0       31:0 saturating
 0x0306   ``SECDED_UNCORRECTABLE``     RO      0       31:0 saturating
 0x0307   ``EVENTS_SENT``              RO      0       31:0, in the Ethernet domain

@@ -567,13 +567,13 @@ module readout_unit
       if (register_write)
         case (offset)
           8'h00: {input_readout_mode, readout_enable} <= reg_wdata[1:0];
-          8'h01: readout_latency <= reg_wdata[9:0] > 10'(MAX_LATENCY) ? 10'(MAX_LATENCY) : reg_wdata[9:0];
+          8'h01: readout_latency <= reg_wdata > 32'(MAX_LATENCY) ? 10'(MAX_LATENCY) : reg_wdata[9:0];
           8'h02: begin
             window_length <= reg_wdata[3:0] == 4'd0 ? 4'd1 : reg_wdata[3:0] > 4'd8 ? 4'd8 : reg_wdata[3:0];
             window_before <= reg_wdata[10:8];
           end
           8'h03: lane_mask    <= reg_wdata;
-          8'h04: readout_veto <= reg_wdata[8:0] > 9'd256 ? 9'd256 : reg_wdata[8:0];
+          8'h04: readout_veto <= reg_wdata > 32'd256 ? 9'd256 : reg_wdata[8:0];
           8'h0A: begin
             inject_bit        <= reg_wdata[6:0] > 7'd71 ? 7'd71 : reg_wdata[6:0];
             inject_second_bit <= reg_wdata[14:8] > 7'd71 ? 7'd71 : reg_wdata[14:8];
