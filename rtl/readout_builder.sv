@@ -49,12 +49,20 @@ module readout_builder
 
   logic                       slice_read, record_read, descriptor_read;
   logic [8:0]                 slice_read_row, record_read_row;
-  logic [SLICE_ROW_BITS-1:0]  slice_row;
-  logic [RECORD_ROW_BITS-1:0] record_row;
+  logic [SLICE_ROW_BITS-1:0]  slice_row, slice_row_q;
+  logic [RECORD_ROW_BITS-1:0] record_row, record_row_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0]                descriptor;
+  logic [35:0]                descriptor, descriptor_q;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]                 descriptor_write_pointer, descriptor_read_pointer;
+
+  // Every store output is registered once more in the fabric, because the
+  // EBR output takes over 4 ns after the clock.
+  always_ff @(posedge clk) begin
+    slice_row_q  <= slice_row;
+    record_row_q <= record_row;
+    descriptor_q <= descriptor;
+  end
 
   always_ff @(posedge clk) begin
     if (slice_write) slice_store[slice_write_row] <= slice_write_data;
@@ -104,7 +112,7 @@ module readout_builder
 
   // Record reader
   typedef enum logic [2:0] {
-    READER_IDLE, READER_ROW0, READER_ROW1, READER_ROW2, READER_TAKE, READER_PUSH
+    READER_IDLE, READER_ROW0, READER_ROW1, READER_ROW2, READER_TAKE1, READER_TAKE2, READER_PUSH
   } reader_state_t;
 
   reader_state_t                   reader_state;
@@ -140,16 +148,17 @@ module readout_builder
             else                        reader_state <= READER_ROW0;
           end
         READER_ROW0: reader_state <= READER_ROW1;
-        READER_ROW1: begin
-          reader_rows[0] <= record_row;
-          reader_state   <= READER_ROW2;
-        end
+        READER_ROW1: reader_state <= READER_ROW2;
         READER_ROW2: begin
-          reader_rows[1] <= record_row;
-          reader_state   <= READER_TAKE;
+          reader_rows[0] <= record_row_q;
+          reader_state   <= READER_TAKE1;
         end
-        READER_TAKE: begin
-          reader_rows[2] <= record_row;
+        READER_TAKE1: begin
+          reader_rows[1] <= record_row_q;
+          reader_state   <= READER_TAKE2;
+        end
+        READER_TAKE2: begin
+          reader_rows[2] <= record_row_q;
           reader_state   <= READER_PUSH;
         end
         READER_PUSH:
@@ -162,8 +171,9 @@ module readout_builder
     end
 
   // Builder
-  typedef enum logic [3:0] {
-    BUILD_IDLE, BUILD_DESCRIPTOR, BUILD_SCAN_READ, BUILD_SCAN_TAKE, BUILD_HEADER,
+  typedef enum logic [4:0] {
+    BUILD_IDLE, BUILD_DESCRIPTOR_WAIT, BUILD_DESCRIPTOR, BUILD_SCAN_READ, BUILD_SCAN_WAIT,
+    BUILD_SCAN_TAKE, BUILD_SCAN_ADD, BUILD_HEADER,
     BUILD_LOAD, BUILD_BLOCK, BUILD_SHAPED, BUILD_RAW_FILL, BUILD_RAW_DRAIN, BUILD_RECORDS,
     BUILD_OVERFLOW, BUILD_DONE
   } build_state_t;
@@ -175,7 +185,7 @@ module readout_builder
   logic [2:0]       crossing;
   logic [1:0]       word;
   logic [4:0]       shaped_word;
-  logic [1:0]       load_step;
+  logic [2:0]       load_step;
   logic [12:0]      event_words;
   logic [3:0]       event_flags;
   logic [31:0]      first_error_count;
@@ -192,7 +202,7 @@ module readout_builder
   logic [31:0]      overflow_words [4];
   logic             last_crossing;
 
-  assign scan_meta     = slice_row[SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
+  assign scan_meta     = slice_row_q[SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
   assign meta          = rows[2][SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
   assign last_crossing = 4'(crossing) + 4'd1 == window_length;
 
@@ -222,9 +232,9 @@ module readout_builder
       if (remaining_lanes[l]) next_lane = 5'(l);
   end
 
-  // Scan arithmetic
-  logic [5:0]  scan_lane_count;
-  logic [4:0]  scan_records;
+  // Scan arithmetic, the lane count registered before the sum
+  logic [5:0]  scan_lane_count, lane_count;
+  logic [4:0]  scan_records, records;
   logic [5:0]  scan_words;
 
   logic [31:0] scan_lanes;
@@ -237,7 +247,7 @@ module readout_builder
   end
 
   assign scan_records = scan_meta.total > 6'd16 ? 5'd16 : 5'(scan_meta.total);
-  assign scan_words   = 6'd24 + 6'(({3'd0, scan_lane_count, 1'b0} + 9'(scan_lane_count) + 9'd7) >> 3) + 6'(scan_records);
+  assign scan_words   = 6'd24 + 6'(({3'd0, lane_count, 1'b0} + 9'(lane_count) + 9'd7) >> 3) + 6'(records);
 
   // Output word
   logic [31:0] header_word, block_word;
@@ -305,10 +315,10 @@ module readout_builder
   // Store reads
   assign descriptor_read = state == BUILD_IDLE && !overflow_pending
                            && descriptor_read_pointer != descriptor_write_pointer;
-  assign slice_read      = state == BUILD_SCAN_READ || (state == BUILD_LOAD && load_step != 2'd3);
+  assign slice_read      = state == BUILD_SCAN_READ || (state == BUILD_LOAD && load_step <= 3'd2);
   assign slice_read_row  = slice_base(slice) + (state == BUILD_SCAN_READ ? 9'd2 : 9'(load_step));
 
-  assign records_request = state == BUILD_LOAD && load_step == 2'd0;
+  assign records_request = state == BUILD_LOAD && load_step == 3'd0;
   assign records_slice   = slice;
   assign records_wanted  = crossing_records[crossing];
 
@@ -335,8 +345,10 @@ module readout_builder
             word              <= '0;
             state             <= BUILD_OVERFLOW;
           end else if (descriptor_read) begin
-            state <= BUILD_DESCRIPTOR;
+            state <= BUILD_DESCRIPTOR_WAIT;
           end
+
+        BUILD_DESCRIPTOR_WAIT: state <= BUILD_DESCRIPTOR;
 
         BUILD_OVERFLOW:
           if (out_ready) begin
@@ -345,20 +357,22 @@ module readout_builder
           end
 
         BUILD_DESCRIPTOR: begin
-          event_number  <= descriptor[35:12];
-          first_slice   <= descriptor[10:3];
-          own_slices    <= 4'(descriptor[2:0]) + 4'd1;
-          slice         <= descriptor[10:3];
+          event_number  <= descriptor_q[35:12];
+          first_slice   <= descriptor_q[10:3];
+          own_slices    <= 4'(descriptor_q[2:0]) + 4'd1;
+          slice         <= descriptor_q[10:3];
           crossing      <= '0;
           event_words   <= '0;
           event_flags   <= '0;
           state         <= BUILD_SCAN_READ;
         end
 
-        BUILD_SCAN_READ: state <= BUILD_SCAN_TAKE;
+        BUILD_SCAN_READ: state <= BUILD_SCAN_WAIT;
+        BUILD_SCAN_WAIT: state <= BUILD_SCAN_TAKE;
 
         BUILD_SCAN_TAKE: begin
-          event_words <= event_words + 13'(scan_words);
+          lane_count  <= scan_lane_count;
+          records     <= scan_records;
           event_flags <= event_flags | {scan_meta.lanes != '0, scan_meta.corrected,
                                         scan_meta.uncorrectable, scan_meta.timing_flag};
           crossing_records[crossing] <= scan_records;
@@ -366,6 +380,11 @@ module readout_builder
             first_error_count <= scan_meta.error_count;
             accept_bunch      <= scan_meta.accept_bunch;
           end
+          state <= BUILD_SCAN_ADD;
+        end
+
+        BUILD_SCAN_ADD: begin
+          event_words <= event_words + 13'(scan_words);
           if (last_crossing) begin
             crossing <= '0;
             slice    <= first_slice;
@@ -388,9 +407,9 @@ module readout_builder
           end
 
         BUILD_LOAD: begin
-          load_step <= load_step + 2'd1;
-          if (load_step != 2'd0) rows[load_step - 2'd1] <= slice_row;
-          if (load_step == 2'd3) begin
+          load_step <= load_step + 3'd1;
+          if (load_step >= 3'd2) rows[load_step[1:0] - 2'd2] <= slice_row_q;
+          if (load_step == 3'd4) begin
             word  <= '0;
             state <= BUILD_BLOCK;
           end

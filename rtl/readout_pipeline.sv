@@ -5,7 +5,7 @@
 // encoders. Reading works the same way: every memory is read in the
 // read_strobe cycle, and in each of the three cycles after it a third of the
 // words is decoded. read_data holds words PER*k to PER*k+PER-1 in the
-// (k+2)-th cycle after read_strobe.
+// (k+3)-th cycle after read_strobe.
 module readout_pipeline
   import readout_pkg::*;
 #(
@@ -79,8 +79,9 @@ module readout_pipeline
 
   // Memories and read side. Each third is read in its own cycle and the
   // other memories' output registers are held at zero, so the decoders take
-  // an OR of the outputs instead of a multiplexer.
-  logic [WORDS-1:0][71:0] stored;
+  // an OR of the outputs instead of a multiplexer. The EBR output takes over
+  // 4 ns after the clock, so it goes straight into a fabric register.
+  logic [WORDS-1:0][71:0] stored, stored_q;
   logic [2:0]             read_phase;
   logic [1:0]             read_delay;
 
@@ -99,6 +100,8 @@ module readout_pipeline
     always_ff @(posedge clk)
       if (!read_phase[w / PER]) stored[w] <= '0;
       else                      stored[w] <= memory[read_address];
+
+    always_ff @(posedge clk) stored_q[w] <= stored[w];
   end
 
   for (genvar e = 0; e < PER; e++) begin : g_decoder
@@ -106,9 +109,9 @@ module readout_pipeline
     decoded_t    decoded;
 
     always_comb begin
-      word = stored[e];
-      if (PER + e < WORDS)     word = word | stored[(PER + e) % WORDS];
-      if (2 * PER + e < WORDS) word = word | stored[(2 * PER + e) % WORDS];
+      word = stored_q[e];
+      if (PER + e < WORDS)     word = word | stored_q[(PER + e) % WORDS];
+      if (2 * PER + e < WORDS) word = word | stored_q[(2 * PER + e) % WORDS];
     end
 
     assign decoded = secded_decode(word);

@@ -109,7 +109,7 @@ module readout_unit
 
   // Latency pipeline
   logic [9:0]        raw_address, shaped_address, late_address, leave_address;
-  logic [8:0]        step;
+  logic [9:0]        step;
   logic [2:0]        raw_inject_done;
 
   always_ff @(posedge clk)
@@ -125,7 +125,7 @@ module readout_unit
 
   always_ff @(posedge clk)
     if (rst) step <= '0;
-    else     step <= {step[7:0], record_strobe};
+    else     step <= {step[8:0], record_strobe};
 
 
   // Record slots past the total are stored as they come, because only the
@@ -213,7 +213,7 @@ module readout_unit
   // because the next step begins three cycles later
   logic [3:0]  taken_command, step_command;
   logic [11:0] taken_bunch, step_bunch, row_bunch;
-  logic [31:0] taken_error_count, step_error_count;
+  logic [31:0] taken_error_count, step_error_count, row_error_count;
   logic [9:0]  taken_address;
 
   always_ff @(posedge clk) begin
@@ -229,10 +229,13 @@ module readout_unit
       step_error_count <= taken_error_count;
       leave_address    <= taken_address;
     end
-    if (step[6]) row_bunch <= step_bunch;
+    if (step[6]) begin
+      row_bunch       <= step_bunch;
+      row_error_count <= step_error_count;
+    end
   end
 
-  // Accept selection, in step[5]
+  // Accept selection, in step[6]
   localparam int L1A = 3, ECR = 1;
 
   logic [23:0] event_counter, accept_number;
@@ -246,7 +249,7 @@ module readout_unit
   logic [3:0]  event_slices;
 
   assign accept_number     = step_command[ECR] ? 24'd0 : event_counter;
-  assign accept            = step[5] && step_command[L1A];
+  assign accept            = step[6] && step_command[L1A];
   assign accept_fits       = 10'(slices_reserved) + 10'(window_length) <= 10'(SLICES)
                              && 11'(events_held) < 11'(DESCRIPTORS);
   assign accept_stored     = accept && readout_enable && accept_fits;
@@ -262,7 +265,7 @@ module readout_unit
       accept_gap     <= 4'd8;
       slice_pointer  <= '0;
       row_kept       <= 1'b0;
-    end else if (step[5]) begin
+    end else if (step[6]) begin
       if (step_command[L1A])      event_counter <= accept_number + 24'd1;
       else if (step_command[ECR]) event_counter <= '0;
       stored_history <= {stored_history[5:0], accept_stored};
@@ -312,7 +315,7 @@ module readout_unit
   logic [3:0]       waiting_count, count_next;
   logic             row_done, commit;
 
-  assign row_done = step[8];
+  assign row_done = step[9];
   assign commit   = row_done && waiting_count != '0 && waiting_countdown[0] == 4'd1;
 
   // Order within a cycle: the finished step counts down, the head leaves,
@@ -344,7 +347,7 @@ module readout_unit
       count_next = count_next + 4'd1;
     end
 
-    if (step[5] && kept && count_next != '0)
+    if (step[6] && kept && count_next != '0)
       owned_next[count_next[2:0] - 3'd1] = owned_next[count_next[2:0] - 3'd1] + 4'd1;
   end
 
@@ -359,19 +362,19 @@ module readout_unit
     waiting_owned     <= owned_next;
   end
 
-  // Lane selection and veto, in step[6] when the status word is decoded
+  // Lane selection and veto, in step[7] when the status word is decoded
   logic [52:0] status;
   logic [31:0] lanes;
   logic [8:0]  veto_left;
   logic [31:0] full_error_count;
   logic [10:0] count_distance;
 
-  assign count_distance = step_error_count[10:0] - late_words[0][63:53];
+  assign count_distance = row_error_count[10:0] - late_words[0][63:53];
 
   always_ff @(posedge clk)
     if (rst) begin
       veto_left <= '0;
-    end else if (step[6]) begin
+    end else if (step[7]) begin
       if (row_kept && veto_left == '0) begin
         lanes <= ~lane_mask & (input_readout_mode ? 32'hFFFF_FFFF : late_words[0][43:12]);
         if ((~lane_mask & (input_readout_mode ? 32'hFFFF_FFFF : late_words[0][43:12])) != '0)
@@ -380,11 +383,11 @@ module readout_unit
         lanes <= '0;
         if (veto_left != '0) veto_left <= veto_left - 9'd1;
       end
-      full_error_count <= step_error_count - 32'(count_distance);
+      full_error_count <= row_error_count - 32'(count_distance);
       status           <= late_words[0][52:0];
     end
 
-  // Store writes, rows in step[6] to step[8]. The third slice row carries
+  // Store writes, rows in step[7] to step[9]. The third slice row carries
   // the crossing fields in place of the two shaped slots that are unused there.
   slice_meta_t                meta;
   logic [SLICE_ROW_BITS-1:0]  slice_data;
@@ -396,10 +399,10 @@ module readout_unit
   assign phase_uncorrectable = |{raw_uncorrectable, shaped_uncorrectable, late_uncorrectable};
 
   always_ff @(posedge clk)
-    if (step[6]) begin
+    if (step[7]) begin
       flagged_corrected     <= phase_corrected;
       flagged_uncorrectable <= phase_uncorrectable;
-    end else if (step[7]) begin
+    end else if (step[8]) begin
       flagged_corrected     <= flagged_corrected || phase_corrected;
       flagged_uncorrectable <= flagged_uncorrectable || phase_uncorrectable;
     end
@@ -418,7 +421,7 @@ module readout_unit
   end
 
   assign row_base   = {row_slice, 1'b0} + 9'(row_slice);
-  assign slice_data = {step[8] ? meta : {3'd0, shaped_words[3:2]}, shaped_words[1:0], raw_words};
+  assign slice_data = {step[9] ? meta : {3'd0, shaped_words[3:2]}, shaped_words[1:0], raw_words};
 
   // SECDED counts, every crossing that leaves
   logic [3:0] corrected_words, uncorrectable_words;
@@ -444,7 +447,7 @@ module readout_unit
     if (rst) begin
       secded_corrected     <= '0;
       secded_uncorrectable <= '0;
-    end else if (|step[8:6]) begin
+    end else if (|step[9:7]) begin
       if (secded_corrected > 32'hFFFF_FFF0)     secded_corrected     <= '1;
       else                                      secded_corrected     <= secded_corrected + 32'(corrected_words);
       if (secded_uncorrectable > 32'hFFFF_FFF0) secded_uncorrectable <= '1;
@@ -458,11 +461,11 @@ module readout_unit
   readout_builder builder (
     .clk, .rst,
     .window_length,
-    .slice_write       (row_kept && |step[8:6]),
-    .slice_write_row   (row_base + (step[7] ? 9'd1 : step[8] ? 9'd2 : 9'd0)),
+    .slice_write       (row_kept && |step[9:7]),
+    .slice_write_row   (row_base + (step[8] ? 9'd1 : step[9] ? 9'd2 : 9'd0)),
     .slice_write_data  (slice_data),
-    .record_write      (row_kept && |step[8:6]),
-    .record_write_row  (row_base + (step[7] ? 9'd1 : step[8] ? 9'd2 : 9'd0)),
+    .record_write      (row_kept && |step[9:7]),
+    .record_write_row  (row_base + (step[8] ? 9'd1 : step[9] ? 9'd2 : 9'd0)),
     .record_write_data (late_words),
     .descriptor_write  (commit),
     .descriptor_data   ({waiting_number[0], 1'b0, waiting_first[0], 3'(waiting_owned[0] - 4'd1)}),
