@@ -96,11 +96,16 @@ Cycle  Work
 =====  ==============================================================
 0      step fields taken from the status queue, status and records written in cycles 1 to 3
 4-6    pipeline read, one third of every group per cycle
-5      ECR and L1A, event number, keep decision, slice allocation
-6      lane selection and input readout veto, from the decoded status word
-6-8    decoded thirds written as slice rows 0 to 2 and record rows 0 to 2
-8      an event whose last crossing was just written goes to the descriptor store
+6      ECR and L1A, event number, keep decision, slice allocation
+7      lane selection and input readout veto, from the decoded status word
+7-9    decoded thirds written as slice rows 0 to 2 and record rows 0 to 2
+9      an event whose last crossing was just written goes to the descriptor store
 =====  ==============================================================
+
+Every EBR output goes straight into a fabric register, because the EBR output
+is valid only about 4.3 ns after the clock. A third read in cycle ``k`` is
+therefore decoded in cycle ``k + 2`` and written to the stores in cycle
+``k + 3``.
 
 SECDED code
 ~~~~~~~~~~~
@@ -302,7 +307,7 @@ with every lane's raw samples and ``n`` clusters per crossing is 16 + 4 × (96
 header overhead, preamble and gap, that is 698 bytes at ``n = 2`` and 922
 bytes at ``n = 16``, or 558 to 738 Mb/s at 100 kHz. In the default input
 readout mode only errored lanes carry raw samples, so events are smaller. The
-builder needs about 300 pipeline cycles (2.5 µs) for the largest event, well
+builder needs about 350 pipeline cycles (2.9 µs) for the largest event, well
 under the 7.4 µs that the link takes to send it.
 
 Overflow record

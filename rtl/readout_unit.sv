@@ -308,58 +308,44 @@ module readout_unit
       if (accept_dropped && accepts_dropped != '1) accepts_dropped <= accepts_dropped + 32'd1;
     end
 
-  // Events waiting for the rest of their window
-  logic [7:0][23:0] waiting_number, number_next;
-  logic [7:0][7:0]  waiting_first, first_next;
-  logic [7:0][3:0]  waiting_countdown, countdown_next, waiting_owned, owned_next;
-  logic [3:0]       waiting_count, count_next;
+  // Events waiting for the rest of their window, in an eight-entry ring. An
+  // event is committed at the row_done of its last crossing, counted on a
+  // 4-bit count of steps. The newest event takes every kept slice.
+  logic [7:0][23:0] waiting_number;
+  logic [7:0][7:0]  waiting_first;
+  logic [7:0][3:0]  waiting_target, waiting_owned;
+  logic [3:0]       waiting_write, waiting_head;
+  logic [2:0]       newest;
+  logic [3:0]       done_count, done_next;
   logic             row_done, commit;
 
-  assign row_done = step[9];
-  assign commit   = row_done && waiting_count != '0 && waiting_countdown[0] == 4'd1;
-
-  // Order within a cycle: the finished step counts down, the head leaves,
-  // the new accept joins, and the newest event takes the kept slice.
-  always_comb begin
-    number_next    = waiting_number;
-    first_next     = waiting_first;
-    countdown_next = waiting_countdown;
-    owned_next     = waiting_owned;
-    count_next     = waiting_count;
-
-    if (row_done)
-      for (int i = 0; i < 8; i++)
-        if (4'(i) < count_next) countdown_next[i] = countdown_next[i] - 4'd1;
-
-    if (commit) begin
-      number_next    = {24'd0, number_next[7:1]};
-      first_next     = {8'd0, first_next[7:1]};
-      countdown_next = {4'd0, countdown_next[7:1]};
-      owned_next     = {4'd0, owned_next[7:1]};
-      count_next     = count_next - 4'd1;
-    end
-
-    if (accept_stored) begin
-      number_next[count_next[2:0]]    = accept_number;
-      first_next[count_next[2:0]]     = slice_pointer;
-      countdown_next[count_next[2:0]] = window_length;
-      owned_next[count_next[2:0]]     = 4'd0;
-      count_next = count_next + 4'd1;
-    end
-
-    if (step[6] && kept && count_next != '0)
-      owned_next[count_next[2:0] - 3'd1] = owned_next[count_next[2:0] - 3'd1] + 4'd1;
-  end
+  assign row_done  = step[9];
+  assign done_next = done_count + 4'(row_done);
+  assign commit    = row_done && waiting_write != waiting_head
+                     && waiting_target[waiting_head[2:0]] == done_next;
+  assign newest    = accept_stored ? waiting_write[2:0] : waiting_write[2:0] - 3'd1;
 
   always_ff @(posedge clk)
-    if (rst) waiting_count <= '0;
-    else     waiting_count <= count_next;
+    if (rst) begin
+      done_count    <= '0;
+      waiting_write <= '0;
+      waiting_head  <= '0;
+    end else begin
+      done_count <= done_next;
+      if (accept_stored) waiting_write <= waiting_write + 4'd1;
+      if (commit)        waiting_head  <= waiting_head + 4'd1;
+    end
 
   always_ff @(posedge clk) begin
-    waiting_number    <= number_next;
-    waiting_first     <= first_next;
-    waiting_countdown <= countdown_next;
-    waiting_owned     <= owned_next;
+    if (accept_stored) begin
+      waiting_number[waiting_write[2:0]] <= accept_number;
+      waiting_first[waiting_write[2:0]]  <= slice_pointer;
+      waiting_target[waiting_write[2:0]] <= done_next + window_length;
+    end
+    if (accept_stored)
+      waiting_owned[newest] <= 4'(kept);
+    else if (step[6] && kept)
+      waiting_owned[newest] <= waiting_owned[newest] + 4'd1;
   end
 
   // Lane selection and veto, in step[7] when the status word is decoded
@@ -468,7 +454,8 @@ module readout_unit
     .record_write_row  (row_base + (step[8] ? 9'd1 : step[9] ? 9'd2 : 9'd0)),
     .record_write_data (late_words),
     .descriptor_write  (commit),
-    .descriptor_data   ({waiting_number[0], 1'b0, waiting_first[0], 3'(waiting_owned[0] - 4'd1)}),
+    .descriptor_data   ({waiting_number[waiting_head[2:0]], 1'b0, waiting_first[waiting_head[2:0]],
+                         3'(waiting_owned[waiting_head[2:0]] - 4'd1)}),
     .overflow_pending  (overflow_count != '0),
     .overflow_first,
     .overflow_count,
