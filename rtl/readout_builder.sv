@@ -223,14 +223,9 @@ module readout_builder
     assign lane_samples[l] = {raw_bits[12 * l +: 6], raw_bits[12 * l + 6 +: 6]};
   end
 
-  // Lowest remaining lane
-  logic [4:0] next_lane;
-
-  always_comb begin
-    next_lane = '0;
-    for (int l = 31; l >= 0; l--)
-      if (remaining_lanes[l]) next_lane = 5'(l);
-  end
+  // Lanes are stepped through one per cycle up to the last included one,
+  // because a priority encoder over 32 lanes does not fit in the cycle
+  logic [4:0] lane;
 
   // Scan arithmetic, the lane count registered before the sum
   logic [5:0]  scan_lane_count, lane_count;
@@ -429,6 +424,7 @@ module readout_builder
             shaped_word <= shaped_word + 5'd1;
             if (shaped_word == 5'd19) begin
               remaining_lanes <= meta.lanes;
+              lane            <= '0;
               raw_group       <= '0;
               raw_slots       <= '0;
               state           <= BUILD_RAW_FILL;
@@ -437,14 +433,17 @@ module readout_builder
 
         BUILD_RAW_FILL:
           if (remaining_lanes != '0) begin
-            for (int k = 0; k < 8; k++)
-              if (raw_slots[2:0] == 3'(k)) raw_group[95 - 12 * k -: 12] <= lane_samples[next_lane];
-            remaining_lanes[next_lane] <= 1'b0;
-            raw_slots  <= raw_slots + 4'd1;
-            if (raw_slots == 4'd7) begin
-              drain_word  <= '0;
-              drain_words <= 2'd2;
-              state       <= BUILD_RAW_DRAIN;
+            lane <= lane + 5'd1;
+            if (remaining_lanes[lane]) begin
+              for (int k = 0; k < 8; k++)
+                if (raw_slots[2:0] == 3'(k)) raw_group[95 - 12 * k -: 12] <= lane_samples[lane];
+              remaining_lanes[lane] <= 1'b0;
+              raw_slots <= raw_slots + 4'd1;
+              if (raw_slots == 4'd7) begin
+                drain_word  <= '0;
+                drain_words <= 2'd2;
+                state       <= BUILD_RAW_DRAIN;
+              end
             end
           end else if (raw_slots != 4'd0) begin
             drain_word  <= '0;
