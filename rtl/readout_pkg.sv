@@ -56,8 +56,17 @@ package readout_pkg;
     return positions;
   endfunction
 
-  localparam logic [447:0] CHECK_MASK = check_masks();
-  localparam logic [447:0] POSITION   = data_positions();
+  // c[7] covers the data bits whose position has an even number of ones,
+  // because each of those also appears in an odd number of c[6:0]
+  function automatic logic [63:0] overall_mask();
+    logic [63:0] mask;
+    for (int j = 0; j < 64; j++) mask[j] = !(^data_position(j));
+    return mask;
+  endfunction
+
+  localparam logic [447:0] CHECK_MASK   = check_masks();
+  localparam logic [447:0] POSITION     = data_positions();
+  localparam logic [63:0]  OVERALL_MASK = overall_mask();
 
   function automatic logic [6:0] check_bits(input logic [63:0] data);
     logic [6:0] check;
@@ -68,7 +77,7 @@ package readout_pkg;
   function automatic logic [71:0] secded_encode(input logic [63:0] data);
     logic [6:0] check;
     check = check_bits(data);
-    return {^{data, check}, check, data};
+    return {^(data & OVERALL_MASK), check, data};
   endfunction
 
   typedef struct packed {
