@@ -469,32 +469,57 @@ module readout_unit
     .out_ready
   );
 
+  // Two-entry register slice behind the builder, so that its word
+  // multiplexers end at a register and its ready comes from a register
+  logic [1:0][32:0] staged;
+  logic [1:0]       staged_count;
+  logic             staged_valid, staged_take, builder_push;
+  logic [31:0]      staged_data;
+  logic             staged_last;
+
+  assign out_ready     = staged_count != 2'd2;
+  assign builder_push  = out_valid && out_ready;
+  assign staged_valid  = staged_count != 2'd0;
+  assign {staged_last, staged_data} = staged[0];
+
+  always_ff @(posedge clk)
+    if (rst) staged_count <= '0;
+    else     staged_count <= staged_count + 2'(builder_push) - 2'(staged_take);
+
+  always_ff @(posedge clk) begin
+    if (staged_take) staged[0] <= staged[1];
+    if (builder_push) begin
+      if (staged_count - 2'(staged_take) == 2'd0) staged[0] <= {out_last, out_data};
+      else                                        staged[1] <= {out_last, out_data};
+    end
+  end
+
   // Record stream into the Ethernet domain. While the FIFO is in reset the
-  // builder's words are dropped up to the end of the record, so the Ethernet
+  // staged words are dropped up to the end of the record, so the Ethernet
   // side never sees the tail of a record without its head.
   logic write_ready, write_in_reset, dropping, in_record;
 
-  assign out_ready = dropping || write_in_reset || write_ready;
+  assign staged_take = staged_valid && (dropping || write_in_reset || write_ready);
 
   always_ff @(posedge clk)
     if (rst) begin
       dropping  <= 1'b1;
       in_record <= 1'b0;
     end else begin
-      if (out_valid && out_ready) in_record <= !out_last;
+      if (staged_take) in_record <= !staged_last;
       if (write_in_reset)
         dropping <= 1'b1;
-      else if (out_valid && out_ready && out_last)
+      else if (staged_take && staged_last)
         dropping <= 1'b0;
-      else if (!in_record && !(out_valid && out_ready))
+      else if (!in_record && !staged_take)
         dropping <= 1'b0;
     end
 
   readout_fifo #(.WIDTH(33)) stream_fifo (
     .write_clk        (clk),
     .write_domain_rst (rst),
-    .write_enable     (out_valid && !dropping && !write_in_reset),
-    .write_data       ({out_last, out_data}),
+    .write_enable     (staged_valid && !dropping && !write_in_reset),
+    .write_data       ({staged_last, staged_data}),
     .write_ready,
     .write_in_reset,
     .read_clk         (eth_clk),
