@@ -232,8 +232,8 @@ Freeing slices
 A slice is freed after the last event that names it has been built, which is
 when the builder has written the event's last word into the record FIFO. The
 model frees it when that event starts to be sent. With the link running the
-difference is small, because the 16-word FIFO is all that lies between the
-two. During a pause the event that the builder has started keeps its slices
+difference is small, because only the FIFO and its register slice (18 words)
+lie between the two. During a pause the event that the builder has started keeps its slices
 until the pause ends, while the model has either sent it before the pause or
 not started it. Overflow can then begin one accept earlier than in the model.
 In a development run with a pause from crossing 300 the model dropped from
@@ -338,15 +338,16 @@ than the model's by the accepts dropped while the started event was finished.
 Record stream
 -------------
 
-The builder writes 32-bit words with a last-word flag into a 16-entry
-asynchronous FIFO (Gray pointers, LUT RAM) whose read side is the record
-stream of ``doc/interface.rst`` in the Ethernet domain. Both sides of the FIFO
+The builder writes 32-bit words with a last-word flag through a two-word
+register slice into a 16-entry asynchronous FIFO (Gray pointers, LUT RAM),
+whose read side is the record stream of ``doc/interface.rst`` in the Ethernet
+domain. Both sides of the FIFO
 are reset as a pair by the OR of ``rst`` and ``eth_rst``, asserted at once on
 both sides and released through a three-stage synchronizer on each side. A
 side moves only after it has seen the other side out of reset, so
 ``record_valid`` stays low until both are. An Ethernet reset alone leaves the
-stores and the builder running. The words of a record that the builder writes
-while the FIFO is in reset are dropped up to the end of that record, so the
+stores and the builder running. The words of a record that reach the FIFO
+while it is in reset are dropped up to the end of that record, so the
 Ethernet side never sees the tail of a record without its head. That event is
 lost, and it is not counted in ``EVENTS_SENT``.
 
