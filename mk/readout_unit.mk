@@ -4,8 +4,8 @@ READOUT_RTL := rtl/reset_sync.sv rtl/readout_pkg.sv rtl/readout_pipeline.sv rtl/
                rtl/readout_builder.sv rtl/readout_unit.sv
 READOUT_SEEDS ?= 1 2 3
 
-.PHONY: readout-lint readout-ooc
-TEST_TARGETS += readout-lint
+.PHONY: readout-lint readout-ooc readout-ooc-selftest
+TEST_TARGETS += readout-lint readout-ooc-selftest
 
 # Icarus must compile the files too, for the four-state run of the top level.
 # The second half lints a copy with a planted width error, which must be refused
@@ -111,6 +111,12 @@ $(READOUT_BUILD)/readout_unit_ooc.sv: mk/readout_unit.mk
 	@mkdir -p $(@D)
 	$(file >$@,$(READOUT_OOC_WRAPPER))
 
+# $(call readout_eth_check,LOG) fails unless LOG gives the Ethernet clock at 167 MHz or more
+readout_eth_check = eth=$$(grep -E "Max frequency for clock +'eth_clk'" $(1) | tail -1 | sed -E 's/.*: ([0-9.]+) MHz.*/\1/'); \
+  if [ -z "$$eth" ]; then echo "readout-ooc: no eth_clk figure in $(1)"; exit 1; fi; \
+  if awk "BEGIN { exit !($$eth < 167) }"; then echo "readout-ooc: eth_clk $$eth MHz misses 167 MHz"; exit 1; fi; \
+  echo "readout-ooc: eth_clk $$eth MHz meets 167 MHz"
+
 # Both clocks are timed at 160 MHz by ooc.sh, and the Ethernet clock is then
 # held to 167 MHz from its routed figure.
 readout-ooc: $(READOUT_BUILD)/readout_unit_ooc.sv
@@ -120,10 +126,19 @@ readout-ooc: $(READOUT_BUILD)/readout_unit_ooc.sv
 	  echo "== readout_unit seed $$seed"; \
 	  scripts/ooc.sh readout_unit_ooc $$out 160 $$seed $(READOUT_RTL) $< || status=1; \
 	  grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|MULT18X18D|DP16KD)$$" $$out/stat.txt || status=1; \
-	  eth=$$(grep -E "Max frequency for clock +'\$$?glbnet\$$?eth_clk|Max frequency for clock +'eth_clk" $$out/pnr.log \
-	         | tail -1 | sed -E 's/.*: ([0-9.]+) MHz.*/\1/'); \
-	  if [ -z "$$eth" ]; then echo "readout-ooc: no eth_clk figure in $$out/pnr.log"; status=1; \
-	  elif awk "BEGIN { exit !($$eth < 167) }"; then echo "readout-ooc: eth_clk $$eth MHz misses 167 MHz"; status=1; \
-	  else echo "readout-ooc: eth_clk $$eth MHz meets 167 MHz"; fi; \
+	  ( $(call readout_eth_check,$$out/pnr.log) ) || status=1; \
 	done; \
 	exit $$status
+
+# The Ethernet clock check must refuse a slow figure and a missing one
+readout-ooc-selftest:
+	@mkdir -p $(READOUT_BUILD)/selftest
+	@echo "Info: Max frequency for clock 'eth_clk': 150.00 MHz (PASS at 125.00 MHz)" > $(READOUT_BUILD)/selftest/slow.log
+	@echo "Info: Max frequency for clock     'clk': 170.00 MHz (PASS at 160.00 MHz)" > $(READOUT_BUILD)/selftest/missing.log
+	@echo "Info: Max frequency for clock 'eth_clk': 180.00 MHz (PASS at 160.00 MHz)" > $(READOUT_BUILD)/selftest/good.log
+	@if ( $(call readout_eth_check,$(READOUT_BUILD)/selftest/slow.log) ); then \
+	  echo "readout-ooc-selftest: 150 MHz was accepted"; exit 1; fi
+	@if ( $(call readout_eth_check,$(READOUT_BUILD)/selftest/missing.log) ); then \
+	  echo "readout-ooc-selftest: a log without eth_clk was accepted"; exit 1; fi
+	@( $(call readout_eth_check,$(READOUT_BUILD)/selftest/good.log) )
+	@echo "readout-ooc-selftest: the Ethernet clock check refuses 150 MHz and a missing figure"
