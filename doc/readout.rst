@@ -94,7 +94,7 @@ Within a step, the work is spread over the cycles after ``record_strobe``:
 =====  ==============================================================
 Cycle  Work
 =====  ==============================================================
-0      step fields taken from the status queue, status and records written in cycles 1 to 3
+0      step fields taken from the status queue, status and records written in cycles 2 to 4
 4-6    pipeline read, one third of every group per cycle
 6      ECR and L1A, event number, keep decision, slice allocation
 7      lane selection and input readout veto, from the decoded status word
@@ -103,7 +103,8 @@ Cycle  Work
 =====  ==============================================================
 
 Every EBR output goes straight into a fabric register, because the EBR output
-is valid only about 4.3 ns after the clock. A third read in cycle ``k`` is
+is valid only about 4.3 ns after the clock, and every codeword is registered
+between its encoder and its memory. A third read in cycle ``k`` is
 therefore decoded in cycle ``k + 2`` and written to the stores in cycle
 ``k + 3``.
 

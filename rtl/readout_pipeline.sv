@@ -48,34 +48,53 @@ module readout_pipeline
 
   logic [PER-1:0][71:0] codeword;
   logic [PER-1:0]       injected;
+  logic [2:0][PER-1:0]  inject_hit;
+  logic                 fired;
+
+  // The word compare is registered ahead of the write, and fired stops a
+  // second flip before the armed bit has been cleared.
+  always_ff @(posedge clk)
+    if (rst || !inject_armed) fired <= 1'b0;
+    else if (|injected)       fired <= 1'b1;
+
+  for (genvar k = 0; k < 3; k++) begin : g_inject_phase
+    for (genvar e = 0; e < PER; e++) begin : g_inject_slot
+      always_ff @(posedge clk)
+        inject_hit[k][e] <= inject_armed && !fired && !(|injected) && inject_word == 5'(PER * k + e)
+                            && PER * k + e < WORDS;
+    end
+  end
 
   for (genvar e = 0; e < PER; e++) begin : g_encoder
     logic [63:0] data;
-    logic [4:0]  word;
-    logic        used;
 
     always_comb begin
       data = held[e];
-      word = 5'(e);
-      used = write_phase[0];
-      if (write_phase[1]) begin
-        data = held[(PER + e) % WORDS];
-        word = 5'(PER + e);
-        used = PER + e < WORDS;
-      end else if (write_phase[2]) begin
-        data = held[(2 * PER + e) % WORDS];
-        word = 5'(2 * PER + e);
-        used = 2 * PER + e < WORDS;
-      end
+      if (write_phase[1])      data = held[(PER + e) % WORDS];
+      else if (write_phase[2]) data = held[(2 * PER + e) % WORDS];
     end
 
-    assign injected[e] = inject_armed && inject_word == word && used;
+    assign injected[e] = |(write_phase & {inject_hit[2][e], inject_hit[1][e], inject_hit[0][e]});
     assign codeword[e] = secded_encode(data) ^ (injected[e] ? inject_mask : 72'd0);
   end
 
   always_ff @(posedge clk)
     if (rst) inject_done <= 1'b0;
     else     inject_done <= |injected;
+
+  // Codewords are registered before the memories, a cycle after encoding
+  logic [PER-1:0][71:0] codeword_q;
+  logic [9:0]           write_address_q;
+  logic [2:0]           write_phase_q;
+
+  always_ff @(posedge clk) begin
+    codeword_q      <= codeword;
+    write_address_q <= held_address;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) write_phase_q <= '0;
+    else     write_phase_q <= write_phase;
 
   // Memories and read side. Each third is read in its own cycle and the
   // other memories' output registers are held at zero, so the decoders take
@@ -95,7 +114,7 @@ module readout_pipeline
     (* no_rw_check *) logic [71:0] memory [1024];
 
     always_ff @(posedge clk)
-      if (write_phase[w / PER]) memory[held_address] <= codeword[w % PER];
+      if (write_phase_q[w / PER]) memory[write_address_q] <= codeword_q[w % PER];
 
     always_ff @(posedge clk)
       if (!read_phase[w / PER]) stored[w] <= '0;
