@@ -77,12 +77,12 @@ module ethernet_mac (
   assign dest_mac = {dest_mac_high, dest_mac_low};
 
   // Receive
-  logic       byte_valid, byte_last, frame_good;
+  logic       receive_rst, byte_valid, byte_last, frame_good;
   logic [7:0] byte_data;
 
   ethernet_rgmii_rx rgmii_rx (
     .rx_clk, .rx_rst, .rgmii_rxd, .rgmii_rx_ctl,
-    .clk, .rst, .byte_valid, .byte_data, .byte_last, .frame_good
+    .clk, .rst, .receive_rst, .byte_valid, .byte_data, .byte_last, .frame_good
   );
 
   logic        arp_pending, arp_sent, echo_pending, echo_sent;
@@ -95,7 +95,7 @@ module ethernet_mac (
 
   ethernet_receive receive (
     .clk, .rst,
-    .byte_valid, .byte_data, .byte_last, .frame_good,
+    .receive_rst, .byte_valid, .byte_data, .byte_last, .frame_good,
     .own_mac, .own_ip (ip_address),
     .request_valid, .request_length, .request_mac, .request_ip, .request_port,
     .request_address, .request_byte, .request_done, .request_to_mac, .request_to_ip,

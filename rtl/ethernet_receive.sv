@@ -11,6 +11,7 @@ module ethernet_receive (
   input  logic        clk,
   input  logic        rst,
 
+  input  logic        receive_rst,
   input  logic        byte_valid,
   input  logic [7:0]  byte_data,
   input  logic        byte_last,
@@ -66,7 +67,7 @@ module ethernet_receive (
   assign word32 = {recent[23:0], byte_data};
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst || receive_rst) begin
       position   <= '0;
       long_frame <= 1'b0;
     end else if (byte_valid) begin

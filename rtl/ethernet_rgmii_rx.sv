@@ -5,7 +5,8 @@
 // delimiter every byte goes into the CRC and, one byte late, into the FIFO, so
 // the last byte of a frame can carry the flag that ends it and the verdict on
 // its FCS and receive errors. Length and content are judged in the Ethernet
-// domain.
+// domain. A reset of either side empties the FIFO, and receive_rst tells the
+// parser to drop the frame it was in.
 module ethernet_rgmii_rx (
   input  logic       rx_clk,
   input  logic       rx_rst,
@@ -14,6 +15,7 @@ module ethernet_rgmii_rx (
 
   input  logic       clk,
   input  logic       rst,
+  output logic       receive_rst,
   output logic       byte_valid,
   output logic [7:0] byte_data,
   output logic       byte_last,
@@ -107,6 +109,7 @@ module ethernet_rgmii_rx (
     .write_port_rst,
     .read_clk       (clk),
     .read_rst       (rst),
+    .read_port_rst  (receive_rst),
     .read_valid,
     .read_data
   );

@@ -11,6 +11,7 @@ module ethernet_rx_fifo (
 
   input  logic       read_clk,
   input  logic       read_rst,
+  output logic       read_port_rst,
   output logic       read_valid,
   output logic [9:0] read_data
 );
@@ -18,7 +19,7 @@ module ethernet_rx_fifo (
   localparam int DEPTH = 16;
 
   // Port reset, the OR of both domain resets
-  logic port_reset, read_port_rst;
+  logic port_reset;
 
   assign port_reset = write_rst | read_rst;
 

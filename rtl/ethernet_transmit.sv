@@ -264,31 +264,47 @@ module ethernet_transmit (
       endcase
   end
 
-  // Merge stage
-  phase_t     merge_phase;
-  logic [3:0] merge_count;
-  logic [7:0] merge_header;
-  logic       merge_in_header, merge_in_data;
-  logic [1:0] merge_lane;
+  // Position, read, capture and merge stages. The payload sources answer one
+  // cycle after their address, and their bytes are registered once more before
+  // the merge, because the EBR output is slow.
+  phase_t     read_phase, capture_phase, merge_phase;
+  logic [3:0] read_count, capture_count, merge_count;
+  logic [7:0] read_header, capture_header;
+  logic       read_in_header, read_in_data, capture_in_header, capture_in_data;
+  logic [1:0] read_lane, capture_lane;
+  logic [7:0] capture_echo, capture_reply, merged_byte;
+  logic [31:0] capture_word;
 
   always_ff @(posedge clk) begin
-    merge_phase     <= rst ? IDLE : phase;
-    merge_count     <= count;
-    merge_header    <= header_byte;
-    merge_in_header <= position < header_end;
-    merge_in_data   <= position < data_end;
-    merge_lane      <= data_index[1:0];
-  end
+    read_phase     <= rst ? IDLE : phase;
+    read_count     <= count;
+    read_header    <= header_byte;
+    read_in_header <= position < header_end;
+    read_in_data   <= position < data_end;
+    read_lane      <= data_index[1:0];
 
-  logic [7:0] payload_byte, merged_byte;
+    capture_phase     <= rst ? IDLE : read_phase;
+    capture_count     <= read_count;
+    capture_header    <= read_header;
+    capture_in_header <= read_in_header;
+    capture_in_data   <= read_in_data;
+    capture_lane      <= read_lane;
+    capture_echo      <= echo_byte;
+    capture_reply     <= reply_byte;
+    capture_word      <= slot_word;
 
-  always_comb begin
-    case (kind)
-      KIND_ECHO:  payload_byte = echo_byte;
-      KIND_REPLY: payload_byte = reply_byte;
-      default:    payload_byte = slot_word[31 - 8*merge_lane -: 8];
-    endcase
-    merged_byte = merge_in_header ? merge_header : merge_in_data ? payload_byte : 8'h00;
+    merge_phase <= rst ? IDLE : capture_phase;
+    merge_count <= capture_count;
+    if (capture_in_header)
+      merged_byte <= capture_header;
+    else if (!capture_in_data)
+      merged_byte <= 8'h00;
+    else
+      case (kind)
+        KIND_ECHO:  merged_byte <= capture_echo;
+        KIND_REPLY: merged_byte <= capture_reply;
+        default:    merged_byte <= capture_word[31 - 8*capture_lane -: 8];
+      endcase
   end
 
   // Output register and FCS
