@@ -56,9 +56,11 @@ module ethernet_receive (
 
   import ethernet_pkg::*;
 
-  // Byte position in the frame, from the first byte of the destination
+  // Byte position in the frame, from the first byte of the destination. The
+  // fields are found with a one-hot copy of the first 50 positions and with
+  // region flags, because comparators on the position were too slow.
   logic [10:0] position;
-  logic        long_frame;
+  logic [49:0] at;
   logic [23:0] recent;
   logic [15:0] word16;
   logic [31:0] word32;
@@ -68,30 +70,30 @@ module ethernet_receive (
 
   always_ff @(posedge clk)
     if (rst || receive_rst) begin
-      position   <= '0;
-      long_frame <= 1'b0;
+      position <= '0;
+      at       <= 50'd1;
     end else if (byte_valid) begin
       recent <= word32[23:0];
       if (byte_last) begin
-        position   <= '0;
-        long_frame <= 1'b0;
-      end else if (position == 11'd2047) begin
-        long_frame <= 1'b1;
+        position <= '0;
+        at       <= 50'd1;
       end else begin
-        position <= position + 11'd1;
+        if (position != 11'd2047) position <= position + 11'd1;
+        at <= {at[48:0], 1'b0};
       end
     end
 
   // Header fields
   logic        to_us, to_broadcast, to_pause_group;
+  logic [47:0] own_mac_shift, group_shift;
   logic [47:0] source_mac;
-  logic [15:0] ethertype;
-  logic        ip_plain, ip_for_us;
+  logic        type_ipv4, type_arp, type_control;
+  logic        ip_plain, ip_for_us, ip_icmp, ip_udp;
   logic [15:0] ip_total;
-  logic [10:0] ip_end;
-  logic [7:0]  protocol;
+  logic [10:0] ip_last, ip_fcs_last;
   logic [31:0] source_ip;
-  logic [15:0] source_port, destination_port, udp_length;
+  logic [15:0] source_port, udp_length;
+  logic        to_register_port, udp_length_good;
   logic        udp_checksum_used;
   logic        echo_request;
   logic [15:0] received_checksum;
@@ -101,70 +103,107 @@ module ethernet_receive (
   logic        pause_opcode;
   logic [15:0] quanta;
 
-  logic [7:0] own_mac_byte, group_byte;
-
-  always_comb begin
-    own_mac_byte = 8'h00;
-    group_byte   = 8'h00;
-    for (int i = 0; i < 6; i++)
-      if (position == 11'(i)) begin
-        own_mac_byte = own_mac[47 - 8*i -: 8];
-        group_byte   = PAUSE_GROUP[47 - 8*i -: 8];
-      end
-  end
-
   always_ff @(posedge clk)
     if (byte_valid) begin
-      if (position == 0) begin
-        to_us          <= byte_data == own_mac_byte;
+      if (at[0]) begin
+        to_us          <= byte_data == own_mac[47:40];
         to_broadcast   <= byte_data == 8'hFF;
-        to_pause_group <= byte_data == group_byte;
-      end else if (position < 6) begin
-        if (byte_data != own_mac_byte) to_us <= 1'b0;
-        if (byte_data != 8'hFF)        to_broadcast <= 1'b0;
-        if (byte_data != group_byte)   to_pause_group <= 1'b0;
+        to_pause_group <= byte_data == PAUSE_GROUP[47:40];
+        own_mac_shift  <= {own_mac[39:0], 8'h00};
+        group_shift    <= {PAUSE_GROUP[39:0], 8'h00};
+      end else if (|at[5:1]) begin
+        if (byte_data != own_mac_shift[47:40]) to_us <= 1'b0;
+        if (byte_data != 8'hFF)                to_broadcast <= 1'b0;
+        if (byte_data != group_shift[47:40])   to_pause_group <= 1'b0;
+        own_mac_shift <= {own_mac_shift[39:0], 8'h00};
+        group_shift   <= {group_shift[39:0], 8'h00};
       end
 
-      case (position)
-        11'd7:  source_mac[47:32] <= word16;
-        11'd11: source_mac[31:0]  <= word32;
-        11'd13: ethertype         <= word16;
-        11'd14: ip_plain          <= byte_data == 8'h45;
-        11'd15: pause_opcode      <= word16 == 16'h0001;
-        11'd17: begin
-          ip_total        <= word16;
-          quanta          <= word16;
-          arp_header_good <= word32 == 32'h0001_0800;
-        end
-        11'd18: ip_end <= ip_total[10:0] + 11'd14;
-        11'd21: begin
-          if (word16[13:0] != 0 || ip_total > 16'd1500 || ip_total < 16'd28) ip_plain <= 1'b0;
-          arp_request <= word32 == 32'h0604_0001;
-        end
-        11'd23: begin
-          protocol                <= byte_data;
-          arp_sender_mac[47:32]   <= word16;
-        end
-        11'd27: arp_sender_mac[31:0] <= word32;
-        11'd29: source_ip            <= word32;
-        11'd31: arp_sender_ip        <= word32;
-        11'd33: ip_for_us            <= word32 == own_ip;
-        11'd34: echo_request         <= byte_data == 8'h08;
-        11'd35: begin
-          source_port <= word16;
-          if (byte_data != 8'h00) echo_request <= 1'b0;
-        end
-        11'd37: begin
-          destination_port  <= word16;
-          received_checksum <= word16;
-        end
-        11'd39: udp_length        <= word16;
-        11'd41: begin
-          udp_checksum_used <= word16 != 0;
-          arp_for_us        <= word32 == own_ip;
-        end
-        default: ;
-      endcase
+      if (at[7])  source_mac[47:32] <= word16;
+      if (at[11]) source_mac[31:0]  <= word32;
+      if (at[13]) begin
+        type_ipv4    <= word16 == TYPE_IPV4;
+        type_arp     <= word16 == TYPE_ARP;
+        type_control <= word16 == TYPE_MAC_CONTROL;
+      end
+      if (at[14]) ip_plain     <= byte_data == 8'h45;
+      if (at[15]) pause_opcode <= word16 == 16'h0001;
+      if (at[17]) begin
+        ip_total        <= word16;
+        quanta          <= word16;
+        arp_header_good <= word32 == 32'h0001_0800;
+      end
+      if (at[18]) begin
+        ip_last     <= ip_total[10:0] + 11'd13;
+        ip_fcs_last <= ip_total[10:0] + 11'd16;
+        if (ip_total > 16'd1500 || ip_total < 16'd28) ip_plain <= 1'b0;
+      end
+      if (at[21]) begin
+        if (word16[13:0] != 0) ip_plain <= 1'b0;
+        arp_request <= word32 == 32'h0604_0001;
+      end
+      if (at[23]) begin
+        ip_icmp               <= byte_data == 8'd1;
+        ip_udp                <= byte_data == 8'd17;
+        arp_sender_mac[47:32] <= word16;
+      end
+      if (at[27]) arp_sender_mac[31:0] <= word32;
+      if (at[29]) source_ip            <= word32;
+      if (at[31]) arp_sender_ip        <= word32;
+      if (at[33]) ip_for_us            <= word32 == own_ip;
+      if (at[34]) echo_request         <= byte_data == 8'h08;
+      if (at[35]) begin
+        source_port <= word16;
+        if (byte_data != 8'h00) echo_request <= 1'b0;
+      end
+      if (at[37]) begin
+        to_register_port  <= word16 == REGISTER_PORT;
+        received_checksum <= word16;
+      end
+      if (at[39]) udp_length <= word16;
+      if (at[40]) udp_length_good <= udp_length >= 16'd8 && udp_length == ip_total - 16'd20;
+      if (at[41]) begin
+        udp_checksum_used <= word16 != 0;
+        arp_for_us        <= word32 == own_ip;
+      end
+    end
+
+  // Regions and lengths, each flag describing the byte now at the input
+  logic in_ip_header, in_addresses, in_payload, in_request;
+  logic ip_complete, minimum_reached, oversize;
+
+  always_ff @(posedge clk)
+    if (rst || receive_rst) begin
+      in_ip_header    <= 1'b0;
+      in_addresses    <= 1'b0;
+      in_payload      <= 1'b0;
+      in_request      <= 1'b0;
+      ip_complete     <= 1'b0;
+      minimum_reached <= 1'b0;
+      oversize        <= 1'b0;
+    end else if (byte_valid) begin
+      if (at[13]) in_ip_header <= 1'b1;
+      if (at[33]) in_ip_header <= 1'b0;
+      if (at[25]) in_addresses <= 1'b1;
+      if (at[33]) in_addresses <= 1'b0;
+      if (at[33]) in_payload   <= 1'b1;
+      if (at[41]) in_request   <= in_payload;
+      if (in_payload && position == ip_last) begin
+        in_payload <= 1'b0;
+        in_request <= 1'b0;
+      end
+      if (position == ip_fcs_last && !at[0]) ip_complete <= 1'b1;
+      if (position == 11'd62)   minimum_reached <= 1'b1;
+      if (position == 11'd1517) oversize        <= 1'b1;
+      if (byte_last) begin
+        in_ip_header    <= 1'b0;
+        in_addresses    <= 1'b0;
+        in_payload      <= 1'b0;
+        in_request      <= 1'b0;
+        ip_complete     <= 1'b0;
+        minimum_reached <= 1'b0;
+        oversize        <= 1'b0;
+      end
     end
 
   // Checksums, summed as 16-bit words of the IP header, the addresses and the IP payload
@@ -177,14 +216,14 @@ module ethernet_receive (
 
   always_ff @(posedge clk)
     if (byte_valid) begin
-      if (position == 0) begin
+      if (at[0]) begin
         header_sum  <= '0;
         address_sum <= '0;
         payload_sum <= '0;
       end else begin
-        if (position >= 14 && position < 34) header_sum  <= 17'(header_sum[15:0] + header_sum[16] + addend);
-        if (position >= 26 && position < 34) address_sum <= address_sum + 19'(addend);
-        if (position >= 34 && position < ip_end) payload_sum <= payload_sum + 26'(addend);
+        if (in_ip_header) header_sum  <= 17'(header_sum[15:0] + header_sum[16] + addend);
+        if (in_addresses) address_sum <= address_sum + 19'(addend);
+        if (in_payload)   payload_sum <= payload_sum + 26'(addend);
       end
     end
 
@@ -195,26 +234,31 @@ module ethernet_receive (
     if (rst) begin
       request_free <= 1'b0;
       echo_free    <= 1'b0;
-    end else if (byte_valid && position == 0) begin
+    end else if (byte_valid && at[0]) begin
       request_free <= !request_valid;
       echo_free    <= !echo_pending;
     end
 
-  logic [7:0] request_buffer [2048];
-  logic [7:0] echo_buffer [2048];
-  logic [10:0] payload_index, echo_index;
+  logic [7:0]  request_buffer [2048];
+  logic [7:0]  echo_buffer [2048];
+  logic [10:0] request_index, echo_index;
 
-  assign payload_index = position - 11'd42;
-  assign echo_index    = position - 11'd34;
+  always_ff @(posedge clk)
+    if (byte_valid) begin
+      if (at[33]) echo_index <= '0;
+      else        echo_index <= echo_index + 11'd1;
+      if (at[41]) request_index <= '0;
+      else        request_index <= request_index + 11'd1;
+    end
 
   always_ff @(posedge clk) begin
-    if (byte_valid && request_free && position >= 42 && position < ip_end)
-      request_buffer[payload_index] <= byte_data;
+    if (byte_valid && request_free && in_request)
+      request_buffer[request_index] <= byte_data;
     request_byte <= request_buffer[request_address];
   end
 
   always_ff @(posedge clk) begin
-    if (byte_valid && echo_free && position >= 34 && position < ip_end)
+    if (byte_valid && echo_free && in_payload)
       echo_buffer[echo_index] <= byte_data;
     echo_byte <= echo_buffer[echo_address];
   end
@@ -222,43 +266,40 @@ module ethernet_receive (
   // Verdict at the last byte, before the sums are folded
   typedef enum logic [2:0] {KIND_NONE, KIND_ARP, KIND_ECHO, KIND_REQUEST, KIND_PAUSE} kind_t;
 
-  kind_t       kind, finish_kind;
-  logic        length_good, is_ipv4;
-  logic [10:0] frame_bytes;
+  kind_t kind, finish_kind;
+  logic  length_good, is_ipv4;
 
-  assign frame_bytes = position + 11'd1;
-  assign is_ipv4     = ethertype == TYPE_IPV4 && to_us && ip_plain && ip_for_us
-                    && 12'(frame_bytes) >= 12'(ip_end) + 12'd4;
-  assign length_good = frame_good && !long_frame && frame_bytes >= 11'd64 && frame_bytes <= 11'd1518;
+  assign is_ipv4     = type_ipv4 && to_us && ip_plain && ip_for_us && ip_complete;
+  assign length_good = frame_good && minimum_reached && !oversize;
 
   always_comb begin
     kind = KIND_NONE;
-    if (ethertype == TYPE_ARP && (to_us || to_broadcast) && arp_header_good && arp_request && arp_for_us)
+    if (type_arp && (to_us || to_broadcast) && arp_header_good && arp_request && arp_for_us)
       kind = KIND_ARP;
-    else if (ethertype == TYPE_MAC_CONTROL && (to_us || to_pause_group) && pause_opcode)
+    else if (type_control && (to_us || to_pause_group) && pause_opcode)
       kind = KIND_PAUSE;
-    else if (is_ipv4 && protocol == 8'd1 && echo_request)
+    else if (is_ipv4 && ip_icmp && echo_request)
       kind = KIND_ECHO;
-    else if (is_ipv4 && protocol == 8'd17 && destination_port == REGISTER_PORT
-             && udp_length >= 16'd8 && udp_length == ip_total - 16'd20)
+    else if (is_ipv4 && ip_udp && to_register_port && udp_length_good)
       kind = KIND_REQUEST;
     if (!length_good) kind = KIND_NONE;
   end
 
   // Folding the sums
-  logic [1:0]  finish_step;
+  logic [2:0]  finish_step;
   logic [26:0] udp_raw;
   logic [25:0] icmp_raw;
   logic [16:0] header_raw;
   logic [16:0] udp_fold, icmp_fold;
-  logic [15:0] udp_total, icmp_total, header_total;
+  logic [15:0] header_total;
+  logic        header_good, udp_good, icmp_good;
   logic        request_slot, echo_slot;
 
   always_ff @(posedge clk)
     if (rst) begin
       finish_step <= '0;
     end else begin
-      finish_step <= {finish_step[0], byte_valid && byte_last};
+      finish_step <= {finish_step[1:0], byte_valid && byte_last};
       if (byte_valid && byte_last) begin
         finish_kind  <= kind;
         request_slot <= request_free;
@@ -273,23 +314,21 @@ module ethernet_receive (
     udp_fold     <= 17'(udp_raw[15:0]) + 17'(udp_raw[26:16]);
     icmp_fold    <= 17'(icmp_raw[15:0]) + 17'(icmp_raw[25:16]);
     header_total <= header_raw[15:0] + 16'(header_raw[16]);
+    header_good  <= header_total == 16'hFFFF;
+    udp_good     <= 16'(udp_fold[15:0] + 16'(udp_fold[16])) == 16'hFFFF;
+    icmp_good    <= 16'(icmp_fold[15:0] + 16'(icmp_fold[16])) == 16'hFFFF;
   end
 
-  assign udp_total  = udp_fold[15:0] + 16'(udp_fold[16]);
-  assign icmp_total = icmp_fold[15:0] + 16'(icmp_fold[16]);
-
   // Actions
-  logic header_good, accepted;
-
-  assign header_good = header_total == 16'hFFFF;
+  logic accepted;
 
   always_comb begin
     accepted = 1'b0;
     case (finish_kind)
       KIND_ARP:     accepted = !arp_pending;
       KIND_PAUSE:   accepted = 1'b1;
-      KIND_ECHO:    accepted = header_good && icmp_total == 16'hFFFF && echo_slot;
-      KIND_REQUEST: accepted = header_good && (!udp_checksum_used || udp_total == 16'hFFFF) && request_slot;
+      KIND_ECHO:    accepted = header_good && icmp_good && echo_slot;
+      KIND_REQUEST: accepted = header_good && (!udp_checksum_used || udp_good) && request_slot;
       default:      accepted = 1'b0;
     endcase
   end
@@ -297,9 +336,14 @@ module ethernet_receive (
   // RFC 1624 update of the checksum for type 8 becoming type 0
   logic [15:0] inverted_checksum;
   logic [16:0] echo_sum;
+  logic [15:0] echo_reply_checksum;
 
   assign inverted_checksum = ~received_checksum;
-  assign echo_sum          = {1'b0, inverted_checksum} + 17'h0F7FF;
+
+  always_ff @(posedge clk) begin
+    echo_sum            <= {1'b0, inverted_checksum} + 17'h0F7FF;
+    echo_reply_checksum <= ~(echo_sum[15:0] + 16'(echo_sum[16]));
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -316,7 +360,7 @@ module ethernet_receive (
       if (arp_sent)     arp_pending   <= 1'b0;
       if (echo_sent)    echo_pending  <= 1'b0;
 
-      if (finish_step[1]) begin
+      if (finish_step[2]) begin
         frame_dropped <= !accepted;
         if (accepted)
           case (finish_kind)
@@ -334,7 +378,7 @@ module ethernet_receive (
               echo_mac      <= source_mac;
               echo_ip       <= source_ip;
               echo_length   <= ip_total[10:0] - 11'd20;
-              echo_checksum <= ~(echo_sum[15:0] + 16'(echo_sum[16]));
+              echo_checksum <= echo_reply_checksum;
             end
             KIND_REQUEST: begin
               request_valid  <= 1'b1;
