@@ -77,7 +77,12 @@ module ethernet_mac (
   assign dest_mac = {dest_mac_high, dest_mac_low};
 
   // Receive
-  logic       receive_rst, byte_valid, byte_last, frame_good;
+  // The receive port reset comes from a reset synchronizer and is used
+  // synchronously by the parser.
+  /* verilator lint_off SYNCASYNCNET */
+  logic       receive_rst;
+  /* verilator lint_on SYNCASYNCNET */
+  logic       byte_valid, byte_last, frame_good;
   logic [7:0] byte_data;
 
   ethernet_rgmii_rx rgmii_rx (

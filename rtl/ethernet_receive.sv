@@ -57,10 +57,10 @@ module ethernet_receive (
   import ethernet_pkg::*;
 
   // Byte position in the frame, from the first byte of the destination. The
-  // fields are found with a one-hot copy of the first 50 positions and with
+  // fields are found with a one-hot copy of the first 42 positions and with
   // region flags, because comparators on the position were too slow.
   logic [10:0] position;
-  logic [49:0] at;
+  logic [41:0] at;
   logic [23:0] recent;
   logic [15:0] word16;
   logic [31:0] word32;
@@ -71,15 +71,15 @@ module ethernet_receive (
   always_ff @(posedge clk)
     if (rst || receive_rst) begin
       position <= '0;
-      at       <= 50'd1;
+      at       <= 42'd1;
     end else if (byte_valid) begin
       recent <= word32[23:0];
       if (byte_last) begin
         position <= '0;
-        at       <= 50'd1;
+        at       <= 42'd1;
       end else begin
         if (position != 11'd2047) position <= position + 11'd1;
-        at <= {at[48:0], 1'b0};
+        at <= {at[40:0], 1'b0};
       end
     end
 

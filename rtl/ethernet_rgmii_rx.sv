@@ -50,10 +50,13 @@ module ethernet_rgmii_rx (
   logic [31:0] crc;
   logic [7:0]  held;
   logic        have_byte, frame_error;
-  logic        write, full, write_port_rst;
+  logic        write, full;
+  /* verilator lint_off SYNCASYNCNET */
+  logic        write_port_rst;
+  /* verilator lint_on SYNCASYNCNET */
   logic [9:0]  write_data;
 
-  always_ff @(posedge rx_clk or posedge write_port_rst)
+  always_ff @(posedge rx_clk)
     if (write_port_rst) begin
       state       <= IDLE;
       have_byte   <= 1'b0;
