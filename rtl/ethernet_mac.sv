@@ -154,6 +154,11 @@ module ethernet_mac (
     .slot_ready, .slot_words, .slot_event, .slot_address, .slot_word, .slot_sent
   );
 
+  // Register access in progress
+  logic        access, access_write, access_events, access_mapped, access_read_only;
+  logic [3:0]  access_index;
+  logic [31:0] access_data;
+
   // MDIO
   logic        mdio_start, mdio_busy;
   /* verilator lint_off PROCASSINIT */
@@ -163,8 +168,8 @@ module ethernet_mac (
 
   ethernet_mdio mdio (
     .clk, .rst,
-    .start (mdio_start), .write (reg_wdata[26]), .phy_address (reg_wdata[25:21]),
-    .register_address (reg_wdata[20:16]), .write_data (reg_wdata[15:0]),
+    .start (mdio_start), .write (access_data[26]), .phy_address (access_data[25:21]),
+    .register_address (access_data[20:16]), .write_data (access_data[15:0]),
     .busy (mdio_busy), .read_data (mdio_read_data),
     .phy_mdc, .mdio_out, .mdio_oe, .mdio_in
   );
@@ -191,51 +196,57 @@ module ethernet_mac (
       end
     end
 
-  // Registers 0x0307 and 0x0400 to 0x04FF, except the protocol engine's 0x040A and 0x040B
-  logic owned, mapped, read_only;
+  // Registers 0x0307 and 0x0400 to 0x04FF, except the protocol engine's 0x040A
+  // and 0x040B. The access is decoded in the cycle after the strobe and
+  // answered in the next.
+  always_ff @(posedge clk) begin
+    access           <= reg_strobe && (reg_addr == 16'h0307
+                        || (reg_addr[15:8] == 8'h04 && reg_addr != 16'h040A && reg_addr != 16'h040B));
+    access_write     <= reg_write;
+    access_events    <= reg_addr == 16'h0307;
+    access_index     <= reg_addr[3:0];
+    access_mapped    <= reg_addr == 16'h0307 || reg_addr <= 16'h0409 || reg_addr == 16'h040C || reg_addr == 16'h040D;
+    access_read_only <= reg_addr == 16'h0307 || (reg_addr >= 16'h0407 && reg_addr <= 16'h0409) || reg_addr == 16'h040D;
+    access_data      <= reg_wdata;
+  end
 
-  assign owned     = reg_addr == 16'h0307
-                  || (reg_addr[15:8] == 8'h04 && reg_addr != 16'h040A && reg_addr != 16'h040B);
-  assign mapped    = reg_addr == 16'h0307 || reg_addr <= 16'h0409
-                  || reg_addr == 16'h040C || reg_addr == 16'h040D;
-  assign read_only = reg_addr == 16'h0307 || (reg_addr >= 16'h0407 && reg_addr <= 16'h0409)
-                  || reg_addr == 16'h040D;
-
-  assign mdio_start = reg_strobe && reg_write && reg_addr == 16'h040C && !rst && !mdio_busy;
+  assign mdio_start = access && access_write && access_mapped && !access_events && access_index == 4'hC
+                   && !rst && !mdio_busy;
 
   always_ff @(posedge clk) begin
-    reg_ack   <= reg_strobe && owned;
-    reg_error <= reg_strobe && owned && (rst || !mapped || (reg_write && read_only));
+    reg_ack   <= access;
+    reg_error <= access && (rst || !access_mapped || (access_write && access_read_only));
     reg_rdata <= '0;
 
-    if (reg_strobe && owned && !rst && mapped) begin
-      if (reg_write)
-        case (reg_addr)
-          16'h0400: mac_high      <= reg_wdata[15:0];
-          16'h0401: mac_low       <= reg_wdata;
-          16'h0402: ip_address    <= reg_wdata;
-          16'h0403: dest_ip       <= reg_wdata;
-          16'h0404: dest_mac_high <= reg_wdata[15:0];
-          16'h0405: dest_mac_low  <= reg_wdata;
-          16'h0406: dest_port     <= reg_wdata[15:0];
-          16'h040C: if (!mdio_busy) mdio_command <= reg_wdata[26:0];
+    if (access && access_mapped && !rst) begin
+      if (access_write && !access_events)
+        case (access_index)
+          4'h0: mac_high      <= access_data[15:0];
+          4'h1: mac_low       <= access_data;
+          4'h2: ip_address    <= access_data;
+          4'h3: dest_ip       <= access_data;
+          4'h4: dest_mac_high <= access_data[15:0];
+          4'h5: dest_mac_low  <= access_data;
+          4'h6: dest_port     <= access_data[15:0];
+          4'hC: if (!mdio_busy) mdio_command <= access_data[26:0];
           default: ;
         endcase
-      else
-        case (reg_addr)
-          16'h0307: reg_rdata <= events_sent;
-          16'h0400: reg_rdata <= {16'h0000, mac_high};
-          16'h0401: reg_rdata <= mac_low;
-          16'h0402: reg_rdata <= ip_address;
-          16'h0403: reg_rdata <= dest_ip;
-          16'h0404: reg_rdata <= {16'h0000, dest_mac_high};
-          16'h0405: reg_rdata <= dest_mac_low;
-          16'h0406: reg_rdata <= {16'h0000, dest_port};
-          16'h0407: reg_rdata <= {pause_frames, 15'd0, paused};
-          16'h0408: reg_rdata <= pause_time;
-          16'h0409: reg_rdata <= frames_dropped;
-          16'h040C: reg_rdata <= {5'd0, mdio_command};
-          16'h040D: reg_rdata <= {mdio_busy, 15'd0, mdio_read_data};
+      else if (access_events)
+        reg_rdata <= events_sent;
+      else if (!access_write)
+        case (access_index)
+          4'h0: reg_rdata <= {16'h0000, mac_high};
+          4'h1: reg_rdata <= mac_low;
+          4'h2: reg_rdata <= ip_address;
+          4'h3: reg_rdata <= dest_ip;
+          4'h4: reg_rdata <= {16'h0000, dest_mac_high};
+          4'h5: reg_rdata <= dest_mac_low;
+          4'h6: reg_rdata <= {16'h0000, dest_port};
+          4'h7: reg_rdata <= {pause_frames, 15'd0, paused};
+          4'h8: reg_rdata <= pause_time;
+          4'h9: reg_rdata <= frames_dropped;
+          4'hC: reg_rdata <= {5'd0, mdio_command};
+          4'hD: reg_rdata <= {mdio_busy, 15'd0, mdio_read_data};
           default: ;
         endcase
     end
