@@ -35,9 +35,9 @@ ethernet-lint-planted:
 	  cat $(ETHERNET_BUILD)/planted/lint.log; exit 1; }
 	@echo "ethernet-lint-planted: planted unused signal reported"
 
-# The shell registers every port of the unit. nextpnr places IDDRX1F and
-# ODDRX1F only next to a pin, which an out-of-context run has none of, so the
-# shell brings fabric stand-ins for them. The pin timing is in doc/ethernet.rst.
+# The shell registers every port of the unit. nextpnr places DELAYF, IDDRX1F
+# and ODDRX1F only next to a pin, which an out-of-context run has none of, so
+# the shell brings fabric stand-ins for them. The pin timing is in doc/ethernet.rst.
 define ETHERNET_OOC_SHELL
 module ethernet_mac_ooc (
   input  logic         rx_clk,
@@ -100,6 +100,12 @@ module IDDRX1F (input logic D, SCLK, RST, output logic Q0, Q1);
   end
 endmodule
 
+module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0) (
+  input logic A, LOADN, MOVE, DIRECTION, output logic Z, CFLAG);
+  assign Z     = A;
+  assign CFLAG = 1'b0;
+endmodule
+
 module ODDRX1F (input logic SCLK, RST, D0, D1, output logic Q);
   logic first, second;
   always_ff @(posedge SCLK) begin
@@ -112,9 +118,13 @@ endef
 
 # Both the Ethernet clock and the receive clock must reach ETHERNET_FREQ on
 # every seed, and the memories must map to four DP16KD.
-ethernet-ooc:
-	@mkdir -p $(ETHERNET_BUILD)/ooc
-	$(file >$(ETHERNET_BUILD)/ooc/ethernet_mac_ooc.sv,$(ETHERNET_OOC_SHELL))
+$(ETHERNET_BUILD)/ooc:
+	mkdir -p $@
+
+$(ETHERNET_BUILD)/ooc/ethernet_mac_ooc.sv: mk/ethernet.mk | $(ETHERNET_BUILD)/ooc
+	$(file >$@,$(ETHERNET_OOC_SHELL))
+
+ethernet-ooc: $(ETHERNET_BUILD)/ooc/ethernet_mac_ooc.sv
 	yosys -q -l $(ETHERNET_BUILD)/ooc/synth.log -p "read_slang $(ETHERNET_RTL) $(ETHERNET_BUILD)/ooc/ethernet_mac_ooc.sv \
 	  --top ethernet_mac_ooc; synth_ecp5 -top ethernet_mac_ooc -nowidelut -json $(ETHERNET_BUILD)/ooc/netlist.json; \
 	  tee -q -o $(ETHERNET_BUILD)/ooc/stat.txt stat"

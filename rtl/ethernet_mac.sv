@@ -69,6 +69,7 @@ module ethernet_mac (
   logic [15:0] dest_mac_high = 16'hFFFF;
   logic [31:0] dest_mac_low  = 32'hFFFF_FFFF;
   logic [15:0] dest_port     = 16'd5122;
+  logic [6:0]  rx_delay      = 7'd0;
   /* verilator lint_on PROCASSINIT */
 
   logic [47:0] own_mac, dest_mac;
@@ -85,8 +86,33 @@ module ethernet_mac (
   logic       byte_valid, byte_last, frame_good;
   logic [7:0] byte_data;
 
+  // Receive input delay, stepped one tap at a time towards RX_DELAY. A reset
+  // loads tap 0, because the delay cells keep their setting through it.
+  logic [6:0] delay_tap;
+  logic [2:0] delay_cycle;
+  logic       delay_load_n, delay_move, delay_direction;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      delay_tap    <= '0;
+      delay_cycle  <= '0;
+      delay_load_n <= 1'b0;
+      delay_move   <= 1'b0;
+    end else begin
+      delay_load_n <= 1'b1;
+      delay_cycle  <= delay_cycle + 3'd1;
+      if (delay_cycle == 3'd0 && delay_tap != rx_delay) begin
+        delay_move      <= 1'b1;
+        delay_direction <= rx_delay < delay_tap;
+      end
+      if (delay_cycle == 3'd4 && delay_move) begin
+        delay_move <= 1'b0;
+        delay_tap  <= delay_direction ? delay_tap - 7'd1 : delay_tap + 7'd1;
+      end
+    end
+
   ethernet_rgmii_rx rgmii_rx (
-    .rx_clk, .rx_rst, .rgmii_rxd, .rgmii_rx_ctl,
+    .rx_clk, .rx_rst, .rgmii_rxd, .rgmii_rx_ctl, .delay_load_n, .delay_move, .delay_direction,
     .clk, .rst, .receive_rst, .byte_valid, .byte_data, .byte_last, .frame_good
   );
 
@@ -205,7 +231,7 @@ module ethernet_mac (
     access_write     <= reg_write;
     access_events    <= reg_addr == 16'h0307;
     access_index     <= reg_addr[3:0];
-    access_mapped    <= reg_addr == 16'h0307 || reg_addr <= 16'h0409 || reg_addr == 16'h040C || reg_addr == 16'h040D;
+    access_mapped    <= reg_addr == 16'h0307 || reg_addr <= 16'h0409 || (reg_addr >= 16'h040C && reg_addr <= 16'h040E);
     access_read_only <= reg_addr == 16'h0307 || (reg_addr >= 16'h0407 && reg_addr <= 16'h0409) || reg_addr == 16'h040D;
     access_data      <= reg_wdata;
   end
@@ -229,6 +255,7 @@ module ethernet_mac (
           4'h5: dest_mac_low  <= access_data;
           4'h6: dest_port     <= access_data[15:0];
           4'hC: if (!mdio_busy) mdio_command <= access_data[26:0];
+          4'hE: rx_delay <= access_data[6:0];
           default: ;
         endcase
       else if (access_events)
@@ -247,6 +274,7 @@ module ethernet_mac (
           4'h9: reg_rdata <= frames_dropped;
           4'hC: reg_rdata <= {5'd0, mdio_command};
           4'hD: reg_rdata <= {mdio_busy, 15'd0, mdio_read_data};
+          4'hE: reg_rdata <= {9'd0, delay_tap, 9'd0, rx_delay};
           default: ;
         endcase
     end

@@ -4,7 +4,8 @@
 // high nibble and RX_DV xor RX_ER from the falling edge. After the start frame
 // delimiter every byte goes into the CRC and, one byte late, into the FIFO, so
 // the last byte of a frame can carry the flag that ends it and the verdict on
-// its FCS and receive errors. Length and content are judged in the Ethernet
+// its FCS and receive errors. A burst whose preamble or delimiter is wrong is
+// passed on as a single bad byte. Length and content are judged in the Ethernet
 // domain. A reset of either side empties the FIFO, and receive_rst tells the
 // parser to drop the frame it was in.
 module ethernet_rgmii_rx (
@@ -12,6 +13,9 @@ module ethernet_rgmii_rx (
   input  logic       rx_rst,
   input  logic [3:0] rgmii_rxd,
   input  logic       rgmii_rx_ctl,
+  input  logic       delay_load_n,
+  input  logic       delay_move,
+  input  logic       delay_direction,
 
   input  logic       clk,
   input  logic       rst,
@@ -24,15 +28,23 @@ module ethernet_rgmii_rx (
 
   import ethernet_pkg::*;
 
-  // Receive pins
+  // Receive pins, each through its input delay
+  logic [4:0] delayed;
   logic [3:0] low_nibble, high_nibble;
   logic       rise_ctl, fall_ctl;
 
-  for (genvar i = 0; i < 4; i++) begin : g_rxd
-    IDDRX1F rxd_ddr (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(rx_rst), .Q0(low_nibble[i]), .Q1(high_nibble[i]));
+  for (genvar i = 0; i < 5; i++) begin : g_delay
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) rx_delay (
+      .A(i < 4 ? rgmii_rxd[i % 4] : rgmii_rx_ctl), .LOADN(delay_load_n), .MOVE(delay_move),
+      .DIRECTION(delay_direction), .Z(delayed[i]), .CFLAG()
+    );
   end
 
-  IDDRX1F rx_ctl_ddr (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(rx_rst), .Q0(rise_ctl), .Q1(fall_ctl));
+  for (genvar i = 0; i < 4; i++) begin : g_rxd
+    IDDRX1F rxd_ddr (.D(delayed[i]), .SCLK(rx_clk), .RST(rx_rst), .Q0(low_nibble[i]), .Q1(high_nibble[i]));
+  end
+
+  IDDRX1F rx_ctl_ddr (.D(delayed[4]), .SCLK(rx_clk), .RST(rx_rst), .Q0(rise_ctl), .Q1(fall_ctl));
 
   logic [7:0] data;
   logic       data_valid, receive_error;
@@ -69,6 +81,12 @@ module ethernet_rgmii_rx (
         if (state == FRAME && have_byte) begin
           write      <= 1'b1;
           write_data <= {1'b1, crc == CRC_RESIDUE && !frame_error, held};
+        end
+
+        // A burst without a proper delimiter still ends as one bad frame, so it is counted
+        if (state == DISCARD || (state == FRAME && !have_byte)) begin
+          write      <= 1'b1;
+          write_data <= {2'b10, 8'h00};
         end
         state     <= IDLE;
         have_byte <= 1'b0;
