@@ -207,61 +207,71 @@ module ethernet_transmit (
     ip_checksum     <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
   end
 
-  // Header bytes
-  logic [7:0] header_byte;
-
-  always_comb begin
+  // Header bytes. The read stage registers one byte for each group of eight
+  // ats and the capture stage picks the group, which keeps the header
+  // multiplexer to two short levels.
+  function automatic logic [7:0] header_at(input logic [5:0] offset);
+    logic [7:0] header_byte;
     header_byte = 8'h00;
-    if (position < 6)
-      header_byte = frame_dest_mac[47 - 8*position[2:0] -: 8];
-    else if (position < 12)
-      header_byte = frame_src_mac[47 - 8*(6'(position[3:0]) - 6'd6) -: 8];
+    if (offset < 6)
+      header_byte = frame_dest_mac[47 - 8*offset[2:0] -: 8];
+    else if (offset < 12)
+      header_byte = frame_src_mac[47 - 8*(6'(offset[3:0]) - 6'd6) -: 8];
     else if (kind == KIND_ARP)
-      case (position)
-        11'd12: header_byte = 8'h08;
-        11'd13: header_byte = 8'h06;
-        11'd15: header_byte = 8'h01;
-        11'd16: header_byte = 8'h08;
-        11'd18: header_byte = 8'h06;
-        11'd19: header_byte = 8'h04;
-        11'd21: header_byte = 8'h02;
-        11'd22, 11'd23, 11'd24, 11'd25, 11'd26, 11'd27:
-          header_byte = frame_src_mac[47 - 8*(position[5:0] - 6'd22) -: 8];
-        11'd28, 11'd29, 11'd30, 11'd31:
-          header_byte = frame_src_ip[31 - 8*position[1:0] -: 8];
-        11'd32, 11'd33, 11'd34, 11'd35, 11'd36, 11'd37:
-          header_byte = frame_dest_mac[47 - 8*(position[5:0] - 6'd32) -: 8];
-        11'd38, 11'd39, 11'd40, 11'd41:
-          header_byte = frame_dest_ip[31 - 8*(6'(position[1:0]) - 6'd2) -: 8];
+      case (offset)
+        6'd12: header_byte = 8'h08;
+        6'd13: header_byte = 8'h06;
+        6'd15: header_byte = 8'h01;
+        6'd16: header_byte = 8'h08;
+        6'd18: header_byte = 8'h06;
+        6'd19: header_byte = 8'h04;
+        6'd21: header_byte = 8'h02;
+        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
+          header_byte = frame_src_mac[47 - 8*(offset[5:0] - 6'd22) -: 8];
+        6'd28, 6'd29, 6'd30, 6'd31:
+          header_byte = frame_src_ip[31 - 8*offset[1:0] -: 8];
+        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
+          header_byte = frame_dest_mac[47 - 8*(offset[5:0] - 6'd32) -: 8];
+        6'd38, 6'd39, 6'd40, 6'd41:
+          header_byte = frame_dest_ip[31 - 8*(6'(offset[1:0]) - 6'd2) -: 8];
         default: header_byte = 8'h00;
       endcase
     else
-      case (position)
-        11'd12: header_byte = 8'h08;
-        11'd14: header_byte = 8'h45;
-        11'd16: header_byte = frame_ip_total[15:8];
-        11'd17: header_byte = frame_ip_total[7:0];
-        11'd20: header_byte = 8'h40;
-        11'd22: header_byte = 8'h40;
-        11'd23: header_byte = frame_protocol;
-        11'd24: header_byte = ip_checksum[15:8];
-        11'd25: header_byte = ip_checksum[7:0];
-        11'd26, 11'd27, 11'd28, 11'd29:
-          header_byte = frame_src_ip[31 - 8*(6'(position[1:0]) - 6'd2) -: 8];
-        11'd30, 11'd31, 11'd32, 11'd33:
-          header_byte = frame_dest_ip[31 - 8*(6'(position[1:0]) - 6'd2) -: 8];
-        11'd34: header_byte = frame_src_port[15:8];
-        11'd35: header_byte = frame_src_port[7:0];
-        11'd36: header_byte = frame_dest_port[15:8];
-        11'd37: header_byte = frame_dest_port[7:0];
-        11'd38: header_byte = frame_udp_length[15:8];
-        11'd39: header_byte = frame_udp_length[7:0];
-        11'd42, 11'd43, 11'd44, 11'd45:
-          header_byte = frame_sequence[31 - 8*(6'(position[1:0]) - 6'd2) -: 8];
-        11'd46, 11'd47, 11'd48, 11'd49:
-          header_byte = frame_event[31 - 8*(6'(position[1:0]) - 6'd2) -: 8];
+      case (offset)
+        6'd12: header_byte = 8'h08;
+        6'd14: header_byte = 8'h45;
+        6'd16: header_byte = frame_ip_total[15:8];
+        6'd17: header_byte = frame_ip_total[7:0];
+        6'd20: header_byte = 8'h40;
+        6'd22: header_byte = 8'h40;
+        6'd23: header_byte = frame_protocol;
+        6'd24: header_byte = ip_checksum[15:8];
+        6'd25: header_byte = ip_checksum[7:0];
+        6'd26, 6'd27, 6'd28, 6'd29:
+          header_byte = frame_src_ip[31 - 8*(6'(offset[1:0]) - 6'd2) -: 8];
+        6'd30, 6'd31, 6'd32, 6'd33:
+          header_byte = frame_dest_ip[31 - 8*(6'(offset[1:0]) - 6'd2) -: 8];
+        6'd34: header_byte = frame_src_port[15:8];
+        6'd35: header_byte = frame_src_port[7:0];
+        6'd36: header_byte = frame_dest_port[15:8];
+        6'd37: header_byte = frame_dest_port[7:0];
+        6'd38: header_byte = frame_udp_length[15:8];
+        6'd39: header_byte = frame_udp_length[7:0];
+        6'd42, 6'd43, 6'd44, 6'd45:
+          header_byte = frame_sequence[31 - 8*(6'(offset[1:0]) - 6'd2) -: 8];
+        6'd46, 6'd47, 6'd48, 6'd49:
+          header_byte = frame_event[31 - 8*(6'(offset[1:0]) - 6'd2) -: 8];
         default: header_byte = 8'h00;
       endcase
+    return header_byte;
+  endfunction
+
+  logic [6:0][7:0] header_group;
+  logic [2:0]      read_group;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 7; g++) header_group[g] <= header_at({3'(g), position[2:0]});
+    read_group <= position[5:3];
   end
 
   // Position, read, capture and merge stages. The payload sources answer one
@@ -269,7 +279,7 @@ module ethernet_transmit (
   // the merge, because the EBR output is slow.
   phase_t     read_phase, capture_phase, merge_phase;
   logic [3:0] read_count, capture_count, merge_count;
-  logic [7:0] read_header, capture_header;
+  logic [7:0] capture_header;
   logic       read_in_header, read_in_data, capture_in_header, capture_in_data;
   logic [1:0] read_lane, capture_lane;
   logic [7:0] capture_echo, capture_reply, merged_byte;
@@ -278,14 +288,13 @@ module ethernet_transmit (
   always_ff @(posedge clk) begin
     read_phase     <= rst ? IDLE : phase;
     read_count     <= count;
-    read_header    <= header_byte;
     read_in_header <= position < header_end;
     read_in_data   <= position < data_end;
     read_lane      <= data_index[1:0];
 
     capture_phase     <= rst ? IDLE : read_phase;
     capture_count     <= read_count;
-    capture_header    <= read_header;
+    capture_header    <= header_group[read_group];
     capture_in_header <= read_in_header;
     capture_in_data   <= read_in_data;
     capture_lane      <= read_lane;
