@@ -136,23 +136,26 @@ module ethernet_mac (
     .pause_received, .pause_quanta, .frame_dropped
   );
 
-  // Pause timer, one quantum every 64 cycles from the end of the pause frame
+  // Pause timer, one quantum every 64 cycles from the check of the pause frame
   logic [15:0] pause_left;
   logic [5:0]  pause_cycle;
   logic        paused;
-
-  assign paused = pause_left != 0;
 
   always_ff @(posedge clk)
     if (rst) begin
       pause_left  <= '0;
       pause_cycle <= '0;
+      paused      <= 1'b0;
     end else if (pause_received) begin
       pause_left  <= pause_quanta;
       pause_cycle <= '0;
+      paused      <= pause_quanta != 0;
     end else if (paused) begin
       pause_cycle <= pause_cycle + 6'd1;
-      if (pause_cycle == 6'd63) pause_left <= pause_left - 16'd1;
+      if (pause_cycle == 6'd63) begin
+        pause_left <= pause_left - 16'd1;
+        if (pause_left == 16'd1) paused <= 1'b0;
+      end
     end
 
   // Readout slots and transmitter

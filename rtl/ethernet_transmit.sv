@@ -85,6 +85,14 @@ module ethernet_transmit (
   assign readout_bytes = {slot_words, 2'b00};
   assign readout_end   = 11'd50 + readout_bytes[10:0];
 
+  // Something to send, registered because the start loads most of the frame
+  // fields. A source never withdraws before it is sent, so the flag is stale
+  // only in the cycles after a send, which the gap covers.
+  logic waiting;
+
+  always_ff @(posedge clk)
+    waiting <= !rst && (arp_pending || echo_pending || reply_valid || slot_ready);
+
   always_ff @(posedge clk)
     if (rst) begin
       phase           <= IDLE;
@@ -102,8 +110,8 @@ module ethernet_transmit (
 
       case (phase)
         IDLE:
-          if (!paused && (arp_pending || echo_pending || reply_valid || slot_ready)) begin
-            phase            <= PREAMBLE;
+          if (waiting && !paused) begin
+            phase            <= arp_pending || echo_pending || reply_valid || slot_ready ? PREAMBLE : IDLE;
             count            <= '0;
             frame_src_mac    <= own_mac;
             frame_src_ip     <= own_ip;
