@@ -9,12 +9,20 @@ request and reply exchange of our own over UDP, and the readout, which sends
 one datagram per event to a programmed destination. ARP and ICMP echo are
 answered so that a host can find and ping the board.
 
+The unit is ``ethernet_mac`` (``rtl/ethernet_mac.sv``). Received bytes are
+taken on the PHY clock, cross into the Ethernet domain through a small FIFO
+and are parsed there one byte per cycle. The parser hands register requests to
+the protocol engine and queues ARP and echo replies. The transmitter sends
+those replies, the engine's replies and the readout datagrams, and a pause
+frame from the host holds back every new frame until its time has run out.
+
 Frames
 ------
 
-The MAC accepts frames of up to 1,518 bytes addressed to its own MAC address,
-and broadcast frames for ARP. Everything else is dropped and counted in
-``FRAMES_DROPPED``.
+The MAC accepts frames of 64 to 1,518 bytes (FCS included) addressed to its
+own MAC address, broadcast frames for ARP, and pause frames sent to its own
+address or to the group address 01-80-C2-00-00-01. Everything else is dropped
+and counted in ``FRAMES_DROPPED``.
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +38,68 @@ and broadcast frames for ARP. Everything else is dropped and counted in
      - Register protocol request.
    * - MAC control pause (type 0x8808, opcode 0x0001)
      - Pause of the transmitter, see below.
-   * - IPv4 with options or fragmented, bad header checksum, bad UDP checksum (when non-zero), other UDP ports, VLAN tags, IPv6, FCS errors, frames over 1,518 bytes
+   * - IPv4 with options or fragmented, bad header checksum, bad ICMP checksum, bad UDP checksum (when non-zero), other UDP ports, VLAN tags, IPv6, FCS errors, runts, frames over 1,518 bytes
      - Dropped and counted.
 
-Transmitted IPv4 headers carry a correct header checksum, and the UDP checksum
-is sent as zero, which IPv4 allows. The Ethernet FCS covers the link.
+Every frame that ends without being acted on counts once in
+``FRAMES_DROPPED``. This includes frames for other stations that reach the
+port (a broadcast that is not an ARP request for us, for example), bursts whose
+preamble or start delimiter is wrong, frames whose IP total length runs past
+the end of the frame, and frames that find the buffer they need still in use:
+
+* a register request while the engine still holds the previous one (until
+  ``request_done``),
+* an echo request while the previous echo reply waits or is being sent, and
+* an ARP request while the previous ARP reply waits or is being sent.
+
+A host that sends faster than that simply repeats, as it would after a loss.
+The IP total length decides where the payload ends, so the padding of short
+frames is ignored.
+
+Transmitted IPv4 headers carry a correct header checksum, no options, the
+don't-fragment flag, identification 0 and a time to live of 64. The UDP
+checksum is sent as zero, which IPv4 allows. The Ethernet FCS covers the link.
+Frames shorter than 64 bytes are padded with zeros.
+
+Receive and transmit paths
+--------------------------
+
+On the receive side the five input pins pass through ``DELAYF`` cells into
+``IDDRX1F`` cells clocked by ``rgmii_rxc``. The rising edge gives the low
+nibble and RX_DV, the falling edge the high nibble and RX_DV xor RX_ER. After
+the start frame delimiter every byte goes through the CRC, and the bytes enter
+a 16-entry FIFO one byte late, so that the last byte can carry the end flag
+and the verdict on the FCS and on RX_ER. The FIFO has Gray-coded pointers and
+is reset as a pair, like the register ports (``rtl/register_bridge.sv``).
+
+The Ethernet side reads the FIFO whenever it holds a byte and never stalls,
+because both clocks run at 125 MHz within the PHY and oscillator tolerances.
+The parser takes the header fields at fixed offsets, sums the IP header, ICMP
+and UDP checksums as the bytes pass, and writes the payload of a register
+request or of an echo request into its buffer (one EBR each, 2,048 bytes).
+It decides three cycles after the last byte, once the sums are folded. Only
+then is a request handed to the engine (``request_valid``), an echo or ARP
+reply queued, or a pause started.
+
+The transmitter starts a frame only when the previous one and its gap are
+over and no pause is running. It takes the first waiting source in this order:
+ARP reply, echo reply, register protocol reply, readout datagram. It latches
+that frame's addresses and lengths, computes the IP header checksum during the
+preamble and then builds the frame byte by byte. Header bytes come from the
+latched fields and payload bytes from the source's buffer, one cycle after
+their address. Every frame is followed by a gap of 12 bytes and one idle cycle
+in which the next source is chosen, so back-to-back frames are 13 byte times
+apart.
+
+Readout records are taken whole into one of two slots of a 1,024-word buffer
+(two EBR) before their datagram starts, because a frame cannot wait for a word
+once it has begun. The slot also gives the record length for the IP and UDP
+headers. While one slot is sent, the next record is loaded at one word a
+cycle, four times faster than it leaves, so datagrams go out back to back
+whenever records are waiting. A datagram of ``n`` record bytes occupies
+75 + ``n`` byte times on the wire (preamble 8, headers 50, FCS 4, gap 12, idle
+cycle 1). The development bench sent 60 records of 240 bytes at one every
+2,520 ns, which is 315 byte times.
 
 Flow control
 ------------
@@ -49,9 +114,19 @@ no upper limit on a pause. The readout stores absorb the accepts meanwhile,
 and accepts that do not fit are summarized in one overflow record
 (``doc/readout.rst``).
 
-Note that a pause also holds register protocol replies. A client whose time-out
-expires during a long pause simply sends its request again and gets the stored
-reply once the pause ends.
+The timer counts 64 Ethernet cycles per quantum. It is loaded when the pause
+frame has been checked, about 12 Ethernet cycles after RX_CTL falls at its end
+(91 to 96 ns in the development bench), and it runs while a frame that was
+already under way is finished. No frame starts while it runs, and the first
+waiting frame starts in the cycle after it reaches zero. Its preamble reaches
+the pins 54 ns later. ``PAUSE_STATUS`` bit 0 is set while the timer runs, ``PAUSE_TIME``
+counts the microseconds in which it ran, and bits 31:16 of ``PAUSE_STATUS``
+count the pause frames received, zero-quanta frames included. Both counts
+saturate.
+
+Note that a pause also holds register protocol replies, ARP replies and echo
+replies. A client whose time-out expires during a long pause simply sends its
+request again and gets the stored reply once the pause ends.
 
 Ports and addresses
 -------------------
@@ -77,10 +152,14 @@ Ports and addresses
      - destination port of readout datagrams
 
 The Ethernet registers are at 0x0400 to 0x04FF of the register map
-(``doc/registers.rst``). All are in the Ethernet domain. The address registers
-are set by configuration only and keep their values through an Ethernet-domain
-reset, so a reset never moves the board to another address. The counters are
-cleared by the Ethernet-domain reset and saturate.
+(``doc/registers.rst``). All are in the Ethernet domain. The address
+registers, ``MDIO_COMMAND`` and ``RX_DELAY`` are set by configuration only and
+keep their values through an Ethernet-domain reset, so a reset never moves the
+board to another address. The counters are cleared by the Ethernet-domain
+reset and saturate. ``ethernet_mac`` also answers ``EVENTS_SENT`` (0x0307) of
+the readout registers, which counts the readout datagrams sent. Addresses
+0x040F to 0x04FF are unmapped and answered bad address, and 0x040A and 0x040B
+belong to the protocol engine.
 
 =======  ======================  ======  ===========  ========================================
 Address  Name                    Access  Reset        Fields
@@ -98,12 +177,68 @@ Address  Name                    Access  Reset        Fields
 0x040A   ``SESSION``             RO      0            15:0 current session, 16 synchronized
 0x040B   ``PROTOCOL_REJECTS``    RO      0            15:0 bad-sequence answers, 31:16
                                                       not-synchronized answers
+0x040C   ``MDIO_COMMAND``        RW      0            26 write, 25:21 PHY address, 20:16
+                                                      register, 15:0 write data. A write
+                                                      starts the transaction.
+0x040D   ``MDIO_STATUS``         RO      0            31 busy, 15:0 data of the last read
+0x040E   ``RX_DELAY``            RW      0            6:0 receive delay taps wanted, 22:16
+                                                      (RO) taps applied now
 =======  ======================  ======  ===========  ========================================
 
 The default destination MAC is the broadcast address, so the host must write
 its own before it enables the readout. A change of ``IP_ADDRESS`` or
 ``MAC_*`` applies to the next frame. The reply to the write that changes it
-still leaves from the address the request was sent to.
+still leaves from the address the request was sent to, because the MAC keeps
+the addresses that each request matched. A frame that is being received while
+the address changes is judged against the old or the new address, order free.
+``DEST_*`` are taken when a readout datagram starts, so a datagram never mixes
+old and new values.
+
+Local registers are answered two Ethernet cycles after the strobe, well inside
+the 15-cycle limit of the hub's local bus. A write to an RO register, or to an
+unmapped address in the range, is answered with ``reg_error``.
+
+PHY management
+--------------
+
+The MDIO master sends clause 22 frames: 32 preamble bits, start, opcode, PHY
+address, register address, turnaround and 16 data bits. MDC is the Ethernet
+clock divided by 64 (1.95 MHz, below the 2.5 MHz limit), so one transaction
+takes 64 MDC periods, 32.8 µs. MDIO changes with the falling edge of MDC, half
+a period (256 ns) away from the rising edge at which the PHY samples it. Read
+data are sampled just before the rising edge, more than 400 ns after the PHY
+saw the previous rising edge. The top level makes the tristate
+from ``mdio_out`` and ``mdio_oe``, and the PHY's own reset stays on
+``phy_reset_n`` in the top level.
+
+A write to ``MDIO_COMMAND`` starts a transaction when ``MDIO_STATUS`` bit 31
+is clear, and is ignored (but acknowledged) while it is set. Software writes
+the command, polls ``MDIO_STATUS`` until bit 31 clears and, for a read, takes
+bits 15:0. For example, reading register 2 (PHY identifier 1) of PHY address 1
+is a write of 0x00220000 to 0x040C followed by reads of 0x040D, and writing
+0xBEEF to register 4 of the same PHY is a write of 0x0424BEEF. The development
+bench checked both frames bit by bit and the read data against a PHY model.
+
+The PHY must be set to RGMII with its transmit clock delay off, because the
+board sends TXC 2.0 ns after the data. Its receive clock delay may be on or
+off (see "RGMII timing").
+
+Receive input delay
+~~~~~~~~~~~~~~~~~~~
+
+``RX_DELAY`` moves the receive sampling point. Each of the five receive inputs
+passes through a ``DELAYF`` whose setting is stepped one tap every 64 ns until
+it equals bits 6:0 of ``RX_DELAY``, and bits 22:16 read back the taps applied
+now. An Ethernet-domain reset loads tap 0 into the cells and steps them back to
+``RX_DELAY``, which takes at most 8.2 µs. Frames that arrive while the taps
+move may be lost and are counted as dropped.
+
+The tap is taken as 25 ps, as in the simulation model of ``DELAYF``
+(``sim/primitives/DELAYF.v``), so the 128 taps cover 3.2 ns. This step size is
+assumed. On a new board the delay is set by sweeping it while a host pings the
+board and watches ``FRAMES_DROPPED``, and placing it in the middle of the good
+range. In the development bench, where the data change 2 ns before each
+sampling edge, 60 taps still received correctly and 100 taps did not.
 
 Register protocol
 -----------------
@@ -446,3 +581,224 @@ A gap in the sequence number shows the host a datagram lost on the network,
 and the event number lets it sort events without opening the record. The 8
 bytes are the readout header of the 74 bytes of overhead in the rate budget of
 ``doc/readout.rst``.
+
+The MAC takes each record whole from the record stream (``record_last`` ends
+it) into a slot, reads the event number from word 1, and counts the words for
+the IP and UDP lengths. It takes no word while both slots are full, which is
+the only back-pressure on the readout unit, and a running pause keeps both
+slots full. ``EVENTS_SENT`` counts a datagram when its FCS has been sent.
+
+A slot holds 512 words (2,048 bytes). A record longer than that keeps its
+first 512 words, which no record of ``doc/readout.rst`` reaches. Note that a
+record longer than 1,464 bytes makes a frame longer than 1,518 bytes, which a
+host receives only with jumbo frames enabled. That happens only for windows of
+more than six crossings with raw samples of many lanes and many clusters (the
+largest record, eight crossings with every lane and 16 clusters in each, is
+1,680 bytes).
+
+Resets
+------
+
+The unit uses the Ethernet-domain reset ``rst`` and the receive reset
+``rx_rst``, which the top level asserts while ``rgmii_rxc`` is not running. The
+receive FIFO is reset by the OR of both, asserted at once on both sides and
+released through a reset synchronizer on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst``
+     - A frame in transmission is cut at once (TX_CTL low), so the host sees
+       one short frame with a bad FCS. Waiting ARP and echo replies, the
+       request held for the engine, both readout slots and the pause timer are
+       cleared, the counters and the readout sequence number restart at 0,
+       and an MDIO transaction stops with MDC low and MDIO released. The frame
+       being received is lost without being counted. The address registers,
+       ``MDIO_COMMAND`` and ``RX_DELAY`` keep their values, and the receive
+       delay taps are loaded with 0 and stepped back to ``RX_DELAY``.
+   * - ``rx_rst``
+     - The receive FIFO is emptied and the parser drops the frame it was in,
+       without counting it. If the frame is still arriving when the reset
+       ends, its remainder has no start delimiter and counts once as dropped.
+       The transmitter and the registers are not affected.
+
+Every port accepts a transfer in the first cycle after ``rst`` ends. The
+development bench read ``FRAMES_DROPPED`` in that cycle (answered 0), and an
+ARP request sent right after each reset was answered.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - ARP reply, echo reply, register reply and readout datagram all waiting
+     - Sent one at a time in that order. A source that becomes ready while a
+       frame is sent waits for the next choice, so a steady readout stream
+       lets every reply through within one readout frame.
+   * - Register request while the engine holds the previous one
+     - Dropped and counted. The buffer is claimed at the first byte of a
+       frame, so ``request_done`` in the middle of a frame frees it only for
+       the next frame.
+   * - Echo or ARP request while the previous reply of its kind waits
+     - Dropped and counted.
+   * - Pause frame while a frame is sent
+     - The frame is finished. The pause time counts from the check of the
+       pause frame, not from the end of the frame sent.
+   * - Address register written while a frame arrives
+     - The frame is judged against the old or the new value, order free.
+   * - ``DEST_*`` written while a readout datagram is sent
+     - That datagram keeps the values it started with.
+   * - ``RX_DELAY`` written while a frame arrives
+     - The frame may be lost and is then counted.
+   * - ``MDIO_COMMAND`` written while a transaction runs
+     - Ignored and acknowledged. ``MDIO_STATUS`` bit 31 shows when a new
+       command is taken.
+   * - Counter read in the cycle in which it changes
+     - The value before or after the change, order free.
+
+RGMII timing
+------------
+
+The figures below are assumed. No copy of the RGMII v2.0 specification or of
+the ECP5 data sheet was available, so the PHY figures are the commonly quoted
+RGMII v2.0 values and the FPGA figures are estimates. Every one of them must be
+checked against the chosen PHY and the data sheet before the board is used at
+full rate.
+
+Transmit
+~~~~~~~~
+
+TXD and TX_CTL leave from ``ODDRX1F`` cells on the Ethernet clock and TXC from
+an ``ODDRX1F`` on the 90° PLL output, 2.0 ns later. The PHY receives with its
+own clock delay off, so TXC arrives in the middle of each 4 ns data half.
+
+=========================================================  ========  ========
+Item                                                       Setup     Hold
+=========================================================  ========  ========
+TXC edge after the data change (PLL phase, 1.25 VCO        2.00 ns   2.00 ns
+periods)
+PLL phase error between CLKOS and CLKOP (assumed)          -0.10     -0.10
+clock skew between the data and TXC output cells           -0.15     -0.15
+(assumed)
+output buffer mismatch, LVCMOS25 fast slew (assumed)       -0.20     -0.20
+duty cycle difference of the two PLL outputs (assumed)     -0.10     -0.10
+board trace mismatch (assumed)                             -0.10     -0.10
+available at the PHY pins                                  1.35      1.35
+PHY requirement, RGMII v2.0 TsetupR and TholdR (assumed)   1.00      1.00
+margin                                                     0.35      0.35
+=========================================================  ========  ========
+
+Receive
+~~~~~~~
+
+RXC enters on a PCLK pin and reaches the ``IDDRX1F`` cells through the
+primary clock network, so it arrives later than the data by the insertion
+delay ``s`` of that path less the input delay of the data pins. ``RX_DELAY``
+adds a delay ``d`` to the data (and RX_CTL) only. We recommend the PHY's
+receive clock delay on (RGMII-ID), because the data then arrive centred on
+RXC and any ``s`` can be balanced by ``d``.
+
+=========================================================  ========  ========
+Item (PHY receive clock delay on)                          Setup     Hold
+=========================================================  ========  ========
+PHY output, RGMII v2.0 TsetupT and TholdT with the         1.20 ns   1.20 ns
+delay inside the PHY (assumed)
+board trace mismatch (assumed)                             -0.10     -0.10
+clock later than data by ``s``, less data delay ``d``      +(s - d)  -(s - d)
+with ``d = s`` after the sweep                             1.10      1.10
+``IDDRX1F`` setup and hold (assumed)                       0.30      0.30
+margin                                                     0.80      0.80
+=========================================================  ========  ========
+
+With ``s`` assumed between 1.0 and 2.5 ns the sweep lands at 40 to 100 taps,
+inside the 128 taps of ``DELAYF``. With ``d = 0`` the hold side would have
+1.1 - s, which is negative for every ``s`` above 1.1 ns, so the delay is
+needed.
+
+With the PHY's receive clock delay off, the data change within ±0.5 ns of
+RXC at the PHY (TskewT, assumed), and the data delay cannot move the sampling
+point later. The receive side then works only if ``s`` itself lies between
+0.9 ns and 3.1 ns (0.5 ns skew, 0.1 ns board and 0.3 ns setup on one side,
+the same with the hold on the other), and ``RX_DELAY`` can only trim it
+earlier. This mode is not recommended.
+
+Unit ports
+----------
+
+``ethernet_mac`` has the ports below. Every signal except the receive inputs
+is in the Ethernet domain.
+
+========================  ====  =====  ==============================================
+Port                      Dir.  Width  Use
+========================  ====  =====  ==============================================
+``rx_clk``                in    1      PHY receive clock (``rgmii_rxc``)
+``rx_rst``                in    1      receive reset, asserted while ``rx_clk`` is
+                                       not running
+``rgmii_rxd``             in    4      receive data, both edges of ``rx_clk``
+``rgmii_rx_ctl``          in    1      receive control, both edges of ``rx_clk``
+``clk``                   in    1      125 MHz Ethernet clock
+``clk_90``                in    1      Ethernet clock 90° later, for TXC
+``rst``                   in    1      Ethernet-domain reset
+``rgmii_txd``             out   4      transmit data, both edges
+``rgmii_tx_ctl``          out   1      transmit control, both edges
+``rgmii_txc``             out   1      transmit clock
+``phy_mdc``               out   1      MDIO clock, low when idle
+``mdio_out``              out   1      MDIO data driven by the board
+``mdio_oe``               out   1      MDIO output enable, for the tristate in the
+                                       top level
+``mdio_in``               in    1      MDIO pin, read back
+``request_valid``         out   1      a register request is held for the engine
+``request_length``        out   11     UDP payload bytes of the request
+``request_mac``           out   48     source MAC address of the request
+``request_ip``            out   32     source IP address
+``request_port``          out   16     source UDP port
+``request_address``       in    11     byte index into the request payload
+``request_byte``          out   8      payload byte, one cycle after its address
+``request_done``          in    1      pulse, the engine is finished with the request
+``reply_valid``           in    1      a reply is waiting, held until ``reply_sent``
+``reply_length``          in    10     UDP payload bytes of the reply (at most 524)
+``reply_mac``             in    48     destination MAC address of the reply
+``reply_ip``              in    32     destination IP address
+``reply_port``            in    16     destination UDP port
+``reply_address``         out   10     byte index into the reply payload
+``reply_byte``            in    8      payload byte, one cycle after its address
+``reply_sent``            out   1      pulse, the reply frame has been sent
+``record_data``           in    32     record word, byte 0 of the record in 31:24
+``record_valid``          in    1      a record word is offered
+``record_last``           in    1      last word of a record
+``record_ready``          out   1      word taken when valid and ready
+``reg_strobe``            in    1      local register bus strobe, one cycle
+``reg_write``             in    1      write access
+``reg_addr``              in    16     register address
+``reg_wdata``             in    32     write data
+``reg_rdata``             out   32     read data in the acknowledge cycle, else 0
+``reg_ack``               out   1      answer, only for the unit's own addresses
+``reg_error``             out   1      with ``reg_ack``, bad address
+========================  ====  =====  ==============================================
+
+``reply_sent`` is pulsed once the FCS of the reply frame has left, at the start
+of its gap, so the engine can drop ``reply_valid`` in the next cycle.
+``record_ready`` is low while the Ethernet domain is in reset.
+
+Resources and timing
+--------------------
+
+Yosys (``synth_ecp5 -nowidelut``) maps the unit to 2,155 LUT4, 419 CCU2C,
+11 TRELLIS_DPR16X4, 2,463 flip-flops and 4 DP16KD (request buffer, echo buffer
+and the two readout slots), with 5 ``DELAYF``, 5 ``IDDRX1F`` and 6
+``ODDRX1F``. With the engine's stored reply that makes 5 of the 6 EBR in the
+estimate for the MAC, UDP, register and readout protocol.
+
+``make ethernet-ooc`` places and routes the unit out of context at 167 MHz,
+a third above 125 MHz, for both the Ethernet clock and the receive clock on
+seeds 1 to 3. The shell registers every port and replaces the pin cells by
+fabric registers, because nextpnr places them only next to a pin, so the pin
+timing is covered by the budget above and not by that run. The figures are in
+``runs/2026-12-20-ethernet-out-of-context/README.md``.
