@@ -197,8 +197,8 @@ module ethernet_mac (
 
   ethernet_mdio mdio (
     .clk, .rst,
-    .start (mdio_start), .write (access_data[26]), .phy_address (access_data[25:21]),
-    .register_address (access_data[20:16]), .write_data (access_data[15:0]),
+    .start (mdio_start), .write (mdio_command[26]), .phy_address (mdio_command[25:21]),
+    .register_address (mdio_command[20:16]), .write_data (mdio_command[15:0]),
     .busy (mdio_busy), .read_data (mdio_read_data),
     .phy_mdc, .mdio_out, .mdio_oe, .mdio_in
   );
@@ -239,8 +239,10 @@ module ethernet_mac (
     access_data      <= reg_wdata;
   end
 
-  assign mdio_start = access && access_write && access_mapped && !access_events && access_index == 4'hC
-                   && !rst && !mdio_busy;
+  // The transaction starts in the cycle after MDIO_COMMAND is written
+  always_ff @(posedge clk)
+    mdio_start <= access && access_write && access_mapped && !access_events && access_index == 4'hC
+               && !rst && !mdio_busy;
 
   always_ff @(posedge clk) begin
     reg_ack   <= access;
