@@ -1,13 +1,10 @@
 // RGMII receive: frames found and checked on the PHY clock, passed into the Ethernet domain.
 //
-// The IDDRX1F cells give the low nibble and RX_DV from the rising edge and the
-// high nibble and RX_DV xor RX_ER from the falling edge. After the start frame
-// delimiter every byte goes into the CRC and, one byte late, into the FIFO, so
-// the last byte of a frame can carry the flag that ends it and the verdict on
-// its FCS and receive errors. A burst whose preamble or delimiter is wrong is
-// passed on as a single bad byte. Length and content are judged in the Ethernet
-// domain. A reset of either side empties the FIFO, and receive_rst tells the
-// parser to drop the frame it was in.
+// After the start frame delimiter every byte goes into the CRC and, one byte
+// late, into the FIFO, so the last byte of a frame can carry the flag that ends
+// it and the verdict on its FCS and receive errors. A burst whose preamble or
+// delimiter is wrong is passed on as a single bad byte. A reset of either side
+// empties the FIFO, and receive_rst tells the parser to drop the frame it was in.
 module ethernet_rgmii_rx (
   input  logic       rx_clk,
   input  logic       rx_rst,
@@ -28,7 +25,8 @@ module ethernet_rgmii_rx (
 
   import ethernet_pkg::*;
 
-  // Receive pins, each through its input delay
+  // Receive pins through their input delays. The rising edge gives the low
+  // nibble and RX_DV, the falling edge the high nibble and RX_DV xor RX_ER.
   logic [4:0] delayed;
   logic [3:0] low_nibble, high_nibble;
   logic       rise_ctl, fall_ctl;

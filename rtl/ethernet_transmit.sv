@@ -196,7 +196,6 @@ module ethernet_transmit (
       endcase
     end
 
-
   assign echo_address  = data_index[10:0];
   assign reply_address = data_index[9:0];
   assign slot_address  = data_index[10:2];
