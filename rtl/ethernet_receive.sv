@@ -4,7 +4,7 @@
 // are taken at fixed offsets, the IP header, ICMP and UDP checksums are summed
 // on the fly, and the payload of a register request or an echo request is
 // written to its buffer while it passes. Nothing is acted on until the last
-// byte has brought the FCS verdict and the sums have been folded three cycles
+// byte has brought the FCS verdict and the sums have been folded, four cycles
 // later. A buffer that is still in use when a frame starts is left alone and
 // that frame is dropped.
 module ethernet_receive (
@@ -319,8 +319,9 @@ module ethernet_receive (
     icmp_good    <= 16'(icmp_fold[15:0] + 16'(icmp_fold[16])) == 16'hFFFF;
   end
 
-  // Actions
+  // Verdict, registered before it fans out to the outputs
   logic accepted;
+  logic take_arp, take_pause, take_echo, take_request, drop;
 
   always_comb begin
     accepted = 1'b0;
@@ -331,6 +332,14 @@ module ethernet_receive (
       KIND_REQUEST: accepted = header_good && (!udp_checksum_used || udp_good) && request_slot;
       default:      accepted = 1'b0;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    take_arp     <= finish_step[2] && accepted && finish_kind == KIND_ARP;
+    take_pause   <= finish_step[2] && accepted && finish_kind == KIND_PAUSE;
+    take_echo    <= finish_step[2] && accepted && finish_kind == KIND_ECHO;
+    take_request <= finish_step[2] && accepted && finish_kind == KIND_REQUEST;
+    drop         <= finish_step[2] && !accepted;
   end
 
   // RFC 1624 update of the checksum for type 8 becoming type 0
@@ -354,43 +363,40 @@ module ethernet_receive (
       frame_dropped  <= 1'b0;
     end else begin
       pause_received <= 1'b0;
-      frame_dropped  <= 1'b0;
 
       if (request_done) request_valid <= 1'b0;
       if (arp_sent)     arp_pending   <= 1'b0;
       if (echo_sent)    echo_pending  <= 1'b0;
 
-      if (finish_step[2]) begin
-        frame_dropped <= !accepted;
-        if (accepted)
-          case (finish_kind)
-            KIND_ARP: begin
-              arp_pending <= 1'b1;
-              arp_mac     <= arp_sender_mac;
-              arp_ip      <= arp_sender_ip;
-            end
-            KIND_PAUSE: begin
-              pause_received <= 1'b1;
-              pause_quanta   <= quanta;
-            end
-            KIND_ECHO: begin
-              echo_pending  <= 1'b1;
-              echo_mac      <= source_mac;
-              echo_ip       <= source_ip;
-              echo_length   <= ip_total[10:0] - 11'd20;
-              echo_checksum <= echo_reply_checksum;
-            end
-            KIND_REQUEST: begin
-              request_valid  <= 1'b1;
-              request_length <= udp_length[10:0] - 11'd8;
-              request_mac    <= source_mac;
-              request_ip     <= source_ip;
-              request_port   <= source_port;
-              request_to_mac <= own_mac;
-              request_to_ip  <= own_ip;
-            end
-            default: ;
-          endcase
+      frame_dropped <= drop;
+
+      if (take_arp) begin
+        arp_pending <= 1'b1;
+        arp_mac     <= arp_sender_mac;
+        arp_ip      <= arp_sender_ip;
+      end
+
+      if (take_pause) begin
+        pause_received <= 1'b1;
+        pause_quanta   <= quanta;
+      end
+
+      if (take_echo) begin
+        echo_pending  <= 1'b1;
+        echo_mac      <= source_mac;
+        echo_ip       <= source_ip;
+        echo_length   <= ip_total[10:0] - 11'd20;
+        echo_checksum <= echo_reply_checksum;
+      end
+
+      if (take_request) begin
+        request_valid  <= 1'b1;
+        request_length <= udp_length[10:0] - 11'd8;
+        request_mac    <= source_mac;
+        request_ip     <= source_ip;
+        request_port   <= source_port;
+        request_to_mac <= own_mac;
+        request_to_ip  <= own_ip;
       end
     end
 

@@ -220,56 +220,90 @@ module ethernet_transmit (
   function automatic logic [7:0] header_at(input logic [5:0] offset);
     logic [7:0] header_byte;
     header_byte = 8'h00;
-    if (offset < 6)
-      header_byte = frame_dest_mac[47 - 8*offset[2:0] -: 8];
-    else if (offset < 12)
-      header_byte = frame_src_mac[47 - 8*(6'(offset[3:0]) - 6'd6) -: 8];
-    else if (kind == KIND_ARP)
-      case (offset)
-        6'd12: header_byte = 8'h08;
-        6'd13: header_byte = 8'h06;
-        6'd15: header_byte = 8'h01;
-        6'd16: header_byte = 8'h08;
-        6'd18: header_byte = 8'h06;
-        6'd19: header_byte = 8'h04;
-        6'd21: header_byte = 8'h02;
-        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
-          header_byte = frame_src_mac[47 - 8*(offset[5:0] - 6'd22) -: 8];
-        6'd28, 6'd29, 6'd30, 6'd31:
-          header_byte = frame_src_ip[31 - 8*offset[1:0] -: 8];
-        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
-          header_byte = frame_dest_mac[47 - 8*(offset[5:0] - 6'd32) -: 8];
-        6'd38, 6'd39, 6'd40, 6'd41:
-          header_byte = frame_dest_ip[31 - 8*(6'(offset[1:0]) - 6'd2) -: 8];
-        default: header_byte = 8'h00;
-      endcase
-    else
-      case (offset)
-        6'd12: header_byte = 8'h08;
-        6'd14: header_byte = 8'h45;
-        6'd16: header_byte = frame_ip_total[15:8];
-        6'd17: header_byte = frame_ip_total[7:0];
-        6'd20: header_byte = 8'h40;
-        6'd22: header_byte = 8'h40;
-        6'd23: header_byte = frame_protocol;
-        6'd24: header_byte = ip_checksum[15:8];
-        6'd25: header_byte = ip_checksum[7:0];
-        6'd26, 6'd27, 6'd28, 6'd29:
-          header_byte = frame_src_ip[31 - 8*(6'(offset[1:0]) - 6'd2) -: 8];
-        6'd30, 6'd31, 6'd32, 6'd33:
-          header_byte = frame_dest_ip[31 - 8*(6'(offset[1:0]) - 6'd2) -: 8];
-        6'd34: header_byte = frame_src_port[15:8];
-        6'd35: header_byte = frame_src_port[7:0];
-        6'd36: header_byte = frame_dest_port[15:8];
-        6'd37: header_byte = frame_dest_port[7:0];
-        6'd38: header_byte = frame_udp_length[15:8];
-        6'd39: header_byte = frame_udp_length[7:0];
-        6'd42, 6'd43, 6'd44, 6'd45:
-          header_byte = frame_sequence[31 - 8*(6'(offset[1:0]) - 6'd2) -: 8];
-        6'd46, 6'd47, 6'd48, 6'd49:
-          header_byte = frame_event[31 - 8*(6'(offset[1:0]) - 6'd2) -: 8];
-        default: header_byte = 8'h00;
-      endcase
+    case (offset)
+      6'd0: header_byte = frame_dest_mac[47:40];
+      6'd1: header_byte = frame_dest_mac[39:32];
+      6'd2: header_byte = frame_dest_mac[31:24];
+      6'd3: header_byte = frame_dest_mac[23:16];
+      6'd4: header_byte = frame_dest_mac[15:8];
+      6'd5: header_byte = frame_dest_mac[7:0];
+      6'd6: header_byte = frame_src_mac[47:40];
+      6'd7: header_byte = frame_src_mac[39:32];
+      6'd8: header_byte = frame_src_mac[31:24];
+      6'd9: header_byte = frame_src_mac[23:16];
+      6'd10: header_byte = frame_src_mac[15:8];
+      6'd11: header_byte = frame_src_mac[7:0];
+      6'd12: header_byte = 8'h08;
+      default:
+        if (kind == KIND_ARP)
+          case (offset)
+            6'd13: header_byte = 8'h06;
+            6'd14: header_byte = 8'h00;
+            6'd15: header_byte = 8'h01;
+            6'd16: header_byte = 8'h08;
+            6'd17: header_byte = 8'h00;
+            6'd18: header_byte = 8'h06;
+            6'd19: header_byte = 8'h04;
+            6'd20: header_byte = 8'h00;
+            6'd21: header_byte = 8'h02;
+            6'd22: header_byte = frame_src_mac[47:40];
+            6'd23: header_byte = frame_src_mac[39:32];
+            6'd24: header_byte = frame_src_mac[31:24];
+            6'd25: header_byte = frame_src_mac[23:16];
+            6'd26: header_byte = frame_src_mac[15:8];
+            6'd27: header_byte = frame_src_mac[7:0];
+            6'd28: header_byte = frame_src_ip[31:24];
+            6'd29: header_byte = frame_src_ip[23:16];
+            6'd30: header_byte = frame_src_ip[15:8];
+            6'd31: header_byte = frame_src_ip[7:0];
+            6'd32: header_byte = frame_dest_mac[47:40];
+            6'd33: header_byte = frame_dest_mac[39:32];
+            6'd34: header_byte = frame_dest_mac[31:24];
+            6'd35: header_byte = frame_dest_mac[23:16];
+            6'd36: header_byte = frame_dest_mac[15:8];
+            6'd37: header_byte = frame_dest_mac[7:0];
+            6'd38: header_byte = frame_dest_ip[31:24];
+            6'd39: header_byte = frame_dest_ip[23:16];
+            6'd40: header_byte = frame_dest_ip[15:8];
+            6'd41: header_byte = frame_dest_ip[7:0];
+            default: header_byte = 8'h00;
+          endcase
+        else
+          case (offset)
+            6'd13: header_byte = 8'h00;
+            6'd14: header_byte = 8'h45;
+            6'd16: header_byte = frame_ip_total[15:8];
+            6'd17: header_byte = frame_ip_total[7:0];
+            6'd20: header_byte = 8'h40;
+            6'd22: header_byte = 8'h40;
+            6'd23: header_byte = frame_protocol;
+            6'd24: header_byte = ip_checksum[15:8];
+            6'd25: header_byte = ip_checksum[7:0];
+            6'd26: header_byte = frame_src_ip[31:24];
+            6'd27: header_byte = frame_src_ip[23:16];
+            6'd28: header_byte = frame_src_ip[15:8];
+            6'd29: header_byte = frame_src_ip[7:0];
+            6'd30: header_byte = frame_dest_ip[31:24];
+            6'd31: header_byte = frame_dest_ip[23:16];
+            6'd32: header_byte = frame_dest_ip[15:8];
+            6'd33: header_byte = frame_dest_ip[7:0];
+            6'd34: header_byte = frame_src_port[15:8];
+            6'd35: header_byte = frame_src_port[7:0];
+            6'd36: header_byte = frame_dest_port[15:8];
+            6'd37: header_byte = frame_dest_port[7:0];
+            6'd38: header_byte = frame_udp_length[15:8];
+            6'd39: header_byte = frame_udp_length[7:0];
+            6'd42: header_byte = frame_sequence[31:24];
+            6'd43: header_byte = frame_sequence[23:16];
+            6'd44: header_byte = frame_sequence[15:8];
+            6'd45: header_byte = frame_sequence[7:0];
+            6'd46: header_byte = frame_event[31:24];
+            6'd47: header_byte = frame_event[23:16];
+            6'd48: header_byte = frame_event[15:8];
+            6'd49: header_byte = frame_event[7:0];
+            default: header_byte = 8'h00;
+          endcase
+    endcase
     return header_byte;
   endfunction
 
