@@ -77,7 +77,7 @@ because both clocks run at 125 MHz within the PHY and oscillator tolerances.
 The parser takes the header fields at fixed offsets, sums the IP header, ICMP
 and UDP checksums as the bytes pass, and writes the payload of a register
 request or of an echo request into its buffer (one EBR each, 2,048 bytes).
-It decides three cycles after the last byte, once the sums are folded. Only
+It decides four cycles after the last byte, once the sums are folded. Only
 then is a request handed to the engine (``request_valid``), an echo or ARP
 reply queued, or a pause started.
 
@@ -115,8 +115,8 @@ and accepts that do not fit are summarized in one overflow record
 (``doc/readout.rst``).
 
 The timer counts 64 Ethernet cycles per quantum. It is loaded when the pause
-frame has been checked, about 12 Ethernet cycles after RX_CTL falls at its end
-(91 to 96 ns in the development bench), and it runs while a frame that was
+frame has been checked, about 13 Ethernet cycles after RX_CTL falls at its end
+(99 to 104 ns in the development bench), and it runs while a frame that was
 already under way is finished. No frame starts while it runs, and the first
 waiting frame starts in the cycle after it reaches zero. Its preamble reaches
 the pins 54 ns later. ``PAUSE_STATUS`` bit 0 is set while the timer runs, ``PAUSE_TIME``
@@ -790,15 +790,25 @@ of its gap, so the engine can drop ``reply_valid`` in the next cycle.
 Resources and timing
 --------------------
 
-Yosys (``synth_ecp5 -nowidelut``) maps the unit to 2,155 LUT4, 419 CCU2C,
-11 TRELLIS_DPR16X4, 2,463 flip-flops and 4 DP16KD (request buffer, echo buffer
+Yosys (``synth_ecp5 -nowidelut``) maps the unit to 2,114 LUT4, 410 CCU2C,
+11 TRELLIS_DPR16X4, 2,522 flip-flops and 4 DP16KD (request buffer, echo buffer
 and the two readout slots), with 5 ``DELAYF``, 5 ``IDDRX1F`` and 6
-``ODDRX1F``. With the engine's stored reply that makes 5 of the 6 EBR in the
-estimate for the MAC, UDP, register and readout protocol.
+``ODDRX1F``. Placed out of context it takes about 3,150 logic cells, so the
+protocol engine has about 650 of the 3,800 LUTs estimated for the MAC, UDP,
+register and readout protocol together. With the engine's stored reply the
+unit uses 5 of the 6 EBR of that estimate.
 
 ``make ethernet-ooc`` places and routes the unit out of context at 167 MHz,
 a third above 125 MHz, for both the Ethernet clock and the receive clock on
 seeds 1 to 3. The shell registers every port and replaces the pin cells by
 fabric registers, because nextpnr places them only next to a pin, so the pin
-timing is covered by the budget above and not by that run. The figures are in
-``runs/2026-12-20-ethernet-out-of-context/README.md``.
+timing is covered by the budget above and not by that run. On commit bbd85d6
+the Ethernet clock reached 169.2 to 177.8 MHz and the receive clock 214.2 to
+223.1 MHz (``runs/2026-12-20-ethernet-out-of-context/README.md``).
+
+Inside the unit one crossing is added to those of ``doc/clocks.rst``. The
+receive FIFO entry is written at the same ``rx_clk`` edge as the Gray-coded
+write pointer that announces it, and the Ethernet side takes it only at its
+third edge after that, so the entry path has two Ethernet cycles (16 ns). The
+two Gray pointers are two-flip-flop levels. The ``DELAYF`` controls come from
+the Ethernet domain and change only between taps, 64 ns apart.
