@@ -10,8 +10,11 @@ ETHERNET_FREQ ?= 167
 .PHONY: ethernet-lint ethernet-lint-planted ethernet-ooc
 TEST_TARGETS += ethernet-lint
 
-# Verilator and read_slang must both accept the unit without a warning, and a
-# copy with an unused signal planted in it must be refused.
+# Verilator, read_slang and Icarus must all accept the unit, the first two
+# without a warning, and a copy with an unused signal planted in it must be
+# refused.
+ETHERNET_PRIMITIVES := sim/primitives/IDDRX1F.v sim/primitives/ODDRX1F.v sim/primitives/DELAYF.v
+
 ethernet-lint:
 	@mkdir -p $(ETHERNET_BUILD)
 	printf '`verilator_config\nlint_off -file "*/cells_bb.v"\n' > $(ETHERNET_BUILD)/lint.vlt
@@ -20,8 +23,9 @@ ethernet-lint:
 	yosys -q -l $(ETHERNET_BUILD)/elaborate.log -p "read_slang --empty-blackboxes -v $(ETHERNET_CELLS) \
 	  $(ETHERNET_RTL) --top ethernet_mac; hierarchy -check -top ethernet_mac"
 	@if grep -E "warning:" $(ETHERNET_BUILD)/elaborate.log; then echo "ethernet-lint: read_slang warned"; exit 1; fi
+	iverilog -g2012 -s ethernet_mac -o $(ETHERNET_BUILD)/ethernet_mac.vvp $(ETHERNET_PRIMITIVES) $(ETHERNET_RTL)
 	@$(MAKE) --no-print-directory ethernet-lint-planted
-	@echo "ethernet-lint: Verilator and read_slang accept ethernet_mac"
+	@echo "ethernet-lint: Verilator, read_slang and Icarus accept ethernet_mac"
 
 ethernet-lint-planted:
 	@mkdir -p $(ETHERNET_BUILD)/planted

@@ -27,13 +27,15 @@ module ethernet_rgmii_rx (
 
   // Receive pins through their input delays. The rising edge gives the low
   // nibble and RX_DV, the falling edge the high nibble and RX_DV xor RX_ER.
-  logic [4:0] delayed;
+  logic [4:0] pins, delayed;
   logic [3:0] low_nibble, high_nibble;
   logic       rise_ctl, fall_ctl;
 
+  assign pins = {rgmii_rx_ctl, rgmii_rxd};
+
   for (genvar i = 0; i < 5; i++) begin : g_delay
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) rx_delay (
-      .A(i < 4 ? rgmii_rxd[i % 4] : rgmii_rx_ctl), .LOADN(delay_load_n), .MOVE(delay_move),
+      .A(pins[i]), .LOADN(delay_load_n), .MOVE(delay_move),
       .DIRECTION(delay_direction), .Z(delayed[i]), .CFLAG()
     );
   end

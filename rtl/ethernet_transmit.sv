@@ -111,7 +111,7 @@ module ethernet_transmit (
       case (phase)
         IDLE:
           if (waiting && !paused) begin
-            phase            <= arp_pending || echo_pending || reply_valid || slot_ready ? PREAMBLE : IDLE;
+            if (arp_pending || echo_pending || reply_valid || slot_ready) phase <= PREAMBLE;
             count            <= '0;
             frame_src_mac    <= own_mac;
             frame_src_ip     <= own_ip;
@@ -327,13 +327,13 @@ module ethernet_transmit (
   logic [31:0] capture_word;
 
   always_ff @(posedge clk) begin
-    read_phase     <= rst ? IDLE : phase;
+    read_phase     <= phase;
     read_count     <= count;
     read_in_header <= position < header_end;
     read_in_data   <= position < data_end;
     read_lane      <= data_index[1:0];
 
-    capture_phase     <= rst ? IDLE : read_phase;
+    capture_phase     <= read_phase;
     capture_count     <= read_count;
     capture_header    <= header_group[read_group];
     capture_in_header <= read_in_header;
@@ -343,8 +343,14 @@ module ethernet_transmit (
     capture_reply     <= reply_byte;
     capture_word      <= slot_word;
 
-    merge_phase <= rst ? IDLE : capture_phase;
+    merge_phase <= capture_phase;
     merge_count <= capture_count;
+    if (rst) begin
+      read_phase    <= IDLE;
+      capture_phase <= IDLE;
+      merge_phase   <= IDLE;
+    end
+
     if (capture_in_header)
       merged_byte <= capture_header;
     else if (!capture_in_data)
