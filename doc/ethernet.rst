@@ -98,8 +98,7 @@ headers. While one slot is sent, the next record is loaded at one word a
 cycle, four times faster than it leaves, so datagrams go out back to back
 whenever records are waiting. A datagram of ``n`` record bytes occupies
 75 + ``n`` byte times on the wire (preamble 8, headers 50, FCS 4, gap 12, idle
-cycle 1). The development bench sent 60 records of 240 bytes at one every
-2,520 ns, which is 315 byte times.
+cycle 1). Records of 240 bytes, for example, leave one every 2,520 ns.
 
 Flow control
 ------------
@@ -115,14 +114,14 @@ and accepts that do not fit are summarized in one overflow record
 (``doc/readout.rst``).
 
 The timer counts 64 Ethernet cycles per quantum. It is loaded when the pause
-frame has been checked, about 13 Ethernet cycles after RX_CTL falls at its end
-(99 to 104 ns in the development bench), and it runs while a frame that was
-already under way is finished. No frame starts while it runs, and the first
-waiting frame starts in the cycle after it reaches zero. Its preamble reaches
-the pins 54 ns later. ``PAUSE_STATUS`` bit 0 is set while the timer runs, ``PAUSE_TIME``
-counts the microseconds in which it ran, and bits 31:16 of ``PAUSE_STATUS``
-count the pause frames received, zero-quanta frames included. Both counts
-saturate.
+frame has been checked, 12 to 13 Ethernet cycles (about 100 ns) after RX_CTL
+falls at its end, and it runs while a frame that was already under way is
+finished. No frame starts while it runs, and the first waiting frame starts in
+the cycle after it reaches zero. Its preamble reaches the pins about seven
+Ethernet cycles later. ``PAUSE_STATUS`` bit 0 is set while the timer runs,
+``PAUSE_TIME`` counts the microseconds in which it ran, and bits 31:16 of
+``PAUSE_STATUS`` count the pause frames received, zero-quanta frames included.
+Both counts saturate.
 
 Note that a pause also holds register protocol replies, ARP replies and echo
 replies. A client whose time-out expires during a long pause simply sends its
@@ -207,17 +206,16 @@ clock divided by 64 (1.95 MHz, below the 2.5 MHz limit), so one transaction
 takes 64 MDC periods, 32.8 µs. MDIO changes with the falling edge of MDC, half
 a period (256 ns) away from the rising edge at which the PHY samples it. Read
 data are sampled just before the rising edge, more than 400 ns after the PHY
-saw the previous rising edge. The top level makes the tristate
-from ``mdio_out`` and ``mdio_oe``, and the PHY's own reset stays on
-``phy_reset_n`` in the top level.
+saw the previous rising edge. The top level makes the tristate from
+``mdio_out`` and ``mdio_oe``, and the PHY's own reset stays on ``phy_reset_n``
+in the top level.
 
 A write to ``MDIO_COMMAND`` starts a transaction when ``MDIO_STATUS`` bit 31
 is clear, and is ignored (but acknowledged) while it is set. Software writes
 the command, polls ``MDIO_STATUS`` until bit 31 clears and, for a read, takes
 bits 15:0. For example, reading register 2 (PHY identifier 1) of PHY address 1
 is a write of 0x00220000 to 0x040C followed by reads of 0x040D, and writing
-0xBEEF to register 4 of the same PHY is a write of 0x0424BEEF. The development
-bench checked both frames bit by bit and the read data against a PHY model.
+0xBEEF to register 4 of the same PHY is a write of 0x0424BEEF.
 
 The PHY must be set to RGMII with its transmit clock delay off, because the
 board sends TXC 2.0 ns after the data. Its receive clock delay may be on or
@@ -237,8 +235,7 @@ The tap is taken as 25 ps, as in the simulation model of ``DELAYF``
 (``sim/primitives/DELAYF.v``), so the 128 taps cover 3.2 ns. This step size is
 assumed. On a new board the delay is set by sweeping it while a host pings the
 board and watches ``FRAMES_DROPPED``, and placing it in the middle of the good
-range. In the development bench, where the data change 2 ns before each
-sampling edge, 60 taps still received correctly and 100 taps did not.
+range.
 
 Register protocol
 -----------------
@@ -600,9 +597,11 @@ Resets
 ------
 
 The unit uses the Ethernet-domain reset ``rst`` and the receive reset
-``rx_rst``, which the top level asserts while ``rgmii_rxc`` is not running. The
-receive FIFO is reset by the OR of both, asserted at once on both sides and
-released through a reset synchronizer on each side.
+``rx_rst`` (``rst_rx`` of the top level, which comes at power-on). The receive
+FIFO is reset by the OR of both, asserted at once on both sides and released
+through a reset synchronizer on each side. If ``rgmii_rxc`` stops in the middle
+of a frame, that frame ends with a bad FCS when the clock returns and is
+counted as dropped.
 
 .. list-table::
    :header-rows: 1
@@ -625,9 +624,9 @@ released through a reset synchronizer on each side.
        ends, its remainder has no start delimiter and counts once as dropped.
        The transmitter and the registers are not affected.
 
-Every port accepts a transfer in the first cycle after ``rst`` ends. The
-development bench read ``FRAMES_DROPPED`` in that cycle (answered 0), and an
-ARP request sent right after each reset was answered.
+Every port accepts a transfer in the first cycle after ``rst`` ends. A
+register access in that cycle is answered normally, and a frame whose first
+byte arrives after both resets have ended is handled normally.
 
 Meeting requests
 ----------------
@@ -739,8 +738,7 @@ is in the Ethernet domain.
 Port                      Dir.  Width  Use
 ========================  ====  =====  ==============================================
 ``rx_clk``                in    1      PHY receive clock (``rgmii_rxc``)
-``rx_rst``                in    1      receive reset, asserted while ``rx_clk`` is
-                                       not running
+``rx_rst``                in    1      receive reset, synchronous to ``rx_clk``
 ``rgmii_rxd``             in    4      receive data, both edges of ``rx_clk``
 ``rgmii_rx_ctl``          in    1      receive control, both edges of ``rx_clk``
 ``clk``                   in    1      125 MHz Ethernet clock
