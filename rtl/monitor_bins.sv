@@ -5,7 +5,7 @@
 // two cycles after the read, so updates to one bin must be at least three
 // cycles apart. The caller guarantees that. A register read waits for a cycle
 // without an update, so it never delays one. A bin stops at 2^31, because
-// adding the inverse of bit 31 costs no multiplexer after the adder.
+// adding the inverse of bit 31 needs no compare of all 32 bits.
 module monitor_bins #(
   parameter int DEPTH = 1024,
   localparam int ADDRESS_BITS = $clog2(DEPTH)
@@ -25,9 +25,6 @@ module monitor_bins #(
   output logic                    clearing
 );
 
-  (* ram_style = "block" *)
-  logic [31:0] counts [DEPTH];
-
   logic [31:0]             bin_data;
   logic [ADDRESS_BITS-1:0] port_address;
   logic                    read_pending, read_issued, update_issued, update_held, held_clear;
@@ -37,8 +34,6 @@ module monitor_bins #(
   // Read port
   assign port_address = update ? update_address : read_address;
 
-  always_ff @(posedge clk)
-    bin_data <= counts[port_address];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -57,12 +52,18 @@ module monitor_bins #(
       held_clear    <= clearing;
     end
 
+  // The memory output goes straight into flip-flops, because the EBR's own
+  // clock-to-output leaves no time for logic in front of them.
+  logic [31:0] read_held;
+
   always_ff @(posedge clk) begin
     issued_address <= update_address;
     held_address   <= clearing ? clear_address : issued_address;
-    held_count     <= clearing ? '0 : bin_data;
-    read_data      <= read_issued ? bin_data : '0;
+    held_count     <= bin_data;
+    if (read_issued) read_held <= bin_data;
   end
+
+  assign read_data = read_valid ? read_held : '0;
 
   // Clear sweep
   always_ff @(posedge clk)
@@ -77,10 +78,38 @@ module monitor_bins #(
       if (clear_address == ADDRESS_BITS'(DEPTH - 1)) clearing <= 1'b0;
     end
 
-  // Write port. The clear takes it over, so an update in flight at the start
-  // of a clear is dropped rather than written over a cleared bin.
-  always_ff @(posedge clk)
-    if (held_clear || update_held)
-      counts[held_address] <= held_count + 32'(!held_count[31] && !held_clear);
+  // Memory. Above 512 bins it is split into two 16-bit halves, one 1Kx18 EBR
+  // each, because Yosys would otherwise stack two 512x36 EBRs and put a
+  // multiplexer behind their outputs, which does not fit in the cycle.
+  logic        write_enable;
+  logic [31:0] write_data;
+
+  // A clear in progress wins the write port, so an update in flight at its
+  // start is dropped rather than written over a cleared bin
+  assign write_enable = held_clear || update_held;
+  assign write_data   = held_clear ? '0 : held_count + 32'(!held_count[31]);
+
+  if (DEPTH > 512) begin : g_halves
+    (* ram_style = "block" *)
+    logic [15:0] counts_low [DEPTH];
+    (* ram_style = "block" *)
+    logic [15:0] counts_high [DEPTH];
+
+    always_ff @(posedge clk) begin
+      bin_data <= {counts_high[port_address], counts_low[port_address]};
+      if (write_enable) begin
+        counts_low[held_address]  <= write_data[15:0];
+        counts_high[held_address] <= write_data[31:16];
+      end
+    end
+  end else begin : g_whole
+    (* ram_style = "block" *)
+    logic [31:0] counts [DEPTH];
+
+    always_ff @(posedge clk) begin
+      bin_data <= counts[port_address];
+      if (write_enable) counts[held_address] <= write_data;
+    end
+  end
 
 endmodule

@@ -73,7 +73,7 @@ module monitor_lanes (
   // Flush pipeline: take, memory read, hold, write. A clear kills the flushes
   // in flight, so a count taken before it is never written after it. The
   // last write of a sweep lands in its idle slots, before the next sweep.
-  logic        take_valid, take_fresh, fetch_valid, fetch_fresh, held_valid;
+  logic        take_valid, take_fresh, fetch_valid, fetch_fresh, held_valid, held_fresh;
   logic [3:0]  take_count, fetch_count, held_count;
   logic [5:0]  take_lane, fetch_lane, held_lane;
   logic [31:0] count_data, held_total;
@@ -90,7 +90,8 @@ module monitor_lanes (
     held_valid  <= !rst && !clear && fetch_valid;
     held_count  <= fetch_count;
     held_lane   <= fetch_lane;
-    held_total  <= fetch_fresh ? '0 : count_data;
+    held_fresh  <= fetch_fresh;
+    held_total  <= count_data;
   end
 
   // Counts stop once they pass 2^31, which a lane that fails every crossing
@@ -105,7 +106,7 @@ module monitor_lanes (
 
   always_ff @(posedge clk)
     if (held_valid)
-      counts[held_lane] <= held_total + (held_total[31] ? 32'd0 : 32'(held_count));
+      counts[held_lane] <= held_fresh ? 32'(held_count) : held_total + (held_total[31] ? 32'd0 : 32'(held_count));
 
   // Register reads in the idle slots
   always_ff @(posedge clk)
@@ -119,9 +120,13 @@ module monitor_lanes (
       read_valid   <= read_issued;
     end
 
+  logic [31:0] read_held;
+
   always_ff @(posedge clk) begin
-    read_zero <= fresh_wait || fresh_sweep || read_lane > 6'd32;
-    read_data <= (read_issued && !read_zero) ? count_data : '0;
+    if (read_pending && !take_valid) read_zero <= fresh_wait || fresh_sweep || read_lane > 6'd32;
+    if (read_issued) read_held <= count_data;
   end
+
+  assign read_data = (read_valid && !read_zero) ? read_held : '0;
 
 endmodule

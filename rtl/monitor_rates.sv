@@ -65,9 +65,13 @@ module monitor_rates (
       else if (hit_flag[s])
         pending[s] <= pending[s] + 4'd1;
 
-  // Window bookkeeping at the end of each sweep
-  logic        parity, first_sweep;
+  // Window bookkeeping at the end of each sweep. The end-of-window compare
+  // is registered, since window_sweep stays put for the whole sweep.
+  logic        parity, first_sweep, last_sweep;
   logic [23:0] window_sweep;
+
+  always_ff @(posedge clk)
+    last_sweep <= window_sweep + 24'd1 >= window_sweeps;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -89,7 +93,7 @@ module monitor_rates (
           first_sweep     <= 1'b1;
           window_sweep    <= '0;
           window_count    <= '0;
-        end else if (window_sweep + 24'd1 >= window_sweeps) begin
+        end else if (last_sweep) begin
           parity        <= !parity;
           first_sweep   <= 1'b1;
           window_sweep  <= '0;
@@ -114,7 +118,7 @@ module monitor_rates (
     take_address <= {parity, slot[5:0]};
   end
 
-  logic        fetch_valid, fetch_first, held_valid;
+  logic        fetch_valid, fetch_first, held_valid, held_first;
   logic [3:0]  fetch_count, held_count;
   logic [6:0]  fetch_address, held_address;
   logic [31:0] sum_data, held_sum;
@@ -127,7 +131,8 @@ module monitor_rates (
     held_valid    <= !rst && fetch_valid;
     held_count    <= fetch_count;
     held_address  <= fetch_address;
-    held_sum      <= fetch_first ? '0 : sum_data;
+    held_first    <= fetch_first;
+    held_sum      <= sum_data;
   end
 
   // Sums of half b at 64b + s. A window holds at most 2^24 sweeps of 11
@@ -145,7 +150,7 @@ module monitor_rates (
 
   always_ff @(posedge clk)
     if (held_valid)
-      sums[held_address] <= held_sum + 32'(held_count);
+      sums[held_address] <= (held_first ? '0 : held_sum) + 32'(held_count);
 
   // Register reads in the idle slots
   always_ff @(posedge clk)
@@ -159,9 +164,13 @@ module monitor_rates (
       read_valid   <= read_issued;
     end
 
+  logic [31:0] read_held;
+
   always_ff @(posedge clk) begin
-    read_zero <= !results_valid;
-    read_data <= (read_issued && !read_zero) ? sum_data : '0;
+    if (read_pending && !take_valid) read_zero <= !results_valid;
+    if (read_issued) read_held <= sum_data;
   end
+
+  assign read_data = (read_valid && !read_zero) ? read_held : '0;
 
 endmodule
