@@ -417,6 +417,23 @@ The figures come from ``make monitor-ooc`` (synthesis with ``synth_ecp5
 -nowidelut`` and placement and routing out of context on seeds 1 to 3). The
 record is ``runs/2026-12-20-monitor-out-of-context/README.md``.
 
+=============================  =======  =====  =======  ====================
+Unit                           LUT4     CCU2C  DP16KD   Fmax, seeds 1 to 3
+=============================  =======  =====  =======  ====================
+``monitor_histograms``         2,755    221    12       166.9, 167.8, 163.3
+                                                        MHz at 160 MHz
+oscillator units together      547      126    0        182.8, 175.2, 204.0
+                                                        MHz at 33.3 MHz
+=============================  =======  =====  =======  ====================
+
+With the existing supervisor and crossing control, timing, supervision and
+monitoring take about 4,420 LUT4 (a CCU2C counted as two) against the
+estimate of 3,000, and 12 EBR against 14. The hit-rate counters alone take
+1,047 LUT4, about 16 per strip, for the non-zero test of the hit charge, the
+4-bit counter and the 64-way selection of the sweep. Every scheme that sees
+every hit needs a counter per strip, so we report the figure rather than
+sample the rates.
+
 Verification
 ------------
 
