@@ -3,7 +3,7 @@
 //
 // The units only listen to the pipeline's outputs. A register read of a count
 // or bin is handed to the unit that holds it and answered when its memory port
-// is free, within about 100 cycles, so it never holds up a crossing.
+// is free, within 70 cycles, so it never holds up a crossing.
 module monitor_histograms (
   input  logic              clk,
   input  logic              rst,
