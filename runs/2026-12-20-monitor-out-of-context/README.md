@@ -57,4 +57,4 @@ Timing, supervision and monitoring together take 3,494 LUT4 and 462 CCU2C, about
 
 ## Not checked
 
-Hold time was not checked out of context. The units have not been placed in the full design, because `strip_trigger_top` does not instantiate them yet. Their integration was checked on a patched copy of the top level outside the repository: Verilator `-Wall` and `read_slang` accept it, `tb_smoke` passes with 362 register accesses, and the four-state Icarus check passes (24,302 samples from 90 to 120 µs).
+Hold time was not checked out of context. The units have not been placed in the full design, because `strip_trigger_top` does not instantiate them yet. Their integration was checked on a patched copy of the top level outside the repository: Verilator `-Wall` and `read_slang` accept it, `tb_smoke` passes with 362 register accesses, and the four-state Icarus check passes (24,302 samples from 90 to 120 µs). `scripts/synth.sh` and the pack command of `mk/flow.mk` on that copy give 62,347 of 83,640 logic cells (74 %), 35,591 flip-flops and 12 DP16KD, against 56,673 cells (67 %) in the README before these units.
