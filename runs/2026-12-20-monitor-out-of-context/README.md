@@ -36,6 +36,10 @@ setup     0.00  6.12 Source monitor.amplitude.g_board[2].memory.held_count_TRELL
 | oscillator units, `clk` | 33.34 | first and second (same RTL) | 182.75 | 175.19 | 204.00 |
 | `clock_frequency` prescalers, slowest of the eight | 53.44 to 166.67 | same | 541.13 | 580.05 | 591.37 |
 
+## A third run, reverted
+
+We then tried to save LUTs by zeroing the held sums and the read data with synchronous resets on the registers behind the memories instead of multiplexers after them. Synthesis fell from 2,755 to 2,626 LUT4, but Yosys folded those registers into the memory read ports and rebuilt the resets as LUTs behind the EBR outputs, which put the multiplexer back on the slow path (152.88, 151.10 and 154.30 MHz on seeds 1 to 3). The change was not committed, and the figures below are those of the second run.
+
 ## Resources
 
 Synthesis of each unit alone (`synth_ecp5 -nowidelut`, a CCU2C holds two LUT4), on the RTL of the second run. The timing and supervision units that already existed are listed for the budget.
