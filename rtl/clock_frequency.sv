@@ -1,9 +1,9 @@
 // Frequency counters of the measured clocks over a 16 ms gate of the oscillator.
 //
 // Each measured clock runs its own 4-bit prescaler and a toggle that changes
-// every 16 of its edges. The oscillator domain catches each
-// toggle through two flip-flops and counts its changes over 400,000 cycles,
-// so every count is in units of 16 edges and the gate of 16 ms gives kHz.
+// every 16 of its edges. The oscillator domain catches each toggle through two
+// flip-flops and counts its changes over 400,000 cycles, so a count stands for
+// 16 edges and the 16 ms gate gives kHz.
 module clock_frequency #(
   parameter int CLOCKS = 8
 ) (

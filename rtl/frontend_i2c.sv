@@ -1,12 +1,10 @@
 // I2C master for byte registers on the four front-end boards, at 99.2 kHz.
 //
-// A write sends START, device address, register address, data and STOP. A
-// read sends the device and register addresses, a repeated START, the device
-// address with the read bit, takes one byte, answers it with a NACK and
-// sends STOP. Every bit is four quarters of 63 oscillator cycles: SCL low,
-// SDA set, SCL released, SDA sampled. The transfer stops at the first byte
-// that is not acknowledged. SCL is never read back, so clock stretching is
-// not supported.
+// A write sends the device address, register address and data. A read sends
+// the two addresses, a repeated START and the device address again, then takes
+// one byte and answers it with a NACK. Each bit is four quarters of 63
+// oscillator cycles (SCL low, SDA set, SCL released, SDA sampled), and the
+// transfer stops at the first byte that is not acknowledged.
 module frontend_i2c (
   input  logic       clk,
   input  logic       rst,
@@ -29,6 +27,8 @@ module frontend_i2c (
 );
 
   localparam int QUARTER_CYCLES = 63;
+
+  // SCL is never read back, so a device that stretches the clock is not supported
 
   typedef enum logic [2:0] {IDLE, START, BYTE, RESTART, STOP, FREE} symbol_t;
   symbol_t symbol;

@@ -1,11 +1,9 @@
-// Histogram bins in one EBR: an increment per update, register reads in the
-// cycles without one, and a clear that zeroes every bin.
+// Histogram bins in one EBR, with an increment per update, register reads and a clear.
 //
-// An update reads its bin, holds it for a cycle and writes it back one higher
-// two cycles after the read, so updates to one bin must be at least three
-// cycles apart. The caller guarantees that. A register read waits for a cycle
-// without an update, so it never delays one. A bin stops at 2^31, because
-// adding the inverse of bit 31 needs no compare of all 32 bits.
+// An update reads its bin and writes it back one higher two cycles later, so
+// the caller keeps updates of one bin at least three cycles apart. A register
+// read takes a cycle without an update, and a bin stops at 2^31 because adding
+// the inverse of bit 31 needs no compare of all 32 bits.
 module monitor_bins #(
   parameter int DEPTH = 1024,
   localparam int ADDRESS_BITS = $clog2(DEPTH)

@@ -2,10 +2,9 @@
 //
 // Each lane counts its errored crossings in a 4-bit counter in logic, and a
 // sweep of 36 cycles (12 crossings) adds every counter in turn to a 32-bit
-// count in one EBR, serving register reads in its three idle slots. A clear
-// zeroes the counters at once, and the first flush of each lane after it
-// writes the count afresh. Every lane reads zero until the sweep after the
-// clear has been written.
+// count in one EBR, serving register reads in its three idle slots. After a
+// clear the first flush of each lane writes its count afresh, and every lane
+// reads zero until the sweep after the clear has been written.
 module monitor_lanes (
   input  logic        clk,
   input  logic        rst,
