@@ -98,9 +98,8 @@ module frontend_control (
       endcase
   end
 
-  // LEDs: led[0] valid trigger words, led[1] the reference. led[1] is lit on
-  // the bunch clock, blinks at 0.75 Hz while the bunch clock is present but
-  // not in use, and at 3 Hz while it is missing.
+  // Status LEDs. The reference LED blinks slowly (0.75 Hz) while the bunch
+  // clock is present but not in use, and fast (3 Hz) while it is missing.
   logic [1:0]  valid_sync;
   logic [24:0] blink;
 
