@@ -7,7 +7,8 @@
 // each side through its own synchronizer, so a held request is never run twice
 // and never run after the Ethernet side dropped it. A request finds the port
 // not ready until the target side reports itself out of reset, and an access
-// cut short by a target reset is answered as aborted.
+// cut short by a target reset is answered as aborted. A read-modify-write is
+// one access to the handshake and two strobes on the target bus.
 module register_bridge #(
   parameter int ETH_TIMEOUT    = 4096,
   parameter int TARGET_TIMEOUT = 255
@@ -16,8 +17,10 @@ module register_bridge #(
   input  logic        eth_rst,
   input  logic        request,
   input  logic        request_write,
+  input  logic        request_rmw,
   input  logic [15:0] request_address,
   input  logic [31:0] request_data,
+  input  logic [31:0] request_mask,
   output logic        ready,
   output logic        reply,
   output register_pkg::status_t reply_status,
@@ -64,9 +67,9 @@ module register_bridge #(
   // Ethernet side
   logic        launch;
   logic        request_toggle;
-  logic        hold_write;
+  logic        hold_write, hold_rmw;
   logic [15:0] hold_address;
-  logic [31:0] hold_data;
+  logic [31:0] hold_data, hold_mask;
   logic [1:0]  acknowledge_sync;
   logic        waiting, stuck;
   logic [12:0] eth_count;
@@ -89,21 +92,25 @@ module register_bridge #(
 
   // The request crosses the die in two register steps, and the toggle flips
   // together with the held copy, so the target still finds it stable.
-  logic        staged_write;
+  logic        staged_write, staged_rmw;
   logic [15:0] staged_address;
-  logic [31:0] staged_data;
+  logic [31:0] staged_data, staged_mask;
 
   always_ff @(posedge eth_clk) begin
     launch <= request && ready;
     if (request && ready) begin
-      staged_write   <= request_write;
+      staged_write   <= request_write && !request_rmw;
+      staged_rmw     <= request_rmw;
       staged_address <= request_address;
       staged_data    <= request_data;
+      staged_mask    <= request_mask;
     end
     if (launch) begin
       hold_write   <= staged_write;
+      hold_rmw     <= staged_rmw;
       hold_address <= staged_address;
       hold_data    <= staged_data;
+      hold_mask    <= staged_mask;
     end
   end
 
@@ -154,15 +161,17 @@ module register_bridge #(
     end
 
   // Target side
-  logic [1:0] request_sync;
-  logic       busy;
-  logic [7:0] target_count;
+  logic [1:0]  request_sync;
+  logic        busy, merge;
+  logic [7:0]  target_count;
+  logic [31:0] old_data, merge_data;
 
   always_ff @(posedge target_clk or posedge target_port_rst)
     if (target_port_rst) begin
       request_sync       <= '0;
       acknowledge_toggle <= 1'b0;
       busy               <= 1'b0;
+      merge              <= 1'b0;
       target_count       <= '0;
       reg_strobe         <= 1'b0;
       answer_status      <= STATUS_DONE;
@@ -179,22 +188,34 @@ module register_bridge #(
 
       if (busy) begin
         target_count <= target_count + 8'd1;
-        if (reg_ack || reg_error || target_count == 8'(TARGET_TIMEOUT)) begin
+        if (hold_rmw && !merge && reg_ack && !reg_error) begin
+          merge        <= 1'b1;
+          reg_strobe   <= 1'b1;
+          target_count <= '0;
+        end else if (reg_ack || reg_error || target_count == 8'(TARGET_TIMEOUT)) begin
           busy               <= 1'b0;
+          merge              <= 1'b0;
           answer_status      <= STATUS_BAD_ADDRESS;
           answer_data        <= '0;
           acknowledge_toggle <= !acknowledge_toggle;
           if (reg_ack && !reg_error) begin
             answer_status <= STATUS_DONE;
-            answer_data   <= reg_rdata;
+            answer_data   <= merge ? old_data : reg_rdata;
           end
         end
       end
     end
 
+  // Write half of a read-modify-write
+  always_ff @(posedge target_clk)
+    if (busy && !merge && reg_ack) begin
+      old_data   <= reg_rdata;
+      merge_data <= (reg_rdata & ~hold_mask) | (hold_data & hold_mask);
+    end
+
   // The held request is stable from before the toggle until the acknowledge
-  assign reg_write = hold_write;
+  assign reg_write = hold_write || merge;
   assign reg_addr  = hold_address;
-  assign reg_wdata = hold_data;
+  assign reg_wdata = merge ? merge_data : hold_data;
 
 endmodule

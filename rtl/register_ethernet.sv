@@ -24,6 +24,11 @@ module register_ethernet (
   logic [2:0]  domain_reset;
   logic [3:0]  domain_reset_cycle;
 
+  // This block shares the local bus with others and answers 0x0000 to 0x000F only
+  logic own;
+
+  assign own = reg_addr[15:4] == 12'h000;
+
   always_ff @(posedge clk)
     if (rst) begin
       reg_ack            <= 1'b0;
@@ -34,29 +39,27 @@ module register_ethernet (
       domain_reset       <= '0;
       domain_reset_cycle <= '0;
     end else begin
-      reg_ack   <= 1'b0;
+      reg_ack   <= reg_strobe && own;
       reg_error <= 1'b0;
+      reg_rdata <= '0;
 
       // Domain reset pulses, 16 cycles
       if (domain_reset_cycle != 0) domain_reset_cycle <= domain_reset_cycle - 4'd1;
       else                         domain_reset       <= '0;
 
-      if (reg_strobe) begin
-        reg_rdata <= '0;
-        reg_ack   <= 1'b1;
-        case (reg_addr)
-          16'h0000: if (reg_write) {reg_ack, reg_error} <= 2'b01; else reg_rdata <= ID;
-          16'h0001: if (reg_write) {reg_ack, reg_error} <= 2'b01; else reg_rdata <= VERSION;
-          16'h0002: if (reg_write) scratch <= reg_wdata; else reg_rdata <= scratch;
-          16'h0003:
+      if (reg_strobe && own)
+        case (reg_addr[3:0])
+          4'h0: if (reg_write) reg_error <= 1'b1; else reg_rdata <= ID;
+          4'h1: if (reg_write) reg_error <= 1'b1; else reg_rdata <= VERSION;
+          4'h2: if (reg_write) scratch <= reg_wdata; else reg_rdata <= scratch;
+          4'h3:
             if (reg_write && reg_wdata[2:0] != 0) begin
               domain_reset       <= reg_wdata[2:0];
               domain_reset_cycle <= 4'd15;
             end
-          16'h0004: if (reg_write) front_end_reset <= reg_wdata[3:0]; else reg_rdata <= {28'd0, front_end_reset};
-          default: {reg_ack, reg_error} <= 2'b01;
+          4'h4: if (reg_write) front_end_reset <= reg_wdata[3:0]; else reg_rdata <= {28'd0, front_end_reset};
+          default: reg_error <= 1'b1;
         endcase
-      end
     end
 
   assign reset_pipe_request  = domain_reset[0];

@@ -1,17 +1,22 @@
 // Register hub in the Ethernet domain.
 //
 // Takes one request at a time, finds the domain of its address and runs it on
-// the local Ethernet-domain bus or through that domain's bridge. Addresses of
-// units that do not exist (readout, Ethernet, monitoring) and gaps in the map
-// are answered as bad address without leaving the hub.
+// the local Ethernet-domain bus or through that domain's bridge. Gaps in the
+// map are answered as bad address without leaving the hub, and a local access
+// that no block answers within 15 cycles is answered as bad address too. A
+// read-modify-write runs as a read and a write back to back on the bus of the
+// owning domain. Without the protocol engine, tie request_rmw and request_mask
+// to zero.
 module register_hub (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        request,
   input  logic        request_write,
+  input  logic        request_rmw,
   input  logic [15:0] request_address,
   input  logic [31:0] request_data,
+  input  logic [31:0] request_mask,
   output logic        busy,
   output logic        reply,
   output register_pkg::status_t reply_status,
@@ -56,8 +61,10 @@ module register_hub (
       .eth_rst        (rst),
       .request        (bridge_request[d]),
       .request_write,
+      .request_rmw,
       .request_address,
       .request_data,
+      .request_mask,
       .ready          (bridge_ready[d]),
       .reply          (bridge_reply[d]),
       .reply_status   (bridge_status[d]),
@@ -101,30 +108,49 @@ module register_hub (
   end
 
   // Local bus
-  logic [3:0] local_count;
-  logic       local_busy;
+  logic [3:0]  local_count;
+  logic        local_busy, local_merge, local_answer, local_modify;
+  logic        hold_rmw;
+  logic [31:0] hold_data, hold_mask, old_value;
+
+  assign local_answer = local_busy && (eth_reg_ack || eth_reg_error || local_count == 4'(LOCAL_TIMEOUT));
+  assign local_modify = local_answer && hold_rmw && !local_merge && eth_reg_ack && !eth_reg_error;
 
   always_ff @(posedge clk)
     if (rst) begin
       eth_reg_strobe <= 1'b0;
       local_busy     <= 1'b0;
+      local_merge    <= 1'b0;
       local_count    <= '0;
     end else begin
-      eth_reg_strobe <= accept && domain == DOMAIN_ETHERNET;
+      eth_reg_strobe <= (accept && domain == DOMAIN_ETHERNET) || local_modify;
       if (accept && domain == DOMAIN_ETHERNET) begin
         local_busy  <= 1'b1;
+        local_merge <= 1'b0;
+        local_count <= '0;
+      end else if (local_modify) begin
+        local_merge <= 1'b1;
         local_count <= '0;
       end else if (local_busy) begin
         local_count <= local_count + 4'd1;
-        if (eth_reg_ack || eth_reg_error || local_count == 4'(LOCAL_TIMEOUT)) local_busy <= 1'b0;
+        if (local_answer) local_busy <= 1'b0;
       end
     end
 
+  // The write half of a read-modify-write follows its read at once, and the
+  // hub is the only master on this bus, so nothing comes between them.
   always_ff @(posedge clk)
     if (accept) begin
-      eth_reg_write <= request_write;
+      eth_reg_write <= request_write && !request_rmw;
       eth_reg_addr  <= request_address;
       eth_reg_wdata <= request_data;
+      hold_rmw      <= request_rmw;
+      hold_data     <= request_data;
+      hold_mask     <= request_mask;
+    end else if (local_modify) begin
+      eth_reg_write <= 1'b1;
+      eth_reg_wdata <= (eth_reg_rdata & ~hold_mask) | (hold_data & hold_mask);
+      old_value     <= eth_reg_rdata;
     end
 
   // Reply
@@ -153,14 +179,14 @@ module register_hub (
         reply        <= 1'b1;
         reply_status <= STATUS_DOMAIN_ERROR;
         reply_data   <= '0;
-      end else if (local_busy && (eth_reg_ack || eth_reg_error || local_count == 4'(LOCAL_TIMEOUT))) begin
+      end else if (local_answer && !local_modify) begin
         busy         <= 1'b0;
         reply        <= 1'b1;
         reply_status <= STATUS_BAD_ADDRESS;
         reply_data   <= '0;
-        if (eth_reg_ack) begin
+        if (eth_reg_ack && !eth_reg_error) begin
           reply_status <= STATUS_DONE;
-          reply_data   <= eth_reg_rdata;
+          reply_data   <= local_merge ? old_value : eth_reg_rdata;
         end
       end else begin
         for (int d = 0; d < 4; d++)
