@@ -48,6 +48,28 @@ module register_hub (
 
   localparam int LOCAL_TIMEOUT = 15;
 
+  // Accepted request. The domain is decoded into a register so that the range
+  // compares of the address map do not run into the bridges in the same cycle.
+  logic        accept, start;
+  logic        hold_write, hold_rmw;
+  logic [15:0] hold_address;
+  logic [31:0] hold_data, hold_mask;
+  domain_t     domain;
+
+  assign accept = request && !busy;
+
+  always_ff @(posedge clk) begin
+    start <= accept && !rst;
+    if (accept) begin
+      hold_write   <= request_write && !request_rmw;
+      hold_rmw     <= request_rmw;
+      hold_address <= request_address;
+      hold_data    <= request_data;
+      hold_mask    <= request_mask;
+      domain       <= address_domain(request_address);
+    end
+  end
+
   // Bridges
   logic [3:0]        bridge_request;
   logic [3:0]        bridge_ready;
@@ -60,11 +82,11 @@ module register_hub (
       .eth_clk        (clk),
       .eth_rst        (rst),
       .request        (bridge_request[d]),
-      .request_write,
-      .request_rmw,
-      .request_address,
-      .request_data,
-      .request_mask,
+      .request_write  (hold_write),
+      .request_rmw    (hold_rmw),
+      .request_address(hold_address),
+      .request_data   (hold_data),
+      .request_mask   (hold_mask),
       .ready          (bridge_ready[d]),
       .reply          (bridge_reply[d]),
       .reply_status   (bridge_status[d]),
@@ -82,10 +104,7 @@ module register_hub (
   end
 
   // Decode
-  domain_t domain;
   logic [1:0] bridge_index;
-
-  assign domain = address_domain(request_address);
 
   always_comb
     case (domain)
@@ -95,23 +114,21 @@ module register_hub (
       default:           bridge_index = 2'd3;
     endcase
 
-  logic accept, bridged;
+  logic bridged;
 
-  assign accept  = request && !busy;
   assign bridged = domain == DOMAIN_OSCILLATOR || domain == DOMAIN_PIPELINE || domain == DOMAIN_LEFT
                 || domain == DOMAIN_RIGHT;
 
   // A domain that is in reset, or whose clock has stopped, gets no request
   always_comb begin
     bridge_request = '0;
-    if (accept && bridged && bridge_ready[bridge_index]) bridge_request[bridge_index] = 1'b1;
+    if (start && bridged && bridge_ready[bridge_index]) bridge_request[bridge_index] = 1'b1;
   end
 
   // Local bus
   logic [3:0]  local_count;
   logic        local_busy, local_merge, local_answer, local_modify;
-  logic        hold_rmw;
-  logic [31:0] hold_data, hold_mask, old_value;
+  logic [31:0] old_value;
 
   assign local_answer = local_busy && (eth_reg_ack || eth_reg_error || local_count == 4'(LOCAL_TIMEOUT));
   assign local_modify = local_answer && hold_rmw && !local_merge && eth_reg_ack && !eth_reg_error;
@@ -123,8 +140,8 @@ module register_hub (
       local_merge    <= 1'b0;
       local_count    <= '0;
     end else begin
-      eth_reg_strobe <= (accept && domain == DOMAIN_ETHERNET) || local_modify;
-      if (accept && domain == DOMAIN_ETHERNET) begin
+      eth_reg_strobe <= (start && domain == DOMAIN_ETHERNET) || local_modify;
+      if (start && domain == DOMAIN_ETHERNET) begin
         local_busy  <= 1'b1;
         local_merge <= 1'b0;
         local_count <= '0;
@@ -140,13 +157,10 @@ module register_hub (
   // The write half of a read-modify-write follows its read at once, and the
   // hub is the only master on this bus, so nothing comes between them.
   always_ff @(posedge clk)
-    if (accept) begin
-      eth_reg_write <= request_write && !request_rmw;
-      eth_reg_addr  <= request_address;
-      eth_reg_wdata <= request_data;
-      hold_rmw      <= request_rmw;
-      hold_data     <= request_data;
-      hold_mask     <= request_mask;
+    if (start) begin
+      eth_reg_write <= hold_write;
+      eth_reg_addr  <= hold_address;
+      eth_reg_wdata <= hold_data;
     end else if (local_modify) begin
       eth_reg_write <= 1'b1;
       eth_reg_wdata <= (eth_reg_rdata & ~hold_mask) | (hold_data & hold_mask);
@@ -169,12 +183,12 @@ module register_hub (
         reply_address <= request_address;
       end
 
-      if (accept && domain == DOMAIN_NONE) begin
+      if (start && domain == DOMAIN_NONE) begin
         busy         <= 1'b0;
         reply        <= 1'b1;
         reply_status <= STATUS_BAD_ADDRESS;
         reply_data   <= '0;
-      end else if (accept && bridged && !bridge_ready[bridge_index]) begin
+      end else if (start && bridged && !bridge_ready[bridge_index]) begin
         busy         <= 1'b0;
         reply        <= 1'b1;
         reply_status <= STATUS_DOMAIN_ERROR;

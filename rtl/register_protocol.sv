@@ -89,8 +89,8 @@ module register_protocol (
   endfunction
 
   typedef enum logic [3:0] {
-    IDLE, HEADER, DECODE, CHECK, SCAN, JUDGE, ENTRY, ISSUE, WAIT, RECORD, FINISH, WRITE_HEADER,
-    RESPOND, RELEASE
+    IDLE, HEADER, DECODE, CHECK, SCAN, JUDGE, ENTRY, ISSUE, WAIT, RECORD, FINISH, LAUNCH,
+    WRITE_HEADER, RESPOND, RELEASE
   } state_t;
 
   state_t state;
@@ -121,7 +121,7 @@ module register_protocol (
   logic [15:0] request_session;
   logic [7:0]  count;
   logic [31:0] sequence_number;
-  logic        length_good;
+  logic [11:0] access_length;
   logic        bad_op;
 
   // Access in progress
@@ -131,10 +131,13 @@ module register_protocol (
   logic [31:0] access_data;
 
   // Reply writer, shared by entries and headers
-  logic [127:0] write_shift;
-  logic [4:0]   write_left;
-  logic [10:0]  write_address;
-  logic         transient;
+  logic        write_entry;
+  logic [3:0]  write_index;
+  logic [4:0]  write_left;
+  logic [10:0] write_address;
+  logic [7:0]  write_byte;
+  logic [7:0]  reply_code;
+  logic        transient;
 
   logic [15:0] next_session;
   assign next_session = session == 16'hFFFF ? 16'd1 : session + 16'd1;
@@ -177,7 +180,7 @@ module register_protocol (
       if (write_left != 0) begin
         write_left    <= write_left - 5'd1;
         write_address <= write_address + 11'd1;
-        write_shift   <= {write_shift[119:0], 8'd0};
+        write_index   <= write_index + 4'd1;
       end
 
       case (state)
@@ -205,54 +208,42 @@ module register_protocol (
           request_session <= field[63:48];
           count           <= field[47:40];
           sequence_number <= field[31:0];
-          length_good     <= 12'(request_length) == 12'd12 + 12'(field[47:40]) * 12'd12;
+          access_length   <= {1'b0, field[47:40], 3'd0} + {2'b0, field[47:40], 2'd0} + 12'd12;
           state           <= CHECK;
         end
 
         CHECK:
           if (!header_good) state <= RESPOND;
-          else if (opcode == SYNC) begin
-            if (count != 0 || request_length != 11'd12) begin
-              write_shift <= {MAGIC, VERSION, opcode | REPLY, request_session, 8'd0, CODE_BAD_REQUEST,
-                              sequence_number, 32'd0};
-              write_left  <= 5'd12;
-              write_address <= 11'h400;
-              transient   <= 1'b1;
-              reply_length <= 10'd12;
-              state       <= WRITE_HEADER;
-            end else if (synced && stored_sync && last == sequence_number) begin
-              transient    <= 1'b0;
-              reply_length <= stored_length;
-              state        <= RESPOND;
-            end else begin
-              session       <= next_session;
-              synced        <= 1'b1;
-              last          <= sequence_number;
-              last_next     <= sequence_number + 32'd1;
-              stored_sync   <= 1'b1;
-              stored_length <= 10'd16;
-              write_shift   <= {MAGIC, VERSION, SYNC | REPLY, next_session, 8'd0, CODE_OK, sequence_number,
-                                16'(MAX_ACCESSES), 16'd0};
-              write_left    <= 5'd16;
-              write_address <= 11'h000;
-              transient     <= 1'b0;
-              reply_length  <= 10'd16;
-              state         <= WRITE_HEADER;
-            end
-          end else if (opcode == ACCESS && count != 0 && count <= 8'(MAX_ACCESSES) && length_good) begin
+          else if (opcode == SYNC && (count != 0 || request_length != 11'd12)) begin
+            reply_code <= CODE_BAD_REQUEST;
+            transient  <= 1'b1;
+            state      <= LAUNCH;
+          end else if (opcode == SYNC && synced && stored_sync && last == sequence_number) begin
+            transient    <= 1'b0;
+            reply_length <= stored_length;
+            state        <= RESPOND;
+          end else if (opcode == SYNC) begin
+            session         <= next_session;
+            synced          <= 1'b1;
+            last            <= sequence_number;
+            last_next       <= sequence_number + 32'd1;
+            stored_sync     <= 1'b1;
+            stored_length   <= 10'd16;
+            request_session <= next_session;
+            reply_code      <= CODE_OK;
+            transient       <= 1'b0;
+            state           <= LAUNCH;
+          end else if (opcode == ACCESS && count != 0 && count <= 8'(MAX_ACCESSES)
+                       && {1'b0, request_length} == access_length) begin
             request_address <= 11'd12;
             read_left       <= 11'(count);
             read_stride     <= 1'b1;
             bad_op          <= 1'b0;
             state           <= SCAN;
           end else begin
-            write_shift   <= {MAGIC, VERSION, opcode | REPLY, request_session, 8'd0, CODE_BAD_REQUEST,
-                              sequence_number, 32'd0};
-            write_left    <= 5'd12;
-            write_address <= 11'h400;
-            transient     <= 1'b1;
-            reply_length  <= 10'd12;
-            state         <= WRITE_HEADER;
+            reply_code <= CODE_BAD_REQUEST;
+            transient  <= 1'b1;
+            state      <= LAUNCH;
           end
 
         // Every op is checked before anything runs
@@ -274,30 +265,28 @@ module register_protocol (
             reply_length <= stored_length;
             state        <= RESPOND;
           end else begin
-            write_shift   <= {MAGIC, VERSION, ACCESS | REPLY, request_session, 8'd0, CODE_BAD_SEQUENCE,
-                              sequence_number, 32'd0};
-            write_left    <= 5'd12;
-            write_address <= 11'h400;
-            transient     <= 1'b1;
-            reply_length  <= 10'd12;
-            state         <= WRITE_HEADER;
-            if (bad_op) write_shift[71:64] <= CODE_BAD_REQUEST;
+            transient <= 1'b1;
+            state     <= LAUNCH;
+            if (bad_op) reply_code <= CODE_BAD_REQUEST;
             else if (!synced || request_session != session) begin
-              write_shift[71:64] <= CODE_NOT_SYNCHRONIZED;
+              reply_code <= CODE_NOT_SYNCHRONIZED;
               if (not_synchronized_count != 16'hFFFF) not_synchronized_count <= not_synchronized_count + 16'd1;
-            end else if (bad_sequence_count != 16'hFFFF) bad_sequence_count <= bad_sequence_count + 16'd1;
+            end else begin
+              reply_code <= CODE_BAD_SEQUENCE;
+              if (bad_sequence_count != 16'hFFFF) bad_sequence_count <= bad_sequence_count + 16'd1;
+            end
           end
 
         // Accesses
         ENTRY:
           if (!reading) begin
-            access_op         <= field[95:88];
-            hub_request_write <= field[95:88] == OP_WRITE;
-            hub_request_rmw   <= field[95:88] == OP_RMW;
+            access_op           <= field[95:88];
+            hub_request_write   <= field[95:88] == OP_WRITE;
+            hub_request_rmw     <= field[95:88] == OP_RMW;
             hub_request_address <= field[79:64];
-            hub_request_data  <= field[63:32];
-            hub_request_mask  <= field[31:0];
-            state             <= ISSUE;
+            hub_request_data    <= field[63:32];
+            hub_request_mask    <= field[31:0];
+            state               <= ISSUE;
           end
 
         ISSUE:
@@ -315,14 +304,15 @@ module register_protocol (
 
         RECORD:
           if (write_left == 0) begin
-            write_shift   <= {access_op, access_code, hub_request_address, access_data, 64'd0};
+            write_entry   <= 1'b1;
+            write_index   <= '0;
             write_left    <= 5'd8;
             write_address <= 11'd12 + {2'd0, access_index, 3'd0};
             if (access_code != CODE_OK || 8'(access_index) == count - 8'd1) state <= FINISH;
             else begin
-              access_index    <= access_index + 6'd1;
-              read_left       <= 11'd12;
-              state           <= ENTRY;
+              access_index <= access_index + 6'd1;
+              read_left    <= 11'd12;
+              state        <= ENTRY;
             end
           end
 
@@ -332,14 +322,20 @@ module register_protocol (
             last_next     <= sequence_number + 32'd1;
             stored_sync   <= 1'b0;
             stored_length <= 10'd20 + {1'b0, access_index, 3'd0};
-            write_shift   <= {MAGIC, VERSION, ACCESS | REPLY, request_session, 7'(access_index) + 8'd1,
-                              access_code, sequence_number, 32'd0};
-            write_left    <= 5'd12;
-            write_address <= 11'h000;
+            reply_code    <= access_code;
             transient     <= 1'b0;
-            reply_length  <= 10'd20 + {1'b0, access_index, 3'd0};
-            state         <= WRITE_HEADER;
+            state         <= LAUNCH;
           end
+
+        // Header of the reply, 16 bytes for a SYNC reply and 12 for the rest
+        LAUNCH: begin
+          write_entry   <= 1'b0;
+          write_index   <= '0;
+          write_left    <= opcode == SYNC && reply_code == CODE_OK ? 5'd16 : 5'd12;
+          write_address <= {transient, 10'd0};
+          reply_length  <= transient ? 10'd12 : stored_length;
+          state         <= WRITE_HEADER;
+        end
 
         WRITE_HEADER:
           if (write_left == 0) state <= RESPOND;
@@ -358,11 +354,47 @@ module register_protocol (
       endcase
     end
 
+  // Bytes of an entry and of a header. The count is that of the entries
+  // written, zero in a reply without entries.
+  logic [7:0] entries;
+
+  assign entries = opcode == ACCESS && !transient ? 8'(access_index) + 8'd1 : 8'd0;
+
+  always_comb
+    if (write_entry)
+      case (write_index[2:0])
+        3'd0:    write_byte = access_op;
+        3'd1:    write_byte = access_code;
+        3'd2:    write_byte = hub_request_address[15:8];
+        3'd3:    write_byte = hub_request_address[7:0];
+        3'd4:    write_byte = access_data[31:24];
+        3'd5:    write_byte = access_data[23:16];
+        3'd6:    write_byte = access_data[15:8];
+        default: write_byte = access_data[7:0];
+      endcase
+    else
+      case (write_index)
+        4'd0:    write_byte = MAGIC[15:8];
+        4'd1:    write_byte = MAGIC[7:0];
+        4'd2:    write_byte = VERSION;
+        4'd3:    write_byte = opcode | REPLY;
+        4'd4:    write_byte = request_session[15:8];
+        4'd5:    write_byte = request_session[7:0];
+        4'd6:    write_byte = entries;
+        4'd7:    write_byte = reply_code;
+        4'd8:    write_byte = sequence_number[31:24];
+        4'd9:    write_byte = sequence_number[23:16];
+        4'd10:   write_byte = sequence_number[15:8];
+        4'd11:   write_byte = sequence_number[7:0];
+        4'd13:   write_byte = 8'(MAX_ACCESSES);
+        default: write_byte = 8'd0;
+      endcase
+
   // Reply buffer: the stored reply from 0, the other replies from 0x400
   logic [7:0] reply_memory [2048];
 
   always_ff @(posedge clk)
-    if (write_left != 0) reply_memory[write_address] <= write_shift[127:120];
+    if (write_left != 0) reply_memory[write_address] <= write_byte;
 
   always_ff @(posedge clk)
     reply_byte <= reply_memory[{transient, reply_address}];
