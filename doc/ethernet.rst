@@ -312,8 +312,9 @@ Code    Name                  Meaning
 A bad-request reply echoes the header fields and is not stored.
 
 The client time-out should be at least 1 ms. A full request to the oscillator
-domain, the slowest, takes about 10 µs (64 accesses of two synchronizer delays
-each way), and a pause holds the reply for as long as it lasts.
+domain, the slowest, takes about 30 µs for reads and 41 µs for
+read-modify-writes (see "Protocol engine" below), and a pause holds the reply
+for as long as it lasts.
 
 Field widths and datagram lifetime
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,6 +325,168 @@ back only after 2^32 requests of one client and a session number only after
 65,535 SYNCs. A datagram on the local network lives for milliseconds at most,
 far less than either takes. The models reproduce both faults with small
 numbers (below), and the widths are what keeps them out of the design.
+
+Protocol engine
+~~~~~~~~~~~~~~~
+
+``register_protocol`` runs the protocol in the Ethernet domain, between the
+MAC and ``register_hub``. It reads a request from the MAC's receive buffer one
+byte per cycle, decides what to do with it, runs its accesses through the hub
+one at a time and writes the reply into its reply buffer, from which the MAC
+sends it. The engine holds one request at a time. It takes the next one only
+after the MAC has reported the previous reply sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Dir.
+     - Function
+   * - ``clk``, ``rst``
+     - in
+     - Ethernet clock (125 MHz) and Ethernet-domain reset
+   * - ``request_valid``
+     - in
+     - a request datagram is held in the MAC's receive buffer
+   * - ``request_length[10:0]``
+     - in
+     - UDP payload bytes of the request
+   * - ``request_mac[47:0]``, ``request_ip[31:0]``, ``request_port[15:0]``
+     - in
+     - source of the request
+   * - ``request_address[10:0]``
+     - out
+     - byte index into the request payload
+   * - ``request_byte[7:0]``
+     - in
+     - the byte at ``request_address``, one cycle later
+   * - ``request_done``
+     - out
+     - one-cycle pulse, the engine is finished with the receive buffer
+   * - ``reply_valid``
+     - out
+     - a reply is waiting, high until the cycle after ``reply_sent``
+   * - ``reply_length[9:0]``
+     - out
+     - UDP payload bytes of the reply (12 to 524)
+   * - ``reply_mac[47:0]``, ``reply_ip[31:0]``, ``reply_port[15:0]``
+     - out
+     - destination, the source of the request, stable while ``reply_valid`` is high
+   * - ``reply_address[9:0]``
+     - in
+     - byte index into the reply payload
+   * - ``reply_byte[7:0]``
+     - out
+     - the byte at ``reply_address``, one cycle later
+   * - ``reply_sent``
+     - in
+     - one-cycle pulse, the MAC has sent the reply
+   * - ``hub_request``, ``hub_request_write``, ``hub_request_rmw``, ``hub_request_address[15:0]``, ``hub_request_data[31:0]``, ``hub_request_mask[31:0]``
+     - out
+     - one access to ``register_hub`` (its ``request`` port group)
+   * - ``hub_busy``, ``hub_reply``, ``hub_reply_status``, ``hub_reply_address[15:0]``, ``hub_reply_data[31:0]``
+     - in
+     - the hub's ``busy`` and its answer
+   * - ``reg_strobe`` ... ``reg_error``
+     - both
+     - Ethernet-domain register bus for ``SESSION`` and ``PROTOCOL_REJECTS``
+
+The hub side carries the prefix ``hub_`` because the MAC side already uses
+the names ``request_address`` and ``reply_address``.
+
+The engine checks a request in a fixed order, the same as
+``model/regproto.py``, and the first check that applies decides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Request
+     - Engine
+   * - fewer than 12 bytes, magic other than 0x5354, version other than 1, or opcode with bit 7 set
+     - drops it without a reply
+   * - SYNC with a count other than 0 or a length other than 12 bytes
+     - bad-request
+   * - SYNC repeating the one that opened the session
+     - sends the stored SYNC reply again
+   * - any other SYNC
+     - opens the next session, stores and sends the SYNC reply
+   * - opcode other than SYNC and ACCESS, count 0 or above 64, or length other than 12 + 12 × count
+     - bad-request
+   * - an access op other than 1, 2 and 3 in any entry
+     - bad-request
+   * - not synchronized, or another session
+     - not-synchronized, counted in ``PROTOCOL_REJECTS``
+   * - sequence number last + 1
+     - runs the accesses, stores and sends the reply
+   * - sequence number equal to the last
+     - sends the stored reply again
+   * - any other sequence number
+     - bad-sequence, counted in ``PROTOCOL_REJECTS``
+
+All the ops of a request are read before its first access runs, so a request
+with a bad op in its last entry executes nothing. A request that is
+malformed is answered bad-request whatever its session and number. The
+session field of a SYNC request is not looked at. An ACCESS that carries the
+number of the SYNC that opened the session gets the stored SYNC reply, which
+the client discards because the opcode does not match.
+
+The reply buffer is one DP16KD used as 2,048 × 9 bits. The stored reply
+starts at byte 0 and takes at most 524 bytes. Bad-request, bad-sequence and
+not-synchronized replies are 12-byte headers written at byte 1,024, so they
+never touch the stored reply. While an ACCESS runs, each access result is
+written into the stored reply as it comes back, and the header follows the
+last one. Only the execution of last + 1 overwrites the stored reply, and that
+execution makes the old reply useless anyway. The engine never writes the
+buffer while a reply is waiting, because it takes no request in that time.
+
+Each access takes about 20 Ethernet cycles (160 ns) in the engine, for the
+12 bytes read from the receive buffer, the hand-over to the hub and the 8-byte
+result, plus its time in the owning domain. We simulated the engine with the
+hub and bridges in Verilator, against register models that answer 1 to 4
+cycles after the strobe (a development testbench that is not in the
+repository). A request of 64 accesses took:
+
+=====================================  ========
+Accesses                               Time
+=====================================  ========
+64 reads, Ethernet domain              11.6 µs
+64 reads, pipeline domain              16.5 µs
+64 reads, oscillator domain            30.2 µs
+64 read-modify-writes, oscillator      41.3 µs
+=====================================  ========
+
+An oscillator-domain read thus spends about 310 ns in the bridge, most of it
+in the two synchronizer stages at 25 MHz, and a read-modify-write adds the
+second bus cycle.
+
+``SESSION`` and ``PROTOCOL_REJECTS`` are answered by the engine on the
+Ethernet-domain bus. Both are read-only, and a write or read-modify-write is
+answered bad-address. ``SESSION`` bits 15:0 keep their value through an
+Ethernet-domain reset and bit 16 (synchronized) is cleared by it. The two
+halves of ``PROTOCOL_REJECTS`` saturate at 65,535 and are cleared by the
+Ethernet-domain reset.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+The hub passes a read-modify-write to the owning domain as one access. For a
+bridged domain the target side of the bridge strobes a read, and as soon as it
+is acknowledged without error it strobes the write of
+``(old & ~mask) | (data & mask)`` to the same address. The acknowledge toggle
+returns only after the write, so the Ethernet side sees one access with one
+answer, and the port reset covers both halves. For an Ethernet-domain register
+the hub runs the two halves on its local bus in the same way. The hub is the
+only master of each bus, so no other access can come between the read and the
+write.
+
+The answer is ok with the old value when both halves end ok. A read that ends
+with an error ends the access as bad-address without a write. A write that is
+refused (a read-only register) ends it as bad-address too, and the register
+is unchanged, because the read has no side effect. A target or port reset
+between the halves ends it as aborted, as for any access, and the write may or
+may not have happened.
 
 Model checking
 --------------

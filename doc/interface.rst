@@ -207,6 +207,26 @@ Each access ends with one of the statuses below, and the request stops at the
 first access that does not end ok. The register side of each access behaves
 exactly as with the stand-in.
 
+The protocol engine (``doc/ethernet.rst``, "Protocol engine") holds one
+request at a time, from reading its header until the MAC has sent its reply.
+A request that arrives meanwhile waits in the MAC's receive buffer, and one
+that finds that buffer full is dropped and counted in ``FRAMES_DROPPED``. A
+client with one request outstanding only meets this when it resends after a
+time-out, and the resend that is dropped is a copy of one the board already
+has. Waiting requests are taken in arrival order, each only after the
+previous reply has left, so a reply held by a pause also holds the next
+request. Replies leave ahead of readout datagrams whenever both wait, and a
+running pause holds both. A read of ``SESSION`` or ``PROTOCOL_REJECTS`` sees
+the state left by the previous request, because the requests that change them
+run no access.
+
+On the engine's side of the MAC, ``request_byte`` and ``reply_byte`` follow
+their address by one cycle. ``request_valid`` must be low two cycles after
+``request_done`` unless a new request is held, because the engine looks at it
+again in the third cycle. ``reply_valid`` falls in the cycle after
+``reply_sent``, and the reply's length and destination do not change while it
+is high.
+
 Statuses
 ~~~~~~~~
 
@@ -216,8 +236,8 @@ Status             Stand-in  Protocol  Returned when
 done (ok)          0         0x00      the access was executed, read data valid
 bad address        1         0x06      the address is unmapped, lies in the readout,
                                        Ethernet or monitoring range while that unit is
-                                       not built, or is a write to a read-only register.
-                                       Nothing changes.
+                                       not built, or is a write or read-modify-write of
+                                       a read-only register. Nothing changes.
 domain error       2         0x03      the target domain is in reset (power-on, PLL
                                        unlocked, ``DOMAIN_RESET``, or the few cycles of
                                        its release), or its port is closed after a
@@ -497,3 +517,21 @@ of them.
    * - Access to the readout, Ethernet or monitoring range while that unit
        is not built
      - Bad address.
+   * - Read-modify-write of a register that the hardware changes between
+       the read and the write
+     - The write wins, as for a plain write in the cycle of the change, and
+       the change is lost. The two halves are a few cycles of the owning
+       domain apart, and no other register access comes between them.
+   * - Read-modify-write of a read-only register, or of ``DOMAIN_RESET``
+     - Bad address for a read-only register, nothing changed. ``DOMAIN_RESET``
+       reads as zero, so a read-modify-write of it writes ``data & mask``.
+   * - Request datagram while the engine holds another, or while its reply
+       waits for a pause
+     - Waits in the MAC's receive buffer, or is dropped and counted in
+       ``FRAMES_DROPPED`` when the buffer is full. It runs after the previous
+       reply has left.
+   * - Register reply and readout datagram both waiting
+     - The reply is sent first.
+   * - Ethernet-domain reset while a reply waits or a request runs
+     - The reply is lost. Accesses that ran before the reset stand, and the
+       client's resend is answered not-synchronized.

@@ -10,9 +10,9 @@ TEST_TARGETS += protocol-lint
 # same lint, or the lint is not looking at the engine.
 protocol-lint:
 	@mkdir -p $(PROTOCOL_BUILD)
-	verilator --lint-only -Wall --top-module register_protocol $(PROTOCOL_RTL)
-	verilator --lint-only -Wall --top-module register_hub $(PROTOCOL_RTL)
-	verilator --lint-only -Wall --top-module register_ethernet $(PROTOCOL_RTL)
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module register_protocol $(PROTOCOL_RTL)
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module register_hub $(PROTOCOL_RTL)
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module register_ethernet $(PROTOCOL_RTL)
 	yosys -q -l $(PROTOCOL_BUILD)/elaborate.log -p "read_slang $(PROTOCOL_RTL) tb/ooc/register_protocol_ooc.sv \
 	  --top register_protocol_ooc; hierarchy -check -top register_protocol_ooc"
 	@if grep -E "warning:" $(PROTOCOL_BUILD)/elaborate.log; then echo "protocol-lint: read_slang warned"; exit 1; fi

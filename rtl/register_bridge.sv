@@ -98,7 +98,7 @@ module register_bridge #(
 
   always_ff @(posedge eth_clk) begin
     launch <= request && ready;
-    if (request && ready) begin
+    if (request) begin
       staged_write   <= request_write && !request_rmw;
       staged_rmw     <= request_rmw;
       staged_address <= request_address;

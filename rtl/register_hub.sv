@@ -55,6 +55,7 @@ module register_hub (
   logic [15:0] hold_address;
   logic [31:0] hold_data, hold_mask;
   domain_t     domain;
+  logic [3:0]  bridge_select;
 
   assign accept = request && !busy;
 
@@ -67,12 +68,18 @@ module register_hub (
       hold_data    <= request_data;
       hold_mask    <= request_mask;
       domain       <= address_domain(request_address);
+      case (address_domain(request_address))
+        DOMAIN_OSCILLATOR: bridge_select <= 4'b0001;
+        DOMAIN_PIPELINE:   bridge_select <= 4'b0010;
+        DOMAIN_LEFT:       bridge_select <= 4'b0100;
+        DOMAIN_RIGHT:      bridge_select <= 4'b1000;
+        default:           bridge_select <= 4'b0000;
+      endcase
     end
   end
 
   // Bridges
   logic [3:0]        bridge_request;
-  logic [3:0]        bridge_ready;
   logic [3:0]        bridge_reply;
   status_t           bridge_status [4];
   logic [3:0][31:0]  bridge_data;
@@ -87,7 +94,7 @@ module register_hub (
       .request_address(hold_address),
       .request_data   (hold_data),
       .request_mask   (hold_mask),
-      .ready          (bridge_ready[d]),
+      .ready          (),
       .reply          (bridge_reply[d]),
       .reply_status   (bridge_status[d]),
       .reply_data     (bridge_data[d]),
@@ -103,27 +110,9 @@ module register_hub (
     );
   end
 
-  // Decode
-  logic [1:0] bridge_index;
-
-  always_comb
-    case (domain)
-      DOMAIN_OSCILLATOR: bridge_index = 2'd0;
-      DOMAIN_PIPELINE:   bridge_index = 2'd1;
-      DOMAIN_LEFT:       bridge_index = 2'd2;
-      default:           bridge_index = 2'd3;
-    endcase
-
-  logic bridged;
-
-  assign bridged = domain == DOMAIN_OSCILLATOR || domain == DOMAIN_PIPELINE || domain == DOMAIN_LEFT
-                || domain == DOMAIN_RIGHT;
-
-  // A domain that is in reset, or whose clock has stopped, gets no request
-  always_comb begin
-    bridge_request = '0;
-    if (start && bridged && bridge_ready[bridge_index]) bridge_request[bridge_index] = 1'b1;
-  end
+  // A bridge that is not ready, because its domain is in reset or its clock
+  // has stopped, answers the request with a domain error itself.
+  assign bridge_request = {4{start}} & bridge_select;
 
   // Local bus
   logic [3:0]  local_count;
@@ -187,11 +176,6 @@ module register_hub (
         busy         <= 1'b0;
         reply        <= 1'b1;
         reply_status <= STATUS_BAD_ADDRESS;
-        reply_data   <= '0;
-      end else if (start && bridged && !bridge_ready[bridge_index]) begin
-        busy         <= 1'b0;
-        reply        <= 1'b1;
-        reply_status <= STATUS_DOMAIN_ERROR;
         reply_data   <= '0;
       end else if (local_answer && !local_modify) begin
         busy         <= 1'b0;

@@ -122,6 +122,8 @@ module register_protocol (
   logic [7:0]  count;
   logic [31:0] sequence_number;
   logic [11:0] access_length;
+  logic [5:0]  final_index;
+  logic        repeats_last, follows_last, session_match;
   logic        bad_op;
 
   // Access in progress
@@ -209,6 +211,10 @@ module register_protocol (
           count           <= field[47:40];
           sequence_number <= field[31:0];
           access_length   <= {1'b0, field[47:40], 3'd0} + {2'b0, field[47:40], 2'd0} + 12'd12;
+          final_index     <= 6'(field[47:40] - 8'd1);
+          repeats_last    <= field[31:0] == last;
+          follows_last    <= field[31:0] == last_next;
+          session_match   <= synced && field[63:48] == session;
           state           <= CHECK;
         end
 
@@ -218,7 +224,7 @@ module register_protocol (
             reply_code <= CODE_BAD_REQUEST;
             transient  <= 1'b1;
             state      <= LAUNCH;
-          end else if (opcode == SYNC && synced && stored_sync && last == sequence_number) begin
+          end else if (opcode == SYNC && synced && stored_sync && repeats_last) begin
             transient    <= 1'b0;
             reply_length <= stored_length;
             state        <= RESPOND;
@@ -254,13 +260,13 @@ module register_protocol (
         end
 
         JUDGE:
-          if (!bad_op && synced && request_session == session && sequence_number == last_next) begin
+          if (!bad_op && session_match && follows_last) begin
             access_index    <= '0;
             request_address <= 11'd12;
             read_left       <= 11'd12;
             read_stride     <= 1'b0;
             state           <= ENTRY;
-          end else if (!bad_op && synced && request_session == session && sequence_number == last) begin
+          end else if (!bad_op && session_match && repeats_last) begin
             transient    <= 1'b0;
             reply_length <= stored_length;
             state        <= RESPOND;
@@ -268,7 +274,7 @@ module register_protocol (
             transient <= 1'b1;
             state     <= LAUNCH;
             if (bad_op) reply_code <= CODE_BAD_REQUEST;
-            else if (!synced || request_session != session) begin
+            else if (!session_match) begin
               reply_code <= CODE_NOT_SYNCHRONIZED;
               if (not_synchronized_count != 16'hFFFF) not_synchronized_count <= not_synchronized_count + 16'd1;
             end else begin
@@ -308,7 +314,7 @@ module register_protocol (
             write_index   <= '0;
             write_left    <= 5'd8;
             write_address <= 11'd12 + {2'd0, access_index, 3'd0};
-            if (access_code != CODE_OK || 8'(access_index) == count - 8'd1) state <= FINISH;
+            if (access_code != CODE_OK || access_index == final_index) state <= FINISH;
             else begin
               access_index <= access_index + 6'd1;
               read_left    <= 11'd12;
