@@ -114,13 +114,21 @@ module register_hub (
   // has stopped, answers the request with a domain error itself.
   assign bridge_request = {4{start}} & bridge_select;
 
-  // Local bus
-  logic [3:0]  local_count;
+  // Local bus. The answers of its blocks are ORed outside the hub, so we take
+  // them into a register first and count the time-out one cycle longer.
+  logic [4:0]  local_count;
   logic        local_busy, local_merge, local_answer, local_modify;
-  logic [31:0] old_value;
+  logic        local_ack, local_error;
+  logic [31:0] local_rdata, old_value;
 
-  assign local_answer = local_busy && (eth_reg_ack || eth_reg_error || local_count == 4'(LOCAL_TIMEOUT));
-  assign local_modify = local_answer && hold_rmw && !local_merge && eth_reg_ack && !eth_reg_error;
+  always_ff @(posedge clk) begin
+    local_ack   <= eth_reg_ack;
+    local_error <= eth_reg_error;
+    local_rdata <= eth_reg_rdata;
+  end
+
+  assign local_answer = local_busy && (local_ack || local_error || local_count == 5'(LOCAL_TIMEOUT + 1));
+  assign local_modify = local_answer && hold_rmw && !local_merge && local_ack && !local_error;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -138,7 +146,7 @@ module register_hub (
         local_merge <= 1'b1;
         local_count <= '0;
       end else if (local_busy) begin
-        local_count <= local_count + 4'd1;
+        local_count <= local_count + 5'd1;
         if (local_answer) local_busy <= 1'b0;
       end
     end
@@ -152,8 +160,8 @@ module register_hub (
       eth_reg_wdata <= hold_data;
     end else if (local_modify) begin
       eth_reg_write <= 1'b1;
-      eth_reg_wdata <= (eth_reg_rdata & ~hold_mask) | (hold_data & hold_mask);
-      old_value     <= eth_reg_rdata;
+      eth_reg_wdata <= (local_rdata & ~hold_mask) | (hold_data & hold_mask);
+      old_value     <= local_rdata;
     end
 
   // Reply
@@ -182,9 +190,9 @@ module register_hub (
         reply        <= 1'b1;
         reply_status <= STATUS_BAD_ADDRESS;
         reply_data   <= '0;
-        if (eth_reg_ack && !eth_reg_error) begin
+        if (local_ack && !local_error) begin
           reply_status <= STATUS_DONE;
-          reply_data   <= local_merge ? old_value : eth_reg_rdata;
+          reply_data   <= local_merge ? old_value : local_rdata;
         end
       end else begin
         for (int d = 0; d < 4; d++)

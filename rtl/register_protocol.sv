@@ -131,6 +131,7 @@ module register_protocol (
   logic [7:0]  access_op;
   logic [7:0]  access_code;
   logic [31:0] access_data;
+  logic        finishing;
 
   // Reply writer, shared by entries and headers
   logic        write_entry;
@@ -305,6 +306,7 @@ module register_protocol (
           if (hub_reply) begin
             access_code <= status_code(hub_reply_status);
             access_data <= hub_reply_status == STATUS_DONE && access_op != OP_WRITE ? hub_reply_data : 32'd0;
+            finishing   <= hub_reply_status != STATUS_DONE || access_index == final_index;
             state       <= RECORD;
           end
 
@@ -314,7 +316,7 @@ module register_protocol (
             write_index   <= '0;
             write_left    <= 5'd8;
             write_address <= 11'd12 + {2'd0, access_index, 3'd0};
-            if (access_code != CODE_OK || access_index == final_index) state <= FINISH;
+            if (finishing) state <= FINISH;
             else begin
               access_index <= access_index + 6'd1;
               read_left    <= 11'd12;
