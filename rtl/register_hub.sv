@@ -1,17 +1,22 @@
 // Register hub in the Ethernet domain.
 //
 // Takes one request at a time, finds the domain of its address and runs it on
-// the local Ethernet-domain bus or through that domain's bridge. Addresses of
-// units that do not exist (readout, Ethernet, monitoring) and gaps in the map
-// are answered as bad address without leaving the hub.
+// the local Ethernet-domain bus or through that domain's bridge. Gaps in the
+// map are answered as bad address without leaving the hub, and a local access
+// that no block answers within 15 cycles is answered as bad address too. A
+// read-modify-write runs as a read and a write back to back on the bus of the
+// owning domain. Without the protocol engine, tie request_rmw and request_mask
+// to zero.
 module register_hub (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        request,
   input  logic        request_write,
+  input  logic        request_rmw,
   input  logic [15:0] request_address,
   input  logic [31:0] request_data,
+  input  logic [31:0] request_mask,
   output logic        busy,
   output logic        reply,
   output register_pkg::status_t reply_status,
@@ -43,9 +48,38 @@ module register_hub (
 
   localparam int LOCAL_TIMEOUT = 15;
 
+  // Accepted request. The domain is decoded into a register so that the range
+  // compares of the address map do not run into the bridges in the same cycle.
+  logic        accept, start;
+  logic        hold_write, hold_rmw;
+  logic [15:0] hold_address;
+  logic [31:0] hold_data, hold_mask;
+  domain_t     domain;
+  logic [3:0]  bridge_select;
+
+  assign accept = request && !busy;
+
+  always_ff @(posedge clk) begin
+    start <= accept && !rst;
+    if (accept) begin
+      hold_write   <= request_write && !request_rmw;
+      hold_rmw     <= request_rmw;
+      hold_address <= request_address;
+      hold_data    <= request_data;
+      hold_mask    <= request_mask;
+      domain       <= address_domain(request_address);
+      case (address_domain(request_address))
+        DOMAIN_OSCILLATOR: bridge_select <= 4'b0001;
+        DOMAIN_PIPELINE:   bridge_select <= 4'b0010;
+        DOMAIN_LEFT:       bridge_select <= 4'b0100;
+        DOMAIN_RIGHT:      bridge_select <= 4'b1000;
+        default:           bridge_select <= 4'b0000;
+      endcase
+    end
+  end
+
   // Bridges
   logic [3:0]        bridge_request;
-  logic [3:0]        bridge_ready;
   logic [3:0]        bridge_reply;
   status_t           bridge_status [4];
   logic [3:0][31:0]  bridge_data;
@@ -55,10 +89,12 @@ module register_hub (
       .eth_clk        (clk),
       .eth_rst        (rst),
       .request        (bridge_request[d]),
-      .request_write,
-      .request_address,
-      .request_data,
-      .ready          (bridge_ready[d]),
+      .request_write  (hold_write),
+      .request_rmw    (hold_rmw),
+      .request_address(hold_address),
+      .request_data   (hold_data),
+      .request_mask   (hold_mask),
+      .ready          (),
       .reply          (bridge_reply[d]),
       .reply_status   (bridge_status[d]),
       .reply_data     (bridge_data[d]),
@@ -74,57 +110,58 @@ module register_hub (
     );
   end
 
-  // Decode
-  domain_t domain;
-  logic [1:0] bridge_index;
+  // A bridge that is not ready, because its domain is in reset or its clock
+  // has stopped, answers the request with a domain error itself.
+  assign bridge_request = {4{start}} & bridge_select;
 
-  assign domain = address_domain(request_address);
+  // Local bus. The answers of its blocks are ORed outside the hub, so we take
+  // them into a register first and count the time-out one cycle longer.
+  logic [4:0]  local_count;
+  logic        local_busy, local_merge, local_answer, local_modify;
+  logic        local_ack, local_error;
+  logic [31:0] local_rdata, old_value;
 
-  always_comb
-    case (domain)
-      DOMAIN_OSCILLATOR: bridge_index = 2'd0;
-      DOMAIN_PIPELINE:   bridge_index = 2'd1;
-      DOMAIN_LEFT:       bridge_index = 2'd2;
-      default:           bridge_index = 2'd3;
-    endcase
-
-  logic accept, bridged;
-
-  assign accept  = request && !busy;
-  assign bridged = domain == DOMAIN_OSCILLATOR || domain == DOMAIN_PIPELINE || domain == DOMAIN_LEFT
-                || domain == DOMAIN_RIGHT;
-
-  // A domain that is in reset, or whose clock has stopped, gets no request
-  always_comb begin
-    bridge_request = '0;
-    if (accept && bridged && bridge_ready[bridge_index]) bridge_request[bridge_index] = 1'b1;
+  always_ff @(posedge clk) begin
+    local_ack   <= eth_reg_ack;
+    local_error <= eth_reg_error;
+    local_rdata <= eth_reg_rdata;
   end
 
-  // Local bus
-  logic [3:0] local_count;
-  logic       local_busy;
+  assign local_answer = local_busy && (local_ack || local_error || local_count == 5'(LOCAL_TIMEOUT + 1));
+  assign local_modify = local_answer && hold_rmw && !local_merge && local_ack && !local_error;
 
   always_ff @(posedge clk)
     if (rst) begin
       eth_reg_strobe <= 1'b0;
       local_busy     <= 1'b0;
+      local_merge    <= 1'b0;
       local_count    <= '0;
     end else begin
-      eth_reg_strobe <= accept && domain == DOMAIN_ETHERNET;
-      if (accept && domain == DOMAIN_ETHERNET) begin
+      eth_reg_strobe <= (start && domain == DOMAIN_ETHERNET) || local_modify;
+      if (start && domain == DOMAIN_ETHERNET) begin
         local_busy  <= 1'b1;
+        local_merge <= 1'b0;
+        local_count <= '0;
+      end else if (local_modify) begin
+        local_merge <= 1'b1;
         local_count <= '0;
       end else if (local_busy) begin
-        local_count <= local_count + 4'd1;
-        if (eth_reg_ack || eth_reg_error || local_count == 4'(LOCAL_TIMEOUT)) local_busy <= 1'b0;
+        local_count <= local_count + 5'd1;
+        if (local_answer) local_busy <= 1'b0;
       end
     end
 
+  // The write half of a read-modify-write follows its read at once, and the
+  // hub is the only master on this bus, so nothing comes between them.
   always_ff @(posedge clk)
-    if (accept) begin
-      eth_reg_write <= request_write;
-      eth_reg_addr  <= request_address;
-      eth_reg_wdata <= request_data;
+    if (start) begin
+      eth_reg_write <= hold_write;
+      eth_reg_addr  <= hold_address;
+      eth_reg_wdata <= hold_data;
+    end else if (local_modify) begin
+      eth_reg_write <= 1'b1;
+      eth_reg_wdata <= (local_rdata & ~hold_mask) | (hold_data & hold_mask);
+      old_value     <= local_rdata;
     end
 
   // Reply
@@ -143,24 +180,19 @@ module register_hub (
         reply_address <= request_address;
       end
 
-      if (accept && domain == DOMAIN_NONE) begin
+      if (start && domain == DOMAIN_NONE) begin
         busy         <= 1'b0;
         reply        <= 1'b1;
         reply_status <= STATUS_BAD_ADDRESS;
         reply_data   <= '0;
-      end else if (accept && bridged && !bridge_ready[bridge_index]) begin
-        busy         <= 1'b0;
-        reply        <= 1'b1;
-        reply_status <= STATUS_DOMAIN_ERROR;
-        reply_data   <= '0;
-      end else if (local_busy && (eth_reg_ack || eth_reg_error || local_count == 4'(LOCAL_TIMEOUT))) begin
+      end else if (local_answer && !local_modify) begin
         busy         <= 1'b0;
         reply        <= 1'b1;
         reply_status <= STATUS_BAD_ADDRESS;
         reply_data   <= '0;
-        if (eth_reg_ack) begin
+        if (local_ack && !local_error) begin
           reply_status <= STATUS_DONE;
-          reply_data   <= eth_reg_rdata;
+          reply_data   <= local_merge ? old_value : local_rdata;
         end
       end else begin
         for (int d = 0; d < 4; d++)
