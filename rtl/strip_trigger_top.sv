@@ -15,15 +15,11 @@ module strip_trigger_top (
   output logic [3:0]  rgmii_txd,
   output logic        rgmii_tx_ctl,
   output logic        phy_mdc,
-  /* verilator lint_off UNDRIVEN */
-  /* verilator lint_off UNUSEDSIGNAL */
   inout  wire         phy_mdio,
   output logic        phy_reset_n,
 
   output wire  [3:0]  fe_scl,
   inout  wire  [3:0]  fe_sda,
-  /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_on UNDRIVEN */
   output logic [3:0]  fe_reset_n,
   output logic [1:0]  led
 );
@@ -139,40 +135,123 @@ module strip_trigger_top (
     .recovery_time
   );
 
-  // Register access: stand-in on the RGMII pins and hub
-  logic        request, request_write;
-  logic [15:0] request_address;
-  logic [31:0] request_data;
-  logic        hub_busy, reply;
-  status_t     reply_status;
-  logic [15:0] reply_address;
-  logic [31:0] reply_data;
-
-  register_standin standin (
-    .rx_clk,
-    .rx_rst      (rst_rx),
-    .rgmii_rxd,
-    .rgmii_rx_ctl,
-    .clk         (eth_clk),
-    .clk_90      (eth_clk_90),
-    .rst         (rst_eth),
-    .rgmii_txd,
-    .rgmii_tx_ctl,
-    .rgmii_txc,
-    .request,
-    .request_write,
-    .request_address,
-    .request_data,
-    .hub_busy,
-    .reply,
-    .reply_status,
-    .reply_address,
-    .reply_data
-  );
-
+  // Ethernet MAC on the RGMII pins
   logic        eth_reg_strobe, eth_reg_write, eth_reg_ack, eth_reg_error;
   logic [15:0] eth_reg_addr;
   logic [31:0] eth_reg_wdata, eth_reg_rdata;
+
+  logic        request_valid, request_done;
+  logic [10:0] request_length, request_address;
+  logic [47:0] request_mac;
+  logic [31:0] request_ip;
+  logic [15:0] request_port;
+  logic [7:0]  request_byte;
+  logic        reply_valid, reply_sent;
+  logic [9:0]  reply_length, reply_address;
+  logic [47:0] reply_mac;
+  logic [31:0] reply_ip;
+  logic [15:0] reply_port;
+  logic [7:0]  reply_byte;
+  logic [31:0] record_data;
+  logic        record_valid, record_last, record_ready;
+  logic        mdio_out, mdio_oe;
+  logic [31:0] mac_reg_rdata, protocol_reg_rdata, ethernet_reg_rdata;
+  logic        mac_reg_ack, mac_reg_error, protocol_reg_ack, protocol_reg_error;
+  logic        ethernet_reg_ack, ethernet_reg_error;
+
+  ethernet_mac mac (
+    .rx_clk,
+    .rx_rst       (rst_rx),
+    .rgmii_rxd,
+    .rgmii_rx_ctl,
+    .clk          (eth_clk),
+    .clk_90       (eth_clk_90),
+    .rst          (rst_eth),
+    .rgmii_txd,
+    .rgmii_tx_ctl,
+    .rgmii_txc,
+    .phy_mdc,
+    .mdio_out,
+    .mdio_oe,
+    .mdio_in      (phy_mdio),
+    .request_valid,
+    .request_length,
+    .request_mac,
+    .request_ip,
+    .request_port,
+    .request_address,
+    .request_byte,
+    .request_done,
+    .reply_valid,
+    .reply_length,
+    .reply_mac,
+    .reply_ip,
+    .reply_port,
+    .reply_address,
+    .reply_byte,
+    .reply_sent,
+    .record_data,
+    .record_valid,
+    .record_last,
+    .record_ready,
+    .reg_strobe   (eth_reg_strobe),
+    .reg_write    (eth_reg_write),
+    .reg_addr     (eth_reg_addr),
+    .reg_wdata    (eth_reg_wdata),
+    .reg_rdata    (mac_reg_rdata),
+    .reg_ack      (mac_reg_ack),
+    .reg_error    (mac_reg_error)
+  );
+
+  assign phy_mdio = mdio_oe ? mdio_out : 1'bz;
+
+  // Register protocol engine and hub
+  logic        request, request_write, request_rmw;
+  logic [15:0] request_register;
+  logic [31:0] request_data, request_mask;
+  logic        hub_busy, reply;
+  status_t     reply_status;
+  logic [15:0] reply_register;
+  logic [31:0] reply_data;
+
+  register_protocol protocol (
+    .clk                 (eth_clk),
+    .rst                 (rst_eth),
+    .request_valid,
+    .request_length,
+    .request_mac,
+    .request_ip,
+    .request_port,
+    .request_address,
+    .request_byte,
+    .request_done,
+    .reply_valid,
+    .reply_length,
+    .reply_mac,
+    .reply_ip,
+    .reply_port,
+    .reply_address,
+    .reply_byte,
+    .reply_sent,
+    .hub_request         (request),
+    .hub_request_write   (request_write),
+    .hub_request_rmw     (request_rmw),
+    .hub_request_address (request_register),
+    .hub_request_data    (request_data),
+    .hub_request_mask    (request_mask),
+    .hub_busy,
+    .hub_reply           (reply),
+    .hub_reply_status    (reply_status),
+    .hub_reply_address   (reply_register),
+    .hub_reply_data      (reply_data),
+    .reg_strobe          (eth_reg_strobe),
+    .reg_write           (eth_reg_write),
+    .reg_addr            (eth_reg_addr),
+    .reg_wdata           (eth_reg_wdata),
+    .reg_rdata           (protocol_reg_rdata),
+    .reg_ack             (protocol_reg_ack),
+    .reg_error           (protocol_reg_error)
+  );
 
   // Target buses in the order oscillator, pipeline, left, right
   localparam int OSC = 0, PIPE = 1, LEFT = 2, RIGHT = 3;
@@ -190,12 +269,14 @@ module strip_trigger_top (
     .rst            (rst_eth),
     .request,
     .request_write,
-    .request_address,
+    .request_rmw,
+    .request_address(request_register),
     .request_data,
+    .request_mask,
     .busy           (hub_busy),
     .reply,
     .reply_status,
-    .reply_address,
+    .reply_address  (reply_register),
     .reply_data,
     .eth_reg_strobe,
     .eth_reg_write,
@@ -225,16 +306,36 @@ module strip_trigger_top (
     .reg_write          (eth_reg_write),
     .reg_addr           (eth_reg_addr),
     .reg_wdata          (eth_reg_wdata),
-    .reg_rdata          (eth_reg_rdata),
-    .reg_ack            (eth_reg_ack),
-    .reg_error          (eth_reg_error),
+    .reg_rdata          (ethernet_reg_rdata),
+    .reg_ack            (ethernet_reg_ack),
+    .reg_error          (ethernet_reg_error),
     .reset_pipe_request,
     .reset_left_request,
     .reset_right_request,
     .front_end_reset
   );
 
-  // Oscillator-domain registers
+  // The Ethernet-domain blocks share the local bus, each answering its own addresses
+  assign eth_reg_rdata = ethernet_reg_rdata | mac_reg_rdata | protocol_reg_rdata;
+  assign eth_reg_ack   = ethernet_reg_ack || mac_reg_ack || protocol_reg_ack;
+  assign eth_reg_error = ethernet_reg_error || mac_reg_error || protocol_reg_error;
+
+  // Clock frequencies, in the order of FREQUENCY_BUNCH to FREQUENCY_RECEIVE
+  logic [7:0][19:0] frequency;
+  logic [7:0]       gate_number;
+
+  clock_frequency frequencies (
+    .clk         (osc_clk),
+    .rst         (rst_osc),
+    .measured_clk({rx_clk, eth_clk, crossing_clk, pipe_clk, right_clk, left_clk, crystal_clk, bunch_clk_p}),
+    .frequency,
+    .gate_number
+  );
+
+  // Oscillator-domain registers and front-end control share the bus
+  logic [31:0] osc_reg_rdata, frontend_reg_rdata;
+  logic        osc_reg_ack, osc_reg_error, frontend_reg_ack, frontend_reg_error;
+
   register_oscillator osc_registers (
     .clk            (osc_clk),
     .rst            (rst_osc),
@@ -242,9 +343,11 @@ module strip_trigger_top (
     .reg_write      (target_write[OSC]),
     .reg_addr       (target_addr[OSC]),
     .reg_wdata      (target_wdata[OSC]),
-    .reg_rdata      (target_rdata[OSC]),
-    .reg_ack        (target_ack[OSC]),
-    .reg_error      (target_error[OSC]),
+    .reg_rdata      (osc_reg_rdata),
+    .reg_ack        (osc_reg_ack),
+    .reg_error      (osc_reg_error),
+    .frequency,
+    .gate_number,
     .bunch_present,
     .bunch_qualified,
     .select_crystal,
@@ -256,6 +359,36 @@ module strip_trigger_top (
     .force_crystal,
     .relock_request
   );
+
+  logic [3:0] scl_low, sda_low;
+
+  frontend_control frontend (
+    .clk             (osc_clk),
+    .rst             (rst_osc),
+    .reg_strobe      (target_strobe[OSC]),
+    .reg_write       (target_write[OSC]),
+    .reg_addr        (target_addr[OSC]),
+    .reg_wdata       (target_wdata[OSC]),
+    .reg_rdata       (frontend_reg_rdata),
+    .reg_ack         (frontend_reg_ack),
+    .reg_error       (frontend_reg_error),
+    .scl_low,
+    .sda_low,
+    .sda_in          (fe_sda),
+    .on_bunch_clock,
+    .bunch_present,
+    .word_valid_async(word_valid),
+    .led
+  );
+
+  assign target_rdata[OSC] = osc_reg_rdata | frontend_reg_rdata;
+  assign target_ack[OSC]   = osc_reg_ack || frontend_reg_ack;
+  assign target_error[OSC] = osc_reg_error || frontend_reg_error;
+
+  for (genvar b = 0; b < 4; b++) begin : g_front_end_i2c
+    assign fe_scl[b] = scl_low[b] ? 1'b0 : 1'bz;
+    assign fe_sda[b] = sda_low[b] ? 1'b0 : 1'bz;
+  end
 
   // Crossing phase of the pipeline
   logic [1:0] crossing_phase;
@@ -388,9 +521,7 @@ module strip_trigger_top (
   logic [31:0]       lane_error;
   logic [3:0]        command;
   logic [3:0]        read_label;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic              timing_flag;    // for the readout
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic              timing_flag;
   logic              timing_error;
   logic [11:0]       mark_status;
   logic              mark_seen, mark_margin, mark_error, mark_error_latch;
@@ -509,8 +640,9 @@ module strip_trigger_top (
   );
 
   // Pipeline-domain registers and the error handling block share the bus
-  logic [31:0] pipe_reg_rdata, error_reg_rdata;
+  logic [31:0] pipe_reg_rdata, error_reg_rdata, monitor_reg_rdata;
   logic        pipe_reg_ack, pipe_reg_error, error_reg_ack, error_reg_error;
+  logic        monitor_reg_ack, monitor_reg_error;
   logic [7:0]  trigger_status;
 
   assign trigger_status = {mark_error_latch, mark_margin, mark_seen, lanes_locked_once,
@@ -546,6 +678,9 @@ module strip_trigger_top (
   );
 
   // One write to ERROR_CLEAR also clears the mark error latch
+  logic        error_result;
+  logic [31:0] error_count;
+
   error_handling errors (
     .clk               (pipe_clk),
     .rst               (rst_pipe),
@@ -560,20 +695,77 @@ module strip_trigger_top (
     .reg_ack           (error_reg_ack),
     .reg_error         (error_reg_error),
     .crossing_error    (),
-    .error_result      (),
-    .error_count       (),
+    .error_result,
+    .error_count,
     .error_latch       (),
     .error_latch_timing(),
     .global_error      (),
     .clear             (error_clear)
   );
 
-  assign target_rdata[PIPE] = pipe_reg_rdata | error_reg_rdata;
-  assign target_ack[PIPE]   = pipe_reg_ack || error_reg_ack;
-  assign target_error[PIPE] = pipe_reg_error || error_reg_error;
+  // Monitoring, registers 0x0500 to 0x05FF
+  monitor_histograms monitor (
+    .clk          (pipe_clk),
+    .rst          (rst_pipe),
+    .reg_strobe   (target_strobe[PIPE]),
+    .reg_write    (target_write[PIPE]),
+    .reg_addr     (target_addr[PIPE]),
+    .reg_wdata    (target_wdata[PIPE]),
+    .reg_rdata    (monitor_reg_rdata),
+    .reg_ack      (monitor_reg_ack),
+    .reg_error    (monitor_reg_error),
+    .read_strobe,
+    .raw,
+    .lane_error,
+    .timing_error,
+    .shaped_strobe,
+    .hit,
+    .record_strobe,
+    .record,
+    .record_total
+  );
 
-  // Units not built yet: PHY management idle, front-end I2C released. MDIO and
-  // SDA are left without a driver, which keeps their pads as inputs.
+  // Readout, registers 0x0300 to 0x03FF except 0x0307
+  logic [31:0] readout_reg_rdata;
+  logic        readout_reg_ack, readout_reg_error;
+
+  readout_unit readout (
+    .clk          (pipe_clk),
+    .rst          (rst_pipe),
+    .read_strobe,
+    .raw,
+    .lane_error,
+    .timing_error,
+    .command,
+    .timing_flag,
+    .bunch_counter,
+    .error_result,
+    .error_count,
+    .shaped_strobe,
+    .shaped,
+    .record_strobe,
+    .record,
+    .record_total,
+    .reg_strobe   (target_strobe[PIPE]),
+    .reg_write    (target_write[PIPE]),
+    .reg_addr     (target_addr[PIPE]),
+    .reg_wdata    (target_wdata[PIPE]),
+    .reg_rdata    (readout_reg_rdata),
+    .reg_ack      (readout_reg_ack),
+    .reg_error    (readout_reg_error),
+    .eth_clk,
+    .eth_rst      (rst_eth),
+    .record_data,
+    .record_valid,
+    .record_last,
+    .record_ready
+  );
+
+  assign target_rdata[PIPE] = pipe_reg_rdata | error_reg_rdata | monitor_reg_rdata | readout_reg_rdata;
+  assign target_ack[PIPE]   = pipe_reg_ack || error_reg_ack || monitor_reg_ack || readout_reg_ack;
+  assign target_error[PIPE] = pipe_reg_error || error_reg_error || monitor_reg_error || readout_reg_error;
+
+  // PHY reset
   logic [17:0] phy_reset_count;
 
   always_ff @(posedge osc_clk)
@@ -584,14 +776,7 @@ module strip_trigger_top (
   always_ff @(posedge osc_clk)
     phy_reset_n <= &phy_reset_count;
 
-  assign phy_mdc = 1'b0;
-  assign fe_scl  = 4'b1111;
-
   always_ff @(posedge eth_clk)
     fe_reset_n <= ~front_end_reset;
-
-  // Status LEDs
-  always_ff @(posedge osc_clk)
-    led <= {bunch_present, word_valid};
 
 endmodule
