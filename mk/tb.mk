@@ -74,6 +74,23 @@ tb-icarus: rtl/files.f
 	timeout $(TB_TIMEOUT) vvp -n $(TB_BUILD)/icarus/fourstate.vvp +pll_lock_us=5 > $(TB_BUILD)/icarus/fourstate.log 2>&1; \
 	  status=$$?; tail -5 $(TB_BUILD)/icarus/fourstate.log; test $$status -eq 0 && grep -q "^tb_fourstate: PASS" $(TB_BUILD)/icarus/fourstate.log
 
+# Ethernet host model against a behavioural board, with six board faults it
+# must flag
+TB_HOST_UNIT := $(TB_BUILD)/host_unit/Vethernet_host_tb
+.PHONY: tb-host-unit
+TEST_TARGETS += tb-host-unit
+
+$(TB_HOST_UNIT): tb/top/tb_pkg.sv tb/top/tb_ethernet_host.sv tb/unit/ethernet_host_tb.sv
+	@mkdir -p $(TB_BUILD)/host_unit
+	verilator --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module ethernet_host_tb -Mdir $(TB_BUILD)/host_unit -o Vethernet_host_tb $^ \
+	  > $(TB_BUILD)/host_unit/verilator.log 2>&1 || { tail -30 $(TB_BUILD)/host_unit/verilator.log; exit 1; }
+
+tb-host-unit: $(TB_HOST_UNIT)
+	@timeout 300 $(TB_HOST_UNIT) > $(TB_BUILD)/host_unit/sim.log 2>&1; status=$$?; \
+	  grep -E "caught|PASS|FAIL" $(TB_BUILD)/host_unit/sim.log; \
+	  test $$status -eq 0 && grep -q "^ethernet_host_tb: PASS" $(TB_BUILD)/host_unit/sim.log
+
 # The judge passes a listed failure, and fails a stale entry or an unlisted failure
 .PHONY: known-failures-selftest
 TEST_TARGETS += known-failures-selftest
