@@ -1,7 +1,9 @@
 # Top-level testbench against the reference model
 TB_BUILD := $(BUILD)/tb
 TB_SOURCES := tb/top/tb_pkg.sv tb/top/tb_lane_driver.sv tb/top/tb_trigger_receiver.sv \
-  tb/top/tb_scoreboard.sv tb/top/tb_register_host.sv tb/top/tb_top.sv
+  tb/top/tb_scoreboard.sv tb/top/tb_register_host.sv tb/top/tb_ethernet_host.sv \
+  tb/top/tb_readout_scoreboard.sv tb/top/tb_top.sv
+TB_INCLUDES := tb/top/tb_protocol_sequences.sv
 TB_RTL = $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
 TB_PRIMITIVES := $(sort $(wildcard sim/primitives/*.v))
 TB_BINARY := $(TB_BUILD)/verilator/Vtb_top
@@ -12,16 +14,31 @@ TB_SMOKE_CASES := tb_smoke tb_orbit_wrap tb_latency_skew tb_timing_errors tb_crc
   tb_reset_pipeline tb_reset_left tb_reset_right tb_relock
 TB_LONG_CASES := tb_long tb_lost_clock mixed long
 
+# Cases on Ethernet, run once the design has its MAC
+TB_ETHERNET_CASES := tb_readout_overlap tb_readout_full tb_readout_select tb_pause tb_protocol \
+  tb_reset_ethernet tb_rate_short
+TB_ETHERNET_LONG_CASES := tb_rate tb_overrate
+
+# The testbench talks Ethernet to the design once it has the MAC, and the
+# stand-in's raw frames before that.
+TB_HOST_DEFINE := $(if $(shell grep -s -w ethernet_mac rtl/files.f),,+define+TB_STANDIN)
+ifeq ($(TB_HOST_DEFINE),)
+TB_SMOKE_CASES += $(TB_ETHERNET_CASES)
+TB_LONG_CASES += $(TB_ETHERNET_LONG_CASES)
+endif
+
 .PHONY: tb-build tb-smoke tb-negative tb-icarus tb-long tb-force
 TEST_TARGETS += tb-smoke tb-negative tb-icarus
 
 # Verilator warnings are left to the lint target. Only errors stop this build.
 tb-build: $(TB_BINARY)
 
-$(TB_BINARY): $(TB_SOURCES) $(TB_PRIMITIVES) rtl/files.f $(TB_RTL)
+
+$(TB_BINARY): $(TB_SOURCES) $(TB_INCLUDES) $(TB_PRIMITIVES) rtl/files.f $(TB_RTL)
 	@test -s rtl/files.f || { echo "tb: rtl/files.f is missing"; exit 1; }
 	@mkdir -p $(TB_BUILD)/verilator
-	verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  $(TB_HOST_DEFINE) +incdir+tb/top \
 	  --top-module tb_top -Mdir $(TB_BUILD)/verilator -o Vtb_top \
 	  $(TB_PRIMITIVES) $(TB_RTL) $(TB_SOURCES) > $(TB_BUILD)/verilator.log 2>&1 \
 	  || { tail -30 $(TB_BUILD)/verilator.log; exit 1; }

@@ -21,11 +21,18 @@ DEFAULTS = {
     "tracks": {"rate": 0.0, "start": 0, "inclined_fraction": 0.3, "max_angle": 40.0,
                "gap": 4.0, "diffusion": 0.35, "charge": 60.0, "charge_width": 8.0},
     "events": [],
-    "timing": {"l1a_rate": 0.0, "l1a": [], "ecr": [], "test_pulse": [], "bcr_skip_orbits": []},
+    "timing": {"l1a_rate": 0.0, "l1a_start": 0, "l1a": [], "ecr": [], "test_pulse": [], "bcr_skip_orbits": []},
     "errors": {"start": 0, "random_frames": 0, "frames": [], "random_timing": 0, "timing": []},
     "registers": {},
+    "readout": {},
+    "protocol": [],
     "testbench": {},
 }
+
+READOUT_LATENCY = 0x0301
+READOUT_WINDOW = 0x0302
+LANE_MASK = 0x0303
+READOUT_VETO = 0x0304
 
 PEAKING_TIME = 1.5
 PULSE_LENGTH = 6
@@ -42,7 +49,7 @@ def load_case(path):
     case = {}
     for key, default in DEFAULTS.items():
         value = given.get(key, default)
-        if isinstance(default, dict) and key not in ("config", "registers", "testbench"):
+        if isinstance(default, dict) and key not in ("config", "registers", "readout", "testbench"):
             extra = set(value) - set(default)
             if extra:
                 raise ValueError(f"{path}: unknown keys in {key}: {sorted(extra)}")
@@ -180,7 +187,9 @@ def make_commands(case, rng, orbit_length):
         if orbit not in skipped:
             command[crossing] |= BCR
     if spec["l1a_rate"] > 0:
-        command[rng.random(crossings) < spec["l1a_rate"]] |= L1A
+        random = rng.random(crossings) < spec["l1a_rate"]
+        random[:spec["l1a_start"]] = False
+        command[random] |= L1A
     for key, bit in (("l1a", L1A), ("ecr", ECR), ("test_pulse", TEST_PULSE)):
         for crossing in spec[key]:
             command[crossing] |= bit
@@ -361,17 +370,40 @@ def write_outputs(out, outdir):
             f.write(f"{r.index} {r.bunch_counter:03x} {r.command:x} {int(r.timing_flag)} "
                     f"{r.lane_error_mask:09x} {int(r.error_check)} {r.error_count:08x} {r.total} {records}".rstrip() + "\n")
     writes = out["cfg"].register_writes()
+    args = [f"+{key}={plusarg(value)}" for key, value in out["case"]["testbench"].items()]
+    if out["case"]["readout"]:
+        writes += readout_outputs(out, outdir, args)
+    if out["case"]["protocol"]:
+        from .regtrace import write_script
+        write_script(out["case"]["protocol"], outdir)
+        args.append("+protocol=1")
     writes += [(int(str(a), 0), int(str(d), 0)) for a, d in out["case"]["registers"].items()]
     with open(os.path.join(outdir, "registers.txt"), "w") as f:
         for address, data in writes:
             f.write(f"{address:04x} {data:08x}\n")
-    args = [f"+{key}={plusarg(value)}" for key, value in out["case"]["testbench"].items()]
     args.append(f"+crossings={len(results)}")
     with open(os.path.join(outdir, "tb.args"), "w") as f:
         f.write(" ".join(args) + "\n")
     with open(os.path.join(outdir, "summary.json"), "w") as f:
         json.dump(summary(out), f, indent=1)
         f.write("\n")
+
+
+def readout_outputs(out, outdir, args):
+    """Expected readout records, the readout register writes and the
+    testbench's readout plusargs. The records are compared one by one unless
+    pauses or full stores make the hardware free slices at other times than
+    the model."""
+    from .readout import OVERFLOW_TYPE, ReadoutConfig, write_records
+    spec = out["case"]["readout"]
+    cfg = ReadoutConfig(**spec)
+    records, _ = write_records(out["case"], out["results"], outdir)
+    exact = not cfg.pause_frames and not any(r[0] == OVERFLOW_TYPE for r in records)
+    args += ["+readout=1", f"+readout_exact={int(exact)}", f"+input_readout_mode={int(cfg.input_readout_mode)}"]
+    if cfg.pause_frames:
+        args.append("+pause_frames=" + ",".join(f"{c}:{q}" for c, q in cfg.pause_frames))
+    return [(READOUT_LATENCY, cfg.latency), (READOUT_WINDOW, cfg.window_length | cfg.window_before << 8),
+            (LANE_MASK, cfg.lane_mask), (READOUT_VETO, cfg.veto)]
 
 
 def main(argv=None):

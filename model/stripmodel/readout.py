@@ -1,5 +1,7 @@
 """Readout: SECDED pipeline words, accept selection, stores and event records."""
 
+import math
+import os
 from dataclasses import dataclass, field
 
 from . import STRIPS
@@ -72,6 +74,7 @@ class ReadoutConfig:
     slices: int = 512
     descriptors: int = 512
     pauses: list = field(default_factory=list)
+    pause_frames: list = field(default_factory=list)
 
     def check(self):
         if not 1 <= self.window_length <= 8 or not 0 <= self.window_before <= 7:
@@ -80,6 +83,23 @@ class ReadoutConfig:
             raise ValueError("READOUT_LATENCY + WINDOW_BEFORE must be at most 1023")
         if not 0 <= self.veto <= 256:
             raise ValueError("READOUT_VETO is 0 to 256")
+        for frame in self.pause_frames:
+            if len(frame) != 2 or not 0 <= frame[1] <= 0xFFFF:
+                raise ValueError("a pause frame is [crossing, quanta] with quanta 0 to 65535")
+
+
+def pause_intervals(frames):
+    """Pause intervals in crossings of pause frames [crossing, quanta]. A
+    frame that arrives during a pause restarts it with its own value, and
+    zero quanta end it."""
+    intervals = []
+    for crossing, quanta in sorted(frames):
+        end = crossing + math.ceil(quanta * 512 / CROSSING_NS)
+        if intervals and intervals[-1][1] > crossing:
+            intervals[-1] = (intervals[-1][0], end)
+        else:
+            intervals.append((crossing, end))
+    return [(start, end) for start, end in intervals if end > start]
 
 
 def bitstream(values, width):
@@ -101,6 +121,7 @@ class ReadoutModel:
     def __init__(self, cfg=None):
         self.cfg = cfg or ReadoutConfig()
         self.cfg.check()
+        self.pauses = list(self.cfg.pauses) + pause_intervals(self.cfg.pause_frames)
         self.results = {}
         self.accepts = []
         self.event_counter = 0
@@ -130,6 +151,8 @@ class ReadoutModel:
 
     def _accept(self, result):
         first = result.index - self.cfg.latency - self.cfg.window_before
+        if first < 0:
+            raise ValueError(f"the L1A of crossing {result.index} reads crossings before the first one")
         in_use = len({c for e in self.events for c in e["crossings"]})
         if in_use + self.cfg.window_length > self.cfg.slices or len(self.events) >= self.cfg.descriptors:
             if self.dropped_count == 0:
@@ -163,7 +186,7 @@ class ReadoutModel:
 
     # link
     def _paused(self, crossing):
-        return any(start <= crossing < end for start, end in self.cfg.pauses)
+        return any(start <= crossing < end for start, end in self.pauses)
 
     def _send_until(self, crossing):
         while self.link_free_at <= crossing and not self._paused(crossing):
@@ -231,8 +254,30 @@ def event_size(crossings, lanes_per_crossing, clusters_per_crossing):
     return 16 + crossings * (block + raw + 4 * clusters_per_crossing)
 
 
+def expected_records(results, cfg):
+    model = ReadoutModel(cfg)
+    for result in results:
+        model.step(result)
+    return model.finish()
+
+
+def write_records(case, results, outdir):
+    """records.hex with the records of the case, and records_all.hex with
+    every event as unlimited stores and no pause would send it."""
+    cfg = ReadoutConfig(**case.get("readout", {}))
+    records = expected_records(results, cfg)
+    unlimited = ReadoutConfig(**{**case.get("readout", {}), "slices": 1 << 30, "descriptors": 1 << 30,
+                                 "pauses": [], "pause_frames": []})
+    every = expected_records(results, unlimited)
+    for name, payloads in (("records.hex", records), ("records_all.hex", every)):
+        with open(os.path.join(outdir, name), "w") as f:
+            for payload in payloads:
+                f.write(payload.hex() + "\n")
+    return records, every
+
+
 def main(argv=None):
-    import argparse, json, os
+    import argparse
     from .generate import generate, load_case
     parser = argparse.ArgumentParser(description="expected readout records of a case")
     parser.add_argument("case")
@@ -240,15 +285,8 @@ def main(argv=None):
     args = parser.parse_args(argv)
     case = load_case(args.case)
     out = generate(case)
-    cfg = ReadoutConfig(**case.get("readout", {}))
-    model = ReadoutModel(cfg)
-    for result in out["results"]:
-        model.step(result)
-    records = model.finish()
     os.makedirs(args.outdir, exist_ok=True)
-    with open(os.path.join(args.outdir, "records.hex"), "w") as f:
-        for payload in records:
-            f.write(payload.hex() + "\n")
+    records, _ = write_records(case, out["results"], args.outdir)
     with open(os.path.join(args.outdir, "pipeline.hex"), "w") as f:
         for result in out["results"]:
             f.write(" ".join(format(secded_encode(w), "018x") for w in pipeline_words(result)) + "\n")

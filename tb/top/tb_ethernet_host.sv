@@ -366,7 +366,18 @@ module tb_ethernet_host (
     end
   end
 
+  // A reset of the board's Ethernet domain may cut the frame in flight. Errors
+  // of frames that end between cut_from and cut_until are counted apart.
+  real cut_from = 0.0;
+  real cut_until = 0.0;
+  int  cut_frames = 0;
+
   function automatic void frame_error(input string message);
+    if ($realtime >= cut_from && $realtime < cut_until) begin
+      cut_frames++;
+      $display("%t ethernet: frame cut by a reset: %s", $realtime, message);
+      return;
+    end
     frame_errors++;
     fail({"ethernet: ", message});
   endfunction
@@ -615,6 +626,18 @@ module tb_ethernet_host (
   int  unknown_outcomes = 0;
   int  resyncs = 0;
 
+  // Several processes of the testbench share the client, one request at a time
+  bit client_busy = 0;
+
+  task automatic claim();
+    wait (!client_busy);
+    client_busy = 1;
+  endtask
+
+  function automatic void release_client();
+    client_busy = 0;
+  endfunction
+
   function automatic bytes_t request_header(input logic [7:0] opcode, input logic [15:0] request_session,
                                             input int count, input logic [31:0] number);
     bytes_t b;
@@ -745,12 +768,19 @@ module tb_ethernet_host (
   // opens a new session.
   task automatic request(input access_t list [$], input real timeout, output result_t results [$],
                          output logic [7:0] status);
-    bytes_t reply;
-    bit matched, opened;
-    logic [31:0] number;
     results.delete();
     status = NO_REPLY;
     if (list.size() < 1 || list.size() > MAX_ACCESSES) $fatal(1, "request of %0d accesses", list.size());
+    claim();
+    request_body(list, timeout, results, status);
+    release_client();
+  endtask
+
+  task automatic request_body(input access_t list [$], input real timeout, ref result_t results [$],
+                              ref logic [7:0] status);
+    bytes_t reply;
+    bit matched, opened;
+    logic [31:0] number;
 
     for (int round = 0; round < 2; round++) begin
       if (!synchronized) begin

@@ -50,7 +50,13 @@ module tb_top;
 
   tb_scoreboard score ();
 
+  // Register host: Ethernet frames on the RGMII pins, or the raw frames of
+  // the register stand-in while the design still has it
+`ifdef TB_STANDIN
   tb_register_host host (
+`else
+  tb_ethernet_host host (
+`endif
     .rxc(rgmii_rxc), .rxd(rgmii_rxd), .rx_ctl(rgmii_rx_ctl),
     .txc(rgmii_txc), .txd(rgmii_txd), .tx_ctl(rgmii_tx_ctl)
   );
@@ -88,12 +94,15 @@ module tb_top;
     forever #(period / 2.0) crystal_clk = ~crystal_clk;
   end
 
+  // The oscillator can be held low to drop the Ethernet PLL's lock
+  bit osc_running = 1;
+
   initial begin
     real period;
     osc25_clk = 1'b0;
     wait (configured);
     period = 40000.0 * (1.0 + osc_ppm * 1.0e-6);
-    forever #(period / 2.0) osc25_clk = ~osc25_clk;
+    forever #(period / 2.0) osc25_clk = osc_running ? ~osc25_clk : 1'b0;
   end
 
   // Register map
@@ -644,7 +653,14 @@ module tb_top;
 
     wait_crossing(end_crossing);
     final_checks();
+`ifndef TB_STANDIN
+    ethernet_checks();
+`endif
     finish();
   end
+
+`ifndef TB_STANDIN
+`include "tb_protocol_sequences.sv"
+`endif
 
 endmodule

@@ -1,0 +1,461 @@
+// Ethernet, readout and register protocol sequences, included in tb_top
+
+  localparam logic [15:0] ID_REGISTER          = 16'h0000;
+  localparam logic [15:0] READOUT_CONTROL      = 16'h0300;
+  localparam logic [15:0] SECDED_CORRECTED     = 16'h0305;
+  localparam logic [15:0] SECDED_UNCORRECTABLE = 16'h0306;
+  localparam logic [15:0] EVENTS_SENT          = 16'h0307;
+  localparam logic [15:0] ACCEPTS_DROPPED      = 16'h0308;
+  localparam logic [15:0] STORE_OCCUPANCY      = 16'h0309;
+  localparam logic [15:0] DEST_MAC_HIGH        = 16'h0404;
+  localparam logic [15:0] DEST_MAC_LOW         = 16'h0405;
+  localparam logic [15:0] PAUSE_STATUS         = 16'h0407;
+  localparam logic [15:0] PAUSE_TIME           = 16'h0408;
+  localparam logic [15:0] FRAMES_DROPPED       = 16'h0409;
+  localparam logic [15:0] SESSION_REGISTER     = 16'h040A;
+  localparam logic [15:0] PROTOCOL_REJECTS     = 16'h040B;
+
+  tb_readout_scoreboard readout ();
+
+  // Plusargs of these sequences
+  bit  readout_on = 0;
+  bit  readout_exact = 1;
+  bit  input_readout_mode = 0;
+  bit  run_protocol = 0;
+  int  network_at = -1;
+  int  ethernet_reset_at [$];
+  int  pause_crossing [$];
+  int  pause_quanta [$];
+  real occupancy_poll_us = 0.0;
+  real readout_wait_us = 2000.0;
+  bit  rate_report = 0;
+  bit  ethernet_done = 0;
+  int  ethernet_resets = 0;
+
+  task automatic ethernet_plusargs();
+    string text, item;
+    int start, colon;
+    if ($test$plusargs("readout=1")) readout_on = 1;
+    if ($test$plusargs("readout_exact=0")) readout_exact = 0;
+    if ($test$plusargs("input_readout_mode=1")) input_readout_mode = 1;
+    if ($test$plusargs("protocol=1")) run_protocol = 1;
+    if ($test$plusargs("rate_report=1")) rate_report = 1;
+    void'($value$plusargs("network_at=%d", network_at));
+    void'($value$plusargs("occupancy_poll_us=%f", occupancy_poll_us));
+    void'($value$plusargs("readout_wait_us=%f", readout_wait_us));
+    if ($value$plusargs("ethernet_reset_at=%s", text)) int_list(text, ethernet_reset_at);
+    if ($value$plusargs("pause_frames=%s", text)) begin
+      start = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          item = text.substr(start, i - 1);
+          colon = 0;
+          while (colon < item.len() && item[colon] != ":") colon++;
+          pause_crossing.push_back(item.substr(0, colon - 1).atoi());
+          pause_quanta.push_back(item.substr(colon + 1, item.len() - 1).atoi());
+          start = i + 1;
+        end
+    end
+  endtask
+
+  // Ethernet-domain reset
+  //
+  // The Ethernet PLL drops its lock when its 25 MHz reference stops for three
+  // periods, so the oscillator pin is held for 300 ns. The rest of the
+  // oscillator domain only pauses.
+  task automatic ethernet_reset();
+    if (readout_on) excuse_accepts(now_crossing() - data_start);
+    host.cut_from = $realtime;
+    host.cut_until = $realtime + 2.0e6;
+    osc_running = 0;
+    #(300.0e3);
+    osc_running = 1;
+    ethernet_resets++;
+    readout.allow_restart();
+    $display("%t Ethernet-domain reset through the Ethernet PLL", $realtime);
+  endtask
+
+  // An ACCESS with session 0 is answered not-synchronized and changes nothing,
+  // so probes of it tell when the board listens again without touching its
+  // state. They go out every 256 ns, and once one is answered every later one
+  // must be answered too.
+  task automatic await_board(input real limit_us);
+    tb_ethernet_pkg::bytes_t probe, reply, expected;
+    tb_ethernet_pkg::access_t list [$];
+    real deadline;
+    int sent, answered;
+
+    deadline = $realtime + limit_us * 1.0e6;
+    list.push_back('{tb_ethernet_pkg::OP_READ, ID_REGISTER, 32'd0, 32'd0});
+    probe = host.access_request(16'd0, 32'hFFFF_0000, list);
+    host.register_replies.delete();
+    host.register_reply_times.delete();
+    sent = 0;
+    while (host.register_replies.size() == 0 && $realtime < deadline) begin
+      host.send_udp(tb_ethernet_pkg::REGISTER_PORT, probe);
+      host.wait_sent();
+      sent++;
+      #(256.0e3);
+    end
+    if (host.register_replies.size() == 0) begin
+      fail($sformatf("board silent %.0f us after an Ethernet-domain reset", limit_us));
+      return;
+    end
+    repeat (8) begin
+      host.send_udp(tb_ethernet_pkg::REGISTER_PORT, probe);
+      sent++;
+    end
+    wait_us(20.0);
+    answered = host.register_replies.size();
+    expected = tb_ethernet_pkg::slice(probe, 0, 12);
+    expected[3] = 8'h82;
+    expected[6] = 8'h00;
+    expected[7] = tb_ethernet_pkg::NOT_SYNCHRONIZED;
+    while (host.register_replies.size() > 0) begin
+      reply = host.register_replies.pop_front();
+      if (reply != expected) fail($sformatf("probe answered %s", bytes_text(reply)));
+    end
+    host.register_reply_times.delete();
+    if (answered < 9) fail($sformatf("%0d of the last 9 probes answered after an Ethernet-domain reset", answered));
+    $display("%t board answers again after %0d probes", $realtime, sent - 8);
+    host.synchronized = 0;
+  endtask
+
+  // Readout
+  task automatic readout_start();
+    readout.load(case_dir, readout_exact);
+    model_accepts();
+    write_register(DEST_MAC_HIGH, {16'd0, host.host_mac[47:32]});
+    write_register(DEST_MAC_LOW, host.host_mac[31:0]);
+    host.readout_mac = host.host_mac;
+    write_register(READOUT_CONTROL, {30'd0, input_readout_mode, 1'b1});
+    $display("%t readout on, %s compare, %0d records expected", $realtime, readout_exact ? "exact" : "accounting",
+             readout.expected.size());
+  endtask
+
+  int peak_slices = 0;
+  int peak_events = 0;
+
+  task automatic poll_occupancy();
+    logic [31:0] value;
+    logic [2:0]  code;
+    forever begin
+      wait_us(occupancy_poll_us);
+      host.access(1'b0, STORE_OCCUPANCY, 32'd0, reply_timeout, value, code);
+      if (code == 0) begin
+        if (int'(value[9:0]) > peak_slices) peak_slices = int'(value[9:0]);
+        if (int'(value[25:16]) > peak_events) peak_events = int'(value[25:16]);
+      end
+    end
+  endtask
+
+  int accept_total = 0;
+  int accept_crossings [$];
+  logic [15:0] accept_bunches [$];
+
+  function automatic void model_accepts();
+    int fd, index, flag, fields;
+    logic [11:0] bunch;
+    logic [3:0] command;
+    string line;
+    fd = $fopen({case_dir, "/model.txt"}, "r");
+    if (fd == 0) $fatal(1, "cannot open %s/model.txt", case_dir);
+    while ($fgets(line, fd) > 0) begin
+      fields = $sscanf(line, "%d %h %h", index, bunch, command);
+      if (fields != 3) $fatal(1, "%s/model.txt: line unreadable: %s", case_dir, line);
+      if (command[3]) begin
+        accept_total++;
+        accept_bunches.push_back({4'd0, bunch});
+        accept_crossings.push_back(index);
+      end
+    end
+    $fclose(fd);
+  endfunction
+
+  // ARP, ICMP and frames that must be dropped
+  task automatic network_checks();
+    bit answered;
+    logic [47:0] mac;
+    logic [31:0] dropped_before, dropped_after;
+    tb_ethernet_pkg::bytes_t payload, frame;
+    int sent;
+    int echo_lengths [4] = '{0, 18, 56, 1400};
+
+    host.arp_request(host.board_ip, 40.0e6, answered, mac);
+    if (!answered || mac != host.board_mac) fail($sformatf("ARP for the board: answered %0d, MAC %012h", answered, mac));
+    host.arp_request(host.board_ip + 1, 20.0e6, answered, mac);
+    if (answered) fail("ARP for another address answered");
+    foreach (echo_lengths[i]) begin
+      host.ping(16'h5A00 + 16'(i), 16'(i + 1), echo_lengths[i], 40.0e6, answered);
+      if (!answered) fail($sformatf("echo request of %0d bytes not answered", echo_lengths[i]));
+    end
+
+    // Each bad frame carries a good SYNC, so a frame taken by mistake is answered
+    read_register(FRAMES_DROPPED, dropped_before);
+    host.register_replies.delete();
+    payload = host.request_header(tb_ethernet_pkg::SYNC, 16'd0, 0, 32'h7000_0000);
+    sent = 0;
+
+    host.send_frame(host.udp_frame(host.client_port, tb_ethernet_pkg::REGISTER_PORT, payload), 1);
+    sent++;
+    host.send_frame(host.udp_frame(host.client_port, 16'd5130, payload));
+    sent++;
+    frame = host.udp_frame(host.client_port, tb_ethernet_pkg::REGISTER_PORT, payload);
+    frame.insert(12, 8'h81);
+    frame.insert(13, 8'h00);
+    frame.insert(14, 8'h00);
+    frame.insert(15, 8'h05);
+    host.send_frame(frame);
+    sent++;
+    frame = host.udp_frame(host.client_port, tb_ethernet_pkg::REGISTER_PORT, payload);
+    frame[0] = 8'h02;
+    frame[5] = 8'h99;
+    host.send_frame(frame);
+    sent++;
+    frame = host.udp_frame(host.client_port, tb_ethernet_pkg::REGISTER_PORT, payload);
+    for (int i = 0; i < 6; i++) frame[i] = 8'hFF;
+    host.send_frame(frame);
+    sent++;
+    frame = host.udp_frame(host.client_port, tb_ethernet_pkg::REGISTER_PORT, payload);
+    frame[24] ^= 8'h40;
+    host.send_frame(frame);
+    sent++;
+    frame = host.udp_frame(host.client_port, tb_ethernet_pkg::REGISTER_PORT, payload);
+    frame[40] ^= 8'h01;
+    if (frame[40] == 8'h00 && frame[41] == 8'h00) frame[41] = 8'h01;
+    host.send_frame(frame);
+    sent++;
+    frame = host.udp_frame(host.client_port, tb_ethernet_pkg::REGISTER_PORT, payload);
+    frame[20] = 8'h20;
+    ip_checksum(frame, 20);
+    host.send_frame(frame);
+    sent++;
+    frame = host.udp_frame(host.client_port, tb_ethernet_pkg::REGISTER_PORT, payload);
+    for (int i = 0; i < 4; i++) frame.insert(34, 8'h01);
+    frame[14] = 8'h46;
+    {frame[16], frame[17]} = 16'(frame.size() - 14);
+    ip_checksum(frame, 24);
+    host.send_frame(frame);
+    sent++;
+    frame = tb_ethernet_pkg::ethernet_header(host.board_mac, host.host_mac, tb_ethernet_pkg::TYPE_IPV6);
+    for (int i = 0; i < 60; i++) frame.push_back(8'(i));
+    host.send_frame(frame);
+    sent++;
+    frame = host.udp_frame(host.client_port, 16'd5131, payload);
+    while (frame.size() < 1600) frame.push_back(8'hA5);
+    host.send_frame(frame);
+    sent++;
+    host.wait_sent();
+    wait_us(40.0);
+    if (host.register_replies.size() > 0) fail($sformatf("%0d bad frames answered", host.register_replies.size()));
+    read_register(FRAMES_DROPPED, dropped_after);
+    $display("%t %0d bad frames sent, FRAMES_DROPPED moved by %0d", $realtime, sent, dropped_after - dropped_before);
+    if (dropped_after - dropped_before != sent) fail($sformatf("FRAMES_DROPPED moved by %0d for %0d bad frames", dropped_after - dropped_before, sent));
+    host.synchronized = 0;
+  endtask
+
+  function automatic void ip_checksum(ref tb_ethernet_pkg::bytes_t frame, input int length);
+    logic [15:0] checksum;
+    frame[24] = 8'h00;
+    frame[25] = 8'h00;
+    checksum = ~tb_ethernet_pkg::ones_sum(frame, 14, length, 0);
+    {frame[24], frame[25]} = checksum;
+  endfunction
+
+  // Register protocol traces through the pins
+  task automatic protocol_traces();
+    int fd, model_session, offset, replies, sends;
+    bit have_offset;
+    string line, kind, text;
+    tb_ethernet_pkg::bytes_t request, expected, reply;
+    logic [15:0] address;
+    logic [31:0] value, data;
+    logic [2:0] code;
+    real deadline;
+    string trace;
+
+    fd = $fopen({case_dir, "/protocol.txt"}, "r");
+    if (fd == 0) $fatal(1, "cannot open %s/protocol.txt", case_dir);
+    sends = 0;
+    while ($fgets(line, fd) > 0) begin
+      void'($sscanf(line, "%s", kind));
+      case (kind)
+        "trace": begin
+          void'($sscanf(line, "%s %s", kind, trace));
+          have_offset = 0;
+          offset = 0;
+          host.claim();
+        end
+        "init", "restore": begin
+          void'($sscanf(line, "%s %h %h", kind, address, data));
+          host.release_client();
+          write_register(address, data);
+          host.claim();
+        end
+        "send": begin
+          void'($sscanf(line, "%s %d %s", kind, model_session, text));
+          request = readout.hex_bytes(text);
+          if (model_session != 0) {request[4], request[5]} = 16'(model_session + offset);
+          host.register_replies.delete();
+          host.register_reply_times.delete();
+          host.send_udp(tb_ethernet_pkg::REGISTER_PORT, request);
+          sends++;
+        end
+        "expect": begin
+          void'($sscanf(line, "%s %s", kind, text));
+          if (text == "none") begin
+            wait_us(20.0);
+            if (host.register_replies.size() > 0) fail($sformatf("trace %s, request %0d: answered, expected no reply",
+                                                                 trace, sends));
+          end else begin
+            void'($sscanf(line, "%s %d %s", kind, model_session, text));
+            expected = readout.hex_bytes(text);
+            deadline = $realtime + 40.0e6;
+            while (host.register_replies.size() == 0 && $realtime < deadline) #(8000.0);
+            if (host.register_replies.size() == 0) begin
+              fail($sformatf("trace %s, request %0d: no reply", trace, sends));
+              continue;
+            end
+            reply = host.register_replies.pop_front();
+            void'(host.register_reply_times.pop_front());
+            if (!have_offset && expected[3] == 8'h81 && reply.size() >= 6) begin
+              offset = int'(tb_ethernet_pkg::get16(reply, 4)) - model_session;
+              have_offset = 1;
+            end
+            if (model_session != 0) {expected[4], expected[5]} = 16'(model_session + offset);
+            if (reply != expected)
+              fail($sformatf("trace %s, request %0d: reply %s, expected %s", trace, sends, bytes_text(reply),
+                             bytes_text(expected)));
+          end
+        end
+        "reset": begin
+          ethernet_reset();
+          await_board(500.0);
+        end
+        "final": begin
+          void'($sscanf(line, "%s %h %h", kind, address, data));
+          host.release_client();
+          host.synchronized = 0;
+          read_register(address, value);
+          if (value != data) fail($sformatf("trace %s: register %04h reads %08h, expected %08h", trace, address,
+                                            value, data));
+          host.claim();
+        end
+        "end": begin
+          host.release_client();
+          host.synchronized = 0;
+          $display("%t trace %s: %0d requests", $realtime, trace, sends);
+        end
+        default: $fatal(1, "%s/protocol.txt: line unreadable: %s", case_dir, line);
+      endcase
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic string bytes_text(input tb_ethernet_pkg::bytes_t b);
+    string text;
+    text = "";
+    foreach (b[i]) text = {text, $sformatf("%02h", b[i])};
+    return text;
+  endfunction
+
+  // Sequences at data crossings
+  initial begin
+    ethernet_plusargs();
+    wait (data_start != 64'h3fff_ffff_ffff_ffff);
+    if (readout_on) begin
+      readout_start();
+      fork
+        forever begin
+          wait (host.readout_queue.size() > 0);
+          readout.take(host.readout_queue.pop_front());
+        end
+      join_none
+    end
+    foreach (pause_crossing[i]) begin
+      automatic int k = i;
+      fork
+        begin
+          wait_crossing(data_start + pause_crossing[k]);
+          host.send_pause(16'(pause_quanta[k]));
+          $display("%t pause of %0d quanta at data crossing %0d", $realtime, pause_quanta[k], pause_crossing[k]);
+        end
+      join_none
+    end
+    if (occupancy_poll_us > 0.0) fork poll_occupancy(); join_none
+    if (network_at >= 0) begin
+      wait_crossing(data_start + network_at);
+      network_checks();
+    end
+    if (run_protocol) protocol_traces();
+    foreach (ethernet_reset_at[i]) begin
+      wait_crossing(data_start + ethernet_reset_at[i]);
+      host.claim();
+      ethernet_reset();
+      await_board(500.0);
+      host.release_client();
+    end
+    ethernet_done = 1;
+  end
+
+  // Events in flight when the Ethernet domain is reset may be lost. Every
+  // accept up to the reset that has not arrived by then is excused, and every
+  // later one must arrive.
+  function automatic void excuse_accepts(input longint reset_crossing);
+    foreach (accept_crossings[n])
+      if (accept_crossings[n] <= reset_crossing + 20 && !readout.received_event.exists(n)) readout.may_miss[n] = 1;
+  endfunction
+
+  // Checks at the end of the data
+  task automatic ethernet_checks();
+    logic [31:0] value, events_sent, dropped, occupancy;
+    real deadline, span;
+
+    wait (ethernet_done);
+    if (readout_on) begin
+      deadline = $realtime + readout_wait_us * 1.0e6;
+      if (readout_exact)
+        while (readout.next_record < readout.expected.size() && $realtime < deadline) wait_us(2.0);
+      else begin
+        read_register(STORE_OCCUPANCY, occupancy);
+        while (occupancy != 0 && $realtime < deadline) begin
+          wait_us(20.0);
+          read_register(STORE_OCCUPANCY, occupancy);
+        end
+        wait_us(20.0);
+      end
+      readout.finish(accept_total, accept_bunches);
+      read_register(EVENTS_SENT, events_sent);
+      read_register(ACCEPTS_DROPPED, dropped);
+      read_register(STORE_OCCUPANCY, occupancy);
+      $display("readout: %0d records (%0d events, %0d overflow records), %0d compared, %0d mismatches, %0d accepts",
+               readout.records, readout.events, readout.overflows, readout.compared, readout.mismatches, accept_total);
+      $display("readout: EVENTS_SENT %0d, ACCEPTS_DROPPED %0d, STORE_OCCUPANCY %08h", events_sent, dropped, occupancy);
+      if (ethernet_resets == 0 && events_sent != readout.records && events_sent != readout.events)
+        fail($sformatf("EVENTS_SENT %0d, %0d readout datagrams received", events_sent, readout.records));
+      if (dropped != readout.dropped_total)
+        fail($sformatf("ACCEPTS_DROPPED %0d, the overflow records count %0d", dropped, readout.dropped_total));
+      if (occupancy != 0) fail($sformatf("STORE_OCCUPANCY %08h after the readout", occupancy));
+      read_register(SECDED_CORRECTED, value);
+      if (value != 0) fail($sformatf("SECDED_CORRECTED %0d", value));
+      read_register(SECDED_UNCORRECTABLE, value);
+      if (value != 0) fail($sformatf("SECDED_UNCORRECTABLE %0d", value));
+      if (rate_report && host.readout_frames > 1) begin
+        span = host.last_readout_stop - host.first_readout_start;
+        $display("readout rate: %0d datagrams, %0d wire bytes in %.1f us, %.1f Mb/s on the wire",
+                 host.readout_frames, host.readout_wire_bytes, span / 1.0e6, host.readout_wire_bytes * 8.0e6 / span);
+        $display("readout peak occupancy: %0d slices, %0d events (polled every %.1f us)", peak_slices, peak_events,
+                 occupancy_poll_us);
+      end
+    end else if (host.readout_frames > 0) fail($sformatf("%0d readout datagrams with the readout off", host.readout_frames));
+
+    read_register(PAUSE_STATUS, value);
+    $display("ethernet: %0d pause frames sent, PAUSE_STATUS %08h, %0d frames received, %0d frame errors",
+             host.pauses_sent, value, host.frames_received, host.frame_errors);
+    if (ethernet_resets == 0 && int'(value[31:16]) != host.pauses_sent)
+      fail($sformatf("PAUSE_STATUS counts %0d pause frames, %0d sent", value[31:16], host.pauses_sent));
+    if (value[0]) fail("paused at the end");
+    read_register(PAUSE_TIME, value);
+    $display("ethernet: PAUSE_TIME %0d us, %0d requests, %0d resends, %0d late replies, %0d unknown outcomes",
+             value, host.requests, host.resends, host.late_replies, host.unknown_outcomes);
+  endtask

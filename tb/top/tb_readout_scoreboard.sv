@@ -1,0 +1,197 @@
+// Readout datagrams against the records of the reference model
+//
+// With exact set, every record must equal the next line of records.hex. With
+// pauses or full stores the hardware frees slices at other times than the
+// model, so there every event must equal its event in records_all.hex, and
+// every accept must be in exactly one event or counted in an overflow record.
+module tb_readout_scoreboard;
+  timeunit 1ps;
+  timeprecision 1fs;
+  import tb_pkg::fail;
+  import tb_ethernet_pkg::*;
+
+  bytes_t expected [$];
+  bytes_t every_event [$];
+  bit     exact = 1;
+  bit     enabled = 0;
+
+  // Results
+  int  records = 0;
+  int  events = 0;
+  int  overflows = 0;
+  int  compared = 0;
+  int  mismatches = 0;
+  int  dropped_total = 0;
+  int  next_record = 0;
+  logic [31:0] next_sequence = 0;
+  bit  restart_allowed = 0;
+  bit  received_event [int];
+  int  overflow_first [$];
+  int  overflow_count [$];
+  logic [15:0] overflow_bunch [$];
+
+  function automatic bytes_t hex_bytes(input string line);
+    bytes_t b;
+    int value;
+    for (int i = 0; i + 1 < line.len(); i += 2) begin
+      void'($sscanf(line.substr(i, i + 1), "%h", value));
+      b.push_back(8'(value));
+    end
+    return b;
+  endfunction
+
+  task automatic load_file(input string path, ref bytes_t list [$]);
+    int fd;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "cannot open %s", path);
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
+      if (line.len() > 0) list.push_back(hex_bytes(line));
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load(input string case_dir, input bit exact_compare);
+    load_file({case_dir, "/records.hex"}, expected);
+    load_file({case_dir, "/records_all.hex"}, every_event);
+    exact = exact_compare;
+    enabled = 1;
+  endtask
+
+  // The first datagram after an Ethernet-domain reset has sequence number 0
+  function automatic void allow_restart();
+    restart_allowed = 1;
+  endfunction
+
+  function automatic int first_difference(input bytes_t a, input bytes_t b);
+    for (int i = 0; i < a.size() && i < b.size(); i++) if (a[i] != b[i]) return i;
+    return a.size() == b.size() ? -1 : (a.size() < b.size() ? a.size() : b.size());
+  endfunction
+
+  function automatic void compare(input bytes_t got, input bytes_t want, input string what);
+    int at;
+    compared++;
+    at = first_difference(got, want);
+    if (at >= 0) begin
+      mismatches++;
+      fail($sformatf("readout %s: %0d bytes, expected %0d, first difference at byte %0d (%02h, expected %02h)",
+                     what, got.size(), want.size(), at, at < got.size() ? got[at] : 8'h00,
+                     at < want.size() ? want[at] : 8'h00));
+    end
+  endfunction
+
+  function automatic int find_event(input int number);
+    foreach (every_event[i])
+      if (every_event[i][0] == 8'h01 && int'(get32(every_event[i], 4)) == number) return i;
+    return -1;
+  endfunction
+
+  function automatic void take(input wire_frame datagram);
+    bytes_t payload, record;
+    logic [31:0] sequence_number, event_number;
+    int number, index;
+    string what;
+
+    payload = datagram.data;
+    if (!enabled) begin
+      fail($sformatf("readout datagram of %0d bytes while the readout is off", payload.size()));
+      return;
+    end
+    if (payload.size() < 8 + 16) begin
+      fail($sformatf("readout datagram of %0d bytes", payload.size()));
+      return;
+    end
+    sequence_number = get32(payload, 0);
+    if (restart_allowed) next_sequence = 0;
+    if (sequence_number != next_sequence)
+      fail($sformatf("readout sequence number %0d, expected %0d", sequence_number, next_sequence));
+    restart_allowed = 0;
+    next_sequence = sequence_number + 1;
+    event_number = get32(payload, 4);
+    record = slice(payload, 8, payload.size() - 8);
+    records++;
+    number = int'(get32(record, 4));
+    what = $sformatf("record %0d (type %02h, event %0d)", records - 1, record[0], number);
+    if (event_number != get32(record, 4))
+      fail($sformatf("readout %s: header names event %0d", what, event_number));
+
+    case (record[0])
+      8'h01: begin
+        events++;
+        if (get16(record, 10) != record.size())
+          fail($sformatf("readout %s: length field %0d in %0d bytes", what, get16(record, 10), record.size()));
+        if (received_event.exists(number)) fail($sformatf("readout %s: event sent twice", what));
+        received_event[number] = 1;
+      end
+      8'h02: begin
+        overflows++;
+        if (record.size() != 16) fail($sformatf("readout %s: overflow record of %0d bytes", what, record.size()));
+        overflow_first.push_back(number);
+        overflow_count.push_back(int'(get32(record, 8)));
+        overflow_bunch.push_back(get16(record, 12));
+        dropped_total += int'(get32(record, 8));
+      end
+      default: begin
+        fail($sformatf("readout %s: unknown record type", what));
+        return;
+      end
+    endcase
+
+    if (exact) begin
+      if (next_record >= expected.size()) fail($sformatf("readout %s: more records than the model's %0d", what,
+                                                          expected.size()));
+      else compare(record, expected[next_record], what);
+      next_record++;
+    end else if (record[0] == 8'h01) begin
+      index = find_event(number);
+      if (index < 0) fail($sformatf("readout %s: no such event in the model", what));
+      else compare(record, every_event[index], what);
+    end
+  endfunction
+
+  // Every accept is in one received event or counted in one overflow record.
+  // The overflow records, in the order received, each start at the lowest
+  // accept that no event and no earlier overflow record holds. accepts is
+  // the number of L1As of the stimulus, and bunches their bunch counters.
+  //
+  // Accepts named in may_miss (those that met an Ethernet-domain reset) may
+  // be missing without an overflow record, and only events are compared.
+  bit may_miss [int];
+
+  function automatic void finish(input int accepts, input logic [15:0] bunches [$]);
+    int missing [$];
+    int position, count, excused;
+    if (!enabled) return;
+    if (exact) begin
+      if (next_record != expected.size())
+        fail($sformatf("readout: %0d records received, the model has %0d", next_record, expected.size()));
+      return;
+    end
+    excused = 0;
+    for (int n = 0; n < accepts; n++)
+      if (!received_event.exists(n)) begin
+        if (may_miss.exists(n) && overflow_first.size() == 0) excused++;
+        else missing.push_back(n);
+      end
+    if (excused > 0) $display("readout: %0d accepts met an Ethernet-domain reset and were not received", excused);
+    foreach (received_event[n])
+      if (n >= accepts) fail($sformatf("readout: event %0d received, the stimulus has %0d accepts", n, accepts));
+    position = 0;
+    foreach (overflow_first[i]) begin
+      if (position >= missing.size() || overflow_first[i] != missing[position])
+        fail($sformatf("readout: overflow record %0d starts at event %0d, the first uncounted missing event is %0d",
+                       i, overflow_first[i], position < missing.size() ? missing[position] : -1));
+      else if (overflow_first[i] < bunches.size() && overflow_bunch[i] != bunches[overflow_first[i]])
+        fail($sformatf("readout: overflow record %0d names bunch %0d, event %0d came at bunch %0d", i,
+                       overflow_bunch[i], overflow_first[i], bunches[overflow_first[i]]));
+      count = overflow_count[i];
+      if (count < 1) fail($sformatf("readout: overflow record %0d counts %0d accepts", i, count));
+      position += count;
+    end
+    if (position != missing.size())
+      fail($sformatf("readout: %0d accepts missing from the events, the overflow records count %0d",
+                     missing.size(), position));
+  endfunction
+
+endmodule
