@@ -3,25 +3,39 @@ Top-level testbench
 
 The testbench in ``tb/top`` drives the pins of ``strip_trigger_top`` and
 checks every trigger word that leaves the six output lanes against the
-reference model, bit for bit. The device runs on the behavioural models of
-the ECP5 primitives in ``sim/primitives``, so lane training, divider slips,
-PLL locks and the register stand-in on the RGMII pins are all exercised as
-they are on the board. Stimulus and expected words come from the event
-generator (``doc/model.rst``) for one case file in ``tests/cases``.
+reference model, bit for bit. On the RGMII pins it plays the DAQ host: it
+reaches the registers through the UDP register protocol and checks every
+readout datagram against the model's records. The device runs on the
+behavioural models of the ECP5 primitives in ``sim/primitives``, so lane
+training, divider slips and PLL locks are all exercised as they are on the
+board. Stimulus, expected words and expected readout records come from the
+event generator (``doc/model.rst``) for one case file in ``tests/cases``.
 
-=============================  ===============================================
-File                           Contents
-=============================  ===============================================
-``tb_pkg.sv``                  crossing grid, lane skew and drift, idle and
-                               data words, CRC-4 and CRC-10, error count
-``tb_lane_driver.sv``          serializer of one strip or timing lane
-``tb_trigger_receiver.sv``     bit recovery and word alignment on the six
-                               trigger lanes
-``tb_scoreboard.sv``           compare against ``expected.hex``, latency meter
-``tb_register_host.sv``        PHY side of the RGMII register stand-in
-``tb_top.sv``                  pins, clocks, test sequence and final checks
-``tb_fourstate.sv``            four-state start-up check for Icarus
-=============================  ===============================================
+==============================  ===============================================
+File                            Contents
+==============================  ===============================================
+``tb_pkg.sv``                   crossing grid, lane skew and drift, idle and
+                                data words, CRC-4 and CRC-10, error count
+``tb_lane_driver.sv``           serializer of one strip or timing lane
+``tb_trigger_receiver.sv``      bit recovery and word alignment on the six
+                                trigger lanes
+``tb_scoreboard.sv``            compare against ``expected.hex``, latency meter
+``tb_ethernet_host.sv``         RGMII PHY model of the DAQ host, frame checks,
+                                ARP, ICMP, pause frames and the register
+                                protocol client
+``tb_readout_scoreboard.sv``    readout datagrams against ``records.hex``
+``tb_protocol_sequences.sv``    readout, network, protocol trace and
+                                Ethernet reset sequences (included in
+                                ``tb_top.sv``)
+``tb_register_host.sv``         PHY side of the older register stand-in
+``tb_top.sv``                   pins, clocks, test sequence and final checks
+``tb_fourstate.sv``             four-state start-up check for Icarus
+==============================  ===============================================
+
+While ``rtl/files.f`` has no ``ethernet_mac``, make builds the testbench with
+``TB_STANDIN`` defined. It then talks to the register stand-in of
+``doc/top.rst`` through ``tb_register_host.sv`` and leaves out the Ethernet
+cases.
 
 Crossing grid and clocks
 ------------------------
@@ -85,10 +99,130 @@ Test sequence
 5. After the data and ``tail_crossings`` (48) idle crossings the final
    register checks run and the result is printed.
 
-The register host sends each request as seven bytes with RX_CTL high, the low
-nibble on the rising edge of RXC, and collects the seven-byte reply from the
-TX pins on TXC. Every access waits up to 40 µs for its reply, and an access
-without a reply is an error.
+Every register access waits up to 40 µs for its reply (``reply_timeout``),
+and an access without a reply is an error.
+
+Ethernet host
+-------------
+
+``tb_ethernet_host`` is the PHY and the host behind it. It sends frames on the
+receive pins with preamble, SFD, FCS and a gap of 12 byte times, the low nibble
+on the rising edge of ``rgmii_rxc`` and the high nibble on the falling edge,
+each a quarter period ahead of its edge. It collects what the board sends on
+the transmit pins and checks every frame:
+
+* seven preamble bytes and the SFD, 64 to 1,518 bytes, a correct FCS and at
+  least 12 byte times after the previous frame, and TX_ER never set,
+* the board's own MAC and IP as source, an IPv4 header of 20 bytes with a
+  correct checksum, not fragmented, a UDP length that matches and a UDP
+  checksum that is zero or correct,
+* register replies addressed to the host, readout datagrams to ``DEST_MAC``,
+  ``DEST_IP`` and ``DEST_PORT``, ARP and ICMP replies to the host, and
+* no frame starting while a pause runs.
+
+The pause window starts 1 µs (``pause_grace``) after the pause frame has left
+the host, because the board must receive the whole frame and its FCS first,
+and it ends after the pause time. A renewal replaces the window and a pause
+of zero quanta closes it. The host answers nothing by itself. Any other frame
+type, protocol or port is an error.
+
+The register client follows the client rules of ``doc/ethernet.rst``. It sends
+a SYNC before its first request and after every not-synchronized or
+bad-sequence answer, has one request outstanding, and sends a request again
+under the same number when no matching reply comes within the time-out, at
+most three times in all. A reply matches when its opcode, sequence number
+and, for an ACCESS, session are those of the outstanding request, and every
+other reply is counted as a late copy and discarded. A request carries 1 to
+64 reads, writes and read-modify-writes, and its reply must list exactly the
+accesses tried, in order, stopping at the first that did not end ok, with
+zero data where the status is not ok and for writes. After bad-sequence the
+accesses are sent again in a new session, because they were not executed.
+After not-synchronized the outcome is unknown, and the access is reported
+without being sent again. Processes of the testbench share the client one
+request at a time.
+
+``access`` keeps the interface and the status codes of the older register
+host, so the sequences of ``tb_top.sv`` run unchanged:
+
+==============================  ===========
+Protocol answer                 ``access``
+==============================  ===========
+ok                              0
+bad-address                     1
+domain-error                    2
+aborted, not-synchronized       3
+bad-request                     4
+no reply after three attempts   7
+==============================  ===========
+
+The host is checked alone by ``make tb-host-unit`` in a loopback against a
+behavioural board (``tb/unit/ethernet_host_tb.sv``) that answers ARP, ICMP
+and the protocol. The run covers a lost request, a lost reply, a duplicated
+reply, a board reset, a bad sequence number, a 64-access request, a stop at a
+bad address and a pause. Then the board makes six faults one at a time (bad
+FCS, bad IP header checksum, bad UDP checksum, a gap of one byte time, a
+readout datagram to another port, a frame during a pause), and the run passes
+only if the host flags each one.
+
+Readout
+-------
+
+A readout case gives a ``readout`` object (latency, window, lane mask, veto,
+input readout mode, pause frames). The generator then writes the readout
+registers into ``registers.txt``, runs the readout model and writes
+``records.hex`` with the model's records in the order it sends them, and
+``records_all.hex`` with every event as unlimited stores without pauses would
+send it. The testbench writes the host's MAC into ``DEST_MAC_*`` and enables
+the readout before the first BCR.
+
+``tb_readout_scoreboard`` checks the 8-byte header of every datagram (the
+sequence number counts up by one with no gap, and restarts at 0 after an
+Ethernet-domain reset, and the event number equals the record's) and the
+record's length field. Without pauses and without overflow in the model,
+every record must equal the next line of ``records.hex``, and the number of
+records must match at the end. With pauses or full stores the hardware frees
+slices at other times than the model, so there every event must equal its
+event in ``records_all.hex``, no event may arrive twice, and every accept must
+be in one event or counted in one overflow record. The overflow records, in
+the order received, must each start at the lowest accept that no event and no
+earlier overflow record holds, with the bunch counter of that accept, and
+their counts must add up to the missing accepts and to ``ACCEPTS_DROPPED``.
+At the end ``STORE_OCCUPANCY`` must read 0, ``EVENTS_SENT`` must match the
+datagrams received, and both SECDED counters must read 0.
+
+Protocol traces
+---------------
+
+A case with a ``protocol`` list runs those traces of ``tests/cases/regproto``
+through the pins. ``model/stripmodel/regtrace.py`` replays each trace on the
+protocol engine of ``model/regproto.py`` at the real field widths, on real
+registers of the board, and writes every request with the reply the engine
+gives. The testbench sends the requests and compares every reply byte for
+byte. Session numbers are taken relative to the first SYNC reply of the
+trace, because the board's session counter keeps running between traces.
+
+================  =====================================================
+Trace register    Board register
+================  =====================================================
+0x10              ``DEST_IP``, which keeps its value through an
+                  Ethernet-domain reset as the traces expect
+0x20              ``GAIN[63]`` (pipeline domain, strip disabled)
+0x30              ``ID`` (read only, so a write is bad-address)
+================  =====================================================
+
+An access that a trace makes fail with domain-error goes to ``GAIN[63]``,
+right after a ``DOMAIN_RESET`` write of the pipeline in the same request, so
+it meets the pipeline port in reset. An aborted access cannot be made at will
+through the pins, so the trace's aborted access becomes a domain-error on
+``GAIN[62]`` in the same way. The rule it stands for, a stored reply sent again
+without executing, holds for both. An Ethernet-domain reset holds the 25 MHz
+oscillator pin for 300 ns, so the Ethernet PLL loses lock and relocks after
+its lock time. After the reset the testbench sends ACCESS requests with
+session 0 every 256 ns, which the board must answer not-synchronized without
+changing its state, and once one is answered the next eight must be answered
+too. The ``client`` lines of the traces concern the client and are covered by
+``make tb-host-unit``. At the end of each trace the registers are read back
+and compared with the engine's.
 
 Receiving the trigger words
 ---------------------------
@@ -184,6 +318,19 @@ Plusarg                   Meaning
 ``corrupt_expected``      flip one bit of the expected word of that crossing
 ``pll_lock_us``,          read by the PLL and CLKDIVF models: lock time and
 ``clkdiv_seed``           divider start phases
+``readout=1``,            set by the generator for a case with a ``readout``
+``readout_exact``,        object: records compared in order (1) or accounted
+``input_readout_mode``,   (0), ``INPUT_READOUT_MODE``, and the pause frames as
+``pause_frames``          ``crossing:quanta`` pairs. A case may force
+                          ``readout_exact=0``.
+``readout_wait_us``       time allowed after the data for the readout to finish,
+                          default 2,000
+``occupancy_poll_us``     read ``STORE_OCCUPANCY`` at this interval and report
+                          its peak
+``rate_report=1``         report the readout wire rate
+``network_at``            ARP, ICMP echo and bad frames at this data crossing
+``protocol=1``            run ``protocol.txt`` (set by the generator)
+``ethernet_reset_at``     Ethernet-domain resets at these data crossings
 ========================  ========================================================
 
 Tests
@@ -214,7 +361,37 @@ Case                   What it checks                                           
 ``tb_long``            20,000 crossings on the LHC orbit with errors and drift    long
 ``tb_lost_clock``      bunch clock stopped for 20 µs, return to valid words at    long
                        the same latency
+``tb_readout_overlap`` accepts one, two and three crossings apart and four in     smoke
+                       a row with clusters in the shared crossings (R2)
+``tb_readout_full``    16 clusters in every crossing of back-to-back windows,     smoke
+                       every lane's raw samples (R3)
+``tb_readout_select``  errored lanes read out as received, a masked lane, an      smoke
+                       8-crossing input readout veto
+``tb_pause``           pause, renewal, shorter renewal, cancel, stores filled,    smoke
+                       one overflow record ahead of the events (R8)
+``tb_protocol``        ARP, ICMP, eleven bad frames dropped and counted, every    smoke
+                       register protocol trace
+``tb_reset_ethernet``  two Ethernet-domain resets with the readout running and    smoke
+                       accepts before, during and after them
+``tb_rate_short``      0.5 ms of 100 kHz random accepts at full readout           smoke
+``tb_rate``            10 ms of 100 kHz random accepts at full readout on the     long
+                       LHC orbit, no event lost, wire rate and peak occupancy
+``tb_overrate``        1 ms of 400 kHz random accepts, overflow records           long
 =====================  =========================================================  ======
+
+The cases from ``tb_readout_overlap`` on need the Ethernet unit and run only
+when the testbench is built without ``TB_STANDIN``.
+
+The readout cases use a ``READOUT_LATENCY`` of 20 crossings and one crossing
+before, so their data stay short, except the rate cases, which use the
+register defaults. In ``tb_pause`` the accepts come every four crossings from
+data crossing 40, during a pause of 65,535 quanta from crossing 20, so 128
+events of four crossings fill the 512 slices and the remaining 12 of the 140
+accepts are dropped. The pause is renewed at crossing 300, shortened to 2,000
+quanta (1.02 ms) at 700 and cancelled at 760, and the board then sends the
+overflow record and the 128 events. In ``tb_reset_ethernet`` an event whose
+datagram was in flight at a reset may be lost, so the accepts up to each reset
+that have not arrived by then are excused, and every later one must arrive.
 
 In a domain reset round the host writes a scratch register of the domain
 (``GAIN[63]`` of the disabled strip 63 for the pipeline, ``SIDE_CONTROL`` with
@@ -242,6 +419,8 @@ Target             What it does
                    after the power-on reset, to 120 µs no output pin may be X
                    or Z
 ``tb-long``        the long cases, outside CI
+``tb-host-unit``   the Ethernet host against a behavioural board, with the six
+                   faults it must flag
 =================  ============================================================
 
 Logs are written to ``build/tb/cases/<case>/sim.log``.
