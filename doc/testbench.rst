@@ -336,48 +336,48 @@ Plusarg                   Meaning
 Tests
 -----
 
-=====================  =========================================================  ======
-Case                   What it checks                                             Target
-=====================  =========================================================  ======
-``tb_smoke``           300 crossings with tracks and a bank-edge cluster, lanes   smoke
-                       within 125 ps and drifting, registers read back
-``tb_orbit_wrap``      BCR every 48 crossings for 12 orbits, crossing number and  smoke
-                       latency of every word across each wrap, no BCR error, no
-                       mark error
-``tb_latency_skew``    both phase-reference lanes 7 bits (half a crossing) after  smoke
-                       the earliest lane and the others spread in between,
-                       latency within 18 crossings
-``tb_timing_errors``   single-copy errors on the timing lane during L1As, no      smoke
-                       accept lost, counters equal to the stimulus
-``tb_crc_errors``      CRC errors on strip lanes, four lanes of one board under   smoke
-                       a cluster, error count and latches, one-write clear
-``tb_reset_pipeline``  ``DOMAIN_RESET`` of the pipeline domain in mid-traffic,    smoke
-                       eleven rounds with gaps of 0 to 40 cycles before the next
-                       access, latency unchanged afterwards
-``tb_reset_left``      the same for the left word-clock domain                    smoke
-``tb_reset_right``     the same for the right word-clock domain                   smoke
-``tb_relock``          two relocks through ``CLOCK_CONTROL`` bit 2 with new       smoke
-                       divider start phases, latency unchanged
-``tb_long``            20,000 crossings on the LHC orbit with errors and drift    long
-``tb_lost_clock``      bunch clock stopped for 20 µs, return to valid words at    long
-                       the same latency
-``tb_readout_overlap`` accepts one, two and three crossings apart and four in     smoke
-                       a row with clusters in the shared crossings (R2)
-``tb_readout_full``    16 clusters in every crossing of back-to-back windows,     smoke
-                       every lane's raw samples (R3)
-``tb_readout_select``  errored lanes read out as received, a masked lane, an      smoke
-                       8-crossing input readout veto
-``tb_pause``           pause, renewal, shorter renewal, cancel, stores filled,    smoke
-                       one overflow record ahead of the events (R8)
-``tb_protocol``        ARP, ICMP, eleven bad frames dropped and counted, every    smoke
-                       register protocol trace
-``tb_reset_ethernet``  two Ethernet-domain resets with the readout running and    smoke
-                       accepts before, during and after them
-``tb_rate_short``      0.5 ms of 100 kHz random accepts at full readout           smoke
-``tb_rate``            10 ms of 100 kHz random accepts at full readout on the     long
-                       LHC orbit, no event lost, wire rate and peak occupancy
-``tb_overrate``        1 ms of 400 kHz random accepts, overflow records           long
-=====================  =========================================================  ======
+=======================  =========================================================  ======
+Case                     What it checks                                             Target
+=======================  =========================================================  ======
+``tb_smoke``             300 crossings with tracks and a bank-edge cluster, lanes   smoke
+                         within 125 ps and drifting, registers read back
+``tb_orbit_wrap``        BCR every 48 crossings for 12 orbits, crossing number and  smoke
+                         latency of every word across each wrap, no BCR error, no
+                         mark error
+``tb_latency_skew``      both phase-reference lanes 7 bits (half a crossing) after  smoke
+                         the earliest lane and the others spread in between,
+                         latency within 18 crossings
+``tb_timing_errors``     single-copy errors on the timing lane during L1As, no      smoke
+                         accept lost, counters equal to the stimulus
+``tb_crc_errors``        CRC errors on strip lanes, four lanes of one board under   smoke
+                         a cluster, error count and latches, one-write clear
+``tb_reset_pipeline``    ``DOMAIN_RESET`` of the pipeline domain in mid-traffic,    smoke
+                         eleven rounds with gaps of 0 to 40 cycles before the next
+                         access, latency unchanged afterwards
+``tb_reset_left``        the same for the left word-clock domain                    smoke
+``tb_reset_right``       the same for the right word-clock domain                   smoke
+``tb_relock``            two relocks through ``CLOCK_CONTROL`` bit 2 with new       smoke
+                         divider start phases, latency unchanged
+``tb_long``              20,000 crossings on the LHC orbit with errors and drift    long
+``tb_lost_clock``        bunch clock stopped for 20 µs, return to valid words at    long
+                         the same latency
+``tb_readout_overlap``   accepts one, two and three crossings apart and four in     smoke
+                         a row with clusters in the shared crossings (R2)
+``tb_readout_full``      16 clusters in every crossing of back-to-back windows,     smoke
+                         every lane's raw samples (R3)
+``tb_readout_select``    errored lanes read out as received, a masked lane, an      smoke
+                         8-crossing input readout veto
+``tb_pause``             pause, renewal, shorter renewal, cancel, stores filled,    smoke
+                         one overflow record ahead of the events (R8)
+``tb_protocol``          ARP, ICMP, eleven bad frames dropped and counted, every    smoke
+                         register protocol trace
+``tb_reset_ethernet``    two Ethernet-domain resets with the readout running and    smoke
+                         accepts before, during and after them
+``tb_rate_short``        0.5 ms of 100 kHz random accepts at full readout           smoke
+``tb_rate``              10 ms of 100 kHz random accepts at full readout on the     long
+                         LHC orbit, no event lost, wire rate and peak occupancy
+``tb_overrate``          1 ms of 400 kHz random accepts, overflow records           long
+=======================  =========================================================  ======
 
 The cases from ``tb_readout_overlap`` on need the Ethernet unit and run only
 when the testbench is built without ``TB_STANDIN``.
