@@ -187,8 +187,19 @@ be in one event or counted in one overflow record. The overflow records, in
 the order received, must each start at the lowest accept that no event and no
 earlier overflow record holds, with the bunch counter of that accept, and
 their counts must add up to the missing accepts and to ``ACCEPTS_DROPPED``.
-At the end ``STORE_OCCUPANCY`` must read 0, ``EVENTS_SENT`` must match the
-datagrams received, and both SECDED counters must read 0.
+At the end ``STORE_OCCUPANCY`` must read 0 and ``EVENTS_SENT`` must match the
+datagrams received.
+
+The model has no memory errors. A case can flip bits of a stored codeword
+through ``SECDED_INJECT`` (``secded_inject_at`` and ``secded_inject``), and
+then ``SECDED_CORRECTED`` and ``SECDED_UNCORRECTABLE`` must equal the number of
+single and double flips, and otherwise both must read 0. Before the compare,
+the scoreboard clears the corrected and uncorrectable flags of each crossing
+block and of the event header, and in an uncorrectable block it flips the
+injected bits of the shaped samples back. A corrected block must then equal
+the model, which shows that the data were corrected, and an uncorrectable one
+too, which shows that they were read out as stored. At least one block of
+each kind must have been seen.
 
 Protocol traces
 ---------------
@@ -331,6 +342,8 @@ Plusarg                   Meaning
 ``network_at``            ARP, ICMP echo and bad frames at this data crossing
 ``protocol=1``            run ``protocol.txt`` (set by the generator)
 ``ethernet_reset_at``     Ethernet-domain resets at these data crossings
+``secded_inject_at``,     ``SECDED_INJECT`` writes (hex values) at these data
+``secded_inject``         crossings
 ========================  ========================================================
 
 Tests
@@ -373,6 +386,8 @@ Case                     What it checks                                         
                          register protocol trace
 ``tb_reset_ethernet``    two Ethernet-domain resets with the readout running and    smoke
                          accepts before, during and after them
+``tb_secded``            one single-bit and one double-bit flip through             smoke
+                         ``SECDED_INJECT``, counters, flags and data of the events
 ``tb_rate_short``        0.5 ms of 100 kHz random accepts at full readout           smoke
 ``tb_rate``              10 ms of 100 kHz random accepts at full readout on the     long
                          LHC orbit, no event lost, wire rate and peak occupancy
@@ -384,23 +399,16 @@ when the testbench is built without ``TB_STANDIN``.
 
 The readout cases use a ``READOUT_LATENCY`` of 20 crossings and one crossing
 before, so their data stay short, except the rate cases, which use the
-register defaults. In ``tb_pause`` the accepts come every four crossings from
-data crossing 40, during a pause of 65,535 quanta from crossing 20, so 128
-events of four crossings fill the 512 slices and the remaining 12 of the 140
-accepts are dropped. The pause is renewed at crossing 300, shortened to 2,000
-quanta (1.02 ms) at 700 and cancelled at 760, and the board then sends the
-overflow record and the 128 events. In ``tb_reset_ethernet`` an event whose
-datagram was in flight at a reset may be lost, so the accepts up to each reset
-that have not arrived by then are excused, and every later one must arrive.
-
-In a domain reset round the host writes a scratch register of the domain
-(``GAIN[63]`` of the disabled strip 63 for the pipeline, ``SIDE_CONTROL`` with
-another ``RETRAIN_THRESHOLD`` for the sides), writes ``DOMAIN_RESET``, waits the
-gap after the reply and writes the scratch register again. That write must be
-answered (done, domain error or aborted). A read then shows the new value if
-the write was done and the old one if it was refused, so a refused write that
-is executed later is caught. A held write that runs a second time with the
-same value cannot be seen at the pins.
+register defaults. In ``tb_pause`` the accepts come every four crossings from data crossing 40,
+during a pause of 65,535 quanta from crossing 20, so 42 events of four
+crossings fill the 170 slices and the remaining 18 of the 60 accepts are
+dropped. The pause is renewed at crossing 150, shortened to 2,000 quanta (1.02
+ms) at 300 and cancelled at 360, and the board then sends an overflow record
+and the stored events. The readout unit keeps the builder running while the
+record FIFO is held in reset with the Ethernet domain, and the records it
+writes meanwhile are lost (``doc/readout.rst``). In ``tb_reset_ethernet`` the
+accepts up to 10 crossings after the board answers again that have not arrived
+by then are therefore excused, and every later one must arrive.
 
 Make targets
 ------------

@@ -16,7 +16,7 @@ TB_LONG_CASES := tb_long tb_lost_clock mixed long
 
 # Cases on Ethernet, run once the design has its MAC
 TB_ETHERNET_CASES := tb_readout_overlap tb_readout_full tb_readout_select tb_pause tb_protocol \
-  tb_reset_ethernet tb_rate_short
+  tb_reset_ethernet tb_rate_short tb_secded
 TB_ETHERNET_LONG_CASES := tb_rate tb_overrate
 
 # The testbench talks Ethernet to the design once it has the MAC, and the
@@ -83,6 +83,14 @@ tb-negative: $(TB_BINARY)
 	@grep -q "^tb_top: FAIL" $(TB_BUILD)/negative/latency.log && grep -q "above the limit" $(TB_BUILD)/negative/latency.log \
 	  || { echo "tb-negative: a latency above the limit was not caught"; exit 1; }
 	@echo "tb-negative: wrong expected word and latency limit both caught"
+ifeq ($(TB_HOST_DEFINE),)
+	PYTHONPATH=model $(PYTHON) -m stripmodel.generate tests/cases/tb_readout_overlap.json $(TB_BUILD)/negative/readout
+	-timeout $(TB_TIMEOUT) $(TB_BINARY) +corrupt_record=3 +case_dir=$(TB_BUILD)/negative/readout \
+	  $$(cat $(TB_BUILD)/negative/readout/tb.args) > $(TB_BUILD)/negative/readout.log 2>&1
+	@grep -q "^tb_top: FAIL" $(TB_BUILD)/negative/readout.log && grep -q "readout record 3 " $(TB_BUILD)/negative/readout.log \
+	  || { echo "tb-negative: a wrong expected readout record was not caught"; exit 1; }
+	@echo "tb-negative: wrong expected readout record caught"
+endif
 
 # Four-state start-up check with Icarus
 tb-icarus: rtl/files.f

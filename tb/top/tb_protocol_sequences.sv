@@ -7,6 +7,7 @@
   localparam logic [15:0] EVENTS_SENT          = 16'h0307;
   localparam logic [15:0] ACCEPTS_DROPPED      = 16'h0308;
   localparam logic [15:0] STORE_OCCUPANCY      = 16'h0309;
+  localparam logic [15:0] SECDED_INJECT        = 16'h030A;
   localparam logic [15:0] DEST_MAC_HIGH        = 16'h0404;
   localparam logic [15:0] DEST_MAC_LOW         = 16'h0405;
   localparam logic [15:0] PAUSE_STATUS         = 16'h0407;
@@ -30,6 +31,8 @@
   real readout_wait_us = 2000.0;
   bit  rate_report = 0;
   bit  ethernet_done = 0;
+  int  inject_at [$];
+  logic [31:0] inject_value [$];
   int  ethernet_resets = 0;
 
   task automatic ethernet_plusargs();
@@ -44,6 +47,17 @@
     void'($value$plusargs("occupancy_poll_us=%f", occupancy_poll_us));
     void'($value$plusargs("readout_wait_us=%f", readout_wait_us));
     if ($value$plusargs("ethernet_reset_at=%s", text)) int_list(text, ethernet_reset_at);
+    if ($value$plusargs("secded_inject_at=%s", text)) int_list(text, inject_at);
+    if ($value$plusargs("secded_inject=%s", text)) begin
+      start = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          item = text.substr(start, i - 1);
+          inject_value.push_back(item.atohex());
+          start = i + 1;
+        end
+    end
+    if (inject_at.size() != inject_value.size()) $fatal(1, "secded_inject_at and secded_inject differ in length");
     if ($value$plusargs("pause_frames=%s", text)) begin
       start = 0;
       for (int i = 0; i <= text.len(); i++)
@@ -64,7 +78,6 @@
   // periods, so the oscillator pin is held for 300 ns. The rest of the
   // oscillator domain only pauses.
   task automatic ethernet_reset();
-    if (readout_on) excuse_accepts(now_crossing() - data_start);
     host.cut_from = $realtime;
     host.cut_until = $realtime + 2.0e6;
     osc_running = 0;
@@ -388,28 +401,41 @@
       network_checks();
     end
     if (run_protocol) protocol_traces();
+    foreach (inject_at[i]) begin
+      logic [31:0] value;
+      wait_crossing(data_start + inject_at[i]);
+      write_register(SECDED_INJECT, inject_value[i]);
+      readout.injections.push_back(inject_value[i]);
+      $display("%t SECDED_INJECT %08h at data crossing %0d", $realtime, inject_value[i], now_crossing() - data_start);
+      wait_us(2.0);
+      read_register(SECDED_INJECT, value);
+      if (value[31]) fail($sformatf("SECDED_INJECT still armed 2 us after %08h", inject_value[i]));
+    end
     foreach (ethernet_reset_at[i]) begin
       wait_crossing(data_start + ethernet_reset_at[i]);
       host.claim();
       ethernet_reset();
       await_board(500.0);
       host.release_client();
+      if (readout_on) excuse_accepts(now_crossing() - data_start);
     end
     ethernet_done = 1;
   end
 
-  // Events in flight when the Ethernet domain is reset may be lost. Every
-  // accept up to the reset that has not arrived by then is excused, and every
-  // later one must arrive.
+  // The builder goes on while the record FIFO is held in reset with the
+  // Ethernet domain, and the records it writes meanwhile are lost. So every
+  // accept up to 10 crossings after the board answers again that has not
+  // arrived by then is excused, and every later one must arrive.
   function automatic void excuse_accepts(input longint reset_crossing);
     foreach (accept_crossings[n])
-      if (accept_crossings[n] <= reset_crossing + 20 && !readout.received_event.exists(n)) readout.may_miss[n] = 1;
+      if (accept_crossings[n] <= reset_crossing + 10 && !readout.received_event.exists(n)) readout.may_miss[n] = 1;
   endfunction
 
   // Checks at the end of the data
   task automatic ethernet_checks();
     logic [31:0] value, events_sent, dropped, occupancy;
     real deadline, span;
+    int singles;
 
     wait (ethernet_done);
     if (readout_on) begin
@@ -436,10 +462,19 @@
       if (dropped != readout.dropped_total)
         fail($sformatf("ACCEPTS_DROPPED %0d, the overflow records count %0d", dropped, readout.dropped_total));
       if (occupancy != 0) fail($sformatf("STORE_OCCUPANCY %08h after the readout", occupancy));
+      singles = 0;
+      foreach (inject_value[i]) singles += !inject_value[i][15];
       read_register(SECDED_CORRECTED, value);
-      if (value != 0) fail($sformatf("SECDED_CORRECTED %0d", value));
+      $display("readout: SECDED_CORRECTED %0d, %0d blocks flagged corrected", value, readout.corrected_blocks);
+      if (value != singles) fail($sformatf("SECDED_CORRECTED %0d after %0d single-bit injections", value, singles));
       read_register(SECDED_UNCORRECTABLE, value);
-      if (value != 0) fail($sformatf("SECDED_UNCORRECTABLE %0d", value));
+      $display("readout: SECDED_UNCORRECTABLE %0d, %0d blocks flagged uncorrectable", value,
+               readout.uncorrectable_blocks);
+      if (value != inject_value.size() - singles)
+        fail($sformatf("SECDED_UNCORRECTABLE %0d after %0d double-bit injections", value, inject_value.size() - singles));
+      if (singles > 0 && readout.corrected_blocks == 0) fail("no crossing block flagged corrected");
+      if (singles < inject_value.size() && readout.uncorrectable_blocks == 0)
+        fail("no crossing block flagged uncorrectable");
       if (rate_report && host.readout_frames > 1) begin
         span = host.last_readout_stop - host.first_readout_start;
         $display("readout rate: %0d datagrams, %0d wire bytes in %.1f us, %.1f Mb/s on the wire",

@@ -14,6 +14,7 @@ module tb_readout_scoreboard;
   bytes_t every_event [$];
   bit     exact = 1;
   bit     enabled = 0;
+  int     corrupt = -1;
 
   // Results
   int  records = 0;
@@ -57,6 +58,10 @@ module tb_readout_scoreboard;
     load_file({case_dir, "/records_all.hex"}, every_event);
     exact = exact_compare;
     enabled = 1;
+    if ($value$plusargs("corrupt_record=%d", corrupt) && corrupt < expected.size()) begin
+      expected[corrupt][20] ^= 8'h10;
+      $display("expected readout record %0d corrupted on purpose", corrupt);
+    end
   endtask
 
   // The first datagram after an Ethernet-domain reset has sequence number 0
@@ -79,6 +84,51 @@ module tb_readout_scoreboard;
                      what, got.size(), want.size(), at, at < got.size() ? got[at] : 8'h00,
                      at < want.size() ? want[at] : 8'h00));
     end
+  endfunction
+
+  // SECDED injections into the shaped-sample words (7 to 16), as written to
+  // SECDED_INJECT. A corrected crossing must read out as the model has it
+  // with the corrected flags set. An uncorrectable one reads out as stored,
+  // so its flips are undone before the compare, with the flags.
+  logic [31:0] injections [$];
+  int corrected_blocks = 0;
+  int uncorrectable_blocks = 0;
+
+  function automatic void flip_shaped(ref bytes_t record, input int block, input int word, input int bit_number);
+    int packed_bit, strip, index;
+    if (word < 7 || word > 16 || bit_number > 63) return;
+    packed_bit = 64 * (word - 7) + bit_number;
+    strip = packed_bit / 10;
+    index = strip * 10 + 9 - packed_bit % 10;
+    record[block + 16 + index / 8] ^= 8'h80 >> (index % 8);
+  endfunction
+
+  function automatic bytes_t undo_injections(input bytes_t record);
+    int block, lanes, clusters;
+    logic [31:0] raw_lanes;
+    block = 16;
+    for (int c = 0; c < record[2] && block + 16 <= record.size(); c++) begin
+      raw_lanes = get32(record, block + 9);
+      lanes = $countones(raw_lanes);
+      clusters = record[block + 2] > 16 ? 16 : int'(record[block + 2]);
+      if (record[block + 3][2]) begin
+        corrected_blocks++;
+        record[block + 3][2] = 1'b0;
+        record[1][2] = 1'b0;
+      end
+      if (record[block + 3][3]) begin
+        uncorrectable_blocks++;
+        record[block + 3][3] = 1'b0;
+        record[1][1] = 1'b0;
+        foreach (injections[i])
+          if (injections[i][15]) begin
+            flip_shaped(record, block, int'(injections[i][20:16]), int'(injections[i][6:0]));
+            flip_shaped(record, block, int'(injections[i][20:16]), int'(injections[i][14:8]));
+          end
+      end
+      block += 16 + 80 + (12 * lanes + 31) / 32 * 4 + 4 * clusters;
+    end
+    return record;
   endfunction
 
   function automatic int find_event(input int number);
@@ -137,6 +187,8 @@ module tb_readout_scoreboard;
         return;
       end
     endcase
+
+    if (record[0] == 8'h01 && injections.size() > 0) record = undo_injections(record);
 
     if (exact) begin
       if (next_record >= expected.size()) fail($sformatf("readout %s: more records than the model's %0d", what,
