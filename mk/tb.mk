@@ -116,6 +116,27 @@ tb-host-unit: $(TB_HOST_UNIT)
 	  grep -E "caught|PASS|FAIL" $(TB_BUILD)/host_unit/sim.log; \
 	  test $$status -eq 0 && grep -q "^ethernet_host_tb: PASS" $(TB_BUILD)/host_unit/sim.log
 
+# Readout scoreboard fed with the model's records of two cases, then with
+# six broken inputs it must refuse
+TB_READOUT_UNIT := $(TB_BUILD)/readout_unit/Vreadout_scoreboard_tb
+.PHONY: tb-readout-unit
+TEST_TARGETS += tb-readout-unit
+
+$(TB_READOUT_UNIT): tb/top/tb_pkg.sv tb/top/tb_ethernet_host.sv tb/top/tb_readout_scoreboard.sv \
+  tb/unit/readout_scoreboard_tb.sv
+	@mkdir -p $(TB_BUILD)/readout_unit
+	verilator --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module readout_scoreboard_tb -Mdir $(TB_BUILD)/readout_unit -o Vreadout_scoreboard_tb $^ \
+	  > $(TB_BUILD)/readout_unit/verilator.log 2>&1 || { tail -30 $(TB_BUILD)/readout_unit/verilator.log; exit 1; }
+
+tb-readout-unit: $(TB_READOUT_UNIT) $(TB_MODEL)
+	@for c in tb_readout_overlap tb_pause; do \
+	  PYTHONPATH=model $(PYTHON) -m stripmodel.generate tests/cases/$$c.json $(TB_BUILD)/readout_unit/$$c > /dev/null || exit 1; done
+	@timeout 300 $(TB_READOUT_UNIT) +exact_dir=$(TB_BUILD)/readout_unit/tb_readout_overlap \
+	  +loose_dir=$(TB_BUILD)/readout_unit/tb_pause > $(TB_BUILD)/readout_unit/sim.log 2>&1; status=$$?; \
+	  grep -E "caught|accepted|PASS|FAIL" $(TB_BUILD)/readout_unit/sim.log; \
+	  test $$status -eq 0 && grep -q "^readout_scoreboard_tb: PASS" $(TB_BUILD)/readout_unit/sim.log
+
 # The judge passes a listed failure, and fails a stale entry or an unlisted failure
 .PHONY: known-failures-selftest
 TEST_TARGETS += known-failures-selftest

@@ -278,16 +278,14 @@ module ethernet_host_tb;
     expected_errors += added;
     #(20us);
     if (errors != expected_errors) begin
-      $display("ethernet_host_tb: FAIL %s: %0d errors, %0d expected", what, errors, expected_errors);
-      $finish;
+      $fatal(1, "ethernet_host_tb: FAIL %s: %0d errors, %0d expected", what, errors, expected_errors);
     end
     $display("%t %s: caught", $realtime, what);
   endtask
 
   task automatic check(input bit condition, input string what);
     if (!condition) begin
-      $display("ethernet_host_tb: FAIL %s", what);
-      $finish;
+      $fatal(1, "ethernet_host_tb: FAIL %s", what);
     end
   endtask
 
@@ -404,7 +402,6 @@ module ethernet_host_tb;
 
   initial begin
     #(2ms);
-    $display("ethernet_host_tb: FAIL time-out");
-    $finish;
+    $fatal(1, "ethernet_host_tb: FAIL time-out");
   end
 endmodule
