@@ -413,30 +413,30 @@ by then are therefore excused, and every later one must arrive.
 Make targets
 ------------
 
-=================  ============================================================
-Target             What it does
-=================  ============================================================
-``tb-smoke``       builds the testbench with Verilator (``--binary --timing``),
-                   runs the smoke cases and prints "N passed, M failed". It
-                   fails on any failed case. Cases can run in parallel with
-                   ``make -j``.
-``tb-negative``    runs ``tb_smoke`` once with a flipped expected word and once
-                   with a latency limit of 16 crossings, and with the Ethernet
-                   unit ``tb_readout_overlap`` with one byte of an expected
-                   record changed (``corrupt_record``). It passes only if each
-                   run fails for that reason.
-``tb-icarus``      four-state run of ``tb_fourstate`` with Icarus: from 90 µs,
-                   after the power-on reset, to 120 µs no output pin may be X
-                   or Z
-``tb-long``        the long cases, outside CI
-``tb-host-unit``   the Ethernet host against a behavioural board, with the six
-                   faults it must flag
-``tb-readout-``    the readout scoreboard fed with the model's records of
-``unit``           ``tb_readout_overlap`` and ``tb_pause``, which it must
-                   accept, then with a changed byte, a sequence gap, a missing
-                   record, an event sent twice and two wrong overflow records,
-                   which it must refuse
-=================  ============================================================
+===================  ============================================================
+Target               What it does
+===================  ============================================================
+``tb-smoke``         builds the testbench with Verilator (``--binary --timing``),
+                     runs the smoke cases and prints "N passed, M failed". It
+                     fails on any failed case. Cases can run in parallel with
+                     ``make -j``.
+``tb-negative``      runs ``tb_smoke`` once with a flipped expected word and once
+                     with a latency limit of 16 crossings, and with the Ethernet
+                     unit ``tb_readout_overlap`` with one byte of an expected
+                     record changed (``corrupt_record``). It passes only if each
+                     run fails for that reason.
+``tb-icarus``        four-state run of ``tb_fourstate`` with Icarus: from 90 µs,
+                     after the power-on reset, to 120 µs no output pin may be X
+                     or Z
+``tb-long``          the long cases, outside CI
+``tb-host-unit``     the Ethernet host against a behavioural board, with the six
+                     faults it must flag
+``tb-readout-unit``  the readout scoreboard fed with the model's records of
+                     ``tb_readout_overlap`` and ``tb_pause``, which it must
+                     accept, then with a changed byte, a sequence gap, a missing
+                     record, an event sent twice and two wrong overflow records,
+                     which it must refuse
+===================  ============================================================
 
 Logs are written to ``build/tb/cases/<case>/sim.log``.
 
