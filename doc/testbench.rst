@@ -339,6 +339,7 @@ Plusarg                   Meaning
 ``occupancy_poll_us``     read ``STORE_OCCUPANCY`` at this interval and report
                           its peak
 ``rate_report=1``         report the readout wire rate
+``no_overflow=1``         fail on any overflow record or dropped accept
 ``network_at``            ARP, ICMP echo and bad frames at this data crossing
 ``protocol=1``            run ``protocol.txt`` (set by the generator)
 ``ethernet_reset_at``     Ethernet-domain resets at these data crossings
@@ -388,9 +389,11 @@ Case                     What it checks                                         
                          accepts before, during and after them
 ``tb_secded``            one single-bit and one double-bit flip through             smoke
                          ``SECDED_INJECT``, counters, flags and data of the events
-``tb_rate_short``        0.5 ms of 100 kHz random accepts at full readout           smoke
+``tb_rate_short``        0.5 ms of 100 kHz random accepts at full readout with      smoke
+                         one 200 µs pause, no accept dropped
 ``tb_rate``              10 ms of 100 kHz random accepts at full readout on the     long
-                         LHC orbit, no event lost, wire rate and peak occupancy
+                         LHC orbit with three 200 µs pauses, no accept dropped,
+                         wire rate and peak occupancy
 ``tb_overrate``          1 ms of 400 kHz random accepts, overflow records           long
 =======================  =========================================================  ======
 

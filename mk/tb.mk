@@ -64,6 +64,8 @@ tb-force:
 tb-smoke: $(foreach c,$(TB_SMOKE_CASES),$(TB_BUILD)/cases/$(c)/sim.log)
 	@$(PYTHON) scripts/known_failures.py tests/known_failures.txt tb-smoke $^
 
+# tb_rate simulates 10 ms
+tb-long: TB_TIMEOUT = 14400
 tb-long: $(foreach c,$(TB_LONG_CASES),$(TB_BUILD)/cases/$(c)/sim.log)
 	@passed=$$(cat $^ | grep -c "^tb_top: PASS"); failed=$$(cat $^ | grep -c "^tb_top: FAIL"); \
 	  echo "tb-long: $$passed passed, $$failed failed"; \

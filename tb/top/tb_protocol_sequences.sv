@@ -30,6 +30,7 @@
   real occupancy_poll_us = 0.0;
   real readout_wait_us = 2000.0;
   bit  rate_report = 0;
+  bit  no_overflow = 0;
   bit  ethernet_done = 0;
   int  inject_at [$];
   logic [31:0] inject_value [$];
@@ -43,6 +44,7 @@
     if ($test$plusargs("input_readout_mode=1")) input_readout_mode = 1;
     if ($test$plusargs("protocol=1")) run_protocol = 1;
     if ($test$plusargs("rate_report=1")) rate_report = 1;
+    if ($test$plusargs("no_overflow=1")) no_overflow = 1;
     void'($value$plusargs("network_at=%d", network_at));
     void'($value$plusargs("occupancy_poll_us=%f", occupancy_poll_us));
     void'($value$plusargs("readout_wait_us=%f", readout_wait_us));
@@ -189,10 +191,15 @@
   task automatic network_checks();
     bit answered;
     logic [47:0] mac;
-    logic [31:0] dropped_before, dropped_after;
+    logic [31:0] dropped_before, dropped_after, session_value;
     tb_ethernet_pkg::bytes_t payload, frame;
     int sent;
     int echo_lengths [4] = '{0, 18, 56, 1400};
+
+    write_register(16'h0002, 32'h5A5A_0001);
+    read_register(SESSION_REGISTER, session_value);
+    if (session_value != {15'd0, 1'b1, host.session})
+      fail($sformatf("SESSION reads %08h, the client has session %0d", session_value, host.session));
 
     host.arp_request(host.board_ip, 40.0e6, answered, mac);
     if (!answered || mac != host.board_mac) fail($sformatf("ARP for the board: answered %0d, MAC %012h", answered, mac));
@@ -459,6 +466,8 @@
       $display("readout: EVENTS_SENT %0d, ACCEPTS_DROPPED %0d, STORE_OCCUPANCY %08h", events_sent, dropped, occupancy);
       if (ethernet_resets == 0 && events_sent != readout.records && events_sent != readout.events)
         fail($sformatf("EVENTS_SENT %0d, %0d readout datagrams received", events_sent, readout.records));
+      if (no_overflow && (dropped != 0 || readout.overflows != 0))
+        fail($sformatf("%0d accepts dropped in %0d overflow records, none allowed", dropped, readout.overflows));
       if (dropped != readout.dropped_total)
         fail($sformatf("ACCEPTS_DROPPED %0d, the overflow records count %0d", dropped, readout.dropped_total));
       if (occupancy != 0) fail($sformatf("STORE_OCCUPANCY %08h after the readout", occupancy));
