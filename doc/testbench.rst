@@ -343,6 +343,8 @@ Plusarg                   Meaning
 ``network_at``            ARP, ICMP echo and bad frames at this data crossing
 ``protocol=1``            run ``protocol.txt`` (set by the generator)
 ``ethernet_reset_at``     Ethernet-domain resets at these data crossings
+``rx_clock_stop_at``      stop ``rgmii_rxc`` for 2 µs between frames at this data
+                          crossing
 ``secded_inject_at``,     ``SECDED_INJECT`` writes (hex values) at these data
 ``secded_inject``         crossings
 ========================  ========================================================
@@ -386,7 +388,8 @@ Case                     What it checks                                         
 ``tb_protocol``          ARP, ICMP, eleven bad frames dropped and counted, every    smoke
                          register protocol trace
 ``tb_reset_ethernet``    two Ethernet-domain resets with the readout running and    smoke
-                         accepts before, during and after them
+                         accepts before, during and after them, and a stop of
+                         the PHY receive clock
 ``tb_secded``            one single-bit and one double-bit flip through             smoke
                          ``SECDED_INJECT``, counters, flags and data of the events
 ``tb_rate_short``        0.5 ms of 100 kHz random accepts at full readout with      smoke

@@ -25,6 +25,7 @@
   bit  run_protocol = 0;
   int  network_at = -1;
   int  ethernet_reset_at [$];
+  int  rx_clock_stop_at = -1;
   int  pause_crossing [$];
   int  pause_quanta [$];
   real occupancy_poll_us = 0.0;
@@ -46,6 +47,7 @@
     if ($test$plusargs("rate_report=1")) rate_report = 1;
     if ($test$plusargs("no_overflow=1")) no_overflow = 1;
     void'($value$plusargs("network_at=%d", network_at));
+    void'($value$plusargs("rx_clock_stop_at=%d", rx_clock_stop_at));
     void'($value$plusargs("occupancy_poll_us=%f", occupancy_poll_us));
     void'($value$plusargs("readout_wait_us=%f", readout_wait_us));
     if ($value$plusargs("ethernet_reset_at=%s", text)) int_list(text, ethernet_reset_at);
@@ -425,6 +427,19 @@
       await_board(500.0);
       host.release_client();
       if (readout_on) excuse_accepts(now_crossing() - data_start);
+    end
+    if (rx_clock_stop_at >= 0) begin
+      logic [31:0] value;
+      wait_crossing(data_start + rx_clock_stop_at);
+      host.claim();
+      host.wait_sent();
+      host.rxc_running = 0;
+      wait_us(2.0);
+      host.rxc_running = 1;
+      host.release_client();
+      $display("%t PHY receive clock stopped for 2 us", $realtime);
+      read_register(ID_REGISTER, value);
+      if (value != 32'h5354_5247) fail($sformatf("ID reads %08h after the receive clock stopped", value));
     end
     ethernet_done = 1;
   end
