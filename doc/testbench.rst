@@ -188,7 +188,10 @@ the order received, must each start at the lowest accept that no event and no
 earlier overflow record holds, with the bunch counter of that accept, and
 their counts must add up to the missing accepts and to ``ACCEPTS_DROPPED``.
 At the end ``STORE_OCCUPANCY`` must read 0 and ``EVENTS_SENT`` must match the
-datagrams received.
+datagrams received. A pipeline reset restarts the event numbers, and what it
+does to the events in the stores is not specified, so with a pipeline reset
+only the frames, the headers and the record structure are checked
+(``readout_frames_only``).
 
 The model has no memory errors. A case can flip bits of a stored codeword
 through ``SECDED_INJECT`` (``secded_inject_at`` and ``secded_inject``), and
@@ -340,6 +343,8 @@ Plusarg                   Meaning
                           its peak
 ``rate_report=1``         report the readout wire rate
 ``no_overflow=1``         fail on any overflow record or dropped accept
+``readout_frames_only=1`` check only frames, headers and record structure of the
+                          readout datagrams
 ``network_at``            ARP, ICMP echo and bad frames at this data crossing
 ``protocol=1``            run ``protocol.txt`` (set by the generator)
 ``ethernet_reset_at``     Ethernet-domain resets at these data crossings
@@ -390,6 +395,8 @@ Case                     What it checks                                         
 ``tb_reset_ethernet``    two Ethernet-domain resets with the readout running and    smoke
                          accepts before, during and after them, and a stop of
                          the PHY receive clock
+``tb_readout_reset_``     ``tb_reset_pipeline`` with the readout running and         smoke
+``pipeline``             accepts every second crossing, frames and headers only
 ``tb_secded``            one single-bit and one double-bit flip through             smoke
                          ``SECDED_INJECT``, counters, flags and data of the events
 ``tb_rate_short``        0.5 ms of 100 kHz random accepts at full readout with      smoke

@@ -16,7 +16,7 @@ TB_LONG_CASES := tb_long tb_lost_clock mixed long
 
 # Cases on Ethernet, run once the design has its MAC
 TB_ETHERNET_CASES := tb_readout_overlap tb_readout_full tb_readout_select tb_pause tb_protocol \
-  tb_reset_ethernet tb_rate_short tb_secded
+  tb_reset_ethernet tb_rate_short tb_secded tb_readout_reset_pipeline
 TB_ETHERNET_LONG_CASES := tb_rate tb_overrate
 
 # The testbench talks Ethernet to the design once it has the MAC, and the

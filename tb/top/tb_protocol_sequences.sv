@@ -42,6 +42,7 @@
     int start, colon;
     if ($test$plusargs("readout=1")) readout_on = 1;
     if ($test$plusargs("readout_exact=0")) readout_exact = 0;
+    if ($test$plusargs("readout_frames_only=1")) readout.frames_only = 1;
     if ($test$plusargs("input_readout_mode=1")) input_readout_mode = 1;
     if ($test$plusargs("protocol=1")) run_protocol = 1;
     if ($test$plusargs("rate_report=1")) rate_report = 1;
@@ -462,7 +463,7 @@
     wait (ethernet_done);
     if (readout_on) begin
       deadline = $realtime + readout_wait_us * 1.0e6;
-      if (readout_exact)
+      if (readout_exact && !readout.frames_only)
         while (readout.next_record < readout.expected.size() && $realtime < deadline) wait_us(2.0);
       else begin
         read_register(STORE_OCCUPANCY, occupancy);
@@ -479,6 +480,7 @@
       $display("readout: %0d records (%0d events, %0d overflow records), %0d compared, %0d mismatches, %0d accepts",
                readout.records, readout.events, readout.overflows, readout.compared, readout.mismatches, accept_total);
       $display("readout: EVENTS_SENT %0d, ACCEPTS_DROPPED %0d, STORE_OCCUPANCY %08h", events_sent, dropped, occupancy);
+      if (readout.frames_only && readout.records == 0) fail("no readout datagram received");
       if (ethernet_resets == 0 && events_sent != readout.records && events_sent != readout.events)
         fail($sformatf("EVENTS_SENT %0d, %0d readout datagrams received", events_sent, readout.records));
       if (no_overflow && (dropped != 0 || readout.overflows != 0))

@@ -4,6 +4,8 @@
 // pauses or full stores the hardware frees slices at other times than the
 // model, so there every event must equal its event in records_all.hex, and
 // every accept must be in exactly one event or counted in an overflow record.
+// With frames_only, where resets of the pipeline restart the event numbers,
+// only the datagram headers and the record structure are checked.
 module tb_readout_scoreboard;
   timeunit 1ps;
   timeprecision 1fs;
@@ -14,6 +16,7 @@ module tb_readout_scoreboard;
   bytes_t every_event [$];
   bit     exact = 1;
   bit     enabled = 0;
+  bit     frames_only = 0;
   int     corrupt = -1;
 
   // Results
@@ -171,7 +174,7 @@ module tb_readout_scoreboard;
         events++;
         if (get16(record, 10) != record.size())
           fail($sformatf("readout %s: length field %0d in %0d bytes", what, get16(record, 10), record.size()));
-        if (received_event.exists(number)) fail($sformatf("readout %s: event sent twice", what));
+        if (received_event.exists(number) && !frames_only) fail($sformatf("readout %s: event sent twice", what));
         received_event[number] = 1;
       end
       8'h02: begin
@@ -190,6 +193,7 @@ module tb_readout_scoreboard;
 
     if (record[0] == 8'h01 && injections.size() > 0) record = undo_injections(record);
 
+    if (frames_only) return;
     if (exact) begin
       if (next_record >= expected.size()) fail($sformatf("readout %s: more records than the model's %0d", what,
                                                           expected.size()));
@@ -214,7 +218,7 @@ module tb_readout_scoreboard;
   function automatic void finish(input int accepts, input logic [15:0] bunches [$]);
     int missing [$];
     int position, count, excused;
-    if (!enabled) return;
+    if (!enabled || frames_only) return;
     if (exact) begin
       if (next_record != expected.size())
         fail($sformatf("readout: %0d records received, the model has %0d", next_record, expected.size()));
