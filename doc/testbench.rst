@@ -343,8 +343,8 @@ Plusarg                   Meaning
                           its peak
 ``rate_report=1``         report the readout wire rate
 ``no_overflow=1``         fail on any overflow record or dropped accept
-``readout_frames_only=1`` check only frames, headers and record structure of the
-                          readout datagrams
+``readout_frames_only``   with 1, check only frames, headers and record structure
+                          of the readout datagrams
 ``network_at``            ARP, ICMP echo and bad frames at this data crossing
 ``protocol=1``            run ``protocol.txt`` (set by the generator)
 ``ethernet_reset_at``     Ethernet-domain resets at these data crossings
