@@ -232,9 +232,11 @@ through the pins, so the trace's aborted access becomes a domain-error on
 without executing, holds for both. An Ethernet-domain reset holds the 25 MHz
 oscillator pin for 300 ns, so the Ethernet PLL loses lock and relocks after
 its lock time. After the reset the testbench sends ACCESS requests with
-session 0 every 256 ns, which the board must answer not-synchronized without
-changing its state, and once one is answered the next eight must be answered
-too. The ``client`` lines of the traces concern the client and are covered by
+session 0 back to back, one every 672 ns (a frame of 64 bytes with preamble
+and gap), which the board must answer not-synchronized without changing its
+state. One of them therefore ends within 672 ns of the end of the reset, the
+closest the pins allow to a request in its first cycle. Once one is answered,
+the next eight must be answered too. The ``client`` lines of the traces concern the client and are covered by
 ``make tb-host-unit``. At the end of each trace the registers are read back
 and compared with the engine's.
 

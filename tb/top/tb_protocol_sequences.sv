@@ -95,8 +95,9 @@
 
   // An ACCESS with session 0 is answered not-synchronized and changes nothing,
   // so probes of it tell when the board listens again without touching its
-  // state. They go out every 256 ns, and once one is answered every later one
-  // must be answered too.
+  // state. They go out back to back, one every 672 ns (84 byte times), so one
+  // of them ends within that time of the reset's end. Once one is answered,
+  // every later one must be answered too.
   task automatic await_board(input real limit_us);
     tb_ethernet_pkg::bytes_t probe, reply, expected;
     tb_ethernet_pkg::access_t list [$];
@@ -110,10 +111,10 @@
     host.register_reply_times.delete();
     sent = 0;
     while (host.register_replies.size() == 0 && $realtime < deadline) begin
+      wait (host.wire_queue.size() == 0);
       host.send_udp(tb_ethernet_pkg::REGISTER_PORT, probe);
-      host.wait_sent();
       sent++;
-      #(256.0e3);
+      #(8.0e3);
     end
     if (host.register_replies.size() == 0) begin
       fail($sformatf("board silent %.0f us after an Ethernet-domain reset", limit_us));
