@@ -41,16 +41,50 @@ def parse_access(text):
     return op, args[0], args[1], args[2] if op == RMW else 0
 
 
+# Loss and duplication at the pins. A lost request is sent with a bad FCS, and
+# a lost reply is simply not waited for. In the traces, "lose" spoils the next
+# request and "duplicate" sends it twice back to back.
+SCENARIOS = {
+    "lost-request": """
+send sync seq=500
+lose
+send access session=1 seq=501 : write 0x10 0x11
+send access session=1 seq=501 : write 0x10 0x11
+send access session=1 seq=502 : rmw 0x10 0x300 0xf00 : read 0x10
+""",
+    "lost-reply": """
+send sync seq=600
+send access session=1 seq=601 : rmw 0x10 0x22 0xff
+send access session=1 seq=601 : rmw 0x10 0x22 0xff
+send access session=1 seq=602 : read 0x10
+""",
+    "duplicate": """
+send sync seq=700
+duplicate
+send access session=1 seq=701 : write 0x10 0x33 : rmw 0x10 0x4400 0xff00 : read 0x10
+send access session=1 seq=702 : read 0x10
+duplicate
+send sync seq=703
+send access session=2 seq=704 : read 0x10
+""",
+}
+
+
 def convert(path):
-    """Script lines of one trace."""
-    name = os.path.splitext(os.path.basename(path))[0]
+    """Script lines of one trace file."""
+    with open(path) as f:
+        return convert_text(os.path.splitext(os.path.basename(path))[0], f.read().splitlines(), path)
+
+
+def convert_text(name, text_lines, path):
     device = Device()
     lines = [f"trace {name}"]
     for address in sorted({a for a in REGISTERS.values() if a in RESTORE} | set(FAILING.values())):
         lines.append(f"init {address:04x} 00000000")
     pending = {}
     previous = None
-    for raw in open(path):
+    lose = duplicate = False
+    for raw in text_lines:
         text = raw.split("#", 1)[0].strip()
         if not text:
             continue
@@ -67,6 +101,12 @@ def convert(path):
             continue
         if kind == "fail":
             pending[int(words[1], 0)] = STATUS[words[2]]
+            continue
+        if kind == "lose":
+            lose = True
+            continue
+        if kind == "duplicate":
+            duplicate = True
             continue
         if kind != "send":
             raise ValueError(f"{path}: unknown line {text!r}")
@@ -96,12 +136,22 @@ def convert(path):
                 entries.append((op, target, data, mask))
             request = encode_request(ACCESS, session, seq, entries)
         previous = (text, request)
-        reply = device.receive(request)
-        lines.append(f"send {session} {request.hex()}")
-        if reply is None:
-            lines.append("expect none")
-        else:
-            lines.append(f"expect {int.from_bytes(reply[4:6], 'big')} {reply.hex()}")
+        if lose:
+            lines += [f"corrupt {session} {request.hex()}", "expect none"]
+            lose = False
+            continue
+        copies = 2 if duplicate else 1
+        duplicate = False
+        replies = [device.receive(request) for _ in range(copies)]
+        lines += [f"send {session} {request.hex()}"] * copies
+        # The MAC may drop a request that arrives while it still holds the
+        # previous one, so the reply to a second copy is optional.
+        for copy, reply in enumerate(replies):
+            word = "expect-optional" if copy else "expect"
+            if reply is None:
+                lines.append("expect none")
+            else:
+                lines.append(f"{word} {int.from_bytes(reply[4:6], 'big')} {reply.hex()}")
     for address in sorted(set(REGISTERS.values()) | set(FAILING.values())):
         if address in RESTORE:
             lines.append(f"final {address:04x} {device.registers.values.get(address, 0):08x}")
@@ -114,7 +164,10 @@ def convert(path):
 def write_script(names, outdir):
     lines = []
     for name in names:
-        lines += convert(os.path.join(TRACES, f"{name}.trace"))
+        if name in SCENARIOS:
+            lines += convert_text(name, SCENARIOS[name].splitlines(), name)
+        else:
+            lines += convert(os.path.join(TRACES, f"{name}.trace"))
     with open(os.path.join(outdir, "protocol.txt"), "w") as f:
         f.write("\n".join(lines) + "\n")
     return lines

@@ -309,6 +309,8 @@
           have_offset = 0;
           offset = 0;
           host.claim();
+          host.register_replies.delete();
+          host.register_reply_times.delete();
         end
         "init", "restore": begin
           void'($sscanf(line, "%s %h %h", kind, address, data));
@@ -316,16 +318,14 @@
           write_register(address, data);
           host.claim();
         end
-        "send": begin
+        "send", "corrupt": begin
           void'($sscanf(line, "%s %d %s", kind, model_session, text));
           request = readout.hex_bytes(text);
           if (model_session != 0) {request[4], request[5]} = 16'(model_session + offset);
-          host.register_replies.delete();
-          host.register_reply_times.delete();
-          host.send_udp(tb_ethernet_pkg::REGISTER_PORT, request);
+          host.send_frame(host.udp_frame(host.client_port, tb_ethernet_pkg::REGISTER_PORT, request), kind == "corrupt");
           sends++;
         end
-        "expect": begin
+        "expect", "expect-optional": begin
           void'($sscanf(line, "%s %s", kind, text));
           if (text == "none") begin
             wait_us(20.0);
@@ -335,9 +335,11 @@
             void'($sscanf(line, "%s %d %s", kind, model_session, text));
             expected = readout.hex_bytes(text);
             deadline = $realtime + 40.0e6;
+            if (kind == "expect-optional") deadline = $realtime + 20.0e6;
             while (host.register_replies.size() == 0 && $realtime < deadline) #(8000.0);
             if (host.register_replies.size() == 0) begin
-              fail($sformatf("trace %s, request %0d: no reply", trace, sends));
+              if (kind == "expect") fail($sformatf("trace %s, request %0d: no reply", trace, sends));
+              else $display("%t trace %s: second copy of request %0d dropped", $realtime, trace, sends);
               continue;
             end
             reply = host.register_replies.pop_front();
