@@ -236,14 +236,21 @@ session 0 back to back, one every 672 ns (a frame of 64 bytes with preamble
 and gap), which the board must answer not-synchronized without changing its
 state. One of them therefore ends within 672 ns of the end of the reset, the
 closest the pins allow to a request in its first cycle. Once one is answered,
-the next eight must be answered too. The ``client`` lines of the traces concern the client and are covered by
+the next eight must be answered too. At the end of each trace the registers
+are read back and compared with the engine's.
+
+The ``client`` lines of the traces concern the client and are covered by
 ``make tb-host-unit``. Three more exchanges of ``regtrace.py`` cover loss and
 duplication at the pins: a request lost (sent first with a bad FCS), a reply
 lost (the request sent again gets the stored reply), and a request and a SYNC
 each sent twice back to back. The MAC may drop a copy that arrives while it
 still holds the first, so the second reply is optional, but if it comes it
-must equal the first. At the end of each trace the registers are read back
-and compared with the engine's.
+must equal the first.
+
+After the traces, a request of 64 writes of 1 to 64 to ``GAIN[62]`` is met by
+an Ethernet-domain reset 1 µs after it has left the host. No reply may come,
+and two reads of the register 20 µs apart must agree on a value from 0 to 64,
+because the writes may have run up to the reset but never after it.
 
 Receiving the trigger words
 ---------------------------

@@ -385,6 +385,38 @@
     return text;
   endfunction
 
+  // Ethernet-domain reset during a request of 64 writes to GAIN[62]. There must
+  // be no reply, the writes may have run up to the reset, and none may run
+  // after it, so two reads 20 us apart must agree on one of the written values.
+  task automatic reset_in_access();
+    tb_ethernet_pkg::access_t list [$];
+    tb_ethernet_pkg::bytes_t request;
+    logic [31:0] first, second;
+    bit opened;
+
+    write_register(16'h027E, 32'd0);
+    for (int i = 1; i <= 64; i++) list.push_back('{tb_ethernet_pkg::OP_WRITE, 16'h027E, 32'(i), 32'd0});
+    host.claim();
+    host.register_replies.delete();
+    host.register_reply_times.delete();
+    request = host.access_request(host.session, host.next_sequence, list);
+    host.next_sequence++;
+    host.send_udp(tb_ethernet_pkg::REGISTER_PORT, request);
+    host.wait_sent();
+    wait_us(1.0);
+    if (host.register_replies.size() > 0) $display("%t the 64 writes were answered before the reset", $realtime);
+    ethernet_reset();
+    await_board(500.0);
+    host.release_client();
+    read_register(16'h027E, first);
+    wait_us(20.0);
+    read_register(16'h027E, second);
+    $display("%t reset in mid-access: GAIN[62] reads %0d, then %0d", $realtime, first, second);
+    if (first != second) fail($sformatf("GAIN[62] moved from %0d to %0d after the Ethernet-domain reset", first, second));
+    if (first > 64) fail($sformatf("GAIN[62] reads %0d, never written", first));
+    write_register(16'h027E, 32'd64);
+  endtask
+
   // Sequences at data crossings
   initial begin
     ethernet_plusargs();
@@ -413,7 +445,10 @@
       wait_crossing(data_start + network_at);
       network_checks();
     end
-    if (run_protocol) protocol_traces();
+    if (run_protocol) begin
+      protocol_traces();
+      reset_in_access();
+    end
     foreach (inject_at[i]) begin
       logic [31:0] value;
       wait_crossing(data_start + inject_at[i]);
