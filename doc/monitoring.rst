@@ -70,9 +70,10 @@ FREQUENCY_RECEIVE   PHY receive clock     125,000      ``rgmii_rxc``
 
 For example, a reading of 0x1501D670 at 0x0019 is gate 0x15 and 0x1D670 =
 120,432 kHz, so the pipeline clock runs 0.16 % fast. A reading of
-FREQUENCY_BUNCH near 40,000 would show a source at 40.00 MHz, which the
-specification forbids and which the qualification window of the supervisor
-(3,988 to 4,028 edges in 100 µs, ±0.5 %) still accepts.
+FREQUENCY_BUNCH near 40,000 shows a source at 40.00 MHz, which the
+specification forbids. The supervisor never qualifies such a clock, because its
+window is 4,004 to 4,012 edges in 100 µs (±0.1 % around 4,008), and 40.00 MHz
+gives 4,000.
 
 Lock losses
 ~~~~~~~~~~~

@@ -36,8 +36,8 @@ module clock_supervisor (
 
   localparam int SILENT_LIMIT   = 25;      // 1 us
   localparam int QUALIFY_CYCLES = 2500;    // 100 us
-  localparam int QUALIFY_LOW    = 3988;    // 4,008 edges per 100 us, within 0.5 %
-  localparam int QUALIFY_HIGH   = 4028;
+  localparam int QUALIFY_LOW    = 4004;    // 4,008 edges per 100 us within 0.1 %, so 40.00 MHz (4,000) fails
+  localparam int QUALIFY_HIGH   = 4012;
   localparam int FREQUENCY_CYCLES = 25000; // 1 ms
   localparam int US_CYCLES      = 25;
   localparam int PREPARE_CYCLES = 8;
