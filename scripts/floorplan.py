@@ -7,7 +7,7 @@ regions = [
     ("boards_left", 10, 1, 45, 94,  ("pipeline.conditioning.g_board[0].", "pipeline.conditioning.g_board[1].")),
     ("boards_right", 81, 1, 116, 94, ("pipeline.conditioning.g_board[2].", "pipeline.conditioning.g_board[3].")),
     ("clusters", 35, 1, 91, 94,      ("pipeline.finder.", "pipeline.sorter.", "pipeline.framer.")),
-    ("registers", 60, 1, 121, 20,    ("standin.", "eth_registers.")),
+    ("ethernet", 60, 1, 121, 20,     ("mac.", "protocol.", "hub.", "eth_registers.")),
 ]
 
 placeable = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "MULT18X18D"}
