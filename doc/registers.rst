@@ -139,9 +139,13 @@ All conditioning registers are in the P domain. A write takes effect at the
 start of the next crossing, so one crossing never sees a mix of old and new
 values within one register.
 
-Readout, Ethernet and monitoring
---------------------------------
+Readout, Ethernet, monitoring and front-end control
+---------------------------------------------------
 
-The readout registers are at 0x0300 to 0x03FF, the Ethernet registers at
-0x0400 to 0x04FF and monitoring at 0x0500 to 0x05FF. Their fields are given in
-``doc/readout.rst`` and ``doc/ethernet.rst``.
+The readout registers are at 0x0300 to 0x03FF (P domain, except
+``EVENTS_SENT`` at 0x0307 in the E domain), the Ethernet registers at 0x0400 to
+0x04FF (E domain) and the monitoring histograms at 0x0500 to 0x05FF (P domain).
+The clock frequencies and lock-loss counts are at 0x0015 to 0x001F and the
+front-end I2C master and LEDs at 0x0040 to 0x004F, both in the O domain. Their
+fields are given in ``doc/readout.rst``, ``doc/ethernet.rst`` and
+``doc/monitoring.rst``.

@@ -3,7 +3,8 @@ Top level
 
 ``strip_trigger_top`` has exactly the ports of ``pins/pin_table.csv``. It holds
 the clock generation, the resets, the register path and the crossing control,
-and wires the lane sides to the strip pipeline.
+and wires the lane sides to the strip pipeline, the readout, the Ethernet unit
+and the monitoring.
 
 Module tree
 -----------
@@ -16,10 +17,13 @@ Instance                  Module                     Contents
 ``right_edge``
 ``resets``                ``reset_controller``       power-on reset, one reset per domain
 ``supervisor``            ``clock_supervisor``       bunch clock presence, qualification, switching
-``standin``               ``register_standin``       register frames on the RGMII pins
+``mac``                   ``ethernet_mac``           RGMII MAC, ARP, ICMP, IPv4/UDP, pause, MDIO
+``protocol``              ``register_protocol``      register protocol engine, stored reply
 ``hub``                   ``register_hub``           address decode, four ``register_bridge``
-``eth_registers``         ``register_ethernet``      E-domain registers
-``osc_registers``         ``register_oscillator``    O-domain registers
+``eth_registers``         ``register_ethernet``      E-domain registers 0x0000 to 0x000F
+``frequencies``           ``clock_frequency``        frequency counters of eight clocks
+``osc_registers``         ``register_oscillator``    O-domain registers, lock-loss counts
+``frontend``              ``frontend_control``       I2C master to the boards, status LEDs
 ``phase``                 ``clock_crossing_phase``   crossing phase 0 to 2 of the pipeline clock
 ``left_side``,            ``lane_side``              lane receivers, frame stores, output buffers
 ``right_side``
@@ -28,6 +32,8 @@ Instance                  Module                     Contents
 ``pipeline``              ``trigger_pipeline``       conditioning, clusters, sort, framing
 ``pipe_registers``        ``register_pipeline``      P-domain register file
 ``errors``                ``error_handling``         error check, count and latches
+``readout``               ``readout_unit``           latency pipeline, stores, event builder
+``monitor``               ``monitor_histograms``     hit rates, lane errors, histograms
 ========================  =========================  ==========================================
 
 Clocks
@@ -76,8 +82,8 @@ Reference switching
 The supervisor runs on the 25 MHz oscillator and samples a Gray counter of the
 bunch clock every cycle. The bunch clock is present while the count moves
 within 1 µs, so a stopped clock is seen within about 1.1 µs. It is qualified
-when a 100 µs window, restarted whenever presence drops, holds 3,988 to 4,028
-edges. ``BUNCH_FREQUENCY`` is the count over 1 ms windows.
+when a 100 µs window, restarted whenever presence drops, holds 4,004 to 4,012
+edges (40.08 MHz within 0.1 %, so a 40.00 MHz source is refused). ``BUNCH_FREQUENCY`` is the count over 1 ms windows.
 
 nextpnr-ecp5 cannot route a DCSC output, so the reference is selected by a
 glitch-free multiplexer in logic. Each clock gates itself with an enable that
@@ -117,14 +123,16 @@ answers only while its logic reset is released.
 Register path
 -------------
 
-The hub in the Ethernet domain takes one request at a time. It answers
-addresses of the E domain on its own bus, and bridges the O, P, L and R domains
-each with a request and acknowledge toggle pair. The readout (0x0300 to 0x03FF),
-Ethernet (0x0400 to 0x04FF) and monitoring (0x0500 to 0x05FF) ranges, and gaps
-in the map, are answered as bad address by the hub. Every domain has the same
-bus: ``reg_strobe`` for one cycle with ``reg_write``, ``reg_addr`` and
+The register protocol engine (``doc/ethernet.rst``) hands the hub one access
+at a time. The hub answers addresses of the E domain on its own bus, shared by
+``register_ethernet``, the MAC and the protocol engine, and bridges the O, P,
+L and R domains each with a request and acknowledge toggle pair. Gaps in the
+map are answered as bad address by the hub. Every domain has the same bus:
+``reg_strobe`` for one cycle with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` held, answered by one cycle of ``reg_ack`` with ``reg_rdata``, or
-of ``reg_error``.
+of ``reg_ack`` with ``reg_error``. Several blocks share the bus of the E, O and
+P domains, each answering only its own addresses, and the top ORs their
+answers.
 
 Each bridge synchronizes the other side's reset, and both sides clear their
 toggle while either reset is seen, so the toggles restart together at zero and
@@ -135,48 +143,6 @@ it as aborted, and so does an access that gets no acknowledge within 4,096
 Ethernet cycles, after which the bridge stays closed until the acknowledge or a
 target reset arrives. A target bus that gives no answer within 255 of its own
 cycles is answered as bad address.
-
-Stand-in frames
-~~~~~~~~~~~~~~~
-
-Until the Ethernet unit exists, requests come as raw bursts on the RGMII
-receive pins, without preamble or MAC header. A burst is the bytes sent while
-``rgmii_rx_ctl`` is high, the low nibble on the rising edge of ``rgmii_rxc``
-and the high nibble on the falling edge. A request is exactly seven bytes:
-
-====  =========================================
-Byte  Content
-====  =========================================
-0     opcode, 0x01 read, 0x02 write
-1, 2  address, high byte first
-3..6  write data, most significant byte first
-====  =========================================
-
-Bursts of any other length, or with a receive error, are dropped. The reply
-leaves on the transmit pins in the same way, seven bytes with ``rgmii_tx_ctl``
-high, and ``rgmii_txc`` is the 90 degree clock, so each nibble is centred on
-its edge.
-
-====  =========================================
-Byte  Content
-====  =========================================
-0     status
-1, 2  address of the request
-3..6  read data, zero for a write
-====  =========================================
-
-======  ================================================
-Status  Meaning
-======  ================================================
-0       done
-1       bad address, or a write to a read-only register
-2       domain error, the domain is in reset or unlocked
-3       aborted by a reset of the domain
-4       bad request, unknown opcode
-======  ================================================
-
-A request that arrives before the previous reply has left is dropped without
-a reply. An Ethernet-domain reset also drops the request in flight.
 
 Crossing control
 ----------------
@@ -199,23 +165,15 @@ number (bunch counter bits 6:0), the valid bit and the label wait in a
 ``MARK_CONTROL`` is written by hardware once: the first mark edge with
 ``MARK_AUTO`` set stores ``c_obs`` in ``MARK_CYCLE`` and clears ``MARK_AUTO``.
 
-Units not built yet
--------------------
-
-================  ===========================================================
-Unit              Pins and registers meanwhile
-================  ===========================================================
-Readout           registers answer bad address, no outputs
-Ethernet MAC      register stand-in on the RGMII pins, ``phy_mdc`` low,
-                  ``phy_mdio`` undriven, ``phy_reset_n`` released 10.5 ms
-                  after power-on
-Monitoring        registers answer bad address
-Front-end I2C     ``fe_scl`` released (open drain at 1), ``fe_sda`` undriven
-================  ===========================================================
+Board pins
+----------
 
 ``fe_reset_n`` follows ``FRONT_END_RESET`` (0x0004, E domain, bits 3:0, a 1
-holds that board in reset, reset value 0). ``led[0]`` shows the trigger valid
-bit and ``led[1]`` the presence of the bunch clock.
+holds that board in reset, reset value 0). ``fe_scl`` and ``fe_sda`` are open
+drain, driven low by the I2C master and released otherwise, and ``led`` is
+described in ``doc/monitoring.rst``. ``phy_mdio`` is driven by the MDIO master
+of the MAC only while it sends, and ``phy_reset_n`` is released 10.5 ms after
+power-on.
 
 Simulation models
 -----------------
