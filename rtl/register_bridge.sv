@@ -71,7 +71,7 @@ module register_bridge #(
   logic [15:0] hold_address;
   logic [31:0] hold_data, hold_mask;
   logic [1:0]  acknowledge_sync;
-  logic        waiting, stuck;
+  logic        waiting, stuck, expired;
   logic [12:0] eth_count;
 
   // Answer of the target side, stable while the toggles agree
@@ -118,12 +118,14 @@ module register_bridge #(
     if (eth_rst) begin
       waiting      <= 1'b0;
       stuck        <= 1'b0;
+      expired      <= 1'b0;
       eth_count    <= '0;
       reply        <= 1'b0;
       reply_status <= STATUS_DONE;
       reply_data   <= '0;
     end else begin
-      reply <= 1'b0;
+      reply   <= 1'b0;
+      expired <= waiting && !launch && eth_count == 13'(ETH_TIMEOUT - 2);
 
       if (request && !ready) begin
         reply        <= 1'b1;
@@ -146,7 +148,7 @@ module register_bridge #(
           reply        <= 1'b1;
           reply_status <= answer_status;
           reply_data   <= answer_data;
-        end else if (eth_count == 13'(ETH_TIMEOUT - 1)) begin
+        end else if (expired) begin
           // The target clock stopped without a reset: give up and keep the
           // port closed until the late acknowledge or a target reset.
           waiting      <= 1'b0;

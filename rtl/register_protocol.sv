@@ -192,21 +192,18 @@ module register_protocol (
             reply_mac  <= request_mac;
             reply_ip   <= request_ip;
             reply_port <= request_port;
-            header_good <= 1'b0;
-            if (request_length < 11'd12) state <= RESPOND;
-            else begin
-              request_address <= '0;
-              read_left       <= 11'd12;
-              read_stride     <= 1'b0;
-              state           <= HEADER;
-            end
+            request_address <= '0;
+            read_left       <= 11'd12;
+            read_stride     <= 1'b0;
+            state           <= HEADER;
           end
 
         HEADER:
           if (!reading) state <= DECODE;
 
         DECODE: begin
-          header_good     <= field[95:80] == MAGIC && field[79:72] == VERSION && !field[71];
+          header_good     <= field[95:80] == MAGIC && field[79:72] == VERSION && !field[71]
+                             && request_length >= 11'd12;
           opcode          <= field[71:64];
           request_session <= field[63:48];
           count           <= field[47:40];
