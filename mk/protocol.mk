@@ -7,7 +7,9 @@ PROTOCOL_RTL   := rtl/register_pkg.sv rtl/reset_sync.sv rtl/register_bridge.sv r
 TEST_TARGETS += protocol-lint
 
 # A copy of the engine with one port driven from a wider value must fail the
-# same lint, or the lint is not looking at the engine.
+# same lint, or the lint is not looking at the engine. The hub decodes the map
+# by 256-word pages, which is checked against the map for every address, and a
+# decode that drops the top page must be caught.
 protocol-lint:
 	@mkdir -p $(PROTOCOL_BUILD)
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module register_protocol $(PROTOCOL_RTL)
@@ -23,7 +25,14 @@ protocol-lint:
 	  echo "protocol-lint: planted width fault NOT caught"; exit 1; fi
 	@grep -q WIDTH $(PROTOCOL_BUILD)/planted.log || { echo "protocol-lint: planted fault failed for another reason"; \
 	  cat $(PROTOCOL_BUILD)/planted.log; exit 1; }
-	@echo "protocol-lint: engine, hub, bridge and Ethernet registers clean, planted width fault caught"
+	iverilog -g2012 -o $(PROTOCOL_BUILD)/map_check.vvp rtl/register_pkg.sv tb/unit/register_map_check.sv
+	vvp -n $(PROTOCOL_BUILD)/map_check.vvp | tee $(PROTOCOL_BUILD)/map_check.log
+	@grep -q "register_map_check: PASS" $(PROTOCOL_BUILD)/map_check.log
+	iverilog -g2012 -DPLANT -o $(PROTOCOL_BUILD)/map_planted.vvp rtl/register_pkg.sv tb/unit/register_map_check.sv
+	@vvp -n $(PROTOCOL_BUILD)/map_planted.vvp > $(PROTOCOL_BUILD)/map_planted.log
+	@grep -q "register_map_check: FAIL" $(PROTOCOL_BUILD)/map_planted.log || \
+	  { echo "protocol-lint: planted page-decode fault NOT caught"; exit 1; }
+	@echo "protocol-lint: engine, hub, bridge and Ethernet registers clean, hub decode matches the map, planted faults caught"
 
 # Ethernet and target clocks a third above 125 MHz. The reply buffer must map
 # to exactly one DP16KD.

@@ -48,9 +48,13 @@ module register_hub (
 
   localparam int LOCAL_TIMEOUT = 15;
 
-  // Accepted request. The domain is decoded into a register so that the range
-  // compares of the address map do not run into the bridges in the same cycle.
-  logic        accept, start;
+  // Accepted request. The map is evaluated for each 256-word page of the low
+  // 2,048 addresses with the page number fixed, which leaves 8-bit compares,
+  // and the page is selected in the next cycle. Every range of the map lies
+  // below 0x0800.
+  logic        accept, decode, start;
+  domain_t     page_domain [8];
+  domain_t     decoded;
   logic        hold_write, hold_rmw;
   logic [15:0] hold_address;
   logic [31:0] hold_data, hold_mask;
@@ -60,15 +64,21 @@ module register_hub (
   assign accept = request && !busy;
 
   always_ff @(posedge clk) begin
-    start <= accept && !rst;
+    decode <= accept && !rst;
+    start  <= decode && !rst;
     if (accept) begin
       hold_write   <= request_write && !request_rmw;
       hold_rmw     <= request_rmw;
       hold_address <= request_address;
       hold_data    <= request_data;
       hold_mask    <= request_mask;
-      domain       <= address_domain(request_address);
-      case (address_domain(request_address))
+    end
+    if (accept)
+      for (int page = 0; page < 8; page++)
+        page_domain[page] <= address_domain({5'd0, 3'(page), request_address[7:0]});
+    if (decode) begin
+      domain <= decoded;
+      case (decoded)
         DOMAIN_OSCILLATOR: bridge_select <= 4'b0001;
         DOMAIN_PIPELINE:   bridge_select <= 4'b0010;
         DOMAIN_LEFT:       bridge_select <= 4'b0100;
@@ -77,6 +87,8 @@ module register_hub (
       endcase
     end
   end
+
+  assign decoded = hold_address[15:11] != 0 ? DOMAIN_NONE : page_domain[hold_address[10:8]];
 
   // Bridges
   logic [3:0]        bridge_request;

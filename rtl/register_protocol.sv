@@ -88,8 +88,8 @@ module register_protocol (
     endcase
   endfunction
 
-  typedef enum logic [3:0] {
-    IDLE, HEADER, DECODE, CHECK, SCAN, JUDGE, ENTRY, ISSUE, WAIT, RECORD, FINISH, LAUNCH,
+  typedef enum logic [4:0] {
+    IDLE, HEADER, DECODE, MEASURE, CHECK, SCAN, JUDGE, ENTRY, ISSUE, WAIT, RECORD, FINISH, LAUNCH,
     WRITE_HEADER, RESPOND, RELEASE
   } state_t;
 
@@ -124,6 +124,7 @@ module register_protocol (
   logic [11:0] access_length;
   logic [5:0]  final_index;
   logic        repeats_last, follows_last, session_match;
+  logic        is_sync, is_access, sync_shape, count_good, access_shape;
   logic        bad_op;
 
   // Access in progress
@@ -210,23 +211,32 @@ module register_protocol (
           sequence_number <= field[31:0];
           access_length   <= {1'b0, field[47:40], 3'd0} + {2'b0, field[47:40], 2'd0} + 12'd12;
           final_index     <= 6'(field[47:40] - 8'd1);
+          is_sync         <= field[71:64] == SYNC;
+          is_access       <= field[71:64] == ACCESS;
+          sync_shape      <= field[47:40] == 8'd0 && request_length == 11'd12;
+          count_good      <= field[47:40] != 8'd0 && field[47:40] <= 8'(MAX_ACCESSES);
           repeats_last    <= field[31:0] == last;
           follows_last    <= field[31:0] == last_next;
           session_match   <= synced && field[63:48] == session;
-          state           <= CHECK;
+          state           <= MEASURE;
+        end
+
+        MEASURE: begin
+          access_shape <= is_access && count_good && {1'b0, request_length} == access_length;
+          state        <= CHECK;
         end
 
         CHECK:
           if (!header_good) state <= RESPOND;
-          else if (opcode == SYNC && (count != 0 || request_length != 11'd12)) begin
+          else if (is_sync && !sync_shape) begin
             reply_code <= CODE_BAD_REQUEST;
             transient  <= 1'b1;
             state      <= LAUNCH;
-          end else if (opcode == SYNC && synced && stored_sync && repeats_last) begin
+          end else if (is_sync && synced && stored_sync && repeats_last) begin
             transient    <= 1'b0;
             reply_length <= stored_length;
             state        <= RESPOND;
-          end else if (opcode == SYNC) begin
+          end else if (is_sync) begin
             session         <= next_session;
             synced          <= 1'b1;
             last            <= sequence_number;
@@ -237,8 +247,7 @@ module register_protocol (
             reply_code      <= CODE_OK;
             transient       <= 1'b0;
             state           <= LAUNCH;
-          end else if (opcode == ACCESS && count != 0 && count <= 8'(MAX_ACCESSES)
-                       && {1'b0, request_length} == access_length) begin
+          end else if (access_shape) begin
             request_address <= 11'd12;
             read_left       <= 11'(count);
             read_stride     <= 1'b1;
@@ -336,7 +345,7 @@ module register_protocol (
         LAUNCH: begin
           write_entry   <= 1'b0;
           write_index   <= '0;
-          write_left    <= opcode == SYNC && reply_code == CODE_OK ? 5'd16 : 5'd12;
+          write_left    <= is_sync && reply_code == CODE_OK ? 5'd16 : 5'd12;
           write_address <= {transient, 10'd0};
           reply_length  <= transient ? 10'd12 : stored_length;
           state         <= WRITE_HEADER;
