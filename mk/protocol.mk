@@ -49,6 +49,6 @@ protocol-ooc:
 	for seed in $(PROTOCOL_OOC_SEEDS); do echo "seed $$seed:"; cat $(PROTOCOL_BUILD)/ooc$$seed.txt; done; \
 	test $$failed -eq 0
 	@for seed in $(PROTOCOL_OOC_SEEDS); do \
-	  grep -qE "^\s+DP16KD\s+1$$" $(PROTOCOL_BUILD)/ooc$$seed/stat.txt || \
+	  grep -qE "^\s+1\s+DP16KD$$" $(PROTOCOL_BUILD)/ooc$$seed/stat.txt || \
 	    { echo "protocol-ooc: reply buffer is not one DP16KD"; exit 1; }; done
 	@echo "protocol-ooc: placed and routed at $(PROTOCOL_OOC_FREQ) MHz, seeds $(PROTOCOL_OOC_SEEDS)"

@@ -130,7 +130,7 @@ module register_hub (
   // them into a register first and count the time-out one cycle longer.
   logic [4:0]  local_count;
   logic        local_busy, local_merge, local_answer, local_modify;
-  logic        local_ack, local_error;
+  logic        local_ack, local_error, local_expired;
   logic [31:0] local_rdata, old_value;
 
   always_ff @(posedge clk) begin
@@ -139,17 +139,19 @@ module register_hub (
     local_rdata <= eth_reg_rdata;
   end
 
-  assign local_answer = local_busy && (local_ack || local_error || local_count == 5'(LOCAL_TIMEOUT + 1));
+  assign local_answer = local_busy && (local_ack || local_error || local_expired);
   assign local_modify = local_answer && hold_rmw && !local_merge && local_ack && !local_error;
 
   always_ff @(posedge clk)
     if (rst) begin
       eth_reg_strobe <= 1'b0;
       local_busy     <= 1'b0;
+      local_expired  <= 1'b0;
       local_merge    <= 1'b0;
       local_count    <= '0;
     end else begin
       eth_reg_strobe <= (start && domain == DOMAIN_ETHERNET) || local_modify;
+      local_expired  <= local_busy && !local_answer && !local_modify && local_count == 5'(LOCAL_TIMEOUT);
       if (start && domain == DOMAIN_ETHERNET) begin
         local_busy  <= 1'b1;
         local_merge <= 1'b0;
