@@ -1,0 +1,83 @@
+# Register protocol engine, hub and bridges out of context
+
+`make protocol-ooc` synthesizes `register_protocol` with `register_hub` and its
+four bridges inside `tb/ooc/register_protocol_ooc.sv`, which registers every
+input and output, and places and routes it with `scripts/ooc.sh` for the
+LFE5U-85F, grade 8, at 167 MHz (a third above the 125 MHz Ethernet clock) on
+seeds 1, 2 and 3. All four bridges share one target clock, which gets the same
+167 MHz constraint. The figures below are from commit 97f8978.
+
+## Result
+
+| Seed | Ethernet clock (MHz) | Target clock (MHz) | Worst Ethernet to target delay (ns) |
+|---|---|---|---|
+| 1 | 181.65 | 228.41 | 4.02 |
+| 2 | 186.05 | 232.72 | 4.15 |
+| 3 | 167.45 | 225.58 | 5.03 |
+
+The target reaches `protocol-ooc: placed and routed at 167 MHz, seeds 1 2 3`.
+The cross-clock delays stay under the 8 ns bound that
+`constraints/timing_targets.txt` sets for the oscillator crossing, the
+tightest of the register crossings.
+
+Cells in synthesis (`synth_ecp5 -nowidelut`, each unit alone):
+
+| Unit | LUT4 | CCU2C | FF | DP16KD |
+|---|---|---|---|---|
+| `register_protocol` | 559 | 81 | 677 | 1 |
+| `register_hub` with four bridges, before the read-modify-write (21d41a8) | 663 | 91 | 940 | 0 |
+| `register_hub` with four bridges, now | 1,128 | 57 | 1,637 | 0 |
+| whole wrapper, seed 1 | 1,711 | 138 | 2,975 | 1 |
+
+The reply buffer maps to one DP16KD, which the target checks. The hub grew
+mostly by the mask, old value and merged value that each bridge holds for a
+read-modify-write.
+
+## Runs
+
+The first run of the engine missed on every seed, at 106.62, 119.33 and
+110.30 MHz. Its worst path started at the engine's address register, ran
+through the hub's address-map compares in the same cycle as the request, and
+ended in the bridges' ready and staging logic:
+
+```
+Info: Max frequency for clock        'clk': 119.33 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source engine.hub_request_address_TRELLIS_FF_Q_10.Q
+Info:                          Sink hub.g_bridge[2].bridge.stuck_LUT4_B_Z_LUT4_D_Z_LUT4_C_Z_LUT4_Z.C
+```
+
+We removed one path at a time, each time from the report of the previous run.
+The hub now registers a request before it decodes it, evaluates the map for
+each 256-word page with the page number fixed and selects the page in the next
+cycle, and leaves the domain-error answer of a port that is not ready to the
+bridge. The engine compares session and sequence numbers and checks the
+request's shape in cycles of their own. The length check `12 + 12 × count`
+had been mapped to a MULT18X18D, and is now two shifted adds. The hub
+registers the ORed answers of the Ethernet-domain bus, and both time-outs
+(hub and bridge) are flagged a cycle ahead. Each change costs a cycle per
+access or per request and none changes an answer. The engine's development
+testbench, which compares every reply byte with `model/regproto.py`, passed
+after each step.
+
+| Step | Commit | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| first engine | 73393c7 | 106.62 | 119.33 | 110.30 |
+| decode registered, no multiplier | edf1a08 | 129.33 | | |
+| numbers compared early, domain error from the bridge | 421c086 | 149.48 | | |
+| last access decided early, bus answers registered | a00f271 | 162.92 | 171.61 | 163.67 |
+| length and bridge time-out early | acd5579 | 162.26 | 162.52 | 162.00 |
+| paged map decode | 0e6cd02 | 164.66 | 159.18 | 172.53 |
+| hub time-out early | 97f8978 | 181.65 | 186.05 | 167.45 |
+
+The worst path of seed 3 now runs from the hub's local address to the read
+data of the engine's own registers (5.97 ns, of which 4.57 ns is routing).
+
+## Not checked
+
+The engine has not been placed and routed inside the whole image, because the
+top level does not instantiate it yet. The four bridges were timed with one
+shared target clock at 167 MHz, not at their own frequencies. The testbench
+used for the engine is a development testbench that is not in the repository,
+so the committed checks of these units are `make protocol-lint` (lint, the
+hub's paged decode against the map for every address, and two planted faults)
+and the traces of `make regproto-test`, which exercise the Python model only.
