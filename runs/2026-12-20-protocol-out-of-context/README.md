@@ -9,14 +9,15 @@ seeds 1, 2 and 3. All four bridges share one target clock, which gets the same
 
 ## Result
 
-| Seed | Ethernet clock (MHz) | Target clock (MHz) | Worst Ethernet to target delay (ns) |
-|---|---|---|---|
-| 1 | 181.65 | 228.41 | 4.02 |
-| 2 | 186.05 | 232.72 | 4.15 |
-| 3 | 167.45 | 225.58 | 5.03 |
+| Seed | Ethernet clock (MHz) | Target clock (MHz) | Ethernet to target (ns) | Target to Ethernet (ns) |
+|---|---|---|---|---|
+| 1 | 181.65 | 228.41 | 3.53 | 2.42 |
+| 2 | 186.05 | 232.72 | 3.62 | 2.31 |
+| 3 | 167.45 | 225.58 | 4.02 | 2.37 |
 
 The target reaches `protocol-ooc: placed and routed at 167 MHz, seeds 1 2 3`.
-The cross-clock delays stay under the 8 ns bound that
+The cross-clock delays are the largest routed delays between the two clocks
+after routing, and they stay under the 8 ns bound that
 `constraints/timing_targets.txt` sets for the oscillator crossing, the
 tightest of the register crossings.
 
