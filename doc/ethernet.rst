@@ -312,7 +312,7 @@ Code    Name                  Meaning
 A bad-request reply echoes the header fields and is not stored.
 
 The client time-out should be at least 1 ms. A full request to the oscillator
-domain, the slowest, takes about 30 µs for reads and 41 µs for
+domain, the slowest, takes about 33 µs for reads and 44 µs for
 read-modify-writes (see "Protocol engine" below), and a pause holds the reply
 for as long as it lasts.
 
@@ -451,15 +451,15 @@ repository). A request of 64 accesses took:
 =====================================  ========
 Accesses                               Time
 =====================================  ========
-64 reads, Ethernet domain              11.6 µs
-64 reads, pipeline domain              16.5 µs
-64 reads, oscillator domain            30.2 µs
-64 read-modify-writes, oscillator      41.3 µs
+64 reads, Ethernet domain              12.6 µs
+64 reads, pipeline domain              17.1 µs
+64 reads, oscillator domain            32.8 µs
+64 read-modify-writes, oscillator      43.8 µs
 =====================================  ========
 
-An oscillator-domain read thus spends about 310 ns in the bridge, most of it
-in the two synchronizer stages at 25 MHz, and a read-modify-write adds the
-second bus cycle.
+An oscillator-domain read thus spends about 350 ns in the bridge, most of it
+in the two synchronizer stages at 25 MHz, and a read-modify-write adds its
+second bus cycle there.
 
 ``SESSION`` and ``PROTOCOL_REJECTS`` are answered by the engine on the
 Ethernet-domain bus. Both are read-only, and a write or read-modify-write is

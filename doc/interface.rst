@@ -221,11 +221,11 @@ the state left by the previous request, because the requests that change them
 run no access.
 
 On the engine's side of the MAC, ``request_byte`` and ``reply_byte`` follow
-their address by one cycle. ``request_valid`` must be low two cycles after
-``request_done`` unless a new request is held, because the engine looks at it
-again in the third cycle. ``reply_valid`` falls in the cycle after
-``reply_sent``, and the reply's length and destination do not change while it
-is high.
+their address by one cycle. The engine looks at ``request_valid`` again in the
+cycle after ``request_done``, so the MAC must have lowered it by then unless a
+new request is held. A register that ``request_done`` clears does this.
+``reply_valid`` falls in the cycle after ``reply_sent``, and the reply's length
+and destination do not change while it is high.
 
 Statuses
 ~~~~~~~~

@@ -149,23 +149,23 @@ module register_protocol (
   // Request and reply
   always_ff @(posedge clk)
     if (rst) begin
-      state              <= IDLE;
-      synced             <= 1'b0;
-      last               <= '0;
-      last_next          <= 32'd1;
-      stored_sync        <= 1'b0;
-      stored_length      <= '0;
+      state                  <= IDLE;
+      synced                 <= 1'b0;
+      last                   <= '0;
+      last_next              <= 32'd1;
+      stored_sync            <= 1'b0;
+      stored_length          <= '0;
       bad_sequence_count     <= '0;
       not_synchronized_count <= '0;
-      request_address    <= '0;
-      request_done       <= 1'b0;
-      read_left          <= '0;
-      byte_due           <= 1'b0;
-      reply_valid        <= 1'b0;
-      reply_length       <= '0;
-      transient          <= 1'b0;
-      hub_request        <= 1'b0;
-      write_left         <= '0;
+      request_address        <= '0;
+      request_done           <= 1'b0;
+      read_left              <= '0;
+      byte_due               <= 1'b0;
+      reply_valid            <= 1'b0;
+      reply_length           <= '0;
+      transient              <= 1'b0;
+      hub_request            <= 1'b0;
+      write_left             <= '0;
     end else begin
       request_done <= 1'b0;
       hub_request  <= 1'b0;
@@ -372,7 +372,7 @@ module register_protocol (
   // written, zero in a reply without entries.
   logic [7:0] entries;
 
-  assign entries = opcode == ACCESS && !transient ? 8'(access_index) + 8'd1 : 8'd0;
+  assign entries = is_access && !transient ? 8'(access_index) + 8'd1 : 8'd0;
 
   always_comb
     if (write_entry)
