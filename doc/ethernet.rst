@@ -488,6 +488,10 @@ is unchanged, because the read has no side effect. A target or port reset
 between the halves ends it as aborted, as for any access, and the write may or
 may not have happened.
 
+Each half has its own limit of 255 target cycles, so a read-modify-write in
+the oscillator domain is answered within 2 × 255 × 40 ns = 20.4 µs there, well
+inside the 4,096-cycle (32.8 µs) limit of the bridge's Ethernet side.
+
 Model checking
 --------------
 

@@ -6,15 +6,17 @@ PROTOCOL_RTL   := rtl/register_pkg.sv rtl/reset_sync.sv rtl/register_bridge.sv r
 .PHONY: protocol-lint protocol-ooc
 TEST_TARGETS += protocol-lint
 
-# A copy of the engine with one port driven from a wider value must fail the
-# same lint, or the lint is not looking at the engine. The hub decodes the map
-# by 256-word pages, which is checked against the map for every address, and a
-# decode that drops the top page must be caught.
+# Icarus compiles the same files, because the four-state check of the top
+# runs on Icarus. A copy of the engine with one port driven from a wider value
+# must fail the same lint, or the lint is not looking at the engine. The hub
+# decodes the map by 256-word pages, which is checked against the map for
+# every address, and a decode that drops the top page must be caught.
 protocol-lint:
 	@mkdir -p $(PROTOCOL_BUILD)
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module register_protocol $(PROTOCOL_RTL)
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module register_hub $(PROTOCOL_RTL)
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module register_ethernet $(PROTOCOL_RTL)
+	iverilog -g2012 -o $(PROTOCOL_BUILD)/icarus.vvp $(PROTOCOL_RTL) tb/ooc/register_protocol_ooc.sv
 	yosys -q -l $(PROTOCOL_BUILD)/elaborate.log -p "read_slang $(PROTOCOL_RTL) tb/ooc/register_protocol_ooc.sv \
 	  --top register_protocol_ooc; hierarchy -check -top register_protocol_ooc"
 	@if grep -E "warning:" $(PROTOCOL_BUILD)/elaborate.log; then echo "protocol-lint: read_slang warned"; exit 1; fi

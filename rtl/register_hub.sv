@@ -88,7 +88,9 @@ module register_hub (
     end
   end
 
-  assign decoded = hold_address[15:11] != 0 ? DOMAIN_NONE : page_domain[hold_address[10:8]];
+  always_comb
+    if (hold_address[15:11] != 0) decoded = DOMAIN_NONE;
+    else                          decoded = page_domain[hold_address[10:8]];
 
   // Bridges
   logic [3:0]        bridge_request;
