@@ -5,15 +5,15 @@ four bridges inside `tb/ooc/register_protocol_ooc.sv`, which registers every
 input and output, and places and routes it with `scripts/ooc.sh` for the
 LFE5U-85F, grade 8, at 167 MHz (a third above the 125 MHz Ethernet clock) on
 seeds 1, 2 and 3. All four bridges share one target clock, which gets the same
-167 MHz constraint. The figures below are from commit 97f8978.
+167 MHz constraint. The figures below are from commit 480ac74.
 
 ## Result
 
 | Seed | Ethernet clock (MHz) | Target clock (MHz) | Ethernet to target (ns) | Target to Ethernet (ns) |
 |---|---|---|---|---|
-| 1 | 181.65 | 228.41 | 3.53 | 2.42 |
-| 2 | 186.05 | 232.72 | 3.62 | 2.31 |
-| 3 | 167.45 | 225.58 | 4.02 | 2.37 |
+| 1 | 185.63 | 215.33 | 3.85 | 2.25 |
+| 2 | 185.80 | 201.57 | 4.00 | 2.39 |
+| 3 | 186.92 | 201.65 | 4.36 | 2.38 |
 
 The target reaches `protocol-ooc: placed and routed at 167 MHz, seeds 1 2 3`.
 The cross-clock delays are the largest routed delays between the two clocks
@@ -28,7 +28,7 @@ Cells in synthesis (`synth_ecp5 -nowidelut`, each unit alone):
 | `register_protocol` | 559 | 81 | 677 | 1 |
 | `register_hub` with four bridges, before the read-modify-write (21d41a8) | 663 | 91 | 940 | 0 |
 | `register_hub` with four bridges, now | 1,128 | 57 | 1,637 | 0 |
-| whole wrapper, seed 1 | 1,711 | 138 | 2,975 | 1 |
+| whole wrapper | 1,712 | 138 | 2,974 | 1 |
 
 The reply buffer maps to one DP16KD, which the target checks. The hub grew
 mostly by the mask, old value and merged value that each bridge holds for a
@@ -69,9 +69,13 @@ after each step.
 | length and bridge time-out early | acd5579 | 162.26 | 162.52 | 162.00 |
 | paged map decode | 0e6cd02 | 164.66 | 159.18 | 172.53 |
 | hub time-out early | 97f8978 | 181.65 | 186.05 | 167.45 |
+| page select as an if statement for Icarus | 480ac74 | 185.63 | 185.80 | 186.92 |
 
-The worst path of seed 3 now runs from the hub's local address to the read
-data of the engine's own registers (5.97 ns, of which 4.57 ns is routing).
+The last step changed no logic on purpose, and the spread between its figures
+and those of 97f8978 (seed 3 moved by 19 MHz) shows how much the placement
+alone varies for a unit this small. The worst path of seed 1 now runs from the
+hub's local address to the read data of the engine's own registers (5.39 ns,
+of which 3.98 ns is routing).
 
 ## Not checked
 
