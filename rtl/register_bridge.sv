@@ -166,7 +166,6 @@ module register_bridge #(
   logic [1:0]  request_sync;
   logic        busy, merge;
   logic [7:0]  target_count;
-  logic [31:0] old_data, merge_data;
 
   always_ff @(posedge target_clk or posedge target_port_rst)
     if (target_port_rst) begin
@@ -194,6 +193,7 @@ module register_bridge #(
           merge        <= 1'b1;
           reg_strobe   <= 1'b1;
           target_count <= '0;
+          answer_data  <= reg_rdata;
         end else if (reg_ack || reg_error || target_count == 8'(TARGET_TIMEOUT)) begin
           busy               <= 1'b0;
           merge              <= 1'b0;
@@ -202,22 +202,18 @@ module register_bridge #(
           acknowledge_toggle <= !acknowledge_toggle;
           if (reg_ack && !reg_error) begin
             answer_status <= STATUS_DONE;
-            answer_data   <= merge ? old_data : reg_rdata;
+            answer_data   <= merge ? answer_data : reg_rdata;
           end
         end
       end
     end
 
-  // Write half of a read-modify-write
-  always_ff @(posedge target_clk)
-    if (busy && !merge && reg_ack) begin
-      old_data   <= reg_rdata;
-      merge_data <= (reg_rdata & ~hold_mask) | (hold_data & hold_mask);
-    end
-
-  // The held request is stable from before the toggle until the acknowledge
+  // The held request is stable from before the toggle until the acknowledge.
+  // The write half of a read-modify-write merges into the old value, which
+  // waits in answer_data, because the Ethernet side reads that only after the
+  // acknowledge toggle has flipped.
   assign reg_write = hold_write || merge;
   assign reg_addr  = hold_address;
-  assign reg_wdata = merge ? merge_data : hold_data;
+  assign reg_wdata = merge ? (answer_data & ~hold_mask) | (hold_data & hold_mask) : hold_data;
 
 endmodule

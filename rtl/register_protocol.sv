@@ -413,22 +413,26 @@ module register_protocol (
   always_ff @(posedge clk)
     reply_byte <= reply_memory[{transient, reply_address}];
 
-  // SESSION and PROTOCOL_REJECTS
-  logic own;
-
-  assign own = reg_addr == 16'h040A || reg_addr == 16'h040B;
+  // SESSION and PROTOCOL_REJECTS, answered in the second cycle after the
+  // strobe so that the address compare has a cycle of its own
+  logic selected, selected_write, selected_rejects;
 
   always_ff @(posedge clk)
     if (rst) begin
+      selected  <= 1'b0;
       reg_ack   <= 1'b0;
       reg_error <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= reg_strobe && own;
-      reg_error <= reg_strobe && own && reg_write;
+      selected         <= reg_strobe && (reg_addr == 16'h040A || reg_addr == 16'h040B);
+      selected_write   <= reg_write;
+      selected_rejects <= reg_addr[0];
+
+      reg_ack   <= selected;
+      reg_error <= selected && selected_write;
       reg_rdata <= '0;
-      if (reg_strobe && own && !reg_write)
-        reg_rdata <= reg_addr[0] ? {not_synchronized_count, bad_sequence_count} : {15'd0, synced, session};
+      if (selected && !selected_write)
+        reg_rdata <= selected_rejects ? {not_synchronized_count, bad_sequence_count} : {15'd0, synced, session};
     end
 
 endmodule
