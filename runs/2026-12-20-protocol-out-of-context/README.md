@@ -5,15 +5,15 @@ four bridges inside `tb/ooc/register_protocol_ooc.sv`, which registers every
 input and output, and places and routes it with `scripts/ooc.sh` for the
 LFE5U-85F, grade 8, at 167 MHz (a third above the 125 MHz Ethernet clock) on
 seeds 1, 2 and 3. All four bridges share one target clock, which gets the same
-167 MHz constraint. The figures below are from commit 480ac74.
+167 MHz constraint. The figures below are from commit 5bfa6a9.
 
 ## Result
 
 | Seed | Ethernet clock (MHz) | Target clock (MHz) | Ethernet to target (ns) | Target to Ethernet (ns) |
 |---|---|---|---|---|
-| 1 | 185.63 | 215.33 | 3.85 | 2.25 |
-| 2 | 185.80 | 201.57 | 4.00 | 2.39 |
-| 3 | 186.92 | 201.65 | 4.36 | 2.38 |
+| 1 | 182.85 | 199.08 | 2.70 | 1.99 |
+| 2 | 185.25 | 200.00 | 3.50 | 1.87 |
+| 3 | 181.26 | 203.42 | 3.82 | 1.90 |
 
 The target reaches `protocol-ooc: placed and routed at 167 MHz, seeds 1 2 3`.
 The cross-clock delays are the largest routed delays between the two clocks
@@ -25,14 +25,17 @@ Cells in synthesis (`synth_ecp5 -nowidelut`, each unit alone):
 
 | Unit | LUT4 | CCU2C | FF | DP16KD |
 |---|---|---|---|---|
-| `register_protocol` | 559 | 81 | 677 | 1 |
+| `register_protocol` | 553 | 81 | 679 | 1 |
 | `register_hub` with four bridges, before the read-modify-write (21d41a8) | 663 | 91 | 940 | 0 |
-| `register_hub` with four bridges, now | 1,128 | 57 | 1,637 | 0 |
-| whole wrapper | 1,712 | 138 | 2,974 | 1 |
+| `register_hub` with four bridges, read-modify-write with its own old and merged values (480ac74) | 1,128 | 57 | 1,637 | 0 |
+| `register_hub` with four bridges, merged into the held answer (5bfa6a9) | 1,004 | 57 | 1,381 | 0 |
+| whole wrapper | 1,429 | 138 | 2,721 | 1 |
 
 The reply buffer maps to one DP16KD, which the target checks. The hub grew
-mostly by the mask, old value and merged value that each bridge holds for a
-read-modify-write.
+by the mask that each bridge stages and holds, the merge on the target side
+and the hub's own held request. A CCU2C holds two LUT4, so engine and hub
+take about 1,860 LUT4 of the 3,800 that the requirements give the whole
+Ethernet unit, MAC and readout included.
 
 ## Runs
 
@@ -70,12 +73,16 @@ after each step.
 | paged map decode | 0e6cd02 | 164.66 | 159.18 | 172.53 |
 | hub time-out early | 97f8978 | 181.65 | 186.05 | 167.45 |
 | page select as an if statement for Icarus | 480ac74 | 185.63 | 185.80 | 186.92 |
+| merge into the held answer | (not committed) | 171.59 | 165.32 | 180.83 |
+| engine register compare in a cycle of its own | 5bfa6a9 | 182.85 | 185.25 | 181.26 |
 
-The last step changed no logic on purpose, and the spread between its figures
-and those of 97f8978 (seed 3 moved by 19 MHz) shows how much the placement
-alone varies for a unit this small. The worst path of seed 1 now runs from the
-hub's local address to the read data of the engine's own registers (5.39 ns,
-of which 3.98 ns is routing).
+The step to 480ac74 changed no logic on purpose, and the spread between its
+figures and those of 97f8978 (seed 3 moved by 19 MHz) shows how much the
+placement alone varies for a unit this small. Merging into the held answer
+then missed on seed 2 (165.32 MHz) through the engine's register address
+compare, which now has a cycle of its own. The worst path of seed 3 runs from
+the hub's local-bus state through its reply selection to `busy` (5.52 ns,
+of which 3.93 ns is routing).
 
 ## Not checked
 
