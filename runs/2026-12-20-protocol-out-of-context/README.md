@@ -34,7 +34,7 @@ Cells in synthesis (`synth_ecp5 -nowidelut`, each unit alone):
 The reply buffer maps to one DP16KD, which the target checks. The hub grew
 by the mask that each bridge stages and holds, the merge on the target side
 and the hub's own held request. A CCU2C holds two LUT4, so engine and hub
-take about 1,860 LUT4 of the 3,800 that the requirements give the whole
+take about 1,830 LUT4 of the 3,800 that the requirements give the whole
 Ethernet unit, MAC and readout included.
 
 ## Runs
