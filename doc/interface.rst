@@ -211,9 +211,9 @@ The protocol engine (``doc/ethernet.rst``, "Protocol engine") holds one
 request at a time, from reading its header until the MAC has sent its reply.
 A request that arrives meanwhile waits in the MAC's receive buffer, and one
 that finds that buffer full is dropped and counted in ``FRAMES_DROPPED``. A
-client with one request outstanding only meets this when it resends after a
-time-out, and the resend that is dropped is a copy of one the board already
-has. Waiting requests are taken in arrival order, each only after the
+client with one request outstanding meets this only with resends and late
+copies, and it sends a dropped request again at its next time-out. Waiting
+requests are taken in arrival order, each only after the
 previous reply has left, so a reply held by a pause also holds the next
 request. Replies leave ahead of readout datagrams whenever both wait, and a
 running pause holds both. A read of ``SESSION`` or ``PROTOCOL_REJECTS`` sees
