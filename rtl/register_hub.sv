@@ -1,12 +1,11 @@
 // Register hub in the Ethernet domain.
 //
 // Takes one request at a time, finds the domain of its address and runs it on
-// the local Ethernet-domain bus or through that domain's bridge. Gaps in the
-// map are answered as bad address without leaving the hub, and a local access
-// that no block answers within 15 cycles is answered as bad address too. A
-// read-modify-write runs as a read and a write back to back on the bus of the
-// owning domain. Without the protocol engine, tie request_rmw and request_mask
-// to zero.
+// the local Ethernet-domain bus or through that domain's bridge, with a
+// read-modify-write as a read and a write back to back on the owning bus. Gaps
+// in the map, and local accesses that no block answers within 15 cycles, are
+// answered as bad address. Without the protocol engine, request_rmw and
+// request_mask are tied to zero.
 module register_hub (
   input  logic        clk,
   input  logic        rst,
