@@ -722,7 +722,9 @@ that first sees a change, which the free interleaving of the clocks already
 makes. The Ethernet clock never stops, the target clock either
 runs or stops for good, and its relock is covered as a reset release while the
 clock runs. The Ethernet domain is reset at most twice in a run, so that
-liveness cannot rest on a reset that frees a stuck access.
+liveness cannot rest on a reset that frees a stuck access. A read-modify-write
+is one access in the model, although the target runs it as a read and a write
+on its bus, back to back.
 
 Readout datagrams
 -----------------
