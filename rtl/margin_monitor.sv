@@ -16,22 +16,36 @@ module margin_monitor
 );
 
   (* async_reg = "true" *) logic [3:0] gray_meta, gray_sync;
-  logic [3:0] remote_label;
 
   always_ff @(posedge clk) begin
     gray_meta <= remote_gray;
     gray_sync <= gray_meta;
   end
 
-  assign remote_label = gray12_decode(gray_sync);
-  assign distance     = LOCAL_WRITES ? label_sub(local_label, remote_label)
-                                     : label_sub(remote_label, local_label);
+  // Check inputs held next to the compare
+  // Every input of the check is registered together with the decoded remote
+  // label of the same cycle, so the compare sees exactly the labels it saw
+  // before and only the fault comes a cycle later. The local label is shared by
+  // all monitors of a unit and would otherwise cross the die into the compare.
+  logic [3:0] remote_label, local_held, minimum_held;
+  logic       check_held;
 
-  // The remote label seen here is one or two cycles old, so a distance inside
-  // the window proves the access safe by that much, and one outside it is flagged
+  always_ff @(posedge clk) begin
+    remote_label <= gray12_decode(gray_sync);
+    local_held   <= local_label;
+    minimum_held <= minimum;
+    check_held   <= rst ? 1'b0 : check;
+  end
+
+  assign distance = LOCAL_WRITES ? label_sub(local_held, remote_label)
+                                 : label_sub(remote_label, local_held);
+
+  // The remote label seen here is one or two cycles older than the access, so
+  // a distance inside the window proves the access safe by that much, and one
+  // outside it is flagged
   always_ff @(posedge clk) begin
     if (rst) fault <= 1'b0;
-    else     fault <= check && (distance < minimum || distance > 4'(MAXIMUM));
+    else     fault <= check_held && (distance < minimum_held || distance > 4'(MAXIMUM));
   end
 
 endmodule
