@@ -14,37 +14,25 @@ module trigger_framer
   output logic [WORD_BITS-1:0]       trigger_word
 );
 
-  localparam int LATENCY = 2;
-
-  logic [LATENCY-1:0] strobe_line;
-
   always_ff @(posedge clk) begin
-    if (rst)
-      strobe_line <= '0;
-    else
-      strobe_line <= {strobe_line[LATENCY-2:0], in_strobe};
+    if (rst) out_strobe <= 1'b0;
+    else     out_strobe <= in_strobe;
   end
-
-  assign out_strobe = strobe_line[LATENCY-1];
 
   // Fields, all zero for an invalid word
   logic [CRC_DATA_BITS-1:0] word_data;
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      word_data <= '0;
-    else if (in_strobe)
-      word_data <= word_valid ? {1'b1, overflow, cluster_count(cluster_total), crossing_number,
-                                 best_field[0], best_field[1], best_field[2]}
-                              : '0;
-  end
+  assign word_data = {1'b1, overflow, cluster_count(cluster_total), crossing_number,
+                      best_field[0], best_field[1], best_field[2]};
 
-  // CRC
+  // Word and CRC in one cycle
+  // Each CRC bit is a parity over about half of the 74 data bits, which is
+  // three LUT levels, so the framer needs no second cycle.
   always_ff @(posedge clk) begin
     if (rst)
       trigger_word <= '0;
-    else if (strobe_line[0])
-      trigger_word <= {word_data, crc10(word_data)};
+    else if (in_strobe)
+      trigger_word <= word_valid ? {word_data, crc10(word_data)} : '0;
   end
 
 endmodule

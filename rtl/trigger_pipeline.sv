@@ -52,6 +52,7 @@ module trigger_pipeline (
   // Conditioning
   logic             conditioned_strobe;
   logic [63:0][9:0] hit_charge;
+  logic [63:0]      hit_flag;
 
   strip_conditioning conditioning (
     .clk,
@@ -66,6 +67,7 @@ module trigger_pipeline (
     .cm_enable,
     .out_strobe    (conditioned_strobe),
     .hit_charge,
+    .hit           (hit_flag),
     .shaped
   );
 
@@ -84,6 +86,7 @@ module trigger_pipeline (
     .rst,
     .in_strobe (conditioned_strobe),
     .hit_charge,
+    .hit       (hit_flag),
     .out_strobe(found_strobe),
     .cluster_valid,
     .cluster_first,
@@ -149,7 +152,13 @@ module trigger_pipeline (
     end
 
   assign queue_empty = write_pointer == read_pointer;
-  assign queue_head  = queue_empty ? 12'd0 : queue[read_pointer];
+
+  // The head is read a cycle ahead into a register, which keeps the queue
+  // memory out of the framer's CRC cycle. An entry is written about 27 cycles
+  // before the sorter asks for it, and the pointer moves at most once a crossing.
+  always_ff @(posedge clk)
+    if (rst) queue_head <= '0;
+    else     queue_head <= queue_empty ? 12'd0 : queue[read_pointer];
 
   // Framing
   logic        framer_valid;

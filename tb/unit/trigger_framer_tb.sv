@@ -1,7 +1,7 @@
 // Self-checking testbench of trigger_framer against vectors from sorter_vectors.py
 module trigger_framer_tb;
 
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 1;
   localparam int IN_BITS = 3 * 20 + 6 + 1 + 7 + 1;
   localparam int OUT_BITS = 84;
   localparam int MAX_VECTORS = 16384;
