@@ -3,7 +3,8 @@ CLUSTER_BUILD := $(BUILD)/cluster
 CLUSTER_RTL := rtl/cluster_prefix.sv rtl/cluster_compress.sv rtl/cluster_multiply.sv rtl/cluster_finder.sv
 CLUSTER_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 CLUSTER_VECTORS := PYTHONPATH=model $(PYTHON) tb/unit/cluster_vectors.py
-CLUSTER_SEEDS ?= 1 2
+OOC_SEEDS ?= 1 2 3
+CLUSTER_SEEDS ?= $(OOC_SEEDS)
 
 .PHONY: cluster-test cluster-ooc
 TEST_TARGETS += cluster-test
@@ -27,23 +28,33 @@ cluster-test:
 	  echo "cluster-test: planted mismatch was not caught"; exit 1; fi
 	@echo "cluster-test: planted mismatch caught ($$(grep -c '^FAIL' $(CLUSTER_BUILD)/planted.log) failure)"
 
-# Every seed is run, and the target fails if any of them misses 160 MHz.
-# scripts/ooc.sh is not used because it reads the RTL without the ECP5 cell
-# library, so the multiplier primitives would not elaborate.
+# Every seed is placed and routed in its own make job, so make -j3 runs the
+# three seeds side by side. The target fails if any seed misses 160 MHz or
+# has no routed Fmax. scripts/ooc.sh is not used because it reads the RTL
+# without the ECP5 cell library, so the multiplier primitives would not
+# elaborate.
 CLUSTER_OOC := $(CLUSTER_BUILD)/ooc
+CLUSTER_OOC_LOGS := $(foreach seed,$(CLUSTER_SEEDS),$(CLUSTER_OOC)/pnr_seed$(seed).log)
 
-cluster-ooc:
+$(CLUSTER_OOC)/netlist.json: $(CLUSTER_RTL) tb/ooc/cluster_finder_ooc.sv
 	mkdir -p $(CLUSTER_OOC)
 	yosys -q -l $(CLUSTER_OOC)/synth.log -p "read_slang --empty-blackboxes -v $(CLUSTER_CELLS) \
 	  $(CLUSTER_RTL) tb/ooc/cluster_finder_ooc.sv --top cluster_finder_ooc; \
-	  synth_ecp5 -top cluster_finder_ooc -nowidelut -json $(CLUSTER_OOC)/netlist.json; \
+	  synth_ecp5 -top cluster_finder_ooc -nowidelut -json $@; \
 	  tee -o $(CLUSTER_OOC)/stat.txt stat"
-	@status=0; for seed in $(CLUSTER_SEEDS); do \
-	  echo "cluster-ooc: seed $$seed"; \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 --placer static \
-	    --seed $$seed --json $(CLUSTER_OOC)/netlist.json --report $(CLUSTER_OOC)/report_seed$$seed.json \
-	    -l $(CLUSTER_OOC)/pnr_seed$$seed.log --quiet || status=1; \
-	  grep -H "Max frequency for clock" $(CLUSTER_OOC)/pnr_seed$$seed.log | tail -1 || status=1; \
+
+# A seed that misses still leaves its log for the judgement below. A log
+# without nextpnr's closing line is judged unfinished.
+$(CLUSTER_OOC)/pnr_seed%.log: $(CLUSTER_OOC)/netlist.json
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 --placer static \
+	  --seed $* --json $< --report $(CLUSTER_OOC)/report_seed$*.json -l $@ --quiet
+
+cluster-ooc: $(CLUSTER_OOC_LOGS)
+	@status=0; for log in $(CLUSTER_OOC_LOGS); do \
+	  line=$$(grep "Max frequency for clock" $$log | tail -1); \
+	  if ! grep -q "Program finished normally" $$log || [ -z "$$line" ]; then \
+	    echo "$$log: unfinished, no routed Fmax"; status=1; continue; fi; \
+	  echo "$$log: $$line"; echo "$$line" | grep -q "PASS at" || status=1; \
 	done; \
 	grep -E "^\s+[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|MULT18X18D)$$" $(CLUSTER_OOC)/stat.txt || status=1; \
 	exit $$status

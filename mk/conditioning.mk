@@ -39,28 +39,43 @@ conditioning-test: conditioning-lint
 	  +expected=$(CONDITIONING_VECTORS)/expected.hex > $(CONDITIONING_BUILD)/verilator.log 2>&1 || \
 	  { tail -20 $(CONDITIONING_BUILD)/verilator.log; exit 1; }
 	@grep "passed, 0 failed" $(CONDITIONING_BUILD)/verilator.log | sed 's/^/verilator: /'
+	@if $(CONDITIONING_BUILD)/verilator/strip_conditioning_tb $(CONDITIONING_ARGS) +flip_flag \
+	  +expected=$(CONDITIONING_VECTORS)/expected.hex > $(CONDITIONING_BUILD)/flag.log 2>&1; then \
+	  echo "conditioning-test: testbench accepted a wrong hit flag"; exit 1; fi
+	@grep -q "hit flags disagree" $(CONDITIONING_BUILD)/flag.log || \
+	  { echo "conditioning-test: wrong hit flag not reported"; exit 1; }
+	@echo "conditioning-test: wrong hit flag rejected"
 	vvp -n $(CONDITIONING_BUILD)/tb.vvp $(CONDITIONING_ARGS) +expected=$(CONDITIONING_VECTORS)/expected.hex \
 	  > $(CONDITIONING_BUILD)/icarus.log 2>&1 || { tail -20 $(CONDITIONING_BUILD)/icarus.log; exit 1; }
 	@grep "^strip_conditioning_tb:" $(CONDITIONING_BUILD)/icarus.log
 	@grep -E "^[0-9]+ passed, 0 failed$$" $(CONDITIONING_BUILD)/icarus.log
 
-# Out of context at 160 MHz on three seeds, then the unit's own cell counts.
-# scripts/ooc.sh is not used because it reads the RTL without the ECP5 cell
-# library, so the multiplier primitives would not elaborate.
-CONDITIONING_SEEDS ?= 1 2 3
+# Out of context at 160 MHz, one make job per seed (make -j3 runs them side
+# by side), then the unit's own cell counts. A seed fails on a miss and on a
+# log without nextpnr's closing line. scripts/ooc.sh is not used because it
+# reads the RTL without the ECP5 cell library, so the multiplier primitives
+# would not elaborate.
+OOC_SEEDS ?= 1 2 3
+CONDITIONING_SEEDS ?= $(OOC_SEEDS)
 CONDITIONING_OOC := $(CONDITIONING_BUILD)/ooc
+CONDITIONING_OOC_LOGS := $(foreach seed,$(CONDITIONING_SEEDS),$(CONDITIONING_OOC)/pnr_seed$(seed).log)
 
-conditioning-ooc:
+$(CONDITIONING_OOC)/netlist.json: $(CONDITIONING_RTL) tb/ooc/strip_conditioning_ooc.sv
 	mkdir -p $(CONDITIONING_OOC)
 	yosys -q -l $(CONDITIONING_OOC)/synth.log -p "read_slang --empty-blackboxes -v $(CONDITIONING_CELLS) \
 	  tb/ooc/strip_conditioning_ooc.sv $(CONDITIONING_RTL) --top strip_conditioning_ooc; \
-	  synth_ecp5 -top strip_conditioning_ooc -nowidelut -json $(CONDITIONING_OOC)/netlist.json"
-	status=0; \
-	for seed in $(CONDITIONING_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 --placer static \
-	    --seed $$seed --json $(CONDITIONING_OOC)/netlist.json --report $(CONDITIONING_OOC)/report_seed$$seed.json \
-	    -l $(CONDITIONING_OOC)/pnr_seed$$seed.log --quiet || status=1; \
-	  grep -H "Max frequency for clock" $(CONDITIONING_OOC)/pnr_seed$$seed.log | tail -1 || status=1; \
+	  synth_ecp5 -top strip_conditioning_ooc -nowidelut -json $@"
+
+$(CONDITIONING_OOC)/pnr_seed%.log: $(CONDITIONING_OOC)/netlist.json
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 --placer static \
+	  --seed $* --json $< --report $(CONDITIONING_OOC)/report_seed$*.json -l $@ --quiet
+
+conditioning-ooc: $(CONDITIONING_OOC_LOGS)
+	@status=0; for log in $(CONDITIONING_OOC_LOGS); do \
+	  line=$$(grep "Max frequency for clock" $$log | tail -1); \
+	  if ! grep -q "Program finished normally" $$log || [ -z "$$line" ]; then \
+	    echo "$$log: unfinished, no routed Fmax"; status=1; continue; fi; \
+	  echo "$$log: $$line"; echo "$$line" | grep -q "PASS at" || status=1; \
 	done; \
 	yosys -q -l $(CONDITIONING_BUILD)/unit_synth.log -p "read_slang --empty-blackboxes -v $(CONDITIONING_CELLS) \
 	  $(CONDITIONING_RTL) --top strip_conditioning; \

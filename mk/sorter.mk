@@ -3,7 +3,7 @@ SORTER_BUILD := $(BUILD)/sorter
 SORTER_RTL := rtl/trigger_pkg.sv rtl/centroid_divider.sv rtl/cluster_sorter.sv
 FRAMER_RTL := rtl/trigger_pkg.sv rtl/trigger_framer.sv
 SORTER_CASES := tests/cases/sorter/directed.json
-SORTER_SEEDS ?= 1 2 3
+SORTER_SEEDS ?= $(OOC_SEEDS)
 
 .PHONY: sorter-lint sorter-test sorter-ooc
 TEST_TARGETS += sorter-test
@@ -62,15 +62,29 @@ sorter-test: sorter-lint $(SORTER_BUILD)/vl_sorter/sim $(SORTER_BUILD)/vl_framer
 	echo "sorter-test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-sorter-ooc:
-	status=0; \
-	for seed in $(SORTER_SEEDS); do \
-	  for unit in cluster_sorter:sorter trigger_framer:framer; do \
-	    top=$${unit%%:*}; out=$(SORTER_BUILD)/ooc_$${unit#*:}_s$$seed; \
-	    rtl="$(SORTER_RTL)"; [ $$top = trigger_framer ] && rtl="$(FRAMER_RTL)"; \
-	    echo "== $$top seed $$seed"; \
-	    scripts/ooc.sh $${top}_ooc $$out 160 $$seed $$rtl tb/ooc/$${top}_ooc.sv || status=1; \
-	    grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|MULT18X18D|DP16KD)$$" $$out/stat.txt || status=1; \
-	  done; \
+# Out of context at 160 MHz, one make job per unit and seed, so make -j3 runs
+# three side by side. A run fails on a miss and on a log without nextpnr's
+# closing line.
+OOC_SEEDS ?= 1 2 3
+SORTER_OOC_RUNS := $(foreach seed,$(SORTER_SEEDS),$(foreach unit,sorter framer,$(SORTER_BUILD)/ooc_$(unit)_s$(seed)/done))
+
+$(SORTER_BUILD)/ooc_sorter_s%/done: $(SORTER_RTL) tb/ooc/cluster_sorter_ooc.sv
+	mkdir -p $(@D)
+	-scripts/ooc.sh cluster_sorter_ooc $(@D) 160 $* $^ > $(@D)/ooc.out 2>&1
+	touch $@
+
+$(SORTER_BUILD)/ooc_framer_s%/done: $(FRAMER_RTL) tb/ooc/trigger_framer_ooc.sv
+	mkdir -p $(@D)
+	-scripts/ooc.sh trigger_framer_ooc $(@D) 160 $* $^ > $(@D)/ooc.out 2>&1
+	touch $@
+
+sorter-ooc: $(SORTER_OOC_RUNS)
+	@status=0; for run in $(SORTER_OOC_RUNS); do \
+	  log=$$(dirname $$run)/pnr.log; \
+	  line=$$(grep "Max frequency for clock" $$log 2>/dev/null | tail -1); \
+	  if ! grep -q "Program finished normally" $$log 2>/dev/null || [ -z "$$line" ]; then \
+	    echo "$$log: unfinished, no routed Fmax"; status=1; continue; fi; \
+	  echo "$$log: $$line"; echo "$$line" | grep -q "PASS at" || status=1; \
+	  grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|MULT18X18D|DP16KD)$$" $$(dirname $$run)/stat.txt || status=1; \
 	done; \
 	exit $$status

@@ -4,9 +4,11 @@
 // it, in binary steps with the smallest step first. Marked entries then never
 // meet in one slot, so each slot is a plain two-way multiplexer per step. The
 // caller gives the shift already gated by the mark (the move bits), so the
-// select of a step is one bit of the arriving entry and every step is a single
-// LUT level. A slot that an entry leaves is cleared in its mark and move bits,
-// and the move bits arrive unchanged at the output as the shift.
+// select of a step is one bit of the arriving entry. A slot that an entry
+// leaves is cleared in its mark and move bits, and the move bits arrive
+// unchanged at the output as the shift. The marks and moves come a cycle
+// ahead of the data, and every select is registered before the data uses it,
+// so each data step is one LUT level with a select straight from a flip-flop.
 module cluster_compress #(
   parameter int         N_IN           = 32,
   parameter int         N_OUT          = 16,
@@ -25,23 +27,20 @@ module cluster_compress #(
 
   localparam int CONTROL = 1 + SHIFT_BITS;
 
-  for (genvar k = 0; k < SHIFT_BITS; k++) begin : g_step
+  // Control steps, a cycle ahead of the data
+  for (genvar k = 0; k < SHIFT_BITS; k++) begin : g_control
     localparam int DISTANCE = 1 << k;
     localparam int SLOTS    = (k == SHIFT_BITS - 1) ? N_OUT : N_IN;
 
     logic [N_IN-1:0][CONTROL-1:0]  control;
-    logic [N_IN-1:0][WIDTH-1:0]    value;
     logic [SLOTS-1:0][CONTROL-1:0] control_result, control_out;
-    logic [SLOTS-1:0][WIDTH-1:0]   value_result, value_out;
 
     if (k == 0) begin : g_from_input
       for (genvar i = 0; i < N_IN; i++) begin : g_pack
         assign control[i] = {mark[i], move[i]};
       end
-      assign value = data;
     end else begin : g_from_step
-      assign control = g_step[k-1].control_out;
-      assign value   = g_step[k-1].value_out;
+      assign control = g_control[k-1].control_out;
     end
 
     for (genvar i = 0; i < SLOTS; i++) begin : g_slot
@@ -49,30 +48,55 @@ module cluster_compress #(
       assign leaves = control[i][k];
 
       if (i + DISTANCE < N_IN) begin : g_mux
-        logic arrives;
+        logic arrives, select;
         assign arrives           = control[i+DISTANCE][k];
-        assign value_result[i]   = arrives ? value[i+DISTANCE] : value[i];
         assign control_result[i] = arrives ? control[i+DISTANCE] : leaves ? '0 : control[i];
+
+        always_ff @(posedge clk) select <= arrives;
       end else begin : g_top
-        assign value_result[i]   = value[i];
         assign control_result[i] = leaves ? '0 : control[i];
       end
     end
 
     if (REGISTER_AFTER[k]) begin : g_register
-      always_ff @(posedge clk) begin
-        control_out <= control_result;
-        value_out   <= value_result;
-      end
+      always_ff @(posedge clk) control_out <= control_result;
     end else begin : g_wire
       assign control_out = control_result;
-      assign value_out   = value_result;
+    end
+  end
+
+  // Data steps
+  for (genvar k = 0; k < SHIFT_BITS; k++) begin : g_step
+    localparam int DISTANCE = 1 << k;
+    localparam int SLOTS    = (k == SHIFT_BITS - 1) ? N_OUT : N_IN;
+
+    logic [N_IN-1:0][WIDTH-1:0]  value;
+    logic [SLOTS-1:0][WIDTH-1:0] value_result, value_out;
+
+    if (k == 0) begin : g_from_input
+      assign value = data;
+    end else begin : g_from_step
+      assign value = g_step[k-1].value_out;
+    end
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      if (i + DISTANCE < N_IN) begin : g_mux
+        assign value_result[i] = g_control[k].g_slot[i].g_mux.select ? value[i+DISTANCE] : value[i];
+      end else begin : g_top
+        assign value_result[i] = value[i];
+      end
+    end
+
+    if (REGISTER_AFTER[k]) begin : g_register
+      always_ff @(posedge clk) value_out <= value_result;
+    end else begin : g_wire
+      assign value_out = value_result;
     end
   end
 
   for (genvar j = 0; j < N_OUT; j++) begin : g_output
-    assign mark_out[j]  = g_step[SHIFT_BITS-1].control_out[j][CONTROL-1];
-    assign shift_out[j] = g_step[SHIFT_BITS-1].control_out[j][SHIFT_BITS-1:0];
+    assign mark_out[j]  = g_control[SHIFT_BITS-1].control_out[j][CONTROL-1];
+    assign shift_out[j] = g_control[SHIFT_BITS-1].control_out[j][SHIFT_BITS-1:0];
     assign data_out[j]  = g_step[SHIFT_BITS-1].value_out[j];
   end
 

@@ -1,129 +1,262 @@
-// Inclusive prefix sums (Sklansky) over 32 entries
+// Prefix sums over the 32 strip pairs: the gap count and the running sums of charge and moment
 //
-// A register follows each level set in REGISTER_AFTER. The last two levels
-// share one cycle and take their inputs from the register after level 2. In
-// that cycle the sum of the lower half (entry 15 after level 3) would feed all
-// 16 upper entries and its inputs half of them, which gave routes of over 3 ns.
-// We therefore compute it again for each quarter of the upper half from its
-// own copies of those registers.
+// The gap count takes its flags in cycle 0 and gives the count of flagged
+// pairs up to each pair in cycle 2. Levels 0 to 2 are summed in cycles 0 and
+// 1 within blocks of eight pairs. The offset of each block, the count of all
+// blocks below it, is summed in cycle 1 as well, so cycle 2 is a single add
+// for every entry. Each block has its own offset register, so no register
+// feeds more than eight entries.
 module cluster_prefix #(
-  parameter int         N              = 32,
-  parameter int         IN_WIDTH       = 11,
-  parameter int         WIDTH          = 16,
-  parameter logic [7:0] REGISTER_AFTER = '0
+  parameter int WIDTH = 6
 ) (
-  input  logic                       clk,
-  input  logic                       rst,
-  input  logic [N-1:0][IN_WIDTH-1:0] value,
-  output logic [N-1:0][WIDTH-1:0]    sum
+  input  logic                   clk,
+  input  logic [31:0]            value,
+  output logic [31:0][WIDTH-1:0] sum
 );
 
-  // Width after level k
-  function automatic int bound(input int k);
-    return (IN_WIDTH + k + 1 < WIDTH) ? IN_WIDTH + k + 1 : WIDTH;
-  endfunction
+  // Levels 0 and 1 in cycle 0
+  logic [31:0][WIDTH-1:0] level_0, level_1_next, level_1;
 
-  // Levels 0 to 2
-  for (genvar k = 0; k < 3; k++) begin : g_level
-    logic [N-1:0][WIDTH-1:0] operand, level_out;
-    (* keep *) logic [N-1:0][WIDTH-1:0] result;
-
-    if (k == 0) begin : g_from_input
-      for (genvar i = 0; i < N; i++) begin : g_extend
-        assign operand[i] = WIDTH'(value[i]);
-      end
-    end else begin : g_from_level
-      assign operand = g_level[k-1].level_out;
+  for (genvar i = 0; i < 32; i++) begin : g_level_0
+    if (i % 2 == 1) begin : g_join
+      assign level_0[i] = WIDTH'(value[i]) + WIDTH'(value[i-1]);
+    end else begin : g_pass
+      assign level_0[i] = WIDTH'(value[i]);
     end
 
-    for (genvar i = 0; i < N; i++) begin : g_entry
-      if ((i >> k) % 2 == 1) begin : g_add
-        localparam int LEFT = ((i >> k) << k) - 1;
-        logic [bound(k)-1:0] total;
-        assign total     = operand[i][bound(k)-1:0] + operand[LEFT][bound(k)-1:0];
-        assign result[i] = WIDTH'(total);
-      end else begin : g_pass
-        assign result[i] = operand[i];
-      end
-    end
-
-    if (REGISTER_AFTER[k]) begin : g_register
-      always_ff @(posedge clk) level_out <= result;
-    end else begin : g_wire
-      assign level_out = result;
+    if ((i >> 1) % 2 == 1) begin : g_join_1
+      assign level_1_next[i] = level_0[i] + level_0[((i >> 1) << 1) - 1];
+    end else begin : g_pass_1
+      assign level_1_next[i] = level_0[i];
     end
   end
 
-  // Levels 3 and 4
-  // The register after level 2 is required here.
-  localparam int B3 = bound(3);
-  localparam int B4 = bound(4);
+  always_ff @(posedge clk) level_1 <= level_1_next;
 
-  logic [N-1:0][WIDTH-1:0] block;
-  logic [N-1:0][WIDTH-1:0] result;
+  // Level 2 in cycle 1
+  logic [31:0][WIDTH-1:0] level_2, block;
 
-  assign block = g_level[2].level_out;
-
-  for (genvar i = 0; i < 16; i++) begin : g_lower
-    if (i < 8) begin : g_pass
-      assign result[i] = block[i];
-    end else begin : g_add
-      logic [B3-1:0] total;
-      assign total     = block[i][B3-1:0] + block[7][B3-1:0];
-      assign result[i] = WIDTH'(total);
+  for (genvar i = 0; i < 32; i++) begin : g_level_2
+    if ((i >> 2) % 2 == 1) begin : g_join
+      assign level_2[i] = level_1[i] + level_1[((i >> 2) << 2) - 1];
+    end else begin : g_pass
+      assign level_2[i] = level_1[i];
     end
   end
 
-  // Upper quarters
-  // Quarter 0 reads the level 2 registers themselves. The copies for the
-  // other quarters differ in their reset so that synthesis does not merge
-  // them again. Their values during reset are never used, because the strobe
-  // pipeline is cleared with them. Only the upper two quarters need entry 23.
-  logic [2:0][B3-1:0] source;
+  always_ff @(posedge clk) block <= level_2;
 
-  assign source = {g_level[2].result[23][B3-1:0], g_level[2].result[15][B3-1:0],
-                   g_level[2].result[7][B3-1:0]};
+  // Block offsets in cycle 1
+  // Each block total is summed from two level-1 entries, not taken from
+  // level 2, which would put four adders in this cycle.
+  logic [2:0][WIDTH-1:0] block_total;
+  logic [3:1][WIDTH-1:0] offset;
 
-  for (genvar q = 0; q < 4; q++) begin : g_quarter
-    localparam int COPIED = (q < 2) ? 2 : 3;
-
-    logic [COPIED-1:0][B3-1:0] copy;
-    logic [B4-1:0]             lower_half;
-
-    if (q == 0) begin : g_original
-      assign copy = {block[15][B3-1:0], block[7][B3-1:0]};
-    end else if (q == 1) begin : g_clear
-      always_ff @(posedge clk)
-        if (rst) copy <= '0;
-        else     copy <= source[COPIED-1:0];
-    end else if (q == 2) begin : g_hold
-      always_ff @(posedge clk)
-        if (!rst) copy <= source[COPIED-1:0];
-    end else begin : g_set
-      always_ff @(posedge clk)
-        if (rst) copy <= '1;
-        else     copy <= source[COPIED-1:0];
-    end
-
-    assign lower_half = B4'(copy[1]) + B4'(copy[0]);
-
-    for (genvar i = 16 + 4 * q; i < 20 + 4 * q; i++) begin : g_entry
-      logic [B3-1:0] quarter;
-      logic [B4-1:0] total;
-      if (q < 2) begin : g_low
-        assign quarter = block[i][B3-1:0];
-      end else begin : g_high
-        assign quarter = block[i][B3-1:0] + copy[COPIED-1];
-      end
-      assign total     = B4'(quarter) + lower_half;
-      assign result[i] = WIDTH'(total);
-    end
+  for (genvar b = 0; b < 3; b++) begin : g_block_total
+    assign block_total[b] = level_1[8*b+3] + level_1[8*b+7];
   end
 
-  if (REGISTER_AFTER[4]) begin : g_register
-    always_ff @(posedge clk) sum <= result;
-  end else begin : g_wire
-    assign sum = result;
+  always_ff @(posedge clk) begin
+    offset[1] <= block_total[0];
+    offset[2] <= block_total[0] + block_total[1];
+    offset[3] <= block_total[0] + block_total[1] + block_total[2];
+  end
+
+  // Cycle 2
+  for (genvar i = 0; i < 32; i++) begin : g_sum
+    if (i < 8) begin : g_first
+      assign sum[i] = block[i];
+    end else begin : g_offset
+      assign sum[i] = block[i] + offset[i / 8];
+    end
   end
 
 endmodule
+
+// Running sums of charge and of moment about strip 0 over the 32 strip pairs.
+//
+// This is a Sklansky prefix tree with one level per cycle. Each entry holds
+// the charge of a run of pairs and its moment about the first strip of that
+// run, so joining a run to the full run on its left adds the right run's
+// charge shifted by the left run's length, which is a power of two. No level
+// needs a multiplier and the pair moments need no cycle of their own. The top
+// level is split, because the charge must be ready a cycle before the moment:
+// the charge of the lower half is summed ahead in cycle 2 and added to the
+// upper entries in cycle 3, and the moment joins the halves in cycle 4. The
+// output register holds the charge in cycle 4 and the moment in cycle 5.
+/* verilator lint_off DECLFILENAME */
+module cluster_running_sum (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              moment_phase,
+  input  logic [63:0][9:0]  hit_charge,
+  output logic [31:0][20:0] running_sum
+);
+
+  // Widths after level k (runs of 2^(k+2) strips of at most 1023)
+  function automatic int charge_bits(input int k);
+    return 12 + k;
+  endfunction
+
+  function automatic int moment_bits(input int k);
+    return 13 + 2 * k;
+  endfunction
+
+  // Level 0 in cycle 0
+  // An even pair starts a run of one pair, an odd pair joins its even neighbour.
+  logic [31:0][10:0] pair;
+  logic [31:0][15:0] charge_0;
+  logic [31:0][20:0] moment_0;
+
+  for (genvar p = 0; p < 32; p++) begin : g_level_0
+    assign pair[p] = 11'(hit_charge[2*p]) + 11'(hit_charge[2*p+1]);
+
+    if (p % 2 == 0) begin : g_even
+      always_ff @(posedge clk) begin
+        charge_0[p] <= 16'(pair[p]);
+        moment_0[p] <= 21'(hit_charge[2*p+1]);
+      end
+    end else begin : g_odd
+      (* keep *) logic [10:0] odd_strips;
+      assign odd_strips = 11'(hit_charge[2*p-1]) + 11'(hit_charge[2*p+1]);
+
+      always_ff @(posedge clk) begin
+        charge_0[p] <= 16'(12'(pair[p-1]) + 12'(pair[p]));
+        moment_0[p] <= 21'(13'(odd_strips) + {1'b0, pair[p], 1'b0});
+      end
+    end
+  end
+
+  // Levels 1 to 3 in cycles 1 to 3
+  // The shifted right-hand moment is summed first from the entry's own
+  // registers, so only the second adder waits for the left entry, which
+  // feeds up to eight others.
+  for (genvar k = 1; k < 4; k++) begin : g_level
+    localparam int CB = charge_bits(k);
+    localparam int MB = moment_bits(k);
+
+    // Level 3 has no charge register of its own
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0][15:0] charge_in, charge_out, charge_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [31:0][20:0] moment_in, moment_out, moment_next;
+
+    if (k == 1) begin : g_first
+      assign charge_in = charge_0;
+      assign moment_in = moment_0;
+    end else begin : g_later
+      assign charge_in = g_level[k-1].charge_out;
+      assign moment_in = g_level[k-1].moment_out;
+    end
+
+    for (genvar i = 0; i < 32; i++) begin : g_entry
+      if ((i >> k) % 2 == 1) begin : g_join
+        localparam int LEFT = ((i >> k) << k) - 1;
+        logic [MB-1:0] own;
+
+        assign own            = MB'(moment_in[i]) + (MB'(charge_in[i]) << (k + 1));
+        assign charge_next[i] = 16'(CB'(charge_in[i]) + CB'(charge_in[LEFT]));
+        assign moment_next[i] = 21'(own + MB'(moment_in[LEFT]));
+      end else begin : g_pass
+        assign charge_next[i] = charge_in[i];
+        assign moment_next[i] = moment_in[i];
+      end
+    end
+
+    always_ff @(posedge clk) moment_out <= moment_next;
+
+    if (k < 3) begin : g_charge_register
+      always_ff @(posedge clk) charge_out <= charge_next;
+    end else begin : g_charge_unused
+      assign charge_out = '0;
+    end
+  end
+
+  // Lower-half charge in cycle 2
+  // Entries 3, 7, 11 and 15 are far apart, so they are registered again in
+  // cycle 1 where the sum can place them. These copies hold during reset,
+  // which keeps synthesis from merging them with the level registers. Each
+  // quarter of the upper half then gets its own copy of the total, kept apart
+  // by its reset in the same way. No value taken during reset is used,
+  // because the strobe pipeline is cleared with them.
+  logic [3:0][12:0] block_charge;
+  logic [14:0]      lower_total;
+  logic [3:0][14:0] lower_copy;
+
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int b = 0; b < 4; b++) block_charge[b] <= 13'(g_level[1].charge_next[4 * b + 3]);
+
+  assign lower_total = 15'(block_charge[0]) + 15'(block_charge[1])
+                     + 15'(block_charge[2]) + 15'(block_charge[3]);
+
+  always_ff @(posedge clk) begin
+    lower_copy[0] <= lower_total;
+    if (rst) lower_copy[1] <= '0;
+    else     lower_copy[1] <= lower_total;
+    if (!rst) lower_copy[2] <= lower_total;
+    if (rst) lower_copy[3] <= '1;
+    else     lower_copy[3] <= lower_total;
+  end
+
+  // Running charge in cycle 3
+  // An upper entry adds the lower half's charge to its own first, so that
+  // only the last adder waits for entry 23.
+  logic [31:0][15:0] charge_next;
+
+  for (genvar i = 0; i < 32; i++) begin : g_charge
+    if (i < 16) begin : g_lower
+      assign charge_next[i] = g_level[3].charge_next[i];
+    end else begin : g_upper
+      (* keep *) logic [15:0] own;
+      assign own = 16'(g_level[2].charge_out[i]) + 16'(lower_copy[(i - 16) / 4]);
+
+      if (i < 24) begin : g_direct
+        assign charge_next[i] = own;
+      end else begin : g_join
+        assign charge_next[i] = own + 16'(g_level[2].charge_out[23]);
+      end
+    end
+  end
+
+  // Running moment in cycle 4
+  // An upper entry joins the lower half with its own charge within the upper
+  // half, kept from level 3, and the lower half's moment about strip 0. That
+  // moment is level 3's entry 15, registered again for each quarter and kept
+  // apart by its reset like the charge copies.
+  logic [31:16][14:0] upper_charge;
+  logic [3:0][18:0]   lower_moment;
+
+  always_ff @(posedge clk)
+    for (int i = 16; i < 32; i++) upper_charge[i] <= 15'(g_level[3].charge_next[i]);
+
+  always_ff @(posedge clk) begin
+    lower_moment[0] <= 19'(g_level[3].moment_next[15]);
+    if (rst) lower_moment[1] <= '0;
+    else     lower_moment[1] <= 19'(g_level[3].moment_next[15]);
+    if (!rst) lower_moment[2] <= 19'(g_level[3].moment_next[15]);
+    if (rst) lower_moment[3] <= '1;
+    else     lower_moment[3] <= 19'(g_level[3].moment_next[15]);
+  end
+
+  // Output register
+  // It takes the running charge at the end of cycle 3 and the running moment
+  // at the end of cycle 4, so the compaction network reads both from one
+  // register.
+  for (genvar i = 0; i < 32; i++) begin : g_output
+    logic [20:0] moment_next;
+
+    if (i < 16) begin : g_lower
+      assign moment_next = g_level[3].moment_out[i];
+    end else begin : g_upper
+      (* keep *) logic [20:0] own;
+      assign own         = 21'(g_level[3].moment_out[i]) + (21'(upper_charge[i]) << 5);
+      assign moment_next = own + 21'(lower_moment[(i - 16) / 4]);
+    end
+
+    always_ff @(posedge clk)
+      running_sum[i] <= moment_phase ? moment_next : 21'(charge_next[i]);
+  end
+
+endmodule
+/* verilator lint_on DECLFILENAME */

@@ -3,9 +3,9 @@
 // Each crossing runs through nine steps of the pipeline clock. Steps 0 to 4
 // subtract the pedestal, take the common mode over the good strips and apply
 // the gain, steps 5 and 6 shape and prepare the peak test, and step 8 makes the
-// hit decision of crossing n against the gain output of crossing n+1. Strip 0's
-// multiplier also computes the common mode, in the cycle of each crossing that
-// its gain product leaves free.
+// hit decision of crossing n against the gain output of crossing n+1. The
+// multipliers of strips 0 and 8 also compute the common mode, in the cycle of
+// each crossing that their gain products leave free.
 module condition_board (
   input  logic             clk,
   input  logic             rst,
@@ -18,6 +18,7 @@ module condition_board (
   input  logic [15:0]      strip_disable,
   input  logic             cm_enable,
   output logic [15:0][9:0] hit_charge,
+  output logic [15:0]      hit,
   output logic [15:0][9:0] shaped
 );
 
@@ -110,15 +111,24 @@ module condition_board (
   assign board_ratio = cm_enable_held ? ratio(good_count) : 17'd0;
 
   // Steps 2 to 4: common mode and gain
-  // Every product is registered in its DSP, which keeps routing out of the
-  // multiply cycle. That register is enabled in every cycle and follows the
-  // operand registers one cycle late. Strip 0's DSP also multiplies the board
-  // sum by the ratio in step 2, so its product holds the common mode in bits
-  // 22:16 in steps 3 and 4 and the gain product in steps 5 to 7. The two half
-  // sums are added in front of that DSP in step 2, where the multiplier leaves
-  // time, and in its gain step the upper operand is zero.
+  // The products are registered in the fabric, next to the logic that reads
+  // them. The DSPs of strips 0 and 8 also multiply the two half sums by the
+  // ratio in step 2, where their gain products leave them free. Their
+  // operands are selected into fabric registers and the DSP is combinational,
+  // because the selection in front of the DSP's own input registers made the
+  // longest path. The common mode is bits 22:16 of the sum of the two
+  // products, which equals floor(S x R / 65536) because the sum is exact
+  // below bit 23.
+  logic [1:0][22:0]       half_product;
   logic [6:0]             common;
   logic [STRIPS-1:0][9:0] amplitude;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [22:0] common_product;
+  assign common_product = half_product[0] + half_product[1];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign common = common_product[22:16];
 
   for (genvar i = 0; i < STRIPS; i++) begin : g_gain
     logic [7:0]  subtracted;
@@ -126,52 +136,39 @@ module condition_board (
 
     assign subtracted = 8'($signed(difference[i]) - $signed(common));
 
-    if (i == 0) begin : g_shared
-      logic [9:0]  operand_low;
-      logic [9:0]  operand_high;
-      logic [17:0] operand_b;
-      logic [10:0] operand_sum;
+    if (i % 8 == 0) begin : g_shared
+      logic [17:0] operand_a, operand_b;
 
       always_ff @(posedge clk)
         if (step[1]) begin
-          operand_low  <= sum_half[0];
-          operand_high <= sum_half[1];
-          operand_b    <= {1'b0, board_ratio};
+          operand_a <= 18'($signed(sum_half[i / 8]));
+          operand_b <= {1'b0, board_ratio};
         end else if (step[3]) begin
-          operand_low  <= 10'($signed(subtracted));
-          operand_high <= '0;
-          operand_b    <= {10'd0, gain_held[i]};
+          operand_a <= 18'($signed(subtracted));
+          operand_b <= {10'd0, gain_held[i]};
         end
 
-      assign operand_sum = 11'($signed(operand_low)) + 11'($signed(operand_high));
-
-      condition_multiplier multiplier (
+      condition_multiplier #(.INPUT_REGISTERS(1'b0)) multiplier (
         .clk,
-        .a       (18'($signed(operand_sum))),
+        .enable  (1'b0),
+        .a       (operand_a),
         .b       (operand_b),
         .product
       );
 
-      assign common = product[22:16];
+      always_ff @(posedge clk)
+        if (step[2]) half_product[i / 8] <= product[22:0];
 
       /* verilator lint_off UNUSEDSIGNAL */
-      logic [18:0] product_unused;
-      assign product_unused = {product[35:23], product[5:0]};
+      logic [12:0] product_unused;
+      assign product_unused = product[35:23];
       /* verilator lint_on UNUSEDSIGNAL */
     end else begin : g_plain
-      logic [7:0] operand_a;
-      logic [7:0] operand_b;
-
-      always_ff @(posedge clk)
-        if (step[3]) begin
-          operand_a <= subtracted;
-          operand_b <= gain_held[i];
-        end
-
       condition_multiplier multiplier (
         .clk,
-        .a       (18'($signed(operand_a))),
-        .b       ({10'd0, operand_b}),
+        .enable  (step[3]),
+        .a       (18'($signed(subtracted))),
+        .b       ({10'd0, gain_held[i]}),
         .product
       );
 
@@ -181,7 +178,8 @@ module condition_board (
       /* verilator lint_on UNUSEDSIGNAL */
     end
 
-    assign amplitude[i] = product[15:6];
+    always_ff @(posedge clk)
+      if (step[4]) amplitude[i] <= product[15:6];
   end
 
   // Steps 5 to 8: shaping and peak finding
@@ -193,6 +191,7 @@ module condition_board (
     logic [9:0]  filtered_1;
     logic [12:0] next_limit;
     logic        candidate;
+    logic        peak;
 
     assign filter_half = 12'($signed(13'($signed(amplitude[i]) + $signed(history))) >>> 1);
 
@@ -230,12 +229,18 @@ module condition_board (
         candidate  <= filtered >= threshold_late && filtered > filtered_1 && !disable_late[i];
       end
 
+    // A peak always has y[n] > y[n-1] >= 0, so its charge is never zero and
+    // the hit flag is exactly a non-zero hit charge
+    assign peak = candidate && $signed(13'($signed(amplitude[i]))) <= $signed(next_limit);
+
     always_ff @(posedge clk)
       if (rst) begin
         hit_charge[i] <= '0;
+        hit[i]        <= 1'b0;
         shaped[i]     <= '0;
       end else if (step[8]) begin
-        hit_charge[i] <= (candidate && $signed(13'($signed(amplitude[i]))) <= $signed(next_limit)) ? filtered : 10'd0;
+        hit_charge[i] <= peak ? filtered : 10'd0;
+        hit[i]        <= peak;
         shaped[i]     <= filtered;
       end
   end

@@ -1,18 +1,23 @@
-// Signed 18 x 18 multiplier with the product held in the DSP's own output register
-module condition_multiplier (
+// Signed 18 x 18 multiplier, with its operands in the DSP's own input registers or combinational
+module condition_multiplier #(
+  parameter bit INPUT_REGISTERS = 1'b1
+) (
   input  logic        clk,
+  input  logic        enable,
   input  logic [17:0] a,
   input  logic [17:0] b,
   output logic [35:0] product
 );
 
   MULT18X18D #(
-    .REG_INPUTA_CLK   ("NONE"),
-    .REG_INPUTB_CLK   ("NONE"),
+    .REG_INPUTA_CLK   (INPUT_REGISTERS ? "CLK0" : "NONE"),
+    .REG_INPUTA_CE    ("CE0"),
+    .REG_INPUTA_RST   ("RST0"),
+    .REG_INPUTB_CLK   (INPUT_REGISTERS ? "CLK0" : "NONE"),
+    .REG_INPUTB_CE    ("CE0"),
+    .REG_INPUTB_RST   ("RST0"),
     .REG_PIPELINE_CLK ("NONE"),
-    .REG_OUTPUT_CLK   ("CLK0"),
-    .REG_OUTPUT_CE    ("CE0"),
-    .REG_OUTPUT_RST   ("RST0"),
+    .REG_OUTPUT_CLK   ("NONE"),
     .GSR              ("DISABLED"),
     .RESETMODE        ("SYNC")
   ) multiplier (
@@ -24,7 +29,7 @@ module condition_multiplier (
     .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0), .C10(1'b0),
     .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0),
     .C1(1'b0), .C0(1'b0), .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clk), .CE0(1'b1), .RST0(1'b0), .P35(product[35]), .P34(product[34]),
+    .CLK0(clk), .CE0(enable), .RST0(1'b0), .P35(product[35]), .P34(product[34]),
     .P33(product[33]), .P32(product[32]), .P31(product[31]), .P30(product[30]),
     .P29(product[29]), .P28(product[28]), .P27(product[27]), .P26(product[26]),
     .P25(product[25]), .P24(product[24]), .P23(product[23]), .P22(product[22]),

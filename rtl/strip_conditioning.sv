@@ -17,6 +17,7 @@ module strip_conditioning (
   input  logic             cm_enable,
   output logic             out_strobe,
   output logic [63:0][9:0] hit_charge,
+  output logic [63:0]      hit,
   output logic [63:0][9:0] shaped
 );
 
@@ -43,6 +44,7 @@ module strip_conditioning (
       .strip_disable (strip_disable[16*b +: 16]),
       .cm_enable,
       .hit_charge    (hit_charge[16*b +: 16]),
+      .hit           (hit[16*b +: 16]),
       .shaped        (shaped[16*b +: 16])
     );
   end

@@ -4,6 +4,7 @@ module cluster_finder_ooc (
   input  logic              rst,
   input  logic              in_strobe,
   input  logic [63:0][9:0]  hit_charge,
+  input  logic [63:0]       hit,
   output logic              out_strobe,
   output logic [15:0]       cluster_valid,
   output logic [15:0][5:0]  cluster_first,
@@ -16,6 +17,7 @@ module cluster_finder_ooc (
 
   logic              rst_q, in_strobe_q, out_strobe_d, overflow_d;
   logic [63:0][9:0]  hit_charge_q;
+  logic [63:0]       hit_q;
   logic [15:0]       valid_d;
   logic [15:0][5:0]  first_d;
   logic [15:0][6:0]  width_d;
@@ -27,6 +29,7 @@ module cluster_finder_ooc (
     rst_q          <= rst;
     in_strobe_q    <= in_strobe;
     hit_charge_q   <= hit_charge;
+    hit_q          <= hit;
     out_strobe     <= out_strobe_d;
     cluster_valid  <= valid_d;
     cluster_first  <= first_d;
@@ -42,6 +45,7 @@ module cluster_finder_ooc (
     .rst            (rst_q),
     .in_strobe      (in_strobe_q),
     .hit_charge     (hit_charge_q),
+    .hit            (hit_q),
     .out_strobe     (out_strobe_d),
     .cluster_valid  (valid_d),
     .cluster_first  (first_d),

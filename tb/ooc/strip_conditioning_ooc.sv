@@ -12,6 +12,7 @@ module strip_conditioning_ooc (
   input  logic             cm_enable,
   output logic             out_strobe,
   output logic [63:0][9:0] hit_charge,
+  output logic [63:0]      hit,
   output logic [63:0][9:0] shaped
 );
 
@@ -21,6 +22,7 @@ module strip_conditioning_ooc (
   logic [63:0][7:0] gain_q;
   logic [3:0][9:0]  threshold_q;
   logic [63:0][9:0] hit_charge_d, shaped_d;
+  logic [63:0]      hit_d;
 
   always_ff @(posedge clk) begin
     rst_q           <= rst;
@@ -34,6 +36,7 @@ module strip_conditioning_ooc (
     cm_enable_q     <= cm_enable;
     out_strobe      <= out_strobe_d;
     hit_charge      <= hit_charge_d;
+    hit             <= hit_d;
     shaped          <= shaped_d;
   end
 
@@ -50,6 +53,7 @@ module strip_conditioning_ooc (
     .cm_enable     (cm_enable_q),
     .out_strobe    (out_strobe_d),
     .hit_charge    (hit_charge_d),
+    .hit           (hit_d),
     .shaped        (shaped_d)
   );
 

@@ -10,6 +10,7 @@ module cluster_finder_tb;
   logic              rst = 1'b1;
   logic              in_strobe = 1'b0;
   logic [63:0][9:0]  hit_charge = '0;
+  logic [63:0]       hit;
   logic              out_strobe;
   logic [15:0]       cluster_valid;
   logic [15:0][5:0]  cluster_first;
@@ -18,6 +19,11 @@ module cluster_finder_tb;
   logic [15:0][20:0] cluster_moment;
   logic [5:0]        cluster_total;
   logic              overflow;
+
+  // The conditioning flags exactly the strips with a non-zero charge
+  for (genvar s = 0; s < 64; s++) begin : g_hit
+    assign hit[s] = hit_charge[s] != '0;
+  end
 
   cluster_finder dut (.*);
 

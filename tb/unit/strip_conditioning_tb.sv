@@ -20,13 +20,14 @@ module strip_conditioning_tb;
   logic             cm_enable = 1'b0;
   logic             out_strobe;
   logic [63:0][9:0] hit_charge;
+  logic [63:0]      hit;
   logic [63:0][9:0] shaped;
 
   always #4.158 clk = ~clk;
 
   strip_conditioning dut (
     .clk, .rst, .in_strobe, .raw, .strip_error, .pedestal, .gain, .threshold,
-    .strip_disable, .cm_enable, .out_strobe, .hit_charge, .shaped
+    .strip_disable, .cm_enable, .out_strobe, .hit_charge, .hit, .shaped
   );
 
   // expected outputs, one entry per crossing
@@ -53,6 +54,17 @@ module strip_conditioning_tb;
   logic [63:0][9:0] last_hit, last_shaped;
   logic stimulus_done = 1'b0;
 
+  // Every hit flag must equal a non-zero hit charge. +flip_flag inverts the
+  // flag of strip 0 here, which must be reported.
+  bit flip_flag = $test$plusargs("flip_flag");
+
+  function automatic bit flags_agree();
+    for (int s = 0; s < 64; s++)
+      if ((hit[s] ^ (flip_flag && s == 0)) !== (hit_charge[s] != '0))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic show_mismatch(input int index);
     for (int s = 0; s < 64 && shown < SHOW_LIMIT; s++)
       if (shaped[s] !== expected_shaped[index][10*s +: 10] ||
@@ -62,6 +74,10 @@ module strip_conditioning_tb;
                  expected_shaped[index][10*s +: 10], expected_hit[index][10*s +: 10]);
         shown++;
       end
+    if (!flags_agree() && shown < SHOW_LIMIT) begin
+      $display("crossing %0d: hit flags disagree with the hit charges", index);
+      shown++;
+    end
   endtask
 
   // Monitor
@@ -91,7 +107,8 @@ module strip_conditioning_tb;
           end
           if (!checked[out_index]) begin
             unchecked++;
-          end else if (shaped === expected_shaped[out_index] && hit_charge === expected_hit[out_index]) begin
+          end else if (shaped === expected_shaped[out_index] && hit_charge === expected_hit[out_index]
+                       && flags_agree()) begin
             passed++;
           end else begin
             mismatches++;
