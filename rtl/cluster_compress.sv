@@ -4,28 +4,28 @@
 // it, in binary steps with the smallest step first. Marked entries then never
 // meet in one slot, so each slot is a plain two-way multiplexer per step. The
 // caller gives the shift already gated by the mark (the move bits), so the
-// select of a step is one bit of the arriving entry. A slot that an entry
-// leaves is cleared in its mark and move bits, and the move bits arrive
-// unchanged at the output as the shift. The marks and moves come a cycle
-// ahead of the data, and every select is registered before the data uses it,
-// so each data step is one LUT level with a select straight from a flip-flop.
+// select of a step is one bit of the arriving entry, and the marks themselves
+// need not travel. A slot that an entry leaves is cleared in its move bits.
+// With KEEP_SHIFT the move bits arrive unchanged at the output as the shift,
+// otherwise each bit is dropped after its step. The moves come a cycle ahead
+// of the data, and every select is registered before the data uses it, so
+// each data step is one LUT level with a select straight from a flip-flop.
 module cluster_compress #(
   parameter int         N_IN           = 32,
   parameter int         N_OUT          = 16,
   parameter int         WIDTH          = 16,
   parameter logic [7:0] REGISTER_AFTER = '0,
+  parameter bit         KEEP_SHIFT     = 1'b1,
   parameter int         SHIFT_BITS     = $clog2(N_IN)
 ) (
   input  logic                             clk,
-  input  logic [N_IN-1:0]                  mark,
   input  logic [N_IN-1:0][SHIFT_BITS-1:0]  move,
   input  logic [N_IN-1:0][WIDTH-1:0]       data,
-  output logic [N_OUT-1:0]                 mark_out,
   output logic [N_OUT-1:0][SHIFT_BITS-1:0] shift_out,
   output logic [N_OUT-1:0][WIDTH-1:0]      data_out
 );
 
-  localparam int CONTROL = 1 + SHIFT_BITS;
+  localparam int CONTROL = SHIFT_BITS;
 
   // Control steps, a cycle ahead of the data
   for (genvar k = 0; k < SHIFT_BITS; k++) begin : g_control
@@ -36,9 +36,7 @@ module cluster_compress #(
     logic [SLOTS-1:0][CONTROL-1:0] control_result, control_out;
 
     if (k == 0) begin : g_from_input
-      for (genvar i = 0; i < N_IN; i++) begin : g_pack
-        assign control[i] = {mark[i], move[i]};
-      end
+      assign control = move;
     end else begin : g_from_step
       assign control = g_control[k-1].control_out;
     end
@@ -47,14 +45,22 @@ module cluster_compress #(
       logic leaves;
       assign leaves = control[i][k];
 
+      logic [CONTROL-1:0] moved;
+
       if (i + DISTANCE < N_IN) begin : g_mux
         logic arrives, select;
-        assign arrives           = control[i+DISTANCE][k];
-        assign control_result[i] = arrives ? control[i+DISTANCE] : leaves ? '0 : control[i];
+        assign arrives = control[i+DISTANCE][k];
+        assign moved   = arrives ? control[i+DISTANCE] : leaves ? '0 : control[i];
 
         always_ff @(posedge clk) select <= arrives;
       end else begin : g_top
-        assign control_result[i] = leaves ? '0 : control[i];
+        assign moved = leaves ? '0 : control[i];
+      end
+
+      if (KEEP_SHIFT) begin : g_keep
+        assign control_result[i] = moved;
+      end else begin : g_drop
+        assign control_result[i] = moved & ~CONTROL'((2 << k) - 1);
       end
     end
 
@@ -95,8 +101,7 @@ module cluster_compress #(
   end
 
   for (genvar j = 0; j < N_OUT; j++) begin : g_output
-    assign mark_out[j]  = g_control[SHIFT_BITS-1].control_out[j][CONTROL-1];
-    assign shift_out[j] = g_control[SHIFT_BITS-1].control_out[j][SHIFT_BITS-1:0];
+    assign shift_out[j] = g_control[SHIFT_BITS-1].control_out[j];
     assign data_out[j]  = g_step[SHIFT_BITS-1].value_out[j];
   end
 

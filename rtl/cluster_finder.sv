@@ -86,7 +86,7 @@ module cluster_finder (
   );
 
   logic [31:0]      end_odd_2, start_pair_2, start_odd_2, end_pair_2;
-  logic [31:0]      end_mark_3, end_odd_3, start_mark_3, start_odd_3;
+  logic [31:0]      end_odd_3, start_odd_3;
   logic [31:0]      end_odd_4, start_odd_4;
   logic [31:0][4:0] end_move_3, start_move_3;
   logic [5:0]       gap_total_3, total_4, total_5;
@@ -109,8 +109,6 @@ module cluster_finder (
     always_ff @(posedge clk) begin
       end_move_3[p]    <= end_pair_2[p] ? gap_count[p][4:0] : 5'd0;
       start_move_3[p]  <= (p > 0 && start_pair_2[p]) ? gap_count[p-1][4:0] : 5'd0;
-      end_mark_3[p]    <= end_pair_2[p];
-      start_mark_3[p]  <= start_pair_2[p];
     end
   end
 
@@ -120,26 +118,27 @@ module cluster_finder (
   // slot takes the difference to the slot below on the way out, which gives
   // the charge in cycle 6 and the moment about strip 0 in cycle 7.
   logic [31:0][21:0] end_data;
-  logic [15:0]       end_mark;
-  logic [15:0][4:0]  end_shift;
   logic [15:0][21:0] end_sum;
 
   for (genvar p = 0; p < 32; p++) begin : g_end_data
     assign end_data[p] = {end_odd_4[p] && !strobe_delay[4], running_sum[p]};
   end
 
-  cluster_compress #(.N_IN(32), .N_OUT(16), .WIDTH(22), .REGISTER_AFTER(8'b0000_0100)) end_network (
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0][4:0] end_shift;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  cluster_compress #(.N_IN(32), .N_OUT(16), .WIDTH(22), .REGISTER_AFTER(8'b0000_0100),
+                     .KEEP_SHIFT(1'b0)) end_network (
     .clk,
-    .mark      (end_mark_3),
     .move      (end_move_3),
     .data      (end_data),
-    .mark_out  (end_mark),
     .shift_out (end_shift),
     .data_out  (end_sum)
   );
 
-  logic [15:0]       end_mark_6, end_odd_6;
-  logic [15:0][4:0]  end_shift_6;
+  logic [15:0]       end_odd_6;
+  logic [15:0][4:0]  end_pair_6;
   logic [15:0][20:0] difference_6;
 
   for (genvar j = 0; j < 16; j++) begin : g_difference
@@ -148,25 +147,21 @@ module cluster_finder (
     assign difference = end_sum[j][20:0] - below;
 
     always_ff @(posedge clk) begin
-      end_mark_6[j]   <= end_mark[j];
       end_odd_6[j]    <= end_sum[j][21];
-      end_shift_6[j]  <= end_shift[j];
+      end_pair_6[j]   <= end_sum[j][20:16];
       difference_6[j] <= difference;
     end
   end
 
   // Compaction of the start pairs
-  logic [15:0]      start_mark, start_odd;
+  logic [15:0]      start_odd;
   logic [15:0][4:0] start_shift;
-  logic [15:0]      start_mark_6;
   logic [15:0][5:0] first_6;
 
   cluster_compress #(.N_IN(32), .N_OUT(16), .WIDTH(1), .REGISTER_AFTER(8'b0000_0100)) start_network (
     .clk,
-    .mark      (start_mark_3),
     .move      (start_move_3),
     .data      (start_odd_4),
-    .mark_out  (start_mark),
     .shift_out (start_shift),
     .data_out  (start_odd)
   );
@@ -175,10 +170,7 @@ module cluster_finder (
     logic [5:0] first;
     assign first = {5'(j) + start_shift[j], start_odd[j]};
 
-    always_ff @(posedge clk) begin
-      start_mark_6[j] <= start_mark[j];
-      first_6[j]      <= first;
-    end
+    always_ff @(posedge clk) first_6[j] <= first;
   end
 
   logic [5:0] total_6, total_7;
@@ -197,10 +189,11 @@ module cluster_finder (
 
   for (genvar j = 0; j < 16; j++) begin : g_slot
     logic [5:0] last;
-    assign last = {5'(j) + end_shift_6[j], end_odd_6[j]};
+    assign last = {end_pair_6[j], end_odd_6[j]};
 
+    // Clusters fill the lowest slots, so the count alone marks them
     always_ff @(posedge clk) begin
-      valid_7[j]   <= start_mark_6[j] && end_mark_6[j];
+      valid_7[j]   <= 6'(j) < total_6;
       first_7[j]   <= first_6[j];
       width_7[j]   <= 7'(last - first_6[j]) + 7'd1;
       charge_7[j]  <= difference_6[j][15:0];

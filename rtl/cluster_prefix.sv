@@ -127,6 +127,31 @@ module cluster_running_sum (
     end
   end
 
+  // Copies of level 2's entries 7 and 23
+  // Each feeds eight entries of level 3, so each gets two copies, one for
+  // every four entries. The copies hold or clear during reset so that
+  // synthesis keeps them apart from the level registers and from each other,
+  // and no value taken during reset is used.
+  logic [3:0][15:0] left_copy_charge;
+  logic [3:0][20:0] left_copy_moment;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < 4; c++)
+      if (c % 2 == 0) begin
+        if (!rst) begin
+          left_copy_charge[c] <= g_level[2].charge_next[16 * (c / 2) + 7];
+          left_copy_moment[c] <= g_level[2].moment_next[16 * (c / 2) + 7];
+        end
+      end else begin
+        if (rst) begin
+          left_copy_charge[c] <= '0;
+          left_copy_moment[c] <= '0;
+        end else begin
+          left_copy_charge[c] <= g_level[2].charge_next[16 * (c / 2) + 7];
+          left_copy_moment[c] <= g_level[2].moment_next[16 * (c / 2) + 7];
+        end
+      end
+
   // Levels 1 to 3 in cycles 1 to 3
   // The shifted right-hand moment is summed first from the entry's own
   // registers, so only the second adder waits for the left entry, which
@@ -153,10 +178,21 @@ module cluster_running_sum (
       if ((i >> k) % 2 == 1) begin : g_join
         localparam int LEFT = ((i >> k) << k) - 1;
         logic [MB-1:0] own;
+        logic [CB-1:0] left_charge;
+        logic [MB-1:0] left_moment;
+
+        // Level 3 reads its left entry from a copy for each group of four
+        if (k == 3) begin : g_copy
+          assign left_charge = CB'(left_copy_charge[2 * (i / 16) + (i % 8) / 4]);
+          assign left_moment = MB'(left_copy_moment[2 * (i / 16) + (i % 8) / 4]);
+        end else begin : g_direct
+          assign left_charge = CB'(charge_in[LEFT]);
+          assign left_moment = MB'(moment_in[LEFT]);
+        end
 
         assign own            = MB'(moment_in[i]) + (MB'(charge_in[i]) << (k + 1));
-        assign charge_next[i] = 16'(CB'(charge_in[i]) + CB'(charge_in[LEFT]));
-        assign moment_next[i] = 21'(own + MB'(moment_in[LEFT]));
+        assign charge_next[i] = 16'(CB'(charge_in[i]) + left_charge);
+        assign moment_next[i] = 21'(own + left_moment);
       end else begin : g_pass
         assign charge_next[i] = charge_in[i];
         assign moment_next[i] = moment_in[i];
@@ -173,22 +209,23 @@ module cluster_running_sum (
   end
 
   // Lower-half charge in cycle 2
-  // Entries 3, 7, 11 and 15 are far apart, so they are registered again in
-  // cycle 1 where the sum can place them. These copies hold during reset,
-  // which keeps synthesis from merging them with the level registers. Each
-  // quarter of the upper half then gets its own copy of the total, kept apart
-  // by its reset in the same way. No value taken during reset is used,
-  // because the strobe pipeline is cleared with them.
-  logic [3:0][12:0] block_charge;
+  // Entries 3, 7, 11 and 15 of level 1 are far apart, so they are added in
+  // pairs at the end of cycle 1 and only the two pair sums are added in
+  // cycle 2. The pair sums hold during reset, which keeps synthesis from
+  // merging them with level 2. Each quarter of the upper half then gets its
+  // own copy of the total, kept apart by its reset in the same way. No value
+  // taken during reset is used, because the strobe pipeline is cleared with
+  // them.
+  logic [1:0][13:0] quarter_charge;
   logic [14:0]      lower_total;
   logic [3:0][14:0] lower_copy;
 
   always_ff @(posedge clk)
     if (!rst)
-      for (int b = 0; b < 4; b++) block_charge[b] <= 13'(g_level[1].charge_next[4 * b + 3]);
+      for (int h = 0; h < 2; h++)
+        quarter_charge[h] <= 14'(g_level[1].charge_next[8 * h + 3]) + 14'(g_level[1].charge_next[8 * h + 7]);
 
-  assign lower_total = 15'(block_charge[0]) + 15'(block_charge[1])
-                     + 15'(block_charge[2]) + 15'(block_charge[3]);
+  assign lower_total = 15'(quarter_charge[0]) + 15'(quarter_charge[1]);
 
   always_ff @(posedge clk) begin
     lower_copy[0] <= lower_total;
@@ -198,6 +235,15 @@ module cluster_running_sum (
     if (rst) lower_copy[3] <= '1;
     else     lower_copy[3] <= lower_total;
   end
+
+  // Entry 23 once more for the running charge, set during reset to keep it
+  // apart from the other copies. With a shared copy, synthesis added the
+  // lower half's charge after the level-3 sum instead of before it.
+  logic [14:0] sum_copy_charge;
+
+  always_ff @(posedge clk)
+    if (rst) sum_copy_charge <= '1;
+    else     sum_copy_charge <= 15'(g_level[2].charge_next[23]);
 
   // Running charge in cycle 3
   // An upper entry adds the lower half's charge to its own first, so that
@@ -214,7 +260,7 @@ module cluster_running_sum (
       if (i < 24) begin : g_direct
         assign charge_next[i] = own;
       end else begin : g_join
-        assign charge_next[i] = own + 16'(g_level[2].charge_out[23]);
+        assign charge_next[i] = own + 16'(sum_copy_charge);
       end
     end
   end
@@ -242,7 +288,8 @@ module cluster_running_sum (
   // Output register
   // It takes the running charge at the end of cycle 3 and the running moment
   // at the end of cycle 4, so the compaction network reads both from one
-  // register.
+  // register. The charge goes with the pair number in bits 20:16, which the
+  // network carries to the slot.
   for (genvar i = 0; i < 32; i++) begin : g_output
     logic [20:0] moment_next;
 
@@ -255,7 +302,7 @@ module cluster_running_sum (
     end
 
     always_ff @(posedge clk)
-      running_sum[i] <= moment_phase ? moment_next : 21'(charge_next[i]);
+      running_sum[i] <= moment_phase ? moment_next : {5'(i), charge_next[i]};
   end
 
 endmodule

@@ -4,7 +4,7 @@
 // subtract the pedestal, take the common mode over the good strips and apply
 // the gain, steps 5 and 6 shape and prepare the peak test, and step 8 makes the
 // hit decision of crossing n against the gain output of crossing n+1. The
-// multipliers of strips 0 and 8 also compute the common mode, in the cycle of
+// multipliers of strips 0 and 1 also compute the common mode, in the cycle of
 // each crossing that their gain products leave free.
 module condition_board (
   input  logic             clk,
@@ -111,14 +111,12 @@ module condition_board (
   assign board_ratio = cm_enable_held ? ratio(good_count) : 17'd0;
 
   // Steps 2 to 4: common mode and gain
-  // The products are registered in the fabric, next to the logic that reads
-  // them. The DSPs of strips 0 and 8 also multiply the two half sums by the
-  // ratio in step 2, where their gain products leave them free. Their
-  // operands are selected into fabric registers and the DSP is combinational,
-  // because the selection in front of the DSP's own input registers made the
-  // longest path. The common mode is bits 22:16 of the sum of the two
-  // products, which equals floor(S x R / 65536) because the sum is exact
-  // below bit 23.
+  // The operands are held in the DSP's input registers and the products are
+  // registered in the fabric, next to the logic that reads them. The DSPs of
+  // strips 0 and 1 also multiply the two half sums by the ratio in step 2,
+  // where their gain products leave them free. The common mode is bits 22:16
+  // of the sum of the two products, which equals floor(S x R / 65536)
+  // because the sum is exact below bit 23.
   logic [1:0][22:0]       half_product;
   logic [6:0]             common;
   logic [STRIPS-1:0][9:0] amplitude;
@@ -128,7 +126,8 @@ module condition_board (
   assign common_product = half_product[0] + half_product[1];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign common = common_product[22:16];
+  always_ff @(posedge clk)
+    if (step[2]) common <= common_product[22:16];
 
   for (genvar i = 0; i < STRIPS; i++) begin : g_gain
     logic [7:0]  subtracted;
@@ -136,28 +135,21 @@ module condition_board (
 
     assign subtracted = 8'($signed(difference[i]) - $signed(common));
 
-    if (i % 8 == 0) begin : g_shared
+    if (i < 2) begin : g_shared
       logic [17:0] operand_a, operand_b;
 
-      always_ff @(posedge clk)
-        if (step[1]) begin
-          operand_a <= 18'($signed(sum_half[i / 8]));
-          operand_b <= {1'b0, board_ratio};
-        end else if (step[3]) begin
-          operand_a <= 18'($signed(subtracted));
-          operand_b <= {10'd0, gain_held[i]};
-        end
+      assign operand_a = step[1] ? 18'($signed(sum_half[i])) : 18'($signed(subtracted));
+      assign operand_b = step[1] ? {1'b0, board_ratio} : {10'd0, gain_held[i]};
 
-      condition_multiplier #(.INPUT_REGISTERS(1'b0)) multiplier (
+      condition_multiplier multiplier (
         .clk,
-        .enable  (1'b0),
+        .enable  (step[1] || step[3]),
         .a       (operand_a),
         .b       (operand_b),
         .product
       );
 
-      always_ff @(posedge clk)
-        if (step[2]) half_product[i / 8] <= product[22:0];
+      assign half_product[i] = product[22:0];
 
       /* verilator lint_off UNUSEDSIGNAL */
       logic [12:0] product_unused;

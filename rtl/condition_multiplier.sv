@@ -1,7 +1,5 @@
-// Signed 18 x 18 multiplier, with its operands in the DSP's own input registers or combinational
-module condition_multiplier #(
-  parameter bit INPUT_REGISTERS = 1'b1
-) (
+// Signed 18 x 18 multiplier with its operands held in the DSP's own input registers
+module condition_multiplier (
   input  logic        clk,
   input  logic        enable,
   input  logic [17:0] a,
@@ -10,10 +8,10 @@ module condition_multiplier #(
 );
 
   MULT18X18D #(
-    .REG_INPUTA_CLK   (INPUT_REGISTERS ? "CLK0" : "NONE"),
+    .REG_INPUTA_CLK   ("CLK0"),
     .REG_INPUTA_CE    ("CE0"),
     .REG_INPUTA_RST   ("RST0"),
-    .REG_INPUTB_CLK   (INPUT_REGISTERS ? "CLK0" : "NONE"),
+    .REG_INPUTB_CLK   ("CLK0"),
     .REG_INPUTB_CE    ("CE0"),
     .REG_INPUTB_RST   ("RST0"),
     .REG_PIPELINE_CLK ("NONE"),
