@@ -166,11 +166,15 @@ module cluster_finder (
     .data_out  (start_odd)
   );
 
+  // The shifts leave the network's control a cycle ahead of the data, so
+  // the start pair is added up a cycle before its odd bit arrives.
   for (genvar j = 0; j < 16; j++) begin : g_first
-    logic [5:0] first;
-    assign first = {5'(j) + start_shift[j], start_odd[j]};
+    logic [4:0] first_pair_5;
 
-    always_ff @(posedge clk) first_6[j] <= first;
+    always_ff @(posedge clk) begin
+      first_pair_5 <= 5'(j) + start_shift[j];
+      first_6[j]   <= {first_pair_5, start_odd[j]};
+    end
   end
 
   logic [5:0] total_6, total_7;
