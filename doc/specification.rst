@@ -312,7 +312,10 @@ shifts. ``GAIN`` is unsigned with 64 as unity (0 to 3.98). With ``c`` in
 
 The shaping filter is a three-tap FIR in time, ``y[n] = (a[n] + 2 a[n-1] +
 a[n-2]) >> 1`` (arithmetic shift), clamped to 0 to 1023. The history starts at
-zero after a pipeline reset. One multiplier per strip computes the gain.
+zero after a pipeline reset. One multiplier per strip computes the gain. The
+multipliers of strips 0 and 1 of each board also multiply the sums of the two
+half boards by ``R[n]`` in the cycle that their gain products leave free, and
+``m`` is taken from bits 22:16 of the sum of the two products, which is exact.
 
 Peak finding
 ------------
@@ -351,6 +354,67 @@ and from the readout records, and only the overflow bit and the count show
 them. The per-bank limit of four in the first plan would have dropped the
 largest cluster in the case of four small clusters followed by a large one in
 the same bank.
+
+Running sums
+~~~~~~~~~~~~
+
+The cluster unit works on the 32 strip pairs. A pair never holds two cluster
+starts or two cluster ends, so the end pairs and start pairs of all clusters
+can be marked and then compacted in strip order into 16 slots. The charge and
+moment of a cluster come from running sums over the pairs: with ``P(e)`` the
+charge of pairs 0 to ``e`` and ``R(e)`` their moment about strip 0, the cluster
+ending in pair ``e_j`` has ``Q = P(e_j) - P(e_(j-1))`` and
+``M = R(e_j) - R(e_(j-1)) - f × Q``. One multiplier per slot forms ``f × Q``.
+
+The running sums are a Sklansky prefix tree over the pairs with one level per
+pipeline cycle. Each entry holds the charge ``C`` of a run of pairs and its
+moment ``M`` about the first strip of that run. At level ``k`` a run joins the
+run on its left, which is always a full block of ``2^k`` pairs, so
+
+* ``C = C_left + C_right`` and
+* ``M = M_left + M_right + 2^(k+1) × C_right``.
+
+The shift replaces the constant multiplications by the pair number that
+moments about strip 0 would need before the first level. Level 0 is taken
+straight from the strips: an even pair ``p`` holds ``C = q[2p] + q[2p+1]`` and
+``M = q[2p+1]``, and an odd pair holds its own and its left neighbour's strips,
+``C = q[2p-2] + q[2p-1] + q[2p] + q[2p+1]`` and
+``M = q[2p-1] + 2 q[2p] + 3 q[2p+1]``. For example, charges 10, 30 and 10 on
+strips 20, 21 and 22 give pair 11 the values ``C = 50`` and ``M = 50`` about
+strip 20. After level ``k`` the charge takes ``12 + k`` bits and the moment
+``13 + 2k`` bits, which reaches the 16 and 21 bits of the cluster at level 4.
+
+The compaction network takes the charge a cycle before the moment, so the top
+level is split. The charge ``T`` of the lower half (pairs 0 to 15) is summed
+in cycle 2 from two sums of level-1 entries formed in cycle 1, and every upper
+entry adds it to its own level-2 charge in cycle 3. The moment joins the halves in cycle 4
+as ``R = M_low + M + 32 C``, where ``M_low`` is the moment of the lower half
+about strip 0 (level 3's entry 15), and ``M`` and ``C`` are the entry's moment
+about strip 32 and charge within the upper half, both kept from level 3.
+Every sum is exact modulo 2^21, and so is the result.
+
+=====  =========================================================================
+Cycle  Work
+=====  =========================================================================
+0      level 0 from the strips, pair flags, levels 0 and 1 of the gap count
+1      level 1, level 2 of the gap count and its block offsets
+2      level 2, lower-half charge ``T``, gap count, end and start shifts
+3      level 3, running charge, compaction selects of steps 0 to 2
+4      running moment, steps 0 to 2 on the charge, selects of steps 3 and 4,
+       start pairs
+5      steps 3 and 4 and the difference of the charge, steps 0 to 2 on the moment
+6      ``Q`` and ``f`` into the multiplier input registers, steps 3 and 4 and the
+       difference of the moment
+7      ``M = R(e_j) - R(e_(j-1)) - f × Q``, output registers
+=====  =========================================================================
+
+The outputs change in cycle 8. The pair flags come from the conditioning's hit
+flags, which mark exactly the strips with ``q > 0``. The gap count (the number
+of pairs up to a pair that hold no end) is the shift of each end pair in the
+compaction network. The network's selects are registered a cycle ahead of the
+data, so every data step is one LUT level. The end pair number travels with
+the charge, and since the clusters fill the lowest slots, slot ``j`` is valid
+when ``j < N``.
 
 Centroid
 --------
@@ -515,9 +579,9 @@ frame hold for the CRC                                 3.00
 frame store to the pipeline sample                     1.16
 sample to ``read_strobe``                              0.33
 conditioning, shaping, peak finding (9 cycles)         3.00
-cluster formation, merge, compaction (7 cycles)        2.33
+cluster formation, merge, compaction (8 cycles)        2.67
 sort and division (10 cycles)                          3.33
-output framing and CRC (2 cycles)                      0.67
+output framing and CRC (1 cycle)                       0.33
 output buffer to word clock                            0.67
 gearing to the first output bit                        0.07
 total, ``tb_smoke``                                    17.03
@@ -525,4 +589,7 @@ total, ``tb_latency_skew``                             17.53
 =====================================================  =========
 
 In ``tb_latency_skew`` the reference lanes arrive 7 bits after the earliest
-lane, which adds 0.50 to the total.
+lane, which adds 0.50 to the total. The cluster unit's eighth cycle was taken
+from the framer, which forms the word and its CRC in one cycle, so the units
+still take 28 cycles and both totals are the same as before (``make
+tb-smoke`` on commit 1903c93).

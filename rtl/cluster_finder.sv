@@ -114,9 +114,11 @@ module cluster_finder (
 
   // Compaction of the end pairs
   // The network takes the shifts in cycle 3, the running charge in cycle 4
-  // and the running moment in cycle 5. The shifts hold for the whole crossing. Each
-  // slot takes the difference to the slot below on the way out, which gives
-  // the charge in cycle 6 and the moment about strip 0 in cycle 7.
+  // and the running moment in cycle 5. The shifts hold for the whole
+  // crossing. Each slot takes the difference to the slot below on the way
+  // out, which gives the charge in cycle 6 and the moment about strip 0 in
+  // cycle 7. The end pair's number comes with the charge, and the shifts
+  // themselves are not needed at the output.
   logic [31:0][21:0] end_data;
   logic [15:0][21:0] end_sum;
 
