@@ -79,7 +79,7 @@ The sorter is unchanged, and its three seeds give exactly the figures of 0efec3d
 
 ## Latency
 
-`make tb-smoke` on 1903c93 and again on 0e2b8b4 passes its six cases and fails the three listed known failures as listed. It measures 17.03 crossings in `tb_smoke` and 17.53 in `tb_latency_skew`, the same as before, because the units still take 28 cycles (9, 8, 10 and 1). `make tb-icarus`, `make tb-negative` (both on 1903c93) and `make top-lint` (on 0e2b8b4) pass as well.
+`make synth pack` on 0e2b8b4 builds the whole design with 80 multipliers and 57,093 logic cells (68 %), against 56,680 in full run 5. `make tb-smoke` on 1903c93 and again on 0e2b8b4 passes its six cases and fails the three listed known failures as listed. It measures 17.03 crossings in `tb_smoke` and 17.53 in `tb_latency_skew`, the same as before, because the units still take 28 cycles (9, 8, 10 and 1). `make tb-icarus`, `make tb-negative` (both on 1903c93) and `make top-lint` (on 0e2b8b4) pass as well.
 
 ```
 265743.5 ns scoreboard: first valid word of grid crossing 10611, latency 425.0 ns (17.033 crossings) from the earliest input
