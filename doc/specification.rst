@@ -387,11 +387,11 @@ strip 20. After level ``k`` the charge takes ``12 + k`` bits and the moment
 The compaction network takes the charge a cycle before the moment, so the top
 level is split. The charge ``T`` of the lower half (pairs 0 to 15) is summed
 in cycle 2 from two sums of level-1 entries formed in cycle 1, and every upper
-entry adds it to its own level-2 charge in cycle 3. The moment joins the halves in cycle 4
-as ``R = M_low + M + 32 C``, where ``M_low`` is the moment of the lower half
-about strip 0 (level 3's entry 15), and ``M`` and ``C`` are the entry's moment
-about strip 32 and charge within the upper half, both kept from level 3.
-Every sum is exact modulo 2^21, and so is the result.
+entry adds it to its own level-2 charge in cycle 3. The moment joins the
+halves in cycle 4 as ``R = M_low + M + 32 C``, where ``M_low`` is the moment
+of the lower half about strip 0 (level 3's entry 15), and ``M`` and ``C`` are
+the entry's moment about strip 32 and charge within the upper half, both kept
+from level 3. Every sum is exact modulo 2^21, and so is the result.
 
 =====  =========================================================================
 Cycle  Work
