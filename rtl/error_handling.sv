@@ -74,17 +74,25 @@ module error_handling (
     end
   end
 
-  // Registers 0x0030 to 0x0036, silent on any other address
-  logic in_range;
-
-  assign in_range = reg_addr >= 16'h0030 && reg_addr <= 16'h0036;
+  // Registers 0x0030 to 0x0036, silent on any other address. The request is
+  // registered once before the read, because the count and latches sit far
+  // from the register bus.
+  logic       request_strobe, request_write, request_in_range;
+  logic [2:0] request_offset;
 
   always_ff @(posedge clk) begin
-    reg_ack   <= reg_strobe && in_range;
-    reg_error <= reg_strobe && in_range && (rst || (reg_write && reg_addr != 16'h0036));
+    request_strobe   <= reg_strobe;
+    request_write    <= reg_write;
+    request_in_range <= reg_addr[15:3] == 13'h0006 && reg_addr[2:0] != 3'd7;
+    request_offset   <= reg_addr[2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    reg_ack   <= request_strobe && request_in_range;
+    reg_error <= request_strobe && request_in_range && (rst || (request_write && request_offset != 3'd6));
     reg_rdata <= '0;
-    if (reg_strobe && in_range && !reg_write && !rst) begin
-      case (reg_addr[2:0])
+    if (request_strobe && request_in_range && !request_write && !rst) begin
+      case (request_offset)
         3'd0:    reg_rdata <= {30'd0, global_error, error_result};
         3'd1:    reg_rdata <= error_count;
         3'd2:    reg_rdata <= error_latch;
