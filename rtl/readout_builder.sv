@@ -219,6 +219,21 @@ module readout_builder
     assign shaped_stream[639 - 10 * s -: 10] = shaped_bits[10 * s +: 10];
   end
 
+  // The next shaped word is picked a cycle ahead into shaped_next, so the
+  // 20-way multiplexer ends at a register
+  logic [31:0] stream_word [20];
+  logic [31:0] shaped_next;
+  logic [4:0]  shaped_pick;
+
+  for (genvar i = 0; i < 20; i++) begin : g_stream_word
+    assign stream_word[i] = shaped_stream[639 - 32 * i -: 32];
+  end
+
+  assign shaped_pick = state == BUILD_SHAPED && shaped_word != 5'd19 ? shaped_word + 5'd1 : 5'd0;
+
+  always_ff @(posedge clk)
+    if ((state == BUILD_BLOCK || state == BUILD_SHAPED) && out_ready) shaped_next <= stream_word[shaped_pick];
+
   for (genvar l = 0; l < 32; l++) begin : g_lane_samples
     assign lane_samples[l] = {raw_bits[12 * l +: 6], raw_bits[12 * l + 6 +: 6]};
   end
@@ -287,7 +302,7 @@ module readout_builder
       end
       BUILD_SHAPED: begin
         out_valid = 1'b1;
-        out_data  = shaped_stream[639 - 32 * shaped_word -: 32];
+        out_data  = shaped_next;
         out_last  = last_crossing && shaped_word == 5'd19 && meta.lanes == '0 && crossing_records[crossing] == '0;
       end
       BUILD_RAW_DRAIN: begin

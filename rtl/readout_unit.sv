@@ -250,12 +250,9 @@ module readout_unit
 
   assign accept_number     = step_command[ECR] ? 24'd0 : event_counter;
   assign accept            = step[5] && step_command[L1A];
-  assign accept_fits       = 10'(slices_reserved) + 10'(window_length) <= 10'(SLICES)
-                             && 11'(events_held) < 11'(DESCRIPTORS);
   assign accept_stored     = accept && readout_enable && accept_fits;
   assign accept_dropped    = accept && readout_enable && !accept_fits;
   assign accept_new_slices = accept_gap < window_length ? accept_gap : window_length;
-  assign window_mask       = 8'hFF >> (4'd8 - window_length);
   assign kept              = |({stored_history[6:0], accept_stored} & window_mask);
 
   always_ff @(posedge clk)
@@ -274,6 +271,15 @@ module readout_unit
       row_slice      <= slice_pointer;
       if (kept) slice_pointer <= slice_pointer == 8'(SLICES - 1) ? 8'd0 : slice_pointer + 8'd1;
     end
+
+  // The fit is registered a cycle ahead from the counts after any event built
+  // in that cycle. An event built in the accept cycle itself frees its slices
+  // one accept later.
+  always_ff @(posedge clk) begin
+    accept_fits <= 10'(slices_reserved) - (event_built ? 10'(event_slices) : 10'd0) + 10'(window_length)
+                   <= 10'(SLICES) && 11'(events_held) - 11'(event_built) < 11'(DESCRIPTORS);
+    window_mask <= 8'hFF >> (4'd8 - window_length);
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
