@@ -96,17 +96,17 @@ Cycle  Work
 =====  ==============================================================
 0      step fields taken from the status queue, status and records written in cycles 2 to 4
 4-6    pipeline read, one third of every group per cycle
-6      ECR and L1A, event number, keep decision, slice allocation
-7      lane selection and input readout veto, from the decoded status word
-7-9    decoded thirds written as slice rows 0 to 2 and record rows 0 to 2
-9      an event whose last crossing was just written goes to the descriptor store
+7      ECR and L1A, event number, keep decision, slice allocation
+8      lane selection and input readout veto, from the decoded status word
+8-10   decoded thirds written as slice rows 0 to 2 and record rows 0 to 2
+10     an event whose last crossing was just written goes to the descriptor store
 =====  ==============================================================
 
 Every EBR output goes straight into a fabric register, because the EBR output
 is valid only about 4.3 ns after the clock, and every codeword is registered
-between its encoder and its memory. A third read in cycle ``k`` is
-therefore decoded in cycle ``k + 2`` and written to the stores in cycle
-``k + 3``.
+between its encoder and its memory. Decoding takes two cycles, the syndrome
+and then the correction. A third read in cycle ``k`` is therefore written to
+the stores in cycle ``k + 4``.
 
 SECDED code
 ~~~~~~~~~~~

@@ -86,17 +86,21 @@ package readout_pkg;
     logic        uncorrectable;
   } decoded_t;
 
+  // {overall parity, syndrome} of a stored word
+  function automatic logic [7:0] secded_syndrome(input logic [71:0] word);
+    return {^word, word[70:64] ^ check_bits(word[63:0])};
+  endfunction
+
   // A single error in a check bit is counted as corrected and leaves the data alone.
   // The syndrome is decoded in two halves, so each data bit takes one 4-input LUT.
-  function automatic decoded_t secded_decode(input logic [71:0] word);
+  function automatic decoded_t secded_correct(input logic [71:0] word, input logic [7:0] check);
     decoded_t    result;
     logic [6:0]  syndrome, position;
     logic        parity;
     logic [7:0]  high;
     logic [15:0] low;
     logic [63:0] data;
-    syndrome = word[70:64] ^ check_bits(word[63:0]);
-    parity   = ^word;
+    {parity, syndrome} = check;
     for (int h = 0; h < 8; h++)  high[h] = syndrome[6:4] == 3'(h);
     for (int l = 0; l < 16; l++) low[l]  = parity && syndrome[3:0] == 4'(l);
     for (int j = 0; j < 64; j++) begin
@@ -107,6 +111,10 @@ package readout_pkg;
     result.corrected     = parity;
     result.uncorrectable = !parity && syndrome != 7'd0;
     return result;
+  endfunction
+
+  function automatic decoded_t secded_decode(input logic [71:0] word);
+    return secded_correct(word, secded_syndrome(word));
   endfunction
 
 endpackage

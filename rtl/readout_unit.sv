@@ -109,7 +109,7 @@ module readout_unit
 
   // Latency pipeline
   logic [9:0]        raw_address, shaped_address, late_address, leave_address;
-  logic [8:0]        step;
+  logic [9:0]        step;
   logic [2:0]        raw_inject_done;
 
   always_ff @(posedge clk)
@@ -125,7 +125,7 @@ module readout_unit
 
   always_ff @(posedge clk)
     if (rst) step <= '0;
-    else     step <= {step[7:0], record_strobe};
+    else     step <= {step[8:0], record_strobe};
 
 
   // Record slots past the total are stored as they come, because only the
@@ -209,11 +209,11 @@ module readout_unit
     .uncorrectable (late_uncorrectable)
   );
 
-  // Step fields, taken at record_strobe and passed on in step[2] and step[5]
-  // because the next step begins three cycles later
-  logic [3:0]  taken_command, step_command;
-  logic [11:0] taken_bunch, step_bunch, row_bunch;
-  logic [31:0] taken_error_count, step_error_count, row_error_count;
+  // Step fields, taken at record_strobe and passed on in step[2], step[5] and
+  // step[8] because the next step begins three cycles later
+  logic [3:0]  taken_command, passed_command, step_command;
+  logic [11:0] taken_bunch, passed_bunch, step_bunch, row_bunch;
+  logic [31:0] taken_error_count, passed_error_count, step_error_count;
   logic [9:0]  taken_address;
 
   always_ff @(posedge clk) begin
@@ -224,18 +224,20 @@ module readout_unit
       taken_address     <= late_address - readout_latency - 10'(window_before);
     end
     if (step[2]) begin
-      step_command     <= taken_command;
-      step_bunch       <= taken_bunch;
-      step_error_count <= taken_error_count;
-      leave_address    <= taken_address;
+      passed_command     <= taken_command;
+      passed_bunch       <= taken_bunch;
+      passed_error_count <= taken_error_count;
+      leave_address      <= taken_address;
     end
     if (step[5]) begin
-      row_bunch       <= step_bunch;
-      row_error_count <= step_error_count;
+      step_command     <= passed_command;
+      step_bunch       <= passed_bunch;
+      step_error_count <= passed_error_count;
     end
+    if (step[8]) row_bunch <= step_bunch;
   end
 
-  // Accept selection, in step[5]
+  // Accept selection, in step[6]
   localparam int L1A = 3, ECR = 1;
 
   logic [23:0] event_counter, accept_number;
@@ -249,7 +251,7 @@ module readout_unit
   logic [3:0]  event_slices;
 
   assign accept_number     = step_command[ECR] ? 24'd0 : event_counter;
-  assign accept            = step[5] && step_command[L1A];
+  assign accept            = step[6] && step_command[L1A];
   assign accept_stored     = accept && readout_enable && accept_fits;
   assign accept_dropped    = accept && readout_enable && !accept_fits;
   assign accept_new_slices = accept_gap < window_length ? accept_gap : window_length;
@@ -262,7 +264,7 @@ module readout_unit
       accept_gap     <= 4'd8;
       slice_pointer  <= '0;
       row_kept       <= 1'b0;
-    end else if (step[5]) begin
+    end else if (step[6]) begin
       if (step_command[L1A])      event_counter <= accept_number + 24'd1;
       else if (step_command[ECR]) event_counter <= '0;
       stored_history <= {stored_history[5:0], accept_stored};
@@ -325,7 +327,7 @@ module readout_unit
   logic [3:0]       done_count, done_next;
   logic             row_done, commit;
 
-  assign row_done  = step[8];
+  assign row_done  = step[9];
   assign done_next = done_count + 4'(row_done);
   assign commit    = row_done && waiting_write != waiting_head
                      && waiting_target[waiting_head[2:0]] == done_next;
@@ -350,23 +352,23 @@ module readout_unit
     end
     if (accept_stored)
       waiting_owned[newest] <= 4'(kept);
-    else if (step[5] && kept)
+    else if (step[6] && kept)
       waiting_owned[newest] <= waiting_owned[newest] + 4'd1;
   end
 
-  // Lane selection and veto, in step[6] when the status word is decoded
+  // Lane selection and veto, in step[7] when the status word is decoded
   logic [52:0] status;
   logic [31:0] lanes;
   logic [8:0]  veto_left;
   logic [31:0] full_error_count;
   logic [10:0] count_distance;
 
-  assign count_distance = row_error_count[10:0] - late_words[0][63:53];
+  assign count_distance = step_error_count[10:0] - late_words[0][63:53];
 
   always_ff @(posedge clk)
     if (rst) begin
       veto_left <= '0;
-    end else if (step[6]) begin
+    end else if (step[7]) begin
       if (row_kept && veto_left == '0) begin
         lanes <= ~lane_mask & (input_readout_mode ? 32'hFFFF_FFFF : late_words[0][43:12]);
         if ((~lane_mask & (input_readout_mode ? 32'hFFFF_FFFF : late_words[0][43:12])) != '0)
@@ -375,11 +377,11 @@ module readout_unit
         lanes <= '0;
         if (veto_left != '0) veto_left <= veto_left - 9'd1;
       end
-      full_error_count <= row_error_count - 32'(count_distance);
+      full_error_count <= step_error_count - 32'(count_distance);
       status           <= late_words[0][52:0];
     end
 
-  // Store writes, rows in step[6] to step[8]. The third slice row carries
+  // Store writes, rows in step[7] to step[9]. The third slice row carries
   // the crossing fields in place of the two shaped slots that are unused there.
   slice_meta_t                meta;
   logic [SLICE_ROW_BITS-1:0]  slice_data;
@@ -391,10 +393,10 @@ module readout_unit
   assign phase_uncorrectable = |{raw_uncorrectable, shaped_uncorrectable, late_uncorrectable};
 
   always_ff @(posedge clk)
-    if (step[6]) begin
+    if (step[7]) begin
       flagged_corrected     <= phase_corrected;
       flagged_uncorrectable <= phase_uncorrectable;
-    end else if (step[7]) begin
+    end else if (step[8]) begin
       flagged_corrected     <= flagged_corrected || phase_corrected;
       flagged_uncorrectable <= flagged_uncorrectable || phase_uncorrectable;
     end
@@ -413,7 +415,7 @@ module readout_unit
   end
 
   assign row_base   = {row_slice, 1'b0} + 9'(row_slice);
-  assign slice_data = {step[8] ? meta : {3'd0, shaped_words[3:2]}, shaped_words[1:0], raw_words};
+  assign slice_data = {step[9] ? meta : {3'd0, shaped_words[3:2]}, shaped_words[1:0], raw_words};
 
   // SECDED counts, every crossing that leaves
   logic [3:0] corrected_words, uncorrectable_words;
@@ -439,7 +441,7 @@ module readout_unit
     if (rst) begin
       secded_corrected     <= '0;
       secded_uncorrectable <= '0;
-    end else if (|step[8:6]) begin
+    end else if (|step[9:7]) begin
       if (secded_corrected > 32'hFFFF_FFF0)     secded_corrected     <= '1;
       else                                      secded_corrected     <= secded_corrected + 32'(corrected_words);
       if (secded_uncorrectable > 32'hFFFF_FFF0) secded_uncorrectable <= '1;
@@ -453,11 +455,11 @@ module readout_unit
   readout_builder builder (
     .clk, .rst,
     .window_length,
-    .slice_write       (row_kept && |step[8:6]),
-    .slice_write_row   (row_base + (step[7] ? 9'd1 : step[8] ? 9'd2 : 9'd0)),
+    .slice_write       (row_kept && |step[9:7]),
+    .slice_write_row   (row_base + (step[8] ? 9'd1 : step[9] ? 9'd2 : 9'd0)),
     .slice_write_data  (slice_data),
-    .record_write      (row_kept && |step[8:6]),
-    .record_write_row  (row_base + (step[7] ? 9'd1 : step[8] ? 9'd2 : 9'd0)),
+    .record_write      (row_kept && |step[9:7]),
+    .record_write_row  (row_base + (step[8] ? 9'd1 : step[9] ? 9'd2 : 9'd0)),
     .record_write_data (late_words),
     .descriptor_write  (commit),
     .descriptor_data   ({waiting_number[waiting_head[2:0]], 1'b0, waiting_first[waiting_head[2:0]],
