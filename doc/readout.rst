@@ -94,7 +94,7 @@ Within a step, the work is spread over the cycles after ``record_strobe``:
 =====  ==============================================================
 Cycle  Work
 =====  ==============================================================
-0      step fields taken from the status queue, status and records written in cycles 2 to 4
+0      step fields taken from the status queue, status and records written in cycles 3 to 5
 4-6    pipeline read, one third of every group per cycle
 7      ECR and L1A, event number, keep decision, slice allocation
 8      lane selection and input readout veto, from the decoded status word
@@ -103,8 +103,8 @@ Cycle  Work
 =====  ==============================================================
 
 Every EBR output goes straight into a fabric register, because the EBR output
-is valid only about 4.3 ns after the clock, and every codeword is registered
-between its encoder and its memory. Decoding takes two cycles, the syndrome
+is valid only about 4.3 ns after the clock. On the write side the selected
+word is registered before its encoder and the codeword after it. Decoding takes two cycles, the syndrome
 and then the correction. A third read in cycle ``k`` is therefore written to
 the stores in cycle ``k + 4``.
 

@@ -65,8 +65,10 @@ module readout_pipeline
     end
   end
 
+  // The selected word is registered before its encoder
   for (genvar e = 0; e < PER; e++) begin : g_encoder
-    logic [63:0] data;
+    logic [63:0] data, data_q;
+    logic        injected_q;
 
     always_comb begin
       data = held[e];
@@ -75,26 +77,39 @@ module readout_pipeline
     end
 
     assign injected[e] = |(write_phase & {inject_hit[2][e], inject_hit[1][e], inject_hit[0][e]});
-    assign codeword[e] = secded_encode(data) ^ (injected[e] ? inject_mask : 72'd0);
+
+    always_ff @(posedge clk) begin
+      data_q     <= data;
+      injected_q <= injected[e];
+    end
+
+    assign codeword[e] = secded_encode(data_q) ^ (injected_q ? inject_mask : 72'd0);
   end
 
   always_ff @(posedge clk)
     if (rst) inject_done <= 1'b0;
     else     inject_done <= |injected;
 
-  // Codewords are registered before the memories, a cycle after encoding
+  // Codewords are registered before the memories, so a third is written
+  // two cycles after its write_phase
   logic [PER-1:0][71:0] codeword_q;
-  logic [9:0]           write_address_q;
-  logic [2:0]           write_phase_q;
+  logic [9:0]           selected_address, write_address_q;
+  logic [2:0]           selected_phase, write_phase_q;
 
   always_ff @(posedge clk) begin
-    codeword_q      <= codeword;
-    write_address_q <= held_address;
+    codeword_q       <= codeword;
+    selected_address <= held_address;
+    write_address_q  <= selected_address;
   end
 
   always_ff @(posedge clk)
-    if (rst) write_phase_q <= '0;
-    else     write_phase_q <= write_phase;
+    if (rst) begin
+      selected_phase <= '0;
+      write_phase_q  <= '0;
+    end else begin
+      selected_phase <= write_phase;
+      write_phase_q  <= selected_phase;
+    end
 
   // Memories and read side. Each third is read in its own cycle and the
   // other memories' output registers are held at zero, so the decoders take
