@@ -83,10 +83,9 @@ module readout_builder
     return {slice, 1'b0} + 9'(slice);
   endfunction
 
-  function automatic logic [7:0] slice_step(input logic [7:0] slice, input logic [3:0] step);
-    logic [8:0] next;
-    next = 9'(slice) + 9'(step);
-    return next >= 9'(SLICES) ? 8'(next - 9'(SLICES)) : next[7:0];
+  // First row of the next slice
+  function automatic logic [8:0] next_base(input logic [8:0] base);
+    return base == 9'(3 * SLICES - 3) ? 9'd0 : base + 9'd3;
   endfunction
 
   // Hit FIFO: {control word, last record, record}
@@ -117,9 +116,9 @@ module readout_builder
 
   reader_state_t                   reader_state;
   logic                            records_request;
-  logic [7:0]                      records_slice;
+  logic [8:0]                      records_base;
   logic [4:0]                      records_wanted;
-  logic [7:0]                      reader_slice;
+  logic [8:0]                      reader_base;
   logic [4:0]                      reader_count, reader_index;
   logic [2:0][RECORD_ROW_BITS-1:0] reader_rows;
   logic [15:0][31:0]               reader_records;
@@ -127,7 +126,7 @@ module readout_builder
   assign reader_records  = {reader_rows[2], reader_rows[1], reader_rows[0][191:64]};
   assign record_read     = reader_state == READER_ROW0 || reader_state == READER_ROW1
                            || reader_state == READER_ROW2;
-  assign record_read_row = slice_base(reader_slice)
+  assign record_read_row = reader_base
                            + (reader_state == READER_ROW1 ? 9'd1 : reader_state == READER_ROW2 ? 9'd2 : 9'd0);
 
   assign hit_push = reader_state == READER_PUSH && hit_write_pointer - hit_read_pointer != 5'd16;
@@ -141,7 +140,7 @@ module readout_builder
       case (reader_state)
         READER_IDLE:
           if (records_request) begin
-            reader_slice <= records_slice;
+            reader_base  <= records_base;
             reader_count <= records_wanted;
             reader_index <= '0;
             if (records_wanted == 5'd0) reader_state <= READER_PUSH;
@@ -180,7 +179,7 @@ module readout_builder
 
   build_state_t     state;
   logic [23:0]      event_number;
-  logic [7:0]       first_slice, slice;
+  logic [8:0]       first_base, base;
   logic [3:0]       own_slices;
   logic [2:0]       crossing;
   logic [1:0]       word;
@@ -326,10 +325,10 @@ module readout_builder
   assign descriptor_read = state == BUILD_IDLE && !overflow_pending
                            && descriptor_read_pointer != descriptor_write_pointer;
   assign slice_read      = state == BUILD_SCAN_READ || (state == BUILD_LOAD && load_step <= 3'd2);
-  assign slice_read_row  = slice_base(slice) + (state == BUILD_SCAN_READ ? 9'd2 : 9'(load_step));
+  assign slice_read_row  = base + (state == BUILD_SCAN_READ ? 9'd2 : 9'(load_step));
 
   assign records_request = state == BUILD_LOAD && load_step == 3'd0;
-  assign records_slice   = slice;
+  assign records_base    = base;
   assign records_wanted  = crossing_records[crossing];
 
   always_ff @(posedge clk)
@@ -368,9 +367,9 @@ module readout_builder
 
         BUILD_DESCRIPTOR: begin
           event_number  <= descriptor_q[35:12];
-          first_slice   <= descriptor_q[10:3];
           own_slices    <= 4'(descriptor_q[2:0]) + 4'd1;
-          slice         <= descriptor_q[10:3];
+          first_base    <= slice_base(descriptor_q[10:3]);
+          base          <= slice_base(descriptor_q[10:3]);
           crossing      <= '0;
           event_words   <= '0;
           event_flags   <= '0;
@@ -397,12 +396,12 @@ module readout_builder
           event_words <= event_words + 13'(scan_words);
           if (last_crossing) begin
             crossing <= '0;
-            slice    <= first_slice;
+            base     <= first_base;
             word     <= '0;
             state    <= BUILD_HEADER;
           end else begin
             crossing <= crossing + 3'd1;
-            slice    <= slice_step(slice, 4'd1);
+            base     <= next_base(base);
             state    <= BUILD_SCAN_READ;
           end
         end
@@ -484,7 +483,7 @@ module readout_builder
               state <= BUILD_DONE;
             end else begin
               crossing  <= crossing + 3'd1;
-              slice     <= slice_step(slice, 4'd1);
+              base      <= next_base(base);
               load_step <= '0;
               state     <= BUILD_LOAD;
             end

@@ -52,7 +52,8 @@ module readout_pipeline
   logic                 fired;
 
   // The word compare is registered ahead of the write, and fired stops a
-  // second flip before the armed bit has been cleared.
+  // second flip before the armed bit has been cleared. A word comes round
+  // again only three cycles after its flip, when fired is already set.
   always_ff @(posedge clk)
     if (rst || !inject_armed) fired <= 1'b0;
     else if (|injected)       fired <= 1'b1;
@@ -60,7 +61,7 @@ module readout_pipeline
   for (genvar k = 0; k < 3; k++) begin : g_inject_phase
     for (genvar e = 0; e < PER; e++) begin : g_inject_slot
       always_ff @(posedge clk)
-        inject_hit[k][e] <= inject_armed && !fired && !(|injected) && inject_word == 5'(PER * k + e)
+        inject_hit[k][e] <= inject_armed && !fired && inject_word == 5'(PER * k + e)
                             && PER * k + e < WORDS;
     end
   end

@@ -245,7 +245,8 @@ module readout_unit
   logic [6:0]  stored_history;
   logic [3:0]  accept_gap, accept_new_slices;
   logic [7:0]  window_mask;
-  logic [7:0]  slice_pointer, row_slice;
+  logic [7:0]  slice_pointer;
+  logic [8:0]  pointer_row, row_address;
   logic        row_kept;
   logic        event_built;
   logic [3:0]  event_slices;
@@ -263,6 +264,7 @@ module readout_unit
       stored_history <= '0;
       accept_gap     <= 4'd8;
       slice_pointer  <= '0;
+      pointer_row    <= '0;
       row_kept       <= 1'b0;
     end else if (step[6]) begin
       if (step_command[L1A])      event_counter <= accept_number + 24'd1;
@@ -270,8 +272,10 @@ module readout_unit
       stored_history <= {stored_history[5:0], accept_stored};
       accept_gap     <= accept_stored ? 4'd1 : accept_gap == 4'd8 ? 4'd8 : accept_gap + 4'd1;
       row_kept       <= kept;
-      row_slice      <= slice_pointer;
-      if (kept) slice_pointer <= slice_pointer == 8'(SLICES - 1) ? 8'd0 : slice_pointer + 8'd1;
+      if (kept) begin
+        slice_pointer <= slice_pointer == 8'(SLICES - 1) ? 8'd0 : slice_pointer + 8'd1;
+        pointer_row   <= pointer_row == 9'(3 * SLICES - 3) ? 9'd0 : pointer_row + 9'd3;
+      end
     end
 
   // The fit is registered a cycle ahead from the counts after any event built
@@ -385,7 +389,6 @@ module readout_unit
   // the crossing fields in place of the two shaped slots that are unused there.
   slice_meta_t                meta;
   logic [SLICE_ROW_BITS-1:0]  slice_data;
-  logic [8:0]                 row_base;
   logic                       flagged_corrected, flagged_uncorrectable;
   logic                       phase_corrected, phase_uncorrectable;
 
@@ -414,7 +417,10 @@ module readout_unit
     meta.bunch         = status[11:0];
   end
 
-  assign row_base   = {row_slice, 1'b0} + 9'(row_slice);
+  // Row address of the kept crossing, one row per cycle
+  always_ff @(posedge clk)
+    if (step[6])             row_address <= pointer_row;
+    else if (|step[8:7])     row_address <= row_address + 9'd1;
   assign slice_data = {step[9] ? meta : {3'd0, shaped_words[3:2]}, shaped_words[1:0], raw_words};
 
   // SECDED counts, every crossing that leaves
@@ -456,10 +462,10 @@ module readout_unit
     .clk, .rst,
     .window_length,
     .slice_write       (row_kept && |step[9:7]),
-    .slice_write_row   (row_base + (step[8] ? 9'd1 : step[9] ? 9'd2 : 9'd0)),
+    .slice_write_row   (row_address),
     .slice_write_data  (slice_data),
     .record_write      (row_kept && |step[9:7]),
-    .record_write_row  (row_base + (step[8] ? 9'd1 : step[9] ? 9'd2 : 9'd0)),
+    .record_write_row  (row_address),
     .record_write_data (late_words),
     .descriptor_write  (commit),
     .descriptor_data   ({waiting_number[waiting_head[2:0]], 1'b0, waiting_first[waiting_head[2:0]],
