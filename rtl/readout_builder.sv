@@ -172,7 +172,7 @@ module readout_builder
   // Builder
   typedef enum logic [4:0] {
     BUILD_IDLE, BUILD_DESCRIPTOR_WAIT, BUILD_DESCRIPTOR, BUILD_SCAN_READ, BUILD_SCAN_WAIT,
-    BUILD_SCAN_TAKE, BUILD_SCAN_ADD, BUILD_HEADER,
+    BUILD_SCAN_TAKE, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_HEADER,
     BUILD_LOAD, BUILD_BLOCK, BUILD_SHAPED, BUILD_RAW_FILL, BUILD_RAW_DRAIN, BUILD_RECORDS,
     BUILD_OVERFLOW, BUILD_DONE
   } build_state_t;
@@ -241,8 +241,10 @@ module readout_builder
   // because a priority encoder over 32 lanes does not fit in the cycle
   logic [4:0] lane;
 
-  // Scan arithmetic, the lane count registered before the sum
-  logic [5:0]  scan_lane_count, lane_count;
+  // Scan arithmetic over three cycles: the lanes of each half counted, the
+  // halves added, and the block length summed
+  logic [4:0]  scan_low_count, scan_high_count, low_count, high_count;
+  logic [5:0]  lane_count;
   logic [4:0]  scan_records, records;
   logic [5:0]  scan_words;
 
@@ -251,8 +253,12 @@ module readout_builder
   assign scan_lanes = scan_meta.lanes;
 
   always_comb begin
-    scan_lane_count = '0;
-    for (int l = 0; l < 32; l++) scan_lane_count += 6'(scan_lanes[l]);
+    scan_low_count  = '0;
+    scan_high_count = '0;
+    for (int l = 0; l < 16; l++) begin
+      scan_low_count  += 5'(scan_lanes[l]);
+      scan_high_count += 5'(scan_lanes[16 + l]);
+    end
   end
 
   assign scan_records = scan_meta.total > 6'd16 ? 5'd16 : 5'(scan_meta.total);
@@ -380,7 +386,8 @@ module readout_builder
         BUILD_SCAN_WAIT: state <= BUILD_SCAN_TAKE;
 
         BUILD_SCAN_TAKE: begin
-          lane_count  <= scan_lane_count;
+          low_count   <= scan_low_count;
+          high_count  <= scan_high_count;
           records     <= scan_records;
           event_flags <= event_flags | {scan_meta.lanes != '0, scan_meta.corrected,
                                         scan_meta.uncorrectable, scan_meta.timing_flag};
@@ -389,7 +396,12 @@ module readout_builder
             first_error_count <= scan_meta.error_count;
             accept_bunch      <= scan_meta.accept_bunch;
           end
-          state <= BUILD_SCAN_ADD;
+          state <= BUILD_SCAN_COUNT;
+        end
+
+        BUILD_SCAN_COUNT: begin
+          lane_count <= 6'(low_count) + 6'(high_count);
+          state      <= BUILD_SCAN_ADD;
         end
 
         BUILD_SCAN_ADD: begin

@@ -443,15 +443,25 @@ module readout_unit
     end
   end
 
+  // The word counts are registered before they are added
+  logic [3:0] corrected_counted, uncorrectable_counted;
+  logic       counted;
+
+  always_ff @(posedge clk) begin
+    corrected_counted     <= corrected_words;
+    uncorrectable_counted <= uncorrectable_words;
+    counted               <= |step[9:7];
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
       secded_corrected     <= '0;
       secded_uncorrectable <= '0;
-    end else if (|step[9:7]) begin
+    end else if (counted) begin
       if (secded_corrected > 32'hFFFF_FFF0)     secded_corrected     <= '1;
-      else                                      secded_corrected     <= secded_corrected + 32'(corrected_words);
+      else                                      secded_corrected     <= secded_corrected + 32'(corrected_counted);
       if (secded_uncorrectable > 32'hFFFF_FFF0) secded_uncorrectable <= '1;
-      else                                      secded_uncorrectable <= secded_uncorrectable + 32'(uncorrectable_words);
+      else                                      secded_uncorrectable <= secded_uncorrectable + 32'(uncorrectable_counted);
     end
 
   // Event builder and stores
