@@ -172,7 +172,7 @@ module readout_builder
   // Builder
   typedef enum logic [4:0] {
     BUILD_IDLE, BUILD_DESCRIPTOR_WAIT, BUILD_DESCRIPTOR, BUILD_SCAN_READ, BUILD_SCAN_WAIT,
-    BUILD_SCAN_TAKE, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_HEADER,
+    BUILD_SCAN_TAKE, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_SCAN_SUM, BUILD_HEADER,
     BUILD_LOAD, BUILD_BLOCK, BUILD_SHAPED, BUILD_RAW_FILL, BUILD_RAW_DRAIN, BUILD_RECORDS,
     BUILD_OVERFLOW, BUILD_DONE
   } build_state_t;
@@ -241,12 +241,12 @@ module readout_builder
   // because a priority encoder over 32 lanes does not fit in the cycle
   logic [4:0] lane;
 
-  // Scan arithmetic over three cycles: the lanes of each half counted, the
-  // halves added, and the block length summed
+  // Scan arithmetic over four cycles: the lanes of each half counted, the
+  // halves added, the block length formed, and the lengths summed
   logic [4:0]  scan_low_count, scan_high_count, low_count, high_count;
   logic [5:0]  lane_count;
   logic [4:0]  scan_records, records;
-  logic [5:0]  scan_words;
+  logic [5:0]  scan_words, block_words;
 
   logic [31:0] scan_lanes;
 
@@ -405,7 +405,12 @@ module readout_builder
         end
 
         BUILD_SCAN_ADD: begin
-          event_words <= event_words + 13'(scan_words);
+          block_words <= scan_words;
+          state       <= BUILD_SCAN_SUM;
+        end
+
+        BUILD_SCAN_SUM: begin
+          event_words <= event_words + 13'(block_words);
           if (last_crossing) begin
             crossing <= '0;
             base     <= first_base;

@@ -367,7 +367,6 @@ module readout_unit
   logic [31:0] full_error_count;
   logic [10:0] count_distance;
 
-  assign count_distance = step_error_count[10:0] - late_words[0][63:53];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -381,9 +380,13 @@ module readout_unit
         lanes <= '0;
         if (veto_left != '0) veto_left <= veto_left - 9'd1;
       end
-      full_error_count <= step_error_count - 32'(count_distance);
+      count_distance   <= step_error_count[10:0] - late_words[0][63:53];
       status           <= late_words[0][52:0];
     end
+
+  // The full count is formed in step[8] from the distance of step[7]
+  always_ff @(posedge clk)
+    if (step[8]) full_error_count <= step_error_count - 32'(count_distance);
 
   // Store writes, rows in step[7] to step[9]. The third slice row carries
   // the crossing fields in place of the two shaped slots that are unused there.
