@@ -29,9 +29,9 @@ Signal              Dir    Width             Meaning
 ``bunch_counter``   in     12                one cycle after ``read_strobe``
 ``error_result``    in     1                 three cycles after ``read_strobe``
 ``error_count``     in     32                three cycles after ``read_strobe``, this crossing included
-``shaped_strobe``   in     1                 shaped samples of the next crossing
+``shaped_strobe``   in     1                 shaped samples of one crossing, in read order
 ``shaped``          in     64 × 10           with ``shaped_strobe``
-``record_strobe``   in     1                 sorted records of the next crossing
+``record_strobe``   in     1                 sorted records of one crossing, in read order
 ``record``          in     16 × 32           with ``record_strobe``, best first
 ``record_total``    in     6                 cluster total ``N``, with ``record_strobe``
 ``reg_*``           both                     pipeline-domain register bus (``doc/interface.rst``)
@@ -51,8 +51,8 @@ crossing ``n + 1`` has entered for the peak test, so the shaped samples at a
 ``shaped_strobe`` are those of the crossing read three crossings earlier, as in
 the model. ``shaped_strobe`` may come one to eight crossings after its
 ``read_strobe``, and ``record_strobe`` one to eight crossings after that.
-``record_strobe`` must come at least three cycles apart, which the sorter
-guarantees.
+``record_strobe`` must come at least three cycles apart, as the sorter gives
+one crossing every three cycles.
 
 Latency pipeline
 ----------------
@@ -71,8 +71,8 @@ Words  Content                                     Bits    EBRs   Written at
 =====  ==========================================  ======  =====  ==================
 
 Each group is written at its own running crossing address (modulo 1,024) when
-it arrives, three to nine words a cycle, so the encoders are shared over the
-three cycles of a crossing. The status and command fields of a crossing wait in
+it arrives, a third of its words per cycle, so the encoders are shared over
+the three cycles of a crossing. The status and command fields of a crossing wait in
 a 32-entry status queue from three cycles after ``read_strobe`` until its
 ``record_strobe``.
 
@@ -104,8 +104,8 @@ Cycle  Work
 
 Every EBR output goes straight into a fabric register, because the EBR output
 is valid only about 4.3 ns after the clock. On the write side the selected
-word is registered before its encoder and the codeword after it. Decoding takes two cycles, the syndrome
-and then the correction. A third read in cycle ``k`` is therefore written to
+word is registered before its encoder and the codeword after it. Decoding
+takes two cycles, the syndrome and then the correction. A third read in cycle ``k`` is therefore written to
 the stores in cycle ``k + 4``.
 
 SECDED code
@@ -212,9 +212,9 @@ A clear of the error count between the two makes it wrong for that event.
 
 A descriptor holds the event number (24 bits), the first slice index (9 bits)
 and, minus one, the number of slices for which it is the last event that
-names them (3 bits). The bunch counter of the L1A crossing is taken from the first slice,
-because the first crossing of a window leaves the pipeline in the very step of
-its accept. An event waits in an eight-entry queue until its last crossing is
+names them (3 bits). The bunch counter of the L1A crossing is taken from the
+first slice, because the first crossing of a window leaves the pipeline in the
+very step of its accept. An event waits in an eight-entry queue until its last crossing is
 written, and only then enters the descriptor store, so the builder never
 reads a slice that is still being written.
 
@@ -234,12 +234,16 @@ A slice is freed after the last event that names it has been built, which is
 when the builder has written the event's last word into the record FIFO. The
 model frees it when that event starts to be sent. With the link running the
 difference is small, because only the FIFO and its register slice (18 words)
-lie between the two. During a pause the event that the builder has started keeps its slices
-until the pause ends, while the model has either sent it before the pause or
-not started it. Overflow can then begin one accept earlier than in the model.
-In a development run with a pause from crossing 300 the model dropped from
-event 39 and the unit from event 38, and with a pause from crossing 150, before
-the first event was ready, both dropped from event 38.
+lie between the two. During a pause the event that the builder has started
+keeps its slices until the pause ends, while the model has either sent it
+before the pause or not started it. Overflow can then begin one accept earlier
+than in the model. The fit of an accept is also decided from the counts of the
+cycle before, so an event built in the very cycle of an accept frees its
+slices for the next accept only. In a comparison with the model in a
+development testbench (not in the repository), with a pause from crossing 300
+the model dropped from event 39 and the unit from event 38, and with a pause
+from crossing 150, before the first event was ready, both dropped from event
+38.
 
 Input data selection
 --------------------
@@ -308,7 +312,7 @@ with every lane's raw samples and ``n`` clusters per crossing is 16 + 4 × (96
 header overhead, preamble and gap, that is 698 bytes at ``n = 2`` and 922
 bytes at ``n = 16``, or 558 to 738 Mb/s at 100 kHz. In the default input
 readout mode only errored lanes carry raw samples, so events are smaller. The
-builder needs about 350 pipeline cycles (2.9 µs) for the largest event, well
+builder needs about 400 pipeline cycles (3.3 µs) for the largest event, well
 under the 7.4 µs that the link takes to send it.
 
 Overflow record
@@ -374,16 +378,18 @@ The synthesized figures are from ``synth_ecp5 -nowidelut`` of
 ``readout_unit`` alone, as run by ``make readout-ooc``
 (``runs/2026-12-20-readout-out-of-context``).
 
-==============================  =============  ===============
-Store                           EBR planned    EBR synthesized
-==============================  =============  ===============
-latency pipeline, 25 words      100            100
-slice store                     11             11
-record store                    6              6
-descriptor store                1              1
-queues and FIFOs (LUT RAM)      0              0
-total                           118            118
-==============================  =============  ===============
+==================================  =============  ===============
+Store                               EBR planned    EBR synthesized
+==================================  =============  ===============
+pipeline, raw samples (6 words)     24             24
+pipeline, shaped samples (10)       40             40
+pipeline, status and records (9)    36             36
+slice store                         11             11
+record store                        6              6
+descriptor store                    1              1
+queues and FIFOs (LUT RAM)          0              0
+total                               118            118
+==================================  =============  ===============
 
 The unit takes about 9,000 LUT4 against the estimate of 4,000. Most of it is
 the SECDED logic of the pipeline: nine encoders and nine decoders, shared over
