@@ -96,17 +96,18 @@ Cycle  Work
 =====  ==============================================================
 0      step fields taken from the status queue, status and records written in cycles 3 to 5
 4-6    pipeline read, one third of every group per cycle
-7      ECR and L1A, event number, keep decision, slice allocation
-8      lane selection and input readout veto, from the decoded status word
-8-10   decoded thirds written as slice rows 0 to 2 and record rows 0 to 2
-10     an event whose last crossing was just written goes to the descriptor store
+8      ECR and L1A, event number, keep decision, slice allocation
+9      lane selection and input readout veto, from the decoded status word
+9-11   decoded thirds written as slice rows 0 to 2 and record rows 0 to 2
+11     an event whose last crossing was just written goes to the descriptor store
 =====  ==============================================================
 
 Every EBR output goes straight into a fabric register, because the EBR output
 is valid only about 4.3 ns after the clock. On the write side the selected
 word is registered before its encoder and the codeword after it. Decoding
-takes two cycles, the syndrome and then the correction. A third read in cycle ``k`` is therefore written to
-the stores in cycle ``k + 4``.
+takes three cycles: the OR of the memory outputs, the syndrome and the
+correction. A third read in cycle ``k`` is therefore written to the stores in
+cycle ``k + 5``.
 
 SECDED code
 ~~~~~~~~~~~

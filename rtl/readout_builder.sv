@@ -238,8 +238,11 @@ module readout_builder
   end
 
   // Lanes are stepped through one per cycle up to the last included one,
-  // because a priority encoder over 32 lanes does not fit in the cycle
-  logic [4:0] lane;
+  // because a priority encoder over 32 lanes does not fit in the cycle. The
+  // flag and samples of the lane are picked a cycle ahead.
+  logic [4:0]  lane;
+  logic        lane_included;
+  logic [11:0] lane_sample;
 
   // Scan arithmetic over four cycles: the lanes of each half counted, the
   // halves added, the block length formed, and the lengths summed
@@ -456,6 +459,8 @@ module readout_builder
             if (shaped_word == 5'd19) begin
               remaining_lanes <= meta.lanes;
               lane            <= '0;
+              lane_included   <= meta.lanes[0];
+              lane_sample     <= lane_samples[0];
               raw_group       <= '0;
               raw_slots       <= '0;
               state           <= BUILD_RAW_FILL;
@@ -464,10 +469,12 @@ module readout_builder
 
         BUILD_RAW_FILL:
           if (remaining_lanes != '0) begin
-            lane <= lane + 5'd1;
-            if (remaining_lanes[lane]) begin
+            lane          <= lane + 5'd1;
+            lane_included <= remaining_lanes[lane + 5'd1];
+            lane_sample   <= lane_samples[lane + 5'd1];
+            if (lane_included) begin
               for (int k = 0; k < 8; k++)
-                if (raw_slots[2:0] == 3'(k)) raw_group[95 - 12 * k -: 12] <= lane_samples[lane];
+                if (raw_slots[2:0] == 3'(k)) raw_group[95 - 12 * k -: 12] <= lane_sample;
               remaining_lanes[lane] <= 1'b0;
               raw_slots <= raw_slots + 4'd1;
               if (raw_slots == 4'd7) begin

@@ -5,7 +5,7 @@
 // encoders. Reading works the same way: every memory is read in the
 // read_strobe cycle, and in each of the three cycles after it a third of the
 // words is decoded. read_data holds words PER*k to PER*k+PER-1 in the
-// (k+4)-th cycle after read_strobe.
+// (k+5)-th cycle after read_strobe.
 module readout_pipeline
   import readout_pkg::*;
 #(
@@ -139,9 +139,10 @@ module readout_pipeline
     always_ff @(posedge clk) stored_q[w] <= stored[w];
   end
 
-  // Decoding takes two cycles, the syndrome and then the correction
+  // Decoding takes three cycles: the OR of the outputs, the syndrome and
+  // then the correction
   for (genvar e = 0; e < PER; e++) begin : g_decoder
-    logic [71:0] word, word_q;
+    logic [71:0] word, word_q, checked_word;
     logic [7:0]  check_q;
     decoded_t    decoded;
 
@@ -152,11 +153,12 @@ module readout_pipeline
     end
 
     always_ff @(posedge clk) begin
-      word_q  <= word;
-      check_q <= secded_syndrome(word);
+      word_q       <= word;
+      checked_word <= word_q;
+      check_q      <= secded_syndrome(word_q);
     end
 
-    assign decoded = secded_correct(word_q, check_q);
+    assign decoded = secded_correct(checked_word, check_q);
 
     always_ff @(posedge clk) begin
       read_data[e]     <= decoded.data;

@@ -109,7 +109,7 @@ module readout_unit
 
   // Latency pipeline
   logic [9:0]        raw_address, shaped_address, late_address, leave_address;
-  logic [9:0]        step;
+  logic [10:0]       step;
   logic [2:0]        raw_inject_done;
 
   always_ff @(posedge clk)
@@ -125,7 +125,7 @@ module readout_unit
 
   always_ff @(posedge clk)
     if (rst) step <= '0;
-    else     step <= {step[8:0], record_strobe};
+    else     step <= {step[9:0], record_strobe};
 
 
   // Record slots past the total are stored as they come, because only the
@@ -213,7 +213,7 @@ module readout_unit
   // step[8] because the next step begins three cycles later
   logic [3:0]  taken_command, passed_command, step_command;
   logic [11:0] taken_bunch, passed_bunch, step_bunch, row_bunch;
-  logic [31:0] taken_error_count, passed_error_count, step_error_count;
+  logic [31:0] taken_error_count, passed_error_count, step_error_count, row_error_count;
   logic [9:0]  taken_address;
 
   always_ff @(posedge clk) begin
@@ -234,10 +234,13 @@ module readout_unit
       step_bunch       <= passed_bunch;
       step_error_count <= passed_error_count;
     end
-    if (step[8]) row_bunch <= step_bunch;
+    if (step[8]) begin
+      row_bunch       <= step_bunch;
+      row_error_count <= step_error_count;
+    end
   end
 
-  // Accept selection, in step[6]
+  // Accept selection, in step[7]
   localparam int L1A = 3, ECR = 1;
 
   logic [23:0] event_counter, accept_number;
@@ -252,7 +255,7 @@ module readout_unit
   logic [3:0]  event_slices;
 
   assign accept_number     = step_command[ECR] ? 24'd0 : event_counter;
-  assign accept            = step[6] && step_command[L1A];
+  assign accept            = step[7] && step_command[L1A];
   assign accept_stored     = accept && readout_enable && accept_fits;
   assign accept_dropped    = accept && readout_enable && !accept_fits;
   assign accept_new_slices = accept_gap < window_length ? accept_gap : window_length;
@@ -266,7 +269,7 @@ module readout_unit
       slice_pointer  <= '0;
       pointer_row    <= '0;
       row_kept       <= 1'b0;
-    end else if (step[6]) begin
+    end else if (step[7]) begin
       if (step_command[L1A])      event_counter <= accept_number + 24'd1;
       else if (step_command[ECR]) event_counter <= '0;
       stored_history <= {stored_history[5:0], accept_stored};
@@ -331,7 +334,7 @@ module readout_unit
   logic [3:0]       done_count, done_next;
   logic             row_done, commit;
 
-  assign row_done  = step[9];
+  assign row_done  = step[10];
   assign done_next = done_count + 4'(row_done);
   assign commit    = row_done && waiting_write != waiting_head
                      && waiting_target[waiting_head[2:0]] == done_next;
@@ -356,11 +359,11 @@ module readout_unit
     end
     if (accept_stored)
       waiting_owned[newest] <= 4'(kept);
-    else if (step[6] && kept)
+    else if (step[7] && kept)
       waiting_owned[newest] <= waiting_owned[newest] + 4'd1;
   end
 
-  // Lane selection and veto, in step[7] when the status word is decoded
+  // Lane selection and veto, in step[8] when the status word is decoded
   logic [52:0] status;
   logic [31:0] lanes;
   logic [8:0]  veto_left;
@@ -371,7 +374,7 @@ module readout_unit
   always_ff @(posedge clk)
     if (rst) begin
       veto_left <= '0;
-    end else if (step[7]) begin
+    end else if (step[8]) begin
       if (row_kept && veto_left == '0) begin
         lanes <= ~lane_mask & (input_readout_mode ? 32'hFFFF_FFFF : late_words[0][43:12]);
         if ((~lane_mask & (input_readout_mode ? 32'hFFFF_FFFF : late_words[0][43:12])) != '0)
@@ -384,11 +387,11 @@ module readout_unit
       status           <= late_words[0][52:0];
     end
 
-  // The full count is formed in step[8] from the distance of step[7]
+  // The full count is formed in step[9] from the distance of step[8]
   always_ff @(posedge clk)
-    if (step[8]) full_error_count <= step_error_count - 32'(count_distance);
+    if (step[9]) full_error_count <= row_error_count - 32'(count_distance);
 
-  // Store writes, rows in step[7] to step[9]. The third slice row carries
+  // Store writes, rows in step[8] to step[10]. The third slice row carries
   // the crossing fields in place of the two shaped slots that are unused there.
   slice_meta_t                meta;
   logic [SLICE_ROW_BITS-1:0]  slice_data;
@@ -399,10 +402,10 @@ module readout_unit
   assign phase_uncorrectable = |{raw_uncorrectable, shaped_uncorrectable, late_uncorrectable};
 
   always_ff @(posedge clk)
-    if (step[7]) begin
+    if (step[8]) begin
       flagged_corrected     <= phase_corrected;
       flagged_uncorrectable <= phase_uncorrectable;
-    end else if (step[8]) begin
+    end else if (step[9]) begin
       flagged_corrected     <= flagged_corrected || phase_corrected;
       flagged_uncorrectable <= flagged_uncorrectable || phase_uncorrectable;
     end
@@ -422,9 +425,9 @@ module readout_unit
 
   // Row address of the kept crossing, one row per cycle
   always_ff @(posedge clk)
-    if (step[6])             row_address <= pointer_row;
-    else if (|step[8:7])     row_address <= row_address + 9'd1;
-  assign slice_data = {step[9] ? meta : {3'd0, shaped_words[3:2]}, shaped_words[1:0], raw_words};
+    if (step[7])             row_address <= pointer_row;
+    else if (|step[9:8])     row_address <= row_address + 9'd1;
+  assign slice_data = {step[10] ? meta : {3'd0, shaped_words[3:2]}, shaped_words[1:0], raw_words};
 
   // SECDED counts, every crossing that leaves
   logic [3:0] corrected_words, uncorrectable_words;
@@ -453,7 +456,7 @@ module readout_unit
   always_ff @(posedge clk) begin
     corrected_counted     <= corrected_words;
     uncorrectable_counted <= uncorrectable_words;
-    counted               <= |step[9:7];
+    counted               <= |step[10:8];
   end
 
   always_ff @(posedge clk)
@@ -474,10 +477,10 @@ module readout_unit
   readout_builder builder (
     .clk, .rst,
     .window_length,
-    .slice_write       (row_kept && |step[9:7]),
+    .slice_write       (row_kept && |step[10:8]),
     .slice_write_row   (row_address),
     .slice_write_data  (slice_data),
-    .record_write      (row_kept && |step[9:7]),
+    .record_write      (row_kept && |step[10:8]),
     .record_write_row  (row_address),
     .record_write_data (late_words),
     .descriptor_write  (commit),
