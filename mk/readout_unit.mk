@@ -111,8 +111,10 @@ $(READOUT_BUILD)/readout_unit_ooc.sv: mk/readout_unit.mk
 	@mkdir -p $(@D)
 	$(file >$@,$(READOUT_OOC_WRAPPER))
 
-# $(call readout_eth_check,LOG) fails unless LOG gives the Ethernet clock at 167 MHz or more
-readout_eth_check = eth=$$(grep -E "Max frequency for clock +'eth_clk'" $(1) | tail -1 | sed -E 's/.*: ([0-9.]+) MHz.*/\1/'); \
+# $(call readout_eth_check,LOG) fails unless LOG is of a finished run and gives
+# the routed Ethernet clock at 167 MHz or more
+readout_eth_check = grep -q "Program finished normally" $(1) || { echo "readout-ooc: $(1) is not of a finished run"; exit 1; }; \
+  eth=$$(grep -E "Max frequency for clock +'eth_clk'" $(1) | tail -1 | sed -E 's/.*: ([0-9.]+) MHz.*/\1/'); \
   if [ -z "$$eth" ]; then echo "readout-ooc: no eth_clk figure in $(1)"; exit 1; fi; \
   if awk "BEGIN { exit !($$eth < 167) }"; then echo "readout-ooc: eth_clk $$eth MHz misses 167 MHz"; exit 1; fi; \
   echo "readout-ooc: eth_clk $$eth MHz meets 167 MHz"
@@ -130,15 +132,22 @@ readout-ooc: $(READOUT_BUILD)/readout_unit_ooc.sv
 	done; \
 	exit $$status
 
-# The Ethernet clock check must refuse a slow figure and a missing one
+# The Ethernet clock check must refuse a slow figure, a missing one and a run
+# that stopped before the end
 readout-ooc-selftest:
 	@mkdir -p $(READOUT_BUILD)/selftest
-	@echo "Info: Max frequency for clock 'eth_clk': 150.00 MHz (PASS at 125.00 MHz)" > $(READOUT_BUILD)/selftest/slow.log
-	@echo "Info: Max frequency for clock     'clk': 170.00 MHz (PASS at 160.00 MHz)" > $(READOUT_BUILD)/selftest/missing.log
-	@echo "Info: Max frequency for clock 'eth_clk': 180.00 MHz (PASS at 160.00 MHz)" > $(READOUT_BUILD)/selftest/good.log
+	@printf "Info: Max frequency for clock 'eth_clk': 150.00 MHz (PASS at 125.00 MHz)\nInfo: Program finished normally.\n" \
+	  > $(READOUT_BUILD)/selftest/slow.log
+	@printf "Info: Max frequency for clock     'clk': 170.00 MHz (PASS at 160.00 MHz)\nInfo: Program finished normally.\n" \
+	  > $(READOUT_BUILD)/selftest/missing.log
+	@printf "Info: Max frequency for clock 'eth_clk': 180.00 MHz (PASS at 160.00 MHz)\n" > $(READOUT_BUILD)/selftest/stopped.log
+	@printf "Info: Max frequency for clock 'eth_clk': 180.00 MHz (PASS at 160.00 MHz)\nInfo: Program finished normally.\n" \
+	  > $(READOUT_BUILD)/selftest/good.log
 	@if ( $(call readout_eth_check,$(READOUT_BUILD)/selftest/slow.log) ); then \
 	  echo "readout-ooc-selftest: 150 MHz was accepted"; exit 1; fi
 	@if ( $(call readout_eth_check,$(READOUT_BUILD)/selftest/missing.log) ); then \
 	  echo "readout-ooc-selftest: a log without eth_clk was accepted"; exit 1; fi
+	@if ( $(call readout_eth_check,$(READOUT_BUILD)/selftest/stopped.log) ); then \
+	  echo "readout-ooc-selftest: an unfinished run was accepted"; exit 1; fi
 	@( $(call readout_eth_check,$(READOUT_BUILD)/selftest/good.log) )
-	@echo "readout-ooc-selftest: the Ethernet clock check refuses 150 MHz and a missing figure"
+	@echo "readout-ooc-selftest: the Ethernet clock check refuses 150 MHz, a missing figure and an unfinished run"
