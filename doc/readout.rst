@@ -392,10 +392,13 @@ queues and FIFOs (LUT RAM)          0              0
 total                               118            118
 ==================================  =============  ===============
 
-The unit takes about 9,000 LUT4 against the estimate of 4,000. Most of it is
-the SECDED logic of the pipeline: nine encoders and nine decoders, shared over
-the three cycles of a crossing, with their word selection and the error
-injection, about 6,000 LUT4.
+The unit takes 8,236 LUT4 and 314 carry cells (9,430 logic cells after
+placement) against the estimate of 4,000 LUTs. The three pipeline groups take
+4,726 LUT4 of it: nine SECDED encoders and nine decoders, shared over the
+three cycles of a crossing, with their word selection and the error injection.
+The event builder with its stores takes 2,137 LUT4. Out of context the
+pipeline clock reaches 146 to 148 MHz, short of the 160 MHz target for units
+but above the 120.24 MHz of the image.
 
 Reference model
 ---------------
