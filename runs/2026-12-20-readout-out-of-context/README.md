@@ -27,7 +27,7 @@ Cells of the unit in synthesis (the flip-flop count includes the 1,749 of the wr
 |---|---|---|---|---|---|
 | 8,236 | 314 | 12,491 | 60 | 118 | 0 |
 
-The 118 EBRs are 24, 40 and 36 for the three pipeline groups, 11 for the slice store, 6 for the record store and 1 for the descriptors, counted by cell name in the netlist. The LUT count is twice the estimate of 4,000. Synthesized alone on the same commit, the three pipeline groups (raw, shaped, status and records) take 1,048, 2,085 and 1,593 LUT4, 4,726 in all, which is the nine SECDED encoders and nine decoders with their word selection and the error injection. The event builder with its stores takes 2,137 LUT4 and 76 CCU2C, and the rest (status queue, accept selection, registers, record FIFO) about 1,370 LUT4.
+The 118 EBRs are 24, 40 and 36 for the three pipeline groups, 11 for the slice store, 6 for the record store and 1 for the descriptors, counted by cell name in the netlist of run 8 (the stores did not change after it). The LUT count is twice the estimate of 4,000. Synthesized alone on the same commit, the three pipeline groups (raw, shaped, status and records) take 1,048, 2,085 and 1,593 LUT4, 4,726 in all, which is the nine SECDED encoders and nine decoders with their word selection and the error injection. The event builder with its stores takes 2,137 LUT4 and 76 CCU2C, and the rest (status queue, accept selection, registers, record FIFO) about 1,370 LUT4.
 
 ## Cause and fix
 
