@@ -1,0 +1,578 @@
+// Cases of ethernet_unit_tb, included into its module
+
+  localparam logic [15:0] ID = 16'h0000, VERSION_REGISTER = 16'h0001, SCRATCH = 16'h0002;
+  localparam logic [15:0] MAC_HIGH = 16'h0400, MAC_LOW = 16'h0401, IP_ADDRESS = 16'h0402, DEST_IP = 16'h0403;
+  localparam logic [15:0] DEST_MAC_HIGH = 16'h0404, DEST_MAC_LOW = 16'h0405, DEST_PORT = 16'h0406;
+  localparam logic [15:0] PAUSE_STATUS = 16'h0407, PAUSE_TIME = 16'h0408, FRAMES_DROPPED = 16'h0409;
+  localparam logic [15:0] SESSION = 16'h040A, PROTOCOL_REJECTS = 16'h040B, EVENTS_SENT = 16'h0307;
+
+  function automatic logic [31:0] read_only(input logic [15:0] tag, input logic [15:0] address);
+    return {~tag, address};
+  endfunction
+
+  function automatic logic [31:0] merged(input logic [31:0] old, input logic [31:0] data, input logic [31:0] mask);
+    return (old & ~mask) | (data & mask);
+  endfunction
+
+  int bad_sequence_answers = 0;
+  int not_synchronized_answers = 0;
+
+  task automatic expect_rejects(input string what);
+    expect_register(what, PROTOCOL_REJECTS, {16'(not_synchronized_answers), 16'(bad_sequence_answers)});
+  endtask
+
+  // ARP and echo
+  task automatic case_arp();
+    bit answered;
+    logic [47:0] found;
+    start_case("arp");
+    host.arp_request(host.board_ip, 50.0e6, answered, found);
+    if (!answered) fail("ARP request for the board: no reply");
+    else expect_value("ARP reply MAC, low bytes", found[31:0], 32'h0000_0001);
+    if (answered && found[47:32] != 16'h0200) fail($sformatf("ARP reply MAC %012h", found));
+    end_case("arp");
+  endtask
+
+  task automatic case_echo();
+    bit answered;
+    start_case("echo");
+    host.ping(16'h1234, 16'd1, 56, 50.0e6, answered);
+    if (!answered) fail("echo of 56 bytes: no reply");
+    host.ping(16'h1234, 16'd2, 1000, 50.0e6, answered);
+    if (!answered) fail("echo of 1,000 bytes: no reply");
+    host.ping(16'hBEEF, 16'd3, 1, 50.0e6, answered);
+    if (!answered) fail("echo of 1 byte: no reply");
+    end_case("echo");
+  endtask
+
+  // Sessions
+  task automatic case_sync();
+    bytes_t again, expected;
+    start_case("sync");
+    last_number = 32'hFFFF_FFF0;
+    sync("SYNC");
+
+    // A repeat of the SYNC that opened the session gets the stored reply,
+    // as long as no ACCESS has run since
+    again = header(SYNC, 16'd0, 0, 8'h00, last_number);
+    expected = header(SYNC | REPLY, session, 0, OK, last_number);
+    put16(expected, 16'd64);
+    put16(expected, 16'd0);
+    expect_reply("SYNC repeated", again, expected);
+    expect_register("SESSION after the repeated SYNC", SESSION, {15'd0, 1'b1, session});
+    end_case("sync");
+  endtask
+
+  // Reads, writes and read-modify-writes in every domain
+  task automatic case_reads();
+    access_t list [$];
+    logic [31:0] values [$];
+    start_case("reads");
+    list = {read(ID), read(VERSION_REGISTER), read(MAC_HIGH), read(MAC_LOW), read(IP_ADDRESS), read(DEST_IP),
+            read(DEST_MAC_HIGH), read(DEST_MAC_LOW), read(DEST_PORT), read(16'h0010), read(16'h0012),
+            read(16'h0011), read(16'h0020), read(16'h0031), read(16'h0300), read(16'h0100), read(16'h0191),
+            read(16'h0105), read(16'h0029), read(16'h0140), read(16'h01A2)};
+    values = {32'h5354_5247, 32'h0001_0000, 32'h0000_0200, 32'h0000_0001, 32'hC0A8_010A, 32'hC0A8_0101,
+              32'h0000_FFFF, 32'hFFFF_FFFF, 32'd5122, read_only(16'h0510, 16'h0010), read_only(16'h0510, 16'h0012),
+              32'h0510_0011, read_only(16'h0120, 16'h0020), read_only(16'h0120, 16'h0031),
+              32'h0120_0300, read_only(16'h0801, 16'h0100), read_only(16'h0801, 16'h0191),
+              32'h0801_0105, read_only(16'h0802, 16'h0029), read_only(16'h0802, 16'h0140),
+              32'h0802_01A2};
+    if (corrupt_expected == 0) values[0] ^= 32'h0000_0001;
+    run("reads in every domain", list, values);
+
+    // A single read of each kind of register, and the longest request
+    list = {read(16'h0041)};
+    values = {32'h0510_0041};
+    run("one oscillator read", list, values);
+    list.delete();
+    values.delete();
+    for (int i = 0; i < 64; i++) begin
+      list.push_back(read(i % 2 ? 16'h0201 : ID));
+      values.push_back(i % 2 ? 32'h0120_0201 : 32'h5354_5247);
+    end
+    run("64 reads", list, values);
+    end_case("reads");
+  endtask
+
+  task automatic case_writes();
+    access_t list [$];
+    logic [31:0] values [$];
+    start_case("writes");
+    list = {write(SCRATCH, 32'h1234_5678), write(16'h0011, 32'hA5A5_0011), write(16'h0200, 32'h0000_0033),
+            write(16'h0101, 32'h0000_0041), write(16'h01A0, 32'h0000_1A0F), write(DEST_PORT, 32'd5122)};
+    values = {32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    run("writes in every domain", list, values);
+    expect_value("oscillator register after the write", osc_target.stored(16'h0011), 32'hA5A5_0011);
+    expect_value("pipeline register after the write", pipe_target.stored(16'h0200), 32'h0000_0033);
+    expect_value("left register after the write", left_target.stored(16'h0101), 32'h0000_0041);
+    expect_value("right register after the write", right_target.stored(16'h01A0), 32'h0000_1A0F);
+
+    list = {read(SCRATCH), read(16'h0011), read(16'h0200), read(16'h0101), read(16'h01A0)};
+    values = {32'h1234_5678, 32'hA5A5_0011, 32'h0000_0033, 32'h0000_0041, 32'h0000_1A0F};
+    run("read back", list, values);
+
+    // Execution stops at the first access that does not end ok
+    list = {read(SCRATCH), write(16'h0020, 32'd1), write(16'h0011, 32'hDEAD_0000)};
+    values = {32'h1234_5678, 32'd0, 32'd0};
+    run("write to a pipeline RO register", list, values, 1, BAD_ADDRESS);
+    expect_value("oscillator register after a stopped request", osc_target.stored(16'h0011), 32'hA5A5_0011);
+    list = {write(ID, 32'd1)};
+    run("write to ID", list, values, 0, BAD_ADDRESS);
+    list = {write(PAUSE_STATUS, 32'd1)};
+    run("write to PAUSE_STATUS", list, values, 0, BAD_ADDRESS);
+    list = {write(SESSION, 32'd1)};
+    run("write to SESSION", list, values, 0, BAD_ADDRESS);
+    list = {read(16'h0410)};
+    run("read of an unmapped Ethernet address", list, values, 0, BAD_ADDRESS);
+    list = {read(16'h0050)};
+    run("read of a gap in the map", list, values, 0, BAD_ADDRESS);
+    list = {read(16'h0013)};
+    run("read of an address no oscillator register answers", list, values, 0, BAD_ADDRESS);
+    list = {write(16'h0140, 32'd1)};
+    run("write to a right RO register", list, values, 0, BAD_ADDRESS);
+    end_case("writes");
+  endtask
+
+  task automatic case_modify();
+    access_t list [$];
+    logic [31:0] values [$];
+    logic [31:0] old [4];
+    logic [15:0] addresses [4] = '{16'h0040, 16'h0021, 16'h0190, 16'h002B};
+    logic [31:0] data = 32'hF0F0_1234, mask = 32'h00FF_FF00;
+    int strobes;
+    start_case("read-modify-write");
+    old[0] = osc_target.stored(addresses[0]);
+    old[1] = pipe_target.stored(addresses[1]);
+    old[2] = left_target.stored(addresses[2]);
+    old[3] = right_target.stored(addresses[3]);
+    list = {modify(addresses[0], data, mask), modify(addresses[1], data, mask), modify(addresses[2], data, mask),
+            modify(addresses[3], data, mask), modify(SCRATCH, 32'hFFFF_0000, 32'h0F0F_0F0F)};
+    values = {old[0], old[1], old[2], old[3], 32'h1234_5678};
+    run("read-modify-write in every domain", list, values);
+    expect_value("oscillator register after RMW", osc_target.stored(addresses[0]), merged(old[0], data, mask));
+    expect_value("pipeline register after RMW", pipe_target.stored(addresses[1]), merged(old[1], data, mask));
+    expect_value("left register after RMW", left_target.stored(addresses[2]), merged(old[2], data, mask));
+    expect_value("right register after RMW", right_target.stored(addresses[3]), merged(old[3], data, mask));
+    expect_register("SCRATCH after RMW", SCRATCH, merged(32'h1234_5678, 32'hFFFF_0000, 32'h0F0F_0F0F));
+
+    // Read and write back to back on the target bus
+    check_pair("oscillator", osc_target.history, addresses[0], merged(old[0], data, mask));
+    check_pair("pipeline", pipe_target.history, addresses[1], merged(old[1], data, mask));
+    check_pair("left", left_target.history, addresses[2], merged(old[2], data, mask));
+    check_pair("right", right_target.history, addresses[3], merged(old[3], data, mask));
+
+    // On an RO register the read is not followed by a write
+    strobes = pipe_target.strobes;
+    list = {modify(16'h0031, 32'hFFFF_FFFF, 32'hFFFF_FFFF)};
+    values = {32'd0};
+    run("RMW of a pipeline RO register", list, values, 0, BAD_ADDRESS);
+    if (pipe_target.strobes != strobes + 2)
+      fail($sformatf("RMW of an RO register made %0d strobes, expected 2", pipe_target.strobes - strobes));
+    list = {modify(ID, 32'hFFFF_FFFF, 32'hFFFF_FFFF)};
+    run("RMW of ID", list, values, 0, BAD_ADDRESS);
+    list = {modify(16'h0013, 32'hFFFF_FFFF, 32'hFFFF_FFFF)};
+    strobes = osc_target.strobes;
+    run("RMW of an unanswered oscillator address", list, values, 0, BAD_ADDRESS);
+    if (osc_target.strobes != strobes + 1)
+      fail($sformatf("RMW of an unmapped address made %0d strobes, expected the read alone", osc_target.strobes - strobes));
+    end_case("read-modify-write");
+  endtask
+
+  function automatic void check_pair(input string domain, input ethernet_unit_pkg::entry_t history [$],
+                                     input logic [15:0] address, input logic [31:0] value);
+    int n;
+    n = history.size();
+    if (n < 2 || history[n - 2].write || history[n - 2].address != address || !history[n - 1].write
+        || history[n - 1].address != address || history[n - 1].data != value)
+      fail($sformatf("%s RMW is not a read and a write of %08h at %04h", domain, value, address));
+  endfunction
+
+  // Repeats, stale numbers and other sessions
+  task automatic case_repeat();
+    access_t list [$];
+    logic [31:0] values [$];
+    bytes_t payload, expected;
+    result_t results [$];
+    int strobes;
+    logic [31:0] old;
+    start_case("repeat");
+    old = osc_target.stored(16'h0042);
+    list = {write(16'h0201, 32'h0000_0201), modify(16'h0042, 32'h0000_0001, 32'h0000_0001), read(16'h0042)};
+    last_number++;
+    payload = access_request(session, last_number, list);
+    results.push_back('{OP_WRITE, OK, 16'h0201, 32'd0});
+    results.push_back('{OP_RMW, OK, 16'h0042, old});
+    results.push_back('{OP_READ, OK, 16'h0042, old | 32'd1});
+    expected = access_reply(session, last_number, list, results);
+    expect_reply("request before its repeat", payload, expected);
+    strobes = total_strobes();
+    expect_reply("repeated request", payload, expected);
+    expect_reply("request repeated twice", payload, expected);
+    if (total_strobes() != strobes)
+      fail($sformatf("a repeated request ran %0d accesses again", total_strobes() - strobes));
+    end_case("repeat");
+  endtask
+
+  task automatic case_stale();
+    access_t list [$];
+    int strobes;
+    start_case("bad-sequence");
+    list = {write(16'h0011, 32'h5555_5555)};
+    strobes = total_strobes();
+    expect_reply("number last - 1", access_request(session, last_number - 1, list),
+                 header(ACCESS | REPLY, session, 0, BAD_SEQUENCE, last_number - 1));
+    expect_reply("number last + 2", access_request(session, last_number + 2, list),
+                 header(ACCESS | REPLY, session, 0, BAD_SEQUENCE, last_number + 2));
+    expect_reply("number last - 2^31", access_request(session, last_number ^ 32'h8000_0000, list),
+                 header(ACCESS | REPLY, session, 0, BAD_SEQUENCE, last_number ^ 32'h8000_0000));
+    bad_sequence_answers += 3;
+    if (total_strobes() != strobes) fail("a bad-sequence request ran an access");
+    expect_rejects("PROTOCOL_REJECTS after bad-sequence");
+    end_case("bad-sequence");
+  endtask
+
+  task automatic case_session();
+    access_t list [$];
+    logic [31:0] values [$];
+    int strobes;
+    start_case("not-synchronized");
+    list = {write(16'h0011, 32'h6666_6666)};
+    strobes = total_strobes();
+    expect_reply("another session", access_request(session + 16'd1, last_number + 1, list),
+                 header(ACCESS | REPLY, session + 16'd1, 0, NOT_SYNCHRONIZED, last_number + 1));
+    expect_reply("session 0", access_request(16'd0, last_number + 1, list),
+                 header(ACCESS | REPLY, 16'd0, 0, NOT_SYNCHRONIZED, last_number + 1));
+    expect_reply("previous session", access_request(session - 16'd1, last_number, list),
+                 header(ACCESS | REPLY, session - 16'd1, 0, NOT_SYNCHRONIZED, last_number));
+    not_synchronized_answers += 3;
+    if (total_strobes() != strobes) fail("a not-synchronized request ran an access");
+    expect_rejects("PROTOCOL_REJECTS after not-synchronized");
+
+    // The number of the rejected requests is still free
+    values = {32'd0};
+    run("request after the rejected ones", list, values);
+    expect_value("oscillator register", osc_target.stored(16'h0011), 32'h6666_6666);
+    end_case("not-synchronized");
+  endtask
+
+  task automatic case_bad_request();
+    access_t list [$];
+    bytes_t payload;
+    int strobes;
+    logic [31:0] number;
+    start_case("bad-request");
+    strobes = total_strobes();
+    number = last_number + 1;
+    list = {write(16'h0011, 32'h7777_7777), write(16'h0200, 32'h7777_7777)};
+
+    payload = access_request(session, number, list);
+    payload[6] = 8'd3;
+    expect_reply("count above the entries", payload, header(ACCESS | REPLY, session, 0, BAD_REQUEST, number));
+
+    payload = access_request(session, number, list);
+    payload[12 + 12] = 8'h04;
+    expect_reply("op 4 in the last entry", payload, header(ACCESS | REPLY, session, 0, BAD_REQUEST, number));
+
+    payload = access_request(session, number, list);
+    payload.push_back(8'h00);
+    expect_reply("one byte more than the count", payload, header(ACCESS | REPLY, session, 0, BAD_REQUEST, number));
+
+    payload = header(ACCESS, session, 0, 8'h00, number);
+    expect_reply("ACCESS with no entry", payload, header(ACCESS | REPLY, session, 0, BAD_REQUEST, number));
+
+    payload = access_request(session, number, list);
+    payload[3] = 8'h03;
+    expect_reply("opcode 3", payload, header(8'h83, session, 0, BAD_REQUEST, number));
+
+    payload = header(SYNC, 16'd0, 1, 8'h00, number);
+    expect_reply("SYNC with a count", payload, header(SYNC | REPLY, 16'd0, 0, BAD_REQUEST, number));
+
+    // Malformed whatever the session and number
+    payload = access_request(session + 16'd7, number + 5, list);
+    payload[6] = 8'd0;
+    expect_reply("count 0 in another session", payload,
+                 header(ACCESS | REPLY, session + 16'd7, 0, BAD_REQUEST, number + 5));
+
+    // Another magic or version gets no reply
+    payload = access_request(session, number, list);
+    payload[0] = 8'h00;
+    send_request(payload);
+    payload = access_request(session, number, list);
+    payload[2] = 8'h02;
+    send_request(payload);
+    payload = access_request(session, number, list);
+    payload[3] = 8'h82;
+    send_request(payload);
+    expect_silence("other magic, version or a reply opcode", 30.0e6);
+
+    if (total_strobes() != strobes) fail("a bad request ran an access");
+    expect_register("SESSION after bad requests", SESSION, {15'd0, 1'b1, session});
+    expect_value("oscillator register after bad requests", osc_target.stored(16'h0011), 32'h6666_6666);
+    end_case("bad-request");
+  endtask
+
+  // Target domains in reset
+  task automatic case_domain_error();
+    access_t list [$];
+    logic [31:0] values [$];
+    logic [15:0] addresses [4] = '{16'h0010, 16'h0020, 16'h0100, 16'h0029};
+    logic [15:0] tags [4] = '{16'h0510, 16'h0120, 16'h0801, 16'h0802};
+    int strobes;
+    start_case("domain-error");
+    for (int d = 0; d < 4; d++) begin
+      hold_target(d, 1);
+      strobes = total_strobes();
+      list = {read(SCRATCH), read(addresses[d]), read(addresses[d])};
+      values = {merged(32'h1234_5678, 32'hFFFF_0000, 32'h0F0F_0F0F), 32'd0, 32'd0};
+      run($sformatf("read of domain %0d in reset", d), list, values, 1, DOMAIN_ERROR);
+      if (total_strobes() != strobes) fail($sformatf("domain %0d strobed in reset", d));
+
+      // The first request after the release is answered normally
+      hold_target(d, 0);
+      list = {read(addresses[d])};
+      values = {read_only(tags[d], addresses[d])};
+      run($sformatf("read of domain %0d after its reset", d), list, values);
+    end
+    end_case("domain-error");
+  endtask
+
+  task automatic case_domain_reset_in_flight();
+    access_t list [$];
+    bytes_t got;
+    bit matched;
+    int count;
+    start_case("aborted");
+    for (int i = 0; i < 64; i++) list.push_back(read(16'h0012));
+    last_number++;
+    exchanges++;
+    send_request(access_request(session, last_number, list));
+    #(12.0e6);
+    hold_target(OSC, 1);
+    #(1.0e6);
+    hold_target(OSC, 0);
+    transact_wait(ACCESS, last_number, got, matched);
+    if (!matched) fail("request cut by an oscillator reset: no reply");
+    else begin
+      count = got[6];
+      if (got[7] != ABORTED && got[7] != DOMAIN_ERROR)
+        fail($sformatf("request cut by an oscillator reset ends %s", status_text(got[7])));
+      if (count < 2 || count >= 64 || got.size() != 12 + 8 * count)
+        fail($sformatf("request cut by an oscillator reset: %0d entries in %0d bytes", count, got.size()));
+      else
+        for (int i = 0; i < count; i++) begin
+          if (got[13 + 8 * i] != (i == count - 1 ? got[7] : OK)
+              || get32(got, 16 + 8 * i) != (i == count - 1 ? 32'd0 : read_only(16'h0510, 16'h0012)))
+            fail($sformatf("request cut by an oscillator reset: entry %0d is %s with %08h", i,
+                           status_text(got[13 + 8 * i]), get32(got, 16 + 8 * i)));
+        end
+      $display("%t oscillator reset cut the request after %0d accesses (%s)", $realtime, count, status_text(got[7]));
+    end
+    end_case("aborted");
+  endtask
+
+  // Waits for the reply to a request sent before
+  task automatic transact_wait(input logic [7:0] opcode, input logic [31:0] number, output bytes_t got,
+                               output bit matched, input real timeout = TIMEOUT);
+    real deadline;
+    deadline = $realtime + timeout;
+    matched = 0;
+    while (!matched && $realtime < deadline) begin
+      if (host.register_replies.size() == 0) begin
+        #(ETH_PERIOD);
+        continue;
+      end
+      got = host.register_replies.pop_front();
+      void'(host.register_reply_times.pop_front());
+      if (got.size() >= 12 && got[3] == (opcode | REPLY) && get32(got, 8) == number) matched = 1;
+      else fail($sformatf("unexpected register reply of %0d bytes", got.size()));
+    end
+  endtask
+
+  // Readout datagrams
+  int events_sent = 0;
+
+  task automatic case_readout();
+    start_case("readout");
+    send_record(event_record(24'h000101, 12'd100, 1, 0));
+    send_record(event_record(24'h000102, 12'd200, 1, 3));
+    send_record(overflow_record(32'h0000_0103, 32'd7, 12'd301));
+    send_record(event_record(24'h000110, 12'd3563, 4, 2));
+    send_record(event_record(24'hFFFFFF, 12'd0, 8, 16));
+    send_record(event_record(24'h000111, 12'd5, 1, 16));
+    send_record(overflow_record(32'h0000_0112, 32'd1, 12'd6));
+    events_sent += 7;
+    check_datagrams(200.0e6);
+    expect_register("EVENTS_SENT", EVENTS_SENT, 32'(events_sent));
+    end_case("readout");
+  endtask
+
+  // Pauses
+  task automatic case_pause();
+    real start, cancel, waited;
+    bytes_t got;
+    bit matched;
+    logic [31:0] status;
+    access_t list [$];
+    start_case("pause");
+
+    // A pause that runs out by itself holds a record for its full time
+    host.send_pause(16'd100);
+    start = host.last_sent_end;
+    send_record(event_record(24'h000200, 12'd10, 1, 1));
+    while (host.readout_queue.size() == 0 && $realtime < start + 100.0e6) #(ETH_PERIOD);
+    waited = host.readout_queue.size() > 0 ? host.readout_queue[0].start - start : -1.0;
+    if (waited < 51.2e6 || waited > 53.0e6)
+      fail($sformatf("datagram %.3f us after a pause of 51.2 us", waited / 1.0e6));
+    events_sent++;
+    check_datagrams(10.0e6);
+
+    // A pause renewed and then cancelled holds records and a register reply
+    host.send_pause(16'd200);
+    start = host.last_sent_end;
+    for (int i = 0; i < 5; i++) send_record(event_record(24'h000210 + 24'(i), 12'(20 + i), 2, i));
+    events_sent += 5;
+    #(5.0e6);
+    list = {read(PAUSE_STATUS)};
+    last_number++;
+    exchanges++;
+    send_request(access_request(session, last_number, list));
+    #(55.0e6);
+    host.send_pause(16'd200);
+    #(60.0e6);
+    if (host.readout_queue.size() != 0 || host.register_replies.size() != 0)
+      fail($sformatf("%0d datagrams and %0d replies sent during the pause", host.readout_queue.size(),
+                     host.register_replies.size()));
+    host.send_pause(16'd0);
+    cancel = host.last_sent_end;
+
+    // The reply leaves first once the pause is cancelled
+    while (host.register_replies.size() == 0 && $realtime < cancel + 20.0e6) #(ETH_PERIOD);
+    if (host.register_replies.size() == 0) fail("no reply after the pause was cancelled");
+    else begin
+      if (host.register_reply_times[0] - cancel > 3.0e6)
+        fail($sformatf("reply %.3f us after the cancel", (host.register_reply_times[0] - cancel) / 1.0e6));
+      while (host.readout_queue.size() == 0 && $realtime < cancel + 20.0e6) #(ETH_PERIOD);
+      if (host.readout_queue.size() > 0 && host.readout_queue[0].start < host.register_reply_times[0])
+        fail("a readout datagram left ahead of the waiting reply");
+      transact_wait(ACCESS, last_number, got, matched);
+      status = get32(got, 16);
+      if (!matched || got.size() != 20 || status[0] != 1'b1 || status[31:16] != 16'd2)
+        fail($sformatf("PAUSE_STATUS read during the pause: %08h", status));
+    end
+    check_datagrams(50.0e6);
+
+    read_register(PAUSE_STATUS, status);
+    expect_value("PAUSE_STATUS after the cancel", status, {16'd4, 16'd0});
+    read_register(PAUSE_TIME, status);
+    waited = (cancel - start) / 1.0e6 + 51.2;
+    if (real'(status) < waited - 2.0 || real'(status) > waited + 2.0)
+      fail($sformatf("PAUSE_TIME %0d us, expected about %.1f", status, waited));
+    expect_register("EVENTS_SENT after the pauses", EVENTS_SENT, 32'(events_sent));
+    end_case("pause");
+  endtask
+
+  // Frames that must be dropped and counted
+  task automatic case_dropped();
+    access_t list [$];
+    logic [31:0] values [$];
+    bytes_t payload, frame;
+    logic [31:0] count_before;
+    int strobes, dropped;
+    bit answered;
+    logic [47:0] found;
+    start_case("dropped frames");
+    read_register(FRAMES_DROPPED, count_before);
+    strobes = total_strobes();
+    list = {write(16'h0200, 32'hBAD0_0001)};
+    payload = access_request(session, last_number + 1, list);
+
+    host.send_frame(host.udp_frame(host.client_port, REGISTER_PORT, payload), 1);
+    frame = host.udp_frame(host.client_port, REGISTER_PORT, payload);
+    frame[14 + 10] ^= 8'h01;
+    host.send_frame(frame);
+    host.send_frame(host.udp_frame(host.client_port, 16'd5123, payload));
+    frame = host.udp_frame(host.client_port, REGISTER_PORT, payload);
+    frame[14 + 20 + 6] ^= 8'h01;
+    host.send_frame(frame);
+    for (int i = 0; i < 1480; i++) payload.push_back(8'(i));
+    host.send_frame(host.udp_frame(host.client_port, REGISTER_PORT, payload));
+    host.arp_request(32'hC0A8_0177, 5.0e6, answered, found);
+    if (answered) fail("ARP reply for another address");
+    dropped = 6;
+    expect_silence("dropped frames", 20.0e6);
+    if (total_strobes() != strobes) fail("a dropped frame ran an access");
+    expect_register("FRAMES_DROPPED", FRAMES_DROPPED, count_before + 32'(dropped));
+
+    // The number of the dropped request is still free
+    values = {32'd0};
+    run("request after the dropped frames", list, values);
+    expect_value("pipeline register", pipe_target.stored(16'h0200), 32'hBAD0_0001);
+    end_case("dropped frames");
+  endtask
+
+  // Ethernet-domain reset in the middle of a request
+  task automatic case_ethernet_reset();
+    access_t list [$];
+    logic [31:0] values [$];
+    bytes_t got, payload;
+    bit matched;
+    int strobes;
+    logic [15:0] old_session;
+    start_case("Ethernet reset");
+    for (int i = 0; i < 64; i++) list.push_back(write(16'h0041, 32'(i + 1)));
+    last_number++;
+    payload = access_request(session, last_number, list);
+    exchanges++;
+    send_request(payload);
+    #(10.0e6);
+    if (osc_target.stored(16'h0041) == 32'(64) || osc_target.stored(16'h0041) == 32'h0510_0041)
+      fail("the request was not running when the reset came");
+    host.cut_from = $realtime;
+    reset_ethernet(100);
+    host.cut_until = $realtime + 1.0e6;
+    strobes = osc_target.strobes;
+
+    // A frame that starts right after the reset is handled normally
+    old_session = session;
+    expect_reply("repeat after the reset", payload, header(ACCESS | REPLY, session, 0, NOT_SYNCHRONIZED, last_number));
+    not_synchronized_answers = 1;
+    bad_sequence_answers = 0;
+    if (host.register_replies.size() != 0) fail("a reply to the request cut by the reset was sent");
+    if (osc_target.strobes > strobes + 1) fail("the request went on after the Ethernet reset");
+
+    sync("SYNC after the reset");
+    if (session != old_session + 16'd1) fail("the session counter did not go on through the reset");
+    expect_register("SESSION after the reset", SESSION, {15'd0, 1'b1, session});
+    expect_rejects("PROTOCOL_REJECTS after the reset");
+    list = {read(SCRATCH), read(FRAMES_DROPPED), read(PAUSE_STATUS), read(PAUSE_TIME), read(EVENTS_SENT),
+            read(IP_ADDRESS), read(DEST_PORT)};
+    values = {32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'hC0A8_010A, 32'd5122};
+    run("registers after the reset", list, values);
+
+    // Readout numbering starts again from 0
+    events_sent = 1;
+    send_record(event_record(24'h000300, 12'd30, 1, 2));
+    check_datagrams(50.0e6);
+    expect_register("EVENTS_SENT after the reset", EVENTS_SENT, 32'd1);
+    end_case("Ethernet reset");
+  endtask
+
+  task automatic run_cases();
+    case_arp();
+    case_echo();
+    case_sync();
+    case_reads();
+    case_writes();
+    case_modify();
+    case_repeat();
+    case_stale();
+    case_session();
+    case_bad_request();
+    case_readout();
+    case_pause();
+    case_dropped();
+    case_domain_error();
+    case_domain_reset_in_flight();
+    case_ethernet_reset();
+  endtask
