@@ -389,6 +389,74 @@
     end
   endtask
 
+  // Release of a target reset around the arrival of an access. Each access
+  // must either run once and end ok, or not run and end domain-error.
+  task automatic case_release_sweep(input int domain, input logic [15:0] address, input logic [15:0] tag,
+                                    input real step);
+    access_t list [$];
+    bytes_t got;
+    bit matched;
+    int strobes, ran, refused;
+    logic [31:0] number;
+    start_case($sformatf("release sweep, domain %0d", domain));
+    ran = 0;
+    refused = 0;
+    list = {read(address)};
+    for (int k = 0; k < 40; k++) begin
+      hold_target(domain, 1);
+      #(1.0e6);
+      strobes = total_strobes();
+      last_number++;
+      number = last_number;
+      exchanges++;
+      send_request(access_request(session, number, list));
+      host.wait_sent();
+      #(k * step);
+      target_hold[domain] = 0;
+      transact_wait(ACCESS, number, got, matched);
+      if (!matched || got.size() != 20) begin
+        fail($sformatf("release sweep %0d: no reply or %0d bytes", k, got.size()));
+        continue;
+      end
+      if (got[7] == OK && get32(got, 16) == read_only(tag, address) && total_strobes() == strobes + 1) ran++;
+      else if (got[7] == DOMAIN_ERROR && get32(got, 16) == 0 && total_strobes() == strobes) refused++;
+      else fail($sformatf("release %.0f ns after the request: %s with %08h and %0d strobes", k * step / 1000.0,
+                          status_text(got[7]), get32(got, 16), total_strobes() - strobes));
+      wait (target_rst[domain] == 0);
+    end
+    $display("%t release sweep, domain %0d: %0d ran, %0d refused", $realtime, domain, ran, refused);
+    if (ran == 0 || refused == 0) fail("the release sweep did not reach both sides of the release");
+    end_case($sformatf("release sweep, domain %0d", domain));
+  endtask
+
+  // Receive reset alone, in the middle of a request frame
+  task automatic case_receive_reset();
+    access_t list [$];
+    logic [31:0] values [$];
+    logic [31:0] count_dropped;
+    int strobes;
+    start_case("receive reset");
+    read_register(FRAMES_DROPPED, count_dropped);
+    strobes = total_strobes();
+    list = {write(16'h0201, 32'h0000_5A5A)};
+    send_request(access_request(session, last_number + 1, list));
+    wait (host.transmitting);
+    #(200.0e3);
+    @(posedge rx_clk);
+    rst_rx_hold = 1;
+    repeat (4) @(posedge rx_clk);
+    rst_rx_hold = 0;
+    host.wait_sent();
+    expect_silence("request cut by the receive reset", 10.0e6);
+    if (total_strobes() != strobes) fail("a request cut by the receive reset ran an access");
+    expect_register("FRAMES_DROPPED after the receive reset", FRAMES_DROPPED, count_dropped + 32'd1);
+
+    values = {32'd0};
+    run("request after the receive reset", list, values);
+    expect_value("pipeline register", pipe_target.stored(16'h0201), 32'h0000_5A5A);
+    end_case("receive reset");
+  endtask
+
   // Readout datagrams
   int events_sent = 0;
 
@@ -574,5 +642,8 @@
     case_dropped();
     case_domain_error();
     case_domain_reset_in_flight();
+    case_release_sweep(OSC, 16'h0010, 16'h0510, 30.0e3);
+    case_release_sweep(LEFT, 16'h0191, 16'h0801, 15.0e3);
+    case_receive_reset();
     case_ethernet_reset();
   endtask

@@ -237,6 +237,21 @@ module ethernet_unit_tb;
   assign eth_reg_ack   = ethernet_reg_ack || mac_reg_ack || protocol_reg_ack;
   assign eth_reg_error = ethernet_reg_error || mac_reg_error || protocol_reg_error;
 
+  // Local bus answers are ORed, so at most one block may answer in a cycle
+  // and every block must drive zero read data outside its own answers.
+  always @(posedge eth_clk) begin
+    if (32'(ethernet_reg_ack) + 32'(mac_reg_ack) + 32'(protocol_reg_ack) > 1)
+      fail($sformatf("local bus: %0d blocks answered %04h together",
+                     32'(ethernet_reg_ack) + 32'(mac_reg_ack) + 32'(protocol_reg_ack), eth_reg_addr));
+    if ((!ethernet_reg_ack && ethernet_reg_rdata != 0) || (!mac_reg_ack && mac_reg_rdata != 0)
+        || (!protocol_reg_ack && protocol_reg_rdata != 0))
+      fail("local bus: read data outside an answer");
+    if ((ethernet_reg_error && !ethernet_reg_ack) || (mac_reg_error && !mac_reg_ack)
+        || (protocol_reg_error && !protocol_reg_ack))
+      fail("local bus: error without an answer");
+    if (rst_eth && record_ready) fail("record_ready high in the Ethernet reset");
+  end
+
   // Register targets
   ethernet_unit_target #(
     .DELAY(1), .TAG(16'h0510),

@@ -1,0 +1,42 @@
+# Ethernet unit testbench: MAC, protocol engine, hub and Ethernet registers
+ETHERNET_TEST_BUILD := $(BUILD)/ethernet_unit
+ETHERNET_TEST_BINARY := $(ETHERNET_TEST_BUILD)/verilator/Vethernet_unit_tb
+ETHERNET_TEST_SOURCES := sim/primitives/IDDRX1F.v sim/primitives/ODDRX1F.v sim/primitives/DELAYF.v \
+  rtl/register_pkg.sv rtl/reset_sync.sv rtl/register_bridge.sv rtl/register_hub.sv rtl/register_ethernet.sv \
+  rtl/register_protocol.sv rtl/ethernet_pkg.sv rtl/ethernet_rx_fifo.sv rtl/ethernet_rgmii_rx.sv \
+  rtl/ethernet_receive.sv rtl/ethernet_readout.sv rtl/ethernet_transmit.sv rtl/ethernet_mdio.sv rtl/ethernet_mac.sv \
+  tb/top/tb_pkg.sv tb/top/tb_ethernet_host.sv tb/unit/ethernet_unit_target.sv tb/unit/ethernet_unit_tb.sv
+ETHERNET_TEST_TIMEOUT ?= 300
+
+.PHONY: ethernet-unit-test ethernet-unit-build
+TEST_TARGETS += ethernet-unit-test
+
+ethernet-unit-build: $(ETHERNET_TEST_BINARY)
+
+# The C++ is compiled without optimization: the build then takes a third of
+# the time and the run stays near 20 s.
+$(ETHERNET_TEST_BINARY): $(ETHERNET_TEST_SOURCES) tb/unit/ethernet_unit_cases.sv
+	@mkdir -p $(ETHERNET_TEST_BUILD)/verilator
+	verilator --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD +incdir+tb/unit \
+	  --top-module ethernet_unit_tb -Mdir $(ETHERNET_TEST_BUILD)/verilator -o Vethernet_unit_tb \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $(ETHERNET_TEST_SOURCES) > $(ETHERNET_TEST_BUILD)/verilator.log 2>&1 \
+	  || { tail -30 $(ETHERNET_TEST_BUILD)/verilator.log; exit 1; }
+
+# The run must pass. A second run, side by side, expects a wrong ID value in
+# the first read and a wrong last byte in the third readout record, and must
+# fail on exactly those two.
+ethernet-unit-test: $(ETHERNET_TEST_BINARY)
+	@cd $(ETHERNET_TEST_BUILD) && rm -f sim.log negative.log; \
+	  timeout $(ETHERNET_TEST_TIMEOUT) ./verilator/Vethernet_unit_tb > sim.log 2>&1 & \
+	  timeout $(ETHERNET_TEST_TIMEOUT) ./verilator/Vethernet_unit_tb +corrupt_expected=0 +corrupt_record=2 \
+	    > negative.log 2>&1; wait
+	@grep -E "case .*: (pass|FAIL)|^ethernet_unit_tb:" $(ETHERNET_TEST_BUILD)/sim.log || true
+	@grep -q "^ethernet_unit_tb: PASS" $(ETHERNET_TEST_BUILD)/sim.log \
+	  || { echo "ethernet-unit-test: FAIL, see $(ETHERNET_TEST_BUILD)/sim.log"; grep ERROR $(ETHERNET_TEST_BUILD)/sim.log | head -20; exit 1; }
+	@grep -q "^ethernet_unit_tb: FAIL (2 errors" $(ETHERNET_TEST_BUILD)/negative.log \
+	  && grep -q "ERROR reads in every domain: byte 19 is 47, expected 46" $(ETHERNET_TEST_BUILD)/negative.log \
+	  || { echo "ethernet-unit-test: the corrupted expected reply was not caught"; tail -20 $(ETHERNET_TEST_BUILD)/negative.log; exit 1; }
+	@grep -q "ERROR readout datagram 2: byte" $(ETHERNET_TEST_BUILD)/negative.log \
+	  || { echo "ethernet-unit-test: the corrupted expected record was not caught"; tail -20 $(ETHERNET_TEST_BUILD)/negative.log; exit 1; }
+	@echo "ethernet-unit-test: all cases pass, corrupted expected reply and record both caught"
