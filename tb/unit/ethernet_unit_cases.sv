@@ -131,6 +131,13 @@
     run("read of an address no oscillator register answers", list, values, 0, BAD_ADDRESS);
     list = {write(16'h0140, 32'd1)};
     run("write to a right RO register", list, values, 0, BAD_ADDRESS);
+
+    // A target that never answers is given up after 255 of its cycles
+    list = {read(16'h0300), read(16'h0301), read(16'h0300)};
+    values = {32'h0120_0300, 32'd0, 32'd0};
+    run("read that the pipeline target never answers", list, values, 1, BAD_ADDRESS);
+    list = {read(16'h0300)};
+    run("pipeline read after the bridge time-out", list, values);
     end_case("writes");
   endtask
 

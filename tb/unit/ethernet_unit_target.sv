@@ -12,7 +12,8 @@ module ethernet_unit_target #(
   parameter int               DELAY        = 2,
   parameter logic [15:0]      TAG          = 16'h0000,
   parameter logic [3:0][15:0] RW_ADDRESSES = '0,
-  parameter logic [1:0][15:0] RO_ADDRESSES = '0
+  parameter logic [1:0][15:0] RO_ADDRESSES = '0,
+  parameter logic [15:0]      SILENT_ADDRESS = 16'hFFFF
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -28,6 +29,7 @@ module ethernet_unit_target #(
   timeprecision 1fs;
   import tb_pkg::fail;
 
+  // A strobe at SILENT_ADDRESS is never answered, for the bridge time-out.
   // Every strobe seen, for the checks of the testbench
   ethernet_unit_pkg::entry_t history [$];
   int     strobes = 0;
@@ -76,7 +78,7 @@ module ethernet_unit_target #(
         held_write   = reg_write;
         held_address = reg_addr;
         held_data    = reg_wdata;
-        countdown    = DELAY;
+        countdown    = reg_addr == SILENT_ADDRESS ? 0 : DELAY;
       end
     end
   end

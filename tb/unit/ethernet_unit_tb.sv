@@ -266,7 +266,7 @@ module ethernet_unit_tb;
   ethernet_unit_target #(
     .DELAY(3), .TAG(16'h0120),
     .RW_ADDRESSES({16'h0300, 16'h0201, 16'h0200, 16'h0021}),
-    .RO_ADDRESSES({16'h0031, 16'h0020})
+    .RO_ADDRESSES({16'h0031, 16'h0020}), .SILENT_ADDRESS(16'h0301)
   ) pipe_target (
     .clk(pipe_clk), .rst(target_rst[PIPE]), .reg_strobe(target_strobe[PIPE]), .reg_write(target_write[PIPE]),
     .reg_addr(target_addr[PIPE]), .reg_wdata(target_wdata[PIPE]), .reg_rdata(target_rdata[PIPE]),

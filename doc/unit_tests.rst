@@ -1,0 +1,205 @@
+Unit testbenches
+================
+
+Ethernet subsystem
+------------------
+
+The Ethernet bench in ``tb/unit/ethernet_unit_tb.sv`` runs the MAC
+(``ethernet_mac``), the protocol engine (``register_protocol``), the hub with
+its four bridges (``register_hub``) and the Ethernet-domain registers
+(``register_ethernet``), wired as in ``rtl/strip_trigger_top.sv``. Everything
+else of the top level is left out, so the bench builds in about half a minute
+and runs in about twenty seconds, where a top-level build takes several
+minutes. That makes it the check to use when faults are planted in the
+Ethernet and register RTL.
+
+The RGMII pins are driven by the host model of the top-level testbench
+(``tb/top/tb_ethernet_host.sv``), used unchanged. It sends frames at 125 MHz,
+20 ppm slow against the Ethernet clock, and checks the preamble, FCS, gap,
+addresses and checksums of every frame the board sends, and that no frame
+starts while a pause it sent is running. The bench builds its own requests
+and compares every reply byte for byte with the reply it expects from
+``doc/ethernet.rst``, so the session and sequence number of each request can be
+chosen freely.
+
+Clocks and targets
+~~~~~~~~~~~~~~~~~~
+
+Each bridge has a register target (``tb/unit/ethernet_unit_target.sv``) on
+its own clock, with a reset that the bench can assert alone. A target answers
+every address on its bus, a fixed number of cycles after the strobe: four RW
+registers, two RO registers, and bad address for everything else. RW
+registers start at ``{TAG, address}`` and keep their values through the
+target reset. RO registers read ``{~TAG, address}``. The pipeline target
+never answers address 0x0301, for the bridge time-out. A target fails the run if
+it is strobed while in reset or before it has answered the previous strobe,
+and it keeps a list of every strobe for the checks of the cases.
+
+==========  ===========  ======  ======  =================================  =====================
+Domain      Clock        Answer  TAG     RW                                 RO
+==========  ===========  ======  ======  =================================  =====================
+oscillator  25 MHz       1       0x0510  0x0011, 0x0040, 0x0041, 0x0042     0x0010, 0x0012
+pipeline    120.24 MHz   3       0x0120  0x0021, 0x0200, 0x0201, 0x0300     0x0020, 0x0031
+left        80.16 MHz    2       0x0801  0x0101, 0x0105, 0x0190, 0x0192     0x0100, 0x0191
+right       80.16 MHz    4       0x0802  0x002B, 0x0141, 0x01A0, 0x01A2     0x0029, 0x0140
+==========  ===========  ======  ======  =================================  =====================
+
+The answer column is in cycles of the target clock after the strobe. The two
+word clocks start 4.4 ns apart. The Ethernet clock is 125 MHz with its 90°
+copy for TXC, and the receive reset is asserted only at the start and in the
+receive reset case.
+
+On the Ethernet-domain bus the bench checks every cycle that at most one
+block answers, that read data are zero outside an answer and that no block
+raises ``reg_error`` without ``reg_ack``. It also checks that
+``record_ready`` is low during the Ethernet-domain reset.
+
+A record source stands in for the readout unit on the record stream. It
+offers the words of each queued record back to back and keeps
+``record_valid`` low during the Ethernet-domain reset. The records follow
+``doc/readout.rst``: event records with a window of one to eight crossings,
+zero to sixteen clusters per crossing and no raw lanes (16 to 1,296 bytes),
+and 16-byte overflow records. Every record must come back as one datagram
+whose payload is the readout header (sequence number, event number of word 1)
+followed by the record, with the sequence number counting from 0 after each
+Ethernet-domain reset.
+
+Cases
+~~~~~
+
+The cases run in the order below in one simulation. Each case prints its name
+and ``pass`` or ``FAIL``, and the run ends with ``ethernet_unit_tb: PASS`` only
+when no check has failed in the bench or in the host model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Checks
+   * - arp
+     - ARP request for the board's address answered with its MAC address
+   * - echo
+     - Echo requests with 56, 1,000 and 1 payload bytes answered with the same identifier, sequence and payload
+   * - sync
+     - SYNC opens a non-zero session, and the same SYNC again gets the stored SYNC reply. The sequence numbers
+       start at 0xFFFFFFF1, so they wrap to 0 during the following cases.
+   * - reads
+     - One request with 21 reads over the Ethernet registers and all four domains, a single oscillator read and a
+       request of 64 reads (the largest reply, 524 bytes)
+   * - writes
+     - Writes in every domain, seen in the targets and read back. Writes to RO registers (``ID``,
+       ``PAUSE_STATUS``, ``SESSION`` and target RO registers) and reads of unmapped addresses answer bad-address,
+       and execution stops at that access. A read of 0x0301 ends bad-address after the bridge time-out, and the
+       next pipeline read runs normally.
+   * - read-modify-write
+     - RMW in every domain and on ``SCRATCH``, old value returned and ``(old & ~mask) | (data & mask)`` written.
+       Each target sees the read and the write back to back. An RMW of an RO register makes a read and no write,
+       and one of an unmapped address makes the read alone.
+   * - repeat
+     - A request with a write, an RMW and a read, sent three times with the same number, gets the same reply
+       three times and runs once
+   * - bad-sequence
+     - Numbers last - 1, last + 2 and last + 2^31 answer bad-sequence with a bare header, run nothing and count in
+       ``PROTOCOL_REJECTS`` bits 15:0
+   * - not-synchronized
+     - Another session, session 0 and the previous session answer not-synchronized, run nothing and count in
+       ``PROTOCOL_REJECTS`` bits 31:16. The number they carried is then still free.
+   * - bad-request
+     - Count above the entries, op 4 in the last entry, one byte too many, no entry, opcode 3 and a SYNC with a
+       count answer bad-request with the request's session and number. Another magic, another version and a reply
+       opcode get no reply. Nothing runs and the session is kept.
+   * - readout
+     - Seven records (five events, two overflow records) come back as datagrams in order, and ``EVENTS_SENT``
+       counts them
+   * - pause
+     - A pause of 100 quanta that runs out holds a record until 51.2 to 53.0 µs after the pause frame ends. A
+       pause of 200 quanta, renewed after 60 µs and cancelled 60 µs later, holds five records and a register reply.
+       The reply leaves within 3 µs of the cancel and ahead of the datagrams, and reads ``PAUSE_STATUS`` with bit 0
+       set and two pause frames. Afterwards ``PAUSE_STATUS`` counts four frames and ``PAUSE_TIME`` is within 2 µs
+       of the time paused.
+   * - dropped frames
+     - A register request with a bad FCS, a bad IP header checksum, a bad UDP checksum, to port 5123, or 1,550
+       bytes long, and an ARP request for another address, get no reply, run nothing and add exactly 6 to
+       ``FRAMES_DROPPED``. The same request then runs under the same number.
+   * - domain-error
+     - With each target domain in reset, a request whose second access goes there stops on it with domain-error
+       and strobes nothing. The first request after the release runs normally.
+   * - aborted
+     - A request of 64 oscillator reads with an oscillator reset of 1 µs in the middle ends aborted or
+       domain-error on the access that met the reset, with every access before it ok
+   * - release sweep
+     - A target reset is released 0 to 1.2 µs (oscillator, steps of 30 ns) or 0 to 0.6 µs (left, steps of 15 ns)
+       after a read request has left the host, 40 times each. Every read must either run once and end ok, or run
+       nothing and end domain-error, and both outcomes must occur.
+   * - receive reset
+     - A receive reset of four ``rx_clk`` cycles in the middle of a request frame drops it without a reply or an
+       access, and the remainder counts once in ``FRAMES_DROPPED``
+   * - Ethernet reset
+     - An Ethernet-domain reset in the middle of a request of 64 oscillator writes stops it without a reply. The
+       same request sent at once after the reset answers not-synchronized. The next SYNC opens the next session,
+       ``SESSION`` bit 16 is set again, ``SCRATCH``, the counters and ``EVENTS_SENT`` read 0, the address
+       registers keep their values, and the next datagram carries sequence number 0.
+   * - (every case)
+     - The host model's frame checks, the target bus checks and the local bus checks above
+
+The register values and replies expected in these cases follow
+``doc/ethernet.rst``, ``doc/registers.rst`` and ``doc/interface.rst``. A
+request is always checked byte for byte against the reply that the client
+would accept, so a wrong status, count, session, sequence number, op, address
+or data fails it.
+
+Running it
+~~~~~~~~~~
+
+``make ethernet-unit-test`` builds the bench with Verilator and runs it twice
+side by side. The first run must end in PASS. The second run is given
+``+corrupt_expected=0 +corrupt_record=2``, which flips bit 0 of the expected
+``ID`` value and the last byte of the third expected record. It must fail with
+exactly those two errors, which shows that replies and datagrams are really
+compared. The C++ is compiled without optimization because the build time,
+not the run, dominates.
+
+On this machine, under the load of the other builds, the target took 59 s
+from a clean build directory (build about 28 s, the two runs about 25 s side
+by side) and ended:
+
+.. code-block:: text
+
+   ethernet_unit_tb: PASS (150 exchanges, 14 readout datagrams, 167 frames received)
+   ethernet-unit-test: all cases pass, corrupted expected reply and record both caught
+
+No case has failed on the RTL as committed. Two early failures were faults of
+the bench itself: a repeat of the SYNC was sent after an ACCESS had already
+replaced the stored SYNC reply, and the expected values of the first read were
+built with nested braces that a queue concatenation splits into two entries.
+
+To see that the cases reach the RTL, we planted six faults by hand, one at a
+time, in copies of the tree and ran ``make ethernet-unit-test`` on each. Every
+one was caught, with the first error shown below. This was a one-off trial
+and is not part of CI.
+
+=========================  ==============================================  ==========================================
+File                       Fault                                           First error
+=========================  ==============================================  ==========================================
+``ethernet_transmit.sv``   readout sequence number steps by 2              readout datagram 1, byte 3 is 02
+``register_bridge.sv``     RMW keeps ``old & mask`` instead of             oscillator register after RMW
+                           ``old & ~mask``
+``register_protocol.sv``   last + 1 compared with ``!=``                   read of ``SESSION`` answers bad-sequence
+``register_protocol.sv``   stored SYNC reply sent on ``stored_sync``       previous session gets a 20-byte reply
+                           or a repeated number
+``ethernet_receive.sv``    pause taken only when sent to our address and   datagram 0.384 µs after a 51.2 µs pause
+                           to the group address
+``ethernet_transmit.sv``   transmitter starts frames while paused          datagram 0.384 µs after a 51.2 µs pause
+=========================  ==============================================  ==========================================
+
+Not covered
+~~~~~~~~~~~
+
+The bench does not exercise MDIO, ``RX_DELAY`` and its taps, changes of the
+address registers or of ``DEST_*``, VLAN, IPv6, runt and IP-option frames,
+records longer than one slot, an Ethernet-domain reset while a frame is being
+sent, or the 15-cycle time-out of the local bus, which no address reaches once
+every Ethernet-domain block is wired. The readout unit and
+its FIFO are replaced by the record source, so the reset pairing of the record
+FIFO is left to the top-level testbench.
