@@ -547,6 +547,122 @@
     end_case("pause");
   endtask
 
+  // ARP reply, echo reply, register reply and datagram all waiting behind a
+  // pause leave in that order
+  task automatic case_priority();
+    access_t list [$];
+    bytes_t got;
+    bit matched, arp_answered, echo_answered;
+    int first;
+    real cancel;
+    string expected [4] = '{"arp", "echo", "reply", "readout"};
+    start_case("priority");
+    arp_answered = 0;
+    echo_answered = 0;
+    host.send_pause(16'hFFFF);
+    send_record(event_record(24'h000280, 12'd80, 1, 2));
+    events_sent++;
+    fork
+      begin
+        bit answered;
+        logic [47:0] found;
+        host.arp_request(host.board_ip, 200.0e6, answered, found);
+        arp_answered = answered;
+      end
+      begin
+        bit answered;
+        host.ping(16'h0042, 16'd9, 100, 200.0e6, answered);
+        echo_answered = answered;
+      end
+    join_none
+    list = {read(SCRATCH)};
+    last_number++;
+    exchanges++;
+    send_request(access_request(session, last_number, list));
+    host.wait_sent();
+    #(10.0e6);
+    first = sent_kinds.size();
+    host.send_pause(16'd0);
+    cancel = host.last_sent_end;
+    while (sent_kinds.size() < first + 4 && $realtime < cancel + 50.0e6) #(ETH_PERIOD);
+    if (sent_kinds.size() != first + 4)
+      fail($sformatf("%0d frames after the cancel, expected 4", sent_kinds.size() - first));
+    else
+      for (int i = 0; i < 4; i++)
+        if (sent_kinds[first + i] != expected[i])
+          fail($sformatf("frame %0d after the cancel is %s, expected %s", i, sent_kinds[first + i], expected[i]));
+    transact_wait(ACCESS, last_number, got, matched);
+    if (!matched) fail("register reply held by the pause: missing");
+    #(5.0e6);
+    if (!arp_answered || !echo_answered)
+      fail($sformatf("after the cancel: ARP answered %0d, echo answered %0d", arp_answered, echo_answered));
+    check_datagrams(20.0e6);
+    end_case("priority");
+  endtask
+
+  // A second request sent while the engine still runs the first is either
+  // dropped and counted, or held and answered after the first
+  task automatic case_request_while_busy();
+    access_t list [$], second [$];
+    bytes_t got;
+    bit matched;
+    logic [31:0] count_dropped, after, first_number;
+    start_case("request while busy");
+    read_register(FRAMES_DROPPED, count_dropped);
+    for (int i = 0; i < 64; i++) list.push_back(read(16'h0012));
+    second = {write(SCRATCH, 32'h0000_B05E)};
+    last_number++;
+    first_number = last_number;
+    exchanges += 2;
+    send_request(access_request(session, first_number, list));
+    send_request(access_request(session, first_number + 1, second));
+    transact_wait(ACCESS, first_number, got, matched);
+    if (!matched || got.size() != 12 + 8 * 64 || got[7] != OK) fail("first request: no reply or not ok");
+    transact_wait(ACCESS, first_number + 1, got, matched, 20.0e6);
+    if (matched) begin
+      last_number++;
+      if (got.size() != 20 || got[7] != OK) fail("second request answered, but not ok");
+      expect_register("SCRATCH after the held request", SCRATCH, 32'h0000_B05E);
+      expect_register("FRAMES_DROPPED after the held request", FRAMES_DROPPED, count_dropped);
+      $display("%t second request held and answered", $realtime);
+    end else begin
+      read_register(FRAMES_DROPPED, after);
+      expect_value("FRAMES_DROPPED after the dropped request", after, count_dropped + 32'd1);
+      $display("%t second request dropped and counted", $realtime);
+    end
+    end_case("request while busy");
+  endtask
+
+  // Ethernet-domain reset while a datagram is on the wire
+  task automatic case_reset_while_sending();
+    access_t list [$];
+    logic [31:0] values [$];
+    int cut;
+    start_case("Ethernet reset while sending");
+    cut = host.cut_frames;
+    send_record(event_record(24'h000400, 12'd40, 8, 16));
+    while (!sending) #(ETH_PERIOD);
+    #(3.0e6);
+    host.cut_from = $realtime;
+    host.cut_until = $realtime + 2.0e6;
+    reset_ethernet(20);
+    expected_records.delete();
+    #(20.0e6);
+    if (host.cut_frames != cut + 1) fail($sformatf("%0d frames cut by the reset, expected 1", host.cut_frames - cut));
+    if (host.readout_queue.size() != 0) fail("the datagram cut by the reset was received whole");
+    host.readout_queue.delete();
+
+    sync("SYNC after the reset while sending");
+    not_synchronized_answers = 0;
+    bad_sequence_answers = 0;
+    send_record(event_record(24'h000401, 12'd41, 1, 1));
+    check_datagrams(20.0e6);
+    list = {read(EVENTS_SENT), read(FRAMES_DROPPED)};
+    values = {32'd1, 32'd0};
+    run("counters after the reset while sending", list, values);
+    end_case("Ethernet reset while sending");
+  endtask
+
   // Frames that must be dropped and counted
   task automatic case_dropped();
     access_t list [$];
@@ -604,8 +720,14 @@
     if (osc_target.stored(16'h0041) == 32'(64) || osc_target.stored(16'h0041) == 32'h0510_0041)
       fail("the request was not running when the reset came");
     host.cut_from = $realtime;
+    host.cut_until = $realtime + 2.0e6;
+    fork
+      begin
+        wait (rst_eth);
+        send_record(event_record(24'h000300, 12'd30, 1, 2));
+      end
+    join_none
     reset_ethernet(100);
-    host.cut_until = $realtime + 1.0e6;
     strobes = osc_target.strobes;
 
     // A frame that starts right after the reset is handled normally
@@ -620,14 +742,13 @@
     if (session != old_session + 16'd1) fail("the session counter did not go on through the reset");
     expect_register("SESSION after the reset", SESSION, {15'd0, 1'b1, session});
     expect_rejects("PROTOCOL_REJECTS after the reset");
-    list = {read(SCRATCH), read(FRAMES_DROPPED), read(PAUSE_STATUS), read(PAUSE_TIME), read(EVENTS_SENT),
+    list = {read(SCRATCH), read(FRAMES_DROPPED), read(PAUSE_STATUS), read(PAUSE_TIME),
             read(IP_ADDRESS), read(DEST_PORT)};
-    values = {32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'hC0A8_010A, 32'd5122};
+    values = {32'd0, 32'd0, 32'd0, 32'd0, 32'hC0A8_010A, 32'd5122};
     run("registers after the reset", list, values);
 
-    // Readout numbering starts again from 0
-    events_sent = 1;
-    send_record(event_record(24'h000300, 12'd30, 1, 2));
+    // The record offered from the first cycle after the reset leaves with
+    // sequence number 0
     check_datagrams(50.0e6);
     expect_register("EVENTS_SENT after the reset", EVENTS_SENT, 32'd1);
     end_case("Ethernet reset");
@@ -646,6 +767,8 @@
     case_bad_request();
     case_readout();
     case_pause();
+    case_priority();
+    case_request_while_busy();
     case_dropped();
     case_domain_error();
     case_domain_reset_in_flight();
@@ -653,4 +776,5 @@
     case_release_sweep(LEFT, 16'h0191, 16'h0801, 15.0e3);
     case_receive_reset();
     case_ethernet_reset();
+    case_reset_while_sending();
   endtask

@@ -411,6 +411,45 @@ module ethernet_unit_tb;
       fail($sformatf("%0d readout datagrams more than records sent", host.readout_queue.size()));
   endtask
 
+  // Kinds of the frames that the board sends, in the order they start
+  string  sent_kinds [$];
+  real    sent_starts [$];
+  bytes_t sent_bytes;
+  logic [3:0] sent_low;
+  bit     sent_enable, sending = 0;
+  real    sent_start;
+
+  always @(posedge rgmii_txc) begin
+    sent_enable = rgmii_tx_ctl;
+    sent_low = rgmii_txd;
+  end
+
+  always @(negedge rgmii_txc)
+    if (sent_enable) begin
+      if (!sending) begin
+        sending = 1;
+        sent_start = $realtime;
+        sent_bytes.delete();
+      end
+      sent_bytes.push_back({rgmii_txd, sent_low});
+    end else if (sending) begin
+      sending = 0;
+      sent_kinds.push_back(frame_kind(sent_bytes));
+      sent_starts.push_back(sent_start);
+    end
+
+  // Offsets include the 8 bytes of preamble
+  function automatic string frame_kind(input bytes_t b);
+    if (b.size() < 8 + 42) return "short";
+    if (get16(b, 20) == TYPE_ARP) return "arp";
+    if (get16(b, 20) != TYPE_IPV4) return "other";
+    if (b[8 + 23] == 8'd1) return "echo";
+    if (b[8 + 23] != 8'd17) return "other";
+    if (get16(b, 8 + 34) == REGISTER_PORT) return "reply";
+    if (get16(b, 8 + 34) == READOUT_SOURCE_PORT) return "readout";
+    return "other";
+  endfunction
+
   // Comparisons
   function automatic void compare(input string what, input bytes_t got, input bytes_t expected);
     if (got.size() != expected.size()) begin
