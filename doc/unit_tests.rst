@@ -118,6 +118,14 @@ when no check has failed in the bench or in the host model.
        The reply leaves within 3 µs of the cancel and ahead of the datagrams, and reads ``PAUSE_STATUS`` with bit 0
        set and two pause frames. Afterwards ``PAUSE_STATUS`` counts four frames and ``PAUSE_TIME`` is within 2 µs
        of the time paused.
+   * - priority
+     - Behind a pause of 65,535 quanta, an ARP request, an echo request, a register request and a record wait. After
+       a pause of zero quanta the board sends exactly four frames, in the order ARP reply, echo reply, register
+       reply, readout datagram.
+   * - request while busy
+     - A one-write request sent right behind a request of 64 oscillator reads is either held and answered after
+       the first, or dropped and counted once in ``FRAMES_DROPPED``. Both outcomes are allowed, and the run prints
+       which one it saw (dropped, with the RTL as committed).
    * - dropped frames
      - A register request with a bad FCS, a bad IP header checksum, a bad UDP checksum, to port 5123, or 1,550
        bytes long, and an ARP request for another address, get no reply, run nothing and add exactly 6 to
@@ -139,7 +147,11 @@ when no check has failed in the bench or in the host model.
      - An Ethernet-domain reset in the middle of a request of 64 oscillator writes stops it without a reply. The
        same request sent at once after the reset answers not-synchronized. The next SYNC opens the next session,
        ``SESSION`` bit 16 is set again, ``SCRATCH``, the counters and ``EVENTS_SENT`` read 0, the address
-       registers keep their values, and the next datagram carries sequence number 0.
+       registers keep their values. A record offered from the first cycle after the reset leaves with sequence
+       number 0.
+   * - Ethernet reset while sending
+     - A reset 3 µs into a datagram of 1,296 record bytes cuts it. The host sees one short frame with a bad FCS
+       and no datagram, and the next record leaves with sequence number 0 and ``EVENTS_SENT`` at 1.
    * - (every case)
      - The host model's frame checks, the target bus checks and the local bus checks above
 
@@ -160,19 +172,21 @@ exactly those two errors, which shows that replies and datagrams are really
 compared. The C++ is compiled without optimization because the build time,
 not the run, dominates.
 
-On this machine, under the load of the other builds, the target took 59 s
-from a clean build directory (build about 28 s, the two runs about 25 s side
-by side) and ended:
+On this machine, under the load of the other builds, the target took 69 s
+from a clean build directory (build about 35 s, the two runs 33 s side by
+side, 856 µs of simulated time) and ended:
 
 .. code-block:: text
 
-   ethernet_unit_tb: PASS (150 exchanges, 14 readout datagrams, 167 frames received)
+   ethernet_unit_tb: PASS (157 exchanges, 16 readout datagrams, 178 frames received)
    ethernet-unit-test: all cases pass, corrupted expected reply and record both caught
 
 No case has failed on the RTL as committed. Two early failures were faults of
 the bench itself: a repeat of the SYNC was sent after an ACCESS had already
 replaced the stored SYNC reply, and the expected values of the first read were
 built with nested braces that a queue concatenation splits into two entries.
+A third was in the host's window for frames cut by a reset, which the bench
+set only after the reset and so missed the frame it cut.
 
 To see that the cases reach the RTL, we planted six faults by hand, one at a
 time, in copies of the tree and ran ``make ethernet-unit-test`` on each. Every
@@ -198,8 +212,7 @@ Not covered
 
 The bench does not exercise MDIO, ``RX_DELAY`` and its taps, changes of the
 address registers or of ``DEST_*``, VLAN, IPv6, runt and IP-option frames,
-records longer than one slot, an Ethernet-domain reset while a frame is being
-sent, or the 15-cycle time-out of the local bus, which no address reaches once
+records longer than one slot, or the 15-cycle time-out of the local bus, which no address reaches once
 every Ethernet-domain block is wired. The readout unit and
 its FIFO are replaced by the record source, so the reset pairing of the record
 FIFO is left to the top-level testbench.
