@@ -392,7 +392,8 @@
       got = host.register_replies.pop_front();
       void'(host.register_reply_times.pop_front());
       if (got.size() >= 12 && got[3] == (opcode | REPLY) && get32(got, 8) == number) matched = 1;
-      else fail($sformatf("unexpected register reply of %0d bytes", got.size()));
+      else fail($sformatf("unexpected register reply of %0d bytes, status %s, number %08h, waiting for %08h",
+                          got.size(), status_text(got[7]), get32(got, 8), number));
     end
   endtask
 
@@ -545,6 +546,195 @@
       fail($sformatf("PAUSE_TIME %0d us, expected about %.1f", status, waited));
     expect_register("EVENTS_SENT after the pauses", EVENTS_SENT, 32'(events_sent));
     end_case("pause");
+  endtask
+
+  // Other frames the MAC must drop, each carrying a request that would run
+  function automatic bytes_t with_checksum(input bytes_t packet, input int header_length);
+    logic [15:0] checksum;
+    packet[10] = 8'h00;
+    packet[11] = 8'h00;
+    checksum = ~ones_sum(packet, 0, header_length, 0);
+    packet[10] = checksum[15:8];
+    packet[11] = checksum[7:0];
+    return packet;
+  endfunction
+
+  // Sends one frame that must be dropped, then checks that nothing answered
+  // or ran and that FRAMES_DROPPED went up by one
+  logic [31:0] dropped_count;
+
+  task automatic expect_dropped(input string what, input bytes_t frame, input bit pad = 1, input int error_at = -1);
+    int strobes;
+    strobes = total_strobes();
+    host.send_frame(frame, 0, error_at, pad);
+    host.wait_sent();
+    expect_silence(what, 3.0e6);
+    if (host.icmp_replies.size() != 0 || host.arp_replies.size() != 0) begin
+      fail({what, ": answered"});
+      host.icmp_replies.delete();
+      host.arp_replies.delete();
+    end
+    if (total_strobes() != strobes) fail({what, ": ran an access"});
+    dropped_count++;
+    expect_register({"FRAMES_DROPPED after ", what}, FRAMES_DROPPED, dropped_count);
+  endtask
+
+  // Frames of other kinds that the MAC must drop
+  bytes_t drop_frames [$];
+  string  drop_names [$];
+  bit     drop_pad [$];
+  int     drop_error [$];
+
+  function automatic void add_drop(input string what, input bytes_t frame, input bit pad = 1, input int error_at = -1);
+    drop_frames.push_back(frame);
+    drop_names.push_back(what);
+    drop_pad.push_back(pad);
+    drop_error.push_back(error_at);
+  endfunction
+
+  task automatic build_drops(input bytes_t payload);
+    bytes_t segment, packet, frame, message;
+    drop_frames.delete();
+    drop_names.delete();
+    drop_pad.delete();
+    drop_error.delete();
+
+    segment = udp_segment(host.host_ip, host.board_ip, host.client_port, REGISTER_PORT, payload);
+
+    frame = ethernet_header(48'hFFFF_FFFF_FFFF, host.host_mac, TYPE_ARP);
+    put16(frame, 16'd1);
+    put16(frame, TYPE_IPV4);
+    frame.push_back(8'd6);
+    frame.push_back(8'd4);
+    put16(frame, 16'd1);
+    put48(frame, host.host_mac);
+    put32(frame, host.host_ip);
+    put48(frame, 48'd0);
+    put32(frame, host.board_ip);
+    add_drop("runt ARP request", frame, 0);
+
+    frame = ethernet_header(host.board_mac, host.host_mac, TYPE_VLAN);
+    put16(frame, 16'h0005);
+    put16(frame, TYPE_IPV4);
+    append(frame, ipv4_packet(host.host_ip, host.board_ip, 8'd17, segment));
+    add_drop("VLAN-tagged request", frame);
+
+    frame = ethernet_header(host.board_mac, host.host_mac, TYPE_IPV6);
+    append(frame, ipv4_packet(host.host_ip, host.board_ip, 8'd17, segment));
+    add_drop("IPv6 frame", frame);
+
+    packet = ipv4_packet(host.host_ip, host.board_ip, 8'd17, segment);
+    packet[0] = 8'h46;
+    put16(packet, 16'h0000);
+    put16(packet, 16'h0000);
+    for (int i = packet.size() - 1; i >= 24; i--) packet[i] = packet[i - 4];
+    for (int i = 20; i < 24; i++) packet[i] = i == 23 ? 8'h00 : 8'h01;
+    packet[2] = 8'(packet.size() >> 8);
+    packet[3] = 8'(packet.size());
+    frame = ethernet_header(host.board_mac, host.host_mac, TYPE_IPV4);
+    append(frame, with_checksum(packet, 24));
+    add_drop("IPv4 with options", frame);
+
+    packet = ipv4_packet(host.host_ip, host.board_ip, 8'd17, segment);
+    packet[0] = 8'h46;
+    put16(packet, 16'h0000);
+    for (int i = packet.size() - 1; i >= 24; i--) packet[i] = packet[i - 4];
+    for (int i = 20; i < 24; i++) packet[i] = i == 23 ? 8'h00 : 8'h01;
+    packet[2] = 8'(packet.size() >> 8);
+    packet[3] = 8'(packet.size());
+    frame = ethernet_header(host.board_mac, host.host_mac, TYPE_IPV4);
+    append(frame, with_checksum(packet, 24));
+    add_drop("IPv4 with options, UDP cut short", frame);
+
+    frame = ethernet_header(host.board_mac, host.host_mac, TYPE_IPV4);
+    append(frame, ipv4_packet(host.host_ip, host.board_ip, 8'd17, segment, 16'd2, 16'h2000));
+    add_drop("first fragment", frame);
+
+    frame = ethernet_header(host.board_mac, host.host_mac, TYPE_IPV4);
+    append(frame, ipv4_packet(host.host_ip, host.board_ip, 8'd17, segment, 16'd3, 16'h0010));
+    add_drop("later fragment", frame);
+
+    packet = ipv4_packet(host.host_ip, host.board_ip, 8'd17, segment);
+    packet[3] = packet[3] + 8'd40;
+    frame = ethernet_header(host.board_mac, host.host_mac, TYPE_IPV4);
+    append(frame, with_checksum(packet, 20));
+    add_drop("IP total length past the frame", frame);
+
+    frame = ethernet_header(48'h02_00_00_00_00_99, host.host_mac, TYPE_IPV4);
+    append(frame, ipv4_packet(host.host_ip, host.board_ip, 8'd17, segment));
+    add_drop("request to another MAC", frame);
+
+    frame = ethernet_header(48'hFFFF_FFFF_FFFF, host.host_mac, TYPE_IPV4);
+    append(frame, ipv4_packet(host.host_ip, host.board_ip, 8'd17, segment));
+    add_drop("request to the broadcast MAC", frame);
+
+    frame = ethernet_header(host.board_mac, host.host_mac, TYPE_IPV4);
+    append(frame, ipv4_packet(host.host_ip, 32'hC0A8_010B, 8'd17,
+                              udp_segment(host.host_ip, 32'hC0A8_010B, host.client_port, REGISTER_PORT, payload)));
+    add_drop("request to another IP address", frame);
+
+    add_drop("request with a receive error", host.udp_frame(host.client_port, REGISTER_PORT, payload), 1, 50);
+
+    frame = ethernet_header(48'h02_00_00_00_00_99, host.host_mac, TYPE_PAUSE);
+    put16(frame, 16'h0001);
+    put16(frame, 16'hFFFF);
+    add_drop("pause to another MAC", frame);
+
+    message = '{8'd8, 8'd0, 8'h12, 8'h34, 8'h00, 8'h07, 8'h00, 8'h01, 8'hAA, 8'h55};
+    frame = ethernet_header(host.board_mac, host.host_mac, TYPE_IPV4);
+    append(frame, ipv4_packet(host.host_ip, host.board_ip, 8'd1, message));
+    add_drop("echo request with a bad ICMP checksum", frame);
+  endtask
+
+  task automatic case_dropped_kinds();
+    access_t list [$];
+    bytes_t payload, frame, got;
+    bit matched;
+    int mask;
+    start_case("dropped frame kinds");
+    read_register(FRAMES_DROPPED, dropped_count);
+    list = {write(16'h0200, 32'hBAD0_0002)};
+
+    // Every frame carries a request under the next free number, so a frame
+    // that is taken by mistake shows in the target
+    build_drops(access_request(session, last_number + 1, list));
+    foreach (drop_frames[i]) expect_dropped(drop_names[i], drop_frames[i], drop_pad[i], drop_error[i]);
+
+    // The same frames back to back, then a request
+    mask = -1;
+    void'($value$plusargs("drop_mask=%d", mask));
+    build_drops(access_request(session, last_number + 1, list));
+    foreach (drop_frames[i])
+      if (mask[i]) begin
+        host.send_frame(drop_frames[i], 0, drop_error[i], drop_pad[i]);
+        dropped_count++;
+      end
+    host.wait_sent();
+    expect_silence("frames dropped back to back", 3.0e6);
+    expect_register("FRAMES_DROPPED after frames back to back", FRAMES_DROPPED, dropped_count);
+
+    // A zero UDP checksum is accepted
+    last_number++;
+    exchanges++;
+    payload = access_request(session, last_number, list);
+    host.send_frame(host.udp_frame(host.client_port, REGISTER_PORT, payload, 0));
+    transact_wait(ACCESS, last_number, got, matched);
+    if (!matched || got.size() != 20 || got[7] != OK) fail("request with a zero UDP checksum: no ok reply");
+    expect_value("pipeline register", pipe_target.stored(16'h0200), 32'hBAD0_0002);
+
+    // A pause to our own address holds a datagram
+    frame = ethernet_header(host.board_mac, host.host_mac, TYPE_PAUSE);
+    put16(frame, 16'h0001);
+    put16(frame, 16'd40);
+    host.send_frame(frame);
+    host.wait_sent();
+    send_record(event_record(24'h000290, 12'd90, 1, 0));
+    events_sent++;
+    while (host.readout_queue.size() == 0 && $realtime < host.last_sent_end + 50.0e6) #(ETH_PERIOD);
+    if (host.readout_queue.size() == 0 || host.readout_queue[0].start - host.last_sent_end < 20.48e6)
+      fail("a pause sent to our own address was not honoured");
+    check_datagrams(10.0e6);
+    end_case("dropped frame kinds");
   endtask
 
   // ARP reply, echo reply, register reply and datagram all waiting behind a
@@ -770,6 +960,7 @@
     case_priority();
     case_request_while_busy();
     case_dropped();
+    case_dropped_kinds();
     case_domain_error();
     case_domain_reset_in_flight();
     case_release_sweep(OSC, 16'h0010, 16'h0510, 30.0e3);

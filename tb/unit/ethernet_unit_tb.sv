@@ -552,7 +552,8 @@ module ethernet_unit_tb;
       got = host.register_replies.pop_front();
       void'(host.register_reply_times.pop_front());
       if (got.size() >= 12 && got[3] == (payload[3] | REPLY) && get32(got, 8) == get32(payload, 8)) matched = 1;
-      else fail($sformatf("unexpected register reply of %0d bytes, opcode %02h", got.size(), got[3]));
+      else fail($sformatf("unexpected register reply of %0d bytes, opcode %02h, status %s, number %08h, waiting for %08h",
+                          got.size(), got[3], status_text(got[7]), get32(got, 8), get32(payload, 8)));
     end
   endtask
 
