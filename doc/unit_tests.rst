@@ -130,6 +130,13 @@ when no check has failed in the bench or in the host model.
      - A register request with a bad FCS, a bad IP header checksum, a bad UDP checksum, to port 5123, or 1,550
        bytes long, and an ARP request for another address, get no reply, run nothing and add exactly 6 to
        ``FRAMES_DROPPED``. The same request then runs under the same number.
+   * - dropped frame kinds
+     - Fourteen more frames, each carrying a request under the next free number: a runt ARP request, a VLAN tag,
+       IPv6, IP options (twice), a first and a later fragment, an IP total length past the frame, another unicast
+       MAC, the broadcast MAC, another IP address, a receive error, a pause to another MAC and an echo request with
+       a bad ICMP checksum. Each is sent alone and must get no answer, run nothing and add one to
+       ``FRAMES_DROPPED``. All fourteen are then sent back to back and must add fourteen. A request with a zero
+       UDP checksum then runs, and a pause of 40 quanta sent to our own MAC address holds a record.
    * - domain-error
      - With each target domain in reset, a request whose second access goes there stops on it with domain-error
        and strobes nothing. The first request after the release runs normally.
@@ -172,21 +179,27 @@ exactly those two errors, which shows that replies and datagrams are really
 compared. The C++ is compiled without optimization because the build time,
 not the run, dominates.
 
-On this machine, under the load of the other builds, the target took 69 s
-from a clean build directory (build about 35 s, the two runs 33 s side by
-side, 856 µs of simulated time) and ended:
+On this machine, with a load average near 27 from the other builds, the target
+took 77 s from a clean build directory (build 39 s, the two runs 37 s side by
+side, 976 µs of simulated time each) and ended:
 
 .. code-block:: text
 
-   ethernet_unit_tb: PASS (157 exchanges, 16 readout datagrams, 178 frames received)
+   ethernet_unit_tb: PASS (174 exchanges, 17 readout datagrams, 196 frames received)
    ethernet-unit-test: all cases pass, corrupted expected reply and record both caught
+
+Compiling the C++ with ``-O1`` makes the runs about twice as fast but the
+build two to three times slower, so ``-O0`` is kept.
 
 No case has failed on the RTL as committed. Two early failures were faults of
 the bench itself: a repeat of the SYNC was sent after an ACCESS had already
 replaced the stored SYNC reply, and the expected values of the first read were
 built with nested braces that a queue concatenation splits into two entries.
 A third was in the host's window for frames cut by a reset, which the bench
-set only after the reset and so missed the frame it cut.
+set only after the reset and so missed the frame it cut. A fourth sent the
+zero-checksum request under a number that had already run, so it got the
+stored reply of that number and every later request was one ahead of the
+board.
 
 To see that the cases reach the RTL, we planted six faults by hand, one at a
 time, in copies of the tree and ran ``make ethernet-unit-test`` on each. Every
@@ -211,8 +224,8 @@ Not covered
 ~~~~~~~~~~~
 
 The bench does not exercise MDIO, ``RX_DELAY`` and its taps, changes of the
-address registers or of ``DEST_*``, VLAN, IPv6, runt and IP-option frames,
-records longer than one slot, or the 15-cycle time-out of the local bus, which no address reaches once
+address registers or of ``DEST_*``, records longer than one slot, or the
+15-cycle time-out of the local bus, which no address reaches once
 every Ethernet-domain block is wired. The readout unit and
 its FIFO are replaced by the record source, so the reset pairing of the record
 FIFO is left to the top-level testbench.
