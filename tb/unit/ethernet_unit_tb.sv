@@ -413,11 +413,9 @@ module ethernet_unit_tb;
 
   // Kinds of the frames that the board sends, in the order they start
   string  sent_kinds [$];
-  real    sent_starts [$];
   bytes_t sent_bytes;
   logic [3:0] sent_low;
   bit     sent_enable, sending = 0;
-  real    sent_start;
 
   always @(posedge rgmii_txc) begin
     sent_enable = rgmii_tx_ctl;
@@ -428,14 +426,12 @@ module ethernet_unit_tb;
     if (sent_enable) begin
       if (!sending) begin
         sending = 1;
-        sent_start = $realtime;
         sent_bytes.delete();
       end
       sent_bytes.push_back({rgmii_txd, sent_low});
     end else if (sending) begin
       sending = 0;
       sent_kinds.push_back(frame_kind(sent_bytes));
-      sent_starts.push_back(sent_start);
     end
 
   // Offsets include the 8 bytes of preamble
