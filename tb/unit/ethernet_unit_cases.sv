@@ -892,6 +892,58 @@
     end_case("dropped frames");
   endtask
 
+  // Address registers. The reply to the write that changes an address
+  // leaves from the address the request was sent to, so the host follows
+  // the change only once it has that reply.
+  task automatic case_addresses();
+    access_t list [$];
+    logic [31:0] values [$];
+    bytes_t frame;
+    bit answered;
+    logic [47:0] found, old_mac;
+    start_case("address registers");
+
+    list = {write(IP_ADDRESS, 32'hC0A8_0114), read(IP_ADDRESS)};
+    values = {32'd0, 32'hC0A8_0114};
+    run("new IP address", list, values);
+    host.board_ip = 32'hC0A8_0114;
+    expect_register("IP_ADDRESS through the new address", IP_ADDRESS, 32'hC0A8_0114);
+    host.arp_request(32'hC0A8_0114, 20.0e6, answered, found);
+    if (!answered || found != host.board_mac) fail("ARP request for the new IP address: no reply");
+    host.ping(16'h0077, 16'd1, 20, 20.0e6, answered);
+    if (!answered) fail("echo request to the new IP address: no reply");
+
+    old_mac = host.board_mac;
+    list = {write(MAC_HIGH, 32'h0000_0600), write(MAC_LOW, 32'h0000_0077)};
+    values = {32'd0, 32'd0};
+    run("new MAC address", list, values);
+    host.board_mac = 48'h06_00_00_00_00_77;
+    list = {read(MAC_HIGH), read(MAC_LOW)};
+    values = {32'h0000_0600, 32'h0000_0077};
+    run("MAC address through the new address", list, values);
+
+    read_register(FRAMES_DROPPED, dropped_count);
+    list = {write(16'h0200, 32'hBAD0_0003)};
+    frame = ethernet_header(old_mac, host.host_mac, TYPE_IPV4);
+    append(frame, ipv4_packet(host.host_ip, host.board_ip, 8'd17,
+                              udp_segment(host.host_ip, host.board_ip, host.client_port, REGISTER_PORT,
+                                          access_request(session, last_number + 1, list))));
+    expect_dropped("request to the old MAC address", frame);
+
+    // Readout destination
+    list = {write(DEST_MAC_HIGH, 32'h0000_0200), write(DEST_MAC_LOW, 32'h0000_0010), write(DEST_IP, 32'hC0A8_0102),
+            write(DEST_PORT, 32'd6000)};
+    values = {32'd0, 32'd0, 32'd0, 32'd0};
+    run("new readout destination", list, values);
+    host.readout_mac = 48'h02_00_00_00_00_10;
+    host.readout_ip = 32'hC0A8_0102;
+    host.readout_port = 16'd6000;
+    send_record(event_record(24'h000500, 12'd50, 2, 1));
+    events_sent++;
+    check_datagrams(20.0e6);
+    end_case("address registers");
+  endtask
+
   // Ethernet-domain reset in the middle of a request
   task automatic case_ethernet_reset();
     access_t list [$];
@@ -933,8 +985,9 @@
     expect_register("SESSION after the reset", SESSION, {15'd0, 1'b1, session});
     expect_rejects("PROTOCOL_REJECTS after the reset");
     list = {read(SCRATCH), read(FRAMES_DROPPED), read(PAUSE_STATUS), read(PAUSE_TIME),
-            read(IP_ADDRESS), read(DEST_PORT)};
-    values = {32'd0, 32'd0, 32'd0, 32'd0, 32'hC0A8_010A, 32'd5122};
+            read(IP_ADDRESS), read(MAC_LOW), read(DEST_MAC_LOW), read(DEST_PORT)};
+    values = {32'd0, 32'd0, 32'd0, 32'd0, host.board_ip, host.board_mac[31:0], host.readout_mac[31:0],
+              32'(host.readout_port)};
     run("registers after the reset", list, values);
 
     // The record offered from the first cycle after the reset leaves with
@@ -966,6 +1019,7 @@
     case_release_sweep(OSC, 16'h0010, 16'h0510, 30.0e3);
     case_release_sweep(LEFT, 16'h0191, 16'h0801, 15.0e3);
     case_receive_reset();
+    case_addresses();
     case_ethernet_reset();
     case_reset_while_sending();
   endtask
