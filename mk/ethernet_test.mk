@@ -5,7 +5,8 @@ ETHERNET_TEST_SOURCES := sim/primitives/IDDRX1F.v sim/primitives/ODDRX1F.v sim/p
   rtl/register_pkg.sv rtl/reset_sync.sv rtl/register_bridge.sv rtl/register_hub.sv rtl/register_ethernet.sv \
   rtl/register_protocol.sv rtl/ethernet_pkg.sv rtl/ethernet_rx_fifo.sv rtl/ethernet_rgmii_rx.sv \
   rtl/ethernet_receive.sv rtl/ethernet_readout.sv rtl/ethernet_transmit.sv rtl/ethernet_mdio.sv rtl/ethernet_mac.sv \
-  tb/top/tb_pkg.sv tb/top/tb_ethernet_host.sv tb/unit/ethernet_unit_target.sv tb/unit/ethernet_unit_tb.sv
+  tb/top/tb_pkg.sv tb/top/tb_ethernet_host.sv tb/unit/ethernet_unit_target.sv tb/unit/ethernet_unit_mdio.sv \
+  tb/unit/ethernet_unit_tb.sv
 ETHERNET_TEST_TIMEOUT ?= 300
 
 .PHONY: ethernet-unit-test ethernet-unit-build

@@ -5,6 +5,7 @@
   localparam logic [15:0] DEST_MAC_HIGH = 16'h0404, DEST_MAC_LOW = 16'h0405, DEST_PORT = 16'h0406;
   localparam logic [15:0] PAUSE_STATUS = 16'h0407, PAUSE_TIME = 16'h0408, FRAMES_DROPPED = 16'h0409;
   localparam logic [15:0] SESSION = 16'h040A, PROTOCOL_REJECTS = 16'h040B, EVENTS_SENT = 16'h0307;
+  localparam logic [15:0] MDIO_COMMAND = 16'h040C, MDIO_STATUS = 16'h040D;
 
   function automatic logic [31:0] read_only(input logic [15:0] tag, input logic [15:0] address);
     return {~tag, address};
@@ -944,6 +945,53 @@
     end_case("address registers");
   endtask
 
+  // PHY management
+  task automatic mdio_command(input string what, input logic [31:0] command, output logic [31:0] status);
+    access_t list [$];
+    logic [31:0] values [$];
+    list = {write(MDIO_COMMAND, command)};
+    values = {32'd0};
+    run(what, list, values);
+    mdio_wait(what, status);
+  endtask
+
+  task automatic mdio_wait(input string what, output logic [31:0] status);
+    real start;
+    start = $realtime;
+    do read_register(MDIO_STATUS, status);
+    while (status[31] && $realtime < start + 100.0e6);
+    if (status[31]) fail({what, ": MDIO_STATUS still busy after 100 us"});
+  endtask
+
+  task automatic case_mdio();
+    access_t list [$];
+    logic [31:0] values [$];
+    logic [31:0] status;
+    start_case("MDIO");
+    if (phy_mdc !== 1'b0 || mdio_oe !== 1'b0) fail("MDC or the MDIO driver active while idle");
+
+    // A second command while the first runs is ignored
+    list = {write(MDIO_COMMAND, 32'h0424_BEEF), write(MDIO_COMMAND, 32'h0425_0001)};
+    values = {32'd0, 32'd0};
+    run("MDIO write and a command while busy", list, values);
+    mdio_wait("MDIO write", status);
+    expect_value("PHY register 4 after the write", 32'(phy.registers[4]), 32'h0000_BEEF);
+    expect_value("PHY register 5 after the ignored command", 32'(phy.registers[5]), 32'h0000_1C05);
+    expect_value("MDIO writes seen by the PHY", 32'(phy.writes), 32'd1);
+
+    mdio_command("MDIO read of register 2", 32'h0022_0000, status);
+    expect_value("MDIO_STATUS after reading register 2", status, 32'h0000_1C02);
+    mdio_command("MDIO read of register 4", 32'h0024_0000, status);
+    expect_value("MDIO_STATUS after reading register 4", status, 32'h0000_BEEF);
+    expect_value("MDIO reads seen by the PHY", 32'(phy.reads), 32'd2);
+
+    // No PHY at address 2, so the pulled-up line reads all ones
+    mdio_command("MDIO read of an absent PHY", 32'h0042_0000, status);
+    expect_value("MDIO_STATUS after reading an absent PHY", status, 32'h0000_FFFF);
+    if (phy_mdc !== 1'b0 || mdio_oe !== 1'b0) fail("MDC or the MDIO driver active after the transactions");
+    end_case("MDIO");
+  endtask
+
   // Ethernet-domain reset in the middle of a request
   task automatic case_ethernet_reset();
     access_t list [$];
@@ -1020,6 +1068,7 @@
     case_release_sweep(LEFT, 16'h0191, 16'h0801, 15.0e3);
     case_receive_reset();
     case_addresses();
+    case_mdio();
     case_ethernet_reset();
     case_reset_while_sending();
   endtask

@@ -77,7 +77,7 @@ module ethernet_unit_tb;
   logic [7:0]  reply_byte;
   logic [31:0] record_data;
   logic        record_valid, record_last, record_ready;
-  logic        phy_mdc, mdio_out, mdio_oe;
+  logic        phy_mdc, mdio_out, mdio_oe, mdio_in;
   logic [31:0] mac_reg_rdata, protocol_reg_rdata, ethernet_reg_rdata;
   logic        mac_reg_ack, mac_reg_error, protocol_reg_ack, protocol_reg_error;
   logic        ethernet_reg_ack, ethernet_reg_error;
@@ -96,7 +96,7 @@ module ethernet_unit_tb;
     .phy_mdc,
     .mdio_out,
     .mdio_oe,
-    .mdio_in      (mdio_oe ? mdio_out : 1'b1),
+    .mdio_in,
     .request_valid,
     .request_length,
     .request_mac,
@@ -172,6 +172,8 @@ module ethernet_unit_tb;
     .reg_ack             (protocol_reg_ack),
     .reg_error           (protocol_reg_error)
   );
+
+  ethernet_unit_mdio phy (.mdc(phy_mdc), .mdio_out, .mdio_oe, .mdio_in);
 
   localparam int OSC = 0, PIPE = 1, LEFT = 2, RIGHT = 3;
 
