@@ -8,9 +8,8 @@ The Ethernet bench in ``tb/unit/ethernet_unit_tb.sv`` runs the MAC
 (``ethernet_mac``), the protocol engine (``register_protocol``), the hub with
 its four bridges (``register_hub``) and the Ethernet-domain registers
 (``register_ethernet``), wired as in ``rtl/strip_trigger_top.sv``. Everything
-else of the top level is left out, so the bench builds in about half a minute
-and runs in about twenty seconds, where a top-level build takes several
-minutes. That makes it the check to use when faults are planted in the
+else of the top level is left out, so the bench builds and runs in a little
+over a minute, where a top-level build alone takes several minutes. That makes it the check to use when faults are planted in the
 Ethernet and register RTL.
 
 The RGMII pins are driven by the host model of the top-level testbench
@@ -31,9 +30,9 @@ every address on its bus, a fixed number of cycles after the strobe: four RW
 registers, two RO registers, and bad address for everything else. RW
 registers start at ``{TAG, address}`` and keep their values through the
 target reset. RO registers read ``{~TAG, address}``. The pipeline target
-never answers address 0x0301, for the bridge time-out. A target fails the run if
-it is strobed while in reset or before it has answered the previous strobe,
-and it keeps a list of every strobe for the checks of the cases.
+never answers address 0x0301, for the bridge time-out. A target fails the run
+if it is strobed while in reset or before it has answered the previous
+strobe, and it keeps a list of every strobe for the checks of the cases.
 
 ==========  ===========  ======  ======  =================================  =====================
 Domain      Clock        Answer  TAG     RW                                 RO
@@ -54,11 +53,19 @@ block answers, that read data are zero outside an answer and that no block
 raises ``reg_error`` without ``reg_ack``. It also checks that
 ``record_ready`` is low during the Ethernet-domain reset.
 
+A PHY model (``tb/unit/ethernet_unit_mdio.sv``) answers clause 22 frames on
+MDIO at PHY address 1. Its 32 registers start at 0x1C00 plus their number, and
+other PHY addresses get no answer, so the line reads as all ones through its
+pull-up. The model checks that MDC has a period of 512 ns within each
+transaction, that MDIO is stable for 200 ns before every rising edge of MDC
+while the board drives it, that the write turnaround is 1 then 0, and that the
+board and the PHY never drive the line together.
+
 A record source stands in for the readout unit on the record stream. It
 offers the words of each queued record back to back and keeps
 ``record_valid`` low during the Ethernet-domain reset. The records follow
 ``doc/readout.rst``: event records with a window of one to eight crossings,
-zero to sixteen clusters per crossing and no raw lanes (16 to 1,296 bytes),
+zero to sixteen clusters per crossing and no raw lanes (112 to 1,296 bytes),
 and 16-byte overflow records. Every record must come back as one datagram
 whose payload is the readout header (sequence number, event number of word 1)
 followed by the record, with the sequence number counting from 0 after each
@@ -150,12 +157,21 @@ when no check has failed in the bench or in the host model.
    * - receive reset
      - A receive reset of four ``rx_clk`` cycles in the middle of a request frame drops it without a reply or an
        access, and the remainder counts once in ``FRAMES_DROPPED``
+   * - address registers
+     - A write of ``IP_ADDRESS`` and one of ``MAC_HIGH`` and ``MAC_LOW`` are each answered from the address the
+       request was sent to, and the board then answers ARP, echo and register requests at the new address only.
+       A request to the old MAC address is dropped and counted. After a change of ``DEST_*`` the next datagram
+       goes to the new MAC address, IP address and port.
+   * - MDIO
+     - MDC and the MDIO driver are idle before and after. A write of 0xBEEF to register 4 runs once, and a second
+       command sent while it runs is ignored. Reads of registers 2 and 4 give 0x1C02 and 0xBEEF in
+       ``MDIO_STATUS``, and a read of PHY address 2 gives 0xFFFF. ``MDIO_STATUS`` is polled until bit 31 clears.
    * - Ethernet reset
      - An Ethernet-domain reset in the middle of a request of 64 oscillator writes stops it without a reply. The
        same request sent at once after the reset answers not-synchronized. The next SYNC opens the next session,
-       ``SESSION`` bit 16 is set again, ``SCRATCH``, the counters and ``EVENTS_SENT`` read 0, the address
-       registers keep their values. A record offered from the first cycle after the reset leaves with sequence
-       number 0.
+       ``SESSION`` bit 16 is set again, ``SCRATCH``, the counters and ``EVENTS_SENT`` read 0, and the address
+       registers keep the values written in the address case. A record offered from the first cycle after the
+       reset leaves with sequence number 0.
    * - Ethernet reset while sending
      - A reset 3 µs into a datagram of 1,296 record bytes cuts it. The host sees one short frame with a bad FCS
        and no datagram, and the next record leaves with sequence number 0 and ``EVENTS_SENT`` at 1.
@@ -179,14 +195,21 @@ exactly those two errors, which shows that replies and datagrams are really
 compared. The C++ is compiled without optimization because the build time,
 not the run, dominates.
 
-On this machine, with a load average near 27 from the other builds, the target
-took 77 s from a clean build directory (build 39 s, the two runs 37 s side by
-side, 976 µs of simulated time each) and ended:
+On this machine, with a load average near 13 from the other builds, the target
+took 66 s from a clean build directory (build 31 s, the two runs 35 s side by
+side, 1.15 ms of simulated time each) and ended:
 
 .. code-block:: text
 
-   ethernet_unit_tb: PASS (174 exchanges, 17 readout datagrams, 196 frames received)
+   ethernet_unit_tb: PASS (256 exchanges, 18 readout datagrams, 281 frames received)
    ethernet-unit-test: all cases pass, corrupted expected reply and record both caught
+
+The negative run failed with these two errors and no other:
+
+.. code-block:: text
+
+   39160432000 ERROR reads in every domain: byte 19 is 47, expected 46
+   181008432000 ERROR readout datagram 2: byte 23 is 00, expected 01
 
 Compiling the C++ with ``-O1`` makes the runs about twice as fast but the
 build two to three times slower, so ``-O0`` is kept.
@@ -201,10 +224,11 @@ zero-checksum request under a number that had already run, so it got the
 stored reply of that number and every later request was one ahead of the
 board.
 
-To see that the cases reach the RTL, we planted six faults by hand, one at a
+To see that the cases reach the RTL, we planted ten faults by hand, one at a
 time, in copies of the tree and ran ``make ethernet-unit-test`` on each. Every
 one was caught, with the first error shown below. This was a one-off trial
-and is not part of CI.
+and is not part of CI. The first six ran on the bench without the MDIO and
+address cases.
 
 =========================  ==============================================  ==========================================
 File                       Fault                                           First error
@@ -218,14 +242,20 @@ File                       Fault                                           First
 ``ethernet_receive.sv``    pause taken only when sent to our address and   datagram 0.384 µs after a 51.2 µs pause
                            to the group address
 ``ethernet_transmit.sv``   transmitter starts frames while paused          datagram 0.384 µs after a 51.2 µs pause
+``ethernet_mdio.sv``       board drives MDIO one bit into the read         MDIO driven by the board and the PHY
+                           turnaround                                      together
+``ethernet_mdio.sv``       read data sampled from one bit later            ``MDIO_STATUS`` 0x3EEF after reading 0xBEEF
+``ethernet_mac.sv``        ``FRAMES_DROPPED`` counts by 2                  ``FRAMES_DROPPED`` 4, expected 3
+``register_bridge.sv``     port ready while the target is in reset         aborted instead of domain-error
 =========================  ==============================================  ==========================================
 
 Not covered
 ~~~~~~~~~~~
 
-The bench does not exercise MDIO, ``RX_DELAY`` and its taps, changes of the
-address registers or of ``DEST_*``, records longer than one slot, or the
-15-cycle time-out of the local bus, which no address reaches once
-every Ethernet-domain block is wired. The readout unit and
-its FIFO are replaced by the record source, so the reset pairing of the record
-FIFO is left to the top-level testbench.
+The bench does not exercise ``RX_DELAY`` and its taps, a change of ``DEST_*``
+while a datagram is sent, records longer than one slot, saturation of the
+counters, or the 15-cycle time-out of the local bus, which no address reaches
+once every Ethernet-domain block is wired. The readout unit and its FIFO are
+replaced by the record source, so the reset pairing of the record FIFO is left
+to the top-level testbench. The PHY model registers all have bit 15 clear
+except where the bench writes 0xBEEF.
