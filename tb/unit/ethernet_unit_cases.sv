@@ -549,7 +549,7 @@
     end_case("pause");
   endtask
 
-  // Other frames the MAC must drop, each carrying a request that would run
+  // IPv4 header checksum recomputed after an edit
   function automatic bytes_t with_checksum(input bytes_t packet, input int header_length);
     logic [15:0] checksum;
     packet[10] = 8'h00;
@@ -691,7 +691,6 @@
     access_t list [$];
     bytes_t payload, frame, got;
     bit matched;
-    int mask;
     start_case("dropped frame kinds");
     read_register(FRAMES_DROPPED, dropped_count);
     list = {write(16'h0200, 32'hBAD0_0002)};
@@ -702,14 +701,11 @@
     foreach (drop_frames[i]) expect_dropped(drop_names[i], drop_frames[i], drop_pad[i], drop_error[i]);
 
     // The same frames back to back, then a request
-    mask = -1;
-    void'($value$plusargs("drop_mask=%d", mask));
     build_drops(access_request(session, last_number + 1, list));
-    foreach (drop_frames[i])
-      if (mask[i]) begin
-        host.send_frame(drop_frames[i], 0, drop_error[i], drop_pad[i]);
-        dropped_count++;
-      end
+    foreach (drop_frames[i]) begin
+      host.send_frame(drop_frames[i], 0, drop_error[i], drop_pad[i]);
+      dropped_count++;
+    end
     host.wait_sent();
     expect_silence("frames dropped back to back", 3.0e6);
     expect_register("FRAMES_DROPPED after frames back to back", FRAMES_DROPPED, dropped_count);
