@@ -188,12 +188,16 @@ Running it
 ~~~~~~~~~~
 
 ``make ethernet-unit-test`` builds the bench with Verilator and runs it twice
-side by side. The first run must end in PASS. The second run is given
-``+corrupt_expected=0 +corrupt_record=2``, which flips bit 0 of the expected
-``ID`` value and the last byte of the third expected record. It must fail with
-exactly those two errors, which shows that replies and datagrams are really
-compared. The C++ is compiled without optimization because the build time,
-not the run, dominates.
+side by side. The first run must end in PASS. The second run is the negative
+run. It is given ``+corrupt_expected=0 +corrupt_record=2``, which flips bit 0
+of the expected ``ID`` value and the last byte of the third expected record,
+and ``+plant_monitors``, which forces ``record_ready`` high in the start-up
+reset, a strobe into the oscillator target while it is in reset and non-zero
+read data from the MAC outside an answer, each for one cycle. The negative run
+must report each of these five faults and no other error, which shows that
+replies, datagrams and the bus monitors are really checked. The C++ is
+compiled without optimization because the build time, not the run,
+dominates.
 
 On this machine, with a load average near 13 from the other builds, the target
 took 66 s from a clean build directory (build 31 s, the two runs 35 s side by
@@ -204,10 +208,17 @@ side, 1.15 ms of simulated time each) and ended:
    ethernet_unit_tb: PASS (256 exchanges, 18 readout datagrams, 281 frames received)
    ethernet-unit-test: all cases pass, corrupted expected reply and record both caught
 
-The negative run failed with these two errors and no other:
+The negative run reported the planted faults and nothing else. A forced
+value stays until the next assignment after its release, so two of the
+monitors see it in two cycles:
 
 .. code-block:: text
 
+   12000000 ERROR record_ready high in the Ethernet reset
+   60000000 ERROR target 0510: strobe at 0000 while in reset
+   100000000 ERROR target 0510: strobe at 0000 while in reset
+   668000000 ERROR local bus: read data outside an answer
+   676000000 ERROR local bus: read data outside an answer
    39160432000 ERROR reads in every domain: byte 19 is 47, expected 46
    181008432000 ERROR readout datagram 2: byte 23 is 00, expected 01
 

@@ -25,19 +25,27 @@ $(ETHERNET_TEST_BINARY): $(ETHERNET_TEST_SOURCES) tb/unit/ethernet_unit_cases.sv
 	  || { tail -30 $(ETHERNET_TEST_BUILD)/verilator.log; exit 1; }
 
 # The run must pass. A second run, side by side, expects a wrong ID value in
-# the first read and a wrong last byte in the third readout record, and must
-# fail on exactly those two.
+# the first read and a wrong last byte in the third readout record, and forces
+# three short faults on the monitored buses around the start-up reset. It must
+# report each of those five faults and nothing else.
+ETHERNET_TEST_PLANTED := "reads in every domain: byte 19 is 47, expected 46" "readout datagram 2: byte 23 is 00, expected 01" \
+  "record_ready high in the Ethernet reset" "target 0510: strobe at [0-9a-f]* while in reset" \
+  "local bus: read data outside an answer"
+
 ethernet-unit-test: $(ETHERNET_TEST_BINARY)
 	@cd $(ETHERNET_TEST_BUILD) && rm -f sim.log negative.log; \
 	  timeout $(ETHERNET_TEST_TIMEOUT) ./verilator/Vethernet_unit_tb > sim.log 2>&1 & \
-	  timeout $(ETHERNET_TEST_TIMEOUT) ./verilator/Vethernet_unit_tb +corrupt_expected=0 +corrupt_record=2 \
+	  timeout $(ETHERNET_TEST_TIMEOUT) ./verilator/Vethernet_unit_tb +corrupt_expected=0 +corrupt_record=2 +plant_monitors \
 	    > negative.log 2>&1; wait
 	@grep -E "case .*: (pass|FAIL)|^ethernet_unit_tb:" $(ETHERNET_TEST_BUILD)/sim.log || true
 	@grep -q "^ethernet_unit_tb: PASS" $(ETHERNET_TEST_BUILD)/sim.log \
 	  || { echo "ethernet-unit-test: FAIL, see $(ETHERNET_TEST_BUILD)/sim.log"; grep ERROR $(ETHERNET_TEST_BUILD)/sim.log | head -20; exit 1; }
-	@grep -q "^ethernet_unit_tb: FAIL (2 errors" $(ETHERNET_TEST_BUILD)/negative.log \
-	  && grep -q "ERROR reads in every domain: byte 19 is 47, expected 46" $(ETHERNET_TEST_BUILD)/negative.log \
-	  || { echo "ethernet-unit-test: the corrupted expected reply was not caught"; tail -20 $(ETHERNET_TEST_BUILD)/negative.log; exit 1; }
-	@grep -q "ERROR readout datagram 2: byte" $(ETHERNET_TEST_BUILD)/negative.log \
-	  || { echo "ethernet-unit-test: the corrupted expected record was not caught"; tail -20 $(ETHERNET_TEST_BUILD)/negative.log; exit 1; }
-	@echo "ethernet-unit-test: all cases pass, corrupted expected reply and record both caught"
+	@grep -q "^ethernet_unit_tb: FAIL" $(ETHERNET_TEST_BUILD)/negative.log \
+	  || { echo "ethernet-unit-test: the negative run did not fail"; tail -20 $(ETHERNET_TEST_BUILD)/negative.log; exit 1; }
+	@for message in $(ETHERNET_TEST_PLANTED); do \
+	  grep -q "ERROR $$message" $(ETHERNET_TEST_BUILD)/negative.log \
+	    || { echo "ethernet-unit-test: planted fault not reported: $$message"; exit 1; }; done
+	@printf '%s\n' $(ETHERNET_TEST_PLANTED) > $(ETHERNET_TEST_BUILD)/planted.txt
+	@if grep ERROR $(ETHERNET_TEST_BUILD)/negative.log | grep -v -f $(ETHERNET_TEST_BUILD)/planted.txt; then \
+	  echo "ethernet-unit-test: the negative run reported other errors"; exit 1; fi
+	@echo "ethernet-unit-test: all cases pass, corrupted expected reply and record and three planted bus faults caught"

@@ -676,6 +676,29 @@ module ethernet_unit_tb;
     $finish;
   end
 
+  // Monitor self-check for the negative run. Each forced fault lasts one
+  // cycle, so each monitor must report it exactly once.
+  bit plant_monitors = 0;
+
+  initial
+    if ($test$plusargs("plant_monitors")) begin
+      plant_monitors = 1;
+      @(negedge eth_clk);
+      force record_ready = 1'b1;
+      @(negedge eth_clk);
+      release record_ready;
+      @(negedge osc_clk);
+      force osc_target.reg_strobe = 1'b1;
+      @(negedge osc_clk);
+      release osc_target.reg_strobe;
+      wait (!rst_eth);
+      #(0.5e6);
+      @(negedge eth_clk);
+      force mac_reg_rdata = 32'h0000_0100;
+      @(negedge eth_clk);
+      release mac_reg_rdata;
+    end
+
   initial begin
     #(20.0e9);
     $display("ethernet_unit_tb: FAIL (time-out at %t)", $realtime);
