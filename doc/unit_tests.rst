@@ -191,13 +191,14 @@ Running it
 side by side. The first run must end in PASS. The second run is the negative
 run. It is given ``+corrupt_expected=0 +corrupt_record=2``, which flips bit 0
 of the expected ``ID`` value and the last byte of the third expected record,
-and ``+plant_monitors``, which forces ``record_ready`` high in the start-up
-reset, a strobe into the oscillator target while it is in reset and non-zero
-read data from the MAC outside an answer, each for one cycle. The negative run
-must report each of these five faults and no other error, which shows that
-replies, datagrams and the bus monitors are really checked. The C++ is
-compiled without optimization because the build time, not the run,
-dominates.
+and ``+plant_monitors``, which forces five short faults before the first case:
+``record_ready`` high in the start-up reset, a strobe into the oscillator
+target while it is in reset, an MDIO change 50 ns ahead of an MDC edge, two
+MDC edges 200 ns apart, and non-zero read data from the MAC outside an
+answer. The negative run must report each of these seven faults and no other
+error, which shows that replies, datagrams and the bus monitors are really
+checked. The C++ is compiled without optimization because the build time,
+not the run, dominates.
 
 On this machine, with a load average near 13 from the other builds, the target
 took 66 s from a clean build directory (build 31 s, the two runs 35 s side by
@@ -217,10 +218,16 @@ monitors see it in two cycles:
    12000000 ERROR record_ready high in the Ethernet reset
    60000000 ERROR target 0510: strobe at 0000 while in reset
    100000000 ERROR target 0510: strobe at 0000 while in reset
-   668000000 ERROR local bus: read data outside an answer
-   676000000 ERROR local bus: read data outside an answer
+   1100000000 ERROR MDIO changed 48.0 ns before the rising edge of MDC
+   1300000000 ERROR MDC period of 200.0 ns
+   1404000000 ERROR local bus: read data outside an answer
+   1412000000 ERROR local bus: read data outside an answer
    39160432000 ERROR reads in every domain: byte 19 is 47, expected 46
    181008432000 ERROR readout datagram 2: byte 23 is 00, expected 01
+
+The PHY model samples the MDIO driver every 4 ns instead of waiting for it to
+change, because Verilator does not wake a process on a forced value, and so
+the first version of this check never saw the planted change.
 
 Compiling the C++ with ``-O1`` makes the runs about twice as fast but the
 build two to three times slower, so ``-O0`` is kept.

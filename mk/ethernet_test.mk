@@ -26,11 +26,11 @@ $(ETHERNET_TEST_BINARY): $(ETHERNET_TEST_SOURCES) tb/unit/ethernet_unit_cases.sv
 
 # The run must pass. A second run, side by side, expects a wrong ID value in
 # the first read and a wrong last byte in the third readout record, and forces
-# three short faults on the monitored buses around the start-up reset. It must
-# report each of those five faults and nothing else.
+# five short faults on the monitored buses before the first case. It must
+# report each of those seven faults and nothing else.
 ETHERNET_TEST_PLANTED := "reads in every domain: byte 19 is 47, expected 46" "readout datagram 2: byte 23 is 00, expected 01" \
   "record_ready high in the Ethernet reset" "target 0510: strobe at [0-9a-f]* while in reset" \
-  "local bus: read data outside an answer"
+  "local bus: read data outside an answer" "MDC period of 200.0 ns" "MDIO changed [0-9.]* ns before the rising edge of MDC"
 
 ethernet-unit-test: $(ETHERNET_TEST_BINARY)
 	@cd $(ETHERNET_TEST_BUILD) && rm -f sim.log negative.log; \
@@ -48,4 +48,4 @@ ethernet-unit-test: $(ETHERNET_TEST_BINARY)
 	@printf '%s\n' $(ETHERNET_TEST_PLANTED) > $(ETHERNET_TEST_BUILD)/planted.txt
 	@if grep ERROR $(ETHERNET_TEST_BUILD)/negative.log | grep -v -f $(ETHERNET_TEST_BUILD)/planted.txt; then \
 	  echo "ethernet-unit-test: the negative run reported other errors"; exit 1; fi
-	@echo "ethernet-unit-test: all cases pass, corrupted expected reply and record and three planted bus faults caught"
+	@echo "ethernet-unit-test: all cases pass, corrupted expected reply and record and five planted bus faults caught"

@@ -676,8 +676,8 @@ module ethernet_unit_tb;
     $finish;
   end
 
-  // Monitor self-check for the negative run. Each forced fault lasts one
-  // cycle, so each monitor must report it exactly once.
+  // Monitor self-check for the negative run: short faults forced on the
+  // monitored signals before the first case
   bit plant_monitors = 0;
 
   initial
@@ -691,8 +691,28 @@ module ethernet_unit_tb;
       force osc_target.reg_strobe = 1'b1;
       @(negedge osc_clk);
       release osc_target.reg_strobe;
-      wait (!rst_eth);
-      #(0.5e6);
+
+      // MDIO data changed 50 ns ahead of an MDC edge, and MDC pulses 200 ns apart
+      #(1.0e6 - $realtime);
+      force phy.mdio_oe = 1'b1;
+      force phy.mdio_out = 1'b1;
+      force phy.mdc = 1'b0;
+      #(50.0e3);
+      force phy.mdio_out = 1'b0;
+      #(50.0e3);
+      force phy.mdc = 1'b1;
+      #(50.0e3);
+      force phy.mdc = 1'b0;
+      #(150.0e3);
+      force phy.mdc = 1'b1;
+      #(50.0e3);
+      force phy.mdc = 1'b0;
+      force phy.mdio_oe = 1'b0;
+      #(50.0e3);
+      release phy.mdc;
+      release phy.mdio_oe;
+      release phy.mdio_out;
+
       @(negedge eth_clk);
       force mac_reg_rdata = 32'h0000_0100;
       @(negedge eth_clk);
