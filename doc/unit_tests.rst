@@ -200,14 +200,14 @@ error, which shows that replies, datagrams and the bus monitors are really
 checked. The C++ is compiled without optimization because the build time,
 not the run, dominates.
 
-On this machine, with a load average near 13 from the other builds, the target
-took 66 s from a clean build directory (build 31 s, the two runs 35 s side by
-side, 1.15 ms of simulated time each) and ended:
+On this machine, with a load average between 16 and 23 from the other builds,
+the target took 89 s from a clean build directory (build 41 s, the two runs
+48 s side by side, 1.15 ms of simulated time each) and ended:
 
 .. code-block:: text
 
    ethernet_unit_tb: PASS (256 exchanges, 18 readout datagrams, 281 frames received)
-   ethernet-unit-test: all cases pass, corrupted expected reply and record both caught
+   ethernet-unit-test: all cases pass, corrupted expected reply and record and five planted bus faults caught
 
 The negative run reported the planted faults and nothing else. A forced
 value stays until the next assignment after its release, so two of the
@@ -218,14 +218,14 @@ monitors see it in two cycles:
    12000000 ERROR record_ready high in the Ethernet reset
    60000000 ERROR target 0510: strobe at 0000 while in reset
    100000000 ERROR target 0510: strobe at 0000 while in reset
-   1100000000 ERROR MDIO changed 48.0 ns before the rising edge of MDC
+   1100000000 ERROR MDIO changed 44.0 ns before the rising edge of MDC
    1300000000 ERROR MDC period of 200.0 ns
    1404000000 ERROR local bus: read data outside an answer
    1412000000 ERROR local bus: read data outside an answer
    39160432000 ERROR reads in every domain: byte 19 is 47, expected 46
    181008432000 ERROR readout datagram 2: byte 23 is 00, expected 01
 
-The PHY model samples the MDIO driver every 4 ns instead of waiting for it to
+The PHY model samples the MDIO driver every 8 ns instead of waiting for it to
 change, because Verilator does not wake a process on a forced value, and so
 the first version of this check never saw the planted change.
 

@@ -33,12 +33,12 @@ module ethernet_unit_mdio #(
   // within 200 ns ahead of a rising edge
   real last_rise = -1.0, last_change = -1.0;
 
-  // Sampled every 4 ns rather than waited on, because Verilator does not
+  // Sampled every 8 ns rather than waited on, because Verilator does not
   // wake a process on a forced value and the negative run forces these
   logic [1:0] last_drive = '0;
 
   initial forever begin
-    #(4.0e3);
+    #(8.0e3);
     if ({mdio_oe, mdio_out} != last_drive) last_change = $realtime;
     last_drive = {mdio_oe, mdio_out};
   end
