@@ -159,8 +159,8 @@ when no check has failed in the bench or in the host model.
        access, and the remainder counts once in ``FRAMES_DROPPED``
    * - address registers
      - A write of ``IP_ADDRESS`` and one of ``MAC_HIGH`` and ``MAC_LOW`` are each answered from the address the
-       request was sent to, and the board then answers ARP, echo and register requests at the new address only.
-       A request to the old MAC address is dropped and counted. After a change of ``DEST_*`` the next datagram
+       request was sent to, and the board then answers ARP, echo and register requests at the new address. A
+       request to the old MAC address is dropped and counted. After a change of ``DEST_*`` the next datagram
        goes to the new MAC address, IP address and port.
    * - MDIO
      - MDC and the MDIO driver are idle before and after. A write of 0xBEEF to register 4 runs once, and a second
@@ -176,7 +176,7 @@ when no check has failed in the bench or in the host model.
      - A reset 3 µs into a datagram of 1,296 record bytes cuts it. The host sees one short frame with a bad FCS
        and no datagram, and the next record leaves with sequence number 0 and ``EVENTS_SENT`` at 1.
    * - (every case)
-     - The host model's frame checks, the target bus checks and the local bus checks above
+     - The host model's frame checks, the target and local bus checks and the PHY model's MDIO checks above
 
 The register values and replies expected in these cases follow
 ``doc/ethernet.rst``, ``doc/registers.rst`` and ``doc/interface.rst``. A
