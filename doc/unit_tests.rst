@@ -175,6 +175,10 @@ when no check has failed in the bench or in the host model.
    * - Ethernet reset while sending
      - A reset 3 µs into a datagram of 1,296 record bytes cuts it. The host sees one short frame with a bad FCS
        and no datagram, and the next record leaves with sequence number 0 and ``EVENTS_SENT`` at 1.
+   * - receive delay
+     - ``RX_DELAY`` of 40 reads back 40 taps applied within 3 µs, and echo requests pass with that delay. After an
+       Ethernet-domain reset the value is kept and the taps are back at 40 within 10 µs. ``RX_DELAY`` of 0 then
+       reads back 0 taps.
    * - (every case)
      - The host model's frame checks, the target and local bus checks and the PHY model's MDIO checks above
 
@@ -270,8 +274,8 @@ File                       Fault                                           First
 Not covered
 ~~~~~~~~~~~
 
-The bench does not exercise ``RX_DELAY`` and its taps, a change of ``DEST_*``
-while a datagram is sent, records longer than one slot, saturation of the
+The bench does not exercise a frame lost while the receive taps move, a
+change of ``DEST_*`` while a datagram is sent, records longer than one slot, saturation of the
 counters, or the 15-cycle time-out of the local bus, which no address reaches
 once every Ethernet-domain block is wired. The readout unit and its FIFO are
 replaced by the record source, so the reset pairing of the record FIFO is left

@@ -5,7 +5,7 @@
   localparam logic [15:0] DEST_MAC_HIGH = 16'h0404, DEST_MAC_LOW = 16'h0405, DEST_PORT = 16'h0406;
   localparam logic [15:0] PAUSE_STATUS = 16'h0407, PAUSE_TIME = 16'h0408, FRAMES_DROPPED = 16'h0409;
   localparam logic [15:0] SESSION = 16'h040A, PROTOCOL_REJECTS = 16'h040B, EVENTS_SENT = 16'h0307;
-  localparam logic [15:0] MDIO_COMMAND = 16'h040C, MDIO_STATUS = 16'h040D;
+  localparam logic [15:0] MDIO_COMMAND = 16'h040C, MDIO_STATUS = 16'h040D, RX_DELAY = 16'h040E;
 
   function automatic logic [31:0] read_only(input logic [15:0] tag, input logic [15:0] address);
     return {~tag, address};
@@ -1041,6 +1041,38 @@
     end_case("Ethernet reset");
   endtask
 
+  // Receive delay taps, stepped to RX_DELAY and again after an Ethernet reset
+  task automatic case_receive_delay();
+    access_t list [$];
+    logic [31:0] values [$];
+    bit answered;
+    start_case("receive delay");
+    list = {write(RX_DELAY, 32'd40)};
+    values = {32'd0};
+    run("RX_DELAY of 40 taps", list, values);
+    #(3.0e6);
+    expect_register("RX_DELAY after 3 us", RX_DELAY, 32'h0028_0028);
+    host.ping(16'h0040, 16'd1, 64, 20.0e6, answered);
+    if (!answered) fail("echo with 40 receive delay taps: no reply");
+
+    // The taps start again from 0 and need 40 steps of 64 ns
+    reset_ethernet(20);
+    #(10.0e6);
+    sync("SYNC after the reset with receive delay");
+    not_synchronized_answers = 0;
+    bad_sequence_answers = 0;
+    expect_register("RX_DELAY after the reset", RX_DELAY, 32'h0028_0028);
+    host.ping(16'h0040, 16'd2, 64, 20.0e6, answered);
+    if (!answered) fail("echo after the reset with receive delay: no reply");
+
+    list = {write(RX_DELAY, 32'd0)};
+    run("RX_DELAY back to 0", list, values);
+    #(3.0e6);
+    expect_register("RX_DELAY back at 0", RX_DELAY, 32'h0000_0000);
+    expect_rejects("PROTOCOL_REJECTS with receive delay");
+    end_case("receive delay");
+  endtask
+
   task automatic run_cases();
     case_arp();
     case_echo();
@@ -1067,4 +1099,5 @@
     case_mdio();
     case_ethernet_reset();
     case_reset_while_sending();
+    case_receive_delay();
   endtask
