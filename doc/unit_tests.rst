@@ -8,8 +8,8 @@ The Ethernet bench in ``tb/unit/ethernet_unit_tb.sv`` runs the MAC
 (``ethernet_mac``), the protocol engine (``register_protocol``), the hub with
 its four bridges (``register_hub``) and the Ethernet-domain registers
 (``register_ethernet``), wired as in ``rtl/strip_trigger_top.sv``. Everything
-else of the top level is left out, so the bench builds and runs in a little
-over a minute, where a top-level build alone takes several minutes. That makes it the check to use when faults are planted in the
+else of the top level is left out, so the bench builds and runs in about a
+minute and a half, where a top-level build alone takes several minutes. That makes it the check to use when faults are planted in the
 Ethernet and register RTL.
 
 The RGMII pins are driven by the host model of the top-level testbench
@@ -204,13 +204,13 @@ error, which shows that replies, datagrams and the bus monitors are really
 checked. The C++ is compiled without optimization because the build time,
 not the run, dominates.
 
-On this machine, with a load average between 16 and 23 from the other builds,
-the target took 89 s from a clean build directory (build 41 s, the two runs
-48 s side by side, 1.15 ms of simulated time each) and ended:
+On this machine, with a load average near 16 from the other builds, the
+target took 92 s from a clean build directory (build 45 s, the two runs 47 s
+side by side, 1.18 ms of simulated time each) and ended:
 
 .. code-block:: text
 
-   ethernet_unit_tb: PASS (256 exchanges, 18 readout datagrams, 281 frames received)
+   ethernet_unit_tb: PASS (263 exchanges, 18 readout datagrams, 290 frames received)
    ethernet-unit-test: all cases pass, corrupted expected reply and record and five planted bus faults caught
 
 The negative run reported the planted faults and nothing else. A forced
