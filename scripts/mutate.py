@@ -25,6 +25,8 @@ CHECKS = [
     (r'rtl/cluster_', 'cluster-test'),
     (r'rtl/(strip_conditioning|condition_)', 'conditioning-test'),
     (r'rtl/(lane_|frame_|crossing_mark|margin_|error_handling)', 'lane-test'),
+    (r'rtl/(ethernet_|register_(protocol|hub|bridge|ethernet))', 'ethernet-unit-test'),
+    (r'rtl/readout_', 'readout-unit-test'),
     (r'constraints/pins\.lpf', 'pins-check'),
     (r'constraints/clocks\.lpf', 'clocks-check'),
 ]
