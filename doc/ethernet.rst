@@ -441,7 +441,8 @@ Code    Name                  Meaning
                               access not executed
 ======  ====================  ===================================================
 
-A bad-request reply echoes the session and sequence number with a count of 0, carries no access entries and is not stored.
+A bad-request reply echoes the session and sequence number with a count of 0,
+carries no access entries and is not stored.
 
 The client time-out should be at least 1 ms. A full request to the oscillator
 domain, the slowest, takes about 33 µs for reads and 44 µs for
