@@ -518,8 +518,8 @@ module frontend_unit_tb;
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
-    if (failures == 0) $display("frontend_unit_tb %s: PASS", test_name);
-    else $display("frontend_unit_tb %s: FAIL, %0d failures", test_name, failures);
+    if (failures != 0) $fatal(1, "frontend_unit_tb %s: FAIL, %0d failures", test_name, failures);
+    $display("frontend_unit_tb %s: PASS", test_name);
     $finish;
   end
 
@@ -527,10 +527,8 @@ module frontend_unit_tb;
   initial begin
     #(64'd4_000_000_000_000_000);
     fail("time-out");
-    $finish;
+    $fatal(1, "frontend_unit_tb: time-out");
   end
-
-  final if (failures != 0) $fatal(1, "frontend_unit_tb failed");
 
 endmodule
 

@@ -239,7 +239,7 @@ module monitor_unit_tb;
     int target = crossing_count + count;
     if (target >= MAX_CROSSINGS) begin
       fail("crossing log full");
-      $finish;
+      $fatal(1, "monitor_unit_tb: crossing log full");
     end
     while (crossing_count < target) @(posedge clk);
   endtask
@@ -742,17 +742,15 @@ module monitor_unit_tb;
     expect_read(16'h0504, 32'd0, "HIT_WINDOW_COUNT after a reset in traffic");
     for (int s = 0; s < 64; s += 5) expect_read(16'h0540 + 16'(s), 32'd0, "HIT_COUNT after a reset in traffic");
 
-    if (failures == 0) $display("monitor_unit_tb: PASS (%0d crossings, seed %0d)", crossing_count, seed);
-    else $display("monitor_unit_tb: FAIL, %0d failures", failures);
+    if (failures != 0) $fatal(1, "monitor_unit_tb: FAIL, %0d failures", failures);
+    $display("monitor_unit_tb: PASS (%0d crossings, seed %0d)", crossing_count, seed);
     $finish;
   end
 
   initial begin
     #(64'd200_000_000_000);
     fail("time-out");
-    $finish;
+    $fatal(1, "monitor_unit_tb: time-out");
   end
-
-  final if (failures != 0) $fatal(1, "monitor_unit_tb failed");
 
 endmodule
