@@ -46,6 +46,13 @@ wherever it starts, so every ``HIT_COUNT`` read has one right answer. A
 window one crossing too long or too short shows up on the strips whose
 pattern has a hit at its edge.
 
+The periodic pattern cannot see where a window lies, so one window of 100
+sweeps is also counted with random hits (a hit with a probability of 0.3
+whenever the strip had none in the crossing before). All 64 counts must then
+match windows of exactly 2,200 crossings that end at cycle ``d + s`` for strip
+``s``, for a single ``d`` found by search. That checks the window length, the
+shift of one cycle per strip and that all strips come from the same window.
+
 Lane error counts are checked against the log. After a clear the count must
 lie between the errors read after the acknowledge and those read from the
 strobe on. During traffic it must hold every errored crossing read more than
@@ -66,6 +73,8 @@ segment 1 (from reset)               1,500 data crossings with about 200 reads o
 hit windows of 3, 100, 0 and 5       every ``HIT_COUNT`` equal to ``W`` times the pattern
 sweeps                               count, 200 reads in traffic, 64 strips within one
                                      window at 100 sweeps
+random hits, 100 sweeps              one ``d`` for all 64 strips, window count unchanged
+                                     over the 64 reads
 window count                         10 or 11 windows of 3 sweeps in 677 crossings
 restart                              counts read 0, status bit 2 clear and
                                      ``HIT_WINDOW_COUNT`` 0 at once, then 1 with valid
@@ -134,7 +143,8 @@ because the blink periods and the 16 ms gates must pass in simulation.
 ================================  =========================================================
 Run                               Result
 ================================  =========================================================
-histogram bench, seeds 1 to 5     pass, 43,845 crossings, rotation phase 0 in both segments
+histogram bench, seeds 1 to 4     pass, 51,765 crossings, rotation phase 0 in both segments,
+                                  random-hit window ending 4,298 cycles before the read
 i2c                               pass, SCL 126/126 cycles (99.2 kHz), START hold 189,
                                   STOP setup 125, bus free 322
 led                               pass, 0.745 Hz and 2.980 Hz
@@ -178,7 +188,6 @@ Not checked
 * ``MONITOR_STATUS`` bit 3, which is set for less than a sweep, and the
   rule that a ``HIT_WINDOW`` at or below the sweeps done ends the window
   (written once, but its window is not compared).
-* The shift of the hit window by ``s`` cycles for strip ``s``, which the
-  periodic hit pattern cannot see, and crossings closer than three cycles.
+* Crossings closer than three cycles, which are not to be sampled.
 * The SDA sample point of the I2C master, and ``register_oscillator`` with
   its lock-loss counts, which are only reached through the top level.

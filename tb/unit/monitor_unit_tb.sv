@@ -65,6 +65,10 @@ module monitor_unit_tb;
   logic [21:0] hit_pattern [64];
   int          pattern_hits [64];
 
+  // Random hits, never in two neighbouring crossings of a strip
+  bit          random_hits = 1'b0;
+  logic [63:0] hit_log [MAX_CROSSINGS];
+
   function automatic logic [21:0] make_pattern(input int strip);
     logic [21:0] pattern = '0;
     int want = strip % 12;
@@ -112,6 +116,7 @@ module monitor_unit_tb;
       logic [32:0] new_error;
       logic [5:0] new_total;
       logic [15:0][31:0] new_records;
+      bit strike;
 
       for (int s = 0; s < 64; s++) new_raw[s] = 6'($urandom_range(63));
       case (mode)
@@ -136,8 +141,12 @@ module monitor_unit_tb;
         end
       endcase
 
-      for (int s = 0; s < 64; s++)
-        next_hit[s] = hit_pattern[s][crossing_count % 22] ? 10'($urandom_range(1023, 1)) : 10'd0;
+      for (int s = 0; s < 64; s++) begin
+        if (random_hits) strike = !hit_log[crossing_count - 1][s] && $urandom_range(9) < 3;
+        else             strike = hit_pattern[s][crossing_count % 22];
+        next_hit[s] = strike ? 10'($urandom_range(1023, 1)) : 10'd0;
+        hit_log[crossing_count][s] = strike;
+      end
 
       raw_log[crossing_count] = new_raw;
       error_log[crossing_count] = new_error;
@@ -502,6 +511,55 @@ module monitor_unit_tb;
     if (mismatches > 4) fail($sformatf("%s: %0d strips wrong in all", what, mismatches));
   endtask
 
+  // With random hits only one window fits: every strip counts the hits of
+  // exactly 66 W crossings ending at cycle d + s, for one d.
+  function automatic int crossings_until(input longint until_cycle);
+    int low = 0;
+    int high = crossing_count;
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (cycle_log[middle] <= until_cycle) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  task automatic check_random_hits(input int window, input int first_crossing);
+    logic [31:0] count_before, count_after;
+    logic [31:0] counts [64];
+    int prefix [64][$];
+    longint found = -1;
+    longint window_cycles = 66 * window;
+
+    read(16'h0504, count_before);
+    for (int s = 0; s < 64; s++) read(16'h0540 + 16'(s), counts[s]);
+    read(16'h0504, count_after);
+    if (count_after != count_before) fail("random hits: window changed during the read");
+
+    for (int s = 0; s < 64; s++) begin
+      prefix[s].push_back(0);
+      for (int j = first_crossing; j < crossing_count; j++)
+        prefix[s].push_back(prefix[s][$] + int'(hit_log[j][s]));
+    end
+
+    for (longint d = cycle_log[first_crossing] + window_cycles; d <= cycle && found < 0; d++) begin
+      bit match = 1'b1;
+      for (int s = 0; s < 64 && match; s++) begin
+        int last = crossings_until(d + s) - first_crossing;
+        int first = crossings_until(d + s - window_cycles) - first_crossing;
+        if (first < 0 || counts[s] != 32'(prefix[s][last] - prefix[s][first])) match = 1'b0;
+      end
+      if (match) found = d;
+    end
+    if (found < 0) begin
+      fail($sformatf("random hits: no window of %0d crossings, shifted by one cycle a strip, matches", 22 * window));
+      $display("    HIT_COUNT[0..3] %0d %0d %0d %0d", counts[0], counts[1], counts[2], counts[3]);
+    end else begin
+      $display("random hits: window of strip 0 ends %0d cycles before the read, %0d hits on strip 0",
+               cycle - found, counts[0]);
+    end
+  endtask
+
   task automatic wait_windows(input int count);
     logic [31:0] start, now;
     int guard_cycles = 0;
@@ -657,6 +715,16 @@ module monitor_unit_tb;
     write(16'h0503, 32'd5);
     wait_windows(2);
     check_hit_counts(5, "window of 5 sweeps");
+
+    begin
+      int first_random;
+      first_random = crossing_count;
+      random_hits = 1'b1;
+      write(16'h0503, 32'd100);
+      wait_windows(3);
+      check_random_hits(100, first_random);
+      random_hits = 1'b0;
+    end
 
     // Segment 2: clear while counting, reads during the clear see the old
     // value or zero
