@@ -77,8 +77,10 @@ random hits, 100 sweeps              one ``d`` for all 64 strips, window count u
                                      over the 64 reads
 window count                         10 or 11 windows of 3 sweeps in 677 crossings
 restart                              counts read 0, status bit 2 clear and
-                                     ``HIT_WINDOW_COUNT`` 0 at once, then 1 with valid
-                                     counts after the first window
+                                     ``HIT_WINDOW_COUNT`` 0 at once, bit 3 clear 75 cycles
+                                     later, then 1 with valid counts after the first window
+window cut short                     10 written about 50 sweeps into a window of 100 ends
+                                     it within two sweeps, with 49 to 53 sweeps counted
 clear in traffic                     a bin read during the clear gives the old value or
                                      0, every amplitude bin of a strip reads 0 after it
 segment 2 (after the clear)          1,400 data crossings, then every bin
@@ -143,8 +145,9 @@ because the blink periods and the 16 ms gates must pass in simulation.
 ================================  =========================================================
 Run                               Result
 ================================  =========================================================
-histogram bench, seeds 1 to 4     pass, 51,765 crossings, rotation phase 0 in both segments,
-                                  random-hit window ending 4,298 cycles before the read
+histogram bench, seeds 1 to 12    pass, 53,805 crossings, rotation phase 0 in both segments,
+                                  random-hit window ending 4,298 cycles before the read,
+                                  cut window of 51 sweeps
 i2c                               pass, SCL 126/126 cycles (99.2 kHz), START hold 189,
                                   STOP setup 125, bus free 322
 led                               pass, 0.745 Hz and 2.980 Hz
@@ -185,9 +188,8 @@ Not checked
 
 * The stops at 2^31 (53.6 s for a lane or bin 0, 910 s for an amplitude bin)
   and at 255 lock losses, which would take far too long to simulate.
-* ``MONITOR_STATUS`` bit 3, which is set for less than a sweep, and the
-  rule that a ``HIT_WINDOW`` at or below the sweeps done ends the window
-  (written once, but its window is not compared).
+* That ``MONITOR_STATUS`` bit 3 is set after a restart. It is set for less
+  than a sweep, so a read may miss it, and only its clearing is required.
 * Crossings closer than three cycles, which are not to be sampled.
 * The SDA sample point of the I2C master, and ``register_oscillator`` with
   its lock-loss counts, which are only reached through the top level.

@@ -468,6 +468,8 @@ module monitor_unit_tb;
     return count;
   endfunction
 
+  // A crossing is logged two cycles before the unit reads it, so the bounds
+  // start two cycles before the strobe of the clear
   longint lane_clear_strobe = 0;
   longint lane_clear_ack = 0;
 
@@ -603,6 +605,7 @@ module monitor_unit_tb;
     logic [31:0] value, window_count_start, window_count_end;
     longint window_start_crossing;
     int restart_checked;
+    bit restart_pending_seen;
     logic [15:0] read_only [10] = '{16'h0501, 16'h0504, 16'h0510, 16'h0530, 16'h0540, 16'h057F, 16'h0580,
                                     16'h05BF, 16'h05C0, 16'h05FF};
     logic [15:0] unmapped [4] = '{16'h0507, 16'h050F, 16'h0531, 16'h053F};
@@ -694,6 +697,11 @@ module monitor_unit_tb;
     wait_windows(2);
     check_hit_counts(100, "window of 100 sweeps");
     write(16'h0502, 32'h4);
+    read(16'h0501, value);
+    restart_pending_seen = value[3];
+    repeat (75) @(negedge clk);
+    read(16'h0501, value);
+    if (value[3]) fail("MONITOR_STATUS bit 3 (restart pending) still set more than a sweep after the restart");
     for (int s = 0; s < 64; s += 9) expect_read(16'h0540 + 16'(s), 32'd0, "HIT_COUNT just after the restart");
     read(16'h0501, value);
     if (value[2]) fail("MONITOR_STATUS bit 2 still set just after the restart");
@@ -724,6 +732,34 @@ module monitor_unit_tb;
       wait_windows(3);
       check_random_hits(100, first_random);
       random_hits = 1'b0;
+    end
+
+    // A window shortened below the sweeps already done ends at the next
+    // sweep boundary. Here about 50 of 100 sweeps are done when 10 is
+    // written, so the cut window holds 49 to 53 times the pattern.
+    wait_windows(1);
+    wait_crossings(50 * 22);
+    read(16'h0504, window_count_start);
+    write(16'h0503, 32'd10);
+    window_start_crossing = crossing_count;
+    do read(16'h0504, window_count_end);
+    while (window_count_end == window_count_start && crossing_count < window_start_crossing + 60);
+    if (window_count_end == window_count_start)
+      fail("a window shortened below the sweeps done did not end within two sweeps");
+    begin
+      logic [31:0] count_one, count_strip;
+      int sweeps;
+      read(16'h0541, count_one);
+      sweeps = int'(count_one) / pattern_hits[1];
+      if (sweeps < 49 || sweeps > 53 || count_one != 32'(sweeps * pattern_hits[1]))
+        fail($sformatf("cut window: HIT_COUNT[1] reads %0d for a pattern of %0d", count_one, pattern_hits[1]));
+      for (int s = 2; s < 64; s += 13) begin
+        read(16'h0540 + 16'(s), count_strip);
+        if (count_strip != 32'(sweeps * pattern_hits[s]))
+          fail($sformatf("cut window: HIT_COUNT[%0d] reads %0d, expected %0d sweeps of %0d", s, count_strip, sweeps,
+                         pattern_hits[s]));
+      end
+      $display("cut window: %0d sweeps, restart pending bit read as %0d", sweeps, restart_pending_seen);
     end
 
     // Segment 2: clear while counting, reads during the clear see the old
@@ -759,7 +795,7 @@ module monitor_unit_tb;
 
     // Lane clear in the middle of the data
     write(16'h0502, 32'h8);
-    lane_clear_strobe = last_strobe_cycle;
+    lane_clear_strobe = last_strobe_cycle - 2;
     lane_clear_ack = last_ack_cycle;
     read(16'h0510 + 16'(3), value);
     if (value > 32'(lane_errors(3, lane_clear_strobe, last_ack_cycle)))
@@ -792,7 +828,7 @@ module monitor_unit_tb;
     release_reset = 1'b1;
     expect_read(16'h0500, 32'h1, "MONITOR_CONTROL in the first cycle after reset");
     mode = GUARD;
-    lane_clear_strobe = last_strobe_cycle;
+    lane_clear_strobe = last_strobe_cycle - 2;
     lane_clear_ack = strict_reset ? last_strobe_cycle : last_strobe_cycle + 36;
 
     expect_read(16'h0503, 32'd1822, "HIT_WINDOW after a reset in traffic");
