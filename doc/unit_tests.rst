@@ -137,9 +137,8 @@ charge clamp and runs only when named in ``MONITOR_UNIT_PLANTS``. All three
 targets are in ``TEST_TARGETS``.
 
 ``make -j2 monitor-unit-test monitor-unit-test-negative
-monitor-unit-known-faults`` from a clean build took 1 min 38 s on a loaded
-machine (load average 11 to 15 on 15 cores), and 2 min 6 s with all three
-plants. The LED test (35 to 45 s) and the frequency test (30 s) dominate,
+monitor-unit-known-faults`` from a clean build took 2 min 1 s on a loaded
+machine (load average 12 to 14 on 15 cores). The LED test (35 to 45 s) and the frequency test (30 s) dominate,
 because the blink periods and the 16 ms gates must pass in simulation.
 
 ================================  =========================================================

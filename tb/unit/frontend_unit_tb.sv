@@ -4,9 +4,9 @@ module frontend_unit_tb;
 
   localparam real OSC_PS = 40000.0;
 
-  // Bus timing of doc/monitoring.rst in oscillator cycles: a quarter of a
-  // bit is 63 cycles, and standard mode asks for 4.7 us low, 4.0 us high,
-  // 4.0 us START hold, 4.0 us STOP setup and 4.7 us free time
+  // Bus timing in oscillator cycles. A quarter of a bit is 63 cycles, and
+  // standard mode asks for 4.7 us low, 4.0 us high, 4.0 us START hold,
+  // 4.0 us STOP setup and 4.7 us bus free time.
   localparam int QUARTER   = 63;
   localparam int BIT       = 4 * QUARTER;
   localparam int LOW_MIN   = 118;
@@ -258,7 +258,6 @@ module frontend_unit_tb;
   task automatic i2c_test();
     logic [31:0] value, status;
     bit error, answered;
-    int duration;
     int writes_before;
     logic [31:0] word;
     logic [15:0] foreign [4] = '{16'h003F, 16'h0050, 16'h0015, 16'h0140};
