@@ -2,13 +2,13 @@
 MONITOR_UNIT_BUILD := $(BUILD)/monitor_unit
 MONITOR_UNIT_HISTOGRAM_RTL := rtl/monitor_bins.sv rtl/monitor_rates.sv rtl/monitor_lanes.sv \
                               rtl/monitor_amplitude.sv rtl/monitor_clusters.sv rtl/monitor_histograms.sv
-MONITOR_UNIT_FRONTEND_RTL := rtl/clock_frequency.sv rtl/frontend_i2c.sv rtl/frontend_control.sv
+MONITOR_UNIT_FRONTEND_RTL := rtl/clock_frequency.sv rtl/frontend_i2c.sv rtl/frontend_control.sv rtl/register_oscillator.sv
 MONITOR_UNIT_VERILATOR := verilator --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style
 
 # The histogram testbench runs for seconds only, so its C++ is compiled
 # without optimization, which saves 40 s of build
 MONITOR_UNIT_QUICK := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
-MONITOR_UNIT_FRONTEND_TESTS := i2c led frequency
+MONITOR_UNIT_FRONTEND_TESTS := i2c led frequency oscillator
 
 .PHONY: monitor-unit-test monitor-unit-test-negative monitor-unit-known-faults
 TEST_TARGETS += monitor-unit-test monitor-unit-test-negative monitor-unit-known-faults

@@ -1,4 +1,4 @@
-// Unit testbench of frontend_control and clock_frequency, one test per run (+test=i2c, led or frequency)
+// Unit testbench of the oscillator-domain units, one test per run (+test=i2c, led, frequency or oscillator)
 `timescale 1ps/1fs
 module frontend_unit_tb;
 
@@ -43,7 +43,46 @@ module frontend_unit_tb;
   logic        word_valid_async = 1'b0;
   logic [1:0]  led;
 
-  frontend_control dut (.*);
+  // Front-end control and the oscillator registers share the bus, as in the top level
+  logic [31:0] frontend_rdata, oscillator_rdata;
+  logic        frontend_ack, oscillator_ack, frontend_error, oscillator_error;
+
+  frontend_control dut (
+    .clk, .rst, .reg_strobe, .reg_write, .reg_addr, .reg_wdata,
+    .reg_rdata (frontend_rdata),
+    .reg_ack   (frontend_ack),
+    .reg_error (frontend_error),
+    .scl_low, .sda_low, .sda_in, .on_bunch_clock, .bunch_present, .word_valid_async, .led
+  );
+
+  logic        bunch_qualified = 1'b0;
+  logic        select_crystal = 1'b0;
+  logic [3:0]  pll_locked = '1;
+  logic [15:0] bunch_frequency = 16'd40080;
+  logic [15:0] relock_count = 16'd3;
+  logic [15:0] recovery_time = 16'd517;
+  logic        automatic_switching, force_crystal, relock_request;
+  logic [7:0][19:0] register_frequency;
+  logic [7:0]  register_gate;
+
+  register_oscillator oscillator (
+    .clk, .rst, .reg_strobe, .reg_write, .reg_addr, .reg_wdata,
+    .reg_rdata (oscillator_rdata),
+    .reg_ack   (oscillator_ack),
+    .reg_error (oscillator_error),
+    .bunch_present, .bunch_qualified, .select_crystal, .pll_locked, .bunch_frequency, .relock_count,
+    .recovery_time,
+    .frequency   (register_frequency),
+    .gate_number (register_gate),
+    .automatic_switching, .force_crystal, .relock_request
+  );
+
+  assign reg_rdata = frontend_rdata | oscillator_rdata;
+  assign reg_ack   = frontend_ack || oscillator_ack;
+  assign reg_error = frontend_error || oscillator_error;
+
+  always @(posedge clk)
+    if (frontend_ack && oscillator_ack) fail("front-end control and oscillator registers answer together");
 
   // Open-drain lines with pull-ups, one device per board
   logic [3:0] device_sda_low;
@@ -260,7 +299,7 @@ module frontend_unit_tb;
     bit error, answered;
     int writes_before;
     logic [31:0] word;
-    logic [15:0] foreign [4] = '{16'h003F, 16'h0050, 16'h0015, 16'h0140};
+    logic [15:0] foreign [4] = '{16'h003F, 16'h0050, 16'h0100, 16'h0540};
 
     // Reset values and register map
     expect_read(16'h0040, 32'h0, "FE_I2C_COMMAND after reset");
@@ -442,6 +481,19 @@ module frontend_unit_tb;
     .gate_number
   );
 
+  // The oscillator test sets the counts itself
+  bit               drive_frequency = 1'b0;
+  logic [7:0][19:0] driven_frequency = '0;
+  logic [7:0]       driven_gate = '0;
+
+  assign register_frequency = drive_frequency ? driven_frequency : frequency;
+  assign register_gate      = drive_frequency ? driven_gate : gate_number;
+
+  task automatic check_frequency_registers();
+    for (int c = 0; c < 8; c++)
+      expect_read(16'h0015 + 16'(c), {gate_number, 4'd0, frequency[c]}, "frequency register");
+  endtask
+
   task automatic check_gate(input int gate);
     for (int c = 0; c < 8; c++) begin
       int expected = $rtoi(MEASURED_MHZ[c] * 1000.0 + 0.5);
@@ -488,6 +540,111 @@ module frontend_unit_tb;
       // count its last toggle
       if (gate == 1) clock_stopped[7] = 1'b1;
       check_gate(gate);
+      check_frequency_registers();
+    end
+  endtask
+
+  // Oscillator registers and lock losses
+  bit relock_seen;
+  always @(posedge clk) if (relock_request) relock_seen <= 1'b1;
+
+  task automatic drop_lock(input int pll, input int cycles);
+    pll_locked[pll] = 1'b0;
+    repeat (cycles) @(negedge clk);
+    pll_locked[pll] = 1'b1;
+  endtask
+
+  task automatic oscillator_test();
+    logic [31:0] value;
+    bit error, answered;
+
+    expect_read(16'h0011, 32'h1, "CLOCK_CONTROL after reset");
+    expect_read(16'h001D, 32'h0, "PLL_LOCK_LOSSES after reset");
+    expect_read(16'h001E, 32'h0, "PLL_LOCK_LATCH after reset");
+    expect_read(16'h0012, 32'd40080, "BUNCH_FREQUENCY");
+    expect_read(16'h0013, 32'd3, "RELOCK_COUNT");
+    expect_read(16'h0014, 32'd517, "RECOVERY_TIME");
+    bunch_present = 1'b1;
+    bunch_qualified = 1'b1;
+    pll_locked = 4'b1011;
+    expect_read(16'h0010, 32'h5B, "CLOCK_STATUS");
+    pll_locked = 4'b1111;
+    bunch_present = 1'b0;
+    bunch_qualified = 1'b0;
+    select_crystal = 1'b1;
+    expect_read(16'h0010, 32'h7C, "CLOCK_STATUS on the crystal");
+    select_crystal = 1'b0;
+    expect_read(16'h001D, 32'h0001_0000, "PLL_LOCK_LOSSES after the pipeline PLL fell once");
+    expect_read(16'h001E, 32'h4, "PLL_LOCK_LATCH after the pipeline PLL fell once");
+    write(16'h001F, 32'h0);
+
+    // Clock control, with the relock bit clearing itself
+    write(16'h0011, 32'h2);
+    if (automatic_switching !== 1'b0 || force_crystal !== 1'b1) fail("CLOCK_CONTROL 2 not on the outputs");
+    expect_read(16'h0011, 32'h2, "CLOCK_CONTROL forced to the crystal");
+    relock_seen = 1'b0;
+    write(16'h0011, 32'h7);
+    repeat (4) @(negedge clk);
+    if (!relock_seen) fail("CLOCK_CONTROL bit 2 gave no relock request");
+    expect_read(16'h0011, 32'h3, "CLOCK_CONTROL after a relock");
+    write(16'h0011, 32'h1);
+    if (automatic_switching !== 1'b1 || force_crystal !== 1'b0) fail("CLOCK_CONTROL 1 not on the outputs");
+
+    // Frequency registers, all with the same gate number
+    drive_frequency = 1'b1;
+    driven_gate = 8'h15;
+    for (int c = 0; c < 8; c++) driven_frequency[c] = 20'(40080 + 1111 * c);
+    driven_frequency[4] = 20'h1D670;
+    expect_read(16'h0019, 32'h1501_D670, "FREQUENCY_PIPELINE, the example of the document");
+    for (int c = 0; c < 8; c++)
+      expect_read(16'h0015 + 16'(c), {8'h15, 4'd0, driven_frequency[c]}, "frequency register");
+    access(1'b1, 16'h0015, 32'h1, value, error, answered);
+    if (!answered || !error) fail("write of FREQUENCY_BUNCH not answered bad address");
+    access(1'b1, 16'h001D, 32'h1, value, error, answered);
+    if (!answered || !error) fail("write of PLL_LOCK_LOSSES not answered bad address");
+    expect_read(16'h001F, 32'h0, "SUPERVISION_CLEAR reads zero");
+
+    // Each PLL counts its own falls
+    for (int pll = 0; pll < 4; pll++)
+      repeat (pll + 1) begin
+        drop_lock(pll, 3);
+        repeat (3) @(negedge clk);
+      end
+    expect_read(16'h001D, 32'h0403_0201, "PLL_LOCK_LOSSES after 1 to 4 falls");
+    expect_read(16'h001E, 32'hF, "PLL_LOCK_LATCH after falls");
+    write(16'h001F, 32'h0);
+    expect_read(16'h001D, 32'h0, "PLL_LOCK_LOSSES after the clear");
+    expect_read(16'h001E, 32'h0, "PLL_LOCK_LATCH after the clear");
+
+    // Stop at 255
+    repeat (300) begin
+      drop_lock(2, 2);
+      repeat (2) @(negedge clk);
+    end
+    expect_read(16'h001D, 32'h00FF_0000, "PLL_LOCK_LOSSES after 300 falls of the pipeline PLL");
+    expect_read(16'h001E, 32'h4, "PLL_LOCK_LATCH after 300 falls of the pipeline PLL");
+
+    // A fall in the cycle of the clear is not counted. The PLL falls
+    // offset cycles after the clear strobe reaches the unit.
+    for (int offset = -3; offset <= 3; offset++) begin
+      write(16'h001F, 32'h0);
+      repeat (5) @(negedge clk);
+      fork
+        begin
+          repeat (3) @(negedge clk);
+          write(16'h001F, 32'h0);
+        end
+        begin
+          repeat (4 + offset) @(negedge clk);
+          drop_lock(1, 4);
+        end
+      join
+      repeat (5) @(negedge clk);
+      read(16'h001D, value);
+      $display("fall %0d cycles after the clear: PLL_LOCK_LOSSES %h", offset, value);
+      if (offset <= -2 && value != 0) fail($sformatf("a fall %0d cycles before the clear survived it", -offset));
+      if (offset == 0 && value != 0) fail("a fall in the cycle of the clear was counted");
+      if (offset >= 2 && value != 32'h100) fail($sformatf("a fall %0d cycles after the clear was lost", offset));
     end
   endtask
 
@@ -514,6 +671,7 @@ module frontend_unit_tb;
       end
       "led":       led_test();
       "frequency": frequency_test();
+      "oscillator": oscillator_test();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
