@@ -6,9 +6,10 @@ Monitoring and front-end unit tests
 
 Two benches check the monitoring units of ``doc/monitoring.rst`` against that
 document alone. ``tb/unit/monitor_unit_tb.sv`` drives ``monitor_histograms``
-with crossings at the pipeline rate, and ``tb/unit/frontend_unit_tb.sv`` drives
-``frontend_control`` with an I2C device on each board and ``clock_frequency``
-with eight clocks of known frequency. Both talk to the unit through the
+with crossings at the pipeline rate. ``tb/unit/frontend_unit_tb.sv`` puts
+``frontend_control`` and ``register_oscillator`` on one oscillator-domain bus,
+as in the top level, with an I2C device on each board and ``clock_frequency``
+measuring eight clocks of known frequency. Both talk to the unit through the
 register target bus only and check its rules on every cycle: read data is zero
 outside the acknowledge, ``reg_error`` comes only with it, every access is
 answered exactly once, and addresses the unit does not own get no answer.
@@ -100,8 +101,9 @@ each (addresses 0x50, 0x51, 0x52 and 0x3C, 256 byte registers). The device
 can refuse the acknowledge of the register address, of the write data or of
 the read address, and it counts a START or STOP in the middle of a byte as a
 protocol error. Timing is measured on every board from the line levels, in
-25 MHz oscillator cycles. The bench runs one of three tests per process
-(``+test=i2c``, ``led`` or ``frequency``), so they can run side by side.
+25 MHz oscillator cycles. The bench runs one of four tests per process
+(``+test=i2c``, ``led``, ``frequency`` or ``oscillator``), so they can run
+side by side. In every test the two units must never answer together.
 
 ====================  ============================================  ==============================
 Test                  Checked                                       Limit
@@ -120,14 +122,20 @@ led                   ``led[0]`` after word valid, ``led[1]`` on     steady, hal
 frequency             eight clocks (40.08, 40.00, 80.16, 80.16,     each within 1 kHz, a gate of
                       120.432, 40.08, 125 and 125 MHz) over          400,000 cycles, gate number
                       three gates, the receive clock stopped         +1, the stopped clock 0 from
-                      after the first                               the second gate
+                      after the first, and 0x0015 to 0x001C          the second gate, registers
+                                                                    equal to gate and count
+oscillator            ``CLOCK_STATUS`` fields, ``CLOCK_CONTROL``    each PLL counted in its own
+                      and the relock pulse, frequency registers      byte, 255 after 300 falls,
+                      (the example 0x1501D670), 1 to 4 falls on     a fall up to the clear strobe
+                      the four PLLs, 300 falls on one, a clear       cleared, one from 2 cycles
+                      meeting a fall 3 cycles before to 3 after     after it counted
 ====================  ============================================  ==============================
 
 Running
 ~~~~~~~
 
 ``make monitor-unit-test`` builds both benches with Verilator and runs the
-histogram bench (seed 1) and the three front-end tests. A run passes only
+histogram bench (seed 1) and the four oscillator-domain tests. A run passes only
 with a zero exit status and its PASS line. ``make monitor-unit-test-negative``
 builds copies of the RTL with a planted fault and requires a failing check
 for each: the lane-error skip of the amplitude histograms removed, and a
@@ -137,8 +145,8 @@ charge clamp and runs only when named in ``MONITOR_UNIT_PLANTS``. All three
 targets are in ``TEST_TARGETS``.
 
 ``make -j2 monitor-unit-test monitor-unit-test-negative
-monitor-unit-known-faults`` from a clean build took 2 min 1 s on a loaded
-machine (load average 12 to 14 on 15 cores). The LED test (35 to 45 s) and the frequency test (30 s) dominate,
+monitor-unit-known-faults`` from a clean build took 2 min 17 s on a loaded
+machine (load average 16 to 19 on 15 cores), with 3 min 55 s of processor time. The LED test (35 to 45 s) and the frequency test (30 s) dominate,
 because the blink periods and the 16 ms gates must pass in simulation.
 
 ================================  =========================================================
@@ -152,6 +160,8 @@ i2c                               pass, SCL 126/126 cycles (99.2 kHz), START hol
 led                               pass, 0.745 Hz and 2.980 Hz
 frequency                         pass, every clock exact to the kHz in gates 1 to 3,
                                   receive clock 1 kHz in gate 2 and 0 in gate 3
+oscillator                        pass, a fall 0 to 3 cycles before the clear strobe is
+                                  cleared and one 1 to 3 cycles after it is counted
 plants                            ``amplitude_skip``, ``charge_clamp`` and ``quarter``
                                   caught
 ================================  =========================================================
@@ -190,5 +200,5 @@ Not checked
 * That ``MONITOR_STATUS`` bit 3 is set after a restart. It is set for less
   than a sweep, so a read may miss it, and only its clearing is required.
 * Crossings closer than three cycles, which are not to be sampled.
-* The SDA sample point of the I2C master, and ``register_oscillator`` with
-  its lock-loss counts, which are only reached through the top level.
+* The SDA sample point of the I2C master, and lock drops shorter than two
+  cycles, which may go unseen.
