@@ -9,7 +9,7 @@ document alone. ``tb/unit/monitor_unit_tb.sv`` drives ``monitor_histograms``
 with crossings at the pipeline rate. ``tb/unit/frontend_unit_tb.sv`` puts
 ``frontend_control`` and ``register_oscillator`` on one oscillator-domain bus,
 as in the top level, with an I2C device on each board and ``clock_frequency``
-measuring eight clocks of known frequency. Both talk to the unit through the
+measuring eight clocks of known frequency. Both talk to the units through the
 register target bus only and check its rules on every cycle: read data is zero
 outside the acknowledge, ``reg_error`` comes only with it, every access is
 answered exactly once, and addresses the unit does not own get no answer.
@@ -135,8 +135,8 @@ Running
 ~~~~~~~
 
 ``make monitor-unit-test`` builds both benches with Verilator and runs the
-histogram bench (seed 1) and the four oscillator-domain tests. A run passes only
-with a zero exit status and its PASS line. ``make monitor-unit-test-negative``
+histogram bench (seed 1) and the four oscillator-domain tests. A run passes
+only with a zero exit status and its PASS line. ``make monitor-unit-test-negative``
 builds copies of the RTL with a planted fault and requires a failing check
 for each: the lane-error skip of the amplitude histograms removed, and a
 quarter of 56 instead of 63 cycles in the I2C master, which still meets
@@ -146,7 +146,8 @@ targets are in ``TEST_TARGETS``.
 
 ``make -j2 monitor-unit-test monitor-unit-test-negative
 monitor-unit-known-faults`` from a clean build took 2 min 17 s on a loaded
-machine (load average 16 to 19 on 15 cores), with 3 min 55 s of processor time. The LED test (35 to 45 s) and the frequency test (30 s) dominate,
+machine (load average 16 to 19 on 15 cores), with 3 min 55 s of processor
+time. The LED test (35 to 45 s) and the frequency test (30 s) dominate,
 because the blink periods and the 16 ms gates must pass in simulation.
 
 ================================  =========================================================
@@ -160,10 +161,10 @@ i2c                               pass, SCL 126/126 cycles (99.2 kHz), START hol
 led                               pass, 0.745 Hz and 2.980 Hz
 frequency                         pass, every clock exact to the kHz in gates 1 to 3,
                                   receive clock 1 kHz in gate 2 and 0 in gate 3
-oscillator                        pass, a fall 0 to 3 cycles before the clear strobe is
-                                  cleared and one 1 to 3 cycles after it is counted
-plants                            ``amplitude_skip``, ``charge_clamp`` and ``quarter``
-                                  caught
+oscillator                        pass, a fall from 3 cycles before the clear strobe up to
+                                  its cycle is cleared, one 1 to 3 cycles after it counted
+plants                            ``amplitude_skip`` and ``quarter`` caught, and
+                                  ``charge_clamp`` in a run with all three
 ================================  =========================================================
 
 Known faults of the RTL
@@ -180,8 +181,8 @@ lane counts in the same way as ``MONITOR_CLEAR`` bit 3, after which a lane
 counts every crossing read after it. In ``monitor_lanes`` a reset sets
 ``clear_slot`` to 35, so the whole second sweep after the reset is written
 afresh and overwrites the counts flushed in the first one. Lane ``l`` thereby
-loses the errors read before its first flush, up to 11 crossings for lane 32. With every
-lane in error on every crossing, ``LANE_ERROR_COUNT[32]`` reads 632 where 642
+loses the errors read before its first flush, up to 11 crossings for lane
+32. With every lane in error on every crossing, ``LANE_ERROR_COUNT[32]`` reads 632 where 642
 crossings were read after the reset, and ``LANE_ERROR_COUNT[5]`` reads 641.
 The second sweep should only be fresh after a clear.
 
@@ -189,14 +190,15 @@ The second sweep should only be fresh after a clear.
 ``done`` from ``busy_before && !busy``, one cycle after the I2C master drops
 ``busy``. A ``FE_I2C_STATUS`` read in that cycle gives bits 1:0 = 00 after a
 command, and software following the document stops polling and takes the
-transfer as not done. Polling back to back hit it 17 times in the i2c test. Setting ``done`` in the cycle in which the master ends, or
-reading bit 1 as ``done || (busy_before && !busy)``, would close the gap.
+transfer as not done. Polling back to back hit it 17 times in the i2c test.
+Setting ``done`` in the cycle in which the master ends, or reading bit 1 as
+``done || (busy_before && !busy)``, would close the gap.
 
 Not checked
 ~~~~~~~~~~~
 
-* The stops at 2^31 (53.6 s for a lane or bin 0, 910 s for an amplitude bin)
-  and at 255 lock losses, which would take far too long to simulate.
+* The stops at 2^31 (53.6 s for a lane or bin 0, 910 s for an amplitude bin),
+  which would take far too long to simulate.
 * That ``MONITOR_STATUS`` bit 3 is set after a restart. It is set for less
   than a sweep, so a read may miss it, and only its clearing is required.
 * Crossings closer than three cycles, which are not to be sampled.
