@@ -5,7 +5,7 @@
 // encoders. Reading works the same way: every memory is read in the
 // read_strobe cycle, and in each of the three cycles after it a third of the
 // words is decoded. read_data holds words PER*k to PER*k+PER-1 in the
-// (k+3)-th cycle after read_strobe.
+// (k+5)-th cycle after read_strobe.
 module readout_pipeline
   import readout_pkg::*;
 #(
@@ -52,7 +52,8 @@ module readout_pipeline
   logic                 fired;
 
   // The word compare is registered ahead of the write, and fired stops a
-  // second flip before the armed bit has been cleared.
+  // second flip before the armed bit has been cleared. A word comes round
+  // again only three cycles after its flip, when fired is already set.
   always_ff @(posedge clk)
     if (rst || !inject_armed) fired <= 1'b0;
     else if (|injected)       fired <= 1'b1;
@@ -60,13 +61,15 @@ module readout_pipeline
   for (genvar k = 0; k < 3; k++) begin : g_inject_phase
     for (genvar e = 0; e < PER; e++) begin : g_inject_slot
       always_ff @(posedge clk)
-        inject_hit[k][e] <= inject_armed && !fired && !(|injected) && inject_word == 5'(PER * k + e)
+        inject_hit[k][e] <= inject_armed && !fired && inject_word == 5'(PER * k + e)
                             && PER * k + e < WORDS;
     end
   end
 
+  // The selected word is registered before its encoder
   for (genvar e = 0; e < PER; e++) begin : g_encoder
-    logic [63:0] data;
+    logic [63:0] data, data_q;
+    logic        injected_q;
 
     always_comb begin
       data = held[e];
@@ -75,26 +78,39 @@ module readout_pipeline
     end
 
     assign injected[e] = |(write_phase & {inject_hit[2][e], inject_hit[1][e], inject_hit[0][e]});
-    assign codeword[e] = secded_encode(data) ^ (injected[e] ? inject_mask : 72'd0);
+
+    always_ff @(posedge clk) begin
+      data_q     <= data;
+      injected_q <= injected[e];
+    end
+
+    assign codeword[e] = secded_encode(data_q) ^ (injected_q ? inject_mask : 72'd0);
   end
 
   always_ff @(posedge clk)
     if (rst) inject_done <= 1'b0;
     else     inject_done <= |injected;
 
-  // Codewords are registered before the memories, a cycle after encoding
+  // Codewords are registered before the memories, so a third is written
+  // two cycles after its write_phase
   logic [PER-1:0][71:0] codeword_q;
-  logic [9:0]           write_address_q;
-  logic [2:0]           write_phase_q;
+  logic [9:0]           selected_address, write_address_q;
+  logic [2:0]           selected_phase, write_phase_q;
 
   always_ff @(posedge clk) begin
-    codeword_q      <= codeword;
-    write_address_q <= held_address;
+    codeword_q       <= codeword;
+    selected_address <= held_address;
+    write_address_q  <= selected_address;
   end
 
   always_ff @(posedge clk)
-    if (rst) write_phase_q <= '0;
-    else     write_phase_q <= write_phase;
+    if (rst) begin
+      selected_phase <= '0;
+      write_phase_q  <= '0;
+    end else begin
+      selected_phase <= write_phase;
+      write_phase_q  <= selected_phase;
+    end
 
   // Memories and read side. Each third is read in its own cycle and the
   // other memories' output registers are held at zero, so the decoders take
@@ -123,8 +139,11 @@ module readout_pipeline
     always_ff @(posedge clk) stored_q[w] <= stored[w];
   end
 
+  // Decoding takes three cycles: the OR of the outputs, the syndrome and
+  // then the correction
   for (genvar e = 0; e < PER; e++) begin : g_decoder
-    logic [71:0] word;
+    logic [71:0] word, word_q, checked_word;
+    logic [7:0]  check_q;
     decoded_t    decoded;
 
     always_comb begin
@@ -133,7 +152,13 @@ module readout_pipeline
       if (2 * PER + e < WORDS) word = word | stored_q[(2 * PER + e) % WORDS];
     end
 
-    assign decoded = secded_decode(word);
+    always_ff @(posedge clk) begin
+      word_q       <= word;
+      checked_word <= word_q;
+      check_q      <= secded_syndrome(word_q);
+    end
+
+    assign decoded = secded_correct(checked_word, check_q);
 
     always_ff @(posedge clk) begin
       read_data[e]     <= decoded.data;
