@@ -10,8 +10,8 @@ MONITOR_UNIT_VERILATOR := verilator --binary --timing -O1 -j 2 -Wno-fatal -Wno-l
 MONITOR_UNIT_QUICK := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 MONITOR_UNIT_FRONTEND_TESTS := i2c led frequency oscillator
 
-.PHONY: monitor-unit-test monitor-unit-test-negative monitor-unit-known-faults
-TEST_TARGETS += monitor-unit-test monitor-unit-test-negative monitor-unit-known-faults
+.PHONY: monitor-unit-test monitor-unit-test-negative
+TEST_TARGETS += monitor-unit-test monitor-unit-test-negative
 
 $(MONITOR_UNIT_BUILD)/histograms/sim: $(MONITOR_UNIT_HISTOGRAM_RTL) tb/unit/monitor_unit_tb.sv
 	@mkdir -p $(MONITOR_UNIT_BUILD)
@@ -25,12 +25,12 @@ $(MONITOR_UNIT_BUILD)/frontend/sim: $(MONITOR_UNIT_FRONTEND_RTL) tb/unit/fronten
 
 # A run passes only with a zero exit and its PASS line
 $(MONITOR_UNIT_BUILD)/run_histograms.log: $(MONITOR_UNIT_BUILD)/histograms/sim
-	$< +seed=1 > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	$< +seed=1 +strict_reset > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	@grep -q "monitor_unit_tb: PASS" $@.tmp || { cat $@.tmp; echo "no PASS line"; exit 1; }
 	@mv $@.tmp $@
 
 $(MONITOR_UNIT_BUILD)/run_%.log: $(MONITOR_UNIT_BUILD)/frontend/sim
-	$< +test=$* > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	$< +test=$* +strict_status > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	@grep -q "frontend_unit_tb $*: PASS" $@.tmp || { cat $@.tmp; echo "no PASS line"; exit 1; }
 	@mv $@.tmp $@
 
@@ -72,18 +72,3 @@ $(MONITOR_UNIT_BUILD)/plant_%/result: $(MONITOR_UNIT_HISTOGRAM_RTL) $(MONITOR_UN
 
 monitor-unit-test-negative: $(addprefix $(MONITOR_UNIT_BUILD)/plant_,$(addsuffix /result,$(MONITOR_UNIT_PLANTS)))
 	@echo "monitor-unit-test-negative: every plant caught ($(MONITOR_UNIT_PLANTS))"
-
-# Two faults of the RTL as it stands, shown by the strict checks. Once the
-# RTL is fixed this target fails, and the strict checks become the default.
-monitor-unit-known-faults: $(MONITOR_UNIT_BUILD)/histograms/sim $(MONITOR_UNIT_BUILD)/frontend/sim
-	@if $(MONITOR_UNIT_BUILD)/histograms/sim +seed=1 +strict_reset > $(MONITOR_UNIT_BUILD)/strict_reset.log 2>&1; then \
-	  echo "monitor-unit-known-faults: lane counts now keep the first sweep after a reset, make +strict_reset the default"; \
-	  exit 1; fi
-	@grep -q "lane counts after a reset in traffic: LANE_ERROR_COUNT" $(MONITOR_UNIT_BUILD)/strict_reset.log || \
-	  { echo "monitor-unit-known-faults: +strict_reset failed for another reason"; tail $(MONITOR_UNIT_BUILD)/strict_reset.log; exit 1; }
-	@if $(MONITOR_UNIT_BUILD)/frontend/sim +test=i2c +strict_status > $(MONITOR_UNIT_BUILD)/strict_status.log 2>&1; then \
-	  echo "monitor-unit-known-faults: FE_I2C_STATUS no longer shows busy and done both clear, make +strict_status the default"; \
-	  exit 1; fi
-	@grep -q "busy and done both clear" $(MONITOR_UNIT_BUILD)/strict_status.log || \
-	  { echo "monitor-unit-known-faults: +strict_status failed for another reason"; tail $(MONITOR_UNIT_BUILD)/strict_status.log; exit 1; }
-	@echo "monitor-unit-known-faults: both known RTL faults still present (lane counts after reset, status gap)"

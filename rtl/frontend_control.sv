@@ -92,7 +92,7 @@ module frontend_control (
     if (reg_strobe && in_range && !reg_write && !rst)
       case (reg_addr[3:0])
         4'h0:    reg_rdata <= {6'd0, command};
-        4'h1:    reg_rdata <= {16'd0, read_data, 2'd0, failed_byte, ignored, no_ack, done, busy || start};
+        4'h1:    reg_rdata <= {16'd0, read_data, 2'd0, failed_byte, ignored, no_ack, done || (busy_before && !busy), busy || start};
         4'h2:    reg_rdata <= {30'd0, led_control};
         default: reg_rdata <= '0;
       endcase

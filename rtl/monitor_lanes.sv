@@ -55,18 +55,20 @@ module monitor_lanes (
         pending[l] <= pending[l] + 4'd1;
 
   // Clear state: the rest of the sweep of the clear, then the next sweep up
-  // to the slot of the clear
-  logic       fresh_wait, fresh_sweep;
+  // to the slot of the clear. A reset restarts the sweep at slot 0, so its
+  // first sweep is fresh in full and the next one is not.
+  logic       fresh_wait, fresh_sweep, after_clear;
   logic [5:0] clear_slot;
 
   always_ff @(posedge clk)
     if (rst || clear) begin
       fresh_wait  <= 1'b1;
       fresh_sweep <= 1'b0;
-      clear_slot  <= rst ? 6'(SLOTS - 1) : slot;
+      after_clear <= !rst;
+      clear_slot  <= slot;
     end else if (slot == 6'(SLOTS - 1)) begin
       fresh_wait  <= 1'b0;
-      fresh_sweep <= fresh_wait;
+      fresh_sweep <= fresh_wait && after_clear;
     end
 
   // Flush pipeline: take, memory read, hold, write. A clear kills the flushes
