@@ -193,7 +193,7 @@ the address changes is judged against the old or the new address, order free.
 ``DEST_*`` are taken when a readout datagram starts, so a datagram never mixes
 old and new values.
 
-Local registers are answered two Ethernet cycles after the strobe, well inside
+Local registers are answered three Ethernet cycles after the strobe, well inside
 the 15-cycle limit of the hub's local bus. A write to an RO register, or to an
 unmapped address in the range, is answered with ``reg_error``.
 

@@ -227,7 +227,7 @@ module ethernet_mac (
 
   // Registers 0x0307 and 0x0400 to 0x04FF, except the protocol engine's 0x040A
   // and 0x040B. The access is decoded in the cycle after the strobe and
-  // answered in the next.
+  // answered two cycles later.
   always_ff @(posedge clk) begin
     access           <= reg_strobe && (reg_addr == 16'h0307
                         || (reg_addr[15:8] == 8'h04 && reg_addr != 16'h040A && reg_addr != 16'h040B));
@@ -244,10 +244,16 @@ module ethernet_mac (
     mdio_start <= access && access_write && access_mapped && !access_events && access_index == 4'hC
                && !rst && !mdio_busy;
 
+  // Reads are selected within groups of four registers and then between groups
+  logic             answer, answer_error;
+  logic [1:0]       answer_group;
+  logic [3:0][31:0] read_group;
+
   always_ff @(posedge clk) begin
-    reg_ack   <= access;
-    reg_error <= access && (rst || !access_mapped || (access_write && access_read_only));
-    reg_rdata <= '0;
+    answer       <= access;
+    answer_error <= access && (rst || !access_mapped || (access_write && access_read_only));
+    answer_group <= access_events ? 2'd0 : access_index[3:2];
+    read_group   <= '0;
 
     if (access && access_mapped && !rst) begin
       if (access_write && !access_events)
@@ -264,25 +270,37 @@ module ethernet_mac (
           default: ;
         endcase
       else if (access_events)
-        reg_rdata <= events_sent;
-      else if (!access_write)
-        case (access_index)
-          4'h0: reg_rdata <= {16'h0000, mac_high};
-          4'h1: reg_rdata <= mac_low;
-          4'h2: reg_rdata <= ip_address;
-          4'h3: reg_rdata <= dest_ip;
-          4'h4: reg_rdata <= {16'h0000, dest_mac_high};
-          4'h5: reg_rdata <= dest_mac_low;
-          4'h6: reg_rdata <= {16'h0000, dest_port};
-          4'h7: reg_rdata <= {pause_frames, 15'd0, paused};
-          4'h8: reg_rdata <= pause_time;
-          4'h9: reg_rdata <= frames_dropped;
-          4'hC: reg_rdata <= {5'd0, mdio_command};
-          4'hD: reg_rdata <= {mdio_busy, 15'd0, mdio_read_data};
-          4'hE: reg_rdata <= {9'd0, delay_tap, 9'd0, rx_delay};
-          default: ;
+        read_group[0] <= events_sent;
+      else if (!access_write) begin
+        case (access_index[1:0])
+          2'd0: read_group[0] <= {16'h0000, mac_high};
+          2'd1: read_group[0] <= mac_low;
+          2'd2: read_group[0] <= ip_address;
+          2'd3: read_group[0] <= dest_ip;
         endcase
+        case (access_index[1:0])
+          2'd0: read_group[1] <= {16'h0000, dest_mac_high};
+          2'd1: read_group[1] <= dest_mac_low;
+          2'd2: read_group[1] <= {16'h0000, dest_port};
+          2'd3: read_group[1] <= {pause_frames, 15'd0, paused};
+        endcase
+        case (access_index[1:0])
+          2'd0: read_group[2] <= pause_time;
+          2'd1: read_group[2] <= frames_dropped;
+          default: read_group[2] <= '0;
+        endcase
+        case (access_index[1:0])
+          2'd0: read_group[3] <= {5'd0, mdio_command};
+          2'd1: read_group[3] <= {mdio_busy, 15'd0, mdio_read_data};
+          2'd2: read_group[3] <= {9'd0, delay_tap, 9'd0, rx_delay};
+          default: read_group[3] <= '0;
+        endcase
+      end
     end
+
+    reg_ack   <= answer;
+    reg_error <= answer_error;
+    reg_rdata <= answer && !answer_error ? read_group[answer_group] : '0;
   end
 
 endmodule

@@ -89,7 +89,7 @@ module ethernet_receive (
   logic [47:0] source_mac;
   logic        type_ipv4, type_arp, type_control;
   logic        ip_plain, ip_for_us, ip_icmp, ip_udp;
-  logic [15:0] ip_total;
+  logic [15:0] ip_total, ip_udp_length;
   logic [10:0] ip_last, ip_fcs_last;
   logic [31:0] source_ip;
   logic [15:0] source_port, udp_length;
@@ -103,22 +103,36 @@ module ethernet_receive (
   logic        pause_opcode;
   logic [15:0] quanta;
 
+  // Destination bytes are compared in one cycle and the results gathered in
+  // the next. The expected bytes are reloaded between frames, so a new address
+  // applies to the next frame.
+  logic destination_compared, destination_first;
+  logic own_match, broadcast_match, group_match;
+
+  always_ff @(posedge clk) begin
+    if (byte_valid && |at[5:0]) begin
+      own_mac_shift <= {own_mac_shift[39:0], 8'h00};
+      group_shift   <= {group_shift[39:0], 8'h00};
+    end else if (at[0]) begin
+      own_mac_shift <= own_mac;
+      group_shift   <= PAUSE_GROUP;
+    end
+
+    destination_compared <= byte_valid && |at[5:0];
+    destination_first    <= at[0];
+    own_match            <= byte_data == own_mac_shift[47:40];
+    broadcast_match      <= byte_data == 8'hFF;
+    group_match          <= byte_data == group_shift[47:40];
+
+    if (destination_compared) begin
+      to_us          <= own_match && (destination_first || to_us);
+      to_broadcast   <= broadcast_match && (destination_first || to_broadcast);
+      to_pause_group <= group_match && (destination_first || to_pause_group);
+    end
+  end
+
   always_ff @(posedge clk)
     if (byte_valid) begin
-      if (at[0]) begin
-        to_us          <= byte_data == own_mac[47:40];
-        to_broadcast   <= byte_data == 8'hFF;
-        to_pause_group <= byte_data == PAUSE_GROUP[47:40];
-        own_mac_shift  <= {own_mac[39:0], 8'h00};
-        group_shift    <= {PAUSE_GROUP[39:0], 8'h00};
-      end else if (|at[5:1]) begin
-        if (byte_data != own_mac_shift[47:40]) to_us <= 1'b0;
-        if (byte_data != 8'hFF)                to_broadcast <= 1'b0;
-        if (byte_data != group_shift[47:40])   to_pause_group <= 1'b0;
-        own_mac_shift <= {own_mac_shift[39:0], 8'h00};
-        group_shift   <= {group_shift[39:0], 8'h00};
-      end
-
       if (at[7])  source_mac[47:32] <= word16;
       if (at[11]) source_mac[31:0]  <= word32;
       if (at[13]) begin
@@ -134,6 +148,7 @@ module ethernet_receive (
         arp_header_good <= word32 == 32'h0001_0800;
       end
       if (at[18]) begin
+        ip_udp_length <= ip_total - 16'd20;
         ip_last     <= ip_total[10:0] + 11'd13;
         ip_fcs_last <= ip_total[10:0] + 11'd16;
         if (ip_total > 16'd1500 || ip_total < 16'd28) ip_plain <= 1'b0;
@@ -161,7 +176,7 @@ module ethernet_receive (
         received_checksum <= word16;
       end
       if (at[39]) udp_length <= word16;
-      if (at[40]) udp_length_good <= udp_length >= 16'd8 && udp_length == ip_total - 16'd20;
+      if (at[40]) udp_length_good <= udp_length >= 16'd8 && udp_length == ip_udp_length;
       if (at[41]) begin
         udp_checksum_used <= word16 != 0;
         arp_for_us        <= word32 == own_ip;
