@@ -85,13 +85,18 @@ module ethernet_transmit (
   assign readout_bytes = {slot_words, 2'b00};
   assign readout_end   = 11'd50 + readout_bytes[10:0];
 
-  // Something to send, registered because the start loads most of the frame
-  // fields. A source never withdraws before it is sent, so the flag is stale
-  // only in the cycles after a send, which the gap covers.
-  logic waiting;
+  // The source is chosen a cycle ahead, because the start loads most of the
+  // frame fields. A source never withdraws before it is sent, so the choice is
+  // stale only in the cycles after a send, which the gap covers.
+  logic choose_arp, choose_echo, choose_reply, choose_readout, chosen;
 
-  always_ff @(posedge clk)
-    waiting <= !rst && (arp_pending || echo_pending || reply_valid || slot_ready);
+  always_ff @(posedge clk) begin
+    choose_arp     <= !rst && arp_pending;
+    choose_echo    <= !rst && !arp_pending && echo_pending;
+    choose_reply   <= !rst && !arp_pending && !echo_pending && reply_valid;
+    choose_readout <= !rst && !arp_pending && !echo_pending && !reply_valid && slot_ready;
+    chosen         <= !rst && (arp_pending || echo_pending || reply_valid || slot_ready);
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -110,21 +115,22 @@ module ethernet_transmit (
 
       case (phase)
         IDLE:
-          if (waiting && !paused) begin
-            if (arp_pending || echo_pending || reply_valid || slot_ready) phase <= PREAMBLE;
+          if (chosen && !paused) begin
+            phase            <= PREAMBLE;
             count            <= '0;
             frame_src_mac    <= own_mac;
             frame_src_ip     <= own_ip;
             frame_src_port   <= REGISTER_PORT;
             frame_sequence   <= sequence_number;
             frame_event      <= slot_event;
-            if (arp_pending) begin
+            if (choose_arp) begin
               kind           <= KIND_ARP;
               frame_dest_mac <= arp_mac;
               frame_dest_ip  <= arp_ip;
               header_end     <= 11'd42;
               data_end       <= 11'd42;
-            end else if (echo_pending) begin
+            end
+            if (choose_echo) begin
               kind             <= KIND_ECHO;
               frame_dest_mac   <= echo_mac;
               frame_dest_ip    <= echo_ip;
@@ -134,7 +140,8 @@ module ethernet_transmit (
               frame_dest_port  <= echo_checksum;
               header_end       <= 11'd38;
               data_end         <= echo_end;
-            end else if (reply_valid) begin
+            end
+            if (choose_reply) begin
               kind             <= KIND_REPLY;
               frame_dest_mac   <= reply_mac;
               frame_dest_ip    <= reply_ip;
@@ -146,7 +153,8 @@ module ethernet_transmit (
               frame_dest_port  <= reply_port;
               header_end       <= 11'd42;
               data_end         <= reply_end;
-            end else begin
+            end
+            if (choose_readout) begin
               kind             <= KIND_READOUT;
               frame_dest_mac   <= dest_mac;
               frame_dest_ip    <= dest_ip;
