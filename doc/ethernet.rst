@@ -788,11 +788,11 @@ of its gap, so the engine can drop ``reply_valid`` in the next cycle.
 Resources and timing
 --------------------
 
-Yosys (``synth_ecp5 -nowidelut``) maps the unit to 2,114 LUT4, 410 CCU2C,
-11 TRELLIS_DPR16X4, 2,522 flip-flops and 4 DP16KD (request buffer, echo buffer
+Yosys (``synth_ecp5 -nowidelut``) maps the unit to 2,238 LUT4, 410 CCU2C,
+11 TRELLIS_DPR16X4, 2,687 flip-flops and 4 DP16KD (request buffer, echo buffer
 and the two readout slots), with 5 ``DELAYF``, 5 ``IDDRX1F`` and 6
-``ODDRX1F``. Placed out of context it takes about 3,150 logic cells, so the
-protocol engine has about 650 of the 3,800 LUTs estimated for the MAC, UDP,
+``ODDRX1F``. Placed out of context it takes about 3,240 logic cells, so the
+protocol engine has about 560 of the 3,800 LUTs estimated for the MAC, UDP,
 register and readout protocol together. With the engine's stored reply the
 unit uses 5 of the 6 EBR of that estimate.
 
@@ -800,9 +800,9 @@ unit uses 5 of the 6 EBR of that estimate.
 a third above 125 MHz, for both the Ethernet clock and the receive clock on
 seeds 1 to 3. The shell registers every port and replaces the pin cells by
 fabric registers, because nextpnr places them only next to a pin, so the pin
-timing is covered by the budget above and not by that run. On commit bbd85d6
-the Ethernet clock reached 169.2 to 177.8 MHz and the receive clock 214.2 to
-223.1 MHz (``runs/2026-12-20-ethernet-out-of-context/README.md``).
+timing is covered by the budget above and not by that run. On commit db10d30
+the Ethernet clock reached 177.2 to 180.3 MHz and the receive clock 244.4 to
+265.5 MHz (``runs/2026-12-20-ethernet-out-of-context/README.md``).
 
 Inside the unit one crossing is added to those of ``doc/clocks.rst``. The
 receive FIFO entry is written at the same ``rx_clk`` edge as the Gray-coded

@@ -2,44 +2,48 @@
 
 `make ethernet-ooc` synthesizes `ethernet_mac` inside a shell that registers every port (`synth_ecp5 -nowidelut`), then places and routes it with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 167 --placer static` on seeds 1 to 3. Both the Ethernet clock `clk` and the receive clock `rx_clk` must reach 167 MHz, a third above their 125 MHz. nextpnr places `DELAYF`, `IDDRX1F` and `ODDRX1F` only next to a pin, so the shell replaces them by fabric registers and the pin timing is left to the budget in `doc/ethernet.rst`.
 
-The final run is on commit bbd85d6 and meets 167 MHz for both clocks on all three seeds.
+The final run is on commit db10d30 and meets 167 MHz for both clocks on all three seeds, with at least 10 MHz to spare.
 
 ## Result
 
 | Seed | `clk` (MHz) | `rx_clk` (MHz) | Worst `clk` path | Delay |
 |---|---|---|---|---|
-| 1 | 177.81 | 214.22 | register index to `reg_rdata` | 5.62 ns |
-| 2 | 174.19 | 223.06 | received pause quanta to `udp_length_good` | 5.74 ns |
-| 3 | 169.20 | 223.06 | register index to `reg_rdata` | 5.91 ns |
+| 1 | 177.18 | 245.52 | transmit phase to the frame field loads | 5.64 ns |
+| 2 | 180.05 | 244.38 | readout slot EBR output to its capture register | 5.55 ns |
+| 3 | 180.25 | 265.46 | readout slot EBR output to its capture register | 5.55 ns |
 
 ```
-Info: Max frequency for clock 'rx_clk': 214.22 MHz (PASS at 167.00 MHz)
-Info: Max frequency for clock    'clk': 177.81 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'rx_clk': 245.52 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock    'clk': 177.18 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source mac.readout.words.0.1.DOB9
 Info: 	              DP16KD:       4/    208     1%
-Info: 	          TRELLIS_FF:    2769/  83640     3%
-Info: 	        TRELLIS_COMB:    3182/  83640     3%
+Info: 	          TRELLIS_FF:    2882/  83640     3%
+Info: 	        TRELLIS_COMB:    3272/  83640     3%
 Info: 	        TRELLIS_RAMW:      11/  10455     0%
 ```
 
-Yosys gave 2,050 LUT4, 410 CCU2C, 11 TRELLIS_DPR16X4, 2,769 flip-flops and 4 DP16KD for unit and shell together. The shell adds its port registers and a few LUTs, so the unit takes about 3,150 of the 3,182 logic cells.
+The last two seeds are held by the 4.26 ns clock-to-output of the DP16KD without its output register, which leaves 1.3 ns for the route to the capture register. Yosys gave 2,140 LUT4, 410 CCU2C, 11 TRELLIS_DPR16X4, 2,882 flip-flops and 4 DP16KD for unit and shell together, and the unit takes about 3,240 of the 3,272 logic cells.
 
 ## How it got there
 
-The first run missed by far on `clk`, and each run below removed the path that nextpnr named as critical on seed 1 (seeds 1 to 3 in the last two rows). `rx_clk` met 167 MHz in every run.
+The first run missed by far on `clk`, and each run below removed the path that nextpnr named as critical. Runs 1 to 6 placed seed 1 only. `rx_clk` met 167 MHz in every run.
 
-| Run | Change | `clk` routed (MHz) | `rx_clk` routed (MHz) | Critical `clk` path |
+| Run | Commit or change | `clk` routed (MHz) | `rx_clk` routed (MHz) | Critical `clk` path |
 |---|---|---|---|---|
 | 1 | first RTL | 99.49 | 219.54 | readout EBR output through the payload multiplexer into the FCS |
 | 2 | payload bytes registered after the EBR, FCS from a registered byte | 134.72 | 229.15 | byte position compared against 40 offsets in the receive parser |
 | 3 | one-hot position and region flags in the parser | 141.88 | 225.99 | register read multiplexer from the address decode |
 | 4 | registers answered two cycles after the strobe | 144.61 | 219.59 | header byte multiplexer over 50 positions |
-| 5 | header bytes in two registered levels (group of eight, then group) | 148.90 | 224.11 | 16-bit pause count compared to zero, then the transmit start |
-| 6 | `paused` kept as a register, start from a registered waiting flag | 168.66 | 219.11 | MDIO start from the register decode |
-| 7 | MDIO start registered, seeds 1 to 3 | 151.24, 158.88, 173.46 | 209.07, 231.64, 213.72 | receive verdict into about 100 enables (seed 1), header index arithmetic (seed 2) |
-| 8 | verdict registered before it fans out, header bytes as a flat table | 177.81, 174.19, 169.20 | 214.22, 223.06, 223.06 | register read multiplexer, UDP length check |
+| 5 | header bytes in two registered levels | 148.90 | 224.11 | 16-bit pause count compared to zero, then the transmit start |
+| 6 | `paused` kept as a register, start from a registered flag | 168.66 | 219.11 | MDIO start from the register decode |
+| 7 | 4fcc76c, MDIO start registered | 151.24, 158.88, 173.46 | 209.07, 231.64, 213.72 | receive verdict into about 100 enables (seed 1), header index arithmetic (seed 2) |
+| 8 | bbd85d6, verdict registered, header bytes as a flat table | 177.81, 174.19, 169.20 | 214.22, 223.06, 223.06 | register read multiplexer, UDP length check |
+| 9 | 6762d1c, Icarus-compatible RTL, same logic | 164.66, 172.56, 176.71 | 228.26, 213.27, 234.74 | FIFO byte into the destination address compare (seed 1) |
+| 10 | d45ccf3, destination compared a cycle before it is gathered, reads in two levels | 181.09, 181.52, 158.43 | 275.56, 253.16, 242.07 | transmit start decision into the field loads (seed 3) |
+| 11 | db10d30, source chosen a cycle ahead | 177.18, 180.05, 180.25 | 245.52, 244.38, 265.46 | see above |
 
-Runs 1 to 3 used a first version of the shell written by hand, with the same port registers. Runs 2 and 3 were slower partly because the parser compared the full 11-bit position against every field offset, which put four to six LUT levels and long routes in front of each field register. Run 7 shows how much the seeds spread on this unit (22 MHz), so run 6's single pass at 168.66 MHz was not taken as closure.
+Runs 1 to 3 used a first version of the shell written by hand, with the same port registers. The parser of runs 1 and 2 compared the full 11-bit position against every field offset, which put four to six LUT levels and long routes in front of each field register. Runs 7 to 10 show how far the seeds spread on this unit (up to 23 MHz), which is why a single pass was never taken as closure. Run 9 changed no logic, only how two enum assignments were written, and still lost 13 MHz on seed 1, so the paths fixed in runs 10 and 11 were real but close to the limit in every run before.
 
 ## Not checked
 
-The pin cells, and so the input and output timing at the RGMII pins, are not in this run. The receive FIFO crossing between `rx_clk` and `clk` is not judged here, because the crossing bounds live with the top-level constraints in `constraints/timing_targets.txt`. An entry is written at the same `rx_clk` edge as the Gray-coded write pointer that announces it, and the Ethernet side takes it into `byte_data` only at its third edge after that, so the entry path has two Ethernet cycles (16 ns). The Gray pointers in both directions are two-flip-flop levels like the others (8 ns). `clk_90` drives only the TXC output cell, which the shell replaces. Hold was not reported as a problem by nextpnr, and no seed beyond 3 was run.
+The pin cells, and so the input and output timing at the RGMII pins, are not in this run. The receive FIFO crossing between `rx_clk` and `clk` is not judged here, because the crossing bounds live with the top-level constraints in `constraints/timing_targets.txt`. An entry is written at the same `rx_clk` edge as the Gray-coded write pointer that announces it, and the Ethernet side takes it into `byte_data` only at its third edge after that, so the entry path has two Ethernet cycles (16 ns). The Gray pointers in both directions are two-flip-flop levels like the others (8 ns). `clk_90` drives only the TXC output cell, which the shell replaces. No seed beyond 3 was run.
