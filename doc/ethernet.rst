@@ -791,9 +791,9 @@ Resources and timing
 Yosys (``synth_ecp5 -nowidelut``) maps the unit to 2,238 LUT4, 410 CCU2C,
 11 TRELLIS_DPR16X4, 2,687 flip-flops and 4 DP16KD (request buffer, echo buffer
 and the two readout slots), with 5 ``DELAYF``, 5 ``IDDRX1F`` and 6
-``ODDRX1F``. Placed out of context it takes about 3,240 logic cells, so the
-protocol engine has about 560 of the 3,800 LUTs estimated for the MAC, UDP,
-register and readout protocol together. With the engine's stored reply the
+``ODDRX1F``. That is 3,058 LUT4 in all (a CCU2C holds two), so the protocol
+engine has about 740 of the 3,800 LUTs estimated for the MAC, UDP, register and
+readout protocol together. With the engine's stored reply the
 unit uses 5 of the 6 EBR of that estimate.
 
 ``make ethernet-ooc`` places and routes the unit out of context at 167 MHz,

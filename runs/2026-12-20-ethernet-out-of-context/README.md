@@ -22,7 +22,7 @@ Info: 	        TRELLIS_COMB:    3272/  83640     3%
 Info: 	        TRELLIS_RAMW:      11/  10455     0%
 ```
 
-The last two seeds are held by the 4.26 ns clock-to-output of the DP16KD without its output register, which leaves 1.3 ns for the route to the capture register. Yosys gave 2,140 LUT4, 410 CCU2C, 11 TRELLIS_DPR16X4, 2,882 flip-flops and 4 DP16KD for unit and shell together, and the unit takes about 3,240 of the 3,272 logic cells.
+The last two seeds are held by the 4.26 ns clock-to-output of the DP16KD without its output register, which leaves 1.3 ns for the route to the capture register. Yosys gave 2,140 LUT4, 410 CCU2C, 11 TRELLIS_DPR16X4, 2,882 flip-flops and 4 DP16KD for unit and shell together. The unit alone is 2,238 LUT4 and 410 CCU2C (3,058 LUT4 in all, a CCU2C holding two) with 2,687 flip-flops, against 3,800 LUTs estimated for the MAC, UDP, register and readout protocol together.
 
 ## How it got there
 
