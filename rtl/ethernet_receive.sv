@@ -242,16 +242,29 @@ module ethernet_receive (
       end
     end
 
-  // Buffers are claimed at the first byte, so a buffer freed mid-frame stays out of that frame
-  logic request_free, echo_free;
+  // The echo buffer is claimed at the first byte, so a buffer freed mid-frame
+  // stays out of that frame. Register requests go into a ring of 2,048 bytes
+  // with up to four requests queued, and a request is given room before its
+  // first payload byte once its UDP length is known.
+  localparam int QUEUE = 4;
+
+  logic        echo_free, request_free;
+  logic [10:0] ring_tail;
+  logic [11:0] ring_used;
+  logic [2:0]  queue_count;
+  logic [1:0]  queue_head, queue_tail;
+  logic [10:0] payload_length;
+
+  assign payload_length = udp_length[10:0] - 11'd8;
 
   always_ff @(posedge clk)
     if (rst) begin
       request_free <= 1'b0;
       echo_free    <= 1'b0;
-    end else if (byte_valid && at[0]) begin
-      request_free <= !request_valid;
-      echo_free    <= !echo_pending;
+    end else if (byte_valid) begin
+      if (at[0])  echo_free    <= !echo_pending;
+      if (at[0])  request_free <= 1'b0;
+      if (at[40]) request_free <= queue_count != 3'(QUEUE) && 12'd2048 - ring_used >= 12'(payload_length);
     end
 
   logic [7:0]  request_buffer [2048];
@@ -266,10 +279,12 @@ module ethernet_receive (
       else        request_index <= request_index + 11'd1;
     end
 
+  logic [10:0] queue_start [QUEUE];
+
   always_ff @(posedge clk) begin
     if (byte_valid && request_free && in_request)
-      request_buffer[request_index] <= byte_data;
-    request_byte <= request_buffer[request_address];
+      request_buffer[ring_tail + request_index] <= byte_data;
+    request_byte <= request_buffer[queue_start[queue_head] + request_address];
   end
 
   always_ff @(posedge clk) begin
@@ -371,7 +386,6 @@ module ethernet_receive (
 
   always_ff @(posedge clk)
     if (rst) begin
-      request_valid  <= 1'b0;
       arp_pending    <= 1'b0;
       echo_pending   <= 1'b0;
       pause_received <= 1'b0;
@@ -379,7 +393,6 @@ module ethernet_receive (
     end else begin
       pause_received <= 1'b0;
 
-      if (request_done) request_valid <= 1'b0;
       if (arp_sent)     arp_pending   <= 1'b0;
       if (echo_sent)    echo_pending  <= 1'b0;
 
@@ -404,15 +417,54 @@ module ethernet_receive (
         echo_checksum <= echo_reply_checksum;
       end
 
-      if (take_request) begin
-        request_valid  <= 1'b1;
-        request_length <= udp_length[10:0] - 11'd8;
-        request_mac    <= source_mac;
-        request_ip     <= source_ip;
-        request_port   <= source_port;
-        request_to_mac <= own_mac;
-        request_to_ip  <= own_ip;
-      end
     end
+
+  // Request queue. The engine sees the oldest request, and the addresses that
+  // request was sent to are kept for its reply when the engine lets it go.
+  logic [10:0] queue_length [QUEUE];
+  logic [47:0] queue_mac [QUEUE];
+  logic [31:0] queue_ip [QUEUE];
+  logic [15:0] queue_port [QUEUE];
+  logic [47:0] queue_to_mac [QUEUE];
+  logic [31:0] queue_to_ip [QUEUE];
+
+  always_ff @(posedge clk)
+    if (take_request) begin
+      queue_start[queue_tail]  <= ring_tail;
+      queue_length[queue_tail] <= payload_length;
+      queue_mac[queue_tail]    <= source_mac;
+      queue_ip[queue_tail]     <= source_ip;
+      queue_port[queue_tail]   <= source_port;
+      queue_to_mac[queue_tail] <= own_mac;
+      queue_to_ip[queue_tail]  <= own_ip;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      ring_tail   <= '0;
+      ring_used   <= '0;
+      queue_count <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+    end else begin
+      if (take_request) begin
+        ring_tail  <= ring_tail + payload_length;
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (request_done && queue_count != 0) begin
+        queue_head     <= queue_head + 2'd1;
+        request_to_mac <= queue_to_mac[queue_head];
+        request_to_ip  <= queue_to_ip[queue_head];
+      end
+      ring_used   <= ring_used + (take_request ? 12'(payload_length) : 12'd0)
+                               - (request_done && queue_count != 0 ? 12'(queue_length[queue_head]) : 12'd0);
+      queue_count <= queue_count + 3'(take_request) - 3'(request_done && queue_count != 0);
+    end
+
+  assign request_valid  = queue_count != 0;
+  assign request_length = queue_length[queue_head];
+  assign request_mac    = queue_mac[queue_head];
+  assign request_ip     = queue_ip[queue_head];
+  assign request_port   = queue_port[queue_head];
 
 endmodule
