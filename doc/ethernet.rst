@@ -45,10 +45,10 @@ Every frame that ends without being acted on counts once in
 ``FRAMES_DROPPED``. This includes frames for other stations that reach the
 port (a broadcast that is not an ARP request for us, for example), bursts whose
 preamble or start delimiter is wrong, frames whose IP total length runs past
-the end of the frame, and frames that find the buffer they need still in use:
+the end of the frame, and frames that find no room for themselves:
 
-* a register request while the engine still holds the previous one (until
-  ``request_done``),
+* a register request when four requests are already queued, or when the
+  2,048-byte request ring has no room left for its payload,
 * an echo request while the previous echo reply waits or is being sent, and
 * an ARP request while the previous ARP reply waits or is being sent.
 
@@ -77,6 +77,11 @@ because both clocks run at 125 MHz within the PHY and oscillator tolerances.
 The parser takes the header fields at fixed offsets, sums the IP header, ICMP
 and UDP checksums as the bytes pass, and writes the payload of a register
 request or of an echo request into its buffer (one EBR each, 2,048 bytes).
+Register requests are queued, up to four of them, in a ring in their buffer.
+The engine always sees the oldest one, and ``request_done`` presents the next
+one in the following cycle. The ring gives room to a request once its UDP
+length is known, before its first payload byte, so a burst of requests from
+one or several clients is answered in arrival order.
 It decides four cycles after the last byte, once the sums are folded. Only
 then is a request handed to the engine (``request_valid``), an echo or ARP
 reply queued, or a pause started.
@@ -188,7 +193,8 @@ The default destination MAC is the broadcast address, so the host must write
 its own before it enables the readout. A change of ``IP_ADDRESS`` or
 ``MAC_*`` applies to the next frame. The reply to the write that changes it
 still leaves from the address the request was sent to, because the MAC keeps
-the addresses that each request matched. A frame that is being received while
+the addresses that each queued request matched and sends the engine's reply
+from those of the request released last by ``request_done``. A frame that is being received while
 the address changes is judged against the old or the new address, order free.
 ``DEST_*`` are taken when a readout datagram starts, so a datagram never mixes
 old and new values.
@@ -641,10 +647,9 @@ Meeting requests
      - Sent one at a time in that order. A source that becomes ready while a
        frame is sent waits for the next choice, so a steady readout stream
        lets every reply through within one readout frame.
-   * - Register request while the engine holds the previous one
-     - Dropped and counted. The buffer is claimed at the first byte of a
-       frame, so ``request_done`` in the middle of a frame frees it only for
-       the next frame.
+   * - Register request while four are queued
+     - Dropped and counted. Room is given at byte 40 of a frame, so a
+       ``request_done`` after that frees room only for the next frame.
    * - Echo or ARP request while the previous reply of its kind waits
      - Dropped and counted.
    * - Pause frame while a frame is sent
