@@ -47,7 +47,7 @@ port (a broadcast that is not an ARP request for us, for example), bursts whose
 preamble or start delimiter is wrong, frames whose IP total length runs past
 the end of the frame, and frames that find no room for themselves:
 
-* a register request when four requests are already queued, or when the
+* a register request when 16 requests are already queued, or when the
   2,048-byte request ring has no room left for its payload,
 * an echo request while the previous echo reply waits or is being sent, and
 * an ARP request while the previous ARP reply waits or is being sent.
@@ -77,7 +77,7 @@ because both clocks run at 125 MHz within the PHY and oscillator tolerances.
 The parser takes the header fields at fixed offsets, sums the IP header, ICMP
 and UDP checksums as the bytes pass, and writes the payload of a register
 request or of an echo request into its buffer (one EBR each, 2,048 bytes).
-Register requests are queued, up to four of them, in a ring in their buffer.
+Register requests are queued, up to 16 of them, in a ring in their buffer.
 The engine always sees the oldest one, and ``request_done`` presents the next
 one in the following cycle. The ring gives room to a request once its UDP
 length is known, before its first payload byte, so a burst of requests from
@@ -95,6 +95,13 @@ latched fields and payload bytes from the source's buffer, one cycle after
 their address. Every frame is followed by a gap of 12 bytes and one idle cycle
 in which the next source is chosen, so back-to-back frames are 13 byte times
 apart.
+
+Readout datagrams also wait while a register request is queued in the MAC,
+because the engine takes a request only after its previous reply has left and
+would otherwise lose a readout frame's time at every request. The readout
+therefore stops for as long as register traffic lasts, at most about 41 µs for
+one full request to the oscillator domain, which the stores absorb as they
+absorb a pause.
 
 Readout records are taken whole into one of two slots of a 1,024-word buffer
 (two EBR) before their datagram starts, because a frame cannot wait for a word
@@ -645,9 +652,10 @@ Meeting requests
      - Outcome
    * - ARP reply, echo reply, register reply and readout datagram all waiting
      - Sent one at a time in that order. A source that becomes ready while a
-       frame is sent waits for the next choice, so a steady readout stream
-       lets every reply through within one readout frame.
-   * - Register request while four are queued
+       frame is sent waits for the next choice. No readout datagram starts
+       while a register request is queued, so a burst of requests is answered
+       back to back after at most the one readout frame already under way.
+   * - Register request while 16 are queued
      - Dropped and counted. Room is given at byte 40 of a frame, so a
        ``request_done`` after that frees room only for the next frame.
    * - Echo or ARP request while the previous reply of its kind waits

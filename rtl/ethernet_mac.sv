@@ -172,7 +172,7 @@ module ethernet_mac (
 
   ethernet_transmit transmit (
     .clk, .clk_90, .rst, .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc,
-    .paused,
+    .paused, .request_waiting (request_valid),
     .own_mac, .own_ip (ip_address), .dest_mac, .dest_ip, .dest_port,
     .arp_pending, .arp_mac, .arp_ip, .arp_sent,
     .echo_pending, .echo_mac, .echo_ip, .echo_length, .echo_checksum,

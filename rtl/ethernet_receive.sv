@@ -244,15 +244,15 @@ module ethernet_receive (
 
   // The echo buffer is claimed at the first byte, so a buffer freed mid-frame
   // stays out of that frame. Register requests go into a ring of 2,048 bytes
-  // with up to four requests queued, and a request is given room before its
+  // with up to 16 requests queued, and a request is given room before its
   // first payload byte once its UDP length is known.
-  localparam int QUEUE = 4;
+  localparam int QUEUE = 16;
 
   logic        echo_free, request_free;
   logic [10:0] ring_tail;
   logic [11:0] ring_used;
-  logic [2:0]  queue_count;
-  logic [1:0]  queue_head, queue_tail;
+  logic [4:0]  queue_count;
+  logic [3:0]  queue_head, queue_tail;
   logic [10:0] payload_length;
 
   assign payload_length = udp_length[10:0] - 11'd8;
@@ -264,7 +264,7 @@ module ethernet_receive (
     end else if (byte_valid) begin
       if (at[0])  echo_free    <= !echo_pending;
       if (at[0])  request_free <= 1'b0;
-      if (at[40]) request_free <= queue_count != 3'(QUEUE) && 12'd2048 - ring_used >= 12'(payload_length);
+      if (at[40]) request_free <= queue_count != 5'(QUEUE) && 12'd2048 - ring_used >= 12'(payload_length);
     end
 
   logic [7:0]  request_buffer [2048];
@@ -449,16 +449,16 @@ module ethernet_receive (
     end else begin
       if (take_request) begin
         ring_tail  <= ring_tail + payload_length;
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 4'd1;
       end
       if (request_done && queue_count != 0) begin
-        queue_head     <= queue_head + 2'd1;
+        queue_head     <= queue_head + 4'd1;
         request_to_mac <= queue_to_mac[queue_head];
         request_to_ip  <= queue_to_ip[queue_head];
       end
       ring_used   <= ring_used + (take_request ? 12'(payload_length) : 12'd0)
                                - (request_done && queue_count != 0 ? 12'(queue_length[queue_head]) : 12'd0);
-      queue_count <= queue_count + 3'(take_request) - 3'(request_done && queue_count != 0);
+      queue_count <= queue_count + 5'(take_request) - 5'(request_done && queue_count != 0);
     end
 
   assign request_valid  = queue_count != 0;

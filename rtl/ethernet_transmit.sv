@@ -16,6 +16,7 @@ module ethernet_transmit (
   output logic        rgmii_txc,
 
   input  logic        paused,
+  input  logic        request_waiting,
   input  logic [47:0] own_mac,
   input  logic [31:0] own_ip,
   input  logic [47:0] dest_mac,
@@ -86,7 +87,8 @@ module ethernet_transmit (
   assign readout_end   = 11'd50 + readout_bytes[10:0];
 
   // The source is chosen a cycle ahead, because the start loads most of the
-  // frame fields. A source never withdraws before it is sent, so the choice is
+  // frame fields. Readout datagrams wait while a register request is queued,
+  // so that its reply is not held behind them. A source never withdraws before it is sent, so the choice is
   // stale only in the cycles after a send, which the gap covers.
   logic choose_arp, choose_echo, choose_reply, choose_readout, chosen;
 
@@ -94,8 +96,8 @@ module ethernet_transmit (
     choose_arp     <= !rst && arp_pending;
     choose_echo    <= !rst && !arp_pending && echo_pending;
     choose_reply   <= !rst && !arp_pending && !echo_pending && reply_valid;
-    choose_readout <= !rst && !arp_pending && !echo_pending && !reply_valid && slot_ready;
-    chosen         <= !rst && (arp_pending || echo_pending || reply_valid || slot_ready);
+    choose_readout <= !rst && !arp_pending && !echo_pending && !reply_valid && slot_ready && !request_waiting;
+    chosen         <= !rst && (arp_pending || echo_pending || reply_valid || (slot_ready && !request_waiting));
   end
 
   always_ff @(posedge clk)
