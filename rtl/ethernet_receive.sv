@@ -279,12 +279,16 @@ module ethernet_receive (
       else        request_index <= request_index + 11'd1;
     end
 
+  // The start of the oldest request is registered, a cycle after the queue
+  // changes, which is before the engine can ask for a byte of it.
   logic [10:0] queue_start [QUEUE];
+  logic [10:0] head_start;
 
   always_ff @(posedge clk) begin
+    head_start <= queue_start[queue_head];
     if (byte_valid && request_free && in_request)
       request_buffer[ring_tail + request_index] <= byte_data;
-    request_byte <= request_buffer[queue_start[queue_head] + request_address];
+    request_byte <= request_buffer[head_start + request_address];
   end
 
   always_ff @(posedge clk) begin

@@ -116,59 +116,61 @@ module ethernet_transmit (
       slot_sent  <= 1'b0;
 
       case (phase)
-        IDLE:
-          if (chosen && !paused) begin
-            phase            <= PREAMBLE;
-            count            <= '0;
-            frame_src_mac    <= own_mac;
-            frame_src_ip     <= own_ip;
-            frame_src_port   <= REGISTER_PORT;
-            frame_sequence   <= sequence_number;
-            frame_event      <= slot_event;
-            if (choose_arp) begin
-              kind           <= KIND_ARP;
-              frame_dest_mac <= arp_mac;
-              frame_dest_ip  <= arp_ip;
-              header_end     <= 11'd42;
-              data_end       <= 11'd42;
-            end
-            if (choose_echo) begin
-              kind             <= KIND_ECHO;
-              frame_dest_mac   <= echo_mac;
-              frame_dest_ip    <= echo_ip;
-              frame_ip_total   <= 16'd20 + 16'(echo_length);
-              frame_protocol   <= 8'd1;
-              frame_src_port   <= 16'h0000;
-              frame_dest_port  <= echo_checksum;
-              header_end       <= 11'd38;
-              data_end         <= echo_end;
-            end
-            if (choose_reply) begin
-              kind             <= KIND_REPLY;
-              frame_dest_mac   <= reply_mac;
-              frame_dest_ip    <= reply_ip;
-              frame_src_mac    <= reply_from_mac;
-              frame_src_ip     <= reply_from_ip;
-              frame_ip_total   <= 16'd28 + 16'(reply_length);
-              frame_udp_length <= 16'd8 + 16'(reply_length);
-              frame_protocol   <= 8'd17;
-              frame_dest_port  <= reply_port;
-              header_end       <= 11'd42;
-              data_end         <= reply_end;
-            end
-            if (choose_readout) begin
-              kind             <= KIND_READOUT;
-              frame_dest_mac   <= dest_mac;
-              frame_dest_ip    <= dest_ip;
-              frame_ip_total   <= 16'd36 + 16'(readout_bytes);
-              frame_udp_length <= 16'd16 + 16'(readout_bytes);
-              frame_protocol   <= 8'd17;
-              frame_src_port   <= READOUT_PORT;
-              frame_dest_port  <= dest_port;
-              header_end       <= 11'd50;
-              data_end         <= readout_end;
-            end
+        // The fields follow the chosen source in every idle cycle, so the
+        // start itself only moves the phase.
+        IDLE: begin
+          if (chosen && !paused) phase <= PREAMBLE;
+          count <= '0;
+
+          frame_src_mac    <= own_mac;
+          frame_src_ip     <= own_ip;
+          frame_src_port   <= REGISTER_PORT;
+          frame_sequence   <= sequence_number;
+          frame_event      <= slot_event;
+          if (choose_arp) begin
+            kind           <= KIND_ARP;
+            frame_dest_mac <= arp_mac;
+            frame_dest_ip  <= arp_ip;
+            header_end     <= 11'd42;
+            data_end       <= 11'd42;
           end
+          if (choose_echo) begin
+            kind             <= KIND_ECHO;
+            frame_dest_mac   <= echo_mac;
+            frame_dest_ip    <= echo_ip;
+            frame_ip_total   <= 16'd20 + 16'(echo_length);
+            frame_protocol   <= 8'd1;
+            frame_src_port   <= 16'h0000;
+            frame_dest_port  <= echo_checksum;
+            header_end       <= 11'd38;
+            data_end         <= echo_end;
+          end
+          if (choose_reply) begin
+            kind             <= KIND_REPLY;
+            frame_dest_mac   <= reply_mac;
+            frame_dest_ip    <= reply_ip;
+            frame_src_mac    <= reply_from_mac;
+            frame_src_ip     <= reply_from_ip;
+            frame_ip_total   <= 16'd28 + 16'(reply_length);
+            frame_udp_length <= 16'd8 + 16'(reply_length);
+            frame_protocol   <= 8'd17;
+            frame_dest_port  <= reply_port;
+            header_end       <= 11'd42;
+            data_end         <= reply_end;
+          end
+          if (choose_readout) begin
+            kind             <= KIND_READOUT;
+            frame_dest_mac   <= dest_mac;
+            frame_dest_ip    <= dest_ip;
+            frame_ip_total   <= 16'd36 + 16'(readout_bytes);
+            frame_udp_length <= 16'd16 + 16'(readout_bytes);
+            frame_protocol   <= 8'd17;
+            frame_src_port   <= READOUT_PORT;
+            frame_dest_port  <= dest_port;
+            header_end       <= 11'd50;
+            data_end         <= readout_end;
+          end
+        end
         PREAMBLE: begin
           count <= count + 4'd1;
           if (count == 4'd0) frame_last <= (data_end < 11'd60 ? 11'd60 : data_end) - 11'd1;
