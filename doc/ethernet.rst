@@ -801,21 +801,22 @@ of its gap, so the engine can drop ``reply_valid`` in the next cycle.
 Resources and timing
 --------------------
 
-Yosys (``synth_ecp5 -nowidelut``) maps the unit to 2,238 LUT4, 410 CCU2C,
-11 TRELLIS_DPR16X4, 2,687 flip-flops and 4 DP16KD (request buffer, echo buffer
+Yosys (``synth_ecp5 -nowidelut``) maps the unit to 2,254 LUT4, 449 CCU2C,
+61 TRELLIS_DPR16X4, 2,630 flip-flops and 4 DP16KD (request ring, echo buffer
 and the two readout slots), with 5 ``DELAYF``, 5 ``IDDRX1F`` and 6
-``ODDRX1F``. That is 3,058 LUT4 in all (a CCU2C holds two), so the protocol
-engine has about 740 of the 3,800 LUTs estimated for the MAC, UDP, register and
-readout protocol together. With the engine's stored reply the
-unit uses 5 of the 6 EBR of that estimate.
+``ODDRX1F``. That is 3,152 LUT4 in all (a CCU2C holds two), and the
+distributed RAMs, 50 of them for the request queue, take about 120 more. The
+protocol engine therefore has about 530 of the 3,800 LUTs estimated for the
+MAC, UDP, register and readout protocol together. With the engine's stored
+reply the unit uses 5 of the 6 EBR of that estimate.
 
 ``make ethernet-ooc`` places and routes the unit out of context at 167 MHz,
 a third above 125 MHz, for both the Ethernet clock and the receive clock on
 seeds 1 to 3. The shell registers every port and replaces the pin cells by
 fabric registers, because nextpnr places them only next to a pin, so the pin
-timing is covered by the budget above and not by that run. On commit db10d30
-the Ethernet clock reached 177.2 to 180.3 MHz and the receive clock 244.4 to
-265.5 MHz (``runs/2026-12-20-ethernet-out-of-context/README.md``).
+timing is covered by the budget above and not by that run. On commit 584e063
+the Ethernet clock reached 173.8 to 181.9 MHz and the receive clock 206.9 to
+235.6 MHz (``runs/2026-12-20-ethernet-out-of-context/README.md``).
 
 Inside the unit one crossing is added to those of ``doc/clocks.rst``. The
 receive FIFO entry is written at the same ``rx_clk`` edge as the Gray-coded
