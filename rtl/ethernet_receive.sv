@@ -89,7 +89,7 @@ module ethernet_receive (
   logic [47:0] source_mac;
   logic        type_ipv4, type_arp, type_control;
   logic        ip_plain, ip_for_us, ip_icmp, ip_udp;
-  logic [15:0] ip_total;
+  logic [15:0] ip_total, ip_udp_length;
   logic [10:0] ip_last, ip_fcs_last;
   logic [31:0] source_ip;
   logic [15:0] source_port, udp_length;
@@ -103,22 +103,36 @@ module ethernet_receive (
   logic        pause_opcode;
   logic [15:0] quanta;
 
+  // Destination bytes are compared in one cycle and the results gathered in
+  // the next. The expected bytes are reloaded between frames, so a new address
+  // applies to the next frame.
+  logic destination_compared, destination_first;
+  logic own_match, broadcast_match, group_match;
+
+  always_ff @(posedge clk) begin
+    if (byte_valid && |at[5:0]) begin
+      own_mac_shift <= {own_mac_shift[39:0], 8'h00};
+      group_shift   <= {group_shift[39:0], 8'h00};
+    end else if (at[0]) begin
+      own_mac_shift <= own_mac;
+      group_shift   <= PAUSE_GROUP;
+    end
+
+    destination_compared <= byte_valid && |at[5:0];
+    destination_first    <= at[0];
+    own_match            <= byte_data == own_mac_shift[47:40];
+    broadcast_match      <= byte_data == 8'hFF;
+    group_match          <= byte_data == group_shift[47:40];
+
+    if (destination_compared) begin
+      to_us          <= own_match && (destination_first || to_us);
+      to_broadcast   <= broadcast_match && (destination_first || to_broadcast);
+      to_pause_group <= group_match && (destination_first || to_pause_group);
+    end
+  end
+
   always_ff @(posedge clk)
     if (byte_valid) begin
-      if (at[0]) begin
-        to_us          <= byte_data == own_mac[47:40];
-        to_broadcast   <= byte_data == 8'hFF;
-        to_pause_group <= byte_data == PAUSE_GROUP[47:40];
-        own_mac_shift  <= {own_mac[39:0], 8'h00};
-        group_shift    <= {PAUSE_GROUP[39:0], 8'h00};
-      end else if (|at[5:1]) begin
-        if (byte_data != own_mac_shift[47:40]) to_us <= 1'b0;
-        if (byte_data != 8'hFF)                to_broadcast <= 1'b0;
-        if (byte_data != group_shift[47:40])   to_pause_group <= 1'b0;
-        own_mac_shift <= {own_mac_shift[39:0], 8'h00};
-        group_shift   <= {group_shift[39:0], 8'h00};
-      end
-
       if (at[7])  source_mac[47:32] <= word16;
       if (at[11]) source_mac[31:0]  <= word32;
       if (at[13]) begin
@@ -134,6 +148,7 @@ module ethernet_receive (
         arp_header_good <= word32 == 32'h0001_0800;
       end
       if (at[18]) begin
+        ip_udp_length <= ip_total - 16'd20;
         ip_last     <= ip_total[10:0] + 11'd13;
         ip_fcs_last <= ip_total[10:0] + 11'd16;
         if (ip_total > 16'd1500 || ip_total < 16'd28) ip_plain <= 1'b0;
@@ -161,7 +176,7 @@ module ethernet_receive (
         received_checksum <= word16;
       end
       if (at[39]) udp_length <= word16;
-      if (at[40]) udp_length_good <= udp_length >= 16'd8 && udp_length == ip_total - 16'd20;
+      if (at[40]) udp_length_good <= udp_length >= 16'd8 && udp_length == ip_udp_length;
       if (at[41]) begin
         udp_checksum_used <= word16 != 0;
         arp_for_us        <= word32 == own_ip;
@@ -227,16 +242,29 @@ module ethernet_receive (
       end
     end
 
-  // Buffers are claimed at the first byte, so a buffer freed mid-frame stays out of that frame
-  logic request_free, echo_free;
+  // The echo buffer is claimed at the first byte, so a buffer freed mid-frame
+  // stays out of that frame. Register requests go into a ring of 2,048 bytes
+  // with up to 16 requests queued, and a request is given room before its
+  // first payload byte once its UDP length is known.
+  localparam int QUEUE = 16;
+
+  logic        echo_free, request_free;
+  logic [10:0] ring_tail;
+  logic [11:0] ring_used;
+  logic [4:0]  queue_count;
+  logic [3:0]  queue_head, queue_tail;
+  logic [10:0] payload_length;
+
+  assign payload_length = udp_length[10:0] - 11'd8;
 
   always_ff @(posedge clk)
     if (rst) begin
       request_free <= 1'b0;
       echo_free    <= 1'b0;
-    end else if (byte_valid && at[0]) begin
-      request_free <= !request_valid;
-      echo_free    <= !echo_pending;
+    end else if (byte_valid) begin
+      if (at[0])  echo_free    <= !echo_pending;
+      if (at[0])  request_free <= 1'b0;
+      if (at[40]) request_free <= queue_count != 5'(QUEUE) && 12'd2048 - ring_used >= 12'(payload_length);
     end
 
   logic [7:0]  request_buffer [2048];
@@ -251,10 +279,16 @@ module ethernet_receive (
       else        request_index <= request_index + 11'd1;
     end
 
+  // The start of the oldest request is registered, a cycle after the queue
+  // changes, which is before the engine can ask for a byte of it.
+  logic [10:0] queue_start [QUEUE];
+  logic [10:0] head_start;
+
   always_ff @(posedge clk) begin
+    head_start <= queue_start[queue_head];
     if (byte_valid && request_free && in_request)
-      request_buffer[request_index] <= byte_data;
-    request_byte <= request_buffer[request_address];
+      request_buffer[ring_tail + request_index] <= byte_data;
+    request_byte <= request_buffer[head_start + request_address];
   end
 
   always_ff @(posedge clk) begin
@@ -356,7 +390,6 @@ module ethernet_receive (
 
   always_ff @(posedge clk)
     if (rst) begin
-      request_valid  <= 1'b0;
       arp_pending    <= 1'b0;
       echo_pending   <= 1'b0;
       pause_received <= 1'b0;
@@ -364,7 +397,6 @@ module ethernet_receive (
     end else begin
       pause_received <= 1'b0;
 
-      if (request_done) request_valid <= 1'b0;
       if (arp_sent)     arp_pending   <= 1'b0;
       if (echo_sent)    echo_pending  <= 1'b0;
 
@@ -389,15 +421,54 @@ module ethernet_receive (
         echo_checksum <= echo_reply_checksum;
       end
 
-      if (take_request) begin
-        request_valid  <= 1'b1;
-        request_length <= udp_length[10:0] - 11'd8;
-        request_mac    <= source_mac;
-        request_ip     <= source_ip;
-        request_port   <= source_port;
-        request_to_mac <= own_mac;
-        request_to_ip  <= own_ip;
-      end
     end
+
+  // Request queue. The engine sees the oldest request, and the addresses that
+  // request was sent to are kept for its reply when the engine lets it go.
+  logic [10:0] queue_length [QUEUE];
+  logic [47:0] queue_mac [QUEUE];
+  logic [31:0] queue_ip [QUEUE];
+  logic [15:0] queue_port [QUEUE];
+  logic [47:0] queue_to_mac [QUEUE];
+  logic [31:0] queue_to_ip [QUEUE];
+
+  always_ff @(posedge clk)
+    if (take_request) begin
+      queue_start[queue_tail]  <= ring_tail;
+      queue_length[queue_tail] <= payload_length;
+      queue_mac[queue_tail]    <= source_mac;
+      queue_ip[queue_tail]     <= source_ip;
+      queue_port[queue_tail]   <= source_port;
+      queue_to_mac[queue_tail] <= own_mac;
+      queue_to_ip[queue_tail]  <= own_ip;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      ring_tail   <= '0;
+      ring_used   <= '0;
+      queue_count <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+    end else begin
+      if (take_request) begin
+        ring_tail  <= ring_tail + payload_length;
+        queue_tail <= queue_tail + 4'd1;
+      end
+      if (request_done && queue_count != 0) begin
+        queue_head     <= queue_head + 4'd1;
+        request_to_mac <= queue_to_mac[queue_head];
+        request_to_ip  <= queue_to_ip[queue_head];
+      end
+      ring_used   <= ring_used + (take_request ? 12'(payload_length) : 12'd0)
+                               - (request_done && queue_count != 0 ? 12'(queue_length[queue_head]) : 12'd0);
+      queue_count <= queue_count + 5'(take_request) - 5'(request_done && queue_count != 0);
+    end
+
+  assign request_valid  = queue_count != 0;
+  assign request_length = queue_length[queue_head];
+  assign request_mac    = queue_mac[queue_head];
+  assign request_ip     = queue_ip[queue_head];
+  assign request_port   = queue_port[queue_head];
 
 endmodule

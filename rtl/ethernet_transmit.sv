@@ -16,6 +16,7 @@ module ethernet_transmit (
   output logic        rgmii_txc,
 
   input  logic        paused,
+  input  logic        request_waiting,
   input  logic [47:0] own_mac,
   input  logic [31:0] own_ip,
   input  logic [47:0] dest_mac,
@@ -85,13 +86,19 @@ module ethernet_transmit (
   assign readout_bytes = {slot_words, 2'b00};
   assign readout_end   = 11'd50 + readout_bytes[10:0];
 
-  // Something to send, registered because the start loads most of the frame
-  // fields. A source never withdraws before it is sent, so the flag is stale
-  // only in the cycles after a send, which the gap covers.
-  logic waiting;
+  // The source is chosen a cycle ahead, because the start loads most of the
+  // frame fields. Readout datagrams wait while a register request is queued,
+  // so that its reply is not held behind them. A source never withdraws before it is sent, so the choice is
+  // stale only in the cycles after a send, which the gap covers.
+  logic choose_arp, choose_echo, choose_reply, choose_readout, chosen;
 
-  always_ff @(posedge clk)
-    waiting <= !rst && (arp_pending || echo_pending || reply_valid || slot_ready);
+  always_ff @(posedge clk) begin
+    choose_arp     <= !rst && arp_pending;
+    choose_echo    <= !rst && !arp_pending && echo_pending;
+    choose_reply   <= !rst && !arp_pending && !echo_pending && reply_valid;
+    choose_readout <= !rst && !arp_pending && !echo_pending && !reply_valid && slot_ready && !request_waiting;
+    chosen         <= !rst && (arp_pending || echo_pending || reply_valid || (slot_ready && !request_waiting));
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -109,56 +116,61 @@ module ethernet_transmit (
       slot_sent  <= 1'b0;
 
       case (phase)
-        IDLE:
-          if (waiting && !paused) begin
-            if (arp_pending || echo_pending || reply_valid || slot_ready) phase <= PREAMBLE;
-            count            <= '0;
-            frame_src_mac    <= own_mac;
-            frame_src_ip     <= own_ip;
-            frame_src_port   <= REGISTER_PORT;
-            frame_sequence   <= sequence_number;
-            frame_event      <= slot_event;
-            if (arp_pending) begin
-              kind           <= KIND_ARP;
-              frame_dest_mac <= arp_mac;
-              frame_dest_ip  <= arp_ip;
-              header_end     <= 11'd42;
-              data_end       <= 11'd42;
-            end else if (echo_pending) begin
-              kind             <= KIND_ECHO;
-              frame_dest_mac   <= echo_mac;
-              frame_dest_ip    <= echo_ip;
-              frame_ip_total   <= 16'd20 + 16'(echo_length);
-              frame_protocol   <= 8'd1;
-              frame_src_port   <= 16'h0000;
-              frame_dest_port  <= echo_checksum;
-              header_end       <= 11'd38;
-              data_end         <= echo_end;
-            end else if (reply_valid) begin
-              kind             <= KIND_REPLY;
-              frame_dest_mac   <= reply_mac;
-              frame_dest_ip    <= reply_ip;
-              frame_src_mac    <= reply_from_mac;
-              frame_src_ip     <= reply_from_ip;
-              frame_ip_total   <= 16'd28 + 16'(reply_length);
-              frame_udp_length <= 16'd8 + 16'(reply_length);
-              frame_protocol   <= 8'd17;
-              frame_dest_port  <= reply_port;
-              header_end       <= 11'd42;
-              data_end         <= reply_end;
-            end else begin
-              kind             <= KIND_READOUT;
-              frame_dest_mac   <= dest_mac;
-              frame_dest_ip    <= dest_ip;
-              frame_ip_total   <= 16'd36 + 16'(readout_bytes);
-              frame_udp_length <= 16'd16 + 16'(readout_bytes);
-              frame_protocol   <= 8'd17;
-              frame_src_port   <= READOUT_PORT;
-              frame_dest_port  <= dest_port;
-              header_end       <= 11'd50;
-              data_end         <= readout_end;
-            end
+        // The fields follow the chosen source in every idle cycle, so the
+        // start itself only moves the phase.
+        IDLE: begin
+          if (chosen && !paused) phase <= PREAMBLE;
+          count <= '0;
+
+          frame_src_mac    <= own_mac;
+          frame_src_ip     <= own_ip;
+          frame_src_port   <= REGISTER_PORT;
+          frame_sequence   <= sequence_number;
+          frame_event      <= slot_event;
+          if (choose_arp) begin
+            kind           <= KIND_ARP;
+            frame_dest_mac <= arp_mac;
+            frame_dest_ip  <= arp_ip;
+            header_end     <= 11'd42;
+            data_end       <= 11'd42;
           end
+          if (choose_echo) begin
+            kind             <= KIND_ECHO;
+            frame_dest_mac   <= echo_mac;
+            frame_dest_ip    <= echo_ip;
+            frame_ip_total   <= 16'd20 + 16'(echo_length);
+            frame_protocol   <= 8'd1;
+            frame_src_port   <= 16'h0000;
+            frame_dest_port  <= echo_checksum;
+            header_end       <= 11'd38;
+            data_end         <= echo_end;
+          end
+          if (choose_reply) begin
+            kind             <= KIND_REPLY;
+            frame_dest_mac   <= reply_mac;
+            frame_dest_ip    <= reply_ip;
+            frame_src_mac    <= reply_from_mac;
+            frame_src_ip     <= reply_from_ip;
+            frame_ip_total   <= 16'd28 + 16'(reply_length);
+            frame_udp_length <= 16'd8 + 16'(reply_length);
+            frame_protocol   <= 8'd17;
+            frame_dest_port  <= reply_port;
+            header_end       <= 11'd42;
+            data_end         <= reply_end;
+          end
+          if (choose_readout) begin
+            kind             <= KIND_READOUT;
+            frame_dest_mac   <= dest_mac;
+            frame_dest_ip    <= dest_ip;
+            frame_ip_total   <= 16'd36 + 16'(readout_bytes);
+            frame_udp_length <= 16'd16 + 16'(readout_bytes);
+            frame_protocol   <= 8'd17;
+            frame_src_port   <= READOUT_PORT;
+            frame_dest_port  <= dest_port;
+            header_end       <= 11'd50;
+            data_end         <= readout_end;
+          end
+        end
         PREAMBLE: begin
           count <= count + 4'd1;
           if (count == 4'd0) frame_last <= (data_end < 11'd60 ? 11'd60 : data_end) - 11'd1;
