@@ -45,7 +45,7 @@ SETTINGS = {
 # Events sent within this many crossings before a reset may still be in the
 # FIFO or on the stalled port, and events whose last crossing leaves the
 # pipeline this soon after an Ethernet reset may meet it in the builder.
-LOSS_BEFORE = 400
+LOSS_BEFORE = 200
 LOSS_AFTER = 40
 
 # slot of the checks made once every record is in
@@ -238,6 +238,7 @@ def build(case, readout, bench, outdir):
     # a read-only write, an unmapped address of the block and foreign addresses.
     final = [f"read {SECDED_CORRECTED:04x} {corrected:08x} ffffffff",
              f"read {SECDED_UNCORRECTABLE:04x} {uncorrectable:08x} ffffffff",
+             f"read {ACCEPTS_DROPPED:04x} {dropped:08x} ffffffff",
              f"read {STORE_OCCUPANCY:04x} 00000000 03ff03ff",
              f"read {READOUT_LATENCY:04x} {cfg.latency:08x} ffffffff",
              f"refused {SECDED_CORRECTED:04x}",
@@ -245,8 +246,6 @@ def build(case, readout, bench, outdir):
              "silent 0307",
              "silent 0200",
              "silent 0500"]
-    if not bench["pipeline_reset"]:
-        final.insert(2, f"read {ACCEPTS_DROPPED:04x} {dropped:08x} ffffffff")
     actions += [(None, f) for f in final]
 
     # write

@@ -1,0 +1,49 @@
+# Readout unit testbench against the readout model
+READOUT_TEST_BUILD := $(BUILD)/readout_test
+READOUT_TEST_RTL = $(sort $(wildcard rtl/readout_*.sv))
+READOUT_TEST_TB := tb/unit/readout_unit_tb.sv
+READOUT_TEST_BINARY := $(READOUT_TEST_BUILD)/verilator/readout_unit_tb
+READOUT_TEST_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/readout_*.json))))
+READOUT_TEST_MODEL := $(sort $(wildcard model/stripmodel/*.py)) tb/unit/readout_vectors.py
+READOUT_TEST_TIMEOUT ?= 300
+READOUT_TEST_RUN = timeout $(READOUT_TEST_TIMEOUT) $(READOUT_TEST_BINARY)
+
+.PHONY: readout-unit-test readout-unit-negative
+TEST_TARGETS += readout-unit-test
+
+# Modules the unit takes from elsewhere in rtl/ are found by file name (-y).
+$(READOUT_TEST_BINARY): $(READOUT_TEST_TB) $(READOUT_TEST_RTL)
+	@test -f rtl/readout_unit.sv || { echo "readout-unit-test: rtl/readout_unit.sv is missing"; exit 1; }
+	@mkdir -p $(READOUT_TEST_BUILD)
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module readout_unit_tb -Mdir $(READOUT_TEST_BUILD)/verilator -o readout_unit_tb -y rtl \
+	  $(READOUT_TEST_TB) $(READOUT_TEST_RTL) > $(READOUT_TEST_BUILD)/verilator.log 2>&1 \
+	  || { tail -30 $(READOUT_TEST_BUILD)/verilator.log; exit 1; }
+
+# One case. The log ends in the testbench's count line, or in a FAIL line
+# when the vectors or the simulation broke off.
+$(READOUT_TEST_BUILD)/%/sim.log: tests/cases/%.json $(READOUT_TEST_BINARY) $(READOUT_TEST_MODEL)
+	@rm -rf $(READOUT_TEST_BUILD)/$* && mkdir -p $(READOUT_TEST_BUILD)/$*
+	@dir=$(READOUT_TEST_BUILD)/$*; \
+	  if PYTHONPATH=model $(PYTHON) tb/unit/readout_vectors.py $< $$dir --corrupt > $$dir/vectors.log 2>&1; then \
+	    $(READOUT_TEST_RUN) +crossings=$$dir/crossings.hex +expected=$$dir/expected.txt +actions=$$dir/actions.txt \
+	      $$(cat $$dir/tb.args) > $@.run 2>&1; status=$$?; \
+	    grep -q "^[0-9]* passed, [0-9]* failed$$" $@.run || echo "FAIL $* (simulation ended with status $$status)" >> $@.run; \
+	  else cp $$dir/vectors.log $@.run; echo "FAIL $* (vectors)" >> $@.run; fi; \
+	  mv $@.run $@
+	@echo "$*: $$(grep -E '^(readout_unit_tb: [0-9]+ records|[0-9]+ passed|FAIL)' $@ | tr '\n' ' ')"
+
+readout-unit-test: $(foreach c,$(READOUT_TEST_CASES),$(READOUT_TEST_BUILD)/$(c)/sim.log) readout-unit-negative
+	@failed=0; for log in $(filter %.log,$^); do \
+	  grep -q "^[0-9]* passed, 0 failed$$" $$log || { failed=1; echo "readout-unit-test: FAIL $$log"; }; done; \
+	  test $$failed -eq 0 && echo "readout-unit-test: $(words $(READOUT_TEST_CASES)) cases passed"
+
+# The overlapping-window case with one bit of one expected record flipped
+# must fail on exactly that record.
+readout-unit-negative: $(READOUT_TEST_BUILD)/readout_overlap/sim.log
+	@dir=$(READOUT_TEST_BUILD)/readout_overlap; \
+	  if $(READOUT_TEST_RUN) +crossings=$$dir/crossings.hex +expected=$$dir/expected_bad.txt \
+	    +actions=$$dir/actions.txt $$(cat $$dir/tb.args) > $$dir/negative.log 2>&1; then :; fi; \
+	  grep -q "^[0-9]* passed, 1 failed$$" $$dir/negative.log && grep -q "does not match" $$dir/negative.log \
+	  || { echo "readout-unit-negative: the corrupted record was not caught"; tail -5 $$dir/negative.log; exit 1; }
+	@echo "readout-unit-negative: corrupted record caught ($$(grep -m1 '^FAIL' $(READOUT_TEST_BUILD)/readout_overlap/negative.log))"
