@@ -627,6 +627,9 @@ module readout_unit_tb;
       foreach (block_flags[bunch]) begin
         corrected += block_flags[bunch][0];
         uncorrectable += block_flags[bunch][1];
+        if (block_flags[bunch] != 2'b00)
+          $display("readout_unit_tb: crossing with bunch counter %0d flagged %s", bunch,
+                   block_flags[bunch][1] ? "uncorrectable" : "corrected");
       end
       if (corrected != expect_corrected || uncorrectable != expect_uncorrectable)
         fail($sformatf("crossings flagged corrected %0d and uncorrectable %0d, expected %0d and %0d",

@@ -39,7 +39,7 @@ SETTINGS = {
     "pipeline_reset": [],     # [crossing, crossings in reset]
     "ethernet_reset": [],     # [crossing, Ethernet cycles in reset]
     "inject": [],             # {"crossing", "value", "kind": "corrected" | "uncorrectable"}
-    "reads": [],              # {"crossing", "address", "data"}
+    "reads": [],              # {"crossing", "address", "data", "mask"}
 }
 
 # Events sent within this many crossings before a reset may still be in the
@@ -109,6 +109,23 @@ def run_model(results, readout, first=0):
                          "outside its reset-free run") from None
     dropped = sum(int.from_bytes(p[8:12], "big") for p in records if p[0] == 2)
     return records, [r + first for r in model.ready], dropped
+
+
+def stalled_order(records, ready, stall_start):
+    """Records in the order the unit sends them after a stall of record_ready.
+
+    The model holds every record during the stall. The unit starts building
+    the first event that becomes ready and pushes its first words into the
+    record FIFO, where the stall holds them. That event must be finished
+    before anything else can follow, so it leaves ahead of the overflow record.
+    """
+    records, ready = list(records), list(ready)
+    for i in range(len(records) - 1):
+        if records[i][0] == 2 and records[i + 1][0] == 1 and ready[i + 1] >= stall_start:
+            records[i], records[i + 1] = records[i + 1], records[i]
+            ready[i], ready[i + 1] = ready[i + 1], ready[i]
+            break
+    return records, ready
 
 
 def record_words(payload):
@@ -203,6 +220,8 @@ def build(case, readout, bench, outdir):
         actions.append((start, f"pipeline_reset {3 * length:x}"))
     else:
         records, ready, dropped = run_model(results, readout)
+        if bench["stall"]:
+            records, ready = stalled_order(records, ready, bench["stall"][0])
         lost = range(0)
         if bench["ethernet_reset"]:
             start, cycles = bench["ethernet_reset"]
@@ -231,8 +250,9 @@ def build(case, readout, bench, outdir):
         uncorrectable += entry["kind"] == "uncorrectable"
 
     for entry in bench["reads"]:
+        mask = int(str(entry.get("mask", "0xffffffff")), 0)
         actions.append((entry["crossing"], f"read {int(str(entry['address']), 0):04x} "
-                                           f"{int(str(entry['data']), 0):08x} ffffffff"))
+                                           f"{int(str(entry['data']), 0):08x} {mask:08x}"))
 
     # Final checks once every record is in: counters, then the answers to
     # a read-only write, an unmapped address of the block and foreign addresses.
