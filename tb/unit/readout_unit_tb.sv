@@ -113,6 +113,7 @@ module readout_unit_tb;
   int seed = 1;
   int expect_corrected = 0;
   int expect_uncorrectable = 0;
+  logic verbose = 1'b0;
 
   // Loading
   task automatic load_crossings(input string path);
@@ -263,6 +264,7 @@ module readout_unit_tb;
   logic drained = 1'b0;
   logic reset_request = 1'b0;
   int   reset_cycles = 0;
+  logic [31:0] reset_latency = '0;
   logic ethernet_reset_request = 1'b0;
   int   ethernet_reset_cycles = 0;
   int   stall_crossings = 0;
@@ -272,6 +274,7 @@ module readout_unit_tb;
       if (action_slot[i] == slot) begin
         if (action_kind[i] == "pipeline_reset") begin
           reset_cycles = action_a[i];
+          reset_latency = action_b[i];
           reset_request = 1'b1;
           while (reset_request) @(negedge clk);
         end else if (action_kind[i] == "ethernet_reset") begin
@@ -389,11 +392,12 @@ module readout_unit_tb;
     repeat (reset_cycles) @(negedge clk);
     rst <= 1'b0;
     access(1'b0, 16'h0301, '0, BUS_TIMEOUT, acked, error, rdata);
-    if (!acked || error) fail($sformatf("read in the first cycle after the pipeline reset: ack %b error %b",
-                                        acked, error));
-    else pass();
     $display("readout_unit_tb: pipeline reset of %0d cycles at cycle %0d, READOUT_LATENCY then read %0d",
              reset_cycles, cycle, rdata);
+    if (!acked || error || rdata != reset_latency)
+      fail($sformatf("READOUT_LATENCY read in the first cycle after the pipeline reset: ack %b error %b data %0d, expected %0d kept over the reset",
+                     acked, error, rdata, reset_latency));
+    else pass();
     reset_request = 1'b0;
   endtask
 
@@ -559,14 +563,28 @@ module readout_unit_tb;
           candidate++;
         if (candidate < records && record_matches(candidate)) begin
           skipped += candidate - next_record;
+          if (verbose) $display("readout_unit_tb: record %0d in at Ethernet cycle %0d (crossing slot %0d)",
+                                candidate, eth_cycle, slot_now);
           note_flags(candidate);
           next_record = candidate + 1;
           compared++;
           pass();
         end else if (next_record < records) begin
-          fail($sformatf("record %0d does not match at Ethernet cycle %0d", next_record, eth_cycle));
-          if (shown <= SHOW_LIMIT) show_difference(next_record);
-          next_record++;
+          // A record further on that matches means the ones before it were
+          // lost. Otherwise the received record is wrong.
+          candidate = next_record + 1;
+          while (candidate < records && !record_matches(candidate)) candidate++;
+          if (candidate < records) begin
+            for (int n = next_record; n < candidate; n++)
+              if (!record_lossable[n]) fail($sformatf("record %0d is missing, record %0d came in its place", n, candidate));
+            note_flags(candidate);
+            next_record = candidate + 1;
+            compared++;
+          end else begin
+            fail($sformatf("record %0d does not match at Ethernet cycle %0d", next_record, eth_cycle));
+            if (shown <= SHOW_LIMIT) show_difference(next_record);
+            next_record++;
+          end
         end else begin
           fail($sformatf("record beyond the %0d expected, at Ethernet cycle %0d", records, eth_cycle));
         end
@@ -591,6 +609,7 @@ module readout_unit_tb;
     void'($value$plusargs("record_delay=%d", record_delay));
     void'($value$plusargs("ready_percent=%d", ready_percent));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($value$plusargs("corrected=%d", expect_corrected));
     void'($value$plusargs("uncorrectable=%d", expect_uncorrectable));
     void'($urandom(seed));

@@ -217,7 +217,7 @@ def build(case, readout, bench, outdir):
         expected += [(p, False) for p in after]
         dropped = dropped_after
         driven = results[:start] + results[start + length:]
-        actions.append((start, f"pipeline_reset {3 * length:x}"))
+        actions.append((start, f"pipeline_reset {3 * length:x} {cfg.latency:x}"))
     else:
         records, ready, dropped = run_model(results, readout)
         if bench["stall"]:
@@ -234,8 +234,10 @@ def build(case, readout, bench, outdir):
         first, last = bench["stall"]
         actions.append((first, f"stall {last - first:x}"))
 
-    # configuration, again after a pipeline reset because the unit has no
-    # separate configuration reset
+    # Configuration. The registers must keep their values over a pipeline
+    # reset, which the read in the first cycle after it checks. They are
+    # written again afterwards, so that the records are compared whatever the
+    # outcome of that check.
     for address, data in configuration(readout):
         actions.append((-1, f"write {address:04x} {data:08x}"))
     if bench["pipeline_reset"]:
