@@ -39,6 +39,7 @@ SETTINGS = {
     "pipeline_reset": [],     # [crossing, crossings in reset]
     "ethernet_reset": [],     # [crossing, Ethernet cycles in reset]
     "inject": [],             # {"crossing", "value", "kind": "corrected" | "uncorrectable"}
+    "writes": [],             # {"crossing", "address", "data"}, crossing null at the end
     "reads": [],              # {"crossing", "address", "data", "mask"}
 }
 
@@ -251,11 +252,6 @@ def build(case, readout, bench, outdir):
         corrected += entry["kind"] == "corrected"
         uncorrectable += entry["kind"] == "uncorrectable"
 
-    for entry in bench["reads"]:
-        mask = int(str(entry.get("mask", "0xffffffff")), 0)
-        actions.append((entry["crossing"], f"read {int(str(entry['address']), 0):04x} "
-                                           f"{int(str(entry['data']), 0):08x} {mask:08x}"))
-
     # Final checks once every record is in: counters, then the answers to
     # a read-only write, an unmapped address of the block and foreign addresses.
     final = [f"read {SECDED_CORRECTED:04x} {corrected:08x} ffffffff",
@@ -269,6 +265,16 @@ def build(case, readout, bench, outdir):
              "silent 0200",
              "silent 0500"]
     actions += [(None, f) for f in final]
+
+    # the case's own accesses at the end come after these
+    for entry in bench["writes"]:
+        actions.append((entry["crossing"], f"write {int(str(entry['address']), 0):04x} "
+                                           f"{int(str(entry['data']), 0):08x}"))
+
+    for entry in bench["reads"]:
+        mask = int(str(entry.get("mask", "0xffffffff")), 0)
+        actions.append((entry["crossing"], f"read {int(str(entry['address']), 0):04x} "
+                                           f"{int(str(entry['data']), 0):08x} {mask:08x}"))
 
     # write
     os.makedirs(outdir, exist_ok=True)
