@@ -205,12 +205,13 @@ module readout_unit_tb;
     $fclose(fd);
   endtask
 
-  // Cycle counters
+  // Cycle counters. They move on the rising edge, so that every process
+  // driving on the falling edge sees the same count.
   longint cycle = 0;
   longint eth_cycle = 0;
 
-  always @(negedge clk) cycle++;
-  always @(negedge eth_clk) eth_cycle++;
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge eth_clk) eth_cycle <= eth_cycle + 1;
 
   // Delayed inputs: bunch counter, error result and count, shaped samples and
   // records follow each read strobe at fixed distances, in order. A pipeline

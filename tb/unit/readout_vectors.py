@@ -43,9 +43,10 @@ SETTINGS = {
     "reads": [],              # {"crossing", "address", "data", "mask"}
 }
 
-# Events sent within this many crossings before a reset may still be in the
-# FIFO or on the stalled port, and events whose last crossing leaves the
-# pipeline this soon after an Ethernet reset may meet it in the builder.
+# A reset may lose the events that became ready up to LOSS_BEFORE crossings
+# before it, since they can still wait in the stores or the record FIFO, and
+# after an Ethernet reset also those ready up to LOSS_AFTER crossings later,
+# which can meet the reset in the builder.
 LOSS_BEFORE = 200
 LOSS_AFTER = 40
 
@@ -165,7 +166,7 @@ def pack(values, width):
     return word
 
 
-def crossing_line(slot, r):
+def crossing_line(r):
     records = pack((r.records + [0] * 16)[:16], 32)
     fields = [
         str(r.index),
@@ -261,7 +262,7 @@ def build(case, readout, bench, outdir):
              f"read {READOUT_LATENCY:04x} {cfg.latency:08x} ffffffff",
              f"refused {SECDED_CORRECTED:04x}",
              "refused 03ff",
-             "silent 0307",
+             f"silent {EVENTS_SENT:04x}",
              "silent 0200",
              "silent 0500"]
     actions += [(None, f) for f in final]
@@ -282,8 +283,8 @@ def build(case, readout, bench, outdir):
     for slot, r in enumerate(driven):
         slot_of.setdefault(r.index, slot)
     with open(os.path.join(outdir, "crossings.hex"), "w") as f:
-        for slot, r in enumerate(driven):
-            f.write(crossing_line(slot, r) + "\n")
+        for r in driven:
+            f.write(crossing_line(r) + "\n")
         last = driven[-1]
         bunch = last.bunch_counter
         for n in range(idle):
@@ -291,7 +292,7 @@ def build(case, readout, bench, outdir):
             blank = dataclasses.replace(last, index=last.index + n + 1, raw=[0] * 64, shaped=[0] * 64,
                                         lane_error=[False] * 33, error_check=False, command=0,
                                         timing_flag=False, bunch_counter=bunch, total=0, records=[])
-            f.write(crossing_line(len(driven) + n, blank) + "\n")
+            f.write(crossing_line(blank) + "\n")
 
     def slot(crossing):
         if crossing is None:
