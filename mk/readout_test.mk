@@ -34,10 +34,16 @@ $(READOUT_TEST_BUILD)/%/sim.log: tests/cases/%.json $(READOUT_TEST_BINARY) $(REA
 	  mv $@.run $@
 	@echo "$*: $$(grep -E '^(readout_unit_tb: [0-9]+ records|[0-9]+ passed|FAIL)' $@ | tr '\n' ' ')"
 
+# A case listed in tests/known_failures.txt must fail, and any other must pass.
 readout-unit-test: $(foreach c,$(READOUT_TEST_CASES),$(READOUT_TEST_BUILD)/$(c)/sim.log) readout-unit-negative
 	@failed=0; for log in $(filter %.log,$^); do \
-	  grep -q "^[0-9]* passed, 0 failed$$" $$log || { failed=1; echo "readout-unit-test: FAIL $$log"; }; done; \
-	  test $$failed -eq 0 && echo "readout-unit-test: $(words $(READOUT_TEST_CASES)) cases passed"
+	  case=$$(basename $$(dirname $$log)); \
+	  reason=$$(sed -n "s/^$$case  *//p" tests/known_failures.txt); \
+	  if grep -q "^[0-9]* passed, 0 failed$$" $$log; then \
+	    if [ -n "$$reason" ]; then failed=1; echo "readout-unit-test: $$case passes but is listed as a known failure"; fi; \
+	  elif [ -n "$$reason" ]; then echo "readout-unit-test: known failure $$case: $$reason"; \
+	  else failed=1; echo "readout-unit-test: FAIL $$log"; fi; done; \
+	  test $$failed -eq 0 && echo "readout-unit-test: $(words $(READOUT_TEST_CASES)) cases judged"
 
 # The overlapping-window case with one bit of one expected record flipped
 # must fail on exactly that record.
