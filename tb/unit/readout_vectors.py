@@ -36,6 +36,7 @@ SETTINGS = {
     "ready_percent": 70,      # record_ready high in this share of Ethernet cycles
     "seed": 1,
     "stall": [],              # [first, last + 1] crossings with record_ready low
+    "disabled": [],           # [first, last + 1] crossings with readout disabled
     "pipeline_reset": [],     # [crossing, crossings in reset]
     "ethernet_reset": [],     # [crossing, Ethernet cycles in reset]
     "inject": [],             # {"crossing", "value", "kind": "corrected" | "uncorrectable"}
@@ -69,13 +70,16 @@ class TracedModel(ReadoutModel):
     def __init__(self, cfg):
         super().__init__(cfg)
         self.ready = []
+        self.accepted = []
 
     def event_record(self, event):
         self.ready.append(event["ready"])
+        self.accepted.append(event["crossings"][0] + self.cfg.latency + self.cfg.window_before)
         return super().event_record(event)
 
     def overflow_record(self):
         self.ready.append(self.now)
+        self.accepted.append(None)
         return super().overflow_record()
 
 
@@ -110,7 +114,8 @@ def run_model(results, readout, first=0):
         raise ValueError(f"an accept window reaches crossing {int(str(error)) + first}, "
                          "outside its reset-free run") from None
     dropped = sum(int.from_bytes(p[8:12], "big") for p in records if p[0] == 2)
-    return records, [r + first for r in model.ready], dropped
+    accepted = [None if a is None else a + first for a in model.accepted]
+    return records, [r + first for r in model.ready], accepted, dropped
 
 
 def stalled_order(records, ready, stall_start):
@@ -213,15 +218,26 @@ def build(case, readout, bench, outdir):
         raise ValueError("one reset per case, so each is seen alone")
     if bench["pipeline_reset"]:
         start, length = bench["pipeline_reset"]
-        before, ready_before, dropped_before = run_model(results[:start], readout)
-        after, _, dropped_after = run_model(results[start + length:], readout, first=start + length)
+        before, ready_before, _, _ = run_model(results[:start], readout)
+        after, _, _, dropped_after = run_model(results[start + length:], readout, first=start + length)
         expected += [(p, ready >= start - LOSS_BEFORE) for p, ready in zip(before, ready_before)]
         expected += [(p, False) for p in after]
         dropped = dropped_after
         driven = results[:start] + results[start + length:]
         actions.append((start, f"pipeline_reset {3 * length:x} {cfg.latency:x}"))
     else:
-        records, ready, dropped = run_model(results, readout)
+        records, ready, accepted, dropped = run_model(results, readout)
+
+        # Accepts while readout is disabled take their numbers and nothing else
+        if bench["disabled"]:
+            first, last = bench["disabled"]
+            kept = [a is None or not first <= a < last for a in accepted]
+            records = [p for p, k in zip(records, kept) if k]
+            ready = [r for r, k in zip(ready, kept) if k]
+            control = 1 | int(cfg.input_readout_mode) << 1
+            actions.append((first, f"write {READOUT_CONTROL:04x} {control & ~1:08x}"))
+            actions.append((last, f"write {READOUT_CONTROL:04x} {control:08x}"))
+
         if bench["stall"]:
             records, ready = stalled_order(records, ready, bench["stall"][0])
         lost = range(0)
