@@ -596,6 +596,9 @@ module tb_top;
     $finish;
   endtask
 
+  // Monitoring, supervision and front-end checks
+  `include "tb_monitor_checks.sv"
+
   // Test sequence
   initial begin
     longint end_crossing;
@@ -618,6 +621,7 @@ module tb_top;
     data_start = bcr_base + sync_orbits * orbit_length;
     $display("%t BCR from crossing %0d, data from crossing %0d", $realtime, bcr_base, data_start);
     end_crossing = data_start + crossings + tail_crossings;
+    monitor_start();
 
     // The first BCR comes at an arbitrary count, so BCR_ERRORS is taken after it
     wait_crossing(bcr_base + CYCLE);
@@ -643,6 +647,7 @@ module tb_top;
     end
 
     wait_crossing(end_crossing);
+    monitor_finish();
     final_checks();
     finish();
   end
