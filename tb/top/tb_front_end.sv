@@ -61,6 +61,17 @@ module tb_front_end #(
   logic [7:0] last_pointer = '0;
   logic [7:0] last_data = '0;
 
+  // Standard-mode timing within a transfer: SCL low at least 4.7 µs and high
+  // at least 4.0 µs, data set up 250 ns before SCL rises, start held and stop
+  // set up 4.0 µs. The pull-ups settling at time zero are not a transfer.
+  realtime scl_rise = 0, scl_fall = 0, sda_change = 0, start_time = 0;
+  int      timing_faults = 0;
+
+  task automatic timing_fault(input string what);
+    timing_faults++;
+    if (timing_faults <= 4) fail($sformatf("front end %0d: %s at %t", BOARD, what, $realtime));
+  endtask
+
   // Start and stop
   always @(negedge sda)
     if (scl === 1'b1) begin
@@ -75,6 +86,8 @@ module tb_front_end #(
     if (scl === 1'b1) begin
       if (state != IDLE && bit_index > 1)
         fail($sformatf("front end %0d: stop inside a byte, bit %0d", BOARD, bit_index));
+      if (state != IDLE && $realtime - scl_rise < 4.0e6)
+        timing_fault("stop set up less than 4.0 us after SCL rose");
       state = IDLE;
       bit_index = 0;
       sda_low = 1'b0;
@@ -156,32 +169,21 @@ module tb_front_end #(
     endcase
   endfunction
 
-  // Standard-mode timing: SCL low at least 4.7 µs and high at least 4.0 µs,
-  // data set up 250 ns before SCL rises, start held and stop set up 4.0 µs.
-  realtime scl_rise = 0, scl_fall = 0, sda_change = 0, start_time = 0;
-  int      timing_faults = 0;
-
-  task automatic timing_fault(input string what);
-    timing_faults++;
-    if (timing_faults <= 4) fail($sformatf("front end %0d: %s at %t", BOARD, what, $realtime));
-  endtask
-
   always @(sda) begin
-    if (scl === 1'b1 && sda === 1'b1 && $realtime - scl_rise < 4.0e6 && scl_rise > 0)
-      timing_fault("stop set up less than 4.0 us after SCL rose");
-    if (scl === 1'b1 && sda !== 1'b1) start_time = $realtime;
+    if (scl === 1'b1 && sda === 1'b0) start_time = $realtime;
     sda_change = $realtime;
   end
 
   always @(posedge scl) begin
-    if (scl_fall > 0 && $realtime - scl_fall < 4.7e6) timing_fault("SCL low for less than 4.7 us");
+    if (state != IDLE && $realtime - scl_fall < 4.7e6) timing_fault("SCL low for less than 4.7 us");
     if (state != IDLE && $realtime - sda_change < 250.0e3) timing_fault("SDA set up less than 250 ns");
     scl_rise = $realtime;
   end
 
   always @(negedge scl) begin
-    if (scl_rise > 0 && $realtime - scl_rise < 4.0e6) timing_fault("SCL high for less than 4.0 us");
-    if (start_time > scl_rise && $realtime - start_time < 4.0e6) timing_fault("start held less than 4.0 us");
+    if (state != IDLE && $realtime - scl_rise < 4.0e6) timing_fault("SCL high for less than 4.0 us");
+    if (state != IDLE && start_time > scl_rise && $realtime - start_time < 4.0e6)
+      timing_fault("start held less than 4.0 us");
     scl_fall = $realtime;
   end
 

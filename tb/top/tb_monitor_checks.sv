@@ -226,6 +226,12 @@
       model_crossings++;
     end
     $fclose(fd);
+
+    // A planted extra cluster in the middle of the data, for the negative run
+    if ($test$plusargs("monitor_corrupt=1")) begin
+      model_total[model_crossings / 2]++;
+      $display("model cluster total of data crossing %0d raised by one on purpose", model_crossings / 2);
+    end
   endtask
 
   function automatic bit multiplicity_above_16();
@@ -300,13 +306,43 @@
              $realtime, sent, answered, values[1], values[2], values[3], values[4], values[5], values[6], values[7]);
   endtask
 
+  // Hits of the window that holds the data, one per strip of every kept
+  // cluster. The window after it holds none, so the counts are read between
+  // the two window ends, with HIT_WINDOW_COUNT at 1 before and after them.
+  task automatic hit_count_check();
+    logic [31:0] values [$];
+    logic [31:0] count_before, count_after;
+    int hits, expected;
+    real deadline;
+    deadline = $realtime + 100.0e6 + (hit_window_end - now_crossing()) * bunch_period;
+    do begin
+      wait_us(1.0);
+      read_register(HIT_WINDOW_COUNT, count_before);
+    end while (count_before == 0 && $realtime < deadline);
+    read_block(HIT_COUNT, 64, values);
+    read_register(HIT_WINDOW_COUNT, count_after);
+    if (count_before != 1 || count_after != 1) begin
+      fail($sformatf("HIT_WINDOW_COUNT %0d before and %0d after the hit counts, expected 1 (window end expected at crossing %0d)",
+                     count_before, count_after, hit_window_end));
+      return;
+    end
+    $display("%t hit-rate window completed, read %0d crossings after its expected end", $realtime,
+             now_crossing() - hit_window_end);
+    hits = 0;
+    foreach (values[s]) hits += values[s];
+    expected = 0;
+    for (int c = 0; c < model_crossings; c++)
+      for (int r = 0; r < 16 && r < model_total[c]; r++) expected += int'(model_records[c][r][5:0]) + 1;
+    if (multiplicity_above_16()) $display("HIT_COUNT not compared, the data have crossings with more than 16 clusters");
+    else if (hits != expected) fail($sformatf("HIT_COUNT adds up to %0d, the model's clusters cover %0d strips", hits, expected));
+    else $display("%t HIT_COUNT adds up to %0d, as the model's clusters", $realtime, hits);
+  endtask
+
   task automatic histogram_after_data();
     logic [31:0] values [$];
-    logic [31:0] value;
-    int expected, charge [256], width [64], hits, total;
+    int expected, charge [256], width [64], total;
     bit found, charge_ok, width_ok;
     int phase_found;
-    real deadline;
 
     // Multiplicity, every bin from 1 up
     write_register(CLUSTER_PAGE, MULTIPLICITY_PAGE);
@@ -366,23 +402,6 @@
       if (values[l] != expected) fail($sformatf("LANE_ERROR_COUNT[%0d] reads %0d, the data have %0d errored crossings", l, values[l], expected));
     end
 
-    // Hits of the window that holds the data: one per strip of every kept cluster
-    deadline = $realtime + 100.0e6 + (hit_window_end - now_crossing()) * bunch_period;
-    do begin
-      wait_us(2.0);
-      read_register(HIT_WINDOW_COUNT, value);
-    end while (value == 0 && $realtime < deadline);
-    if (value == 0) fail($sformatf("no hit-rate window completed by crossing %0d, expected at %0d", now_crossing(), hit_window_end));
-    else $display("%t hit-rate window completed, %0d crossings after the expected end", $realtime, now_crossing() - hit_window_end);
-    read_block(HIT_COUNT, 64, values);
-    hits = 0;
-    foreach (values[s]) hits += values[s];
-    expected = 0;
-    for (int c = 0; c < model_crossings; c++)
-      for (int r = 0; r < 16 && r < model_total[c]; r++) expected += int'(model_records[c][r][5:0]) + 1;
-    if (multiplicity_above_16()) $display("HIT_COUNT not compared, the data have crossings with more than 16 clusters");
-    else if (hits != expected) fail($sformatf("HIT_COUNT adds up to %0d, the model's clusters cover %0d strips", hits, expected));
-    else $display("%t HIT_COUNT adds up to %0d, as the model's clusters", $realtime, hits);
   endtask
 
   // Timing counters
@@ -562,6 +581,7 @@
 
   task automatic monitor_finish();
     wait (mid_data_done);
+    if (monitor_histograms) hit_count_check();
     if (monitor_timing) timing_after_data();
     if (monitor_histograms) histogram_after_data();
     if (monitor_leds) led_checks();
