@@ -480,7 +480,6 @@ module readout_unit_tb;
   int          cut = 0;
   int          empty_blocks = 0;
   longint      last_word_cycle = 0;
-  logic        pipeline_reset_seen = 1'b0;
 
   // SECDED flags by bunch counter of the crossing
   logic [1:0]  block_flags [int];
@@ -547,7 +546,6 @@ module readout_unit_tb;
         fail($sformatf("record_valid high during a reset at Ethernet cycle %0d", eth_cycle));
       if (received_length > 0) cut++;
       received_length = 0;
-      if (rst) pipeline_reset_seen = 1'b1;
     end else if ($isunknown(record_valid) || (record_valid && $isunknown(record_last))) begin
       fail($sformatf("record_valid or record_last unknown at Ethernet cycle %0d", eth_cycle));
     end else if (record_valid && record_ready) begin
