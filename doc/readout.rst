@@ -94,13 +94,19 @@ Within a step, the work is spread over the cycles after ``record_strobe``:
 =====  ==============================================================
 Cycle  Work
 =====  ==============================================================
-0      step fields taken from the status queue, status and records written in cycles 1 to 3
+0      step fields taken from the status queue, status and records written in cycles 2 to 4
 4-6    pipeline read, one third of every group per cycle
-5      ECR and L1A, event number, keep decision, slice allocation
-6      lane selection and input readout veto, from the decoded status word
-6-8    decoded thirds written as slice rows 0 to 2 and record rows 0 to 2
-8      an event whose last crossing was just written goes to the descriptor store
+6      ECR and L1A, event number, keep decision, slice allocation
+7      lane selection and input readout veto, from the decoded status word
+7-9    decoded thirds written as slice rows 0 to 2 and record rows 0 to 2
+9      an event whose last crossing was just written goes to the descriptor store
 =====  ==============================================================
+
+Every EBR output goes straight into a fabric register, because the EBR output
+is valid only about 4.3 ns after the clock, and every codeword is registered
+between its encoder and its memory. A third read in cycle ``k`` is
+therefore decoded in cycle ``k + 2`` and written to the stores in cycle
+``k + 3``.
 
 SECDED code
 ~~~~~~~~~~~
@@ -227,8 +233,8 @@ Freeing slices
 A slice is freed after the last event that names it has been built, which is
 when the builder has written the event's last word into the record FIFO. The
 model frees it when that event starts to be sent. With the link running the
-difference is small, because the 16-word FIFO is all that lies between the
-two. During a pause the event that the builder has started keeps its slices
+difference is small, because only the FIFO and its register slice (18 words)
+lie between the two. During a pause the event that the builder has started keeps its slices
 until the pause ends, while the model has either sent it before the pause or
 not started it. Overflow can then begin one accept earlier than in the model.
 In a development run with a pause from crossing 300 the model dropped from
@@ -302,7 +308,7 @@ with every lane's raw samples and ``n`` clusters per crossing is 16 + 4 × (96
 header overhead, preamble and gap, that is 698 bytes at ``n = 2`` and 922
 bytes at ``n = 16``, or 558 to 738 Mb/s at 100 kHz. In the default input
 readout mode only errored lanes carry raw samples, so events are smaller. The
-builder needs about 300 pipeline cycles (2.5 µs) for the largest event, well
+builder needs about 350 pipeline cycles (2.9 µs) for the largest event, well
 under the 7.4 µs that the link takes to send it.
 
 Overflow record
@@ -333,15 +339,16 @@ than the model's by the accepts dropped while the started event was finished.
 Record stream
 -------------
 
-The builder writes 32-bit words with a last-word flag into a 16-entry
-asynchronous FIFO (Gray pointers, LUT RAM) whose read side is the record
-stream of ``doc/interface.rst`` in the Ethernet domain. Both sides of the FIFO
+The builder writes 32-bit words with a last-word flag through a two-word
+register slice into a 16-entry asynchronous FIFO (Gray pointers, LUT RAM),
+whose read side is the record stream of ``doc/interface.rst`` in the Ethernet
+domain. Both sides of the FIFO
 are reset as a pair by the OR of ``rst`` and ``eth_rst``, asserted at once on
 both sides and released through a three-stage synchronizer on each side. A
 side moves only after it has seen the other side out of reset, so
 ``record_valid`` stays low until both are. An Ethernet reset alone leaves the
-stores and the builder running. The words of a record that the builder writes
-while the FIFO is in reset are dropped up to the end of that record, so the
+stores and the builder running. The words of a record that reach the FIFO
+while it is in reset are dropped up to the end of that record, so the
 Ethernet side never sees the tail of a record without its head. That event is
 lost, and it is not counted in ``EVENTS_SENT``.
 
@@ -402,12 +409,14 @@ Address  Name                         Access  Reset   Fields
 =======  ===========================  ======  ======  =================================
 0x0300   ``READOUT_CONTROL``          RW      0       0 readout enable, 1
                                                       ``INPUT_READOUT_MODE``
-0x0301   ``READOUT_LATENCY``          RW      100     9:0 crossings, clamped at 1,000
+0x0301   ``READOUT_LATENCY``          RW      100     9:0 crossings, a larger value
+                                                      sets 1,000
 0x0302   ``READOUT_WINDOW``           RW      0x0104  3:0 ``WINDOW_LENGTH`` (0 reads
                                                       as 1, above 8 as 8), 10:8
                                                       ``WINDOW_BEFORE``
 0x0303   ``LANE_MASK``                RW      0       bit ``l`` masks strip lane ``l``
-0x0304   ``READOUT_VETO``             RW      0       8:0 crossings, clamped at 256
+0x0304   ``READOUT_VETO``             RW      0       8:0 crossings, a larger value
+                                                      sets 256
 0x0305   ``SECDED_CORRECTED``         RO      0       31:0 saturating
 0x0306   ``SECDED_UNCORRECTABLE``     RO      0       31:0 saturating
 0x0307   ``EVENTS_SENT``              RO      0       31:0, in the Ethernet domain

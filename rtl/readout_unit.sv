@@ -6,8 +6,8 @@
 // the crossing's commands are taken from the status queue, and the crossing
 // READOUT_LATENCY + WINDOW_BEFORE before it leaves the pipeline and is copied
 // into the stores if an accept needs it. Step cycles are counted from
-// record_strobe (step[k] is k cycles later), and record_strobe must come at
-// least three cycles apart.
+// record_strobe (step[k] is high k + 1 cycles later), and record_strobe must
+// come at least three cycles apart.
 module readout_unit
   import readout_pkg::*;
 (
@@ -145,17 +145,17 @@ module readout_unit
   logic [2:0]        inject_group;
   logic [4:0]        inject_local;
 
-  assign inject_mask = (72'd1 << inject_bit) | (inject_two ? 72'd1 << inject_second_bit : 72'd0);
-
-  always_comb begin
-    inject_group = 3'b100;
-    inject_local = inject_word == 5'd0 ? 5'd0 : inject_word - 5'd16;
+  // Injection decode, registered because the register only changes by a write
+  always_ff @(posedge clk) begin
+    inject_mask  <= (72'd1 << inject_bit) | (inject_two ? 72'd1 << inject_second_bit : 72'd0);
+    inject_group <= 3'b100;
+    inject_local <= inject_word == 5'd0 ? 5'd0 : inject_word - 5'd16;
     if (inject_word >= 5'd1 && inject_word <= 5'd6) begin
-      inject_group = 3'b001;
-      inject_local = inject_word - 5'd1;
+      inject_group <= 3'b001;
+      inject_local <= inject_word - 5'd1;
     end else if (inject_word >= 5'd7 && inject_word <= 5'd16) begin
-      inject_group = 3'b010;
-      inject_local = inject_word - 5'd7;
+      inject_group <= 3'b010;
+      inject_local <= inject_word - 5'd7;
     end
   end
 
@@ -170,7 +170,7 @@ module readout_unit
     .inject_word   (inject_local),
     .inject_mask,
     .inject_done   (raw_inject_done[0]),
-    .read_strobe   (step[4]),
+    .read_strobe   (step[3]),
     .read_address  (leave_address),
     .read_data     (raw_words),
     .corrected     (raw_corrected),
@@ -186,7 +186,7 @@ module readout_unit
     .inject_word   (inject_local),
     .inject_mask,
     .inject_done   (raw_inject_done[1]),
-    .read_strobe   (step[4]),
+    .read_strobe   (step[3]),
     .read_address  (leave_address),
     .read_data     (shaped_words),
     .corrected     (shaped_corrected),
@@ -202,18 +202,18 @@ module readout_unit
     .inject_word   (inject_local),
     .inject_mask,
     .inject_done   (raw_inject_done[2]),
-    .read_strobe   (step[4]),
+    .read_strobe   (step[3]),
     .read_address  (leave_address),
     .read_data     (late_words),
     .corrected     (late_corrected),
     .uncorrectable (late_uncorrectable)
   );
 
-  // Step fields, taken at record_strobe and passed on in step[3] and step[6]
+  // Step fields, taken at record_strobe and passed on in step[2] and step[5]
   // because the next step begins three cycles later
   logic [3:0]  taken_command, step_command;
   logic [11:0] taken_bunch, step_bunch, row_bunch;
-  logic [31:0] taken_error_count, step_error_count;
+  logic [31:0] taken_error_count, step_error_count, row_error_count;
   logic [9:0]  taken_address;
 
   always_ff @(posedge clk) begin
@@ -223,13 +223,16 @@ module readout_unit
       taken_error_count <= head_error_count;
       taken_address     <= late_address - readout_latency - 10'(window_before);
     end
-    if (step[3]) begin
+    if (step[2]) begin
       step_command     <= taken_command;
       step_bunch       <= taken_bunch;
       step_error_count <= taken_error_count;
       leave_address    <= taken_address;
     end
-    if (step[6]) row_bunch <= step_bunch;
+    if (step[5]) begin
+      row_bunch       <= step_bunch;
+      row_error_count <= step_error_count;
+    end
   end
 
   // Accept selection, in step[5]
@@ -305,46 +308,45 @@ module readout_unit
       if (accept_dropped && accepts_dropped != '1) accepts_dropped <= accepts_dropped + 32'd1;
     end
 
-  // Events waiting for the rest of their window
-  typedef struct packed {
-    logic [23:0] number;
-    logic [7:0]  first_slice;
-    logic [3:0]  countdown;
-    logic [3:0]  owned;
-  } waiting_t;
+  // Events waiting for the rest of their window, in an eight-entry ring. An
+  // event is committed at the row_done of its last crossing, counted on a
+  // 4-bit count of steps. The newest event takes every kept slice.
+  logic [7:0][23:0] waiting_number;
+  logic [7:0][7:0]  waiting_first;
+  logic [7:0][3:0]  waiting_target, waiting_owned;
+  logic [3:0]       waiting_write, waiting_head;
+  logic [2:0]       newest;
+  logic [3:0]       done_count, done_next;
+  logic             row_done, commit;
 
-  waiting_t [7:0] waiting;
-  logic [3:0]     waiting_count;
-  logic           row_done, commit;
-
-  assign row_done = step[8];
-  assign commit   = row_done && waiting_count != '0 && waiting[0].countdown == 4'd1;
+  assign row_done  = step[8];
+  assign done_next = done_count + 4'(row_done);
+  assign commit    = row_done && waiting_write != waiting_head
+                     && waiting_target[waiting_head[2:0]] == done_next;
+  assign newest    = accept_stored ? waiting_write[2:0] : waiting_write[2:0] - 3'd1;
 
   always_ff @(posedge clk)
     if (rst) begin
-      waiting_count <= '0;
+      done_count    <= '0;
+      waiting_write <= '0;
+      waiting_head  <= '0;
     end else begin
-      automatic waiting_t [7:0] next = waiting;
-      automatic logic [3:0]     count = waiting_count;
-
-      if (row_done)
-        for (int i = 0; i < 8; i++)
-          if (4'(i) < count) next[i].countdown = next[i].countdown - 4'd1;
-
-      if (commit) begin
-        for (int i = 0; i < 7; i++) next[i] = next[i + 1];
-        count = count - 4'd1;
-      end
-      if (accept_stored) begin
-        next[count[2:0]] = '{number: accept_number, first_slice: slice_pointer,
-                             countdown: window_length, owned: 4'd0};
-        count = count + 4'd1;
-      end
-      if (step[5] && kept && count != '0) next[count[2:0] - 3'd1].owned = next[count[2:0] - 3'd1].owned + 4'd1;
-
-      waiting       <= next;
-      waiting_count <= count;
+      done_count <= done_next;
+      if (accept_stored) waiting_write <= waiting_write + 4'd1;
+      if (commit)        waiting_head  <= waiting_head + 4'd1;
     end
+
+  always_ff @(posedge clk) begin
+    if (accept_stored) begin
+      waiting_number[waiting_write[2:0]] <= accept_number;
+      waiting_first[waiting_write[2:0]]  <= slice_pointer;
+      waiting_target[waiting_write[2:0]] <= done_next + window_length;
+    end
+    if (accept_stored)
+      waiting_owned[newest] <= 4'(kept);
+    else if (step[5] && kept)
+      waiting_owned[newest] <= waiting_owned[newest] + 4'd1;
+  end
 
   // Lane selection and veto, in step[6] when the status word is decoded
   logic [52:0] status;
@@ -353,7 +355,7 @@ module readout_unit
   logic [31:0] full_error_count;
   logic [10:0] count_distance;
 
-  assign count_distance = step_error_count[10:0] - late_words[0][63:53];
+  assign count_distance = row_error_count[10:0] - late_words[0][63:53];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -367,7 +369,7 @@ module readout_unit
         lanes <= '0;
         if (veto_left != '0) veto_left <= veto_left - 9'd1;
       end
-      full_error_count <= step_error_count - 32'(count_distance);
+      full_error_count <= row_error_count - 32'(count_distance);
       status           <= late_words[0][52:0];
     end
 
@@ -391,11 +393,18 @@ module readout_unit
       flagged_uncorrectable <= flagged_uncorrectable || phase_uncorrectable;
     end
 
-  assign meta = '{accept_bunch: row_bunch, error_count: full_error_count,
-                  corrected: flagged_corrected || phase_corrected,
-                  uncorrectable: flagged_uncorrectable || phase_uncorrectable, lanes: lanes,
-                  total: status[52:47], timing_flag: status[46], error_check: status[45],
-                  lane_error: status[44:12], bunch: status[11:0]};
+  always_comb begin
+    meta.accept_bunch  = row_bunch;
+    meta.error_count   = full_error_count;
+    meta.corrected     = flagged_corrected || phase_corrected;
+    meta.uncorrectable = flagged_uncorrectable || phase_uncorrectable;
+    meta.lanes         = lanes;
+    meta.total         = status[52:47];
+    meta.timing_flag   = status[46];
+    meta.error_check   = status[45];
+    meta.lane_error    = status[44:12];
+    meta.bunch         = status[11:0];
+  end
 
   assign row_base   = {row_slice, 1'b0} + 9'(row_slice);
   assign slice_data = {step[8] ? meta : {3'd0, shaped_words[3:2]}, shaped_words[1:0], raw_words};
@@ -445,7 +454,8 @@ module readout_unit
     .record_write_row  (row_base + (step[7] ? 9'd1 : step[8] ? 9'd2 : 9'd0)),
     .record_write_data (late_words),
     .descriptor_write  (commit),
-    .descriptor_data   ({waiting[0].number, 1'b0, waiting[0].first_slice, 3'(waiting[0].owned - 4'd1)}),
+    .descriptor_data   ({waiting_number[waiting_head[2:0]], 1'b0, waiting_first[waiting_head[2:0]],
+                         3'(waiting_owned[waiting_head[2:0]] - 4'd1)}),
     .overflow_pending  (overflow_count != '0),
     .overflow_first,
     .overflow_count,
@@ -459,32 +469,57 @@ module readout_unit
     .out_ready
   );
 
+  // Two-entry register slice behind the builder, so that its word
+  // multiplexers end at a register and its ready comes from a register
+  logic [1:0][32:0] staged;
+  logic [1:0]       staged_count;
+  logic             staged_valid, staged_take, builder_push;
+  logic [31:0]      staged_data;
+  logic             staged_last;
+
+  assign out_ready     = staged_count != 2'd2;
+  assign builder_push  = out_valid && out_ready;
+  assign staged_valid  = staged_count != 2'd0;
+  assign {staged_last, staged_data} = staged[0];
+
+  always_ff @(posedge clk)
+    if (rst) staged_count <= '0;
+    else     staged_count <= staged_count + 2'(builder_push) - 2'(staged_take);
+
+  always_ff @(posedge clk) begin
+    if (staged_take) staged[0] <= staged[1];
+    if (builder_push) begin
+      if (staged_count - 2'(staged_take) == 2'd0) staged[0] <= {out_last, out_data};
+      else                                        staged[1] <= {out_last, out_data};
+    end
+  end
+
   // Record stream into the Ethernet domain. While the FIFO is in reset the
-  // builder's words are dropped up to the end of the record, so the Ethernet
+  // staged words are dropped up to the end of the record, so the Ethernet
   // side never sees the tail of a record without its head.
   logic write_ready, write_in_reset, dropping, in_record;
 
-  assign out_ready = dropping || write_in_reset || write_ready;
+  assign staged_take = staged_valid && (dropping || write_in_reset || write_ready);
 
   always_ff @(posedge clk)
     if (rst) begin
       dropping  <= 1'b1;
       in_record <= 1'b0;
     end else begin
-      if (out_valid && out_ready) in_record <= !out_last;
+      if (staged_take) in_record <= !staged_last;
       if (write_in_reset)
         dropping <= 1'b1;
-      else if (out_valid && out_ready && out_last)
+      else if (staged_take && staged_last)
         dropping <= 1'b0;
-      else if (!in_record && !(out_valid && out_ready))
+      else if (!in_record && !staged_take)
         dropping <= 1'b0;
     end
 
   readout_fifo #(.WIDTH(33)) stream_fifo (
     .write_clk        (clk),
     .write_domain_rst (rst),
-    .write_enable     (out_valid && !dropping && !write_in_reset),
-    .write_data       ({out_last, out_data}),
+    .write_enable     (staged_valid && !dropping && !write_in_reset),
+    .write_data       ({staged_last, staged_data}),
     .write_ready,
     .write_in_reset,
     .read_clk         (eth_clk),
@@ -547,13 +582,13 @@ module readout_unit
       if (register_write)
         case (offset)
           8'h00: {input_readout_mode, readout_enable} <= reg_wdata[1:0];
-          8'h01: readout_latency <= reg_wdata[9:0] > 10'(MAX_LATENCY) ? 10'(MAX_LATENCY) : reg_wdata[9:0];
+          8'h01: readout_latency <= reg_wdata > 32'(MAX_LATENCY) ? 10'(MAX_LATENCY) : reg_wdata[9:0];
           8'h02: begin
             window_length <= reg_wdata[3:0] == 4'd0 ? 4'd1 : reg_wdata[3:0] > 4'd8 ? 4'd8 : reg_wdata[3:0];
             window_before <= reg_wdata[10:8];
           end
           8'h03: lane_mask    <= reg_wdata;
-          8'h04: readout_veto <= reg_wdata[8:0] > 9'd256 ? 9'd256 : reg_wdata[8:0];
+          8'h04: readout_veto <= reg_wdata > 32'd256 ? 9'd256 : reg_wdata[8:0];
           8'h0A: begin
             inject_bit        <= reg_wdata[6:0] > 7'd71 ? 7'd71 : reg_wdata[6:0];
             inject_second_bit <= reg_wdata[14:8] > 7'd71 ? 7'd71 : reg_wdata[14:8];
