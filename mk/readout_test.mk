@@ -48,9 +48,9 @@ readout-unit-test: $(foreach c,$(READOUT_TEST_CASES),$(READOUT_TEST_BUILD)/$(c)/
 # The overlapping-window case with one bit of one expected record flipped
 # must fail on exactly that record.
 readout-unit-negative: $(READOUT_TEST_BUILD)/readout_overlap/sim.log
-	@dir=$(READOUT_TEST_BUILD)/readout_overlap; \
-	  if $(READOUT_TEST_RUN) +crossings=$$dir/crossings.hex +expected=$$dir/expected_bad.txt \
-	    +actions=$$dir/actions.txt $$(cat $$dir/tb.args) > $$dir/negative.log 2>&1; then :; fi; \
-	  grep -q "^[0-9]* passed, 1 failed$$" $$dir/negative.log && grep -q "does not match" $$dir/negative.log \
-	  || { echo "readout-unit-negative: the corrupted record was not caught"; tail -5 $$dir/negative.log; exit 1; }
-	@echo "readout-unit-negative: corrupted record caught ($$(grep -m1 '^FAIL' $(READOUT_TEST_BUILD)/readout_overlap/negative.log))"
+	@dir=$(READOUT_TEST_BUILD)/readout_overlap; record=$$(cat $$dir/corrupted_record.txt); \
+	  $(READOUT_TEST_RUN) +crossings=$$dir/crossings.hex +expected=$$dir/expected_bad.txt \
+	    +actions=$$dir/actions.txt $$(cat $$dir/tb.args) > $$dir/negative.log 2>&1; \
+	  grep -q "^FAIL record $$record does not match" $$dir/negative.log \
+	  || { echo "readout-unit-negative: the corrupted record $$record was not caught"; tail -5 $$dir/negative.log; exit 1; }; \
+	  echo "readout-unit-negative: corrupted record $$record caught"

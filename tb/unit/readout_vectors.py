@@ -351,7 +351,8 @@ def build(case, readout, bench, outdir):
 
 
 def corrupt(outdir, seed):
-    """Copy of expected.txt with one bit flipped in one compared word of a kept record."""
+    """Copy of expected.txt with one bit flipped in one compared word of a record
+    that must arrive, and the number of that record."""
     with open(os.path.join(outdir, "expected.txt")) as f:
         lines = f.read().splitlines()
     rng = random.Random(seed)
@@ -366,6 +367,8 @@ def corrupt(outdir, seed):
     lines[index] = " ".join(fields)
     with open(os.path.join(outdir, "expected_bad.txt"), "w") as f:
         f.write("\n".join(lines) + "\n")
+    with open(os.path.join(outdir, "corrupted_record.txt"), "w") as f:
+        f.write(fields[0] + "\n")
     return index
 
 
