@@ -1,7 +1,9 @@
 # Top-level testbench against the reference model
 TB_BUILD := $(BUILD)/tb
 TB_SOURCES := tb/top/tb_pkg.sv tb/top/tb_lane_driver.sv tb/top/tb_trigger_receiver.sv \
-  tb/top/tb_scoreboard.sv tb/top/tb_register_host.sv tb/top/tb_top.sv
+  tb/top/tb_scoreboard.sv tb/top/tb_register_host.sv tb/top/tb_ethernet_host.sv \
+  tb/top/tb_readout_scoreboard.sv tb/top/tb_top.sv
+TB_INCLUDES := tb/top/tb_protocol_sequences.sv
 TB_RTL = $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
 TB_PRIMITIVES := $(sort $(wildcard sim/primitives/*.v))
 TB_BINARY := $(TB_BUILD)/verilator/Vtb_top
@@ -12,16 +14,31 @@ TB_SMOKE_CASES := tb_smoke tb_orbit_wrap tb_latency_skew tb_timing_errors tb_crc
   tb_reset_pipeline tb_reset_left tb_reset_right tb_relock
 TB_LONG_CASES := tb_long tb_lost_clock mixed long
 
+# Cases on Ethernet, run once the design has its MAC
+TB_ETHERNET_CASES := tb_readout_overlap tb_readout_full tb_readout_select tb_pause tb_protocol \
+  tb_reset_ethernet tb_rate_short tb_secded tb_readout_reset_pipeline
+TB_ETHERNET_LONG_CASES := tb_rate tb_overrate
+
+# The testbench talks Ethernet to the design once it has the MAC, and the
+# stand-in's raw frames before that.
+TB_HOST_DEFINE := $(if $(shell grep -s -w ethernet_mac rtl/files.f),,+define+TB_STANDIN)
+ifeq ($(TB_HOST_DEFINE),)
+TB_SMOKE_CASES += $(TB_ETHERNET_CASES)
+TB_LONG_CASES += $(TB_ETHERNET_LONG_CASES)
+endif
+
 .PHONY: tb-build tb-smoke tb-negative tb-icarus tb-long tb-force
 TEST_TARGETS += tb-smoke tb-negative tb-icarus
 
 # Verilator warnings are left to the lint target. Only errors stop this build.
 tb-build: $(TB_BINARY)
 
-$(TB_BINARY): $(TB_SOURCES) $(TB_PRIMITIVES) rtl/files.f $(TB_RTL)
+
+$(TB_BINARY): $(TB_SOURCES) $(TB_INCLUDES) $(TB_PRIMITIVES) rtl/files.f $(TB_RTL)
 	@test -s rtl/files.f || { echo "tb: rtl/files.f is missing"; exit 1; }
 	@mkdir -p $(TB_BUILD)/verilator
-	verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  $(TB_HOST_DEFINE) +incdir+tb/top \
 	  --top-module tb_top -Mdir $(TB_BUILD)/verilator -o Vtb_top \
 	  $(TB_PRIMITIVES) $(TB_RTL) $(TB_SOURCES) > $(TB_BUILD)/verilator.log 2>&1 \
 	  || { tail -30 $(TB_BUILD)/verilator.log; exit 1; }
@@ -47,6 +64,8 @@ tb-force:
 tb-smoke: $(foreach c,$(TB_SMOKE_CASES),$(TB_BUILD)/cases/$(c)/sim.log)
 	@$(PYTHON) scripts/known_failures.py tests/known_failures.txt tb-smoke $^
 
+# tb_rate simulates 10 ms
+tb-long: TB_TIMEOUT = 14400
 tb-long: $(foreach c,$(TB_LONG_CASES),$(TB_BUILD)/cases/$(c)/sim.log)
 	@passed=$$(cat $^ | grep -c "^tb_top: PASS"); failed=$$(cat $^ | grep -c "^tb_top: FAIL"); \
 	  echo "tb-long: $$passed passed, $$failed failed"; \
@@ -66,6 +85,14 @@ tb-negative: $(TB_BINARY)
 	@grep -q "^tb_top: FAIL" $(TB_BUILD)/negative/latency.log && grep -q "above the limit" $(TB_BUILD)/negative/latency.log \
 	  || { echo "tb-negative: a latency above the limit was not caught"; exit 1; }
 	@echo "tb-negative: wrong expected word and latency limit both caught"
+ifeq ($(TB_HOST_DEFINE),)
+	PYTHONPATH=model $(PYTHON) -m stripmodel.generate tests/cases/tb_readout_overlap.json $(TB_BUILD)/negative/readout
+	-timeout $(TB_TIMEOUT) $(TB_BINARY) +corrupt_record=3 +case_dir=$(TB_BUILD)/negative/readout \
+	  $$(cat $(TB_BUILD)/negative/readout/tb.args) > $(TB_BUILD)/negative/readout.log 2>&1
+	@grep -q "^tb_top: FAIL" $(TB_BUILD)/negative/readout.log && grep -q "readout record 3 " $(TB_BUILD)/negative/readout.log \
+	  || { echo "tb-negative: a wrong expected readout record was not caught"; exit 1; }
+	@echo "tb-negative: wrong expected readout record caught"
+endif
 
 # Four-state start-up check with Icarus
 tb-icarus: rtl/files.f
@@ -73,6 +100,44 @@ tb-icarus: rtl/files.f
 	iverilog -g2012 -o $(TB_BUILD)/icarus/fourstate.vvp -s tb_fourstate $(TB_PRIMITIVES) $(TB_RTL) tb/top/tb_fourstate.sv
 	timeout $(TB_TIMEOUT) vvp -n $(TB_BUILD)/icarus/fourstate.vvp +pll_lock_us=5 > $(TB_BUILD)/icarus/fourstate.log 2>&1; \
 	  status=$$?; tail -5 $(TB_BUILD)/icarus/fourstate.log; test $$status -eq 0 && grep -q "^tb_fourstate: PASS" $(TB_BUILD)/icarus/fourstate.log
+
+# Ethernet host model against a behavioural board, with six board faults it
+# must flag
+TB_HOST_UNIT := $(TB_BUILD)/host_unit/Vethernet_host_tb
+.PHONY: tb-host-unit
+TEST_TARGETS += tb-host-unit
+
+$(TB_HOST_UNIT): tb/top/tb_pkg.sv tb/top/tb_ethernet_host.sv tb/unit/ethernet_host_tb.sv
+	@mkdir -p $(TB_BUILD)/host_unit
+	verilator --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module ethernet_host_tb -Mdir $(TB_BUILD)/host_unit -o Vethernet_host_tb $^ \
+	  > $(TB_BUILD)/host_unit/verilator.log 2>&1 || { tail -30 $(TB_BUILD)/host_unit/verilator.log; exit 1; }
+
+tb-host-unit: $(TB_HOST_UNIT)
+	@timeout 300 $(TB_HOST_UNIT) > $(TB_BUILD)/host_unit/sim.log 2>&1; status=$$?; \
+	  grep -E "caught|PASS|FAIL" $(TB_BUILD)/host_unit/sim.log; \
+	  test $$status -eq 0 && grep -q "^ethernet_host_tb: PASS" $(TB_BUILD)/host_unit/sim.log
+
+# Readout scoreboard fed with the model's records of two cases, then with
+# six broken inputs it must refuse
+TB_READOUT_UNIT := $(TB_BUILD)/readout_unit/Vreadout_scoreboard_tb
+.PHONY: tb-readout-unit
+TEST_TARGETS += tb-readout-unit
+
+$(TB_READOUT_UNIT): tb/top/tb_pkg.sv tb/top/tb_ethernet_host.sv tb/top/tb_readout_scoreboard.sv \
+  tb/unit/readout_scoreboard_tb.sv
+	@mkdir -p $(TB_BUILD)/readout_unit
+	verilator --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module readout_scoreboard_tb -Mdir $(TB_BUILD)/readout_unit -o Vreadout_scoreboard_tb $^ \
+	  > $(TB_BUILD)/readout_unit/verilator.log 2>&1 || { tail -30 $(TB_BUILD)/readout_unit/verilator.log; exit 1; }
+
+tb-readout-unit: $(TB_READOUT_UNIT) $(TB_MODEL)
+	@for c in tb_readout_overlap tb_pause; do \
+	  PYTHONPATH=model $(PYTHON) -m stripmodel.generate tests/cases/$$c.json $(TB_BUILD)/readout_unit/$$c > /dev/null || exit 1; done
+	@timeout 300 $(TB_READOUT_UNIT) +exact_dir=$(TB_BUILD)/readout_unit/tb_readout_overlap \
+	  +loose_dir=$(TB_BUILD)/readout_unit/tb_pause > $(TB_BUILD)/readout_unit/sim.log 2>&1; status=$$?; \
+	  grep -E "caught|accepted|PASS|FAIL" $(TB_BUILD)/readout_unit/sim.log; \
+	  test $$status -eq 0 && grep -q "^readout_scoreboard_tb: PASS" $(TB_BUILD)/readout_unit/sim.log
 
 # The judge passes a listed failure, and fails a stale entry or an unlisted failure
 .PHONY: known-failures-selftest
