@@ -161,6 +161,11 @@
   task automatic read_block(input logic [15:0] first, input int count, output logic [31:0] values [$]);
     logic [2:0] code;
     logic [31:0] value;
+`ifndef TB_STANDIN
+    tb_ethernet_pkg::access_t list [$];
+    tb_ethernet_pkg::result_t results [$];
+    logic [7:0] request_status;
+`endif
     values.delete();
 `ifdef TB_STANDIN
     for (int i = 0; i < count; i++) begin
@@ -169,9 +174,6 @@
       values.push_back(value);
     end
 `else
-    tb_ethernet_pkg::access_t list [$];
-    tb_ethernet_pkg::result_t results [$];
-    logic [7:0] request_status;
     for (int i = 0; i < count; i++) list.push_back('{tb_ethernet_pkg::OP_READ, first + 16'(i), 32'd0, 32'd0});
     host.request(list, reply_timeout, results, request_status);
     if (request_status != tb_ethernet_pkg::OK || results.size() != count)
