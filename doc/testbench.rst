@@ -168,12 +168,12 @@ Readout
 -------
 
 A readout case gives a ``readout`` object (latency, window, lane mask, veto,
-input readout mode, pause frames). The generator then writes the readout
-registers into ``registers.txt``, runs the readout model and writes
-``records.hex`` with the model's records in the order it sends them, and
-``records_all.hex`` with every event as unlimited stores without pauses would
-send it. The testbench writes the host's MAC into ``DEST_MAC_*`` and enables
-the readout before the first BCR.
+input readout mode, pause frames). The generator then runs the readout model
+and writes ``records.hex`` with the model's records in the order it sends
+them, and ``records_all.hex`` with every event as unlimited stores without
+pauses would send it. The readout settings, the host's MAC in ``DEST_MAC_*``
+and, last, the enable in ``READOUT_CONTROL`` go into ``registers.txt``, so
+they are written with the rest before the first BCR.
 
 ``tb_readout_scoreboard`` checks the 8-byte header of every datagram (the
 sequence number counts up by one with no gap, and restarts at 0 after an
@@ -236,7 +236,9 @@ session 0 back to back, one every 672 ns (a frame of 64 bytes with preamble
 and gap), which the board must answer not-synchronized without changing its
 state. One of them therefore ends within 672 ns of the end of the reset, the
 closest the pins allow to a request in its first cycle. Once one is answered,
-the next eight must be answered too. At the end of each trace the registers
+eight more, each sent after the reply to the one before, must be answered
+too. (Sent back to back, they could find the request buffer still in use and
+be dropped, as ``doc/ethernet.rst`` allows.) At the end of each trace the registers
 are read back and compared with the engine's.
 
 The ``client`` lines of the traces concern the client and are covered by
@@ -348,9 +350,8 @@ Plusarg                   Meaning
 ``clkdiv_seed``           divider start phases
 ``readout=1``,            set by the generator for a case with a ``readout``
 ``readout_exact``,        object: records compared in order (1) or accounted
-``input_readout_mode``,   (0), ``INPUT_READOUT_MODE``, and the pause frames as
-``pause_frames``          ``crossing:quanta`` pairs. A case may force
-                          ``readout_exact=0``.
+``pause_frames``          (0), and the pause frames as ``crossing:quanta`` pairs.
+                          A case may force ``readout_exact=0``.
 ``readout_wait_us``       time allowed after the data for the readout to finish,
                           default 2,000
 ``occupancy_poll_us``     read ``STORE_OCCUPANCY`` at this interval and report

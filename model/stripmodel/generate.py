@@ -29,10 +29,14 @@ DEFAULTS = {
     "testbench": {},
 }
 
+READOUT_CONTROL = 0x0300
 READOUT_LATENCY = 0x0301
 READOUT_WINDOW = 0x0302
 LANE_MASK = 0x0303
 READOUT_VETO = 0x0304
+DEST_MAC_HIGH = 0x0404
+DEST_MAC_LOW = 0x0405
+HOST_MAC = 0x0200_0000_0010
 
 PEAKING_TIME = 1.5
 PULSE_LENGTH = 6
@@ -399,11 +403,15 @@ def readout_outputs(out, outdir, args):
     cfg = ReadoutConfig(**spec)
     records, _ = write_records(out["case"], out["results"], outdir)
     exact = not cfg.pause_frames and not any(r[0] == OVERFLOW_TYPE for r in records)
-    args += ["+readout=1", f"+readout_exact={int(exact)}", f"+input_readout_mode={int(cfg.input_readout_mode)}"]
+    args += ["+readout=1", f"+readout_exact={int(exact)}"]
     if cfg.pause_frames:
         args.append("+pause_frames=" + ",".join(f"{c}:{q}" for c, q in cfg.pause_frames))
+    # The readout is enabled last, once its settings and the host's MAC
+    # (that of tb_ethernet_host) are in place.
     return [(READOUT_LATENCY, cfg.latency), (READOUT_WINDOW, cfg.window_length | cfg.window_before << 8),
-            (LANE_MASK, cfg.lane_mask), (READOUT_VETO, cfg.veto)]
+            (LANE_MASK, cfg.lane_mask), (READOUT_VETO, cfg.veto),
+            (DEST_MAC_HIGH, HOST_MAC >> 32), (DEST_MAC_LOW, HOST_MAC & 0xFFFFFFFF),
+            (READOUT_CONTROL, 1 | int(cfg.input_readout_mode) << 1)]
 
 
 def main(argv=None):

@@ -239,16 +239,26 @@ module tb_ethernet_host (
   // Data change a quarter period ahead of each clock edge, so every nibble is
   // centred on the edge that takes it. RX_CTL on the falling edge is DV xor
   // ER, so a receive error is sent by dropping it for the second nibble.
+  // Pause frames sent, for the check that no frame starts while one runs.
+  // The board may still start a frame in the first pause_grace after the
+  // pause frame ends, because it must see the whole frame and its FCS first.
+  real pause_grace = 1.0e6;
+  real pause_from = 0.0;
+  real pause_until = 0.0;
+  int  frames_in_pause = 0;
+
   bytes_t wire_queue [$];
   int     error_queue [$];
+  int     quanta_queue [$];
   int     interframe_gap = 12;
+  int     pauses_sent = 0;
   int     frames_sent = 0;
   real    last_sent_end = 0.0;
   bit     transmitting = 0;
 
   initial begin
     bytes_t bytes;
-    int error_at;
+    int error_at, quanta;
     rxd = 4'h0;
     rx_ctl = 1'b0;
     forever begin
@@ -258,6 +268,7 @@ module tb_ethernet_host (
         transmitting = 1;
         bytes = wire_queue.pop_front();
         error_at = error_queue.pop_front();
+        quanta = quanta_queue.pop_front();
         foreach (bytes[i]) begin
           rxd = bytes[i][3:0];
           rx_ctl = 1'b1;
@@ -272,6 +283,11 @@ module tb_ethernet_host (
         rx_ctl = 1'b0;
         last_sent_end = $realtime;
         frames_sent++;
+        if (quanta >= 0) begin
+          pauses_sent++;
+          pause_from = last_sent_end + pause_grace;
+          pause_until = last_sent_end + quanta * 512.0 * 1000.0;
+        end
         repeat (interframe_gap - 1) @(negedge rxc);
         transmitting = 0;
       end
@@ -281,7 +297,7 @@ module tb_ethernet_host (
   // Frame from the destination MAC to the end of the payload. Short frames
   // are padded to 60 bytes unless asked not to, and the FCS can be spoiled.
   task automatic send_frame(input bytes_t frame, input bit bad_fcs = 0, input int error_at = -1,
-                            input bit pad = 1);
+                            input bit pad = 1, input int quanta = -1);
     bytes_t stream;
     logic [31:0] fcs;
     if (pad) while (frame.size() < 60) frame.push_back(8'h00);
@@ -294,12 +310,13 @@ module tb_ethernet_host (
     stream.push_back(fcs[15:8]);
     stream.push_back(fcs[23:16]);
     stream.push_back(fcs[31:24]);
-    wire_queue.push_back(stream);
     error_queue.push_back(error_at < 0 ? -1 : error_at + 8);
+    quanta_queue.push_back(quanta);
+    wire_queue.push_back(stream);
   endtask
 
   task automatic wait_sent();
-    wait (wire_queue.size() == 0 && !transmitting);
+    while (wire_queue.size() > 0 || transmitting) @(negedge rxc);
   endtask
 
   function automatic bytes_t udp_frame(input logic [15:0] source_port, input logic [15:0] destination_port,
@@ -382,13 +399,6 @@ module tb_ethernet_host (
     fail({"ethernet: ", message});
   endfunction
 
-  // Pause frames sent, for the check that no frame starts while one runs.
-  // The board may still start a frame in the first pause_grace after the
-  // pause frame ends, because it must see the whole frame and its FCS first.
-  real pause_grace = 1.0e6;
-  real pause_from = 0.0;
-  real pause_until = 0.0;
-  int  frames_in_pause = 0;
 
   task automatic take_frame(input bytes_t stream, input real start, input real stop);
     bytes_t frame;
@@ -592,20 +602,15 @@ module tb_ethernet_host (
     end
   endtask
 
-  // Pause frames. The pause window for the check starts once the frame has
+  // Pause frames. The pause window for the check is set when the frame has
   // left the host, and a renewal or a zero pause replaces it.
-  int pauses_sent = 0;
 
   task automatic send_pause(input logic [15:0] quanta);
     bytes_t frame;
     frame = ethernet_header(48'h0180_C200_0001, host_mac, TYPE_PAUSE);
     put16(frame, 16'h0001);
     put16(frame, quanta);
-    send_frame(frame);
-    wait_sent();
-    pauses_sent++;
-    pause_from = last_sent_end + pause_grace;
-    pause_until = last_sent_end + quanta * 512.0 * 1000.0;
+    send_frame(frame, 0, -1, 1, int'(quanta));
   endtask
 
   // Register protocol client
@@ -630,7 +635,7 @@ module tb_ethernet_host (
   bit client_busy = 0;
 
   task automatic claim();
-    wait (!client_busy);
+    while (client_busy) @(posedge rxc);
     client_busy = 1;
   endtask
 

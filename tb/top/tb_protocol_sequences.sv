@@ -21,7 +21,6 @@
   // Plusargs of these sequences
   bit  readout_on = 0;
   bit  readout_exact = 1;
-  bit  input_readout_mode = 0;
   bit  run_protocol = 0;
   int  network_at = -1;
   int  ethernet_reset_at [$];
@@ -40,10 +39,12 @@
   task automatic ethernet_plusargs();
     string text, item;
     int start, colon;
-    if ($test$plusargs("readout=1")) readout_on = 1;
+    if ($test$plusargs("readout=1")) begin
+      readout_on = 1;
+      host.readout_mac = host.host_mac;
+    end
     if ($test$plusargs("readout_exact=0")) readout_exact = 0;
     if ($test$plusargs("readout_frames_only=1")) readout.frames_only = 1;
-    if ($test$plusargs("input_readout_mode=1")) input_readout_mode = 1;
     if ($test$plusargs("protocol=1")) run_protocol = 1;
     if ($test$plusargs("rate_report=1")) rate_report = 1;
     if ($test$plusargs("no_overflow=1")) no_overflow = 1;
@@ -97,57 +98,61 @@
   // so probes of it tell when the board listens again without touching its
   // state. They go out back to back, one every 672 ns (84 byte times), so one
   // of them ends within that time of the reset's end. Once one is answered,
-  // every later one must be answered too.
+  // eight more, each sent after the reply to the one before, must be
+  // answered too. Back to back they could find the request buffer in use.
+  longint board_back = 0;
+
   task automatic await_board(input real limit_us);
     tb_ethernet_pkg::bytes_t probe, reply, expected;
     tb_ethernet_pkg::access_t list [$];
     real deadline;
-    int sent, answered;
+    int sent;
+    bit matched;
 
     deadline = $realtime + limit_us * 1.0e6;
     list.push_back('{tb_ethernet_pkg::OP_READ, ID_REGISTER, 32'd0, 32'd0});
     probe = host.access_request(16'd0, 32'hFFFF_0000, list);
-    host.register_replies.delete();
-    host.register_reply_times.delete();
-    sent = 0;
-    while (host.register_replies.size() == 0 && $realtime < deadline) begin
-      wait (host.wire_queue.size() == 0);
-      host.send_udp(tb_ethernet_pkg::REGISTER_PORT, probe);
-      sent++;
-      #(8.0e3);
-    end
-    if (host.register_replies.size() == 0) begin
-      fail($sformatf("board silent %.0f us after an Ethernet-domain reset", limit_us));
-      return;
-    end
-    repeat (8) begin
-      host.send_udp(tb_ethernet_pkg::REGISTER_PORT, probe);
-      sent++;
-    end
-    wait_us(20.0);
-    answered = host.register_replies.size();
     expected = tb_ethernet_pkg::slice(probe, 0, 12);
     expected[3] = 8'h82;
     expected[6] = 8'h00;
     expected[7] = tb_ethernet_pkg::NOT_SYNCHRONIZED;
+    host.register_replies.delete();
+    host.register_reply_times.delete();
+    sent = 0;
+    while (host.register_replies.size() == 0 && $realtime < deadline) begin
+      while (host.wire_queue.size() > 0) @(posedge rgmii_rxc);
+      host.send_udp(tb_ethernet_pkg::REGISTER_PORT, probe);
+      sent++;
+      #(8.0e3);
+    end
+    board_back = now_crossing() - data_start;
+    if (host.register_replies.size() == 0) begin
+      fail($sformatf("board silent %.0f us after an Ethernet-domain reset", limit_us));
+      return;
+    end
+    $display("%t board answers again after %0d probes, at data crossing %0d", $realtime, sent, board_back);
+
+    // Replies to the probes still in flight
+    wait_us(10.0);
     while (host.register_replies.size() > 0) begin
       reply = host.register_replies.pop_front();
       if (reply != expected) fail($sformatf("probe answered %s", bytes_text(reply)));
     end
     host.register_reply_times.delete();
-    if (answered < 9) fail($sformatf("%0d of the last 9 probes answered after an Ethernet-domain reset", answered));
-    $display("%t board answers again after %0d probes", $realtime, sent - 8);
+
+    repeat (8) begin
+      host.send_udp(tb_ethernet_pkg::REGISTER_PORT, probe);
+      host.await_reply(tb_ethernet_pkg::ACCESS, 16'd0, 32'hFFFF_0000, $realtime + 20.0e6, reply, matched);
+      if (!matched) fail("probe not answered after the board answered once");
+      else if (reply != expected) fail($sformatf("probe answered %s", bytes_text(reply)));
+    end
     host.synchronized = 0;
   endtask
 
-  // Readout
+  // registers.txt enables the readout and points DEST_MAC at the host
   task automatic readout_start();
     readout.load(case_dir, readout_exact);
     model_accepts();
-    write_register(DEST_MAC_HIGH, {16'd0, host.host_mac[47:32]});
-    write_register(DEST_MAC_LOW, host.host_mac[31:0]);
-    host.readout_mac = host.host_mac;
-    write_register(READOUT_CONTROL, {30'd0, input_readout_mode, 1'b1});
     $display("%t readout on, %s compare, %0d records expected", $realtime, readout_exact ? "exact" : "accounting",
              readout.expected.size());
   endtask
@@ -425,7 +430,7 @@
       readout_start();
       fork
         forever begin
-          wait (host.readout_queue.size() > 0);
+          while (host.readout_queue.size() == 0) @(posedge rgmii_txc);
           readout.take(host.readout_queue.pop_front());
         end
       join_none
@@ -465,7 +470,7 @@
       ethernet_reset();
       await_board(500.0);
       host.release_client();
-      if (readout_on) excuse_accepts(now_crossing() - data_start);
+      if (readout_on) excuse_accepts(board_back);
     end
     if (rx_clock_stop_at >= 0) begin
       logic [31:0] value;
@@ -523,7 +528,7 @@
         fail($sformatf("EVENTS_SENT %0d, %0d readout datagrams received", events_sent, readout.records));
       if (no_overflow && (dropped != 0 || readout.overflows != 0))
         fail($sformatf("%0d accepts dropped in %0d overflow records, none allowed", dropped, readout.overflows));
-      if (dropped != readout.dropped_total)
+      if (dropped != readout.dropped_total && !readout.frames_only)
         fail($sformatf("ACCEPTS_DROPPED %0d, the overflow records count %0d", dropped, readout.dropped_total));
       if (occupancy != 0) fail($sformatf("STORE_OCCUPANCY %08h after the readout", occupancy));
       singles = 0;

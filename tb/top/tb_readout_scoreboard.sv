@@ -206,6 +206,16 @@ module tb_readout_scoreboard;
     end
   endfunction
 
+  function automatic string number_list(input int numbers [$]);
+    string text;
+    text = "";
+    foreach (numbers[i]) begin
+      if (i == 12) return {text, " ..."};
+      text = {text, i > 0 ? " " : "", $sformatf("%0d", numbers[i])};
+    end
+    return text;
+  endfunction
+
   // Every accept is in one received event or counted in one overflow record.
   // The overflow records, in the order received, each start at the lowest
   // accept that no event and no earlier overflow record holds. accepts is
@@ -246,8 +256,8 @@ module tb_readout_scoreboard;
       position += count;
     end
     if (position != missing.size())
-      fail($sformatf("readout: %0d accepts missing from the events, the overflow records count %0d",
-                     missing.size(), position));
+      fail($sformatf("readout: %0d accepts missing from the events (%s), the overflow records count %0d",
+                     missing.size(), number_list(missing), position));
   endfunction
 
 endmodule

@@ -211,7 +211,7 @@ module ethernet_host_tb;
     bytes_t stream, frame, packet, segment, reply;
     logic [31:0] fcs;
     forever begin
-      wait (received.size() > 0);
+      while (received.size() == 0) @(posedge board_clk);
       stream = received.pop_front();
       frame = slice(stream, 8, stream.size() - 8);
       fcs = {frame[frame.size() - 1], frame[frame.size() - 2], frame[frame.size() - 3], frame[frame.size() - 4]};
@@ -364,6 +364,8 @@ module ethernet_host_tb;
 
     // Pause: the board holds its frames, so nothing is flagged
     host.send_pause(16'd100);
+    host.wait_sent();
+    #(500ns);
     board_send_udp(host.readout_mac, host.readout_ip, READOUT_SOURCE_PORT, host.readout_port, payload);
     #(60us);
     check(errors == 0 && host.readout_queue.size() == 2 && host.readout_queue[1].start >= host.pause_until,
@@ -388,6 +390,7 @@ module ethernet_host_tb;
     expect_errors(1, "readout datagram to another port");
     ignore_pause = 1;
     host.send_pause(16'd200);
+    host.wait_sent();
     #(2us);
     board_send_udp(host.readout_mac, host.readout_ip, READOUT_SOURCE_PORT, host.readout_port, payload);
     expect_errors(1, "frame sent during a pause");
