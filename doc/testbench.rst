@@ -130,7 +130,8 @@ The register client follows the client rules of ``doc/ethernet.rst``. It sends
 a SYNC before its first request and after every not-synchronized or
 bad-sequence answer, has one request outstanding, and sends a request again
 under the same number when no matching reply comes within the time-out, at
-most three times in all. A reply matches when its opcode, sequence number
+most three times in all. A pause that the host has sent holds the reply, so
+an attempt made during it waits for the end of the pause as well. A reply matches when its opcode, sequence number
 and, for an ACCESS, session are those of the outstanding request, and every
 other reply is counted as a late copy and discarded. A request carries 1 to
 64 reads, writes and read-modify-writes, and its reply must list exactly the

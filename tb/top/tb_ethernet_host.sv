@@ -700,10 +700,13 @@ module tb_ethernet_host (
     number = get32(request, 8);
     requests++;
     matched = 0;
+    // A pause that the host itself sent holds the reply, so an attempt made
+    // during it waits for the end of the pause as well.
     for (int attempt = 0; attempt < attempts && !matched; attempt++) begin
       if (attempt > 0) resends++;
       send_udp(REGISTER_PORT, request);
-      await_reply(opcode, request_session, number, $realtime + timeout, reply, matched);
+      await_reply(opcode, request_session, number, ($realtime > pause_until ? $realtime : pause_until) + timeout,
+                  reply, matched);
     end
   endtask
 
