@@ -27,15 +27,9 @@ File                            Contents
 ``tb_protocol_sequences.sv``    readout, network, protocol trace and
                                 Ethernet reset sequences (included in
                                 ``tb_top.sv``)
-``tb_register_host.sv``         PHY side of the older register stand-in
 ``tb_top.sv``                   pins, clocks, test sequence and final checks
 ``tb_fourstate.sv``             four-state start-up check for Icarus
 ==============================  ===============================================
-
-While ``rtl/files.f`` has no ``ethernet_mac``, make builds the testbench with
-``TB_STANDIN`` defined. It then talks to the register stand-in of
-``doc/top.rst`` through ``tb_register_host.sv`` and leaves out the Ethernet
-cases.
 
 Crossing grid and clocks
 ------------------------
@@ -142,8 +136,8 @@ After not-synchronized the outcome is unknown, and the access is reported
 without being sent again. Processes of the testbench share the client one
 request at a time.
 
-``access`` keeps the interface and the status codes of the older register
-host, so the sequences of ``tb_top.sv`` run unchanged:
+``access`` keeps the interface and the status codes of the earlier register
+host of the stand-in, so the sequences of ``tb_top.sv`` run unchanged:
 
 ==============================  ===========
 Protocol answer                 ``access``
@@ -423,9 +417,6 @@ Case                     What it checks                                         
 ``tb_overrate``          1 ms of 400 kHz random accepts, overflow records           long
 =======================  =========================================================  ======
 
-The cases from ``tb_readout_overlap`` on need the Ethernet unit and run only
-when the testbench is built without ``TB_STANDIN``.
-
 The readout cases use a ``READOUT_LATENCY`` of 20 crossings and one crossing
 before, so their data stay short, except the rate cases, which use the
 register defaults. In ``tb_pause`` the accepts come every four crossings from data crossing 40,
@@ -450,10 +441,10 @@ Target               What it does
                      fails on any failed case. Cases can run in parallel with
                      ``make -j``.
 ``tb-negative``      runs ``tb_smoke`` once with a flipped expected word and once
-                     with a latency limit of 16 crossings, and with the Ethernet
-                     unit ``tb_readout_overlap`` with one byte of an expected
-                     record changed (``corrupt_record``). It passes only if each
-                     run fails for that reason.
+                     with a latency limit of 16 crossings, and
+                     ``tb_readout_overlap`` with one byte of an expected record
+                     changed (``corrupt_record``). It passes only if each run
+                     fails for that reason.
 ``tb-icarus``        four-state run of ``tb_fourstate`` with Icarus: from 90 µs,
                      after the power-on reset, to 120 µs no output pin may be X
                      or Z

@@ -1,8 +1,7 @@
 # Top-level testbench against the reference model
 TB_BUILD := $(BUILD)/tb
 TB_SOURCES := tb/top/tb_pkg.sv tb/top/tb_lane_driver.sv tb/top/tb_trigger_receiver.sv \
-  tb/top/tb_scoreboard.sv tb/top/tb_register_host.sv tb/top/tb_ethernet_host.sv \
-  tb/top/tb_readout_scoreboard.sv tb/top/tb_top.sv
+  tb/top/tb_scoreboard.sv tb/top/tb_ethernet_host.sv tb/top/tb_readout_scoreboard.sv tb/top/tb_top.sv
 TB_INCLUDES := tb/top/tb_protocol_sequences.sv
 TB_RTL = $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
 TB_PRIMITIVES := $(sort $(wildcard sim/primitives/*.v))
@@ -11,21 +10,10 @@ TB_MODEL := $(sort $(wildcard model/stripmodel/*.py))
 TB_TIMEOUT ?= 1200
 
 TB_SMOKE_CASES := tb_smoke tb_orbit_wrap tb_latency_skew tb_timing_errors tb_crc_errors \
-  tb_reset_pipeline tb_reset_left tb_reset_right tb_relock
-TB_LONG_CASES := tb_long tb_lost_clock mixed long
-
-# Cases on Ethernet, run once the design has its MAC
-TB_ETHERNET_CASES := tb_readout_overlap tb_readout_full tb_readout_select tb_pause tb_protocol \
+  tb_reset_pipeline tb_reset_left tb_reset_right tb_relock \
+  tb_readout_overlap tb_readout_full tb_readout_select tb_pause tb_protocol \
   tb_reset_ethernet tb_rate_short tb_secded tb_readout_reset_pipeline
-TB_ETHERNET_LONG_CASES := tb_rate tb_overrate
-
-# The testbench talks Ethernet to the design once it has the MAC, and the
-# stand-in's raw frames before that.
-TB_HOST_DEFINE := $(if $(shell grep -s -w ethernet_mac rtl/files.f),,+define+TB_STANDIN)
-ifeq ($(TB_HOST_DEFINE),)
-TB_SMOKE_CASES += $(TB_ETHERNET_CASES)
-TB_LONG_CASES += $(TB_ETHERNET_LONG_CASES)
-endif
+TB_LONG_CASES := tb_long tb_lost_clock mixed long tb_rate tb_overrate
 
 .PHONY: tb-build tb-smoke tb-negative tb-icarus tb-long tb-force
 TEST_TARGETS += tb-smoke tb-negative tb-icarus
@@ -33,12 +21,11 @@ TEST_TARGETS += tb-smoke tb-negative tb-icarus
 # Verilator warnings are left to the lint target. Only errors stop this build.
 tb-build: $(TB_BINARY)
 
-
 $(TB_BINARY): $(TB_SOURCES) $(TB_INCLUDES) $(TB_PRIMITIVES) rtl/files.f $(TB_RTL)
 	@test -s rtl/files.f || { echo "tb: rtl/files.f is missing"; exit 1; }
 	@mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  $(TB_HOST_DEFINE) +incdir+tb/top \
+	  +incdir+tb/top \
 	  --top-module tb_top -Mdir $(TB_BUILD)/verilator -o Vtb_top \
 	  $(TB_PRIMITIVES) $(TB_RTL) $(TB_SOURCES) > $(TB_BUILD)/verilator.log 2>&1 \
 	  || { tail -30 $(TB_BUILD)/verilator.log; exit 1; }
@@ -85,14 +72,12 @@ tb-negative: $(TB_BINARY)
 	@grep -q "^tb_top: FAIL" $(TB_BUILD)/negative/latency.log && grep -q "above the limit" $(TB_BUILD)/negative/latency.log \
 	  || { echo "tb-negative: a latency above the limit was not caught"; exit 1; }
 	@echo "tb-negative: wrong expected word and latency limit both caught"
-ifeq ($(TB_HOST_DEFINE),)
 	PYTHONPATH=model $(PYTHON) -m stripmodel.generate tests/cases/tb_readout_overlap.json $(TB_BUILD)/negative/readout
 	-timeout $(TB_TIMEOUT) $(TB_BINARY) +corrupt_record=3 +case_dir=$(TB_BUILD)/negative/readout \
 	  $$(cat $(TB_BUILD)/negative/readout/tb.args) > $(TB_BUILD)/negative/readout.log 2>&1
 	@grep -q "^tb_top: FAIL" $(TB_BUILD)/negative/readout.log && grep -q "readout record 3 " $(TB_BUILD)/negative/readout.log \
 	  || { echo "tb-negative: a wrong expected readout record was not caught"; exit 1; }
 	@echo "tb-negative: wrong expected readout record caught"
-endif
 
 # Four-state start-up check with Icarus
 tb-icarus: rtl/files.f

@@ -528,7 +528,8 @@
         fail($sformatf("EVENTS_SENT %0d, %0d readout datagrams received", events_sent, readout.records));
       if (no_overflow && (dropped != 0 || readout.overflows != 0))
         fail($sformatf("%0d accepts dropped in %0d overflow records, none allowed", dropped, readout.overflows));
-      if (dropped != readout.dropped_total && !readout.frames_only)
+      // An overflow record built while the record FIFO is held in reset is lost
+      if (dropped != readout.dropped_total && !readout.frames_only && ethernet_resets == 0)
         fail($sformatf("ACCEPTS_DROPPED %0d, the overflow records count %0d", dropped, readout.dropped_total));
       if (occupancy != 0) fail($sformatf("STORE_OCCUPANCY %08h after the readout", occupancy));
       singles = 0;

@@ -50,13 +50,7 @@ module tb_top;
 
   tb_scoreboard score ();
 
-  // Register host: Ethernet frames on the RGMII pins, or the raw frames of
-  // the register stand-in while the design still has it
-`ifdef TB_STANDIN
-  tb_register_host host (
-`else
   tb_ethernet_host host (
-`endif
     .rxc(rgmii_rxc), .rxd(rgmii_rxd), .rx_ctl(rgmii_rx_ctl),
     .txc(rgmii_txc), .txd(rgmii_txd), .tx_ctl(rgmii_tx_ctl)
   );
@@ -653,14 +647,10 @@ module tb_top;
 
     wait_crossing(end_crossing);
     final_checks();
-`ifndef TB_STANDIN
     ethernet_checks();
-`endif
     finish();
   end
 
-`ifndef TB_STANDIN
 `include "tb_protocol_sequences.sv"
-`endif
 
 endmodule
