@@ -234,17 +234,19 @@ module tb_readout_scoreboard;
         fail($sformatf("readout: %0d records received, the model has %0d", next_record, expected.size()));
       return;
     end
-    excused = 0;
-    for (int n = 0; n < accepts; n++)
-      if (!received_event.exists(n)) begin
-        if (may_miss.exists(n) && overflow_first.size() == 0) excused++;
-        else missing.push_back(n);
-      end
-    if (excused > 0) $display("readout: %0d accepts met an Ethernet-domain reset and were not received", excused);
+    for (int n = 0; n < accepts; n++) if (!received_event.exists(n)) missing.push_back(n);
     foreach (received_event[n])
       if (n >= accepts) fail($sformatf("readout: event %0d received, the stimulus has %0d accepts", n, accepts));
+
+    // Excused accepts may be missing without a record, so they are passed
+    // over wherever no overflow record claims them.
     position = 0;
+    excused = 0;
     foreach (overflow_first[i]) begin
+      while (position < missing.size() && missing[position] != overflow_first[i] && may_miss.exists(missing[position])) begin
+        position++;
+        excused++;
+      end
       if (position >= missing.size() || overflow_first[i] != missing[position])
         fail($sformatf("readout: overflow record %0d starts at event %0d, the first uncounted missing event is %0d",
                        i, overflow_first[i], position < missing.size() ? missing[position] : -1));
@@ -255,9 +257,14 @@ module tb_readout_scoreboard;
       if (count < 1) fail($sformatf("readout: overflow record %0d counts %0d accepts", i, count));
       position += count;
     end
+    while (position < missing.size() && may_miss.exists(missing[position])) begin
+      position++;
+      excused++;
+    end
+    if (excused > 0) $display("readout: %0d accepts met an Ethernet-domain reset and were not received", excused);
     if (position != missing.size())
       fail($sformatf("readout: %0d accepts missing from the events (%s), the overflow records count %0d",
-                     missing.size(), number_list(missing), position));
+                     missing.size() - excused, number_list(missing), position - excused));
   endfunction
 
 endmodule
