@@ -27,15 +27,9 @@ File                            Contents
 ``tb_protocol_sequences.sv``    readout, network, protocol trace and
                                 Ethernet reset sequences (included in
                                 ``tb_top.sv``)
-``tb_register_host.sv``         PHY side of the older register stand-in
 ``tb_top.sv``                   pins, clocks, test sequence and final checks
 ``tb_fourstate.sv``             four-state start-up check for Icarus
 ==============================  ===============================================
-
-While ``rtl/files.f`` has no ``ethernet_mac``, make builds the testbench with
-``TB_STANDIN`` defined. It then talks to the register stand-in of
-``doc/top.rst`` through ``tb_register_host.sv`` and leaves out the Ethernet
-cases.
 
 Crossing grid and clocks
 ------------------------
@@ -130,7 +124,8 @@ The register client follows the client rules of ``doc/ethernet.rst``. It sends
 a SYNC before its first request and after every not-synchronized or
 bad-sequence answer, has one request outstanding, and sends a request again
 under the same number when no matching reply comes within the time-out, at
-most three times in all. A reply matches when its opcode, sequence number
+most three times in all. A pause that the host has sent holds the reply, so
+an attempt made during it waits for the end of the pause as well. A reply matches when its opcode, sequence number
 and, for an ACCESS, session are those of the outstanding request, and every
 other reply is counted as a late copy and discarded. A request carries 1 to
 64 reads, writes and read-modify-writes, and its reply must list exactly the
@@ -141,8 +136,8 @@ After not-synchronized the outcome is unknown, and the access is reported
 without being sent again. Processes of the testbench share the client one
 request at a time.
 
-``access`` keeps the interface and the status codes of the older register
-host, so the sequences of ``tb_top.sv`` run unchanged:
+``access`` keeps the interface and the status codes of the earlier register
+host of the stand-in, so the sequences of ``tb_top.sv`` run unchanged:
 
 ==============================  ===========
 Protocol answer                 ``access``
@@ -168,12 +163,12 @@ Readout
 -------
 
 A readout case gives a ``readout`` object (latency, window, lane mask, veto,
-input readout mode, pause frames). The generator then writes the readout
-registers into ``registers.txt``, runs the readout model and writes
-``records.hex`` with the model's records in the order it sends them, and
-``records_all.hex`` with every event as unlimited stores without pauses would
-send it. The testbench writes the host's MAC into ``DEST_MAC_*`` and enables
-the readout before the first BCR.
+input readout mode, pause frames). The generator then runs the readout model
+and writes ``records.hex`` with the model's records in the order it sends
+them, and ``records_all.hex`` with every event as unlimited stores without
+pauses would send it. The readout settings, the host's MAC in ``DEST_MAC_*``
+and, last, the enable in ``READOUT_CONTROL`` go into ``registers.txt``, so
+they are written with the rest before the first BCR.
 
 ``tb_readout_scoreboard`` checks the 8-byte header of every datagram (the
 sequence number counts up by one with no gap, and restarts at 0 after an
@@ -236,7 +231,9 @@ session 0 back to back, one every 672 ns (a frame of 64 bytes with preamble
 and gap), which the board must answer not-synchronized without changing its
 state. One of them therefore ends within 672 ns of the end of the reset, the
 closest the pins allow to a request in its first cycle. Once one is answered,
-the next eight must be answered too. At the end of each trace the registers
+eight more, each sent after the reply to the one before, must be answered
+too. (Sent back to back, they could find the request buffer still in use and
+be dropped, as ``doc/ethernet.rst`` allows.) At the end of each trace the registers
 are read back and compared with the engine's.
 
 The ``client`` lines of the traces concern the client and are covered by
@@ -348,9 +345,8 @@ Plusarg                   Meaning
 ``clkdiv_seed``           divider start phases
 ``readout=1``,            set by the generator for a case with a ``readout``
 ``readout_exact``,        object: records compared in order (1) or accounted
-``input_readout_mode``,   (0), ``INPUT_READOUT_MODE``, and the pause frames as
-``pause_frames``          ``crossing:quanta`` pairs. A case may force
-                          ``readout_exact=0``.
+``pause_frames``          (0), and the pause frames as ``crossing:quanta`` pairs.
+                          A case may force ``readout_exact=0``.
 ``readout_wait_us``       time allowed after the data for the readout to finish,
                           default 2,000
 ``occupancy_poll_us``     read ``STORE_OCCUPANCY`` at this interval and report
@@ -421,9 +417,6 @@ Case                     What it checks                                         
 ``tb_overrate``          1 ms of 400 kHz random accepts, overflow records           long
 =======================  =========================================================  ======
 
-The cases from ``tb_readout_overlap`` on need the Ethernet unit and run only
-when the testbench is built without ``TB_STANDIN``.
-
 The readout cases use a ``READOUT_LATENCY`` of 20 crossings and one crossing
 before, so their data stay short, except the rate cases, which use the
 register defaults. In ``tb_pause`` the accepts come every four crossings from data crossing 40,
@@ -448,10 +441,10 @@ Target               What it does
                      fails on any failed case. Cases can run in parallel with
                      ``make -j``.
 ``tb-negative``      runs ``tb_smoke`` once with a flipped expected word and once
-                     with a latency limit of 16 crossings, and with the Ethernet
-                     unit ``tb_readout_overlap`` with one byte of an expected
-                     record changed (``corrupt_record``). It passes only if each
-                     run fails for that reason.
+                     with a latency limit of 16 crossings, and
+                     ``tb_readout_overlap`` with one byte of an expected record
+                     changed (``corrupt_record``). It passes only if each run
+                     fails for that reason.
 ``tb-icarus``        four-state run of ``tb_fourstate`` with Icarus: from 90 µs,
                      after the power-on reset, to 120 µs no output pin may be X
                      or Z
