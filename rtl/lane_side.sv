@@ -20,7 +20,9 @@ module lane_side
   input  logic                     rst_config,
   output logic                     divider_slip,
   input  logic                     pll_locked,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                     partner_ready_async,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                     reg_strobe,
   input  logic                     reg_write,
@@ -78,6 +80,29 @@ module lane_side
 
   localparam int SLOT_BITS = $clog2(LANES);
 
+  // Drain before a reset
+  //
+  // A reset that arrives while the side has been running (DOMAIN_RESET, or a
+  // PLL that loses its reference and keeps its outputs) is not applied at
+  // once. Phase ready drops, so the pipeline marks every crossing it reads from
+  // then on invalid, and the side keeps sending its output buffer for
+  // DRAIN_CROSSINGS while the valid words already in the pipeline leave on both
+  // sides. Only then are the lanes and the side control reset. Applied at once,
+  // the reset cut a word in two and left the other side sending its half of
+  // the words in flight. With the edge clock stopped (a relock) the drain waits
+  // for the clock, and the outputs send stale, therefore zero, entries meanwhile.
+  localparam int DRAIN_CROSSINGS = 32;
+
+  /* verilator lint_off PROCASSINIT */
+  logic       drain_allowed = 1'b0;
+  logic       draining      = 1'b0;
+  logic [2:0] reset_tail    = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       rst_side;
+  logic [5:0] drain_count;
+
+  assign rst_side = (rst_word && !drain_allowed) || (reset_tail != 3'd0);
+
   assign reference_index = (SIDE == 1) ? 4'd0 : ref_lane;
 
   // Lanes
@@ -113,7 +138,7 @@ module lane_side
 
   // Strip lanes share one aligner per side
   lane_bank #(.LANES(16)) bank (
-    .clk(sclk), .rst(rst_word), .forget(rst_config),
+    .clk(sclk), .rst(rst_side), .forget(rst_config),
     .deser(deser[15:0]), .first_half({16{first_half}}),
     .enable(lane_enable[15:0]), .realign(lane_realign[15:0]), .retrain(lane_retrain[15:0]),
     .phase_reference(lane_reference[15:0]),
@@ -151,7 +176,7 @@ module lane_side
 
     if (IS_TIMING) begin : timing_receiver
       lane_receiver #(.TIMING(1'b1)) receiver (
-        .clk(sclk), .rst(rst_word), .forget(rst_config),
+        .clk(sclk), .rst(rst_side), .forget(rst_config),
         .deser(deser[l]), .first_half,
         .enable(lane_enable[l]), .realign(lane_realign[l]), .retrain(lane_retrain[l]),
         .phase_reference(lane_reference[l]),
@@ -173,7 +198,7 @@ module lane_side
     end
 
     frame_store store (
-      .clk(sclk), .rst(rst_word),
+      .clk(sclk), .rst(rst_side),
       .store_write(store_write[l]), .store_label(store_label[l]), .store_data(store_data[l]),
       .store_locked(store_locked[l]),
       .frame_write(frame_write[l]), .frame_index(frame_index[l]), .frame_error(frame_error[l]),
@@ -223,24 +248,44 @@ module lane_side
   end
 
   lane_side_control control (
-    .clk(sclk), .rst(rst_word), .pll_locked,
+    .clk(sclk), .rst(rst_side), .pll_locked,
     .reference_locked, .reference_offset, .target_offset(ref_offset),
     .first_half, .start_cycle, .divider_slip,
     .reference_enable, .lanes_enable, .reference_realign, .reference_retrain,
     .ready(side_ready), .slips
   );
 
-  assign phase_ready = side_ready;
+  // Drain sequence
+  always_ff @(posedge sclk) begin
+    if (rst_word && !drain_allowed) reset_tail <= '0;
+    else if (reset_tail != 3'd0)    reset_tail <= reset_tail - 3'd1;
+
+    if (rst_side) begin
+      drain_allowed <= 1'b0;
+      draining      <= 1'b0;
+      drain_count   <= '0;
+    end else if (!rst_word && !draining) begin
+      drain_allowed <= 1'b1;
+    end else if (!draining) begin
+      draining    <= 1'b1;
+      drain_count <= '0;
+    end else if (first_half) begin
+      drain_count <= drain_count + 6'd1;
+      if (drain_count == 6'(DRAIN_CROSSINGS - 1)) reset_tail <= 3'd4;
+    end
+  end
+
+  assign phase_ready = side_ready && !rst_word && !draining;
 
   // Lock history since the last relock
   always_ff @(posedge sclk) begin
-    if (rst_word || !pll_locked) locked_once <= '0;
+    if (rst_side || rst_word || !pll_locked) locked_once <= '0;
     else                         locked_once <= locked_once | locked[15:0];
   end
 
   // Crossing mark, high while the timing lane writes labels 0 to 5
   always_ff @(posedge sclk) begin
-    if (rst_word || SIDE != 1) mark <= 1'b0;
+    if (rst_side || SIDE != 1) mark <= 1'b0;
     else                       mark <= (label[LANES-1] < 4'd6);
   end
 
@@ -271,15 +316,19 @@ module lane_side
     end
   end
 
-  // A word leaves only while both sides are ready, so one side in reset or
-  // relock does not leave the other side sending half of a word.
-  logic [1:0] partner_ready_sync;
+  // Both sides read the same entries by label, so the valid bit decided in the
+  // pipeline is the only gate that both halves of a word see alike. A gate on
+  // the partner's ready, as first built, closed one side a few cycles before
+  // the other and split words at every side reset.
+  // The side keeps sending through a drain even after its PLL has dropped lock
+  logic sending;
 
-  always_ff @(posedge sclk) partner_ready_sync <= {partner_ready_sync[0], partner_ready_async};
+  always_ff @(posedge sclk)
+    if (rst_side)                     sending <= 1'b0;
+    else if (!rst_word && !draining)  sending <= side_ready;
 
   assign output_label = label_sub(side_label, output_delay);
-  assign output_fresh = side_ready && partner_ready_sync[1]
-                        && (output_entries[output_label][42] != read_round[output_label]);
+  assign output_fresh = sending && (output_entries[output_label][42] != read_round[output_label]);
   assign output_read  = output_fresh ? output_entries[output_label][41:0] : '0;
 
   always_ff @(posedge sclk)
@@ -290,7 +339,7 @@ module lane_side
   // a cycle later. D0 is sent first. A register in front of the first half would
   // cost half a crossing of latency.
   always_ff @(posedge sclk) begin
-    if (rst_word) begin
+    if (rst_side) begin
       side_label  <= '0;
       second_half <= '0;
       output_gray <= gray12(4'd0);
@@ -307,7 +356,7 @@ module lane_side
     end
 
     ODDR71B gearing (
-      .SCLK(sclk), .ECLK(out_eclk[j]), .RST(rst_word),
+      .SCLK(sclk), .ECLK(out_eclk[j]), .RST(rst_side),
       .D6(gearing_data[j][6]), .D5(gearing_data[j][5]), .D4(gearing_data[j][4]), .D3(gearing_data[j][3]),
       .D2(gearing_data[j][2]), .D1(gearing_data[j][1]), .D0(gearing_data[j][0]),
       .Q(trigger_pad[j])
