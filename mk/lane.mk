@@ -57,3 +57,25 @@ lane-ooc:
 	  echo "lane_side SIDE=$$side:"; \
 	  grep -E "^\s+[0-9]+\s+(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|MULT18X18D|DP16KD)\b" $(LANE_BUILD)/side$$side.stat; \
 	done
+
+# Crossing control: mark-error recovery, orbit counter and BCR period check.
+# With +plant=1 the test expects the crossing after the recovering BCR to stay
+# invalid, so it must fail.
+LANE_CROSSING_RTL := rtl/crossing_control.sv tb/unit/lane_crossing_tb.sv
+
+.PHONY: lane-crossing-test
+TEST_TARGETS += lane-crossing-test
+
+$(LANE_BUILD)/crossing_tb/Vlane_crossing_tb: $(LANE_CROSSING_RTL)
+	mkdir -p $(LANE_BUILD)
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module lane_crossing_tb \
+	  --Mdir $(abspath $(LANE_BUILD)/crossing_tb) $(abspath $(LANE_CROSSING_RTL)) > $(LANE_BUILD)/crossing_tb.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/crossing_tb.log; exit 1; }
+
+lane-crossing-test: $(LANE_BUILD)/crossing_tb/Vlane_crossing_tb
+	timeout 300 $< > $(LANE_BUILD)/crossing.log 2>&1; grep -q "lane_crossing_tb: PASS" $(LANE_BUILD)/crossing.log \
+	  || { grep -E "ERROR|FAIL" $(LANE_BUILD)/crossing.log; exit 1; }
+	-timeout 300 $< +plant=1 > $(LANE_BUILD)/crossing_planted.log 2>&1
+	@grep -q "lane_crossing_tb: FAIL" $(LANE_BUILD)/crossing_planted.log \
+	  || { echo "lane-crossing-test: planted expectation not caught"; exit 1; }
+	@echo "lane-crossing-test: passed, planted expectation caught"

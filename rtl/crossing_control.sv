@@ -29,10 +29,15 @@ module crossing_control (
   output logic        synchronized,
   output logic [15:0] bcr_errors,
   output logic [23:0] event_counter,
+  output logic [31:0] orbit_counter,
+  output logic [11:0] bcr_period,
+  output logic        bcr_period_wrong,
+  output logic [15:0] bcr_period_errors,
   output logic        crossing_valid
 );
 
   logic l1a, bcr, ecr;
+  logic mark_error_before, mark_error_since_bcr;
 
   assign l1a = command[3];
   assign bcr = command[2];
@@ -68,13 +73,58 @@ module crossing_control (
         if (bcr_good || at_wrap) bunch_counter <= '0;
         else                     bunch_counter <= last_bunch + 12'd1;
 
-        if (bcr_good) synchronized <= at_wrap;
+        // After a mark error the reads have moved by a crossing against the
+        // counter, so the next BCR sets the count afresh instead of being judged
+        // against the wrap. Judged, it was off the wrap and cost another orbit.
+        if (bcr_good) synchronized <= at_wrap || mark_error_since_bcr;
 
-        if ((bcr_wrong_label || bcr_good && !at_wrap && synchronized) && bcr_errors != '1)
+        if ((bcr_wrong_label || bcr_good && !at_wrap && synchronized && !mark_error_since_bcr)
+            && bcr_errors != '1)
           bcr_errors <= bcr_errors + 16'd1;
       end
 
       if (!timing_locked) synchronized <= 1'b0;
+    end
+
+  // Orbits, counted at every return of the bunch counter to zero
+  always_ff @(posedge clk)
+    if (rst)                                    orbit_counter <= '0;
+    else if (read_strobe && (bcr_good || at_wrap)) orbit_counter <= orbit_counter + 32'd1;
+
+  // BCR period
+  // Crossings from one BCR to the next, at any label. The front ends restart
+  // their label cycle at every BCR, so a period that is not a multiple of 12
+  // breaks the A pattern, and the labels alone would not show it. A mark error
+  // moves the reads by a crossing, so the period across it is not measured.
+  logic [11:0] since_bcr;
+  logic [3:0]  since_bcr_cycle;
+  logic        bcr_seen;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      since_bcr         <= '0;
+      since_bcr_cycle   <= '0;
+      bcr_seen          <= 1'b0;
+      bcr_period        <= '0;
+      bcr_period_wrong  <= 1'b0;
+      bcr_period_errors <= '0;
+    end else if (mark_error) begin
+      bcr_seen <= 1'b0;
+    end else if (read_strobe) begin
+      if (bcr) begin
+        since_bcr       <= 12'd1;
+        since_bcr_cycle <= 4'd1;
+        bcr_seen        <= 1'b1;
+        if (bcr_seen) begin
+          bcr_period       <= since_bcr;
+          bcr_period_wrong <= since_bcr_cycle != 4'd0;
+          if (since_bcr_cycle != 4'd0 && bcr_period_errors != '1)
+            bcr_period_errors <= bcr_period_errors + 16'd1;
+        end
+      end else begin
+        if (since_bcr != '1) since_bcr <= since_bcr + 12'd1;
+        since_bcr_cycle <= (since_bcr_cycle == 4'd11) ? 4'd0 : since_bcr_cycle + 4'd1;
+      end
     end
 
   // Event counter
@@ -85,7 +135,6 @@ module crossing_control (
       event_counter <= (ecr ? 24'd0 : event_counter) + {23'd0, l1a};
 
   // Mark errors hold the valid bit off until the next good BCR
-  logic mark_error_before, mark_error_since_bcr;
 
   always_ff @(posedge clk)
     if (rst) begin

@@ -1,9 +1,10 @@
 // Pipeline-domain register file: trigger status and timing, conditioning.
 //
 // The stored values are cleared only by the configuration reset, so they are
-// kept over a relock. Reads are answered two cycles after the strobe, the first
-// cycle selecting within a group and the second between groups. Addresses 0x0030
-// to 0x003F belong to the error handling block and get no answer from here.
+// kept over a relock. Reads are answered three cycles after the strobe, the
+// first cycle selecting within a group and the second between groups. We answer
+// 0x0020 to 0x0028, 0x002C to 0x002F and 0x0200 to 0x02FF, and stay silent on
+// every other address of the pipeline bus.
 module register_pipeline (
   input  logic        clk,
   input  logic        rst,
@@ -23,6 +24,10 @@ module register_pipeline (
   input  logic [11:0] bunch_counter,
   input  logic [15:0] bcr_errors,
   input  logic [23:0] event_counter,
+  input  logic [31:0] orbit_counter,
+  input  logic [11:0] bcr_period,
+  input  logic        bcr_period_wrong,
+  input  logic [15:0] bcr_period_errors,
   input  logic        mark_cycle_learned,
   input  logic [1:0]  mark_cycle_observed,
 
@@ -39,20 +44,21 @@ module register_pipeline (
 );
 
   // Decode
-  logic is_control, is_pedestal, is_gain, is_threshold, is_disable, is_error_block;
+  logic is_control, is_timing, is_pedestal, is_gain, is_threshold, is_disable, owned;
 
   assign is_control     = reg_addr >= 16'h0020 && reg_addr <= 16'h0028;
+  assign is_timing      = reg_addr >= 16'h002C && reg_addr <= 16'h002E;
   assign is_pedestal    = reg_addr[15:6] == 10'h008;
   assign is_gain        = reg_addr[15:6] == 10'h009;
   assign is_threshold   = reg_addr[15:2] == 14'h00A0;
   assign is_disable     = reg_addr == 16'h0284 || reg_addr == 16'h0285;
-  assign is_error_block = reg_addr[15:4] == 12'h003;
+  assign owned          = is_control || reg_addr[15:2] == 14'h000B || reg_addr[15:8] == 8'h02;
 
   logic read_only, mapped;
 
   assign read_only = reg_addr == 16'h0020 || reg_addr == 16'h0024 || reg_addr == 16'h0025
-                  || reg_addr == 16'h0027 || reg_addr == 16'h0028;
-  assign mapped    = is_control || is_pedestal || is_gain || is_threshold || is_disable;
+                  || reg_addr == 16'h0027 || reg_addr == 16'h0028 || is_timing;
+  assign mapped    = is_control || is_timing || is_pedestal || is_gain || is_threshold || is_disable;
 
   // Writes
   always_ff @(posedge clk)
@@ -106,7 +112,7 @@ module register_pipeline (
       selected       <= 1'b0;
       selected_error <= 1'b0;
     end else begin
-      selected       <= reg_strobe && !is_error_block;
+      selected       <= reg_strobe && owned;
       selected_error <= !mapped || reg_write && read_only;
     end
 
@@ -131,6 +137,9 @@ module register_pipeline (
         4'h6:    control_data <= {31'd0, cm_enable};
         4'h7:    control_data <= {16'd0, bcr_errors};
         4'h8:    control_data <= {8'd0, event_counter};
+        4'hC:    control_data <= orbit_counter;
+        4'hD:    control_data <= {15'd0, bcr_period_wrong, 4'd0, bcr_period};
+        4'hE:    control_data <= {16'd0, bcr_period_errors};
         default: control_data <= '0;
       endcase
     end

@@ -1,0 +1,131 @@
+// Unit test of crossing_control: mark-error recovery, orbit counter and BCR period check
+module lane_crossing_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int ORBIT = 48;
+
+  logic        clk = 1'b0;
+  logic        rst = 1'b1;
+  logic        read_strobe = 1'b0;
+  logic [3:0]  command = '0;
+  logic [3:0]  read_label = '0;
+  logic        mark_error = 1'b0;
+
+  logic [11:0] bunch_counter;
+  logic        synchronized;
+  logic [15:0] bcr_errors;
+  logic [23:0] event_counter;
+  logic [31:0] orbit_counter;
+  logic [11:0] bcr_period;
+  logic        bcr_period_wrong;
+  logic [15:0] bcr_period_errors;
+  logic        crossing_valid;
+
+  crossing_control dut (
+    .clk, .rst, .read_strobe, .command, .read_label, .orbit_length(12'(ORBIT)),
+    .on_bunch_clock_async(1'b1), .detector_locked_async(1'b1),
+    .left_phase_ready(1'b1), .right_phase_ready(1'b1), .lanes_locked_once(1'b1),
+    .timing_locked_async(1'b1), .mark_error,
+    .bunch_counter, .synchronized, .bcr_errors, .event_counter,
+    .orbit_counter, .bcr_period, .bcr_period_wrong, .bcr_period_errors, .crossing_valid
+  );
+
+  always #4.16 clk = ~clk;
+
+  int errors = 0;
+  bit plant = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      errors++;
+      $display("ERROR %s", message);
+    end
+  endtask
+
+  // One crossing read: three pipeline cycles, the strobe in the first
+  task automatic read(input int label, input bit bcr, input bit l1a = 0);
+    @(posedge clk);
+    read_strobe <= 1'b1;
+    read_label  <= 4'(label);
+    command     <= {l1a, bcr, 2'b00};
+    @(posedge clk);
+    read_strobe <= 1'b0;
+    command     <= '0;
+    @(posedge clk);
+  endtask
+
+  // Stream crossing g carries label g mod 12 and a BCR every bcr_period crossings
+  longint stream = 0;
+  localparam int bcr_every = ORBIT;
+  longint next_bcr = 0;
+  int     zero_returns = 0;
+
+  task automatic next(output bit valid);
+    bit bcr;
+    bcr = (stream == next_bcr);
+    if (bcr) next_bcr = stream + bcr_every;
+    read(int'(stream % 12), bcr);
+    @(negedge clk);
+    if (bunch_counter == 0) zero_returns++;
+    valid = crossing_valid;
+    stream++;
+  endtask
+
+  initial begin
+    bit valid;
+    longint first_valid, bcr_after, target;
+    logic [15:0] errors_before;
+
+    if ($test$plusargs("plant=1")) plant = 1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+
+    // Two orbits synchronize the counter
+    first_valid = -1;
+    for (int n = 0; n < 3 * ORBIT; n++) begin
+      next(valid);
+      if (valid && first_valid < 0) first_valid = stream - 1;
+    end
+    check(first_valid == ORBIT + 1, $sformatf("first valid crossing %0d, expected %0d", first_valid, ORBIT + 1));
+    check(bcr_period == 12'(ORBIT) && !bcr_period_wrong, $sformatf("BCR period %0d, wrong %0b", bcr_period, bcr_period_wrong));
+    errors_before = bcr_errors;
+
+    // A mark error whose label reload skips one crossing of the stream
+    for (int n = 0; n < 10; n++) next(valid);
+    @(posedge clk) mark_error <= 1'b1;
+    @(posedge clk) mark_error <= 1'b0;
+    stream++;
+    bcr_after = next_bcr;
+    for (int n = 0; stream <= bcr_after + 2 * ORBIT; n++) begin
+      next(valid);
+      if (stream - 1 <= bcr_after)
+        check(!valid, $sformatf("crossing %0d valid before the BCR after the mark error", stream - 1));
+      else if (stream - 1 == bcr_after + 1)
+        check(valid != plant, $sformatf("crossing %0d after the BCR that follows the mark error is %s", stream - 1,
+                                        valid ? "valid" : "invalid"));
+    end
+    check(bcr_errors == errors_before, $sformatf("BCR_ERRORS moved from %0d to %0d over the mark error", errors_before, bcr_errors));
+    check(synchronized, "counter not synchronized after the mark error");
+
+    // One BCR period of 50 crossings, then 48 again
+    next_bcr += 2;
+    target = next_bcr;
+    while (stream <= target) next(valid);
+    target = next_bcr;
+    check(bcr_period == 12'd50 && bcr_period_wrong && bcr_period_errors == 16'd1,
+          $sformatf("period of 50: BCR_PERIOD %0d, wrong %0b, errors %0d", bcr_period, bcr_period_wrong, bcr_period_errors));
+    while (stream <= target) next(valid);
+    check(bcr_period == 12'(ORBIT) && !bcr_period_wrong && bcr_period_errors == 16'd1,
+          $sformatf("period of 48 again: BCR_PERIOD %0d, wrong %0b, errors %0d", bcr_period, bcr_period_wrong, bcr_period_errors));
+
+    // Every return of the bunch counter to zero is an orbit
+    check(orbit_counter == 32'(zero_returns), $sformatf("ORBIT_COUNTER %0d, counter returned to zero %0d times",
+                                                         orbit_counter, zero_returns));
+
+    if (errors == 0) $display("lane_crossing_tb: PASS");
+    else             $display("lane_crossing_tb: FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
