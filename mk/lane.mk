@@ -1,6 +1,7 @@
 # Lane receivers, side control, frame stores and the primitive models
 LANE_BUILD      := $(BUILD)/lane
-LANE_RTL        := rtl/lane_pkg.sv rtl/lane_receiver.sv rtl/lane_side_control.sv
+LANE_RTL        := rtl/lane_pkg.sv rtl/lane_aligner.sv rtl/lane_tracker.sv rtl/lane_bank.sv \
+                   rtl/lane_side_control.sv tb/unit/lane_unit.sv
 LANE_PRIMITIVES := sim/primitives/DELAYF.v sim/primitives/CLKDIVF.v sim/primitives/IDDR71B.v
 LANE_TESTS      := lock errors timing sweep_data sweep_reference retrain drift slip
 LANE_VERILATOR  := verilator --binary --timing --timescale 1ps/1fs -O2 -j 4 \
@@ -36,18 +37,19 @@ lane-test: $(LANE_BUILD)/receiver_tb/Vlane_receiver_tb
 	echo "lane-test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Out-of-context timing of the receiver (word clock, a third above 80.16 MHz)
-# and of the pipeline-side read with its stores, plus synthesis of both sides
+# Out-of-context timing of the right side's lane bank with its timing lane (word
+# clock, a third above 80.16 MHz) and of the pipeline-side read with its stores,
+# plus synthesis of both sides
 LANE_OOC_SEED   ?= 1
 LANE_READ_RTL   := rtl/lane_pkg.sv rtl/frame_store.sv rtl/margin_monitor.sv rtl/crossing_mark.sv \
                    rtl/frame_reader.sv rtl/error_handling.sv
-LANE_SIDE_RTL   := rtl/lane_pkg.sv rtl/lane_aligner.sv rtl/lane_tracker.sv rtl/lane_bank.sv rtl/lane_receiver.sv rtl/lane_side_control.sv rtl/frame_store.sv \
+LANE_SIDE_RTL   := rtl/lane_pkg.sv rtl/lane_aligner.sv rtl/lane_tracker.sv rtl/lane_bank.sv rtl/lane_side_control.sv rtl/frame_store.sv \
                    rtl/margin_monitor.sv rtl/lane_side.sv
 ECP5_CELLS_BB   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 lane-ooc:
-	scripts/ooc.sh lane_receiver_ooc $(LANE_BUILD)/ooc_receiver 107 $(LANE_OOC_SEED) \
-	  rtl/lane_pkg.sv rtl/lane_receiver.sv tb/ooc/lane_receiver_ooc.sv
+	scripts/ooc.sh lane_bank_timing_ooc $(LANE_BUILD)/ooc_bank_right 107 $(LANE_OOC_SEED) \
+	  rtl/lane_pkg.sv rtl/lane_aligner.sv rtl/lane_tracker.sv rtl/lane_bank.sv tb/ooc/lane_bank_timing_ooc.sv
 	scripts/ooc.sh frame_reader_ooc $(LANE_BUILD)/ooc_reader 160 $(LANE_OOC_SEED) \
 	  $(LANE_READ_RTL) tb/ooc/frame_reader_ooc.sv
 	for side in 0 1; do \

@@ -204,11 +204,14 @@ module lane_aligner
   logic [7:0] closed_width;
   logic       closed_better;
 
+  // A window runs from its first to its last clean point, so its width counts
+  // the taps between them and the true eye may reach up to SWEEP_STEP - 1 taps
+  // further out on either side
   always_comb begin
-    run_close    = (!tap_clean && run_length != 8'd0) || (tap_clean && sweep_tap == 7'd127);
+    run_close    = (!tap_clean && run_length != 8'd0) || (tap_clean && sweep_tap == 7'(SWEEP_LAST));
     close_first  = (run_length == 8'd0) ? sweep_tap : run_first;
-    close_last   = tap_clean ? sweep_tap : sweep_tap - 7'd1;
-    close_width  = tap_clean ? run_length + 8'd1 : run_length;
+    close_last   = tap_clean ? sweep_tap : sweep_tap - 7'(SWEEP_STEP);
+    close_width  = 8'(close_last - close_first) + 8'd1;
     close_centre = close_first + 7'((close_width - 8'd1) >> 1);
   end
 
@@ -362,10 +365,10 @@ module lane_aligner
             best_width    <= closed_width;
             best_distance <= closed_distance;
           end
-          if (sweep_tap == 7'd127) state <= SWEEP_END;
+          if (sweep_tap == 7'(SWEEP_LAST)) state <= SWEEP_END;
           else begin
-            sweep_tap  <= sweep_tap + 7'd1;
-            tap_target <= sweep_tap + 7'd1;
+            sweep_tap  <= sweep_tap + 7'(SWEEP_STEP);
+            tap_target <= sweep_tap + 7'(SWEEP_STEP);
             tap_write  <= 1'b1;
             state      <= SWEEP_SETTLE;
             timer      <= '0;

@@ -1,10 +1,11 @@
-// The strip lanes of one side: a light tracker per lane and one aligner that
-// searches and sweeps for them one lane at a time. Its ports are those of as many
-// lane_receiver instances (TIMING off) side by side.
+// The lanes of one side: a light tracker per lane and one aligner that searches
+// and sweeps for them one lane at a time. Lane TIMING_LANE, if any, is the
+// timing-command lane.
 module lane_bank
   import lane_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES       = 16,
+  parameter int TIMING_LANE = -1
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -19,6 +20,7 @@ module lane_bank
   input  logic [LANES-1:0]       phase_reference,
   input  logic [LANES-1:0][6:0]  commission_tap,
   input  logic [LANES-1:0][7:0]  retrain_threshold,
+  input  logic [7:0]             track_threshold = 8'd2,
 
   output logic [LANES-1:0]       delay_loadn,
   output logic [LANES-1:0]       delay_move,
@@ -41,7 +43,10 @@ module lane_bank
   output logic [LANES-1:0][7:0]  retrain_count,
   output logic [LANES-1:0][15:0] error_count,
   output logic [LANES-1:0][6:0]  window_first,
-  output logic [LANES-1:0][6:0]  window_last
+  output logic [LANES-1:0][6:0]  window_last,
+
+  output logic [15:0]            disagree_count,
+  output logic [15:0]            crc_error_count
 );
 
   // Word parity and crossing count shared by the trackers
@@ -76,12 +81,16 @@ module lane_bank
   );
 
   // Trackers
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LANES-1:0][15:0] lane_disagree, lane_crc_errors;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar l = 0; l < LANES; l++) begin : lane
-    lane_tracker tracker (
+    lane_tracker #(.TIMING(l == TIMING_LANE)) tracker (
       .clk, .rst, .forget, .parity, .crossing_count,
       .deser(deser[l]), .first_half(first_half[l]),
       .enable(enable[l]), .realign(realign[l]), .retrain(retrain[l]),
-      .commission_tap(commission_tap[l]), .retrain_threshold(retrain_threshold[l]),
+      .commission_tap(commission_tap[l]), .retrain_threshold(retrain_threshold[l]), .track_threshold,
       .request(request[l]), .request_sweep(request_sweep[l]), .holding(holding[l]),
       .step_idle(step_idle[l]), .serve(serve[l]),
       .prepare, .prepare_index, .handoff, .handoff_frame, .aligner_sweeping,
@@ -94,8 +103,17 @@ module lane_bank
       .locked(locked[l]), .sweeping(sweeping[l]), .zeroed(zeroed[l]),
       .offset(offset[l]), .label(label[l]), .tap(tap[l]),
       .retrain_count(retrain_count[l]), .error_count(error_count[l]),
-      .window_first(window_first[l]), .window_last(window_last[l])
+      .window_first(window_first[l]), .window_last(window_last[l]),
+      .disagree_count(lane_disagree[l]), .crc_error_count(lane_crc_errors[l])
     );
+  end
+
+  if (TIMING_LANE >= 0) begin : timing
+    assign disagree_count  = lane_disagree[TIMING_LANE];
+    assign crc_error_count = lane_crc_errors[TIMING_LANE];
+  end else begin : no_timing
+    assign disagree_count  = '0;
+    assign crc_error_count = '0;
   end
 
 endmodule

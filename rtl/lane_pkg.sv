@@ -3,6 +3,8 @@ package lane_pkg;
 
   localparam int SETTLE_CROSSINGS = 4;   // after a tap step
   localparam int WATCH_CROSSINGS  = 64;  // watched per tap, 16 frames
+  localparam int SWEEP_STEP     = 8;     // taps between the points of a sweep
+  localparam int SWEEP_LAST     = 120;   // last point, 16 points from tap 0
   localparam int SWEEP_CLEAN    = 15;    // consecutive good frames that make a tap clean
   localparam int SWEEP_RETRY    = 1024;  // crossings before a failed sweep restarts
   localparam int MIN_WINDOW     = 8;

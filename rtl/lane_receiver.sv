@@ -1,10 +1,7 @@
-// One lane receiver in its side's word-clock domain.
-// The word clock brings 7 bits per cycle, two cycles per crossing. Every cycle we
-// test the 7 word boundaries that end in the newest bits, so that the two cycles
-// of a crossing together cover all 14 offsets, and a candidate locks after three
-// frames in order with good CRC. A lane that cannot lock sweeps its DELAYF taps
-// and settles on the centre of a clean window. The timing-lane variant decodes
-// its command copies by majority and follows drift one tap at a time.
+// Reference model of one lane receiver for the unit tests, no longer part of the
+// design: every lane of a side, the timing lane included, is served by the one
+// aligner of its lane_bank. The model searches and sweeps on its own, tap by tap,
+// and the bank's lanes are compared with it word for word once both are locked.
 module lane_receiver
   import lane_pkg::*;
 #(

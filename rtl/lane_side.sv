@@ -121,9 +121,6 @@ module lane_side
   logic [LANES-1:0][11:0] lane_read_data;
   logic [LANES-1:0]       lane_read_error, lane_read_locked;
   logic [LANES-1:0][3:0]  lane_write_gray;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LANES-1:0][15:0] lane_disagree, lane_crc_errors;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]            disagree_count, crc_error_count;
 
   // The timing lane is lane 16 of the right side, so the strip lanes keep their place
@@ -136,21 +133,22 @@ module lane_side
     end
   end
 
-  // Strip lanes share one aligner per side
-  lane_bank #(.LANES(16)) bank (
+  // Every lane of the side, the timing lane included, shares one aligner
+  lane_bank #(.LANES(LANES), .TIMING_LANE((SIDE == 1) ? 16 : -1)) bank (
     .clk(sclk), .rst(rst_side), .forget(rst_config),
-    .deser(deser[15:0]), .first_half({16{first_half}}),
-    .enable(lane_enable[15:0]), .realign(lane_realign[15:0]), .retrain(lane_retrain[15:0]),
-    .phase_reference(lane_reference[15:0]),
-    .commission_tap(lane_tap_setting[15:0]), .retrain_threshold({16{retrain_threshold}}),
-    .delay_loadn(delay_loadn[15:0]), .delay_move(delay_move[15:0]), .delay_direction(delay_direction[15:0]),
-    .store_write(store_write[15:0]), .store_label(store_label[15:0]), .store_data(store_data[15:0]),
-    .store_locked(store_locked[15:0]),
-    .frame_write(frame_write[15:0]), .frame_index(frame_index[15:0]), .frame_error(frame_error[15:0]),
-    .locked(locked[15:0]), .sweeping(sweeping[15:0]), .zeroed(zeroed[15:0]),
-    .offset(offset[15:0]), .label(label[15:0]), .tap(tap[15:0]),
-    .retrain_count(retrain_count[15:0]), .error_count(error_count[15:0]),
-    .window_first(window_first[15:0]), .window_last(window_last[15:0])
+    .deser(deser), .first_half({LANES{first_half}}),
+    .enable(lane_enable), .realign(lane_realign), .retrain(lane_retrain),
+    .phase_reference(lane_reference),
+    .commission_tap(lane_tap_setting), .retrain_threshold({LANES{retrain_threshold}}), .track_threshold,
+    .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
+    .store_write(store_write), .store_label(store_label), .store_data(store_data),
+    .store_locked(store_locked),
+    .frame_write(frame_write), .frame_index(frame_index), .frame_error(frame_error),
+    .locked(locked), .sweeping(sweeping), .zeroed(zeroed),
+    .offset(offset), .label(label), .tap(tap),
+    .retrain_count(retrain_count), .error_count(error_count),
+    .window_first(window_first), .window_last(window_last),
+    .disagree_count, .crc_error_count
   );
 
   for (genvar l = 0; l < LANES; l++) begin : lane
@@ -174,29 +172,6 @@ module lane_side
       .Q2(deser[l][2]), .Q1(deser[l][1]), .Q0(deser[l][0])
     );
 
-    if (IS_TIMING) begin : timing_receiver
-      lane_receiver #(.TIMING(1'b1)) receiver (
-        .clk(sclk), .rst(rst_side), .forget(rst_config),
-        .deser(deser[l]), .first_half,
-        .enable(lane_enable[l]), .realign(lane_realign[l]), .retrain(lane_retrain[l]),
-        .phase_reference(lane_reference[l]),
-        .commission_tap(lane_tap_setting[l]), .retrain_threshold, .track_threshold,
-        .delay_loadn(delay_loadn[l]), .delay_move(delay_move[l]), .delay_direction(delay_direction[l]),
-        .store_write(store_write[l]), .store_label(store_label[l]), .store_data(store_data[l]),
-        .store_locked(store_locked[l]),
-        .frame_write(frame_write[l]), .frame_index(frame_index[l]), .frame_error(frame_error[l]),
-        .locked(locked[l]), .sweeping(sweeping[l]), .zeroed(zeroed[l]),
-        .offset(offset[l]), .label(label[l]), .tap(tap[l]),
-        .retrain_count(retrain_count[l]), .error_count(error_count[l]),
-        .window_first(window_first[l]), .window_last(window_last[l]),
-        .command_valid(), .command(), .command_trusted(),
-        .disagree_count(lane_disagree[l]), .crc_error_count(lane_crc_errors[l])
-      );
-    end else begin : strip_lane
-      assign lane_disagree[l]   = '0;
-      assign lane_crc_errors[l] = '0;
-    end
-
     frame_store store (
       .clk(sclk), .rst(rst_side),
       .store_write(store_write[l]), .store_label(store_label[l]), .store_data(store_data[l]),
@@ -209,16 +184,12 @@ module lane_side
   end
 
   if (SIDE == 1) begin : timing
-    assign disagree_count  = lane_disagree[LANES-1];
-    assign crc_error_count = lane_crc_errors[LANES-1];
     assign timing_data     = lane_read_data[16];
     assign timing_error    = lane_read_error[16];
     assign timing_read_locked = lane_read_locked[16];
     assign timing_gray     = lane_write_gray[16];
     assign timing_lane_locked = locked[16];
   end else begin : no_timing
-    assign disagree_count  = '0;
-    assign crc_error_count = '0;
     assign timing_data     = '0;
     assign timing_error    = 1'b1;
     assign timing_read_locked = 1'b0;

@@ -1,12 +1,16 @@
-// Word path of one strip lane whose alignment and sweep are done by lane_aligner.
+// Word path of one lane whose alignment and sweep are done by lane_aligner.
 // Once the aligner hands over an offset and a label, we take the word at that
 // offset, check every frame's A pattern and CRC, write the frame store and count
-// errors and retrain windows, as a locked lane_receiver does. A word is built from
-// two 7-bit halves, each selected in the cycle its last bit arrives. The lane asks
-// the aligner again when it loses alignment, must retrain, or is enabled.
+// errors and retrain windows. A word is built from two 7-bit halves, each
+// selected in the cycle its last bit arrives. The lane asks the aligner again
+// when it loses alignment, must retrain, or is enabled. With TIMING set the lane
+// carries the timing commands: it never sweeps on errors, counts untrusted
+// crossings and CRC errors, and follows drift one tap at a time.
 module lane_tracker
   import lane_pkg::*;
-(
+#(
+  parameter bit TIMING = 1'b0
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        forget,
@@ -21,6 +25,7 @@ module lane_tracker
   input  logic        retrain,
   input  logic [6:0]  commission_tap,
   input  logic [7:0]  retrain_threshold,
+  input  logic [7:0]  track_threshold,
 
   // Aligner
   output logic        request,
@@ -64,7 +69,10 @@ module lane_tracker
   output logic [7:0]  retrain_count,
   output logic [15:0] error_count,
   output logic [6:0]  window_first,
-  output logic [6:0]  window_last
+  output logic [6:0]  window_last,
+
+  output logic [15:0] disagree_count,
+  output logic [15:0] crc_error_count
 );
 
   typedef enum logic [2:0] {RESTORE, IDLE, WAIT, SERVED, LOCKED, RETRY_WAIT} state_t;
@@ -87,28 +95,33 @@ module lane_tracker
   assign recent = {deser, deser_previous};
 
   // Delay line stepping
-  // Every move goes up from a load to 0, so DIRECTION stays low. The sweep ends
-  // with a load and a climb to the chosen tap instead of steps down from 127.
+  // A strip lane only moves up from a load to 0, so its DIRECTION stays low, and
+  // a sweep ends with a load and a climb to the chosen tap. The timing lane also
+  // steps down while it follows drift, and then holds DIRECTION for a cycle
+  // before it raises MOVE.
   logic [6:0] tap_target;
   logic       load_request;
+  logic       step_down;
 
   always_ff @(posedge clk) begin
     if (rst || load_request) begin
       delay_loadn <= !load_request;
       delay_move  <= 1'b0;
       tap         <= 7'd0;
+      if (rst) step_down <= 1'b0;
     end else begin
       delay_loadn <= 1'b1;
       if (delay_move) begin
         delay_move <= 1'b0;
-        tap        <= tap + 7'd1;
+        tap        <= step_down ? tap - 7'd1 : tap + 7'd1;
       end else if (delay_loadn && tap != tap_target) begin
-        delay_move <= 1'b1;
+        if (TIMING && step_down != (tap_target < tap)) step_down <= (tap_target < tap);
+        else                                           delay_move <= 1'b1;
       end
     end
   end
 
-  assign delay_direction = 1'b0;
+  assign delay_direction = TIMING && step_down;
   assign step_idle       = delay_loadn && !delay_move && !load_request && (tap == tap_target);
 
   // The last good tap survives a word-clock reset, so that a relock starts
@@ -172,8 +185,25 @@ module lane_tracker
   logic [7:0] window_frames, window_errors;
   logic       retrain_due;
 
-  assign retrain_due = frame_end && frame_bad &&
+  assign retrain_due = !TIMING && frame_end && frame_bad &&
                        (retrain_threshold != 8'd0) && (window_errors + 8'd1 >= retrain_threshold);
+
+  // Drift tracking of the timing lane
+  logic [11:0] track_timer;
+  logic [15:0] soft_count, soft_previous;
+  logic        stepped_previous, track_up, track_step, track_direction_up;
+  logic [1:0]  soft_add;
+
+  always_comb begin
+    track_direction_up = track_up;
+    if (stepped_previous && soft_count > soft_previous) track_direction_up = !track_up;
+    if (track_direction_up && tap == 7'd127) track_direction_up = 1'b0;
+    if (!track_direction_up && tap == 7'd0)  track_direction_up = 1'b1;
+    soft_add = 2'(word_cycle && !copies_agree(locked_word[13:2])) + 2'(frame_end && frame_crc_bad);
+  end
+
+  assign track_step = TIMING && (state == LOCKED) && tick && (track_timer == 12'(TRACK_WINDOW - 1)) &&
+                      (soft_count > {8'd0, track_threshold});
 
   // Retry after a sweep without a window, timed on the bank's crossing count
   logic [9:0] retry_end;
@@ -212,6 +242,13 @@ module lane_tracker
       store_locked   <= 1'b0;
       frame_index    <= '0;
       frame_error    <= 1'b1;
+      track_timer    <= '0;
+      soft_count     <= '0;
+      soft_previous  <= '0;
+      stepped_previous <= 1'b0;
+      track_up       <= 1'b1;
+      disagree_count <= '0;
+      crc_error_count <= '0;
     end else begin
 
       // Free-running label while not locked, every frame flagged
@@ -260,6 +297,32 @@ module lane_tracker
           window_frames <= window_frames + 8'd1;
           if (window_frames == 8'(RETRAIN_WINDOW - 1)) window_errors <= '0;
           else if (frame_bad)                           window_errors <= window_errors + 8'd1;
+        end
+      end
+
+      // Timing commands and drift
+      if (TIMING) begin
+        if (word_cycle && !copies_agree(locked_word[13:2]) && disagree_count != 16'hFFFF)
+          disagree_count <= disagree_count + 16'd1;
+        if (frame_end && frame_crc_bad && crc_error_count != 16'hFFFF)
+          crc_error_count <= crc_error_count + 16'd1;
+
+        if (state != LOCKED) begin
+          track_timer <= '0;
+          soft_count  <= '0;
+        end else begin
+          if (tick) track_timer <= track_timer + 12'd1;
+          if (tick && track_timer == 12'(TRACK_WINDOW - 1)) begin
+            soft_previous    <= soft_count;
+            stepped_previous <= track_step;
+            soft_count       <= '0;
+            if (track_step) begin
+              track_up   <= track_direction_up;
+              tap_target <= track_direction_up ? tap + 7'd1 : tap - 7'd1;
+            end
+          end else if (soft_count < 16'hFFFE) begin
+            soft_count <= soft_count + 16'(soft_add);
+          end
         end
       end
 

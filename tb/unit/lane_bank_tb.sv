@@ -540,8 +540,11 @@ module lane_bank_tb #(
     if (retrain_count[swept] != 8'd1) fail($sformatf("%0d sweeps, expected 1", retrain_count[swept]));
     if (int'(tap[swept]) < middle - 2 || int'(tap[swept]) > middle + 2)
       fail($sformatf("tap %0d, expected %0d", tap[swept], middle));
-    if (int'(window_first[swept]) < first - 3 || int'(window_first[swept]) > first + 3 ||
-        int'(window_last[swept]) < last - 3 || int'(window_last[swept]) > last + 3)
+    // The sweep visits every SWEEP_STEP-th tap, so the window ends on the
+    // points just inside the predicted eye
+    if (int'(window_first[swept]) < first - 3 || int'(window_first[swept]) > first + 3 + lane_pkg::SWEEP_STEP - 1 ||
+        int'(window_last[swept]) < last - 3 - lane_pkg::SWEEP_STEP + 1 || int'(window_last[swept]) > last + 3 ||
+        window_first[swept] % lane_pkg::SWEEP_STEP != 0 || window_last[swept] % lane_pkg::SWEEP_STEP != 0)
       fail($sformatf("window %0d to %0d, expected %0d to %0d", window_first[swept], window_last[swept], first, last));
     $display("  lane %0d chose tap %0d, window %0d to %0d", swept, tap[swept], window_first[swept], window_last[swept]);
     clear_statistics();
@@ -568,8 +571,11 @@ module lane_bank_tb #(
     if (retrain_count[0] != 8'd1) fail($sformatf("%0d sweeps, expected 1", retrain_count[0]));
     if (int'(tap[0]) < middle - 2 || int'(tap[0]) > middle + 2)
       fail($sformatf("tap %0d, expected %0d", tap[0], middle));
-    if (int'(window_first[0]) < first - 3 || int'(window_first[0]) > first + 3 ||
-        int'(window_last[0]) < last - 3 || int'(window_last[0]) > last + 3)
+    // The sweep visits every SWEEP_STEP-th tap, so the window ends on the
+    // points just inside the predicted eye
+    if (int'(window_first[0]) < first - 3 || int'(window_first[0]) > first + 3 + lane_pkg::SWEEP_STEP - 1 ||
+        int'(window_last[0]) < last - 3 - lane_pkg::SWEEP_STEP + 1 || int'(window_last[0]) > last + 3 ||
+        window_first[0] % lane_pkg::SWEEP_STEP != 0 || window_last[0] % lane_pkg::SWEEP_STEP != 0)
       fail($sformatf("window %0d to %0d, expected %0d to %0d", window_first[0], window_last[0], first, last));
     $display("  chose tap %0d, window %0d to %0d", tap[0], window_first[0], window_last[0]);
     wait_all_locked(20 * LANES + 40, ok, waited);

@@ -99,7 +99,7 @@ module lane_receiver_tb;
       .Q2(deser[N][2]), .Q1(deser[N][1]), .Q0(deser[N][0]) \
     ); \
  \
-    lane_receiver #(.TIMING(N == TIMING_LANE)) receiver_``N ( \
+    lane_unit #(.TIMING(N == TIMING_LANE)) receiver_``N ( \
       .clk(sclk), .rst(rst), .forget(1'b0), \
       .deser(deser[N]), .first_half(first_half), \
       .enable(lane_enable[N]), \
@@ -317,9 +317,9 @@ module lane_receiver_tb;
   // Drift tracking log
   initial if ($test$plusargs("track_log")) forever begin
     @(posedge sclk);
-    if (receiver_2.tick && receiver_2.track_timer == 12'hFFF)
-      $display("%t window soft %0d previous %0d tap %0d up %b step %b false %0d u %.0f", $realtime, receiver_2.soft_count,
-               receiver_2.soft_previous, tap[2], receiver_2.track_up, receiver_2.track_step, false_commands,
+    if (receiver_2.bank.lane[0].tracker.tick && receiver_2.bank.lane[0].tracker.track_timer == 12'hFFF)
+      $display("%t window soft %0d previous %0d tap %0d up %b step %b false %0d u %.0f", $realtime, receiver_2.bank.lane[0].tracker.soft_count,
+               receiver_2.bank.lane[0].tracker.soft_previous, tap[2], receiver_2.bank.lane[0].tracker.track_up, receiver_2.bank.lane[0].tracker.track_step, false_commands,
                sample_position(2, tap[2]));
   end
 
@@ -481,8 +481,11 @@ module lane_receiver_tb;
     if (retrain_count[0] != 8'd1) fail($sformatf("%0d sweeps, expected 1", retrain_count[0]));
     if (int'(tap[0]) < middle - 2 || int'(tap[0]) > middle + 2)
       fail($sformatf("tap %0d, expected %0d", tap[0], middle));
-    if (int'(window_first[0]) < first - 3 || int'(window_first[0]) > first + 3 ||
-        int'(window_last[0]) < last - 3 || int'(window_last[0]) > last + 3)
+    // The sweep visits every SWEEP_STEP-th tap, so the window ends on the
+    // points just inside the predicted eye
+    if (int'(window_first[0]) < first - 3 || int'(window_first[0]) > first + 3 + lane_pkg::SWEEP_STEP - 1 ||
+        int'(window_last[0]) < last - 3 - lane_pkg::SWEEP_STEP + 1 || int'(window_last[0]) > last + 3 ||
+        window_first[0] % lane_pkg::SWEEP_STEP != 0 || window_last[0] % lane_pkg::SWEEP_STEP != 0)
       fail($sformatf("window %0d to %0d, expected %0d to %0d", window_first[0], window_last[0], first, last));
     $display("  chose tap %0d, window %0d to %0d", tap[0], window_first[0], window_last[0]);
     clear_statistics();
