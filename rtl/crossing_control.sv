@@ -146,10 +146,34 @@ module crossing_control (
       else if (read_strobe && bcr_good)      mark_error_since_bcr <= 1'b0;
     end
 
+  // Pull-in after the move to the bunch clock
+  // The PLLs keep their lock through the glitch-free switch and pull their phase
+  // over to the bunch clock at about 10 ps per reference edge (assumed, see
+  // doc/clocks.rst). Until they are through, the output bit cells slide against
+  // the bunch grid, so we keep the valid bit off for PULL_IN_CROSSINGS, enough
+  // for a step of half a crossing. A PLL that locks afresh lines up at once and
+  // needs no wait. Neither a pipeline reset nor a relock restarts the wait.
+  localparam int PULL_IN_CROSSINGS = 1280;
+
+  logic [10:0] pull_in_count;
+  logic        pulled_in;
+
+  always_ff @(posedge clk)
+    if (!flag_sync[1]) begin
+      pull_in_count <= '0;
+      pulled_in     <= 1'b1;
+    end else if (!flag_sync[0]) begin
+      pull_in_count <= '0;
+      pulled_in     <= 1'b0;
+    end else if (read_strobe && !pulled_in) begin
+      pull_in_count <= pull_in_count + 11'd1;
+      pulled_in     <= pull_in_count == 11'(PULL_IN_CROSSINGS - 1);
+    end
+
   // Valid bit of the crossing being read
   logic conditions;
 
-  assign conditions = flag_sync[0] && flag_sync[1] && left_phase_ready && right_phase_ready
+  assign conditions = flag_sync[0] && flag_sync[1] && pulled_in && left_phase_ready && right_phase_ready
                    && lanes_locked_once && synchronized && !mark_error_since_bcr;
 
   always_ff @(posedge clk)

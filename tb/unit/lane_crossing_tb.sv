@@ -3,7 +3,8 @@ module lane_crossing_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int ORBIT = 48;
+  localparam int ORBIT   = 48;
+  localparam int PULL_IN = 1280;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -11,6 +12,7 @@ module lane_crossing_tb;
   logic [3:0]  command = '0;
   logic [3:0]  read_label = '0;
   logic        mark_error = 1'b0;
+  logic        on_bunch_clock = 1'b0;
 
   logic [11:0] bunch_counter;
   logic        synchronized;
@@ -24,7 +26,7 @@ module lane_crossing_tb;
 
   crossing_control dut (
     .clk, .rst, .read_strobe, .command, .read_label, .orbit_length(12'(ORBIT)),
-    .on_bunch_clock_async(1'b1), .detector_locked_async(1'b1),
+    .on_bunch_clock_async(on_bunch_clock), .detector_locked_async(1'b1),
     .left_phase_ready(1'b1), .right_phase_ready(1'b1), .lanes_locked_once(1'b1),
     .timing_locked_async(1'b1), .mark_error,
     .bunch_counter, .synchronized, .bcr_errors, .event_counter,
@@ -78,16 +80,21 @@ module lane_crossing_tb;
     logic [15:0] errors_before;
 
     if ($test$plusargs("plant=1")) plant = 1;
+    // Locked on the crystal first, then moved to the bunch clock
     repeat (4) @(posedge clk);
     rst <= 1'b0;
+    repeat (4) @(posedge clk);
+    on_bunch_clock <= 1'b1;
 
-    // Two orbits synchronize the counter
+    // Two orbits synchronize the counter, and the PLL pull-in time after the
+    // move to the bunch clock passes
     first_valid = -1;
-    for (int n = 0; n < 3 * ORBIT; n++) begin
+    for (int n = 0; n < PULL_IN + ORBIT; n++) begin
       next(valid);
       if (valid && first_valid < 0) first_valid = stream - 1;
     end
-    check(first_valid == ORBIT + 1, $sformatf("first valid crossing %0d, expected %0d", first_valid, ORBIT + 1));
+    check(first_valid >= PULL_IN && first_valid <= PULL_IN + 1,
+          $sformatf("first valid crossing %0d, expected %0d or one later (synchronizer)", first_valid, PULL_IN));
     check(bcr_period == 12'(ORBIT) && !bcr_period_wrong, $sformatf("BCR period %0d, wrong %0b", bcr_period, bcr_period_wrong));
     errors_before = bcr_errors;
 
