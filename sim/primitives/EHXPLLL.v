@@ -13,7 +13,9 @@
 // Lock time: +pll_lock_us=N, default 15,000 us. The PLL lock time belongs to the
 // sysCLOCK PLL Timing table of the ECP5 and ECP5-5G Family Data Sheet, but its
 // value could not be read from any source available to us. The default is an
-// assumed maximum of 15 ms, to be checked against that table.
+// assumed maximum of 15 ms, to be checked against that table. +pll_first_lock_us=N
+// sets the first lock after configuration alone, so that a run can relock at the
+// assumed time without spending it on the bring-up as well.
 `timescale 1ns / 1fs
 module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG, STDBY, PLLWAKESYNC,
                 RST, ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3, CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK, INTLOCK, REFCLK,
@@ -97,6 +99,7 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
   integer reference_edges = 0;
   integer odd_periods = 0;
   integer lock_us;
+  integer first_lock_us;
 
   assign LOCK     = locked;
   assign INTLOCK  = locked;
@@ -105,6 +108,11 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
 
   initial begin
     if (!$value$plusargs("pll_lock_us=%d", lock_us)) lock_us = 15000;
+    if (!$value$plusargs("pll_first_lock_us=%d", first_lock_us)) first_lock_us = lock_us;
+    lock_time = first_lock_us * 1000.0;
+  end
+
+  always @(posedge locked) begin
     lock_time = lock_us * 1000.0;
   end
 

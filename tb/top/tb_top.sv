@@ -166,6 +166,9 @@ module tb_top;
   int    min_wraps = 0;
   int    clock_stop_at = -1;
   real   clock_stop_us = 0.0;
+  real   max_recovery_us = 1000.0;
+  real   recovery_timeout_us = 2000.0;
+  bit    retrain_all = 0;
   int    reset_gaps [$];
 
   function automatic void real_list(input string text, inout real values [LANES]);
@@ -244,6 +247,9 @@ module tb_top;
     void'($value$plusargs("min_wraps=%d", min_wraps));
     void'($value$plusargs("clock_stop_at=%d", clock_stop_at));
     void'($value$plusargs("clock_stop_us=%f", clock_stop_us));
+    void'($value$plusargs("max_recovery_us=%f", max_recovery_us));
+    void'($value$plusargs("recovery_timeout_us=%f", recovery_timeout_us));
+    if ($test$plusargs("retrain_all=1")) retrain_all = 1;
   endtask
 
   // Case files
@@ -468,6 +474,141 @@ module tb_top;
     end
   endtask
 
+  // Lost bunch clock
+  //
+  // The clock stops for clock_stop_us and comes back on the crossing grid. Its
+  // phase against the crystal, on which the board runs meanwhile, is that of
+  // crystal_phase_ps and the crystal's offset, so the PLLs pull in over it after
+  // the switch back. Registers are read every 2 us throughout. With
+  // retrain_all=1 both sides are told to sweep every lane once the PLLs have
+  // pulled in and the sides are phase ready again, the worst case of the
+  // recovery.
+  localparam logic [15:0] SCRATCH_REGISTER = 16'h0002;
+  localparam logic [15:0] RECOVERY_TIME    = 16'h0014;
+  localparam logic [15:0] ORBIT_COUNTER    = 16'h002C;
+  localparam logic [15:0] BCR_PERIOD       = 16'h002D;
+
+  real    clock_returned;
+  longint return_crossing;
+
+  task automatic poll_lost_clock(input string phase, input bit lost, output logic [31:0] clocks,
+                                 output logic [31:0] trigger, output logic [2:0] trigger_status);
+    logic [31:0] value;
+    host.access(1'b0, CLOCK_STATUS, 32'd0, reply_timeout, clocks, status);
+    if (status != 0) fail($sformatf("%s: CLOCK_STATUS answered %s", phase, status_name(status)));
+    host.access(1'b1, SCRATCH_REGISTER, 32'(now_crossing()), reply_timeout, value, status);
+    if (status != 0) fail($sformatf("%s: SCRATCH write answered %s", phase, status_name(status)));
+    host.access(1'b0, TRIGGER_STATUS, 32'd0, reply_timeout, trigger, trigger_status);
+    if (trigger_status != 0 && trigger_status != 2)
+      fail($sformatf("%s: TRIGGER_STATUS answered %s", phase, status_name(trigger_status)));
+    if (lost && trigger_status == 0 && trigger[0]) fail($sformatf("%s: TRIGGER_STATUS shows valid words", phase));
+  endtask
+
+  task automatic lost_clock();
+    logic [31:0] clocks, trigger, value;
+    logic [2:0]  trigger_status;
+    real    stopped, switched, retrained, recovery;
+    int     valid_before;
+    longint first_back;
+    bit     retrain_done;
+
+    wait_crossing(data_start + clock_stop_at);
+    $display("%t bunch clock stopped at data crossing %0d for %.1f us", $realtime, now_crossing() - data_start,
+             clock_stop_us);
+    bunch_running = 0;
+    stopped = $realtime;
+
+    // The words in flight leave within a microsecond, and none is valid after them
+    wait_us(2.0);
+    valid_before = score.valid_words;
+    while ($realtime < stopped + (clock_stop_us - 2.0) * 1.0e6) begin
+      poll_lost_clock("clock lost", 1, clocks, trigger, trigger_status);
+      if (clocks[0]) fail($sformatf("bunch clock reported present while stopped (CLOCK_STATUS %08h)", clocks));
+      wait_us(2.0);
+    end
+    if (stopped + clock_stop_us * 1.0e6 > $realtime) #(stopped + clock_stop_us * 1.0e6 - $realtime);
+    bunch_running = 1;
+    clock_returned = $realtime;
+    return_crossing = now_crossing();
+    if (!clocks[2]) fail($sformatf("reference not on the crystal while the clock was lost (CLOCK_STATUS %08h)", clocks));
+    if (score.valid_words != valid_before)
+      fail($sformatf("%0d valid words while the bunch clock was lost", score.valid_words - valid_before));
+    $display("%t bunch clock back at crossing %0d", $realtime, return_crossing);
+
+    // Recovery, until the first valid word after the return
+    switched = 0.0;
+    retrained = 0.0;
+    retrain_done = !retrain_all;
+    while (score.valid_words == valid_before && $realtime < clock_returned + recovery_timeout_us * 1.0e6) begin
+      poll_lost_clock("recovery", switched == 0.0, clocks, trigger, trigger_status);
+      if (switched == 0.0 && !clocks[2]) begin
+        switched = $realtime;
+        $display("%t reference back on the bunch clock, %.1f us after the return", $realtime,
+                 (switched - clock_returned) / 1.0e6);
+      end
+      // The PLLs pull in for up to 32 us after the switch, and sweeps during the
+      // pull-in would measure a moving eye
+      if (!retrain_done && switched != 0.0 && $realtime > switched + 35.0e6 && trigger_status == 0
+          && trigger[3:2] == 2'b11) begin
+        read_register(LEFT_SIDE_CONTROL, value);
+        write_register(LEFT_SIDE_CONTROL, value | 32'h0001_0000);
+        read_register(RIGHT_SIDE_CONTROL, value);
+        write_register(RIGHT_SIDE_CONTROL, value | 32'h0001_0000);
+        retrained = $realtime;
+        retrain_done = 1;
+        $display("%t every lane of both sides told to sweep, %.1f us after the return", $realtime,
+                 (retrained - clock_returned) / 1.0e6);
+      end
+      wait_us(2.0);
+    end
+    if (score.valid_words == valid_before) begin
+      fail($sformatf("no valid word within %.0f us of the return", recovery_timeout_us));
+      return;
+    end
+
+    first_back = score.valid_after.size() > 0 ? score.valid_after[$] : score.last_valid_crossing;
+    recovery = crossing_time(first_back) + score.reference_latency - clock_returned;
+    if (first_back <= return_crossing) fail($sformatf("valid word of crossing %0d, before the return", first_back));
+    read_register(RECOVERY_TIME, value);
+    $display("recovery: first valid word of grid crossing %0d, %.1f us after the return (RECOVERY_TIME %0d us)%s",
+             first_back, recovery / 1.0e6, value,
+             retrain_all ? $sformatf(", %.1f us after the sweeps were started", (crossing_time(first_back)
+                                     + score.reference_latency - retrained) / 1.0e6) : "");
+    if (recovery > max_recovery_us * 1.0e6)
+      fail($sformatf("recovery took %.1f us, above the limit of %.0f us", recovery / 1.0e6, max_recovery_us));
+  endtask
+
+  // After the data: event numbers count from the last ECR, and the timing counters
+  task automatic lost_clock_final();
+    logic [31:0] value, orbits;
+    int expected, last_ecr;
+    logic [11:0] payload;
+    logic [3:0] command;
+
+    last_ecr = -1;
+    expected = 0;
+    for (int n = 0; n < data_crossings; n++) begin
+      payload = stimulus[n * LANES + TIMING_LANE][13:2];
+      command = (payload[11:8] & payload[7:4]) | (payload[11:8] & payload[3:0]) | (payload[7:4] & payload[3:0]);
+      if (command[1]) begin
+        last_ecr = n;
+        expected = 0;
+      end
+      if (command[3]) expected++;
+    end
+    read_register(EVENT_COUNTER, value);
+    $display("EVENT_COUNTER %0d, %0d accepts since the last ECR (data crossing %0d)", value, expected, last_ecr);
+    if (last_ecr < 0) fail("the case has no ECR after the return, so event numbers are not checked");
+    else if (value != expected) fail("EVENT_COUNTER differs from the accepts since the last ECR");
+
+    read_register(BCR_PERIOD, value);
+    read_register(ORBIT_COUNTER, orbits);
+    $display("BCR_PERIOD %08h, ORBIT_COUNTER %0d", value, orbits);
+    if (value[11:0] != 12'(orbit_length) || value[16])
+      fail($sformatf("BCR_PERIOD %08h, expected %0d crossings and no flag", value, orbit_length));
+    if (orbits == 0) fail("ORBIT_COUNTER did not move");
+  endtask
+
   // Checks after the data
   task automatic final_checks();
     logic [31:0] value, latch, latch_timing, count;
@@ -633,17 +774,11 @@ module tb_top;
       $display("%t relock of the detector PLLs at data crossing %0d", $realtime, now_crossing() - data_start);
       write_register(CLOCK_CONTROL, 32'h0000_0005);
     end
-    if (clock_stop_at >= 0) begin
-      wait_crossing(data_start + clock_stop_at);
-      $display("%t bunch clock stopped at data crossing %0d for %.1f us", $realtime, now_crossing() - data_start,
-               clock_stop_us);
-      bunch_running = 0;
-      wait_us(clock_stop_us);
-      bunch_running = 1;
-    end
+    if (clock_stop_at >= 0) lost_clock();
 
     wait_crossing(end_crossing);
     final_checks();
+    if (clock_stop_at >= 0) lost_clock_final();
     finish();
   end
 
