@@ -138,8 +138,8 @@ words are zero:
 * while the bunch clock is missing or being qualified, and during every relock,
 * while a side or the pipeline is in reset, and until the conditions hold
   again afterwards,
-* from a mark error until the next BCR, and until the counter is
-  synchronized again (see "Meeting requests"), and
+* from a mark error until the next BCR at label 0, that crossing included
+  (see "Meeting requests"), and
 * in the crossing of a BCR at label 0 that does not fall on the counter's
   wrap.
 
@@ -281,8 +281,9 @@ Register                           Effect
                                    reference lane with another offset realigns the side.
 ``TRACK_CONTROL``                  at the end of the timing lane's current 4,096-crossing
                                    window
-``CLOCK_CONTROL``                  bit 2 starts a 1 µs reset pulse of the detector PLLs
-                                   within two oscillator cycles (a relock). Bit 1 moves the
+``CLOCK_CONTROL``                  bit 2 holds the valid bit off for 1 µs and then
+                                   resets the detector PLLs for 1 µs (a relock, see
+                                   "Relock and lost bunch clock"). Bit 1 moves the
                                    reference to the crystal, where every word is invalid.
                                    With bit 0 clear the reference
                                    never moves to the bunch clock, but a lost bunch clock
@@ -336,16 +337,24 @@ pipeline        Zero trigger words from the reset until the counter is
                 ``ERROR_*``, ``MARGIN_LATCH*``, ``BCR_ERRORS``,
                 ``EVENT_COUNTER``, ``BUNCH_COUNTER``, ``MARK_STATUS`` and bits
                 0, 1 and 5 to 7 of ``TRIGGER_STATUS``.
-left or right   The side's three trigger lanes send zeros during the reset. Its
-                lanes align again from their last good taps, the side slips its
-                divider again, and words are zero on both sides until the side
-                is ready and all its lanes have locked once. The other side and
-                the pipeline keep running. A right reset also realigns the
-                timing lane, so commands are lost meanwhile, and the pipeline's
-                label is reloaded at the next mark edge. The reset clears the
-                side's lane and side status registers (and the timing counters
-                on the right). The pipeline reads the side's lanes as errored
-                meanwhile, so ``ERROR_COUNT`` and ``ERROR_LATCH`` record it.
+left or right   Every word stays well formed on both sides. The side drops its
+                phase ready at once, so the pipeline marks every crossing it
+                reads from then on invalid, and it keeps sending for 32
+                crossings while the valid words already in the pipeline leave
+                on both sides. Only then are its lanes and side control reset.
+                From the first invalid crossing on, both sides send zero words
+                for the same crossings. The lanes align again from their last
+                good taps, the side slips its divider again, and words stay zero
+                until the side is ready and all its lanes have locked once. The
+                other side and the pipeline keep running. A right reset also
+                realigns the timing lane, so commands are lost meanwhile, and the
+                pipeline's label is reloaded at the next mark edge. The reset
+                clears the side's lane and side status registers (and the timing
+                counters on the right). The pipeline reads the side's lanes as
+                errored meanwhile, so ``ERROR_COUNT`` and ``ERROR_LATCH`` record
+                it. The side's registers answer a domain error while
+                ``DOMAIN_RESET`` lasts and are answered normally during the
+                drain.
 ==============  ================================================================
 
 The Ethernet and oscillator domains have no ``DOMAIN_RESET`` bit. An
@@ -359,9 +368,24 @@ Relock and lost bunch clock
 A relock (``CLOCK_CONTROL`` bit 2, or the move to the crystal after a lost
 bunch clock) holds the pipeline and both word-clock domains in reset while
 their PLLs are unlocked. At the ports it looks like a reset of all three at
-once. Trigger
-words are zero until every condition for the valid bit holds again, and they
-come back with the same latency and word boundary. A lost bunch clock is seen
+once. The trigger lanes behave as follows:
+
+1. For 1 µs after the ``CLOCK_CONTROL`` write every crossing read is invalid,
+   so the last valid word leaves both sides whole and the lanes then send zero
+   words.
+2. The PLLs are reset, and the edge clocks stop. Every trigger lane is low
+   while they are stopped, which a receiver reads as zero words.
+3. The edge clocks come back before the PLLs report lock, and the lanes send
+   zero words until every condition for the valid bit holds again.
+4. Valid words come back with the same latency and word boundary.
+
+Every word at the pins is therefore either valid with a correct CRC-10 or 84
+zero bits. A bunch clock that stops gives no warning, but the PLL outputs run
+on for about 1 µs until the reference moves to the crystal, and the sides use
+that time to finish the words in flight (see the domain resets above). Step 1
+needs the clock supervisor to hold the valid bit off before it resets the
+PLLs. Until it does, the edge clocks stop in the middle of a valid word, and
+``tb_relock`` fails (``tests/known_failures.txt``). A lost bunch clock is seen
 within about 1.1 µs. The board then runs on the crystal with every word zero,
 Ethernet keeps working, and the clock's return is handled as at power-on.
 ``RELOCK_COUNT`` counts each relock after the first lock, and
@@ -476,9 +500,10 @@ of them.
      - The next mark edge is judged against the new ``MARK_CYCLE``. If it
        gives the same label, only ``MARK_STATUS`` and the mark margin flag
        change. If not, the mark error latch is set, the label is reloaded and
-       words are zero until the next BCR. The reload moves the reads by one
-       crossing, so that BCR is off the wrap as well and valid words return
-       one orbit later.
+       words are zero until the next BCR at label 0, that crossing included.
+       The reload moves the reads by one crossing, so that BCR is off the
+       wrap. It synchronizes the counter without counting in
+       ``BCR_ERRORS``, and valid words return from the crossing after it.
    * - ``MARK_CONTROL`` written in the cycle in which the hardware learns
        ``MARK_CYCLE``
      - The write wins.

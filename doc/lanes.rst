@@ -1,25 +1,34 @@
 Lane receivers
 ==============
 
-Each side of the device has one ``lane_side``. It holds a DELAYF, an IDDR71B
-and a ``lane_receiver`` for each of its 16 strip lanes (and the timing-command
-lane on the right), the side controller ``lane_side_control``, a
-``frame_store`` per lane, the output buffer and an ODDR71B for each of its
-three trigger lanes. All of it runs on the side's 80.16 MHz word clock except
-the write port of the output buffer. The pipeline reads the stores through
-``frame_reader``, which also keeps the crossing label ``p`` in
-``crossing_mark``. ``error_handling`` keeps the error check result, count and
-latches. The formats and rules are in ``doc/specification.rst``.
+Each side of the device has one ``lane_side``. It holds a DELAYF and an
+IDDR71B for each of its 16 strip lanes (and the timing-command lane on the
+right), one ``lane_bank`` that receives all of them, the side controller
+``lane_side_control``, a ``frame_store`` per lane, the output buffer and an
+ODDR71B for each of its three trigger lanes. All of it runs on the side's
+80.16 MHz word clock except the write port of the output buffer. The pipeline
+reads the stores through ``frame_reader``, which also keeps the crossing label
+``p`` in ``crossing_mark``. ``error_handling`` keeps the error check result,
+count and latches. The formats and rules are in ``doc/specification.rst``.
 
-Receiver
---------
+Lane bank
+---------
+
+A lane bank has a light ``lane_tracker`` per lane and one ``lane_aligner``,
+the only search engine of the side. The aligner serves one lane at a time,
+picked round robin among the lanes that ask, searches its bit offsets and
+sweeps its delay taps. Once it hands over an offset and a label, the tracker
+runs the lane alone. It builds every word, checks each frame's A pattern and
+CRC, writes the frame store and counts errors and retrain windows. A lane asks
+the aligner again when it loses alignment, must retrain or is enabled.
 
 The IDDR71B delivers 7 bits per word-clock cycle, two cycles per crossing.
-The receiver keeps the last three deser words (21 bits) and in every cycle
-forms the 7 candidate words whose last bit lies in the newest deser word. The
-cycle that starts a crossing (``first_half``) sees the candidates at offsets 0
-to 6, the other cycle those at 7 to 13, so the two cycles cover all 14 offsets
-with the logic of seven. Two banks of candidate state swap every cycle, so no
+The aligner takes the deser word of the lane it serves through a registered
+multiplexer, keeps the last three (21 bits) and in every cycle forms the 7
+candidate words whose last bit lies in the newest deser word. The cycle that
+starts a crossing (``first_half``) sees the candidates at offsets 0 to 6, the
+other cycle those at 7 to 13, so the two cycles cover all 14 offsets with the
+logic of seven. Two banks of candidate state swap every cycle, so no
 multiplexer selects between them.
 
 Every candidate keeps its last five A bits, a running CRC that restarts at a
@@ -27,14 +36,14 @@ Every candidate keeps its last five A bits, a running CRC that restarts at a
 frames in order. A frame ends where the last four A bits read 1000, 1100 or
 1110 after a 0. This never happens inside a correct stream except at a frame
 end. A candidate locks at three good frames, and the lowest one wins within a
-crossing. The lock is registered once, so it takes effect one cycle after the
-third frame ends.
+crossing. Because the lane's data reach the aligner a cycle late, the aligner
+names the candidate that can lock one cycle ahead, and the tracker builds its
+words at that offset from then on, so the first word after the hand-off is
+complete.
 
-Once locked, the lane takes its words from the locked candidate, counts the
-label on from the frame number of the lock, writes every word to its frame
-store and checks each frame against the label's A pattern and the CRC. While
-not locked it still writes every crossing with a free-running label, with
-every frame flagged errored, so the pipeline never reads a stale good entry.
+While not locked, the tracker still writes every crossing with a free-running
+label, with every frame flagged errored, so the pipeline never reads a stale
+good entry.
 
 =============  ==============================================================
 State          Action
@@ -42,42 +51,66 @@ State          Action
 RESTORE        pulse LOADN, step the DELAYF to the last good tap, or to
                ``LANE_TAP`` after configuration
 IDLE           wait for the side to enable the lane
-SETTLE         4 crossings after any tap change
-SEARCH         all candidates, 64 crossings (16 frames) before a sweep
-LOCKED         labels and frame checks. 4 frames in a row with a wrong A
-               pattern return to SEARCH. A data lane sweeps again when a
-               window of 256 frames reaches ``RETRAIN_THRESHOLD`` errored
+WAIT           ask the aligner, for a search or for a sweep
+SETTLE         4 crossings after any tap change (aligner)
+SEARCH         all candidates, 64 crossings (16 frames), then queue for a
+               sweep (aligner)
+LOCKED         labels and frame checks in the tracker. 4 frames in a row with
+               a wrong A pattern return to WAIT. A strip lane sweeps again when
+               a window of 256 frames reaches ``RETRAIN_THRESHOLD`` errored
                frames
-SWEEP_*        for each tap 0 to 127: settle 4 crossings, watch 64 crossings,
-               close the run of clean taps (one cycle) and compare it with the
-               best (one cycle). Then step to the chosen centre and SETTLE
+SWEEP_*        for every eighth tap from 0 to 120: settle 4 crossings, watch 64
+               crossings, close the run of clean points (one cycle) and compare
+               it with the best (one cycle). Then load, climb to the chosen
+               centre and SETTLE (aligner)
 RETRY_WAIT     1,024 crossings after a sweep without a window
 =============  ==============================================================
 
-A tap is clean when one candidate reaches 15 good frames in a row during the
+A point is clean when one candidate reaches 15 good frames in a row during the
 64 watched crossings. The watch may start in the middle of a frame, so 15 is
-the number of whole frames it always contains. A tap takes about 69.5
-crossings instead of the specification's 68, because the step, the settle
-count and the window bookkeeping each add a few cycles, so a sweep takes about
-222 µs.
+the number of whole frames it always contains. The tracker moves its DELAYF
+only upwards from a load to 0, one tap per two word-clock cycles, so the step
+to the next point takes 8 crossings and a point about 77 crossings. A sweep
+of 16 points takes about 1,230 crossings (31 µs), and with the climb to the
+centre and the lock about 34 µs. A lane that needs a sweep first spends its 16
+frames of search (1.7 µs).
 
-The DELAYF is only ever loaded to 0 or stepped by one tap. The receiver keeps
-its own copy of the tap, holds DIRECTION for a cycle before it raises MOVE,
-and gives every MOVE pulse one cycle high and one low. CFLAG is not used.
+We first swept every tap, as the specification then asked. That took 222 µs a
+lane, and one aligner needed about 3.6 ms to sweep the 16 lanes of a side
+after a lost clock, against the 1 ms of the requirements. Sweeping all lanes of
+a side at once would need a candidate search in every lane, and several
+aligners one per aligner. The aligner of 16 lanes alone synthesizes to 814
+LUT4 and 43 CCU2C, most of it the candidate search, so either would add
+thousands of LUTs to sides that are already over their estimate. With every
+eighth tap the chosen
+centre is within 4 taps (100 ps) of the fine one, which the eye of about 71
+taps less the jitter easily affords, and no logic is added. The worst case is
+worked out in ``doc/clocks.rst``.
+
+The DELAYF is only ever loaded to 0 or stepped by one tap. The tracker keeps
+its own copy of the tap and gives every MOVE pulse one cycle high and one low.
+CFLAG is not used.
 
 Timing-command lane
 ~~~~~~~~~~~~~~~~~~~
 
-The timing lane uses the same receiver with ``TIMING`` set. It never sweeps on
-errors. Instead it counts untrusted crossings and CRC errors in windows of
-4,096 crossings and moves one tap when a window exceeds ``TRACK_THRESHOLD``.
-The first step after a quiet spell goes in the direction of the previous
-step, upwards after a reset. A window that follows a step and has more errors
-than the window before it reverses the direction first. We read "the next
-window" as the one after a step because comparing every window would reverse
-at every new onset of errors. The majority decision for the pipeline is made
-in ``frame_reader`` from the stored payload. The receiver decides the same
-copies again to count ``TIMING_DISAGREE``.
+The timing lane is lane 16 of the right side's bank and has the same aligner,
+search and sweep as every strip lane. Its tracker is built with ``TIMING``
+set. It never sweeps on errors. Instead it counts untrusted crossings
+(``TIMING_DISAGREE``) and CRC errors (``TIMING_CRC_ERRORS``), and it counts
+both together as soft errors in windows of 4,096 crossings and moves one tap
+when a window exceeds ``TRACK_THRESHOLD``. It is the only tracker that steps
+down, and it holds DIRECTION for a cycle before it raises MOVE. The first step
+after a quiet spell goes in the direction of the previous step, upwards after
+a reset. A window that follows a step and has more errors than the window
+before it reverses the direction first. We read "the next window" as the one
+after a step because comparing every window would reverse at every new onset
+of errors. The majority decision for the pipeline is made in ``frame_reader``
+from the stored payload.
+
+Until this round the timing lane had its own ``lane_receiver`` with a second
+copy of the candidate search and the sweep. That module now serves only as
+the reference model of the unit tests.
 
 Side controller
 ---------------
@@ -148,6 +181,34 @@ an all-zero word when an entry has not been written since, which happens
 while the pipeline is in reset or when ``OUTPUT_DELAY`` is too small. A side
 that is not phase ready sends zeros too. Neither set of round bits is reset,
 so a reset on one side cannot make a fresh entry look stale.
+
+Both sides read the same entries by label, so the valid bit that the pipeline
+decides when it reads a crossing is the only gate that both halves of a word
+see alike. The first build also closed each side when the other dropped its
+phase ready. That gate reached the two sides a few cycles apart, and together
+with a reset that stopped the outputs at once it left up to three words per
+side reset with a zero half and a valid half.
+
+Draining before a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset that reaches a running side is not applied at once. The side drops its
+phase ready, so the pipeline marks every crossing it reads from then on
+invalid, and keeps sending its output buffer for 32 crossings (0.8 µs). That
+covers the 11.4 crossings from a pipeline read to the end of its word at the
+pins, the synchronizers and the largest ``OUTPUT_DELAY``. Then the side's
+lanes, controller and outputs are reset for four word-clock cycles, and longer
+if ``rst_word`` still holds. Both sides therefore send zero words from the
+same crossing on, and every word stays whole.
+
+This covers ``DOMAIN_RESET`` and a PLL that loses its reference. In the second
+case the PLL outputs run on for about 1 µs, until the supervisor moves the
+reference to the crystal, which is why the CLKDIVF is no longer reset while
+its PLL is unlocked. A relock stops the edge clocks at once, so the side can
+only drain once they run again, and the words must have been made invalid
+before (``doc/interface.rst``). The register port answers errors only while
+``rst_word`` is asserted, because the configuration registers behind it are
+not reset by the drain.
 
 Margin monitors
 ---------------
@@ -274,9 +335,17 @@ Verification
 ``make lane-test`` builds ``tb/unit/lane_receiver_tb.sv`` with Verilator and
 runs each test in its own simulation. The testbench serializes three lanes at
 561.12 Mb/s through the primitive models: the left reference lane, a data
-lane 3 bits later and a timing lane 5 bits later. Each transition has a
-uniform jitter of ±300 ps and a Gaussian jitter of 40 ps rms. Frames are
-encoded in the testbench from the specification with a bit-serial CRC.
+lane 3 bits later and a timing lane 5 bits later. Each lane is received by a
+lane bank of its own (``tb/unit/lane_unit.sv``), the third one with its timing
+tracker, so the tests run on the design's aligner and trackers. Each
+transition has a uniform jitter of ±300 ps and a Gaussian jitter of 40 ps rms.
+Frames are encoded in the testbench from the specification with a bit-serial
+CRC. ``make lanebank-test`` runs banks of 4 and 16 lanes next to the
+``lane_receiver`` model and compares them word for word once both are locked.
+``make lane-crossing-test`` checks ``crossing_control`` alone: the pull-in
+wait after the move to the bunch clock, the recovery from a mark error at the
+next BCR, the BCR period check and the orbit counter, and once more with a
+planted expectation that must fail.
 
 ===================  =========================================================
 Test                 Checks
@@ -288,7 +357,8 @@ errors               strip, A and C bit errors flag exactly their frames,
                      the lane locks again without a sweep
 timing               single-copy errors: no false command, trust flags,
                      ``TIMING_DISAGREE`` and ``TIMING_CRC_ERRORS`` exact
-sweep_data           partial and whole eye, widest window chosen (±2 taps)
+sweep_data           partial and whole eye, widest window chosen, its ends on
+                     the sweep points just inside the predicted eye
 sweep_reference      two whole eyes, the one nearest ``LANE_TAP`` chosen
 retrain              7 errored frames keep the lock, the 8th starts a sweep
 drift                16 windows of timing-lane drift (8 ps per window), single

@@ -65,6 +65,14 @@ Address  Name                    Dom.  Access  Reset        Fields
 0x0029   ``TIMING_DISAGREE``     R     RO      0            15:0 untrusted command crossings, saturating
 0x002A   ``TIMING_CRC_ERRORS``   R     RO      0            15:0 CRC errors on the timing lane, saturating
 0x002B   ``TRACK_CONTROL``       R     RW      0x00000002   7:0 ``TRACK_THRESHOLD``
+0x002C   ``ORBIT_COUNTER``       P     RO      0            31:0 returns of the bunch counter to zero, by
+                                                            BCR or wrap, since the pipeline reset
+0x002D   ``BCR_PERIOD``          P     RO      0            11:0 crossings between the last two BCRs at any
+                                                            label (saturating at 4,095, 0 until two
+                                                            were seen), 16 that period is not a
+                                                            multiple of 12
+0x002E   ``BCR_PERIOD_ERRORS``   P     RO      0            15:0 BCR periods that were not a multiple of
+                                                            12, saturating
 =======  ======================  ====  ======  ===========  =============================================
 
 Error handling

@@ -121,20 +121,28 @@ The DELAYF has 128 taps of about 25 ps. A lane that does not lock within 16
 frames of starting (from its last good tap, or from its commissioning tap after
 configuration) sweeps the taps:
 
-1. For each tap from 0 to 127, wait 4 crossings for the delay to settle, then
-   watch 16 frames. The tap is *clean* if one candidate holds the A pattern and
-   the CRC for all 16 frames.
-2. A window is a run of consecutive clean taps. Windows shorter than 8 taps are
-   ignored.
+1. For every eighth tap from 0 to 120, wait 4 crossings for the delay to
+   settle, then watch 16 frames. The tap is *clean* if one candidate holds the
+   A pattern and the CRC for all 16 frames.
+2. A window runs from the first to the last of a run of consecutive clean
+   points, so two clean points make a window 9 taps wide. Windows shorter than
+   8 taps are ignored.
 3. A data lane takes the centre (lower middle tap for an even width) of the
    widest window, the lower one on a tie. A phase-reference lane takes the
    window whose centre is nearest to its commissioning tap (``LANE_TAP``),
    the lower one on a tie.
 4. The lane sets that tap and aligns again.
 
-A sweep lasts 128 × 68 crossings, about 218 µs, and the lane's data are zeroed
+A sweep lasts 16 × 76 crossings, about 30 µs (the step of 8 taps to the
+next point takes 8 crossings), and the lane's data are zeroed
 throughout. A sweep that finds no window leaves the lane unlocked, and it
 starts again after 1,024 crossings.
+
+The eye is about 71 taps wide less the jitter, so it always holds several
+points, and the chosen tap lies within 4 taps (100 ps) of the centre that a
+sweep of every tap would find. Visiting every tap took 222 µs a lane, and the
+one search engine of a side needed about 3.6 ms for 16 lanes, against the 1 ms
+in which the lanes must realign after a lost clock (``doc/clocks.rst``).
 
 Retraining
 ~~~~~~~~~~
@@ -238,7 +246,10 @@ keep ``MARK_CYCLE``.
 timing lane. Every later edge is only compared. ``d`` is reported in
 ``MARK_STATUS``, and a non-zero ``d`` sets the mark margin flag. An edge that
 would give a different ``p`` sets the mark error latch, reloads ``p`` and
-clears the trigger valid bit until the next BCR. The PLLs hold the phase of the
+clears the trigger valid bit until the next BCR at label 0. The reload reads
+one crossing twice or skips one, so that BCR is off the counter's wrap. It
+clears the counter and synchronizes it again without a BCR error, and the
+first valid word is that of the crossing after it. The PLLs hold the phase of the
 word clocks to the pipeline clock within a few nanoseconds, well inside the
 ±8.3 ns that ``d`` tolerates.
 
@@ -276,9 +287,17 @@ command stays with the crossing it came in. The 12-bit bunch counter counts
 crossings in the pipeline and is cleared by a BCR read from the store (the
 crossing with the BCR has bunch number 0). It wraps after ``ORBIT_LENGTH - 1``
 (default 3,564). The counter is *synchronized* after the first BCR that comes
-when it wraps, and stays so until a BCR comes at any other count, the timing
-lane loses alignment, or a domain reset. ECR clears the 24-bit event counter.
-L1A goes to the readout.
+when it wraps, or after the first BCR that follows a mark error, and stays so
+until a BCR comes at any other count, the timing lane loses alignment, or a
+domain reset. ECR clears the 24-bit event counter. L1A goes to the readout.
+
+Two more counters watch the timing. ``ORBIT_COUNTER`` counts every return of
+the bunch counter to zero, by a BCR or by its wrap. ``BCR_PERIOD`` holds the
+number of crossings between the last two BCRs at any label, and flags a period
+that is not a multiple of 12, which ``BCR_PERIOD_ERRORS`` counts. The front
+ends restart their label cycle at every BCR, so such a period breaks the A
+pattern of every lane, and the labels alone do not show why. A mark error
+moves the reads by a crossing, so the period across it is not measured.
 
 Conditioning
 ------------
