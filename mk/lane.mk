@@ -60,10 +60,11 @@ lane-ooc:
 	  grep -E "^\s+[0-9]+\s+(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|MULT18X18D|DP16KD)\b" $(LANE_BUILD)/side$$side.stat; \
 	done
 
-# Crossing control: mark-error recovery, orbit counter and BCR period check.
+# Crossing control and the timing counters: pull-in wait, mark-error recovery,
+# orbit counter and BCR period check.
 # With +plant=1 the test expects the crossing after the recovering BCR to stay
 # invalid, so it must fail.
-LANE_CROSSING_RTL := rtl/crossing_control.sv tb/unit/lane_crossing_tb.sv
+LANE_CROSSING_RTL := rtl/lane_pkg.sv rtl/crossing_control.sv rtl/register_pipeline.sv tb/unit/lane_crossing_tb.sv
 
 .PHONY: lane-crossing-test
 TEST_TARGETS += lane-crossing-test

@@ -29,10 +29,6 @@ module crossing_control (
   output logic        synchronized,
   output logic [15:0] bcr_errors,
   output logic [23:0] event_counter,
-  output logic [31:0] orbit_counter,
-  output logic [11:0] bcr_period,
-  output logic        bcr_period_wrong,
-  output logic [15:0] bcr_period_errors,
   output logic        crossing_valid
 );
 
@@ -84,47 +80,6 @@ module crossing_control (
       end
 
       if (!timing_locked) synchronized <= 1'b0;
-    end
-
-  // Orbits, counted at every return of the bunch counter to zero
-  always_ff @(posedge clk)
-    if (rst)                                    orbit_counter <= '0;
-    else if (read_strobe && (bcr_good || at_wrap)) orbit_counter <= orbit_counter + 32'd1;
-
-  // BCR period
-  // Crossings from one BCR to the next, at any label. The front ends restart
-  // their label cycle at every BCR, so a period that is not a multiple of 12
-  // breaks the A pattern, and the labels alone would not show it. A mark error
-  // moves the reads by a crossing, so the period across it is not measured.
-  logic [11:0] since_bcr;
-  logic [3:0]  since_bcr_cycle;
-  logic        bcr_seen;
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      since_bcr         <= '0;
-      since_bcr_cycle   <= '0;
-      bcr_seen          <= 1'b0;
-      bcr_period        <= '0;
-      bcr_period_wrong  <= 1'b0;
-      bcr_period_errors <= '0;
-    end else if (mark_error) begin
-      bcr_seen <= 1'b0;
-    end else if (read_strobe) begin
-      if (bcr) begin
-        since_bcr       <= 12'd1;
-        since_bcr_cycle <= 4'd1;
-        bcr_seen        <= 1'b1;
-        if (bcr_seen) begin
-          bcr_period       <= since_bcr;
-          bcr_period_wrong <= since_bcr_cycle != 4'd0;
-          if (since_bcr_cycle != 4'd0 && bcr_period_errors != '1)
-            bcr_period_errors <= bcr_period_errors + 16'd1;
-        end
-      end else begin
-        if (since_bcr != '1) since_bcr <= since_bcr + 12'd1;
-        since_bcr_cycle <= (since_bcr_cycle == 4'd11) ? 4'd0 : since_bcr_cycle + 4'd1;
-      end
     end
 
   // Event counter

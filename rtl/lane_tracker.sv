@@ -362,7 +362,7 @@ module lane_tracker
             good_valid    <= !forget;
           end else if (serve && retry) begin
             state     <= RETRY_WAIT;
-            retry_end <= crossing_count - 10'd1;
+            retry_end <= crossing_count + 10'(SWEEP_RETRY - 1);
           end else if (serve && requeue) begin
             state         <= WAIT;
             request_sweep <= 1'b1;

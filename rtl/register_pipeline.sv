@@ -24,10 +24,13 @@ module register_pipeline (
   input  logic [11:0] bunch_counter,
   input  logic [15:0] bcr_errors,
   input  logic [23:0] event_counter,
-  input  logic [31:0] orbit_counter,
-  input  logic [11:0] bcr_period,
-  input  logic        bcr_period_wrong,
-  input  logic [15:0] bcr_period_errors,
+
+  // Crossing reads, for the timing counters
+  input  logic        read_strobe = 1'b0,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]  command     = 4'd0,   // only BCR, bit 2, is used
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        mark_error  = 1'b0,
   input  logic        mark_cycle_learned,
   input  logic [1:0]  mark_cycle_observed,
 
@@ -42,6 +45,54 @@ module register_pipeline (
   output logic [3:0][9:0]   threshold,
   output logic [63:0]       strip_disable
 );
+
+  // Timing counters
+  //
+  // ORBIT_COUNTER counts every return of the bunch counter to zero, seen in the
+  // cycle after the read that set it. BCR_PERIOD measures the crossings from
+  // one BCR to the next at any label. The front ends restart their label cycle
+  // at every BCR, so a period that is not a multiple of 12 breaks the A pattern,
+  // and the labels alone would not show it. A mark error moves the reads by a
+  // crossing, so the period across it is not measured.
+  logic [31:0] orbit_counter;
+  logic [11:0] bcr_period, since_bcr;
+  logic        bcr_period_wrong, bcr_seen, counted;
+  logic [15:0] bcr_period_errors;
+  logic [3:0]  since_bcr_cycle;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      counted           <= 1'b0;
+      orbit_counter     <= '0;
+      since_bcr         <= '0;
+      since_bcr_cycle   <= '0;
+      bcr_seen          <= 1'b0;
+      bcr_period        <= '0;
+      bcr_period_wrong  <= 1'b0;
+      bcr_period_errors <= '0;
+    end else begin
+      counted <= read_strobe;
+      if (counted && bunch_counter == 12'd0) orbit_counter <= orbit_counter + 32'd1;
+
+      if (mark_error) begin
+        bcr_seen <= 1'b0;
+      end else if (read_strobe) begin
+        if (command[2]) begin
+          since_bcr       <= 12'd1;
+          since_bcr_cycle <= 4'd1;
+          bcr_seen        <= 1'b1;
+          if (bcr_seen) begin
+            bcr_period       <= since_bcr;
+            bcr_period_wrong <= since_bcr_cycle != 4'd0;
+            if (since_bcr_cycle != 4'd0 && bcr_period_errors != '1)
+              bcr_period_errors <= bcr_period_errors + 16'd1;
+          end
+        end else begin
+          if (since_bcr != '1) since_bcr <= since_bcr + 12'd1;
+          since_bcr_cycle <= (since_bcr_cycle == 4'd11) ? 4'd0 : since_bcr_cycle + 4'd1;
+        end
+      end
+    end
 
   // Decode
   logic is_control, is_timing, is_pedestal, is_gain, is_threshold, is_disable, owned;
@@ -177,7 +228,7 @@ module register_pipeline (
       reg_error <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= selected_late && !selected_error_late;
+      reg_ack   <= selected_late;
       reg_error <= selected_late && selected_error_late;
       case (selected_group_late)
         3'd1:    reg_rdata <= {26'd0, pedestal_data};

@@ -1,4 +1,4 @@
-// Unit test of crossing_control: mark-error recovery, orbit counter and BCR period check
+// Unit test of crossing_control and the timing counters of register_pipeline
 module lane_crossing_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -18,10 +18,6 @@ module lane_crossing_tb;
   logic        synchronized;
   logic [15:0] bcr_errors;
   logic [23:0] event_counter;
-  logic [31:0] orbit_counter;
-  logic [11:0] bcr_period;
-  logic        bcr_period_wrong;
-  logic [15:0] bcr_period_errors;
   logic        crossing_valid;
 
   crossing_control dut (
@@ -29,9 +25,54 @@ module lane_crossing_tb;
     .on_bunch_clock_async(on_bunch_clock), .detector_locked_async(1'b1),
     .left_phase_ready(1'b1), .right_phase_ready(1'b1), .lanes_locked_once(1'b1),
     .timing_locked_async(1'b1), .mark_error,
-    .bunch_counter, .synchronized, .bcr_errors, .event_counter,
-    .orbit_counter, .bcr_period, .bcr_period_wrong, .bcr_period_errors, .crossing_valid
+    .bunch_counter, .synchronized, .bcr_errors, .event_counter, .crossing_valid
   );
+
+  // Register file on its bus
+  logic        reg_strobe = 1'b0, reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_rdata;
+  logic        reg_ack, reg_error;
+
+  register_pipeline registers (
+    .clk, .rst, .rst_config(rst),
+    .reg_strobe, .reg_write, .reg_addr, .reg_wdata(32'd0), .reg_rdata, .reg_ack, .reg_error,
+    .trigger_status(8'd0), .mark_status(12'd0), .bunch_counter, .bcr_errors, .event_counter,
+    .read_strobe, .command, .mark_error,
+    .mark_cycle_learned(1'b0), .mark_cycle_observed(2'd0),
+    .frame_delay(), .orbit_length(), .mark_cycle(), .mark_auto(), .cm_enable(),
+    .pedestal(), .gain(), .threshold(), .strip_disable()
+  );
+
+  // One read: the answer, if any, within 8 cycles
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value, output int answer);
+    @(posedge clk);
+    reg_strobe <= 1'b1;
+    reg_addr   <= address;
+    @(posedge clk);
+    reg_strobe <= 1'b0;
+    answer = 0;
+    value  = '0;
+    repeat (8) begin
+      @(negedge clk);
+      if (reg_ack) begin
+        answer = reg_error ? 2 : 1;
+        value  = reg_rdata;
+      end
+    end
+  endtask
+
+  logic [31:0] orbit_counter, bcr_period_register, bcr_period_errors;
+  int          answer;
+
+  task automatic read_timing();
+    read_register(16'h002C, orbit_counter, answer);
+    check(answer == 1, "ORBIT_COUNTER not answered");
+    read_register(16'h002D, bcr_period_register, answer);
+    check(answer == 1, "BCR_PERIOD not answered");
+    read_register(16'h002E, bcr_period_errors, answer);
+    check(answer == 1, "BCR_PERIOD_ERRORS not answered");
+  endtask
 
   always #4.16 clk = ~clk;
 
@@ -95,7 +136,8 @@ module lane_crossing_tb;
     end
     check(first_valid >= PULL_IN && first_valid <= PULL_IN + 1,
           $sformatf("first valid crossing %0d, expected %0d or one later (synchronizer)", first_valid, PULL_IN));
-    check(bcr_period == 12'(ORBIT) && !bcr_period_wrong, $sformatf("BCR period %0d, wrong %0b", bcr_period, bcr_period_wrong));
+    read_timing();
+    check(bcr_period_register == 32'(ORBIT), $sformatf("BCR_PERIOD %08h", bcr_period_register));
     errors_before = bcr_errors;
 
     // A mark error whose label reload skips one crossing of the stream
@@ -120,15 +162,23 @@ module lane_crossing_tb;
     target = next_bcr;
     while (stream <= target) next(valid);
     target = next_bcr;
-    check(bcr_period == 12'd50 && bcr_period_wrong && bcr_period_errors == 16'd1,
-          $sformatf("period of 50: BCR_PERIOD %0d, wrong %0b, errors %0d", bcr_period, bcr_period_wrong, bcr_period_errors));
+    read_timing();
+    check(bcr_period_register == 32'h0001_0032 && bcr_period_errors == 32'd1,
+          $sformatf("period of 50: BCR_PERIOD %08h, errors %0d", bcr_period_register, bcr_period_errors));
     while (stream <= target) next(valid);
-    check(bcr_period == 12'(ORBIT) && !bcr_period_wrong && bcr_period_errors == 16'd1,
-          $sformatf("period of 48 again: BCR_PERIOD %0d, wrong %0b, errors %0d", bcr_period, bcr_period_wrong, bcr_period_errors));
+    read_timing();
+    check(bcr_period_register == 32'(ORBIT) && bcr_period_errors == 32'd1,
+          $sformatf("period of 48 again: BCR_PERIOD %08h, errors %0d", bcr_period_register, bcr_period_errors));
 
     // Every return of the bunch counter to zero is an orbit
     check(orbit_counter == 32'(zero_returns), $sformatf("ORBIT_COUNTER %0d, counter returned to zero %0d times",
                                                          orbit_counter, zero_returns));
+
+    // 0x002F is in the block's range but unmapped, and the readout range is not its own
+    read_register(16'h002F, orbit_counter, answer);
+    check(answer == 2, "0x002F not answered with an error");
+    read_register(16'h0300, orbit_counter, answer);
+    check(answer == 0, "0x0300 answered by the pipeline register file");
 
     if (errors == 0) $display("lane_crossing_tb: PASS");
     else             $display("lane_crossing_tb: FAIL (%0d errors)", errors);
