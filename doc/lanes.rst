@@ -342,10 +342,11 @@ transition has a uniform jitter of ±300 ps and a Gaussian jitter of 40 ps rms.
 Frames are encoded in the testbench from the specification with a bit-serial
 CRC. ``make lanebank-test`` runs banks of 4 and 16 lanes next to the
 ``lane_receiver`` model and compares them word for word once both are locked.
-``make lane-crossing-test`` checks ``crossing_control`` alone: the pull-in
-wait after the move to the bunch clock, the recovery from a mark error at the
-next BCR, the BCR period check and the orbit counter, and once more with a
-planted expectation that must fail.
+``make lane-crossing-test`` checks ``crossing_control`` with the timing
+counters of ``register_pipeline``: the pull-in wait after the move to the bunch
+clock, the recovery from a mark error at the next BCR, the BCR period check
+and the orbit counter read over the register bus, and once more with a planted
+expectation that must fail.
 
 ===================  =========================================================
 Test                 Checks
@@ -368,26 +369,35 @@ slip                 8 relocks from random divider phases, ``REF_OFFSET`` 0
 planted fault        the lock test with data expectations flipped must fail
 ===================  =========================================================
 
-Results of ``make lane-test`` and of ``scripts/ooc.sh`` (seed 1):
+Results of the unit tests, ``make lanebank-ooc lane-ooc`` (seed 1) and a
+synthesis of each side alone:
 
 =============================  ============================================
 Item                           Result
 =============================  ============================================
-unit tests                     9 passed, 0 failed
+unit tests                     ``lane-test`` 9 passed, ``lanebank-test`` 8
+                               passed, ``lane-crossing-test`` passed
 pad to frame-store write       2.46 crossings (61.4 ns) for the reference
                                lane at ``REF_OFFSET`` 0, 2.32 at 9
 pin to pin, ``tb_smoke``       17.03 crossings (425.0 ns)
 pin to pin,                    17.53 crossings (437.4 ns), reference lanes
 ``tb_latency_skew``            7 bits after the earliest lane
-lane_receiver, 107 MHz OOC     110.9 MHz, 802 LUT4, 78 CCU2C, 566 FF
-frame stores and reader,       185.2 MHz, 837 LUT4, 125 CCU2C, 132
-160 MHz OOC                    TRELLIS_DPR16X4, 2,432 FF
-lane_side synthesis only       left 13,715 LUT4, 1,259 CCU2C, 75 DPR16X4,
-                               right 14,226 LUT4, 1,205 CCU2C, 79 DPR16X4
+lane bank, 16 strip lanes,     120.9 MHz, 4,223 LUT4, 501 CCU2C
+107 MHz OOC
+lane bank, right side with     115.6 MHz, 4,479 LUT4, 580 CCU2C, 4,645 FF
+the timing lane, 107 MHz OOC
+frame stores and reader,       151.5 MHz, misses (the margin monitor path
+160 MHz OOC                    of the out-of-context record)
+lane_side synthesis only       left 5,596 LUT4, 515 CCU2C, 75 DPR16X4,
+                               right 5,697 LUT4, 605 CCU2C, 79 DPR16X4
 =============================  ============================================
 
-The lane sides take about 28,000 LUT4 against the 9,600 of the requirements'
-estimate. This is a known issue. The per-lane sweep bookkeeping and counters
-are the first candidates for sharing within a side. ``lane_side``,
-``frame_reader``, ``crossing_mark`` and ``error_handling`` have no unit
-testbench yet and are covered only by synthesis and the out-of-context runs.
+The right side's bank of 17 lanes takes 4,479 LUT4 and 580 CCU2C, where the
+bank of 16 and the separate timing-lane receiver took 4,997 LUT4 and 583
+CCU2C before. The two sides still take 11,293 LUT4 and 1,120 CCU2C against
+the 9,600 LUTs of the requirements' estimate, which is a known issue. The frame
+stores, output buffers and margin monitors are part of that figure. The
+per-lane counters and retrain windows are the next candidates for sharing.
+``lane_side``, ``frame_reader``, ``crossing_mark`` and ``error_handling`` have
+no unit testbench yet and are covered by the top-level testbench, synthesis
+and the out-of-context runs.
