@@ -43,9 +43,17 @@ module crossing_mark (
     locked_meta <= timing_locked_async;
     locked_sync <= locked_meta;
     locked_last <= locked_sync;
+    ready_last  <= learn_enable;
   end
 
-  assign edge_seen = mark_sync && !mark_last && locked_sync;
+  // Edges count only while the right side is phase ready (learn_enable). While
+  // it aligns, its slips and the swap of the cycle that starts a crossing move
+  // the mark by whole bits without dropping the timing-lane lock, and an edge
+  // compared then set a mark error and reloaded p a crossing off, which moved
+  // the latency after a sweep of the timing lane.
+  logic ready_last;
+
+  assign edge_seen = mark_sync && !mark_last && locked_sync && learn_enable;
 
   // MARK_CYCLE is learned once after configuration, later relocks keep it.
   // Until then every edge seen with the right side phase ready is taken as
@@ -140,6 +148,7 @@ module crossing_mark (
     end else begin
       label <= label_coming;
       if (locked_sync && !locked_last) armed <= 1'b1;
+      if (learn_enable && !ready_last) armed <= 1'b1;
       if (mark_error_clear) mark_error_latch <= 1'b0;
       if (edge_pending) begin
         armed               <= 1'b0;
