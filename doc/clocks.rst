@@ -59,7 +59,9 @@ The lock time of the EHXPLLL belongs to the sysCLOCK PLL timing table of the
 ECP5 and ECP5-5G family data sheet. No copy of that data sheet was available
 while this document was written, so the figure could not be read. The PLL
 simulation model assumes 15 ms (``+pll_lock_us``), and this figure is marked
-as assumed wherever it is used.
+as assumed wherever it is used. ``+pll_first_lock_us`` sets the first lock
+after configuration alone, so that a run can relock at the assumed time
+without spending it on the bring-up as well.
 
 Clock crossings
 ---------------
@@ -88,7 +90,6 @@ oscillator              Ethernet, detector      switch state, lock levels    lev
 oscillator              bunch, crystal          reference select             level, two flip-flops on the
                                                                              falling edge
 bunch, crystal          crystal, bunch          multiplexer enables          level, two flip-flops
-left word               right word, and back    side ready                   level, two flip-flops
 Ethernet, oscillator    every domain            resets                       asserted at once, released
                                                                              through a reset synchronizer
 bunch                   oscillator              edge count                   Gray-coded counter, two flip-flops
@@ -137,11 +138,13 @@ pipeline           Frame reads stop and the conditioning history, the cluster
                    lane sides keep running. A register access to the pipeline
                    is answered with a domain error while the reset lasts, and
                    an access under way is answered as aborted.
-left or right      That side's receivers, divider slip and output buffer
-word clock         restart. Its lanes align again from their last good taps,
-                   and trigger words stay zero until the side is ready. The
-                   other side and the pipeline keep running, and the pipeline
-                   reads the side's lanes as errored meanwhile.
+left or right      The side first drops its phase ready and lets the valid
+word clock         words in flight leave both sides (32 crossings), then its
+                   receivers, divider slip and output buffer restart. Its lanes
+                   align again from their last good taps, and trigger words
+                   stay zero until the side is ready. The other side and the
+                   pipeline keep running, and the pipeline reads the side's
+                   lanes as errored meanwhile.
 Ethernet           The register stand-in and hub restart. An access under way
                    is dropped with its port, and the target side never runs
                    it after the reset. The client sees no answer and follows
@@ -158,25 +161,92 @@ The supervisor in the oscillator domain counts bunch clock edges through a
 Gray-coded counter. When the count stops moving for 1 µs it switches the
 reference to the crystal in the forced mode, which drops the bunch clock's
 enable at once, because a glitch-free switch would wait for an edge of the
-dead clock. The detector PLLs then relock on the
-crystal, trigger words go out with the valid bit clear, and Ethernet carries
-on. When the bunch clock returns, it must run at the nominal rate for 100 µs.
-The reference is then switched back glitch-free while both clocks run, so the
-PLLs only pull in phase, and the lanes and the crossing counter realign.
+dead clock. The detector PLLs then relock on the crystal, trigger words go out
+with the valid bit clear, and Ethernet carries on. The PLL outputs run on at
+their last rate until the switch, and the sides use that time to let the words
+in flight leave whole before they reset (``doc/lanes.rst``).
+
+When the bunch clock returns, it must run at the nominal rate for 100 µs. The
+reference is then switched back glitch-free while both clocks run, so the PLLs
+only pull in phase, and the lanes and the crossing counter realign. The phase
+of the returning clock against the crystal is arbitrary. The PLL model pulls
+at 10 ps per reference edge (assumed, as the data sheet could not be read), so
+a step of half a crossing (12.5 ns) takes 1,250 edges. The pipeline keeps the
+valid bit off for 1,280 crossings (31.9 µs) after the switch, because the
+output bit cells slide against the bunch grid meanwhile.
+
+Recovery budget
+~~~~~~~~~~~~~~~
+
+The worst case is a return after which every lane of a side needs a full
+sweep, the reference lane included. The side's one aligner serves its lanes in
+turn. The reference lane must lock before the side can slip its divider, and
+only then are the other lanes enabled. Each of them first searches for 16
+frames from its last good tap and then waits for its sweep. A sweep visits
+every eighth tap, 16 points of about 77 crossings, and with the climb to the
+centre and the lock it takes about 34 µs (``doc/lanes.rst``). The right side,
+with the timing lane as its reference and 16 strip lanes, is the longer one.
 
 =====================================================  ==============
-Recovery step                                          Time
+Recovery step (right side)                             Time
 =====================================================  ==============
 clock qualification                                    100 µs
-glitch-free switch and phase pull-in of the PLLs       not measured
-divider slip, up to 14 tries                           30 µs
-lane alignment from the last good taps                 5 µs
-delay sweep of lanes that fail, while awaiting BCR     222 µs
-total without a relock                                 357 µs
+glitch-free switch (8 oscillator cycles)               0.3 µs
+phase pull-in of the PLLs, valid held off              31.9 µs
+reference lane: search 16 frames, then sweep           35.7 µs
+divider slip, up to 14 tries of about 20 crossings     7 µs
+16 strip lanes: search 16 frames each                  27 µs
+16 strip lanes: sweep each                             544 µs
+total                                                  746 µs
 =====================================================  ==============
 
+The timing lane locks within the first 140 µs, and the crossing counter needs
+two BCRs after that, at most two LHC orbits (178 µs), so it is synchronized
+long before the last sweep ends. The budget leaves 254 µs of the 1 ms. A sweep
+of every tap (222 µs a lane), as first built, made the same case about 3.9 ms.
+
+Measured recovery
+~~~~~~~~~~~~~~~~~
+
+``tb_lost_clock`` (``make tb-long``) stops the bunch clock for 20 µs, with the
+crystal 4.4 ns away from the bunch grid. The PLL model drops lock when its
+reference stops, so the PLLs relock on the crystal during the stop. The run
+takes a lock time of 5 µs for that, which stands for a stop longer than the
+real lock time, and the PLLs then pull in over 4.4 ns after the switch back
+without losing lock. ``tb_lost_clock_relock`` takes the assumed 15 ms instead,
+so the PLLs are still locking on the crystal when the clock returns. Once the
+PLLs are through and both sides are ready again, the testbench sets retrain
+all on both sides, so every lane of both sides sweeps, 17 on the right. The
+time is counted from the return of the clock to the first bit of the first
+valid word.
+
+The testbench also reads the status of all 33 lanes every 10 µs or so while
+they sweep, and the recovery is the later of the first valid word and the
+poll that finds every lane locked again. The crossings of the sweeps are not
+compared with the model, because a sweeping lane has its strips zeroed while
+the words may stay valid.
+
+==================================  ============  ============  ============  ============
+Run                                 Switch back   First valid   Every lane    Against 1 ms
+                                                  word          locked
+==================================  ============  ============  ============  ============
+PLLs pull in, no lock lost          101.7 µs      716.7 µs      725.6 µs      met
+PLLs relock at the assumed 15 ms    101.6 µs      15,445 µs     not polled    not met
+==================================  ============  ============  ============  ============
+
+In the first run the sweeps started 140.2 µs after the return and took about
+585 µs for the 17 lanes of the right side, about 34 µs a lane as budgeted.
+``RECOVERY_TIME`` read 716 µs. The latency stayed at 17.031 crossings before
+and after, every compared word matched the model, and ``EVENT_COUNTER``
+counted the 4 accepts after the ECR that followed the recovery.
+
 If a PLL loses lock at the switch back and has to relock, the assumed 15 ms
-lock time alone is 15 times the 1 ms limit. The recovery then takes about
-15.36 ms, and the requirement is not met. Whether the PLLs keep lock through
-the phase step of a glitch-free switch between two 40.08 MHz clocks is not
-known without the data sheet and a board, so this stays a known issue.
+lock time alone is 15 times the 1 ms limit. In ``tb_lost_clock_relock`` the
+sides were ready again 14,985 µs after the return, the sweeps began then, and
+the first valid word came 460 µs later, 15,445 µs after the return. The requirement is
+not met. That run also showed the latency moving by one and then two
+crossings after the sweeps, which the gating of the mark edges in
+``crossing_mark`` addresses (``doc/lanes.rst``). Whether the PLLs keep
+lock through the phase step of a glitch-free switch between two 40.08 MHz
+clocks is not known without the data sheet and a board, so this stays a known
+issue.

@@ -154,7 +154,13 @@ entry.
 
 ``crossing_mark`` applies a mark edge one cycle after it sees it, so that the
 phase arithmetic and the label step are not in one path. ``p`` is loaded at the
-first edge after every rising edge of the synchronized timing-lane lock. While
+first edge after every rising edge of the synchronized timing-lane lock or of
+the right side's phase ready, and edges are ignored while that side is not
+ready. A sweep of the timing lane can end on a tap a bit away from the old
+one, and the side then slips and swaps its start cycle while the lane stays
+locked. Before edges were gated, an edge seen during that realignment set a
+mark error and reloaded ``p`` a crossing off, and the latency moved by one and
+then two crossings in ``tb_lost_clock_relock``. While
 ``MARK_AUTO`` is set, every edge seen with the right side phase ready is taken
 as calibrated and loads ``p``, and the phase of the last one is stored in
 ``MARK_CYCLE`` at the first BCR read at label 0 (``mark_cycle_learned`` tells the

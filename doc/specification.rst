@@ -243,7 +243,10 @@ of its calibrated position. The first edge after configuration, with
 keep ``MARK_CYCLE``.
 
 ``p`` is loaded at the first edge after every relock or realignment of the
-timing lane. Every later edge is only compared. ``d`` is reported in
+timing lane, and after every time the right side becomes phase ready. Every
+later edge is only compared. Edges are ignored while the right side is not
+phase ready, because its slips move the mark by whole bits while the timing
+lane stays locked. ``d`` is reported in
 ``MARK_STATUS``, and a non-zero ``d`` sets the mark margin flag. An edge that
 would give a different ``p`` sets the mark error latch, reloads ``p`` and
 clears the trigger valid bit until the next BCR at label 0. The reload reads

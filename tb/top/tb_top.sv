@@ -507,10 +507,10 @@ module tb_top;
   task automatic lost_clock();
     logic [31:0] clocks, trigger, value;
     logic [2:0]  trigger_status;
-    real    stopped, switched, retrained, recovery;
-    int     valid_before;
-    longint first_back;
-    bit     retrain_done;
+    real    stopped, switched, retrained, recovery, lanes_time;
+    int     valid_before, polls;
+    longint first_back, cleared;
+    bit     retrain_done, lanes_back;
 
     wait_crossing(data_start + clock_stop_at);
     $display("%t bunch clock stopped at data crossing %0d for %.1f us", $realtime, now_crossing() - data_start,
@@ -535,12 +535,37 @@ module tb_top;
       fail($sformatf("%0d valid words while the bunch clock was lost", score.valid_words - valid_before));
     $display("%t bunch clock back at crossing %0d", $realtime, return_crossing);
 
-    // Recovery, until the first valid word after the return
+    // Recovery, until the first valid word after the return and, with
+    // retrain_all, until every lane is locked again after its sweep
     switched = 0.0;
     retrained = 0.0;
     retrain_done = !retrain_all;
-    while (score.valid_words == valid_before && $realtime < clock_returned + recovery_timeout_us * 1.0e6) begin
+    lanes_back = !retrain_all;
+    lanes_time = 0.0;
+    polls = 0;
+    while ((score.valid_words == valid_before || !lanes_back) && $realtime < clock_returned + recovery_timeout_us * 1.0e6) begin
       poll_lost_clock("recovery", switched == 0.0, clocks, trigger, trigger_status);
+
+      // A lane that sweeps has its strips zeroed while the words may stay
+      // valid, so the crossings of the sweeps are not compared with the model
+      if (retrain_done && !lanes_back) begin
+        for (longint n = cleared; n < now_crossing() - data_start + 64 && n < data_crossings; n++)
+          if (n >= 0) score.comparable[n] = 0;
+        cleared = now_crossing() - data_start + 64;
+        if (++polls % 5 == 0) begin
+          lanes_back = 1;
+          for (int lane = 0; lane < LANES; lane++) begin
+            host.access(1'b0, 16'h0100 + 16'(4 * lane), 32'd0, reply_timeout, value, status);
+            if (status != 0 || !value[0] || value[1]) lanes_back = 0;
+          end
+          if (lanes_back) begin
+            lanes_time = $realtime;
+            $display("%t every lane locked again after its sweep, %.1f us after the return", $realtime,
+                     (lanes_time - clock_returned) / 1.0e6);
+          end
+        end
+      end
+
       if (switched == 0.0 && !clocks[2]) begin
         switched = $realtime;
         $display("%t reference back on the bunch clock, %.1f us after the return", $realtime,
@@ -556,24 +581,31 @@ module tb_top;
         write_register(RIGHT_SIDE_CONTROL, value | 32'h0001_0000);
         retrained = $realtime;
         retrain_done = 1;
+        cleared = now_crossing() - data_start;
         $display("%t every lane of both sides told to sweep, %.1f us after the return", $realtime,
                  (retrained - clock_returned) / 1.0e6);
       end
       wait_us(2.0);
     end
-    if (score.valid_words == valid_before) begin
-      fail($sformatf("no valid word within %.0f us of the return", recovery_timeout_us));
+    if (score.valid_words == valid_before || !lanes_back) begin
+      fail($sformatf("no valid word, or a lane still sweeping, %.0f us after the return", recovery_timeout_us));
       return;
     end
 
-    first_back = score.valid_after.size() > 0 ? score.valid_after[$] : score.last_valid_crossing;
+    first_back = score.last_valid_crossing;
+    foreach (score.valid_after[i])
+      if (score.valid_after[i] > return_crossing) begin
+        first_back = score.valid_after[i];
+        break;
+      end
     recovery = crossing_time(first_back) + score.reference_latency - clock_returned;
     if (first_back <= return_crossing) fail($sformatf("valid word of crossing %0d, before the return", first_back));
     read_register(RECOVERY_TIME, value);
     $display("recovery: first valid word of grid crossing %0d, %.1f us after the return (RECOVERY_TIME %0d us)%s",
              first_back, recovery / 1.0e6, value,
-             retrain_all ? $sformatf(", %.1f us after the sweeps were started", (crossing_time(first_back)
-                                     + score.reference_latency - retrained) / 1.0e6) : "");
+             retrain_all ? $sformatf(", every lane back %.1f us after the return, the sweeps started at %.1f us",
+                                     (lanes_time - clock_returned) / 1.0e6, (retrained - clock_returned) / 1.0e6) : "");
+    if (lanes_time - clock_returned > recovery) recovery = lanes_time - clock_returned;
     if (recovery > max_recovery_us * 1.0e6)
       fail($sformatf("recovery took %.1f us, above the limit of %.0f us", recovery / 1.0e6, max_recovery_us));
   endtask
