@@ -33,7 +33,7 @@ module crossing_mark (
 
   (* async_reg = "true" *) logic mark_meta, mark_sync;
   (* async_reg = "true" *) logic locked_meta, locked_sync;
-  logic mark_last, locked_last;
+  logic mark_last, locked_last, ready_last;
   logic edge_seen;
 
   always_ff @(posedge clk) begin
@@ -51,8 +51,6 @@ module crossing_mark (
   // the mark by whole bits without dropping the timing-lane lock, and an edge
   // compared then set a mark error and reloaded p a crossing off, which moved
   // the latency after a sweep of the timing lane.
-  logic ready_last;
-
   assign edge_seen = mark_sync && !mark_last && locked_sync && learn_enable;
 
   // MARK_CYCLE is learned once after configuration, later relocks keep it.
