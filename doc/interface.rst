@@ -135,7 +135,9 @@ words are zero:
 * from configuration until the detector PLLs run from the bunch clock, both
   sides are ready, every strip lane has locked once and the bunch counter is
   synchronized,
-* while the bunch clock is missing or being qualified, and during every relock,
+* while the bunch clock is missing or being qualified, for 1,280 crossings
+  (31.9 µs) after every move of the reference to the bunch clock, while the
+  PLLs pull in their phase, and during every relock,
 * while a side or the pipeline is in reset, and until the conditions hold
   again afterwards,
 * from a mark error until the next BCR at label 0, that crossing included
@@ -318,7 +320,8 @@ coming within 1 µs, and as qualified after a 100 µs window with 3,988 to
 4,028 edges. Eight oscillator cycles after qualification the reference moves
 glitch-free to the bunch clock. The sides then align, the lanes lock, the
 first mark edge sets the pipeline's label and ``MARK_CYCLE``, and valid words
-start after the first BCR that falls on the counter's wrap. Registers of a
+start after the first BCR that falls on the counter's wrap, but not before
+1,280 crossings have passed since the move to the bunch clock. Registers of a
 domain answer once its reset is released. The PLL lock time in simulation is
 the assumed 15 ms of ``doc/clocks.rst``.
 

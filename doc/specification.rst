@@ -438,7 +438,9 @@ inversion.
 The valid bit is set only when all of these hold:
 
 * the detector clocks run from the bunch clock, not the crystal, and the
-  detector PLLs are locked,
+  detector PLLs are locked, and at least 1,280 crossings have passed since
+  the reference moved to the bunch clock, while the PLLs pull in their phase
+  (``doc/clocks.rst``),
 * both sides' phases are ready and every strip lane has locked once since the
   last relock,
 * the crossing counter is synchronized, and
