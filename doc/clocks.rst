@@ -231,7 +231,7 @@ Run                                 Switch back   First valid   Every lane    Ag
                                                   word          locked
 ==================================  ============  ============  ============  ============
 PLLs pull in, no lock lost          101.7 µs      716.7 µs      725.6 µs      met
-PLLs relock at the assumed 15 ms    101.6 µs      15,445 µs     not polled    not met
+PLLs relock at the assumed 15 ms    101.6 µs      15,445 µs     15,550 µs     not met
 ==================================  ============  ============  ============  ============
 
 In the first run the sweeps started 140.2 µs after the return and took about
@@ -244,9 +244,13 @@ If a PLL loses lock at the switch back and has to relock, the assumed 15 ms
 lock time alone is 15 times the 1 ms limit. In ``tb_lost_clock_relock`` the
 sides were ready again 14,985 µs after the return, the sweeps began then, and
 the first valid word came 460 µs later, 15,445 µs after the return. The requirement is
-not met. That run also showed the latency moving by one and then two
-crossings after the sweeps, which the gating of the mark edges in
-``crossing_mark`` addresses (``doc/lanes.rst``). Whether the PLLs keep
+not met. That run also shows a fault that is not understood yet. While the
+lanes sweep, and valid words already flow with the sweeping lanes zeroed, the
+latency seen at the pins moves by one and then two crossings and back, several
+times, and the run ends with the mark error latch, ``BCR_ERRORS`` 2 and every
+bit of ``MARGIN_LATCH`` set. The pull-in run, where the words stayed invalid
+until the sweeps were over, shows none of it. Gating the mark edges on the
+right side's phase ready did not change it. Whether the PLLs keep
 lock through the phase step of a glitch-free switch between two 40.08 MHz
 clocks is not known without the data sheet and a board, so this stays a known
 issue.

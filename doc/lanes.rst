@@ -156,11 +156,10 @@ entry.
 phase arithmetic and the label step are not in one path. ``p`` is loaded at the
 first edge after every rising edge of the synchronized timing-lane lock or of
 the right side's phase ready, and edges are ignored while that side is not
-ready. A sweep of the timing lane can end on a tap a bit away from the old
-one, and the side then slips and swaps its start cycle while the lane stays
-locked. Before edges were gated, an edge seen during that realignment set a
-mark error and reloaded ``p`` a crossing off, and the latency moved by one and
-then two crossings in ``tb_lost_clock_relock``. While
+ready, because the side's slips and the swap of its start cycle move the mark
+by whole bits while the timing lane stays locked. This gating did not remove
+the latency moves of ``tb_lost_clock_relock`` (``doc/clocks.rst``), whose
+cause is still open. While
 ``MARK_AUTO`` is set, every edge seen with the right side phase ready is taken
 as calibrated and loads ``p``, and the phase of the last one is stored in
 ``MARK_CYCLE`` at the first BCR read at label 0 (``mark_cycle_learned`` tells the

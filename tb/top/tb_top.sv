@@ -549,9 +549,10 @@ module tb_top;
       // A lane that sweeps has its strips zeroed while the words may stay
       // valid, so the crossings of the sweeps are not compared with the model
       if (retrain_done && !lanes_back) begin
-        for (longint n = cleared; n < now_crossing() - data_start + 64 && n < data_crossings; n++)
+        // An iteration with the lane poll takes about 45 us, so clear 100 us ahead
+        for (longint n = cleared; n < now_crossing() - data_start + 4000 && n < data_crossings; n++)
           if (n >= 0) score.comparable[n] = 0;
-        cleared = now_crossing() - data_start + 64;
+        cleared = now_crossing() - data_start + 4000;
         if (++polls % 5 == 0) begin
           lanes_back = 1;
           for (int lane = 0; lane < LANES; lane++) begin

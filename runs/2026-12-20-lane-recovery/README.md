@@ -53,7 +53,16 @@ recovery: first valid word of grid crossing 630688, 15445.2 us after the return 
 15739146.8 ns ERROR latency moved by 1 crossings at slot 620287
 ```
 
-The limit is missed as expected, by the assumed lock time alone. The run also found a fault: after the sweeps the latency moved by one and then two crossings, with the mark error latch, `BCR_ERRORS` 2 and every margin latch set at the end. Valid words came back before every lane had finished its sweep, as the specification allows for a lane that sweeps after it has locked once, and a sweep of a reference lane that ends a bit away from its old tap makes its side slip and swap its start cycle while the timing lane stays locked. A mark edge seen meanwhile set a mark error and reloaded `p` a crossing off. `crossing_mark` now takes edges only while the right side is phase ready and loads `p` again when it becomes ready. The relock case was started again with that change and with the testbench excluding the crossings of the sweeps from the comparison, and had not finished when this record was written, so the fix is not yet shown on that case. `tb-smoke` passes with it.
+The limit is missed as expected, by the assumed lock time alone. The run also found a fault: while the lanes sweep, with valid words already flowing because the lanes had locked once before the sweeps began, the latency seen at the pins moves by one and then two crossings and back, several times, and the run ends with the mark error latch, `BCR_ERRORS` 2 and every bit of `MARGIN_LATCH` set. We suspected the mark edges seen while the right side realigns after a sweep of the timing lane, and `crossing_mark` now takes edges only while the right side is phase ready. The case was run again with that change (another 45 minutes), and with the testbench leaving the crossings of the sweeps out of the comparison:
+
+```
+15276319.3 ns every lane of both sides told to sweep, 14985.3 us after the return
+15739146.8 ns ERROR latency moved by 1 crossings at slot 620287
+15739521.1 ns ERROR latency moved by -2 crossings at slot 620302
+15841277.8 ns every lane locked again after its sweep, 15550.2 us after the return
+```
+
+The latency moves are unchanged, so the cause is still open. Some content mismatches of that run come from the testbench, which cleared the comparison only 64 crossings ahead while one iteration of its lane poll takes about 45 µs. It now clears 100 µs ahead, which was not run again. The pull-in run, where the words stay invalid until every sweep is over, shows none of this.
 
 ## Before and after
 
@@ -61,6 +70,7 @@ The limit is missed as expected, by the assumed lock time alone. The run also fo
 |---|---|---|
 | `tb_reset_left`, `tb_reset_right` | fail, a cut word and two mixed words per reset | pass, 286 and 274 words compared |
 | `tb_relock` | fails, one cut word per relock | fails until the supervisor holds the valid bit off, passes with it (local trial) |
+| `tb_lost_clock_relock` | not run | 15,445 µs to the first valid word, 15,550 µs to every lane locked, latency moves during the sweeps |
 | sweep of one lane | 222 µs, every tap | 34 µs, every eighth tap |
 | every lane swept after a lost clock | about 3.9 ms (estimate) | 746 µs budget, 716.7 µs measured |
 | timing lane | its own `lane_receiver` with a second search engine | lane 16 of the right side's lane bank |
@@ -71,4 +81,4 @@ The right side's lane bank of 17 lanes with the timing lane reached 115.59 MHz a
 
 ## Not checked
 
-Only seed 1 was run out of context. The whole design was not placed and routed again. The PLL pull-in rate and lock time are the model's assumptions, not data-sheet figures.
+Only seed 1 was run out of context. The whole design was synthesized and packed (`make synth pack`, 56,309 logic cells against 56,680 in run 5) but not placed and routed again. The PLL pull-in rate and lock time are the model's assumptions, not data-sheet figures.
