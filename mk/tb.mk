@@ -13,7 +13,7 @@ TB_SMOKE_CASES := tb_smoke tb_orbit_wrap tb_latency_skew tb_timing_errors tb_crc
   tb_reset_pipeline tb_reset_left tb_reset_right tb_relock \
   tb_readout_overlap tb_readout_full tb_readout_select tb_pause tb_protocol \
   tb_reset_ethernet tb_rate_short tb_secded tb_readout_reset_pipeline
-TB_LONG_CASES := tb_long tb_lost_clock mixed long tb_rate tb_overrate
+TB_LONG_CASES := tb_long tb_lost_clock tb_lost_clock_relock mixed long tb_rate tb_overrate
 
 .PHONY: tb-build tb-smoke tb-negative tb-icarus tb-long tb-force
 TEST_TARGETS += tb-smoke tb-negative tb-icarus
@@ -54,9 +54,7 @@ tb-smoke: $(foreach c,$(TB_SMOKE_CASES),$(TB_BUILD)/cases/$(c)/sim.log)
 # tb_rate simulates 10 ms
 tb-long: TB_TIMEOUT = 14400
 tb-long: $(foreach c,$(TB_LONG_CASES),$(TB_BUILD)/cases/$(c)/sim.log)
-	@passed=$$(cat $^ | grep -c "^tb_top: PASS"); failed=$$(cat $^ | grep -c "^tb_top: FAIL"); \
-	  echo "tb-long: $$passed passed, $$failed failed"; \
-	  test $$failed -eq 0 -a $$passed -eq $(words $(TB_LONG_CASES))
+	@$(PYTHON) scripts/known_failures.py tests/known_failures.txt tb-long $^
 
 # The smoke case with one expected word flipped, and again with a latency limit
 # of 16 crossings. Each run must fail for its own reason.

@@ -177,20 +177,27 @@ module clock_supervisor (
       endcase
     end
 
-  assign on_bunch_clock = state == ON_BUNCH;
-
-  // Relock pulse to the detector PLLs
+  // Relock pulse to the detector PLLs. The valid bit is dropped 1 us ahead of
+  // the PLL reset, so the edge clocks never stop inside a valid word.
   logic [4:0] relock_cycle;
+  logic       relock_waiting;
+
+  assign on_bunch_clock = state == ON_BUNCH && !relock_waiting && !detector_pll_reset;
 
   always_ff @(posedge clk)
     if (rst) begin
       relock_cycle       <= '0;
+      relock_waiting     <= 1'b0;
       detector_pll_reset <= 1'b0;
-    end else if (relock_request) begin
-      relock_cycle       <= 5'(RELOCK_CYCLES - 1);
-      detector_pll_reset <= 1'b1;
+    end else if (relock_request && !relock_waiting && !detector_pll_reset) begin
+      relock_cycle   <= 5'(RELOCK_CYCLES - 1);
+      relock_waiting <= 1'b1;
     end else if (relock_cycle != 0) begin
       relock_cycle <= relock_cycle - 5'd1;
+    end else if (relock_waiting) begin
+      relock_waiting     <= 1'b0;
+      relock_cycle       <= 5'(RELOCK_CYCLES - 1);
+      detector_pll_reset <= 1'b1;
     end else begin
       detector_pll_reset <= 1'b0;
     end
