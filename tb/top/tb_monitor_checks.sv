@@ -3,8 +3,6 @@
   // Registers
   localparam logic [15:0] FRONT_END_RESET      = 16'h0004;
   localparam logic [15:0] BUNCH_COUNTER        = 16'h0025;
-  localparam logic [15:0] ORBIT_COUNTER        = 16'h002C;
-  localparam logic [15:0] BCR_PERIOD           = 16'h002D;
   localparam logic [15:0] BCR_PERIOD_ERRORS    = 16'h002E;
   localparam logic [15:0] FREQUENCY_BUNCH      = 16'h0015;
   localparam logic [15:0] PLL_LOCK_LOSSES      = 16'h001D;
