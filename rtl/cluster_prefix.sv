@@ -117,7 +117,7 @@ module cluster_running_sum (
         moment_0[p] <= 21'(hit_charge[2*p+1]);
       end
     end else begin : g_odd
-      (* keep *) logic [10:0] odd_strips;
+      logic [10:0] odd_strips;
       assign odd_strips = 11'(hit_charge[2*p-1]) + 11'(hit_charge[2*p+1]);
 
       always_ff @(posedge clk) begin
@@ -153,9 +153,10 @@ module cluster_running_sum (
       end
 
   // Levels 1 to 3 in cycles 1 to 3
-  // The shifted right-hand moment is summed first from the entry's own
-  // registers, so only the second adder waits for the left entry, which
-  // feeds up to eight others.
+  // Yosys merges every sum of three or more terms into one carry-save level
+  // of LUTs ahead of a single carry chain. A keep on a partial sum does not
+  // stop that, it only adds a second carry chain with no load, so partial
+  // sums here are plain wires.
   for (genvar k = 1; k < 4; k++) begin : g_level
     localparam int CB = charge_bits(k);
     localparam int MB = moment_bits(k);
@@ -246,15 +247,13 @@ module cluster_running_sum (
     else     sum_copy_charge <= 15'(g_level[2].charge_next[23]);
 
   // Running charge in cycle 3
-  // An upper entry adds the lower half's charge to its own first, so that
-  // only the last adder waits for entry 23.
   logic [31:0][15:0] charge_next;
 
   for (genvar i = 0; i < 32; i++) begin : g_charge
     if (i < 16) begin : g_lower
       assign charge_next[i] = g_level[3].charge_next[i];
     end else begin : g_upper
-      (* keep *) logic [15:0] own;
+      logic [15:0] own;
       assign own = 16'(g_level[2].charge_out[i]) + 16'(lower_copy[(i - 16) / 4]);
 
       if (i < 24) begin : g_direct
@@ -296,7 +295,7 @@ module cluster_running_sum (
     if (i < 16) begin : g_lower
       assign moment_next = g_level[3].moment_out[i];
     end else begin : g_upper
-      (* keep *) logic [20:0] own;
+      logic [20:0] own;
       assign own         = 21'(g_level[3].moment_out[i]) + (21'(upper_charge[i]) << 5);
       assign moment_next = own + 21'(lower_moment[(i - 16) / 4]);
     end
