@@ -2,12 +2,12 @@
 # The device grid is 127 columns by 96 rows; the DSP rows are 10, 34 and 58.
 
 regions = [
-    ("left_lanes",  1, 1, 14, 94,   ("left_side.",)),
-    ("right_lanes", 112, 1, 125, 94, ("right_side.",)),
-    ("boards_left", 10, 1, 45, 94,  ("pipeline.conditioning.g_board[0].", "pipeline.conditioning.g_board[1].")),
-    ("boards_right", 81, 1, 116, 94, ("pipeline.conditioning.g_board[2].", "pipeline.conditioning.g_board[3].")),
-    ("clusters", 35, 1, 91, 94,      ("pipeline.finder.", "pipeline.sorter.", "pipeline.framer.")),
-    ("ethernet", 60, 1, 121, 20,     ("mac.", "protocol.", "hub.", "eth_registers.")),
+    ("left_lanes",  1, 1, 18, 94,     ("left_side.",)),
+    ("right_lanes", 109, 1, 125, 94,  ("right_side.",)),
+    ("boards_left", 1, 1, 50, 94,     ("pipeline.conditioning.g_board[0].", "pipeline.conditioning.g_board[1].")),
+    ("boards_right", 77, 1, 125, 94,  ("pipeline.conditioning.g_board[2].", "pipeline.conditioning.g_board[3].")),
+    ("clusters", 30, 1, 97, 94,       ("pipeline.finder.", "pipeline.sorter.", "pipeline.framer.")),
+    ("ethernet", 50, 1, 125, 30,      ("mac.", "protocol.", "hub.", "eth_registers.")),
 ]
 
 placeable = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "MULT18X18D"}
