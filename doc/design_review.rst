@@ -3,9 +3,7 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it. Each finding below has its failing case, its severity, the fix that went
-into the specification and the test or run that covers it. A test marked
-*planned* covers a unit that is not built yet, and its rule is already in the
-specification.
+into the specification and the test or run that covers it.
 
 First review
 ------------
@@ -38,16 +36,17 @@ First review
      - Cluster records are stored by slice index and freed with the slice,
        and the hit FIFO sits after the record store, still carrying the
        empty-crossing control word.
-     - planned ``tb_readout_overlap``: accepts one, two and three crossings
-       apart with clusters in the shared crossings.
+     - ``tb_readout_overlap``: accepts one, two and three crossings apart
+       with clusters in the shared crossings, and the ``readout_overlap``
+       case of ``make readout-unit-test``.
    * - R3
      - A kept crossing brings 1,597 bits in three cycles, but 14 EBRs write
        only 1,512, so records are lost at 16 clusters.
      - high
      - Stores sized by write width: 11 EBRs for slices, 6 for records, 1 for
        descriptors.
-     - planned ``tb_readout_full``: 16 clusters in every crossing of back to
-       back windows.
+     - ``tb_readout_full``: 16 clusters in every crossing of back to back
+       windows, and ``readout_full`` of ``make readout-unit-test``.
    * - R4
      - An IDDR71B on the bunch clock pad cannot be packed, because the pad
        also feeds the DCSC, and a second copy would be a 21st pair.
@@ -90,22 +89,22 @@ First review
      - medium
      - Replaced by case S6 below: pauses are honoured in full, and accepts
        that do not fit are summarized in one overflow record.
-     - planned ``tb_pause``.
+     - ``tb_pause``.
    * - R9
      - Searching bit positions and crossing phases one at a time took the
        recovery to 987 µs.
      - medium
      - All 14 bit positions are tested at once, the frame pattern gives the
        crossing phase, and failing lanes sweep while the BCR is awaited.
-     - planned ``tb_lost_clock``: time from the clock's return to the first
-       valid trigger word.
+     - ``tb_lost_clock``: time from the clock's return to the first valid
+       trigger word, with every lane needing a sweep.
    * - R10
      - The 200 µs relock in the recovery budget was an assumption.
      - medium
      - The lock time is taken from the device data sheet in
        ``doc/clocks.rst``, the PLL model uses it, and a data-sheet figure
        that breaks 1 ms alone is a known issue with its arithmetic.
-     - planned ``tb_lost_clock`` with the data-sheet lock time.
+     - ``tb_lost_clock_relock`` with the assumed lock time.
 
 Second review
 -------------
@@ -169,13 +168,84 @@ Second review
      - Every pause is honoured for its full time, renewals included, until it
        expires or is cancelled. Stores that fill drop new accepts into the
        overflow record.
-     - Rule in ``doc/ethernet.rst``, planned ``tb_pause``.
+     - ``tb_pause``, and the pause cases of ``make ethernet-unit-test``.
+
+Review of later changes
+-----------------------
+
+Building the readout, Ethernet and lane recovery changed parts of the plan.
+Each change was worked through with concrete cases in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - After a bunch-clock loss every lane of a side may need a full delay
+       sweep. With one shared aligner sweeping every tap of one lane at a
+       time, a side takes about 3.6 ms against the 1 ms recovery.
+     - high
+     - A sweep tests every eighth tap (16 points, about 34 µs a lane), and
+       the chosen centre is within 4 taps of a full sweep's. The worst case is
+       746 µs on the right side (``doc/clocks.rst``).
+     - ``tb_lost_clock`` with every lane forced to sweep.
+   * - L2
+     - A commanded relock resets the PLLs two oscillator cycles after the
+       write, so the edge clocks stop inside a valid word and one word fails
+       its CRC-10.
+     - medium
+     - The supervisor drops the valid bit 1 µs before it resets the PLLs,
+       and the lanes' behaviour during a relock is stated in
+       ``doc/interface.rst``.
+     - ``tb_relock``.
+   * - L3
+     - A side reset sends words whose halves come from different sides.
+     - high
+     - A side that is reset drops its phase ready, keeps sending for 32
+       crossings and only then resets, so every word on the lanes stays well
+       formed.
+     - ``tb_reset_left``, ``tb_reset_right``.
+   * - L4
+     - After a mark error the label reload moves the bunch counter off its
+       wrap, and trigger words stay invalid one orbit longer than stated.
+     - low
+     - The next BCR at label 0 resynchronizes the counter without counting a
+       BCR error.
+     - ``make lane-crossing-test``.
+   * - L5
+     - Eleven EBRs of 18 Kbit hold 182 slices of 1,088 bits, not the 512 the
+       plan assumed.
+     - medium
+     - Three rows of 387 bits per slice give 170 slices (42 events of four
+       crossings). The overflow arithmetic of ``doc/readout.rst`` uses 170.
+     - ``tb_pause`` and ``readout_overflow`` of ``make readout-unit-test``.
+   * - L6
+     - The raw samples reach the latency pipeline up to 16 crossings before
+       the cluster records, so a latency plus window offset of 1,023 reads
+       records not yet written.
+     - medium
+     - ``READOUT_LATENCY`` + ``WINDOW_BEFORE`` is limited to 1,007, and the
+       latency register clamps at 1,000.
+     - ``make readout-unit-test`` register cases.
+   * - L7
+     - A bunch clock at 40.00 MHz passes a qualification window of ±0.5 %,
+       which the requirements forbid.
+     - medium
+     - The window is 4,004 to 4,012 edges in 100 µs (±0.1 %), so 40.00 MHz
+       (4,000 edges) is never qualified.
+     - Not run: no case drives a 40.00 MHz bunch clock.
 
 Results
 -------
 
 The table below gives what the last runs showed for each finding. The top-level
-testbench figures are from ``make tb-smoke`` on commit 0efec3d.
+testbench figures are from ``make -k -j4 test`` on commit db3b09d, the
+lost-clock figures from ``runs/2026-12-20-lane-recovery``.
 
 .. list-table::
    :header-rows: 1
@@ -184,46 +254,56 @@ testbench figures are from ``make tb-smoke`` on commit 0efec3d.
    * - #
      - Result
    * - R1
-     - ``tb_orbit_wrap`` passes: eleven orbit wraps of 48 crossings compared,
-       latency 17.03 crossings throughout.
-   * - R2, R3, R8, S6
-     - Not run: the readout and Ethernet units are not built. The rules are in
-       ``doc/readout.rst`` and ``doc/ethernet.rst``, and the readout model's
-       unit tests (``make model-unit-test``) check overlapping windows, the
-       stores filling during a pause, and the overflow record.
+     - ``tb_orbit_wrap`` passes, with latency 17.03 crossings at every wrap.
+   * - R2
+     - ``tb_readout_overlap`` passes: 10 accepts one, two and three crossings
+       apart give 10 events, each equal to the model's record, with the shared
+       crossings stored once. The unit case ``readout_overlap`` fails on
+       commit db3b09d (record 10 missing, record 11 in its place), listed in
+       the README.
+   * - R3
+     - ``tb_readout_full`` passes: 18 events with 16 clusters in every
+       crossing, equal to the model's records.
    * - R4
      - The whole design packs and routes with the reference lanes as phase
-       references (``runs/2026-12-20-full-pnr-1``). ``tb_relock`` shows the
-       same latency, 17.03 crossings, before and after both relocks with
-       random divider phases, but it fails on words sent while the edge clocks
-       stop (listed in ``tests/known_failures.txt``).
+       references, and ``tb_relock`` shows 17.03 crossings before and after
+       both relocks with random divider phases.
    * - R5
-     - ``tb_latency_skew`` passes at 17.53 crossings with the reference lanes
-       7 bits after the earliest lane, and ``tb_smoke`` at 17.03, against the
-       18-crossing limit. The routed cross-clock delays are checked by
-       ``scripts/timing_check.py`` in ``make full``.
+     - ``tb_latency_skew`` passes at 17.53 crossings and ``tb_smoke`` at 17.03,
+       against the 18-crossing limit.
    * - R6
-     - ``make model`` passes (``runs/model``). ``tb_reset_pipeline`` passes with
-       eleven resets and an access 0 to 40 cycles after each. ``tb_reset_left``
-       and ``tb_reset_right`` answer every access correctly but fail on up to
-       three words whose halves come from different sides at the reset (listed
-       in ``tests/known_failures.txt``).
+     - ``make model`` passes (``runs/model``). ``tb_reset_pipeline``,
+       ``tb_reset_left``, ``tb_reset_right``, ``tb_reset_ethernet`` and
+       ``tb_readout_reset_pipeline`` pass with an access right after each
+       reset, and the Ethernet unit bench checks reset-release sweeps of 40
+       releases on two domains.
    * - R7
      - ``tb_timing_errors`` passes: single-copy errors during L1As lose no
-       command, and ``TIMING_DISAGREE`` moves by the 14 that were sent.
-   * - R9, R10
-     - Not run: ``tb_lost_clock`` is in ``make tb-long``. The lock time of the
-       data sheet could not be read, and the assumed 15 ms is a known issue
-       (``doc/clocks.rst``).
+       command.
+   * - R8, S6
+     - ``tb_pause`` passes: pauses with a renewal and a cancel hold the
+       transmitter, the stores fill, and 60 accepts end as 44 events and one
+       overflow record counting 16.
+   * - R9
+     - ``tb_lost_clock`` with every lane forced to sweep gives the first valid
+       word 716.7 µs after the bunch clock returns, within 1 ms, with latency,
+       crossing and event numbers correct afterwards.
+   * - R10
+     - Not met. The lock time of the data sheet could not be read. With the
+       assumed 15 ms relock, ``tb_lost_clock_relock`` gives the first valid
+       word after 15,445 µs (``tests/known_failures.txt``).
    * - S1
-     - ``cluster-test`` passes its five-clusters-in-bank-0 case, and the
-       ``mixed`` model case holds it at crossing 391.
+     - ``cluster-test`` passes its five-clusters-in-bank-0 case.
    * - S2
-     - ``tb_relock`` measures the same latency after every relock. The mark
-       phase is learned at the first BCR after the right side is ready.
+     - ``tb_relock`` measures the same latency after every relock.
    * - S3, S4
-     - ``lane-test`` passes its drift case (16 windows of single steps, no
-       false command) and its two-eye reference case.
+     - ``lane-test`` passes its drift case and its two-eye reference case.
    * - S5
-     - ``conditioning-test`` passes the four-errored-lanes case and the +8
-       common-mode case, and ``tb_crc_errors`` passes at the top level.
+     - ``conditioning-test`` passes the four-errored-lanes case, and
+       ``tb_crc_errors`` passes at the top level.
+   * - L1 to L4
+     - ``tb_lost_clock``, ``tb_relock``, ``tb_reset_left``, ``tb_reset_right``
+       and ``make lane-crossing-test`` pass.
+   * - L5, L6
+     - ``tb_pause`` fills the 170 slices and passes. The register clamps are
+       in the unit cases of ``make readout-unit-test``.
