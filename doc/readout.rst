@@ -316,6 +316,14 @@ readout mode only errored lanes carry raw samples, so events are smaller. The
 builder needs about 400 pipeline cycles (3.3 µs) for the largest event, well
 under the 7.4 µs that the link takes to send it.
 
+The longest record, eight crossings with every lane's raw samples and 16
+clusters in each, is 16 + 8 × 208 = 1,680 bytes. A record fits a standard
+Ethernet frame of 1,518 bytes only up to 1,464 bytes (1,518 less 14 bytes of
+Ethernet header, 4 of FCS, 20 of IP, 8 of UDP and 8 of readout header). Windows
+of seven or eight crossings with many raw lanes and clusters go beyond that, so
+their datagrams need a host and network that accept jumbo frames. Windows of
+up to six crossings always fit (at most 1,264 bytes).
+
 Overflow record
 ---------------
 
@@ -429,7 +437,9 @@ Address  Name                         Access  Reset   Fields
                                                       sets 256
 0x0305   ``SECDED_CORRECTED``         RO      0       31:0 saturating
 0x0306   ``SECDED_UNCORRECTABLE``     RO      0       31:0 saturating
-0x0307   ``EVENTS_SENT``              RO      0       31:0, in the Ethernet domain
+0x0307   ``EVENTS_SENT``              RO      0       31:0 readout datagrams sent,
+                                                      overflow records included, in
+                                                      the Ethernet domain
 0x0308   ``ACCEPTS_DROPPED``          RO      0       31:0 saturating
 0x0309   ``STORE_OCCUPANCY``          RO      0       8:0 slices in use, 25:16 events
 0x030A   ``SECDED_INJECT``            RW      0       6:0 first bit, 14:8 second bit, 15
