@@ -6,7 +6,8 @@ out and a register port on gigabit Ethernet. Every crossing, the front ends
 send one 14-bit word on each strip lane and on the timing-command lane, and
 some crossings later the image sends one 84-bit trigger word spread over the
 six trigger lanes. Software reads and writes 32-bit registers through the
-Ethernet port. The word formats are those of ``doc/specification.rst``, the
+Ethernet port, and the readout sends one UDP datagram for every accepted
+event. The word formats are those of ``doc/specification.rst``, the
 register fields those of ``doc/registers.rst``, the readout records those of
 ``doc/readout.rst`` and the Ethernet frames those of ``doc/ethernet.rst``.
 
@@ -41,22 +42,27 @@ Port                     Dir.   Standard                Clock                   
                                                                                 the data
 ``rgmii_txd[3:0]``       out    LVCMOS25, fast slew     Ethernet, both edges    transmit data                             low
 ``rgmii_tx_ctl``         out    LVCMOS25, fast slew     Ethernet, both edges    transmit control                          low
-``phy_mdc``              out    LVCMOS25, slow slew     none                    PHY management clock, held low            low
-``phy_mdio``             inout  LVCMOS25, pull-up       none                    PHY management data, not driven           high impedance
+``phy_mdc``              out    LVCMOS25, slow slew     Ethernet                PHY management clock, 1.95 MHz during     low
+                                                                                a transaction, low between them
+``phy_mdio``             inout  LVCMOS25, pull-up       Ethernet                PHY management data, driven only while    high impedance
+                                                                                the board sends
 ``phy_reset_n``          out    LVCMOS25, slow slew     oscillator              PHY reset, released once after            low
                                                                                 power-on
-``fe_scl[3:0]``          out    LVCMOS33, open drain    none                    front-end I2C clock, released             released
-``fe_sda[3:0]``          inout  LVCMOS33, open drain,   none                    front-end I2C data, not driven            high impedance
+``fe_scl[3:0]``          out    LVCMOS33, open drain    oscillator              front-end I2C clock of board ``b``,       released
+                                                                                99.2 kHz during a transfer
+``fe_sda[3:0]``          inout  LVCMOS33, open drain,   oscillator              front-end I2C data of board ``b``         released
                                 pull-up
 ``fe_reset_n[3:0]``      out    LVCMOS33                Ethernet                low while bit ``b`` of                    high
                                                                                 ``FRONT_END_RESET`` is set
 ``led[1:0]``             out    LVCMOS33                oscillator              ``led[0]`` valid bit of the last          low
-                                                                                trigger word, ``led[1]`` bunch clock
-                                                                                present
+                                                                                trigger word, ``led[1]`` reference
+                                                                                state (``doc/monitoring.rst``)
 =======================  =====  ======================  ======================  ========================================  ======================
 
-The PHY management and front-end I2C units are not built yet, so their pins
-stay as listed. ``phy_reset_n`` is low from configuration until 2,048 +
+The MDIO master is described in ``doc/ethernet.rst`` ("PHY management") and
+the I2C master in ``doc/monitoring.rst`` ("Front-end slow control"). Both
+release their lines in reset, and only the I2C pair of the board named in a
+command is ever pulled low. ``phy_reset_n`` is low from configuration until 2,048 +
 262,143 oscillator cycles and a few synchronizing cycles have passed, about
 10.57 ms. ``fe_reset_n`` is low between configuration and the first edge of
 the Ethernet clock, and high (released) during every Ethernet-domain reset,
@@ -179,48 +185,43 @@ request and acknowledge handshake. A register read is sampled in one cycle of
 its own domain, so a 32-bit value is never torn. Read data of a write, and of
 any access that does not end done, are zero.
 
-Stand-in frames
-~~~~~~~~~~~~~~~
+Requests and replies
+~~~~~~~~~~~~~~~~~~~~
 
-Until the Ethernet unit exists, requests and replies are the raw seven-byte
-bursts on the RGMII pins described in ``doc/top.rst`` (section "Stand-in
-frames"). One request is handled at a time. A request burst that ends while
-an earlier request is still open, or while its reply is being sent, is
-dropped without a reply, and so is any burst of another length or with a
-receive error. The host therefore sends a request only after the previous
-reply has fully arrived. Requests that arrive before the Ethernet domain has
-left its reset are dropped too.
+The RGMII pins carry Ethernet frames, and registers are reached with the UDP
+register protocol of ``doc/ethernet.rst`` (sessions, sequence numbers, up to
+64 accesses per request, replies stored for repeats). The client has one
+request outstanding, the board handles requests one at a time in arrival
+order, and the accesses of a request run in order. Each access ends with one
+of the statuses below, and the request stops at the first access that does
+not end ok. A read-modify-write runs in the owning domain as one read followed
+by one write of ``(old & ~mask) | (data & mask)``, with no other access of
+that bus between them, and returns the old value.
 
-Every request accepted by the hub gets exactly one reply. The slowest answer
-is the bridge time-out of 4,096 Ethernet cycles, so a reply starts within
-about 33 µs of the end of the request. A host that sees no reply in that time
-had its request dropped or met an Ethernet-domain reset. After a reset the
-access may have taken effect before the reset, but never after it.
+The MAC queues up to 16 register requests in a 2,048-byte ring. A request
+that finds 16 queued, or too little room in the ring for its payload, is
+dropped and counted in ``FRAMES_DROPPED``. Frames that arrive while the
+Ethernet domain is in reset are lost. The protocol engine
+(``doc/ethernet.rst``, "Protocol engine") holds one request at a time, from
+reading its header until the MAC has sent its reply. Queued requests are
+therefore taken in arrival order, each only after the previous reply has
+left, and a reply held by a pause also holds the next request. A client with
+one request outstanding meets the queue only with resends and late copies,
+and it sends a dropped request again at its next time-out.
 
-Ethernet protocol
-~~~~~~~~~~~~~~~~~
+Replies leave ahead of readout datagrams whenever both wait, and no readout
+datagram starts while a register request is queued in the MAC. A burst of
+register traffic therefore holds the readout the way a pause does, and the
+stores absorb it. A running pause holds replies and readout datagrams alike.
+A read of ``SESSION`` or ``PROTOCOL_REJECTS`` sees the state left by the
+previous request, because the requests that change them run no access.
 
-Once the Ethernet unit exists, the RGMII pins carry Ethernet frames, and
-registers are reached with the UDP register protocol of ``doc/ethernet.rst``
-(sessions, sequence numbers, up to 64 accesses per request, replies stored for
-repeats). The client has one request outstanding, the board handles requests
-one at a time in arrival order, and the accesses of a request run in order.
-Each access ends with one of the statuses below, and the request stops at the
-first access that does not end ok. The register side of each access behaves
-exactly as with the stand-in.
-
-The protocol engine (``doc/ethernet.rst``, "Protocol engine") holds one
-request at a time, from reading its header until the MAC has sent its reply.
-A request that arrives meanwhile waits in the MAC's receive buffer, and one
-that finds that buffer full is dropped and counted in ``FRAMES_DROPPED``. A
-client with one request outstanding meets this only with resends and late
-copies, and it sends a dropped request again at its next time-out. Waiting
-requests are taken in arrival order, each only after the
-previous reply has left, so a reply held by a pause also holds the next
-request. Replies leave ahead of readout datagrams whenever both wait, and a
-running pause holds both. A read of ``SESSION`` or ``PROTOCOL_REJECTS`` sees
-the state left by the previous request, because the requests that change them
-run no access.
+Every request that the engine takes gets exactly one reply unless an
+Ethernet-domain reset meets it. The slowest access is the bridge time-out of
+4,096 Ethernet cycles (32.8 µs). A host that sees no reply within its
+time-out had its request dropped or met an Ethernet-domain reset. After a
+reset the accesses may have taken effect before the reset, but never after
+it.
 
 On the engine's side of the MAC, ``request_byte`` and ``reply_byte`` follow
 their address by one cycle. The engine looks at ``request_valid`` again in the
@@ -232,26 +233,23 @@ and destination do not change while it is high.
 Statuses
 ~~~~~~~~
 
-=================  ========  ========  ===================================================
-Status             Stand-in  Protocol  Returned when
-=================  ========  ========  ===================================================
-done (ok)          0         0x00      the access was executed, read data valid
-bad address        1         0x06      the address is unmapped, lies in the readout,
-                                       Ethernet or monitoring range while that unit is
-                                       not built, or is a write or read-modify-write of
-                                       a read-only register. Nothing changes.
-domain error       2         0x03      the target domain is in reset (power-on, PLL
-                                       unlocked, ``DOMAIN_RESET``, or the few cycles of
-                                       its release), or its port is closed after a
-                                       time-out. The access was not executed and never
-                                       will be.
-aborted            3         0x04      the target domain was reset while the access was
-                                       outstanding, or no acknowledge came within 4,096
-                                       Ethernet cycles. The access may or may not have
-                                       taken effect.
-bad request        4         0x05      stand-in: unknown opcode. Protocol: see
-                                       ``doc/ethernet.rst``. Nothing executed.
-=================  ========  ========  ===================================================
+=================  ====  ====================================================
+Status             Code  Returned when
+=================  ====  ====================================================
+ok                 0x00  the access was executed, read data valid
+bad address        0x06  the address is unmapped, or the access is a write or
+                         read-modify-write of a read-only register. Nothing
+                         changes.
+domain error       0x03  the target domain is in reset (power-on, PLL
+                         unlocked, ``DOMAIN_RESET``, or the few cycles of its
+                         release), or its port is closed after a time-out.
+                         The access was not executed and never will be.
+aborted            0x04  the target domain was reset while the access was
+                         outstanding, or no acknowledge came within 4,096
+                         Ethernet cycles. The access may or may not have
+                         taken effect.
+bad request        0x05  see ``doc/ethernet.rst``. Nothing executed.
+=================  ====  ====================================================
 
 The protocol's bad-sequence (0x01) and not-synchronized (0x02) answers
 concern whole requests and are described in ``doc/ethernet.rst``.
@@ -260,7 +258,8 @@ Domain error is decided in the Ethernet domain at once, so an access never
 waits for a domain that is in reset or has lost its clock. Losing lock
 asserts the domain's reset, which closes its port within a few Ethernet
 cycles. A target bus that does not answer within 255 of its own cycles (10.2
-µs in the oscillator domain) is answered as bad address. After an aborted
+µs in the oscillator domain), or an Ethernet-domain address that no block
+answers within 15 cycles, is answered as bad address. After an aborted
 time-out the port stays closed, and every access to that domain gets a
 domain error until the late acknowledge or a reset of the domain arrives.
 
@@ -313,6 +312,22 @@ Register                           Effect
 ``DOMAIN_RESET``                   the reset is asserted in the next Ethernet cycle, before
                                    the reply leaves, and lasts 16 Ethernet cycles (128 ns)
 ``FRONT_END_RESET``, ``SCRATCH``   at once
+``READOUT_CONTROL``                bit 0 for every L1A from the next one on. Bit 1 and the
+                                   other readout settings (``READOUT_LATENCY``,
+                                   ``READOUT_WINDOW``, ``LANE_MASK``, ``READOUT_VETO``) must
+                                   only be changed while readout is disabled and
+                                   ``STORE_OCCUPANCY`` reads zero (``doc/readout.rst``).
+``SECDED_INJECT``                  at the next write of the chosen pipeline word
+``MAC_HIGH``, ``MAC_LOW``,         from the next frame. The reply to the write still leaves
+``IP_ADDRESS``                     from the address that the request was sent to.
+``DEST_IP``, ``DEST_MAC_*``,       at the start of the next readout datagram
+``DEST_PORT``
+``MDIO_COMMAND``                   the transaction starts in the next Ethernet cycle. A
+                                   write while one runs is ignored.
+``RX_DELAY``                       the taps move one step every 64 ns until they match
+``FE_I2C_COMMAND``                 the transfer starts at once. A write while one runs is
+                                   dropped and flagged in ``FE_I2C_STATUS`` bit 3.
+``LED_CONTROL``                    at once
 =================================  ==========================================================
 
 The peak test of crossing ``n`` uses the shaped value of crossing ``n+1``, so
@@ -335,9 +350,9 @@ Power-on
 
 The power-on reset lasts 2,048 oscillator cycles (81.9 µs) after
 configuration. The detector PLLs first lock to the crystal, with the reference
-multiplexer in its forced mode. The bunch clock counts as present while its edges keep
-coming within 1 µs, and as qualified after a 100 µs window with 3,988 to
-4,028 edges. Eight oscillator cycles after qualification the reference moves
+multiplexer in its forced mode. The bunch clock counts as present while its
+edges keep coming within 1 µs, and as qualified after a 100 µs window with
+4,004 to 4,012 edges. Eight oscillator cycles after qualification the reference moves
 glitch-free to the bunch clock. The sides then align, the lanes lock, the
 first mark edge sets the pipeline's label and ``MARK_CYCLE``, and valid words
 start after the first BCR that falls on the counter's wrap, but not before
@@ -358,8 +373,11 @@ pipeline        Zero trigger words from the reset until the counter is
                 synchronized again, which takes two BCRs. Latency afterwards is
                 unchanged. The sides keep running. The reset clears
                 ``ERROR_*``, ``MARGIN_LATCH*``, ``BCR_ERRORS``,
-                ``EVENT_COUNTER``, ``BUNCH_COUNTER``, ``MARK_STATUS`` and bits
-                0, 1 and 5 to 7 of ``TRIGGER_STATUS``.
+                ``EVENT_COUNTER``, ``BUNCH_COUNTER``, ``MARK_STATUS``, bits
+                0, 1 and 5 to 7 of ``TRIGGER_STATUS``, the readout counters and
+                the monitoring counts. Event numbers restart at 0, and what
+                happens to events already in the readout stores is not
+                specified.
 left or right   Every word stays well formed on both sides. The side drops its
                 phase ready at once, so the pipeline marks every crossing it
                 reads from then on invalid, and it keeps sending for 32
@@ -382,8 +400,14 @@ left or right   Every word stays well formed on both sides. The side drops its
 
 The Ethernet and oscillator domains have no ``DOMAIN_RESET`` bit. An
 Ethernet-domain reset comes only with a loss of the Ethernet PLL lock. It
-drops the request in flight without a reply, clears ``SCRATCH`` and
-``FRONT_END_RESET``, and does not touch the trigger path.
+cuts a frame in transmission (the host sees one short frame with a bad FCS),
+drops the queued requests and the request in flight without a reply, clears
+``SCRATCH``, ``FRONT_END_RESET``, the MAC counters and the synchronized state
+of the protocol (every ACCESS is answered not-synchronized until the next
+SYNC), and restarts the readout sequence number at 0. Records in the readout FIFO are
+lost, while the stores and the builder keep running (``doc/readout.rst``). The
+address registers, ``MDIO_COMMAND`` and ``RX_DELAY`` keep their values. The
+trigger path is not touched.
 
 Relock and lost bunch clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,9 +430,9 @@ Every word at the pins is therefore either valid with a correct CRC-10 or 84
 zero bits. A bunch clock that stops gives no warning, but the PLL outputs run
 on for about 1 µs until the reference moves to the crystal, and the sides use
 that time to finish the words in flight (see the domain resets above). Step 1
-needs the clock supervisor to hold the valid bit off before it resets the
-PLLs. Until it does, the edge clocks stop in the middle of a valid word, and
-``tb_relock`` fails (``tests/known_failures.txt``). A lost bunch clock is seen
+comes from the clock supervisor, which takes the reference out of the valid
+condition 1 µs (25 oscillator cycles) before it resets the PLLs, so the edge
+clocks never stop inside a valid word. A lost bunch clock is seen
 within about 1.1 µs. The board then runs on the crystal with every word zero,
 Ethernet keeps working, and the clock's return is handled as at power-on.
 ``RELOCK_COUNT`` counts each relock after the first lock, and
@@ -419,12 +443,19 @@ has to relock with the assumed lock time (``doc/clocks.rst``).
 Readout and flow control
 ------------------------
 
-The readout unit and the Ethernet unit are not built yet. Meanwhile an L1A
-only advances ``EVENT_COUNTER``, the readout registers answer bad address,
-and no readout datagram leaves the board. Once they exist, every L1A yields
-one event record or a place in one overflow record (``doc/readout.rst``), sent
-as one datagram each (``doc/ethernet.rst``), and the trigger path never waits
-for the readout.
+Every L1A yields one event record or a place in one overflow record
+(``doc/readout.rst``), sent as one readout datagram each to ``DEST_IP``,
+``DEST_MAC_*`` and ``DEST_PORT`` (``doc/ethernet.rst``) once ``READOUT_CONTROL``
+bit 0 is set. The trigger path never waits for the readout. The stores are the
+only buffer between the accepts and the link, and they are held back by pause
+frames from the host, by register replies waiting to be sent and by register
+requests queued in the MAC. An accept that finds the stores full is counted in
+``ACCEPTS_DROPPED`` and reported in an overflow record. ``EVENTS_SENT`` counts
+every readout datagram, overflow records included.
+
+Records up to 1,464 bytes fit a standard frame. Windows longer than six
+crossings with many raw lanes and clusters give longer records, up to 1,680
+bytes, which need a host and switch that take jumbo frames (``doc/readout.rst``).
 
 Meeting requests
 ----------------
@@ -432,7 +463,9 @@ Meeting requests
 The table lists every case in which two requests, or a request and the
 hardware, meet on one register, counter or resource. Where the outcome is
 free, any of the outcomes listed is correct and a testbench must accept each
-of them.
+of them. Cases that stay inside one unit (an MDIO or I2C command written while
+a transfer runs, the clears of the monitoring counters) are described with
+that unit in ``doc/ethernet.rst`` and ``doc/monitoring.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -441,11 +474,9 @@ of them.
    * - Case
      - Outcome
    * - Two register requests at once
-     - Cannot happen. The stand-in handles one request at a time and drops a
-       request that ends while another is open or its reply is being sent.
-       The protocol client has one request outstanding, the board takes
-       requests in arrival order, and accesses within a request run one after
-       the other. Host accesses therefore never meet each other, only the
+     - Cannot happen. The protocol engine takes one request at a time in
+       arrival order, and the accesses within a request run one after the
+       other. Host accesses therefore never meet each other, only the
        hardware.
    * - ``ERROR_CLEAR`` in the same pipeline cycle as a new lane error flag
      - The new error wins. The lane's latch bit stays set, ``ERROR_COUNT``
@@ -542,9 +573,6 @@ of them.
    * - Read of a counter or status in the cycle in which it changes
      - The value before or after the change, order free, never a mix of the
        two.
-   * - Access to the readout, Ethernet or monitoring range while that unit
-       is not built
-     - Bad address.
    * - Read-modify-write of a register that the hardware changes between
        the read and the write
      - The write wins, as for a plain write in the cycle of the change, and
@@ -555,11 +583,13 @@ of them.
        reads as zero, so a read-modify-write of it writes ``data & mask``.
    * - Request datagram while the engine holds another, or while its reply
        waits for a pause
-     - Waits in the MAC's receive buffer, or is dropped and counted in
-       ``FRAMES_DROPPED`` when the buffer is full. It runs after the previous
-       reply has left.
+     - Queued in the MAC, or dropped and counted in ``FRAMES_DROPPED`` when
+       16 requests are queued or the ring has no room for its payload. It
+       runs after the previous reply has left.
    * - Register reply and readout datagram both waiting
      - The reply is sent first.
+   * - Readout datagram ready while a register request is queued
+     - The datagram waits until no request is queued and no reply waits.
    * - Ethernet-domain reset while a reply waits or a request runs
      - The reply is lost. Accesses that ran before the reset stand, and the
        client's resend is answered not-synchronized.
