@@ -89,14 +89,16 @@ label 0 of the running cycle. A front end that restarts its cycle anywhere
 else breaks the A pattern, so all its lanes lose alignment after four frames
 and align again, with their frames errored and zeroed in between.
 
-The receivers need no training sequence. A lane aligns from its
-commissioning tap (``LANE_TAP``) or from its last good tap within a few
-frames, and sweeps its delay taps when it does not lock within 16 frames.
-During a sweep (about 222 µs) its frames are errored. Once every lane has
-locked once, a later sweep of one lane leaves the trigger words valid with
-that lane's strips zeroed. The latency limit assumes that the latest lane
-arrives no more than half a crossing (7 bits) after the earliest, which is the
-skew allowance in the specification's latency table.
+The receivers need no training sequence. A lane aligns from its commissioning
+tap (``LANE_TAP``) or from its last good tap within a few frames, and sweeps
+its delay taps when it does not lock within 16 frames. A sweep visits every
+eighth tap and takes about 34 µs, and its frames are errored meanwhile. The
+lanes of a side share one aligner, so they sweep one after the other
+(``doc/lanes.rst``). Once every lane has locked once, a later sweep of one
+lane leaves the trigger words valid with that lane's strips zeroed. The
+latency limit assumes that the latest lane arrives no more than half a
+crossing (7 bits) after the earliest, which is the skew allowance in the
+specification's latency table.
 
 The two phase-reference lanes (``REF_LANE`` on the left, strip lane 0 by
 default, and the timing lane on the right) set the word clock of their side.
