@@ -147,13 +147,134 @@ All conditioning registers are in the P domain. A write takes effect at the
 start of the next crossing, so one crossing never sees a mix of old and new
 values within one register.
 
-Readout, Ethernet, monitoring and front-end control
----------------------------------------------------
+Readout
+-------
 
-The readout registers are at 0x0300 to 0x03FF (P domain, except
-``EVENTS_SENT`` at 0x0307 in the E domain), the Ethernet registers at 0x0400 to
-0x04FF (E domain) and the monitoring histograms at 0x0500 to 0x05FF (P domain).
-The clock frequencies and lock-loss counts are at 0x0015 to 0x001F and the
-front-end I2C master and LEDs at 0x0040 to 0x004F, both in the O domain. Their
-fields are given in ``doc/readout.rst``, ``doc/ethernet.rst`` and
+The readout unit answers 0x0300 to 0x03FF in the P domain, except
+``EVENTS_SENT``, which the MAC counts in the E domain. Addresses 0x030B to
+0x03FF answer bad address. The fields are explained in ``doc/readout.rst``.
+
+========  ==========================  ====  ======  ==========  ============================================
+Address   Name                        Dom.  Access  Reset       Fields
+========  ==========================  ====  ======  ==========  ============================================
+0x0300    ``READOUT_CONTROL``         P     RW      0           0 readout enable, 1 ``INPUT_READOUT_MODE``
+0x0301    ``READOUT_LATENCY``         P     RW      100         9:0 crossings, a larger value sets 1,000
+0x0302    ``READOUT_WINDOW``          P     RW      0x00000104  3:0 ``WINDOW_LENGTH`` (0 reads as 1, above
+                                                                8 as 8), 10:8 ``WINDOW_BEFORE``
+0x0303    ``LANE_MASK``               P     RW      0           bit ``l`` masks the raw samples of strip
+                                                                lane ``l``
+0x0304    ``READOUT_VETO``            P     RW      0           8:0 crossings, a larger value sets 256
+0x0305    ``SECDED_CORRECTED``        P     RO      0           31:0 corrected words, saturating
+0x0306    ``SECDED_UNCORRECTABLE``    P     RO      0           31:0 uncorrectable words, saturating
+0x0307    ``EVENTS_SENT``             E     RO      0           31:0 readout datagrams sent, overflow
+                                                                records included, saturating
+0x0308    ``ACCEPTS_DROPPED``         P     RO      0           31:0 accepts not stored, saturating
+0x0309    ``STORE_OCCUPANCY``         P     RO      0           8:0 slices in use, 25:16 events held
+0x030A    ``SECDED_INJECT``           P     RW      0           6:0 first bit, 14:8 second bit, 15 flip the
+                                                                second bit too, 20:16 word, 31 armed
+                                                                (cleared once the flip is stored)
+========  ==========================  ====  ======  ==========  ============================================
+
+Ethernet
+--------
+
+The MAC answers 0x0400 to 0x04FF, except 0x040A and 0x040B, which belong to
+the protocol engine. Addresses 0x040F to 0x04FF answer bad address. The
+address registers, ``MDIO_COMMAND`` and ``RX_DELAY`` keep their values through
+an Ethernet-domain reset, and the counters restart at 0. The fields are
+explained in ``doc/ethernet.rst``.
+
+========  ==========================  ====  ======  ==========  ============================================
+Address   Name                        Dom.  Access  Reset       Fields
+========  ==========================  ====  ======  ==========  ============================================
+0x0400    ``MAC_HIGH``                E     RW      0x00000200  15:0 first two bytes of the MAC address
+0x0401    ``MAC_LOW``                 E     RW      0x00000001  31:0 last four bytes
+0x0402    ``IP_ADDRESS``              E     RW      0xC0A8010A  board address, 192.168.1.10
+0x0403    ``DEST_IP``                 E     RW      0xC0A80101  readout destination, 192.168.1.1
+0x0404    ``DEST_MAC_HIGH``           E     RW      0x0000FFFF  15:0 first two bytes of the destination MAC
+0x0405    ``DEST_MAC_LOW``            E     RW      0xFFFFFFFF  31:0 last four bytes
+0x0406    ``DEST_PORT``               E     RW      5122        15:0 readout destination port
+0x0407    ``PAUSE_STATUS``            E     RO      0           0 paused now, 31:16 pause frames received
+0x0408    ``PAUSE_TIME``              E     RO      0           31:0 time paused since reset, µs
+0x0409    ``FRAMES_DROPPED``          E     RO      0           31:0 frames received and not acted on
+0x040A    ``SESSION``                 E     RO      0           15:0 current session, 16 synchronized
+0x040B    ``PROTOCOL_REJECTS``        E     RO      0           15:0 bad-sequence answers, 31:16
+                                                                not-synchronized answers
+0x040C    ``MDIO_COMMAND``            E     RW      0           26 write, 25:21 PHY address, 20:16 register,
+                                                                15:0 write data. A write starts a
+                                                                transaction unless one runs.
+0x040D    ``MDIO_STATUS``             E     RO      0           31 busy, 15:0 data of the last read
+0x040E    ``RX_DELAY``                E     RW      0           6:0 receive delay taps wanted, 22:16 (RO)
+                                                                taps applied now
+========  ==========================  ====  ======  ==========  ============================================
+
+Clock monitoring and front-end control
+--------------------------------------
+
+These share the O-domain bus with the clock registers above. The eight
+frequency registers carry the same gate number, so values read with the same
+gate number belong to the same 16 ms gate. Addresses 0x0043 to 0x004F answer
+bad address. The fields are explained in ``doc/monitoring.rst``.
+
+========  ==========================  ====  ======  ==========  ============================================
+Address   Name                        Dom.  Access  Reset       Fields
+========  ==========================  ====  ======  ==========  ============================================
+0x0015    ``FREQUENCY_BUNCH``         O     RO      0           19:0 kHz, 31:24 gate number
+0x0016    ``FREQUENCY_CRYSTAL``       O     RO      0           as 0x0015, crystal
+0x0017    ``FREQUENCY_LEFT``          O     RO      0           as 0x0015, left word clock
+0x0018    ``FREQUENCY_RIGHT``         O     RO      0           as 0x0015, right word clock
+0x0019    ``FREQUENCY_PIPELINE``      O     RO      0           as 0x0015, pipeline clock
+0x001A    ``FREQUENCY_CROSSING``      O     RO      0           as 0x0015, crossing clock
+0x001B    ``FREQUENCY_ETHERNET``      O     RO      0           as 0x0015, Ethernet clock
+0x001C    ``FREQUENCY_RECEIVE``       O     RO      0           as 0x0015, PHY receive clock
+0x001D    ``PLL_LOCK_LOSSES``         O     RO      0           7:0 left, 15:8 right, 23:16 pipeline, 31:24
+                                                                Ethernet PLL, each stopping at 255
+0x001E    ``PLL_LOCK_LATCH``          O     RO      0           3:0 lock lost since the last clear, in the
+                                                                order of 0x001D
+0x001F    ``SUPERVISION_CLEAR``       O     WO      --          any write clears 0x001D and 0x001E
+0x0040    ``FE_I2C_COMMAND``          O     RW      0           6:0 device address, 7 read, 15:8 register
+                                                                address, 23:16 write data, 25:24 board
+0x0041    ``FE_I2C_STATUS``           O     RO      0           0 busy, 1 done, 2 no acknowledge, 3 command
+                                                                ignored, 5:4 byte not acknowledged, 15:8
+                                                                read data
+0x0042    ``LED_CONTROL``             O     RW      0           0 lamp test, 1 dark
+========  ==========================  ====  ======  ==========  ============================================
+
+Monitoring histograms
+---------------------
+
+The monitoring block answers 0x0500 to 0x05FF in the P domain, and addresses
+not listed here answer bad address. The fields are explained in
 ``doc/monitoring.rst``.
+
+========  ==========================  ====  ======  ==========  ============================================
+Address   Name                        Dom.  Access  Reset       Fields
+========  ==========================  ====  ======  ==========  ============================================
+0x0500    ``MONITOR_CONTROL``         P     RW      0x00000001  0 histograms enabled
+0x0501    ``MONITOR_STATUS``          P     RO      --          0 amplitude clear running, 1 cluster clear
+                                                                running, 2 hit counts valid, 3 hit-rate
+                                                                restart pending
+0x0502    ``MONITOR_CLEAR``           P     WO      --          0 amplitude, 1 cluster histograms, 2
+                                                                restart the hit-rate window, 3 lane error
+                                                                counts
+0x0503    ``HIT_WINDOW``              P     RW      1822        23:0 hit-rate window in sweeps of 22
+                                                                crossings
+0x0504    ``HIT_WINDOW_COUNT``        P     RO      0           31:0 windows completed
+0x0505    ``AMPLITUDE_STRIP``         P     RW      0           5:0 strip shown at 0x0580
+0x0506    ``CLUSTER_PAGE``            P     RW      0           2:0 page shown at 0x05C0
+0x0510+l  ``LANE_ERROR_COUNT[l]``     P     RO      0           errored crossings of lane ``l`` (32 is the
+                                                                timing lane)
+0x0540+s  ``HIT_COUNT[s]``            P     RO      0           hits on strip ``s`` in the last window
+0x0580+a  ``AMPLITUDE_BIN[a]``        P     RO      0           samples of amplitude ``a``
+0x05C0+i  ``CLUSTER_BIN[i]``          P     RO      0           bin ``i`` of the page
+========  ==========================  ====  ======  ==========  ============================================
+
+Gaps in the map
+---------------
+
+Addresses outside the domain ranges (0x0050 to 0x00FF, 0x0188 to 0x018F,
+0x01B0 to 0x01FF and everything from 0x0600 up) are answered bad address by
+the hub at once. Inside a domain range, each block answers bad address for
+the unmapped addresses of its own block. The addresses that no block owns
+(0x002F and 0x0037 to 0x003F, both in the P domain) get no answer on their
+bus and are answered bad address by the bridge after 255 pipeline cycles.
