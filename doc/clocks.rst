@@ -71,36 +71,64 @@ between the word clocks and the pipeline are written by crossing label and
 read far from the write, and everything else crosses as a level, a toggle or a
 Gray-coded count.
 
-======================  ======================  ===========================  =================================
-From                    To                      Data                         Method
-======================  ======================  ===========================  =================================
-left or right word      pipeline                lane words, frame flags,     frame store written by label,
+======================  ======================  ===========================  ==================================  =====
+From                    To                      Data                         Method                              Bound
+======================  ======================  ===========================  ==================================  =====
+left or right word      pipeline                lane words, frame flags,     frame store written by label,       8
                                                 timing commands              read at ``p - FRAME_DELAY``
-left or right word      pipeline                write labels                 12-step Gray code, two flip-flops
-right word              pipeline                crossing mark                two flip-flops, edge position
+left or right word      pipeline                write labels                 12-step Gray code, two flip-flops   8
+right word              pipeline                crossing mark                two flip-flops, edge position       8
                                                                              checked against ``MARK_CYCLE``
-pipeline                left and right word     trigger words                output buffer written by label,
+left or right word      pipeline                phase ready, locked once,    level, two flip-flops               8
+                                                timing lane locked
+pipeline                left and right word     trigger words                output buffer written by label,     8
                                                                              read at label minus
                                                                              ``OUTPUT_DELAY``
-left or right word      pipeline                phase ready, locked once     level, two flip-flops
-crossing                pipeline                crossing phase               same PLL, integer ratio, timed
-Ethernet                pipeline, word clocks,  register accesses            request and acknowledge toggles,
-                        oscillator                                           data held stable
-oscillator              Ethernet, detector      switch state, lock levels    level, two flip-flops
-oscillator              bunch, crystal          reference select             level, two flip-flops on the
+crossing                pipeline                crossing phase               same PLL, integer ratio, timed      7
+Ethernet                pipeline, left and      register requests            request toggle, address and data    16
+                        right word                                           held stable (``register_bridge``)
+Ethernet                oscillator              register requests            as above                            8
+pipeline, word clocks,  Ethernet                register answers             acknowledge toggle, read data       8
+oscillator                                                                   held stable
+pipeline                Ethernet                readout records              16-entry asynchronous FIFO,         8
+                                                                             Gray write pointer, two
+                                                                             flip-flops (``readout_fifo``)
+Ethernet                pipeline                record FIFO read pointer     Gray code, two flip-flops           16
+RGMII receive           Ethernet                received bytes               16-entry asynchronous FIFO,         8
+                                                                             Gray write pointer, two
+                                                                             flip-flops (``ethernet_rx_fifo``)
+Ethernet                RGMII receive           receive FIFO read pointer,   Gray code, two flip-flops. The      8
+                                                receive-delay controls       ``DELAYF`` controls change only
+                                                                             between taps, 64 ns apart.
+bunch, crystal, word    oscillator              frequency-counter toggles    toggle every 16 source edges,       8
+clocks, pipeline,                                                            two flip-flops
+crossing, Ethernet,                                                          (``clock_frequency``)
+RGMII receive
+bunch                   oscillator              edge count                   Gray-coded counter, two             8
+                                                                             flip-flops
+pipeline                oscillator              valid bit (LED, recovery     level, two flip-flops               8
+                                                time)
+PLL lock outputs        oscillator, pipeline    lock levels                  level, two flip-flops               --
+oscillator              Ethernet, pipeline      switch state, lock levels    level, two flip-flops               8
+oscillator              bunch, crystal          reference select             level, two flip-flops on the        8
                                                                              falling edge
-bunch, crystal          crystal, bunch          multiplexer enables          level, two flip-flops
-Ethernet, oscillator    every domain            resets                       asserted at once, released
+bunch, crystal          crystal, bunch          multiplexer enables          level, two flip-flops               8
+Ethernet, oscillator    every domain            resets                       asserted at once, released          8
                                                                              through a reset synchronizer
-bunch                   oscillator              edge count                   Gray-coded counter, two flip-flops
-RGMII receive           Ethernet                received bytes               asynchronous FIFO, Gray pointers
-======================  ======================  ===========================  =================================
+======================  ======================  ===========================  ==================================  =====
+
+The bound is the largest routed delay, in ns, that ``scripts/timing_check.py``
+allows between the two clocks (``constraints/timing_targets.txt``). The PLL
+lock outputs are not clocked, so their paths have no bound. The left and right
+word clocks exchange no signal, because a side no longer waits for the other
+side's phase ready (``partner_ready_async`` of ``lane_side`` is unused), but
+the table still holds a bound for that pair.
 
 nextpnr does not honour ``set_false_path``, so every crossing above appears
-in its routed timing report as a cross-clock path. ``scripts/timing_check.py``
-reads those paths and checks each against the bound in
-``constraints/timing_targets.txt``. Each bound is the time that the design
-leaves between the launch and the first possible use:
+in its routed timing report as a cross-clock path. The check reads those paths
+and compares the largest delay of each pair of clocks with its bound. Each
+bound is the time that the design leaves between the launch and the first
+possible use:
 
 * A frame store entry is sampled at least 12 ns after its last write, so its
   data and flags are bounded at 8 ns. The output buffer, the Gray-coded labels
@@ -111,6 +139,16 @@ leaves between the launch and the first possible use:
   the edge after that, so the request has at least three target cycles. The
   held data are bounded at 16 ns, two pipeline cycles (16.6 ns) and well
   under two word-clock cycles (24.9 ns), which leaves a cycle to spare.
+* A FIFO entry is written at the same edge as the Gray write pointer that
+  announces it, and the reading side uses it no earlier than its third edge
+  after that, so entries and pointers of the record FIFO and the PHY receive
+  FIFO are bounded at 8 ns, one Ethernet cycle.
+
+The check bounds pairs of clocks, not single paths. The read pointer of the
+record FIFO therefore falls under the 16 ns of the register requests from the
+Ethernet clock to the pipeline clock, which is more than the one Ethernet
+cycle that keeps a Gray code coherent. Its routed delay has to be read from
+the report by hand, which has not been done for the current design.
 
 Resets
 ------
@@ -137,7 +175,9 @@ pipeline           Frame reads stop and the conditioning history, the cluster
                    sent as zeros until the counter is synchronized again. The
                    lane sides keep running. A register access to the pipeline
                    is answered with a domain error while the reset lasts, and
-                   an access under way is answered as aborted.
+                   an access under way is answered as aborted. The readout
+                   unit and the monitoring restart, and the record FIFO is
+                   reset with its pair.
 left or right      The side first drops its phase ready and lets the valid
 word clock         words in flight leave both sides (32 crossings), then its
                    receivers, divider slip and output buffer restart. Its lanes
@@ -145,13 +185,19 @@ word clock         words in flight leave both sides (32 crossings), then its
                    stay zero until the side is ready. The other side and the
                    pipeline keep running, and the pipeline reads the side's
                    lanes as errored meanwhile.
-Ethernet           The register stand-in and hub restart. An access under way
-                   is dropped with its port, and the target side never runs
-                   it after the reset. The client sees no answer and follows
-                   the resynchronization rules of ``doc/ethernet.rst``. The
-                   trigger path is not touched.
-oscillator         Only at power-on. The supervisor starts on the bunch clock if
-                   it is present.
+Ethernet           The MAC, the protocol engine and the hub restart, and the
+                   queued requests are dropped. An access under way is
+                   dropped with its port, and the target side never runs it
+                   after the reset. The client sees no answer and follows the
+                   resynchronization rules of ``doc/ethernet.rst``. The
+                   readout FIFO is reset with its pair, so the records in it
+                   are lost, while the stores keep running. The trigger path
+                   is not touched.
+oscillator         Only at power-on. The supervisor starts on the crystal in the
+                   forced mode and moves to the bunch clock once it is
+                   qualified.
+RGMII receive      Only at power-on. The receive FIFO is also reset with the
+                   Ethernet domain, because it is reset as a pair.
 =================  ==============================================================
 
 Lost bunch clock
