@@ -27,7 +27,8 @@ crossing        40.08 MHz     pipeline PLL CLKOS                 crossing phase
 Ethernet        125 MHz       Ethernet PLL CLKOP                 register path, MAC
 Ethernet 90°    125 MHz       Ethernet PLL CLKOS                 RGMII TXC
 RGMII receive   125 MHz       ``rgmii_rxc`` from the PHY         RGMII receive
-oscillator      25 MHz        ``osc25_clk``                      supervisor, resets
+oscillator      25 MHz        ``osc25_clk``                      supervisor, resets,
+                                                                 frequency counters, I2C
 ==============  ============  ================================  =====================
 
 PLL settings
