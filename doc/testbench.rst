@@ -27,6 +27,11 @@ File                            Contents
 ``tb_protocol_sequences.sv``    readout, network, protocol trace and
                                 Ethernet reset sequences (included in
                                 ``tb_top.sv``)
+``tb_monitor_checks.sv``        monitoring, supervision, timing-counter and
+                                front-end sequences (included in
+                                ``tb_top.sv``)
+``tb_front_end.sv``             I2C byte-register device of one front-end
+                                board, four of them on the ``fe_*`` pins
 ``tb_top.sv``                   pins, clocks, test sequence and final checks
 ``tb_fourstate.sv``             four-state start-up check for Icarus
 ==============================  ===============================================
@@ -136,8 +141,8 @@ After not-synchronized the outcome is unknown, and the access is reported
 without being sent again. Processes of the testbench share the client one
 request at a time.
 
-``access`` keeps the interface and the status codes of the earlier register
-host of the stand-in, so the sequences of ``tb_top.sv`` run unchanged:
+The sequences of ``tb_top.sv`` call ``access`` for one register at a time,
+which returns a status code as follows:
 
 ==============================  ===========
 Protocol answer                 ``access``
@@ -340,9 +345,23 @@ Plusarg                   Meaning
 ``relock_at``             data crossings at which ``CLOCK_CONTROL`` bit 2 is written
 ``clock_stop_at``,        bunch clock stop at a data crossing, and its length
 ``clock_stop_us``
+``retrain_all=1``         after a bunch clock stop, once the PLLs are through and
+                          both sides are phase ready, set retrain all on both
+                          sides so that every lane sweeps, and count the recovery
+                          up to the poll that finds every lane locked again
+``max_recovery_us``       recovery limit from the return of the bunch clock,
+                          default 1,000
+``recovery_timeout_us``   time after the return at which the run gives up waiting
+                          for valid words and locked lanes, default 2,000
+``bunch_period_ps``       bunch clock period, default 24,950.1
+``watch_us``              after bring-up, print the status registers for this
+                          long before configuring
+``print_lanes=1``         print the four registers of every lane with the status
 ``corrupt_expected``      flip one bit of the expected word of that crossing
 ``pll_lock_us``,          read by the PLL and CLKDIVF models: lock time and
 ``clkdiv_seed``           divider start phases
+``pll_first_lock_us``     read by the PLL model: lock time of the first lock after
+                          configuration alone, default ``pll_lock_us``
 ``readout=1``,            set by the generator for a case with a ``readout``
 ``readout_exact``,        object: records compared in order (1) or accounted
 ``pause_frames``          (0), and the pause frames as ``crossing:quanta`` pairs.
@@ -362,14 +381,28 @@ Plusarg                   Meaning
                           crossing
 ``secded_inject_at``,     ``SECDED_INJECT`` writes (hex values) at these data
 ``secded_inject``         crossings
+``corrupt_record``        change one byte of that expected readout record
+``monitor_histograms=1``  histogram, hit-count and lane-error checks against the
+                          model
+``monitor_timing=1``      ``ORBIT_COUNTER``, ``BUNCH_COUNTER``, ``BCR_PERIOD`` and
+                          ``EVENT_COUNTER`` during and after the data
+``monitor_leds=1``        lamp test and dark settings of ``LED_CONTROL``
+``monitor_i2c=1``,        I2C write and read back on one board, a missing
+``monitor_i2c_long=1``    device and ``FRONT_END_RESET``, and with ``_long`` the
+                          identity of every board, a refused byte and a command
+                          written while a transfer runs
+``monitor_relock=1``      lock-loss counts over one relock, then
+                          ``SUPERVISION_CLEAR``
+``monitor_frequency=1``   every frequency register over whole 16 ms gates
+``monitor_corrupt=1``     add one cluster to the model's multiplicity histogram
 ========================  ========================================================
 
 Tests
 -----
 
-=======================  =========================================================  ======
+=======================  =========================================================  =======
 Case                     What it checks                                             Target
-=======================  =========================================================  ======
+=======================  =========================================================  =======
 ``tb_smoke``             300 crossings with tracks and a bank-edge cluster, lanes   smoke
                          within 125 ps and drifting, registers read back
 ``tb_orbit_wrap``        BCR every 48 crossings for 12 orbits, crossing number and  smoke
@@ -390,8 +423,16 @@ Case                     What it checks                                         
 ``tb_relock``            two relocks through ``CLOCK_CONTROL`` bit 2 with new       smoke
                          divider start phases, latency unchanged
 ``tb_long``              20,000 crossings on the LHC orbit with errors and drift    long
-``tb_lost_clock``        bunch clock stopped for 20 µs, return to valid words at    long
-                         the same latency
+``tb_lost_clock``        bunch clock stopped for 20 µs with the PLLs relocking on   long
+                         the crystal meanwhile, every lane of both sides swept
+                         after the return, valid words and every lane locked
+                         within 1 ms at the same latency
+``tb_lost_clock_``       the same with the assumed 15 ms lock time, so the PLLs     long
+``relock``               are still locking when the clock returns. A known
+                         failure (``doc/clocks.rst``).
+``mixed``, ``long``      reference-model cases run through the pins: tracks,        long
+                         pile-up, noise and errors over ten orbits, and 100,000
+                         crossings at 100 kHz of accepts
 ``tb_readout_overlap``   accepts one, two and three crossings apart and four in     smoke
                          a row with clusters in the shared crossings (R2)
 ``tb_readout_full``      16 clusters in every crossing of back-to-back windows,     smoke
@@ -405,7 +446,7 @@ Case                     What it checks                                         
 ``tb_reset_ethernet``    two Ethernet-domain resets with the readout running and    smoke
                          accepts before, during and after them, and a stop of
                          the PHY receive clock
-``tb_readout_reset_``     ``tb_reset_pipeline`` with the readout running and         smoke
+``tb_readout_reset_``    ``tb_reset_pipeline`` with the readout running and         smoke
 ``pipeline``             accepts every second crossing, frames and headers only
 ``tb_secded``            one single-bit and one double-bit flip through             smoke
                          ``SECDED_INJECT``, counters, flags and data of the events
@@ -415,7 +456,14 @@ Case                     What it checks                                         
                          LHC orbit with three 200 µs pauses, no accept dropped,
                          wire rate and peak occupancy
 ``tb_overrate``          1 ms of 400 kHz random accepts, overflow records           long
-=======================  =========================================================  ======
+``tb_monitor_``          histograms, hit counts and lane errors against the model,  monitor
+``histograms``           timing counters, LED settings
+``tb_monitor_i2c``       I2C write and read back, missing device,                   monitor
+                         ``FRONT_END_RESET``
+``tb_monitor_relock``    lock-loss counts over one relock                           monitor
+``tb_monitor_``          frequency registers over two gates, every board's I2C      monitor
+``frequency``            identity, outside CI in ``monitor-top-long``
+=======================  =========================================================  =======
 
 The readout cases use a ``READOUT_LATENCY`` of 20 crossings and one crossing
 before, so their data stay short, except the rate cases, which use the
@@ -447,7 +495,8 @@ Target               What it does
                      fails for that reason.
 ``tb-icarus``        four-state run of ``tb_fourstate`` with Icarus: from 90 µs,
                      after the power-on reset, to 120 µs no output pin may be X
-                     or Z
+                     or Z. The open-drain lines and MDIO have pull-ups, as on
+                     the board.
 ``tb-long``          the long cases, outside CI
 ``tb-host-unit``     the Ethernet host against a behavioural board, with the six
                      faults it must flag
@@ -457,6 +506,19 @@ Target               What it does
                      record, an event sent twice and two wrong overflow records,
                      which it must refuse
 ===================  ============================================================
+
+``monitor-top-test`` runs the three monitoring cases marked "monitor",
+``monitor-top-negative`` runs ``tb_monitor_histograms`` with
+``+monitor_corrupt=1`` and passes only if the multiplicity check fails, and
+``monitor-top-long`` runs ``tb_monitor_frequency``. ``tb-smoke``, ``tb-long``
+and ``monitor-top-*`` judge their cases with ``scripts/known_failures.py``: a
+case listed in ``tests/known_failures.txt`` must fail, every other case must
+pass, and ``known-failures-selftest`` shows that the judge refuses a stale
+entry and an unlisted failure.
+
+The unit testbenches (Ethernet subsystem, readout, monitoring, lanes,
+conditioning, clusters and sorter) and their planted faults are described in
+``doc/unit_tests.rst``.
 
 Logs are written to ``build/tb/cases/<case>/sim.log``.
 
