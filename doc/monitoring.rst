@@ -441,10 +441,14 @@ Verification
 
 ``make monitor-lint`` runs Verilator ``-Wall`` and ``read_slang`` on every
 unit here, and a copy of ``monitor_lanes`` with a planted width fault must be
-refused. The units were simulated during development in Verilator against
-behavioural models: the histogram unit with exact comparison of every
-amplitude, charge, width and multiplicity bin and of every lane count after
-some 10,000 crossings, register reads during traffic, and a lane clear in
-mid-traffic. The oscillator units were run with an I2C register device, all
-eight clocks and lock drops. The top-level tests of these registers are
-written from this document.
+refused.
+
+``make monitor-unit-test`` runs the unit benches of the histogram block and
+of the oscillator-domain units (I2C master, LEDs, frequency counters and
+lock-loss counts) with exact comparison against this document, and
+``make monitor-unit-test-negative`` shows that their checks catch planted
+faults. Both benches, their cases and their results are described in
+``doc/unit_tests.rst``. Through the pins, ``make monitor-top-test`` runs the
+top-level cases ``tb_monitor_histograms``, ``tb_monitor_i2c`` and
+``tb_monitor_relock``, and ``make monitor-top-long`` runs
+``tb_monitor_frequency`` outside CI (``doc/testbench.rst``).
