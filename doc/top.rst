@@ -19,7 +19,8 @@ Instance                  Module                     Contents
 ``supervisor``            ``clock_supervisor``       bunch clock presence, qualification, switching
 ``mac``                   ``ethernet_mac``           RGMII MAC, ARP, ICMP, IPv4/UDP, pause, MDIO
 ``protocol``              ``register_protocol``      register protocol engine, stored reply
-``hub``                   ``register_hub``           address decode, four ``register_bridge``
+``hub``                   ``register_hub``           address decode, read-modify-write, four
+                                                     ``register_bridge``
 ``eth_registers``         ``register_ethernet``      E-domain registers 0x0000 to 0x000F
 ``frequencies``           ``clock_frequency``        frequency counters of eight clocks
 ``osc_registers``         ``register_oscillator``    O-domain registers, lock-loss counts
@@ -94,6 +95,12 @@ released, and eight cycles later the select moves to the bunch clock. A lost
 bunch clock moves the select back to the crystal and sets the forced mode in
 the same cycle, which clears the bunch clock's enable asynchronously, because
 a glitch-free switch would wait for an edge of the dead clock.
+A relock written to ``CLOCK_CONTROL`` first takes the reference out of the
+valid condition for 1 µs (25 oscillator cycles), so the words in flight leave
+whole, and only then resets the detector PLLs for 1 µs. The pipeline keeps the
+valid bit off for 1,280 crossings after every move to the bunch clock, while
+the PLLs pull in their phase, but not after a relock, because a PLL that locks
+afresh lines up at once.
 ``RELOCK_COUNT`` counts rises of the three detector locks after the first.
 ``RECOVERY_TIME`` runs from the return of the bunch clock to the first valid
 trigger word.
@@ -115,6 +122,7 @@ Reset           Held by
 ``rst_pipe``    power-on, pipeline PLL unlocked, ``DOMAIN_RESET`` bit 0
 ==============  ==========================================================
 
+``rst_crossing`` is held with ``rst_pipe`` and released on ``crossing_clk``.
 The configuration registers of the L, R and P domains have their own resets,
 which only power-on asserts, so pedestals, gains, taps and ``MARK_CYCLE`` are
 kept over a relock or a domain reset. The register bus of a domain still
@@ -124,19 +132,23 @@ Register path
 -------------
 
 The register protocol engine (``doc/ethernet.rst``) hands the hub one access
-at a time. The hub answers addresses of the E domain on its own bus, shared by
+at a time. A read-modify-write is one access to the hub, which runs it on the
+owning bus as a read and a write of ``(old & ~mask) | (data & mask)`` back to
+back, with nothing between them, and replies with the old value. The hub answers addresses of the E domain on its own bus, shared by
 ``register_ethernet``, the MAC and the protocol engine, and bridges the O, P,
 L and R domains each with a request and acknowledge toggle pair. Gaps in the
-map are answered as bad address by the hub. Every domain has the same bus:
+map, and E-domain addresses that no block answers within 15 cycles, are
+answered as bad address by the hub. Every domain has the same bus:
 ``reg_strobe`` for one cycle with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` held, answered by one cycle of ``reg_ack`` with ``reg_rdata``, or
 of ``reg_ack`` with ``reg_error``. Several blocks share the bus of the E, O and
 P domains, each answering only its own addresses, and the top ORs their
 answers.
 
-Each bridge synchronizes the other side's reset, and both sides clear their
-toggle while either reset is seen, so the toggles restart together at zero and
-a held request is never run twice. The hub sends a request only when the
+Each bridge is reset as a pair. The OR of both domain resets clears the
+toggles on both sides at once and is released on each side through its own
+reset synchronizer, so the toggles restart together at zero and a held
+request is never run twice, nor after the Ethernet side has dropped it. The hub sends a request only when the
 bridge is ready, meaning both sides are out of reset and nothing is pending.
 Otherwise it answers with a domain error. A target reset during an access ends
 it as aborted, and so does an access that gets no acknowledge within 4,096
@@ -179,8 +191,10 @@ Simulation models
 -----------------
 
 ``sim/primitives`` holds behavioural models of EHXPLLL, DCCA, ECLKSYNCB,
-IDDRX1F and ODDRX1F with the ports of the Yosys ECP5 cell library. The PLL model
-takes its lock time from ``+pll_lock_us`` (default 15,000 µs). The lock time
+ECLKBRIDGECS, CLKDIVF, DELAYF, IDDR71B, ODDR71B, IDDRX1F, ODDRX1F and
+MULT18X18D with the ports of the Yosys ECP5 cell library. The PLL model takes
+its lock time from ``+pll_lock_us`` (default 15,000 µs), and the first lock
+after configuration from ``+pll_first_lock_us`` if given. The lock time
 belongs to the sysCLOCK PLL Timing table of the ECP5 and ECP5-5G Family Data
 Sheet, but we could not read the value from any source we had, so the default
 is an assumed maximum that must be checked against that table. After a
@@ -214,7 +228,9 @@ CLKDIVF, ECLKSYNCB  2, 2
 DCSC                1 / 2
 ==================  ===============  =====
 
-That pack predates the shared lane aligner. A full place and route of a netlist
+That pack predates the shared lane aligner, and the full place-and-route
+records in ``runs/`` predate the Ethernet unit. No pack of the design as it
+stands now is recorded. A full place and route of a netlist
 with a DCSC stopped in the router: nextpnr-ecp5 0.11.1 finds no route from the
 DCSC output. A ten-line design with one DCSC and a few flip-flops fails the
 same way (router1 asserts, router2 reports no route from ``G_DCSOUT_DCS1``),
