@@ -794,8 +794,8 @@ counted as dropped.
      - Effect
    * - ``rst``
      - A frame in transmission is cut at once (TX_CTL low), so the host sees
-       one short frame with a bad FCS. Waiting ARP and echo replies, the
-       request held for the engine, both readout slots and the pause timer are
+       one short frame with a bad FCS. Waiting ARP and echo replies, every
+       queued request, both readout slots and the pause timer are
        cleared, the counters and the readout sequence number restart at 0,
        and an MDIO transaction stops with MDC low and MDIO released. The frame
        being received is lost without being counted. The address registers,
