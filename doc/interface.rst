@@ -445,19 +445,20 @@ has to relock with the assumed lock time (``doc/clocks.rst``).
 Readout and flow control
 ------------------------
 
-Every L1A yields one event record or a place in one overflow record
-(``doc/readout.rst``), sent as one readout datagram each to ``DEST_IP``,
-``DEST_MAC_*`` and ``DEST_PORT`` (``doc/ethernet.rst``) once ``READOUT_CONTROL``
-bit 0 is set. The trigger path never waits for the readout. The stores are the
-only buffer between the accepts and the link, and they are held back by pause
-frames from the host, by register replies waiting to be sent and by register
-requests queued in the MAC. An accept that finds the stores full is counted in
-``ACCEPTS_DROPPED`` and reported in an overflow record. ``EVENTS_SENT`` counts
-every readout datagram, overflow records included.
+While ``READOUT_CONTROL`` bit 0 is set, every L1A yields one event record or a
+place in one overflow record (``doc/readout.rst``), and each record is sent as
+one readout datagram to ``DEST_IP``, ``DEST_MAC_*`` and ``DEST_PORT``
+(``doc/ethernet.rst``). The trigger path never waits for the readout. The
+stores are the only buffer between the accepts and the link, and they fill
+while the link is held by a pause frame from the host, by a register reply
+waiting to be sent or by a register request queued in the MAC. An accept that
+finds the stores full is counted in ``ACCEPTS_DROPPED`` and reported in an
+overflow record. ``EVENTS_SENT`` counts every readout datagram, overflow
+records included.
 
-Records up to 1,464 bytes fit a standard frame. Windows longer than six
-crossings with many raw lanes and clusters give longer records, up to 1,680
-bytes, which need a host and switch that take jumbo frames (``doc/readout.rst``).
+Records longer than 1,464 bytes, which only windows of seven or eight
+crossings with many raw lanes and clusters reach, need a host and network that
+take jumbo frames (``doc/readout.rst``).
 
 Meeting requests
 ----------------
