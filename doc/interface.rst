@@ -227,8 +227,8 @@ it.
 
 On the engine's side of the MAC, ``request_byte`` and ``reply_byte`` follow
 their address by one cycle. The engine looks at ``request_valid`` again in the
-cycle after ``request_done``, so the MAC must have lowered it by then unless a
-new request is held. A register that ``request_done`` clears does this.
+cycle after ``request_done``. By then the MAC presents the next queued
+request, or has lowered ``request_valid`` if none is queued.
 ``reply_valid`` falls in the cycle after ``reply_sent``, and the reply's length
 and destination do not change while it is high.
 
