@@ -50,7 +50,7 @@ bunch clock        rises at the start of every crossing. It can be stopped,
                    and then comes back on the same grid.
 crystal            40.08 MHz, 2 ppm slow, first edge 300 ps ahead of the grid
 25 MHz oscillator  15 ppm fast
-RGMII receive      125 MHz, 20 ppm slow, from the register host
+RGMII receive      125 MHz, 20 ppm slow, from the Ethernet host
 =================  ==========================================================
 
 The crystal starts close to the bunch clock on purpose. The device runs on the
