@@ -525,42 +525,27 @@ Logs are written to ``build/tb/cases/<case>/sim.log``.
 Status
 ------
 
-The first runs of ``make -j2 tb-smoke`` on the complete design took 1 min 40 s
-for the nine cases (about 15 µs of simulated time per second, 18 s per case
-for the 260 µs of bring-up and data) and ended with 0 passed, 9 failed.
+``make -j2 tb-smoke`` on the RTL and testbench of commit db3b09d ended with
+"18 passed, 0 failed" and no known failure. On a machine loaded by other
+builds (load average about 16 on 15 cores) the Verilator build took about 17
+minutes and the cases 13 minutes, from 48 s (``tb_crc_errors``) to 220 s
+(``tb_rate_short``) each. A few lines of the logs:
 
-============================================================  ========================
-Finding                                                       Seen in
-============================================================  ========================
-Both sides reach phase ready about 190 µs after start, drop   every case, at start-up
-it within a few µs, slip again up to 14 times and send their
-reference lanes into a sweep, so no valid word leaves the
-device. The same happens for ``clkdiv_seed`` 1 to 4.
-After a relock through ``CLOCK_CONTROL`` both sides reach     ``tb_relock``
-ready and hold it. 464 valid words were compared with the
-model without a mismatch, and the latency after the second
-relock equalled the one after the first.
-The latency is 562.1 ns (22.53 crossings) with                ``tb_relock``
-``FRAME_DELAY`` and ``OUTPUT_DELAY`` at their reset value of
-6, above the limit of 18 crossings. ``MARGIN_LATCH`` reads
-``ffffffff`` and ``MARGIN_LATCH_OTHER`` reads 1.
-With both delays written to 4 the latency is 512.2 ns (20.53  ``tb_relock`` shortened
-crossings), and with both at 2 it is 462.3 ns (18.53          to 900 crossings and one
-crossings). The words still match the model, and the margin   relock, delays written
-latches read the same.                                        through ``registers``
-``TIMING_DISAGREE``, ``TIMING_CRC_ERRORS`` and                ``tb_timing_errors``
-``EVENT_COUNTER`` do not move while the timing lane sweeps,
-so the accepts of the data are lost.
-``ERROR_COUNT`` reads 650 against 44 in the model and         ``tb_crc_errors``
-``ERROR_LATCH_TIMING`` is set, because the sweeping
-reference lanes are errored. ``ERROR_LATCH`` equals the
-model.
-Every write after a ``DOMAIN_RESET`` was answered as done     ``tb_reset_pipeline``,
-and read back, in eleven rounds per domain with gaps of 0 to  ``tb_reset_left``,
-40 cycles.                                                    ``tb_reset_right``
-============================================================  ========================
+==========================  ==================================================
+Case                        Log
+==========================  ==================================================
+``tb_smoke``                latency 424.9 to 425.0 ns, 17.031 to 17.035
+                            crossings, 296 of 296 comparable words compared,
+                            0 mismatches, 6 orbit wraps compared
+``tb_relock``               latency 424.9 ns (17.031 crossings) throughout,
+                            across both relocks
+``tb_rate_short``           19,996 of 19,996 comparable words compared,
+                            0 mismatches, 47 records for 47 accepts, 0
+                            overflow records
+``tb_readout_overlap``      10 records, 10 compared, 0 mismatches
+==========================  ==================================================
 
-``tb-negative`` cannot pass while no word is compared in ``tb_smoke``.
-``tb-icarus`` stops in Icarus 13 at ``rtl/lane_side.sv`` line 245, which
-indexes a packed array with a loop variable in a place where Icarus needs a
-constant. The long cases have not been run.
+The long cases, ``tb-negative``, ``tb-icarus`` and the monitoring targets were
+not run for this status. The recovery runs of ``tb_lost_clock`` and
+``tb_lost_clock_relock`` are recorded in ``doc/clocks.rst``, and
+``tb_lost_clock_relock`` is the one case in ``tests/known_failures.txt``.
