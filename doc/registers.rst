@@ -275,6 +275,6 @@ Gaps in the map
 Addresses outside the domain ranges (0x0050 to 0x00FF, 0x0188 to 0x018F,
 0x01B0 to 0x01FF and everything from 0x0600 up) are answered bad address by
 the hub at once. Inside a domain range, each block answers bad address for
-the unmapped addresses of its own block. The addresses that no block owns
-(0x002F and 0x0037 to 0x003F, both in the P domain) get no answer on their
-bus and are answered bad address by the bridge after 255 pipeline cycles.
+the unmapped addresses of its own block. Addresses 0x0037 to 0x003F belong
+to the P domain but to no block, so they get no answer on their bus and are
+answered bad address by the bridge after 255 pipeline cycles.
