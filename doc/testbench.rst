@@ -545,7 +545,16 @@ Case                        Log
 ``tb_readout_overlap``      10 records, 10 compared, 0 mismatches
 ==========================  ==================================================
 
-The long cases, ``tb-negative``, ``tb-icarus`` and the monitoring targets were
-not run for this status. The recovery runs of ``tb_lost_clock`` and
+With the same build, ``make tb-negative`` passed (wrong expected word,
+latency limit and wrong readout record each caught). ``make monitor-top-test``
+ended with "2 passed, 1 failed": ``tb_monitor_i2c`` and ``tb_monitor_relock``
+passed, and ``tb_monitor_histograms`` failed twice with "counter reads took 161
+crossings", one crossing above its limit of a third of the 480-crossing orbit
+for the reads of ``ORBIT_COUNTER`` and ``BUNCH_COUNTER``. Every other check of
+that case passed. The log shows 13 resends by the host during the run, and
+the cause of the slow reads has not been looked into.
+
+The long cases, ``tb-icarus``, ``monitor-top-negative`` and
+``monitor-top-long`` were not run for this status. The recovery runs of ``tb_lost_clock`` and
 ``tb_lost_clock_relock`` are recorded in ``doc/clocks.rst``, and
 ``tb_lost_clock_relock`` is the one case in ``tests/known_failures.txt``.
