@@ -554,7 +554,11 @@ for the reads of ``ORBIT_COUNTER`` and ``BUNCH_COUNTER``. Every other check of
 that case passed. The log shows 13 resends by the host during the run, and
 the cause of the slow reads has not been looked into.
 
-The long cases, ``tb-icarus``, ``monitor-top-negative`` and
-``monitor-top-long`` were not run for this status. The recovery runs of ``tb_lost_clock`` and
+``make tb-icarus`` on the same commit passed ("tb_fourstate: PASS, 24302
+samples from 90 us to 120 us"), with Icarus warning that it does not fully
+support constant selects in ``always_*`` processes of ``readout_unit``.
+
+The long cases, ``monitor-top-negative`` and ``monitor-top-long`` were not run
+for this status. The recovery runs of ``tb_lost_clock`` and
 ``tb_lost_clock_relock`` are recorded in ``doc/clocks.rst``, and
 ``tb_lost_clock_relock`` is the one case in ``tests/known_failures.txt``.
