@@ -555,8 +555,10 @@ that case passed. The log shows 13 resends by the host during the run, and
 the cause of the slow reads has not been looked into.
 
 ``make tb-icarus`` on the same commit passed ("tb_fourstate: PASS, 24302
-samples from 90 us to 120 us"), with Icarus warning that it does not fully
-support constant selects in ``always_*`` processes of ``readout_unit``.
+samples from 90 us to 120 us"). Icarus printed 602 "sorry" notes while
+compiling, all of them about constant selects in ``always_*`` processes (in
+the lane tracker, lane package and readout pipeline above all), which it
+handles by making the process sensitive to the whole vector.
 
 The long cases, ``monitor-top-negative`` and ``monitor-top-long`` were not run
 for this status. The recovery runs of ``tb_lost_clock`` and
