@@ -448,32 +448,24 @@ plants                            ``amplitude_skip`` and ``quarter`` caught, and
                                   ``charge_clamp`` in a run with all three
 ================================  =========================================================
 
-Known faults of the RTL
-~~~~~~~~~~~~~~~~~~~~~~~
+Faults found
+~~~~~~~~~~~~
 
-Two faults against ``doc/monitoring.rst`` were found. The default runs allow
-each and count it, and ``+strict_reset`` and ``+strict_status`` check the
-documented behaviour. ``make monitor-unit-known-faults`` runs the strict
-checks and passes while both faults are still there. Once the RTL is fixed it
-fails, and the strict checks should become the default.
+The benches found two faults against ``doc/monitoring.rst``, both fixed in the
+RTL since. The strict checks ``+strict_reset`` and ``+strict_status`` are part of
+the default runs, so either fault coming back fails ``make monitor-unit-test``.
 
-*Lane counts lose the first sweep after a reset.* A reset is to clear the
-lane counts in the same way as ``MONITOR_CLEAR`` bit 3, after which a lane
-counts every crossing read after it. In ``monitor_lanes`` a reset sets
-``clear_slot`` to 35, so the whole second sweep after the reset is written
-afresh and overwrites the counts flushed in the first one. Lane ``l`` thereby
-loses the errors read before its first flush, up to 11 crossings for lane
-32. With every lane in error on every crossing, ``LANE_ERROR_COUNT[32]`` reads 632 where 642
-crossings were read after the reset, and ``LANE_ERROR_COUNT[5]`` reads 641.
-The second sweep should only be fresh after a clear.
+*Lane counts lost the first sweep after a reset.* A reset set ``clear_slot``
+to 35 in ``monitor_lanes``, so the whole second sweep after the reset was
+written afresh and overwrote the counts flushed in the first one. With every
+lane in error on every crossing, ``LANE_ERROR_COUNT[32]`` read 632 where 642
+crossings were read after the reset. The second sweep is now fresh only after
+a clear.
 
-*Status shows neither busy nor done for one cycle.* ``frontend_control`` sets
-``done`` from ``busy_before && !busy``, one cycle after the I2C master drops
-``busy``. A ``FE_I2C_STATUS`` read in that cycle gives bits 1:0 = 00 after a
-command, and software following the document stops polling and takes the
-transfer as not done. Polling back to back hit it 17 times in the i2c test.
-Setting ``done`` in the cycle in which the master ends, or reading bit 1 as
-``done || (busy_before && !busy)``, would close the gap.
+*Status showed neither busy nor done for one cycle.* ``frontend_control`` set
+``done`` one cycle after the I2C master dropped ``busy``, and a
+``FE_I2C_STATUS`` read in that cycle gave bits 1:0 = 00. Bit 1 now reads as
+done in that cycle too.
 
 Not checked
 ~~~~~~~~~~~
