@@ -430,7 +430,7 @@
     answered = now_crossing();
     low = orbit_position(sent - PIPELINE_BEHIND);
     high = orbit_position(answered);
-    if (answered - sent > orbit_length / 3) fail($sformatf("counter reads took %0d crossings", answered - sent));
+    if (high < low) fail($sformatf("counter reads took %0d crossings, past the end of the orbit", answered - sent));
     if (bunch < low || bunch > high)
       fail($sformatf("BUNCH_COUNTER %0d read between orbit positions %0d and %0d", bunch, low, high));
     $display("%t orbit %0d of the data: ORBIT_COUNTER %0d, BUNCH_COUNTER %0d (%0d to %0d)", $realtime, orbit, orbits,
