@@ -6,11 +6,6 @@ MONITOR_TOP_LOGS = $(foreach c,$(1),$(BUILD)/tb/cases/$(c)/sim.log)
 .PHONY: monitor-top-test monitor-top-negative monitor-top-long
 TEST_TARGETS += monitor-top-test monitor-top-negative
 
-# The front-end board model and the included sequences join the top-level
-# testbench build. Its rules live in mk/tb.mk, which is read after this file,
-# so the model is added as a target-specific source of the binary.
-$(BUILD)/tb/verilator/Vtb_top: TB_SOURCES += tb/top/tb_front_end.sv
-$(BUILD)/tb/verilator/Vtb_top: tb/top/tb_front_end.sv tb/top/tb_monitor_checks.sv
 
 # A case listed in tests/known_failures.txt must fail, and any other must pass.
 monitor-top-test: $(call MONITOR_TOP_LOGS,$(MONITOR_TOP_CASES))
