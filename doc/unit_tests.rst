@@ -16,7 +16,12 @@ The RGMII pins are driven by the host model of the top-level testbench
 (``tb/top/tb_ethernet_host.sv``), used unchanged. It sends frames at 125 MHz,
 20 ppm slow against the Ethernet clock, and checks the preamble, FCS, gap,
 addresses and checksums of every frame the board sends, and that no frame
-starts while a pause it sent is running. The bench builds its own requests
+starts while a pause it sent is running. The host only queues a frame, so
+the bench waits until a pause frame and its gap have left the host, takes the
+end of the frame as the start of the pause, and waits 16 more cycles for the
+board's check before it offers records. A record offered earlier can leave
+before the board has seen the pause, which ``doc/ethernet.rst`` allows. The
+bench builds its own requests
 and compares every reply byte for byte with the reply it expects from
 ``doc/ethernet.rst``, so the session and sequence number of each request can be
 chosen freely.
@@ -130,9 +135,8 @@ when no check has failed in the bench or in the host model.
        a pause of zero quanta the board sends exactly four frames, in the order ARP reply, echo reply, register
        reply, readout datagram.
    * - request while busy
-     - A one-write request sent right behind a request of 64 oscillator reads is either held and answered after
-       the first, or dropped and counted once in ``FRAMES_DROPPED``. Both outcomes are allowed, and the run prints
-       which one it saw (dropped, with the RTL as committed).
+     - A one-write request sent right behind a request of 64 oscillator reads waits in the MAC's request queue
+       and is answered ok after the first. ``SCRATCH`` then holds its value and ``FRAMES_DROPPED`` is unchanged.
    * - dropped frames
      - A register request with a bad FCS, a bad IP header checksum, a bad UDP checksum, to port 5123, or 1,550
        bytes long, and an ARP request for another address, get no reply, run nothing and add exactly 6 to
@@ -145,8 +149,9 @@ when no check has failed in the bench or in the host model.
        ``FRAMES_DROPPED``. All fourteen are then sent back to back and must add fourteen. A request with a zero
        UDP checksum then runs, and a pause of 40 quanta sent to our own MAC address holds a record.
    * - domain-error
-     - With each target domain in reset, a request whose second access goes there stops on it with domain-error
-       and strobes nothing. The first request after the release runs normally.
+     - With each target domain in reset, a request that reads ``SCRATCH`` and then that domain twice stops on
+       the second access with domain-error and strobes nothing. ``SCRATCH`` must read the value that the earlier
+       cases left in it. The first request after the release runs normally.
    * - aborted
      - A request of 64 oscillator reads with an oscillator reset of 1 µs in the middle ends aborted or
        domain-error on the access that met the reset, with every access before it ok

@@ -18,6 +18,9 @@
   int bad_sequence_answers = 0;
   int not_synchronized_answers = 0;
 
+  // SCRATCH as the cases have left it
+  logic [31:0] scratch_value = '0;
+
   task automatic expect_rejects(input string what);
     expect_register(what, PROTOCOL_REJECTS, {16'(not_synchronized_answers), 16'(bad_sequence_answers)});
   endtask
@@ -163,6 +166,7 @@
     expect_value("left register after RMW", left_target.stored(addresses[2]), merged(old[2], data, mask));
     expect_value("right register after RMW", right_target.stored(addresses[3]), merged(old[3], data, mask));
     expect_register("SCRATCH after RMW", SCRATCH, merged(32'h1234_5678, 32'hFFFF_0000, 32'h0F0F_0F0F));
+    scratch_value = merged(32'h1234_5678, 32'hFFFF_0000, 32'h0F0F_0F0F);
 
     // Read and write back to back on the target bus
     check_pair("oscillator", osc_target.history, addresses[0], merged(old[0], data, mask));
@@ -332,7 +336,7 @@
       hold_target(d, 1);
       strobes = total_strobes();
       list = {read(SCRATCH), read(addresses[d]), read(addresses[d])};
-      values = {merged(32'h1234_5678, 32'hFFFF_0000, 32'h0F0F_0F0F), 32'd0, 32'd0};
+      values = {scratch_value, 32'd0, 32'd0};
       run($sformatf("read of domain %0d in reset", d), list, values, 1, DOMAIN_ERROR);
       if (total_strobes() != strobes) fail($sformatf("domain %0d strobed in reset", d));
 
@@ -484,6 +488,16 @@
     end_case("readout");
   endtask
 
+  // The host only queues a pause frame. We wait until it has left the host
+  // and the board has had its 13 cycles to check it, and return the end of
+  // the frame, from which the pause time counts.
+  task automatic pause_checked(input logic [15:0] quanta, output real sent_end);
+    host.send_pause(quanta);
+    host.wait_sent();
+    sent_end = host.last_sent_end;
+    #(16 * ETH_PERIOD);
+  endtask
+
   // Pauses
   task automatic case_pause();
     real start, cancel, waited;
@@ -494,8 +508,7 @@
     start_case("pause");
 
     // A pause that runs out by itself holds a record for its full time
-    host.send_pause(16'd100);
-    start = host.last_sent_end;
+    pause_checked(16'd100, start);
     send_record(event_record(24'h000200, 12'd10, 1, 1));
     while (host.readout_queue.size() == 0 && $realtime < start + 100.0e6) #(ETH_PERIOD);
     waited = host.readout_queue.size() > 0 ? host.readout_queue[0].start - start : -1.0;
@@ -505,8 +518,7 @@
     check_datagrams(10.0e6);
 
     // A pause renewed and then cancelled holds records and a register reply
-    host.send_pause(16'd200);
-    start = host.last_sent_end;
+    pause_checked(16'd200, start);
     for (int i = 0; i < 5; i++) send_record(event_record(24'h000210 + 24'(i), 12'(20 + i), 2, i));
     events_sent += 5;
     #(5.0e6);
@@ -520,8 +532,7 @@
     if (host.readout_queue.size() != 0 || host.register_replies.size() != 0)
       fail($sformatf("%0d datagrams and %0d replies sent during the pause", host.readout_queue.size(),
                      host.register_replies.size()));
-    host.send_pause(16'd0);
-    cancel = host.last_sent_end;
+    pause_checked(16'd0, cancel);
 
     // The reply leaves first once the pause is cancelled
     while (host.register_replies.size() == 0 && $realtime < cancel + 20.0e6) #(ETH_PERIOD);
@@ -741,12 +752,12 @@
     bytes_t got;
     bit matched, arp_answered, echo_answered;
     int first;
-    real cancel;
+    real paused_from, cancel;
     string expected [4] = '{"arp", "echo", "reply", "readout"};
     start_case("priority");
     arp_answered = 0;
     echo_answered = 0;
-    host.send_pause(16'hFFFF);
+    pause_checked(16'hFFFF, paused_from);
     send_record(event_record(24'h000280, 12'd80, 1, 2));
     events_sent++;
     fork
@@ -769,8 +780,7 @@
     host.wait_sent();
     #(10.0e6);
     first = sent_kinds.size();
-    host.send_pause(16'd0);
-    cancel = host.last_sent_end;
+    pause_checked(16'd0, cancel);
     while (sent_kinds.size() < first + 4 && $realtime < cancel + 50.0e6) #(ETH_PERIOD);
     if (sent_kinds.size() != first + 4)
       fail($sformatf("%0d frames after the cancel, expected 4", sent_kinds.size() - first));
@@ -787,13 +797,13 @@
     end_case("priority");
   endtask
 
-  // A second request sent while the engine still runs the first is either
-  // dropped and counted, or held and answered after the first
+  // A second request sent while the engine still runs the first waits in the
+  // MAC's request queue, which has room for 16, and is answered after the first
   task automatic case_request_while_busy();
     access_t list [$], second [$];
     bytes_t got;
     bit matched;
-    logic [31:0] count_dropped, after, first_number;
+    logic [31:0] count_dropped, first_number;
     start_case("request while busy");
     read_register(FRAMES_DROPPED, count_dropped);
     for (int i = 0; i < 64; i++) list.push_back(read(16'h0012));
@@ -806,16 +816,14 @@
     transact_wait(ACCESS, first_number, got, matched);
     if (!matched || got.size() != 12 + 8 * 64 || got[7] != OK) fail("first request: no reply or not ok");
     transact_wait(ACCESS, first_number + 1, got, matched, 20.0e6);
-    if (matched) begin
+    if (!matched) fail("second request not answered, although the queue had room");
+    else begin
       last_number++;
       if (got.size() != 20 || got[7] != OK) fail("second request answered, but not ok");
       expect_register("SCRATCH after the held request", SCRATCH, 32'h0000_B05E);
+      scratch_value = 32'h0000_B05E;
       expect_register("FRAMES_DROPPED after the held request", FRAMES_DROPPED, count_dropped);
       $display("%t second request held and answered", $realtime);
-    end else begin
-      read_register(FRAMES_DROPPED, after);
-      expect_value("FRAMES_DROPPED after the dropped request", after, count_dropped + 32'd1);
-      $display("%t second request dropped and counted", $realtime);
     end
     end_case("request while busy");
   endtask
