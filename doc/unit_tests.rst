@@ -276,6 +276,13 @@ File                       Fault                                           First
 ``register_bridge.sv``     port ready while the target is in reset         aborted instead of domain-error
 =========================  ==============================================  ==========================================
 
+After the pause cases were changed to wait for the pause frame to leave the
+host, we planted two faults again in the same way. The transmitter that starts
+frames while paused now gives "datagram 0.520 us after a pause of 51.2 us"
+first, because the record is offered 16 cycles after the pause frame. A MAC
+that gives room to a request only when its queue is empty gives "second
+request not answered, although the queue had room" and no other error.
+
 Not covered
 ~~~~~~~~~~~
 
