@@ -2,15 +2,16 @@
 COVERAGE_BUILD := $(BUILD)/coverage
 COVERAGE_MINIMUM ?= 90
 COVERAGE_TIMEOUT ?= 1800
+COVERAGE_JOBS ?= 3
 COVERAGE_FLAGS := --binary --timing --coverage-line -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
 COVERAGE_DEPENDS := rtl/files.f $(wildcard rtl/*.sv sim/primitives/*.v tb/top/*.sv tb/unit/*.sv)
 
 .PHONY: coverage coverage-data coverage-units coverage-selftest
 
 # The top-level binary is built alone with three compile jobs. Everything
-# after it runs as make -j3, so the unit builds get one job each.
+# after it runs as make -j3 (COVERAGE_JOBS), so the unit builds get one job each.
 coverage: coverage-selftest $(COVERAGE_BUILD)/tb/Vtb_top
-	$(MAKE) -j3 coverage-data
+	$(MAKE) -j$(COVERAGE_JOBS) coverage-data
 	verilator_coverage -write $(COVERAGE_BUILD)/merged.dat $(COVERAGE_DATA)
 	verilator_coverage -write-info $(COVERAGE_BUILD)/merged.info $(COVERAGE_BUILD)/merged.dat
 	rm -rf $(COVERAGE_BUILD)/annotated
@@ -21,7 +22,7 @@ coverage: coverage-selftest $(COVERAGE_BUILD)/tb/Vtb_top
 	$(PYTHON) scripts/known_failures.py tests/known_failures.txt coverage \
 	  $(foreach c,$(TB_SMOKE_CASES),$(COVERAGE_BUILD)/cases/$(c)/sim.log) || status=1; \
 	for verdict in $(COVERAGE_UNIT_DATA:.dat=.verdict); do \
-	  grep -H FAIL $$verdict && status=1; done; \
+	  grep -qx PASS $$verdict 2>/dev/null || { echo "coverage: $$verdict: $$(cat $$verdict 2>&1)"; status=1; }; done; \
 	exit $$status
 
 # Summary check on made-up data: a good set passes, and a low total, a file
@@ -65,13 +66,15 @@ COVERAGE_DATA = $(foreach c,$(TB_SMOKE_CASES),$(COVERAGE_BUILD)/cases/$(c)/cover
 # Unit testbenches, each built once with coverage and run as in its own
 # target. A run that does not pass stops the coverage target.
 # $(call coverage_build,top,sources,extra options)
+# Verilator leaves the binary alone when its own sources are unchanged, so
+# the target is touched to stay newer than its prerequisites.
 coverage_build = mkdir -p $(@D) && verilator $(COVERAGE_FLAGS) -O1 -j 1 $(3) --top-module $(1) -Mdir $(@D) -o sim \
-  $(2) > $(@D)/verilator.log 2>&1 || { tail -20 $(@D)/verilator.log; exit 1; }
+  $(2) > $(@D)/verilator.log 2>&1 || { tail -20 $(@D)/verilator.log; exit 1; }; touch $@
 
 # $(call coverage_run,command,pattern that marks a pass)
 # The data of a failing run is kept as well, and its verdict file fails the
 # coverage target once the summary is written.
-coverage_run = rm -f $@ $@.part; timeout $(COVERAGE_TIMEOUT) $(1) +verilator+coverage+file+$@.part > $(@:.dat=.log) 2>&1; \
+coverage_run = @rm -f $@ $@.part; timeout $(COVERAGE_TIMEOUT) $(1) +verilator+coverage+file+$@.part > $(@:.dat=.log) 2>&1; \
   status=$$?; if [ $$status -eq 0 ] && grep -q -E '$(2)' $(@:.dat=.log); then echo PASS > $(@:.dat=.verdict); \
   else echo "FAIL $(@:.dat=.log) (status $$status)" | tee $(@:.dat=.verdict); fi; \
   test -s $@.part || { echo "coverage: $(@:.dat=.log) wrote no coverage data"; exit 1; }; mv $@.part $@

@@ -5,8 +5,12 @@ import os
 import re
 import sys
 
-# A file without any of these has nothing for line coverage to count
+# A file without any of these has nothing for line coverage to count.
+# Verilator puts no coverage points in packages, so a package is listed but
+# not required.
 CODE = re.compile(r'^\s*(always\w*|assign|initial|function|task)\b', re.M)
+PACKAGE = re.compile(r'^\s*package\b', re.M)
+MODULE = re.compile(r'^\s*module\b', re.M)
 
 
 def read_info(path):
@@ -42,13 +46,19 @@ def main():
 
     lines = read_info(arguments.info)
 
-    rows, missing, empty = [], [], []
+    rows, missing, empty, packages = [], [], [], []
     for source in arguments.sources:
         name = os.path.relpath(os.path.abspath(source))
         if not os.path.exists(name):
             sys.exit(f'{name}: no such file')
         if name not in lines or not lines[name]:
-            (missing if CODE.search(open(name).read()) else empty).append(name)
+            text = open(name).read()
+            if PACKAGE.search(text) and not MODULE.search(text):
+                packages.append(name)
+            elif CODE.search(text):
+                missing.append(name)
+            else:
+                empty.append(name)
             continue
         counts = lines[name]
         covered = sum(1 for count in counts.values() if count > 0)
@@ -66,6 +76,8 @@ def main():
         out.write(f'{"total":36} {total:6} {covered:6} {percent:6.1f}\n')
         for name in empty:
             out.write(f'{name}: no code lines\n')
+        for name in packages:
+            out.write(f'{name}: package, no coverage points\n')
         for name in missing:
             out.write(f'{name}: MISSING from the coverage data\n')
         out.write('\nLines not covered\n')
