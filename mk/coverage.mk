@@ -62,9 +62,7 @@ $(COVERAGE_BUILD)/cases/%/coverage.dat: tests/cases/%.json $(COVERAGE_BUILD)/tb/
 
 COVERAGE_DATA = $(foreach c,$(TB_SMOKE_CASES),$(COVERAGE_BUILD)/cases/$(c)/coverage.dat) $(COVERAGE_UNIT_DATA)
 
-
-# Unit testbenches, each built once with coverage and run as in its own
-# target. A run that does not pass stops the coverage target.
+# Unit testbenches, each built once with coverage and run as in its own target
 # $(call coverage_build,top,sources,extra options)
 # Verilator leaves the binary alone when its own sources are unchanged, so
 # the target is touched to stay newer than its prerequisites.
@@ -190,7 +188,9 @@ coverage-units: $$(COVERAGE_UNIT_DATA)
 # define DP16KD, the Yosys one as an empty box, and Verilator keeps the first
 # definition it reads, so sim/primitives goes first on the command line.
 # NO_INCLUDES leaves out the Yosys flip-flop and I/O wrappers, which the
-# netlist does not use and which Verilator reports as declared twice.
+# netlist does not use and which Verilator reports as declared twice. The
+# netlist gives about 280 MB of C++, so the files are compiled one by one
+# (--output-groups 0) and not as three concatenated units.
 NETLIST_SMOKE_BUILD := $(BUILD)/netlist_smoke
 NETLIST_SMOKE_CELLS := $(shell yosys-config --datdir)/ecp5/cells_sim.v $(shell yosys-config --datdir)/simcells.v
 NETLIST_SMOKE_CASE ?= tb_smoke
@@ -205,7 +205,7 @@ $(NETLIST_SMOKE_BUILD)/strip_trigger_top.v: $(BUILD)/synth/strip_trigger_top.jso
 
 $(NETLIST_SMOKE_BUILD)/verilator/Vtb_top: $(NETLIST_SMOKE_BUILD)/strip_trigger_top.v $(wildcard sim/primitives/*.v tb/top/*.sv)
 	@mkdir -p $(@D)
-	verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD +incdir+tb/top \
+	verilator --binary --timing -O2 -j 3 --output-groups 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD +incdir+tb/top \
 	  +incdir+$(shell yosys-config --datdir)/ecp5 -DNO_INCLUDES -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
 	  --top-module tb_top -Mdir $(@D) -o Vtb_top $(TB_PRIMITIVES) $(NETLIST_SMOKE_CELLS) $< \
 	  $(TB_SOURCES) tb/top/tb_front_end.sv \

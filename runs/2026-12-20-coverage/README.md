@@ -2,7 +2,7 @@
 
 ## Line coverage
 
-`make coverage` builds the top-level testbench with `verilator --coverage-line`, runs the 18 smoke cases of `TB_SMOKE_CASES` (two at a time in this run, `COVERAGE_JOBS=2`, three by default), and runs the unit testbenches again in coverage builds: readout unit (8 cases), Ethernet unit, monitoring histograms, front-end control (4 tests), cluster finder, sorter, framer, strip conditioning, lane receiver (8 tests), lane bank (6 tests with 4 lanes, lock with 16) and crossing control. `verilator_coverage` merges the 56 data files, and `scripts/coverage_summary.py` writes the per-file table to `build/coverage/summary.txt`. The run was made on commit c9f7aa4 (main at db3b09d plus the coverage files), from 22:08 to 22:23 UTC.
+`make coverage` builds the top-level testbench with `verilator --coverage-line`, runs the 18 smoke cases of `TB_SMOKE_CASES` (two at a time in this run, `COVERAGE_JOBS=2`, three by default), and runs the unit testbenches again in coverage builds: readout unit (8 cases), Ethernet unit, monitoring histograms, front-end control (4 tests), cluster finder, sorter, framer, strip conditioning, lane receiver (8 tests), lane bank (6 tests with 4 lanes, lock with 16) and crossing control. `verilator_coverage` merges the 56 data files, and `scripts/coverage_summary.py` writes the per-file table to `build/coverage/summary.txt`. The RTL and testbenches are those of main at db3b09d, and the figures come from the run of 22:08 to 22:24 UTC with the summary script as committed here.
 
 A line counts when Verilator placed a coverage point on it, and it is hit when any bench executed any point on it (the `DA` figures of `verilator_coverage -write-info`). The same source line in different instances or benches counts once. The check fails when the total is under 90 %, when a file with code has no data, and on a line of the data it cannot read. `verilator_coverage` also prints a point total (8319 of 10977, 75.0 %), which counts every instance and both arms of each branch separately. That figure is not the line figure and is not judged.
 
@@ -73,3 +73,20 @@ On real data, the top-level cases alone fail the check (89.6 %, and `lane_receiv
 `make coverage` exits with an error although the figure passes, because four unit runs fail on this commit, as they do in the plain unit targets on main: the Ethernet unit bench (9 errors in the pause, priority and reads-in-reset cases) and the readout unit cases `readout_overlap` (record 10 missing), `readout_reset_pipeline` and `readout_secded`. Their coverage data is merged all the same, and the target names them after the summary.
 
 Not run: the long cases (`make tb-long`, with the lost-clock cases), the top-level monitoring cases (`tb_monitor_histograms`, `tb_monitor_i2c`, `tb_monitor_relock`), the negative runs and planted faults of each target, and Icarus. Toggle and expression coverage were not measured.
+
+## Netlist smoke test
+
+`make netlist-smoke` writes a Verilog netlist from `build/synth/strip_trigger_top.json` with `yosys write_verilog`, builds `tb_top` against it with Verilator, and runs `tb_smoke` with a one-hour limit. The cells come from the Yosys simulation library (`share/ecp5/cells_sim.v` for LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4, `share/simcells.v` for the nine `$_TBUF_` of the I2C and MDIO pins), read where they are installed. The clocking, I/O and multiplier primitives use the models in `sim/primitives/`.
+
+The Yosys library declares DP16KD only as an empty box, so a netlist simulation would read every block RAM as zero. `sim/primitives/DP16KD.v` is a behavioural model of the primitive with the ports and parameters of the Yosys cell. Synthesis uses four configurations, which the model covers. Its 1, 2 and 4 bit modes are written but not checked.
+
+| Blocks | DATA_WIDTH_A / B | WRITEMODE | RESETMODE | Read reset | Use |
+|---|---|---|---|---|---|
+| 100 | 18 / 18 | READBEFOREWRITE | SYNC | RSTB driven | true dual port |
+| 10 | 18 / 18 | READBEFOREWRITE | ASYNC | tied low | true dual port |
+| 3 | 9 / 9 | READBEFOREWRITE | ASYNC | tied low | true dual port |
+| 22 | 36 / 36 | NORMAL | ASYNC | tied low | 512 x 36, A writes, B reads |
+
+Every block has REGMODE NOREG, CSDECODE 0b000, OCE high and no clock inversion. The model was checked outside the project against a plain array for 2,000 random cycles in the 18-bit mode with a sync read reset and in the 36-bit mode with byte enables (no mismatch in Verilator). Verilator keeps the first of two module definitions, so `sim/primitives` goes ahead of `cells_sim.v` on the command line, and the target fails unless the only duplicate reported is the Yosys DP16KD.
+
+The netlist has 48,271 LUT4, 50,399 TRELLIS_FF, 10,175 CCU2C, 278 TRELLIS_DPR16X4, 135 DP16KD and 80 MULT18X18D (a 68 MB Verilog file).
