@@ -230,7 +230,11 @@ its lock time. After the reset the testbench sends ACCESS requests with
 session 0 back to back, one every 672 ns (a frame of 64 bytes with preamble
 and gap), which the board must answer not-synchronized without changing its
 state. One of them therefore ends within 672 ns of the end of the reset, the
-closest the pins allow to a request in its first cycle. Once one is answered,
+closest the pins allow to a request in its first cycle. Each probe carries its
+own sequence number, which the reply echoes. The Ethernet PLL locks again
+``pll_lock_us`` after the oscillator returns and the reset ends a few cycles
+later, so the first probe whose frame starts more than 0.5 µs after that lock
+must be the first one answered or an earlier one. Once one is answered,
 eight more, each sent after the reply to the one before, must be answered
 too. (Sent back to back, they could find the request buffer still in use and
 be dropped, as ``doc/ethernet.rst`` allows.) At the end of each trace the registers

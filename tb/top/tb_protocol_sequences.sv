@@ -89,6 +89,7 @@
     osc_running = 0;
     #(300.0e3);
     osc_running = 1;
+    osc_restart = $realtime;
     ethernet_resets++;
     readout.allow_restart();
     $display("%t Ethernet-domain reset through the Ethernet PLL", $realtime);
@@ -101,27 +102,24 @@
   // eight more, each sent after the reply to the one before, must be
   // answered too. Back to back they could find the request buffer in use.
   longint board_back = 0;
+  real     osc_restart = 0.0;
 
   task automatic await_board(input real limit_us);
     tb_ethernet_pkg::bytes_t probe, reply, expected;
     tb_ethernet_pkg::access_t list [$];
-    real deadline;
-    int sent;
+    real deadline, sent_at [$];
+    int sent, first, lock_us;
     bit matched;
 
     deadline = $realtime + limit_us * 1.0e6;
     list.push_back('{tb_ethernet_pkg::OP_READ, ID_REGISTER, 32'd0, 32'd0});
-    probe = host.access_request(16'd0, 32'hFFFF_0000, list);
-    expected = tb_ethernet_pkg::slice(probe, 0, 12);
-    expected[3] = 8'h82;
-    expected[6] = 8'h00;
-    expected[7] = tb_ethernet_pkg::NOT_SYNCHRONIZED;
     host.register_replies.delete();
     host.register_reply_times.delete();
     sent = 0;
     while (host.register_replies.size() == 0 && $realtime < deadline) begin
       while (host.wire_queue.size() > 0) @(posedge rgmii_rxc);
-      host.send_udp(tb_ethernet_pkg::REGISTER_PORT, probe);
+      host.send_udp(tb_ethernet_pkg::REGISTER_PORT, host.access_request(16'd0, 32'hFFFF_0000 + sent, list));
+      sent_at.push_back($realtime);
       sent++;
       #(8.0e3);
     end
@@ -130,19 +128,42 @@
       fail($sformatf("board silent %.0f us after an Ethernet-domain reset", limit_us));
       return;
     end
-    $display("%t board answers again after %0d probes, at data crossing %0d", $realtime, sent, board_back);
 
-    // Replies to the probes still in flight
+    // Every reply is not-synchronized to one of the probes
     wait_us(10.0);
+    first = sent;
     while (host.register_replies.size() > 0) begin
       reply = host.register_replies.pop_front();
-      if (reply != expected) fail($sformatf("probe answered %s", bytes_text(reply)));
+      expected = tb_ethernet_pkg::slice(host.access_request(16'd0, tb_ethernet_pkg::get32(reply, 8), list), 0, 12);
+      expected[3] = 8'h82;
+      expected[6] = 8'h00;
+      expected[7] = tb_ethernet_pkg::NOT_SYNCHRONIZED;
+      if (reply != expected || tb_ethernet_pkg::get32(reply, 8) - 32'hFFFF_0000 >= sent)
+        fail($sformatf("probe answered %s", bytes_text(reply)));
+      else if (int'(tb_ethernet_pkg::get32(reply, 8) - 32'hFFFF_0000) < first)
+        first = int'(tb_ethernet_pkg::get32(reply, 8) - 32'hFFFF_0000);
     end
     host.register_reply_times.delete();
+    $display("%t board answers again: probe %0d of %0d answered first, sent %.2f us after the oscillator restarted",
+             $realtime, first, sent, (sent_at[first] - osc_restart) / 1.0e6);
 
+    // The Ethernet PLL locks again lock_us after its reference returns, and
+    // the reset ends a few cycles later. The first probe whose frame starts
+    // 0.5 us after that must be taken.
+    lock_us = 15000;
+    void'($value$plusargs("pll_lock_us=%d", lock_us));
+    if (osc_restart > 0.0 && sent_at[first] - osc_restart > (lock_us + 0.5) * 1.0e6 + 700.0e3)
+      fail($sformatf("first probe answered was sent %.2f us after the oscillator restarted, the PLL locks after %0d us",
+                     (sent_at[first] - osc_restart) / 1.0e6, lock_us));
+
+    probe = host.access_request(16'd0, 32'hFFFF_FF00, list);
+    expected = tb_ethernet_pkg::slice(probe, 0, 12);
+    expected[3] = 8'h82;
+    expected[6] = 8'h00;
+    expected[7] = tb_ethernet_pkg::NOT_SYNCHRONIZED;
     repeat (8) begin
       host.send_udp(tb_ethernet_pkg::REGISTER_PORT, probe);
-      host.await_reply(tb_ethernet_pkg::ACCESS, 16'd0, 32'hFFFF_0000, $realtime + 20.0e6, reply, matched);
+      host.await_reply(tb_ethernet_pkg::ACCESS, 16'd0, 32'hFFFF_FF00, $realtime + 20.0e6, reply, matched);
       if (!matched) fail("probe not answered after the board answered once");
       else if (reply != expected) fail($sformatf("probe answered %s", bytes_text(reply)));
     end
