@@ -45,10 +45,10 @@ Every frame that ends without being acted on counts once in
 ``FRAMES_DROPPED``. This includes frames for other stations that reach the
 port (a broadcast that is not an ARP request for us, for example), bursts whose
 preamble or start delimiter is wrong, frames whose IP total length runs past
-the end of the frame, and frames that find the buffer they need still in use:
+the end of the frame, and frames that find no room for themselves:
 
-* a register request while the engine still holds the previous one (until
-  ``request_done``),
+* a register request when 16 requests are already queued, or when the
+  2,048-byte request ring has no room left for its payload,
 * an echo request while the previous echo reply waits or is being sent, and
 * an ARP request while the previous ARP reply waits or is being sent.
 
@@ -77,6 +77,11 @@ because both clocks run at 125 MHz within the PHY and oscillator tolerances.
 The parser takes the header fields at fixed offsets, sums the IP header, ICMP
 and UDP checksums as the bytes pass, and writes the payload of a register
 request or of an echo request into its buffer (one EBR each, 2,048 bytes).
+Register requests are queued, up to 16 of them, in a ring in their buffer.
+The engine always sees the oldest one, and ``request_done`` presents the next
+one in the following cycle. The ring gives room to a request once its UDP
+length is known, before its first payload byte, so a burst of requests from
+one or several clients is answered in arrival order.
 It decides four cycles after the last byte, once the sums are folded. Only
 then is a request handed to the engine (``request_valid``), an echo or ARP
 reply queued, or a pause started.
@@ -90,6 +95,13 @@ latched fields and payload bytes from the source's buffer, one cycle after
 their address. Every frame is followed by a gap of 12 bytes and one idle cycle
 in which the next source is chosen, so back-to-back frames are 13 byte times
 apart.
+
+Readout datagrams also wait while a register request is queued in the MAC,
+because the engine takes a request only after its previous reply has left and
+would otherwise lose a readout frame's time at every request. The readout
+therefore stops for as long as register traffic lasts, at most about 41 µs for
+one full request to the oscillator domain, which the stores absorb as they
+absorb a pause.
 
 Readout records are taken whole into one of two slots of a 1,024-word buffer
 (two EBR) before their datagram starts, because a frame cannot wait for a word
@@ -188,12 +200,13 @@ The default destination MAC is the broadcast address, so the host must write
 its own before it enables the readout. A change of ``IP_ADDRESS`` or
 ``MAC_*`` applies to the next frame. The reply to the write that changes it
 still leaves from the address the request was sent to, because the MAC keeps
-the addresses that each request matched. A frame that is being received while
+the addresses that each queued request matched and sends the engine's reply
+from those of the request released last by ``request_done``. A frame that is being received while
 the address changes is judged against the old or the new address, order free.
 ``DEST_*`` are taken when a readout datagram starts, so a datagram never mixes
 old and new values.
 
-Local registers are answered two Ethernet cycles after the strobe, well inside
+Local registers are answered three Ethernet cycles after the strobe, well inside
 the 15-cycle limit of the hub's local bus. A write to an RO register, or to an
 unmapped address in the range, is answered with ``reg_error``.
 
@@ -441,10 +454,11 @@ Code    Name                  Meaning
                               access not executed
 ======  ====================  ===================================================
 
-A bad-request reply echoes the header fields and is not stored.
+A bad-request reply echoes the session and sequence number with a count of 0,
+carries no access entries and is not stored.
 
 The client time-out should be at least 1 ms. A full request to the oscillator
-domain, the slowest, takes about 30 µs for reads and 41 µs for
+domain, the slowest, takes about 33 µs for reads and 44 µs for
 read-modify-writes (see "Protocol engine" below), and a pause holds the reply
 for as long as it lasts.
 
@@ -583,15 +597,15 @@ repository). A request of 64 accesses took:
 =====================================  ========
 Accesses                               Time
 =====================================  ========
-64 reads, Ethernet domain              11.6 µs
-64 reads, pipeline domain              16.5 µs
-64 reads, oscillator domain            30.2 µs
-64 read-modify-writes, oscillator      41.3 µs
+64 reads, Ethernet domain              12.6 µs
+64 reads, pipeline domain              17.1 µs
+64 reads, oscillator domain            32.8 µs
+64 read-modify-writes, oscillator      43.8 µs
 =====================================  ========
 
-An oscillator-domain read thus spends about 310 ns in the bridge, most of it
-in the two synchronizer stages at 25 MHz, and a read-modify-write adds the
-second bus cycle.
+An oscillator-domain read thus spends about 350 ns in the bridge, most of it
+in the two synchronizer stages at 25 MHz, and a read-modify-write adds its
+second bus cycle there.
 
 ``SESSION`` and ``PROTOCOL_REJECTS`` are answered by the engine on the
 Ethernet-domain bus. Both are read-only, and a write or read-modify-write is
@@ -619,6 +633,10 @@ refused (a read-only register) ends it as bad-address too, and the register
 is unchanged, because the read has no side effect. A target or port reset
 between the halves ends it as aborted, as for any access, and the write may or
 may not have happened.
+
+Each half has its own limit of 255 target cycles, so a read-modify-write in
+the oscillator domain is answered within 2 × 255 × 40 ns = 20.4 µs there, well
+inside the 4,096-cycle (32.8 µs) limit of the bridge's Ethernet side.
 
 Model checking
 --------------
@@ -718,7 +736,9 @@ that first sees a change, which the free interleaving of the clocks already
 makes. The Ethernet clock never stops, the target clock either
 runs or stops for good, and its relock is covered as a reset release while the
 clock runs. The Ethernet domain is reset at most twice in a run, so that
-liveness cannot rest on a reset that frees a stuck access.
+liveness cannot rest on a reset that frees a stuck access. A read-modify-write
+is one access in the model, although the target runs it as a read and a write
+on its bus, back to back.
 
 Readout datagrams
 -----------------
@@ -802,12 +822,12 @@ Meeting requests
      - Outcome
    * - ARP reply, echo reply, register reply and readout datagram all waiting
      - Sent one at a time in that order. A source that becomes ready while a
-       frame is sent waits for the next choice, so a steady readout stream
-       lets every reply through within one readout frame.
-   * - Register request while the engine holds the previous one
-     - Dropped and counted. The buffer is claimed at the first byte of a
-       frame, so ``request_done`` in the middle of a frame frees it only for
-       the next frame.
+       frame is sent waits for the next choice. No readout datagram starts
+       while a register request is queued, so a burst of requests is answered
+       back to back after at most the one readout frame already under way.
+   * - Register request while 16 are queued
+     - Dropped and counted. Room is given at byte 40 of a frame, so a
+       ``request_done`` after that frees room only for the next frame.
    * - Echo or ARP request while the previous reply of its kind waits
      - Dropped and counted.
    * - Pause frame while a frame is sent
@@ -951,21 +971,22 @@ of its gap, so the engine can drop ``reply_valid`` in the next cycle.
 Resources and timing
 --------------------
 
-Yosys (``synth_ecp5 -nowidelut``) maps the unit to 2,114 LUT4, 410 CCU2C,
-11 TRELLIS_DPR16X4, 2,522 flip-flops and 4 DP16KD (request buffer, echo buffer
+Yosys (``synth_ecp5 -nowidelut``) maps the unit to 2,254 LUT4, 449 CCU2C,
+61 TRELLIS_DPR16X4, 2,630 flip-flops and 4 DP16KD (request ring, echo buffer
 and the two readout slots), with 5 ``DELAYF``, 5 ``IDDRX1F`` and 6
-``ODDRX1F``. Placed out of context it takes about 3,150 logic cells, so the
-protocol engine has about 650 of the 3,800 LUTs estimated for the MAC, UDP,
-register and readout protocol together. With the engine's stored reply the
-unit uses 5 of the 6 EBR of that estimate.
+``ODDRX1F``. That is 3,152 LUT4 in all (a CCU2C holds two), and the
+distributed RAMs, 50 of them for the request queue, take about 120 more. The
+protocol engine therefore has about 530 of the 3,800 LUTs estimated for the
+MAC, UDP, register and readout protocol together. With the engine's stored
+reply the unit uses 5 of the 6 EBR of that estimate.
 
 ``make ethernet-ooc`` places and routes the unit out of context at 167 MHz,
 a third above 125 MHz, for both the Ethernet clock and the receive clock on
 seeds 1 to 3. The shell registers every port and replaces the pin cells by
 fabric registers, because nextpnr places them only next to a pin, so the pin
-timing is covered by the budget above and not by that run. On commit bbd85d6
-the Ethernet clock reached 169.2 to 177.8 MHz and the receive clock 214.2 to
-223.1 MHz (``runs/2026-12-20-ethernet-out-of-context/README.md``).
+timing is covered by the budget above and not by that run. On commit 584e063
+the Ethernet clock reached 173.8 to 181.9 MHz and the receive clock 206.9 to
+235.6 MHz (``runs/2026-12-20-ethernet-out-of-context/README.md``).
 
 Inside the unit one crossing is added to those of ``doc/clocks.rst``. The
 receive FIFO entry is written at the same ``rx_clk`` edge as the Gray-coded

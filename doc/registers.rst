@@ -65,6 +65,14 @@ Address  Name                    Dom.  Access  Reset        Fields
 0x0029   ``TIMING_DISAGREE``     R     RO      0            15:0 untrusted command crossings, saturating
 0x002A   ``TIMING_CRC_ERRORS``   R     RO      0            15:0 CRC errors on the timing lane, saturating
 0x002B   ``TRACK_CONTROL``       R     RW      0x00000002   7:0 ``TRACK_THRESHOLD``
+0x002C   ``ORBIT_COUNTER``       P     RO      0            31:0 returns of the bunch counter to zero, by
+                                                            BCR or wrap, since the pipeline reset
+0x002D   ``BCR_PERIOD``          P     RO      0            11:0 crossings between the last two BCRs at any
+                                                            label (saturating at 4,095, 0 until two
+                                                            were seen), 16 that period is not a
+                                                            multiple of 12
+0x002E   ``BCR_PERIOD_ERRORS``   P     RO      0            15:0 BCR periods that were not a multiple of
+                                                            12, saturating
 =======  ======================  ====  ======  ===========  =============================================
 
 Error handling
@@ -139,9 +147,13 @@ All conditioning registers are in the P domain. A write takes effect at the
 start of the next crossing, so one crossing never sees a mix of old and new
 values within one register.
 
-Readout, Ethernet and monitoring
---------------------------------
+Readout, Ethernet, monitoring and front-end control
+---------------------------------------------------
 
-The readout registers are at 0x0300 to 0x03FF, the Ethernet registers at
-0x0400 to 0x04FF and monitoring at 0x0500 to 0x05FF. Their fields are given in
-``doc/readout.rst`` and ``doc/ethernet.rst``.
+The readout registers are at 0x0300 to 0x03FF (P domain, except
+``EVENTS_SENT`` at 0x0307 in the E domain), the Ethernet registers at 0x0400 to
+0x04FF (E domain) and the monitoring histograms at 0x0500 to 0x05FF (P domain).
+The clock frequencies and lock-loss counts are at 0x0015 to 0x001F and the
+front-end I2C master and LEDs at 0x0040 to 0x004F, both in the O domain. Their
+fields are given in ``doc/readout.rst``, ``doc/ethernet.rst`` and
+``doc/monitoring.rst``.

@@ -121,20 +121,28 @@ The DELAYF has 128 taps of about 25 ps. A lane that does not lock within 16
 frames of starting (from its last good tap, or from its commissioning tap after
 configuration) sweeps the taps:
 
-1. For each tap from 0 to 127, wait 4 crossings for the delay to settle, then
-   watch 16 frames. The tap is *clean* if one candidate holds the A pattern and
-   the CRC for all 16 frames.
-2. A window is a run of consecutive clean taps. Windows shorter than 8 taps are
-   ignored.
+1. For every eighth tap from 0 to 120, wait 4 crossings for the delay to
+   settle, then watch 16 frames. The tap is *clean* if one candidate holds the
+   A pattern and the CRC for all 16 frames.
+2. A window runs from the first to the last of a run of consecutive clean
+   points, so two clean points make a window 9 taps wide. Windows shorter than
+   8 taps are ignored.
 3. A data lane takes the centre (lower middle tap for an even width) of the
    widest window, the lower one on a tie. A phase-reference lane takes the
    window whose centre is nearest to its commissioning tap (``LANE_TAP``),
    the lower one on a tie.
 4. The lane sets that tap and aligns again.
 
-A sweep lasts 128 × 68 crossings, about 218 µs, and the lane's data are zeroed
+A sweep lasts 16 × 76 crossings, about 30 µs (the step of 8 taps to the
+next point takes 8 crossings), and the lane's data are zeroed
 throughout. A sweep that finds no window leaves the lane unlocked, and it
 starts again after 1,024 crossings.
+
+The eye is about 71 taps wide less the jitter, so it always holds several
+points, and the chosen tap lies within 4 taps (100 ps) of the centre that a
+sweep of every tap would find. Visiting every tap took 222 µs a lane, and the
+one search engine of a side needed about 3.6 ms for 16 lanes, against the 1 ms
+in which the lanes must realign after a lost clock (``doc/clocks.rst``).
 
 Retraining
 ~~~~~~~~~~
@@ -235,10 +243,16 @@ of its calibrated position. The first edge after configuration, with
 keep ``MARK_CYCLE``.
 
 ``p`` is loaded at the first edge after every relock or realignment of the
-timing lane. Every later edge is only compared. ``d`` is reported in
+timing lane, and after every time the right side becomes phase ready. Every
+later edge is only compared. Edges are ignored while the right side is not
+phase ready, because its slips move the mark by whole bits while the timing
+lane stays locked. ``d`` is reported in
 ``MARK_STATUS``, and a non-zero ``d`` sets the mark margin flag. An edge that
 would give a different ``p`` sets the mark error latch, reloads ``p`` and
-clears the trigger valid bit until the next BCR. The PLLs hold the phase of the
+clears the trigger valid bit until the next BCR at label 0. The reload reads
+one crossing twice or skips one, so that BCR is off the counter's wrap. It
+clears the counter and synchronizes it again without a BCR error, and the
+first valid word is that of the crossing after it. The PLLs hold the phase of the
 word clocks to the pipeline clock within a few nanoseconds, well inside the
 ±8.3 ns that ``d`` tolerates.
 
@@ -276,9 +290,17 @@ command stays with the crossing it came in. The 12-bit bunch counter counts
 crossings in the pipeline and is cleared by a BCR read from the store (the
 crossing with the BCR has bunch number 0). It wraps after ``ORBIT_LENGTH - 1``
 (default 3,564). The counter is *synchronized* after the first BCR that comes
-when it wraps, and stays so until a BCR comes at any other count, the timing
-lane loses alignment, or a domain reset. ECR clears the 24-bit event counter.
-L1A goes to the readout.
+when it wraps, or after the first BCR that follows a mark error, and stays so
+until a BCR comes at any other count, the timing lane loses alignment, or a
+domain reset. ECR clears the 24-bit event counter. L1A goes to the readout.
+
+Two more counters watch the timing. ``ORBIT_COUNTER`` counts every return of
+the bunch counter to zero, by a BCR or by its wrap. ``BCR_PERIOD`` holds the
+number of crossings between the last two BCRs at any label, and flags a period
+that is not a multiple of 12, which ``BCR_PERIOD_ERRORS`` counts. The front
+ends restart their label cycle at every BCR, so such a period breaks the A
+pattern of every lane, and the labels alone do not show why. A mark error
+moves the reads by a crossing, so the period across it is not measured.
 
 Conditioning
 ------------
@@ -312,7 +334,10 @@ shifts. ``GAIN`` is unsigned with 64 as unity (0 to 3.98). With ``c`` in
 
 The shaping filter is a three-tap FIR in time, ``y[n] = (a[n] + 2 a[n-1] +
 a[n-2]) >> 1`` (arithmetic shift), clamped to 0 to 1023. The history starts at
-zero after a pipeline reset. One multiplier per strip computes the gain.
+zero after a pipeline reset. One multiplier per strip computes the gain. The
+multipliers of strips 0 and 1 of each board also multiply the sums of the two
+half boards by ``R[n]`` in the cycle that their gain products leave free, and
+``m`` is taken from bits 22:16 of the sum of the two products, which is exact.
 
 Peak finding
 ------------
@@ -351,6 +376,67 @@ and from the readout records, and only the overflow bit and the count show
 them. The per-bank limit of four in the first plan would have dropped the
 largest cluster in the case of four small clusters followed by a large one in
 the same bank.
+
+Running sums
+~~~~~~~~~~~~
+
+The cluster unit works on the 32 strip pairs. A pair never holds two cluster
+starts or two cluster ends, so the end pairs and start pairs of all clusters
+can be marked and then compacted in strip order into 16 slots. The charge and
+moment of a cluster come from running sums over the pairs: with ``P(e)`` the
+charge of pairs 0 to ``e`` and ``R(e)`` their moment about strip 0, the cluster
+ending in pair ``e_j`` has ``Q = P(e_j) - P(e_(j-1))`` and
+``M = R(e_j) - R(e_(j-1)) - f × Q``. One multiplier per slot forms ``f × Q``.
+
+The running sums are a Sklansky prefix tree over the pairs with one level per
+pipeline cycle. Each entry holds the charge ``C`` of a run of pairs and its
+moment ``M`` about the first strip of that run. At level ``k`` a run joins the
+run on its left, which is always a full block of ``2^k`` pairs, so
+
+* ``C = C_left + C_right`` and
+* ``M = M_left + M_right + 2^(k+1) × C_right``.
+
+The shift replaces the constant multiplications by the pair number that
+moments about strip 0 would need before the first level. Level 0 is taken
+straight from the strips: an even pair ``p`` holds ``C = q[2p] + q[2p+1]`` and
+``M = q[2p+1]``, and an odd pair holds its own and its left neighbour's strips,
+``C = q[2p-2] + q[2p-1] + q[2p] + q[2p+1]`` and
+``M = q[2p-1] + 2 q[2p] + 3 q[2p+1]``. For example, charges 10, 30 and 10 on
+strips 20, 21 and 22 give pair 11 the values ``C = 50`` and ``M = 50`` about
+strip 20. After level ``k`` the charge takes ``12 + k`` bits and the moment
+``13 + 2k`` bits, which reaches the 16 and 21 bits of the cluster at level 4.
+
+The compaction network takes the charge a cycle before the moment, so the top
+level is split. The charge ``T`` of the lower half (pairs 0 to 15) is summed
+in cycle 2 from two sums of level-1 entries formed in cycle 1, and every upper
+entry adds it to its own level-2 charge in cycle 3. The moment joins the
+halves in cycle 4 as ``R = M_low + M + 32 C``, where ``M_low`` is the moment
+of the lower half about strip 0 (level 3's entry 15), and ``M`` and ``C`` are
+the entry's moment about strip 32 and charge within the upper half, both kept
+from level 3. Every sum is exact modulo 2^21, and so is the result.
+
+=====  =========================================================================
+Cycle  Work
+=====  =========================================================================
+0      level 0 from the strips, pair flags, levels 0 and 1 of the gap count
+1      level 1, level 2 of the gap count and its block offsets
+2      level 2, lower-half charge ``T``, gap count, end and start shifts
+3      level 3, running charge, compaction selects of steps 0 to 2
+4      running moment, steps 0 to 2 on the charge, selects of steps 3 and 4,
+       start pairs
+5      steps 3 and 4 and the difference of the charge, steps 0 to 2 on the moment
+6      ``Q`` and ``f`` into the multiplier input registers, steps 3 and 4 and the
+       difference of the moment
+7      ``M = R(e_j) - R(e_(j-1)) - f × Q``, output registers
+=====  =========================================================================
+
+The outputs change in cycle 8. The pair flags come from the conditioning's hit
+flags, which mark exactly the strips with ``q > 0``. The gap count (the number
+of pairs up to a pair that hold no end) is the shift of each end pair in the
+compaction network. The network's selects are registered a cycle ahead of the
+data, so every data step is one LUT level. The end pair number travels with
+the charge, and since the clusters fill the lowest slots, slot ``j`` is valid
+when ``j < N``.
 
 Centroid
 --------
@@ -416,7 +502,9 @@ inversion.
 The valid bit is set only when all of these hold:
 
 * the detector clocks run from the bunch clock, not the crystal, and the
-  detector PLLs are locked,
+  detector PLLs are locked, and at least 1,280 crossings have passed since
+  the reference moved to the bunch clock, while the PLLs pull in their phase
+  (``doc/clocks.rst``),
 * both sides' phases are ready and every strip lane has locked once since the
   last relock,
 * the crossing counter is synchronized, and
@@ -515,9 +603,9 @@ frame hold for the CRC                                 3.00
 frame store to the pipeline sample                     1.16
 sample to ``read_strobe``                              0.33
 conditioning, shaping, peak finding (9 cycles)         3.00
-cluster formation, merge, compaction (7 cycles)        2.33
+cluster formation, merge, compaction (8 cycles)        2.67
 sort and division (10 cycles)                          3.33
-output framing and CRC (2 cycles)                      0.67
+output framing and CRC (1 cycle)                       0.33
 output buffer to word clock                            0.67
 gearing to the first output bit                        0.07
 total, ``tb_smoke``                                    17.03
@@ -525,4 +613,7 @@ total, ``tb_latency_skew``                             17.53
 =====================================================  =========
 
 In ``tb_latency_skew`` the reference lanes arrive 7 bits after the earliest
-lane, which adds 0.50 to the total.
+lane, which adds 0.50 to the total. The cluster unit's eighth cycle was taken
+from the framer, which forms the word and its CRC in one cycle, so the units
+still take 28 cycles and both totals are the same as before (``make
+tb-smoke`` on commit 1903c93).

@@ -33,6 +33,7 @@ module crossing_control (
 );
 
   logic l1a, bcr, ecr;
+  logic mark_error_before, mark_error_since_bcr;
 
   assign l1a = command[3];
   assign bcr = command[2];
@@ -68,9 +69,13 @@ module crossing_control (
         if (bcr_good || at_wrap) bunch_counter <= '0;
         else                     bunch_counter <= last_bunch + 12'd1;
 
-        if (bcr_good) synchronized <= at_wrap;
+        // After a mark error the reads have moved by a crossing against the
+        // counter, so the next BCR sets the count afresh instead of being judged
+        // against the wrap. Judged, it was off the wrap and cost another orbit.
+        if (bcr_good) synchronized <= at_wrap || mark_error_since_bcr;
 
-        if ((bcr_wrong_label || bcr_good && !at_wrap && synchronized) && bcr_errors != '1)
+        if ((bcr_wrong_label || bcr_good && !at_wrap && synchronized && !mark_error_since_bcr)
+            && bcr_errors != '1)
           bcr_errors <= bcr_errors + 16'd1;
       end
 
@@ -85,7 +90,6 @@ module crossing_control (
       event_counter <= (ecr ? 24'd0 : event_counter) + {23'd0, l1a};
 
   // Mark errors hold the valid bit off until the next good BCR
-  logic mark_error_before, mark_error_since_bcr;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -97,10 +101,34 @@ module crossing_control (
       else if (read_strobe && bcr_good)      mark_error_since_bcr <= 1'b0;
     end
 
+  // Pull-in after the move to the bunch clock
+  // The PLLs keep their lock through the glitch-free switch and pull their phase
+  // over to the bunch clock at about 10 ps per reference edge (assumed, see
+  // doc/clocks.rst). Until they are through, the output bit cells slide against
+  // the bunch grid, so we keep the valid bit off for PULL_IN_CROSSINGS, enough
+  // for a step of half a crossing. A PLL that locks afresh lines up at once and
+  // needs no wait. Neither a pipeline reset nor a relock restarts the wait.
+  localparam int PULL_IN_CROSSINGS = 1280;
+
+  logic [10:0] pull_in_count;
+  logic        pulled_in;
+
+  always_ff @(posedge clk)
+    if (!flag_sync[1]) begin
+      pull_in_count <= '0;
+      pulled_in     <= 1'b1;
+    end else if (!flag_sync[0]) begin
+      pull_in_count <= '0;
+      pulled_in     <= 1'b0;
+    end else if (read_strobe && !pulled_in) begin
+      pull_in_count <= pull_in_count + 11'd1;
+      pulled_in     <= pull_in_count == 11'(PULL_IN_CROSSINGS - 1);
+    end
+
   // Valid bit of the crossing being read
   logic conditions;
 
-  assign conditions = flag_sync[0] && flag_sync[1] && left_phase_ready && right_phase_ready
+  assign conditions = flag_sync[0] && flag_sync[1] && pulled_in && left_phase_ready && right_phase_ready
                    && lanes_locked_once && synchronized && !mark_error_since_bcr;
 
   always_ff @(posedge clk)

@@ -83,10 +83,9 @@ module readout_builder
     return {slice, 1'b0} + 9'(slice);
   endfunction
 
-  function automatic logic [7:0] slice_step(input logic [7:0] slice, input logic [3:0] step);
-    logic [8:0] next;
-    next = 9'(slice) + 9'(step);
-    return next >= 9'(SLICES) ? 8'(next - 9'(SLICES)) : next[7:0];
+  // First row of the next slice
+  function automatic logic [8:0] next_base(input logic [8:0] base);
+    return base == 9'(3 * SLICES - 3) ? 9'd0 : base + 9'd3;
   endfunction
 
   // Hit FIFO: {control word, last record, record}
@@ -117,9 +116,9 @@ module readout_builder
 
   reader_state_t                   reader_state;
   logic                            records_request;
-  logic [7:0]                      records_slice;
+  logic [8:0]                      records_base;
   logic [4:0]                      records_wanted;
-  logic [7:0]                      reader_slice;
+  logic [8:0]                      reader_base;
   logic [4:0]                      reader_count, reader_index;
   logic [2:0][RECORD_ROW_BITS-1:0] reader_rows;
   logic [15:0][31:0]               reader_records;
@@ -127,7 +126,7 @@ module readout_builder
   assign reader_records  = {reader_rows[2], reader_rows[1], reader_rows[0][191:64]};
   assign record_read     = reader_state == READER_ROW0 || reader_state == READER_ROW1
                            || reader_state == READER_ROW2;
-  assign record_read_row = slice_base(reader_slice)
+  assign record_read_row = reader_base
                            + (reader_state == READER_ROW1 ? 9'd1 : reader_state == READER_ROW2 ? 9'd2 : 9'd0);
 
   assign hit_push = reader_state == READER_PUSH && hit_write_pointer - hit_read_pointer != 5'd16;
@@ -141,7 +140,7 @@ module readout_builder
       case (reader_state)
         READER_IDLE:
           if (records_request) begin
-            reader_slice <= records_slice;
+            reader_base  <= records_base;
             reader_count <= records_wanted;
             reader_index <= '0;
             if (records_wanted == 5'd0) reader_state <= READER_PUSH;
@@ -173,14 +172,14 @@ module readout_builder
   // Builder
   typedef enum logic [4:0] {
     BUILD_IDLE, BUILD_DESCRIPTOR_WAIT, BUILD_DESCRIPTOR, BUILD_SCAN_READ, BUILD_SCAN_WAIT,
-    BUILD_SCAN_TAKE, BUILD_SCAN_ADD, BUILD_HEADER,
+    BUILD_SCAN_TAKE, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_SCAN_SUM, BUILD_HEADER,
     BUILD_LOAD, BUILD_BLOCK, BUILD_SHAPED, BUILD_RAW_FILL, BUILD_RAW_DRAIN, BUILD_RECORDS,
     BUILD_OVERFLOW, BUILD_DONE
   } build_state_t;
 
   build_state_t     state;
   logic [23:0]      event_number;
-  logic [7:0]       first_slice, slice;
+  logic [8:0]       first_base, base;
   logic [3:0]       own_slices;
   logic [2:0]       crossing;
   logic [1:0]       word;
@@ -219,26 +218,50 @@ module readout_builder
     assign shaped_stream[639 - 10 * s -: 10] = shaped_bits[10 * s +: 10];
   end
 
+  // The next shaped word is picked a cycle ahead into shaped_next, so the
+  // 20-way multiplexer ends at a register
+  logic [31:0] stream_word [20];
+  logic [31:0] shaped_next;
+  logic [4:0]  shaped_pick;
+
+  for (genvar i = 0; i < 20; i++) begin : g_stream_word
+    assign stream_word[i] = shaped_stream[639 - 32 * i -: 32];
+  end
+
+  assign shaped_pick = state == BUILD_SHAPED && shaped_word != 5'd19 ? shaped_word + 5'd1 : 5'd0;
+
+  always_ff @(posedge clk)
+    if ((state == BUILD_BLOCK || state == BUILD_SHAPED) && out_ready) shaped_next <= stream_word[shaped_pick];
+
   for (genvar l = 0; l < 32; l++) begin : g_lane_samples
     assign lane_samples[l] = {raw_bits[12 * l +: 6], raw_bits[12 * l + 6 +: 6]};
   end
 
   // Lanes are stepped through one per cycle up to the last included one,
-  // because a priority encoder over 32 lanes does not fit in the cycle
-  logic [4:0] lane;
+  // because a priority encoder over 32 lanes does not fit in the cycle. The
+  // flag and samples of the lane are picked a cycle ahead.
+  logic [4:0]  lane;
+  logic        lane_included;
+  logic [11:0] lane_sample;
 
-  // Scan arithmetic, the lane count registered before the sum
-  logic [5:0]  scan_lane_count, lane_count;
+  // Scan arithmetic over four cycles: the lanes of each half counted, the
+  // halves added, the block length formed, and the lengths summed
+  logic [4:0]  scan_low_count, scan_high_count, low_count, high_count;
+  logic [5:0]  lane_count;
   logic [4:0]  scan_records, records;
-  logic [5:0]  scan_words;
+  logic [5:0]  scan_words, block_words;
 
   logic [31:0] scan_lanes;
 
   assign scan_lanes = scan_meta.lanes;
 
   always_comb begin
-    scan_lane_count = '0;
-    for (int l = 0; l < 32; l++) scan_lane_count += 6'(scan_lanes[l]);
+    scan_low_count  = '0;
+    scan_high_count = '0;
+    for (int l = 0; l < 16; l++) begin
+      scan_low_count  += 5'(scan_lanes[l]);
+      scan_high_count += 5'(scan_lanes[16 + l]);
+    end
   end
 
   assign scan_records = scan_meta.total > 6'd16 ? 5'd16 : 5'(scan_meta.total);
@@ -287,7 +310,7 @@ module readout_builder
       end
       BUILD_SHAPED: begin
         out_valid = 1'b1;
-        out_data  = shaped_stream[639 - 32 * shaped_word -: 32];
+        out_data  = shaped_next;
         out_last  = last_crossing && shaped_word == 5'd19 && meta.lanes == '0 && crossing_records[crossing] == '0;
       end
       BUILD_RAW_DRAIN: begin
@@ -311,10 +334,10 @@ module readout_builder
   assign descriptor_read = state == BUILD_IDLE && !overflow_pending
                            && descriptor_read_pointer != descriptor_write_pointer;
   assign slice_read      = state == BUILD_SCAN_READ || (state == BUILD_LOAD && load_step <= 3'd2);
-  assign slice_read_row  = slice_base(slice) + (state == BUILD_SCAN_READ ? 9'd2 : 9'(load_step));
+  assign slice_read_row  = base + (state == BUILD_SCAN_READ ? 9'd2 : 9'(load_step));
 
   assign records_request = state == BUILD_LOAD && load_step == 3'd0;
-  assign records_slice   = slice;
+  assign records_base    = base;
   assign records_wanted  = crossing_records[crossing];
 
   always_ff @(posedge clk)
@@ -353,9 +376,9 @@ module readout_builder
 
         BUILD_DESCRIPTOR: begin
           event_number  <= descriptor_q[35:12];
-          first_slice   <= descriptor_q[10:3];
           own_slices    <= 4'(descriptor_q[2:0]) + 4'd1;
-          slice         <= descriptor_q[10:3];
+          first_base    <= slice_base(descriptor_q[10:3]);
+          base          <= slice_base(descriptor_q[10:3]);
           crossing      <= '0;
           event_words   <= '0;
           event_flags   <= '0;
@@ -366,7 +389,8 @@ module readout_builder
         BUILD_SCAN_WAIT: state <= BUILD_SCAN_TAKE;
 
         BUILD_SCAN_TAKE: begin
-          lane_count  <= scan_lane_count;
+          low_count   <= scan_low_count;
+          high_count  <= scan_high_count;
           records     <= scan_records;
           event_flags <= event_flags | {scan_meta.lanes != '0, scan_meta.corrected,
                                         scan_meta.uncorrectable, scan_meta.timing_flag};
@@ -375,19 +399,29 @@ module readout_builder
             first_error_count <= scan_meta.error_count;
             accept_bunch      <= scan_meta.accept_bunch;
           end
-          state <= BUILD_SCAN_ADD;
+          state <= BUILD_SCAN_COUNT;
+        end
+
+        BUILD_SCAN_COUNT: begin
+          lane_count <= 6'(low_count) + 6'(high_count);
+          state      <= BUILD_SCAN_ADD;
         end
 
         BUILD_SCAN_ADD: begin
-          event_words <= event_words + 13'(scan_words);
+          block_words <= scan_words;
+          state       <= BUILD_SCAN_SUM;
+        end
+
+        BUILD_SCAN_SUM: begin
+          event_words <= event_words + 13'(block_words);
           if (last_crossing) begin
             crossing <= '0;
-            slice    <= first_slice;
+            base     <= first_base;
             word     <= '0;
             state    <= BUILD_HEADER;
           end else begin
             crossing <= crossing + 3'd1;
-            slice    <= slice_step(slice, 4'd1);
+            base     <= next_base(base);
             state    <= BUILD_SCAN_READ;
           end
         end
@@ -425,6 +459,8 @@ module readout_builder
             if (shaped_word == 5'd19) begin
               remaining_lanes <= meta.lanes;
               lane            <= '0;
+              lane_included   <= meta.lanes[0];
+              lane_sample     <= lane_samples[0];
               raw_group       <= '0;
               raw_slots       <= '0;
               state           <= BUILD_RAW_FILL;
@@ -433,10 +469,12 @@ module readout_builder
 
         BUILD_RAW_FILL:
           if (remaining_lanes != '0) begin
-            lane <= lane + 5'd1;
-            if (remaining_lanes[lane]) begin
+            lane          <= lane + 5'd1;
+            lane_included <= remaining_lanes[lane + 5'd1];
+            lane_sample   <= lane_samples[lane + 5'd1];
+            if (lane_included) begin
               for (int k = 0; k < 8; k++)
-                if (raw_slots[2:0] == 3'(k)) raw_group[95 - 12 * k -: 12] <= lane_samples[lane];
+                if (raw_slots[2:0] == 3'(k)) raw_group[95 - 12 * k -: 12] <= lane_sample;
               remaining_lanes[lane] <= 1'b0;
               raw_slots <= raw_slots + 4'd1;
               if (raw_slots == 4'd7) begin
@@ -469,7 +507,7 @@ module readout_builder
               state <= BUILD_DONE;
             end else begin
               crossing  <= crossing + 3'd1;
-              slice     <= slice_step(slice, 4'd1);
+              base      <= next_base(base);
               load_step <= '0;
               state     <= BUILD_LOAD;
             end

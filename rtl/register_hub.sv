@@ -1,12 +1,11 @@
 // Register hub in the Ethernet domain.
 //
 // Takes one request at a time, finds the domain of its address and runs it on
-// the local Ethernet-domain bus or through that domain's bridge. Gaps in the
-// map are answered as bad address without leaving the hub, and a local access
-// that no block answers within 15 cycles is answered as bad address too. A
-// read-modify-write runs as a read and a write back to back on the bus of the
-// owning domain. Without the protocol engine, tie request_rmw and request_mask
-// to zero.
+// the local Ethernet-domain bus or through that domain's bridge, with a
+// read-modify-write as a read and a write back to back on the owning bus. Gaps
+// in the map, and local accesses that no block answers within 15 cycles, are
+// answered as bad address. Without the protocol engine, request_rmw and
+// request_mask are tied to zero.
 module register_hub (
   input  logic        clk,
   input  logic        rst,
@@ -48,9 +47,13 @@ module register_hub (
 
   localparam int LOCAL_TIMEOUT = 15;
 
-  // Accepted request. The domain is decoded into a register so that the range
-  // compares of the address map do not run into the bridges in the same cycle.
-  logic        accept, start;
+  // Accepted request. The map is evaluated for each 256-word page of the low
+  // 2,048 addresses with the page number fixed, which leaves 8-bit compares,
+  // and the page is selected in the next cycle. Every range of the map lies
+  // below 0x0800.
+  logic        accept, decode, start;
+  domain_t     page_domain [8];
+  domain_t     decoded;
   logic        hold_write, hold_rmw;
   logic [15:0] hold_address;
   logic [31:0] hold_data, hold_mask;
@@ -60,15 +63,21 @@ module register_hub (
   assign accept = request && !busy;
 
   always_ff @(posedge clk) begin
-    start <= accept && !rst;
+    decode <= accept && !rst;
+    start  <= decode && !rst;
     if (accept) begin
       hold_write   <= request_write && !request_rmw;
       hold_rmw     <= request_rmw;
       hold_address <= request_address;
       hold_data    <= request_data;
       hold_mask    <= request_mask;
-      domain       <= address_domain(request_address);
-      case (address_domain(request_address))
+    end
+    if (accept)
+      for (int page = 0; page < 8; page++)
+        page_domain[page] <= address_domain({5'd0, 3'(page), request_address[7:0]});
+    if (decode) begin
+      domain <= decoded;
+      case (decoded)
         DOMAIN_OSCILLATOR: bridge_select <= 4'b0001;
         DOMAIN_PIPELINE:   bridge_select <= 4'b0010;
         DOMAIN_LEFT:       bridge_select <= 4'b0100;
@@ -77,6 +86,10 @@ module register_hub (
       endcase
     end
   end
+
+  always_comb
+    if (hold_address[15:11] != 0) decoded = DOMAIN_NONE;
+    else                          decoded = page_domain[hold_address[10:8]];
 
   // Bridges
   logic [3:0]        bridge_request;
@@ -118,7 +131,7 @@ module register_hub (
   // them into a register first and count the time-out one cycle longer.
   logic [4:0]  local_count;
   logic        local_busy, local_merge, local_answer, local_modify;
-  logic        local_ack, local_error;
+  logic        local_ack, local_error, local_expired;
   logic [31:0] local_rdata, old_value;
 
   always_ff @(posedge clk) begin
@@ -127,17 +140,19 @@ module register_hub (
     local_rdata <= eth_reg_rdata;
   end
 
-  assign local_answer = local_busy && (local_ack || local_error || local_count == 5'(LOCAL_TIMEOUT + 1));
+  assign local_answer = local_busy && (local_ack || local_error || local_expired);
   assign local_modify = local_answer && hold_rmw && !local_merge && local_ack && !local_error;
 
   always_ff @(posedge clk)
     if (rst) begin
       eth_reg_strobe <= 1'b0;
       local_busy     <= 1'b0;
+      local_expired  <= 1'b0;
       local_merge    <= 1'b0;
       local_count    <= '0;
     end else begin
       eth_reg_strobe <= (start && domain == DOMAIN_ETHERNET) || local_modify;
+      local_expired  <= local_busy && !local_answer && !local_modify && local_count == 5'(LOCAL_TIMEOUT);
       if (start && domain == DOMAIN_ETHERNET) begin
         local_busy  <= 1'b1;
         local_merge <= 1'b0;

@@ -1,9 +1,10 @@
 // Pipeline-domain register file: trigger status and timing, conditioning.
 //
 // The stored values are cleared only by the configuration reset, so they are
-// kept over a relock. Reads are answered two cycles after the strobe, the first
-// cycle selecting within a group and the second between groups. Addresses 0x0030
-// to 0x003F belong to the error handling block and get no answer from here.
+// kept over a relock. Reads are answered three cycles after the strobe, the
+// first cycle selecting within a group and the second between groups. We answer
+// 0x0020 to 0x0028, 0x002C to 0x002F and 0x0200 to 0x02FF, and stay silent on
+// every other address of the pipeline bus.
 module register_pipeline (
   input  logic        clk,
   input  logic        rst,
@@ -23,6 +24,13 @@ module register_pipeline (
   input  logic [11:0] bunch_counter,
   input  logic [15:0] bcr_errors,
   input  logic [23:0] event_counter,
+
+  // Crossing reads, for the timing counters
+  input  logic        read_strobe = 1'b0,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]  command     = 4'd0,   // only BCR, bit 2, is used
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        mark_error  = 1'b0,
   input  logic        mark_cycle_learned,
   input  logic [1:0]  mark_cycle_observed,
 
@@ -38,21 +46,70 @@ module register_pipeline (
   output logic [63:0]       strip_disable
 );
 
+  // Timing counters
+  //
+  // ORBIT_COUNTER counts every return of the bunch counter to zero, seen in the
+  // cycle after the read that set it. BCR_PERIOD measures the crossings from
+  // one BCR to the next at any label. The front ends restart their label cycle
+  // at every BCR, so a period that is not a multiple of 12 breaks the A pattern,
+  // and the labels alone would not show it. A mark error moves the reads by a
+  // crossing, so the period across it is not measured.
+  logic [31:0] orbit_counter;
+  logic [11:0] bcr_period, since_bcr;
+  logic        bcr_period_wrong, bcr_seen, counted;
+  logic [15:0] bcr_period_errors;
+  logic [3:0]  since_bcr_cycle;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      counted           <= 1'b0;
+      orbit_counter     <= '0;
+      since_bcr         <= '0;
+      since_bcr_cycle   <= '0;
+      bcr_seen          <= 1'b0;
+      bcr_period        <= '0;
+      bcr_period_wrong  <= 1'b0;
+      bcr_period_errors <= '0;
+    end else begin
+      counted <= read_strobe;
+      if (counted && bunch_counter == 12'd0) orbit_counter <= orbit_counter + 32'd1;
+
+      if (mark_error) begin
+        bcr_seen <= 1'b0;
+      end else if (read_strobe) begin
+        if (command[2]) begin
+          since_bcr       <= 12'd1;
+          since_bcr_cycle <= 4'd1;
+          bcr_seen        <= 1'b1;
+          if (bcr_seen) begin
+            bcr_period       <= since_bcr;
+            bcr_period_wrong <= since_bcr_cycle != 4'd0;
+            if (since_bcr_cycle != 4'd0 && bcr_period_errors != '1)
+              bcr_period_errors <= bcr_period_errors + 16'd1;
+          end
+        end else begin
+          if (since_bcr != '1) since_bcr <= since_bcr + 12'd1;
+          since_bcr_cycle <= (since_bcr_cycle == 4'd11) ? 4'd0 : since_bcr_cycle + 4'd1;
+        end
+      end
+    end
+
   // Decode
-  logic is_control, is_pedestal, is_gain, is_threshold, is_disable, is_error_block;
+  logic is_control, is_timing, is_pedestal, is_gain, is_threshold, is_disable, owned;
 
   assign is_control     = reg_addr >= 16'h0020 && reg_addr <= 16'h0028;
+  assign is_timing      = reg_addr >= 16'h002C && reg_addr <= 16'h002E;
   assign is_pedestal    = reg_addr[15:6] == 10'h008;
   assign is_gain        = reg_addr[15:6] == 10'h009;
   assign is_threshold   = reg_addr[15:2] == 14'h00A0;
   assign is_disable     = reg_addr == 16'h0284 || reg_addr == 16'h0285;
-  assign is_error_block = reg_addr[15:4] == 12'h003;
+  assign owned          = is_control || reg_addr[15:2] == 14'h000B || reg_addr[15:8] == 8'h02;
 
   logic read_only, mapped;
 
   assign read_only = reg_addr == 16'h0020 || reg_addr == 16'h0024 || reg_addr == 16'h0025
-                  || reg_addr == 16'h0027 || reg_addr == 16'h0028;
-  assign mapped    = is_control || is_pedestal || is_gain || is_threshold || is_disable;
+                  || reg_addr == 16'h0027 || reg_addr == 16'h0028 || is_timing;
+  assign mapped    = is_control || is_timing || is_pedestal || is_gain || is_threshold || is_disable;
 
   // Writes
   always_ff @(posedge clk)
@@ -106,7 +163,7 @@ module register_pipeline (
       selected       <= 1'b0;
       selected_error <= 1'b0;
     end else begin
-      selected       <= reg_strobe && !is_error_block;
+      selected       <= reg_strobe && owned;
       selected_error <= !mapped || reg_write && read_only;
     end
 
@@ -131,6 +188,9 @@ module register_pipeline (
         4'h6:    control_data <= {31'd0, cm_enable};
         4'h7:    control_data <= {16'd0, bcr_errors};
         4'h8:    control_data <= {8'd0, event_counter};
+        4'hC:    control_data <= orbit_counter;
+        4'hD:    control_data <= {15'd0, bcr_period_wrong, 4'd0, bcr_period};
+        4'hE:    control_data <= {16'd0, bcr_period_errors};
         default: control_data <= '0;
       endcase
     end
@@ -168,7 +228,7 @@ module register_pipeline (
       reg_error <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= selected_late && !selected_error_late;
+      reg_ack   <= selected_late;
       reg_error <= selected_late && selected_error_late;
       case (selected_group_late)
         3'd1:    reg_rdata <= {26'd0, pedestal_data};

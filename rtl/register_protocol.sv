@@ -88,8 +88,8 @@ module register_protocol (
     endcase
   endfunction
 
-  typedef enum logic [3:0] {
-    IDLE, HEADER, DECODE, CHECK, SCAN, JUDGE, ENTRY, ISSUE, WAIT, RECORD, FINISH, LAUNCH,
+  typedef enum logic [4:0] {
+    IDLE, HEADER, DECODE, MEASURE, CHECK, SCAN, JUDGE, ENTRY, ISSUE, WAIT, RECORD, FINISH, LAUNCH,
     WRITE_HEADER, RESPOND, RELEASE
   } state_t;
 
@@ -124,6 +124,7 @@ module register_protocol (
   logic [11:0] access_length;
   logic [5:0]  final_index;
   logic        repeats_last, follows_last, session_match;
+  logic        is_sync, is_access, sync_shape, count_good, access_shape;
   logic        bad_op;
 
   // Access in progress
@@ -148,23 +149,23 @@ module register_protocol (
   // Request and reply
   always_ff @(posedge clk)
     if (rst) begin
-      state              <= IDLE;
-      synced             <= 1'b0;
-      last               <= '0;
-      last_next          <= 32'd1;
-      stored_sync        <= 1'b0;
-      stored_length      <= '0;
+      state                  <= IDLE;
+      synced                 <= 1'b0;
+      last                   <= '0;
+      last_next              <= 32'd1;
+      stored_sync            <= 1'b0;
+      stored_length          <= '0;
       bad_sequence_count     <= '0;
       not_synchronized_count <= '0;
-      request_address    <= '0;
-      request_done       <= 1'b0;
-      read_left          <= '0;
-      byte_due           <= 1'b0;
-      reply_valid        <= 1'b0;
-      reply_length       <= '0;
-      transient          <= 1'b0;
-      hub_request        <= 1'b0;
-      write_left         <= '0;
+      request_address        <= '0;
+      request_done           <= 1'b0;
+      read_left              <= '0;
+      byte_due               <= 1'b0;
+      reply_valid            <= 1'b0;
+      reply_length           <= '0;
+      transient              <= 1'b0;
+      hub_request            <= 1'b0;
+      write_left             <= '0;
     end else begin
       request_done <= 1'b0;
       hub_request  <= 1'b0;
@@ -192,44 +193,50 @@ module register_protocol (
             reply_mac  <= request_mac;
             reply_ip   <= request_ip;
             reply_port <= request_port;
-            header_good <= 1'b0;
-            if (request_length < 11'd12) state <= RESPOND;
-            else begin
-              request_address <= '0;
-              read_left       <= 11'd12;
-              read_stride     <= 1'b0;
-              state           <= HEADER;
-            end
+            request_address <= '0;
+            read_left       <= 11'd12;
+            read_stride     <= 1'b0;
+            state           <= HEADER;
           end
 
         HEADER:
           if (!reading) state <= DECODE;
 
         DECODE: begin
-          header_good     <= field[95:80] == MAGIC && field[79:72] == VERSION && !field[71];
+          header_good     <= field[95:80] == MAGIC && field[79:72] == VERSION && !field[71]
+                             && request_length >= 11'd12;
           opcode          <= field[71:64];
           request_session <= field[63:48];
           count           <= field[47:40];
           sequence_number <= field[31:0];
           access_length   <= {1'b0, field[47:40], 3'd0} + {2'b0, field[47:40], 2'd0} + 12'd12;
           final_index     <= 6'(field[47:40] - 8'd1);
+          is_sync         <= field[71:64] == SYNC;
+          is_access       <= field[71:64] == ACCESS;
+          sync_shape      <= field[47:40] == 8'd0 && request_length == 11'd12;
+          count_good      <= field[47:40] != 8'd0 && field[47:40] <= 8'(MAX_ACCESSES);
           repeats_last    <= field[31:0] == last;
           follows_last    <= field[31:0] == last_next;
           session_match   <= synced && field[63:48] == session;
-          state           <= CHECK;
+          state           <= MEASURE;
+        end
+
+        MEASURE: begin
+          access_shape <= is_access && count_good && {1'b0, request_length} == access_length;
+          state        <= CHECK;
         end
 
         CHECK:
           if (!header_good) state <= RESPOND;
-          else if (opcode == SYNC && (count != 0 || request_length != 11'd12)) begin
+          else if (is_sync && !sync_shape) begin
             reply_code <= CODE_BAD_REQUEST;
             transient  <= 1'b1;
             state      <= LAUNCH;
-          end else if (opcode == SYNC && synced && stored_sync && repeats_last) begin
+          end else if (is_sync && synced && stored_sync && repeats_last) begin
             transient    <= 1'b0;
             reply_length <= stored_length;
             state        <= RESPOND;
-          end else if (opcode == SYNC) begin
+          end else if (is_sync) begin
             session         <= next_session;
             synced          <= 1'b1;
             last            <= sequence_number;
@@ -240,8 +247,7 @@ module register_protocol (
             reply_code      <= CODE_OK;
             transient       <= 1'b0;
             state           <= LAUNCH;
-          end else if (opcode == ACCESS && count != 0 && count <= 8'(MAX_ACCESSES)
-                       && {1'b0, request_length} == access_length) begin
+          end else if (access_shape) begin
             request_address <= 11'd12;
             read_left       <= 11'(count);
             read_stride     <= 1'b1;
@@ -339,7 +345,7 @@ module register_protocol (
         LAUNCH: begin
           write_entry   <= 1'b0;
           write_index   <= '0;
-          write_left    <= opcode == SYNC && reply_code == CODE_OK ? 5'd16 : 5'd12;
+          write_left    <= is_sync && reply_code == CODE_OK ? 5'd16 : 5'd12;
           write_address <= {transient, 10'd0};
           reply_length  <= transient ? 10'd12 : stored_length;
           state         <= WRITE_HEADER;
@@ -366,7 +372,7 @@ module register_protocol (
   // written, zero in a reply without entries.
   logic [7:0] entries;
 
-  assign entries = opcode == ACCESS && !transient ? 8'(access_index) + 8'd1 : 8'd0;
+  assign entries = is_access && !transient ? 8'(access_index) + 8'd1 : 8'd0;
 
   always_comb
     if (write_entry)
@@ -407,22 +413,26 @@ module register_protocol (
   always_ff @(posedge clk)
     reply_byte <= reply_memory[{transient, reply_address}];
 
-  // SESSION and PROTOCOL_REJECTS
-  logic own;
-
-  assign own = reg_addr == 16'h040A || reg_addr == 16'h040B;
+  // SESSION and PROTOCOL_REJECTS, answered in the second cycle after the
+  // strobe so that the address compare has a cycle of its own
+  logic selected, selected_write, selected_rejects;
 
   always_ff @(posedge clk)
     if (rst) begin
+      selected  <= 1'b0;
       reg_ack   <= 1'b0;
       reg_error <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= reg_strobe && own;
-      reg_error <= reg_strobe && own && reg_write;
+      selected         <= reg_strobe && (reg_addr == 16'h040A || reg_addr == 16'h040B);
+      selected_write   <= reg_write;
+      selected_rejects <= reg_addr[0];
+
+      reg_ack   <= selected;
+      reg_error <= selected && selected_write;
       reg_rdata <= '0;
-      if (reg_strobe && own && !reg_write)
-        reg_rdata <= reg_addr[0] ? {not_synchronized_count, bad_sequence_count} : {15'd0, synced, session};
+      if (selected && !selected_write)
+        reg_rdata <= selected_rejects ? {not_synchronized_count, bad_sequence_count} : {15'd0, synced, session};
     end
 
 endmodule

@@ -1,0 +1,487 @@
+Unit testbenches
+================
+
+Ethernet subsystem
+------------------
+
+The Ethernet bench in ``tb/unit/ethernet_unit_tb.sv`` runs the MAC
+(``ethernet_mac``), the protocol engine (``register_protocol``), the hub with
+its four bridges (``register_hub``) and the Ethernet-domain registers
+(``register_ethernet``), wired as in ``rtl/strip_trigger_top.sv``. Everything
+else of the top level is left out, so the bench builds and runs in about a
+minute and a half, where a top-level build alone takes several minutes. That makes it the check to use when faults are planted in the
+Ethernet and register RTL.
+
+The RGMII pins are driven by the host model of the top-level testbench
+(``tb/top/tb_ethernet_host.sv``), used unchanged. It sends frames at 125 MHz,
+20 ppm slow against the Ethernet clock, and checks the preamble, FCS, gap,
+addresses and checksums of every frame the board sends, and that no frame
+starts while a pause it sent is running. The bench builds its own requests
+and compares every reply byte for byte with the reply it expects from
+``doc/ethernet.rst``, so the session and sequence number of each request can be
+chosen freely.
+
+Clocks and targets
+~~~~~~~~~~~~~~~~~~
+
+Each bridge has a register target (``tb/unit/ethernet_unit_target.sv``) on
+its own clock, with a reset that the bench can assert alone. A target answers
+every address on its bus, a fixed number of cycles after the strobe: four RW
+registers, two RO registers, and bad address for everything else. RW
+registers start at ``{TAG, address}`` and keep their values through the
+target reset. RO registers read ``{~TAG, address}``. The pipeline target
+never answers address 0x0301, for the bridge time-out. A target fails the run
+if it is strobed while in reset or before it has answered the previous
+strobe, and it keeps a list of every strobe for the checks of the cases.
+
+==========  ===========  ======  ======  =================================  =====================
+Domain      Clock        Answer  TAG     RW                                 RO
+==========  ===========  ======  ======  =================================  =====================
+oscillator  25 MHz       1       0x0510  0x0011, 0x0040, 0x0041, 0x0042     0x0010, 0x0012
+pipeline    120.24 MHz   3       0x0120  0x0021, 0x0200, 0x0201, 0x0300     0x0020, 0x0031
+left        80.16 MHz    2       0x0801  0x0101, 0x0105, 0x0190, 0x0192     0x0100, 0x0191
+right       80.16 MHz    4       0x0802  0x002B, 0x0141, 0x01A0, 0x01A2     0x0029, 0x0140
+==========  ===========  ======  ======  =================================  =====================
+
+The answer column is in cycles of the target clock after the strobe. The two
+word clocks start 4.4 ns apart. The Ethernet clock is 125 MHz with its 90°
+copy for TXC, and the receive reset is asserted only at the start and in the
+receive reset case.
+
+On the Ethernet-domain bus the bench checks every cycle that at most one
+block answers, that read data are zero outside an answer and that no block
+raises ``reg_error`` without ``reg_ack``. It also checks that
+``record_ready`` is low during the Ethernet-domain reset.
+
+A PHY model (``tb/unit/ethernet_unit_mdio.sv``) answers clause 22 frames on
+MDIO at PHY address 1. Its 32 registers start at 0x1C00 plus their number, and
+other PHY addresses get no answer, so the line reads as all ones through its
+pull-up. The model checks that MDC has a period of 512 ns within each
+transaction, that MDIO is stable for 200 ns before every rising edge of MDC
+while the board drives it, that the write turnaround is 1 then 0, and that the
+board and the PHY never drive the line together.
+
+A record source stands in for the readout unit on the record stream. It
+offers the words of each queued record back to back and keeps
+``record_valid`` low during the Ethernet-domain reset. The records follow
+``doc/readout.rst``: event records with a window of one to eight crossings,
+zero to sixteen clusters per crossing and no raw lanes (112 to 1,296 bytes),
+and 16-byte overflow records. Every record must come back as one datagram
+whose payload is the readout header (sequence number, event number of word 1)
+followed by the record, with the sequence number counting from 0 after each
+Ethernet-domain reset.
+
+Cases
+~~~~~
+
+The cases run in the order below in one simulation. Each case prints its name
+and ``pass`` or ``FAIL``, and the run ends with ``ethernet_unit_tb: PASS`` only
+when no check has failed in the bench or in the host model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Checks
+   * - arp
+     - ARP request for the board's address answered with its MAC address
+   * - echo
+     - Echo requests with 56, 1,000 and 1 payload bytes answered with the same identifier, sequence and payload
+   * - sync
+     - SYNC opens a non-zero session, and the same SYNC again gets the stored SYNC reply. The sequence numbers
+       start at 0xFFFFFFF1, so they wrap to 0 during the following cases.
+   * - reads
+     - One request with 21 reads over the Ethernet registers and all four domains, a single oscillator read and a
+       request of 64 reads (the largest reply, 524 bytes)
+   * - writes
+     - Writes in every domain, seen in the targets and read back. Writes to RO registers (``ID``,
+       ``PAUSE_STATUS``, ``SESSION`` and target RO registers) and reads of unmapped addresses answer bad-address,
+       and execution stops at that access. A read of 0x0301 ends bad-address after the bridge time-out, and the
+       next pipeline read runs normally.
+   * - read-modify-write
+     - RMW in every domain and on ``SCRATCH``, old value returned and ``(old & ~mask) | (data & mask)`` written.
+       Each target sees the read and the write back to back. An RMW of an RO register makes a read and no write,
+       and one of an unmapped address makes the read alone.
+   * - repeat
+     - A request with a write, an RMW and a read, sent three times with the same number, gets the same reply
+       three times and runs once
+   * - bad-sequence
+     - Numbers last - 1, last + 2 and last + 2^31 answer bad-sequence with a bare header, run nothing and count in
+       ``PROTOCOL_REJECTS`` bits 15:0
+   * - not-synchronized
+     - Another session, session 0 and the previous session answer not-synchronized, run nothing and count in
+       ``PROTOCOL_REJECTS`` bits 31:16. The number they carried is then still free.
+   * - bad-request
+     - Count above the entries, op 4 in the last entry, one byte too many, no entry, opcode 3 and a SYNC with a
+       count answer bad-request with the request's session and number. Another magic, another version and a reply
+       opcode get no reply. Nothing runs and the session is kept.
+   * - readout
+     - Seven records (five events, two overflow records) come back as datagrams in order, and ``EVENTS_SENT``
+       counts them
+   * - pause
+     - A pause of 100 quanta that runs out holds a record until 51.2 to 53.0 µs after the pause frame ends. A
+       pause of 200 quanta, renewed after 60 µs and cancelled 60 µs later, holds five records and a register reply.
+       The reply leaves within 3 µs of the cancel and ahead of the datagrams, and reads ``PAUSE_STATUS`` with bit 0
+       set and two pause frames. Afterwards ``PAUSE_STATUS`` counts four frames and ``PAUSE_TIME`` is within 2 µs
+       of the time paused.
+   * - priority
+     - Behind a pause of 65,535 quanta, an ARP request, an echo request, a register request and a record wait. After
+       a pause of zero quanta the board sends exactly four frames, in the order ARP reply, echo reply, register
+       reply, readout datagram.
+   * - request while busy
+     - A one-write request sent right behind a request of 64 oscillator reads is either held and answered after
+       the first, or dropped and counted once in ``FRAMES_DROPPED``. Both outcomes are allowed, and the run prints
+       which one it saw (dropped, with the RTL as committed).
+   * - dropped frames
+     - A register request with a bad FCS, a bad IP header checksum, a bad UDP checksum, to port 5123, or 1,550
+       bytes long, and an ARP request for another address, get no reply, run nothing and add exactly 6 to
+       ``FRAMES_DROPPED``. The same request then runs under the same number.
+   * - dropped frame kinds
+     - Fourteen more frames, each carrying a request under the next free number: a runt ARP request, a VLAN tag,
+       IPv6, IP options (twice), a first and a later fragment, an IP total length past the frame, another unicast
+       MAC, the broadcast MAC, another IP address, a receive error, a pause to another MAC and an echo request with
+       a bad ICMP checksum. Each is sent alone and must get no answer, run nothing and add one to
+       ``FRAMES_DROPPED``. All fourteen are then sent back to back and must add fourteen. A request with a zero
+       UDP checksum then runs, and a pause of 40 quanta sent to our own MAC address holds a record.
+   * - domain-error
+     - With each target domain in reset, a request whose second access goes there stops on it with domain-error
+       and strobes nothing. The first request after the release runs normally.
+   * - aborted
+     - A request of 64 oscillator reads with an oscillator reset of 1 µs in the middle ends aborted or
+       domain-error on the access that met the reset, with every access before it ok
+   * - release sweep
+     - A target reset is released 0 to 1.2 µs (oscillator, steps of 30 ns) or 0 to 0.6 µs (left, steps of 15 ns)
+       after a read request has left the host, 40 times each. Every read must either run once and end ok, or run
+       nothing and end domain-error, and both outcomes must occur.
+   * - receive reset
+     - A receive reset of four ``rx_clk`` cycles in the middle of a request frame drops it without a reply or an
+       access, and the remainder counts once in ``FRAMES_DROPPED``
+   * - address registers
+     - A write of ``IP_ADDRESS`` and one of ``MAC_HIGH`` and ``MAC_LOW`` are each answered from the address the
+       request was sent to, and the board then answers ARP, echo and register requests at the new address. A
+       request to the old MAC address is dropped and counted. After a change of ``DEST_*`` the next datagram
+       goes to the new MAC address, IP address and port.
+   * - MDIO
+     - MDC and the MDIO driver are idle before and after. A write of 0xBEEF to register 4 runs once, and a second
+       command sent while it runs is ignored. Reads of registers 2 and 4 give 0x1C02 and 0xBEEF in
+       ``MDIO_STATUS``, and a read of PHY address 2 gives 0xFFFF. ``MDIO_STATUS`` is polled until bit 31 clears.
+   * - Ethernet reset
+     - An Ethernet-domain reset in the middle of a request of 64 oscillator writes stops it without a reply. The
+       same request sent at once after the reset answers not-synchronized. The next SYNC opens the next session,
+       ``SESSION`` bit 16 is set again, ``SCRATCH``, the counters and ``EVENTS_SENT`` read 0, and the address
+       registers keep the values written in the address case. A record offered from the first cycle after the
+       reset leaves with sequence number 0.
+   * - Ethernet reset while sending
+     - A reset 3 µs into a datagram of 1,296 record bytes cuts it. The host sees one short frame with a bad FCS
+       and no datagram, and the next record leaves with sequence number 0 and ``EVENTS_SENT`` at 1.
+   * - receive delay
+     - ``RX_DELAY`` of 40 reads back 40 taps applied within 3 µs, and echo requests pass with that delay. After an
+       Ethernet-domain reset the value is kept and the taps are back at 40 within 10 µs. ``RX_DELAY`` of 0 then
+       reads back 0 taps.
+   * - (every case)
+     - The host model's frame checks, the target and local bus checks and the PHY model's MDIO checks above
+
+The register values and replies expected in these cases follow
+``doc/ethernet.rst``, ``doc/registers.rst`` and ``doc/interface.rst``. A
+request is always checked byte for byte against the reply that the client
+would accept, so a wrong status, count, session, sequence number, op, address
+or data fails it.
+
+Running it
+~~~~~~~~~~
+
+``make ethernet-unit-test`` builds the bench with Verilator and runs it twice
+side by side. The first run must end in PASS. The second run is the negative
+run. It is given ``+corrupt_expected=0 +corrupt_record=2``, which flips bit 0
+of the expected ``ID`` value and the last byte of the third expected record,
+and ``+plant_monitors``, which forces five short faults before the first case:
+``record_ready`` high in the start-up reset, a strobe into the oscillator
+target while it is in reset, an MDIO change 50 ns ahead of an MDC edge, two
+MDC edges 200 ns apart, and non-zero read data from the MAC outside an
+answer. The negative run must report each of these seven faults and no other
+error, which shows that replies, datagrams and the bus monitors are really
+checked. The C++ is compiled without optimization because the build time,
+not the run, dominates.
+
+On this machine, with a load average near 16 from the other builds, the
+target took 92 s from a clean build directory (build 45 s, the two runs 47 s
+side by side, 1.18 ms of simulated time each) and ended:
+
+.. code-block:: text
+
+   ethernet_unit_tb: PASS (263 exchanges, 18 readout datagrams, 290 frames received)
+   ethernet-unit-test: all cases pass, corrupted expected reply and record and five planted bus faults caught
+
+The negative run reported the planted faults and nothing else. A forced
+value stays until the next assignment after its release, so two of the
+monitors see it in two cycles:
+
+.. code-block:: text
+
+   12000000 ERROR record_ready high in the Ethernet reset
+   60000000 ERROR target 0510: strobe at 0000 while in reset
+   100000000 ERROR target 0510: strobe at 0000 while in reset
+   1100000000 ERROR MDIO changed 44.0 ns before the rising edge of MDC
+   1300000000 ERROR MDC period of 200.0 ns
+   1404000000 ERROR local bus: read data outside an answer
+   1412000000 ERROR local bus: read data outside an answer
+   39160432000 ERROR reads in every domain: byte 19 is 47, expected 46
+   181008432000 ERROR readout datagram 2: byte 23 is 00, expected 01
+
+The PHY model samples the MDIO driver every 8 ns instead of waiting for it to
+change, because Verilator does not wake a process on a forced value, and so
+the first version of this check never saw the planted change.
+
+Compiling the C++ with ``-O1`` makes the runs about twice as fast but the
+build two to three times slower, so ``-O0`` is kept.
+
+No case has failed on the RTL as committed. Two early failures were faults of
+the bench itself: a repeat of the SYNC was sent after an ACCESS had already
+replaced the stored SYNC reply, and the expected values of the first read were
+built with nested braces that a queue concatenation splits into two entries.
+A third was in the host's window for frames cut by a reset, which the bench
+set only after the reset and so missed the frame it cut. A fourth sent the
+zero-checksum request under a number that had already run, so it got the
+stored reply of that number and every later request was one ahead of the
+board.
+
+To see that the cases reach the RTL, we planted ten faults by hand, one at a
+time, in copies of the tree and ran ``make ethernet-unit-test`` on each. Every
+one was caught, with the first error shown below. This was a one-off trial
+and is not part of CI. The first six ran on the bench without the MDIO and
+address cases.
+
+=========================  ==============================================  ==========================================
+File                       Fault                                           First error
+=========================  ==============================================  ==========================================
+``ethernet_transmit.sv``   readout sequence number steps by 2              readout datagram 1, byte 3 is 02
+``register_bridge.sv``     RMW keeps ``old & mask`` instead of             oscillator register after RMW
+                           ``old & ~mask``
+``register_protocol.sv``   last + 1 compared with ``!=``                   read of ``SESSION`` answers bad-sequence
+``register_protocol.sv``   stored SYNC reply sent on ``stored_sync``       previous session gets a 20-byte reply
+                           or a repeated number
+``ethernet_receive.sv``    pause taken only when sent to our address and   datagram 0.384 µs after a 51.2 µs pause
+                           to the group address
+``ethernet_transmit.sv``   transmitter starts frames while paused          datagram 0.384 µs after a 51.2 µs pause
+``ethernet_mdio.sv``       board drives MDIO one bit into the read         MDIO driven by the board and the PHY
+                           turnaround                                      together
+``ethernet_mdio.sv``       read data sampled from one bit later            ``MDIO_STATUS`` 0x3EEF after reading 0xBEEF
+``ethernet_mac.sv``        ``FRAMES_DROPPED`` counts by 2                  ``FRAMES_DROPPED`` 4, expected 3
+``register_bridge.sv``     port ready while the target is in reset         aborted instead of domain-error
+=========================  ==============================================  ==========================================
+
+Not covered
+~~~~~~~~~~~
+
+The bench does not exercise a frame lost while the receive taps move, a
+change of ``DEST_*`` while a datagram is sent, records longer than one slot, saturation of the
+counters, or the 15-cycle time-out of the local bus, which no address reaches
+once every Ethernet-domain block is wired. The readout unit and its FIFO are
+replaced by the record source, so the reset pairing of the record FIFO is left
+to the top-level testbench. The PHY model registers all have bit 15 clear
+except where the bench writes 0xBEEF.
+
+Monitoring and front-end unit tests
+-----------------------------------
+
+Two benches check the monitoring units of ``doc/monitoring.rst`` against that
+document alone. ``tb/unit/monitor_unit_tb.sv`` drives ``monitor_histograms``
+with crossings at the pipeline rate. ``tb/unit/frontend_unit_tb.sv`` puts
+``frontend_control`` and ``register_oscillator`` on one oscillator-domain bus,
+as in the top level, with an I2C device on each board and ``clock_frequency``
+measuring eight clocks of known frequency. Both talk to the units through the
+register target bus only and check its rules on every cycle: read data is zero
+outside the acknowledge, ``reg_error`` comes only with it, every access is
+answered exactly once, and addresses the unit does not own get no answer.
+
+Histogram bench
+~~~~~~~~~~~~~~~
+
+A crossing is three pipeline cycles (8.317 ns each): ``read_strobe`` with raw
+samples and lane flags, then ``shaped_strobe`` with hit charges, then
+``record_strobe`` with 16 sorted records in the format of
+``doc/specification.rst``. Every crossing is logged, and the expected counts
+are worked out from the log when the registers are read.
+
+The histograms sample on a 17-step rotation whose phase cannot be seen from
+outside, so we compute the expected bins for each of the 17 phases and require
+that one phase matches every bin exactly (4,096 amplitude bins and the 384
+charge, width and multiplicity bins). To keep that exact while the enable, a
+clear or a reset takes hold at some unknown cycle, the data are framed by
+guard crossings. A guard crossing has every lane in error, so no amplitude is
+sampled, and 62 clusters of charge bin 254 and width bin 62. The data crossings
+never use those three bins, which are only checked against the number of guard
+crossings. Data crossings have each lane in error with a probability of 1/20,
+0 to 61 clusters, and a tenth of the charges at or above 4,080, so the clamp
+to bin 255 is exercised.
+
+Reads taken while the histograms count are checked once the phase is known.
+The value must lie between the count of the crossings read 12 cycles before
+the read strobe and the count at the acknowledge, which allows four crossings
+for the update to land.
+
+Each strip gets hits on a fixed pattern that repeats every 22 crossings (one
+sweep), with 0 to 11 hits and never two in neighbouring crossings. Any window
+of ``W`` whole sweeps then holds exactly ``W`` times the pattern count,
+wherever it starts, so every ``HIT_COUNT`` read has one right answer. A
+window one crossing too long or too short shows up on the strips whose
+pattern has a hit at its edge.
+
+The periodic pattern cannot see where a window lies, so one window of 100
+sweeps is also counted with random hits (a hit with a probability of 0.3
+whenever the strip had none in the crossing before). All 64 counts must then
+match windows of exactly 2,200 crossings that end at cycle ``d + s`` for strip
+``s``, for a single ``d`` found by search. That checks the window length, the
+shift of one cycle per strip and that all strips come from the same window.
+
+Lane error counts are checked against the log. After a clear the count must
+lie between the errors read after the acknowledge and those read from the
+strobe on. During traffic it must hold every errored crossing read more than
+24 crossings (72 cycles) before the read strobe, and no more than those read
+by the acknowledge.
+
+===================================  ==================================================
+Case                                 Expected
+===================================  ==================================================
+reset values, first access           ``MONITOR_CONTROL`` 1, ``HIT_WINDOW`` 1822, counts
+                                     and selectors 0, read in the first cycle after reset
+register map                         field widths of 0x0503, 0x0505 and 0x0506, writes to
+                                     the ten read-only addresses and any access to 0x0507,
+                                     0x050F, 0x0531 and 0x053F answer bad address, no
+                                     answer to 0x04FF, 0x0600, 0x0040, 0x0015 and 0x1500
+segment 1 (from reset)               1,500 data crossings with about 200 reads of random
+                                     bins in between, then every bin after a disable
+hit windows of 3, 100, 0 and 5       every ``HIT_COUNT`` equal to ``W`` times the pattern
+sweeps                               count, 200 reads in traffic, 64 strips within one
+                                     window at 100 sweeps
+random hits, 100 sweeps              one ``d`` for all 64 strips, window count unchanged
+                                     over the 64 reads
+window count                         10 or 11 windows of 3 sweeps in 677 crossings
+restart                              counts read 0, status bit 2 clear and
+                                     ``HIT_WINDOW_COUNT`` 0 at once, bit 3 clear 75 cycles
+                                     later, then 1 with valid counts after the first window
+window cut short                     10 written about 50 sweeps into a window of 100 ends
+                                     it within two sweeps, with 49 to 53 sweeps counted
+clear in traffic                     a bin read during the clear gives the old value or
+                                     0, every amplitude bin of a strip reads 0 after it
+segment 2 (after the clear)          1,400 data crossings, then every bin
+lane clear in traffic                a read answered within a sweep of the clear gives 0, 100
+                                     reads in traffic within bounds, every lane after
+                                     40 quiet crossings
+reset in traffic                     first-cycle access, histograms, lane counts, hit
+                                     counts and window count back to zero
+access time                          every answer within 70 cycles
+===================================  ==================================================
+
+Front-end bench
+~~~~~~~~~~~~~~~
+
+The four boards have open-drain lines with pull-ups and a register device
+each (addresses 0x50, 0x51, 0x52 and 0x3C, 256 byte registers). The device
+can refuse the acknowledge of the register address, of the write data or of
+the read address, and it counts a START or STOP in the middle of a byte as a
+protocol error. Timing is measured on every board from the line levels, in
+25 MHz oscillator cycles. The bench runs one of four tests per process
+(``+test=i2c``, ``led``, ``frequency`` or ``oscillator``), so they can run
+side by side. In every test the two units must never answer together.
+
+====================  ============================================  ==============================
+Test                  Checked                                       Limit
+====================  ============================================  ==============================
+i2c                   write and read back on every board, the       status bits as in the
+                      example 0x020017D2, no acknowledge at each    register table, 30 and 41 bits
+                      of the four bytes and from a missing          per transfer, read byte kept
+                      device, a command dropped while busy, idle    over failures, idle boards
+                      boards released                               never pulled
+i2c timing            SCL low and high, period, data setup,         126 cycles each (at least
+                      START hold, STOP setup, bus free              118 low and 100 high), 252
+                                                                    cycles period, 189, 126, 118
+led                   ``led[0]`` after word valid, ``led[1]`` on     steady, half periods within
+                      the bunch clock, lamp test, dark, both         2 % of 0.75 Hz and 3 Hz
+                      blink rates, dark during reset
+frequency             eight clocks (40.08, 40.00, 80.16, 80.16,     each within 1 kHz, a gate of
+                      120.432, 40.08, 125 and 125 MHz) over          400,000 cycles, gate number
+                      three gates, the receive clock stopped         +1, the stopped clock 0 from
+                      after the first, and 0x0015 to 0x001C          the second gate, registers
+                                                                    equal to gate and count
+oscillator            ``CLOCK_STATUS`` fields, ``CLOCK_CONTROL``    each PLL counted in its own
+                      and the relock pulse, frequency registers      byte, 255 after 300 falls,
+                      (the example 0x1501D670), 1 to 4 falls on     a fall up to the clear strobe
+                      the four PLLs, 300 falls on one, a clear       cleared, one from 2 cycles
+                      meeting a fall 3 cycles before to 3 after     after it counted
+====================  ============================================  ==============================
+
+Running
+~~~~~~~
+
+``make monitor-unit-test`` builds both benches with Verilator and runs the
+histogram bench (seed 1) and the four oscillator-domain tests. A run passes
+only with a zero exit status and its PASS line. ``make monitor-unit-test-negative``
+builds copies of the RTL with a planted fault and requires a failing check
+for each: the lane-error skip of the amplitude histograms removed, and a
+quarter of 56 instead of 63 cycles in the I2C master, which still meets
+standard mode but not the bit of the document. A third plant removes the
+charge clamp and runs only when named in ``MONITOR_UNIT_PLANTS``. All three
+targets are in ``TEST_TARGETS``.
+
+``make -j2 monitor-unit-test monitor-unit-test-negative
+monitor-unit-known-faults`` from a clean build took 2 min 17 s on a loaded
+machine (load average 16 to 19 on 15 cores), with 3 min 55 s of processor
+time. The LED test (35 to 45 s) and the frequency test (30 s) dominate,
+because the blink periods and the 16 ms gates must pass in simulation.
+
+================================  =========================================================
+Run                               Result
+================================  =========================================================
+histogram bench, seeds 1 to 12    pass, 53,805 crossings, rotation phase 0 in both segments,
+                                  random-hit window ending 4,298 cycles before the read,
+                                  cut window of 51 sweeps
+i2c                               pass, SCL 126/126 cycles (99.2 kHz), START hold 189,
+                                  STOP setup 125, bus free 322
+led                               pass, 0.745 Hz and 2.980 Hz
+frequency                         pass, every clock exact to the kHz in gates 1 to 3,
+                                  receive clock 1 kHz in gate 2 and 0 in gate 3
+oscillator                        pass, a fall from 3 cycles before the clear strobe up to
+                                  its cycle is cleared, one 1 to 3 cycles after it counted
+plants                            ``amplitude_skip`` and ``quarter`` caught, and
+                                  ``charge_clamp`` in a run with all three
+================================  =========================================================
+
+Known faults of the RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults against ``doc/monitoring.rst`` were found. The default runs allow
+each and count it, and ``+strict_reset`` and ``+strict_status`` check the
+documented behaviour. ``make monitor-unit-known-faults`` runs the strict
+checks and passes while both faults are still there. Once the RTL is fixed it
+fails, and the strict checks should become the default.
+
+*Lane counts lose the first sweep after a reset.* A reset is to clear the
+lane counts in the same way as ``MONITOR_CLEAR`` bit 3, after which a lane
+counts every crossing read after it. In ``monitor_lanes`` a reset sets
+``clear_slot`` to 35, so the whole second sweep after the reset is written
+afresh and overwrites the counts flushed in the first one. Lane ``l`` thereby
+loses the errors read before its first flush, up to 11 crossings for lane
+32. With every lane in error on every crossing, ``LANE_ERROR_COUNT[32]`` reads 632 where 642
+crossings were read after the reset, and ``LANE_ERROR_COUNT[5]`` reads 641.
+The second sweep should only be fresh after a clear.
+
+*Status shows neither busy nor done for one cycle.* ``frontend_control`` sets
+``done`` from ``busy_before && !busy``, one cycle after the I2C master drops
+``busy``. A ``FE_I2C_STATUS`` read in that cycle gives bits 1:0 = 00 after a
+command, and software following the document stops polling and takes the
+transfer as not done. Polling back to back hit it 17 times in the i2c test.
+Setting ``done`` in the cycle in which the master ends, or reading bit 1 as
+``done || (busy_before && !busy)``, would close the gap.
+
+Not checked
+~~~~~~~~~~~
+
+* The stops at 2^31 (53.6 s for a lane or bin 0, 910 s for an amplitude bin),
+  which would take far too long to simulate.
+* That ``MONITOR_STATUS`` bit 3 is set after a restart. It is set for less
+  than a sweep, so a read may miss it, and only its clearing is required.
+* Crossings closer than three cycles, which are not to be sampled.
+* The SDA sample point of the I2C master, and lock drops shorter than two
+  cycles, which may go unseen.
