@@ -467,42 +467,41 @@ Logs are written to ``build/tb/cases/<case>/sim.log``.
 Status
 ------
 
-The first runs of ``make -j2 tb-smoke`` on the complete design took 1 min 40 s
-for the nine cases (about 15 µs of simulated time per second, 18 s per case
-for the 260 µs of bring-up and data) and ended with 0 passed, 9 failed.
+The figures below are from ``make -j2 TB_TIMEOUT=14400 tb-smoke tb-negative``
+with ``build/tb/cases/tb_rate/sim.log`` and ``build/tb/cases/tb_overrate/sim.log``
+on this branch after the merge of main at db3b09d. Each Ethernet case takes
+45 to 160 s on one core, most of it the 500 µs of bring-up.
 
-============================================================  ========================
-Finding                                                       Seen in
-============================================================  ========================
-Both sides reach phase ready about 190 µs after start, drop   every case, at start-up
-it within a few µs, slip again up to 14 times and send their
-reference lanes into a sweep, so no valid word leaves the
-device. The same happens for ``clkdiv_seed`` 1 to 4.
-After a relock through ``CLOCK_CONTROL`` both sides reach     ``tb_relock``
-ready and hold it. 464 valid words were compared with the
-model without a mismatch, and the latency after the second
-relock equalled the one after the first.
-The latency is 562.1 ns (22.53 crossings) with                ``tb_relock``
-``FRAME_DELAY`` and ``OUTPUT_DELAY`` at their reset value of
-6, above the limit of 18 crossings. ``MARGIN_LATCH`` reads
-``ffffffff`` and ``MARGIN_LATCH_OTHER`` reads 1.
-With both delays written to 4 the latency is 512.2 ns (20.53  ``tb_relock`` shortened
-crossings), and with both at 2 it is 462.3 ns (18.53          to 900 crossings and one
-crossings). The words still match the model, and the margin   relock, delays written
-latches read the same.                                        through ``registers``
-``TIMING_DISAGREE``, ``TIMING_CRC_ERRORS`` and                ``tb_timing_errors``
-``EVENT_COUNTER`` do not move while the timing lane sweeps,
-so the accepts of the data are lost.
-``ERROR_COUNT`` reads 650 against 44 in the model and         ``tb_crc_errors``
-``ERROR_LATCH_TIMING`` is set, because the sweeping
-reference lanes are errored. ``ERROR_LATCH`` equals the
-model.
-Every write after a ``DOMAIN_RESET`` was answered as done     ``tb_reset_pipeline``,
-and read back, in eleven rounds per domain with gaps of 0 to  ``tb_reset_left``,
-40 cycles.                                                    ``tb_reset_right``
-============================================================  ========================
+=============================  ======  =========  =================================================
+Case                           Result  Simulated  Readout and Ethernet figures
+=============================  ======  =========  =================================================
+``tb_readout_overlap``         pass    892 µs     10 events equal to the model, in order
+``tb_readout_full``            pass    686 µs     18 events of 848 bytes equal to the model
+``tb_readout_select``          pass    587 µs     9 events equal to the model
+``tb_pause``                   pass    748 µs     44 events, one overflow record of 16 accepts,
+                                                  ``PAUSE_TIME`` 8 µs, no frame in a pause
+``tb_protocol``                pass    1.2 ms     11 bad frames counted, 10 traces, 64 writes cut
+                                                  after 2 by an Ethernet-domain reset
+``tb_reset_ethernet``          pass    835 µs     55 events and 3 overflow records, 13 accepts
+                                                  lost in the resets, first probe taken 4.3 µs
+                                                  after the oscillator returned (lock 5 µs)
+``tb_rate_short``              pass    1.0 ms     47 events, 474.7 Mb/s on the wire, peak 75
+                                                  slices and 19 events, 200 µs pause absorbed
+``tb_secded``                  pass    845 µs     one block corrected, one uncorrectable, 42
+                                                  events equal to the model
+``tb_readout_reset_pipeline``  pass    697 µs     frames and headers only
+=============================  ======  =========  =================================================
 
-``tb-negative`` cannot pass while no word is compared in ``tb_smoke``.
-``tb-icarus`` stops in Icarus 13 at ``rtl/lane_side.sv`` line 245, which
-indexes a packed array with a loop variable in a place where Icarus needs a
-constant. The long cases have not been run.
+``tb-negative`` failed each of its three runs for its own reason, and
+``tb-host-unit`` and ``tb-readout-unit`` pass.
+
+In ``tb_rate`` the trigger latency moved by +1, -2 and +1 crossings between
+data crossings 83,785 and 86,780 (2.80 to 2.88 ms), all inside the 200 µs pause
+that starts at data crossing 80,000. The cause has not been found. The other
+cases have no pause as long while valid words are compared, so whether the
+pause is involved is not known either.
+
+Not covered: a relock or lock loss during a register access at the pins (the
+aborted answer), a reset of one word-clock side with the readout running, and
+what a pipeline reset does to the events in the stores, which the documents do
+not specify.

@@ -222,7 +222,7 @@ module tb_readout_scoreboard;
   // the number of L1As of the stimulus, and bunches their bunch counters.
   //
   // Accepts named in may_miss (those that met an Ethernet-domain reset) may
-  // be missing without an overflow record, and only events are compared.
+  // be missing without an overflow record.
   bit may_miss [int];
 
   function automatic void finish(input int accepts, input logic [15:0] bunches [$]);
