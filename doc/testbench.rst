@@ -490,10 +490,19 @@ Case                           Result  Simulated  Readout and Ethernet figures
 ``tb_secded``                  pass    845 µs     one block corrected, one uncorrectable, 42
                                                   events equal to the model
 ``tb_readout_reset_pipeline``  pass    697 µs     frames and headers only
+``tb_overrate`` (long)         fail    1.8 ms     193 events equal to the model, 69 overflow
+                                                  records, 886.7 Mb/s on the wire, peak 168
+                                                  slices and 42 events, one dropped accept
+                                                  in no overflow record
 =============================  ======  =========  =================================================
 
 ``tb-negative`` failed each of its three runs for its own reason, and
 ``tb-host-unit`` and ``tb-readout-unit`` pass.
+
+In ``tb_overrate`` ``ACCEPTS_DROPPED`` reads 188 while the overflow records
+count 187. The accounting first breaks at overflow record 37, which starts at
+event 242 while event 238 is in no event and in no earlier record
+(``tests/known_failures.txt``). Its 39,996 trigger words all equal the model.
 
 In ``tb_rate`` the trigger latency moved by +1, -2 and +1 crossings between
 data crossings 83,785 and 86,780 (2.80 to 2.88 ms), all inside the 200 µs pause
