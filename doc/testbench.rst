@@ -235,7 +235,11 @@ its lock time. After the reset the testbench sends ACCESS requests with
 session 0 back to back, one every 672 ns (a frame of 64 bytes with preamble
 and gap), which the board must answer not-synchronized without changing its
 state. One of them therefore ends within 672 ns of the end of the reset, the
-closest the pins allow to a request in its first cycle. Once one is answered,
+closest the pins allow to a request in its first cycle. Each probe carries its
+own sequence number, which the reply echoes. The Ethernet PLL locks again
+``pll_lock_us`` after the oscillator returns and the reset ends a few cycles
+later, so the first probe whose frame starts more than 0.5 µs after that lock
+must be the first one answered or an earlier one. Once one is answered,
 eight more, each sent after the reply to the one before, must be answered
 too. (Sent back to back, they could find the request buffer still in use and
 be dropped, as ``doc/ethernet.rst`` allows.) At the end of each trace the registers
@@ -564,3 +568,53 @@ The long cases, ``monitor-top-negative`` and ``monitor-top-long`` were not run
 for this status. The recovery runs of ``tb_lost_clock`` and
 ``tb_lost_clock_relock`` are recorded in ``doc/clocks.rst``, and
 ``tb_lost_clock_relock`` is the one case in ``tests/known_failures.txt``.
+Readout and Ethernet cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from ``make -j2 TB_TIMEOUT=14400 tb-smoke tb-negative``
+with ``build/tb/cases/tb_rate/sim.log`` and ``build/tb/cases/tb_overrate/sim.log``
+on this branch after the merge of main at db3b09d. Each Ethernet case takes
+45 to 160 s on one core, most of it the 500 µs of bring-up.
+
+=============================  ======  =========  =================================================
+Case                           Result  Simulated  Readout and Ethernet figures
+=============================  ======  =========  =================================================
+``tb_readout_overlap``         pass    892 µs     10 events equal to the model, in order
+``tb_readout_full``            pass    686 µs     18 events of 848 bytes equal to the model
+``tb_readout_select``          pass    587 µs     9 events equal to the model
+``tb_pause``                   pass    748 µs     44 events, one overflow record of 16 accepts,
+                                                  ``PAUSE_TIME`` 8 µs, no frame in a pause
+``tb_protocol``                pass    1.2 ms     11 bad frames counted, 10 traces, 64 writes cut
+                                                  after 2 by an Ethernet-domain reset
+``tb_reset_ethernet``          pass    835 µs     55 events and 3 overflow records, 13 accepts
+                                                  lost in the resets, first probe taken 4.3 µs
+                                                  after the oscillator returned (lock 5 µs)
+``tb_rate_short``              pass    1.0 ms     47 events, 474.7 Mb/s on the wire, peak 75
+                                                  slices and 19 events, 200 µs pause absorbed
+``tb_secded``                  pass    845 µs     one block corrected, one uncorrectable, 42
+                                                  events equal to the model
+``tb_readout_reset_pipeline``  pass    697 µs     frames and headers only
+``tb_overrate`` (long)         fail    1.8 ms     193 events equal to the model, 69 overflow
+                                                  records, 886.7 Mb/s on the wire, peak 168
+                                                  slices and 42 events, one dropped accept
+                                                  in no overflow record
+=============================  ======  =========  =================================================
+
+``tb-negative`` failed each of its three runs for its own reason, and
+``tb-host-unit`` and ``tb-readout-unit`` pass.
+
+In ``tb_overrate`` ``ACCEPTS_DROPPED`` reads 188 while the overflow records
+count 187. The accounting first breaks at overflow record 37, which starts at
+event 242 while event 238 is in no event and in no earlier record
+(``tests/known_failures.txt``). Its 39,996 trigger words all equal the model.
+
+In ``tb_rate`` the trigger latency moved by +1, -2 and +1 crossings between
+data crossings 83,785 and 86,780 (2.80 to 2.88 ms), all inside the 200 µs pause
+that starts at data crossing 80,000. The cause has not been found. The other
+cases have no pause as long while valid words are compared, so whether the
+pause is involved is not known either.
+
+Not covered: a relock or lock loss during a register access at the pins (the
+aborted answer), a reset of one word-clock side with the readout running, and
+what a pipeline reset does to the events in the stores, which the documents do
+not specify.
