@@ -490,6 +490,10 @@ Case                           Result  Simulated  Readout and Ethernet figures
 ``tb_secded``                  pass    845 µs     one block corrected, one uncorrectable, 42
                                                   events equal to the model
 ``tb_readout_reset_pipeline``  pass    697 µs     frames and headers only
+``tb_rate`` (long)             fail    11 ms      1,000 events, no overflow, 536.6 Mb/s on the
+                                                  wire, peak 80 slices and 20 events, three
+                                                  200 µs pauses (``PAUSE_TIME`` 599 µs), 577
+                                                  events differ from the model
 ``tb_overrate`` (long)         fail    1.8 ms     193 events equal to the model, 69 overflow
                                                   records, 886.7 Mb/s on the wire, peak 168
                                                   slices and 42 events, one dropped accept
@@ -506,9 +510,13 @@ event 242 while event 238 is in no event and in no earlier record
 
 In ``tb_rate`` the trigger latency moved by +1, -2 and +1 crossings between
 data crossings 83,785 and 86,780 (2.80 to 2.88 ms), all inside the 200 µs pause
-that starts at data crossing 80,000. The cause has not been found. The other
-cases have no pause as long while valid words are compared, so whether the
-pause is involved is not known either.
+that starts at data crossing 80,000. From then on 86,240 words of the data
+arrived invalid, the events from number 202 on carry bunch counters one below
+the model's, and one event more than the 999 accepts was received. The cause
+has not been found. ``tb_rate_short`` has the same pause on a 48-crossing orbit
+and keeps its latency, so whether the pause is involved is not known. The
+readout kept up throughout, with no overflow. The run took 54 min (3.4 µs of
+simulated time per second).
 
 Not covered: a relock or lock loss during a register access at the pins (the
 aborted answer), a reset of one word-clock side with the readout running, and
