@@ -1,11 +1,11 @@
 // One group of latency pipeline words, each in its own 1Kx72 SECDED memory.
 //
-// A crossing's words are taken in the write_strobe cycle and encoded a third
-// at a time over the next three cycles, so the group needs only a third of the
-// encoders. Reading works the same way: every memory is read in the
-// read_strobe cycle, and in each of the three cycles after it a third of the
-// words is decoded. read_data holds words PER*k to PER*k+PER-1 in the
-// (k+5)-th cycle after read_strobe.
+// A crossing's words are encoded a third at a time over the three cycles
+// after write_strobe, so the group needs only a third of the encoders.
+// Reading works the same way: every memory is read in the read_strobe cycle,
+// and in each of the three cycles after it a third of the words is decoded.
+// read_data holds words PER*k to PER*k+PER-1 in the (k+5)-th cycle after
+// read_strobe.
 module readout_pipeline
   import readout_pkg::*;
 #(
@@ -21,7 +21,8 @@ module readout_pipeline
 
   input  logic                   inject_armed,
   input  logic [4:0]             inject_word,
-  input  logic [71:0]            inject_mask,
+  input  logic [63:0]            inject_flip,
+  input  logic [7:0]             inject_check,
   output logic                   inject_done,
 
   input  logic                   read_strobe,
@@ -31,32 +32,47 @@ module readout_pipeline
   output logic [PER-1:0]         uncorrectable
 );
 
-  // Write side
-  logic [WORDS-1:0][63:0] held;
+  // Write side. Each third sits in its own register that is zero outside its
+  // cycle (a synchronous reset of the flip-flop), so an encoder takes a plain
+  // OR of the three instead of a multiplexer.
+  logic [2:0]             write_phase, next_phase;
   logic [9:0]             held_address;
-  logic [2:0]             write_phase;
-
-  always_ff @(posedge clk)
-    if (write_strobe) begin
-      held         <= write_data;
-      held_address <= write_address;
-    end
+  logic [PER-1:0][63:0]   first, held_second, second, held_third, third;
 
   always_ff @(posedge clk)
     if (rst) write_phase <= '0;
     else     write_phase <= {write_phase[1:0], write_strobe};
 
-  logic [PER-1:0][71:0] codeword;
-  logic [PER-1:0]       injected;
-  logic [2:0][PER-1:0]  inject_hit;
-  logic                 fired;
+  assign next_phase = {write_phase[1:0], write_strobe};
 
-  // The word compare is registered ahead of the write, and fired stops a
-  // second flip before the armed bit has been cleared. A word comes round
-  // again only three cycles after its flip, when fired is already set.
+  for (genvar e = 0; e < PER; e++) begin : g_third
+    always_ff @(posedge clk) begin
+      first[e] <= write_strobe ? write_data[e] : '0;
+      if (write_strobe) begin
+        held_second[e] <= PER + e < WORDS ? write_data[(PER + e) % WORDS] : '0;
+        held_third[e]  <= 2 * PER + e < WORDS ? write_data[(2 * PER + e) % WORDS] : '0;
+      end
+      second[e] <= write_phase[0] ? held_second[e] : '0;
+      third[e]  <= write_phase[1] ? held_third[e] : '0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (write_strobe) held_address <= write_address;
+
+  // Error injection. The chosen data bits are flipped ahead of the encoder, and
+  // the check bits are then corrected by inject_check, the code of the flipped
+  // data bits XOR the chosen check bits. fired stops a second flip before the
+  // armed bit has been cleared, because a word comes round again only three
+  // cycles after its flip.
+  logic [2:0][PER-1:0] inject_hit;
+  logic [PER-1:0]      injecting, flipped, flipped_q;
+  logic [PER-1:0][63:0] flip;
+  logic                fired;
+
   always_ff @(posedge clk)
     if (rst || !inject_armed) fired <= 1'b0;
-    else if (|injected)       fired <= 1'b1;
+    else if (|injecting)      fired <= 1'b1;
 
   for (genvar k = 0; k < 3; k++) begin : g_inject_phase
     for (genvar e = 0; e < PER; e++) begin : g_inject_slot
@@ -66,30 +82,27 @@ module readout_pipeline
     end
   end
 
-  // The selected word is registered before its encoder
-  for (genvar e = 0; e < PER; e++) begin : g_encoder
-    logic [63:0] data, data_q;
-    logic        injected_q;
-
-    always_comb begin
-      data = held[e];
-      if (write_phase[1])      data = held[(PER + e) % WORDS];
-      else if (write_phase[2]) data = held[(2 * PER + e) % WORDS];
-    end
-
-    assign injected[e] = |(write_phase & {inject_hit[2][e], inject_hit[1][e], inject_hit[0][e]});
-
-    always_ff @(posedge clk) begin
-      data_q     <= data;
-      injected_q <= injected[e];
-    end
-
-    assign codeword[e] = secded_encode(data_q) ^ (injected_q ? inject_mask : 72'd0);
-  end
-
   always_ff @(posedge clk)
     if (rst) inject_done <= 1'b0;
-    else     inject_done <= |injected;
+    else     inject_done <= |injecting;
+
+  // Encoders, with the selected word registered before the check bits
+  logic [PER-1:0][71:0] codeword;
+
+  for (genvar e = 0; e < PER; e++) begin : g_encoder
+    logic [63:0] data_q;
+
+    assign injecting[e] = |(next_phase & {inject_hit[2][e], inject_hit[1][e], inject_hit[0][e]});
+
+    always_ff @(posedge clk) begin
+      flip[e]      <= injecting[e] ? inject_flip : '0;
+      flipped[e]   <= injecting[e];
+      data_q       <= (first[e] | second[e] | third[e]) ^ flip[e];
+      flipped_q[e] <= flipped[e];
+    end
+
+    assign codeword[e] = {{^(data_q & OVERALL_MASK), check_bits(data_q)} ^ (flipped_q[e] ? inject_check : 8'd0), data_q};
+  end
 
   // Codewords are registered before the memories, so a third is written
   // two cycles after its write_phase

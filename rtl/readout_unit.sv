@@ -45,30 +45,45 @@ module readout_unit
   input  logic              record_ready
 );
 
-  // Registers
-  logic        readout_enable, input_readout_mode;
-  logic [9:0]  readout_latency;
-  logic [3:0]  window_length;
-  logic [2:0]  window_before;
-  logic [31:0] lane_mask;
-  logic [8:0]  readout_veto;
+  // Registers. The settings take their reset values at configuration and
+  // keep them over a pipeline reset.
+  /* verilator lint_off PROCASSINIT */
+  logic        readout_enable     = 1'b0;
+  logic        input_readout_mode = 1'b0;
+  logic [9:0]  readout_latency    = 10'd100;
+  logic [3:0]  window_length      = 4'd4;
+  logic [2:0]  window_before      = 3'd1;
+  logic [31:0] lane_mask          = '0;
+  logic [8:0]  readout_veto       = '0;
+  logic [6:0]  inject_bit         = '0;
+  logic [6:0]  inject_second_bit  = '0;
+  logic        inject_two         = 1'b0;
+  logic [4:0]  inject_word        = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [31:0] secded_corrected, secded_uncorrectable, accepts_dropped;
   logic [8:0]  slices_reserved;
   logic [9:0]  events_held;
   logic        inject_armed;
-  logic [6:0]  inject_bit, inject_second_bit;
-  logic        inject_two;
-  logic [4:0]  inject_word;
   logic        inject_done;
 
+  // Register reads
+  logic       in_block, mapped, writable, register_write;
+  logic [7:0] offset;
+
+  assign offset         = reg_addr[7:0];
+  assign in_block       = reg_addr[15:8] == 8'h03 && offset != 8'h07;
+  assign mapped         = offset <= 8'h0A;
+  assign writable       = offset <= 8'h04 || offset == 8'h0A;
+  assign register_write = reg_strobe && reg_write && in_block && !rst;
+
   // Status queue, written when the error count of the crossing is known
-  localparam int STATUS_BITS = 83;
+  localparam int STATUS_BITS = 84;
 
   logic [2:0]             read_delay;
   logic [STATUS_BITS-1:0] status_queue [32];
   logic [4:0]             queue_write, queue_read;
   logic [3:0]             held_command;
-  logic                   held_timing_flag, held_timing_error;
+  logic                   held_timing_flag, held_timing_error, held_enable;
   logic [31:0]            held_lane_error;
   logic [11:0]            held_bunch;
 
@@ -79,13 +94,14 @@ module readout_unit
   always_ff @(posedge clk) begin
     if (read_strobe) begin
       held_command      <= command;
+      held_enable       <= readout_enable;
       held_timing_flag  <= timing_flag;
       held_timing_error <= timing_error;
       held_lane_error   <= lane_error;
     end
     if (read_delay[0]) held_bunch <= bunch_counter;
     if (read_delay[2])
-      status_queue[queue_write] <= {held_command, held_timing_flag, error_result, held_timing_error,
+      status_queue[queue_write] <= {held_enable, held_command, held_timing_flag, error_result, held_timing_error,
                                     held_lane_error, held_bunch, error_count};
   end
 
@@ -99,12 +115,12 @@ module readout_unit
     end
 
   logic [3:0]  head_command;
-  logic        head_timing_flag, head_error_check, head_timing_error;
+  logic        head_enable, head_timing_flag, head_error_check, head_timing_error;
   logic [31:0] head_lane_error;
   logic [11:0] head_bunch;
   logic [31:0] head_error_count;
 
-  assign {head_command, head_timing_flag, head_error_check, head_timing_error,
+  assign {head_enable, head_command, head_timing_flag, head_error_check, head_timing_error,
           head_lane_error, head_bunch, head_error_count} = status_queue[queue_read];
 
   // Latency pipeline
@@ -142,22 +158,36 @@ module readout_unit
   logic [3:0]        shaped_corrected, shaped_uncorrectable;
   logic [2:0]        late_corrected, late_uncorrectable;
   logic [71:0]       inject_mask;
+  logic [7:0]        inject_check;
   logic [2:0]        inject_group;
   logic [4:0]        inject_local;
+  logic [6:0]        written_bit, written_second_bit;
+  logic [4:0]        written_word;
 
-  // Injection decode, registered because the register only changes by a write
-  always_ff @(posedge clk) begin
-    inject_mask  <= (72'd1 << inject_bit) | (inject_two ? 72'd1 << inject_second_bit : 72'd0);
-    inject_group <= 3'b100;
-    inject_local <= inject_word == 5'd0 ? 5'd0 : inject_word - 5'd16;
-    if (inject_word >= 5'd1 && inject_word <= 5'd6) begin
-      inject_group <= 3'b001;
-      inject_local <= inject_word - 5'd1;
-    end else if (inject_word >= 5'd7 && inject_word <= 5'd16) begin
-      inject_group <= 3'b010;
-      inject_local <= inject_word - 5'd7;
+  // Injection decode, taken at the write itself so that the armed bit never
+  // meets the group or mask of the previous injection
+  assign written_bit        = reg_wdata[6:0] > 7'd71 ? 7'd71 : reg_wdata[6:0];
+  assign written_second_bit = reg_wdata[14:8] > 7'd71 ? 7'd71 : reg_wdata[14:8];
+  assign written_word       = reg_wdata[20:16] > 5'd24 ? 5'd24 : reg_wdata[20:16];
+
+  always_ff @(posedge clk)
+    if (register_write && offset == 8'h0A) begin
+      inject_mask  <= (72'd1 << written_bit) | (reg_wdata[15] ? 72'd1 << written_second_bit : 72'd0);
+      inject_group <= 3'b100;
+      inject_local <= written_word == 5'd0 ? 5'd0 : written_word - 5'd16;
+      if (written_word >= 5'd1 && written_word <= 5'd6) begin
+        inject_group <= 3'b001;
+        inject_local <= written_word - 5'd1;
+      end else if (written_word >= 5'd7 && written_word <= 5'd16) begin
+        inject_group <= 3'b010;
+        inject_local <= written_word - 5'd7;
+      end
     end
-  end
+
+  // Check bits that undo the data flips, and flip the chosen check bits. A
+  // flip is used at the earliest three cycles after the write.
+  always_ff @(posedge clk)
+    inject_check <= {^(inject_mask[63:0] & OVERALL_MASK), check_bits(inject_mask[63:0])} ^ inject_mask[71:64];
 
   assign inject_done = |raw_inject_done;
 
@@ -168,7 +198,8 @@ module readout_unit
     .write_address (raw_address),
     .inject_armed  (inject_armed && inject_group[0]),
     .inject_word   (inject_local),
-    .inject_mask,
+    .inject_flip   (inject_mask[63:0]),
+    .inject_check,
     .inject_done   (raw_inject_done[0]),
     .read_strobe   (step[3]),
     .read_address  (leave_address),
@@ -184,7 +215,8 @@ module readout_unit
     .write_address (shaped_address),
     .inject_armed  (inject_armed && inject_group[1]),
     .inject_word   (inject_local),
-    .inject_mask,
+    .inject_flip   (inject_mask[63:0]),
+    .inject_check,
     .inject_done   (raw_inject_done[1]),
     .read_strobe   (step[3]),
     .read_address  (leave_address),
@@ -200,7 +232,8 @@ module readout_unit
     .write_address (late_address),
     .inject_armed  (inject_armed && inject_group[2]),
     .inject_word   (inject_local),
-    .inject_mask,
+    .inject_flip   (inject_mask[63:0]),
+    .inject_check,
     .inject_done   (raw_inject_done[2]),
     .read_strobe   (step[3]),
     .read_address  (leave_address),
@@ -212,6 +245,7 @@ module readout_unit
   // Step fields, taken at record_strobe and passed on in step[2], step[5] and
   // step[8] because the next step begins three cycles later
   logic [3:0]  taken_command, passed_command, step_command;
+  logic        taken_enable, passed_enable, step_enable;
   logic [11:0] taken_bunch, passed_bunch, step_bunch, row_bunch;
   logic [31:0] taken_error_count, passed_error_count, step_error_count, row_error_count;
   logic [9:0]  taken_address;
@@ -219,18 +253,21 @@ module readout_unit
   always_ff @(posedge clk) begin
     if (record_strobe) begin
       taken_command     <= head_command;
+      taken_enable      <= head_enable;
       taken_bunch       <= head_bunch;
       taken_error_count <= head_error_count;
       taken_address     <= late_address - readout_latency - 10'(window_before);
     end
     if (step[2]) begin
       passed_command     <= taken_command;
+      passed_enable      <= taken_enable;
       passed_bunch       <= taken_bunch;
       passed_error_count <= taken_error_count;
       leave_address      <= taken_address;
     end
     if (step[5]) begin
       step_command     <= passed_command;
+      step_enable      <= passed_enable;
       step_bunch       <= passed_bunch;
       step_error_count <= passed_error_count;
     end
@@ -256,8 +293,8 @@ module readout_unit
 
   assign accept_number     = step_command[ECR] ? 24'd0 : event_counter;
   assign accept            = step[7] && step_command[L1A];
-  assign accept_stored     = accept && readout_enable && accept_fits;
-  assign accept_dropped    = accept && readout_enable && !accept_fits;
+  assign accept_stored     = accept && step_enable && accept_fits;
+  assign accept_dropped    = accept && step_enable && !accept_fits;
   assign accept_new_slices = accept_gap < window_length ? accept_gap : window_length;
   assign kept              = |({stored_history[6:0], accept_stored} & window_mask);
 
@@ -560,13 +597,6 @@ module readout_unit
   );
 
   // Register block 0x0300 to 0x03FF, except EVENTS_SENT (0x0307) in the Ethernet domain
-  logic       in_block, mapped, writable;
-  logic [7:0] offset;
-
-  assign offset   = reg_addr[7:0];
-  assign in_block = reg_addr[15:8] == 8'h03 && offset != 8'h07;
-  assign mapped   = offset <= 8'h0A;
-  assign writable = offset <= 8'h04 || offset == 8'h0A;
 
   always_ff @(posedge clk) begin
     reg_ack   <= reg_strobe && in_block;
@@ -589,45 +619,30 @@ module readout_unit
     end
   end
 
-  logic register_write;
-
-  assign register_write = reg_strobe && reg_write && in_block && !rst;
+  // Register writes
+  always_ff @(posedge clk)
+    if (rst)                                    inject_armed <= 1'b0;
+    else if (register_write && offset == 8'h0A) inject_armed <= reg_wdata[31];
+    else if (inject_done)                       inject_armed <= 1'b0;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      readout_enable     <= 1'b0;
-      input_readout_mode <= 1'b0;
-      readout_latency    <= 10'd100;
-      window_length      <= 4'd4;
-      window_before      <= 3'd1;
-      lane_mask          <= '0;
-      readout_veto       <= '0;
-      inject_armed       <= 1'b0;
-      inject_bit         <= '0;
-      inject_second_bit  <= '0;
-      inject_two         <= 1'b0;
-      inject_word        <= '0;
-    end else begin
-      if (inject_done) inject_armed <= 1'b0;
-      if (register_write)
-        case (offset)
-          8'h00: {input_readout_mode, readout_enable} <= reg_wdata[1:0];
-          8'h01: readout_latency <= reg_wdata > 32'(MAX_LATENCY) ? 10'(MAX_LATENCY) : reg_wdata[9:0];
-          8'h02: begin
-            window_length <= reg_wdata[3:0] == 4'd0 ? 4'd1 : reg_wdata[3:0] > 4'd8 ? 4'd8 : reg_wdata[3:0];
-            window_before <= reg_wdata[10:8];
-          end
-          8'h03: lane_mask    <= reg_wdata;
-          8'h04: readout_veto <= reg_wdata > 32'd256 ? 9'd256 : reg_wdata[8:0];
-          8'h0A: begin
-            inject_bit        <= reg_wdata[6:0] > 7'd71 ? 7'd71 : reg_wdata[6:0];
-            inject_second_bit <= reg_wdata[14:8] > 7'd71 ? 7'd71 : reg_wdata[14:8];
-            inject_two        <= reg_wdata[15];
-            inject_word       <= reg_wdata[20:16] > 5'd24 ? 5'd24 : reg_wdata[20:16];
-            inject_armed      <= reg_wdata[31];
-          end
-          default: ;
-        endcase
-    end
+    if (register_write)
+      case (offset)
+        8'h00: {input_readout_mode, readout_enable} <= reg_wdata[1:0];
+        8'h01: readout_latency <= reg_wdata > 32'(MAX_LATENCY) ? 10'(MAX_LATENCY) : reg_wdata[9:0];
+        8'h02: begin
+          window_length <= reg_wdata[3:0] == 4'd0 ? 4'd1 : reg_wdata[3:0] > 4'd8 ? 4'd8 : reg_wdata[3:0];
+          window_before <= reg_wdata[10:8];
+        end
+        8'h03: lane_mask    <= reg_wdata;
+        8'h04: readout_veto <= reg_wdata > 32'd256 ? 9'd256 : reg_wdata[8:0];
+        8'h0A: begin
+          inject_bit        <= written_bit;
+          inject_second_bit <= written_second_bit;
+          inject_two        <= reg_wdata[15];
+          inject_word       <= written_word;
+        end
+        default: ;
+      endcase
 
 endmodule
