@@ -88,25 +88,32 @@ module readout_builder
     return base == 9'(3 * SLICES - 3) ? 9'd0 : base + 9'd3;
   endfunction
 
-  // Hit FIFO: {control word, last record, record}
+  // Hit FIFO: {control word, last record, record}. The head entry is
+  // fetched into a register, so the builder's control starts from flip-flops
+  // and not from the LUT RAM read.
   logic [33:0] hit_entries [16];
   logic [4:0]  hit_write_pointer, hit_read_pointer;
-  logic        hit_push, hit_pop, hit_empty;
+  logic        hit_push, hit_pop, hit_empty, hit_fetch;
   logic [33:0] hit_in, hit_head;
 
-  assign hit_empty = hit_write_pointer == hit_read_pointer;
-  assign hit_head  = hit_entries[hit_read_pointer[3:0]];
+  assign hit_fetch = hit_write_pointer != hit_read_pointer && (hit_empty || hit_pop);
 
   always_ff @(posedge clk)
     if (hit_push) hit_entries[hit_write_pointer[3:0]] <= hit_in;
 
   always_ff @(posedge clk)
+    if (hit_fetch) hit_head <= hit_entries[hit_read_pointer[3:0]];
+
+  always_ff @(posedge clk)
     if (rst) begin
       hit_write_pointer <= '0;
       hit_read_pointer  <= '0;
+      hit_empty         <= 1'b1;
     end else begin
-      if (hit_push) hit_write_pointer <= hit_write_pointer + 5'd1;
-      if (hit_pop)  hit_read_pointer  <= hit_read_pointer + 5'd1;
+      if (hit_push)  hit_write_pointer <= hit_write_pointer + 5'd1;
+      if (hit_fetch) hit_read_pointer  <= hit_read_pointer + 5'd1;
+      if (hit_fetch)    hit_empty <= 1'b0;
+      else if (hit_pop) hit_empty <= 1'b1;
     end
 
   // Record reader
@@ -200,10 +207,18 @@ module readout_builder
   logic [1:0]       drain_word, drain_words;
   logic [31:0]      overflow_words [4];
   logic             last_crossing;
+  logic [4:0]       block_records;
 
   assign scan_meta     = slice_row_q[SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
   assign meta          = rows[2][SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
-  assign last_crossing = 4'(crossing) + 4'd1 == window_length;
+
+  // The last-crossing flag and the record count of the crossing are
+  // registered. Each is one cycle behind crossing, which is never read in
+  // the cycle after it changes.
+  always_ff @(posedge clk) begin
+    last_crossing <= 4'(crossing) + 4'd1 == window_length;
+    block_records <= crossing_records[crossing];
+  end
 
   // Slice rows: {shaped 3..0, raw 1..0}, {shaped 7..4, raw 3..2}, {meta, shaped 9..8, raw 5..4}
   logic [383:0]     raw_bits;
@@ -240,7 +255,7 @@ module readout_builder
   // Lanes are stepped through one per cycle up to the last included one,
   // because a priority encoder over 32 lanes does not fit in the cycle. The
   // flag and samples of the lane are picked a cycle ahead.
-  logic [4:0]  lane;
+  logic [4:0]  lane, next_lane;
   logic        lane_included;
   logic [11:0] lane_sample;
 
@@ -311,13 +326,13 @@ module readout_builder
       BUILD_SHAPED: begin
         out_valid = 1'b1;
         out_data  = shaped_next;
-        out_last  = last_crossing && shaped_word == 5'd19 && meta.lanes == '0 && crossing_records[crossing] == '0;
+        out_last  = last_crossing && shaped_word == 5'd19 && meta.lanes == '0 && block_records == '0;
       end
       BUILD_RAW_DRAIN: begin
         out_valid = 1'b1;
         out_data  = raw_group[95 - 32 * drain_word -: 32];
         out_last  = last_crossing && drain_word == drain_words && remaining_lanes == '0
-                    && crossing_records[crossing] == '0;
+                    && block_records == '0;
       end
       BUILD_RECORDS: begin
         out_valid = !hit_empty && !hit_head[33];
@@ -336,9 +351,9 @@ module readout_builder
   assign slice_read      = state == BUILD_SCAN_READ || (state == BUILD_LOAD && load_step <= 3'd2);
   assign slice_read_row  = base + (state == BUILD_SCAN_READ ? 9'd2 : 9'(load_step));
 
-  assign records_request = state == BUILD_LOAD && load_step == 3'd0;
+  assign records_request = state == BUILD_LOAD && load_step == 3'd1;
   assign records_base    = base;
-  assign records_wanted  = crossing_records[crossing];
+  assign records_wanted  = block_records;
 
   always_ff @(posedge clk)
     if (rst) descriptor_write_pointer <= '0;
@@ -459,6 +474,7 @@ module readout_builder
             if (shaped_word == 5'd19) begin
               remaining_lanes <= meta.lanes;
               lane            <= '0;
+              next_lane       <= 5'd1;
               lane_included   <= meta.lanes[0];
               lane_sample     <= lane_samples[0];
               raw_group       <= '0;
@@ -469,9 +485,10 @@ module readout_builder
 
         BUILD_RAW_FILL:
           if (remaining_lanes != '0) begin
-            lane          <= lane + 5'd1;
-            lane_included <= remaining_lanes[lane + 5'd1];
-            lane_sample   <= lane_samples[lane + 5'd1];
+            lane          <= next_lane;
+            next_lane     <= next_lane + 5'd1;
+            lane_included <= remaining_lanes[next_lane];
+            lane_sample   <= lane_samples[next_lane];
             if (lane_included) begin
               for (int k = 0; k < 8; k++)
                 if (raw_slots[2:0] == 3'(k)) raw_group[95 - 12 * k -: 12] <= lane_sample;
