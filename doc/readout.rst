@@ -103,11 +103,13 @@ Cycle  Work
 =====  ==============================================================
 
 Every EBR output goes straight into a fabric register, because the EBR output
-is valid only about 4.3 ns after the clock. On the write side the selected
-word is registered before its encoder and the codeword after it. Decoding
-takes three cycles: the OR of the memory outputs, the syndrome and the
-correction. A third read in cycle ``k`` is therefore written to the stores in
-cycle ``k + 5``.
+is valid only about 4.3 ns after the clock. On the write side each third of
+a crossing waits in its own register, which a synchronous reset holds at zero
+outside the third's cycle. An encoder therefore takes the OR of three
+registers instead of a multiplexer, and the OR is registered before the
+check bits and the codeword after them. Decoding takes three cycles: the OR of
+the memory outputs, the syndrome and the correction. A third read in cycle
+``k`` is therefore written to the stores in cycle ``k + 5``.
 
 SECDED code
 ~~~~~~~~~~~
@@ -143,7 +145,12 @@ Error injection
 show both paths in the real memories. Writing it with bit 31 set arms it. The
 next write of the chosen word (its group's next strobe) stores the codeword
 with the chosen bits inverted, and bit 31 then reads 0 again. Bit numbers count
-in the stored word ``{c[7:0], d[63:0]}``.
+in the stored word ``{c[7:0], d[63:0]}``. The data bits are flipped ahead of
+the encoder, in the LUT that takes the OR of the thirds, and the check bits
+are corrected by one 8-bit constant, the code of the flipped data bits XOR the
+chosen check bits. The word, the group and the mask are decoded when the
+register is written, so an arm never meets the settings of the previous
+injection.
 
 For example, ``0x8007_0005`` flips ``d[5]`` of word 7 (shaped samples of
 strips 0 to 6) of the next crossing that arrives at ``shaped_strobe``. When
@@ -168,8 +175,12 @@ crossing 500 reads out crossings 399 to 402, and an L1A at 501 reads 400 to
 Every L1A takes the next event number, and the first L1A after an ECR has
 event number 0. An ECR in the same crossing as an L1A acts first. An accept
 that does not fit in the stores still takes its event number. While readout is
-disabled (``READOUT_CONTROL`` bit 0, clear after reset) L1As still take their
-numbers, but nothing is stored and nothing is counted as dropped.
+disabled (``READOUT_CONTROL`` bit 0, clear at configuration) L1As still take their
+numbers, but nothing is stored and nothing is counted as dropped. The enable
+is taken with the commands of the L1A's own crossing at ``read_strobe`` and
+rides with them through the status queue, so a write that disables readout
+applies to every L1A read after it, although the step of an L1A comes
+several crossings later.
 
 The window registers, the latency and the lane selection must only be changed
 while readout is disabled and ``STORE_OCCUPANCY`` reads zero, because the keep
@@ -226,7 +237,9 @@ Between the record store and the builder, the hit FIFO carries each crossing's
 records in sorted order. A crossing with no cluster gets the empty-crossing
 control word instead, so the builder always sees one entry per crossing. The
 control word marks the crossing boundary for flow control and never leaves the
-image (L1Topo Technical Specification, section 4.4).
+image (L1Topo Technical Specification, section 4.4). The FIFO holds 16 entries
+in LUT RAM, and its head entry is fetched into a register, so the builder
+decides from flip-flops whether to take it.
 
 Freeing slices
 ~~~~~~~~~~~~~~
@@ -438,7 +451,11 @@ Address  Name                         Access  Reset   Fields
 =======  ===========================  ======  ======  =================================
 
 All readout registers except ``EVENTS_SENT`` are in the pipeline domain and
-answer one cycle after ``reg_strobe``. Bit numbers above 71 are clamped to 71
+answer one cycle after ``reg_strobe``. The settings (0x0300 to 0x0304 and the
+fields of ``SECDED_INJECT``) take their reset values at configuration and keep
+them over a pipeline reset, because the interface lists no readout register
+among those that the reset clears. The reset clears the counters, the
+stores, the queues and the armed bit. Bit numbers above 71 are clamped to 71
 and word numbers above 24 to 24. Writes to read-only registers and any access
 to 0x030B to 0x03FF are answered with ``reg_error``, and so is every access
 during ``rst``. ``STORE_OCCUPANCY`` counts the slices named by stored events,

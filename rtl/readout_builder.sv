@@ -49,6 +49,8 @@ module readout_builder
 
   logic                       slice_read, record_read, descriptor_read;
   logic [8:0]                 slice_read_row, record_read_row;
+  logic                       slice_read_q, record_read_q;
+  logic [8:0]                 slice_address, record_address;
   logic [SLICE_ROW_BITS-1:0]  slice_row, slice_row_q;
   logic [RECORD_ROW_BITS-1:0] record_row, record_row_q;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -56,8 +58,17 @@ module readout_builder
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]                 descriptor_write_pointer, descriptor_read_pointer;
 
-  // Every store output is registered once more in the fabric, because the
-  // EBR output takes over 4 ns after the clock.
+  // Read addresses are registered before the EBRs, which lie far apart, and
+  // every store output is registered once more in the fabric, because the
+  // EBR output takes over 4 ns after the clock. A row therefore reaches
+  // slice_row_q or record_row_q three cycles after its read.
+  always_ff @(posedge clk) begin
+    slice_read_q   <= slice_read;
+    slice_address  <= slice_read_row;
+    record_read_q  <= record_read;
+    record_address <= record_read_row;
+  end
+
   always_ff @(posedge clk) begin
     slice_row_q  <= slice_row;
     record_row_q <= record_row;
@@ -66,12 +77,12 @@ module readout_builder
 
   always_ff @(posedge clk) begin
     if (slice_write) slice_store[slice_write_row] <= slice_write_data;
-    if (slice_read)  slice_row <= slice_store[slice_read_row];
+    if (slice_read_q) slice_row <= slice_store[slice_address];
   end
 
   always_ff @(posedge clk) begin
     if (record_write) record_store[record_write_row] <= record_write_data;
-    if (record_read)  record_row <= record_store[record_read_row];
+    if (record_read_q) record_row <= record_store[record_address];
   end
 
   always_ff @(posedge clk) begin
@@ -118,7 +129,8 @@ module readout_builder
 
   // Record reader
   typedef enum logic [2:0] {
-    READER_IDLE, READER_ROW0, READER_ROW1, READER_ROW2, READER_TAKE1, READER_TAKE2, READER_PUSH
+    READER_IDLE, READER_ROW0, READER_ROW1, READER_ROW2, READER_TAKE0, READER_TAKE1, READER_TAKE2,
+    READER_PUSH
   } reader_state_t;
 
   reader_state_t                   reader_state;
@@ -155,7 +167,8 @@ module readout_builder
           end
         READER_ROW0: reader_state <= READER_ROW1;
         READER_ROW1: reader_state <= READER_ROW2;
-        READER_ROW2: begin
+        READER_ROW2: reader_state <= READER_TAKE0;
+        READER_TAKE0: begin
           reader_rows[0] <= record_row_q;
           reader_state   <= READER_TAKE1;
         end
@@ -179,7 +192,7 @@ module readout_builder
   // Builder
   typedef enum logic [4:0] {
     BUILD_IDLE, BUILD_DESCRIPTOR_WAIT, BUILD_DESCRIPTOR, BUILD_SCAN_READ, BUILD_SCAN_WAIT,
-    BUILD_SCAN_TAKE, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_SCAN_SUM, BUILD_HEADER,
+    BUILD_SCAN_HOLD, BUILD_SCAN_TAKE, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_SCAN_SUM, BUILD_HEADER,
     BUILD_LOAD, BUILD_BLOCK, BUILD_SHAPED, BUILD_RAW_FILL, BUILD_RAW_DRAIN, BUILD_RECORDS,
     BUILD_OVERFLOW, BUILD_DONE
   } build_state_t;
@@ -401,7 +414,8 @@ module readout_builder
         end
 
         BUILD_SCAN_READ: state <= BUILD_SCAN_WAIT;
-        BUILD_SCAN_WAIT: state <= BUILD_SCAN_TAKE;
+        BUILD_SCAN_WAIT: state <= BUILD_SCAN_HOLD;
+        BUILD_SCAN_HOLD: state <= BUILD_SCAN_TAKE;
 
         BUILD_SCAN_TAKE: begin
           low_count   <= scan_low_count;
@@ -452,8 +466,8 @@ module readout_builder
 
         BUILD_LOAD: begin
           load_step <= load_step + 3'd1;
-          if (load_step >= 3'd2) rows[load_step[1:0] - 2'd2] <= slice_row_q;
-          if (load_step == 3'd4) begin
+          if (load_step >= 3'd3) rows[2'(load_step - 3'd3)] <= slice_row_q;
+          if (load_step == 3'd5) begin
             word  <= '0;
             state <= BUILD_BLOCK;
           end
