@@ -159,33 +159,36 @@ module readout_unit
   logic [2:0]        late_corrected, late_uncorrectable;
   logic [71:0]       inject_mask;
   logic [7:0]        inject_check;
-  logic [2:0]        inject_group;
+  logic [2:0]        inject_group, inject_enable;
   logic [4:0]        inject_local;
-  logic [6:0]        written_bit, written_second_bit;
-  logic [4:0]        written_word;
+  logic              inject_written;
 
-  // Injection decode, taken at the write itself so that the armed bit never
-  // meets the group or mask of the previous injection
-  assign written_bit        = reg_wdata[6:0] > 7'd71 ? 7'd71 : reg_wdata[6:0];
-  assign written_second_bit = reg_wdata[14:8] > 7'd71 ? 7'd71 : reg_wdata[14:8];
-  assign written_word       = reg_wdata[20:16] > 5'd24 ? 5'd24 : reg_wdata[20:16];
+  // Injection decode, in the cycle after the register write. The armed bit
+  // reaches the pipelines only after it, so it never meets the group or
+  // mask of the previous injection.
+  always_ff @(posedge clk)
+    if (rst) inject_written <= 1'b0;
+    else     inject_written <= register_write && offset == 8'h0A;
 
   always_ff @(posedge clk)
-    if (register_write && offset == 8'h0A) begin
-      inject_mask  <= (72'd1 << written_bit) | (reg_wdata[15] ? 72'd1 << written_second_bit : 72'd0);
+    if (inject_written) begin
+      inject_mask  <= (72'd1 << inject_bit) | (inject_two ? 72'd1 << inject_second_bit : 72'd0);
       inject_group <= 3'b100;
-      inject_local <= written_word == 5'd0 ? 5'd0 : written_word - 5'd16;
-      if (written_word >= 5'd1 && written_word <= 5'd6) begin
+      inject_local <= inject_word == 5'd0 ? 5'd0 : inject_word - 5'd16;
+      if (inject_word >= 5'd1 && inject_word <= 5'd6) begin
         inject_group <= 3'b001;
-        inject_local <= written_word - 5'd1;
-      end else if (written_word >= 5'd7 && written_word <= 5'd16) begin
+        inject_local <= inject_word - 5'd1;
+      end else if (inject_word >= 5'd7 && inject_word <= 5'd16) begin
         inject_group <= 3'b010;
-        inject_local <= written_word - 5'd7;
+        inject_local <= inject_word - 5'd7;
       end
     end
 
-  // Check bits that undo the data flips, and flip the chosen check bits. A
-  // flip is used at the earliest three cycles after the write.
+  assign inject_enable = inject_armed && !inject_written ? inject_group : 3'b000;
+
+  // Check bits that undo the data flips and flip the chosen check bits, ready
+  // two cycles before the first codeword that can take them
+
   always_ff @(posedge clk)
     inject_check <= {^(inject_mask[63:0] & OVERALL_MASK), check_bits(inject_mask[63:0])} ^ inject_mask[71:64];
 
@@ -196,7 +199,7 @@ module readout_unit
     .write_strobe  (read_strobe),
     .write_data    (raw),
     .write_address (raw_address),
-    .inject_armed  (inject_armed && inject_group[0]),
+    .inject_armed  (inject_enable[0]),
     .inject_word   (inject_local),
     .inject_flip   (inject_mask[63:0]),
     .inject_check,
@@ -213,7 +216,7 @@ module readout_unit
     .write_strobe  (shaped_strobe),
     .write_data    (shaped),
     .write_address (shaped_address),
-    .inject_armed  (inject_armed && inject_group[1]),
+    .inject_armed  (inject_enable[1]),
     .inject_word   (inject_local),
     .inject_flip   (inject_mask[63:0]),
     .inject_check,
@@ -230,7 +233,7 @@ module readout_unit
     .write_strobe  (record_strobe),
     .write_data    ({record, status_word}),
     .write_address (late_address),
-    .inject_armed  (inject_armed && inject_group[2]),
+    .inject_armed  (inject_enable[2]),
     .inject_word   (inject_local),
     .inject_flip   (inject_mask[63:0]),
     .inject_check,
@@ -637,10 +640,10 @@ module readout_unit
         8'h03: lane_mask    <= reg_wdata;
         8'h04: readout_veto <= reg_wdata > 32'd256 ? 9'd256 : reg_wdata[8:0];
         8'h0A: begin
-          inject_bit        <= written_bit;
-          inject_second_bit <= written_second_bit;
+          inject_bit        <= reg_wdata[6:0] > 7'd71 ? 7'd71 : reg_wdata[6:0];
+          inject_second_bit <= reg_wdata[14:8] > 7'd71 ? 7'd71 : reg_wdata[14:8];
           inject_two        <= reg_wdata[15];
-          inject_word       <= written_word;
+          inject_word       <= reg_wdata[20:16] > 5'd24 ? 5'd24 : reg_wdata[20:16];
         end
         default: ;
       endcase
