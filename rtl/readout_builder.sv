@@ -127,30 +127,30 @@ module readout_builder
       else if (hit_pop) hit_empty <= 1'b1;
     end
 
-  // Record reader
-  typedef enum logic [2:0] {
-    READER_IDLE, READER_ROW0, READER_ROW1, READER_ROW2, READER_TAKE0, READER_TAKE1, READER_TAKE2,
-    READER_PUSH
+  // Record reader. Each record row is read on its own and its records are
+  // pushed straight from record_row_q, which holds until the next read. Row 0
+  // carries the status word in slots 0 and 1, so its records start at slot 2.
+  typedef enum logic [1:0] {
+    READER_IDLE, READER_READ, READER_WAIT, READER_PUSH
   } reader_state_t;
 
-  reader_state_t                   reader_state;
-  logic                            records_request;
-  logic [8:0]                      records_base;
-  logic [4:0]                      records_wanted;
-  logic [8:0]                      reader_base;
-  logic [4:0]                      reader_count, reader_index;
-  logic [2:0][RECORD_ROW_BITS-1:0] reader_rows;
-  logic [15:0][31:0]               reader_records;
+  reader_state_t    reader_state;
+  logic             records_request;
+  logic [8:0]       records_base;
+  logic [4:0]       records_wanted;
+  logic [8:0]       reader_row;
+  logic [4:0]       reader_count, reader_index;
+  logic [2:0]       reader_slot;
+  logic             reader_waited;
+  logic [5:0][31:0] row_records;
 
-  assign reader_records  = {reader_rows[2], reader_rows[1], reader_rows[0][191:64]};
-  assign record_read     = reader_state == READER_ROW0 || reader_state == READER_ROW1
-                           || reader_state == READER_ROW2;
-  assign record_read_row = reader_base
-                           + (reader_state == READER_ROW1 ? 9'd1 : reader_state == READER_ROW2 ? 9'd2 : 9'd0);
+  assign row_records     = record_row_q;
+  assign record_read     = reader_state == READER_READ;
+  assign record_read_row = reader_row;
 
   assign hit_push = reader_state == READER_PUSH && hit_write_pointer - hit_read_pointer != 5'd16;
   assign hit_in   = reader_count == 5'd0 ? {2'b11, 32'd0}
-                                         : {1'b0, reader_index + 5'd1 == reader_count, reader_records[reader_index]};
+                                         : {1'b0, reader_index + 5'd1 == reader_count, row_records[reader_slot]};
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -159,31 +159,32 @@ module readout_builder
       case (reader_state)
         READER_IDLE:
           if (records_request) begin
-            reader_base  <= records_base;
+            reader_row   <= records_base;
             reader_count <= records_wanted;
             reader_index <= '0;
+            reader_slot  <= 3'd2;
             if (records_wanted == 5'd0) reader_state <= READER_PUSH;
-            else                        reader_state <= READER_ROW0;
+            else                        reader_state <= READER_READ;
           end
-        READER_ROW0: reader_state <= READER_ROW1;
-        READER_ROW1: reader_state <= READER_ROW2;
-        READER_ROW2: reader_state <= READER_TAKE0;
-        READER_TAKE0: begin
-          reader_rows[0] <= record_row_q;
-          reader_state   <= READER_TAKE1;
+        READER_READ: begin
+          reader_waited <= 1'b0;
+          reader_state  <= READER_WAIT;
         end
-        READER_TAKE1: begin
-          reader_rows[1] <= record_row_q;
-          reader_state   <= READER_TAKE2;
-        end
-        READER_TAKE2: begin
-          reader_rows[2] <= record_row_q;
-          reader_state   <= READER_PUSH;
+        READER_WAIT: begin
+          reader_waited <= 1'b1;
+          if (reader_waited) reader_state <= READER_PUSH;
         end
         READER_PUSH:
           if (hit_push) begin
             reader_index <= reader_index + 5'd1;
-            if (hit_in[32]) reader_state <= READER_IDLE;
+            reader_slot  <= reader_slot + 3'd1;
+            if (hit_in[32]) begin
+              reader_state <= READER_IDLE;
+            end else if (reader_slot == 3'd5) begin
+              reader_row   <= reader_row + 9'd1;
+              reader_slot  <= '0;
+              reader_state <= READER_READ;
+            end
           end
         default: reader_state <= READER_IDLE;
       endcase
