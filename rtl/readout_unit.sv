@@ -363,12 +363,15 @@ module readout_unit
       if (accept_dropped && accepts_dropped != '1) accepts_dropped <= accepts_dropped + 32'd1;
     end
 
-  // Events waiting for the rest of their window, in an eight-entry ring. An
-  // event is committed at the row_done of its last crossing, counted on a
-  // 4-bit count of steps. The newest event takes every kept slice.
-  logic [7:0][23:0] waiting_number;
-  logic [7:0][7:0]  waiting_first;
-  logic [7:0][3:0]  waiting_target, waiting_owned;
+  // Events waiting for the rest of their window, in an eight-entry ring in
+  // LUT RAM with the slice counts beside it in registers. An event is
+  // committed at the row_done of its last crossing, counted on a 4-bit count
+  // of steps. The newest event takes every kept slice.
+  logic [35:0]      waiting_entry [8];
+  logic [23:0]      head_number;
+  logic [7:0]       head_first;
+  logic [3:0]       head_target;
+  logic [7:0][3:0]  waiting_owned;
   logic [3:0]       waiting_write, waiting_head;
   logic [2:0]       newest;
   logic [3:0]       done_count, done_next;
@@ -376,8 +379,8 @@ module readout_unit
 
   assign row_done  = step[10];
   assign done_next = done_count + 4'(row_done);
-  assign commit    = row_done && waiting_write != waiting_head
-                     && waiting_target[waiting_head[2:0]] == done_next;
+  assign {head_number, head_first, head_target} = waiting_entry[waiting_head[2:0]];
+  assign commit    = row_done && waiting_write != waiting_head && head_target == done_next;
   assign newest    = accept_stored ? waiting_write[2:0] : waiting_write[2:0] - 3'd1;
 
   always_ff @(posedge clk)
@@ -392,11 +395,7 @@ module readout_unit
     end
 
   always_ff @(posedge clk) begin
-    if (accept_stored) begin
-      waiting_number[waiting_write[2:0]] <= accept_number;
-      waiting_first[waiting_write[2:0]]  <= slice_pointer;
-      waiting_target[waiting_write[2:0]] <= done_next + window_length;
-    end
+    if (accept_stored) waiting_entry[waiting_write[2:0]] <= {accept_number, slice_pointer, done_next + window_length};
     if (accept_stored)
       waiting_owned[newest] <= 4'(kept);
     else if (step[7] && kept)
@@ -524,8 +523,7 @@ module readout_unit
     .record_write_row  (row_address),
     .record_write_data (late_words),
     .descriptor_write  (commit),
-    .descriptor_data   ({waiting_number[waiting_head[2:0]], 1'b0, waiting_first[waiting_head[2:0]],
-                         3'(waiting_owned[waiting_head[2:0]] - 4'd1)}),
+    .descriptor_data   ({head_number, 1'b0, head_first, 3'(waiting_owned[waiting_head[2:0]] - 4'd1)}),
     .overflow_pending  (overflow_count != '0),
     .overflow_first,
     .overflow_count,
