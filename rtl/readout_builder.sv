@@ -215,7 +215,7 @@ module readout_builder
   slice_meta_t      scan_meta, meta;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0][SLICE_ROW_BITS-1:0] rows;
-  logic [31:0]      remaining_lanes;
+  logic             lanes_left;
   logic [95:0]      raw_group;
   logic [3:0]       raw_slots;
   logic [1:0]       drain_word, drain_words;
@@ -269,9 +269,17 @@ module readout_builder
   // Lanes are stepped through one per cycle up to the last included one,
   // because a priority encoder over 32 lanes does not fit in the cycle. The
   // flag and samples of the lane are picked a cycle ahead.
-  logic [4:0]  lane, next_lane;
+  logic [4:0]  lane, next_lane, last_lane;
   logic        lane_included;
   logic [11:0] lane_sample;
+  logic [31:0] block_lanes;
+
+  assign block_lanes = meta.lanes;
+
+  // Highest included lane, settled long before the raw samples start
+  always_ff @(posedge clk)
+    for (int l = 0; l < 32; l++)
+      if (block_lanes[l]) last_lane <= 5'(l);
 
   // Scan arithmetic over four cycles: the lanes of each half counted, the
   // halves added, the block length formed, and the lengths summed
@@ -345,7 +353,7 @@ module readout_builder
       BUILD_RAW_DRAIN: begin
         out_valid = 1'b1;
         out_data  = raw_group[95 - 32 * drain_word -: 32];
-        out_last  = last_crossing && drain_word == drain_words && remaining_lanes == '0
+        out_last  = last_crossing && drain_word == drain_words && !lanes_left
                     && block_records == '0;
       end
       BUILD_RECORDS: begin
@@ -487,7 +495,7 @@ module readout_builder
           if (out_ready) begin
             shaped_word <= shaped_word + 5'd1;
             if (shaped_word == 5'd19) begin
-              remaining_lanes <= meta.lanes;
+              lanes_left      <= meta.lanes != '0;
               lane            <= '0;
               next_lane       <= 5'd1;
               lane_included   <= meta.lanes[0];
@@ -499,15 +507,15 @@ module readout_builder
           end
 
         BUILD_RAW_FILL:
-          if (remaining_lanes != '0) begin
+          if (lanes_left) begin
             lane          <= next_lane;
             next_lane     <= next_lane + 5'd1;
-            lane_included <= remaining_lanes[next_lane];
+            lane_included <= block_lanes[next_lane];
             lane_sample   <= lane_samples[next_lane];
+            if (lane == last_lane) lanes_left <= 1'b0;
             if (lane_included) begin
               for (int k = 0; k < 8; k++)
                 if (raw_slots[2:0] == 3'(k)) raw_group[95 - 12 * k -: 12] <= lane_sample;
-              remaining_lanes[lane] <= 1'b0;
               raw_slots <= raw_slots + 4'd1;
               if (raw_slots == 4'd7) begin
                 drain_word  <= '0;
