@@ -248,7 +248,8 @@ module readout_builder
   end
 
   // The next shaped word is picked a cycle ahead into shaped_next, so the
-  // 20-way multiplexer ends at a register
+  // 20-way multiplexer ends at a register, and its index shaped_pick runs
+  // one word ahead of shaped_word
   logic [31:0] stream_word [20];
   logic [31:0] shaped_next;
   logic [4:0]  shaped_pick;
@@ -256,8 +257,6 @@ module readout_builder
   for (genvar i = 0; i < 20; i++) begin : g_stream_word
     assign stream_word[i] = shaped_stream[639 - 32 * i -: 32];
   end
-
-  assign shaped_pick = state == BUILD_SHAPED && shaped_word != 5'd19 ? shaped_word + 5'd1 : 5'd0;
 
   always_ff @(posedge clk)
     if ((state == BUILD_BLOCK || state == BUILD_SHAPED) && out_ready) shaped_next <= stream_word[shaped_pick];
@@ -474,7 +473,8 @@ module readout_builder
           end
 
         BUILD_LOAD: begin
-          load_step <= load_step + 3'd1;
+          load_step   <= load_step + 3'd1;
+          shaped_pick <= '0;
           if (load_step >= 3'd3) rows[2'(load_step - 3'd3)] <= slice_row_q;
           if (load_step == 3'd5) begin
             word  <= '0;
@@ -487,6 +487,7 @@ module readout_builder
             word <= word + 2'd1;
             if (word == 2'd3) begin
               shaped_word <= '0;
+              shaped_pick <= 5'd1;
               state       <= BUILD_SHAPED;
             end
           end
@@ -494,6 +495,7 @@ module readout_builder
         BUILD_SHAPED:
           if (out_ready) begin
             shaped_word <= shaped_word + 5'd1;
+            shaped_pick <= shaped_pick == 5'd19 ? 5'd0 : shaped_pick + 5'd1;
             if (shaped_word == 5'd19) begin
               lanes_left      <= meta.lanes != '0;
               lane            <= '0;
