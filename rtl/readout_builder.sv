@@ -275,10 +275,20 @@ module readout_builder
 
   assign block_lanes = meta.lanes;
 
-  // Highest included lane, settled long before the raw samples start
-  always_ff @(posedge clk)
-    for (int l = 0; l < 32; l++)
-      if (block_lanes[l]) last_lane <= 5'(l);
+  // Highest included lane, found in two registered steps over groups of
+  // eight lanes and settled long before the raw samples start
+  logic [3:0]      group_any;
+  logic [3:0][2:0] group_last;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] <= block_lanes[8 * g +: 8] != '0;
+      for (int l = 0; l < 8; l++)
+        if (block_lanes[8 * g + l]) group_last[g] <= 3'(l);
+    end
+    for (int g = 0; g < 4; g++)
+      if (group_any[g]) last_lane <= {2'(g), group_last[g]};
+  end
 
   // Scan arithmetic over four cycles: the lanes of each half counted, the
   // halves added, the block length formed, and the lengths summed

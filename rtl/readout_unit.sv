@@ -45,11 +45,10 @@ module readout_unit
   input  logic              record_ready
 );
 
-  // Registers. The settings take their reset values at configuration and
-  // keep them over a pipeline reset.
+  // Registers. The settings after READOUT_CONTROL take their reset values at
+  // configuration and keep them over a pipeline reset, which stops the readout.
+  logic        readout_enable, input_readout_mode;
   /* verilator lint_off PROCASSINIT */
-  logic        readout_enable     = 1'b0;
-  logic        input_readout_mode = 1'b0;
   logic [9:0]  readout_latency    = 10'd100;
   logic [3:0]  window_length      = 4'd4;
   logic [2:0]  window_before      = 3'd1;
@@ -627,9 +626,12 @@ module readout_unit
     else if (inject_done)                       inject_armed <= 1'b0;
 
   always_ff @(posedge clk)
+    if (rst)                                    {input_readout_mode, readout_enable} <= 2'b00;
+    else if (register_write && offset == 8'h00) {input_readout_mode, readout_enable} <= reg_wdata[1:0];
+
+  always_ff @(posedge clk)
     if (register_write)
       case (offset)
-        8'h00: {input_readout_mode, readout_enable} <= reg_wdata[1:0];
         8'h01: readout_latency <= reg_wdata > 32'(MAX_LATENCY) ? 10'(MAX_LATENCY) : reg_wdata[9:0];
         8'h02: begin
           window_length <= reg_wdata[3:0] == 4'd0 ? 4'd1 : reg_wdata[3:0] > 4'd8 ? 4'd8 : reg_wdata[3:0];
