@@ -317,7 +317,9 @@ module readout_builder
   logic [31:0] header_word, block_word;
   logic [15:0] event_bytes;
 
-  assign event_bytes = 16'({event_words, 2'b00}) + 16'd16;
+  // Registered a cycle behind event_words, which is final at least two
+  // cycles before the length word goes out
+  always_ff @(posedge clk) event_bytes <= 16'({event_words, 2'b00}) + 16'd16;
 
   always_comb
     case (word)
