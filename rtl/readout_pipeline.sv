@@ -63,8 +63,9 @@ module readout_pipeline
   // Error injection. The chosen data bits are flipped ahead of the encoder, and
   // the check bits are then corrected by inject_check, the code of the flipped
   // data bits XOR the chosen check bits. fired stops a second flip before the
-  // armed bit has been cleared, because a word comes round again only three
-  // cycles after its flip.
+  // armed bit has been cleared. It is set a cycle after the flip is chosen,
+  // which is early enough because a word comes round again only three cycles
+  // later.
   logic [2:0][PER-1:0] inject_hit;
   logic [PER-1:0]      injecting, flipped, flipped_q;
   logic [PER-1:0][63:0] flip;
@@ -72,7 +73,7 @@ module readout_pipeline
 
   always_ff @(posedge clk)
     if (rst || !inject_armed) fired <= 1'b0;
-    else if (|injecting)      fired <= 1'b1;
+    else if (|flipped)        fired <= 1'b1;
 
   for (genvar k = 0; k < 3; k++) begin : g_inject_phase
     for (genvar e = 0; e < PER; e++) begin : g_inject_slot
