@@ -148,9 +148,9 @@ with the chosen bits inverted, and bit 31 then reads 0 again. Bit numbers count
 in the stored word ``{c[7:0], d[63:0]}``. The data bits are flipped ahead of
 the encoder, in the LUT that takes the OR of the thirds, and the check bits
 are corrected by one 8-bit constant, the code of the flipped data bits XOR the
-chosen check bits. The word, the group and the mask are decoded when the
-register is written, so an arm never meets the settings of the previous
-injection.
+chosen check bits. The word, the group and the mask are decoded in the cycle
+after the register write, and the arm reaches the pipelines only after that,
+so it never meets the settings of the previous injection.
 
 For example, ``0x8007_0005`` flips ``d[5]`` of word 7 (shaped samples of
 strips 0 to 6) of the next crossing that arrives at ``shaped_strobe``. When
@@ -175,7 +175,7 @@ crossing 500 reads out crossings 399 to 402, and an L1A at 501 reads 400 to
 Every L1A takes the next event number, and the first L1A after an ECR has
 event number 0. An ECR in the same crossing as an L1A acts first. An accept
 that does not fit in the stores still takes its event number. While readout is
-disabled (``READOUT_CONTROL`` bit 0, clear at configuration) L1As still take their
+disabled (``READOUT_CONTROL`` bit 0, clear after reset) L1As still take their
 numbers, but nothing is stored and nothing is counted as dropped. The enable
 is taken with the commands of the L1A's own crossing at ``read_strobe`` and
 rides with them through the status queue, so a write that disables readout
@@ -226,9 +226,9 @@ A descriptor holds the event number (24 bits), the first slice index (9 bits)
 and, minus one, the number of slices for which it is the last event that
 names them (3 bits). The bunch counter of the L1A crossing is taken from the
 first slice, because the first crossing of a window leaves the pipeline in the
-very step of its accept. An event waits in an eight-entry queue until its last crossing is
-written, and only then enters the descriptor store, so the builder never
-reads a slice that is still being written.
+very step of its accept. An event waits in an eight-entry queue in LUT RAM
+until its last crossing is written, and only then enters the descriptor
+store, so the builder never reads a slice that is still being written.
 
 The readout uses 100 + 18 = 118 EBRs. 170 slices hold 42 events of four
 crossings without overlap.
@@ -405,13 +405,19 @@ queues and FIFOs (LUT RAM)          0              0
 total                               118            118
 ==================================  =============  ===============
 
-The unit takes 8,236 LUT4 and 314 carry cells (9,430 logic cells after
-placement) against the estimate of 4,000 LUTs. The three pipeline groups take
-4,726 LUT4 of it: nine SECDED encoders and nine decoders, shared over the
-three cycles of a crossing, with their word selection and the error injection.
-The event builder with its stores takes 2,137 LUT4. Out of context the
-pipeline clock reaches 146 to 148 MHz, short of the 160 MHz target for units
-but above the 120.24 MHz of the image.
+The unit takes 6,613 LUT4 and 314 carry cells (7,861 logic cells after
+placement, run 17 of the run record) against the estimate of 4,000 LUTs. Most
+of it is the nine SECDED encoders and nine decoders of the pipeline, the least
+number for 25 words in three cycles. An encoder takes the OR of its three
+thirds with the injection flip (one LUT4 a bit) and the XOR trees of its check
+bits (about 90 LUT4). A decoder takes the OR of its three memory outputs (72),
+the syndrome and parity (about 100) and the correction (about 100). That is
+about 3,800 LUT4 for the pipeline alone, so the estimate cannot be met with
+this code, and the event builder's selects add about 700. Out of context the
+pipeline clock reaches 149.2 to 157.1 MHz on seeds 1 to 3, short of the 160
+MHz target for units but above the 120.24 MHz of the image. The path that is
+left runs from an EBR output to its first fabric register, which the placer
+puts beside the decoder, up to 40 columns away.
 
 Reference model
 ---------------
@@ -451,11 +457,12 @@ Address  Name                         Access  Reset   Fields
 =======  ===========================  ======  ======  =================================
 
 All readout registers except ``EVENTS_SENT`` are in the pipeline domain and
-answer one cycle after ``reg_strobe``. The settings (0x0300 to 0x0304 and the
-fields of ``SECDED_INJECT``) take their reset values at configuration and keep
-them over a pipeline reset, because the interface lists no readout register
-among those that the reset clears. The reset clears the counters, the
-stores, the queues and the armed bit. Bit numbers above 71 are clamped to 71
+answer one cycle after ``reg_strobe``. A pipeline reset clears
+``READOUT_CONTROL``, so the readout stays stopped until it is enabled again,
+and clears the counters, the stores, the queues and the armed bit of
+``SECDED_INJECT``. The other settings (0x0301 to 0x0304 and the fields of
+``SECDED_INJECT``) take their reset values at configuration and keep them
+over a pipeline reset. Bit numbers above 71 are clamped to 71
 and word numbers above 24 to 24. Writes to read-only registers and any access
 to 0x030B to 0x03FF are answered with ``reg_error``, and so is every access
 during ``rst``. ``STORE_OCCUPANCY`` counts the slices named by stored events,

@@ -1,37 +1,68 @@
 # Readout unit out of context
 
-`readout_unit` was synthesized alone (`synth_ecp5 -nowidelut`) inside the wrapper of `mk/readout_unit.mk`, which registers every input and output in its own clock domain, and placed and routed with `scripts/ooc.sh` (`nextpnr-ecp5 --out-of-context --placer static`, LFE5U-85F, grade 8). Both clocks are timed at 160 MHz, a third above the 120.24 MHz pipeline clock, and the Ethernet clock is then held to 167 MHz from its routed figure. `make readout-ooc` repeats the last run on seeds 1 to 3. The earlier runs used the same target on the commits named below, on seeds 1 and 2 (run 1 on seed 1 only).
+`readout_unit` was synthesized alone (`synth_ecp5 -nowidelut`) inside the wrapper of `mk/readout_unit.mk`, which registers every input and output in its own clock domain, and placed and routed with `scripts/ooc.sh` (`nextpnr-ecp5 --out-of-context --placer static`, LFE5U-85F, grade 8). Both clocks are timed at 160 MHz, a third above the 120.24 MHz pipeline clock, and the Ethernet clock is then held to 167 MHz from its routed figure. `make readout-ooc` runs seeds 1 to 3 one after the other, and `make readout-ooc READOUT_SEEDS=N` one seed, which is how seeds 2 and 3 of runs 16 to 18 were run side by side. Seed 1 of run 17 and runs 11 to 15 were run as `scripts/ooc.sh readout_unit_ooc DIR 160 1` with the same files. Runs 1 to 10 made the unit work at speed, and runs 11 to 18 made it smaller and faster.
 
 ## Result
 
-The pipeline clock misses 160 MHz on every seed, the Ethernet clock passes 167 MHz on every seed. Run 10 is commit 7ca6f26.
+The pipeline clock still misses 160 MHz on every seed. The unit is 20 % smaller in LUT4 and 17 % in placed logic cells. Run 10 is commit 7ca6f26, run 17 is commit 04419c7.
 
-| Seed | `clk` Fmax (MHz) | `eth_clk` Fmax (MHz) | clk to eth_clk, eth_clk to clk (ns) |
-|---|---|---|---|
-| 1 | 146.09 | 297.00 | 1.32, 1.52 |
-| 2 | 146.22 | 264.90 | 1.77, 1.64 |
-| 3 | 148.37 | 313.28 | 2.06, 1.65 |
+| | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD | TRELLIS_COMB placed | `clk` Fmax, seeds 1 / 2 / 3 (MHz) | `eth_clk` Fmax, seeds 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|---|---|---|---|
+| run 10, before | 8,236 | 314 | 12,491 | 60 | 118 | 9,430 | 146.09 / 146.22 / 148.37 | 297.00 / 264.90 / 313.28 |
+| run 17, after | 6,613 | 314 | 13,412 | 69 | 118 | 7,861 | 154.15 / 157.08 / 149.21 | 315.56 / 295.68 / 278.40 |
+
+The cells are those of synthesis, and the flip-flops include the 1,749 of the wrapper. The 118 EBRs are unchanged: 24, 40 and 36 for the three pipeline groups, 11 for the slice store, 6 for the record store and 1 for the descriptors.
 
 ```
-Info: Max frequency for clock 'eth_clk': 297.00 MHz (PASS at 160.00 MHz)
-ERROR: Max frequency for clock     'clk': 146.09 MHz (FAIL at 160.00 MHz)
+ERROR: Max frequency for clock     'clk': 154.15 MHz (FAIL at 160.00 MHz)
+ERROR: Max frequency for clock     'clk': 157.08 MHz (FAIL at 160.00 MHz)
+ERROR: Max frequency for clock     'clk': 149.21 MHz (FAIL at 160.00 MHz)
 Info: 	              DP16KD:     118/    208    56%
-Info: 	          TRELLIS_FF:   12491/  83640    14%
-Info: 	        TRELLIS_COMB:    9430/  83640    11%
-Info: 	        TRELLIS_RAMW:      60/  10455     0%
+Info: 	          TRELLIS_FF:   13412/  83640    16%
+Info: 	        TRELLIS_COMB:    7861/  83640     9%
+Info: 	        TRELLIS_RAMW:      69/  10455     0%
 ```
 
-Cells of the unit in synthesis (the flip-flop count includes the 1,749 of the wrapper):
+## Size
 
-| LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD | MULT18X18D |
+The three pipeline groups took 4,726 LUT4 before this work, the event builder 2,137 and the rest about 1,370. Most of the pipeline was in the write side. Each of the nine encoders picked one of three held words through a multiplexer (two LUT4 per bit) and then XORed the injection mask into all 72 bits of its codeword, which together cost about 200 LUT4 an encoder for work that the XOR trees themselves do in about 90.
+
+We now keep each third of a crossing in its own register, which a synchronous reset holds at zero outside the third's cycle, so the encoder takes the OR of three registers in one LUT4 a bit. The injection uses the fourth input of that LUT to flip the chosen data bits ahead of the encoder, and the check bits are put right by one shared 8-bit constant, the code of the flipped data bits XOR the chosen check bits, because the code is linear. This took 1,072 LUT4 off (8,248 to 7,176 on 72ca011, the unit synthesized alone without the wrapper) and added 1,644 flip-flops, of which the device has plenty. In the builder the record reader now takes one record row at a time straight from the store's output register (a six-way record select in place of a sixteen-way one over three copied rows), and the eight waiting events moved into LUT RAM. Together with the registers added for timing this gave 6,548 LUT4 in run 16 and 6,613 in run 17.
+
+The decoders are where they were. Each still takes the OR of its three memory outputs (72 LUT4), the syndrome and parity trees (about 100) and the correction (about 100), and every word of every crossing must be decoded because `SECDED_CORRECTED` and `SECDED_UNCORRECTABLE` count them all. Nine decoders is already the least for 25 words in three cycles. The pipeline alone therefore needs about 9 × (64 + 90 + 72 + 100 + 100) ≈ 3,800 LUT4, close to the whole estimate of 4,000, and the builder's selects (20-way shaped word, 32-way raw lane) add about 700 more. The estimate cannot be met with the (72,64) code in LUTs, and we did not try to move the decoding into the EBRs or the correction into the builder, which would need 175 more store bits a crossing.
+
+## Timing, second pass
+
+Each run of this pass is seed 1 unless the table says otherwise.
+
+| Run | Commit | `clk` (MHz) | LUT4 | Stopped on | Fix |
 |---|---|---|---|---|---|
-| 8,236 | 314 | 12,491 | 60 | 118 | 0 |
+| 11 | 61edba7 | 146.80 | 7,112 | slice base plus row into the slice store read address (2.56 and 2.22 ns of routing to the far EBRs) | read addresses of the slice and record stores registered (4ccf21b) |
+| 12 | 4ccf21b | 133.87 | 7,143 | register address decode into the injection group, now decoded in the write cycle | injection decoded a cycle after the write from the stored fields, the arm held back meanwhile (353ab9c) |
+| 13 | 353ab9c | 150.99 | 7,150 | 32-bit test of the lanes left into the lane flag | stepping ends at the highest included lane (c554694) |
+| 14 | c554694 | 135.28 | 6,622 | shaped word index plus one into the 20-way select | index kept one word ahead in its own register (090f19d) |
+| 15 | 090f19d | 144.20 | 6,571 | highest included lane written as a 32-deep priority chain | found in two registered steps over groups of eight lanes (fcb4f1a) |
+| 16 | fcb4f1a | 145.01 / 145.86 / 137.70 | 6,548 | EBR output to its fabric register (seeds 1 and 3), event length add into the output select (seed 2) | length registered (04419c7) |
+| 17 | 04419c7 | 154.15 / 157.08 / 149.21 | 6,613 | EBR output to its fabric register (seeds 1 and 2), phase and word compare of the injection into its guard's enable (seed 3) | guard set a cycle after the flip (390af13) |
+| 18 | 390af13 | not run / not run / RUN18_S3 | RUN18_LUT | RUN18_CAUSE | not yet |
 
-The 118 EBRs are 24, 40 and 36 for the three pipeline groups, 11 for the slice store, 6 for the record store and 1 for the descriptors, counted by cell name in the netlist of run 8 (the stores did not change after it). The LUT count is twice the estimate of 4,000. Synthesized alone on the same commit, the three pipeline groups (raw, shaped, status and records) take 1,048, 2,085 and 1,593 LUT4, 4,726 in all, which is the nine SECDED encoders and nine decoders with their word selection and the error injection. The event builder with its stores takes 2,137 LUT4 and 76 CCU2C, and the rest (status queue, accept selection, registers, record FIFO) about 1,370 LUT4.
+Runs 11 and 16 closed the two paths that stopped run 10. The hit FIFO head now sits in a register and the builder's last-crossing flag and record count are registered, and the next lane's samples are picked by a register index.
 
-## Cause and fix
+The path that is left on seeds 1 and 3 starts at an EBR and has no logic at all. The EBR's clock-to-output time is 4.26 ns of the 6.25 ns, and the placer put the first fabric register next to the decoder it feeds, 36 to 40 columns away:
 
-The first run stopped at 57.8 MHz. Every path that starts at an EBR output begins with the EBR's own clock-to-output time, 4.26 ns of the 6.25 ns:
+```
+clk-to-q  4.26  4.26 Source unit.late_pipeline.g_word[3].memory.0.1.DOB8
+routing   3.00  7.26 Net unit.late_pipeline.stored[242] (35,46) -> (75,45)
+ERROR: Max frequency for clock     'clk': 137.70 MHz (FAIL at 160.00 MHz)
+```
+
+The fix would be the EBR's own output register, or a second fabric register after each EBR with the step work a cycle later, so that the first one can sit beside the EBR. Neither was done in this pass.
+
+Three behaviours were also put right on the way, each shown by a case of `make readout-unit-test` that failed before: an injection armed right after another fired with the previous injection's word (`readout_secded` counted three corrected and two uncorrectable words for two and one), the readout enable is now taken with each L1A at `read_strobe` (`readout_overlap` lost the event of an L1A that was read before the disabling write), and the settings other than `READOUT_CONTROL` keep their values over a pipeline reset (`readout_reset_pipeline`).
+
+## First pass
+
+These runs used seeds 1 and 2 (run 1 seed 1 only). The first run stopped at 57.8 MHz. Every path that starts at an EBR output begins with the EBR's own clock-to-output time, 4.26 ns of the 6.25 ns:
 
 ```
 clk-to-q  4.26  4.26 Source unit.builder.slice_store.0.8.DOB12
@@ -58,13 +89,31 @@ Run 4 also brought out a real fault. The step fields were copied one cycle after
 
 The synthesized size went from 9,437 LUT4 (run 1) to 8,236, mostly because the decoders take an OR of the memory outputs instead of a multiplexer and the waiting events became a ring. The flip-flops went from 7,094 to 12,491 with the added pipeline registers.
 
+## Tests
+
+`make readout-unit-test` passes all eight cases on every commit of this pass, and its negative run still catches the corrupted record. On the starting commit (19ec52e) it failed `readout_secded`, `readout_overlap` and `readout_reset_pipeline`, for the three causes above. `make readout-lint` passes.
+
+The top-level cases of the readout ran on 04419c7 with `make -j2 build/tb/cases/CASE/sim.log`:
+
+| Case | 04419c7 | 19ec52e |
+|---|---|---|
+| tb_readout_overlap, tb_readout_full, tb_readout_select, tb_pause, tb_secded | PASS | PASS (overlap and secded only run) |
+| tb_protocol | FAIL, "7 of the last 9 probes answered after an Ethernet-domain reset" (5 errors) | BASE_PROTOCOL |
+| tb_reset_ethernet | FAIL, "4 of the last 9 probes answered after an Ethernet-domain reset" (2 errors) | BASE_RESET_ETHERNET |
+| tb_readout_reset_pipeline | FAIL, "ACCEPTS_DROPPED 0, the overflow records count 38" | BASE_RESET_PIPELINE |
+| tb_rate_short | RATE_SHORT | not run |
+
+The last commit, 390af13, changes only when the injection guard is set. It passed the unit cases and was timed on seed 3, but the top-level cases were not run on it.
+
 ## Clock crossings
 
-The only paths between the two clocks are the record FIFO's Gray pointers and "up" flags (two-stage synchronizers), its reset synchronizers and the LUT RAM read of an entry that was written at least two Ethernet cycles before its pointer arrives. nextpnr reports them as `Max delay posedge clk -> posedge eth_clk` and the reverse, between 1.25 and 2.19 ns in every run, well under the 8 ns Ethernet period.
+The only paths between the two clocks are the record FIFO's Gray pointers and "up" flags (two-stage synchronizers), its reset synchronizers and the LUT RAM read of an entry that was written at least two Ethernet cycles before its pointer arrives. nextpnr reports them as `Max delay posedge clk -> posedge eth_clk` and the reverse, between 1.25 and 2.60 ns in every run of both passes (1.47 to 1.85 ns in run 17), well under the 8 ns Ethernet period.
 
 ## Not met, not run
 
-- 160 MHz on the pipeline clock is missed on every seed, by 7.3 to 8.7 %. The next paths are in the event builder: its control in the hit FIFO state, which registered "FIFO full" and "last entry" flags would cut, and the next lane's sample select, which can take the lane index one cycle earlier. The pipeline clock of the image is 120.24 MHz, which the unit alone meets with 21 to 23 % to spare.
-- The LUT count is twice the estimate.
+- 160 MHz on the pipeline clock is missed on every seed (run 17). The path left on most seeds is the route from an EBR output to its first fabric register, fixed above as the next step. The image's pipeline clock of 120.24 MHz is met alone with 24 % to spare.
+- The estimate of 4,000 LUTs is missed by 2,613 LUT4, and the section on size above shows that the decoders alone come close to it.
+- The unit needs 118 EBRs against the 114 of the requirements' table for this row, unchanged by this work.
+- The per-group LUT figures of the first pass were not measured again, so the split after this work is the estimate above.
 - The first seed 2 attempt of run 10 stopped during routing without a message and was run again. The Ethernet clock check had passed it on the placement estimate, so the check now requires a finished run.
 - The unit has not been placed inside the full image.
