@@ -4,7 +4,7 @@
 
 ## Result
 
-The pipeline clock still misses 160 MHz on every seed. The unit is 20 % smaller in LUT4 and 17 % in placed logic cells. Run 10 is commit 7ca6f26, run 17 is commit 04419c7.
+The pipeline clock misses 160 MHz on every seed of run 17. The last commit (run 18, 390af13) passes on seed 1 at 166.58 MHz and misses on seed 3 by 0.03 ns (159.29 MHz). The unit is 20 % smaller in LUT4 and 17 % in placed logic cells. Run 10 is commit 7ca6f26, run 17 is commit 04419c7.
 
 | | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD | TRELLIS_COMB placed | `clk` Fmax, seeds 1 / 2 / 3 (MHz) | `eth_clk` Fmax, seeds 1 / 2 / 3 (MHz) |
 |---|---|---|---|---|---|---|---|---|
@@ -44,9 +44,9 @@ Each run of this pass is seed 1 unless the table says otherwise.
 | 15 | 090f19d | 144.20 | 6,571 | highest included lane written as a 32-deep priority chain | found in two registered steps over groups of eight lanes (fcb4f1a) |
 | 16 | fcb4f1a | 145.01 / 145.86 / 137.70 | 6,548 | EBR output to its fabric register (seeds 1 and 3), event length add into the output select (seed 2) | length registered (04419c7) |
 | 17 | 04419c7 | 154.15 / 157.08 / 149.21 | 6,613 | EBR output to its fabric register (seeds 1 and 2), phase and word compare of the injection into its guard's enable (seed 3) | guard set a cycle after the flip (390af13) |
-| 18 | 390af13 | not run / not run / RUN18_S3 | RUN18_LUT | RUN18_CAUSE | not yet |
+| 18 | 390af13 | 166.58 / RUN18_S2 / 159.29 | 6,583 | EBR output of the raw pipeline to its fabric register, 2.02 ns of routing after the 4.26 ns clock-to-output (seed 3) | not yet |
 
-Runs 11 and 16 closed the two paths that stopped run 10. The hit FIFO head now sits in a register and the builder's last-crossing flag and record count are registered, and the next lane's samples are picked by a register index.
+The two paths that stopped run 10 were cut in 61edba7, before run 11. The hit FIFO head now sits in a register, the builder's last-crossing flag and record count are registered, and the next lane's samples are picked by a register index.
 
 The path that is left on seeds 1 and 3 starts at an EBR and has no logic at all. The EBR's clock-to-output time is 4.26 ns of the 6.25 ns, and the placer put the first fabric register next to the decoder it feeds, 36 to 40 columns away:
 
@@ -101,7 +101,7 @@ The top-level cases of the readout ran on 04419c7 with `make -j2 build/tb/cases/
 | tb_protocol | FAIL, "7 of the last 9 probes answered after an Ethernet-domain reset" (5 errors) | BASE_PROTOCOL |
 | tb_reset_ethernet | FAIL, "4 of the last 9 probes answered after an Ethernet-domain reset" (2 errors) | BASE_RESET_ETHERNET |
 | tb_readout_reset_pipeline | FAIL, "ACCEPTS_DROPPED 0, the overflow records count 38" | BASE_RESET_PIPELINE |
-| tb_rate_short | RATE_SHORT | not run |
+| tb_rate_short | FAIL, "1 register accesses had no reply", with all 47 events equal to the model's and none dropped | not run |
 
 The last commit, 390af13, changes only when the injection guard is set. It passed the unit cases and was timed on seed 3, but the top-level cases were not run on it.
 
@@ -111,7 +111,8 @@ The only paths between the two clocks are the record FIFO's Gray pointers and "u
 
 ## Not met, not run
 
-- 160 MHz on the pipeline clock is missed on every seed (run 17). The path left on most seeds is the route from an EBR output to its first fabric register, fixed above as the next step. The image's pipeline clock of 120.24 MHz is met alone with 24 % to spare.
+- 160 MHz on the pipeline clock is missed on every seed of run 17 (149.21 to 157.08 MHz) and on seed 3 of run 18 (159.29 MHz), and met on seed 1 of run 18 (166.58 MHz). The path left on most seeds is the route from an EBR output to its first fabric register, with the next step named above. The image's pipeline clock of 120.24 MHz is met alone with 24 % to spare.
+- Run 18 was not run on seed 2.
 - The estimate of 4,000 LUTs is missed by 2,613 LUT4, and the section on size above shows that the decoders alone come close to it.
 - The unit needs 118 EBRs against the 114 of the requirements' table for this row, unchanged by this work.
 - The per-group LUT figures of the first pass were not measured again, so the split after this work is the estimate above.
