@@ -414,8 +414,9 @@ bits (about 90 LUT4). A decoder takes the OR of its three memory outputs (72),
 the syndrome and parity (about 100) and the correction (about 100). That is
 about 3,800 LUT4 for the pipeline alone, so the estimate cannot be met with
 this code, and the event builder's selects add about 700. Out of context the
-pipeline clock reaches 149.2 to 157.1 MHz on seeds 1 to 3, short of the 160
-MHz target for units but above the 120.24 MHz of the image. The path that is
+pipeline clock reaches 149.2 to 157.1 MHz on seeds 1 to 3, and 166.6, 146.6
+and 159.3 MHz after the last change (run 18). The 160 MHz target for units is
+therefore met on one seed of three, and the 120.24 MHz of the image on all. The path that is
 left runs from an EBR output to its first fabric register, which the placer
 puts beside the decoder, up to 40 columns away.
 

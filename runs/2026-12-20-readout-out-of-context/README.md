@@ -4,7 +4,7 @@
 
 ## Result
 
-The pipeline clock misses 160 MHz on every seed of run 17. The last commit (run 18, 390af13) passes on seed 1 at 166.58 MHz and misses on seed 3 by 0.03 ns (159.29 MHz). The unit is 20 % smaller in LUT4 and 17 % in placed logic cells. Run 10 is commit 7ca6f26, run 17 is commit 04419c7.
+The pipeline clock misses 160 MHz on every seed of run 17. The last commit (run 18, 390af13) passes on seed 1 at 166.58 MHz, misses on seed 3 by 0.03 ns (159.29 MHz) and reaches 146.56 MHz on seed 2. The unit is 20 % smaller in LUT4 and 17 % in placed logic cells. Run 10 is commit 7ca6f26, run 17 is commit 04419c7.
 
 | | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD | TRELLIS_COMB placed | `clk` Fmax, seeds 1 / 2 / 3 (MHz) | `eth_clk` Fmax, seeds 1 / 2 / 3 (MHz) |
 |---|---|---|---|---|---|---|---|---|
@@ -44,7 +44,7 @@ Each run of this pass is seed 1 unless the table says otherwise.
 | 15 | 090f19d | 144.20 | 6,571 | highest included lane written as a 32-deep priority chain | found in two registered steps over groups of eight lanes (fcb4f1a) |
 | 16 | fcb4f1a | 145.01 / 145.86 / 137.70 | 6,548 | EBR output to its fabric register (seeds 1 and 3), event length add into the output select (seed 2) | length registered (04419c7) |
 | 17 | 04419c7 | 154.15 / 157.08 / 149.21 | 6,613 | EBR output to its fabric register (seeds 1 and 2), phase and word compare of the injection into its guard's enable (seed 3) | guard set a cycle after the flip (390af13) |
-| 18 | 390af13 | 166.58 / RUN18_S2 / 159.29 | 6,583 | EBR output of the raw pipeline to its fabric register, 2.02 ns of routing after the 4.26 ns clock-to-output (seed 3) | not yet |
+| 18 | 390af13 | 166.58 / 146.56 / 159.29 | 6,583 | EBR output of the raw pipeline to its fabric register, 2.02 ns of routing after the 4.26 ns clock-to-output (seed 3), lane count of the scan from the slice row (seed 2) | not yet |
 
 The two paths that stopped run 10 were cut in 61edba7, before run 11. The hit FIFO head now sits in a register, the builder's last-crossing flag and record count are registered, and the next lane's samples are picked by a register index.
 
@@ -98,12 +98,12 @@ The top-level cases of the readout ran on 04419c7 with `make -j2 build/tb/cases/
 | Case | 04419c7 | 19ec52e |
 |---|---|---|
 | tb_readout_overlap, tb_readout_full, tb_readout_select, tb_pause, tb_secded | PASS | PASS (overlap and secded only run) |
-| tb_protocol | FAIL, "7 of the last 9 probes answered after an Ethernet-domain reset" (5 errors) | BASE_PROTOCOL |
-| tb_reset_ethernet | FAIL, "4 of the last 9 probes answered after an Ethernet-domain reset" (2 errors) | BASE_RESET_ETHERNET |
-| tb_readout_reset_pipeline | FAIL, "ACCEPTS_DROPPED 0, the overflow records count 38" | BASE_RESET_PIPELINE |
+| tb_protocol | FAIL, "7 of the last 9 probes answered after an Ethernet-domain reset" (5 errors) | FAIL, the same message (5 errors) |
+| tb_reset_ethernet | FAIL, "4 of the last 9 probes answered after an Ethernet-domain reset" (2 errors) | FAIL, the same message (2 errors) |
+| tb_readout_reset_pipeline | FAIL, "ACCEPTS_DROPPED 0, the overflow records count 38" | FAIL, "ACCEPTS_DROPPED 0, the overflow records count 36" |
 | tb_rate_short | FAIL, "1 register accesses had no reply", with all 47 events equal to the model's and none dropped | not run |
 
-The last commit, 390af13, changes only when the injection guard is set. It passed the unit cases and was timed on seed 3, but the top-level cases were not run on it.
+The starting commit was built from a copy of its tree and run on the three cases that fail. The last commit, 390af13, changes only when the injection guard is set. It passed the unit cases and was timed on three seeds, but the top-level cases were not run on it.
 
 ## Clock crossings
 
@@ -111,8 +111,8 @@ The only paths between the two clocks are the record FIFO's Gray pointers and "u
 
 ## Not met, not run
 
-- 160 MHz on the pipeline clock is missed on every seed of run 17 (149.21 to 157.08 MHz) and on seed 3 of run 18 (159.29 MHz), and met on seed 1 of run 18 (166.58 MHz). The path left on most seeds is the route from an EBR output to its first fabric register, with the next step named above. The image's pipeline clock of 120.24 MHz is met alone with 24 % to spare.
-- Run 18 was not run on seed 2.
+- 160 MHz on the pipeline clock is missed on every seed of run 17 (149.21 to 157.08 MHz) and on seed 3 of run 18 (159.29 MHz), and on seeds 2 and 3 of run 18 (146.56 and 159.29 MHz), and met on seed 1 of run 18 (166.58 MHz). The path left on most seeds is the route from an EBR output to its first fabric register, with the next step named above. The image's pipeline clock of 120.24 MHz is met alone with 24 % to spare.
+- The top-level cases tb_protocol, tb_reset_ethernet, tb_readout_reset_pipeline and tb_rate_short fail (see Tests). The first three fail in the same way on the starting commit.
 - The estimate of 4,000 LUTs is missed by 2,613 LUT4, and the section on size above shows that the decoders alone come close to it.
 - The unit needs 118 EBRs against the 114 of the requirements' table for this row, unchanged by this work.
 - The per-group LUT figures of the first pass were not measured again, so the split after this work is the estimate above.
