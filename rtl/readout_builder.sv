@@ -49,6 +49,8 @@ module readout_builder
 
   logic                       slice_read, record_read, descriptor_read;
   logic [8:0]                 slice_read_row, record_read_row;
+  logic                       slice_read_q, record_read_q;
+  logic [8:0]                 slice_address, record_address;
   logic [SLICE_ROW_BITS-1:0]  slice_row, slice_row_q;
   logic [RECORD_ROW_BITS-1:0] record_row, record_row_q;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -56,8 +58,17 @@ module readout_builder
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]                 descriptor_write_pointer, descriptor_read_pointer;
 
-  // Every store output is registered once more in the fabric, because the
-  // EBR output takes over 4 ns after the clock.
+  // Read addresses are registered before the EBRs, which lie far apart, and
+  // every store output is registered once more in the fabric, because the
+  // EBR output takes over 4 ns after the clock. A row therefore reaches
+  // slice_row_q or record_row_q three cycles after its read.
+  always_ff @(posedge clk) begin
+    slice_read_q   <= slice_read;
+    slice_address  <= slice_read_row;
+    record_read_q  <= record_read;
+    record_address <= record_read_row;
+  end
+
   always_ff @(posedge clk) begin
     slice_row_q  <= slice_row;
     record_row_q <= record_row;
@@ -66,12 +77,12 @@ module readout_builder
 
   always_ff @(posedge clk) begin
     if (slice_write) slice_store[slice_write_row] <= slice_write_data;
-    if (slice_read)  slice_row <= slice_store[slice_read_row];
+    if (slice_read_q) slice_row <= slice_store[slice_address];
   end
 
   always_ff @(posedge clk) begin
     if (record_write) record_store[record_write_row] <= record_write_data;
-    if (record_read)  record_row <= record_store[record_read_row];
+    if (record_read_q) record_row <= record_store[record_address];
   end
 
   always_ff @(posedge clk) begin
@@ -88,50 +99,58 @@ module readout_builder
     return base == 9'(3 * SLICES - 3) ? 9'd0 : base + 9'd3;
   endfunction
 
-  // Hit FIFO: {control word, last record, record}
+  // Hit FIFO: {control word, last record, record}. The head entry is
+  // fetched into a register, so the builder's control starts from flip-flops
+  // and not from the LUT RAM read.
   logic [33:0] hit_entries [16];
   logic [4:0]  hit_write_pointer, hit_read_pointer;
-  logic        hit_push, hit_pop, hit_empty;
+  logic        hit_push, hit_pop, hit_empty, hit_fetch;
   logic [33:0] hit_in, hit_head;
 
-  assign hit_empty = hit_write_pointer == hit_read_pointer;
-  assign hit_head  = hit_entries[hit_read_pointer[3:0]];
+  assign hit_fetch = hit_write_pointer != hit_read_pointer && (hit_empty || hit_pop);
 
   always_ff @(posedge clk)
     if (hit_push) hit_entries[hit_write_pointer[3:0]] <= hit_in;
 
   always_ff @(posedge clk)
+    if (hit_fetch) hit_head <= hit_entries[hit_read_pointer[3:0]];
+
+  always_ff @(posedge clk)
     if (rst) begin
       hit_write_pointer <= '0;
       hit_read_pointer  <= '0;
+      hit_empty         <= 1'b1;
     end else begin
-      if (hit_push) hit_write_pointer <= hit_write_pointer + 5'd1;
-      if (hit_pop)  hit_read_pointer  <= hit_read_pointer + 5'd1;
+      if (hit_push)  hit_write_pointer <= hit_write_pointer + 5'd1;
+      if (hit_fetch) hit_read_pointer  <= hit_read_pointer + 5'd1;
+      if (hit_fetch)    hit_empty <= 1'b0;
+      else if (hit_pop) hit_empty <= 1'b1;
     end
 
-  // Record reader
-  typedef enum logic [2:0] {
-    READER_IDLE, READER_ROW0, READER_ROW1, READER_ROW2, READER_TAKE1, READER_TAKE2, READER_PUSH
+  // Record reader. Each record row is read on its own and its records are
+  // pushed straight from record_row_q, which holds until the next read. Row 0
+  // carries the status word in slots 0 and 1, so its records start at slot 2.
+  typedef enum logic [1:0] {
+    READER_IDLE, READER_READ, READER_WAIT, READER_PUSH
   } reader_state_t;
 
-  reader_state_t                   reader_state;
-  logic                            records_request;
-  logic [8:0]                      records_base;
-  logic [4:0]                      records_wanted;
-  logic [8:0]                      reader_base;
-  logic [4:0]                      reader_count, reader_index;
-  logic [2:0][RECORD_ROW_BITS-1:0] reader_rows;
-  logic [15:0][31:0]               reader_records;
+  reader_state_t    reader_state;
+  logic             records_request;
+  logic [8:0]       records_base;
+  logic [4:0]       records_wanted;
+  logic [8:0]       reader_row;
+  logic [4:0]       reader_count, reader_index;
+  logic [2:0]       reader_slot;
+  logic             reader_waited;
+  logic [5:0][31:0] row_records;
 
-  assign reader_records  = {reader_rows[2], reader_rows[1], reader_rows[0][191:64]};
-  assign record_read     = reader_state == READER_ROW0 || reader_state == READER_ROW1
-                           || reader_state == READER_ROW2;
-  assign record_read_row = reader_base
-                           + (reader_state == READER_ROW1 ? 9'd1 : reader_state == READER_ROW2 ? 9'd2 : 9'd0);
+  assign row_records     = record_row_q;
+  assign record_read     = reader_state == READER_READ;
+  assign record_read_row = reader_row;
 
   assign hit_push = reader_state == READER_PUSH && hit_write_pointer - hit_read_pointer != 5'd16;
   assign hit_in   = reader_count == 5'd0 ? {2'b11, 32'd0}
-                                         : {1'b0, reader_index + 5'd1 == reader_count, reader_records[reader_index]};
+                                         : {1'b0, reader_index + 5'd1 == reader_count, row_records[reader_slot]};
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -140,30 +159,32 @@ module readout_builder
       case (reader_state)
         READER_IDLE:
           if (records_request) begin
-            reader_base  <= records_base;
+            reader_row   <= records_base;
             reader_count <= records_wanted;
             reader_index <= '0;
+            reader_slot  <= 3'd2;
             if (records_wanted == 5'd0) reader_state <= READER_PUSH;
-            else                        reader_state <= READER_ROW0;
+            else                        reader_state <= READER_READ;
           end
-        READER_ROW0: reader_state <= READER_ROW1;
-        READER_ROW1: reader_state <= READER_ROW2;
-        READER_ROW2: begin
-          reader_rows[0] <= record_row_q;
-          reader_state   <= READER_TAKE1;
+        READER_READ: begin
+          reader_waited <= 1'b0;
+          reader_state  <= READER_WAIT;
         end
-        READER_TAKE1: begin
-          reader_rows[1] <= record_row_q;
-          reader_state   <= READER_TAKE2;
-        end
-        READER_TAKE2: begin
-          reader_rows[2] <= record_row_q;
-          reader_state   <= READER_PUSH;
+        READER_WAIT: begin
+          reader_waited <= 1'b1;
+          if (reader_waited) reader_state <= READER_PUSH;
         end
         READER_PUSH:
           if (hit_push) begin
             reader_index <= reader_index + 5'd1;
-            if (hit_in[32]) reader_state <= READER_IDLE;
+            reader_slot  <= reader_slot + 3'd1;
+            if (hit_in[32]) begin
+              reader_state <= READER_IDLE;
+            end else if (reader_slot == 3'd5) begin
+              reader_row   <= reader_row + 9'd1;
+              reader_slot  <= '0;
+              reader_state <= READER_READ;
+            end
           end
         default: reader_state <= READER_IDLE;
       endcase
@@ -172,7 +193,7 @@ module readout_builder
   // Builder
   typedef enum logic [4:0] {
     BUILD_IDLE, BUILD_DESCRIPTOR_WAIT, BUILD_DESCRIPTOR, BUILD_SCAN_READ, BUILD_SCAN_WAIT,
-    BUILD_SCAN_TAKE, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_SCAN_SUM, BUILD_HEADER,
+    BUILD_SCAN_HOLD, BUILD_SCAN_TAKE, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_SCAN_SUM, BUILD_HEADER,
     BUILD_LOAD, BUILD_BLOCK, BUILD_SHAPED, BUILD_RAW_FILL, BUILD_RAW_DRAIN, BUILD_RECORDS,
     BUILD_OVERFLOW, BUILD_DONE
   } build_state_t;
@@ -194,16 +215,24 @@ module readout_builder
   slice_meta_t      scan_meta, meta;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0][SLICE_ROW_BITS-1:0] rows;
-  logic [31:0]      remaining_lanes;
+  logic             lanes_left;
   logic [95:0]      raw_group;
   logic [3:0]       raw_slots;
   logic [1:0]       drain_word, drain_words;
   logic [31:0]      overflow_words [4];
   logic             last_crossing;
+  logic [4:0]       block_records;
 
   assign scan_meta     = slice_row_q[SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
   assign meta          = rows[2][SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
-  assign last_crossing = 4'(crossing) + 4'd1 == window_length;
+
+  // The last-crossing flag and the record count of the crossing are
+  // registered. Each is one cycle behind crossing, which is never read in
+  // the cycle after it changes.
+  always_ff @(posedge clk) begin
+    last_crossing <= 4'(crossing) + 4'd1 == window_length;
+    block_records <= crossing_records[crossing];
+  end
 
   // Slice rows: {shaped 3..0, raw 1..0}, {shaped 7..4, raw 3..2}, {meta, shaped 9..8, raw 5..4}
   logic [383:0]     raw_bits;
@@ -219,7 +248,8 @@ module readout_builder
   end
 
   // The next shaped word is picked a cycle ahead into shaped_next, so the
-  // 20-way multiplexer ends at a register
+  // 20-way multiplexer ends at a register, and its index shaped_pick runs
+  // one word ahead of shaped_word
   logic [31:0] stream_word [20];
   logic [31:0] shaped_next;
   logic [4:0]  shaped_pick;
@@ -227,8 +257,6 @@ module readout_builder
   for (genvar i = 0; i < 20; i++) begin : g_stream_word
     assign stream_word[i] = shaped_stream[639 - 32 * i -: 32];
   end
-
-  assign shaped_pick = state == BUILD_SHAPED && shaped_word != 5'd19 ? shaped_word + 5'd1 : 5'd0;
 
   always_ff @(posedge clk)
     if ((state == BUILD_BLOCK || state == BUILD_SHAPED) && out_ready) shaped_next <= stream_word[shaped_pick];
@@ -240,9 +268,27 @@ module readout_builder
   // Lanes are stepped through one per cycle up to the last included one,
   // because a priority encoder over 32 lanes does not fit in the cycle. The
   // flag and samples of the lane are picked a cycle ahead.
-  logic [4:0]  lane;
+  logic [4:0]  lane, next_lane, last_lane;
   logic        lane_included;
   logic [11:0] lane_sample;
+  logic [31:0] block_lanes;
+
+  assign block_lanes = meta.lanes;
+
+  // Highest included lane, found in two registered steps over groups of
+  // eight lanes and settled long before the raw samples start
+  logic [3:0]      group_any;
+  logic [3:0][2:0] group_last;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] <= block_lanes[8 * g +: 8] != '0;
+      for (int l = 0; l < 8; l++)
+        if (block_lanes[8 * g + l]) group_last[g] <= 3'(l);
+    end
+    for (int g = 0; g < 4; g++)
+      if (group_any[g]) last_lane <= {2'(g), group_last[g]};
+  end
 
   // Scan arithmetic over four cycles: the lanes of each half counted, the
   // halves added, the block length formed, and the lengths summed
@@ -271,7 +317,9 @@ module readout_builder
   logic [31:0] header_word, block_word;
   logic [15:0] event_bytes;
 
-  assign event_bytes = 16'({event_words, 2'b00}) + 16'd16;
+  // Registered a cycle behind event_words, which is final at least two
+  // cycles before the length word goes out
+  always_ff @(posedge clk) event_bytes <= 16'({event_words, 2'b00}) + 16'd16;
 
   always_comb
     case (word)
@@ -311,13 +359,13 @@ module readout_builder
       BUILD_SHAPED: begin
         out_valid = 1'b1;
         out_data  = shaped_next;
-        out_last  = last_crossing && shaped_word == 5'd19 && meta.lanes == '0 && crossing_records[crossing] == '0;
+        out_last  = last_crossing && shaped_word == 5'd19 && meta.lanes == '0 && block_records == '0;
       end
       BUILD_RAW_DRAIN: begin
         out_valid = 1'b1;
         out_data  = raw_group[95 - 32 * drain_word -: 32];
-        out_last  = last_crossing && drain_word == drain_words && remaining_lanes == '0
-                    && crossing_records[crossing] == '0;
+        out_last  = last_crossing && drain_word == drain_words && !lanes_left
+                    && block_records == '0;
       end
       BUILD_RECORDS: begin
         out_valid = !hit_empty && !hit_head[33];
@@ -336,9 +384,9 @@ module readout_builder
   assign slice_read      = state == BUILD_SCAN_READ || (state == BUILD_LOAD && load_step <= 3'd2);
   assign slice_read_row  = base + (state == BUILD_SCAN_READ ? 9'd2 : 9'(load_step));
 
-  assign records_request = state == BUILD_LOAD && load_step == 3'd0;
+  assign records_request = state == BUILD_LOAD && load_step == 3'd1;
   assign records_base    = base;
-  assign records_wanted  = crossing_records[crossing];
+  assign records_wanted  = block_records;
 
   always_ff @(posedge clk)
     if (rst) descriptor_write_pointer <= '0;
@@ -386,7 +434,8 @@ module readout_builder
         end
 
         BUILD_SCAN_READ: state <= BUILD_SCAN_WAIT;
-        BUILD_SCAN_WAIT: state <= BUILD_SCAN_TAKE;
+        BUILD_SCAN_WAIT: state <= BUILD_SCAN_HOLD;
+        BUILD_SCAN_HOLD: state <= BUILD_SCAN_TAKE;
 
         BUILD_SCAN_TAKE: begin
           low_count   <= scan_low_count;
@@ -436,9 +485,10 @@ module readout_builder
           end
 
         BUILD_LOAD: begin
-          load_step <= load_step + 3'd1;
-          if (load_step >= 3'd2) rows[load_step[1:0] - 2'd2] <= slice_row_q;
-          if (load_step == 3'd4) begin
+          load_step   <= load_step + 3'd1;
+          shaped_pick <= '0;
+          if (load_step >= 3'd3) rows[2'(load_step - 3'd3)] <= slice_row_q;
+          if (load_step == 3'd5) begin
             word  <= '0;
             state <= BUILD_BLOCK;
           end
@@ -449,6 +499,7 @@ module readout_builder
             word <= word + 2'd1;
             if (word == 2'd3) begin
               shaped_word <= '0;
+              shaped_pick <= 5'd1;
               state       <= BUILD_SHAPED;
             end
           end
@@ -456,9 +507,11 @@ module readout_builder
         BUILD_SHAPED:
           if (out_ready) begin
             shaped_word <= shaped_word + 5'd1;
+            shaped_pick <= shaped_pick == 5'd19 ? 5'd0 : shaped_pick + 5'd1;
             if (shaped_word == 5'd19) begin
-              remaining_lanes <= meta.lanes;
+              lanes_left      <= meta.lanes != '0;
               lane            <= '0;
+              next_lane       <= 5'd1;
               lane_included   <= meta.lanes[0];
               lane_sample     <= lane_samples[0];
               raw_group       <= '0;
@@ -468,14 +521,15 @@ module readout_builder
           end
 
         BUILD_RAW_FILL:
-          if (remaining_lanes != '0) begin
-            lane          <= lane + 5'd1;
-            lane_included <= remaining_lanes[lane + 5'd1];
-            lane_sample   <= lane_samples[lane + 5'd1];
+          if (lanes_left) begin
+            lane          <= next_lane;
+            next_lane     <= next_lane + 5'd1;
+            lane_included <= block_lanes[next_lane];
+            lane_sample   <= lane_samples[next_lane];
+            if (lane == last_lane) lanes_left <= 1'b0;
             if (lane_included) begin
               for (int k = 0; k < 8; k++)
                 if (raw_slots[2:0] == 3'(k)) raw_group[95 - 12 * k -: 12] <= lane_sample;
-              remaining_lanes[lane] <= 1'b0;
               raw_slots <= raw_slots + 4'd1;
               if (raw_slots == 4'd7) begin
                 drain_word  <= '0;
