@@ -90,3 +90,24 @@ The Yosys library declares DP16KD only as an empty box, so a netlist simulation 
 Every block has REGMODE NOREG, CSDECODE 0b000, OCE high and no clock inversion. The model was checked outside the project against a plain array for 2,000 random cycles in the 18-bit mode with a sync read reset and in the 36-bit mode with byte enables (no mismatch in Verilator). Verilator keeps the first of two module definitions, so `sim/primitives` goes ahead of `cells_sim.v` on the command line, and the target fails unless the only duplicate reported is the Yosys DP16KD.
 
 The netlist has 48,271 LUT4, 50,399 TRELLIS_FF, 10,175 CCU2C, 278 TRELLIS_DPR16X4, 135 DP16KD and 80 MULT18X18D (a 68 MB Verilog file).
+
+### Result
+
+`tb_smoke` passes on the netlist, with the same figures as on the RTL:
+
+```
+compared 296 of 296 comparable words, 0 mismatches, 1814 valid and 0 invalid words received, 0 invalid in the data
+latency 424.9 to 425.0 ns, 17.031 to 17.035 crossings, from the earliest input lane
+6 orbit wraps compared, 339 register accesses
+tb_top: PASS build/netlist_smoke/tb_smoke
+- Verilator: $finish at 812us; walltime 452.838 s; speed 1.816 us/s
+```
+
+| Run of `tb_smoke` | Simulated | Wall time | Speed |
+|---|---|---|---|
+| RTL, coverage build | 812 µs | 76 s | 10.9 µs/s |
+| Synthesized netlist | 812 µs | 453 s | 1.8 µs/s |
+
+The simulation itself is quick, and the build is the cost. Verilator took about 29 minutes and 4.9 GB to translate the netlist into 280 MB of C++. Verilator grouped it into three concatenated units for the three compile jobs. One 4.4 MB file alone took 79 s at `-O1`, which put that build near an hour, so it was stopped and the files were compiled one by one (15 minutes on three jobs, 39 minutes of CPU). `--output-groups 0` in the target does the same, but the target has not been run from the start with it: this run verilated with the earlier command line and compiled with the class list split by hand in the build folder. A complete `make netlist-smoke` therefore takes about 45 minutes on three cores plus `make synth`.
+
+Of the 135 block RAMs, 118 hold the readout pipelines and event builder, 13 the monitoring histograms, and four the MAC receive and readout buffers and the protocol reply memory. `tb_smoke` reads every register back over Ethernet, so its requests and replies pass through the MAC receive buffer and the reply memory, and the DP16KD model is exercised there. The trigger path has no block RAM, and `tb_smoke` checks no readout record.
