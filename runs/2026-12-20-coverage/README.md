@@ -78,7 +78,7 @@ Not run: the long cases (`make tb-long`, with the lost-clock cases), the top-lev
 
 `make netlist-smoke` writes a Verilog netlist from `build/synth/strip_trigger_top.json` with `yosys write_verilog`, builds `tb_top` against it with Verilator, and runs `tb_smoke` with a one-hour limit. The cells come from the Yosys simulation library (`share/ecp5/cells_sim.v` for LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4, `share/simcells.v` for the nine `$_TBUF_` of the I2C and MDIO pins), read where they are installed. The clocking, I/O and multiplier primitives use the models in `sim/primitives/`.
 
-The Yosys library declares DP16KD only as an empty box, so a netlist simulation would read every block RAM as zero. `sim/primitives/DP16KD.v` is a behavioural model of the primitive with the ports and parameters of the Yosys cell. Synthesis uses four configurations, which the model covers. Its 1, 2 and 4 bit modes are written but not checked.
+The Yosys library declares DP16KD only as an empty box, so a netlist simulation would read every block RAM as zero. `sim/primitives/DP16KD.v` is a behavioural model of the primitive with the ports and parameters of the Yosys cell. The ECP5 memory usage guide was not available on this machine, so the behaviour follows the block RAM rules of the Yosys memory library and its port mapping (`share/lattice/brams_16kd.txt` and `brams_map_16kd.v`): NORMAL, WRITETHROUGH and READBEFOREWRITE give unchanged, new and old read data during a write, and a sync read reset acts regardless of the clock enable. Synthesis uses four configurations, which the model covers. Its 1, 2 and 4 bit modes are written but not checked.
 
 | Blocks | DATA_WIDTH_A / B | WRITEMODE | RESETMODE | Read reset | Use |
 |---|---|---|---|---|---|
@@ -108,6 +108,14 @@ tb_top: PASS build/netlist_smoke/tb_smoke
 | RTL, coverage build | 812 µs | 76 s | 10.9 µs/s |
 | Synthesized netlist | 812 µs | 453 s | 1.8 µs/s |
 
+`tb_readout_overlap` was run on the netlist as well (`make netlist-smoke NETLIST_SMOKE_CASE=tb_readout_overlap`, 892 µs in 504 s) and passes, with its 10 readout records compared exactly against the model:
+
+```
+readout: 10 records (10 events, 0 overflow records), 10 compared, 0 mismatches, 10 accepts
+compared 236 of 236 comparable words, 0 mismatches, 3885 valid and 0 invalid words received, 0 invalid in the data
+tb_top: PASS build/netlist_smoke/tb_readout_overlap
+```
+
 The simulation itself is quick, and the build is the cost. Verilator took about 29 minutes and 4.9 GB to translate the netlist into 280 MB of C++. Verilator grouped it into three concatenated units for the three compile jobs. One 4.4 MB file alone took 79 s at `-O1`, which put that build near an hour, so it was stopped and the files were compiled one by one (15 minutes on three jobs, 39 minutes of CPU). `--output-groups 0` in the target does the same, but the target has not been run from the start with it: this run verilated with the earlier command line and compiled with the class list split by hand in the build folder. A complete `make netlist-smoke` therefore takes about 45 minutes on three cores plus `make synth`.
 
-Of the 135 block RAMs, 118 hold the readout pipelines and event builder, 13 the monitoring histograms, and four the MAC receive and readout buffers and the protocol reply memory. `tb_smoke` reads every register back over Ethernet, so its requests and replies pass through the MAC receive buffer and the reply memory, and the DP16KD model is exercised there. The trigger path has no block RAM, and `tb_smoke` checks no readout record.
+Of the 135 block RAMs, 118 hold the readout pipelines and event builder, 13 the monitoring histograms, and four the MAC receive and readout buffers and the protocol reply memory. `tb_smoke` reads every register back over Ethernet, so its requests and replies pass through the MAC receive buffer and the reply memory, and the DP16KD model is exercised there. The trigger path has no block RAM, and `tb_smoke` checks no readout record, which is why `tb_readout_overlap` was added: its records pass through the raw, shaped and late pipelines and the event builder, so the model is checked there too. The 9-bit blocks and the histograms were not read back on the netlist, and no other case was run on it.
