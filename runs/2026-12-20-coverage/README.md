@@ -118,4 +118,4 @@ tb_top: PASS build/netlist_smoke/tb_readout_overlap
 
 The simulation itself is quick, and the build is the cost. Verilator took about 29 minutes and 4.9 GB to translate the netlist into 280 MB of C++. Verilator grouped it into three concatenated units for the three compile jobs. One 4.4 MB file alone took 79 s at `-O1`, which put that build near an hour, so it was stopped and the files were compiled one by one (15 minutes on three jobs, 39 minutes of CPU). `--output-groups 0` in the target does the same, but the target has not been run from the start with it: this run verilated with the earlier command line and compiled with the class list split by hand in the build folder. A complete `make netlist-smoke` therefore takes about 45 minutes on three cores plus `make synth`.
 
-Of the 135 block RAMs, 118 hold the readout pipelines and event builder, 13 the monitoring histograms, and four the MAC receive and readout buffers and the protocol reply memory. `tb_smoke` reads every register back over Ethernet, so its requests and replies pass through the MAC receive buffer and the reply memory, and the DP16KD model is exercised there. The trigger path has no block RAM, and `tb_smoke` checks no readout record, which is why `tb_readout_overlap` was added: its records pass through the raw, shaped and late pipelines and the event builder, so the model is checked there too. The 9-bit blocks and the histograms were not read back on the netlist, and no other case was run on it.
+Of the 135 block RAMs, 118 hold the readout pipelines and event builder, 13 the monitoring histograms, and four the MAC receive and readout buffers and the protocol reply memory. `tb_smoke` reads every register back over Ethernet, so its requests and replies pass through the MAC receive buffer and the reply memory, and the DP16KD model is exercised there. The trigger path has no block RAM, and `tb_smoke` checks no readout record, which is why `tb_readout_overlap` was added: its records pass through the raw, shaped and late pipelines and the event builder, so the model is checked there too. The histogram blocks were not read back on the netlist, whether the three 9-bit blocks were used by these two cases was not checked, and no other case was run on it.
