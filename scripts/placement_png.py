@@ -14,8 +14,10 @@ def unit_of(name, cell):
     if len(parts) > 1:
         if parts[0] == 'pipeline':
             return parts[1] if parts[1] in ('conditioning', 'finder', 'sorter', 'framer') else 'control'
-        if parts[0] in ('left_side', 'right_side'):
+        if parts[0] in ('left_side', 'right_side', 'readout', 'monitor'):
             return parts[0]
+        if parts[0] in ('mac', 'protocol', 'hub', 'eth_registers'):
+            return 'ethernet'
         return 'control'
     src = cell.get('attributes', {}).get('src', '')
     match = re.search(r'(?:^|/)rtl/([A-Za-z0-9_]+)\.sv', src)
@@ -24,7 +26,8 @@ def unit_of(name, cell):
     stem = match.group(1)
     for prefix, unit in (('condition', 'conditioning'), ('cluster_sorter', 'sorter'), ('centroid', 'sorter'),
                          ('cluster', 'finder'), ('trigger_framer', 'framer'), ('lane', 'lanes'),
-                         ('frame', 'lanes'), ('strip_conditioning', 'conditioning')):
+                         ('frame', 'lanes'), ('strip_conditioning', 'conditioning'), ('readout', 'readout'),
+                         ('ethernet', 'ethernet'), ('register_protocol', 'ethernet'), ('monitor', 'monitor')):
         if stem.startswith(prefix):
             return unit
     return 'control'
