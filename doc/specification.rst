@@ -510,6 +510,16 @@ The valid bit is set only when all of these hold:
 * the crossing counter is synchronized, and
 * no mark error has occurred since the last BCR.
 
+A strip lane that sweeps again after it has locked once, on its own errors or
+by retrain all, leaves the valid bit set. Its strips are zeroed as errored
+data during the sweep, so the words stay valid and miss the clusters on those
+strips. After a lost clock the same rule applies. A lane that needs a sweep
+before its first lock keeps every word invalid until it locks, and a lane
+swept after it has locked once leaves the words valid. The timing lane is
+unlocked while it waits for its sweep and runs it, which desynchronizes the
+counter, so the words are invalid until it has locked again and the next BCR
+has synchronized the counter.
+
 A word that is not valid is sent as 84 zero bits. Its CRC is then zero as
 well, so a receiver can check every word the same way.
 
