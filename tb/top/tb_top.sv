@@ -511,7 +511,7 @@ module tb_top;
     logic [31:0] clocks, trigger, value;
     logic [2:0]  trigger_status;
     real    stopped, switched, retrained, recovery, lanes_time;
-    int     valid_before, polls;
+    int     valid_before, polls, sweep_polls, valid_polls;
     longint first_back, cleared;
     bit     retrain_done, lanes_back;
 
@@ -546,12 +546,17 @@ module tb_top;
     lanes_back = !retrain_all;
     lanes_time = 0.0;
     polls = 0;
+    sweep_polls = 0;
+    valid_polls = 0;
     while ((score.valid_words == valid_before || !lanes_back) && $realtime < clock_returned + recovery_timeout_us * 1.0e6) begin
       poll_lost_clock("recovery", switched == 0.0, clocks, trigger, trigger_status);
 
       // A lane that sweeps has its strips zeroed while the words may stay
       // valid, so the crossings of the sweeps are not compared with the model
       if (retrain_done && !lanes_back) begin
+        sweep_polls++;
+        if (trigger_status == 0 && trigger[0]) valid_polls++;
+
         // An iteration with the lane poll takes about 45 us, so clear 100 us ahead
         for (longint n = cleared; n < now_crossing() - data_start + 4000 && n < data_crossings; n++)
           if (n >= 0) score.comparable[n] = 0;
@@ -579,13 +584,19 @@ module tb_top;
       // pull-in would measure a moving eye
       if (!retrain_done && switched != 0.0 && $realtime > switched + 35.0e6 && trigger_status == 0
           && trigger[3:2] == 2'b11) begin
+        // The left side sweeps from its own write on, and its first zeroed
+        // words leave before the four accesses over Ethernet are done, so
+        // take the next 100 us out of the comparison now, from two frames back
+        cleared = now_crossing() - data_start - 8;
+        for (longint n = cleared; n < cleared + 4000 && n < data_crossings; n++)
+          if (n >= 0) score.comparable[n] = 0;
+        cleared += 4000;
         read_register(LEFT_SIDE_CONTROL, value);
         write_register(LEFT_SIDE_CONTROL, value | 32'h0001_0000);
         read_register(RIGHT_SIDE_CONTROL, value);
         write_register(RIGHT_SIDE_CONTROL, value | 32'h0001_0000);
         retrained = $realtime;
         retrain_done = 1;
-        cleared = now_crossing() - data_start;
         $display("%t every lane of both sides told to sweep, %.1f us after the return", $realtime,
                  (retrained - clock_returned) / 1.0e6);
       end
@@ -609,6 +620,7 @@ module tb_top;
              first_back, recovery / 1.0e6, value,
              retrain_all ? $sformatf(", every lane back %.1f us after the return, the sweeps started at %.1f us",
                                      (lanes_time - clock_returned) / 1.0e6, (retrained - clock_returned) / 1.0e6) : "");
+    if (retrain_all) $display("recovery: valid bit set in %0d of %0d polls during the sweeps", valid_polls, sweep_polls);
     if (lanes_time - clock_returned > recovery) recovery = lanes_time - clock_returned;
     if (recovery > max_recovery_us * 1.0e6)
       fail($sformatf("recovery took %.1f us, above the limit of %.0f us", recovery / 1.0e6, max_recovery_us));
