@@ -267,25 +267,42 @@ all on both sides, so every lane of both sides sweeps, 17 on the right. The
 time is counted from the return of the clock to the first bit of the first
 valid word.
 
-The testbench also reads the status of all 33 lanes every 10 µs or so while
-they sweep, and the recovery is the later of the first valid word and the
-poll that finds every lane locked again. The crossings of the sweeps are not
+The testbench also reads the status of all 33 lanes at every fifth poll
+while they sweep, about every 100 µs over Ethernet, and the recovery is the
+later of the first valid word and the poll that finds every lane locked again. The crossings of the sweeps are not
 compared with the model, because a sweeping lane has its strips zeroed while
-the words may stay valid.
+the words may stay valid (the valid-bit rule of the specification). The
+comparison stops just before the first of the four register accesses that
+start the sweeps. Over Ethernet they take several microseconds, and the left
+side sweeps from its own write on, with words still valid until the right
+side is told and its timing lane drops out.
 
 ==================================  ============  ============  ============  ============
 Run                                 Switch back   First valid   Every lane    Against 1 ms
                                                   word          locked
 ==================================  ============  ============  ============  ============
-PLLs pull in, no lock lost          101.7 µs      716.7 µs      725.6 µs      met
+PLLs pull in, no lock lost          110.6 µs      161.0 µs      812.7 µs      met
 PLLs relock at the assumed 15 ms    101.6 µs      15,445 µs     15,550 µs     not met
 ==================================  ============  ============  ============  ============
 
-In the first run the sweeps started 140.2 µs after the return and took about
-585 µs for the 17 lanes of the right side, about 34 µs a lane as budgeted.
-``RECOVERY_TIME`` read 716 µs. The latency stayed at 17.031 crossings before
-and after, every compared word matched the model, and ``EVENT_COUNTER``
-counted the 4 accepts after the ECR that followed the recovery.
+In the first run every lane locked again from its last good tap once the
+PLLs were through, so valid words came back 161.0 µs after the return and
+``RECOVERY_TIME`` read 160 µs. The testbench then started the sweeps, 175.1 µs
+after the return, and the last lane was found locked 812.7 µs after it. The
+lane poll comes about every 100 µs, so the sweeps ended up to that much
+earlier. While they ran, 10 of 30 reads of ``TRIGGER_STATUS`` showed the valid
+bit set. We take that to be the time after the timing lane had its own sweep
+(the side serves its lanes round robin) and the counter was synchronized
+again. The latency stayed at 17.031 crossings for every valid word before,
+during and after the sweeps, every compared word matched the model, and
+``EVENT_COUNTER`` counted the 4 accepts after the ECR that followed the
+recovery.
+
+With the register stand-in of the earlier testbench the sweeps started at
+140.2 µs, before the valid bit came back, and the first valid word came only
+after the timing lane's sweep, at 716.7 µs. The recovery against 1 ms is the
+later of the two times in both cases. The relock row comes from that earlier
+testbench and was not run again.
 
 If a PLL loses lock at the switch back and has to relock, the assumed 15 ms
 lock time alone is 15 times the 1 ms limit. In ``tb_lost_clock_relock`` the
@@ -295,8 +312,8 @@ not met. That run also shows a fault that is not understood yet. While the
 lanes sweep, and valid words already flow with the sweeping lanes zeroed, the
 latency seen at the pins moves by one and then two crossings and back, several
 times, and the run ends with the mark error latch, ``BCR_ERRORS`` 2 and every
-bit of ``MARGIN_LATCH`` set. The pull-in run, where the words stayed invalid
-until the sweeps were over, shows none of it. Gating the mark edges on the
+bit of ``MARGIN_LATCH`` set. The pull-in run shows none of it, also in the
+part of the sweeps with valid words. Gating the mark edges on the
 right side's phase ready did not change it. Whether the PLLs keep
 lock through the phase step of a glitch-free switch between two 40.08 MHz
 clocks is not known without the data sheet and a board, so this stays a known
