@@ -244,8 +244,10 @@ Results
 -------
 
 The table below gives what the last runs showed for each finding. The top-level
-testbench figures are from ``make -k -j4 test`` on commit db3b09d, the
-lost-clock figures from ``runs/2026-12-20-lane-recovery``.
+testbench figures are from ``make -k -j4 test`` on commit db3b09d and
+``make -k -j5 test`` on c5c821d, the lost-clock figures from
+``runs/2026-12-20-lost-clock-ethernet-host`` and
+``runs/2026-12-20-lane-recovery``.
 
 .. list-table::
    :header-rows: 1
@@ -285,9 +287,11 @@ lost-clock figures from ``runs/2026-12-20-lane-recovery``.
        transmitter, the stores fill, and 60 accepts end as 44 events and one
        overflow record counting 16.
    * - R9
-     - ``tb_lost_clock`` with every lane forced to sweep gives the first valid
-       word 716.7 µs after the bunch clock returns, within 1 ms, with latency,
-       crossing and event numbers correct afterwards.
+     - ``tb_lost_clock`` passes with every lane forced to sweep: the first
+       valid word 161.0 µs after the bunch clock returns, every lane locked
+       again within 812.7 µs (polled every 100 µs), against 1 ms, with
+       latency 17.031 crossings, crossing and event numbers correct
+       afterwards (``runs/2026-12-20-lost-clock-ethernet-host``).
    * - R10
      - Not met. The lock time of the data sheet could not be read. With the
        assumed 15 ms relock, ``tb_lost_clock_relock`` gives the first valid
