@@ -260,9 +260,9 @@ testbench figures are from ``make -k -j4 test`` on commit db3b09d and
    * - R2
      - ``tb_readout_overlap`` passes: 10 accepts one, two and three crossings
        apart give 10 events, each equal to the model's record, with the shared
-       crossings stored once. The unit case ``readout_overlap`` fails on
-       commit db3b09d (record 10 missing, record 11 in its place), listed in
-       the README.
+       crossings stored once. The unit case ``readout_overlap`` passes on
+       c5c821d, after the readout enable was taken at the L1A's arrival
+       rather than at its processing.
    * - R3
      - ``tb_readout_full`` passes: 18 events with 16 clusters in every
        crossing, equal to the model's records.
