@@ -157,9 +157,7 @@ phase arithmetic and the label step are not in one path. ``p`` is loaded at the
 first edge after every rising edge of the synchronized timing-lane lock or of
 the right side's phase ready, and edges are ignored while that side is not
 ready, because the side's slips and the swap of its start cycle move the mark
-by whole bits while the timing lane stays locked. This gating did not remove
-the latency moves of ``tb_lost_clock_relock`` (``doc/clocks.rst``), whose
-cause is still open. While
+by whole bits while the timing lane stays locked. While
 ``MARK_AUTO`` is set, every edge seen with the right side phase ready is taken
 as calibrated and loads ``p``, and the phase of the last one is stored in
 ``MARK_CYCLE`` at the first BCR read at label 0 (``mark_cycle_learned`` tells the
@@ -167,6 +165,37 @@ register file). Learning at the first edge, as first built, could take the
 phase from the crystal or from a PLL still pulling over to the bunch clock.
 The testbench did this after a reference switch, and every later edge then
 showed ``d`` = +1 and ``p`` one crossing early.
+
+Crossing phase in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase ``c`` is counted in ``clock_crossing_phase`` from a toggle on the
+pipeline PLL's 40.08 MHz output, whose rising edge falls on every third
+pipeline clock edge. The toggle is caught one pipeline cycle after it is
+launched, and in hardware the same-edge path is covered by the hold check. In
+a zero-delay simulation the two edges must fall at exactly the same time. A
+40.08 MHz edge only 1 fs early makes the toggle visible a cycle too soon, and
+the pipeline then sees a crossing of two cycles followed by one of four
+(phases 0 2, then 0 1 2 2). The label ``p`` steps at the end of every phase 2,
+so it moves on by three labels in those two crossings and runs one crossing
+ahead of the writers. The next mark edge finds ``p`` a crossing off, reloads it
+and sets the mark error latch. The trigger words move by a
+crossing each time, the bunch counter meets its next BCR at the wrong count,
+and the margin monitors flag every lane.
+
+This is what moved the latency in long runs. The PLL model placed each output
+edge at the origin plus a whole number of output periods, computed in
+floating point for each output on its own. Beyond 2^21 ns (2.1 ms) the last
+bit of such a sum is about 0.5 fs, so the 40.08 MHz edge and the coincident
+pipeline edge were now and then rounded to different femtoseconds. The
+pipeline PLL model alone with ``clock_crossing_phase``, fed on the crossing
+grid, gave the first early edge at 2.802 ms, then at 2.877 and 2.973 ms, and
+835 by 40 ms (3 before 4 ms, 674 after 16 ms). The fix belongs in the model:
+it must count every edge in VCO cycles from the origin and round it to the
+femtosecond in one expression, so that outputs sharing a VCO edge share its
+event time. With that change in a local copy of ``sim/primitives/EHXPLLL.v``,
+which is not part of this branch, the same run gave no early edge up to
+40 ms.
 
 Output lanes
 ------------

@@ -256,6 +256,14 @@ first valid word is that of the crossing after it. The PLLs hold the phase of th
 word clocks to the pipeline clock within a few nanoseconds, well inside the
 ±8.3 ns that ``d`` tolerates.
 
+The phase ``c`` is counted from the pipeline PLL's own 40.08 MHz output, whose
+rising edges fall on every third pipeline clock edge, so every crossing has
+three pipeline cycles. A crossing of two or four cycles moves ``p`` by a
+crossing against the writers. It shows as a latency move of one crossing, a
+mark error, a BCR error and a margin fault on every lane, and a simulation
+model of the PLL must therefore place coincident edges of its outputs at the
+same time (``doc/lanes.rst``).
+
 Frame store
 -----------
 
