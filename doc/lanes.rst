@@ -197,6 +197,11 @@ event time. With that change in a local copy of ``sim/primitives/EHXPLLL.v``,
 which is not part of this branch, the same run gave no early edge up to
 40 ms.
 
+``tb_long_latency`` shows the same moves at the top level. Its trigger words
+moved by a crossing at grid crossings 112,297, 115,283 and 119,136 (2.802,
+2.877 and 2.973 ms), the times of the first three early edges, and the run
+ended with ``MARGIN_LATCH`` ``ffffffff`` and the mark error latch set.
+
 Output lanes
 ------------
 
