@@ -200,7 +200,23 @@ which is not part of this branch, the same run gave no early edge up to
 ``tb_long_latency`` shows the same moves at the top level. Its trigger words
 moved by a crossing at grid crossings 112,297, 115,283 and 119,136 (2.802,
 2.877 and 2.973 ms), the times of the first three early edges, and the run
-ended with ``MARGIN_LATCH`` ``ffffffff`` and the mark error latch set.
+ended with ``MARGIN_LATCH`` ``ffffffff`` and the mark error latch set. With
+the model change in a local build the same case held its latency over every
+word up to 5.1 ms, and ``tb_smoke`` and ``tb_relock`` gave the same words and
+latency as before.
+
+==========================  ======================  ======================
+``tb_long_latency``         PLL model as it stands  coincident edges
+==========================  ======================  ======================
+valid words received        181,943                 182,225
+latency (crossings)         17.031 to 19.031        17.031 to 17.031
+``BCR_ERRORS``              1                       0
+``MARGIN_LATCH``            ``ffffffff``            0
+mark error latch            set                     clear
+==========================  ======================  ======================
+
+``tb_lost_clock_relock`` and ``tb_monitor_frequency`` were not run again with
+the change.
 
 Output lanes
 ------------
