@@ -1,6 +1,6 @@
 # Full place and route 6: the whole function, at 91 % of the logic cells
 
-The first place and route with every unit in: the readout unit, the RGMII MAC with the protocol engine, the monitoring histograms, the frequency counters and the front-end I2C. It ran on two exports. Seed 2 of 501dcfe, and seeds 1, 3 and 4 of 2caebd3, which adds the cluster-finder changes for 160 MHz, the error-handling register stage and the monitoring fixes. Both were synthesized with `make synth` and placed with `scripts/pnr.sh` (static placer), seeds 1 to 3 without the floorplan (`FLOORPLAN=none`) and seed 4 with the widened regions of `scripts/floorplan.py`. No seed finished routing before the end of the session, so there is no routed timing report, no `scripts/timing_check.py` verdict and no bitstream from this run.
+The first place and route with every unit in: the readout unit, the RGMII MAC with the protocol engine, the monitoring histograms, the frequency counters and the front-end I2C. It ran on two exports. Seed 2 of 501dcfe, and seeds 1, 3 and 4 of 2caebd3, which adds the cluster-finder changes for 160 MHz, the error-handling register stage and the monitoring fixes. Both were synthesized with `make synth` and placed with `scripts/pnr.sh` (static placer), seed 2 of 501dcfe and seeds 1 and 3 without the floorplan (`FLOORPLAN=none`) and seed 4 with the widened regions of `scripts/floorplan.py`. No seed finished routing, and the three routing runs were stopped after 43 minutes to 2 h 17 min to leave the machine to the test run, so there is no routed timing report, no `scripts/timing_check.py` verdict and no bitstream from this run.
 
 | Resource | Used | Share |
 |---|---|---|
@@ -14,9 +14,9 @@ The first place and route with every unit in: the readout unit, the RGMII MAC wi
 | Seed (commit) | Floorplan | Placement | Routing |
 |---|---|---|---|
 | 2 (501dcfe) | regions of run 5 | static placer hung in strict legalisation for over 45 minutes, stopped; HeAP stopped with "Unable to find legal placement for cell ... after 10001 attempts" | not reached |
-| 2 (501dcfe) | none | SA placement 1,071 s after legalisation | 300,132 arcs to route at the start, 75,434 left after 7,375 s, still running at the end |
-| 1 (2caebd3) | none | SA placement 1,314 s | 181,799 arcs left after 1,765 s, still running |
-| 3 (2caebd3) | none | SA placement 1,341 s | 254,706 arcs left after 2,216 s, still running |
+| 2 (501dcfe) | none | SA placement 1,071 s after legalisation | 300,132 arcs to route at the start, 61,032 left after 8,204 s, stopped |
+| 1 (2caebd3) | none | SA placement 1,314 s | 173,851 arcs left after 2,571 s, stopped |
+| 3 (2caebd3) | none | SA placement 1,341 s | 253,792 arcs left after 2,991 s, stopped |
 | 4 (2caebd3) | widened regions | hung in strict legalisation for over 20 minutes, stopped | not reached |
 
 The placer's own estimates after placement, which run 5 showed to be about a seventh below the routed figures:
@@ -33,7 +33,7 @@ The placer's own estimates after placement, which run 5 showed to be about a sev
 Info: 	        TRELLIS_COMB:   76183/  83640    91%
 Info: Strict legalising 72858 cells...
 Info: Max frequency for clock                  '$glbnet$pipe_clk': 73.35 MHz (FAIL at 120.25 MHz)
-Info:     788000 |   228061     554595 |  472   528 |     75434|      18.49    7375.14|
+Info:     857000 |   255557     594610 |  419   581 |     61032|      16.50    8203.66|
 ```
 
 ## Cause
