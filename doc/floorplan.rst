@@ -14,18 +14,26 @@ them.
 ===============  ===========  =========  =================================================
 Region           Columns      Rows       Units
 ===============  ===========  =========  =================================================
-left lanes       1 to 14      1 to 94    ``left_side``: lane bank, frame stores, output
+left lanes       1 to 18      1 to 94    ``left_side``: lane bank, frame stores, output
                                          buffer of the left side
-right lanes      112 to 125   1 to 94    ``right_side``, with the timing-lane receiver
-left boards      10 to 45     1 to 94    conditioning of boards 0 and 1
-right boards     81 to 116    1 to 94    conditioning of boards 2 and 3
-clusters         35 to 91     1 to 94    cluster finder, sorter and framer
-registers        60 to 121    1 to 20    register stand-in and Ethernet registers, under
-                                         the RGMII pins of bank 1
+right lanes      109 to 125   1 to 94    ``right_side``, with the timing lane in its bank
+left boards      1 to 50      1 to 94    conditioning of boards 0 and 1
+right boards     77 to 125    1 to 94    conditioning of boards 2 and 3
+clusters         30 to 97     1 to 94    cluster finder, sorter and framer
+ethernet         50 to 125    1 to 30    MAC, protocol engine, register hub and Ethernet
+                                         registers, under the RGMII pins of bank 1
 ===============  ===========  =========  =================================================
 
 The regions overlap where two units exchange wide buses, so the placer can
 put the conditioning outputs and the cluster finder's inputs side by side.
-Everything not listed (the register hub and bridges, the frame reader,
-crossing control and clock supervision) is placed freely. Run 4
+Everything not listed (the readout, monitoring, frame reader, crossing
+control and clock supervision) is placed freely. Run 4
 (``runs/2026-12-20-full-pnr-4``) is the first with this floorplan.
+
+With the readout, Ethernet and monitoring units in, the design fills 91 % of
+the logic cells, and the narrower regions of runs 4 and 5 no longer hold their
+units together with the free cells around them. The static placer then does
+not finish its strict legalisation, and even the widened regions above did not
+finish within 20 minutes in run 6 (``runs/2026-12-20-full-pnr-6``).
+``FLOORPLAN=none scripts/pnr.sh`` places without regions. The regions have to
+be sized again from the cell counts of each unit once the design is smaller.
