@@ -18,6 +18,7 @@ The first place and route with every unit in: the readout unit, the RGMII MAC wi
 | 1 (2caebd3) | none | SA placement 1,314 s | 173,851 arcs left after 2,571 s, stopped |
 | 3 (2caebd3) | none | SA placement 1,341 s | 253,792 arcs left after 2,991 s, stopped |
 | 4 (2caebd3) | widened regions | hung in strict legalisation for over 20 minutes, stopped | not reached |
+| 2 (2caebd3) | none | SA placement 1,105 s, placement only (`--no-route`) for the picture | not run |
 
 The placer's own estimates after placement, which run 5 showed to be about a seventh below the routed figures:
 
@@ -35,6 +36,8 @@ Info: Strict legalising 72858 cells...
 Info: Max frequency for clock                  '$glbnet$pipe_clk': 73.35 MHz (FAIL at 120.25 MHz)
 Info:     857000 |   255557     594610 |  419   581 |     61032|      16.50    8203.66|
 ```
+
+`placement.png` is the placement of seed 2 of 2caebd3 (one colour per unit: lanes purple at the left edge and lime at the right, conditioning red, cluster finder blue, sorter pink, readout magenta, monitoring cyan, Ethernet yellow at the top right). Without regions the sorter is split between the upper and lower left corners and the readout between the top and the middle, so the buses between the units cross the die. Its estimates were 64.26 MHz for the pipeline, 90.67 for Ethernet, 62.37 and 80.53 for the word clocks.
 
 ## Cause
 
