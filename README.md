@@ -34,7 +34,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `make -k -j5 test` on commit c5c821d, where every stage passed except one planted-fault row that did not build (redrawn since), and from the runs named in each row; the place-and-route figures from `runs/2026-12-20-full-pnr-6` (commits 501dcfe and 2caebd3). CI_LINE Every run named here has its record in `runs/` or is a make target that repeats it.
+The testbench figures come from `make -k -j5 test` on commit c5c821d, where every stage passed except one planted-fault row that did not build (redrawn since), and from the runs named in each row; the place-and-route figures from `runs/2026-12-20-full-pnr-6` (commits 501dcfe and 2caebd3). CI (`bash .ci/run` with an empty HOME) passed on a clean clone of 801998e in 29 min 43 s, on a machine still running one placement. Every run named here has its record in `runs/` or is a make target that repeats it.
 
 ### Met
 
