@@ -573,7 +573,7 @@ Readout and Ethernet cases
 
 The figures below are from ``make -j2 TB_TIMEOUT=14400 tb-smoke tb-negative``
 with ``build/tb/cases/tb_rate/sim.log`` and ``build/tb/cases/tb_overrate/sim.log``
-on this branch after the merge of main at db3b09d. Each Ethernet case takes
+on the testbench work after its merge with db3b09d. Each Ethernet case takes
 45 to 160 s on one core, most of it the 500 µs of bring-up.
 
 =============================  ======  =========  =================================================

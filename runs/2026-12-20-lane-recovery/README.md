@@ -21,7 +21,7 @@ At a relock the supervisor resets the detector PLLs two oscillator cycles after 
 232934.1 ns ERROR slot 190 word 800000000000000000300 fails its CRC-10
 ```
 
-Nothing in the word-clock domains can see a relock coming, so the fix belongs in the supervisor: it must hold the valid bit off (``on_bunch_clock`` low) for 1 µs before it resets the PLLs. With that change made in a local copy of `rtl/clock_supervisor.sv`, which is not part of this branch, `tb_relock` passed (213 words compared, no CRC error, latency 17.031 crossings after both relocks). Without it the test fails with 44 errors, because the side no longer forces its lanes low at the reset, and it stays in `tests/known_failures.txt`.
+Nothing in the word-clock domains can see a relock coming, so the fix belongs in the supervisor: it must hold the valid bit off (``on_bunch_clock`` low) for 1 µs before it resets the PLLs. With that change made in a local copy of `rtl/clock_supervisor.sv`, which was not yet committed, `tb_relock` passed (213 words compared, no CRC error, latency 17.031 crossings after both relocks). Without it the test fails with 44 errors, because the side no longer forces its lanes low at the reset, and it stays in `tests/known_failures.txt`.
 
 ## Lost bunch clock
 
@@ -41,7 +41,7 @@ The crossing control now keeps the valid bit off for 1,280 crossings after the m
 recovery: first valid word of grid crossing 40369, 716.7 us after the return (RECOVERY_TIME 716 us), 576.4 us after the sweeps were started
 ```
 
-The last two checks of the run, `BCR_PERIOD` and `ORBIT_COUNTER`, read zero on this branch, because `register_pipeline` gets its `read_strobe`, `command` and `mark_error` only once the top level connects them. With those three connections in a local copy of `rtl/strip_trigger_top.sv` the same run passed, reading `BCR_PERIOD 00000030, ORBIT_COUNTER 823`.
+The last two checks of the run, `BCR_PERIOD` and `ORBIT_COUNTER`, read zero at that commit, because `register_pipeline` gets its `read_strobe`, `command` and `mark_error` only once the top level connects them. With those three connections in a local copy of `rtl/strip_trigger_top.sv` the same run passed, reading `BCR_PERIOD 00000030, ORBIT_COUNTER 823`.
 
 `tb_lost_clock_relock` takes the assumed 15 ms lock time (`+pll_lock_us=15000`, with `+pll_first_lock_us=5` for the bring-up) and ran 16.5 ms of simulated time in about 45 minutes:
 

@@ -1,6 +1,6 @@
 # Lost bunch clock with the Ethernet host
 
-`tb_lost_clock` passed on the lane branch and failed after the merge into the design with readout, Ethernet and monitoring, with the testbench now driving registers through the Ethernet host. Both runs below used `make build/tb/cases/tb_lost_clock/sim.log` (the second with `TB_BUILD=build/tb_fix`) on the same RTL as e85db80.
+`tb_lost_clock` passed before the lane work was merged and failed after the merge into the design with readout, Ethernet and monitoring, with the testbench now driving registers through the Ethernet host. Both runs below used `make build/tb/cases/tb_lost_clock/sim.log` (the second with `TB_BUILD=build/tb_fix`) on the same RTL as e85db80.
 
 ## Cause
 
@@ -15,7 +15,7 @@ Two valid words came out with a cluster missing, shortly before the testbench re
 
 The sweeps are started by a read and a write of `LEFT_SIDE_CONTROL` and then of `RIGHT_SIDE_CONTROL`. The register stand-in answered these within a few cycles, while over Ethernet each access takes about 2 µs. The left side began to sweep at its own write and zeroed its strips, and the words stayed valid until the right side was told, because only the retrain of the timing lane takes the counter out of synchronization. The testbench took the sweep crossings out of the comparison only at its next poll, after all four accesses, so the words in between were compared.
 
-On the lane branch the same gap existed but was harmless. With the faster poll the sweeps started at 140.2 µs, before the valid bit had come back after the pull-in, so every word of the gap was invalid. With the Ethernet host the first valid word comes at 161.0 µs and the sweeps start at 175.1 µs.
+Before the merge the same gap existed but was harmless. With the faster poll the sweeps started at 140.2 µs, before the valid bit had come back after the pull-in, so every word of the gap was invalid. With the Ethernet host the first valid word comes at 161.0 µs and the sweeps start at 175.1 µs.
 
 The RTL follows the valid-bit rule. A strip lane that sweeps after it has locked once leaves the words valid with its strips zeroed, as errored data is zeroed on the trigger path. After the lost clock every lane had locked from its last good tap before the testbench ordered the sweeps. The clock supervisor's 1 µs hold ahead of a commanded PLL reset plays no part here, because a lost clock does not go through `relock_request`.
 

@@ -1,6 +1,6 @@
 # Strip pipeline units timed out of context
 
-Every strip pipeline unit must reach 160 MHz out of context, a third above the 120.24 MHz pipeline clock, so that the full device can take the third back. Each unit was synthesized alone inside a wrapper that registers its inputs and outputs (`tb/ooc/*_ooc.sv`) and placed and routed with `nextpnr-ecp5 --out-of-context --placer static` for the LFE5U-85F, grade 8, on seeds 1, 2 and 3. The commands are `make -j3 cluster-ooc`, `make -j3 conditioning-ooc` and `make -j3 sorter-ooc`, which now run one make job per seed (`OOC_SEEDS`, default `1 2 3`) and fail on a miss or on a log without nextpnr's closing line. The store block has no three-seed target in this branch, so it was run as `lane-ooc` runs it, with `scripts/ooc.sh frame_reader_ooc ... 160 SEED` once per seed.
+Every strip pipeline unit must reach 160 MHz out of context, a third above the 120.24 MHz pipeline clock, so that the full device can take the third back. Each unit was synthesized alone inside a wrapper that registers its inputs and outputs (`tb/ooc/*_ooc.sv`) and placed and routed with `nextpnr-ecp5 --out-of-context --placer static` for the LFE5U-85F, grade 8, on seeds 1, 2 and 3. The commands are `make -j3 cluster-ooc`, `make -j3 conditioning-ooc` and `make -j3 sorter-ooc`, which now run one make job per seed (`OOC_SEEDS`, default `1 2 3`) and fail on a miss or on a log without nextpnr's closing line. The store block had no three-seed target at that commit, so it was run as `lane-ooc` runs it, with `scripts/ooc.sh frame_reader_ooc ... 160 SEED` once per seed.
 
 | Unit | Commit | Fmax before, seeds 1 / 2 / 3 (MHz) | Fmax after, seeds 1 / 2 / 3 (MHz) | LUT4 | CCU2C | FF | MULT18X18D | Estimate (LUT, MULT) |
 |---|---|---|---|---|---|---|---|---|
@@ -71,7 +71,7 @@ setup     0.29  6.49 Source errors.reg_rdata_TRELLIS_FF_Q_31.LSR
 ERROR: Max frequency for clock       'clk': 153.99 MHz (FAIL at 160.00 MHz)
 ```
 
-`rtl/error_handling.sv` is not changed in this branch. Decoding the range from `reg_addr[15:3] == 13'h006` and registering the request for one cycle before the answer would remove that path.
+`rtl/error_handling.sv` was not changed in this run (it was changed afterwards, see the README). Decoding the range from `reg_addr[15:3] == 13'h006` and registering the request for one cycle before the answer would remove that path.
 
 ## Sorter and framer
 
@@ -89,7 +89,7 @@ The sorter is unchanged, and its three seeds give exactly the figures of 0efec3d
 ## Not met and not run
 
 * The conditioning misses 160 MHz on seeds 1 and 3 (149.59 and 146.71 MHz). Its best figure is 161.26 MHz on seed 2, and the cause and the next step are given above.
-* The store block misses on seed 2 (153.99 MHz) in the error handling's register read, which this branch does not change.
+* The store block misses on seed 2 (153.99 MHz) in the error handling's register read, which this run did not change.
 * The cluster finder and the conditioning each take about 2 % more logic than before (LUT4 plus twice CCU2C), against the aim of staying at or below it.
 * The store block was run through `scripts/ooc.sh` by hand, because `lane-ooc` still runs one seed (`LANE_OOC_SEED`).
 * The new out-of-context judgement was seen to fail on a log cut short and on a seed that misses: `make cluster-ooc CLUSTER_OOC=build/scratch/oocneg CLUSTER_SEEDS="1 2"` printed `unfinished, no routed Fmax` and `FAIL at 160.00 MHz` and stopped with an error.
