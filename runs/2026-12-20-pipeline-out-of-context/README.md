@@ -71,7 +71,7 @@ setup     0.29  6.49 Source errors.reg_rdata_TRELLIS_FF_Q_31.LSR
 ERROR: Max frequency for clock       'clk': 153.99 MHz (FAIL at 160.00 MHz)
 ```
 
-`rtl/error_handling.sv` was not changed in this run. It was changed afterwards in 865c5cc. Decoding the range from `reg_addr[15:3] == 13'h006` and registering the request for one cycle before the answer would remove that path.
+`rtl/error_handling.sv` was not changed in this run. It was changed afterwards in 865c5cc, which decodes the range from `reg_addr[15:3] == 13'h006` and registers the request for one cycle before the answer, to remove that path (not timed out of context since).
 
 ## Sorter and framer
 
