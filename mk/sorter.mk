@@ -18,15 +18,19 @@ sorter-lint:
 	yosys -q -p "read_slang $(FRAMER_RTL) --top trigger_framer; hierarchy -check -top trigger_framer"
 
 $(SORTER_BUILD)/vl_sorter/sim: $(SORTER_RTL) tb/unit/cluster_sorter_tb.sv
+	@mkdir -p $(SORTER_BUILD)
 	verilator --binary --top-module cluster_sorter_tb -Mdir $(SORTER_BUILD)/vl_sorter -o sim $^ >$(SORTER_BUILD)/vl_sorter.log
 
 $(SORTER_BUILD)/vl_framer/sim: $(FRAMER_RTL) tb/unit/trigger_framer_tb.sv
+	@mkdir -p $(SORTER_BUILD)
 	verilator --binary --top-module trigger_framer_tb -Mdir $(SORTER_BUILD)/vl_framer -o sim $^ >$(SORTER_BUILD)/vl_framer.log
 
 $(SORTER_BUILD)/iv_sorter.vvp: $(SORTER_RTL) tb/unit/cluster_sorter_tb.sv
+	@mkdir -p $(SORTER_BUILD)
 	iverilog -g2012 -o $@ $^
 
 $(SORTER_BUILD)/iv_framer.vvp: $(FRAMER_RTL) tb/unit/trigger_framer_tb.sv
+	@mkdir -p $(SORTER_BUILD)
 	iverilog -g2012 -o $@ $^
 
 # Each testbench runs under Verilator and under Icarus, and then once more
