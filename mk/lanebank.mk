@@ -5,7 +5,7 @@ LANEBANK_TB_RTL     := $(LANEBANK_RTL) rtl/lane_side_control.sv rtl/lane_receive
                        sim/primitives/DELAYF.v sim/primitives/CLKDIVF.v sim/primitives/IDDR71B.v \
                        tb/unit/lane_bank_tb.sv
 LANEBANK_TESTS      := lock errors sweep sweep_reference retrain realign
-LANEBANK_VERILATOR  := verilator --binary --timing --timescale 1ps/1fs -O2 -j 4 \
+LANEBANK_VERILATOR  := verilator --binary --timing --timescale 1ps/1fs -O2 -j 2 \
                        -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module lane_bank_tb
 
 .PHONY: lanebank-test lanebank-ooc

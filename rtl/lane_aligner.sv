@@ -25,6 +25,7 @@ module lane_aligner
   input  logic [LANES-1:0]      step_idle,
 
   output logic [LANES-1:0]      serve,
+  output logic [(LANES > 1 ? $clog2(LANES) : 1)-1:0] served_lane,
   output logic                  prepare,
   output logic [2:0]            prepare_index,
   output logic                  handoff,
@@ -48,10 +49,17 @@ module lane_aligner
     SWEEP_START, SWEEP_SETTLE, SWEEP_WATCH, SWEEP_FLUSH, SWEEP_CLOSE, SWEEP_PICK, SWEEP_END, RELEASE
   } state_t;
 
+  // The timer counts crossings up to the longest wait and stops there. Every
+  // state that waits starts it from zero, so a stopped timer is never seen.
+  localparam int TIMER_LAST = (4 * SEARCH_FRAMES > WATCH_CROSSINGS) ? 4 * SEARCH_FRAMES - 1 : WATCH_CROSSINGS - 1;
+  localparam int TIMER_BITS = $clog2(TIMER_LAST + 1);
+
   state_t                 state;
   logic [SELECT_BITS-1:0] pointer;
-  logic [9:0]             timer;
+  logic [TIMER_BITS-1:0]  timer;
   logic                   tick;
+
+  assign served_lane = pointer;
 
   // Selected lane, one cycle late
   logic [6:0] deser_selected, deser_previous, deser_older;
@@ -169,7 +177,7 @@ module lane_aligner
   assign prepare          = !candidates_clear && (|lock_ready);
   assign search_continues = (state == SEARCH) && !handoff && !candidates_clear && holding_selected &&
                             !retrain_selected && !realign_selected &&
-                            !(tick && timer == 10'(4 * SEARCH_FRAMES - 1));
+                            !(tick && timer == TIMER_BITS'(4 * SEARCH_FRAMES - 1));
   assign handoff_next     = search_continues && !prepare && (|(ready & frame_good));
 
   always_ff @(posedge clk) begin
@@ -233,7 +241,7 @@ module lane_aligner
     for (int k = 0; k < 7; k++) if (good_other[k] >= 4'(SWEEP_CLEAN)) clean_seen = watched;
   end
 
-  assign watch_end = (state == SWEEP_WATCH) && tick && (timer == 10'(WATCH_CROSSINGS - 1));
+  assign watch_end = (state == SWEEP_WATCH) && tick && (timer == TIMER_BITS'(WATCH_CROSSINGS - 1));
   assign sweeping  = (state == SWEEP_START) || (state == SWEEP_SETTLE) || (state == SWEEP_WATCH) ||
                      (state == SWEEP_FLUSH) || (state == SWEEP_CLOSE) || (state == SWEEP_PICK) ||
                      (state == SWEEP_END);
@@ -273,7 +281,7 @@ module lane_aligner
       window_first  <= '0;
       window_last   <= '0;
     end else begin
-      if (tick && timer != 10'h3FF) timer <= timer + 10'd1;
+      if (tick && timer != TIMER_BITS'(TIMER_LAST)) timer <= timer + 1'b1;
 
       case (state)
         // Look at one lane per cycle until one asks
@@ -291,7 +299,7 @@ module lane_aligner
         // The candidates still hold bits of the last lane, and the settle time refills them
         SETTLE: begin
           if (!idle_selected || tap_write) timer <= '0;
-          else if (tick && timer >= 10'(SETTLE_CROSSINGS - 1)) begin
+          else if (tick && timer >= TIMER_BITS'(SETTLE_CROSSINGS - 1)) begin
             state            <= SEARCH;
             timer            <= '0;
             candidates_clear <= 1'b1;
@@ -301,7 +309,7 @@ module lane_aligner
         SEARCH: begin
           if (handoff) begin
             release_lane = 1'b1;
-          end else if (tick && timer == 10'(4 * SEARCH_FRAMES - 1)) begin
+          end else if (tick && timer == TIMER_BITS'(4 * SEARCH_FRAMES - 1)) begin
             requeue <= 1'b1;
             state   <= RELEASE;
           end
@@ -323,7 +331,7 @@ module lane_aligner
         // well inside the settle time, so the timer restarts when it does
         SWEEP_SETTLE: begin
           if (!idle_selected || tap_write) timer <= '0;
-          else if (tick && timer >= 10'(SETTLE_CROSSINGS - 1)) begin
+          else if (tick && timer >= TIMER_BITS'(SETTLE_CROSSINGS - 1)) begin
             state            <= SWEEP_WATCH;
             timer            <= '0;
             tap_clean        <= 1'b0;

@@ -1,11 +1,14 @@
 // The lanes of one side: a light tracker per lane and one aligner that searches
 // and sweeps for them one lane at a time. Lane TIMING_LANE, if any, is the
-// timing-command lane.
+// timing-command lane. The sweep count and last window of every lane change
+// only while the aligner serves it, so they are kept here in LUT RAM and read
+// out one lane at a time (status_lane) for the registers.
 module lane_bank
   import lane_pkg::*;
 #(
   parameter int LANES       = 16,
-  parameter int TIMING_LANE = -1
+  parameter int TIMING_LANE = -1,
+  localparam int LANE_BITS  = (LANES > 1) ? $clog2(LANES) : 1
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -19,7 +22,7 @@ module lane_bank
   input  logic [LANES-1:0]       retrain,
   input  logic [LANES-1:0]       phase_reference,
   input  logic [LANES-1:0][6:0]  commission_tap,
-  input  logic [LANES-1:0][7:0]  retrain_threshold,
+  input  logic [7:0]             retrain_threshold,
   input  logic [7:0]             track_threshold = 8'd2,
 
   output logic [LANES-1:0]       delay_loadn,
@@ -40,18 +43,30 @@ module lane_bank
   output logic [LANES-1:0][3:0]  offset,
   output logic [LANES-1:0][3:0]  label,
   output logic [LANES-1:0][6:0]  tap,
-  output logic [LANES-1:0][7:0]  retrain_count,
   output logic [LANES-1:0][15:0] error_count,
-  output logic [LANES-1:0][6:0]  window_first,
-  output logic [LANES-1:0][6:0]  window_last,
+
+  input  logic [LANE_BITS-1:0]   status_lane,
+  output logic [7:0]             status_retrain_count,
+  output logic [6:0]             status_window_first,
+  output logic [6:0]             status_window_last,
 
   output logic [15:0]            disagree_count,
   output logic [15:0]            crc_error_count
 );
 
-  // Word parity and crossing count shared by the trackers
+  // Word parity, crossing count and retrain limit shared by the trackers
+  // The trackers time their retry by the wrap of this count, so it must be as
+  // long as SWEEP_RETRY.
   logic       parity;
-  logic [9:0] crossing_count;
+  logic [9:0] crossing_count, crossing_next;
+  logic [7:0] retrain_limit;
+  logic       retrain_off;
+
+  if (SWEEP_RETRY != 1024) begin : retry_check
+    $error("lane_bank: the crossing count must wrap after SWEEP_RETRY crossings");
+  end
+
+  assign crossing_next = crossing_count + 10'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -59,14 +74,17 @@ module lane_bank
       crossing_count <= '0;
     end else begin
       parity <= ~parity;
-      if (first_half[0]) crossing_count <= crossing_count + 10'd1;
+      if (first_half[0]) crossing_count <= crossing_next;
     end
+    retrain_limit <= retrain_threshold - 8'd1;
+    retrain_off   <= (retrain_threshold == 8'd0);
   end
 
   // Aligner, counting crossings on lane 0 because every lane of a side has the same first_half
   logic [LANES-1:0] request, request_sweep, holding, step_idle, serve;
   logic             handoff, aligner_sweeping, tap_load, tap_write, sweep_count, window_write, retry, requeue;
   logic             prepare;
+  logic [LANE_BITS-1:0] served_lane;
   logic [2:0]       prepare_index;
   logic [1:0]       handoff_frame;
   logic [6:0]       aligner_target, aligner_first, aligner_last;
@@ -75,7 +93,7 @@ module lane_bank
     .clk, .rst,
     .deser, .first_half(first_half[0]), .request, .request_sweep, .holding, .realign, .retrain,
     .phase_reference, .commission_tap, .step_idle,
-    .serve, .prepare, .prepare_index, .handoff, .handoff_frame, .sweeping(aligner_sweeping),
+    .serve, .served_lane, .prepare, .prepare_index, .handoff, .handoff_frame, .sweeping(aligner_sweeping),
     .tap_load, .tap_write, .tap_target(aligner_target), .sweep_count,
     .window_write, .window_first(aligner_first), .window_last(aligner_last), .retry, .requeue
   );
@@ -87,26 +105,57 @@ module lane_bank
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     lane_tracker #(.TIMING(l == TIMING_LANE)) tracker (
-      .clk, .rst, .forget, .parity, .crossing_count,
+      .clk, .rst, .forget, .parity, .crossing_count, .crossing_next,
       .deser(deser[l]), .first_half(first_half[l]),
       .enable(enable[l]), .realign(realign[l]), .retrain(retrain[l]),
-      .commission_tap(commission_tap[l]), .retrain_threshold(retrain_threshold[l]), .track_threshold,
+      .commission_tap(commission_tap[l]), .retrain_limit, .retrain_off, .track_threshold,
       .request(request[l]), .request_sweep(request_sweep[l]), .holding(holding[l]),
       .step_idle(step_idle[l]), .serve(serve[l]),
       .prepare, .prepare_index, .handoff, .handoff_frame, .aligner_sweeping,
-      .tap_load, .tap_write, .aligner_target, .sweep_count,
-      .window_write, .aligner_first, .aligner_last, .retry, .requeue,
+      .tap_load, .tap_write, .aligner_target, .retry, .requeue,
       .delay_loadn(delay_loadn[l]), .delay_move(delay_move[l]), .delay_direction(delay_direction[l]),
       .store_write(store_write[l]), .store_label(store_label[l]), .store_data(store_data[l]),
       .store_locked(store_locked[l]),
       .frame_write(frame_write[l]), .frame_index(frame_index[l]), .frame_error(frame_error[l]),
       .locked(locked[l]), .sweeping(sweeping[l]), .zeroed(zeroed[l]),
       .offset(offset[l]), .label(label[l]), .tap(tap[l]),
-      .retrain_count(retrain_count[l]), .error_count(error_count[l]),
-      .window_first(window_first[l]), .window_last(window_last[l]),
+      .error_count(error_count[l]),
       .disagree_count(lane_disagree[l]), .crc_error_count(lane_crc_errors[l])
     );
   end
+
+  // Sweep count and window
+  // A lane takes the aligner's commands only while it holds its request, so
+  // the writes are gated the same way. The first sweep after a reset writes a
+  // count of 1 and clears the window, and a lane that has not swept reads 0.
+  logic [7:0]       served_counts [LANES];
+  logic [7:0]       counts [LANES];
+  logic [13:0]      windows [LANES];
+  logic [LANES-1:0] swept;
+  logic             count_write, window_take, window_clear;
+  logic [7:0]       served_count;
+
+  assign count_write  = sweep_count && |(serve & holding);
+  assign window_take  = window_write && |(serve & holding);
+  assign window_clear = count_write && !swept[served_lane];
+  assign served_count = !swept[served_lane] ? 8'd1 :
+                        (served_counts[served_lane] == 8'hFF) ? 8'hFF : served_counts[served_lane] + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (count_write) begin
+      served_counts[served_lane] <= served_count;
+      counts[served_lane]        <= served_count;
+    end
+    if (window_take || window_clear) windows[served_lane] <= window_take ? {aligner_last, aligner_first} : 14'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)              swept <= '0;
+    else if (count_write) swept[served_lane] <= 1'b1;
+  end
+
+  assign status_retrain_count = swept[status_lane] ? counts[status_lane] : 8'd0;
+  assign {status_window_last, status_window_first} = swept[status_lane] ? windows[status_lane] : 14'd0;
 
   if (TIMING_LANE >= 0) begin : timing
     assign disagree_count  = lane_disagree[TIMING_LANE];

@@ -115,9 +115,11 @@ module lane_side
   logic [LANES-1:0][1:0]  frame_index;
   logic [LANES-1:0]       locked, sweeping, zeroed, lane_enable, lane_reference;
   logic [LANES-1:0]       lane_realign, lane_retrain;
-  logic [LANES-1:0][6:0]  tap, window_first, window_last;
-  logic [LANES-1:0][7:0]  retrain_count;
+  logic [LANES-1:0][6:0]  tap;
   logic [LANES-1:0][15:0] error_count;
+  logic [SLOT_BITS-1:0]   slot;
+  logic [7:0]             slot_retrain_count;
+  logic [6:0]             slot_window_first, slot_window_last;
   logic [LANES-1:0][11:0] lane_read_data;
   logic [LANES-1:0]       lane_read_error, lane_read_locked;
   logic [LANES-1:0][3:0]  lane_write_gray;
@@ -139,15 +141,16 @@ module lane_side
     .deser(deser), .first_half({LANES{first_half}}),
     .enable(lane_enable), .realign(lane_realign), .retrain(lane_retrain),
     .phase_reference(lane_reference),
-    .commission_tap(lane_tap_setting), .retrain_threshold({LANES{retrain_threshold}}), .track_threshold,
+    .commission_tap(lane_tap_setting), .retrain_threshold, .track_threshold,
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
     .store_write(store_write), .store_label(store_label), .store_data(store_data),
     .store_locked(store_locked),
     .frame_write(frame_write), .frame_index(frame_index), .frame_error(frame_error),
     .locked(locked), .sweeping(sweeping), .zeroed(zeroed),
     .offset(offset), .label(label), .tap(tap),
-    .retrain_count(retrain_count), .error_count(error_count),
-    .window_first(window_first), .window_last(window_last),
+    .error_count(error_count),
+    .status_lane(slot), .status_retrain_count(slot_retrain_count),
+    .status_window_first(slot_window_first), .status_window_last(slot_window_last),
     .disagree_count, .crc_error_count
   );
 
@@ -358,7 +361,6 @@ module lane_side
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]  lane_slot;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [SLOT_BITS-1:0] slot;
   logic [1:0]  lane_register;
   logic        lane_hit;
 
@@ -377,14 +379,14 @@ module lane_side
     if (lane_hit) begin
       read_known = 1'b1;
       case (lane_register)
-        2'd0: read_value = {retrain_count[slot], 5'd0, tap[slot], label[slot],
+        2'd0: read_value = {slot_retrain_count, 5'd0, tap[slot], label[slot],
                             1'b0, offset[slot], zeroed[slot], sweeping[slot], locked[slot]};
         2'd1: begin
           read_value    = {25'd0, lane_tap_setting[slot]};
           write_allowed = 1'b1;
         end
         2'd2: read_value = {16'd0, error_count[slot]};
-        default: read_value = {17'd0, window_last[slot], 1'b0, window_first[slot]};
+        default: read_value = {17'd0, slot_window_last, 1'b0, slot_window_first};
       endcase
     end else if (reg_addr == SIDE_BASE) begin
       read_known    = 1'b1;

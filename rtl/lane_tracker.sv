@@ -1,7 +1,8 @@
 // Word path of one lane whose alignment and sweep are done by lane_aligner.
 // Once the aligner hands over an offset and a label, we take the word at that
 // offset, check every frame's A pattern and CRC, write the frame store and count
-// errors and retrain windows. A word is built from two 7-bit halves, each
+// errors and retrain windows. The sweep count and window of every lane are
+// kept by the bank. A word is built from two 7-bit halves, each
 // selected in the cycle its last bit arrives. The lane asks the aligner again
 // when it loses alignment, must retrain, or is enabled. With TIMING set the lane
 // carries the timing commands: it never sweeps on errors, counts untrusted
@@ -16,6 +17,7 @@ module lane_tracker
   input  logic        forget,
   input  logic        parity,
   input  logic [9:0]  crossing_count,
+  input  logic [9:0]  crossing_next,
 
   input  logic [6:0]  deser,
   input  logic        first_half,
@@ -24,7 +26,8 @@ module lane_tracker
   input  logic        realign,
   input  logic        retrain,
   input  logic [6:0]  commission_tap,
-  input  logic [7:0]  retrain_threshold,
+  input  logic [7:0]  retrain_limit,
+  input  logic        retrain_off,
   input  logic [7:0]  track_threshold,
 
   // Aligner
@@ -41,10 +44,6 @@ module lane_tracker
   input  logic        tap_load,
   input  logic        tap_write,
   input  logic [6:0]  aligner_target,
-  input  logic        sweep_count,
-  input  logic        window_write,
-  input  logic [6:0]  aligner_first,
-  input  logic [6:0]  aligner_last,
   input  logic        retry,
   input  logic        requeue,
 
@@ -66,10 +65,7 @@ module lane_tracker
   output logic [3:0]  offset,
   output logic [3:0]  label,
   output logic [6:0]  tap,
-  output logic [7:0]  retrain_count,
   output logic [15:0] error_count,
-  output logic [6:0]  window_first,
-  output logic [6:0]  window_last,
 
   output logic [15:0] disagree_count,
   output logic [15:0] crc_error_count
@@ -145,7 +141,7 @@ module lane_tracker
   logic [2:0]  frame_c_bits;
   logic        frame_a_error;
   logic        frame_crc_bad, frame_a_bad, end_a_bad, frame_bad;
-  logic [2:0]  loss_count;
+  logic [1:0]  loss_count;
   logic        lose_lock;
 
   // Shift in three stages of two-way selects, which maps to fewer LUTs than
@@ -179,18 +175,19 @@ module lane_tracker
   assign frame_a_bad   = frame_a_error || (locked_word[1] != a_bit(word_label));
   assign end_a_bad     = frame_a_error || locked_word[1];
   assign frame_bad     = frame_crc_bad || end_a_bad;
-  assign lose_lock     = frame_end && end_a_bad && (loss_count == 3'(LOSS_FRAMES - 1));
+  assign lose_lock     = frame_end && end_a_bad && (loss_count == 2'(LOSS_FRAMES - 1));
 
-  // Retrain window
+  // Retrain window, against the bank's threshold less one
   logic [7:0] window_frames, window_errors;
   logic       retrain_due;
 
-  assign retrain_due = !TIMING && frame_end && frame_bad &&
-                       (retrain_threshold != 8'd0) && (window_errors + 8'd1 >= retrain_threshold);
+  assign retrain_due = !TIMING && frame_end && frame_bad && !retrain_off && (window_errors >= retrain_limit);
 
   // Drift tracking of the timing lane
+  // A window of 4,096 crossings holds at most 5,120 soft errors, one untrusted
+  // word per crossing and one CRC error per frame, so 13 bits never overflow.
   logic [11:0] track_timer;
-  logic [15:0] soft_count, soft_previous;
+  logic [12:0] soft_count, soft_previous;
   logic        stepped_previous, track_up, track_step, track_direction_up;
   logic [1:0]  soft_add;
 
@@ -203,10 +200,11 @@ module lane_tracker
   end
 
   assign track_step = TIMING && (state == LOCKED) && tick && (track_timer == 12'(TRACK_WINDOW - 1)) &&
-                      (soft_count > {8'd0, track_threshold});
+                      (soft_count > {5'd0, track_threshold});
 
-  // Retry after a sweep without a window, timed on the bank's crossing count
-  logic [9:0] retry_end;
+  // Retry after a sweep without a window, timed on the bank's crossing count.
+  // The wait ends 1,023 crossings on, where the next count equals the one at the retry.
+  logic [9:0] retry_start;
 
   // Lane control
   always_ff @(posedge clk) begin
@@ -226,17 +224,14 @@ module lane_tracker
       locked_parity  <= 1'b0;
       offset         <= '0;
       zeroed         <= 1'b1;
-      retrain_count  <= '0;
       error_count    <= '0;
-      window_first   <= '0;
-      window_last    <= '0;
       loss_count     <= '0;
       window_frames  <= '0;
       window_errors  <= '0;
       frame_crc      <= '0;
       frame_c_bits   <= '0;
       frame_a_error  <= 1'b0;
-      retry_end      <= '0;
+      retry_start    <= '0;
       store_label    <= '0;
       store_data     <= '0;
       store_locked   <= 1'b0;
@@ -293,7 +288,7 @@ module lane_tracker
           frame_error <= frame_bad;
           zeroed      <= frame_bad;
           if (frame_bad && error_count != 16'hFFFF) error_count <= error_count + 16'd1;
-          loss_count  <= end_a_bad ? loss_count + 3'd1 : 3'd0;
+          loss_count  <= end_a_bad ? loss_count + 2'd1 : 2'd0;
           window_frames <= window_frames + 8'd1;
           if (window_frames == 8'(RETRAIN_WINDOW - 1)) window_errors <= '0;
           else if (frame_bad)                           window_errors <= window_errors + 8'd1;
@@ -320,8 +315,8 @@ module lane_tracker
               track_up   <= track_direction_up;
               tap_target <= track_direction_up ? tap + 7'd1 : tap - 7'd1;
             end
-          end else if (soft_count < 16'hFFFE) begin
-            soft_count <= soft_count + 16'(soft_add);
+          end else begin
+            soft_count <= soft_count + 13'(soft_add);
           end
         end
       end
@@ -331,11 +326,6 @@ module lane_tracker
         if (prepare && !handoff) locked_index <= prepare_index;
         if (tap_load)  load_request <= 1'b1;
         if (tap_write) tap_target   <= aligner_target;
-        if (sweep_count && retrain_count != 8'hFF) retrain_count <= retrain_count + 8'd1;
-        if (window_write) begin
-          window_first <= aligner_first;
-          window_last  <= aligner_last;
-        end
       end
 
       case (state)
@@ -361,8 +351,8 @@ module lane_tracker
             good_tap      <= tap;
             good_valid    <= !forget;
           end else if (serve && retry) begin
-            state     <= RETRY_WAIT;
-            retry_end <= crossing_count + 10'(SWEEP_RETRY - 1);
+            state       <= RETRY_WAIT;
+            retry_start <= crossing_count;
           end else if (serve && requeue) begin
             state         <= WAIT;
             request_sweep <= 1'b1;
@@ -382,7 +372,7 @@ module lane_tracker
         end
 
         RETRY_WAIT: begin
-          if (tick && crossing_count == retry_end) begin
+          if (tick && crossing_next == retry_start) begin
             state         <= WAIT;
             request_sweep <= 1'b1;
           end

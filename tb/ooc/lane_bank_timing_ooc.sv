@@ -18,18 +18,19 @@ module lane_bank_timing_ooc #(
   output logic [LANES-1:0][2:0]  delay,
   output logic [LANES-1:0][17:0] store,
   output logic [LANES-1:0][3:0]  frame,
-  output logic [LANES-1:0][2:0]  status,
+  output logic [LANES-1:0][2:0]  lane_status,
   output logic [LANES-1:0][3:0]  offset,
   output logic [LANES-1:0][3:0]  label,
   output logic [LANES-1:0][6:0]  tap,
-  output logic [LANES-1:0][7:0]  retrain_count,
-  output logic [LANES-1:0][15:0] error_count,
-  output logic [LANES-1:0][13:0] window
+  input  logic [4:0]             status_lane,
+  output logic [21:0]            status,
+  output logic [LANES-1:0][15:0] error_count
 );
 
   logic                  rst_q, forget_q, first_half_q;
   logic [LANES-1:0][6:0] deser_q, commission_q;
   logic [LANES-1:0]      enable_q, realign_q, retrain_q, reference_q;
+  logic [4:0]            status_lane_q;
   logic [7:0]            threshold_q, track_q;
   logic [15:0]           disagree_d, crc_errors_d;
 
@@ -37,6 +38,7 @@ module lane_bank_timing_ooc #(
     rst_q <= rst; forget_q <= forget; first_half_q <= first_half; deser_q <= deser;
     enable_q <= enable; realign_q <= realign; retrain_q <= retrain; reference_q <= phase_reference;
     commission_q <= commission_tap; threshold_q <= retrain_threshold;
+    status_lane_q <= status_lane;
     track_q <= track_threshold;
   end
 
@@ -45,21 +47,23 @@ module lane_bank_timing_ooc #(
   logic [LANES-1:0][3:0]  store_label_d, offset_d, label_d;
   logic [LANES-1:0][11:0] store_data_d;
   logic [LANES-1:0][1:0]  frame_index_d;
-  logic [LANES-1:0][6:0]  tap_d, first_d, last_d;
-  logic [LANES-1:0][7:0]  retrain_count_d;
+  logic [LANES-1:0][6:0]  tap_d;
+  logic [6:0]             first_d, last_d;
+  logic [7:0]             retrain_count_d;
   logic [LANES-1:0][15:0] error_count_d;
 
   lane_bank #(.LANES(LANES), .TIMING_LANE(LANES - 1)) bank (
     .clk, .rst(rst_q), .forget(forget_q), .deser(deser_q), .first_half({LANES{first_half_q}}),
     .enable(enable_q), .realign(realign_q), .retrain(retrain_q), .phase_reference(reference_q),
-    .commission_tap(commission_q), .retrain_threshold({LANES{threshold_q}}), .track_threshold(track_q),
+    .commission_tap(commission_q), .retrain_threshold(threshold_q), .track_threshold(track_q),
     .delay_loadn(loadn_d), .delay_move(move_d), .delay_direction(direction_d),
     .store_write(write_d), .store_label(store_label_d), .store_data(store_data_d), .store_locked(locked_store_d),
     .frame_write(frame_write_d), .frame_index(frame_index_d), .frame_error(frame_error_d),
     .locked(locked_d), .sweeping(sweeping_d), .zeroed(zeroed_d),
     .offset(offset_d), .label(label_d), .tap(tap_d),
-    .retrain_count(retrain_count_d), .error_count(error_count_d),
-    .window_first(first_d), .window_last(last_d),
+    .error_count(error_count_d),
+    .status_lane(status_lane_q[$clog2(LANES)-1:0]), .status_retrain_count(retrain_count_d),
+    .status_window_first(first_d), .status_window_last(last_d),
     .disagree_count(disagree_d), .crc_error_count(crc_errors_d)
   );
 
@@ -68,11 +72,11 @@ module lane_bank_timing_ooc #(
       delay[l]  <= {direction_d[l], move_d[l], loadn_d[l]};
       store[l]  <= {locked_store_d[l], store_data_d[l], store_label_d[l], write_d[l]};
       frame[l]  <= {frame_error_d[l], frame_index_d[l], frame_write_d[l]};
-      status[l] <= {zeroed_d[l], sweeping_d[l], locked_d[l]};
-      window[l] <= {last_d[l], first_d[l]};
+      lane_status[l] <= {zeroed_d[l], sweeping_d[l], locked_d[l]};
     end
     offset <= offset_d; label <= label_d; tap <= tap_d;
-    retrain_count <= retrain_count_d; error_count <= error_count_d;
+    error_count <= error_count_d;
+    status <= {retrain_count_d, last_d, first_d};
     timing_counts <= {disagree_d, crc_errors_d};
   end
 

@@ -60,9 +60,22 @@ module lane_bank_tb #(
   wire  [LANES-1:0][1:0] frame_index;
   wire  [LANES-1:0] locked, sweeping, zeroed;
   wire  [LANES-1:0][3:0] offset, label;
-  wire  [LANES-1:0][6:0] tap, window_first, window_last;
-  wire  [LANES-1:0][7:0] retrain_count;
+  wire  [LANES-1:0][6:0] tap;
   wire  [LANES-1:0][15:0] error_count;
+  logic [$clog2(LANES)-1:0] status_lane = '0;
+  wire  [7:0] status_retrain_count;
+  wire  [6:0] status_window_first, status_window_last;
+
+  // Sweep count and window of one lane, read through the bank's status port
+  int retrain_count, window_first, window_last;
+
+  task automatic read_sweep(input int l);
+    status_lane = $bits(status_lane)'(l);
+    #1;
+    retrain_count = int'(status_retrain_count);
+    window_first  = int'(status_window_first);
+    window_last   = int'(status_window_last);
+  endtask
   logic [LANES-1:0] lane_enable, lane_reference, lane_realign, lane_retrain;
 
   always_comb begin
@@ -103,15 +116,16 @@ module lane_bank_tb #(
     .deser(deser), .first_half({LANES{first_half}}),
     .enable(lane_enable), .realign(lane_realign), .retrain(lane_retrain),
     .phase_reference(lane_reference), .commission_tap(commission_tap),
-    .retrain_threshold({LANES{retrain_threshold}}),
+    .retrain_threshold(retrain_threshold),
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
     .store_write(store_write), .store_label(store_label), .store_data(store_data),
     .store_locked(store_locked),
     .frame_write(frame_write), .frame_index(frame_index), .frame_error(frame_error),
     .locked(locked), .sweeping(sweeping), .zeroed(zeroed),
     .offset(offset), .label(label), .tap(tap),
-    .retrain_count(retrain_count), .error_count(error_count),
-    .window_first(window_first), .window_last(window_last)
+    .error_count(error_count),
+    .status_lane(status_lane), .status_retrain_count(status_retrain_count),
+    .status_window_first(status_window_first), .status_window_last(status_window_last)
   );
 
   // A lane_receiver on its own delay and gearing next to every data lane, to
@@ -452,7 +466,8 @@ module lane_bank_tb #(
     for (int l = 0; l < LANES; l++) begin
       check_clean_traffic(l, "lock");
       if (frames_flagged[l] != 0) fail($sformatf("lane %0d flagged %0d frames on a clean line", l, frames_flagged[l]));
-      if (sweeping[l] || retrain_count[l] != 0) fail($sformatf("lane %0d swept from its commissioning tap", l));
+      read_sweep(l);
+      if (sweeping[l] || retrain_count != 0) fail($sformatf("lane %0d swept from its commissioning tap", l));
       if (int'(tap[l]) != centre[l]) fail($sformatf("lane %0d tap %0d, expected %0d", l, tap[l], centre[l]));
     end
     check_offsets(4'd0, "lock");
@@ -499,7 +514,8 @@ module lane_bank_tb #(
       fail($sformatf("lane lost lock %0d times, expected once", lock_drops[lane_under_test]));
     wait_locked(lane_under_test, 100, ok);
     if (!ok) fail("lane did not lock again after losing alignment");
-    if (retrain_count[lane_under_test] != 0) fail("lane swept instead of searching again");
+    read_sweep(lane_under_test);
+    if (retrain_count != 0) fail("lane swept instead of searching again");
     clear_statistics();
     checking = 1;
     wait_crossings(100);
@@ -537,16 +553,17 @@ module lane_bank_tb #(
       if (lock_drops[l] != drops_before[l]) fail($sformatf("lane %0d lost lock during the sweep", l));
       if (frames_flagged[l] != 0) fail($sformatf("lane %0d flagged frames during the sweep", l));
     end
-    if (retrain_count[swept] != 8'd1) fail($sformatf("%0d sweeps, expected 1", retrain_count[swept]));
+    read_sweep(swept);
+    if (retrain_count != 1) fail($sformatf("%0d sweeps, expected 1", retrain_count));
     if (int'(tap[swept]) < middle - 2 || int'(tap[swept]) > middle + 2)
       fail($sformatf("tap %0d, expected %0d", tap[swept], middle));
     // The sweep visits every SWEEP_STEP-th tap, so the window ends on the
     // points just inside the predicted eye
-    if (int'(window_first[swept]) < first - 3 || int'(window_first[swept]) > first + 3 + lane_pkg::SWEEP_STEP - 1 ||
-        int'(window_last[swept]) < last - 3 - lane_pkg::SWEEP_STEP + 1 || int'(window_last[swept]) > last + 3 ||
-        window_first[swept] % lane_pkg::SWEEP_STEP != 0 || window_last[swept] % lane_pkg::SWEEP_STEP != 0)
-      fail($sformatf("window %0d to %0d, expected %0d to %0d", window_first[swept], window_last[swept], first, last));
-    $display("  lane %0d chose tap %0d, window %0d to %0d", swept, tap[swept], window_first[swept], window_last[swept]);
+    if (int'(window_first) < first - 3 || int'(window_first) > first + 3 + lane_pkg::SWEEP_STEP - 1 ||
+        int'(window_last) < last - 3 - lane_pkg::SWEEP_STEP + 1 || int'(window_last) > last + 3 ||
+        window_first % lane_pkg::SWEEP_STEP != 0 || window_last % lane_pkg::SWEEP_STEP != 0)
+      fail($sformatf("window %0d to %0d, expected %0d to %0d", window_first, window_last, first, last));
+    $display("  lane %0d chose tap %0d, window %0d to %0d", swept, tap[swept], window_first, window_last);
     clear_statistics();
     checking = 1;
     wait_crossings(100);
@@ -568,16 +585,17 @@ module lane_bank_tb #(
     start(4'd0);
     wait_locked(0, 128 * 70 + 2000, ok);
     if (!ok) fail("reference lane did not lock after its sweep");
-    if (retrain_count[0] != 8'd1) fail($sformatf("%0d sweeps, expected 1", retrain_count[0]));
+    read_sweep(0);
+    if (retrain_count != 1) fail($sformatf("%0d sweeps, expected 1", retrain_count));
     if (int'(tap[0]) < middle - 2 || int'(tap[0]) > middle + 2)
       fail($sformatf("tap %0d, expected %0d", tap[0], middle));
     // The sweep visits every SWEEP_STEP-th tap, so the window ends on the
     // points just inside the predicted eye
-    if (int'(window_first[0]) < first - 3 || int'(window_first[0]) > first + 3 + lane_pkg::SWEEP_STEP - 1 ||
-        int'(window_last[0]) < last - 3 - lane_pkg::SWEEP_STEP + 1 || int'(window_last[0]) > last + 3 ||
-        window_first[0] % lane_pkg::SWEEP_STEP != 0 || window_last[0] % lane_pkg::SWEEP_STEP != 0)
-      fail($sformatf("window %0d to %0d, expected %0d to %0d", window_first[0], window_last[0], first, last));
-    $display("  chose tap %0d, window %0d to %0d", tap[0], window_first[0], window_last[0]);
+    if (int'(window_first) < first - 3 || int'(window_first) > first + 3 + lane_pkg::SWEEP_STEP - 1 ||
+        int'(window_last) < last - 3 - lane_pkg::SWEEP_STEP + 1 || int'(window_last) > last + 3 ||
+        window_first % lane_pkg::SWEEP_STEP != 0 || window_last % lane_pkg::SWEEP_STEP != 0)
+      fail($sformatf("window %0d to %0d, expected %0d to %0d", window_first, window_last, first, last));
+    $display("  chose tap %0d, window %0d to %0d", tap[0], window_first, window_last);
     wait_all_locked(20 * LANES + 40, ok, waited);
     if (!ok) fail("the other lanes did not lock after the reference sweep");
     clear_statistics();
@@ -596,13 +614,14 @@ module lane_bank_tb #(
     n = crossing_now() + 8;
     for (int i = 0; i < 7; i++) inject(lane_under_test, n + 8 * i, 5);
     wait_crossings(70);
-    if (sweeping[lane_under_test] || retrain_count[lane_under_test] != 0) fail("lane swept after 7 errored frames");
+    read_sweep(lane_under_test);
+    if (sweeping[lane_under_test] || retrain_count != 0) fail("lane swept after 7 errored frames");
     for (int l = 0; l < LANES; l++) drops_before[l] = lock_drops[l];
     inject(lane_under_test, crossing_now() + 4, 5);
     wait_crossings(16);
     if (!sweeping[lane_under_test]) fail("lane did not sweep after 8 errored frames in a window");
-    if (retrain_count[lane_under_test] != 8'd1)
-      fail($sformatf("retrain count %0d, expected 1", retrain_count[lane_under_test]));
+    read_sweep(lane_under_test);
+    if (retrain_count != 1) fail($sformatf("retrain count %0d, expected 1", retrain_count));
     clear_statistics();
     checking = 1;
     wait_locked(lane_under_test, 128 * 70 + 800, ok);

@@ -54,8 +54,10 @@ module lane_unit
     .enable, .realign, .retrain, .phase_reference, .commission_tap, .retrain_threshold, .track_threshold,
     .delay_loadn, .delay_move, .delay_direction,
     .store_write, .store_label, .store_data, .store_locked, .frame_write, .frame_index, .frame_error,
-    .locked, .sweeping, .zeroed, .offset, .label, .tap, .retrain_count, .error_count,
-    .window_first, .window_last, .disagree_count, .crc_error_count
+    .locked, .sweeping, .zeroed, .offset, .label, .tap, .error_count,
+    .status_lane(1'b0), .status_retrain_count(retrain_count),
+    .status_window_first(window_first), .status_window_last(window_last),
+    .disagree_count, .crc_error_count
   );
 
   // Commands as the pipeline decides them from the store
