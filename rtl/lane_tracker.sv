@@ -177,11 +177,71 @@ module lane_tracker
   assign frame_bad     = frame_crc_bad || end_a_bad;
   assign lose_lock     = frame_end && end_a_bad && (loss_count == 2'(LOSS_FRAMES - 1));
 
+  // Frame store writes
+  // Each register below is cleared or set in its own block, with the clear
+  // ahead of the load, so that the clear maps to the flip-flop's LSR. The
+  // free-running writes while unlocked never meet a word cycle.
+  logic unlocked_tick, unlocked_frame;
+
+  assign unlocked_tick  = !word_cycle && state != LOCKED && tick;
+  assign unlocked_frame = unlocked_tick && (word_label[1:0] == 2'd3);
+  assign store_label    = current_label;
+  assign zeroed         = frame_error;
+
+  always_ff @(posedge clk) begin
+    store_write <= !rst && (word_cycle || unlocked_tick);
+    frame_write <= !rst && (frame_end || unlocked_frame);
+
+    if (rst || unlocked_tick) begin
+      store_data   <= '0;
+      store_locked <= 1'b0;
+    end else if (word_cycle) begin
+      store_data   <= locked_word[13:2];
+      store_locked <= 1'b1;
+    end
+
+    if (rst)                                frame_index <= '0;
+    else if (frame_end || unlocked_frame)   frame_index <= word_label[3:2];
+
+    if (rst || unlocked_frame) frame_error <= 1'b1;
+    else if (frame_end)        frame_error <= frame_bad;
+  end
+
+  // Frame checks, restarted with every lock
+  // The hand-off word is the first word of a frame and is checked, although
+  // the state is not yet LOCKED.
+  always_ff @(posedge clk) begin
+    if (rst || (state != LOCKED && !taken) || frame_end) begin
+      frame_crc     <= '0;
+      frame_a_error <= 1'b0;
+    end else if (word_cycle) begin
+      frame_crc     <= frame_crc_new;
+      frame_a_error <= frame_a_bad;
+    end
+
+    if (rst || state != LOCKED) loss_count <= '0;
+    else if (frame_end)         loss_count <= end_a_bad ? loss_count + 2'd1 : 2'd0;
+
+    if (rst)                                                 error_count <= '0;
+    else if (frame_end && frame_bad && error_count != 16'hFFFF) error_count <= error_count + 16'd1;
+  end
+
   // Retrain window, against the bank's threshold less one
   logic [7:0] window_frames, window_errors;
   logic       retrain_due;
 
   assign retrain_due = !TIMING && frame_end && frame_bad && !retrain_off && (window_errors >= retrain_limit);
+
+  always_ff @(posedge clk) begin
+    if (rst || state != LOCKED) begin
+      window_frames <= '0;
+      window_errors <= '0;
+    end else if (frame_end) begin
+      window_frames <= window_frames + 8'd1;
+      if (window_frames == 8'(RETRAIN_WINDOW - 1)) window_errors <= '0;
+      else if (frame_bad)                           window_errors <= window_errors + 8'd1;
+    end
+  end
 
   // Drift tracking of the timing lane
   // A window of 4,096 crossings holds at most 5,120 soft errors, one untrusted
@@ -209,8 +269,6 @@ module lane_tracker
   // Lane control
   always_ff @(posedge clk) begin
     load_request <= 1'b0;
-    store_write  <= 1'b0;
-    frame_write  <= 1'b0;
 
     if (forget) good_valid <= 1'b0;
 
@@ -223,20 +281,8 @@ module lane_tracker
       locked_index   <= '0;
       locked_parity  <= 1'b0;
       offset         <= '0;
-      zeroed         <= 1'b1;
-      error_count    <= '0;
-      loss_count     <= '0;
-      window_frames  <= '0;
-      window_errors  <= '0;
-      frame_crc      <= '0;
       frame_c_bits   <= '0;
-      frame_a_error  <= 1'b0;
       retry_start    <= '0;
-      store_label    <= '0;
-      store_data     <= '0;
-      store_locked   <= 1'b0;
-      frame_index    <= '0;
-      frame_error    <= 1'b1;
       track_timer    <= '0;
       soft_count     <= '0;
       soft_previous  <= '0;
@@ -246,53 +292,11 @@ module lane_tracker
       crc_error_count <= '0;
     end else begin
 
-      // Free-running label while not locked, every frame flagged
-      if (!word_cycle && state != LOCKED && tick) begin
-        current_label <= word_label;
-        store_write  <= 1'b1;
-        store_label  <= word_label;
-        store_data   <= '0;
-        store_locked <= 1'b0;
-        if (word_label[1:0] == 2'd3) begin
-          frame_write <= 1'b1;
-          frame_index <= word_label[3:2];
-          frame_error <= 1'b1;
-          zeroed      <= 1'b1;
-        end
-      end
+      if (word_cycle || unlocked_tick) current_label <= word_label;
 
-      // Frame state starts afresh with every lock
-      if (state != LOCKED) begin
-        loss_count    <= '0;
-        window_frames <= '0;
-        window_errors <= '0;
-        frame_a_error <= 1'b0;
-        frame_crc     <= '0;
-      end
-
-      // Locked words
       if (word_cycle) begin
-        current_label <= word_label;
         offset       <= {1'b0, locked_index} + (first_half ? 4'd0 : 4'd7);
-        store_write  <= 1'b1;
-        store_label  <= word_label;
-        store_data   <= locked_word[13:2];
-        store_locked <= 1'b1;
-        frame_crc    <= frame_end ? 4'd0 : frame_crc_new;
         frame_c_bits <= {frame_c_bits[1:0], locked_word[0]};
-        frame_a_error <= frame_end ? 1'b0 : frame_a_bad;
-
-        if (frame_end) begin
-          frame_write <= 1'b1;
-          frame_index <= word_label[3:2];
-          frame_error <= frame_bad;
-          zeroed      <= frame_bad;
-          if (frame_bad && error_count != 16'hFFFF) error_count <= error_count + 16'd1;
-          loss_count  <= end_a_bad ? loss_count + 2'd1 : 2'd0;
-          window_frames <= window_frames + 8'd1;
-          if (window_frames == 8'(RETRAIN_WINDOW - 1)) window_errors <= '0;
-          else if (frame_bad)                           window_errors <= window_errors + 8'd1;
-        end
       end
 
       // Timing commands and drift
