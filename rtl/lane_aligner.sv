@@ -21,7 +21,7 @@ module lane_aligner
   input  logic [LANES-1:0]      realign,
   input  logic [LANES-1:0]      retrain,
   input  logic [LANES-1:0]      phase_reference,
-  input  logic [LANES-1:0][6:0] commission_tap,
+  input  logic [6:0]            commission_served,
   input  logic [LANES-1:0]      step_idle,
 
   output logic [LANES-1:0]      serve,
@@ -76,7 +76,7 @@ module lane_aligner
     realign_selected    <= realign[pointer];
     retrain_selected    <= retrain[pointer];
     reference_selected  <= phase_reference[pointer];
-    commission_selected <= commission_tap[pointer];
+    commission_selected <= commission_served;
     idle_selected       <= step_idle[pointer];
   end
 

@@ -1,8 +1,9 @@
 // The lanes of one side: a light tracker per lane and one aligner that searches
 // and sweeps for them one lane at a time. Lane TIMING_LANE, if any, is the
 // timing-command lane. The sweep count and last window of every lane change
-// only while the aligner serves it, so they are kept here in LUT RAM and read
-// out one lane at a time (status_lane) for the registers.
+// only while the aligner serves it, and LANE_TAP only by a register write, so
+// they are kept here in LUT RAM and read out one lane at a time (status_lane)
+// for the registers.
 module lane_bank
   import lane_pkg::*;
 #(
@@ -21,7 +22,9 @@ module lane_bank
   input  logic [LANES-1:0]       realign,
   input  logic [LANES-1:0]       retrain,
   input  logic [LANES-1:0]       phase_reference,
-  input  logic [LANES-1:0][6:0]  commission_tap,
+  input  logic                   tap_setting_write,
+  input  logic [LANE_BITS-1:0]   tap_setting_lane,
+  input  logic [6:0]             tap_setting,
   input  logic [7:0]             retrain_threshold,
   input  logic [7:0]             track_threshold = 8'd2,
 
@@ -46,6 +49,7 @@ module lane_bank
   output logic [LANES-1:0][15:0] error_count,
 
   input  logic [LANE_BITS-1:0]   status_lane,
+  output logic [6:0]             status_tap_setting,
   output logic [7:0]             status_retrain_count,
   output logic [6:0]             status_window_first,
   output logic [6:0]             status_window_last,
@@ -85,6 +89,7 @@ module lane_bank
   logic             handoff, aligner_sweeping, tap_load, tap_write, sweep_count, window_write, retry, requeue;
   logic             prepare;
   logic [LANE_BITS-1:0] served_lane;
+  logic [6:0]       commission_served;
   logic [2:0]       prepare_index;
   logic [1:0]       handoff_frame;
   logic [6:0]       aligner_target, aligner_first, aligner_last;
@@ -92,7 +97,7 @@ module lane_bank
   lane_aligner #(.LANES(LANES)) aligner (
     .clk, .rst,
     .deser, .first_half(first_half[0]), .request, .request_sweep, .holding, .realign, .retrain,
-    .phase_reference, .commission_tap, .step_idle,
+    .phase_reference, .commission_served, .step_idle,
     .serve, .served_lane, .prepare, .prepare_index, .handoff, .handoff_frame, .sweeping(aligner_sweeping),
     .tap_load, .tap_write, .tap_target(aligner_target), .sweep_count,
     .window_write, .window_first(aligner_first), .window_last(aligner_last), .retry, .requeue
@@ -108,7 +113,8 @@ module lane_bank
       .clk, .rst, .forget, .parity, .crossing_count, .crossing_next,
       .deser(deser[l]), .first_half(first_half[l]),
       .enable(enable[l]), .realign(realign[l]), .retrain(retrain[l]),
-      .commission_tap(commission_tap[l]), .retrain_limit, .retrain_off, .track_threshold,
+      .tap_setting_write(tap_setting_write && tap_setting_lane == LANE_BITS'(l)), .tap_setting,
+      .retrain_limit, .retrain_off, .track_threshold,
       .request(request[l]), .request_sweep(request_sweep[l]), .holding(holding[l]),
       .step_idle(step_idle[l]), .serve(serve[l]),
       .prepare, .prepare_index, .handoff, .handoff_frame, .aligner_sweeping,
@@ -123,6 +129,30 @@ module lane_bank
       .disagree_count(lane_disagree[l]), .crc_error_count(lane_crc_errors[l])
     );
   end
+
+  // LANE_TAP
+  // One copy is read by the aligner for the lane it serves and one for the
+  // registers. A lane never written since configuration reads the reset value.
+  logic [6:0]       served_settings [LANES];
+  logic [6:0]       settings [LANES];
+  /* verilator lint_off PROCASSINIT */
+  logic [LANES-1:0] setting_written = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (tap_setting_write) begin
+      served_settings[tap_setting_lane] <= tap_setting;
+      settings[tap_setting_lane]        <= tap_setting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forget)                 setting_written <= '0;
+    else if (tap_setting_write) setting_written[tap_setting_lane] <= 1'b1;
+  end
+
+  assign commission_served  = setting_written[served_lane] ? served_settings[served_lane] : LANE_TAP_RESET;
+  assign status_tap_setting = setting_written[status_lane] ? settings[status_lane] : LANE_TAP_RESET;
 
   // Sweep count and window
   // A lane takes the aligner's commands only while it holds its request, so

@@ -15,6 +15,7 @@ package lane_pkg;
   localparam int TRACK_WINDOW   = 4096;  // crossings
   localparam int SLIP_LIMIT     = 14;
   localparam int SLIP_WAIT      = 8;     // word-clock cycles after ALIGNWD
+  localparam logic [6:0] LANE_TAP_RESET = 7'd64;
 
   // Read distances after reset, the smallest safe ones in the top-level testbench
   localparam int FRAME_DELAY_RESET  = 3;

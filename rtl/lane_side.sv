@@ -63,7 +63,6 @@ module lane_side
   localparam logic [15:0] SIDE_BASE = (SIDE == 1) ? 16'h01A0 : 16'h0190;
 
   // Configuration registers, cleared only by the configuration reset
-  logic [LANES-1:0][6:0] lane_tap_setting;
   logic [3:0]            ref_offset;
   logic [7:0]            retrain_threshold;
   logic [3:0]            output_delay;
@@ -119,6 +118,8 @@ module lane_side
   logic [LANES-1:0][15:0] error_count;
   logic [SLOT_BITS-1:0]   slot;
   logic [7:0]             slot_retrain_count;
+  logic [6:0]             slot_tap_setting;
+  logic                   tap_setting_write;
   logic [6:0]             slot_window_first, slot_window_last;
   logic [LANES-1:0][11:0] lane_read_data;
   logic [LANES-1:0]       lane_read_error, lane_read_locked;
@@ -141,7 +142,8 @@ module lane_side
     .deser(deser), .first_half({LANES{first_half}}),
     .enable(lane_enable), .realign(lane_realign), .retrain(lane_retrain),
     .phase_reference(lane_reference),
-    .commission_tap(lane_tap_setting), .retrain_threshold, .track_threshold,
+    .tap_setting_write, .tap_setting_lane(slot), .tap_setting(reg_wdata[6:0]),
+    .retrain_threshold, .track_threshold,
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
     .store_write(store_write), .store_label(store_label), .store_data(store_data),
     .store_locked(store_locked),
@@ -149,7 +151,7 @@ module lane_side
     .locked(locked), .sweeping(sweeping), .zeroed(zeroed),
     .offset(offset), .label(label), .tap(tap),
     .error_count(error_count),
-    .status_lane(slot), .status_retrain_count(slot_retrain_count),
+    .status_lane(slot), .status_tap_setting(slot_tap_setting), .status_retrain_count(slot_retrain_count),
     .status_window_first(slot_window_first), .status_window_last(slot_window_last),
     .disagree_count, .crc_error_count
   );
@@ -364,6 +366,7 @@ module lane_side
   logic [1:0]  lane_register;
   logic        lane_hit;
 
+  // The lane slot addresses the bank's status RAM, so it is decoded apart from the read
   always_comb begin
     logic [7:0] lane_offset;
     lane_offset   = 8'(reg_addr - 16'h0100);
@@ -372,7 +375,9 @@ module lane_side
     slot          = lane_slot[SLOT_BITS-1:0];
     lane_hit      = (reg_addr >= 16'h0100) && (reg_addr < 16'h0100 + 16'(4 * (FIRST_LANE + LANES)))
                     && (reg_addr >= 16'h0100 + 16'(4 * FIRST_LANE));
+  end
 
+  always_comb begin
     read_value    = '0;
     read_known    = 1'b0;
     write_allowed = 1'b0;
@@ -382,7 +387,7 @@ module lane_side
         2'd0: read_value = {slot_retrain_count, 5'd0, tap[slot], label[slot],
                             1'b0, offset[slot], zeroed[slot], sweeping[slot], locked[slot]};
         2'd1: begin
-          read_value    = {25'd0, lane_tap_setting[slot]};
+          read_value    = {25'd0, slot_tap_setting};
           write_allowed = 1'b1;
         end
         2'd2: read_value = {16'd0, error_count[slot]};
@@ -423,18 +428,19 @@ module lane_side
     reg_rdata <= (reg_strobe && !reg_write && read_known && !rst_word) ? read_value : '0;
   end
 
+  // LANE_TAP is written into the lane bank
+  assign tap_setting_write = reg_strobe && reg_write && !rst_word && !rst_config && lane_hit && write_allowed;
+
   always_ff @(posedge sclk) begin
     retrain_all <= 1'b0;
     if (rst_config) begin
-      for (int l = 0; l < LANES; l++) lane_tap_setting[l] <= 7'd64;
       ref_offset        <= 4'd0;
       retrain_threshold <= 8'd8;
       output_delay      <= 4'(OUTPUT_DELAY_RESET);
       ref_lane          <= 4'd0;
       track_threshold   <= 8'd2;
     end else if (reg_strobe && reg_write && !rst_word && read_known && write_allowed) begin
-      if (lane_hit) lane_tap_setting[slot] <= reg_wdata[6:0];
-      else if (reg_addr == SIDE_BASE) begin
+      if (reg_addr == SIDE_BASE) begin
         ref_offset        <= (reg_wdata[3:0] > 4'd13) ? 4'd13 : reg_wdata[3:0];
         retrain_threshold <= reg_wdata[15:8];
         retrain_all       <= reg_wdata[16];

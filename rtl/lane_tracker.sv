@@ -25,7 +25,8 @@ module lane_tracker
   input  logic        enable,
   input  logic        realign,
   input  logic        retrain,
-  input  logic [6:0]  commission_tap,
+  input  logic        tap_setting_write,
+  input  logic [6:0]  tap_setting,
   input  logic [7:0]  retrain_limit,
   input  logic        retrain_off,
   input  logic [7:0]  track_threshold,
@@ -121,9 +122,11 @@ module lane_tracker
   assign step_idle       = delay_loadn && !delay_move && !load_request && (tap == tap_target);
 
   // The last good tap survives a word-clock reset, so that a relock starts
-  // from it. Only configuration and the configuration reset clear it.
+  // from it. Only configuration and the configuration reset clear it. Until
+  // the lane has a good tap, good_tap follows LANE_TAP, whose only copy is
+  // otherwise the bank's LUT RAM.
   /* verilator lint_off PROCASSINIT */
-  logic [6:0] good_tap   = 7'd64;
+  logic [6:0] good_tap   = LANE_TAP_RESET;
   logic       good_valid = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
@@ -275,7 +278,7 @@ module lane_tracker
     if (rst) begin
       state          <= RESTORE;
       load_request   <= 1'b1;
-      tap_target     <= (good_valid && !forget) ? good_tap : commission_tap;
+      tap_target     <= forget ? LANE_TAP_RESET : good_tap;
       request_sweep  <= 1'b0;
       current_label  <= '0;
       locked_index   <= '0;
@@ -352,7 +355,6 @@ module lane_tracker
           if (taken) begin
             state         <= LOCKED;
             locked_parity <= parity;
-            good_tap      <= tap;
             good_valid    <= !forget;
           end else if (serve && retry) begin
             state       <= RETRY_WAIT;
@@ -398,6 +400,13 @@ module lane_tracker
         end
       end
     end
+  end
+
+  // Good tap
+  always_ff @(posedge clk) begin
+    if (forget)                                good_tap <= LANE_TAP_RESET;
+    else if (!rst && state == SERVED && taken) good_tap <= tap;
+    else if (tap_setting_write && !good_valid) good_tap <= tap_setting;
   end
 
   assign request  = (state == WAIT) && !serve;

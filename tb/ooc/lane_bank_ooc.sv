@@ -11,7 +11,9 @@ module lane_bank_ooc #(
   input  logic [LANES-1:0]       realign,
   input  logic [LANES-1:0]       retrain,
   input  logic [LANES-1:0]       phase_reference,
-  input  logic [LANES-1:0][6:0]  commission_tap,
+  input  logic                   tap_setting_write,
+  input  logic [4:0]             tap_setting_lane,
+  input  logic [6:0]             tap_setting,
   input  logic [7:0]             retrain_threshold,
   output logic [LANES-1:0][2:0]  delay,
   output logic [LANES-1:0][17:0] store,
@@ -21,12 +23,15 @@ module lane_bank_ooc #(
   output logic [LANES-1:0][3:0]  label,
   output logic [LANES-1:0][6:0]  tap,
   input  logic [4:0]             status_lane,
-  output logic [21:0]            status,
+  output logic [28:0]            status,
   output logic [LANES-1:0][15:0] error_count
 );
 
   logic                  rst_q, forget_q, first_half_q;
-  logic [LANES-1:0][6:0] deser_q, commission_q;
+  logic [LANES-1:0][6:0] deser_q;
+  logic                  setting_write_q;
+  logic [4:0]            setting_lane_q;
+  logic [6:0]            setting_q;
   logic [LANES-1:0]      enable_q, realign_q, retrain_q, reference_q;
   logic [4:0]            status_lane_q;
   logic [7:0]            threshold_q;
@@ -34,7 +39,8 @@ module lane_bank_ooc #(
   always_ff @(posedge clk) begin
     rst_q <= rst; forget_q <= forget; first_half_q <= first_half; deser_q <= deser;
     enable_q <= enable; realign_q <= realign; retrain_q <= retrain; reference_q <= phase_reference;
-    commission_q <= commission_tap; threshold_q <= retrain_threshold;
+    setting_write_q <= tap_setting_write; setting_lane_q <= tap_setting_lane; setting_q <= tap_setting;
+    threshold_q <= retrain_threshold;
     status_lane_q <= status_lane;
   end
 
@@ -44,21 +50,23 @@ module lane_bank_ooc #(
   logic [LANES-1:0][11:0] store_data_d;
   logic [LANES-1:0][1:0]  frame_index_d;
   logic [LANES-1:0][6:0]  tap_d;
-  logic [6:0]             first_d, last_d;
+  logic [6:0]             first_d, last_d, setting_d;
   logic [7:0]             retrain_count_d;
   logic [LANES-1:0][15:0] error_count_d;
 
   lane_bank #(.LANES(LANES)) bank (
     .clk, .rst(rst_q), .forget(forget_q), .deser(deser_q), .first_half({LANES{first_half_q}}),
     .enable(enable_q), .realign(realign_q), .retrain(retrain_q), .phase_reference(reference_q),
-    .commission_tap(commission_q), .retrain_threshold(threshold_q),
+    .tap_setting_write(setting_write_q), .tap_setting_lane(setting_lane_q[$clog2(LANES)-1:0]),
+    .tap_setting(setting_q), .retrain_threshold(threshold_q),
     .delay_loadn(loadn_d), .delay_move(move_d), .delay_direction(direction_d),
     .store_write(write_d), .store_label(store_label_d), .store_data(store_data_d), .store_locked(locked_store_d),
     .frame_write(frame_write_d), .frame_index(frame_index_d), .frame_error(frame_error_d),
     .locked(locked_d), .sweeping(sweeping_d), .zeroed(zeroed_d),
     .offset(offset_d), .label(label_d), .tap(tap_d),
     .error_count(error_count_d),
-    .status_lane(status_lane_q[$clog2(LANES)-1:0]), .status_retrain_count(retrain_count_d),
+    .status_lane(status_lane_q[$clog2(LANES)-1:0]), .status_tap_setting(setting_d),
+    .status_retrain_count(retrain_count_d),
     .status_window_first(first_d), .status_window_last(last_d)
   );
 
@@ -71,7 +79,7 @@ module lane_bank_ooc #(
     end
     offset <= offset_d; label <= label_d; tap <= tap_d;
     error_count <= error_count_d;
-    status <= {retrain_count_d, last_d, first_d};
+    status <= {setting_d, retrain_count_d, last_d, first_d};
   end
 
 endmodule

@@ -111,11 +111,28 @@ module lane_bank_tb #(
     );
   end
 
+  // LANE_TAP is written one lane per cycle whenever the testbench changes commission_tap
+  logic [LANES-1:0][6:0]     tap_written = {LANES{lane_pkg::LANE_TAP_RESET}};
+  logic                      tap_write;
+  logic [$clog2(LANES)-1:0]  tap_lane;
+
+  always_comb begin
+    tap_write = 1'b0;
+    tap_lane  = '0;
+    for (int l = LANES - 1; l >= 0; l--) if (commission_tap[l] != tap_written[l]) begin
+      tap_write = 1'b1;
+      tap_lane  = $bits(tap_lane)'(l);
+    end
+  end
+
+  always @(posedge sclk) if (tap_write) tap_written[tap_lane] <= commission_tap[tap_lane];
+
   lane_bank #(.LANES(LANES)) bank (
     .clk(sclk), .rst(rst), .forget(1'b0),
     .deser(deser), .first_half({LANES{first_half}}),
     .enable(lane_enable), .realign(lane_realign), .retrain(lane_retrain),
-    .phase_reference(lane_reference), .commission_tap(commission_tap),
+    .phase_reference(lane_reference),
+    .tap_setting_write(tap_write), .tap_setting_lane(tap_lane), .tap_setting(commission_tap[tap_lane]),
     .retrain_threshold(retrain_threshold),
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
     .store_write(store_write), .store_label(store_label), .store_data(store_data),
@@ -124,7 +141,7 @@ module lane_bank_tb #(
     .locked(locked), .sweeping(sweeping), .zeroed(zeroed),
     .offset(offset), .label(label), .tap(tap),
     .error_count(error_count),
-    .status_lane(status_lane), .status_retrain_count(status_retrain_count),
+    .status_lane(status_lane), .status_tap_setting(), .status_retrain_count(status_retrain_count),
     .status_window_first(status_window_first), .status_window_last(status_window_last)
   );
 

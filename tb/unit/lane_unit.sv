@@ -49,13 +49,23 @@ module lane_unit
   output logic [15:0] crc_error_count
 );
 
+  // LANE_TAP is written whenever the testbench changes commission_tap
+  logic [6:0] tap_written = LANE_TAP_RESET;
+  logic       tap_write;
+
+  assign tap_write = (commission_tap != tap_written);
+
+  always @(posedge clk) if (tap_write) tap_written <= commission_tap;
+
   lane_bank #(.LANES(1), .TIMING_LANE(TIMING ? 0 : -1)) bank (
     .clk, .rst, .forget, .deser, .first_half,
-    .enable, .realign, .retrain, .phase_reference, .commission_tap, .retrain_threshold, .track_threshold,
+    .enable, .realign, .retrain, .phase_reference,
+    .tap_setting_write(tap_write), .tap_setting_lane(1'b0), .tap_setting(commission_tap),
+    .retrain_threshold, .track_threshold,
     .delay_loadn, .delay_move, .delay_direction,
     .store_write, .store_label, .store_data, .store_locked, .frame_write, .frame_index, .frame_error,
     .locked, .sweeping, .zeroed, .offset, .label, .tap, .error_count,
-    .status_lane(1'b0), .status_retrain_count(retrain_count),
+    .status_lane(1'b0), .status_tap_setting(), .status_retrain_count(retrain_count),
     .status_window_first(window_first), .status_window_last(window_last),
     .disagree_count, .crc_error_count
   );
