@@ -37,6 +37,35 @@ lane-test: $(LANE_BUILD)/receiver_tb/Vlane_receiver_tb
 	echo "lane-test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Register port of each side: LANE_TAP through the bank's RAM, the restore tap,
+# the resets and the refused accesses. With +plant=1 the test expects a wrong
+# LANE_TAP on the first lane, so it must fail.
+LANE_SIDE_TB_RTL := rtl/lane_pkg.sv rtl/lane_aligner.sv rtl/lane_tracker.sv rtl/lane_bank.sv rtl/lane_side_control.sv \
+                    rtl/frame_store.sv rtl/margin_monitor.sv rtl/lane_side.sv \
+                    sim/primitives/DELAYF.v sim/primitives/IDDR71B.v sim/primitives/ODDR71B.v tb/unit/lane_side_tb.sv
+
+.PHONY: lane-side-test
+TEST_TARGETS += lane-side-test
+
+LANE_SIDE_VERILATOR := verilator --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+                       -Wno-TIMESCALEMOD
+
+$(LANE_BUILD)/side_tb%/Vlane_side_tb: $(LANE_SIDE_TB_RTL)
+	mkdir -p $(LANE_BUILD)
+	$(LANE_SIDE_VERILATOR) --top-module lane_side_tb -GSIDE=$* --Mdir $(abspath $(LANE_BUILD)/side_tb$*) $(abspath $(LANE_SIDE_TB_RTL)) \
+	  > $(LANE_BUILD)/side_tb$*.log 2>&1 || { tail -20 $(LANE_BUILD)/side_tb$*.log; exit 1; }
+
+lane-side-test: $(LANE_BUILD)/side_tb0/Vlane_side_tb $(LANE_BUILD)/side_tb1/Vlane_side_tb
+	@for side in 0 1; do \
+	  timeout 300 $(LANE_BUILD)/side_tb$$side/Vlane_side_tb > $(LANE_BUILD)/side$$side.log 2>&1; \
+	  grep -q "lane_side_tb SIDE=$$side: PASS" $(LANE_BUILD)/side$$side.log \
+	    || { grep -E "FAIL|Error" $(LANE_BUILD)/side$$side.log | head -5; echo "lane-side-test: side $$side failed"; exit 1; }; \
+	done
+	-timeout 300 $(LANE_BUILD)/side_tb0/Vlane_side_tb +plant=1 > $(LANE_BUILD)/side_planted.log 2>&1
+	@grep -q "lane_side_tb SIDE=0: FAIL" $(LANE_BUILD)/side_planted.log \
+	  || { echo "lane-side-test: planted LANE_TAP not caught"; exit 1; }
+	@echo "lane-side-test: both sides passed, planted LANE_TAP caught"
+
 # Out-of-context timing of the right side's lane bank with its timing lane (word
 # clock, a third above 80.16 MHz) and of the pipeline-side read with its stores,
 # plus synthesis of both sides
@@ -48,9 +77,9 @@ LANE_SIDE_RTL   := rtl/lane_pkg.sv rtl/lane_aligner.sv rtl/lane_tracker.sv rtl/l
 ECP5_CELLS_BB   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 lane-ooc:
-	scripts/ooc.sh lane_bank_timing_ooc $(LANE_BUILD)/ooc_bank_right 107 $(LANE_OOC_SEED) \
+	scripts/ooc.sh lane_bank_timing_ooc $(LANE_BUILD)/ooc_bank_right_s$(LANE_OOC_SEED) 107 $(LANE_OOC_SEED) \
 	  rtl/lane_pkg.sv rtl/lane_aligner.sv rtl/lane_tracker.sv rtl/lane_bank.sv tb/ooc/lane_bank_timing_ooc.sv
-	scripts/ooc.sh frame_reader_ooc $(LANE_BUILD)/ooc_reader 160 $(LANE_OOC_SEED) \
+	scripts/ooc.sh frame_reader_ooc $(LANE_BUILD)/ooc_reader_s$(LANE_OOC_SEED) 160 $(LANE_OOC_SEED) \
 	  $(LANE_READ_RTL) tb/ooc/frame_reader_ooc.sv
 	for side in 0 1; do \
 	  yosys -q -l $(LANE_BUILD)/side$$side.log -p "read_slang --empty-blackboxes -v $(ECP5_CELLS_BB) \

@@ -51,5 +51,5 @@ lanebank-test: $(LANEBANK_BUILD)/tb4/Vlane_bank_tb $(LANEBANK_BUILD)/tb16/Vlane_
 LANEBANK_OOC_SEED ?= 1
 
 lanebank-ooc:
-	scripts/ooc.sh lane_bank_ooc $(LANEBANK_BUILD)/ooc 107 $(LANEBANK_OOC_SEED) \
+	scripts/ooc.sh lane_bank_ooc $(LANEBANK_BUILD)/ooc_s$(LANEBANK_OOC_SEED) 107 $(LANEBANK_OOC_SEED) \
 	  $(LANEBANK_RTL) tb/ooc/lane_bank_ooc.sv

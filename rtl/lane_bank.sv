@@ -70,15 +70,19 @@ module lane_bank
     $error("lane_bank: the crossing count must wrap after SWEEP_RETRY crossings");
   end
 
-  assign crossing_next = crossing_count + 10'd1;
-
+  // The next count is a register of its own, because an adder in front of the
+  // trackers' retry compares made the worst path of the right bank.
   always_ff @(posedge clk) begin
     if (rst) begin
       parity         <= 1'b0;
       crossing_count <= '0;
+      crossing_next  <= 10'd1;
     end else begin
       parity <= ~parity;
-      if (first_half[0]) crossing_count <= crossing_next;
+      if (first_half[0]) begin
+        crossing_count <= crossing_next;
+        crossing_next  <= crossing_next + 10'd1;
+      end
     end
     retrain_limit <= retrain_threshold - 8'd1;
     retrain_off   <= (retrain_threshold == 8'd0);
