@@ -45,6 +45,27 @@ While not locked, the tracker still writes every crossing with a free-running
 label, with every frame flagged errored, so the pipeline never reads a stale
 good entry.
 
+What every tracker would compute alike is computed once in the bank: the word
+parity, a 10-bit crossing count and its next value (both in registers), and
+``RETRAIN_THRESHOLD`` less one. A lane whose sweep found no window stores the
+crossing count and waits until the next count equals it again, which is 1,023
+crossings later, so the count must wrap after exactly ``SWEEP_RETRY``
+crossings (the bank checks this when it is built).
+
+Three lane registers change only while the aligner serves the lane or when a
+register write addresses it: ``LANE_TAP``, the sweep count and the window of
+the last sweep. The bank keeps them in LUT RAM and reads them out for one lane
+at a time (``status_lane``), so the side's register read needs no 17-way
+multiplexer for them and the trackers carry no copy. ``LANE_TAP`` and the
+sweep count have two copies each, one read at the lane the aligner serves and
+one at the lane the registers address. A flag per lane marks whether it has
+been written since the configuration reset (``LANE_TAP``) or the word-clock
+reset (sweep count and window), and an unwritten lane reads the reset value.
+The first sweep after a reset writes a count of 1 and clears the window. A
+tracker's last good tap follows every ``LANE_TAP`` write until the lane first
+locks after configuration, so a restore takes its start tap from the tracker
+alone.
+
 =============  ==============================================================
 State          Action
 =============  ==============================================================
@@ -424,35 +445,46 @@ slip                 8 relocks from random divider phases, ``REF_OFFSET`` 0
 planted fault        the lock test with data expectations flipped must fail
 ===================  =========================================================
 
-Results of the unit tests, ``make lanebank-ooc lane-ooc`` (seed 1) and a
-synthesis of each side alone:
+``make lane-side-test`` builds ``tb/unit/lane_side_tb.sv`` for each side and
+checks the register port with the PLL held unlocked, so that the lanes only
+restore their taps. Every lane's ``LANE_TAP`` reads 64 after configuration and
+reads back what was written, a word-clock reset then makes every lane climb to
+its written ``LANE_TAP``, a write to ``LANE_STATUS`` and any access during the
+word-clock reset are answered with ``reg_error``, and the configuration reset
+brings back 64. The right side includes the timing lane (lane 32). With
+``+plant=1`` the test expects a wrong ``LANE_TAP`` on the first lane and must
+fail.
+
+Results of the unit tests, of ``make lanebank-ooc lane-ooc`` on seeds 1 to 3
+(``LANEBANK_OOC_SEED`` and ``LANE_OOC_SEED``) and of a synthesis of each side
+alone. The run record is ``runs/2026-12-21-lane-closure``.
 
 =============================  ============================================
 Item                           Result
 =============================  ============================================
 unit tests                     ``lane-test`` 9 passed, ``lanebank-test`` 8
-                               passed, ``lane-crossing-test`` passed
+                               passed, ``lane-side-test`` passed,
+                               ``lane-crossing-test`` passed
 pad to frame-store write       2.46 crossings (61.4 ns) for the reference
                                lane at ``REF_OFFSET`` 0, 2.32 at 9
 pin to pin, ``tb_smoke``       17.03 crossings (425.0 ns)
 pin to pin,                    17.53 crossings (437.4 ns), reference lanes
 ``tb_latency_skew``            7 bits after the earliest lane
-lane bank, 16 strip lanes,     120.9 MHz, 4,223 LUT4, 501 CCU2C
-107 MHz OOC
-lane bank, right side with     115.6 MHz, 4,479 LUT4, 580 CCU2C, 4,645 FF
-the timing lane, 107 MHz OOC
-frame stores and reader,       151.5 MHz, misses (the margin monitor path
-160 MHz OOC                    of the out-of-context record)
-lane_side synthesis only       left 5,596 LUT4, 515 CCU2C, 75 DPR16X4,
-                               right 5,697 LUT4, 605 CCU2C, 79 DPR16X4
+lane bank, 16 strip lanes,     118.3, 120.4 and 123.2 MHz, 3,681 LUT4,
+107 MHz OOC                    436 CCU2C, 12 DPR16X4
+lane bank, right side with     116.7, 121.4 and 118.3 MHz, 3,986 LUT4,
+the timing lane, 107 MHz OOC   499 CCU2C, 24 DPR16X4
+frame stores and reader,       194.9, 188.4 and 182.8 MHz
+160 MHz OOC
+lane_side synthesis only       left 4,668 LUT4, 450 CCU2C, 87 DPR16X4,
+                               right 4,783 LUT4, 524 CCU2C, 103 DPR16X4
 =============================  ============================================
 
-The right side's bank of 17 lanes takes 4,479 LUT4 and 580 CCU2C, where the
-bank of 16 and the separate timing-lane receiver took 4,997 LUT4 and 583
-CCU2C before. The two sides still take 11,293 LUT4 and 1,120 CCU2C against
-the 9,600 LUTs of the requirements' estimate, which is a known issue. The frame
-stores, output buffers and margin monitors are part of that figure. The
-per-lane counters and retrain windows are the next candidates for sharing.
-``lane_side``, ``frame_reader``, ``crossing_mark`` and ``error_handling`` have
-no unit testbench yet and are covered by the top-level testbench, synthesis
-and the out-of-context runs.
+The two sides take 11,399 LUT4 with each CCU2C counted as two (13,534 at
+a7fe143), against the 9,600 LUTs of the requirements' estimate, which remains
+a known issue. The frame stores, output buffers and margin monitors are part
+of that figure. The largest shares left are the trackers (178 LUT4 and 24
+CCU2C each for a strip lane) and the aligner (749 LUT4 and 42 CCU2C).
+``frame_reader``, ``crossing_mark`` and ``error_handling`` have no unit
+testbench yet and are covered by the top-level testbench, synthesis and the
+out-of-context runs.
