@@ -456,7 +456,7 @@ brings back 64. The right side includes the timing lane (lane 32). With
 fail.
 
 Results of the unit tests, of ``make lanebank-ooc lane-ooc`` on seeds 1 to 3
-(``LANEBANK_OOC_SEED`` and ``LANE_OOC_SEED``) and of a synthesis of each side
+(``make -j3 lanebank-ooc lane-ooc``) and of a synthesis of each side
 alone. The run record is ``runs/2026-12-21-lane-closure``.
 
 =============================  ============================================

@@ -68,19 +68,42 @@ lane-side-test: $(LANE_BUILD)/side_tb0/Vlane_side_tb $(LANE_BUILD)/side_tb1/Vlan
 
 # Out-of-context timing of the right side's lane bank with its timing lane (word
 # clock, a third above 80.16 MHz) and of the pipeline-side read with its stores,
-# plus synthesis of both sides
-LANE_OOC_SEED   ?= 1
+# plus synthesis of both sides. One make job per unit and seed, so make -j3
+# runs three side by side. A run fails on a miss of any clock after routing and
+# on a log without nextpnr's closing line.
+LANE_OOC_SEEDS  ?= 1 2 3
 LANE_READ_RTL   := rtl/lane_pkg.sv rtl/frame_store.sv rtl/margin_monitor.sv rtl/crossing_mark.sv \
                    rtl/frame_reader.sv rtl/error_handling.sv
 LANE_SIDE_RTL   := rtl/lane_pkg.sv rtl/lane_aligner.sv rtl/lane_tracker.sv rtl/lane_bank.sv rtl/lane_side_control.sv rtl/frame_store.sv \
                    rtl/margin_monitor.sv rtl/lane_side.sv
 ECP5_CELLS_BB   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-lane-ooc:
-	scripts/ooc.sh lane_bank_timing_ooc $(LANE_BUILD)/ooc_bank_right_s$(LANE_OOC_SEED) 107 $(LANE_OOC_SEED) \
-	  rtl/lane_pkg.sv rtl/lane_aligner.sv rtl/lane_tracker.sv rtl/lane_bank.sv tb/ooc/lane_bank_timing_ooc.sv
-	scripts/ooc.sh frame_reader_ooc $(LANE_BUILD)/ooc_reader_s$(LANE_OOC_SEED) 160 $(LANE_OOC_SEED) \
-	  $(LANE_READ_RTL) tb/ooc/frame_reader_ooc.sv
+LANE_OOC_RUNS   := $(foreach seed,$(LANE_OOC_SEEDS),$(LANE_BUILD)/ooc_bank_right_s$(seed)/done \
+                     $(LANE_BUILD)/ooc_reader_s$(seed)/done)
+
+lane_ooc_report = status=0; for run in $(1); do \
+	  log=$$(dirname $$run)/pnr.log; \
+	  if ! grep -q "Program finished normally" $$log 2>/dev/null; then \
+	    echo "$$log: unfinished, no routed Fmax"; status=1; continue; fi; \
+	  routed=$$(sed -n '/Routing complete/,$$p' $$log | grep "Max frequency for clock"); \
+	  if [ -z "$$routed" ]; then echo "$$log: no routed Fmax"; status=1; continue; fi; \
+	  echo "$$log:"; echo "$$routed"; echo "$$routed" | grep -q "FAIL at" && status=1; \
+	  grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4)$$" $$(dirname $$run)/stat.txt || status=1; \
+	done; test $$status -eq 0
+
+$(LANE_BUILD)/ooc_bank_right_s%/done: rtl/lane_pkg.sv rtl/lane_aligner.sv rtl/lane_tracker.sv rtl/lane_bank.sv \
+                                      tb/ooc/lane_bank_timing_ooc.sv
+	mkdir -p $(@D)
+	-scripts/ooc.sh lane_bank_timing_ooc $(@D) 107 $* $^ > $(@D)/ooc.out 2>&1
+	touch $@
+
+$(LANE_BUILD)/ooc_reader_s%/done: $(LANE_READ_RTL) tb/ooc/frame_reader_ooc.sv
+	mkdir -p $(@D)
+	-scripts/ooc.sh frame_reader_ooc $(@D) 160 $* $^ > $(@D)/ooc.out 2>&1
+	touch $@
+
+lane-ooc: $(LANE_OOC_RUNS)
+	@$(call lane_ooc_report,$(LANE_OOC_RUNS))
 	for side in 0 1; do \
 	  yosys -q -l $(LANE_BUILD)/side$$side.log -p "read_slang --empty-blackboxes -v $(ECP5_CELLS_BB) \
 	    $(LANE_SIDE_RTL) --top lane_side -G SIDE=$$side; synth_ecp5 -top lane_side -nowidelut; \

@@ -47,9 +47,15 @@ lanebank-test: $(LANEBANK_BUILD)/tb4/Vlane_bank_tb $(LANEBANK_BUILD)/tb16/Vlane_
 	echo "lanebank-test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Word clock a third above 80.16 MHz, full bank of 16 lanes
-LANEBANK_OOC_SEED ?= 1
+# Word clock a third above 80.16 MHz, full bank of 16 lanes, one make job per
+# seed and the same report as lane-ooc
+LANEBANK_OOC_SEEDS ?= 1 2 3
+LANEBANK_OOC_RUNS  := $(foreach seed,$(LANEBANK_OOC_SEEDS),$(LANEBANK_BUILD)/ooc_s$(seed)/done)
 
-lanebank-ooc:
-	scripts/ooc.sh lane_bank_ooc $(LANEBANK_BUILD)/ooc_s$(LANEBANK_OOC_SEED) 107 $(LANEBANK_OOC_SEED) \
-	  $(LANEBANK_RTL) tb/ooc/lane_bank_ooc.sv
+$(LANEBANK_BUILD)/ooc_s%/done: $(LANEBANK_RTL) tb/ooc/lane_bank_ooc.sv
+	mkdir -p $(@D)
+	-scripts/ooc.sh lane_bank_ooc $(@D) 107 $* $^ > $(@D)/ooc.out 2>&1
+	touch $@
+
+lanebank-ooc: $(LANEBANK_OOC_RUNS)
+	@$(call lane_ooc_report,$(LANEBANK_OOC_RUNS))

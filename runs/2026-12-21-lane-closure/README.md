@@ -1,6 +1,6 @@
 # Lane closure: three seeds, the store block, and less lane logic
 
-The lane bank of 16 strip lanes (`make lanebank-ooc`, wrapper `tb/ooc/lane_bank_ooc.sv`), the right side's bank of 17 lanes with its timing lane (`make lane-ooc`, wrapper `tb/ooc/lane_bank_timing_ooc.sv`) and the store block (33 frame stores, frame reader with its crossing mark and margin monitors, error handling, also `make lane-ooc`, wrapper `tb/ooc/frame_reader_ooc.sv`) were placed and routed on seeds 1, 2 and 3 with `scripts/ooc.sh` (static placer, LFE5U-85F grade 8). The lanes are timed at 107 MHz, a third above the 80.16 MHz word clock, and the store block at 160 MHz. The timing lane has been part of the right bank since d18203b, so `rtl/lane_receiver.sv` is only the unit tests' reference model and its wrapper `tb/ooc/lane_receiver_ooc.sv`, which no target used, is gone. The out-of-context targets now write to a folder per seed (`make lanebank-ooc lane-ooc LANEBANK_OOC_SEED=2 LANE_OOC_SEED=2`).
+The lane bank of 16 strip lanes (`make lanebank-ooc`, wrapper `tb/ooc/lane_bank_ooc.sv`), the right side's bank of 17 lanes with its timing lane (`make lane-ooc`, wrapper `tb/ooc/lane_bank_timing_ooc.sv`) and the store block (33 frame stores, frame reader with its crossing mark and margin monitors, error handling, also `make lane-ooc`, wrapper `tb/ooc/frame_reader_ooc.sv`) were placed and routed on seeds 1, 2 and 3 with `scripts/ooc.sh` (static placer, LFE5U-85F grade 8). The lanes are timed at 107 MHz, a third above the 80.16 MHz word clock, and the store block at 160 MHz. The timing lane has been part of the right bank since d18203b, so `rtl/lane_receiver.sv` is only the unit tests' reference model and its wrapper `tb/ooc/lane_receiver_ooc.sv`, which no target used, is gone. `make -j3 lanebank-ooc lane-ooc` now runs seeds 1 to 3 (`LANEBANK_OOC_SEEDS`, `LANE_OOC_SEEDS`) as one make job per unit and seed, as `sorter-ooc` does, and fails on any clock that misses after routing and on a log without nextpnr's closing line. Both failures were seen once, on a copy of the seed 3 log with its routed Fmax changed to a miss and on one with its last line removed.
 
 "Before" is a7fe143 and "after" is aa215fb. The cell counts are from synthesis (`synth_ecp5 -nowidelut`, a CCU2C holds two LUT4) and TRELLIS_COMB is from the placer's utilization report. The out-of-context figures include the wrapper's registers.
 
