@@ -1,9 +1,9 @@
 // Word path of one lane whose alignment and sweep are done by lane_aligner.
 // Once the aligner hands over an offset and a label, we take the word at that
 // offset, check every frame's A pattern and CRC, write the frame store and count
-// errors and retrain windows. The sweep count and window of every lane are
-// kept by the bank. A word is built from two 7-bit halves, each
-// selected in the cycle its last bit arrives. The lane asks the aligner again
+// errors and retrain windows. The bank keeps the lane's sweep count, window
+// and LANE_TAP. A word is built from two 7-bit halves, each selected in the
+// cycle its last bit arrives. The lane asks the aligner again
 // when it loses alignment, must retrain, or is enabled. With TIMING set the lane
 // carries the timing commands: it never sweeps on errors, counts untrusted
 // crossings and CRC errors, and follows drift one tap at a time.
