@@ -1,8 +1,9 @@
 // Word path of one lane whose alignment and sweep are done by lane_aligner.
 // Once the aligner hands over an offset and a label, we take the word at that
 // offset, check every frame's A pattern and CRC, write the frame store and count
-// errors and retrain windows. A word is built from two 7-bit halves, each
-// selected in the cycle its last bit arrives. The lane asks the aligner again
+// errors and retrain windows. The bank keeps the lane's sweep count, window
+// and LANE_TAP. A word is built from two 7-bit halves, each selected in the
+// cycle its last bit arrives. The lane asks the aligner again
 // when it loses alignment, must retrain, or is enabled. With TIMING set the lane
 // carries the timing commands: it never sweeps on errors, counts untrusted
 // crossings and CRC errors, and follows drift one tap at a time.
@@ -16,6 +17,7 @@ module lane_tracker
   input  logic        forget,
   input  logic        parity,
   input  logic [9:0]  crossing_count,
+  input  logic [9:0]  crossing_next,
 
   input  logic [6:0]  deser,
   input  logic        first_half,
@@ -23,8 +25,10 @@ module lane_tracker
   input  logic        enable,
   input  logic        realign,
   input  logic        retrain,
-  input  logic [6:0]  commission_tap,
-  input  logic [7:0]  retrain_threshold,
+  input  logic        tap_setting_write,
+  input  logic [6:0]  tap_setting,
+  input  logic [7:0]  retrain_limit,
+  input  logic        retrain_off,
   input  logic [7:0]  track_threshold,
 
   // Aligner
@@ -41,10 +45,6 @@ module lane_tracker
   input  logic        tap_load,
   input  logic        tap_write,
   input  logic [6:0]  aligner_target,
-  input  logic        sweep_count,
-  input  logic        window_write,
-  input  logic [6:0]  aligner_first,
-  input  logic [6:0]  aligner_last,
   input  logic        retry,
   input  logic        requeue,
 
@@ -66,10 +66,7 @@ module lane_tracker
   output logic [3:0]  offset,
   output logic [3:0]  label,
   output logic [6:0]  tap,
-  output logic [7:0]  retrain_count,
   output logic [15:0] error_count,
-  output logic [6:0]  window_first,
-  output logic [6:0]  window_last,
 
   output logic [15:0] disagree_count,
   output logic [15:0] crc_error_count
@@ -125,9 +122,11 @@ module lane_tracker
   assign step_idle       = delay_loadn && !delay_move && !load_request && (tap == tap_target);
 
   // The last good tap survives a word-clock reset, so that a relock starts
-  // from it. Only configuration and the configuration reset clear it.
+  // from it. Only configuration and the configuration reset clear it. Until
+  // the lane has a good tap, good_tap follows LANE_TAP, whose only copy is
+  // otherwise the bank's LUT RAM.
   /* verilator lint_off PROCASSINIT */
-  logic [6:0] good_tap   = 7'd64;
+  logic [6:0] good_tap   = LANE_TAP_RESET;
   logic       good_valid = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
@@ -145,7 +144,7 @@ module lane_tracker
   logic [2:0]  frame_c_bits;
   logic        frame_a_error;
   logic        frame_crc_bad, frame_a_bad, end_a_bad, frame_bad;
-  logic [2:0]  loss_count;
+  logic [1:0]  loss_count;
   logic        lose_lock;
 
   // Shift in three stages of two-way selects, which maps to fewer LUTs than
@@ -179,18 +178,79 @@ module lane_tracker
   assign frame_a_bad   = frame_a_error || (locked_word[1] != a_bit(word_label));
   assign end_a_bad     = frame_a_error || locked_word[1];
   assign frame_bad     = frame_crc_bad || end_a_bad;
-  assign lose_lock     = frame_end && end_a_bad && (loss_count == 3'(LOSS_FRAMES - 1));
+  assign lose_lock     = frame_end && end_a_bad && (loss_count == 2'(LOSS_FRAMES - 1));
 
-  // Retrain window
+  // Frame store writes
+  // Each register below is cleared or set in its own block, with the clear
+  // ahead of the load, so that the clear maps to the flip-flop's LSR. The
+  // free-running writes while unlocked never meet a word cycle.
+  logic unlocked_tick, unlocked_frame;
+
+  assign unlocked_tick  = !word_cycle && state != LOCKED && tick;
+  assign unlocked_frame = unlocked_tick && (word_label[1:0] == 2'd3);
+  assign store_label    = current_label;
+  assign zeroed         = frame_error;
+
+  always_ff @(posedge clk) begin
+    store_write <= !rst && (word_cycle || unlocked_tick);
+    frame_write <= !rst && (frame_end || unlocked_frame);
+
+    if (rst || unlocked_tick) begin
+      store_data   <= '0;
+      store_locked <= 1'b0;
+    end else if (word_cycle) begin
+      store_data   <= locked_word[13:2];
+      store_locked <= 1'b1;
+    end
+
+    if (rst)                                frame_index <= '0;
+    else if (frame_end || unlocked_frame)   frame_index <= word_label[3:2];
+
+    if (rst || unlocked_frame) frame_error <= 1'b1;
+    else if (frame_end)        frame_error <= frame_bad;
+  end
+
+  // Frame checks, restarted with every lock
+  // The hand-off word is the first word of a frame and is checked, although
+  // the state is not yet LOCKED.
+  always_ff @(posedge clk) begin
+    if (rst || (state != LOCKED && !taken) || frame_end) begin
+      frame_crc     <= '0;
+      frame_a_error <= 1'b0;
+    end else if (word_cycle) begin
+      frame_crc     <= frame_crc_new;
+      frame_a_error <= frame_a_bad;
+    end
+
+    if (rst || state != LOCKED) loss_count <= '0;
+    else if (frame_end)         loss_count <= end_a_bad ? loss_count + 2'd1 : 2'd0;
+
+    if (rst)                                                 error_count <= '0;
+    else if (frame_end && frame_bad && error_count != 16'hFFFF) error_count <= error_count + 16'd1;
+  end
+
+  // Retrain window, against the bank's threshold less one
   logic [7:0] window_frames, window_errors;
   logic       retrain_due;
 
-  assign retrain_due = !TIMING && frame_end && frame_bad &&
-                       (retrain_threshold != 8'd0) && (window_errors + 8'd1 >= retrain_threshold);
+  assign retrain_due = !TIMING && frame_end && frame_bad && !retrain_off && (window_errors >= retrain_limit);
+
+  always_ff @(posedge clk) begin
+    if (rst || state != LOCKED) begin
+      window_frames <= '0;
+      window_errors <= '0;
+    end else if (frame_end) begin
+      window_frames <= window_frames + 8'd1;
+      if (window_frames == 8'(RETRAIN_WINDOW - 1)) window_errors <= '0;
+      else if (frame_bad)                           window_errors <= window_errors + 8'd1;
+    end
+  end
 
   // Drift tracking of the timing lane
+  // A window of 4,096 crossings holds at most 5,120 soft errors, one untrusted
+  // word per crossing and one CRC error per frame, so 13 bits never overflow.
   logic [11:0] track_timer;
-  logic [15:0] soft_count, soft_previous;
+  logic [12:0] soft_count, soft_previous;
   logic        stepped_previous, track_up, track_step, track_direction_up;
   logic [1:0]  soft_add;
 
@@ -203,45 +263,29 @@ module lane_tracker
   end
 
   assign track_step = TIMING && (state == LOCKED) && tick && (track_timer == 12'(TRACK_WINDOW - 1)) &&
-                      (soft_count > {8'd0, track_threshold});
+                      (soft_count > {5'd0, track_threshold});
 
-  // Retry after a sweep without a window, timed on the bank's crossing count
-  logic [9:0] retry_end;
+  // Retry after a sweep without a window, timed on the bank's crossing count.
+  // The wait ends 1,023 crossings on, where the next count equals the one at the retry.
+  logic [9:0] retry_start;
 
   // Lane control
   always_ff @(posedge clk) begin
     load_request <= 1'b0;
-    store_write  <= 1'b0;
-    frame_write  <= 1'b0;
 
     if (forget) good_valid <= 1'b0;
 
     if (rst) begin
       state          <= RESTORE;
       load_request   <= 1'b1;
-      tap_target     <= (good_valid && !forget) ? good_tap : commission_tap;
+      tap_target     <= forget ? LANE_TAP_RESET : good_tap;
       request_sweep  <= 1'b0;
       current_label  <= '0;
       locked_index   <= '0;
       locked_parity  <= 1'b0;
       offset         <= '0;
-      zeroed         <= 1'b1;
-      retrain_count  <= '0;
-      error_count    <= '0;
-      window_first   <= '0;
-      window_last    <= '0;
-      loss_count     <= '0;
-      window_frames  <= '0;
-      window_errors  <= '0;
-      frame_crc      <= '0;
       frame_c_bits   <= '0;
-      frame_a_error  <= 1'b0;
-      retry_end      <= '0;
-      store_label    <= '0;
-      store_data     <= '0;
-      store_locked   <= 1'b0;
-      frame_index    <= '0;
-      frame_error    <= 1'b1;
+      retry_start    <= '0;
       track_timer    <= '0;
       soft_count     <= '0;
       soft_previous  <= '0;
@@ -251,53 +295,11 @@ module lane_tracker
       crc_error_count <= '0;
     end else begin
 
-      // Free-running label while not locked, every frame flagged
-      if (!word_cycle && state != LOCKED && tick) begin
-        current_label <= word_label;
-        store_write  <= 1'b1;
-        store_label  <= word_label;
-        store_data   <= '0;
-        store_locked <= 1'b0;
-        if (word_label[1:0] == 2'd3) begin
-          frame_write <= 1'b1;
-          frame_index <= word_label[3:2];
-          frame_error <= 1'b1;
-          zeroed      <= 1'b1;
-        end
-      end
+      if (word_cycle || unlocked_tick) current_label <= word_label;
 
-      // Frame state starts afresh with every lock
-      if (state != LOCKED) begin
-        loss_count    <= '0;
-        window_frames <= '0;
-        window_errors <= '0;
-        frame_a_error <= 1'b0;
-        frame_crc     <= '0;
-      end
-
-      // Locked words
       if (word_cycle) begin
-        current_label <= word_label;
         offset       <= {1'b0, locked_index} + (first_half ? 4'd0 : 4'd7);
-        store_write  <= 1'b1;
-        store_label  <= word_label;
-        store_data   <= locked_word[13:2];
-        store_locked <= 1'b1;
-        frame_crc    <= frame_end ? 4'd0 : frame_crc_new;
         frame_c_bits <= {frame_c_bits[1:0], locked_word[0]};
-        frame_a_error <= frame_end ? 1'b0 : frame_a_bad;
-
-        if (frame_end) begin
-          frame_write <= 1'b1;
-          frame_index <= word_label[3:2];
-          frame_error <= frame_bad;
-          zeroed      <= frame_bad;
-          if (frame_bad && error_count != 16'hFFFF) error_count <= error_count + 16'd1;
-          loss_count  <= end_a_bad ? loss_count + 3'd1 : 3'd0;
-          window_frames <= window_frames + 8'd1;
-          if (window_frames == 8'(RETRAIN_WINDOW - 1)) window_errors <= '0;
-          else if (frame_bad)                           window_errors <= window_errors + 8'd1;
-        end
       end
 
       // Timing commands and drift
@@ -320,8 +322,8 @@ module lane_tracker
               track_up   <= track_direction_up;
               tap_target <= track_direction_up ? tap + 7'd1 : tap - 7'd1;
             end
-          end else if (soft_count < 16'hFFFE) begin
-            soft_count <= soft_count + 16'(soft_add);
+          end else begin
+            soft_count <= soft_count + 13'(soft_add);
           end
         end
       end
@@ -331,11 +333,6 @@ module lane_tracker
         if (prepare && !handoff) locked_index <= prepare_index;
         if (tap_load)  load_request <= 1'b1;
         if (tap_write) tap_target   <= aligner_target;
-        if (sweep_count && retrain_count != 8'hFF) retrain_count <= retrain_count + 8'd1;
-        if (window_write) begin
-          window_first <= aligner_first;
-          window_last  <= aligner_last;
-        end
       end
 
       case (state)
@@ -358,11 +355,10 @@ module lane_tracker
           if (taken) begin
             state         <= LOCKED;
             locked_parity <= parity;
-            good_tap      <= tap;
             good_valid    <= !forget;
           end else if (serve && retry) begin
-            state     <= RETRY_WAIT;
-            retry_end <= crossing_count + 10'(SWEEP_RETRY - 1);
+            state       <= RETRY_WAIT;
+            retry_start <= crossing_count;
           end else if (serve && requeue) begin
             state         <= WAIT;
             request_sweep <= 1'b1;
@@ -382,7 +378,7 @@ module lane_tracker
         end
 
         RETRY_WAIT: begin
-          if (tick && crossing_count == retry_end) begin
+          if (tick && crossing_next == retry_start) begin
             state         <= WAIT;
             request_sweep <= 1'b1;
           end
@@ -404,6 +400,13 @@ module lane_tracker
         end
       end
     end
+  end
+
+  // Good tap
+  always_ff @(posedge clk) begin
+    if (forget)                                good_tap <= LANE_TAP_RESET;
+    else if (!rst && state == SERVED && taken) good_tap <= tap;
+    else if (tap_setting_write && !good_valid) good_tap <= tap_setting;
   end
 
   assign request  = (state == WAIT) && !serve;
