@@ -5,7 +5,7 @@ FRAMER_RTL := rtl/trigger_pkg.sv rtl/trigger_framer.sv
 SORTER_CASES := tests/cases/sorter/directed.json
 SORTER_SEEDS ?= $(OOC_SEEDS)
 
-.PHONY: sorter-lint sorter-test sorter-ooc
+.PHONY: sorter-lint sorter-test sorter-divider sorter-ooc
 TEST_TARGETS += sorter-test
 
 sorter-lint:
@@ -29,10 +29,48 @@ $(SORTER_BUILD)/iv_sorter.vvp: $(SORTER_RTL) tb/unit/cluster_sorter_tb.sv
 $(SORTER_BUILD)/iv_framer.vvp: $(FRAMER_RTL) tb/unit/trigger_framer_tb.sv
 	iverilog -g2012 -o $@ $^
 
+# The divider alone against the centroid formula, on the RTL and on its
+# synthesized netlist with the Yosys ECP5 cell models. Only the netlist has
+# the hand-made carry chains, so it must contain them, and a planted wrong
+# expected value must make it fail.
+SORTER_CELLS := $(shell yosys-config --datdir)/ecp5
+
+$(SORTER_BUILD)/divider_netlist.v: rtl/centroid_divider.sv
+	mkdir -p $(@D)
+	yosys -q -l $(SORTER_BUILD)/divider_synth.log -p "read_slang $< --top centroid_divider; \
+	  synth_ecp5 -top centroid_divider -nowidelut; write_verilog -noattr $@"
+
+$(SORTER_BUILD)/iv_divider.vvp: rtl/centroid_divider.sv tb/unit/sorter_divider_tb.sv
+	mkdir -p $(@D)
+	iverilog -g2012 -o $@ $^
+
+$(SORTER_BUILD)/iv_divider_netlist.vvp: $(SORTER_BUILD)/divider_netlist.v tb/unit/sorter_divider_tb.sv
+	iverilog -g2012 -DNO_INCLUDES -I$(SORTER_CELLS) -o $@ $< $(SORTER_CELLS)/cells_sim.v \
+	  tb/unit/sorter_divider_tb.sv
+
+sorter-divider: $(SORTER_BUILD)/iv_divider.vvp $(SORTER_BUILD)/iv_divider_netlist.vvp
+	@chains=$$(grep -c "16'h69aa" $(SORTER_BUILD)/divider_netlist.v); \
+	if [ "$$chains" -eq 0 ]; then echo "sorter-divider: netlist without the CCU2C steps"; exit 1; fi; \
+	status=0; \
+	for run in rtl netlist planted; do \
+	  log=$(SORTER_BUILD)/divider-$$run.log; \
+	  case $$run in \
+	    rtl) vvp -n $(SORTER_BUILD)/iv_divider.vvp +divisions=20000 >$$log 2>&1 ;; \
+	    netlist) vvp -n $(SORTER_BUILD)/iv_divider_netlist.vvp +divisions=3000 +seed=2 >$$log 2>&1 ;; \
+	    planted) vvp -n $(SORTER_BUILD)/iv_divider_netlist.vvp +divisions=100 +corrupt=7 >$$log 2>&1 ;; \
+	  esac; \
+	  result=$$(grep -E "^sorter_divider_tb: [0-9]+ passed, [0-9]+ failed$$" $$log); \
+	  if [ -z "$$result" ]; then echo "sorter_divider_tb ($$run): no result line, see $$log"; status=1; continue; fi; \
+	  echo "$$result ($$run)"; \
+	  set -- $$result; \
+	  if [ $$run = planted ]; then [ $$4 -gt 0 ] || status=1; else [ $$4 -eq 0 ] || status=1; fi; \
+	done; \
+	exit $$status
+
 # Each testbench runs under Verilator and under Icarus, and then once more
 # with a planted wrong expected value, which it must report. A run without
 # its result line fails.
-sorter-test: sorter-lint $(SORTER_BUILD)/vl_sorter/sim $(SORTER_BUILD)/vl_framer/sim \
+sorter-test: sorter-lint sorter-divider $(SORTER_BUILD)/vl_sorter/sim $(SORTER_BUILD)/vl_framer/sim \
              $(SORTER_BUILD)/iv_sorter.vvp $(SORTER_BUILD)/iv_framer.vvp
 	PYTHONPATH=model $(PYTHON) tb/unit/sorter_vectors.py $(SORTER_CASES) $(SORTER_BUILD)
 	@passed=0; failed=0; \
