@@ -32,11 +32,11 @@ module cluster_sorter
   localparam int DIVIDERS = SLOTS / 2;
   localparam int HISTORY = 7;
 
-  // Sort record: charge 25:10, slot 9:6, width minus one 5:0
-  localparam int SORT_BITS = 26;
+  // Sort record: charge 19:4, slot 3:0
+  localparam int SORT_BITS = 20;
 
-  function automatic logic [19:0] sort_key(input logic [25:6] entry);
-    return {entry[25:10], ~entry[9:6]};
+  function automatic logic [19:0] sort_key(input logic [19:0] entry);
+    return {entry[19:4], ~entry[3:0]};
   endfunction
 
   // Network geometry: level l compares slots distance(l) apart, and a pair
@@ -109,16 +109,15 @@ module cluster_sorter
   wire [PAIRS-1:0] swap [LEVELS];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_entry
-    assign level_source[0][slot] = {cluster_valid[slot] ? cluster_charge[slot] : 16'd0,
-                                    4'(slot), 6'(cluster_width[slot] - 7'd1)};
+    assign level_source[0][slot] = {cluster_valid[slot] ? cluster_charge[slot] : 16'd0, 4'(slot)};
   end
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
       localparam int LOW = pair_low(level, pair);
       localparam int HIGH = LOW + level_distance(level);
-      wire [19:0] key_low = sort_key(level_source[level][LOW][25:6]);
-      wire [19:0] key_high = sort_key(level_source[level][HIGH][25:6]);
+      wire [19:0] key_low = sort_key(level_source[level][LOW]);
+      wire [19:0] key_high = sort_key(level_source[level][HIGH]);
 
       if ((LOW & level_span(level)) == 0) begin : g_larger_first
         assign swap[level][pair] = key_low < key_high;
@@ -147,6 +146,50 @@ module cluster_sorter
   for (genvar level = 0; level < LEVELS - 1; level++) begin : g_history
     always_ff @(posedge clk)
       swap_history[level] <= {swap_history[level][HISTORY-2:0], swap[level]};
+  end
+
+  // Widths follow the network a cycle behind on the recorded swaps, which
+  // keeps them off the comparators' own fan-out. Level 8 and the live level 9
+  // are both applied in the last cycle.
+  logic [5:0] width_line [LEVELS-1][SLOTS];
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_width_entry
+    always_ff @(posedge clk)
+      width_line[0][slot] <= 6'(cluster_width[slot] - 7'd1);
+  end
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_width
+    wire [PAIRS-1:0] width_swap;
+    wire [5:0] source [SLOTS];
+    wire [5:0] result [SLOTS];
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_source
+      if (level == LEVELS - 1) begin : g_chained
+        assign source[slot] = g_width[level-1].result[slot];
+      end else begin : g_registered
+        assign source[slot] = width_line[level][slot];
+      end
+    end
+
+    if (level == LEVELS - 1) begin : g_live
+      assign width_swap = swap[level];
+    end else begin : g_recorded
+      assign width_swap = swap_history[level][0];
+    end
+
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+      localparam int LOW = pair_low(level, pair);
+      localparam int HIGH = LOW + level_distance(level);
+      assign result[LOW] = width_swap[pair] ? source[HIGH] : source[LOW];
+      assign result[HIGH] = width_swap[pair] ? source[LOW] : source[HIGH];
+    end
+
+    if (level < LEVELS - 2) begin : g_register
+      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        always_ff @(posedge clk)
+          width_line[level+1][slot] <= result[slot];
+      end
+    end
   end
 
   // Dividers, slots unit and unit + 8
@@ -219,8 +262,8 @@ module cluster_sorter
   wire [BEST-1:0][9:0] code_final;
 
   for (genvar slot = 0; slot <= BEST; slot++) begin : g_code
-    assign code_source[slot] = {field_charge(level_source[LEVELS-1][slot][25:14]),
-                                width_code(level_source[LEVELS-1][slot][5:0])};
+    assign code_source[slot] = {field_charge(level_source[LEVELS-1][slot][19:8]),
+                                width_code(g_width[LEVELS-2].result[slot])};
   end
 
   for (genvar position = 0; position < BEST; position++) begin : g_code_exchange
@@ -246,8 +289,8 @@ module cluster_sorter
       end else if (strobe_line[LATENCY-2]) begin
         sorted_valid[position] <= kept;
         sorted_record[position] <= kept ? cluster_record(g_replay[LEVELS-1].result[position],
-                                                         level_result[LEVELS-1][position][25:10],
-                                                         level_result[LEVELS-1][position][5:0])
+                                                         level_result[LEVELS-1][position][19:4],
+                                                         g_width[LEVELS-1].result[position])
                                         : '0;
       end
     end
