@@ -11,7 +11,11 @@ module cluster_sorter
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         in_strobe,
+  // The cluster unit fills slot j exactly when j < cluster_total and clears
+  // every field of the other slots, so the valid bits add nothing here.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]                  cluster_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0][5:0]             cluster_first,
   input  logic [15:0][6:0]             cluster_width,
   input  logic [15:0][15:0]            cluster_charge,
@@ -88,28 +92,22 @@ module cluster_sorter
 
   assign out_strobe = strobe_line[LATENCY-1];
 
-  // Count, total and overflow ride alongside
-  logic [4:0] valid_count;
-  logic [8:0][11:0] side_line;
-
-  always_comb begin
-    valid_count = '0;
-    for (int slot = 0; slot < SLOTS; slot++)
-      valid_count += 5'(cluster_valid[slot]);
-  end
+  // Total and overflow ride alongside
+  logic [8:0][6:0] side_line;
 
   always_ff @(posedge clk)
-    side_line <= {side_line[7:0], valid_count, cluster_total, overflow};
+    side_line <= {side_line[7:0], cluster_total, overflow};
 
   // Sort network. Every record is its own net so that event-driven
-  // simulators update one record at a time.
+  // simulators update one record at a time. An empty slot has zero charge
+  // and every cluster at least 1, so the empty slots sort last.
   wire [SORT_BITS-1:0] level_source [LEVELS][SLOTS];
   wire [SORT_BITS-1:0] level_result [LEVELS][SLOTS];
   logic [SORT_BITS-1:0] level_reg [LEVELS-1][SLOTS];
   wire [PAIRS-1:0] swap [LEVELS];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_entry
-    assign level_source[0][slot] = {cluster_valid[slot] ? cluster_charge[slot] : 16'd0, 4'(slot)};
+    assign level_source[0][slot] = {cluster_charge[slot], 4'(slot)};
   end
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
@@ -275,9 +273,11 @@ module cluster_sorter
   // count compare in the last cycle did not meet timing.
   logic [SLOTS-1:0] kept_mask;
 
+  // A shifted mask instead of 16 compares, which Yosys would build as carry chains
+  wire [5:0] total_early = side_line[7][6:1];
+
   always_ff @(posedge clk)
-    for (int position = 0; position < SLOTS; position++)
-      kept_mask[position] <= position < 32'(side_line[7][11:7]);
+    kept_mask <= total_early >= 6'd16 ? '1 : ~(16'hffff << total_early[3:0]);
 
   for (genvar position = 0; position < SLOTS; position++) begin : g_output
     wire kept = kept_mask[position];

@@ -99,8 +99,11 @@ def sorter_vector(q, rng, garbage):
             row = {"cluster_valid": 1, "cluster_first": c.first, "cluster_width": c.width,
                    "cluster_charge": c.charge, "cluster_moment": c.moment}
         elif garbage:
+            # The cluster unit clears the charge of an empty slot, and the
+            # sorter relies on it. The other fields may hold anything.
             row = {name: rng.getrandbits(bits) for name, bits in SORTER_INPUTS}
             row["cluster_valid"] = 0
+            row["cluster_charge"] = 0
         else:
             row = {name: 0 for name, _ in SORTER_INPUTS}
         for name in columns:
