@@ -110,17 +110,47 @@ module cluster_sorter
     assign level_source[0][slot] = {cluster_charge[slot], 4'(slot)};
   end
 
+  // The last level's decisions are made a cycle early. After level 8 each
+  // group of four positions 4g to 4g + 3 holds one of entries 4g and 4g + 2
+  // of level 7 in position 4g and 4g + 2, and one of 4g + 1 and 4g + 3 in
+  // position 4g + 1 and 4g + 3. Four compares of level 7's entries, across
+  // the two pairs, cover every outcome, and level 8's own decisions pick two
+  // of them. The last cycle then starts from a register instead of a carry
+  // chain.
+  logic [PAIRS-1:0] last_swap;
+
+  for (genvar group = 0; group < SLOTS / 4; group++) begin : g_last
+    wire [19:0] key_0 = sort_key(level_source[LEVELS-2][4*group]);
+    wire [19:0] key_1 = sort_key(level_source[LEVELS-2][4*group+1]);
+    wire [19:0] key_2 = sort_key(level_source[LEVELS-2][4*group+2]);
+    wire [19:0] key_3 = sort_key(level_source[LEVELS-2][4*group+3]);
+    wire below_01 = key_0 < key_1;
+    wire below_03 = key_0 < key_3;
+    wire below_21 = key_2 < key_1;
+    wire below_23 = key_2 < key_3;
+    wire even_swap = swap[LEVELS-2][2*group];
+    wire odd_swap = swap[LEVELS-2][2*group+1];
+
+    always_ff @(posedge clk) begin
+      last_swap[2*group] <= even_swap ? (odd_swap ? below_23 : below_21)
+                                      : (odd_swap ? below_03 : below_01);
+      last_swap[2*group+1] <= even_swap ? (odd_swap ? below_01 : below_03)
+                                        : (odd_swap ? below_21 : below_23);
+    end
+  end
+
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
       localparam int LOW = pair_low(level, pair);
       localparam int HIGH = LOW + level_distance(level);
-      wire [19:0] key_low = sort_key(level_source[level][LOW]);
-      wire [19:0] key_high = sort_key(level_source[level][HIGH]);
-
-      if ((LOW & level_span(level)) == 0) begin : g_larger_first
-        assign swap[level][pair] = key_low < key_high;
+      if (level == LEVELS - 1) begin : g_early
+        assign swap[level][pair] = last_swap[pair];
+      end else if ((LOW & level_span(level)) == 0) begin : g_larger_first
+        assign swap[level][pair] = sort_key(level_source[level][LOW])
+                                   < sort_key(level_source[level][HIGH]);
       end else begin : g_smaller_first
-        assign swap[level][pair] = key_low > key_high;
+        assign swap[level][pair] = sort_key(level_source[level][LOW])
+                                   > sort_key(level_source[level][HIGH]);
       end
 
       assign level_result[level][LOW] = swap[level][pair] ? level_source[level][HIGH]
