@@ -458,6 +458,33 @@ strips 20, 21, 22 give ``Q = 50``, ``M = 50`` and ``C = 320 + 16 = 336``, strip
 21.0. Division runs alongside the sort, because the sort key is known before
 the quotient.
 
+Eight dividers share the 16 slots of a crossing. Divider ``k`` takes slot
+``k`` in the sorter's input cycle (cycle 0) and slot ``k + 8`` in cycle 1, and
+gives each centroid six cycles later, so the first eight are ready in cycle 6
+and the rest in cycle 7.
+
+A divider first forms ``N = 16 M + floor(Q / 2)`` (25 bits), whose quotient by
+``Q`` is the rounded quotient above. Since ``M <= 63 Q``, the quotient is below
+1,024 and the top 15 bits of ``N`` are below ``Q``. We start from them and take
+the ten quotient bits in ten non-restoring steps, two a cycle. With ``b`` the
+next bit of ``N``, a step forms ``r' = 2r + b - Q`` for ``r >= 0`` and
+``r' = 2r + b + Q`` for ``r < 0``, and the quotient bit is 1 when ``r' >= 0``.
+Every ``r`` lies in ``[-Q, Q)``, so 17 bits hold it, although ``2r`` may need
+18. The whole strips ``16 f`` are added to quotient bits 9:4 alongside the
+last step, and no carry comes from below.
+
+In synthesis each step is one chain of nine CCU2C cells instantiated in
+``rtl/centroid_divider.sv``. The add or subtract select goes to the C input of
+every LUT in the chain (INIT ``0x69AA``), and the first half only starts the
+carry (INIT ``0x0005``). Inferred arithmetic would put the select, or the
+restoring multiplexer, into 17 LUT4 of their own for each step. Note that
+simulation of the RTL runs the plain expression of the step. The cell
+version is checked on the divider's netlist with the Yosys ECP5 cell models
+by ``make sorter-divider``, against the formula, on eight edge cases (among
+them ``Q = 1``, ``Q = 2``, ``M = 1`` and ``Q = 65,472``, ``M = 2,062,368``) and
+random clusters of legal shape, and by the netlist smoke test of the whole
+image.
+
 Sort
 ----
 
@@ -465,6 +492,81 @@ The 16 kept clusters are sorted by charge ``Q``, largest first, and ties go to
 the lower first strip. First strips are distinct, so the order is total. Empty
 inputs sort last. A 16-input bitonic network with 10 compare-exchange levels
 does this, and the first three outputs go to the trigger word.
+
+The network carries only the key, 16 bits of charge and the 4-bit slot number,
+which breaks ties because the cluster unit fills its slots in strip order. It
+applies level ``l`` in cycle ``l`` and registers every level. An empty slot
+must come with zero charge, which the cluster unit gives it, and every
+cluster has a charge of at least 1, so the empty slots sort last without a
+valid bit in the key. Slot ``j`` is valid exactly when ``j < N``, so the kept
+mask is decoded from the total. The other record fields follow the recorded
+swap decisions of the network:
+
+=============  ============================================================
+Field          Exchanges
+=============  ============================================================
+``w - 1``      level ``l`` in cycle ``l + 1``, levels 8 and 9 both in cycle 9
+centroid       levels 0 to 3 in cycle 7, 4 to 6 in cycle 8, 7 to 9 in cycle 9
+=============  ============================================================
+
+The decisions of level 9 are made in cycle 8, a cycle ahead of the exchange,
+so that the last cycle starts from a register. Level 9 compares positions
+``4g`` with ``4g + 1`` and ``4g + 2`` with ``4g + 3``, and after level 8 these
+hold one of entries ``4g`` and ``4g + 2`` of level 7 and one of ``4g + 1`` and
+``4g + 3``. Four compares of level 7's outputs across the two pairs therefore
+cover every case, and level 8's own two decisions pick the two that apply.
+For example, if level 8 swaps the first pair but not the second, position
+``4g`` holds entry ``4g + 2`` and position ``4g + 1`` holds entry ``4g + 1``,
+so the decision for the first level-9 pair is the compare of those two
+entries. The network still has 80 compare-exchanges, with 88 compares.
+
+The records and the trigger fields are registered in cycle 9 and change in
+cycle 10 (10 cycles, 3.33 crossings). The charge and width codes of the
+trigger fields are formed before the last exchange.
+
+Area
+~~~~
+
+A compare-exchange moves each bit of its two entries through a 2:1
+multiplexer, one LUT4 per bit and output, since the select comes from the
+compare. A bit therefore costs 160 LUT4 over the 80 exchanges, whether it
+rides in the network or follows the recorded swaps. Gathering it by slot
+number after the network would take a 16:1 multiplexer, 15 LUT4, at each of 16
+positions, so 240. Following the swaps is the cheaper way for every field.
+The widths follow a cycle behind rather than ride in the network, which
+costs the same LUT4 and takes a quarter off the fan-out of each compare.
+
+================================  ======  ======  ======================
+Part                              LUT4    CCU2C   Count
+================================  ======  ======  ======================
+compares, 20-bit key              0       872     88, 10 cells each,
+                                                  9 at level 0
+key exchanges                     3,008   0       20 bits
+width exchanges                   960     0       6 bits
+centroid exchanges                1,600   0       10 bits
+dividers                          432     832     8, 104 cells each
+decrement, codes, mask, gating    534     0
+total                             6,534   1,704   9,942 in LUT4
+================================  ======  ======  ======================
+
+The totals are those of ``make sorter-ooc`` synthesis (with the unit's
+input and output registers), and the parts are counted from the structure,
+with the remainder under the width decrement, codes, mask and gating. A
+divider has 54 LUT4, 43 of them for its slot select, and its cells are ten
+steps of 9, 11 for the numerator and 3 for the strip sum.
+The CCU2C count stays the same as with a restoring divider, but the step
+multiplexers are gone. The level-0 compares are a cell shorter because the
+slot numbers there are constants. For the same reason the level-0 slot
+numbers need no multiplexer, and those of levels 8 and 9 are not used, which
+leaves 3,008 key multiplexers of 3,200. The early decisions of level 9 cost
+80 CCU2C more than compares in the last cycle.
+
+Sharing six dividers over the three cycles of a crossing would save two
+dividers, 2 x 262 = 524 in LUT4 with a CCU2C counted as two, less about 170
+for the wider slot select. The third slot of each divider would then be
+ready only in cycle 8, a cycle after the centroid exchanges start, and the
+exchanges could not catch up without five multiplexer levels in one cycle,
+or a divider a cycle shorter (three steps in a cycle). Neither was tried.
 
 Cluster records
 ~~~~~~~~~~~~~~~

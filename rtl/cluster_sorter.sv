@@ -1,10 +1,11 @@
 // Sorts the 16 clusters of a crossing by charge and computes their centroids.
 // A bitonic network of ten compare-exchange levels, one per cycle, carries
-// narrow records of charge, slot and width. Ties go to the lower slot, which
-// is the lower first strip because the cluster finder fills its slots in strip
-// order. Eight dividers take slots 0 to 7 in the first cycle of a crossing and
-// slots 8 to 15 in the second, and their centroids then follow the recorded
-// swap decisions through a copy of the network in the last three cycles.
+// only the key, charge and slot. Ties go to the lower slot, which is the lower
+// first strip because the cluster finder fills its slots in strip order. The
+// widths follow the recorded swap decisions a cycle behind the network. Eight
+// dividers take slots 0 to 7 in the first cycle of a crossing and slots 8 to
+// 15 in the second, and their centroids follow the same decisions through a
+// copy of the network in the last three cycles.
 module cluster_sorter
   import trigger_pkg::*;
 (
@@ -284,8 +285,8 @@ module cluster_sorter
     end
   end
 
-  // Trigger-field codes are formed before the last exchange to keep them off
-  // the path behind the last comparator.
+  // Trigger-field codes are formed before the last exchange, which keeps them
+  // a LUT level away from the output registers.
   wire [BEST:0][9:0] code_source;
   wire [BEST-1:0][9:0] code_final;
 
