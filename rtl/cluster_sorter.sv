@@ -111,13 +111,12 @@ module cluster_sorter
     assign level_source[0][slot] = {cluster_charge[slot], 4'(slot)};
   end
 
-  // The last level's decisions are made a cycle early. After level 8 each
-  // group of four positions 4g to 4g + 3 holds one of entries 4g and 4g + 2
-  // of level 7 in position 4g and 4g + 2, and one of 4g + 1 and 4g + 3 in
-  // position 4g + 1 and 4g + 3. Four compares of level 7's entries, across
-  // the two pairs, cover every outcome, and level 8's own decisions pick two
-  // of them. The last cycle then starts from a register instead of a carry
-  // chain.
+  // Level 9's decisions are made a cycle early, so the last cycle starts from
+  // a register instead of a carry chain. After level 8, positions 4g and
+  // 4g + 2 hold entries 4g and 4g + 2 of level 7 in some order, and positions
+  // 4g + 1 and 4g + 3 hold entries 4g + 1 and 4g + 3. Four compares across the
+  // two pairs cover every case, and level 8's decisions pick two of them. Both
+  // levels put the larger key first in every pair.
   logic [PAIRS-1:0] last_swap;
 
   for (genvar group = 0; group < SLOTS / 4; group++) begin : g_last
