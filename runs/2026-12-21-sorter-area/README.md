@@ -82,4 +82,4 @@ The latencies are those in the specification's latency table. `wide` is not amon
 
 ## Not run
 
-`make netlist-smoke` and `make coverage` were not run, and neither was the rest of `tb-smoke`. The three seeds of 93d97ef were run with `scripts/ooc.sh` directly, the command that `make sorter-ooc` runs, on the sources of that commit, and 5406b59 changes only comments in the sorter.
+`make netlist-smoke` and `make coverage` were not run, and neither was the rest of `tb-smoke`. The three seeds of 93d97ef were first run with `scripts/ooc.sh` directly, on the sources of that commit. `make -j3 sorter-ooc` on 55fc59d, which changes only comments since, gave the same 173.22, 180.47 and 170.82 MHz and 6,534 LUT4, 1,704 CCU2C and 8,037 flip-flops, with the framer at 240.50, 275.41 and 270.12 MHz. `make sorter-test` passed on 55fc59d with "sorter-test: 12070 passed, 0 failed".
