@@ -4,8 +4,8 @@
 // subtract the pedestal, take the common mode over the good strips and apply
 // the gain, steps 5 and 6 shape and prepare the peak test, and step 8 makes the
 // hit decision of crossing n against the gain output of crossing n+1. The
-// multipliers of strips 0 and 1 also compute the common mode, in the cycle of
-// each crossing that their gain products leave free.
+// common mode has two multipliers of its own, one per half board, so no half
+// sum shares a DSP input with a gain operand.
 module condition_board (
   input  logic             clk,
   input  logic             rst,
@@ -111,15 +111,31 @@ module condition_board (
   assign board_ratio = cm_enable_held ? ratio(good_count) : 17'd0;
 
   // Steps 2 to 4: common mode and gain
-  // The operands are held in the DSP's input registers and the products are
-  // registered in the fabric, next to the logic that reads them. The DSPs of
-  // strips 0 and 1 also multiply the two half sums by the ratio in step 2,
-  // where their gain products leave them free. The common mode is bits 22:16
-  // of the sum of the two products, which equals floor(S x R / 65536)
-  // because the sum is exact below bit 23.
+  // The half sums are multiplied by the ratio on their own DSPs in step 2, and
+  // the common mode is bits 22:16 of the sum of the two products, which equals
+  // floor(S x R / 65536) because the sum is exact below bit 23. The gain DSPs
+  // take their operands in step 3 and hold the product in their output
+  // register, which the shaping reads in step 5.
   logic [1:0][22:0]       half_product;
   logic [6:0]             common;
   logic [STRIPS-1:0][9:0] amplitude;
+
+  for (genvar h = 0; h < 2; h++) begin : g_common
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    condition_multiplier multiplier (
+      .clk,
+      .enable        (step[1]),
+      .output_enable (1'b0),
+      .a             (18'($signed(sum_half[h]))),
+      .b             ({1'b0, board_ratio}),
+      .product
+    );
+
+    assign half_product[h] = product[22:0];
+  end
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [22:0] common_product;
@@ -131,47 +147,22 @@ module condition_board (
 
   for (genvar i = 0; i < STRIPS; i++) begin : g_gain
     logic [7:0]  subtracted;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [35:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign subtracted = 8'($signed(difference[i]) - $signed(common));
 
-    if (i < 2) begin : g_shared
-      logic [17:0] operand_a, operand_b;
+    condition_multiplier #(.OUTPUT_CLOCK("CLK0")) multiplier (
+      .clk,
+      .enable        (step[3]),
+      .output_enable (step[4]),
+      .a             (18'($signed(subtracted))),
+      .b             ({10'd0, gain_held[i]}),
+      .product
+    );
 
-      assign operand_a = step[1] ? 18'($signed(sum_half[i])) : 18'($signed(subtracted));
-      assign operand_b = step[1] ? {1'b0, board_ratio} : {10'd0, gain_held[i]};
-
-      condition_multiplier multiplier (
-        .clk,
-        .enable  (step[1] || step[3]),
-        .a       (operand_a),
-        .b       (operand_b),
-        .product
-      );
-
-      assign half_product[i] = product[22:0];
-
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [12:0] product_unused;
-      assign product_unused = product[35:23];
-      /* verilator lint_on UNUSEDSIGNAL */
-    end else begin : g_plain
-      condition_multiplier multiplier (
-        .clk,
-        .enable  (step[3]),
-        .a       (18'($signed(subtracted))),
-        .b       ({10'd0, gain_held[i]}),
-        .product
-      );
-
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [25:0] product_unused;
-      assign product_unused = {product[35:16], product[5:0]};
-      /* verilator lint_on UNUSEDSIGNAL */
-    end
-
-    always_ff @(posedge clk)
-      if (step[4]) amplitude[i] <= product[15:6];
+    assign amplitude[i] = product[15:6];
   end
 
   // Steps 5 to 8: shaping and peak finding

@@ -1,7 +1,10 @@
-// Signed 18 x 18 multiplier with its operands held in the DSP's own input registers
-module condition_multiplier (
+// Signed 18 x 18 multiplier with its operands in the DSP's input registers
+module condition_multiplier #(
+  parameter OUTPUT_CLOCK = "NONE"
+) (
   input  logic        clk,
   input  logic        enable,
+  input  logic        output_enable,
   input  logic [17:0] a,
   input  logic [17:0] b,
   output logic [35:0] product
@@ -15,7 +18,9 @@ module condition_multiplier (
     .REG_INPUTB_CE    ("CE0"),
     .REG_INPUTB_RST   ("RST0"),
     .REG_PIPELINE_CLK ("NONE"),
-    .REG_OUTPUT_CLK   ("NONE"),
+    .REG_OUTPUT_CLK   (OUTPUT_CLOCK),
+    .REG_OUTPUT_CE    ("CE1"),    // loads a cycle after the inputs
+    .REG_OUTPUT_RST   ("RST0"),
     .GSR              ("DISABLED"),
     .RESETMODE        ("SYNC")
   ) multiplier (
@@ -27,7 +32,7 @@ module condition_multiplier (
     .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0), .C10(1'b0),
     .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0),
     .C1(1'b0), .C0(1'b0), .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clk), .CE0(enable), .RST0(1'b0), .P35(product[35]), .P34(product[34]),
+    .CLK0(clk), .CE0(enable), .CE1(output_enable), .RST0(1'b0), .P35(product[35]), .P34(product[34]),
     .P33(product[33]), .P32(product[32]), .P31(product[31]), .P30(product[30]),
     .P29(product[29]), .P28(product[28]), .P27(product[27]), .P26(product[26]),
     .P25(product[25]), .P24(product[24]), .P23(product[23]), .P22(product[22]),
@@ -39,7 +44,7 @@ module condition_multiplier (
 
     // Spare clocks, cascade and shift ports stay open. nextpnr cannot route a
     // constant to the shift inputs, which only the neighbouring DSP reaches.
-    .CLK1(), .CLK2(), .CLK3(), .CE1(), .CE2(), .CE3(), .RST1(), .RST2(), .RST3(), .SRIA17(),
+    .CLK1(), .CLK2(), .CLK3(), .CE2(), .CE3(), .RST1(), .RST2(), .RST3(), .SRIA17(),
     .SRIA16(), .SRIA15(), .SRIA14(), .SRIA13(), .SRIA12(), .SRIA11(), .SRIA10(), .SRIA9(),
     .SRIA8(), .SRIA7(), .SRIA6(), .SRIA5(), .SRIA4(), .SRIA3(), .SRIA2(), .SRIA1(), .SRIA0(),
     .SRIB17(), .SRIB16(), .SRIB15(), .SRIB14(), .SRIB13(), .SRIB12(), .SRIB11(), .SRIB10(),
