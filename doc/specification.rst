@@ -342,10 +342,37 @@ shifts. ``GAIN`` is unsigned with 64 as unity (0 to 3.98). With ``c`` in
 
 The shaping filter is a three-tap FIR in time, ``y[n] = (a[n] + 2 a[n-1] +
 a[n-2]) >> 1`` (arithmetic shift), clamped to 0 to 1023. The history starts at
-zero after a pipeline reset. One multiplier per strip computes the gain. The
-multipliers of strips 0 and 1 of each board also multiply the sums of the two
-half boards by ``R[n]`` in the cycle that their gain products leave free, and
-``m`` is taken from bits 22:16 of the sum of the two products, which is exact.
+zero after a pipeline reset.
+
+Each board is handled by its own instance with 18 multipliers (MULT18X18D),
+one per strip for the gain and two for the common mode, so the unit uses 72.
+Each common-mode multiplier forms the sum over one half board (strips 0 to 7
+or 8 to 15) times ``R[n]``, and ``m`` is bits 22:16 of the sum of the two
+products, which equals ``floor(S × R[n] / 65536)`` because that sum is exact.
+A crossing takes nine cycles of the pipeline clock, and a new one enters every
+three cycles:
+
+=====  ===================================================================
+Cycle  Work for crossing ``n``
+=====  ===================================================================
+0      ``d``, sums of ``d`` over pairs of good strips, ``n``, and the
+       configuration taken with the crossing
+1      half-board sums and ``R[n]`` into the common-mode multipliers
+2      ``m`` from the two products
+3      ``c`` into the gain multipliers
+4      ``a`` into the multiplier output registers
+5      shaping
+6      threshold, rise and the limit that ``a[n+1]`` must not exceed
+7      none (crossing ``n+1`` is in cycle 4)
+8      hit decision against ``a[n+1]``, outputs registered
+=====  ===================================================================
+
+The gain multipliers keep their operands in their input registers and their
+product in their output register, and the shaping and the peak test read
+``a`` from there. The common-mode multipliers keep only their operands,
+because cycle 2 adds their two products. A multiplier shared between a gain
+and a half-board sum would need a select in front of its input in cycle 1,
+where the sum already takes two LUT levels and a carry chain.
 
 Peak finding
 ------------
