@@ -32,11 +32,11 @@ ERROR: Max frequency for clock 'clk': 149.30 MHz (FAIL at 160.00 MHz)
 | before | a7fe143 | 149.59 | 161.26 | 146.71 | 3,981 | 2,980 | 7,050 | 64 |
 | after | 7252867 | 156.08 | 149.30 | 160.08 | 3,856 | 2,980 | 6,410 | 72 |
 
-The cells are those of `strip_conditioning` alone in synthesis (`build/conditioning/unit_stat.txt`), and a CCU2C holds two LUT4. The unit takes 125 LUT4 and 640 flip-flops less, mostly the selects and the product registers, and 8 multipliers more. The whole design built with 80 multipliers at 0e2b8b4, so it would now take 88 of the 98 in the requirements and of the 156 on the device, although the conditioning's own line says 64.
+The cells are those of `strip_conditioning` alone in synthesis (`build/conditioning/unit_stat.txt`), and a CCU2C holds two LUT4. The unit takes 125 LUT4 and 640 flip-flops less, mostly the selects and the product registers, and 8 multipliers more. The whole design took 80 multipliers at 0e2b8b4 and would now take 88, within the 98 of the requirements and the 156 of the device, although the requirements give the conditioning 64.
 
 ## Other arrangements tried
 
-Each was run with the same target on seeds 1 to 3 and then dropped.
+Each was run with the same target and then dropped. A seed marked stopped was ended once the others had shown the cause.
 
 | Arrangement | Result | Why it was dropped |
 |---|---|---|
@@ -53,6 +53,6 @@ The unit keeps its nine cycles and `conditioning-test` checks the out_strobe del
 ## Not met and not run
 
 * 160 MHz is met on seed 3 only. The cause is the route between the two common-mode DSPs of a board in cycle 2. Placing both in one DSP slice (through the floorplan of the full design) or summing the products inside the slice would remove it, but nextpnr 0.11.1 does not time the pipeline-register mode, and the ALU54B was not tried.
-* No further cheap cut of the logic was found. The unit counts 9,816 LUT4 with a CCU2C as two (from 9,941), against 14,700 in the requirements. About 47 of the CCU2C per strip are the pedestal subtraction, the common-mode subtraction, the two shaping adders and the three comparisons of the peak test, which the arithmetic of the specification needs, and the masking of errored gains already uses the flip-flops' synchronous reset.
+* No further cheap cut of the logic was found. The unit counts 9,816 LUT4 with a CCU2C as two (from 9,941), against 14,700 in the requirements. Most of the CCU2C, about 45 per strip, are the pedestal subtraction, the common-mode subtraction, the two shaping adders and the three comparisons of the peak test, which the arithmetic of the specification needs, and the masking of errored gains already uses the flip-flops' synchronous reset.
 * `tb_smoke` and `tb_latency_skew` were started on 7252867 but had not finished their Verilator build of the whole design when this record was written.
 * No full place and route was run with this unit, and the netlist smoke test was not run.
