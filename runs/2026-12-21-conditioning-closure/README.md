@@ -48,11 +48,20 @@ Each was run with the same target and then dropped. A seed marked stopped was en
 
 ## Latency
 
-The unit keeps its nine cycles and `conditioning-test` checks the out_strobe delay of every crossing, so the latency table of `doc/specification.rst` is unchanged. Row 6 of `tests/mutations/table.csv`, planted in `condition_board.sv`, is still caught (`scripts/mutate.py run --only 6`).
+The unit keeps its nine cycles and `conditioning-test` checks the out_strobe delay of every crossing, so the latency table of `doc/specification.rst` is unchanged. `make -j2 build/tb/cases/tb_smoke/sim.log build/tb/cases/tb_latency_skew/sim.log` on 7252867 passes both cases with the latencies of the table:
+
+```
+latency 424.9 to 425.0 ns, 17.031 to 17.035 crossings, from the earliest input lane
+tb_top: PASS build/tb/cases/tb_smoke
+latency 437.4 to 437.4 ns, 17.530 to 17.530 crossings, from the earliest input lane
+tb_top: PASS build/tb/cases/tb_latency_skew
+```
+
+Row 6 of `tests/mutations/table.csv`, planted in `condition_board.sv`, is still caught (`scripts/mutate.py run --only 6`).
 
 ## Not met and not run
 
 * 160 MHz is met on seed 3 only. The cause is the route between the two common-mode DSPs of a board in cycle 2. Placing both in one DSP slice (through the floorplan of the full design) or summing the products inside the slice would remove it, but nextpnr 0.11.1 does not time the pipeline-register mode, and the ALU54B was not tried.
 * No further cheap cut of the logic was found. The unit counts 9,816 LUT4 with a CCU2C as two (from 9,941), against 14,700 in the requirements. Most of the CCU2C, about 45 per strip, are the pedestal subtraction, the common-mode subtraction, the two shaping adders and the three comparisons of the peak test, which the arithmetic of the specification needs, and the masking of errored gains already uses the flip-flops' synchronous reset.
-* `tb_smoke` and `tb_latency_skew` were started on 7252867 but had not finished their Verilator build of the whole design when this record was written.
+* The other sixteen cases of `make tb-smoke` were not run (the Verilator build of the whole design took 27 minutes on the shared machine).
 * No full place and route was run with this unit, and the netlist smoke test was not run.
