@@ -12,7 +12,8 @@ TEST_TARGETS += cluster-test
 # The multipliers are ECP5 primitives in synthesis, checked against the Yosys
 # cell library, and behavioural in simulation. The planted vector set
 # corrupts one expected charge and must make the testbench fail, or the
-# target fails.
+# target fails. The run with +early_change must stop on the finder's input
+# hold check.
 cluster-test:
 	mkdir -p $(CLUSTER_BUILD)
 	verilator --lint-only -Wall --top-module cluster_finder $(CLUSTER_RTL)
@@ -20,13 +21,17 @@ cluster-test:
 	yosys -q -p "read_slang --empty-blackboxes -v $(CLUSTER_CELLS) $(CLUSTER_RTL) --top cluster_finder; hierarchy -check"
 	$(CLUSTER_VECTORS) $(CLUSTER_BUILD)/vectors
 	$(CLUSTER_VECTORS) $(CLUSTER_BUILD)/planted --random 200 --plant
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module cluster_finder_tb \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module cluster_finder_tb \
 	  -Mdir $(CLUSTER_BUILD)/verilator -o tb $(CLUSTER_RTL) tb/unit/cluster_finder_tb.sv > $(CLUSTER_BUILD)/verilator.log 2>&1
 	@$(CLUSTER_BUILD)/verilator/tb +vectors=$(CLUSTER_BUILD)/vectors > $(CLUSTER_BUILD)/test.log 2>&1; \
 	  status=$$?; grep -v '^- ' $(CLUSTER_BUILD)/test.log; exit $$status
 	@if $(CLUSTER_BUILD)/verilator/tb +vectors=$(CLUSTER_BUILD)/planted > $(CLUSTER_BUILD)/planted.log 2>&1; then \
 	  echo "cluster-test: planted mismatch was not caught"; exit 1; fi
 	@echo "cluster-test: planted mismatch caught ($$(grep -c '^FAIL' $(CLUSTER_BUILD)/planted.log) failure)"
+	@if $(CLUSTER_BUILD)/verilator/tb +vectors=$(CLUSTER_BUILD)/vectors +early_change > $(CLUSTER_BUILD)/early.log 2>&1 \
+	  || ! grep -q "inputs changed 1 cycles after the strobe" $(CLUSTER_BUILD)/early.log; then \
+	  echo "cluster-test: input change inside a crossing was not caught"; exit 1; fi
+	@echo "cluster-test: input change inside a crossing caught"
 
 # Every seed is placed and routed in its own make job, so make -j3 runs the
 # three seeds side by side. The target fails if any seed misses 160 MHz or

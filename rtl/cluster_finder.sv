@@ -34,6 +34,35 @@ module cluster_finder (
 
   assign out_strobe = strobe_delay[LATENCY-1];
 
+`ifndef SYNTHESIS
+  // Input hold check
+  // The shifts, the start network's output and the third pass through the
+  // end network read registers up to two cycles after the values they came
+  // from. That is right only while hit and hit_charge hold for the three
+  // cycles of a crossing, so a strobe or an input change inside them stops
+  // the simulation.
+  logic [1:0]       since_strobe;
+  logic [63:0][9:0] strobe_charge;
+  logic [63:0]      strobe_hit;
+
+  always @(posedge clk)
+    if (rst) begin
+      since_strobe <= 2'd3;
+    end else if (in_strobe) begin
+      if (since_strobe < 2'd2)
+        $error("cluster_finder: strobe %0d cycles after the last one", since_strobe + 2'd1);
+      since_strobe  <= 2'd0;
+      strobe_charge <= hit_charge;
+      strobe_hit    <= hit;
+    end else if (since_strobe < 2'd2) begin
+      if (hit_charge != strobe_charge || hit != strobe_hit)
+        $error("cluster_finder: inputs changed %0d cycles after the strobe", since_strobe + 2'd1);
+      since_strobe <= since_strobe + 2'd1;
+    end else begin
+      since_strobe <= 2'd3;
+    end
+`endif
+
   // Pair flags
   // The hit flags come from the conditioning's own registers, because an OR
   // of each charge here put a long route into the gap count's first cycle.
@@ -58,14 +87,17 @@ module cluster_finder (
   end
 
   // Running sums
-  // The running charge is ready in cycle 4 and the running moment in cycle 5,
-  // both in running_sum.
+  // running_sum holds the running charge in cycle 4, the running moment in
+  // cycle 5 and the end odd bits in cycle 6.
   logic [31:0][20:0] running_sum;
+  logic [31:0]       end_odd_3;
 
   cluster_running_sum sums (
     .clk,
     .rst,
     .moment_phase (strobe_delay[3]),
+    .odd_phase    (strobe_delay[4]),
+    .end_odd      (end_odd_3),
     .hit_charge,
     .running_sum
   );
@@ -86,8 +118,7 @@ module cluster_finder (
   );
 
   logic [31:0]      end_odd_2, start_pair_2, start_odd_2, end_pair_2;
-  logic [31:0]      end_odd_3, start_odd_3;
-  logic [31:0]      end_odd_4, start_odd_4;
+  logic [31:0]      start_odd_3, start_odd_4;
   logic [31:0][4:0] end_move_3, start_move_3;
   logic [5:0]       gap_total_3, total_4, total_5;
 
@@ -98,7 +129,6 @@ module cluster_finder (
     start_odd_2  <= start_odd_1;
     end_odd_3    <= end_odd_2;
     start_odd_3  <= start_odd_2;
-    end_odd_4    <= end_odd_3;
     start_odd_4  <= start_odd_3;
     gap_total_3  <= gap_count[31];
     total_4      <= 6'd32 - gap_total_3;
@@ -113,46 +143,34 @@ module cluster_finder (
   end
 
   // Compaction of the end pairs
-  // The network takes the shifts in cycle 3, the running charge in cycle 4
-  // and the running moment in cycle 5. The shifts hold for the whole
-  // crossing. Each slot takes the difference to the slot below on the way
-  // out, which gives the charge in cycle 6 and the moment about strip 0 in
-  // cycle 7. The end pair's number comes with the charge, and the shifts
-  // themselves are not needed at the output.
-  logic [31:0][21:0] end_data;
-  logic [15:0][21:0] end_sum;
-
-  for (genvar p = 0; p < 32; p++) begin : g_end_data
-    assign end_data[p] = {end_odd_4[p] && !strobe_delay[4], running_sum[p]};
-  end
+  // The network takes the shifts in cycle 3 and then one value of the
+  // running-sum register in each of cycles 4, 5 and 6. The shifts hold for
+  // the whole crossing, because the inputs do. Each slot takes the
+  // difference to the slot below on the way out, which gives the charge in
+  // cycle 6 and the moment about strip 0 in cycle 7. The end strip arrives
+  // in cycle 7 and goes straight into the width. The shifts themselves are
+  // not needed at the output.
+  logic [15:0][20:0] end_sum;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0][4:0] end_shift;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  cluster_compress #(.N_IN(32), .N_OUT(16), .WIDTH(22), .REGISTER_AFTER(8'b0000_0100),
+  cluster_compress #(.N_IN(32), .N_OUT(16), .WIDTH(21), .REGISTER_AFTER(8'b0000_0100),
                      .KEEP_SHIFT(1'b0)) end_network (
     .clk,
     .move      (end_move_3),
-    .data      (end_data),
+    .data      (running_sum),
     .shift_out (end_shift),
     .data_out  (end_sum)
   );
 
-  logic [15:0]       end_odd_6;
-  logic [15:0][4:0]  end_pair_6;
   logic [15:0][20:0] difference_6;
 
-  for (genvar j = 0; j < 16; j++) begin : g_difference
-    logic [20:0] below, difference;
-    assign below      = (j > 0) ? end_sum[j-1][20:0] : 21'd0;
-    assign difference = end_sum[j][20:0] - below;
+  always_ff @(posedge clk) difference_6[0] <= end_sum[0];
 
-    always_ff @(posedge clk) begin
-      end_odd_6[j]    <= end_sum[j][21];
-      end_pair_6[j]   <= end_sum[j][20:16];
-      difference_6[j] <= difference;
-    end
+  for (genvar j = 1; j < 16; j++) begin : g_difference
+    always_ff @(posedge clk) difference_6[j] <= end_sum[j] - end_sum[j-1];
   end
 
   // Compaction of the start pairs
@@ -187,22 +205,22 @@ module cluster_finder (
   end
 
   // Slot values
+  // first_6 still holds the crossing's first strip in cycle 7, because the
+  // start network's inputs and shifts hold for the crossing.
   logic [15:0]       valid_7;
-  logic [15:0][5:0]  first_7;
   logic [15:0][6:0]  width_7;
   logic [15:0][15:0] charge_7;
   logic [15:0][35:0] product_7;
 
   for (genvar j = 0; j < 16; j++) begin : g_slot
     logic [5:0] last;
-    assign last = {end_pair_6[j], end_odd_6[j]};
+    assign last = {end_sum[j][20:16], end_sum[j][0]};
+    assign width_7[j] = 7'(last - first_6[j]) + 7'd1;
 
     // Clusters fill the lowest slots, so the count alone marks them
     always_ff @(posedge clk) begin
-      valid_7[j]   <= 6'(j) < total_6;
-      first_7[j]   <= first_6[j];
-      width_7[j]   <= 7'(last - first_6[j]) + 7'd1;
-      charge_7[j]  <= difference_6[j][15:0];
+      valid_7[j]  <= 6'(j) < total_6;
+      charge_7[j] <= difference_6[j][15:0];
     end
 
     // The operands enter the DSP's input registers in cycle 6 while
@@ -234,7 +252,7 @@ module cluster_finder (
     always_ff @(posedge clk)
       if (strobe_delay[LATENCY-2]) begin
         if (valid_7[j]) begin
-          cluster_first[j]  <= first_7[j];
+          cluster_first[j]  <= first_6[j];
           cluster_width[j]  <= width_7[j];
           cluster_charge[j] <= charge_7[j];
           cluster_moment[j] <= difference_6[j] - product_7[j][20:0];

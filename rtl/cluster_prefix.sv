@@ -89,6 +89,8 @@ module cluster_running_sum (
   input  logic              clk,
   input  logic              rst,
   input  logic              moment_phase,
+  input  logic              odd_phase,
+  input  logic [31:0]       end_odd,
   input  logic [63:0][9:0]  hit_charge,
   output logic [31:0][20:0] running_sum
 );
@@ -252,15 +254,15 @@ module cluster_running_sum (
   for (genvar i = 0; i < 32; i++) begin : g_charge
     if (i < 16) begin : g_lower
       assign charge_next[i] = g_level[3].charge_next[i];
-    end else begin : g_upper
-      logic [15:0] own;
-      assign own = 16'(g_level[2].charge_out[i]) + 16'(lower_copy[(i - 16) / 4]);
-
-      if (i < 24) begin : g_direct
-        assign charge_next[i] = own;
-      end else begin : g_join
-        assign charge_next[i] = own + 16'(sum_copy_charge);
-      end
+    end else if (i < 24) begin : g_direct
+      assign charge_next[i] = 16'(g_level[2].charge_out[i]) + 16'(lower_copy[(i - 16) / 4]);
+    end else begin : g_join
+      // Pairs 16 to i hold at most 32 strips, so their charge fits 15 bits.
+      // Yosys then keeps the partial sum as a carry chain of its own instead
+      // of a carry-save level, because it could overflow.
+      logic [14:0] upper;
+      assign upper          = 15'(g_level[2].charge_out[i]) + sum_copy_charge;
+      assign charge_next[i] = 16'(upper) + 16'(lower_copy[(i - 16) / 4]);
     end
   end
 
@@ -285,10 +287,10 @@ module cluster_running_sum (
   end
 
   // Output register
-  // It takes the running charge at the end of cycle 3 and the running moment
-  // at the end of cycle 4, so the compaction network reads both from one
-  // register. The charge goes with the pair number in bits 20:16, which the
-  // network carries to the slot.
+  // It takes the running charge at the end of cycle 3, the running moment at
+  // the end of cycle 4 and the pair's end odd bit at the end of cycle 5, so
+  // the compaction network reads all three from one register. The pair
+  // number rides in bits 20:16 with the charge and with the odd bit.
   for (genvar i = 0; i < 32; i++) begin : g_output
     logic [20:0] moment_next;
 
@@ -301,7 +303,9 @@ module cluster_running_sum (
     end
 
     always_ff @(posedge clk)
-      running_sum[i] <= moment_phase ? moment_next : {5'(i), charge_next[i]};
+      if (moment_phase)   running_sum[i] <= moment_next;
+      else if (odd_phase) running_sum[i] <= {5'(i), 15'd0, end_odd[i]};
+      else                running_sum[i] <= {5'(i), charge_next[i]};
   end
 
 endmodule

@@ -58,6 +58,14 @@ module cluster_finder_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // With +early_change the charges of crossing EARLY_AT change a cycle
+  // after its strobe, which the finder's input hold check must catch.
+  localparam int EARLY_AT = 100;
+
+  bit early_change = 1'b0;
+
+  initial early_change = $test$plusargs("early_change");
+
   task automatic send(input int index);
     @(posedge clk);
     hit_charge <= charge_mem[index];
@@ -65,6 +73,7 @@ module cluster_finder_tb;
     sent_index.push_back(index);
     @(posedge clk);
     in_strobe <= 1'b0;
+    if (early_change && index == EARLY_AT) hit_charge[5] <= hit_charge[5] + 10'd1;
     @(posedge clk);
   endtask
 
