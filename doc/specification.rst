@@ -423,6 +423,35 @@ of the lower half about strip 0 (level 3's entry 15), and ``M`` and ``C`` are
 the entry's moment about strip 32 and charge within the upper half, both kept
 from level 3. Every sum is exact modulo 2^21, and so is the result.
 
+A join of three terms costs more than two carry chains. Yosys builds it as
+a carry-save level of two LUTs a bit ahead of one carry chain, so a 19-bit
+join of level 3 takes about 30 LUTs and 10 carry cells (CCU2C, two LUTs
+each), 50 LUTs in all, where two chains take 18 carry cells, or 36. An entry
+that passes level ``k-1`` and joins at level ``k`` (pairs 2, 6, 10 and so on
+at level 1, pairs 4 and 5 of every eight at level 2, pairs 8 to 11 of every
+sixteen at level 3, and pairs 16 to 23 at the top) has its own ``M`` and
+``C`` in registers a cycle early. Level ``k-1`` therefore registers
+``M + 2^(k+1) × C`` in place of the entry's moment, and the join at level
+``k`` adds only the left moment. For level 1 this sum, ``4 (q[2p] + q[2p+1])
++ q[2p+1]``, is formed in cycle 0 behind the pair sum. No other entry reads
+those registers. The remaining joins (entries that also joined at the level
+before, and the odd pairs of level 0) keep three terms.
+
+The upper running charge of pairs 24 to 31 adds its level-2 charge and
+entry 23's first, at 15 bits, because pairs 16 to 31 hold at most 32 strips.
+Yosys keeps a partial sum that could overflow its own width as a separate
+carry chain, while one that cannot overflow is merged into a carry-save
+level whatever its declaration.
+
+The inputs (``hit`` and ``hit_charge``) must hold for the three cycles of a
+crossing, and strobes must be at least three cycles apart. The conditioning
+registers both once per crossing, so this holds in the design. Several
+registers are then read up to two cycles after the values they came from:
+the shifts, the start network's output in cycle 7 and the end odd bits in
+cycle 5. A simulation check in ``cluster_finder`` stops the run on a strobe
+or an input change inside a crossing, and ``make cluster-test`` shows it
+catching a change one cycle after the strobe.
+
 =====  =========================================================================
 Cycle  Work
 =====  =========================================================================
@@ -432,19 +461,28 @@ Cycle  Work
 3      level 3, running charge, compaction selects of steps 0 to 2
 4      running moment, steps 0 to 2 on the charge, selects of steps 3 and 4,
        start pairs
-5      steps 3 and 4 and the difference of the charge, steps 0 to 2 on the moment
+5      steps 3 and 4 and the difference of the charge, steps 0 to 2 on the
+       moment, end odd bits into the running-sum register
 6      ``Q`` and ``f`` into the multiplier input registers, steps 3 and 4 and the
-       difference of the moment
-7      ``M = R(e_j) - R(e_(j-1)) - f × Q``, output registers
+       difference of the moment, steps 0 to 2 on the end odd bits
+7      ``M = R(e_j) - R(e_(j-1)) - f × Q``, steps 3 and 4 on the end odd bits,
+       width ``l - f + 1``, output registers
 =====  =========================================================================
 
 The outputs change in cycle 8. The pair flags come from the conditioning's hit
 flags, which mark exactly the strips with ``q > 0``. The gap count (the number
 of pairs up to a pair that hold no end) is the shift of each end pair in the
 compaction network. The network's selects are registered a cycle ahead of the
-data, so every data step is one LUT level. The end pair number travels with
-the charge, and since the clusters fill the lowest slots, slot ``j`` is valid
-when ``j < N``.
+data, so every data step is one LUT level. Since the clusters fill the
+lowest slots, slot ``j`` is valid when ``j < N``.
+
+The end network is 21 bits wide and carries three values per crossing from
+the one running-sum register: the running charge with the pair number in bits
+20:16 (cycle 4), the running moment (cycle 5), and the pair number again with
+the end odd bit in bit 0 (cycle 6). The selects of steps 0 to 2 hold from
+cycle 4 to 6 and those of steps 3 and 4 from cycle 5 to 7, so the third value
+reaches the slots in cycle 7, where the last strip ``l`` goes straight into
+the width. The odd bit would otherwise take a 22nd bit in every step.
 
 Centroid
 --------

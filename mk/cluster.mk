@@ -63,3 +63,14 @@ cluster-ooc: $(CLUSTER_OOC_LOGS)
 	done; \
 	grep -E "^\s+[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|MULT18X18D)$$" $(CLUSTER_OOC)/stat.txt || status=1; \
 	exit $$status
+
+# Cells of each part of the finder, synthesized with its hierarchy kept. The
+# totals differ a little from the flat synthesis, which optimizes across the
+# parts. Not a check, so not in TEST_TARGETS.
+.PHONY: cluster-area
+cluster-area:
+	mkdir -p $(CLUSTER_BUILD)/area
+	yosys -q -l $(CLUSTER_BUILD)/area/synth.log -p "read_slang --empty-blackboxes -v $(CLUSTER_CELLS) \
+	  $(CLUSTER_RTL) --top cluster_finder --keep-hierarchy; \
+	  synth_ecp5 -top cluster_finder -nowidelut -noflatten; tee -q -o $(CLUSTER_BUILD)/area/stat.txt stat"
+	@grep -E "^=== |^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF)$$" $(CLUSTER_BUILD)/area/stat.txt | grep -v multiply

@@ -105,7 +105,9 @@ module cluster_running_sum (
   endfunction
 
   // Level 0 in cycle 0
-  // An even pair starts a run of one pair, an odd pair joins its even neighbour.
+  // An even pair starts a run of one pair, an odd pair joins its even
+  // neighbour. Pairs 2, 6, 10 and so on hold their moment about the strip
+  // four to the left instead, ready for level 1 (see below).
   logic [31:0][10:0] pair;
   logic [31:0][15:0] charge_0;
   logic [31:0][20:0] moment_0;
@@ -113,7 +115,12 @@ module cluster_running_sum (
   for (genvar p = 0; p < 32; p++) begin : g_level_0
     assign pair[p] = 11'(hit_charge[2*p]) + 11'(hit_charge[2*p+1]);
 
-    if (p % 2 == 0) begin : g_even
+    if (p % 4 == 2) begin : g_ahead
+      always_ff @(posedge clk) begin
+        charge_0[p] <= 16'(pair[p]);
+        moment_0[p] <= 21'(15'({pair[p], 2'b00}) + 15'(hit_charge[2*p+1]));
+      end
+    end else if (p % 2 == 0) begin : g_even
       always_ff @(posedge clk) begin
         charge_0[p] <= 16'(pair[p]);
         moment_0[p] <= 21'(hit_charge[2*p+1]);
@@ -155,10 +162,11 @@ module cluster_running_sum (
       end
 
   // Levels 1 to 3 in cycles 1 to 3
-  // Yosys merges every sum of three or more terms into one carry-save level
-  // of LUTs ahead of a single carry chain. A keep on a partial sum does not
-  // stop that, it only adds a second carry chain with no load, so partial
-  // sums here are plain wires.
+  // Yosys builds a join of three terms as a carry-save level of two LUTs a
+  // bit ahead of one carry chain. An entry that passes level k-1 and joins
+  // at level k has its own two terms in registers a cycle early, so level
+  // k-1 registers their sum in place of the entry's moment, and the join at
+  // level k is a single carry chain. Nothing else reads those registers.
   for (genvar k = 1; k < 4; k++) begin : g_level
     localparam int CB = charge_bits(k);
     localparam int MB = moment_bits(k);
@@ -193,9 +201,21 @@ module cluster_running_sum (
           assign left_moment = MB'(moment_in[LEFT]);
         end
 
-        assign own            = MB'(moment_in[i]) + (MB'(charge_in[i]) << (k + 1));
+        if ((i >> (k - 1)) % 2 == 0) begin : g_ahead
+          assign own = MB'(moment_in[i]);
+        end else begin : g_own
+          assign own = MB'(moment_in[i]) + (MB'(charge_in[i]) << (k + 1));
+        end
+
         assign charge_next[i] = 16'(CB'(charge_in[i]) + left_charge);
         assign moment_next[i] = 21'(own + left_moment);
+      end else if (k < 3 ? (i >> (k + 1)) % 2 == 1 : i >= 16) begin : g_ahead
+        localparam int NB = (k < 3) ? moment_bits(k + 1) : 21;
+        logic [NB-1:0] ahead;
+
+        assign ahead          = NB'(moment_in[i]) + (NB'(charge_in[i]) << (k + 2));
+        assign charge_next[i] = charge_in[i];
+        assign moment_next[i] = 21'(ahead);
       end else begin : g_pass
         assign charge_next[i] = charge_in[i];
         assign moment_next[i] = moment_in[i];
@@ -270,12 +290,13 @@ module cluster_running_sum (
   // An upper entry joins the lower half with its own charge within the upper
   // half, kept from level 3, and the lower half's moment about strip 0. That
   // moment is level 3's entry 15, registered again for each quarter and kept
-  // apart by its reset like the charge copies.
-  logic [31:16][14:0] upper_charge;
+  // apart by its reset like the charge copies. Entries 16 to 23 pass level 3,
+  // which has already added their shifted charge.
+  logic [31:24][14:0] upper_charge;
   logic [3:0][18:0]   lower_moment;
 
   always_ff @(posedge clk)
-    for (int i = 16; i < 32; i++) upper_charge[i] <= 15'(g_level[3].charge_next[i]);
+    for (int i = 24; i < 32; i++) upper_charge[i] <= 15'(g_level[3].charge_next[i]);
 
   always_ff @(posedge clk) begin
     lower_moment[0] <= 19'(g_level[3].moment_next[15]);
@@ -296,6 +317,8 @@ module cluster_running_sum (
 
     if (i < 16) begin : g_lower
       assign moment_next = g_level[3].moment_out[i];
+    end else if (i < 24) begin : g_ahead
+      assign moment_next = g_level[3].moment_out[i] + 21'(lower_moment[(i - 16) / 4]);
     end else begin : g_upper
       logic [20:0] own;
       assign own         = 21'(g_level[3].moment_out[i]) + (21'(upper_charge[i]) << 5);
