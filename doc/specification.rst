@@ -448,9 +448,10 @@ crossing, and strobes must be at least three cycles apart. The conditioning
 registers both once per crossing, so this holds in the design. Several
 registers are then read up to two cycles after the values they came from:
 the shifts, the start network's output in cycle 7 and the end odd bits in
-cycle 5. A simulation check in ``cluster_finder`` stops the run on a strobe
-or an input change inside a crossing, and ``make cluster-test`` shows it
-catching a change one cycle after the strobe.
+cycle 5. A simulation check in ``cluster_finder`` reports and counts every
+strobe or input change inside a crossing. The unit testbench fails on any,
+and ``make cluster-test`` shows it catching a change one cycle after the
+strobe. The top-level runs only report it.
 
 =====  =========================================================================
 Cycle  Work

@@ -12,7 +12,7 @@ TEST_TARGETS += cluster-test
 # The multipliers are ECP5 primitives in synthesis, checked against the Yosys
 # cell library, and behavioural in simulation. The planted vector set
 # corrupts one expected charge and must make the testbench fail, or the
-# target fails. The run with +early_change must stop on the finder's input
+# target fails. The run with +early_change must fail on the finder's input
 # hold check.
 cluster-test:
 	mkdir -p $(CLUSTER_BUILD)

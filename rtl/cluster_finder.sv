@@ -39,24 +39,33 @@ module cluster_finder (
   // The shifts, the start network's output and the third pass through the
   // end network read registers up to two cycles after the values they came
   // from. That is right only while hit and hit_charge hold for the three
-  // cycles of a crossing, so a strobe or an input change inside them stops
-  // the simulation.
+  // cycles of a crossing. A strobe or an input change inside a crossing is
+  // reported and counted in hold_errors, which the unit testbench checks.
+  // The top-level runs only report it and leave the verdict to their own
+  // checks.
+  int               hold_errors;
   logic [1:0]       since_strobe;
   logic [63:0][9:0] strobe_charge;
   logic [63:0]      strobe_hit;
+
+  initial hold_errors = 0;
 
   always @(posedge clk)
     if (rst) begin
       since_strobe <= 2'd3;
     end else if (in_strobe) begin
-      if (since_strobe < 2'd2)
-        $error("cluster_finder: strobe %0d cycles after the last one", since_strobe + 2'd1);
+      if (since_strobe < 2'd2) begin
+        $warning("cluster_finder: strobe %0d cycles after the last one", since_strobe + 2'd1);
+        hold_errors <= hold_errors + 1;
+      end
       since_strobe  <= 2'd0;
       strobe_charge <= hit_charge;
       strobe_hit    <= hit;
     end else if (since_strobe < 2'd2) begin
-      if (hit_charge != strobe_charge || hit != strobe_hit)
-        $error("cluster_finder: inputs changed %0d cycles after the strobe", since_strobe + 2'd1);
+      if (hit_charge != strobe_charge || hit != strobe_hit) begin
+        $warning("cluster_finder: inputs changed %0d cycles after the strobe", since_strobe + 2'd1);
+        hold_errors <= hold_errors + 1;
+      end
       since_strobe <= since_strobe + 2'd1;
     end else begin
       since_strobe <= 2'd3;

@@ -97,6 +97,10 @@ module cluster_finder_tb;
     end
 
     repeat (3 * dut.LATENCY) @(posedge clk);
+    if (dut.hold_errors != 0) begin
+      $display("FAIL: %0d input hold errors", dut.hold_errors);
+      failed++;
+    end
     $display("cluster-test: %0d passed, %0d failed", passed, failed);
     if (sent_index.size() != 0) begin
       $display("cluster-test: %0d crossings never came out", sent_index.size());
