@@ -83,7 +83,8 @@ endmodule
 // level is split, because the charge must be ready a cycle before the moment:
 // the charge of the lower half is summed ahead in cycle 2 and added to the
 // upper entries in cycle 3, and the moment joins the halves in cycle 4. The
-// output register holds the charge in cycle 4 and the moment in cycle 5.
+// output register holds the charge in cycle 4, the moment in cycle 5 and the
+// end odd bits in cycle 6.
 /* verilator lint_off DECLFILENAME */
 module cluster_running_sum (
   input  logic              clk,
