@@ -392,9 +392,12 @@ module readout_builder
     if (rst) descriptor_write_pointer <= '0;
     else if (descriptor_write) descriptor_write_pointer <= descriptor_write_pointer + 9'd1;
 
+  // The overflow fields are copied in the cycle of overflow_taken, so an
+  // accept dropped in that same cycle already belongs to the next record
+  assign overflow_taken = state == BUILD_IDLE && overflow_pending;
+
   always_ff @(posedge clk) begin
-    overflow_taken <= 1'b0;
-    event_built    <= 1'b0;
+    event_built <= 1'b0;
 
     if (rst) begin
       state                   <= BUILD_IDLE;
@@ -407,7 +410,6 @@ module readout_builder
             overflow_words[1] <= {8'd0, overflow_first};
             overflow_words[2] <= overflow_count;
             overflow_words[3] <= {4'd0, overflow_bunch, 16'd0};
-            overflow_taken    <= 1'b1;
             word              <= '0;
             state             <= BUILD_OVERFLOW;
           end else if (descriptor_read) begin

@@ -339,27 +339,30 @@ module readout_unit
       events_held     <= events_held + 10'(accept_stored) - 10'(event_built);
     end
 
-  // Overflow record fields
-  logic        overflow_taken;
+  // Overflow record fields. The builder copies them in the cycle of
+  // overflow_taken, and an accept dropped in that cycle starts the next record.
+  logic        overflow_taken, overflow_pending;
   logic [31:0] overflow_count;
   logic [23:0] overflow_first;
   logic [11:0] overflow_bunch;
 
   always_ff @(posedge clk)
     if (rst) begin
-      overflow_count  <= '0;
-      accepts_dropped <= '0;
+      overflow_pending <= 1'b0;
+      accepts_dropped  <= '0;
     end else begin
-      if (accept_dropped && (overflow_count == '0 || overflow_taken)) begin
-        overflow_count <= 32'd1;
-        overflow_first <= accept_number;
-        overflow_bunch <= step_bunch;
-      end else if (accept_dropped) begin
-        overflow_count <= overflow_count + 32'd1;
-      end else if (overflow_taken) begin
-        overflow_count <= '0;
-      end
+      if (accept_dropped)      overflow_pending <= 1'b1;
+      else if (overflow_taken) overflow_pending <= 1'b0;
       if (accept_dropped && accepts_dropped != '1) accepts_dropped <= accepts_dropped + 32'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (accept_dropped && (!overflow_pending || overflow_taken)) begin
+      overflow_count <= 32'd1;
+      overflow_first <= accept_number;
+      overflow_bunch <= step_bunch;
+    end else if (accept_dropped) begin
+      overflow_count <= overflow_count + 32'd1;
     end
 
   // Events waiting for the rest of their window, in an eight-entry ring in
@@ -523,7 +526,7 @@ module readout_unit
     .record_write_data (late_words),
     .descriptor_write  (commit),
     .descriptor_data   ({head_number, 1'b0, head_first, 3'(waiting_owned[waiting_head[2:0]] - 4'd1)}),
-    .overflow_pending  (overflow_count != '0),
+    .overflow_pending,
     .overflow_first,
     .overflow_count,
     .overflow_bunch,

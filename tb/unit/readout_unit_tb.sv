@@ -113,6 +113,8 @@ module readout_unit_tb;
   int seed = 1;
   int expect_corrected = 0;
   int expect_uncorrectable = 0;
+  int handoff_min = 0;
+  logic merge_overflow = 1'b0;
   logic verbose = 1'b0;
 
   // Loading
@@ -480,6 +482,8 @@ module readout_unit_tb;
   int          cut = 0;
   int          empty_blocks = 0;
   longint      last_word_cycle = 0;
+  logic [31:0] merged [4];
+  logic        merge_pending = 1'b0;
 
   // SECDED flags by bunch counter of the crossing
   logic [1:0]  block_flags [int];
@@ -556,48 +560,84 @@ module readout_unit_tb;
       end
       received[received_length++] = record_data;
       if (record_last) begin
-        int candidate;
-        candidate = next_record;
-        while (candidate < records && !record_matches(candidate) && record_lossable[candidate])
-          candidate++;
-        if (candidate < records && record_matches(candidate)) begin
-          skipped += candidate - next_record;
-          if (verbose) $display("readout_unit_tb: record %0d in at Ethernet cycle %0d (crossing slot %0d)",
-                                candidate, eth_cycle, slot_now);
-          note_flags(candidate);
-          next_record = candidate + 1;
-          compared++;
-          pass();
-        end else if (next_record < records) begin
-          // A record further on that matches means the ones before it were
-          // lost. Otherwise the received record is wrong.
-          candidate = next_record + 1;
-          while (candidate < records && !record_matches(candidate)) candidate++;
-          if (candidate < records) begin
-            for (int n = next_record; n < candidate; n++)
-              if (!record_lossable[n]) fail($sformatf("record %0d is missing, record %0d came in its place", n, candidate));
-            note_flags(candidate);
-            next_record = candidate + 1;
-            compared++;
-          end else begin
-            fail($sformatf("record %0d does not match at Ethernet cycle %0d", next_record, eth_cycle));
-            if (shown <= SHOW_LIMIT) show_difference(next_record);
-            next_record++;
-          end
+        if (merge_overflow && received_length == 4 && received[0] == {8'h02, 24'd0}) begin
+          if (merge_pending) merged[2] += received[2];
+          else merged = '{received[0], received[1], received[2], received[3]};
+          merge_pending = 1'b1;
         end else begin
-          fail($sformatf("record beyond the %0d expected, at Ethernet cycle %0d", records, eth_cycle));
+          if (merge_pending) judge_merged();
+          judge_record();
         end
         received_length = 0;
       end
     end
   end
 
-  // Drain: every record that must arrive is in, or nothing has come for a long time
+  // Consecutive overflow records are summed into merged and judged as one
+  // when the next other record arrives, or at the end
+  task automatic judge_merged();
+    logic [31:0] held [MAX_RECORD_WORDS];
+    int          held_length;
+    held_length = received_length;
+    for (int w = 0; w < held_length; w++) held[w] = received[w];
+    for (int w = 0; w < 4; w++) received[w] = merged[w];
+    received_length = 4;
+    merge_pending = 1'b0;
+    judge_record();
+    received_length = held_length;
+    for (int w = 0; w < held_length; w++) received[w] = held[w];
+  endtask
+
+  task automatic judge_record();
+    int candidate;
+    candidate = next_record;
+    while (candidate < records && !record_matches(candidate) && record_lossable[candidate])
+      candidate++;
+    if (candidate < records && record_matches(candidate)) begin
+      skipped += candidate - next_record;
+      if (verbose) $display("readout_unit_tb: record %0d in at Ethernet cycle %0d (crossing slot %0d)",
+                            candidate, eth_cycle, slot_now);
+      note_flags(candidate);
+      next_record = candidate + 1;
+      compared++;
+      pass();
+    end else if (next_record < records) begin
+      // A record further on that matches means the ones before it were
+      // lost. Otherwise the received record is wrong.
+      candidate = next_record + 1;
+      while (candidate < records && !record_matches(candidate)) candidate++;
+      if (candidate < records) begin
+        for (int n = next_record; n < candidate; n++)
+          if (!record_lossable[n]) fail($sformatf("record %0d is missing, record %0d came in its place", n, candidate));
+        note_flags(candidate);
+        next_record = candidate + 1;
+        compared++;
+      end else begin
+        fail($sformatf("record %0d does not match at Ethernet cycle %0d", next_record, eth_cycle));
+        if (shown <= SHOW_LIMIT) show_difference(next_record);
+        next_record++;
+      end
+    end else begin
+      fail($sformatf("record beyond the %0d expected, at Ethernet cycle %0d", records, eth_cycle));
+    end
+  endtask
+
+  // Drain: every record that must arrive is in, or nothing has come for a
+  // long time. A merged overflow record still open counts as in, and is
+  // judged after the drain.
   function automatic logic all_required_in();
-    for (int n = next_record; n < records; n++)
+    for (int n = next_record + int'(merge_pending); n < records; n++)
       if (!record_lossable[n]) return 1'b0;
     return 1'b1;
   endfunction
+
+  // Accepts dropped in the cycle in which the builder copies the overflow
+  // count into its record
+  int handoff_drops = 0;
+
+  always @(posedge clk)
+    if (!rst && dut.accept_dropped && dut.builder.overflow_pending && dut.builder.state == dut.builder.BUILD_IDLE)
+      handoff_drops++;
 
   initial begin : main
     string crossings_path, expected_path, actions_path;
@@ -609,6 +649,8 @@ module readout_unit_tb;
     void'($value$plusargs("ready_percent=%d", ready_percent));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    merge_overflow = $test$plusargs("merge_overflow");
+    void'($value$plusargs("handoff_min=%d", handoff_min));
     void'($value$plusargs("corrected=%d", expect_corrected));
     void'($value$plusargs("uncorrectable=%d", expect_uncorrectable));
     void'($urandom(seed));
@@ -628,6 +670,7 @@ module readout_unit_tb;
     while (!(all_required_in() && received_length == 0) &&
            eth_cycle - last_word_cycle < DRAIN_CYCLES) @(negedge eth_clk);
     repeat (2000) @(negedge eth_clk);
+    if (merge_pending) judge_merged();
     drained = 1'b1;
 
     // final register checks
@@ -652,6 +695,13 @@ module readout_unit_tb;
       if (corrected != expect_corrected || uncorrectable != expect_uncorrectable)
         fail($sformatf("crossings flagged corrected %0d and uncorrectable %0d, expected %0d and %0d",
                        corrected, uncorrectable, expect_corrected, expect_uncorrectable));
+    end
+
+    if (handoff_min > 0) begin
+      $display("readout_unit_tb: %0d accepts dropped in an overflow hand-off cycle", handoff_drops);
+      if (handoff_drops < handoff_min)
+        fail($sformatf("%0d accepts dropped in a hand-off cycle, the case needs %0d", handoff_drops, handoff_min));
+      else pass();
     end
 
     $display("readout_unit_tb: %0d records compared, %0d skipped at a reset, %0d cut by a reset, %0d empty crossing blocks",

@@ -42,6 +42,8 @@ SETTINGS = {
     "inject": [],             # {"crossing", "value", "kind": "corrected" | "uncorrectable"}
     "writes": [],             # {"crossing", "address", "data"}, crossing null at the end
     "reads": [],              # {"crossing", "address", "data", "mask"}
+    "overflow_merge": False,  # consecutive overflow records compared by their sum
+    "handoff": 0,             # accepts that must be dropped in an overflow hand-off cycle
 }
 
 # A reset may lose the events that became ready up to LOSS_BEFORE crossings
@@ -124,15 +126,33 @@ def stalled_order(records, ready, stall_start):
     The model holds every record during the stall. The unit starts building
     the first event that becomes ready and pushes its first words into the
     record FIFO, where the stall holds them. That event must be finished
-    before anything else can follow, so it leaves ahead of the overflow record.
+    before anything else can follow, so it leaves ahead of the overflow
+    records that the model sends first.
     """
     records, ready = list(records), list(ready)
-    for i in range(len(records) - 1):
-        if records[i][0] == 2 and records[i + 1][0] == 1 and ready[i + 1] >= stall_start:
-            records[i], records[i + 1] = records[i + 1], records[i]
-            ready[i], ready[i + 1] = ready[i + 1], ready[i]
+    for i in range(1, len(records)):
+        if records[i][0] == 1 and records[i - 1][0] == 2 and ready[i] >= stall_start:
+            first = i
+            while first > 0 and records[first - 1][0] == 2:
+                first -= 1
+            records.insert(first, records.pop(i))
+            ready.insert(first, ready.pop(i))
             break
     return records, ready
+
+
+def merged_overflow(records, ready):
+    """Each run of consecutive overflow records as one record with the first
+    accept and bunch counter of the run and the sum of its counts."""
+    merged, merged_ready = [], []
+    for payload, at in zip(records, ready):
+        if payload[0] == 2 and merged and merged[-1][0] == 2:
+            count = int.from_bytes(merged[-1][8:12], "big") + int.from_bytes(payload[8:12], "big")
+            merged[-1] = merged[-1][:8] + count.to_bytes(4, "big") + merged[-1][12:]
+        else:
+            merged.append(payload)
+            merged_ready.append(at)
+    return merged, merged_ready
 
 
 def record_words(payload):
@@ -240,6 +260,8 @@ def build(case, readout, bench, outdir):
 
         if bench["stall"]:
             records, ready = stalled_order(records, ready, bench["stall"][0])
+        if bench["overflow_merge"]:
+            records, ready = merged_overflow(records, ready)
         lost = range(0)
         if bench["ethernet_reset"]:
             start, cycles = bench["ethernet_reset"]
@@ -340,7 +362,8 @@ def build(case, readout, bench, outdir):
     with open(os.path.join(outdir, "tb.args"), "w") as f:
         f.write(f"+shaped_delay={bench['shaped_delay']} +record_delay={bench['record_delay']} "
                 f"+ready_percent={bench['ready_percent']} +seed={bench['seed']} "
-                f"+corrected={corrected} +uncorrectable={uncorrectable}\n")
+                f"+corrected={corrected} +uncorrectable={uncorrectable} +handoff_min={bench['handoff']}"
+                f"{' +merge_overflow' if bench['overflow_merge'] else ''}\n")
 
     kinds = [p[0] for p, _ in expected]
     return dict(case=case["name"], crossings=len(driven), events=kinds.count(1), overflow=kinds.count(2),
