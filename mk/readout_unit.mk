@@ -2,26 +2,32 @@
 READOUT_BUILD := $(BUILD)/readout
 READOUT_RTL := rtl/reset_sync.sv rtl/readout_pkg.sv rtl/readout_pipeline.sv rtl/readout_fifo.sv \
                rtl/readout_builder.sv rtl/readout_unit.sv
+READOUT_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 READOUT_SEEDS ?= 1 2 3
 
 .PHONY: readout-lint readout-ooc readout-ooc-selftest
 TEST_TARGETS += readout-lint readout-ooc-selftest
 
 # Icarus must compile the files too, for the four-state run of the top level.
-# The second half lints a copy with a planted width error, which must be refused
+# The block RAMs are checked against the Yosys cell library, and Icarus takes
+# the simulation model. The second half lints a copy with a planted width
+# error, which must be refused.
 readout-lint:
 	@mkdir -p $(READOUT_BUILD)/planted
-	verilator --lint-only -Wall --top-module readout_unit $(READOUT_RTL)
+	printf '`verilator_config\nlint_off -file "*/DP16KD.v"\n' > $(READOUT_BUILD)/lint.vlt
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module readout_unit $(READOUT_BUILD)/lint.vlt $(READOUT_RTL) sim/primitives/DP16KD.v
 	rm -f $(READOUT_BUILD)/readout_lint.vvp
-	iverilog -g2012 -o $(READOUT_BUILD)/readout_lint.vvp $(READOUT_RTL) 2>&1 | { grep -v "sorry: constant selects" || true; }
+	iverilog -g2012 -o $(READOUT_BUILD)/readout_lint.vvp $(READOUT_RTL) sim/primitives/DP16KD.v 2>&1 \
+	  | { grep -v "sorry: constant selects" || true; }
 	test -s $(READOUT_BUILD)/readout_lint.vvp
-	yosys -q -l $(READOUT_BUILD)/elaborate.log -p "read_slang $(READOUT_RTL) --top readout_unit; \
-	  hierarchy -check -top readout_unit"
+	yosys -q -l $(READOUT_BUILD)/elaborate.log -p "read_slang --empty-blackboxes -v $(READOUT_CELLS) \
+	  $(READOUT_RTL) --top readout_unit; hierarchy -check -top readout_unit"
 	@if grep -E "warning:" $(READOUT_BUILD)/elaborate.log; then echo "readout-lint: read_slang warned"; exit 1; fi
 	@sed 's/queue_write <= queue_write + 5.d1/queue_write <= queue_write + 6'"'"'d1/' rtl/readout_unit.sv > $(READOUT_BUILD)/planted/readout_unit.sv
 	@if cmp -s rtl/readout_unit.sv $(READOUT_BUILD)/planted/readout_unit.sv; then \
 	  echo "readout-lint: the planted error found no line to change"; exit 1; fi
-	@if verilator --lint-only -Wall --top-module readout_unit $(filter-out rtl/readout_unit.sv,$(READOUT_RTL)) \
+	@if verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module readout_unit $(READOUT_BUILD)/lint.vlt \
+	  $(filter-out rtl/readout_unit.sv,$(READOUT_RTL)) sim/primitives/DP16KD.v \
 	  $(READOUT_BUILD)/planted/readout_unit.sv >$(READOUT_BUILD)/planted/lint.log 2>&1; then \
 	  echo "readout-lint: Verilator passed the planted width error"; exit 1; fi
 	@grep -q "WIDTH" $(READOUT_BUILD)/planted/lint.log || { echo "readout-lint: planted run failed for another reason"; \
@@ -119,17 +125,31 @@ readout_eth_check = grep -q "Program finished normally" $(1) || { echo "readout-
   if awk "BEGIN { exit !($$eth < 167) }"; then echo "readout-ooc: eth_clk $$eth MHz misses 167 MHz"; exit 1; fi; \
   echo "readout-ooc: eth_clk $$eth MHz meets 167 MHz"
 
-# Both clocks are timed at 160 MHz by ooc.sh, and the Ethernet clock is then
-# held to 167 MHz from its routed figure.
-readout-ooc: $(READOUT_BUILD)/readout_unit_ooc.sv
-	status=0; \
-	for seed in $(READOUT_SEEDS); do \
-	  out=$(READOUT_BUILD)/ooc_s$$seed; \
-	  echo "== readout_unit seed $$seed"; \
-	  scripts/ooc.sh readout_unit_ooc $$out 160 $$seed $(READOUT_RTL) $< || status=1; \
-	  grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|MULT18X18D|DP16KD)$$" $$out/stat.txt || status=1; \
-	  ( $(call readout_eth_check,$$out/pnr.log) ) || status=1; \
+# Out of context at 160 MHz on both clocks, one make job per seed (make -j3
+# runs them side by side). scripts/ooc.sh is not used because the block RAMs
+# need the ECP5 cell library. A seed fails on a pipeline clock below 160 MHz,
+# on an Ethernet clock below 167 MHz and on a run that did not finish.
+READOUT_OOC := $(READOUT_BUILD)/ooc
+READOUT_OOC_LOGS := $(foreach seed,$(READOUT_SEEDS),$(READOUT_OOC)/pnr_seed$(seed).log)
+
+$(READOUT_OOC)/readout_unit_ooc.json: $(READOUT_RTL) $(READOUT_BUILD)/readout_unit_ooc.sv
+	@mkdir -p $(READOUT_OOC)
+	yosys -q -l $(READOUT_OOC)/synth.log -p "read_slang --empty-blackboxes -v $(READOUT_CELLS) $(READOUT_RTL) \
+	  $(READOUT_BUILD)/readout_unit_ooc.sv --top readout_unit_ooc; \
+	  synth_ecp5 -top readout_unit_ooc -nowidelut -json $@; tee -q -o $(READOUT_OOC)/stat.txt stat"
+
+$(READOUT_OOC)/pnr_seed%.log: $(READOUT_OOC)/readout_unit_ooc.json
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 --placer static \
+	  --seed $* --json $< --report $(READOUT_OOC)/report_seed$*.json -l $@ --quiet
+
+readout-ooc: $(READOUT_OOC_LOGS)
+	@status=0; for log in $(READOUT_OOC_LOGS); do \
+	  line=$$(grep -E "Max frequency for clock +'clk'" $$log | tail -1); \
+	  echo "$$log: $$line"; \
+	  echo "$$line" | grep -q "PASS at 160" || status=1; \
+	  ( $(call readout_eth_check,$$log) ) || status=1; \
 	done; \
+	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$" $(READOUT_OOC)/stat.txt || status=1; \
 	exit $$status
 
 # The Ethernet clock check must refuse a slow figure, a missing one and a run

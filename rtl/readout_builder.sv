@@ -43,25 +43,21 @@ module readout_builder
 );
 
   // Stores
-  (* no_rw_check *) logic [SLICE_ROW_BITS-1:0]  slice_store  [512];
-  (* no_rw_check *) logic [RECORD_ROW_BITS-1:0] record_store [512];
-  (* no_rw_check *) logic [35:0]                descriptor_store [DESCRIPTORS];
-
   logic                       slice_read, record_read, descriptor_read;
   logic [8:0]                 slice_read_row, record_read_row;
   logic                       slice_read_q, record_read_q;
   logic [8:0]                 slice_address, record_address;
-  logic [SLICE_ROW_BITS-1:0]  slice_row, slice_row_q;
-  logic [RECORD_ROW_BITS-1:0] record_row, record_row_q;
+  logic [SLICE_ROW_BITS-1:0]  slice_row_q;
+  logic [RECORD_ROW_BITS-1:0] record_row_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0]                descriptor, descriptor_q;
+  logic [35:0]                descriptor_q;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]                 descriptor_write_pointer, descriptor_read_pointer;
 
   // Read addresses are registered before the EBRs, which lie far apart, and
-  // every store output is registered once more in the fabric, because the
-  // EBR output takes over 4 ns after the clock. A row therefore reaches
-  // slice_row_q or record_row_q three cycles after its read.
+  // every store is read through its output register. A row therefore reaches
+  // slice_row_q or record_row_q three cycles after its read, and holds there
+  // until the next read.
   always_ff @(posedge clk) begin
     slice_read_q   <= slice_read;
     slice_address  <= slice_read_row;
@@ -69,26 +65,41 @@ module readout_builder
     record_address <= record_read_row;
   end
 
-  always_ff @(posedge clk) begin
-    slice_row_q  <= slice_row;
-    record_row_q <= record_row;
-    descriptor_q <= descriptor;
-  end
+  readout_ram #(.WIDTH(SLICE_ROW_BITS), .ADDRESS_BITS(9)) slice_store (
+    .clk,
+    .write_enable  (slice_write),
+    .write_address (slice_write_row),
+    .write_data    (slice_write_data),
+    .read_enable   (slice_read_q),
+    .read_hold     (1'b1),
+    .read_clear    (1'b0),
+    .read_address  (slice_address),
+    .read_data     (slice_row_q)
+  );
 
-  always_ff @(posedge clk) begin
-    if (slice_write) slice_store[slice_write_row] <= slice_write_data;
-    if (slice_read_q) slice_row <= slice_store[slice_address];
-  end
+  readout_ram #(.WIDTH(RECORD_ROW_BITS), .ADDRESS_BITS(9)) record_store (
+    .clk,
+    .write_enable  (record_write),
+    .write_address (record_write_row),
+    .write_data    (record_write_data),
+    .read_enable   (record_read_q),
+    .read_hold     (1'b1),
+    .read_clear    (1'b0),
+    .read_address  (record_address),
+    .read_data     (record_row_q)
+  );
 
-  always_ff @(posedge clk) begin
-    if (record_write) record_store[record_write_row] <= record_write_data;
-    if (record_read_q) record_row <= record_store[record_address];
-  end
-
-  always_ff @(posedge clk) begin
-    if (descriptor_write) descriptor_store[descriptor_write_pointer] <= descriptor_data;
-    if (descriptor_read)  descriptor <= descriptor_store[descriptor_read_pointer];
-  end
+  readout_ram #(.WIDTH(36), .ADDRESS_BITS(9)) descriptor_store (
+    .clk,
+    .write_enable  (descriptor_write),
+    .write_address (descriptor_write_pointer),
+    .write_data    (descriptor_data),
+    .read_enable   (descriptor_read),
+    .read_hold     (1'b1),
+    .read_clear    (1'b0),
+    .read_address  (descriptor_read_pointer),
+    .read_data     (descriptor_q)
+  );
 
   function automatic logic [8:0] slice_base(input logic [7:0] slice);
     return {slice, 1'b0} + 9'(slice);
