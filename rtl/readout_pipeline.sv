@@ -102,7 +102,7 @@ module readout_pipeline
       flipped_q[e] <= flipped[e];
     end
 
-    assign codeword[e] = {{^(data_q & OVERALL_MASK), check_bits(data_q)} ^ (flipped_q[e] ? inject_check : 8'd0), data_q};
+    assign codeword[e] = secded_encode(data_q) ^ {flipped_q[e] ? inject_check : 8'd0, 64'd0};
   end
 
   // Codewords are registered before the memories, so a third is written
@@ -240,14 +240,16 @@ module readout_ram #(
       assign data_in = padded_data[36 * b +: 36];
     end
 
-    // In the 36-bit mode the read word comes out as {DOB, DOA}
+    // In the 36-bit mode the read word comes out as {DOB, DOA}. Both ports
+    // get the output register settings and controls, because DOA then
+    // carries read data.
     assign data_out = BLOCK_WIDTH == 18 ? {18'd0, port_b_out} : {port_b_out, port_a_out};
     assign padded_read[BLOCK_WIDTH * b +: BLOCK_WIDTH] = data_out[BLOCK_WIDTH-1:0];
 
     DP16KD #(
       .DATA_WIDTH_A        (BLOCK_WIDTH),
       .DATA_WIDTH_B        (BLOCK_WIDTH),
-      .REGMODE_A           ("NOREG"),
+      .REGMODE_A           ("OUTREG"),
       .REGMODE_B           ("OUTREG"),
       .RESETMODE           ("SYNC"),
       .ASYNC_RESET_RELEASE ("SYNC"),
@@ -257,7 +259,7 @@ module readout_ram #(
       .WRITEMODE_B         ("NORMAL"),
       .GSR                 ("DISABLED")
     ) block (
-      .CLKA(clk), .CEA(write_enable), .OCEA(1'b0), .WEA(1'b1), .RSTA(1'b0),
+      .CLKA(clk), .CEA(write_enable), .OCEA(read_hold), .WEA(1'b1), .RSTA(read_clear),
       .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
       .ADA0 (port_a_address[0]),
       .ADA1 (port_a_address[1]),

@@ -37,47 +37,56 @@ package readout_pkg;
     return 7'd0;
   endfunction
 
-  // Check bit i covers the data bits in CHECK_MASK[64*i +: 64]. The masks and
-  // positions are plain vectors because Icarus takes no packed-array parameters.
-  function automatic logic [447:0] check_masks();
-    logic [447:0] masks;
-    logic [6:0]   position;
-    masks = '0;
-    for (int j = 0; j < 64; j++) begin
-      position = data_position(j);
-      for (int i = 0; i < 7; i++) masks[64 * i + j] = position[i];
-    end
-    return masks;
-  endfunction
-
+  // Positions are plain vectors because Icarus takes no packed-array parameters
   function automatic logic [447:0] data_positions();
     logic [447:0] positions;
     for (int j = 0; j < 64; j++) positions[7 * j +: 7] = data_position(j);
     return positions;
   endfunction
 
-  // c[7] covers the data bits whose position has an even number of ones,
-  // because each of those also appears in an odd number of c[6:0]
-  function automatic logic [63:0] overall_mask();
-    logic [63:0] mask;
-    for (int j = 0; j < 64; j++) mask[j] = !(^data_position(j));
-    return mask;
+  localparam logic [447:0] POSITION = data_positions();
+
+  // The data bits are XORed in groups of equal position bits 6:3 and of
+  // equal bits 2:0. Each check bit is then the XOR of four or five groups,
+  // so the trees share most of their first level.
+  function automatic logic [16:0] position_groups(input logic [63:0] data);
+    logic [8:0] high;
+    logic [7:0] low;
+    logic [6:0] position;
+    high = '0;
+    low  = '0;
+    for (int j = 0; j < 64; j++) begin
+      position = POSITION[7 * j +: 7];
+      high[position[6:3]] = high[position[6:3]] ^ data[j];
+      low[position[2:0]]  = low[position[2:0]] ^ data[j];
+    end
+    return {high, low};
   endfunction
 
-  localparam logic [447:0] CHECK_MASK   = check_masks();
-  localparam logic [447:0] POSITION     = data_positions();
-  localparam logic [63:0]  OVERALL_MASK = overall_mask();
-
-  function automatic logic [6:0] check_bits(input logic [63:0] data);
+  function automatic logic [6:0] group_check(input logic [16:0] groups);
     logic [6:0] check;
-    for (int i = 0; i < 7; i++) check[i] = ^(data & CHECK_MASK[64 * i +: 64]);
+    check = '0;
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < 3; i++)
+        if ((b >> i) % 2 == 1) check[i] = check[i] ^ groups[b];
+    for (int a = 0; a < 9; a++)
+      for (int i = 0; i < 4; i++)
+        if ((a >> i) % 2 == 1) check[3 + i] = check[3 + i] ^ groups[8 + a];
     return check;
   endfunction
 
+  function automatic logic [6:0] check_bits(input logic [63:0] data);
+    return group_check(position_groups(data));
+  endfunction
+
+  // The overall parity bit makes the XOR of all 72 bits zero. The high
+  // groups hold every data bit once.
   function automatic logic [71:0] secded_encode(input logic [63:0] data);
-    logic [6:0] check;
-    check = check_bits(data);
-    return {^(data & OVERALL_MASK), check, data};
+    logic [16:0] groups;
+    logic [6:0]  check;
+    groups = position_groups(data);
+    check  = group_check(groups);
+    return {^groups[16:8] ^ ^check, check, data};
   endfunction
 
   typedef struct packed {
@@ -88,11 +97,14 @@ package readout_pkg;
 
   // {overall parity, syndrome} of a stored word
   function automatic logic [7:0] secded_syndrome(input logic [71:0] word);
-    return {^word, word[70:64] ^ check_bits(word[63:0])};
+    logic [16:0] groups;
+    groups = position_groups(word[63:0]);
+    return {^groups[16:8] ^ ^word[71:64], word[70:64] ^ group_check(groups)};
   endfunction
 
   // A single error in a check bit is counted as corrected and leaves the data alone.
-  // The syndrome is decoded in two halves, so each data bit takes one 4-input LUT.
+  // The syndrome is decoded in two halves, with the parity in the upper one,
+  // so each data bit and each half-decode output takes one LUT4.
   function automatic decoded_t secded_correct(input logic [71:0] word, input logic [7:0] check);
     decoded_t    result;
     logic [6:0]  syndrome, position;
@@ -101,8 +113,8 @@ package readout_pkg;
     logic [15:0] low;
     logic [63:0] data;
     {parity, syndrome} = check;
-    for (int h = 0; h < 8; h++)  high[h] = syndrome[6:4] == 3'(h);
-    for (int l = 0; l < 16; l++) low[l]  = parity && syndrome[3:0] == 4'(l);
+    for (int h = 0; h < 8; h++)  high[h] = parity && syndrome[6:4] == 3'(h);
+    for (int l = 0; l < 16; l++) low[l]  = syndrome[3:0] == 4'(l);
     for (int j = 0; j < 64; j++) begin
       position = POSITION[7 * j +: 7];
       data[j]  = word[j] ^ (high[position[6:4]] && low[position[3:0]]);

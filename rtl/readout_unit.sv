@@ -169,9 +169,25 @@ module readout_unit
     if (rst) inject_written <= 1'b0;
     else     inject_written <= register_write && offset == 8'h0A;
 
+  // Each bit number is decoded in two halves, so a mask bit takes one LUT4
+  logic [8:0] first_high, second_high;
+  logic [7:0] first_low, second_low;
+
+  always_comb begin
+    for (int h = 0; h < 9; h++) begin
+      first_high[h]  = inject_bit[6:3] == 4'(h);
+      second_high[h] = inject_two && inject_second_bit[6:3] == 4'(h);
+    end
+    for (int l = 0; l < 8; l++) begin
+      first_low[l]  = inject_bit[2:0] == 3'(l);
+      second_low[l] = inject_second_bit[2:0] == 3'(l);
+    end
+  end
+
   always_ff @(posedge clk)
     if (inject_written) begin
-      inject_mask  <= (72'd1 << inject_bit) | (inject_two ? 72'd1 << inject_second_bit : 72'd0);
+      for (int j = 0; j < 72; j++)
+        inject_mask[j] <= first_high[j / 8] && first_low[j % 8] || second_high[j / 8] && second_low[j % 8];
       inject_group <= 3'b100;
       inject_local <= inject_word == 5'd0 ? 5'd0 : inject_word - 5'd16;
       if (inject_word >= 5'd1 && inject_word <= 5'd6) begin
@@ -188,8 +204,13 @@ module readout_unit
   // Check bits that undo the data flips and flip the chosen check bits, ready
   // two cycles before the first codeword that can take them
 
-  always_ff @(posedge clk)
-    inject_check <= {^(inject_mask[63:0] & OVERALL_MASK), check_bits(inject_mask[63:0])} ^ inject_mask[71:64];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] inject_code;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign inject_code = secded_encode(inject_mask[63:0]);
+
+  always_ff @(posedge clk) inject_check <= inject_code[71:64] ^ inject_mask[71:64];
 
   assign inject_done = |raw_inject_done;
 
