@@ -1,7 +1,7 @@
 # Readout unit testbench against the readout model
 READOUT_TEST_BUILD := $(BUILD)/readout_test
-READOUT_TEST_RTL = $(wildcard rtl/readout_pkg.sv) $(filter-out rtl/readout_pkg.sv,$(sort $(wildcard rtl/readout_*.sv))) \
-  sim/primitives/DP16KD.v
+READOUT_TEST_RTL = sim/primitives/DP16KD.v $(wildcard rtl/readout_pkg.sv) \
+  $(filter-out rtl/readout_pkg.sv,$(sort $(wildcard rtl/readout_*.sv)))
 READOUT_TEST_TB := tb/unit/readout_unit_tb.sv
 READOUT_TEST_BINARY := $(READOUT_TEST_BUILD)/verilator/readout_unit_tb
 READOUT_TEST_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/readout_*.json))))
@@ -12,9 +12,9 @@ READOUT_TEST_RUN = timeout $(READOUT_TEST_TIMEOUT) $(READOUT_TEST_BINARY)
 .PHONY: readout-unit-test readout-unit-negative
 TEST_TARGETS += readout-unit-test
 
-# The package goes first, and the block RAMs are simulated with the model in
-# sim/primitives. Modules the unit takes from elsewhere in rtl/ are found by
-# file name (-y).
+# The block RAM model goes first, so that Verilator keeps it over the port
+# list in readout_pipeline.sv, and the package next. Modules the unit takes
+# from elsewhere in rtl/ are found by file name (-y).
 $(READOUT_TEST_BINARY): $(READOUT_TEST_TB) $(READOUT_TEST_RTL)
 	@test -f rtl/readout_unit.sv || { echo "readout-unit-test: rtl/readout_unit.sv is missing"; exit 1; }
 	@mkdir -p $(READOUT_TEST_BUILD)

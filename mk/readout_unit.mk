@@ -8,14 +8,12 @@ READOUT_SEEDS ?= 1 2 3
 .PHONY: readout-lint readout-ooc readout-ooc-selftest
 TEST_TARGETS += readout-lint readout-ooc-selftest
 
-# Icarus must compile the files too, for the four-state run of the top level.
-# The block RAMs are checked against the Yosys cell library, and Icarus takes
-# the simulation model. The second half lints a copy with a planted width
-# error, which must be refused.
+# Icarus must compile the files too, for the four-state run of the top level,
+# and takes the block RAM model. The second half lints a copy with a planted
+# width error, which must be refused.
 readout-lint:
 	@mkdir -p $(READOUT_BUILD)/planted
-	printf '`verilator_config\nlint_off -file "*/DP16KD.v"\n' > $(READOUT_BUILD)/lint.vlt
-	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module readout_unit $(READOUT_BUILD)/lint.vlt $(READOUT_RTL) sim/primitives/DP16KD.v
+	verilator --lint-only -Wall --top-module readout_unit $(READOUT_RTL)
 	rm -f $(READOUT_BUILD)/readout_lint.vvp
 	iverilog -g2012 -o $(READOUT_BUILD)/readout_lint.vvp $(READOUT_RTL) sim/primitives/DP16KD.v 2>&1 \
 	  | { grep -v "sorry: constant selects" || true; }
@@ -26,8 +24,7 @@ readout-lint:
 	@sed 's/queue_write <= queue_write + 5.d1/queue_write <= queue_write + 6'"'"'d1/' rtl/readout_unit.sv > $(READOUT_BUILD)/planted/readout_unit.sv
 	@if cmp -s rtl/readout_unit.sv $(READOUT_BUILD)/planted/readout_unit.sv; then \
 	  echo "readout-lint: the planted error found no line to change"; exit 1; fi
-	@if verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module readout_unit $(READOUT_BUILD)/lint.vlt \
-	  $(filter-out rtl/readout_unit.sv,$(READOUT_RTL)) sim/primitives/DP16KD.v \
+	@if verilator --lint-only -Wall --top-module readout_unit $(filter-out rtl/readout_unit.sv,$(READOUT_RTL)) \
 	  $(READOUT_BUILD)/planted/readout_unit.sv >$(READOUT_BUILD)/planted/lint.log 2>&1; then \
 	  echo "readout-lint: Verilator passed the planted width error"; exit 1; fi
 	@grep -q "WIDTH" $(READOUT_BUILD)/planted/lint.log || { echo "readout-lint: planted run failed for another reason"; \

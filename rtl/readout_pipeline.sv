@@ -369,9 +369,14 @@ module readout_ram #(
 endmodule
 /* verilator lint_on DECLFILENAME */
 
-// Yosys reads the design without the ECP5 cell models, so synthesis gets the
-// block RAM's ports here. Simulation takes sim/primitives/DP16KD.v instead.
-`ifdef SYNTHESIS
+// Port list of the block RAM for Yosys and for lint, which read the design
+// without the ECP5 cell models. Simulations put sim/primitives/DP16KD.v ahead
+// of the RTL, and Verilator keeps the first definition it reads. Icarus
+// refuses a second definition, so it never sees this one.
+`ifndef __ICARUS__
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNDRIVEN */
 (* blackbox *)
 module DP16KD #(
   parameter DATA_WIDTH_A = 18,
@@ -398,4 +403,7 @@ module DP16KD #(
   output DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
 endmodule
+/* verilator lint_on UNDRIVEN */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNUSEDPARAM */
 `endif

@@ -170,8 +170,9 @@ module readout_unit
     else     inject_written <= register_write && offset == 8'h0A;
 
   // Each bit number is decoded in two halves, so a mask bit takes one LUT4
-  logic [8:0] first_high, second_high;
-  logic [7:0] first_low, second_low;
+  logic [8:0]  first_high, second_high;
+  logic [7:0]  first_low, second_low;
+  logic [71:0] mask_decoded;
 
   always_comb begin
     for (int h = 0; h < 9; h++) begin
@@ -184,10 +185,13 @@ module readout_unit
     end
   end
 
+  for (genvar j = 0; j < 72; j++) begin : g_mask
+    assign mask_decoded[j] = first_high[j / 8] && first_low[j % 8] || second_high[j / 8] && second_low[j % 8];
+  end
+
   always_ff @(posedge clk)
     if (inject_written) begin
-      for (int j = 0; j < 72; j++)
-        inject_mask[j] <= first_high[j / 8] && first_low[j % 8] || second_high[j / 8] && second_low[j % 8];
+      inject_mask  <= mask_decoded;
       inject_group <= 3'b100;
       inject_local <= inject_word == 5'd0 ? 5'd0 : inject_word - 5'd16;
       if (inject_word >= 5'd1 && inject_word <= 5'd6) begin
