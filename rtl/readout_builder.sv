@@ -204,7 +204,7 @@ module readout_builder
   // Builder
   typedef enum logic [4:0] {
     BUILD_IDLE, BUILD_DESCRIPTOR_WAIT, BUILD_DESCRIPTOR, BUILD_SCAN_READ, BUILD_SCAN_WAIT,
-    BUILD_SCAN_HOLD, BUILD_SCAN_TAKE, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_SCAN_SUM, BUILD_HEADER,
+    BUILD_SCAN_HOLD, BUILD_SCAN_TAKE, BUILD_SCAN_HALVES, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_SCAN_SUM, BUILD_HEADER,
     BUILD_LOAD, BUILD_BLOCK, BUILD_SHAPED, BUILD_RAW_FILL, BUILD_RAW_DRAIN, BUILD_RECORDS,
     BUILD_OVERFLOW, BUILD_DONE
   } build_state_t;
@@ -301,25 +301,22 @@ module readout_builder
       if (group_any[g]) last_lane <= {2'(g), group_last[g]};
   end
 
-  // Scan arithmetic over four cycles: the lanes of each half counted, the
+  // Scan arithmetic over five cycles: the lanes counted by nibble straight
+  // from the store's output register, the nibbles of each half added, the
   // halves added, the block length formed, and the lengths summed
-  logic [4:0]  scan_low_count, scan_high_count, low_count, high_count;
-  logic [5:0]  lane_count;
-  logic [4:0]  scan_records, records;
-  logic [5:0]  scan_words, block_words;
-
-  logic [31:0] scan_lanes;
+  logic [7:0][2:0] scan_nibbles, nibbles;
+  logic [4:0]      low_count, high_count;
+  logic [5:0]      lane_count;
+  logic [4:0]      scan_records, records;
+  logic [5:0]      scan_words, block_words;
+  logic [31:0]     scan_lanes;
 
   assign scan_lanes = scan_meta.lanes;
 
-  always_comb begin
-    scan_low_count  = '0;
-    scan_high_count = '0;
-    for (int l = 0; l < 16; l++) begin
-      scan_low_count  += 5'(scan_lanes[l]);
-      scan_high_count += 5'(scan_lanes[16 + l]);
-    end
-  end
+  always_comb
+    for (int n = 0; n < 8; n++)
+      scan_nibbles[n] = 3'(scan_lanes[4 * n]) + 3'(scan_lanes[4 * n + 1]) + 3'(scan_lanes[4 * n + 2])
+                        + 3'(scan_lanes[4 * n + 3]);
 
   assign scan_records = scan_meta.total > 6'd16 ? 5'd16 : 5'(scan_meta.total);
   assign scan_words   = 6'd24 + 6'(({3'd0, lane_count, 1'b0} + 9'(lane_count) + 9'd7) >> 3) + 6'(records);
@@ -451,8 +448,7 @@ module readout_builder
         BUILD_SCAN_HOLD: state <= BUILD_SCAN_TAKE;
 
         BUILD_SCAN_TAKE: begin
-          low_count   <= scan_low_count;
-          high_count  <= scan_high_count;
+          nibbles     <= scan_nibbles;
           records     <= scan_records;
           event_flags <= event_flags | {scan_meta.lanes != '0, scan_meta.corrected,
                                         scan_meta.uncorrectable, scan_meta.timing_flag};
@@ -461,7 +457,13 @@ module readout_builder
             first_error_count <= scan_meta.error_count;
             accept_bunch      <= scan_meta.accept_bunch;
           end
-          state <= BUILD_SCAN_COUNT;
+          state <= BUILD_SCAN_HALVES;
+        end
+
+        BUILD_SCAN_HALVES: begin
+          low_count  <= 5'(nibbles[0]) + 5'(nibbles[1]) + 5'(nibbles[2]) + 5'(nibbles[3]);
+          high_count <= 5'(nibbles[4]) + 5'(nibbles[5]) + 5'(nibbles[6]) + 5'(nibbles[7]);
+          state      <= BUILD_SCAN_COUNT;
         end
 
         BUILD_SCAN_COUNT: begin
