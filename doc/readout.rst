@@ -102,14 +102,25 @@ Cycle  Work
 11     an event whose last crossing was just written goes to the descriptor store
 =====  ==============================================================
 
-Every EBR output goes straight into a fabric register, because the EBR output
-is valid only about 4.3 ns after the clock. On the write side each third of
-a crossing waits in its own register, which a synchronous reset holds at zero
-outside the third's cycle. An encoder therefore takes the OR of three
-registers instead of a multiplexer, and the OR is registered before the
-check bits and the codeword after them. Decoding takes three cycles: the OR of
-the memory outputs, the syndrome and the correction. A third read in cycle
-``k`` is therefore written to the stores in cycle ``k + 5``.
+Every memory is read through the EBR's own output register (``REGMODE``
+``OUTREG``). Without it the data would leave the EBR about 4.3 ns after the
+clock, and the first fabric register, which the placer puts beside the logic it
+feeds, could lie 40 columns away. With it the output is valid 0.74 ns after
+the clock. Yosys never sets ``REGMODE``, so the blocks are instantiated in
+``readout_ram`` (in ``rtl/readout_pipeline.sv``), 1Kx18 for the pipeline and
+512x36 for the stores. A pipeline word is in its output register two cycles
+after its read and for exactly one cycle. The register is loaded by ``OCE`` in
+the cycle after the read and cleared by ``RST`` in the cycle after that, so
+the output registers of the other two thirds are zero and a decoder takes the
+OR of its three memory outputs instead of a multiplexer.
+
+On the write side each third of a crossing waits in its own register, which a
+synchronous reset holds at zero outside the third's cycle. An encoder
+therefore takes the OR of three registers with the injection flip, and the OR
+is registered before the check bits and the codeword after them. Decoding
+takes three cycles: the OR of the memory outputs, the syndrome and the
+correction. A third read in cycle ``k`` is therefore written to the stores in
+cycle ``k + 5``.
 
 SECDED code
 ~~~~~~~~~~~
@@ -123,6 +134,16 @@ and ``c[6:0]``. The stored word is ``{c[7:0], d[63:0]}``.
 
 On reading, the syndrome ``s`` is the recomputed ``c[6:0]`` XOR the stored
 one, and ``p`` is the XOR of all 72 stored bits.
+
+In the encoders and decoders the data bits are first XORed in groups of equal
+position bits 6:3 (nine groups) and of equal bits 2:0 (eight groups). Each of
+``c[5:3]`` and ``c[2:0]`` is then the XOR of four groups, ``c[6]`` is high
+group 8, and the XOR of all data bits is that of the nine high groups. For
+example ``c[4]`` covers positions 16 to 31 and 48 to 63, which are the high
+groups 2, 3, 6 and 7. The XOR trees share their first level this way. The
+code is the plain definition above, which ``make readout-secded-check``
+compares with the package functions on every unit vector and on random
+words.
 
 =====  =====  ==============================================  ====================
 ``s``  ``p``  Meaning                                         Action
@@ -344,7 +365,9 @@ If an accept finds fewer than ``WINDOW_LENGTH`` free slices or the descriptor
 store full, its event is not stored. The unit counts such accepts and keeps the
 first event number and its bunch counter, and the builder sends one overflow
 record with them as soon as it is free, ahead of any event it has not started.
-The count then starts again from zero.
+The builder copies the three fields in the cycle in which it takes the record,
+and an accept dropped in that same cycle is the first of the next record. The
+counts of all overflow records therefore add up to ``ACCEPTS_DROPPED``.
 
 ======  ====  ==============================================
 Offset  Size  Field
@@ -361,6 +384,13 @@ Note that an event that the builder has already started is finished before
 the overflow record, while the model sends the overflow record ahead of every
 event that has not been sent. The count in that record can therefore be larger
 than the model's by the accepts dropped while the started event was finished.
+While accepts keep being dropped, the builder takes a new overflow record every
+few cycles and the model one per record time on the link (about 29
+crossings). Such a run of consecutive overflow records is split at different
+accepts, but it starts at the same accept and its counts add up to the same
+number. The unit case ``readout_overflow_handoff`` compares the runs by that
+sum, and it must see at least three accepts dropped in the cycle in which the
+builder takes a record.
 
 Record stream
 -------------

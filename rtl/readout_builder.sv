@@ -396,6 +396,12 @@ module readout_builder
   assign records_base    = base;
   assign records_wanted  = block_records;
 
+  // The load step counts only in BUILD_LOAD, and is kept out of the state
+  // machine's conditions because its reset would otherwise wait on out_ready
+  always_ff @(posedge clk)
+    if (state == BUILD_LOAD) load_step <= load_step + 3'd1;
+    else                     load_step <= '0;
+
   always_ff @(posedge clk)
     if (rst) descriptor_write_pointer <= '0;
     else if (descriptor_write) descriptor_write_pointer <= descriptor_write_pointer + 9'd1;
@@ -493,14 +499,10 @@ module readout_builder
         BUILD_HEADER:
           if (out_ready) begin
             word <= word + 2'd1;
-            if (word == 2'd3) begin
-              load_step <= '0;
-              state     <= BUILD_LOAD;
-            end
+            if (word == 2'd3) state <= BUILD_LOAD;
           end
 
         BUILD_LOAD: begin
-          load_step   <= load_step + 3'd1;
           shaped_pick <= '0;
           if (load_step >= 3'd3) rows[2'(load_step - 3'd3)] <= slice_row_q;
           if (load_step == 3'd5) begin
@@ -575,10 +577,9 @@ module readout_builder
             if (last_crossing) begin
               state <= BUILD_DONE;
             end else begin
-              crossing  <= crossing + 3'd1;
-              base      <= next_base(base);
-              load_step <= '0;
-              state     <= BUILD_LOAD;
+              crossing <= crossing + 3'd1;
+              base     <= next_base(base);
+              state    <= BUILD_LOAD;
             end
           end
 

@@ -83,9 +83,11 @@ module readout_pipeline
     end
   end
 
+  // Taken from the registered flip, because injecting fans out to every
+  // encoder's flip register and the OR would sit far from all of them
   always_ff @(posedge clk)
     if (rst) inject_done <= 1'b0;
-    else     inject_done <= |injecting;
+    else     inject_done <= |flipped;
 
   // Encoders, with the selected word registered before the check bits
   logic [PER-1:0][71:0] codeword;

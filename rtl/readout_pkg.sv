@@ -47,8 +47,8 @@ package readout_pkg;
   localparam logic [447:0] POSITION = data_positions();
 
   // The data bits are XORed in groups of equal position bits 6:3 and of
-  // equal bits 2:0. Each check bit is then the XOR of four or five groups,
-  // so the trees share most of their first level.
+  // equal bits 2:0. Each check bit is then the XOR of at most four groups,
+  // so the trees share their first level.
   function automatic logic [16:0] position_groups(input logic [63:0] data);
     logic [8:0] high;
     logic [7:0] low;
