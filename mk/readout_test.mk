@@ -56,3 +56,23 @@ readout-unit-negative: $(READOUT_TEST_BUILD)/readout_overlap/sim.log
 	  grep -q "^FAIL record $$record does not match" $$dir/negative.log \
 	  || { echo "readout-unit-negative: the corrupted record $$record was not caught"; tail -5 $$dir/negative.log; exit 1; }; \
 	  echo "readout-unit-negative: corrupted record $$record caught"
+
+# SECDED functions of the package against the plain definition of the code.
+# The same testbench with one check bit of its reference flipped must fail.
+READOUT_SECDED_BINARY := $(READOUT_TEST_BUILD)/secded/readout_secded_tb
+
+.PHONY: readout-secded-check
+TEST_TARGETS += readout-secded-check
+
+$(READOUT_SECDED_BINARY): tb/unit/readout_secded_tb.sv rtl/readout_pkg.sv
+	@mkdir -p $(@D)
+	verilator --binary -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module readout_secded_tb -Mdir $(@D) \
+	  -o readout_secded_tb rtl/readout_pkg.sv tb/unit/readout_secded_tb.sv > $(@D)/verilator.log 2>&1 \
+	  || { tail -20 $(@D)/verilator.log; exit 1; }
+
+readout-secded-check: $(READOUT_SECDED_BINARY)
+	@timeout 120 $< > $(<D)/good.log 2>&1; grep -q "^[0-9]* passed, 0 failed$$" $(<D)/good.log \
+	  || { echo "readout-secded-check: FAIL"; tail -8 $(<D)/good.log; exit 1; }
+	@timeout 120 $< +plant > $(<D)/planted.log 2>&1; grep -q "^[0-9]* passed, [1-9][0-9]* failed$$" $(<D)/planted.log \
+	  || { echo "readout-secded-check: the planted reference error was not caught"; exit 1; }
+	@echo "readout-secded-check: $$(grep passed $(<D)/good.log), planted reference error caught ($$(grep passed $(<D)/planted.log))"
