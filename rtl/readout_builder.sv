@@ -43,25 +43,21 @@ module readout_builder
 );
 
   // Stores
-  (* no_rw_check *) logic [SLICE_ROW_BITS-1:0]  slice_store  [512];
-  (* no_rw_check *) logic [RECORD_ROW_BITS-1:0] record_store [512];
-  (* no_rw_check *) logic [35:0]                descriptor_store [DESCRIPTORS];
-
   logic                       slice_read, record_read, descriptor_read;
   logic [8:0]                 slice_read_row, record_read_row;
   logic                       slice_read_q, record_read_q;
   logic [8:0]                 slice_address, record_address;
-  logic [SLICE_ROW_BITS-1:0]  slice_row, slice_row_q;
-  logic [RECORD_ROW_BITS-1:0] record_row, record_row_q;
+  logic [SLICE_ROW_BITS-1:0]  slice_row_q;
+  logic [RECORD_ROW_BITS-1:0] record_row_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0]                descriptor, descriptor_q;
+  logic [35:0]                descriptor_q;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]                 descriptor_write_pointer, descriptor_read_pointer;
 
   // Read addresses are registered before the EBRs, which lie far apart, and
-  // every store output is registered once more in the fabric, because the
-  // EBR output takes over 4 ns after the clock. A row therefore reaches
-  // slice_row_q or record_row_q three cycles after its read.
+  // every store is read through its output register. A row therefore reaches
+  // slice_row_q or record_row_q three cycles after its read, and holds there
+  // until the next read.
   always_ff @(posedge clk) begin
     slice_read_q   <= slice_read;
     slice_address  <= slice_read_row;
@@ -69,26 +65,41 @@ module readout_builder
     record_address <= record_read_row;
   end
 
-  always_ff @(posedge clk) begin
-    slice_row_q  <= slice_row;
-    record_row_q <= record_row;
-    descriptor_q <= descriptor;
-  end
+  readout_ram #(.WIDTH(SLICE_ROW_BITS), .ADDRESS_BITS(9)) slice_store (
+    .clk,
+    .write_enable  (slice_write),
+    .write_address (slice_write_row),
+    .write_data    (slice_write_data),
+    .read_enable   (slice_read_q),
+    .read_hold     (1'b1),
+    .read_clear    (1'b0),
+    .read_address  (slice_address),
+    .read_data     (slice_row_q)
+  );
 
-  always_ff @(posedge clk) begin
-    if (slice_write) slice_store[slice_write_row] <= slice_write_data;
-    if (slice_read_q) slice_row <= slice_store[slice_address];
-  end
+  readout_ram #(.WIDTH(RECORD_ROW_BITS), .ADDRESS_BITS(9)) record_store (
+    .clk,
+    .write_enable  (record_write),
+    .write_address (record_write_row),
+    .write_data    (record_write_data),
+    .read_enable   (record_read_q),
+    .read_hold     (1'b1),
+    .read_clear    (1'b0),
+    .read_address  (record_address),
+    .read_data     (record_row_q)
+  );
 
-  always_ff @(posedge clk) begin
-    if (record_write) record_store[record_write_row] <= record_write_data;
-    if (record_read_q) record_row <= record_store[record_address];
-  end
-
-  always_ff @(posedge clk) begin
-    if (descriptor_write) descriptor_store[descriptor_write_pointer] <= descriptor_data;
-    if (descriptor_read)  descriptor <= descriptor_store[descriptor_read_pointer];
-  end
+  readout_ram #(.WIDTH(36), .ADDRESS_BITS(9)) descriptor_store (
+    .clk,
+    .write_enable  (descriptor_write),
+    .write_address (descriptor_write_pointer),
+    .write_data    (descriptor_data),
+    .read_enable   (descriptor_read),
+    .read_hold     (1'b1),
+    .read_clear    (1'b0),
+    .read_address  (descriptor_read_pointer),
+    .read_data     (descriptor_q)
+  );
 
   function automatic logic [8:0] slice_base(input logic [7:0] slice);
     return {slice, 1'b0} + 9'(slice);
@@ -193,7 +204,7 @@ module readout_builder
   // Builder
   typedef enum logic [4:0] {
     BUILD_IDLE, BUILD_DESCRIPTOR_WAIT, BUILD_DESCRIPTOR, BUILD_SCAN_READ, BUILD_SCAN_WAIT,
-    BUILD_SCAN_HOLD, BUILD_SCAN_TAKE, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_SCAN_SUM, BUILD_HEADER,
+    BUILD_SCAN_HOLD, BUILD_SCAN_TAKE, BUILD_SCAN_HALVES, BUILD_SCAN_COUNT, BUILD_SCAN_ADD, BUILD_SCAN_SUM, BUILD_HEADER,
     BUILD_LOAD, BUILD_BLOCK, BUILD_SHAPED, BUILD_RAW_FILL, BUILD_RAW_DRAIN, BUILD_RECORDS,
     BUILD_OVERFLOW, BUILD_DONE
   } build_state_t;
@@ -290,25 +301,22 @@ module readout_builder
       if (group_any[g]) last_lane <= {2'(g), group_last[g]};
   end
 
-  // Scan arithmetic over four cycles: the lanes of each half counted, the
+  // Scan arithmetic over five cycles: the lanes counted by nibble straight
+  // from the store's output register, the nibbles of each half added, the
   // halves added, the block length formed, and the lengths summed
-  logic [4:0]  scan_low_count, scan_high_count, low_count, high_count;
-  logic [5:0]  lane_count;
-  logic [4:0]  scan_records, records;
-  logic [5:0]  scan_words, block_words;
-
-  logic [31:0] scan_lanes;
+  logic [7:0][2:0] scan_nibbles, nibbles;
+  logic [4:0]      low_count, high_count;
+  logic [5:0]      lane_count;
+  logic [4:0]      scan_records, records;
+  logic [5:0]      scan_words, block_words;
+  logic [31:0]     scan_lanes;
 
   assign scan_lanes = scan_meta.lanes;
 
-  always_comb begin
-    scan_low_count  = '0;
-    scan_high_count = '0;
-    for (int l = 0; l < 16; l++) begin
-      scan_low_count  += 5'(scan_lanes[l]);
-      scan_high_count += 5'(scan_lanes[16 + l]);
-    end
-  end
+  always_comb
+    for (int n = 0; n < 8; n++)
+      scan_nibbles[n] = 3'(scan_lanes[4 * n]) + 3'(scan_lanes[4 * n + 1]) + 3'(scan_lanes[4 * n + 2])
+                        + 3'(scan_lanes[4 * n + 3]);
 
   assign scan_records = scan_meta.total > 6'd16 ? 5'd16 : 5'(scan_meta.total);
   assign scan_words   = 6'd24 + 6'(({3'd0, lane_count, 1'b0} + 9'(lane_count) + 9'd7) >> 3) + 6'(records);
@@ -388,13 +396,22 @@ module readout_builder
   assign records_base    = base;
   assign records_wanted  = block_records;
 
+  // The load step counts only in BUILD_LOAD, and is kept out of the state
+  // machine's conditions because its reset would otherwise wait on out_ready
+  always_ff @(posedge clk)
+    if (state == BUILD_LOAD) load_step <= load_step + 3'd1;
+    else                     load_step <= '0;
+
   always_ff @(posedge clk)
     if (rst) descriptor_write_pointer <= '0;
     else if (descriptor_write) descriptor_write_pointer <= descriptor_write_pointer + 9'd1;
 
+  // The overflow fields are copied in the cycle of overflow_taken, so an
+  // accept dropped in that same cycle already belongs to the next record
+  assign overflow_taken = state == BUILD_IDLE && overflow_pending;
+
   always_ff @(posedge clk) begin
-    overflow_taken <= 1'b0;
-    event_built    <= 1'b0;
+    event_built <= 1'b0;
 
     if (rst) begin
       state                   <= BUILD_IDLE;
@@ -407,7 +424,6 @@ module readout_builder
             overflow_words[1] <= {8'd0, overflow_first};
             overflow_words[2] <= overflow_count;
             overflow_words[3] <= {4'd0, overflow_bunch, 16'd0};
-            overflow_taken    <= 1'b1;
             word              <= '0;
             state             <= BUILD_OVERFLOW;
           end else if (descriptor_read) begin
@@ -438,8 +454,7 @@ module readout_builder
         BUILD_SCAN_HOLD: state <= BUILD_SCAN_TAKE;
 
         BUILD_SCAN_TAKE: begin
-          low_count   <= scan_low_count;
-          high_count  <= scan_high_count;
+          nibbles     <= scan_nibbles;
           records     <= scan_records;
           event_flags <= event_flags | {scan_meta.lanes != '0, scan_meta.corrected,
                                         scan_meta.uncorrectable, scan_meta.timing_flag};
@@ -448,7 +463,13 @@ module readout_builder
             first_error_count <= scan_meta.error_count;
             accept_bunch      <= scan_meta.accept_bunch;
           end
-          state <= BUILD_SCAN_COUNT;
+          state <= BUILD_SCAN_HALVES;
+        end
+
+        BUILD_SCAN_HALVES: begin
+          low_count  <= 5'(nibbles[0]) + 5'(nibbles[1]) + 5'(nibbles[2]) + 5'(nibbles[3]);
+          high_count <= 5'(nibbles[4]) + 5'(nibbles[5]) + 5'(nibbles[6]) + 5'(nibbles[7]);
+          state      <= BUILD_SCAN_COUNT;
         end
 
         BUILD_SCAN_COUNT: begin
@@ -478,14 +499,10 @@ module readout_builder
         BUILD_HEADER:
           if (out_ready) begin
             word <= word + 2'd1;
-            if (word == 2'd3) begin
-              load_step <= '0;
-              state     <= BUILD_LOAD;
-            end
+            if (word == 2'd3) state <= BUILD_LOAD;
           end
 
         BUILD_LOAD: begin
-          load_step   <= load_step + 3'd1;
           shaped_pick <= '0;
           if (load_step >= 3'd3) rows[2'(load_step - 3'd3)] <= slice_row_q;
           if (load_step == 3'd5) begin
@@ -560,10 +577,9 @@ module readout_builder
             if (last_crossing) begin
               state <= BUILD_DONE;
             end else begin
-              crossing  <= crossing + 3'd1;
-              base      <= next_base(base);
-              load_step <= '0;
-              state     <= BUILD_LOAD;
+              crossing <= crossing + 3'd1;
+              base     <= next_base(base);
+              state    <= BUILD_LOAD;
             end
           end
 

@@ -169,9 +169,29 @@ module readout_unit
     if (rst) inject_written <= 1'b0;
     else     inject_written <= register_write && offset == 8'h0A;
 
+  // Each bit number is decoded in two halves, so a mask bit takes one LUT4
+  logic [8:0]  first_high, second_high;
+  logic [7:0]  first_low, second_low;
+  logic [71:0] mask_decoded;
+
+  always_comb begin
+    for (int h = 0; h < 9; h++) begin
+      first_high[h]  = inject_bit[6:3] == 4'(h);
+      second_high[h] = inject_two && inject_second_bit[6:3] == 4'(h);
+    end
+    for (int l = 0; l < 8; l++) begin
+      first_low[l]  = inject_bit[2:0] == 3'(l);
+      second_low[l] = inject_second_bit[2:0] == 3'(l);
+    end
+  end
+
+  for (genvar j = 0; j < 72; j++) begin : g_mask
+    assign mask_decoded[j] = first_high[j / 8] && first_low[j % 8] || second_high[j / 8] && second_low[j % 8];
+  end
+
   always_ff @(posedge clk)
     if (inject_written) begin
-      inject_mask  <= (72'd1 << inject_bit) | (inject_two ? 72'd1 << inject_second_bit : 72'd0);
+      inject_mask  <= mask_decoded;
       inject_group <= 3'b100;
       inject_local <= inject_word == 5'd0 ? 5'd0 : inject_word - 5'd16;
       if (inject_word >= 5'd1 && inject_word <= 5'd6) begin
@@ -188,8 +208,13 @@ module readout_unit
   // Check bits that undo the data flips and flip the chosen check bits, ready
   // two cycles before the first codeword that can take them
 
-  always_ff @(posedge clk)
-    inject_check <= {^(inject_mask[63:0] & OVERALL_MASK), check_bits(inject_mask[63:0])} ^ inject_mask[71:64];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] inject_code;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign inject_code = secded_encode(inject_mask[63:0]);
+
+  always_ff @(posedge clk) inject_check <= inject_code[71:64] ^ inject_mask[71:64];
 
   assign inject_done = |raw_inject_done;
 
@@ -339,27 +364,30 @@ module readout_unit
       events_held     <= events_held + 10'(accept_stored) - 10'(event_built);
     end
 
-  // Overflow record fields
-  logic        overflow_taken;
+  // Overflow record fields. The builder copies them in the cycle of
+  // overflow_taken, and an accept dropped in that cycle starts the next record.
+  logic        overflow_taken, overflow_pending;
   logic [31:0] overflow_count;
   logic [23:0] overflow_first;
   logic [11:0] overflow_bunch;
 
   always_ff @(posedge clk)
     if (rst) begin
-      overflow_count  <= '0;
-      accepts_dropped <= '0;
+      overflow_pending <= 1'b0;
+      accepts_dropped  <= '0;
     end else begin
-      if (accept_dropped && (overflow_count == '0 || overflow_taken)) begin
-        overflow_count <= 32'd1;
-        overflow_first <= accept_number;
-        overflow_bunch <= step_bunch;
-      end else if (accept_dropped) begin
-        overflow_count <= overflow_count + 32'd1;
-      end else if (overflow_taken) begin
-        overflow_count <= '0;
-      end
+      if (accept_dropped)      overflow_pending <= 1'b1;
+      else if (overflow_taken) overflow_pending <= 1'b0;
       if (accept_dropped && accepts_dropped != '1) accepts_dropped <= accepts_dropped + 32'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (accept_dropped && (!overflow_pending || overflow_taken)) begin
+      overflow_count <= 32'd1;
+      overflow_first <= accept_number;
+      overflow_bunch <= step_bunch;
+    end else if (accept_dropped) begin
+      overflow_count <= overflow_count + 32'd1;
     end
 
   // Events waiting for the rest of their window, in an eight-entry ring in
@@ -523,7 +551,7 @@ module readout_unit
     .record_write_data (late_words),
     .descriptor_write  (commit),
     .descriptor_data   ({head_number, 1'b0, head_first, 3'(waiting_owned[waiting_head[2:0]] - 4'd1)}),
-    .overflow_pending  (overflow_count != '0),
+    .overflow_pending,
     .overflow_first,
     .overflow_count,
     .overflow_bunch,
