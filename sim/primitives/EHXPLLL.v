@@ -233,44 +233,70 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
   end
 
   // Outputs
-  function real next_edge(input real phase, input integer divider);
-    real base, step;
+  // One process places the edges of all four outputs. Every edge is a count of
+  // VCO cycles from the origin, rounded to the femtosecond in one expression, so
+  // outputs that share a VCO edge share its event time, also while the origin
+  // slews. Computed per output, the two sums differed in their last bit beyond
+  // about 2 ms, and a 40.08 MHz edge 1 fs ahead of the pipeline clock edge is a
+  // race for every flip-flop that samples one clock on the other.
+  function real edge_fs(input real present, input real phase, input integer divider, input real offset);
+    real base, step, cycles;
     begin
-      base = origin + phase * vco_period;
+      base = origin + (phase + offset) * vco_period;
       step = divider * vco_period;
-      next_edge = base + step * ($floor(($realtime - base) / step) + 1.0);
-      if (next_edge - $realtime < 0.001) next_edge = next_edge + step;
+      cycles = phase + offset + divider * ($floor((present - base) / step) + 1.0);
+      edge_fs = $floor((origin + cycles * vco_period) * 1.0e6 + 0.5);
+      if (edge_fs - present * 1.0e6 < 1000.0) edge_fs = $floor((origin + (cycles + divider) * vco_period) * 1.0e6 + 0.5);
     end
   endfunction
 
-  real op_next, os_next, os2_next, os3_next;
+  function real earliest(input real a, input real b);
+    earliest = a < b ? a : b;
+  endfunction
 
-  initial if (CLKOP_ENABLE == "ENABLED") forever begin
-    if (!running) @(posedge running);
-    op_next = next_edge(PHASE_OP, CLKOP_DIV);
-    #(op_next - $realtime) CLKOP = running;
-    #(CLKOP_DIV * vco_period / 2.0) CLKOP = 1'b0;
-  end
+  real present, present_fs, next_fs;
+  real op_rise, op_fall, os_rise, os_fall, os2_rise, os2_fall, os3_rise, os3_fall;
 
-  initial if (CLKOS_ENABLE == "ENABLED") forever begin
+  // $realtime is copied into a real before any arithmetic, because Verilator
+  // 5.046 took it as whole nanoseconds inside a cast. The quarter femtosecond
+  // keeps the delay whole whether the simulator rounds or truncates it.
+  initial forever begin
     if (!running) @(posedge running);
-    os_next = next_edge(PHASE_OS, CLKOS_DIV);
-    #(os_next - $realtime) CLKOS = running;
-    #(CLKOS_DIV * vco_period / 2.0) CLKOS = 1'b0;
-  end
+    present = $realtime;
+    present_fs = $floor(present * 1.0e6 + 0.5);
+    next_fs = present_fs + 1.0e9;
 
-  initial if (CLKOS2_ENABLE == "ENABLED") forever begin
-    if (!running) @(posedge running);
-    os2_next = next_edge(PHASE_OS2, CLKOS2_DIV);
-    #(os2_next - $realtime) CLKOS2 = running;
-    #(CLKOS2_DIV * vco_period / 2.0) CLKOS2 = 1'b0;
-  end
+    if (CLKOP_ENABLE == "ENABLED") begin
+      op_rise = edge_fs(present, PHASE_OP, CLKOP_DIV, 0.0);
+      op_fall = edge_fs(present, PHASE_OP, CLKOP_DIV, CLKOP_DIV / 2.0);
+      next_fs = earliest(next_fs, earliest(op_rise, op_fall));
+    end
+    if (CLKOS_ENABLE == "ENABLED") begin
+      os_rise = edge_fs(present, PHASE_OS, CLKOS_DIV, 0.0);
+      os_fall = edge_fs(present, PHASE_OS, CLKOS_DIV, CLKOS_DIV / 2.0);
+      next_fs = earliest(next_fs, earliest(os_rise, os_fall));
+    end
+    if (CLKOS2_ENABLE == "ENABLED") begin
+      os2_rise = edge_fs(present, PHASE_OS2, CLKOS2_DIV, 0.0);
+      os2_fall = edge_fs(present, PHASE_OS2, CLKOS2_DIV, CLKOS2_DIV / 2.0);
+      next_fs = earliest(next_fs, earliest(os2_rise, os2_fall));
+    end
+    if (CLKOS3_ENABLE == "ENABLED") begin
+      os3_rise = edge_fs(present, PHASE_OS3, CLKOS3_DIV, 0.0);
+      os3_fall = edge_fs(present, PHASE_OS3, CLKOS3_DIV, CLKOS3_DIV / 2.0);
+      next_fs = earliest(next_fs, earliest(os3_rise, os3_fall));
+    end
 
-  initial if (CLKOS3_ENABLE == "ENABLED") forever begin
-    if (!running) @(posedge running);
-    os3_next = next_edge(PHASE_OS3, CLKOS3_DIV);
-    #(os3_next - $realtime) CLKOS3 = running;
-    #(CLKOS3_DIV * vco_period / 2.0) CLKOS3 = 1'b0;
+    #((next_fs - present_fs + 0.25) / 1.0e6);
+
+    if (CLKOP_ENABLE == "ENABLED" && op_rise == next_fs) CLKOP = running;
+    if (CLKOP_ENABLE == "ENABLED" && op_fall == next_fs) CLKOP = 1'b0;
+    if (CLKOS_ENABLE == "ENABLED" && os_rise == next_fs) CLKOS = running;
+    if (CLKOS_ENABLE == "ENABLED" && os_fall == next_fs) CLKOS = 1'b0;
+    if (CLKOS2_ENABLE == "ENABLED" && os2_rise == next_fs) CLKOS2 = running;
+    if (CLKOS2_ENABLE == "ENABLED" && os2_fall == next_fs) CLKOS2 = 1'b0;
+    if (CLKOS3_ENABLE == "ENABLED" && os3_rise == next_fs) CLKOS3 = running;
+    if (CLKOS3_ENABLE == "ENABLED" && os3_fall == next_fs) CLKOS3 = 1'b0;
   end
 
   // A user feedback path that carries no clock is a wiring fault
