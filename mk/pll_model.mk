@@ -30,7 +30,7 @@ pll-model-test: $(PLL_MODEL_BUILD)/verilator/Vpll_model_tb
 	  > $(PLL_MODEL_BUILD)/icarus.run.log 2>&1; \
 	  grep "^pll_model_tb:" $(PLL_MODEL_BUILD)/icarus.run.log; grep -q "^pll_model_tb: PASS" $(PLL_MODEL_BUILD)/icarus.run.log
 
-# The former model must fail both runs: a 1 fs split at 2.79 ms of steady
+# The former model must fail both runs: a 1 fs split at 2.80 ms of steady
 # reference, and up to 14 ps while it pulls in
 pll-model-negative: $(PLL_MODEL_BUILD)/separate/Vpll_model_tb
 	-timeout 300 $< +pll_lock_us=5 +run_us=3000 +step_us=3000 > $(PLL_MODEL_BUILD)/separate_steady.log 2>&1

@@ -100,9 +100,12 @@ module pll_model_tb;
 
   initial begin
     #(run_us * 1.0e3);
-    $display("pll_model_tb: %0d crossings checked, %0d errors, worst %.0f fs, lock at %.3f us, pulled in %.3f us after the step",
-             crossings, errors, worst_fs, locked_at / 1.0e3, (pulled_at - step_at) / 1.0e3);
-    if (errors == 0 && crossings > 0 && locked_at >= 0.0 && (step_us >= run_us || pulled_at >= 0.0))
+    $display("pll_model_tb: %0d crossings checked, %0d errors, worst %.0f fs, lock at %.3f us",
+             crossings, errors, worst_fs, locked_at / 1.0e3);
+    if (step_at >= 0.0)
+      $display("pll_model_tb: step of %.1f ns at %.3f us, pulled in %.3f us later", step_ns, step_at / 1.0e3,
+               pulled_at < 0.0 ? -1.0 : (pulled_at - step_at) / 1.0e3);
+    if (errors == 0 && crossings > 0 && locked_at >= 0.0 && (step_at < 0.0 || pulled_at >= 0.0))
       $display("pll_model_tb: PASS");
     else
       $display("pll_model_tb: FAIL");
