@@ -17,11 +17,11 @@ $(PLL_MODEL_BUILD)/separate/Vpll_model_tb: tests/cases/pll_model/EHXPLLL_separat
 	$(PLL_MODEL_VERILATOR) -Mdir $(PLL_MODEL_BUILD)/separate $^ > $(PLL_MODEL_BUILD)/separate.log 2>&1 \
 	  || { tail -20 $(PLL_MODEL_BUILD)/separate.log; exit 1; }
 
-# 5 ms of steady reference, then a step of -4.4 ns that the PLL pulls in at
+# 40 ms of steady reference, then a step of -4.4 ns that the PLL pulls in at
 # 10 ps per edge. Icarus runs the step alone, because it is slow.
 pll-model-test: $(PLL_MODEL_BUILD)/verilator/Vpll_model_tb
 	@rm -f $(PLL_MODEL_BUILD)/*.run.log
-	timeout 300 $< +pll_lock_us=5 +run_us=5000 +step_us=5000 > $(PLL_MODEL_BUILD)/steady.run.log 2>&1; \
+	timeout 300 $< +pll_lock_us=5 +run_us=40000 +step_us=40000 > $(PLL_MODEL_BUILD)/steady.run.log 2>&1; \
 	  grep "^pll_model_tb:" $(PLL_MODEL_BUILD)/steady.run.log; grep -q "^pll_model_tb: PASS" $(PLL_MODEL_BUILD)/steady.run.log
 	timeout 300 $< +pll_lock_us=5 +run_us=1200 +step_us=1000 +step_ns=-4.4 > $(PLL_MODEL_BUILD)/step.run.log 2>&1; \
 	  grep "^pll_model_tb:" $(PLL_MODEL_BUILD)/step.run.log; grep -q "^pll_model_tb: PASS" $(PLL_MODEL_BUILD)/step.run.log
