@@ -282,7 +282,7 @@ Run                                 Switch back   First valid   Every lane    Ag
                                                   word          locked
 ==================================  ============  ============  ============  ============
 PLLs pull in, no lock lost          110.6 µs      161.0 µs      812.7 µs      met
-PLLs relock at the assumed 15 ms    101.6 µs      15,445 µs     15,550 µs     not met
+PLLs relock at the assumed 15 ms    109.4 µs      14,987.8 µs   15,631.1 µs   not met
 ==================================  ============  ============  ============  ============
 
 In the first run every lane locked again from its last good tap once the
@@ -301,20 +301,32 @@ recovery.
 With the register stand-in of the earlier testbench the sweeps started at
 140.2 µs, before the valid bit came back, and the first valid word came only
 after the timing lane's sweep, at 716.7 µs. The recovery against 1 ms is the
-later of the two times in both cases. The relock row comes from that earlier
-testbench and was not run again.
+later of the two times in both cases.
 
 If a PLL loses lock at the switch back and has to relock, the assumed 15 ms
 lock time alone is 15 times the 1 ms limit. In ``tb_lost_clock_relock`` the
-sides were ready again 14,985 µs after the return, the sweeps began then, and
-the first valid word came 460 µs later, 15,445 µs after the return. The requirement is
-not met. That run also shows a fault that is not understood yet. While the
-lanes sweep, and valid words already flow with the sweeping lanes zeroed, the
-latency seen at the pins moves by one and then two crossings and back, several
-times, and the run ends with the mark error latch, ``BCR_ERRORS`` 2 and every
-bit of ``MARGIN_LATCH`` set. The pull-in run shows none of it, also in the
-part of the sweeps with valid words. Gating the mark edges on the
-right side's phase ready did not change it. Whether the PLLs keep
-lock through the phase step of a glitch-free switch between two 40.08 MHz
-clocks is not known without the data sheet and a board, so this stays a known
-issue.
+lanes locked again from their last good taps once the PLLs were through, and
+the first valid word came 14,987.8 µs after the return (``RECOVERY_TIME`` read
+14,987 µs). The sweeps started 4.4 µs later and the last lane was found
+locked 15,631.1 µs after the return. The requirement is not met. The latency
+stayed at 17.031 crossings for every valid word, also while the lanes swept,
+every compared word matched the model, and the run ended with the mark error
+latch and ``MARGIN_LATCH`` clear and ``BCR_ERRORS`` at 1. The run took 4,796 s
+on one core.
+
+An earlier run of the same case saw the latency move by one and then two
+crossings and back while the lanes swept, and ended with the mark error latch,
+``BCR_ERRORS`` 2 and every bit of ``MARGIN_LATCH`` set. We take that to be
+the PLL model, which now and then placed the 40.08 MHz edge 1 fs ahead of the
+coincident pipeline clock edge beyond about 2.1 ms of simulated time
+(``doc/lanes.rst``). The sweeps fall at about 15.5 ms, and with the model
+fixed the moves are gone. The one BCR error of the new run was not traced.
+
+The case also logs about 1,880 errors that are not the design's. While the
+pipeline PLL relocks on the crystal, every read of ``TRIGGER_STATUS`` is
+answered with a domain error, as it must be. The Ethernet host model of the
+testbench takes a reply whose last access failed as malformed, because it
+expects fewer entries than accesses whenever the status is not ok, and it
+fails each of these polls. Whether the PLLs keep lock through the phase step
+of a glitch-free switch between two 40.08 MHz clocks is not known without the
+data sheet and a board, so the full relock stays a known issue.

@@ -188,25 +188,54 @@ edge at the origin plus a whole number of output periods, computed in
 floating point for each output on its own. Beyond 2^21 ns (2.1 ms) the last
 bit of such a sum is about 0.5 fs, so the 40.08 MHz edge and the coincident
 pipeline edge were now and then rounded to different femtoseconds. The
-pipeline PLL model alone with ``clock_crossing_phase``, fed on the crossing
-grid, gave the first early edge at 2.802 ms, then at 2.877 and 2.973 ms, and
-835 by 40 ms (3 before 4 ms, 674 after 16 ms). The fix belongs in the model:
-it must count every edge in VCO cycles from the origin and round it to the
-femtosecond in one expression, so that outputs sharing a VCO edge share its
-event time. With that change tried in a copy of ``sim/primitives/EHXPLLL.v``,
-which is not in the repository yet, the same run gave no early edge up to
-40 ms.
+pipeline PLL model alone, fed on the crossing grid, gave the first split edge
+at 2.802 ms, then at 2.877 and 2.973 ms, and 2,621 split edges by 40 ms in
+either direction.
 
-``tb_long_latency`` shows the same moves at the top level. Its trigger words
-moved by a crossing at grid crossings 112,297, 115,283 and 119,136 (2.802,
-2.877 and 2.973 ms), the times of the first three early edges, and the run
-ended with ``MARGIN_LATCH`` ``ffffffff`` and the mark error latch set. With
-the model change in a local build the same case held its latency over every
-word up to 5.1 ms, and ``tb_smoke`` and ``tb_relock`` gave the same words and
-latency as before.
+PLL model
+~~~~~~~~~
+
+``sim/primitives/EHXPLLL.v`` now places the edges of all its outputs from one
+process. Each rising or falling edge is a count of VCO cycles from the origin
+(``CPHASE + FPHASE/8`` plus whole and half output periods), and the time of
+that count is rounded to the femtosecond in one expression. Outputs that share
+a VCO edge get the same count, so they get the same event time exactly. The
+process works out the next edge of every output at the same moment and
+sleeps until the earliest one, then sets every output whose edge falls at
+that time.
+
+Working out all outputs at one moment matters while the PLL pulls in. The
+origin then moves by up to 10 ps at each reference edge. With one process per
+output, as before, the 40.08 MHz output read the origin at its own falling
+edge and the pipeline output at its own, and a reference edge between the two
+moved one of them but not the other. A first version of the fix that changed
+only the rounding still split the edges by up to 14 ps after the reference
+stepped 4.4 ns earlier.
+
+``make pll-model-test`` checks every 40.08 MHz edge against the 120.24 MHz
+edge of the pipeline PLL settings, to the femtosecond, and counts three
+pipeline edges per crossing. It runs 40 ms of steady reference and a step of
+-4.4 ns at 1 ms under Verilator, and the step alone under Icarus.
+``make pll-model-negative`` runs the former model (kept in
+``tests/cases/pll_model``) through the same checks and must see both fail.
+
+=================================  ======================  ======================
+Run                                former model            one process
+=================================  ======================  ======================
+steady reference, 40 ms            2,621 split edges,      0
+                                   first at 2.802 ms
+step of -4.4 ns at 1 ms            25 split edges,         0, pulled in after
+                                   up to 14.3 ps           10.98 µs
+=================================  ======================  ======================
+
+``tb_long_latency`` shows the same moves at the top level. With the former
+model its trigger words moved by a crossing at grid crossings 112,297,
+115,283 and 119,136 (2.802, 2.877 and 2.973 ms), the times of the first three
+split edges, and the run ended with ``MARGIN_LATCH`` ``ffffffff`` and the mark
+error latch set. With the new model the case passes (532 s on one core).
 
 ==========================  ======================  ======================
-``tb_long_latency``         PLL model as it stands  coincident edges
+``tb_long_latency``         former model            one process
 ==========================  ======================  ======================
 valid words received        181,943                 182,225
 latency (crossings)         17.031 to 19.031        17.031 to 17.031
@@ -215,8 +244,17 @@ latency (crossings)         17.031 to 19.031        17.031 to 17.031
 mark error latch            set                     clear
 ==========================  ======================  ======================
 
-``tb_lost_clock_relock`` and ``tb_monitor_frequency`` were not run again with
-the change.
+``tb_rate`` moved its latency by +1, -2 and +1 crossings from 2.80 ms with the
+former model. With the new one every word of its 10 ms stays at 17.031
+crossings, all 400,996 comparable words equal the model and the 999 events
+equal the model's records.
+
+``tb_lost_clock_relock`` kept its latency at 17.031 crossings through the
+sweeps at about 15.5 ms, where the former model moved it by one and two
+crossings (``doc/clocks.rst``). The case still fails on the 1 ms recovery
+limit.
+
+``tb_monitor_frequency`` has not been run again with the new model.
 
 Output lanes
 ------------
