@@ -254,7 +254,9 @@ sweeps at about 15.5 ms, where the former model moved it by one and two
 crossings (``doc/clocks.rst``). The case still fails on the 1 ms recovery
 limit.
 
-``tb_monitor_frequency`` has not been run again with the new model.
+``tb_monitor_frequency`` passes as well. Over its 32 ms it received 1,269,900
+valid words, all at 17.031 crossings, and every frequency register read
+within 0.1 % of its nominal value.
 
 Output lanes
 ------------

@@ -22,12 +22,21 @@ The new model gives no split edge in either run, under Verilator and under Icaru
 
 Every run below was made on commit f66080d with the Verilator build of `make tb-build`, one case at a time on one core (`make build/tb/cases/<case>/sim.log` with `TB_TIMEOUT=14400`, or 5400 for `tb_monitor_frequency`).
 
-`tb_long_latency` and `tb_rate` pass. In `tb_rate` every word of the data came valid and equal to the model, and the readout kept up as before, now with exactly one event for each of the 999 accepts:
+`tb_long_latency`, `tb_rate` and `tb_monitor_frequency` pass. In `tb_rate` every word of the data came valid and equal to the model, and the readout kept up as before, now with exactly one event for each of the 999 accepts:
 
 ```
 readout: 999 records (999 events, 0 overflow records), 999 compared, 0 mismatches, 999 accepts
 readout rate: 999 datagrams, 670042 wire bytes in 9998.7 us, 536.1 Mb/s on the wire
 compared 400996 of 400996 comparable words, 0 mismatches, 406991 valid and 0 invalid words received, 0 invalid in the data
+latency 424.9 to 424.9 ns, 17.031 to 17.031 crossings, from the earliest input lane
+```
+
+`tb_monitor_frequency` ran 32 ms of simulated time in 3,513 s, with every frequency register within 0.1 % of its nominal value:
+
+```
+32151325.8 ns pipeline clock 120238 kHz (nominal 120240) in gate 2
+32151325.8 ns crossing clock 40080 kHz (nominal 40080) in gate 2
+compared 196 of 196 comparable words, 0 mismatches, 1269900 valid and 0 invalid words received, 0 invalid in the data
 latency 424.9 to 424.9 ns, 17.031 to 17.031 crossings, from the earliest input lane
 ```
 
@@ -59,8 +68,9 @@ The first 50 of these are printed and all are this line, and about 1,880 polls f
 | `pll_model_tb`, reference 4.4 ns earlier | 25 split edges, up to 14.3 ps | none, pulled in after 10.98 µs |
 | `tb_long_latency` | fail, 17.031 to 19.031 crossings, 181,943 valid words, `MARGIN_LATCH` `ffffffff` | pass, 17.031 crossings, 182,225 valid words, 532 s |
 | `tb_rate` | fail, +1, -2 and +1 crossings from 2.80 ms, 86,240 words invalid, 577 events differ, 1,000 events, 536.6 Mb/s | pass, 17.031 crossings, 0 invalid, 999 events equal to the model, 536.1 Mb/s, 3,437 s |
+| `tb_monitor_frequency` | listed as failing on the same split edges, no figures kept | pass, 17.031 crossings, 1,269,900 valid words, 3,513 s |
 | `tb_lost_clock_relock` | fail, latency moves of 1 and 2 crossings during the sweeps, 15,445 µs to the first valid word (register stand-in) | fail on the 1 ms limit and on the host's domain-error check, 17.031 crossings, 14,987.8 µs to the first valid word, 15,631.1 µs to every lane, 4,796 s |
 
 ## Not run
 
-`tb_monitor_frequency` (40 ms, `make monitor-top-long`) has not been run again with the new model. `make netlist-smoke` and `make coverage` were not run on the new model. No run here called for a change to the RTL, so `clock_crossing_phase` still catches its toggle on the rising edge of the pipeline clock.
+`make netlist-smoke` and `make coverage` were not run on the new model. No run here called for a change to the RTL, so `clock_crossing_phase` still catches its toggle on the rising edge of the pipeline clock.
