@@ -750,7 +750,8 @@ module tb_ethernet_host (
       if (count != 0) fail($sformatf("%s reply with %0d entries", status_text(status), count));
       return;
     end
-    if (count == 0 || count > list.size() || (status == OK) != (count == list.size()))
+    // An error on the last access leaves a full list, so only ok needs every entry
+    if (count == 0 || count > list.size() || (status == OK && count != list.size()))
       fail($sformatf("ACCESS reply %s with %0d entries for %0d accesses", status_text(status), count, list.size()));
     for (int i = 0; i < count; i++) begin
       entry = {reply[12 + 8 * i], reply[13 + 8 * i], get16(reply, 14 + 8 * i), get32(reply, 16 + 8 * i)};
