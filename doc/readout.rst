@@ -426,9 +426,10 @@ the 42 events that the stores hold.
 Memory budget
 -------------
 
-The synthesized figures are from ``synth_ecp5 -nowidelut`` of
-``readout_unit`` alone, as run by ``make readout-ooc``
-(``runs/2026-12-20-readout-out-of-context``).
+The memories are instantiated as DP16KD (``readout_ram``), so their number is
+fixed by construction. The figures below were checked against
+``synth_ecp5 -nowidelut`` of ``readout_unit`` in the wrapper of ``make
+readout-ooc`` (``runs/2026-12-21-readout-closure``).
 
 ==================================  =============  ===============
 Store                               EBR planned    EBR synthesized
@@ -443,20 +444,22 @@ queues and FIFOs (LUT RAM)          0              0
 total                               118            118
 ==================================  =============  ===============
 
-The unit takes 6,613 LUT4 and 314 carry cells (7,861 logic cells after
-placement, run 17 of the run record) against the estimate of 4,000 LUTs. Most
-of it is the nine SECDED encoders and nine decoders of the pipeline, the least
+In the wrapper the unit takes 6,142 LUT4, 314 carry cells and 9,274
+flip-flops of its own (run 4 of the run record) against the estimate of 4,000
+LUTs. Most of
+it is the nine SECDED encoders and nine decoders of the pipeline, the least
 number for 25 words in three cycles. An encoder takes the OR of its three
-thirds with the injection flip (one LUT4 a bit) and the XOR trees of its check
-bits (about 90 LUT4). A decoder takes the OR of its three memory outputs (72),
-the syndrome and parity (about 100) and the correction (about 100). That is
-about 3,800 LUT4 for the pipeline alone, so the estimate cannot be met with
-this code, and the event builder's selects add about 700. Out of context the
-pipeline clock reaches 149.2 to 157.1 MHz on seeds 1 to 3, and 166.6, 146.6
-and 159.3 MHz after the last change (run 18). The 160 MHz target for units is
-therefore met on one seed of three, and the 120.24 MHz of the image on all. The path that is
-left runs from an EBR output to its first fabric register, which the placer
-puts beside the decoder, up to 40 columns away.
+thirds with the injection flip (one LUT4 a bit) and the grouped XORs of its
+check bits. A decoder takes the OR of its three memory outputs (72 LUT4), the
+grouped syndrome and parity and the correction (one LUT4 a data bit and 24
+for the half-decodes). The OR on both sides comes from the 1Kx18 blocks,
+because every encoder and decoder serves three memories, so the estimate
+cannot be met with this code. Out of context the pipeline clock reaches
+155.5, 150.6 and 150.0 MHz on seeds 1 to 3, short of the 160 MHz target for
+units, and the 120.24 MHz of the image is met on all. No EBR data path is left near the top
+of the reports. The worst paths are the builder's 20-way shaped word select,
+its record reader, the output register clear of the late pipeline, which one
+LUT4 drives into 12 EBRs, and the injection control.
 
 Reference model
 ---------------
