@@ -444,9 +444,9 @@ queues and FIFOs (LUT RAM)          0              0
 total                               118            118
 ==================================  =============  ===============
 
-In the wrapper the unit takes 6,142 LUT4, 314 carry cells and 9,274
-flip-flops of its own (run 4 of the run record) against the estimate of 4,000
-LUTs. Most of
+Synthesized alone the unit takes 6,158 LUT4, 314 carry cells and 9,274
+flip-flops (run record, commit 313d076) against the estimate of 4,000 LUTs.
+Most of
 it is the nine SECDED encoders and nine decoders of the pipeline, the least
 number for 25 words in three cycles. An encoder takes the OR of its three
 thirds with the injection flip (one LUT4 a bit) and the grouped XORs of its

@@ -50,7 +50,7 @@ Figures are from `synth_ecp5 -nowidelut` inside the wrapper of `mk/readout_unit.
 
 The Ethernet clock passed 167 MHz on every seed of every run (236.8 to 305.8 MHz).
 
-Synthesized alone, without the wrapper, the unit took 6,635 LUT4, 309 CCU2C and 11,663 flip-flops on a7fe143. The same figure for the last commit was not taken in time, and the wrapper runs above show the change: 441 LUT4 and about 2,400 flip-flops fewer than run 18. The 118 EBRs are unchanged and are now fixed by construction (four per pipeline word, 11, 6 and 1 for the stores).
+Synthesized alone, without the wrapper (`synth_ecp5 -nowidelut -top readout_unit`), the unit went from 6,635 LUT4, 309 CCU2C and 11,663 flip-flops on a7fe143 to 6,158 LUT4, 314 CCU2C and 9,274 flip-flops on 313d076, 477 LUT4 and 2,389 flip-flops fewer. The 118 EBRs are unchanged and are now fixed by construction (four per pipeline word, 11, 6 and 1 for the stores).
 
 The estimate of 4,000 LUTs is still missed. The nine encoders and nine decoders are the least for 25 words in three cycles, and each still takes an OR of three sources per bit on both sides, which the 1Kx18 blocks force because every decoder reads three memories.
 
