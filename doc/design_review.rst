@@ -239,6 +239,47 @@ Each change was worked through with concrete cases in the same way.
      - The window is 4,004 to 4,012 edges in 100 µs (±0.1 %), so 40.00 MHz
        (4,000 edges) is never qualified.
      - Not run: no case drives a 40.00 MHz bunch clock.
+   * - L8
+     - The common mode shares the DSPs of strips 0 and 1 with their gains, so
+       a select sits between the half-board sum and the DSP input and the
+       conditioning reaches 146.7 MHz against 160 out of context.
+     - medium
+     - Each board has two multipliers of its own for the common mode, one per
+       half board (72 for the conditioning, 88 in the image against 98 in the
+       requirements' total and 156 on the device).
+     - ``make conditioning-test``, ``make conditioning-ooc``
+       (``runs/2026-12-21-conditioning-closure``).
+   * - L9
+     - An EBR's data leaves 4.26 ns after the clock, which leaves 2 ns of a
+       6.25 ns period for the route and the SECDED decode behind it.
+     - medium
+     - Every readout memory is a DP16KD read through its own output register,
+       and the readout step takes the extra cycle.
+     - ``make readout-unit-test``, ``make readout-ooc``
+       (``runs/2026-12-21-readout-closure``).
+   * - L10
+     - At 91 % of the logic cells the static placer ignores region
+       constraints until its strict legalisation, which then does not finish.
+     - high
+     - The floorplan fixes the block RAM and multiplier sites of each unit
+       and lets the placer pull the logic around them (``doc/floorplan.rst``).
+     - ``make full`` (``runs/2026-12-21-full-pnr-8``).
+   * - L11
+     - ``LANE_TAP`` and the sweep state held in every lane's flip-flops make a
+       17-way register select per side and take 13,500 LUTs for the lanes
+       against 9,600.
+     - low
+     - The values sit in LUT RAM of the lane bank, read one lane at a time by
+       the aligner and the registers.
+     - ``make lane-side-test``, ``make lanebank-test``
+       (``runs/2026-12-21-lane-closure``).
+   * - L12
+     - Ten levels of full-record compare-exchanges make the sorter with its
+       dividers 12,700 LUTs against 9,900.
+     - low
+     - The bitonic network carries only charge and slot, and the widths and
+       centroids follow the recorded swap decisions.
+     - ``make sorter-test`` (``runs/2026-12-21-sorter-area``).
 
 Results
 -------
@@ -285,7 +326,10 @@ testbench figures are from ``make -k -j4 test`` on commit db3b09d and
    * - R8, S6
      - ``tb_pause`` passes: pauses with a renewal and a cancel hold the
        transmitter, the stores fill, and 60 accepts end as 44 events and one
-       overflow record counting 16.
+       overflow record counting 16. Above the rate, ``tb_overrate`` passes:
+       every dropped accept is in exactly one overflow record (190 events,
+       75 overflow records, ``ACCEPTS_DROPPED`` 191 of 381 accepts,
+       ``runs/2026-12-21-readout-closure``).
    * - R9
      - ``tb_lost_clock`` passes with every lane forced to sweep: the first
        valid word 161.0 µs after the bunch clock returns, every lane locked
@@ -295,7 +339,9 @@ testbench figures are from ``make -k -j4 test`` on commit db3b09d and
    * - R10
      - Not met. The lock time of the data sheet could not be read. With the
        assumed 15 ms relock, ``tb_lost_clock_relock`` gives the first valid
-       word after 15,445 µs (``tests/known_failures.txt``).
+       word after 14,987.8 µs and every lane locked at 15,631.1 µs, with the
+       latency at 17.031 crossings throughout (``runs/2026-12-21-pll-model``,
+       ``tests/known_failures.txt``).
    * - S1
      - ``cluster-test`` passes its five-clusters-in-bank-0 case.
    * - S2
@@ -311,3 +357,24 @@ testbench figures are from ``make -k -j4 test`` on commit db3b09d and
    * - L5, L6
      - ``tb_pause`` fills the 170 slices and passes. The register clamps are
        in the unit cases of ``make readout-unit-test``.
+   * - L8
+     - ``make conditioning-test`` passes. Out of context the conditioning
+       reaches 156.08, 149.30 and 160.08 MHz on seeds 1 to 3, so 160 MHz is
+       met on one seed of three. The worst path is now the route between a
+       board's two common-mode multipliers, which the floorplan places side
+       by side in the whole design.
+   * - L9
+     - ``make readout-unit-test`` passes its nine cases. Out of context the
+       readout reaches 155.47, 150.63 and 149.99 MHz, so 160 MHz is not met.
+       The memory outputs no longer limit it; the builder's 20-way select of
+       shaped-sample words and a reset net to 12 memories do.
+   * - L10
+     - See ``runs/2026-12-21-full-pnr-8``.
+   * - L11
+     - ``make lane-side-test``, ``lanebank-test`` and ``lane-test`` pass, and
+       the lane banks meet 107 MHz out of context on seeds 1 to 3
+       (``runs/2026-12-21-lane-closure``).
+   * - L12
+     - ``make sorter-test`` passes, and the sorter with its dividers reaches
+       173.22, 180.47 and 170.82 MHz out of context at 9,942 LUTs
+       (``runs/2026-12-21-sorter-area``).
