@@ -1,39 +1,40 @@
 Floorplan
 =========
 
-The device is 127 columns by 96 rows of tiles, with the multipliers in rows
-10, 34 and 58 and the strip lanes on the left and right edges. Without
-constraints nextpnr spreads the units over the whole die, and in the first
-full runs every failing path carried 7 to 11 ns of routing. The floorplan in
-``scripts/floorplan.py`` is a nextpnr pre-place script that keeps each unit in
-a rectangle next to its pins or its neighbours. It constrains logic cells,
-flip-flops, distributed RAM and multipliers by the prefix of their
-hierarchical name and leaves I/O, clock and PLL cells where the pin plan puts
-them.
+The device is 127 columns by 96 rows of tiles. The block RAMs sit in rows 22,
+46, 70 and 82 and the multipliers in rows 10, 34 and 58, with 52 sites in
+every row. The strip lanes enter on the left and right edges and the RGMII
+pins on the top edge between columns 71 and 85. Without constraints nextpnr
+spreads the units over the whole die, and in the first full runs every
+failing path carried 7 to 11 ns of routing.
 
-===============  ===========  =========  =================================================
-Region           Columns      Rows       Units
-===============  ===========  =========  =================================================
-left lanes       1 to 18      1 to 94    ``left_side``: lane bank, frame stores, output
-                                         buffer of the left side
-right lanes      109 to 125   1 to 94    ``right_side``, with the timing lane in its bank
-left boards      1 to 50      1 to 94    conditioning of boards 0 and 1
-right boards     77 to 125    1 to 94    conditioning of boards 2 and 3
-clusters         30 to 97     1 to 94    cluster finder, sorter and framer
-ethernet         50 to 125    1 to 30    MAC, protocol engine, register hub and Ethernet
-                                         registers, under the RGMII pins of bank 1
-===============  ===========  =========  =================================================
+The floorplan in ``scripts/floorplan.py`` is a nextpnr pre-place script. It
+fixes every block RAM and multiplier of the image on a chosen site, and the
+static placer then pulls the logic that feeds and reads them into place
+around them. I/O, clock and PLL cells stay where the pin plan puts them.
 
-The regions overlap where two units exchange wide buses, so the placer can
-put the conditioning outputs and the cluster finder's inputs side by side.
-Everything not listed (the readout, monitoring, frame reader, crossing
-control and clock supervision) is placed freely. Run 4
-(``runs/2026-12-20-full-pnr-4``) is the first with this floorplan.
+===================  ==========================  ===========================
+Unit                 Cells                       Sites
+===================  ==========================  ===========================
+readout              118 DP16KD                  rows 70 and 82, then row 46
+                                                 from column 46
+monitoring           12 DP16KD                   row 22, columns 35 to 64
+Ethernet             5 DP16KD                    row 22, columns 69 to 80,
+                                                 under the RGMII pins
+boards 0 and 2       18 MULT18X18D each          row 34, left and right ends
+boards 1 and 3       18 MULT18X18D each          row 58, left and right ends
+cluster finder       16 MULT18X18D               row 34, columns 40 to 74
+===================  ==========================  ===========================
 
-With the readout, Ethernet and monitoring units in, the design fills 91 % of
-the logic cells, and the narrower regions of runs 4 and 5 no longer hold their
-units together with the free cells around them. The static placer then does
-not finish its strict legalisation, and even the widened regions above did not
-finish within 20 minutes in run 6 (``runs/2026-12-20-full-pnr-6``).
-``FLOORPLAN=none scripts/pnr.sh`` places without regions. The regions have to
-be sized again from the cell counts of each unit once the design is smaller.
+Sites are taken left to right in the natural order of the cell names, so a
+board's two common-mode multipliers (``g_common``) land on the adjacent pair
+at the row end and the strip multipliers follow in strip order. The script
+stops with an error when a unit has more cells than its sites.
+
+Rectangular regions were used up to run 6. The static placer does not know
+about regions while it spreads the cells, and only its strict legalisation
+enforces them, by searching for a free site inside the region at random
+around the spread position. At 91 % of the logic cells that search did not
+finish within 45 minutes (``runs/2026-12-20-full-pnr-6``), so the regions were
+replaced by fixed sites, which the placer treats as fixed points from its
+first step. ``FLOORPLAN=none scripts/pnr.sh`` places without the script.
