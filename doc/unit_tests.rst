@@ -489,3 +489,24 @@ Not checked
 * Crossings closer than three cycles, which are not to be sampled.
 * The SDA sample point of the I2C master, and lock drops shorter than two
   cycles, which may go unseen.
+
+Other unit targets
+------------------
+
+The benches of the trigger path, the lanes, the readout and the PLL model are
+described with their units. Each of these targets runs in ``make test``.
+
+==========================  ====================================================  ======================
+Target                      What it checks                                        Described in
+==========================  ====================================================  ======================
+``lane-test``               lane unit: alignment, drift, two-eye reference        ``doc/lanes.rst``
+``lanebank-test``           a bank of 4 and of 16 lanes against the lane model    ``doc/lanes.rst``
+``lane-side-test``          ``LANE_TAP`` read-back, restore tap, side resets      ``doc/lanes.rst``
+``lane-crossing-test``      crossing mark and label reload                        ``doc/lanes.rst``
+``conditioning-test``       64 strips against the model, Icarus and Verilator     ``doc/specification.rst``
+``cluster-test``            cluster finder against the model, input hold check    ``doc/specification.rst``
+``sorter-test``             sorter, framer and centroid divider                   ``doc/specification.rst``
+``readout-unit-test``       readout unit against the readout model                ``doc/readout.rst``
+``readout-secded-check``    grouped SECDED functions against the code definition  ``doc/readout.rst``
+``pll-model-test``          coincident PLL model edges, steady and after a step   ``doc/lanes.rst``
+==========================  ====================================================  ======================
