@@ -46,7 +46,7 @@ coverage-selftest:
 $(COVERAGE_BUILD)/tb/Vtb_top: $(COVERAGE_DEPENDS)
 	@mkdir -p $(@D)
 	verilator $(COVERAGE_FLAGS) -O2 -j 3 +incdir+tb/top --top-module tb_top -Mdir $(@D) -o Vtb_top \
-	  $(TB_PRIMITIVES) $(TB_RTL) $(TB_SOURCES) tb/top/tb_front_end.sv > $(@D)/verilator.log 2>&1 \
+	  $(TB_PRIMITIVES) $(TB_RTL) $(TB_SOURCES) > $(@D)/verilator.log 2>&1 \
 	  || { tail -30 $(@D)/verilator.log; exit 1; }
 
 # A failing case still leaves its data. The known-failure list judges the
@@ -208,7 +208,7 @@ $(NETLIST_SMOKE_BUILD)/verilator/Vtb_top: $(NETLIST_SMOKE_BUILD)/strip_trigger_t
 	verilator --binary --timing -O2 -j 3 --output-groups 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD +incdir+tb/top \
 	  +incdir+$(shell yosys-config --datdir)/ecp5 -DNO_INCLUDES -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
 	  --top-module tb_top -Mdir $(@D) -o Vtb_top $(TB_PRIMITIVES) $(NETLIST_SMOKE_CELLS) $< \
-	  $(TB_SOURCES) tb/top/tb_front_end.sv \
+	  $(TB_SOURCES) \
 	  > $(NETLIST_SMOKE_BUILD)/verilator.log 2>&1 || { tail -30 $(NETLIST_SMOKE_BUILD)/verilator.log; exit 1; }
 	@grep -A1 "MODDUP" $(NETLIST_SMOKE_BUILD)/verilator.log | grep -v "^--" > $(NETLIST_SMOKE_BUILD)/duplicates.txt || true
 	@if grep "Duplicate declaration" $(NETLIST_SMOKE_BUILD)/duplicates.txt | grep -v "cells_sim.v:.*'DP16KD'"; then \
