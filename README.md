@@ -13,7 +13,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 | `doc/pinout.rst` | pin and bank plan, generated LPF and its check |
 | `doc/readout.rst`, `doc/ethernet.rst` | latency pipeline, accept selection, stores and event records; RGMII MAC, ARP, ICMP, UDP, pause, register protocol, readout datagrams and the RGMII timing budget |
 | `doc/monitoring.rst` | frequency counters, lock-loss counts, histograms, front-end I2C and LEDs |
-| `doc/floorplan.rst` | placement regions of the units |
+| `doc/floorplan.rst` | fixed block RAM and multiplier sites of each unit |
 | `doc/lanes.rst`, `doc/top.rst`, `doc/model.rst` | lane side, top level, reference model |
 | `doc/testbench.rst`, `doc/unit_tests.rst` | top-level testbench and its cases, unit testbenches |
 | `doc/design_review.rst` | review findings with the test or run that covers each, and their results |
@@ -34,7 +34,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `make -k -j5 test` on commit c5c821d, where every stage passed except one planted-fault row that did not build (redrawn since), and from the runs named in each row; the place-and-route figures from `runs/2026-12-20-full-pnr-6` (commits 501dcfe and 2caebd3). CI (`bash .ci/run` with an empty HOME) passed on a clean clone of 801998e in 29 min 43 s, on a machine still running one placement. Every run named here has its record in `runs/` or is a make target that repeats it.
+The testbench figures come from `bash .ci/run` (`make -j6 test`) on a clean clone of ce3d50b, where every stage passed in 39 min 38 s on a machine also running four place-and-route seeds and a netlist build, and from the runs named in each row. `make -k -j6 --shuffle=random test` on 0846f09 (documents only since ce3d50b) passed as well; an earlier shuffled run found a sorter testbench rule that wrote into a folder another rule creates, which is fixed. The commits after 0846f09 change documents, run records and the coverage and netlist-smoke rules, none of which CI runs. The place-and-route figures come from `runs/2026-12-21-full-pnr-8` (netlist of ba0553a, whose RTL is unchanged at the commits after it). Every run named here has its record in `runs/` or is a make target that repeats it.
 
 ### Met
 
@@ -44,43 +44,42 @@ The testbench figures come from `make -k -j5 test` on commit c5c821d, where ever
 | Pin and bank plan from the Trellis database, checked, with a generated LPF (40 LVDS pairs, 20 per side) | `make pins-check pins-pack`, bad tables fail |
 | Register protocol model-checked before its RTL, 555,625 states, bad variants rejected | `make model`, `runs/model` |
 | Reference model of the trigger words and readout records, with unit tests from the specification | `make model-unit-test` (118 tests), planted faults caught |
-| The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 18 cases pass through the pins, every compared trigger word and readout record equal to the model, and the three top-level monitoring cases pass (c5c821d) |
-| Latency 17.03 crossings (425.0 ns) against the 18-crossing limit, 17.53 at the worst lane skew, the same after each reset and relock | `tb_smoke`, `tb_latency_skew`, `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_relock` |
+| The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 18 cases pass through the pins, every compared trigger word and readout record equal to the model, and the three top-level monitoring cases pass (ce3d50b) |
+| Latency 17.03 crossings (425.0 ns) against the 18-crossing limit, 17.53 at the worst lane skew, the same after each reset and relock, and 17.031 crossings throughout 5.1 ms, 10 ms and 32 ms runs | `tb_smoke`, `tb_latency_skew`, `tb_reset_*`, `tb_relock`; `tb_long_latency`, `tb_rate`, `tb_monitor_frequency` (`runs/2026-12-21-pll-model`) |
 | Overlapping windows (R2), 16 clusters in every crossing of back-to-back windows (R3), pauses with renewal and cancel and the overflow record (R8, S6), SECDED single and double injection, veto, lane mask, input readout mode | `tb_readout_overlap`, `tb_readout_full`, `tb_pause`, `tb_secded`, `tb_readout_select`; `doc/design_review.rst` |
+| Readout at the rate: 10 ms of 100 kHz accepts with four-crossing windows, 999 events equal to the model, no overflow, 536.1 Mb/s on the wire; above the rate every dropped accept is in exactly one overflow record | `tb_rate`, `tb_overrate` (`make tb-long`, `runs/2026-12-21-pll-model`, `runs/2026-12-21-readout-closure`) |
 | Register protocol at the pins: every counterexample trace, lost request and reply, duplicates, stale numbers, an Ethernet-domain reset in mid-access | `tb_protocol`, `tb_reset_ethernet`, `make ethernet-unit-test` (26 cases, seven planted faults caught) |
-| Each domain reset alone in mid-traffic with an access right after it | `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_reset_ethernet`, `tb_readout_reset_pipeline` |
+| Each domain reset alone in mid-traffic with an access right after it | `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_reset_ethernet`, `tb_readout_reset_pipeline`, `make lane-side-test` |
 | Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 161.0 µs after the return, every lane locked within 812.7 µs with every lane forced to sweep, latency unchanged) | `tb_lost_clock` (`make tb-long`), `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
-| Line coverage of the RTL by the testbenches: 96.1 % (89.6 % from the top-level cases alone) | `make coverage`, `runs/2026-12-20-coverage` (db3b09d) |
-| Units out of context at a third above their clock: cluster finder 168.9 to 171.2 MHz, sorter 162.0 to 168.3, framer 240.5 to 275.4, Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
-| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI | `make synth pack` |
-| The smoke test passes on the synthesized netlist: `tb_smoke` (296 of 296 words, 17.03 crossings) and `tb_readout_overlap` (10 of 10 records) | `make netlist-smoke`, `runs/2026-12-20-coverage` (db3b09d) |
+| Line coverage of the RTL by the testbenches: 96.1 % (89.6 % from the top-level cases alone) | `make coverage`, `runs/2026-12-20-coverage` (db3b09d, before this round's RTL changes) |
+| Units out of context at a third above their clock, three seeds each: cluster finder 166.0 to 174.6 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, store block 182.8 to 194.9, lane banks 116.7 to 123.2 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-21-cluster-finder-area`, `-sorter-area`, `-lane-closure`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
+| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed on four seeds with the floorplan's fixed block RAM and multiplier sites | `make synth pack`, `make full` (`runs/2026-12-21-full-pnr-8`) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
-| Planted faults in the RTL (trigger path, MAC, protocol engine) and in both constraint files are caught | `make mutants` |
+| Planted faults in the RTL (trigger path, MAC, protocol engine, readout) and in both constraint files are caught | `make mutants` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Timing closure | Not met, and not measured on the whole function: run 6 (commits 501dcfe and 2caebd3) placed the design at 91 % of the logic cells, but no seed finished routing within the session, the floorplan regions no longer fit (strict legalisation does not finish), and the placer's estimates without them are 58 to 73 MHz for the pipeline against 120.24 MHz and 75 MHz for Ethernet against 125 MHz. The last routed figures, before the readout, Ethernet and monitoring units, are run 5's (pipeline 107.7 to 109.6 MHz, word clocks met). `runs/2026-12-20-full-pnr-6` |
-| Units alone at a third above their clock | The conditioning (146.7 to 161.3 MHz), the readout unit (149.2 to 166.6 MHz, met on one seed of three) and the store block on one seed (154.0 MHz) miss 160 MHz out of context. `runs/2026-12-20-pipeline-out-of-context`, `runs/2026-12-20-readout-out-of-context` |
-| Resources against the estimates | The image takes 76,183 of 83,640 logic cells (91 %) at 2caebd3, against about 52,000 LUTs in the requirements. Over their estimates (LUT4 with carry cells counted as two): cluster finder 11,400 (6,000), sorter with centroid division 12,700 (9,900), lane sides 13,500 (9,600), readout 7,200 (4,000) with 118 EBR (114), Ethernet MAC, protocol engine and hub 5,000 (3,800), monitoring 4,400 (3,000). Under: conditioning 9,900 (14,700), framer 200 (1,200). `runs/2026-12-20-full-pnr-6` |
-| Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 15,445 µs after the return, against 1 ms (`tests/known_failures.txt`). |
-| Trigger latency in long runs | Beyond 2.8 ms of simulated time the pipeline PLL model now and then puts its 40.08 MHz edge 1 fs ahead of the coincident 120.24 MHz edge, so one crossing gets two pipeline cycles and the latency moves (`tb_long_latency`, `tb_monitor_frequency`, and very likely `tb_rate`, all in `tests/known_failures.txt`). The model fix (every edge counted in VCO cycles and rounded once) held the latency to 5.1 ms in a trial build and is described in `doc/lanes.rst`, but is not in the repository yet. The RTL path is a same-edge path that the hold check covers in hardware. |
-| Readout overflow accounting above the rate | `tb_overrate` (`make tb-long`): `ACCEPTS_DROPPED` reads 188 while the overflow records count 187 (`tests/known_failures.txt`). |
-| Release items | Four seeds meeting timing and the bitstream from a clean checkout have not been done. The 10 ms rate run `tb_rate` kept up with the readout (1,000 events, no overflow, 536.6 Mb/s, peak 80 slices and 20 events) but fails on the latency moves above. |
+| Timing closure | Not met, and not measured on the whole function. Run 8 (ba0553a) placed the image at 81 % on four seeds with the floorplan's fixed block RAM and multiplier sites, but router2 stalled near 43,000 overused wires on every seed and no seed routed. The placer's estimates are 57.0 to 61.1 MHz for the pipeline against 120.24, 69.2 to 73.7 MHz for Ethernet against 125 and 64.4 to 74.9 MHz for the word clocks against 80.16. The last routed figures, before the readout, Ethernet and monitoring units, are run 5's (pipeline 107.7 to 109.6 MHz, word clocks met). `runs/2026-12-21-full-pnr-8` |
+| Units alone at a third above their clock | The conditioning reaches 156.08, 149.30 and 160.08 MHz (one seed of three at 160) and the readout unit 155.47, 150.63 and 149.99 MHz. `runs/2026-12-21-conditioning-closure`, `runs/2026-12-21-readout-closure` |
+| Resources against the estimates | The image takes 68,465 of 83,640 logic cells (81 %) at ba0553a, down from 74,617 (89 %) at a7fe143, against about 52,000 LUTs in the requirements. Over their estimates in the whole-design synthesis (LUT4 with carry cells counted as two): cluster finder 10,650 (6,000), sorter with centroid division 10,070 (9,900), lanes with their frame stores, reader and error latches 12,450 (9,600), readout 6,690 (4,000), Ethernet MAC, protocol engine and hub 4,490 (3,800), monitoring, timing and supervision 4,640 (3,000); 60,196 in all against 52,200. Under: conditioning 9,850 (14,700) with 72 multipliers (64), framer 200 (1,200). The register files (1,260) have no line of their own in the estimates. nextpnr adds about 6,500 logic cells of carry feed-in and feed-out cells at packing. `runs/2026-12-21-full-pnr-8` |
+| Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). |
+| Release items | Four routed seeds meeting timing, the bitstream from a clean checkout, and coverage on the current RTL have not been done. |
 
 ### Known issues
 
-* The whole image does not fit the device comfortably: 76,183 of 83,640 logic cells (91 %) in run 6, against about 52,000 LUTs in the requirements. The cluster finder (11,400 LUT4 with carry cells counted as two, estimate 6,000), sorter with centroid division (12,700 against 9,900), lane sides (13,500 against 9,600), readout (7,200 against 4,000), Ethernet MAC with protocol engine and hub (5,000 against 3,800) and monitoring (4,400 against 3,000) are over. At this fill nextpnr's static placer spends 20 to 30 minutes in strict legalisation, hangs there with the floorplan regions, and the router needs well over an hour (run 6). A comparison network of 60 compare-exchanges in the same ten levels would save about 1,500 LUT4 in the sorter, but the requirements name a bitonic network, so it was not taken.
-* The readout's nine SECDED encoders and nine decoders take about 3,800 LUT4 by themselves, because every one of the 25 words of a crossing must be decoded for the error counters within its three cycles. Its worst out-of-context path runs from an EBR output to the first fabric register (4.26 ns of EBR output delay in a 6.25 ns period), which the EBR output register would remove at the cost of one cycle of the readout step.
-* The conditioning misses 160 MHz out of context on two seeds of three (146.7 and 149.6 MHz), on the half-board sum into the shared common-mode DSP.
+* The whole image is too full to route: 68,465 of 83,640 logic cells (81 %) in run 8, against about 52,000 LUTs in the requirements. The cluster finder (10,650 LUT4 with carry cells counted as two, estimate 6,000), the lanes with their frame stores, reader and error latches (12,450 against 9,600), the readout (6,690 against 4,000), the Ethernet MAC with protocol engine and hub (4,490 against 3,800) and monitoring with timing and supervision (4,640 against 3,000) are over. What remains in the cluster finder is structural (80 prefix joins, a 129-slot compaction network 21 bits wide, 31 subtractors of 21 bits). nextpnr inserts a whole CCU2C wherever a carry chain starts from logic or ends in logic, about 6,500 logic cells in run 7; a map that used the free half of odd-width chains saved only 390 and was not kept.
+* router2 does not converge on the whole image. At 89 % it left 36,000 to 41,000 overused wires after seven iterations, and at 81 % with the fixed sites it stalled near 43,000 on all four seeds after five iterations (run 8).
+* The static placer's estimates on the whole image (pipeline 57 to 61 MHz, Ethernet 69 to 72 MHz, word clocks 64 to 75 MHz in run 8) are far below the units alone, because units that exchange wide buses are placed apart (the sorter below the readout stores, far from the cluster finder) and the static placer cannot take region constraints.
+* The readout misses 160 MHz out of context on every seed (149.99 to 155.47 MHz), on the builder's 20-way select of shaped-sample words and a reset net to 12 memories. Its three latency pipelines, mostly SECDED encoders and decoders, take 3,200 LUT4 of its 6,690.
+* The conditioning misses 160 MHz out of context on two seeds of three (149.30 and 156.08 MHz), on the route between a board's two common-mode multipliers, which the floorplan now places side by side in the whole design. The conditioning uses 72 multipliers against the 64 of its estimate (88 in the image against 98).
 * nextpnr-ecp5 0.11.1 cannot route a DCSC output, so the reference select is a glitch-free multiplexer in logic (`rtl/clock_reference_mux.sv`).
-* The PLL lock time could not be read from the data sheet. With the assumed 15 ms a full relock alone breaks the 1 ms recovery (`tb_lost_clock_relock`, listed in `tests/known_failures.txt`).
-* The PLL simulation model rounds the edges of each output on its own, which beyond 2.1 ms of simulated time can separate coincident edges by 1 fs and move the latency in long runs (Open, above). Catching the crossing-phase toggle on the falling edge of the pipeline clock would make the RTL independent of coincident edges in any simulator.
-* Above the rate (`tb_overrate`), one dropped accept is counted in `ACCEPTS_DROPPED` and in no overflow record, probably when a drop falls in the cycle in which the count is handed to an overflow record (listed in `tests/known_failures.txt`).
+* The PLL lock time could not be read from the data sheet. With the assumed 15 ms a full relock alone breaks the 1 ms recovery (`tb_lost_clock_relock`, listed in `tests/known_failures.txt`). That run also counted about 1,880 errors of the testbench's own reply check, which has been corrected since but not run again on this case.
 * The readout frees a slice when its last event has been built, not sent, so under pauses the overflow records come at other times than the reference model's, and the testbench checks their accounting instead of their bytes.
 * Event records over 1,464 bytes (windows above six crossings with many raw lanes and clusters, at most 1,680 bytes) need jumbo frames.
 * `scripts/timing_check.py` bounds clock pairs, not single paths, so the Gray pointer of the readout record FIFO falls under the 16 ns bound of the Ethernet-to-pipeline pair, where a Gray code needs less than 8 ns (`doc/clocks.rst`).
 * `rtl/lane_receiver.sv` is no longer part of the image. It stays in `rtl/` as the reference of the lane unit benches and takes lines in the coverage count.
 * No case drives a 40.00 MHz bunch clock against the 0.1 % qualification window.
 * RGMII pin timing rests on assumed PHY figures (`doc/ethernet.rst`); the out-of-context runs replace the pin cells with fabric registers.
+* A bounded equivalence check of the lane tracker before and after this round's area changes did not finish within 20 minutes, so the changes rest on the unit and top-level tests alone.
