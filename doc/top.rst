@@ -211,29 +211,26 @@ and ``read_slang`` over the list with ``strip_trigger_top`` on top. Read_slang
 needs the cell library as ``-v`` file with ``--empty-blackboxes`` to keep the
 primitives as black boxes.
 
-A pack of the whole design, with placeholders for the lane side and frame
-reader before they existed, passed ``nextpnr-ecp5 --pack-only`` without a
-warning. So did the pack of the whole design with every unit in ``rtl/``
-(synthesis with ``-nowidelut`` took 652 s):
+The pack of the whole design at ba0553a (``make synth pack``, synthesis with
+``-nowidelut``) takes:
 
 ==================  ===============  =====
 Resource            Used             Share
 ==================  ===============  =====
-TRELLIS_COMB        77,901 / 83,640  93 %
-TRELLIS_FF          41,512 / 83,640  49 %
-MULT18X18D          80 / 156         51 %
+TRELLIS_COMB        68,465 / 83,640  81 %
+TRELLIS_FF          46,313 / 83,640  55 %
+DP16KD              135 / 208        65 %
+MULT18X18D          88 / 156         56 %
 EHXPLLL             4 / 4            100 %
 IOLOGIC, SIOLOGIC   39, 11
 CLKDIVF, ECLKSYNCB  2, 2
-DCSC                1 / 2
 ==================  ===============  =====
 
-That pack predates the shared lane aligner, and the full place-and-route
-records in ``runs/`` predate the Ethernet unit. No pack of the design as it
-stands now is recorded. A full place and route of a netlist
+The split by unit and the place and route of that netlist are in
+``runs/2026-12-21-full-pnr-8``. A full place and route of a netlist
 with a DCSC stopped in the router: nextpnr-ecp5 0.11.1 finds no route from the
 DCSC output. A ten-line design with one DCSC and a few flip-flops fails the
 same way (router1 asserts, router2 reports no route from ``G_DCSOUT_DCS1``),
 while the same design with a LUT multiplexer in place of the DCSC routes to
 three PLL inputs. The reference select is therefore the multiplexer in logic
-of ``rtl/clock_reference_mux.sv``, and the table's DCSC is no longer used.
+of ``rtl/clock_reference_mux.sv``, and the image uses no DCSC.
