@@ -607,20 +607,17 @@ Case                           Result  Simulated  Readout and Ethernet figures
 ``tb-negative`` failed each of its three runs for its own reason, and
 ``tb-host-unit`` and ``tb-readout-unit`` pass.
 
-In ``tb_overrate`` ``ACCEPTS_DROPPED`` reads 188 while the overflow records
-count 187. The accounting first breaks at overflow record 37, which starts at
-event 242 while event 238 is in no event and in no earlier record
-(``tests/known_failures.txt``). Its 39,996 trigger words all equal the model.
-
-In ``tb_rate`` the trigger latency moved by +1, -2 and +1 crossings between
-data crossings 83,785 and 86,780 (2.80 to 2.88 ms), all inside the 200 µs pause
-that starts at data crossing 80,000. From then on 86,240 words of the data
-arrived invalid, the events from number 202 on carry bunch counters one below
-the model's, and one event more than the 999 accepts was received. The cause
-has not been found. ``tb_rate_short`` has the same pause on a 48-crossing orbit
-and keeps its latency, so whether the pause is involved is not known. The
-readout kept up throughout, with no overflow. The run took 54 min (3.4 µs of
-simulated time per second).
+The two long cases failed in that run and pass now. In ``tb_overrate``
+``ACCEPTS_DROPPED`` read 188 while the overflow records counted 187, because
+an accept dropped in the cycle in which the builder copied the overflow count
+went into no record. With the copy and the hand-off in one cycle, the case
+passes with 190 events, 75 overflow records and ``ACCEPTS_DROPPED`` 191
+(``runs/2026-12-21-readout-closure``). In ``tb_rate`` the trigger latency
+moved by a crossing from 2.80 ms of simulated time on, and 577 events differed
+from the model. The cause was the PLL simulation model, which put a 40.08 MHz
+edge 1 fs ahead of the coincident pipeline clock edge. With the model fixed
+the case passes with 999 events equal to the model, no invalid word and
+536.1 Mb/s on the wire (``runs/2026-12-21-pll-model``).
 
 Not covered: a relock or lock loss during a register access at the pins (the
 aborted answer), a reset of one word-clock side with the readout running, and
