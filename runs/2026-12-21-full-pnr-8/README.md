@@ -53,6 +53,8 @@ The clock columns are the placer's estimates in MHz, against 120.24, 125.00, 80.
 
 At 89 % (run 7, a7fe143, no floorplan) router2 went from 109,034 and 111,129 overused wires to 40,854 and 36,240 in seven iterations and then stopped improving (iterations 5 to 7 moved by under 10 %). At 81 % every seed stopped at the same level, near 43,000 overused wires after five iterations, with the sixth slightly worse. Each iteration took about 11 minutes, and the runs were stopped after the sixth, 70 minutes into routing. Eight points less fill, together with the fixed sites, did not lower the level at which router2 stalls, so the congestion does not come from the fill alone. The readout spread over two whole block RAM rows and the long buses between units placed apart (below) are the likely cause. A run of the same netlist without the floorplan would separate the two, and was not made.
 
+To see where, the placement of `placement.png` was routed once more with `--router2-heatmap` for two iterations (97,839 and 66,094 overused wires, close to the four seeds). A block of columns 48 to 83 and rows 32 to 80, 14 % of the die, holds 29 % of the congestion, where the readout stores of rows 46 and 70 meet the sorter, the cluster finder and the conditioning. The overused wires are mostly tile-local wires (21,846), two-tile vertical wires (V02, 14,351) and six-tile horizontal wires (H06, 10,025).
+
 ## Floorplan
 
 Rectangular regions of run 6 were tried once more on a7fe143 with only the readout and Ethernet constrained (19,514 and 9,388 cells): the static placer had not finished its strict legalisation after 20 minutes. The static placer spreads cells without looking at regions, and only its legaliser enforces them, by a random search for a free site around each spread position. Fixed block RAM and multiplier sites, which the placer treats as fixed points from the start, legalised normally and gave a shorter wirelength on a7fe143 (789,786 against 838,074 and 847,397 without a floorplan), so `scripts/floorplan.py` now fixes the sites of every unit.
@@ -82,6 +84,6 @@ reader                   readout                      439        70      77
 1. Pipeline the readout builder's word select per block RAM row, and place each latency pipeline's memories in one block of columns with their encoders and decoders.
 2. Keep units compact: fix a few registers of the sorter, cluster finder and conditioning next to each other on chosen sites, as the block RAMs and multipliers are, or place with HeAP, which honours regions while it spreads, with a longer cell placement timeout than the one that failed in run 6.
 3. Cut logic further where it is over its estimate (cluster finder, lanes, readout, monitoring), and take the carry feed cells out where chains start or end in logic.
-4. Find where router2 congests (`--router2-heatmap`) before the next full run.
+4. Spread the centre of the die: move the readout stores of row 46 to row 22 beside the monitoring, and check the heat map after two router2 iterations before starting four seeds.
 
 Not done: routed timing, hold and cross-clock checks, the placement pictures of seeds 2 to 4, the bitstream.
