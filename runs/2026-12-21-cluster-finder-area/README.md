@@ -88,4 +88,4 @@ tb-smoke: 0 known failures
 * The unit is still 10,625 against 6,000. The rest is the structure itself: 80 prefix joins of charge and moment, a 129-slot network of 21 bits, a second network for the start pairs and 31 per-slot subtractors. The joins that keep three terms (about 1,100 LUT4 of full adders) need a different barrier than the width, and the start network could give way to a scan of the last start strip carried in the end network's first pass, which needs a 22nd bit again and was estimated at about 150 LUT4 net, too little for its risk.
 * No whole-design synthesis or place and route was run with this unit.
 * The top-level testbench was not rebuilt for 5127bf2, whose synthesized logic is that of aa5df2d. `make tb-long`, `make tb-icarus` and `make tb-negative` were not run. In the long runs whose pipeline PLL model gives a crossing of two cycles (`tb_long_latency`, `tb_rate`, both known failures) the hold check will now report that crossing.
-* The second seeds of 5664d27 were not run, because aa5df2d replaced it within the session.
+* The second seeds of 5664d27 were not run, because aa5df2d replaced it soon after.
