@@ -54,6 +54,7 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`) on a clean clon
 | Line coverage of the RTL by the testbenches: 96.1 % (89.6 % from the top-level cases alone) | `make coverage`, `runs/2026-12-20-coverage` (db3b09d, before this round's RTL changes) |
 | Units out of context at a third above their clock, three seeds each: cluster finder 166.0 to 174.6 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, store block 182.8 to 194.9, lane banks 116.7 to 123.2 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-21-cluster-finder-area`, `-sorter-area`, `-lane-closure`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
 | Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed on four seeds with the floorplan's fixed block RAM and multiplier sites | `make synth pack`, `make full` (`runs/2026-12-21-full-pnr-8`) |
+| The smoke test passes on the synthesized netlist of ba0553a: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings | `make netlist-smoke` (run after c6aed8f, which makes its build list each testbench file once; 51 min, most of it the Verilator build) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
 | Planted faults in the RTL (trigger path, MAC, protocol engine, readout) and in both constraint files are caught | `make mutants` |
 
