@@ -34,7 +34,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `bash .ci/run` (`make -j6 test`) on a clean clone of ce3d50b, where every stage passed in 39 min 38 s on a machine also running four place-and-route seeds and a netlist build, and from the runs named in each row. `make -k -j6 --shuffle=random test` on 0846f09 (documents only since ce3d50b) passed as well; an earlier shuffled run found a sorter testbench rule that wrote into a folder another rule creates, which is fixed. The commits after 0846f09 change documents, run records and the coverage and netlist-smoke rules, none of which CI runs. The place-and-route figures come from `runs/2026-12-21-full-pnr-8` (netlist of ba0553a, whose RTL is unchanged at the commits after it). Every run named here has its record in `runs/` or is a make target that repeats it.
+The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of d074d05, where every stage passed in 36 min 20 s on a machine also running a netlist build and a routing run, and from the runs named in each row. An earlier clone, ce3d50b, passed in 39 min 38 s, and `make -k -j6 --shuffle=random test` passed on 0846f09; a shuffled run before them found a sorter testbench rule that wrote into a folder another rule creates, which is fixed. The commits after d074d05 change documents, run records and the README only. The place-and-route figures come from `runs/2026-12-21-full-pnr-8` (netlist of ba0553a, whose RTL is unchanged at the commits after it). Every run named here has its record in `runs/` or is a make target that repeats it.
 
 ### Met
 
@@ -44,7 +44,7 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`) on a clean clon
 | Pin and bank plan from the Trellis database, checked, with a generated LPF (40 LVDS pairs, 20 per side) | `make pins-check pins-pack`, bad tables fail |
 | Register protocol model-checked before its RTL, 555,625 states, bad variants rejected | `make model`, `runs/model` |
 | Reference model of the trigger words and readout records, with unit tests from the specification | `make model-unit-test` (118 tests), planted faults caught |
-| The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 18 cases pass through the pins, every compared trigger word and readout record equal to the model, and the three top-level monitoring cases pass (ce3d50b) |
+| The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 18 cases pass through the pins, every compared trigger word and readout record equal to the model, and the three top-level monitoring cases pass (d074d05) |
 | Latency 17.03 crossings (425.0 ns) against the 18-crossing limit, 17.53 at the worst lane skew, the same after each reset and relock, and 17.031 crossings throughout 5.1 ms, 10 ms and 32 ms runs | `tb_smoke`, `tb_latency_skew`, `tb_reset_*`, `tb_relock`; `tb_long_latency`, `tb_rate`, `tb_monitor_frequency` (`runs/2026-12-21-pll-model`) |
 | Overlapping windows (R2), 16 clusters in every crossing of back-to-back windows (R3), pauses with renewal and cancel and the overflow record (R8, S6), SECDED single and double injection, veto, lane mask, input readout mode | `tb_readout_overlap`, `tb_readout_full`, `tb_pause`, `tb_secded`, `tb_readout_select`; `doc/design_review.rst` |
 | Readout at the rate: 10 ms of 100 kHz accepts with four-crossing windows, 999 events equal to the model, no overflow, 536.1 Mb/s on the wire; above the rate every dropped accept is in exactly one overflow record | `tb_rate`, `tb_overrate` (`make tb-long`, `runs/2026-12-21-pll-model`, `runs/2026-12-21-readout-closure`) |
