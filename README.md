@@ -72,7 +72,7 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 
 * The whole image is too full to route: 68,465 of 83,640 logic cells (81 %) in run 8, against about 52,000 LUTs in the requirements. The cluster finder (10,650 LUT4 with carry cells counted as two, estimate 6,000), the lanes with their frame stores, reader and error latches (12,450 against 9,600), the readout (6,690 against 4,000), the Ethernet MAC with protocol engine and hub (4,490 against 3,800) and monitoring with timing and supervision (4,640 against 3,000) are over. What remains in the cluster finder is structural (80 prefix joins, a 129-slot compaction network 21 bits wide, 31 subtractors of 21 bits). nextpnr inserts a whole CCU2C wherever a carry chain starts from logic or ends in logic, about 6,500 logic cells in run 7; a map that used the free half of odd-width chains saved only 390 and was not kept.
 * router2 does not converge on the whole image. At 89 % it left 36,000 to 41,000 overused wires after seven iterations, and at 81 % with the fixed sites it stalled near 43,000 on all four seeds after five iterations (run 8). A router2 heat map puts 29 % of the congestion in 14 % of the die, at its centre, where the readout stores of rows 46 and 70 meet the sorter, cluster finder and conditioning.
-* The static placer's estimates on the whole image (pipeline 57 to 61 MHz, Ethernet 69 to 72 MHz, word clocks 64 to 75 MHz in run 8) are far below the units alone, because units that exchange wide buses are placed apart (the sorter below the readout stores, far from the cluster finder) and the static placer cannot take region constraints.
+* The static placer's estimates on the whole image (pipeline 57 to 61 MHz, Ethernet 69 to 74 MHz, word clocks 64 to 75 MHz in run 8) are far below the units alone, because units that exchange wide buses are placed apart (the sorter below the readout stores, far from the cluster finder) and the static placer could not legalise region constraints at this fill.
 * The readout misses 160 MHz out of context on every seed (149.99 to 155.47 MHz), on the builder's 20-way select of shaped-sample words and a reset net to 12 memories. Its three latency pipelines, mostly SECDED encoders and decoders, take 3,200 LUT4 of its 6,690.
 * The conditioning misses 160 MHz out of context on two seeds of three (149.30 and 156.08 MHz), on the route between a board's two common-mode multipliers, which the floorplan now places side by side in the whole design. The conditioning uses 72 multipliers against the 64 of its estimate (88 in the image against 98).
 * nextpnr-ecp5 0.11.1 cannot route a DCSC output, so the reference select is a glitch-free multiplexer in logic (`rtl/clock_reference_mux.sv`).
