@@ -14,7 +14,7 @@ TEST_TARGETS += timing-check-selftest synth pack
 
 synth:
 	@test -s rtl/files.f || { echo "rtl/files.f is missing"; exit 1; }
-	$(PYTHON) scripts/stage.py $(SYNTH_DIR)/stamp $(NETLIST) rtl/files.f $(RTL_FILES) scripts/synth.sh -- \
+	$(PYTHON) scripts/stage.py $(SYNTH_DIR)/stamp $(NETLIST) rtl/files.f $(RTL_FILES) scripts/synth.sh scripts/carry_map.v scripts/carry_trim.py -- \
 	  scripts/synth.sh rtl/files.f $(TOP) $(SYNTH_DIR)
 
 pack: synth
@@ -60,6 +60,13 @@ bitstream:
 
 placement-png:
 	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+
+# Carry chains without feed cells
+.PHONY: carry-check
+TEST_TARGETS += carry-check
+
+carry-check:
+	$(PYTHON) scripts/carry_check.py scripts/carry_map.v $(BUILD)/carry_check
 
 .PHONY: clocks-check
 TEST_TARGETS += clocks-check
