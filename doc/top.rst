@@ -211,20 +211,48 @@ and ``read_slang`` over the list with ``strip_trigger_top`` on top. Read_slang
 needs the cell library as ``-v`` file with ``--empty-blackboxes`` to keep the
 primitives as black boxes.
 
-The pack of the whole design at ba0553a (``make synth pack``, synthesis with
-``-nowidelut``) takes:
+The pack of the whole design at 7084ef4 (``make synth pack``, synthesis with
+``-nowidelut`` and the carry map below) takes:
 
 ==================  ===============  =====
 Resource            Used             Share
 ==================  ===============  =====
-TRELLIS_COMB        68,465 / 83,640  81 %
-TRELLIS_FF          46,313 / 83,640  55 %
+TRELLIS_COMB        63,825 / 83,640  76 %
+TRELLIS_FF          46,312 / 83,640  55 %
 DP16KD              135 / 208        65 %
 MULT18X18D          88 / 156         56 %
 EHXPLLL             4 / 4            100 %
 IOLOGIC, SIOLOGIC   39, 11
 CLKDIVF, ECLKSYNCB  2, 2
 ==================  ===============  =====
+
+Carry chains
+~~~~~~~~~~~~
+
+nextpnr gives a carry chain a whole CCU2C of its own (two logic cells) to feed
+its first carry-in whenever that input is connected, even to a constant, and
+another for its last carry-out whenever that port is connected, even to a net
+that nothing reads. With the stock Yosys mapping every chain had a feed-in,
+and at ba0553a the packer added 3,160 such cells (6,320 logic cells, 68,465 in
+all). ``scripts/synth.sh`` therefore maps every ``$alu`` wider than four bits
+with ``scripts/carry_map.v``, which puts the carry-in into the lowest half of
+the chain. That half has a LUT output of zero and the carry-in as its generate
+term, so its own carry-in can stay open, and the bits follow one position up.
+Where this leaves the upper half of the last cell free, that half passes the
+top carry-out to its sum output for logic to read. ``scripts/carry_trim.py``
+then opens unread carry-outs, and constant carry-ins that cannot reach an
+output, in the netlist that nextpnr reads. At 7084ef4 the packer adds 183 feed
+cells, for the chains whose carry-out logic reads at an odd width and for the
+few chains that the map leaves to the stock mapping.
+
+``make carry-check`` proves the map equal to Yosys' generic ``$alu`` on 325
+cases (widths 5 to 16, signed and unsigned, operands of other widths, a free,
+constant or zero carry-in and B inversion) by SAT over the CCU2C simulation
+model, and packs ``tests/cases/carry/chains.sv`` to check that nextpnr adds a
+feed cell only where logic reads a carry-out. It failed as expected with a
+wrong generator LUT (37 of 109 quick cases proved) and with the stock mapping
+(seven feed cells where two were due). The unit runs out of context in
+``mk/*.mk`` still synthesize with the stock mapping.
 
 The split by unit and the place and route of that netlist are in
 ``runs/2026-12-21-full-pnr-8``. A full place and route of a netlist

@@ -4,4 +4,4 @@
 TEST_TARGETS += mutants
 
 mutants:
-	$(PYTHON) scripts/mutate.py run --table tests/mutations/table.csv --work $(BUILD)/mutants
+	$(PYTHON) scripts/mutate.py run --table tests/mutations/table.csv --work $(BUILD)/mutants --timeout 3000

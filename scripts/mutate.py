@@ -27,6 +27,10 @@ CHECKS = [
     (r'rtl/(lane_|frame_|crossing_mark|margin_|error_handling)', 'lane-test'),
     (r'rtl/(ethernet_|register_(protocol|hub|bridge|ethernet))', 'ethernet-unit-test'),
     (r'rtl/readout_', 'readout-unit-test'),
+    (r'rtl/(monitor_|clock_frequency|frontend_|register_oscillator)', 'monitor-unit-test'),
+    (r'rtl/crossing_control', 'lane-crossing-test'),
+    (r'rtl/clock_supervisor', 'monitor-top-test'),
+    (r'scripts/carry_map\.v', 'carry-check'),
     (r'constraints/pins\.lpf', 'pins-check'),
     (r'constraints/clocks\.lpf', 'clocks-check'),
 ]
@@ -166,8 +170,14 @@ def run(args):
                 missed.append((row, 'does not build, so the row must leave the table'))
                 continue
         with open(log, 'w') as out:
-            result = subprocess.run(['make', '-C', root, row['check']], stdout=out, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout)
+            try:
+                result = subprocess.run(['make', '-C', root, row['check']], stdout=out, stderr=subprocess.STDOUT,
+                                        timeout=args.timeout)
+            except subprocess.TimeoutExpired:
+                missed.append((row, f"{row['check']} did not finish within {args.timeout} s"))
+                print(f"mutant {row['id']} ({row['file']}:{row['line']} {row['operator']}): "
+                      f"MISSED, {row['check']} timed out")
+                continue
         if result.returncode != 0:
             caught.append(row)
             print(f"mutant {row['id']} ({row['file']}:{row['line']} {row['operator']}): caught by {row['check']}")
