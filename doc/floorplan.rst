@@ -16,17 +16,31 @@ around them. I/O, clock and PLL cells stay where the pin plan puts them.
 ===================  ==========================  ===========================
 Unit                 Cells                       Sites
 ===================  ==========================  ===========================
-readout              118 DP16KD                  rows 70 and 82, then row 46
-                                                 from column 46
-monitoring           12 DP16KD                   row 22, columns 35 to 64
-Ethernet             5 DP16KD                    row 22, columns 69 to 80,
+readout, shaped      40 + 12 DP16KD              row 46, every site
+samples and one raw
+group
+readout, cluster     36 DP16KD                   row 70, columns 22 to 102
+records
+readout, other raw   12 DP16KD                   row 22, columns 31 to 55
+group
+readout builder      18 DP16KD                   row 22, columns 80 to 118
+monitoring           12 DP16KD                   row 22, columns 4 to 28
+Ethernet             5 DP16KD                    row 22, columns 69 to 78,
                                                  under the RGMII pins
 boards 0 and 2       18 MULT18X18D each          row 34, left and right ends
 boards 1 and 3       18 MULT18X18D each          row 58, left and right ends
 cluster finder       16 MULT18X18D               row 34, columns 40 to 74
 ===================  ==========================  ===========================
 
-Sites are taken left to right in the natural order of the cell names, so a
+Each latency pipeline of the readout has a memory of four blocks per word, and
+the words ``w``, ``w + PER`` and ``w + 2 PER`` share one SECDED encoder and one
+decoder (``PER`` is a third of the words, rounded up). The script places the
+twelve blocks of each such group side by side, so an encoder writes and a
+decoder reads within about 30 columns. Row 82 is left without readout memories,
+so the sorter and framer can sit at the bottom of the die next to the trigger
+output pins (rows 86 to 92 on both sides).
+
+Other sites are taken left to right in the natural order of the cell names, so a
 board's two common-mode multipliers (``g_common``) land on the adjacent pair
 at the row end and the strip multipliers follow in strip order. The script
 stops with an error when a unit has more cells than its sites.
@@ -38,3 +52,14 @@ around the spread position. At 91 % of the logic cells that search did not
 finish within 45 minutes (``runs/2026-12-20-full-pnr-6``), so the regions were
 replaced by fixed sites, which the placer treats as fixed points from its
 first step. ``FLOORPLAN=none scripts/pnr.sh`` places without the script.
+
+Up to run 8 the readout memories filled rows 70 and 82 and part of row 46 in
+the natural order of their names. That put the three words of an encoder and
+decoder group 8 to 16 blocks apart, and the shaped-sample pipeline partly in
+row 82 and partly in row 46. In the placement of run 8 the readout's nets held
+29 % of the wire length, 196,812 of 682,192 tiles (half the perimeter of each
+net's bounding box, nets of up to 200 sinks). With the groups side by side and
+the rows above, the netlist of 7084ef4 measured 130,347 of 603,700 in run 9.
+On that netlist router2 still had 44,347 overused wires after four iterations
+with the old sites, and came down to about 17,400 with the new ones before it
+stopped improving (``runs/2026-12-21-full-pnr-9``).

@@ -56,13 +56,33 @@ def place(names, bels, label):
     print(f"floorplan: {len(names)} cells of {label} fixed")
 
 
-# Readout stores fill rows 70 and 82 and the middle of row 46
-readout_sites = sites(ebr_rows, 70, 0, 52) + sites(ebr_rows, 82, 0, 52) + sites(ebr_rows, 46, 19, 16)
-place(cells_of("DP16KD", ("readout.",)), readout_sites, "readout")
+# Readout. Each latency pipeline has WORDS memories of four blocks, and the
+# words w, w + PER and w + 2 PER share one encoder and one decoder (PER is a
+# third of WORDS, rounded up), so those twelve blocks are placed side by side.
+def pipeline_cells(pipeline):
+    names = cells_of("DP16KD", (f"readout.{pipeline}.",))
+    words = len(names) // 4
+    per = (words + 2) // 3
 
-# Monitoring in row 22, Ethernet below the RGMII pins (columns 69 to 80)
-place(cells_of("DP16KD", ("monitor.",)), sites(ebr_rows, 22, 14, 14), "monitoring")
-place(cells_of("DP16KD", ("mac.", "protocol.")), sites(ebr_rows, 22, 28, 6), "Ethernet")
+    def key(name):
+        word, block = [int(n) for n in re.findall(r"\[(\d+)\]", name)]
+        return (word % per, word // per, block)
+
+    return sorted(names, key=key)
+
+
+# The readout stays out of row 82, so the sorter and the framer have the
+# bottom of the die beside the trigger output pins. Shaped samples and one
+# group of raw samples fill row 46, the cluster records sit in row 70, and
+# row 22 holds the other raw group, the builder's stores, the monitoring and,
+# below the RGMII pins (columns 69 to 80), the Ethernet memories.
+raw = pipeline_cells("raw_pipeline")
+place(pipeline_cells("shaped_pipeline") + raw[12:], sites(ebr_rows, 46, 0, 52), "readout shaped and raw samples")
+place(pipeline_cells("late_pipeline"), sites(ebr_rows, 70, 8, 36), "readout records")
+place(cells_of("DP16KD", ("monitor.",)), sites(ebr_rows, 22, 0, 12), "monitoring")
+place(raw[:12], sites(ebr_rows, 22, 12, 12), "readout raw samples")
+place(cells_of("DP16KD", ("mac.", "protocol.")), sites(ebr_rows, 22, 28, 5), "Ethernet")
+place(cells_of("DP16KD", ("readout.builder.",)), sites(ebr_rows, 22, 33, 18), "readout builder")
 
 # Strip multipliers at the ends of rows 34 and 58 beside their lanes, the
 # cluster multipliers between them
