@@ -50,35 +50,54 @@ conditioning-test: conditioning-lint
 	@grep "^strip_conditioning_tb:" $(CONDITIONING_BUILD)/icarus.log
 	@grep -E "^[0-9]+ passed, 0 failed$$" $(CONDITIONING_BUILD)/icarus.log
 
-# Out of context at 160 MHz, one make job per seed (make -j3 runs them side
-# by side), then the unit's own cell counts. A seed fails on a miss and on a
-# log without nextpnr's closing line. scripts/ooc.sh is not used because it
-# reads the RTL without the ECP5 cell library, so the multiplier primitives
-# would not elaborate.
+# Out of context at 160 MHz, one make job per seed (make -j2 runs two side by
+# side), then the unit's own cell counts. Synthesis is scripts/synth.sh, as for
+# the whole image, and scripts/conditioning_place.py fixes the multipliers on
+# the sites of scripts/floorplan.py. A seed fails on a miss, on a log without
+# nextpnr's closing line and on a log without the pre-place summary.
 OOC_SEEDS ?= 1 2 3
 CONDITIONING_SEEDS ?= $(OOC_SEEDS)
 CONDITIONING_OOC := $(CONDITIONING_BUILD)/ooc
 CONDITIONING_OOC_LOGS := $(foreach seed,$(CONDITIONING_SEEDS),$(CONDITIONING_OOC)/pnr_seed$(seed).log)
+CONDITIONING_NETLIST := $(CONDITIONING_OOC)/strip_conditioning_ooc.json
+CONDITIONING_PLACE := scripts/conditioning_place.py scripts/floorplan.py
+CONDITIONING_SYNTH := scripts/synth.sh scripts/carry_map.v scripts/carry_trim.py
+CONDITIONING_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 \
+  --placer static --threads 1 --pre-place scripts/conditioning_place.py
 
-$(CONDITIONING_OOC)/netlist.json: $(CONDITIONING_RTL) tb/ooc/strip_conditioning_ooc.sv
+.PHONY: conditioning-place-check
+
+$(CONDITIONING_NETLIST): $(CONDITIONING_RTL) tb/ooc/strip_conditioning_ooc.sv $(CONDITIONING_SYNTH)
 	mkdir -p $(CONDITIONING_OOC)
-	yosys -q -l $(CONDITIONING_OOC)/synth.log -p "read_slang --empty-blackboxes -v $(CONDITIONING_CELLS) \
-	  tb/ooc/strip_conditioning_ooc.sv $(CONDITIONING_RTL) --top strip_conditioning_ooc; \
-	  synth_ecp5 -top strip_conditioning_ooc -nowidelut -json $@"
+	printf '%s\n' tb/ooc/strip_conditioning_ooc.sv $(CONDITIONING_RTL) > $(CONDITIONING_OOC)/files.f
+	scripts/synth.sh $(CONDITIONING_OOC)/files.f strip_conditioning_ooc $(CONDITIONING_OOC)
 
-$(CONDITIONING_OOC)/pnr_seed%.log: $(CONDITIONING_OOC)/netlist.json
-	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 --placer static \
-	  --seed $* --json $< --report $(CONDITIONING_OOC)/report_seed$*.json -l $@ --quiet
+$(CONDITIONING_OOC)/pnr_seed%.log: $(CONDITIONING_NETLIST) $(CONDITIONING_PLACE)
+	-$(CONDITIONING_PNR) --seed $* --json $< --report $(CONDITIONING_OOC)/report_seed$*.json -l $@ --quiet \
+	  > $(CONDITIONING_OOC)/place_seed$*.txt 2>&1
 
-conditioning-ooc: $(CONDITIONING_OOC_LOGS)
-	@status=0; for log in $(CONDITIONING_OOC_LOGS); do \
+# The pre-place script must stop on a floorplan that leaves board 0 loose
+conditioning-place-check: $(CONDITIONING_NETLIST) $(CONDITIONING_PLACE)
+	sed 's/g_board\[{board}\]/g_board[{board + 1}]/' scripts/floorplan.py > $(CONDITIONING_OOC)/floorplan_shifted.py
+	grep -q 'g_board\[{board + 1}\]' $(CONDITIONING_OOC)/floorplan_shifted.py
+	@if CONDITIONING_FLOORPLAN=$(CONDITIONING_OOC)/floorplan_shifted.py $(CONDITIONING_PNR) --seed 1 \
+	  --json $< --no-route --quiet > $(CONDITIONING_OOC)/place_check.txt 2>&1; then \
+	  echo "conditioning-place-check: shifted floorplan accepted"; exit 1; fi
+	@grep -q "conditioning_place: 18 of 72 multipliers not fixed" $(CONDITIONING_OOC)/place_check.txt || \
+	  { echo "conditioning-place-check: loose board not reported"; exit 1; }
+	@echo "conditioning-place-check: shifted floorplan rejected"
+
+conditioning-ooc: $(CONDITIONING_OOC_LOGS) conditioning-place-check
+	@status=0; for seed in $(CONDITIONING_SEEDS); do \
+	  log=$(CONDITIONING_OOC)/pnr_seed$$seed.log; \
 	  line=$$(grep "Max frequency for clock" $$log | tail -1); \
 	  if ! grep -q "Program finished normally" $$log || [ -z "$$line" ]; then \
 	    echo "$$log: unfinished, no routed Fmax"; status=1; continue; fi; \
+	  if ! grep -q "conditioning_place: 72 multipliers fixed" $(CONDITIONING_OOC)/place_seed$$seed.txt; then \
+	    echo "$$log: multipliers not fixed"; status=1; continue; fi; \
 	  echo "$$log: $$line"; echo "$$line" | grep -q "PASS at" || status=1; \
 	done; \
-	yosys -q -l $(CONDITIONING_BUILD)/unit_synth.log -p "read_slang --empty-blackboxes -v $(CONDITIONING_CELLS) \
-	  $(CONDITIONING_RTL) --top strip_conditioning; \
-	  synth_ecp5 -top strip_conditioning -nowidelut; tee -o $(CONDITIONING_BUILD)/unit_stat.txt stat" || status=1; \
-	grep -E "^\s+[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|MULT18X18D|DP16KD|TRELLIS_DPR16X4)$$" $(CONDITIONING_BUILD)/unit_stat.txt || status=1; \
+	printf '%s\n' $(CONDITIONING_RTL) > $(CONDITIONING_OOC)/unit_files.f; \
+	scripts/synth.sh $(CONDITIONING_OOC)/unit_files.f strip_conditioning $(CONDITIONING_BUILD)/unit || status=1; \
+	grep -q "MULT18X18D" $(CONDITIONING_BUILD)/unit/stat.txt || status=1; \
 	exit $$status
