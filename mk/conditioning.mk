@@ -50,6 +50,28 @@ conditioning-test: conditioning-lint
 	@grep "^strip_conditioning_tb:" $(CONDITIONING_BUILD)/icarus.log
 	@grep -E "^[0-9]+ passed, 0 failed$$" $(CONDITIONING_BUILD)/icarus.log
 
+# Each clamp of the peak limit removed in turn must fail the limit case of
+# the vectors under Icarus
+CONDITIONING_CLAMPS := limit_low limit_high
+.PHONY: conditioning-limit-check
+
+conditioning-limit-check: conditioning-test
+	@for clamp in $(CONDITIONING_CLAMPS); do \
+	  mkdir -p $(CONDITIONING_BUILD)/no_$$clamp; \
+	  sed "s/assign $$clamp *= .*/assign $$clamp = 1'b0;/" rtl/condition_board.sv \
+	    > $(CONDITIONING_BUILD)/no_$$clamp/condition_board.sv; \
+	  grep -q "assign $$clamp = 1'b0;" $(CONDITIONING_BUILD)/no_$$clamp/condition_board.sv || \
+	    { echo "conditioning-limit-check: $$clamp not found"; exit 1; }; \
+	  iverilog -g2012 -o $(CONDITIONING_BUILD)/no_$$clamp/tb.vvp $(CONDITIONING_TB) rtl/strip_conditioning.sv \
+	    $(CONDITIONING_BUILD)/no_$$clamp/condition_board.sv rtl/condition_multiplier.sv $(CONDITIONING_MODELS) || exit 1; \
+	  if vvp -n $(CONDITIONING_BUILD)/no_$$clamp/tb.vvp $(CONDITIONING_ARGS) +expected=$(CONDITIONING_VECTORS)/expected.hex \
+	    > $(CONDITIONING_BUILD)/no_$$clamp/icarus.log 2>&1; then \
+	    echo "conditioning-limit-check: passed without $$clamp"; exit 1; fi; \
+	  grep -q "^[0-9]* passed, [1-9][0-9]* failed$$" $(CONDITIONING_BUILD)/no_$$clamp/icarus.log || \
+	    { echo "conditioning-limit-check: no mismatch reported without $$clamp"; exit 1; }; \
+	  echo "conditioning-limit-check: $$(grep -E "^[0-9]+ passed" $(CONDITIONING_BUILD)/no_$$clamp/icarus.log) without $$clamp"; \
+	done
+
 # Out of context at 160 MHz, one make job per seed (make -j2 runs two side by
 # side), then the unit's own cell counts. Synthesis is scripts/synth.sh, as for
 # the whole image, and scripts/conditioning_place.py fixes the multipliers on

@@ -173,7 +173,10 @@ module condition_board (
     logic [9:0]  filtered;
     logic [9:0]  filtered_1;
     logic [12:0] next_limit;
+    logic        limit_low;
+    logic        limit_high;
     logic        candidate;
+    logic [9:0]  peak_bound;
     logic        peak;
 
     assign filter_half = 12'($signed(13'($signed(amplitude[i]) + $signed(history))) >>> 1);
@@ -206,15 +209,23 @@ module condition_board (
     // The test y[n] >= y[n+1] is recast as a[n+1] <= 2 y[n] + 1 - 2 a[n] - a[n-1],
     // so that step 8 needs one comparison on the new gain output instead of a
     // full shaping step. The two agree because y[n+1] is never clamped at the top.
+    // The limit is clamped to the range of a[n+1] (-512 to 511) and offset by
+    // 512, so step 8 compares unsigned and the compare is a bare carry chain
+    // behind the DSP output register. The clamp tests read the top bits only,
+    // to keep them off carry chains.
+    assign next_limit = 13'($signed({2'b00, filtered, 1'b1}) - $signed(history));
+    assign limit_low  = next_limit[12] && !(&next_limit[11:9]);
+    assign limit_high = !next_limit[12] && |next_limit[11:9];
+
     always_ff @(posedge clk)
       if (step[6]) begin
-        next_limit <= 13'($signed({2'b00, filtered, 1'b1}) - $signed(history));
-        candidate  <= filtered >= threshold_late && filtered > filtered_1 && !disable_late[i];
+        candidate  <= filtered >= threshold_late && filtered > filtered_1 && !disable_late[i] && !limit_low;
+        peak_bound <= limit_high ? 10'h3ff : {~next_limit[9], next_limit[8:0]};
       end
 
     // A peak always has y[n] > y[n-1] >= 0, so its charge is never zero and
     // the hit flag is exactly a non-zero hit charge
-    assign peak = candidate && $signed(13'($signed(amplitude[i]))) <= $signed(next_limit);
+    assign peak = candidate && {~amplitude[i][9], amplitude[i][8:0]} <= peak_bound;
 
     always_ff @(posedge clk)
       if (rst) begin

@@ -174,6 +174,40 @@ def cm_disabled_case():
     return segment
 
 
+def limit_case():
+    """Strip 0 of every board swings between -471 and 474 with pedestals set per
+    crossing, so the peak test's limit leaves the amplitude range at a candidate
+    on both sides. The other strips of a board move against strip 0 and the
+    common mode nearly doubles its swing."""
+    segment = Segment("peak limit beyond the amplitude range")
+    # (strip 0, other strips) differences
+    steps = [(0, 0), (0, 0), (-63, 1), (-2, -63), (-2, -63), (-63, -36), (-2, -63), (0, 0),
+             (0, 0), (-63, 63), (27, -63), (-63, 44), (62, -63), (43, -63), (0, 0), (0, 0)]
+    for first, other in steps:
+        raw, pedestal = [], []
+        for s in range(STRIPS):
+            difference = first if s % STRIPS_PER_BOARD == 0 else other
+            raw.append(max(difference, 0))
+            pedestal.append(max(-difference, 0))
+        cfg = config(pedestal=pedestal, gain=[255] * STRIPS, threshold=[1] * BOARDS)
+        segment.add(raw, [False] * STRIPS, cfg)
+
+    def limit_clamped_both_sides(segment, ys, qs):
+        amplitudes = [condition(raw, err, cfg)[0] for raw, err, cfg in segment.crossings]
+        sides = set()
+        for n in range(1, len(ys) - 1):
+            y, a, a_next = ys[n][0], amplitudes[n], amplitudes[n + 1]
+            if not (y >= 1 and y > ys[n - 1][0]):
+                continue
+            limit = 2 * y + 1 - 2 * a - amplitudes[n - 1]
+            wrapped = ((limit & 0x3ff) ^ 0x200) >= a_next + 512
+            if wrapped != (a_next <= limit):
+                sides.add(limit > 0)
+        return sides == {False, True}
+    segment.checks.append(limit_clamped_both_sides)
+    return segment
+
+
 # Random segments
 
 def random_config(rng):
@@ -222,7 +256,7 @@ def random_segment(rng, name, crossings, reset, config_per_crossing):
 def segments(seed, random_crossings):
     rng = random.Random(seed)
     result = [review_case(0), review_case(8), empty_board_case(), gain_case(False),
-              gain_case(True), negative_case(), plateau_case(), cm_disabled_case()]
+              gain_case(True), negative_case(), plateau_case(), cm_disabled_case(), limit_case()]
     result.append(random_segment(rng, "configuration changed every crossing", 60,
                                  DRAINED_RESET, True))
     count = 0
