@@ -210,9 +210,9 @@ module condition_board (
     // so that step 8 needs one comparison on the new gain output instead of a
     // full shaping step. The two agree because y[n+1] is never clamped at the top.
     // The limit is clamped to the range of a[n+1] (-512 to 511) and offset by
-    // 512, so step 8 compares unsigned and the compare is a bare carry chain
-    // behind the DSP output register. The clamp tests read the top bits only,
-    // to keep them off carry chains.
+    // 512, so step 8 needs only a 10-bit unsigned compare behind the DSP output
+    // register, with no sign logic after it. The clamp tests read the top bits
+    // only, to keep them off carry chains.
     assign next_limit = 13'($signed({2'b00, filtered, 1'b1}) - $signed(history));
     assign limit_low  = next_limit[12] && !(&next_limit[11:9]);
     assign limit_high = !next_limit[12] && |next_limit[11:9];
