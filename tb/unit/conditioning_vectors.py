@@ -175,7 +175,7 @@ def cm_disabled_case():
 
 
 def limit_case():
-    """Strip 0 of every board swings between -471 and 474 with pedestals set per
+    """Strip 0 of every board swings between -471 and 470 with pedestals set per
     crossing, so the peak test's limit leaves the amplitude range at a candidate
     on both sides. The other strips of a board move against strip 0 and the
     common mode nearly doubles its swing."""
