@@ -358,11 +358,11 @@ testbench figures are from ``make -k -j4 test`` on commit db3b09d and
      - ``tb_pause`` fills the 170 slices and passes. The register clamps are
        in the unit cases of ``make readout-unit-test``.
    * - L8
-     - ``make conditioning-test`` passes. Out of context the conditioning
-       reaches 156.08, 149.30 and 160.08 MHz on seeds 1 to 3, so 160 MHz is
-       met on one seed of three. The worst path is now the route between a
-       board's two common-mode multipliers, which the floorplan places side
-       by side in the whole design.
+     - ``make conditioning-test`` passes. Out of context, with the
+       multipliers on their floorplan sites (``scripts/conditioning_place.py``)
+       and the peak limit clamped to a 10-bit bound in step 6, the
+       conditioning reaches 166.61, 164.12 and 164.93 MHz on seeds 1 to 3, so
+       160 MHz is met on all three (``runs/2026-12-21-conditioning-closure-2``).
    * - L9
      - ``make readout-unit-test`` passes its nine cases. Out of context the
        readout reaches 155.47, 150.63 and 149.99 MHz, so 160 MHz is not met.

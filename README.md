@@ -52,7 +52,7 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 | Each domain reset alone in mid-traffic with an access right after it | `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_reset_ethernet`, `tb_readout_reset_pipeline`, `make lane-side-test` |
 | Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 161.0 µs after the return, every lane locked within 812.7 µs with every lane forced to sweep, latency unchanged) | `tb_lost_clock` (`make tb-long`), `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
 | Line coverage of the RTL by the testbenches: 96.1 % (89.6 % from the top-level cases alone) | `make coverage`, `runs/2026-12-20-coverage` (db3b09d, before this round's RTL changes) |
-| Units out of context at a third above their clock, three seeds each: cluster finder 166.0 to 174.6 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, store block 182.8 to 194.9, lane banks 116.7 to 123.2 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-21-cluster-finder-area`, `-sorter-area`, `-lane-closure`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
+| Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, cluster finder 166.0 to 174.6 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, store block 182.8 to 194.9, lane banks 116.7 to 123.2 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-cluster-finder-area`, `-sorter-area`, `-lane-closure`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
 | Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed on four seeds with the floorplan's fixed block RAM and multiplier sites | `make synth pack`, `make full` (`runs/2026-12-21-full-pnr-8`) |
 | The smoke test passes on the synthesized netlist of ba0553a: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings | `make netlist-smoke` (run after c6aed8f, which makes its build list each testbench file once; 51 min, most of it the Verilator build) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
@@ -63,7 +63,7 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 | Item | State |
 |---|---|
 | Timing closure | Not met, and not measured on the whole function. Run 8 (ba0553a) placed the image at 81 % on four seeds with the floorplan's fixed block RAM and multiplier sites, but router2 stalled near 43,000 overused wires on every seed and no seed routed. The placer's estimates are 57.0 to 61.1 MHz for the pipeline against 120.24, 69.2 to 73.7 MHz for Ethernet against 125 and 64.4 to 74.9 MHz for the word clocks against 80.16. The last routed figures, before the readout, Ethernet and monitoring units, are run 5's (pipeline 107.7 to 109.6 MHz, word clocks met). `runs/2026-12-21-full-pnr-8` |
-| Units alone at a third above their clock | The conditioning reaches 156.08, 149.30 and 160.08 MHz (one seed of three at 160) and the readout unit 155.47, 150.63 and 149.99 MHz. `runs/2026-12-21-conditioning-closure`, `runs/2026-12-21-readout-closure` |
+| Units alone at a third above their clock | The readout unit reaches 155.47, 150.63 and 149.99 MHz. `runs/2026-12-21-readout-closure` |
 | Resources against the estimates | The image takes 68,465 of 83,640 logic cells (81 %) at ba0553a, down from 74,617 (89 %) at a7fe143, against about 52,000 LUTs in the requirements. Over their estimates in the whole-design synthesis (LUT4 with carry cells counted as two): cluster finder 10,650 (6,000), sorter with centroid division 10,070 (9,900), lanes with their frame stores, reader and error latches 12,450 (9,600), readout 6,690 (4,000), Ethernet MAC, protocol engine and hub 4,490 (3,800), monitoring, timing and supervision 4,640 (3,000); 60,196 in all against 52,200. Under: conditioning 9,850 (14,700) with 72 multipliers (64), framer 200 (1,200). The register files (1,260) have no line of their own in the estimates. nextpnr adds about 6,500 logic cells of carry feed-in and feed-out cells at packing. `runs/2026-12-21-full-pnr-8` |
 | Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). |
 | Release items | Four routed seeds meeting timing, the bitstream from a clean checkout, and coverage on the current RTL have not been done. |
@@ -74,7 +74,7 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 * router2 does not converge on the whole image. At 89 % it left 36,000 to 41,000 overused wires after seven iterations, and at 81 % with the fixed sites it stalled near 43,000 on all four seeds after five iterations (run 8). A router2 heat map puts 29 % of the congestion in 14 % of the die, at its centre, where the readout stores of rows 46 and 70 meet the sorter, cluster finder and conditioning.
 * The static placer's estimates on the whole image (pipeline 57 to 61 MHz, Ethernet 69 to 74 MHz, word clocks 64 to 75 MHz in run 8) are far below the units alone, because units that exchange wide buses are placed apart (the sorter below the readout stores, far from the cluster finder) and the static placer could not legalise region constraints at this fill.
 * The readout misses 160 MHz out of context on every seed (149.99 to 155.47 MHz), on the builder's 20-way select of shaped-sample words and a reset net to 12 memories. Its three latency pipelines, mostly SECDED encoders and decoders, take 3,200 LUT4 of its 6,690.
-* The conditioning misses 160 MHz out of context on two seeds of three (149.30 and 156.08 MHz), on the route between a board's two common-mode multipliers, which the floorplan now places side by side in the whole design. The conditioning uses 72 multipliers against the 64 of its estimate (88 in the image against 98).
+* The conditioning uses 72 multipliers against the 64 of its estimate (88 in the image against 98).
 * nextpnr-ecp5 0.11.1 cannot route a DCSC output, so the reference select is a glitch-free multiplexer in logic (`rtl/clock_reference_mux.sv`).
 * The PLL lock time could not be read from the data sheet. With the assumed 15 ms a full relock alone breaks the 1 ms recovery (`tb_lost_clock_relock`, listed in `tests/known_failures.txt`). That run also counted about 1,880 errors of the testbench's own reply check, which has been corrected since but not run again on this case.
 * The readout frees a slice when its last event has been built, not sent, so under pauses the overflow records come at other times than the reference model's, and the testbench checks their accounting instead of their bytes.
