@@ -29,7 +29,7 @@ Ethernet             5 DP16KD                    row 22, columns 69 to 78,
                                                  under the RGMII pins
 boards 0 and 2       18 MULT18X18D each          row 34, left and right ends
 boards 1 and 3       18 MULT18X18D each          row 58, left and right ends
-cluster finder       16 MULT18X18D               row 34, columns 40 to 74
+cluster finder       16 MULT18X18D               row 58, columns 40 to 74
 ===================  ==========================  ===========================
 
 Each latency pipeline of the readout has a memory of four blocks per word, and

@@ -84,12 +84,13 @@ place(raw[:12], sites(ebr_rows, 22, 12, 12), "readout raw samples")
 place(cells_of("DP16KD", ("mac.", "protocol.")), sites(ebr_rows, 22, 28, 5), "Ethernet")
 place(cells_of("DP16KD", ("readout.builder.",)), sites(ebr_rows, 22, 33, 18), "readout builder")
 
-# Strip multipliers at the ends of rows 34 and 58 beside their lanes, the
-# cluster multipliers between them
+# Strip multipliers at the ends of rows 34 and 58 beside their lanes. The
+# cluster multipliers sit between them in row 58, which keeps the cluster
+# finder below the readout memories of row 46 and close to the sorter.
 for board, (y, first) in enumerate([(34, 0), (58, 0), (34, 34), (58, 34)]):
     prefix = f"pipeline.conditioning.g_board[{board}]."
     place(cells_of("MULT18X18D", (prefix,)), sites(mult_rows, y, first, 18), f"board {board}")
-place(cells_of("MULT18X18D", ("pipeline.finder.",)), sites(mult_rows, 34, 18, 16), "cluster finder")
+place(cells_of("MULT18X18D", ("pipeline.finder.",)), sites(mult_rows, 58, 18, 16), "cluster finder")
 
 left = [name for name, _ in hard_cells if name not in placed]
 print(f"floorplan: {len(left)} block RAM and multiplier cells left to the placer")
