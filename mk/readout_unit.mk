@@ -129,11 +129,16 @@ readout_eth_check = grep -q "Program finished normally" $(1) || { echo "readout-
 READOUT_OOC := $(READOUT_BUILD)/ooc
 READOUT_OOC_LOGS := $(foreach seed,$(READOUT_SEEDS),$(READOUT_OOC)/pnr_seed$(seed).log)
 
-$(READOUT_OOC)/readout_unit_ooc.json: $(READOUT_RTL) $(READOUT_BUILD)/readout_unit_ooc.sv
+# Synthesis as in scripts/synth.sh, with the project's carry mapping
+$(READOUT_OOC)/readout_unit_ooc.json: $(READOUT_RTL) $(READOUT_BUILD)/readout_unit_ooc.sv scripts/carry_map.v \
+  scripts/carry_trim.py
 	@mkdir -p $(READOUT_OOC)
 	yosys -q -l $(READOUT_OOC)/synth.log -p "read_slang --empty-blackboxes -v $(READOUT_CELLS) $(READOUT_RTL) \
-	  $(READOUT_BUILD)/readout_unit_ooc.sv --top readout_unit_ooc; \
-	  synth_ecp5 -top readout_unit_ooc -nowidelut -json $@; tee -q -o $(READOUT_OOC)/stat.txt stat"
+	  $(READOUT_BUILD)/readout_unit_ooc.sv --top readout_unit_ooc; hierarchy -top readout_unit_ooc; \
+	  synth_ecp5 -top readout_unit_ooc -nowidelut -run begin:map_gates; techmap -map scripts/carry_map.v; \
+	  synth_ecp5 -top readout_unit_ooc -nowidelut -run map_gates: -json $(READOUT_OOC)/readout_unit_ooc_mapped.json; \
+	  tee -q -o $(READOUT_OOC)/stat.txt stat"
+	python3 scripts/carry_trim.py $(READOUT_OOC)/readout_unit_ooc_mapped.json $@ readout_unit_ooc
 
 $(READOUT_OOC)/pnr_seed%.log: $(READOUT_OOC)/readout_unit_ooc.json
 	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 --placer static \
