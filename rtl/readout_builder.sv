@@ -31,7 +31,8 @@ module readout_builder
   input  logic [11:0]                overflow_bunch,
   output logic                       overflow_taken,
 
-  // Event finished, its own slices free
+  // Event finished. Its own slices are those of event_slices, which holds
+  // from the event's descriptor to the next one.
   output logic                       event_built,
   output logic [3:0]                 event_slices,
 
@@ -150,9 +151,9 @@ module readout_builder
   logic [8:0]       records_base;
   logic [4:0]       records_wanted;
   logic [8:0]       reader_row;
-  logic [4:0]       reader_count, reader_index;
+  logic [4:0]       reader_left;
   logic [2:0]       reader_slot;
-  logic             reader_waited;
+  logic             reader_waited, reader_none, reader_last;
   logic [5:0][31:0] row_records;
 
   assign row_records     = record_row_q;
@@ -160,8 +161,7 @@ module readout_builder
   assign record_read_row = reader_row;
 
   assign hit_push = reader_state == READER_PUSH && hit_write_pointer - hit_read_pointer != 5'd16;
-  assign hit_in   = reader_count == 5'd0 ? {2'b11, 32'd0}
-                                         : {1'b0, reader_index + 5'd1 == reader_count, row_records[reader_slot]};
+  assign hit_in   = reader_none ? {2'b11, 32'd0} : {1'b0, reader_last, row_records[reader_slot]};
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -171,8 +171,9 @@ module readout_builder
         READER_IDLE:
           if (records_request) begin
             reader_row   <= records_base;
-            reader_count <= records_wanted;
-            reader_index <= '0;
+            reader_left  <= records_wanted;
+            reader_none  <= records_wanted == 5'd0;
+            reader_last  <= records_wanted == 5'd1;
             reader_slot  <= 3'd2;
             if (records_wanted == 5'd0) reader_state <= READER_PUSH;
             else                        reader_state <= READER_READ;
@@ -187,7 +188,8 @@ module readout_builder
         end
         READER_PUSH:
           if (hit_push) begin
-            reader_index <= reader_index + 5'd1;
+            reader_left  <= reader_left - 5'd1;
+            reader_last  <= reader_left == 5'd2;
             reader_slot  <= reader_slot + 3'd1;
             if (hit_in[32]) begin
               reader_state <= READER_IDLE;
@@ -212,7 +214,6 @@ module readout_builder
   build_state_t     state;
   logic [23:0]      event_number;
   logic [8:0]       first_base, base;
-  logic [3:0]       own_slices;
   logic [2:0]       crossing;
   logic [1:0]       word;
   logic [4:0]       shaped_word;
@@ -225,7 +226,8 @@ module readout_builder
   /* verilator lint_off UNUSEDSIGNAL */
   slice_meta_t      scan_meta, meta;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0][SLICE_ROW_BITS-1:0] rows;
+  logic [1:0][SLICE_ROW_BITS-1:0] rows;
+  logic [2:0][SLICE_ROW_BITS-1:0] crossing_rows;
   logic             lanes_left;
   logic [95:0]      raw_group;
   logic [3:0]       raw_slots;
@@ -235,7 +237,11 @@ module readout_builder
   logic [4:0]       block_records;
 
   assign scan_meta     = slice_row_q[SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
-  assign meta          = rows[2][SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
+  // The third row is used straight from the store's output register, which
+  // holds it until the next slice read in the next crossing's load or the
+  // next event's scan
+  assign crossing_rows = {slice_row_q, rows};
+  assign meta          = crossing_rows[2][SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
 
   // The last-crossing flag and the record count of the crossing are
   // registered. Each is one cycle behind crossing, which is never read in
@@ -251,26 +257,59 @@ module readout_builder
   logic [639:0]     shaped_stream;
   logic [31:0][11:0] lane_samples;
 
-  assign raw_bits    = {rows[2][127:0], rows[1][127:0], rows[0][127:0]};
-  assign shaped_bits = {rows[2][255:128], rows[1][383:128], rows[0][383:128]};
+  assign raw_bits    = {crossing_rows[2][127:0], crossing_rows[1][127:0], crossing_rows[0][127:0]};
+  assign shaped_bits = {crossing_rows[2][255:128], crossing_rows[1][383:128], crossing_rows[0][383:128]};
 
   for (genvar s = 0; s < 64; s++) begin : g_shaped_stream
     assign shaped_stream[639 - 10 * s -: 10] = shaped_bits[10 * s +: 10];
   end
 
-  // The next shaped word is picked a cycle ahead into shaped_next, so the
-  // 20-way multiplexer ends at a register, and its index shaped_pick runs
-  // one word ahead of shaped_word
-  logic [31:0] stream_word [20];
-  logic [31:0] shaped_next;
-  logic [4:0]  shaped_pick;
+  // Shaped word select in two registered steps. Each bit of the stream
+  // belongs to the group of slice store EBRs that holds it (blocks 3-4, 5-6,
+  // 7-8 and 9-10), and the word is picked first within every group into
+  // shaped_part and then gathered into shaped_next by an OR, because the
+  // other groups' parts are zero. The index shaped_pick runs two words ahead
+  // of shaped_word.
+  localparam int SHAPED_GROUPS = 4;
 
-  for (genvar i = 0; i < 20; i++) begin : g_stream_word
-    assign stream_word[i] = shaped_stream[639 - 32 * i -: 32];
+  function automatic int shaped_group(input int position);
+    int offset, row_bit;
+    offset  = 639 - position;
+    row_bit = 128 + (10 * (offset / 10) + 9 - offset % 10) % 256;
+    return (row_bit / 36 - 3) / 2;
+  endfunction
+
+  logic [SHAPED_GROUPS-1:0][31:0] shaped_part, part_pick;
+  logic [31:0]                    shaped_next, shaped_gathered;
+  logic [4:0]                     shaped_pick;
+  logic                           shaped_advance;
+
+  for (genvar g = 0; g < SHAPED_GROUPS; g++) begin : g_shaped_group
+    logic [639:0] group_stream;
+
+    for (genvar p = 0; p < 640; p++) begin : g_bit
+      assign group_stream[p] = shaped_group(p) == g ? shaped_stream[p] : 1'b0;
+    end
+
+    always_comb begin
+      part_pick[g] = '0;
+      for (int i = 0; i < 20; i++)
+        if (shaped_pick == 5'(i)) part_pick[g] = group_stream[639 - 32 * i -: 32];
+    end
   end
 
+  always_comb begin
+    shaped_gathered = '0;
+    for (int g = 0; g < SHAPED_GROUPS; g++) shaped_gathered = shaped_gathered | shaped_part[g];
+  end
+
+  assign shaped_advance = (state == BUILD_BLOCK || state == BUILD_SHAPED) && out_ready;
+
   always_ff @(posedge clk)
-    if ((state == BUILD_BLOCK || state == BUILD_SHAPED) && out_ready) shaped_next <= stream_word[shaped_pick];
+    if (shaped_advance) begin
+      shaped_part <= part_pick;
+      shaped_next <= shaped_gathered;
+    end
 
   for (genvar l = 0; l < 32; l++) begin : g_lane_samples
     assign lane_samples[l] = {raw_bits[12 * l +: 6], raw_bits[12 * l + 6 +: 6]};
@@ -440,7 +479,7 @@ module readout_builder
 
         BUILD_DESCRIPTOR: begin
           event_number  <= descriptor_q[35:12];
-          own_slices    <= 4'(descriptor_q[2:0]) + 4'd1;
+          event_slices  <= 4'(descriptor_q[2:0]) + 4'd1;
           first_base    <= slice_base(descriptor_q[10:3]);
           base          <= slice_base(descriptor_q[10:3]);
           crossing      <= '0;
@@ -504,7 +543,7 @@ module readout_builder
 
         BUILD_LOAD: begin
           shaped_pick <= '0;
-          if (load_step >= 3'd3) rows[2'(load_step - 3'd3)] <= slice_row_q;
+          if (load_step == 3'd3 || load_step == 3'd4) rows[1'(load_step - 3'd3)] <= slice_row_q;
           if (load_step == 3'd5) begin
             word  <= '0;
             state <= BUILD_BLOCK;
@@ -514,9 +553,9 @@ module readout_builder
         BUILD_BLOCK:
           if (out_ready) begin
             word <= word + 2'd1;
+            if (word >= 2'd2) shaped_pick <= shaped_pick + 5'd1;
             if (word == 2'd3) begin
               shaped_word <= '0;
-              shaped_pick <= 5'd1;
               state       <= BUILD_SHAPED;
             end
           end
@@ -524,7 +563,7 @@ module readout_builder
         BUILD_SHAPED:
           if (out_ready) begin
             shaped_word <= shaped_word + 5'd1;
-            shaped_pick <= shaped_pick == 5'd19 ? 5'd0 : shaped_pick + 5'd1;
+            shaped_pick <= shaped_pick + 5'd1;
             if (shaped_word == 5'd19) begin
               lanes_left      <= meta.lanes != '0;
               lane            <= '0;
@@ -585,7 +624,6 @@ module readout_builder
 
         BUILD_DONE: begin
           event_built             <= 1'b1;
-          event_slices            <= own_slices;
           descriptor_read_pointer <= descriptor_read_pointer + 9'd1;
           state                   <= BUILD_IDLE;
         end

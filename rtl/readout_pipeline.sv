@@ -2,10 +2,11 @@
 //
 // A crossing's words are encoded a third at a time over the three cycles
 // after write_strobe, so the group needs only a third of the encoders.
-// Reading works the same way: every memory is read in the read_strobe cycle,
-// and in each of the three cycles after it a third of the words is decoded.
-// read_data holds words PER*k to PER*k+PER-1 in the (k+5)-th cycle after
-// read_strobe.
+// Reading works the same way: the memories of third k are read in the
+// (k+1)-th cycle after read_strobe, and a third of the words is decoded in
+// each cycle after that. read_data holds words PER*k to PER*k+PER-1 in the
+// (k+5)-th cycle after read_strobe. Encoder and decoder e serve words e,
+// PER+e and 2*PER+e, which form one memory group.
 module readout_pipeline
   import readout_pkg::*;
 #(
@@ -110,23 +111,17 @@ module readout_pipeline
   // Codewords are registered before the memories, so a third is written
   // two cycles after its write_phase
   logic [PER-1:0][71:0] codeword_q;
-  logic [9:0]           selected_address, write_address_q;
-  logic [2:0]           selected_phase, write_phase_q;
+  logic [9:0]           selected_address;
+  logic [2:0]           selected_phase;
 
   always_ff @(posedge clk) begin
     codeword_q       <= codeword;
     selected_address <= held_address;
-    write_address_q  <= selected_address;
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
-      selected_phase <= '0;
-      write_phase_q  <= '0;
-    end else begin
-      selected_phase <= write_phase;
-      write_phase_q  <= selected_phase;
-    end
+    if (rst) selected_phase <= '0;
+    else     selected_phase <= write_phase;
 
   // Memories and read side. Each third is read in its own cycle, and the
   // other memories' output registers are cleared, so the decoders take an OR
@@ -135,32 +130,58 @@ module readout_pipeline
   logic [WORDS-1:0][71:0] stored;
   logic [3:0]             read_delay;
   logic [4:0]             read_phase;
+  logic                   clear;
 
   assign read_phase = {read_delay, read_strobe};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    clear <= rst;
     if (rst) read_delay <= '0;
     else     read_delay <= {read_delay[2:0], read_strobe};
+  end
+
+  // Addresses and controls are registered once more in every memory group
+  // and for every word. Yosys would merge the equal copies into one
+  // flip-flop driving EBRs all over the die, so each copy is kept.
+  logic [PER-1:0][9:0] group_write_address, group_read_address;
+
+  for (genvar e = 0; e < PER; e++) begin : g_group
+    (* keep *)
+    always_ff @(posedge clk) begin
+      group_write_address[e] <= selected_address;
+      if (read_strobe) group_read_address[e] <= read_address;
+    end
+  end
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic write_enable, read_enable, read_hold, read_clear;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_enable <= !rst && selected_phase[w / PER];
+      read_enable  <= read_phase[w / PER];
+      read_hold    <= read_phase[w / PER + 1];
+      read_clear   <= clear || read_phase[w / PER + 2];
+    end
+
     readout_ram #(.WIDTH(72), .ADDRESS_BITS(10)) memory (
       .clk,
-      .write_enable  (write_phase_q[w / PER]),
-      .write_address (write_address_q),
+      .write_enable,
+      .write_address (group_write_address[w % PER]),
       .write_data    (codeword_q[w % PER]),
-      .read_enable   (read_phase[w / PER]),
-      .read_hold     (read_phase[w / PER + 1]),
-      .read_clear    (rst || read_phase[w / PER + 2]),
-      .read_address,
+      .read_enable,
+      .read_hold,
+      .read_clear,
+      .read_address  (group_read_address[w % PER]),
       .read_data     (stored[w])
     );
   end
 
-  // Decoding takes three cycles: the OR of the outputs, the syndrome and
-  // then the correction
+  // Decoding takes two cycles: the OR of the outputs with the first level of
+  // the syndrome, and then the rest of the syndrome with the correction
   for (genvar e = 0; e < PER; e++) begin : g_decoder
-    logic [71:0] word, word_q, checked_word;
-    logic [7:0]  check_q;
+    logic [71:0] word, word_q;
+    logic [16:0] groups_q;
     decoded_t    decoded;
 
     always_comb begin
@@ -170,12 +191,11 @@ module readout_pipeline
     end
 
     always_ff @(posedge clk) begin
-      word_q       <= word;
-      checked_word <= word_q;
-      check_q      <= secded_syndrome(word_q);
+      word_q   <= word;
+      groups_q <= position_groups(word[63:0]);
     end
 
-    assign decoded = secded_correct(checked_word, check_q);
+    assign decoded = secded_correct(word_q, group_syndrome(word_q[71:64], groups_q));
 
     always_ff @(posedge clk) begin
       read_data[e]     <= decoded.data;

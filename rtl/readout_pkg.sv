@@ -95,11 +95,14 @@ package readout_pkg;
     logic        uncorrectable;
   } decoded_t;
 
-  // {overall parity, syndrome} of a stored word
+  // {overall parity, syndrome} from the stored check bits and the groups of
+  // the stored data bits
+  function automatic logic [7:0] group_syndrome(input logic [7:0] check, input logic [16:0] groups);
+    return {^groups[16:8] ^ ^check, check[6:0] ^ group_check(groups)};
+  endfunction
+
   function automatic logic [7:0] secded_syndrome(input logic [71:0] word);
-    logic [16:0] groups;
-    groups = position_groups(word[63:0]);
-    return {^groups[16:8] ^ ^word[71:64], word[70:64] ^ group_check(groups)};
+    return group_syndrome(word[71:64], position_groups(word[63:0]));
   endfunction
 
   // A single error in a check bit is counted as corrected and leaves the data alone.

@@ -75,6 +75,19 @@ module readout_unit
   assign writable       = offset <= 8'h04 || offset == 8'h0A;
   assign register_write = reg_strobe && reg_write && in_block && !rst;
 
+  // Writes take effect a cycle after the strobe, from a registered copy of
+  // the access, so the address decode and the field clamps fall in separate
+  // cycles. The bus starts no access before the last one is acknowledged.
+  logic        write_taken;
+  logic [7:0]  write_offset;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk) begin
+    write_taken  <= register_write;
+    write_offset <= offset;
+    write_data   <= reg_wdata;
+  end
+
   // Status queue, written when the error count of the crossing is known
   localparam int STATUS_BITS = 84;
 
@@ -167,7 +180,7 @@ module readout_unit
   // mask of the previous injection.
   always_ff @(posedge clk)
     if (rst) inject_written <= 1'b0;
-    else     inject_written <= register_write && offset == 8'h0A;
+    else     inject_written <= write_taken && write_offset == 8'h0A;
 
   // Each bit number is decoded in two halves, so a mask bit takes one LUT4
   logic [8:0]  first_high, second_high;
@@ -347,10 +360,16 @@ module readout_unit
 
   // The fit is registered a cycle ahead from the counts after any event built
   // in that cycle. An event built in the accept cycle itself frees its slices
-  // one accept later.
+  // one accept later. Both slice limits are registered ahead, because the
+  // builder's event_slices is settled from its descriptor onwards, and the
+  // events held never exceed DESCRIPTORS.
+  logic [9:0] slice_limit, built_limit;
+
   always_ff @(posedge clk) begin
-    accept_fits <= 10'(slices_reserved) - (event_built ? 10'(event_slices) : 10'd0) + 10'(window_length)
-                   <= 10'(SLICES) && 11'(events_held) - 11'(event_built) < 11'(DESCRIPTORS);
+    slice_limit <= 10'(SLICES) - 10'(window_length);
+    built_limit <= slice_limit + 10'(event_slices);
+    accept_fits <= (event_built ? 10'(slices_reserved) <= built_limit : 10'(slices_reserved) <= slice_limit)
+                   && (event_built || events_held != 10'(DESCRIPTORS));
     window_mask <= 8'hFF >> (4'd8 - window_length);
   end
 
@@ -650,28 +669,28 @@ module readout_unit
   // Register writes
   always_ff @(posedge clk)
     if (rst)                                    inject_armed <= 1'b0;
-    else if (register_write && offset == 8'h0A) inject_armed <= reg_wdata[31];
+    else if (write_taken && write_offset == 8'h0A) inject_armed <= write_data[31];
     else if (inject_done)                       inject_armed <= 1'b0;
 
   always_ff @(posedge clk)
     if (rst)                                    {input_readout_mode, readout_enable} <= 2'b00;
-    else if (register_write && offset == 8'h00) {input_readout_mode, readout_enable} <= reg_wdata[1:0];
+    else if (write_taken && write_offset == 8'h00) {input_readout_mode, readout_enable} <= write_data[1:0];
 
   always_ff @(posedge clk)
-    if (register_write)
-      case (offset)
-        8'h01: readout_latency <= reg_wdata > 32'(MAX_LATENCY) ? 10'(MAX_LATENCY) : reg_wdata[9:0];
+    if (write_taken)
+      case (write_offset)
+        8'h01: readout_latency <= write_data > 32'(MAX_LATENCY) ? 10'(MAX_LATENCY) : write_data[9:0];
         8'h02: begin
-          window_length <= reg_wdata[3:0] == 4'd0 ? 4'd1 : reg_wdata[3:0] > 4'd8 ? 4'd8 : reg_wdata[3:0];
-          window_before <= reg_wdata[10:8];
+          window_length <= write_data[3:0] == 4'd0 ? 4'd1 : write_data[3:0] > 4'd8 ? 4'd8 : write_data[3:0];
+          window_before <= write_data[10:8];
         end
-        8'h03: lane_mask    <= reg_wdata;
-        8'h04: readout_veto <= reg_wdata > 32'd256 ? 9'd256 : reg_wdata[8:0];
+        8'h03: lane_mask    <= write_data;
+        8'h04: readout_veto <= write_data > 32'd256 ? 9'd256 : write_data[8:0];
         8'h0A: begin
-          inject_bit        <= reg_wdata[6:0] > 7'd71 ? 7'd71 : reg_wdata[6:0];
-          inject_second_bit <= reg_wdata[14:8] > 7'd71 ? 7'd71 : reg_wdata[14:8];
-          inject_two        <= reg_wdata[15];
-          inject_word       <= reg_wdata[20:16] > 5'd24 ? 5'd24 : reg_wdata[20:16];
+          inject_bit        <= write_data[6:0] > 7'd71 ? 7'd71 : write_data[6:0];
+          inject_second_bit <= write_data[14:8] > 7'd71 ? 7'd71 : write_data[14:8];
+          inject_two        <= write_data[15];
+          inject_word       <= write_data[20:16] > 5'd24 ? 5'd24 : write_data[20:16];
         end
         default: ;
       endcase
