@@ -95,7 +95,8 @@ Within a step, the work is spread over the cycles after ``record_strobe``:
 Cycle  Work
 =====  ==============================================================
 0      step fields taken from the status queue, status and records written in cycles 3 to 5
-4-6    pipeline read, one third of every group per cycle
+4      read address and controls registered in every memory group
+5-7    pipeline read, one third of every group per cycle
 8      ECR and L1A, event number, keep decision, slice allocation
 9      lane selection and input readout veto, from the decoded status word
 9-11   decoded thirds written as slice rows 0 to 2 and record rows 0 to 2
@@ -114,13 +115,24 @@ the cycle after the read and cleared by ``RST`` in the cycle after that, so
 the output registers of the other two thirds are zero and a decoder takes the
 OR of its three memory outputs instead of a multiplexer.
 
+Encoder and decoder ``e`` of a pipeline serve words ``e``, ``e + PER`` and
+``e + 2 PER``, where ``PER`` is a third of the group's words rounded up (2, 4
+and 3 for the raw, shaped and late groups). These three memories form one
+memory group and should be placed side by side (see Memory groups below). The
+read and write addresses are registered once more in every memory group, and
+the write enable, output register load and clear once more for every word, so
+that no net drives EBRs far apart. Yosys would merge these equal flip-flops
+into one, so they are marked ``keep``. The registers take the read one cycle
+later than the read strobe of the step, which is why the read starts in cycle 5.
+
 On the write side each third of a crossing waits in its own register, which a
 synchronous reset holds at zero outside the third's cycle. An encoder
 therefore takes the OR of three registers with the injection flip, and the OR
 is registered before the check bits and the codeword after them. Decoding
-takes three cycles: the OR of the memory outputs, the syndrome and the
-correction. A third read in cycle ``k`` is therefore written to the stores in
-cycle ``k + 5``.
+takes two cycles. The first registers the OR of the memory outputs together
+with the XORs of its position groups (see below), and the second forms the
+syndrome and the parity from the groups and corrects the word. A third read in
+cycle ``k`` is therefore written to the stores in cycle ``k + 4``.
 
 SECDED code
 ~~~~~~~~~~~
@@ -341,7 +353,13 @@ Offset  Size   Field
 
 The builder first reads the third row of every slice of the window to add up
 the record length and the flags, sends the header, and then sends each block
-from its three slice rows and the hit FIFO. A full event of four crossings
+from its three slice rows and the hit FIFO. Rows 0 and 1 of the crossing are
+held in registers, and row 2 is used straight from the slice store's output
+register, which keeps it until the next slice read. A shaped word is picked in
+two registered steps: first within each pair of slice store EBRs (blocks 3
+and 4, 5 and 6, 7 and 8, 9 and 10), counting a bit to the EBR that holds it,
+and then among the four pairs by an OR, because the other pairs' parts are
+zero. No path therefore gathers bits from the whole store in one cycle. A full event of four crossings
 with every lane's raw samples and ``n`` clusters per crossing is 16 + 4 × (96
 + 48 + 4n) = 592 + 16n bytes. With 74 bytes of Ethernet, IP, UDP and readout
 header overhead, preamble and gap, that is 698 bytes at ``n = 2`` and 922
@@ -423,6 +441,38 @@ at most 0.74. For such a queue the probability of more than ``n`` events
 waiting falls as about 0.56\ :sup:`n`, which is about 3 × 10\ :sup:`-11` for
 the 42 events that the stores hold.
 
+Memory groups
+-------------
+
+Every path that reads several memories in one cycle stays within one memory
+group, and the groups should be placed each in consecutive EBR sites of one
+row, in the order given. The cell names are those of the image, where the unit
+is the instance ``readout``. ``raw``, ``shaped`` and ``late`` stand for
+``readout.raw_pipeline``, ``readout.shaped_pipeline`` and
+``readout.late_pipeline``, and ``W[w]`` for ``g_word[w].memory.g_block[0]`` to
+``g_block[3]`` of that pipeline.
+
+=================  ==============================================  =====
+Group              Memories                                        EBRs
+=================  ==============================================  =====
+raw 0, raw 1       ``raw`` ``W[e]``, ``W[e+2]``, ``W[e+4]``        12
+shaped 0, 1        ``shaped`` ``W[e]``, ``W[e+4]``, ``W[e+8]``     12
+shaped 2, 3        ``shaped`` ``W[e]``, ``W[e+4]``                 8
+late 0 to 2        ``late`` ``W[e]``, ``W[e+3]``, ``W[e+6]``       12
+stores             ``readout.builder.slice_store.g_block[0]`` to   18
+                   ``[10]``, ``record_store.g_block[0]`` to
+                   ``[5]``, ``descriptor_store.g_block[0]``
+=================  ==============================================  =====
+
+Each block is the cell ``...g_block[b].block``. The decoded words go from the
+raw and shaped groups to the slice store and from the late groups to the
+record store and the slice store's crossing fields, one registered arc per
+bit, so the pipeline groups should lie around the stores, the late groups
+nearest the record store. Within the slice store, blocks 0 to 3 hold the raw
+samples and blocks 3 to 10 the shaped samples, and the builder picks a shaped
+word within each pair of neighbouring blocks, so the store's blocks must be
+placed in order.
+
 Memory budget
 -------------
 
@@ -501,7 +551,8 @@ Address  Name                         Access  Reset   Fields
 =======  ===========================  ======  ======  =================================
 
 All readout registers except ``EVENTS_SENT`` are in the pipeline domain and
-answer one cycle after ``reg_strobe``. A pipeline reset clears
+answer one cycle after ``reg_strobe``. A write takes effect one cycle later,
+in the cycle after its acknowledge, from a registered copy of the access. A pipeline reset clears
 ``READOUT_CONTROL``, so the readout stays stopped until it is enabled again,
 and clears the counters, the stores, the queues and the armed bit of
 ``SECDED_INJECT``. The other settings (0x0301 to 0x0304 and the fields of

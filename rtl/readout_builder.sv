@@ -160,7 +160,7 @@ module readout_builder
   assign record_read     = reader_state == READER_READ;
   assign record_read_row = reader_row;
 
-  assign hit_push = reader_state == READER_PUSH && hit_write_pointer - hit_read_pointer != 5'd16;
+  assign hit_push = reader_state == READER_PUSH && hit_write_pointer != {!hit_read_pointer[4], hit_read_pointer[3:0]};
   assign hit_in   = reader_none ? {2'b11, 32'd0} : {1'b0, reader_last, row_records[reader_slot]};
 
   always_ff @(posedge clk)
@@ -227,6 +227,7 @@ module readout_builder
   slice_meta_t      scan_meta, meta;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][SLICE_ROW_BITS-1:0] rows;
+  logic [127:0]                   third_raw;
   logic [2:0][SLICE_ROW_BITS-1:0] crossing_rows;
   logic             lanes_left;
   logic [95:0]      raw_group;
@@ -237,10 +238,11 @@ module readout_builder
   logic [4:0]       block_records;
 
   assign scan_meta     = slice_row_q[SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
-  // The third row is used straight from the store's output register, which
-  // holds it until the next slice read in the next crossing's load or the
-  // next event's scan
-  assign crossing_rows = {slice_row_q, rows};
+  // The shaped samples and crossing fields of the third row are used straight
+  // from the store's output register, which holds them until the next slice
+  // read in the next crossing's load or the next event's scan. Its raw
+  // samples are registered for the 32-way lane select.
+  assign crossing_rows = {slice_row_q[SLICE_ROW_BITS-1:128], third_raw, rows};
   assign meta          = crossing_rows[2][SLICE_ROW_BITS-1 -: $bits(slice_meta_t)];
 
   // The last-crossing flag and the record count of the crossing are
@@ -326,7 +328,9 @@ module readout_builder
   assign block_lanes = meta.lanes;
 
   // Highest included lane, found in two registered steps over groups of
-  // eight lanes and settled long before the raw samples start
+  // eight lanes and settled long before the raw samples start. group_any
+  // also stands for the lanes in the last-word flags, because it is settled
+  // by the end of the block words.
   logic [3:0]      group_any;
   logic [3:0][2:0] group_last;
 
@@ -406,7 +410,7 @@ module readout_builder
       BUILD_SHAPED: begin
         out_valid = 1'b1;
         out_data  = shaped_next;
-        out_last  = last_crossing && shaped_word == 5'd19 && meta.lanes == '0 && block_records == '0;
+        out_last  = last_crossing && shaped_word == 5'd19 && group_any == '0 && block_records == '0;
       end
       BUILD_RAW_DRAIN: begin
         out_valid = 1'b1;
@@ -544,6 +548,7 @@ module readout_builder
         BUILD_LOAD: begin
           shaped_pick <= '0;
           if (load_step == 3'd3 || load_step == 3'd4) rows[1'(load_step - 3'd3)] <= slice_row_q;
+          if (load_step == 3'd5) third_raw <= slice_row_q[127:0];
           if (load_step == 3'd5) begin
             word  <= '0;
             state <= BUILD_BLOCK;
@@ -565,7 +570,7 @@ module readout_builder
             shaped_word <= shaped_word + 5'd1;
             shaped_pick <= shaped_pick + 5'd1;
             if (shaped_word == 5'd19) begin
-              lanes_left      <= meta.lanes != '0;
+              lanes_left      <= group_any != '0;
               lane            <= '0;
               next_lane       <= 5'd1;
               lane_included   <= meta.lanes[0];
