@@ -319,13 +319,21 @@ module readout_builder
 
   // Lanes are stepped through one per cycle up to the last included one,
   // because a priority encoder over 32 lanes does not fit in the cycle. The
-  // flag and samples of the lane are picked a cycle ahead.
+  // flag and samples of the lane are picked a cycle ahead. Lane 0 is picked
+  // all through the shaped words, so the load of the pick does not wait on
+  // the last shaped word and out_ready.
   logic [4:0]  lane, next_lane, last_lane;
   logic        lane_included;
   logic [11:0] lane_sample;
   logic [31:0] block_lanes;
 
   assign block_lanes = meta.lanes;
+
+  always_ff @(posedge clk)
+    if (state == BUILD_SHAPED || state == BUILD_RAW_FILL && lanes_left) begin
+      lane_included <= block_lanes[next_lane];
+      lane_sample   <= lane_samples[next_lane];
+    end
 
   // Highest included lane, found in two registered steps over groups of
   // eight lanes and settled long before the raw samples start. group_any
@@ -547,6 +555,7 @@ module readout_builder
 
         BUILD_LOAD: begin
           shaped_pick <= '0;
+          next_lane   <= '0;
           if (load_step == 3'd3 || load_step == 3'd4) rows[1'(load_step - 3'd3)] <= slice_row_q;
           if (load_step == 3'd5) third_raw <= slice_row_q[127:0];
           if (load_step == 3'd5) begin
@@ -565,28 +574,25 @@ module readout_builder
             end
           end
 
-        BUILD_SHAPED:
+        BUILD_SHAPED: begin
+          lanes_left <= group_any != '0;
+          lane       <= '0;
+          raw_group  <= '0;
+          raw_slots  <= '0;
           if (out_ready) begin
             shaped_word <= shaped_word + 5'd1;
             shaped_pick <= shaped_pick + 5'd1;
             if (shaped_word == 5'd19) begin
-              lanes_left      <= group_any != '0;
-              lane            <= '0;
-              next_lane       <= 5'd1;
-              lane_included   <= meta.lanes[0];
-              lane_sample     <= lane_samples[0];
-              raw_group       <= '0;
-              raw_slots       <= '0;
-              state           <= BUILD_RAW_FILL;
+              next_lane <= 5'd1;
+              state     <= BUILD_RAW_FILL;
             end
           end
+        end
 
         BUILD_RAW_FILL:
           if (lanes_left) begin
-            lane          <= next_lane;
-            next_lane     <= next_lane + 5'd1;
-            lane_included <= block_lanes[next_lane];
-            lane_sample   <= lane_samples[next_lane];
+            lane      <= next_lane;
+            next_lane <= next_lane + 5'd1;
             if (lane == last_lane) lanes_left <= 1'b0;
             if (lane_included) begin
               for (int k = 0; k < 8; k++)

@@ -5,7 +5,7 @@
 // Reading works the same way: the memories of third k are read in the
 // (k+1)-th cycle after read_strobe, and a third of the words is decoded in
 // each cycle after that. read_data holds words PER*k to PER*k+PER-1 in the
-// (k+5)-th cycle after read_strobe. Encoder and decoder e serve words e,
+// (k+6)-th cycle after read_strobe. Encoder and decoder e serve words e,
 // PER+e and 2*PER+e, which form one memory group.
 module readout_pipeline
   import readout_pkg::*;
@@ -177,10 +177,11 @@ module readout_pipeline
     );
   end
 
-  // Decoding takes two cycles: the OR of the outputs with the first level of
-  // the syndrome, and then the rest of the syndrome with the correction
+  // Decoding takes three cycles: the OR of the outputs, the position groups
+  // of the syndrome, and then the rest of the syndrome with the correction.
+  // The OR has a cycle of its own because the three memories can lie apart.
   for (genvar e = 0; e < PER; e++) begin : g_decoder
-    logic [71:0] word, word_q;
+    logic [71:0] word, word_q, checked_word;
     logic [16:0] groups_q;
     decoded_t    decoded;
 
@@ -191,11 +192,12 @@ module readout_pipeline
     end
 
     always_ff @(posedge clk) begin
-      word_q   <= word;
-      groups_q <= position_groups(word[63:0]);
+      word_q       <= word;
+      checked_word <= word_q;
+      groups_q     <= position_groups(word_q[63:0]);
     end
 
-    assign decoded = secded_correct(word_q, group_syndrome(word_q[71:64], groups_q));
+    assign decoded = secded_correct(checked_word, group_syndrome(checked_word[71:64], groups_q));
 
     always_ff @(posedge clk) begin
       read_data[e]     <= decoded.data;

@@ -136,7 +136,7 @@ module readout_unit
           head_lane_error, head_bunch, head_error_count} = status_queue[queue_read];
 
   // Latency pipeline
-  logic [9:0]        raw_address, shaped_address, late_address, leave_address;
+  logic [9:0]        raw_address, shaped_address, late_address, taken_address;
   logic [10:0]       step;
   logic [2:0]        raw_inject_done;
 
@@ -241,8 +241,8 @@ module readout_unit
     .inject_flip   (inject_mask[63:0]),
     .inject_check,
     .inject_done   (raw_inject_done[0]),
-    .read_strobe   (step[3]),
-    .read_address  (leave_address),
+    .read_strobe   (step[2]),
+    .read_address  (taken_address),
     .read_data     (raw_words),
     .corrected     (raw_corrected),
     .uncorrectable (raw_uncorrectable)
@@ -258,8 +258,8 @@ module readout_unit
     .inject_flip   (inject_mask[63:0]),
     .inject_check,
     .inject_done   (raw_inject_done[1]),
-    .read_strobe   (step[3]),
-    .read_address  (leave_address),
+    .read_strobe   (step[2]),
+    .read_address  (taken_address),
     .read_data     (shaped_words),
     .corrected     (shaped_corrected),
     .uncorrectable (shaped_uncorrectable)
@@ -275,20 +275,20 @@ module readout_unit
     .inject_flip   (inject_mask[63:0]),
     .inject_check,
     .inject_done   (raw_inject_done[2]),
-    .read_strobe   (step[3]),
-    .read_address  (leave_address),
+    .read_strobe   (step[2]),
+    .read_address  (taken_address),
     .read_data     (late_words),
     .corrected     (late_corrected),
     .uncorrectable (late_uncorrectable)
   );
 
   // Step fields, taken at record_strobe and passed on in step[2], step[5] and
-  // step[8] because the next step begins three cycles later
+  // step[8] because the next step begins three cycles later. The pipelines
+  // take taken_address in step[2] for the same reason.
   logic [3:0]  taken_command, passed_command, step_command;
   logic        taken_enable, passed_enable, step_enable;
   logic [11:0] taken_bunch, passed_bunch, step_bunch, row_bunch;
   logic [31:0] taken_error_count, passed_error_count, step_error_count, row_error_count;
-  logic [9:0]  taken_address;
 
   always_ff @(posedge clk) begin
     if (record_strobe) begin
@@ -303,7 +303,6 @@ module readout_unit
       passed_enable      <= taken_enable;
       passed_bunch       <= taken_bunch;
       passed_error_count <= taken_error_count;
-      leave_address      <= taken_address;
     end
     if (step[5]) begin
       step_command     <= passed_command;
