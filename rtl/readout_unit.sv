@@ -583,9 +583,12 @@ module readout_unit
   );
 
   // Two-entry register slice behind the builder, so that its word
-  // multiplexers end at a register and its ready comes from a register
+  // multiplexers end at a register and its ready comes from a register. The
+  // entries are written in turn, so a word goes into its entry without a
+  // multiplexer in front.
   logic [1:0][32:0] staged;
   logic [1:0]       staged_count;
+  logic             staged_write, staged_read;
   logic             staged_valid, staged_take, builder_push;
   logic [31:0]      staged_data;
   logic             staged_last;
@@ -593,19 +596,21 @@ module readout_unit
   assign out_ready     = staged_count != 2'd2;
   assign builder_push  = out_valid && out_ready;
   assign staged_valid  = staged_count != 2'd0;
-  assign {staged_last, staged_data} = staged[0];
+  assign {staged_last, staged_data} = staged[staged_read];
 
   always_ff @(posedge clk)
-    if (rst) staged_count <= '0;
-    else     staged_count <= staged_count + 2'(builder_push) - 2'(staged_take);
-
-  always_ff @(posedge clk) begin
-    if (staged_take) staged[0] <= staged[1];
-    if (builder_push) begin
-      if (staged_count - 2'(staged_take) == 2'd0) staged[0] <= {out_last, out_data};
-      else                                        staged[1] <= {out_last, out_data};
+    if (rst) begin
+      staged_count <= '0;
+      staged_write <= 1'b0;
+      staged_read  <= 1'b0;
+    end else begin
+      staged_count <= staged_count + 2'(builder_push) - 2'(staged_take);
+      if (builder_push) staged_write <= !staged_write;
+      if (staged_take)  staged_read  <= !staged_read;
     end
-  end
+
+  always_ff @(posedge clk)
+    if (builder_push) staged[staged_write] <= {out_last, out_data};
 
   // Record stream into the Ethernet domain. While the FIFO is in reset the
   // staged words are dropped up to the end of the record, so the Ethernet
