@@ -95,8 +95,8 @@ Within a step, the work is spread over the cycles after ``record_strobe``:
 Cycle  Work
 =====  ==============================================================
 0      step fields taken from the status queue, status and records written in cycles 3 to 5
-4      read address and controls registered in every memory group
-5-7    pipeline read, one third of every group per cycle
+3      read address and controls registered in every memory group
+4-6    pipeline read, one third of every group per cycle
 8      ECR and L1A, event number, keep decision, slice allocation
 9      lane selection and input readout veto, from the decoded status word
 9-11   decoded thirds written as slice rows 0 to 2 and record rows 0 to 2
@@ -122,17 +122,20 @@ memory group and should be placed side by side (see Memory groups below). The
 read and write addresses are registered once more in every memory group, and
 the write enable, output register load and clear once more for every word, so
 that no net drives EBRs far apart. Yosys would merge these equal flip-flops
-into one, so they are marked ``keep``. The registers take the read one cycle
-later than the read strobe of the step, which is why the read starts in cycle 5.
+into one, so they are marked ``keep``. The pipelines take their read strobe
+and address in cycle 3, a cycle ahead of the first read, to load these
+registers.
 
 On the write side each third of a crossing waits in its own register, which a
 synchronous reset holds at zero outside the third's cycle. An encoder
 therefore takes the OR of three registers with the injection flip, and the OR
 is registered before the check bits and the codeword after them. Decoding
-takes two cycles. The first registers the OR of the memory outputs together
-with the XORs of its position groups (see below), and the second forms the
-syndrome and the parity from the groups and corrects the word. A third read in
-cycle ``k`` is therefore written to the stores in cycle ``k + 4``.
+takes three cycles. The first registers the OR of the memory outputs, the
+second the XORs of the position groups (see below), and the third forms the
+syndrome and the parity from the groups and corrects the word. The OR has a
+cycle of its own because the three memories of a group may lie apart, and
+their outputs then arrive late. A third read in cycle ``k`` is therefore
+written to the stores in cycle ``k + 5``.
 
 SECDED code
 ~~~~~~~~~~~
@@ -353,14 +356,16 @@ Offset  Size   Field
 
 The builder first reads the third row of every slice of the window to add up
 the record length and the flags, sends the header, and then sends each block
-from its three slice rows and the hit FIFO. Rows 0 and 1 of the crossing are
-held in registers, and row 2 is used straight from the slice store's output
-register, which keeps it until the next slice read. A shaped word is picked in
-two registered steps: first within each pair of slice store EBRs (blocks 3
+from its three slice rows and the hit FIFO. Rows 0 and 1 of the crossing and
+the raw samples of row 2 are held in registers. The shaped samples and
+crossing fields of row 2 are used straight from the slice store's output
+register, which keeps them until the next slice read. A shaped word is picked
+in two registered steps: first within each pair of slice store EBRs (blocks 3
 and 4, 5 and 6, 7 and 8, 9 and 10), counting a bit to the EBR that holds it,
 and then among the four pairs by an OR, because the other pairs' parts are
-zero. No path therefore gathers bits from the whole store in one cycle. A full event of four crossings
-with every lane's raw samples and ``n`` clusters per crossing is 16 + 4 × (96
+zero. No path therefore gathers bits from the whole store in one cycle.
+
+A full event of four crossings with every lane's raw samples and ``n`` clusters per crossing is 16 + 4 × (96
 + 48 + 4n) = 592 + 16n bytes. With 74 bytes of Ethernet, IP, UDP and readout
 header overhead, preamble and gap, that is 698 bytes at ``n = 2`` and 922
 bytes at ``n = 16``, or 558 to 738 Mb/s at 100 kHz. In the default input
@@ -449,22 +454,23 @@ group, and the groups should be placed each in consecutive EBR sites of one
 row, in the order given. The cell names are those of the image, where the unit
 is the instance ``readout``. ``raw``, ``shaped`` and ``late`` stand for
 ``readout.raw_pipeline``, ``readout.shaped_pipeline`` and
-``readout.late_pipeline``, and ``W[w]`` for ``g_word[w].memory.g_block[0]`` to
-``g_block[3]`` of that pipeline.
+``readout.late_pipeline``, and ``W[w]`` for the four cells
+``g_word[w].memory.g_block[0].block`` to ``g_block[3].block`` of that
+pipeline. Group ``e`` is that of encoder and decoder ``e``.
 
 =================  ==============================================  =====
 Group              Memories                                        EBRs
 =================  ==============================================  =====
-raw 0, raw 1       ``raw`` ``W[e]``, ``W[e+2]``, ``W[e+4]``        12
-shaped 0, 1        ``shaped`` ``W[e]``, ``W[e+4]``, ``W[e+8]``     12
-shaped 2, 3        ``shaped`` ``W[e]``, ``W[e+4]``                 8
+raw 0 and 1        ``raw`` ``W[e]``, ``W[e+2]``, ``W[e+4]``        12
+shaped 0 and 1     ``shaped`` ``W[e]``, ``W[e+4]``, ``W[e+8]``     12
+shaped 2 and 3     ``shaped`` ``W[e]``, ``W[e+4]``                 8
 late 0 to 2        ``late`` ``W[e]``, ``W[e+3]``, ``W[e+6]``       12
 stores             ``readout.builder.slice_store.g_block[0]`` to   18
                    ``[10]``, ``record_store.g_block[0]`` to
                    ``[5]``, ``descriptor_store.g_block[0]``
 =================  ==============================================  =====
 
-Each block is the cell ``...g_block[b].block``. The decoded words go from the
+The decoded words go from the
 raw and shaped groups to the slice store and from the late groups to the
 record store and the slice store's crossing fields, one registered arc per
 bit, so the pipeline groups should lie around the stores, the late groups
@@ -477,9 +483,9 @@ Memory budget
 -------------
 
 The memories are instantiated as DP16KD (``readout_ram``), so their number is
-fixed by construction. The figures below were checked against
-``synth_ecp5 -nowidelut`` of ``readout_unit`` in the wrapper of ``make
-readout-ooc`` (``runs/2026-12-21-readout-closure``).
+fixed by construction. The figures below were checked against the synthesis
+of ``readout_unit`` in the wrapper of ``make readout-ooc``
+(``runs/2026-12-21-readout-pipelining``).
 
 ==================================  =============  ===============
 Store                               EBR planned    EBR synthesized
@@ -494,22 +500,23 @@ queues and FIFOs (LUT RAM)          0              0
 total                               118            118
 ==================================  =============  ===============
 
-Synthesized alone the unit takes 6,158 LUT4, 314 carry cells and 9,274
-flip-flops (run record, commit 313d076) against the estimate of 4,000 LUTs.
-Most of
-it is the nine SECDED encoders and nine decoders of the pipeline, the least
-number for 25 words in three cycles. An encoder takes the OR of its three
-thirds with the injection flip (one LUT4 a bit) and the grouped XORs of its
-check bits. A decoder takes the OR of its three memory outputs (72 LUT4), the
-grouped syndrome and parity and the correction (one LUT4 a data bit and 24
-for the half-decodes). The OR on both sides comes from the 1Kx18 blocks,
-because every encoder and decoder serves three memories, so the estimate
-cannot be met with this code. Out of context the pipeline clock reaches
-155.5, 150.6 and 150.0 MHz on seeds 1 to 3, short of the 160 MHz target for
-units, and the 120.24 MHz of the image is met on all. No EBR data path is left near the top
-of the reports. The worst paths are the builder's 20-way shaped word select,
-its record reader, the output register clear of the late pipeline, which one
-LUT4 drives into 12 EBRs, and the injection control.
+In the wrapper of ``make readout-ooc``, with the synthesis of
+``scripts/synth.sh``, the unit takes 6,167 LUT4, 336 carry cells and 9,619
+flip-flops (``runs/2026-12-21-readout-pipelining``, commit 2597ff3) against
+the estimate of 4,000 LUTs. Most of it is the nine SECDED encoders and nine
+decoders of the pipeline, the least number for 25 words in three cycles. An
+encoder takes the OR of its three thirds with the injection flip (one LUT4 a
+bit) and the grouped XORs of its check bits. A decoder takes the OR of its
+three memory outputs (72 LUT4), the grouped syndrome and parity and the
+correction (one LUT4 a data bit and 24 for the half-decodes). The OR on both
+sides comes from the 1Kx18 blocks, because every encoder and decoder serves
+three memories, so the estimate cannot be met with this code. The copies of
+the EBR addresses and controls take 280 flip-flops, and they keep every
+control net within its memory group.
+
+Out of context, with the EBRs placed freely, the pipeline clock reaches
+167.3, 168.4 and 163.8 MHz on seeds 1 to 3, which meets the 160 MHz target
+for units.
 
 Reference model
 ---------------
@@ -552,8 +559,8 @@ Address  Name                         Access  Reset   Fields
 
 All readout registers except ``EVENTS_SENT`` are in the pipeline domain and
 answer one cycle after ``reg_strobe``. A write takes effect one cycle later,
-in the cycle after its acknowledge, from a registered copy of the access. A pipeline reset clears
-``READOUT_CONTROL``, so the readout stays stopped until it is enabled again,
+in the cycle after its acknowledge, from a registered copy of the access. A
+pipeline reset clears ``READOUT_CONTROL``, so the readout stays stopped until it is enabled again,
 and clears the counters, the stores, the queues and the armed bit of
 ``SECDED_INJECT``. The other settings (0x0301 to 0x0304 and the fields of
 ``SECDED_INJECT``) take their reset values at configuration and keep them
