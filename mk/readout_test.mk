@@ -59,14 +59,18 @@ readout-unit-negative: $(READOUT_TEST_BUILD)/readout_overlap/sim.log
 
 # SECDED functions of the package against the plain definition of the code.
 # The same testbench with one check bit of its reference flipped must fail.
+# Verilator 5.046 with its wide-expression expansion gets the reduction XOR of
+# the reference's 72-bit word wrong for 24 of the random words, against the
+# package functions of the grouped syndrome, so the expansion is turned off
+# here (-O0 agrees, and so does Icarus).
 READOUT_SECDED_BINARY := $(READOUT_TEST_BUILD)/secded/readout_secded_tb
 
 .PHONY: readout-secded-check
 TEST_TARGETS += readout-secded-check
 
-$(READOUT_SECDED_BINARY): tb/unit/readout_secded_tb.sv rtl/readout_pkg.sv
+$(READOUT_SECDED_BINARY): tb/unit/readout_secded_tb.sv rtl/readout_pkg.sv mk/readout_test.mk
 	@mkdir -p $(@D)
-	verilator --binary -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module readout_secded_tb -Mdir $(@D) \
+	verilator --binary -O1 -fno-expand -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module readout_secded_tb -Mdir $(@D) \
 	  -o readout_secded_tb rtl/readout_pkg.sv tb/unit/readout_secded_tb.sv > $(@D)/verilator.log 2>&1 \
 	  || { tail -20 $(@D)/verilator.log; exit 1; }
 
