@@ -75,9 +75,17 @@ The unit is not smaller. Against the starting point it has 16 more LUT4, 6 more 
 
 ## Checks
 
-`make readout-unit-test` (nine cases and the corrupted-record run) and `make readout-lint` pass on every commit of this pass. CHECKS
+`make readout-unit-test` (nine cases and the corrupted-record run) and `make readout-lint` pass on every RTL commit of this pass. On 2597ff3 also:
+
+- the readout cases of the top-level smoke run, with `make -j2 build/tb/cases/CASE/sim.log`: tb_readout_overlap, tb_readout_full, tb_pause, tb_secded, tb_readout_select, tb_readout_reset_pipeline, tb_reset_ethernet and tb_rate_short all pass (34 minutes with the build of the testbench);
+- `scripts/mutate.py run --only 11`, the readout row of the mutation table, is caught by `make readout-unit-test`;
+- `make readout-ooc-selftest` and `make top-lint` pass.
+
+`make readout-secded-check` failed at first, with 24 of 2,000 random words decoded differently from its reference. For the failing words the reference's parity (`^word` over the 72 bits) disagreed with the parity of the printed word, while the package functions agreed with it. The check passes when built with `-O0` or `-fno-expand`, and under Icarus, so Verilator 5.046's wide-expression expansion miscompiles the reference next to the new grouped-syndrome functions. The check is now built with `-fno-expand` (0f0586d) and passes (4,136 checks), and the planted reference error is still caught (2,695 failures).
 
 ## Not done
+
+- The other cases of `make tb-smoke`, `make tb-long`, `make coverage`, the netlist smoke run and the full `make mutants` were not run.
 
 - The unit has not been placed in the whole image. Its memory groups need the floorplan of `doc/readout.rst` (Memory groups) to keep each group together, which `scripts/floorplan.py` does not do yet. Out of context nextpnr placed the EBRs freely.
 - The whole-design synthesis was not run, so the 6,690 LUT4 equivalents of run 8 have no new counterpart.
