@@ -4,9 +4,10 @@
 // cluster ends. We keep running sums of charge and of charge times strip over
 // the 32 pairs, so a cluster's charge and first moment are differences of the
 // running sums at its own end and at the end of the cluster before it, and
-// runs across bank edges need no special case. The end pairs and the start
-// pairs are then compacted in strip order to 16 slots, where the moment about
-// the first strip is formed with one multiplier per slot.
+// runs across bank edges need no special case. A scan gives every pair the
+// first strip of the last cluster that starts at or below it. The end pairs
+// are then compacted in strip order to 16 slots, where the moment about the
+// first strip is formed with one multiplier per slot.
 module cluster_finder (
   input  logic              clk,
   input  logic              rst,
@@ -36,9 +37,8 @@ module cluster_finder (
 
 `ifndef SYNTHESIS
   // Input hold check
-  // The shifts, the start network's output and the third pass through the
-  // end network read registers up to two cycles after the values they came
-  // from. That is right only while hit and hit_charge hold for the three
+  // The shifts, the first strip and the third pass through the end network
+  // read registers up to two cycles after the values they came from. That is right only while hit and hit_charge hold for the three
   // cycles of a crossing. A strobe or an input change inside a crossing is
   // reported and counted in hold_errors, which the unit testbench checks.
   // The top-level runs only report it and leave the verdict to their own
@@ -76,11 +76,10 @@ module cluster_finder (
   // The hit flags come from the conditioning's own registers, because an OR
   // of each charge here put a long route into the gap count's first cycle.
   logic [31:0] end_pair_0;
-  logic [31:0] end_pair_1, end_odd_1, start_pair_1, start_odd_1;
+  logic [31:0] end_pair_1, end_odd_1;
 
   for (genvar p = 0; p < 32; p++) begin : g_pair
-    logic below, low, high, above;
-    assign below = (p > 0)  ? hit[2*p-1] : 1'b0;
+    logic low, high, above;
     assign low   = hit[2*p];
     assign high  = hit[2*p+1];
     assign above = (p < 31) ? hit[2*p+2] : 1'b0;
@@ -88,17 +87,24 @@ module cluster_finder (
     assign end_pair_0[p] = (low && !high) || (high && !above);
 
     always_ff @(posedge clk) begin
-      end_pair_1[p]    <= end_pair_0[p];
-      end_odd_1[p]     <= high;
-      start_pair_1[p]  <= (low && !below) || (high && !low);
-      start_odd_1[p]   <= !low;
+      end_pair_1[p] <= end_pair_0[p];
+      end_odd_1[p]  <= high;
     end
   end
 
+  // First strips in cycle 2
+  logic [31:0][5:0] first_2;
+
+  cluster_first_strip first_scan (
+    .clk,
+    .hit,
+    .first (first_2)
+  );
+
   // Running sums
-  // running_sum holds the running charge in cycle 4, the running moment in
-  // cycle 5 and the end odd bits in cycle 6.
-  logic [31:0][20:0] running_sum;
+  // running_sum holds the running charge and the first strip in cycle 4,
+  // the running moment in cycle 5 and the end odd bits in cycle 6.
+  logic [31:0][21:0] running_sum;
   logic [31:0]       end_odd_3;
 
   cluster_running_sum sums (
@@ -107,17 +113,16 @@ module cluster_finder (
     .moment_phase (strobe_delay[3]),
     .odd_phase    (strobe_delay[4]),
     .end_odd      (end_odd_3),
+    .first        (first_2),
     .hit_charge,
     .running_sum
   );
 
   // Slot shifts
   // An end pair moves down by the number of pairs below or at it that hold
-  // no end. The start of the same cluster moves by the count below it only,
-  // because every cluster before it has ended below its pair. Clusters after
-  // the 16th need no mark of their own, because they move to slots 16 and up,
-  // which the networks do not output. The shifts go to the networks already
-  // gated by their marks.
+  // no end. Clusters after the 16th need no mark of their own, because they
+  // move to slots 16 and up, which the network does not output. The shifts
+  // go to the network already gated by the end marks.
   logic [31:0][5:0] gap_count;
 
   cluster_prefix #(.WIDTH(6)) gap_prefix (
@@ -126,29 +131,21 @@ module cluster_finder (
     .sum   (gap_count)
   );
 
-  logic [31:0]      end_odd_2, start_pair_2, start_odd_2, end_pair_2;
-  logic [31:0]      start_odd_3, start_odd_4;
-  logic [31:0][4:0] end_move_3, start_move_3;
+  logic [31:0]      end_odd_2, end_pair_2;
+  logic [31:0][4:0] end_move_3;
   logic [5:0]       gap_total_3, total_4, total_5;
 
   always_ff @(posedge clk) begin
-    end_pair_2   <= end_pair_1;
-    end_odd_2    <= end_odd_1;
-    start_pair_2 <= start_pair_1;
-    start_odd_2  <= start_odd_1;
-    end_odd_3    <= end_odd_2;
-    start_odd_3  <= start_odd_2;
-    start_odd_4  <= start_odd_3;
-    gap_total_3  <= gap_count[31];
-    total_4      <= 6'd32 - gap_total_3;
-    total_5      <= total_4;
+    end_pair_2  <= end_pair_1;
+    end_odd_2   <= end_odd_1;
+    end_odd_3   <= end_odd_2;
+    gap_total_3 <= gap_count[31];
+    total_4     <= 6'd32 - gap_total_3;
+    total_5     <= total_4;
   end
 
   for (genvar p = 0; p < 32; p++) begin : g_shift
-    always_ff @(posedge clk) begin
-      end_move_3[p]    <= end_pair_2[p] ? gap_count[p][4:0] : 5'd0;
-      start_move_3[p]  <= (p > 0 && start_pair_2[p]) ? gap_count[p-1][4:0] : 5'd0;
-    end
+    always_ff @(posedge clk) end_move_3[p] <= end_pair_2[p] ? gap_count[p][4:0] : 5'd0;
   end
 
   // Compaction of the end pairs
@@ -156,16 +153,17 @@ module cluster_finder (
   // running-sum register in each of cycles 4, 5 and 6. The shifts hold for
   // the whole crossing, because the inputs do. Each slot takes the
   // difference to the slot below on the way out, which gives the charge in
-  // cycle 6 and the moment about strip 0 in cycle 7. The end strip arrives
-  // in cycle 7 and goes straight into the width. The shifts themselves are
-  // not needed at the output.
-  logic [15:0][20:0] end_sum;
+  // cycle 6 and the moment about strip 0 in cycle 7. The first strip comes
+  // with the charge and is held from cycle 6 to 8. The end strip arrives in
+  // cycle 7 and goes straight into the width. The shifts themselves are not
+  // needed at the output.
+  logic [15:0][21:0] end_sum;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0][4:0] end_shift;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  cluster_compress #(.N_IN(32), .N_OUT(16), .WIDTH(21), .REGISTER_AFTER(8'b0000_0100),
+  cluster_compress #(.N_IN(32), .N_OUT(16), .WIDTH(22), .REGISTER_AFTER(8'b0000_0100),
                      .KEEP_SHIFT(1'b0)) end_network (
     .clk,
     .move      (end_move_3),
@@ -175,35 +173,17 @@ module cluster_finder (
   );
 
   logic [15:0][20:0] difference_6;
+  logic [15:0][5:0]  first_6;
 
-  always_ff @(posedge clk) difference_6[0] <= end_sum[0];
+  always_ff @(posedge clk) difference_6[0] <= end_sum[0][20:0];
 
   for (genvar j = 1; j < 16; j++) begin : g_difference
-    always_ff @(posedge clk) difference_6[j] <= end_sum[j] - end_sum[j-1];
+    always_ff @(posedge clk) difference_6[j] <= end_sum[j][20:0] - end_sum[j-1][20:0];
   end
 
-  // Compaction of the start pairs
-  logic [15:0]      start_odd;
-  logic [15:0][4:0] start_shift;
-  logic [15:0][5:0] first_6;
-
-  cluster_compress #(.N_IN(32), .N_OUT(16), .WIDTH(1), .REGISTER_AFTER(8'b0000_0100)) start_network (
-    .clk,
-    .move      (start_move_3),
-    .data      (start_odd_4),
-    .shift_out (start_shift),
-    .data_out  (start_odd)
-  );
-
-  // The shifts leave the network's control a cycle ahead of the data, so
-  // the start pair is added up a cycle before its odd bit arrives.
   for (genvar j = 0; j < 16; j++) begin : g_first
-    logic [4:0] first_pair_5;
-
-    always_ff @(posedge clk) begin
-      first_pair_5 <= 5'(j) + start_shift[j];
-      first_6[j]   <= {first_pair_5, start_odd[j]};
-    end
+    always_ff @(posedge clk)
+      if (strobe_delay[4]) first_6[j] <= end_sum[j][21:16];
   end
 
   logic [5:0] total_6, total_7;
@@ -214,8 +194,6 @@ module cluster_finder (
   end
 
   // Slot values
-  // first_6 still holds the crossing's first strip in cycle 7, because the
-  // start network's inputs and shifts hold for the crossing.
   logic [15:0]       valid_7;
   logic [15:0][6:0]  width_7;
   logic [15:0][15:0] charge_7;

@@ -83,8 +83,8 @@ endmodule
 // level is split, because the charge must be ready a cycle before the moment:
 // the charge of the lower half is summed ahead in cycle 2 and added to the
 // upper entries in cycle 3, and the moment joins the halves in cycle 4. The
-// output register holds the charge in cycle 4, the moment in cycle 5 and the
-// end odd bits in cycle 6.
+// output register holds the charge and first strip in cycle 4, the moment in
+// cycle 5 and the end odd bits in cycle 6.
 /* verilator lint_off DECLFILENAME */
 module cluster_running_sum (
   input  logic              clk,
@@ -92,8 +92,9 @@ module cluster_running_sum (
   input  logic              moment_phase,
   input  logic              odd_phase,
   input  logic [31:0]       end_odd,
+  input  logic [31:0][5:0]  first,
   input  logic [63:0][9:0]  hit_charge,
-  output logic [31:0][20:0] running_sum
+  output logic [31:0][21:0] running_sum
 );
 
   // Widths after level k (runs of 2^(k+2) strips of at most 1023)
@@ -311,8 +312,10 @@ module cluster_running_sum (
   // Output register
   // It takes the running charge at the end of cycle 3, the running moment at
   // the end of cycle 4 and the pair's end odd bit at the end of cycle 5, so
-  // the compaction network reads all three from one register. The pair
-  // number rides in bits 20:16 with the charge and with the odd bit.
+  // the compaction network reads all three from one register. The first
+  // strip rides in bits 21:16 with the charge and the pair number in bits
+  // 20:16 with the odd bit. Bit 21 takes the first strip in every cycle,
+  // because only the charge pass reads it.
   for (genvar i = 0; i < 32; i++) begin : g_output
     logic [20:0] moment_next;
 
@@ -326,11 +329,84 @@ module cluster_running_sum (
       assign moment_next = own + 21'(lower_moment[(i - 16) / 4]);
     end
 
-    always_ff @(posedge clk)
-      if (moment_phase)   running_sum[i] <= moment_next;
-      else if (odd_phase) running_sum[i] <= {5'(i), 15'd0, end_odd[i]};
-      else                running_sum[i] <= {5'(i), charge_next[i]};
+    always_ff @(posedge clk) begin
+      running_sum[i][21] <= first[i][5];
+      if (moment_phase)   running_sum[i][20:0] <= moment_next;
+      else if (odd_phase) running_sum[i][20:0] <= {5'(i), 15'd0, end_odd[i]};
+      else                running_sum[i][20:0] <= {first[i][4:0], charge_next[i]};
+    end
   end
+
+endmodule
+
+// First strip of the cluster that ends in each strip pair
+//
+// Each pair gets the strip of the last cluster start at or below it, which
+// for an end pair is its own cluster's first strip. This is a Sklansky scan
+// with two levels in cycle 0 and three in cycle 1. After level k an entry
+// holds a start flag for its run and the offset of the start within its
+// block of 2^(k+1) pairs, so a join selects the low bits from one side and
+// the new top bit is the flag of the right side.
+module cluster_first_strip (
+  input  logic             clk,
+  input  logic [63:0]      hit,
+  output logic [31:0][5:0] first
+);
+
+  // Starts
+  logic [31:0]      start_0;
+  logic [31:0][5:0] offset_0;
+
+  for (genvar p = 0; p < 32; p++) begin : g_start
+    logic below, low, high;
+    assign below = (p > 0) ? hit[2*p-1] : 1'b0;
+    assign low   = hit[2*p];
+    assign high  = hit[2*p+1];
+
+    assign start_0[p]  = (low && !below) || (high && !low);
+    assign offset_0[p] = 6'(!low);
+  end
+
+  // Levels 0 to 4
+  for (genvar k = 0; k < 5; k++) begin : g_level
+    // Level 4 has no use for its flags
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0]      start_in, start_next, start_out;
+    logic [31:0][5:0] offset_in, offset_next, offset_out;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    if (k == 0) begin : g_first
+      assign start_in  = start_0;
+      assign offset_in = offset_0;
+    end else begin : g_later
+      assign start_in  = g_level[k-1].start_out;
+      assign offset_in = g_level[k-1].offset_out;
+    end
+
+    for (genvar i = 0; i < 32; i++) begin : g_entry
+      if ((i >> k) % 2 == 1) begin : g_join
+        localparam int LEFT = ((i >> k) << k) - 1;
+
+        assign start_next[i]  = start_in[i] || start_in[LEFT];
+        assign offset_next[i] = start_in[i] ? 6'({1'b1, offset_in[i][k:0]}) : 6'(offset_in[LEFT][k:0]);
+      end else begin : g_pass
+        assign start_next[i]  = start_in[i];
+        assign offset_next[i] = 6'(offset_in[i][k:0]);
+      end
+    end
+
+    if (k == 1 || k == 4) begin : g_register
+      always_ff @(posedge clk) begin
+        start_out  <= start_next;
+        offset_out <= offset_next;
+      end
+    end else begin : g_wire
+      assign start_out  = start_next;
+      assign offset_out = offset_next;
+    end
+  end
+
+  assign first = g_level[4].offset_out;
 
 endmodule
 /* verilator lint_on DECLFILENAME */
