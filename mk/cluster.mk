@@ -37,16 +37,21 @@ cluster-test:
 # three seeds side by side. The target fails if any seed misses 160 MHz or
 # has no routed Fmax. scripts/ooc.sh is not used because it reads the RTL
 # without the ECP5 cell library, so the multiplier primitives would not
-# elaborate.
+# elaborate. Carry chains are mapped as in scripts/synth.sh, so the cell
+# counts compare with the whole design's.
 CLUSTER_OOC := $(CLUSTER_BUILD)/ooc
 CLUSTER_OOC_LOGS := $(foreach seed,$(CLUSTER_SEEDS),$(CLUSTER_OOC)/pnr_seed$(seed).log)
 
-$(CLUSTER_OOC)/netlist.json: $(CLUSTER_RTL) tb/ooc/cluster_finder_ooc.sv
+$(CLUSTER_OOC)/netlist.json: $(CLUSTER_RTL) tb/ooc/cluster_finder_ooc.sv scripts/carry_map.v scripts/carry_trim.py
 	mkdir -p $(CLUSTER_OOC)
 	yosys -q -l $(CLUSTER_OOC)/synth.log -p "read_slang --empty-blackboxes -v $(CLUSTER_CELLS) \
 	  $(CLUSTER_RTL) tb/ooc/cluster_finder_ooc.sv --top cluster_finder_ooc; \
-	  synth_ecp5 -top cluster_finder_ooc -nowidelut -json $@; \
+	  hierarchy -top cluster_finder_ooc; \
+	  synth_ecp5 -top cluster_finder_ooc -nowidelut -run begin:map_gates; \
+	  techmap -map scripts/carry_map.v; \
+	  synth_ecp5 -top cluster_finder_ooc -nowidelut -run map_gates: -json $(CLUSTER_OOC)/mapped.json; \
 	  tee -o $(CLUSTER_OOC)/stat.txt stat"
+	$(PYTHON) scripts/carry_trim.py $(CLUSTER_OOC)/mapped.json $@ cluster_finder_ooc
 
 # A seed that misses still leaves its log for the judgement below. A log
 # without nextpnr's closing line is judged unfinished.
@@ -72,5 +77,9 @@ cluster-area:
 	mkdir -p $(CLUSTER_BUILD)/area
 	yosys -q -l $(CLUSTER_BUILD)/area/synth.log -p "read_slang --empty-blackboxes -v $(CLUSTER_CELLS) \
 	  $(CLUSTER_RTL) --top cluster_finder --keep-hierarchy; \
-	  synth_ecp5 -top cluster_finder -nowidelut -noflatten; tee -q -o $(CLUSTER_BUILD)/area/stat.txt stat"
+	  hierarchy -top cluster_finder; \
+	  synth_ecp5 -top cluster_finder -nowidelut -noflatten -run begin:map_gates; \
+	  techmap -map scripts/carry_map.v; \
+	  synth_ecp5 -top cluster_finder -nowidelut -noflatten -run map_gates:; \
+	  tee -q -o $(CLUSTER_BUILD)/area/stat.txt stat"
 	@grep -E "^=== |^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF)$$" $(CLUSTER_BUILD)/area/stat.txt | grep -v multiply
