@@ -103,7 +103,7 @@ module cluster_finder (
 
   // Running sums
   // running_sum holds the running charge and the first strip in cycle 4,
-  // the running moment in cycle 5 and the end odd bits in cycle 6.
+  // the running moment in cycle 5 and the strip after the end in cycle 6.
   logic [31:0][21:0] running_sum;
   logic [31:0]       end_odd_3;
 
@@ -154,9 +154,9 @@ module cluster_finder (
   // the whole crossing, because the inputs do. Each slot takes the
   // difference to the slot below on the way out, which gives the charge in
   // cycle 6 and the moment about strip 0 in cycle 7. The first strip comes
-  // with the charge and is held from cycle 6 to 8. The end strip arrives in
-  // cycle 7 and goes straight into the width. The shifts themselves are not
-  // needed at the output.
+  // with the charge and is held from cycle 6 to 8. The strip after the end
+  // arrives in cycle 7 and goes straight into the width. The shifts
+  // themselves are not needed at the output.
   logic [15:0][21:0] end_sum;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -200,9 +200,7 @@ module cluster_finder (
   logic [15:0][35:0] product_7;
 
   for (genvar j = 0; j < 16; j++) begin : g_slot
-    logic [5:0] last;
-    assign last = {end_sum[j][20:16], end_sum[j][0]};
-    assign width_7[j] = 7'(last - first_6[j]) + 7'd1;
+    assign width_7[j] = end_sum[j][6:0] - 7'(first_6[j]);
 
     // Clusters fill the lowest slots, so the count alone marks them
     always_ff @(posedge clk) begin

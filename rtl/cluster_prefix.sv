@@ -84,7 +84,7 @@ endmodule
 // the charge of the lower half is summed ahead in cycle 2 and added to the
 // upper entries in cycle 3, and the moment joins the halves in cycle 4. The
 // output register holds the charge and first strip in cycle 4, the moment in
-// cycle 5 and the end odd bits in cycle 6.
+// cycle 5 and the strip after the end in cycle 6.
 /* verilator lint_off DECLFILENAME */
 module cluster_running_sum (
   input  logic              clk,
@@ -131,9 +131,12 @@ module cluster_running_sum (
       logic [10:0] odd_strips;
       assign odd_strips = 11'(hit_charge[2*p-1]) + 11'(hit_charge[2*p+1]);
 
+      logic [11:0] moment_high;
+      assign moment_high = 12'(odd_strips[10:1]) + 12'(pair[p]);
+
       always_ff @(posedge clk) begin
         charge_0[p] <= 16'(12'(pair[p-1]) + 12'(pair[p]));
-        moment_0[p] <= 21'(13'(odd_strips) + {1'b0, pair[p], 1'b0});
+        moment_0[p] <= 21'({moment_high, odd_strips[0]});
       end
     end
   end
@@ -164,11 +167,15 @@ module cluster_running_sum (
       end
 
   // Levels 1 to 3 in cycles 1 to 3
-  // Yosys builds a join of three terms as a carry-save level of two LUTs a
-  // bit ahead of one carry chain. An entry that passes level k-1 and joins
-  // at level k has its own two terms in registers a cycle early, so level
-  // k-1 registers their sum in place of the entry's moment, and the join at
-  // level k is a single carry chain. Nothing else reads those registers.
+  // Yosys builds a sum of three terms as a carry-save level of two LUTs a
+  // bit ahead of one carry chain, which costs more than two chains. An entry
+  // that passes level k-1 and joins at level k has its own two terms in
+  // registers a cycle early, so level k-1 registers their sum in place of
+  // the entry's moment, and the join at level k is a single carry chain.
+  // Nothing else reads those registers. An entry that joins at both levels
+  // adds its own terms in a chain of their own above bit k, where the
+  // shifted charge starts. Its low bits go straight to the join, so Yosys
+  // does not merge the two sums.
   for (genvar k = 1; k < 4; k++) begin : g_level
     localparam int CB = charge_bits(k);
     localparam int MB = moment_bits(k);
@@ -206,7 +213,9 @@ module cluster_running_sum (
         if ((i >> (k - 1)) % 2 == 0) begin : g_ahead
           assign own = MB'(moment_in[i]);
         end else begin : g_own
-          assign own = MB'(moment_in[i]) + (MB'(charge_in[i]) << (k + 1));
+          logic [MB-k-2:0] own_high;
+          assign own_high = (MB-k-1)'(moment_in[i][MB-3:k+1]) + (MB-k-1)'(charge_in[i][CB-2:0]);
+          assign own      = {own_high, moment_in[i][k:0]};
         end
 
         assign charge_next[i] = 16'(CB'(charge_in[i]) + left_charge);
@@ -311,11 +320,12 @@ module cluster_running_sum (
 
   // Output register
   // It takes the running charge at the end of cycle 3, the running moment at
-  // the end of cycle 4 and the pair's end odd bit at the end of cycle 5, so
-  // the compaction network reads all three from one register. The first
-  // strip rides in bits 21:16 with the charge and the pair number in bits
-  // 20:16 with the odd bit. Bit 21 takes the first strip in every cycle,
-  // because only the charge pass reads it.
+  // the end of cycle 4 and the strip after the pair's end strip at the end
+  // of cycle 5, so the compaction network reads all three from one register.
+  // The first strip rides in bits 21:16 with the charge. Bits 21:16 take it
+  // in every cycle but the moment's, because only the charge pass reads
+  // them. The strip after the end is taken in place of the end strip so that
+  // the width needs no third term.
   for (genvar i = 0; i < 32; i++) begin : g_output
     logic [20:0] moment_next;
 
@@ -325,15 +335,18 @@ module cluster_running_sum (
       assign moment_next = g_level[3].moment_out[i] + 21'(lower_moment[(i - 16) / 4]);
     end else begin : g_upper
       logic [20:0] own;
-      assign own         = 21'(g_level[3].moment_out[i]) + (21'(upper_charge[i]) << 5);
+      logic [15:0] own_high;
+      assign own_high    = 16'(g_level[3].moment_out[i][18:5]) + 16'(upper_charge[i]);
+      assign own         = {own_high, g_level[3].moment_out[i][4:0]};
       assign moment_next = own + 21'(lower_moment[(i - 16) / 4]);
     end
 
     always_ff @(posedge clk) begin
-      running_sum[i][21] <= first[i][5];
-      if (moment_phase)   running_sum[i][20:0] <= moment_next;
-      else if (odd_phase) running_sum[i][20:0] <= {5'(i), 15'd0, end_odd[i]};
-      else                running_sum[i][20:0] <= {first[i][4:0], charge_next[i]};
+      running_sum[i][21]    <= first[i][5];
+      running_sum[i][20:16] <= moment_phase ? moment_next[20:16] : first[i][4:0];
+      if (moment_phase)   running_sum[i][15:0] <= moment_next[15:0];
+      else if (odd_phase) running_sum[i][15:0] <= 16'(end_odd[i] ? 7'(2 * i + 2) : 7'(2 * i + 1));
+      else                running_sum[i][15:0] <= charge_next[i];
     end
   end
 
