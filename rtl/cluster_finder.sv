@@ -92,13 +92,13 @@ module cluster_finder (
     end
   end
 
-  // First strips in cycle 2
-  logic [31:0][5:0] first_2;
+  // First strips in cycle 3
+  logic [31:0][5:0] first_3;
 
   cluster_first_strip first_scan (
     .clk,
     .hit,
-    .first (first_2)
+    .first (first_3)
   );
 
   // Running sums
@@ -113,7 +113,7 @@ module cluster_finder (
     .moment_phase (strobe_delay[3]),
     .odd_phase    (strobe_delay[4]),
     .end_odd      (end_odd_3),
-    .first        (first_2),
+    .first        (first_3),
     .hit_charge,
     .running_sum
   );

@@ -180,11 +180,12 @@ module cluster_running_sum (
     localparam int CB = charge_bits(k);
     localparam int MB = moment_bits(k);
 
-    // Level 3 has no charge register of its own
+    // Level 3 has no charge register of its own, and nothing reads its
+    // moments of entries 8 to 14
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0][15:0] charge_in, charge_out, charge_next;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [31:0][20:0] moment_in, moment_out, moment_next;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     if (k == 1) begin : g_first
       assign charge_in = charge_0;
@@ -198,17 +199,6 @@ module cluster_running_sum (
       if ((i >> k) % 2 == 1) begin : g_join
         localparam int LEFT = ((i >> k) << k) - 1;
         logic [MB-1:0] own;
-        logic [CB-1:0] left_charge;
-        logic [MB-1:0] left_moment;
-
-        // Level 3 reads its left entry from a copy for each group of four
-        if (k == 3) begin : g_copy
-          assign left_charge = CB'(left_copy_charge[2 * (i / 16) + (i % 8) / 4]);
-          assign left_moment = MB'(left_copy_moment[2 * (i / 16) + (i % 8) / 4]);
-        end else begin : g_direct
-          assign left_charge = CB'(charge_in[LEFT]);
-          assign left_moment = MB'(moment_in[LEFT]);
-        end
 
         if ((i >> (k - 1)) % 2 == 0) begin : g_ahead
           assign own = MB'(moment_in[i]);
@@ -218,8 +208,26 @@ module cluster_running_sum (
           assign own      = {own_high, moment_in[i][k:0]};
         end
 
-        assign charge_next[i] = 16'(CB'(charge_in[i]) + left_charge);
-        assign moment_next[i] = 21'(own + left_moment);
+        // Entries 8 to 14 join level 3 in the output adder
+        if (k == 3 && i >= 8 && i < 15) begin : g_later
+          assign charge_next[i] = charge_in[i];
+          assign moment_next[i] = moment_in[i];
+        end else begin : g_now
+          logic [CB-1:0] left_charge;
+          logic [MB-1:0] left_moment;
+
+          // Level 3 reads its left entry from a copy for each group of four
+          if (k == 3) begin : g_copy
+            assign left_charge = CB'(left_copy_charge[2 * (i / 16) + (i % 8) / 4]);
+            assign left_moment = MB'(left_copy_moment[2 * (i / 16) + (i % 8) / 4]);
+          end else begin : g_direct
+            assign left_charge = CB'(charge_in[LEFT]);
+            assign left_moment = MB'(moment_in[LEFT]);
+          end
+
+          assign charge_next[i] = 16'(CB'(charge_in[i]) + left_charge);
+          assign moment_next[i] = 21'(own + left_moment);
+        end
       end else if (k < 3 ? (i >> (k + 1)) % 2 == 1 : i >= 16) begin : g_ahead
         localparam int NB = (k < 3) ? moment_bits(k + 1) : 21;
         logic [NB-1:0] ahead;
@@ -279,21 +287,18 @@ module cluster_running_sum (
     if (rst) sum_copy_charge <= '1;
     else     sum_copy_charge <= 15'(g_level[2].charge_next[23]);
 
-  // Running charge in cycle 3
-  logic [31:0][15:0] charge_next;
+  // Upper charges in cycle 3
+  // The lower half's charge is added in the output adder below.
+  logic [31:16][15:0] upper_charge_3;
 
-  for (genvar i = 0; i < 32; i++) begin : g_charge
-    if (i < 16) begin : g_lower
-      assign charge_next[i] = g_level[3].charge_next[i];
-    end else if (i < 24) begin : g_direct
-      assign charge_next[i] = 16'(g_level[2].charge_out[i]) + 16'(lower_copy[(i - 16) / 4]);
+  for (genvar i = 16; i < 32; i++) begin : g_charge
+    if (i < 24) begin : g_direct
+      assign upper_charge_3[i] = 16'(g_level[2].charge_out[i]);
     end else begin : g_join
-      // Pairs 16 to i hold at most 32 strips, so their charge fits 15 bits.
-      // Yosys then keeps the partial sum as a carry chain of its own instead
-      // of a carry-save level, because it could overflow.
+      // Pairs 16 to i hold at most 32 strips, so their charge fits 15 bits
       logic [14:0] upper;
-      assign upper          = 15'(g_level[2].charge_out[i]) + sum_copy_charge;
-      assign charge_next[i] = 16'(upper) + 16'(lower_copy[(i - 16) / 4]);
+      assign upper             = 15'(g_level[2].charge_out[i]) + sum_copy_charge;
+      assign upper_charge_3[i] = 16'(upper);
     end
   end
 
@@ -318,35 +323,78 @@ module cluster_running_sum (
     else     lower_moment[3] <= 19'(g_level[3].moment_next[15]);
   end
 
+  // Left terms of the last joins
+  // Entries 8 to 14 and 16 to 31 have one adder each for the running charge
+  // in cycle 3 and the running moment in cycle 4, which adds nothing in
+  // cycle 5. The inputs of both sums hold from cycle 3 to 5. The left term
+  // is chosen once for each copy of entry 7 and of the lower half. Entry 15
+  // keeps the level-3 join of its own, because the upper entries need its
+  // moment in cycle 3.
+  logic [1:0][20:0] left_term;
+  logic [3:0][20:0] lower_term;
+
+  for (genvar c = 0; c < 2; c++) begin : g_left_term
+    always_comb
+      if (moment_phase)   left_term[c] = 21'(left_copy_moment[c]);
+      else if (odd_phase) left_term[c] = '0;
+      else                left_term[c] = 21'(left_copy_charge[c]);
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_lower_term
+    always_comb
+      if (moment_phase)   lower_term[q] = 21'(lower_moment[q]);
+      else if (odd_phase) lower_term[q] = '0;
+      else                lower_term[q] = 21'(lower_copy[q]);
+  end
+
   // Output register
   // It takes the running charge at the end of cycle 3, the running moment at
   // the end of cycle 4 and the strip after the pair's end strip at the end
   // of cycle 5, so the compaction network reads all three from one register.
   // The first strip rides in bits 21:16 with the charge. Bits 21:16 take it
   // in every cycle but the moment's, because only the charge pass reads
-  // them. The strip after the end is taken in place of the end strip so that
-  // the width needs no third term.
+  // them. The charge never carries into bit 16, because all 64 strips hold
+  // at most 65,472. The strip after the end is taken in place of the end
+  // strip so that the width needs no third term.
   for (genvar i = 0; i < 32; i++) begin : g_output
-    logic [20:0] moment_next;
+    logic [6:0]  after_end;
+    logic [15:0] charge;
+    logic [20:0] moment, own, value;
 
-    if (i < 16) begin : g_lower
-      assign moment_next = g_level[3].moment_out[i];
+    assign after_end = end_odd[i] ? 7'(2 * i + 2) : 7'(2 * i + 1);
+
+    if (i < 8 || i == 15) begin : g_lower
+      assign charge = g_level[3].charge_next[i];
+      assign moment = g_level[3].moment_out[i];
+    end else if (i < 16) begin : g_join
+      assign charge = 16'(g_level[2].charge_out[i]);
+      assign moment = 21'(g_level[3].g_entry[i].g_join.own);
     end else if (i < 24) begin : g_ahead
-      assign moment_next = g_level[3].moment_out[i] + 21'(lower_moment[(i - 16) / 4]);
+      assign charge = upper_charge_3[i];
+      assign moment = g_level[3].moment_out[i];
     end else begin : g_upper
-      logic [20:0] own;
       logic [15:0] own_high;
-      assign own_high    = 16'(g_level[3].moment_out[i][18:5]) + 16'(upper_charge[i]);
-      assign own         = {own_high, g_level[3].moment_out[i][4:0]};
-      assign moment_next = own + 21'(lower_moment[(i - 16) / 4]);
+      assign own_high = 16'(g_level[3].moment_out[i][18:5]) + 16'(upper_charge[i]);
+      assign charge   = upper_charge_3[i];
+      assign moment   = {own_high, g_level[3].moment_out[i][4:0]};
+    end
+
+    always_comb
+      if (moment_phase)   own = moment;
+      else if (odd_phase) own = {first[i][4:0], 16'(after_end)};
+      else                own = {first[i][4:0], charge};
+
+    if (i < 8 || i == 15) begin : g_own
+      assign value = own;
+    end else if (i < 16) begin : g_left
+      assign value = own + left_term[(i % 8) / 4];
+    end else begin : g_sum
+      assign value = own + lower_term[(i - 16) / 4];
     end
 
     always_ff @(posedge clk) begin
-      running_sum[i][21]    <= first[i][5];
-      running_sum[i][20:16] <= moment_phase ? moment_next[20:16] : first[i][4:0];
-      if (moment_phase)   running_sum[i][15:0] <= moment_next[15:0];
-      else if (odd_phase) running_sum[i][15:0] <= 16'(end_odd[i] ? 7'(2 * i + 2) : 7'(2 * i + 1));
-      else                running_sum[i][15:0] <= charge_next[i];
+      running_sum[i][21]   <= first[i][5];
+      running_sum[i][20:0] <= value;
     end
   end
 
@@ -356,7 +404,8 @@ endmodule
 //
 // Each pair gets the strip of the last cluster start at or below it, which
 // for an end pair is its own cluster's first strip. This is a Sklansky scan
-// with two levels in cycle 0 and three in cycle 1. After level k an entry
+// with two levels in each of cycles 0 and 1 and the last level in cycle 3,
+// where it feeds the running-sum register directly. After level k an entry
 // holds a start flag for its run and the offset of the start within its
 // block of 2^(k+1) pairs, so a join selects the low bits from one side and
 // the new top bit is the flag of the right side.
@@ -408,7 +457,7 @@ module cluster_first_strip (
       end
     end
 
-    if (k == 1 || k == 4) begin : g_register
+    if (k == 1 || k == 3) begin : g_register
       always_ff @(posedge clk) begin
         start_out  <= start_next;
         offset_out <= offset_next;
