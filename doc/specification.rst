@@ -416,12 +416,15 @@ Running sums
 ~~~~~~~~~~~~
 
 The cluster unit works on the 32 strip pairs. A pair never holds two cluster
-starts or two cluster ends, so the end pairs and start pairs of all clusters
-can be marked and then compacted in strip order into 16 slots. The charge and
+starts or two cluster ends, so the end pairs of all clusters can be marked and
+then compacted in strip order into 16 slots. The charge and
 moment of a cluster come from running sums over the pairs: with ``P(e)`` the
 charge of pairs 0 to ``e`` and ``R(e)`` their moment about strip 0, the cluster
 ending in pair ``e_j`` has ``Q = P(e_j) - P(e_(j-1))`` and
 ``M = R(e_j) - R(e_(j-1)) - f × Q``. One multiplier per slot forms ``f × Q``.
+The first strip ``f`` comes from a scan that gives every pair the strip of the
+last cluster start at or below it, which for an end pair is the start of its
+own cluster.
 
 The running sums are a Sklansky prefix tree over the pairs with one level per
 pipeline cycle. Each entry holds the charge ``C`` of a run of pairs and its
@@ -453,29 +456,45 @@ from level 3. Every sum is exact modulo 2^21, and so is the result.
 A join of three terms costs more than two carry chains. Yosys builds it as
 a carry-save level of two LUTs a bit ahead of one carry chain, so a 19-bit
 join of level 3 takes about 30 LUTs and 10 carry cells (CCU2C, two LUTs
-each), 50 LUTs in all, where two chains take 18 carry cells, or 36. An entry
-that passes level ``k-1`` and joins at level ``k`` (pairs 2, 6, 10 and so on
-at level 1, pairs 4 and 5 of every eight at level 2, pairs 8 to 11 of every
-sixteen at level 3, and pairs 16 to 23 at the top) has its own ``M`` and
-``C`` in registers a cycle early. Level ``k-1`` therefore registers
-``M + 2^(k+1) × C`` in place of the entry's moment, and the join at level
-``k`` adds only the left moment. For level 1 this sum, ``4 (q[2p] + q[2p+1])
-+ q[2p+1]``, is formed in cycle 0 behind the pair sum. No other entry reads
-those registers. The remaining joins (entries that also joined at the level
-before, and the odd pairs of level 0) keep three terms.
+each), 54 LUTs in all, where two chains take 18 carry cells, or 36. Yosys
+merges a partial sum into the carry-save level whenever the result is no
+wider than the partial sum, whatever the declaration, so the joins are
+written to avoid it. An entry that passes level ``k-1`` and joins at level
+``k`` (pairs 2, 6, 10 and so on at level 1, pairs 4 and 5 of every eight at
+level 2, pairs 8 to 11 of every sixteen at level 3, and pairs 16 to 23 at
+the top) has its own ``M`` and ``C`` in registers a cycle early. Level
+``k-1`` therefore registers ``M + 2^(k+1) × C`` in place of the entry's
+moment, and the join at level ``k`` adds only the left moment. For level 1
+this sum, ``4 (q[2p] + q[2p+1]) + q[2p+1]``, is formed in cycle 0 behind the
+pair sum. No other entry reads those registers. Every other join adds its own
+terms first, and only above bit ``k``, where the shifted charge starts:
+``(M_right >> (k+1)) + C_right`` is a chain of its own, and bits ``k:0`` of
+``M_right`` go to the join unchanged. The join then sees an operand made of
+two sources, which Yosys does not merge. The odd pairs of level 0 add the
+pair sum ``q[2p] + q[2p+1]`` to ``q[2p-1] + q[2p+1]`` above bit 0 in the same
+way.
 
 The upper running charge of pairs 24 to 31 adds its level-2 charge and
 entry 23's first, at 15 bits, because pairs 16 to 31 hold at most 32 strips.
-Yosys keeps a partial sum that could overflow its own width as a separate
-carry chain, while one that cannot overflow is merged into a carry-save
-level whatever its declaration.
+
+The running charge is needed in cycle 3 and the running moment in cycle 4,
+and the inputs of both hold from cycle 3 to 5. Every entry whose last join
+is at level 3 or at the top (8 to 14 and 16 to 31) therefore has one adder
+for both, whose operands are selected by cycle: its own charge and the left
+entry's in cycle 3, its own moment and the left entry's in cycle 4, and the
+strip after its end with nothing added in cycle 5. The left terms are
+selected once for each register copy of entry 7 or of the lower half, and
+the entry's own term takes the place of the select that would otherwise
+follow the two adders. Entry 15 keeps its level-3 join, because the upper
+entries read its moment in cycle 3.
 
 The inputs (``hit`` and ``hit_charge``) must hold for the three cycles of a
 crossing, and strobes must be at least three cycles apart. The conditioning
 registers both once per crossing, so this holds in the design. Several
 registers are then read up to two cycles after the values they came from:
-the shifts, the start network's output in cycle 7 and the end odd bits in
-cycle 5. A simulation check in ``cluster_finder`` reports and counts every
+the shifts, the level-2 registers and the copies of entry 7 in the shared
+adders of cycle 4, the scan's level-3 register in cycle 3, the first strip in
+cycle 7 and the end odd bits in cycle 5. A simulation check in ``cluster_finder`` reports and counts every
 strobe or input change inside a crossing. The unit testbench fails on any,
 and ``make cluster-test`` shows it catching a change one cycle after the
 strobe. The top-level runs only report it.
@@ -483,18 +502,22 @@ strobe. The top-level runs only report it.
 =====  =========================================================================
 Cycle  Work
 =====  =========================================================================
-0      level 0 from the strips, pair flags, levels 0 and 1 of the gap count
-1      level 1, level 2 of the gap count and its block offsets
-2      level 2, lower-half charge ``T``, gap count, end and start shifts
-3      level 3, running charge, compaction selects of steps 0 to 2
-4      running moment, steps 0 to 2 on the charge, selects of steps 3 and 4,
-       start pairs
-5      steps 3 and 4 and the difference of the charge, steps 0 to 2 on the
-       moment, end odd bits into the running-sum register
+0      level 0 from the strips, pair flags, levels 0 and 1 of the gap count,
+       levels 0 and 1 of the first-strip scan
+1      level 1, level 2 of the gap count and its block offsets, levels 2 and
+       3 of the scan
+2      level 2, lower-half charge ``T``, gap count, end shifts
+3      level 3, running charge, level 4 of the scan, compaction selects of
+       steps 0 to 2
+4      running moment, steps 0 to 2 on the charge and first strip, selects of
+       steps 3 and 4
+5      steps 3 and 4 and the difference of the charge, first strip into its
+       slot register, steps 0 to 2 on the moment, ``l + 1`` into the
+       running-sum register
 6      ``Q`` and ``f`` into the multiplier input registers, steps 3 and 4 and the
-       difference of the moment, steps 0 to 2 on the end odd bits
-7      ``M = R(e_j) - R(e_(j-1)) - f × Q``, steps 3 and 4 on the end odd bits,
-       width ``l - f + 1``, output registers
+       difference of the moment, steps 0 to 2 on ``l + 1``
+7      ``M = R(e_j) - R(e_(j-1)) - f × Q``, steps 3 and 4 on ``l + 1``,
+       width ``(l + 1) - f``, output registers
 =====  =========================================================================
 
 The outputs change in cycle 8. The pair flags come from the conditioning's hit
@@ -504,13 +527,38 @@ compaction network. The network's selects are registered a cycle ahead of the
 data, so every data step is one LUT level. Since the clusters fill the
 lowest slots, slot ``j`` is valid when ``j < N``.
 
-The end network is 21 bits wide and carries three values per crossing from
-the one running-sum register: the running charge with the pair number in bits
-20:16 (cycle 4), the running moment (cycle 5), and the pair number again with
-the end odd bit in bit 0 (cycle 6). The selects of steps 0 to 2 hold from
-cycle 4 to 6 and those of steps 3 and 4 from cycle 5 to 7, so the third value
-reaches the slots in cycle 7, where the last strip ``l`` goes straight into
-the width. The odd bit would otherwise take a 22nd bit in every step.
+The end network is 22 bits wide and carries three values per crossing from
+the one running-sum register:
+
+=====  ======================================================================
+Cycle  Value
+=====  ======================================================================
+4      running charge ``P(e)`` in bits 15:0, first strip ``f`` in bits 21:16
+5      running moment ``R(e)`` in bits 20:0
+6      strip after the end, ``l + 1``, in bits 6:0
+=====  ======================================================================
+
+The selects of steps 0 to 2 hold from cycle 4 to 6 and those of steps 3 and
+4 from cycle 5 to 7, so the third value reaches the slots in cycle 7. The
+first strip is held in a register of its slot from cycle 6, in time for the
+multiplier, and the width ``(l + 1) - f`` is a single subtraction in cycle 7.
+With ``l`` in its place the width would need a carry-save level, which put a
+LUT and a route ahead of the chain on the slowest path of the unit. The
+running charge never carries into bit 16, because the 64 strips hold at most
+65,472. A scan of the first strip costs less than a second compaction network
+for the start pairs, which must keep its 5-bit shifts through every step to
+give the start pair's number.
+
+The first-strip scan is a Sklansky tree over the pairs, like the running
+sums. After level ``k`` an entry holds a flag for a start in its run and the
+offset of the last start within its block of ``2^(k+1)`` pairs (the pair
+offset and the odd bit). A join takes the low bits from the right run when
+its flag is set and from the left run otherwise, and the new top bit of the
+offset is the right run's flag, so a join at level ``k`` takes ``k + 1``
+LUTs for the offset and one for the flag. For example, starts on strips 3
+and 13 give pair 7 the offset ``101`` after level 1 (pair 2 of the block of
+pairs 4 to 7, odd strip), and every pair from 6 up to the next start the
+first strip 13.
 
 Centroid
 --------

@@ -37,12 +37,13 @@ module cluster_finder (
 
 `ifndef SYNTHESIS
   // Input hold check
-  // The shifts, the first strip and the third pass through the end network
-  // read registers up to two cycles after the values they came from. That is right only while hit and hit_charge hold for the three
-  // cycles of a crossing. A strobe or an input change inside a crossing is
-  // reported and counted in hold_errors, which the unit testbench checks.
-  // The top-level runs only report it and leave the verdict to their own
-  // checks.
+  // The shifts, the first strip, the shared adders of the running sums and
+  // the third pass through the end network read registers up to two cycles
+  // after the values they came from. That is right only while hit and
+  // hit_charge hold for the three cycles of a crossing. A strobe or an input
+  // change inside a crossing is reported and counted in hold_errors, which
+  // the unit testbench checks. The top-level runs only report it and leave
+  // the verdict to their own checks.
   int               hold_errors;
   logic [1:0]       since_strobe;
   logic [63:0][9:0] strobe_charge;
