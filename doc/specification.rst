@@ -447,7 +447,8 @@ strip 20. After level ``k`` the charge takes ``12 + k`` bits and the moment
 The compaction network takes the charge a cycle before the moment, so the top
 level is split. The charge ``T`` of the lower half (pairs 0 to 15) is summed
 in cycle 2 from two sums of level-1 entries formed in cycle 1, and every upper
-entry adds it to its own level-2 charge in cycle 3. The moment joins the
+entry adds it in cycle 3 to its own charge within the upper half, which is
+level 2's for pairs 16 to 23 and level 3's for pairs 24 to 31. The moment joins the
 halves in cycle 4 as ``R = M_low + M + 32 C``, where ``M_low`` is the moment
 of the lower half about strip 0 (level 3's entry 15), and ``M`` and ``C`` are
 the entry's moment about strip 32 and charge within the upper half, both kept
@@ -473,9 +474,6 @@ terms first, and only above bit ``k``, where the shifted charge starts:
 two sources, which Yosys does not merge. The odd pairs of level 0 add the
 pair sum ``q[2p] + q[2p+1]`` to ``q[2p-1] + q[2p+1]`` above bit 0 in the same
 way.
-
-The upper running charge of pairs 24 to 31 adds its level-2 charge and
-entry 23's first, at 15 bits, because pairs 16 to 31 hold at most 32 strips.
 
 The running charge is needed in cycle 3 and the running moment in cycle 4,
 and the inputs of both hold from cycle 3 to 5. Every entry whose last join

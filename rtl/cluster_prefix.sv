@@ -278,27 +278,16 @@ module cluster_running_sum (
     else     lower_copy[3] <= lower_total;
   end
 
-  // Entry 23 once more for the running charge, set during reset to keep it
-  // apart from the other copies. With a shared copy, synthesis added the
-  // lower half's charge after the level-3 sum instead of before it.
-  logic [14:0] sum_copy_charge;
-
-  always_ff @(posedge clk)
-    if (rst) sum_copy_charge <= '1;
-    else     sum_copy_charge <= 15'(g_level[2].charge_next[23]);
-
   // Upper charges in cycle 3
-  // The lower half's charge is added in the output adder below.
+  // Pairs 24 to 31 take theirs from level 3, which also feeds upper_charge
+  // below. The lower half's charge is added in the output adder.
   logic [31:16][15:0] upper_charge_3;
 
   for (genvar i = 16; i < 32; i++) begin : g_charge
     if (i < 24) begin : g_direct
       assign upper_charge_3[i] = 16'(g_level[2].charge_out[i]);
     end else begin : g_join
-      // Pairs 16 to i hold at most 32 strips, so their charge fits 15 bits
-      logic [14:0] upper;
-      assign upper             = 15'(g_level[2].charge_out[i]) + sum_copy_charge;
-      assign upper_charge_3[i] = 16'(upper);
+      assign upper_charge_3[i] = g_level[3].charge_next[i];
     end
   end
 
