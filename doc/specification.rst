@@ -483,8 +483,9 @@ entry's in cycle 3, its own moment and the left entry's in cycle 4, and the
 strip after its end with nothing added in cycle 5. The left terms are
 selected once for each register copy of entry 7 or of the lower half, and
 the entry's own term takes the place of the select that would otherwise
-follow the two adders. Entry 15 keeps its level-3 join, because the upper
-entries read its moment in cycle 3.
+follow the two adders. The charge copies clear at the end of cycle 4, so the
+left term is zero in cycle 5 without a third input to its select. Entry 15
+keeps its level-3 join, because the upper entries read its moment in cycle 3.
 
 The inputs (``hit`` and ``hit_charge``) must hold for the three cycles of a
 crossing, and strobes must be at least three cycles apart. The conditioning
@@ -500,8 +501,8 @@ strobe. The top-level runs only report it.
 =====  =========================================================================
 Cycle  Work
 =====  =========================================================================
-0      level 0 from the strips, pair flags, levels 0 and 1 of the gap count,
-       levels 0 and 1 of the first-strip scan
+0      level 0 from the strips, pair flags, levels 0 and 1 of the gap count
+       and its block totals, levels 0 and 1 of the first-strip scan
 1      level 1, level 2 of the gap count and its block offsets, levels 2 and
        3 of the scan
 2      level 2, lower-half charge ``T``, gap count, end shifts

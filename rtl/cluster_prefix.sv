@@ -2,10 +2,10 @@
 //
 // The gap count takes its flags in cycle 0 and gives the count of flagged
 // pairs up to each pair in cycle 2. Levels 0 to 2 are summed in cycles 0 and
-// 1 within blocks of eight pairs. The offset of each block, the count of all
-// blocks below it, is summed in cycle 1 as well, so cycle 2 is a single add
-// for every entry. Each block has its own offset register, so no register
-// feeds more than eight entries.
+// 1 within blocks of eight pairs. The block totals are summed in cycle 0 and
+// the offset of each block, the count of all blocks below it, in cycle 1, so
+// cycle 2 is a single add for every entry. Each block has its own offset
+// register, so no register feeds more than eight entries.
 module cluster_prefix #(
   parameter int WIDTH = 6
 ) (
@@ -47,13 +47,14 @@ module cluster_prefix #(
   always_ff @(posedge clk) block <= level_2;
 
   // Block offsets in cycle 1
-  // Each block total is summed from two level-1 entries, not taken from
-  // level 2, which would put four adders in this cycle.
+  // Each block total is summed in cycle 0 from two level-1 entries. Summed
+  // in cycle 1, it put a LUT adder and a long route ahead of the two offset
+  // chains, which missed 160 MHz on one seed of three.
   logic [2:0][WIDTH-1:0] block_total;
   logic [3:1][WIDTH-1:0] offset;
 
   for (genvar b = 0; b < 3; b++) begin : g_block_total
-    assign block_total[b] = level_1[8*b+3] + level_1[8*b+7];
+    always_ff @(posedge clk) block_total[b] <= level_1_next[8*b+3] + level_1_next[8*b+7];
   end
 
   always_ff @(posedge clk) begin
@@ -145,12 +146,13 @@ module cluster_running_sum (
   // Each feeds eight entries of level 3, so each gets two copies, one for
   // every four entries. The copies hold or clear during reset so that
   // synthesis keeps them apart from the level registers and from each other,
-  // and no value taken during reset is used.
+  // and no value taken during reset is used. The charge copies of entry 7
+  // clear at the end of cycle 4 (see the left terms below).
   logic [3:0][15:0] left_copy_charge;
   logic [3:0][20:0] left_copy_moment;
 
   always_ff @(posedge clk)
-    for (int c = 0; c < 4; c++)
+    for (int c = 0; c < 4; c++) begin
       if (c % 2 == 0) begin
         if (!rst) begin
           left_copy_charge[c] <= g_level[2].charge_next[16 * (c / 2) + 7];
@@ -165,6 +167,8 @@ module cluster_running_sum (
           left_copy_moment[c] <= g_level[2].moment_next[16 * (c / 2) + 7];
         end
       end
+      if (c < 2 && moment_phase) left_copy_charge[c] <= '0;
+    end
 
   // Levels 1 to 3 in cycles 1 to 3
   // Yosys builds a sum of three terms as a carry-save level of two LUTs a
@@ -276,6 +280,7 @@ module cluster_running_sum (
     if (!rst) lower_copy[2] <= lower_total;
     if (rst) lower_copy[3] <= '1;
     else     lower_copy[3] <= lower_total;
+    if (moment_phase) lower_copy <= '0;
   end
 
   // Upper charges in cycle 3
@@ -316,24 +321,20 @@ module cluster_running_sum (
   // Entries 8 to 14 and 16 to 31 have one adder each for the running charge
   // in cycle 3 and the running moment in cycle 4, which adds nothing in
   // cycle 5. The inputs of both sums hold from cycle 3 to 5. The left term
-  // is chosen once for each copy of entry 7 and of the lower half. Entry 15
-  // keeps the level-3 join of its own, because the upper entries need its
-  // moment in cycle 3.
+  // is chosen once for each copy of entry 7 and of the lower half. Its
+  // charge copies clear at the end of cycle 4, so the select needs no odd
+  // phase, which reached these adders only through a long route from its
+  // register. Entry 15 keeps the level-3 join of its own, because the upper
+  // entries need its moment in cycle 3.
   logic [1:0][20:0] left_term;
   logic [3:0][20:0] lower_term;
 
   for (genvar c = 0; c < 2; c++) begin : g_left_term
-    always_comb
-      if (moment_phase)   left_term[c] = 21'(left_copy_moment[c]);
-      else if (odd_phase) left_term[c] = '0;
-      else                left_term[c] = 21'(left_copy_charge[c]);
+    assign left_term[c] = moment_phase ? 21'(left_copy_moment[c]) : 21'(left_copy_charge[c]);
   end
 
   for (genvar q = 0; q < 4; q++) begin : g_lower_term
-    always_comb
-      if (moment_phase)   lower_term[q] = 21'(lower_moment[q]);
-      else if (odd_phase) lower_term[q] = '0;
-      else                lower_term[q] = 21'(lower_copy[q]);
+    assign lower_term[q] = moment_phase ? 21'(lower_moment[q]) : 21'(lower_copy[q]);
   end
 
   // Output register
