@@ -417,8 +417,8 @@ Running sums
 
 The cluster unit works on the 32 strip pairs. A pair never holds two cluster
 starts or two cluster ends, so the end pairs of all clusters can be marked and
-then compacted in strip order into 16 slots. The charge and
-moment of a cluster come from running sums over the pairs: with ``P(e)`` the
+then compacted in strip order into 16 slots. The charge and moment of a
+cluster come from running sums over the pairs: with ``P(e)`` the
 charge of pairs 0 to ``e`` and ``R(e)`` their moment about strip 0, the cluster
 ending in pair ``e_j`` has ``Q = P(e_j) - P(e_(j-1))`` and
 ``M = R(e_j) - R(e_(j-1)) - f × Q``. One multiplier per slot forms ``f × Q``.
@@ -448,15 +448,16 @@ The compaction network takes the charge a cycle before the moment, so the top
 level is split. The charge ``T`` of the lower half (pairs 0 to 15) is summed
 in cycle 2 from two sums of level-1 entries formed in cycle 1, and every upper
 entry adds it in cycle 3 to its own charge within the upper half, which is
-level 2's for pairs 16 to 23 and level 3's for pairs 24 to 31. The moment joins the
-halves in cycle 4 as ``R = M_low + M + 32 C``, where ``M_low`` is the moment
-of the lower half about strip 0 (level 3's entry 15), and ``M`` and ``C`` are
-the entry's moment about strip 32 and charge within the upper half, both kept
-from level 3. Every sum is exact modulo 2^21, and so is the result.
+level 2's for pairs 16 to 23 and level 3's for pairs 24 to 31. The moment
+joins the halves in cycle 4 as ``R = M_low + M + 32 C``, where ``M_low`` is
+the moment of the lower half about strip 0 (level 3's entry 15), and ``M``
+and ``C`` are the entry's moment about strip 32 and charge within the upper
+half, both kept from level 3. Every sum is exact modulo 2^21, and so is the
+result.
 
 A join of three terms costs more than two carry chains. Yosys builds it as
 a carry-save level of two LUTs a bit ahead of one carry chain, so a 19-bit
-join of level 3 takes about 30 LUTs and 10 carry cells (CCU2C, two LUTs
+join of level 3 takes about 34 LUTs and 10 carry cells (CCU2C, two LUTs
 each), 54 LUTs in all, where two chains take 18 carry cells, or 36. Yosys
 merges a partial sum into the carry-save level whenever the result is no
 wider than the partial sum, whatever the declaration, so the joins are
@@ -467,8 +468,9 @@ the top) has its own ``M`` and ``C`` in registers a cycle early. Level
 ``k-1`` therefore registers ``M + 2^(k+1) × C`` in place of the entry's
 moment, and the join at level ``k`` adds only the left moment. For level 1
 this sum, ``4 (q[2p] + q[2p+1]) + q[2p+1]``, is formed in cycle 0 behind the
-pair sum. No other entry reads those registers. Every other join adds its own
-terms first, and only above bit ``k``, where the shifted charge starts:
+pair sum. No other entry reads those registers. The remaining joins add
+their own terms first, and only above bit ``k``, where the shifted charge
+starts:
 ``(M_right >> (k+1)) + C_right`` is a chain of its own, and bits ``k:0`` of
 ``M_right`` go to the join unchanged. The join then sees an operand made of
 two sources, which Yosys does not merge. The odd pairs of level 0 add the
@@ -493,10 +495,11 @@ registers both once per crossing, so this holds in the design. Several
 registers are then read up to two cycles after the values they came from:
 the shifts, the level-2 registers and the copies of entry 7 in the shared
 adders of cycle 4, the scan's level-3 register in cycle 3, the first strip in
-cycle 7 and the end odd bits in cycle 5. A simulation check in ``cluster_finder`` reports and counts every
-strobe or input change inside a crossing. The unit testbench fails on any,
-and ``make cluster-test`` shows it catching a change one cycle after the
-strobe. The top-level runs only report it.
+cycle 7 and the end odd bits in cycle 5. A simulation check in
+``cluster_finder`` reports and counts every strobe or input change inside a
+crossing. The unit testbench fails on any, and ``make cluster-test`` shows it
+catching a change one cycle after the strobe. The top-level runs only report
+it.
 
 =====  =========================================================================
 Cycle  Work
