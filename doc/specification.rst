@@ -494,8 +494,8 @@ crossing, and strobes must be at least three cycles apart. The conditioning
 registers both once per crossing, so this holds in the design. Several
 registers are then read up to two cycles after the values they came from:
 the shifts, the level-2 registers and the copies of entry 7 in the shared
-adders of cycle 4, the scan's level-3 register in cycle 3, the first strip in
-cycle 7 and the end odd bits in cycle 5. A simulation check in
+adders of cycle 4, the scan's level-3 register in cycle 3 and the end odd
+bits in cycle 5. A simulation check in
 ``cluster_finder`` reports and counts every strobe or input change inside a
 crossing. The unit testbench fails on any, and ``make cluster-test`` shows it
 catching a change one cycle after the strobe. The top-level runs only report

@@ -37,9 +37,9 @@ module cluster_finder (
 
 `ifndef SYNTHESIS
   // Input hold check
-  // The shifts, the first strip, the shared adders of the running sums and
-  // the third pass through the end network read registers up to two cycles
-  // after the values they came from. That is right only while hit and
+  // The shifts, the first-strip scan, the shared adders of the running sums
+  // and the third pass through the end network read registers up to two
+  // cycles after the values they came from. That is right only while hit and
   // hit_charge hold for the three cycles of a crossing. A strobe or an input
   // change inside a crossing is reported and counted in hold_errors, which
   // the unit testbench checks. The top-level runs only report it and leave
