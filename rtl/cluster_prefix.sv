@@ -321,9 +321,9 @@ module cluster_running_sum (
   // Entries 8 to 14 and 16 to 31 have one adder each for the running charge
   // in cycle 3 and the running moment in cycle 4, which adds nothing in
   // cycle 5. The inputs of both sums hold from cycle 3 to 5. The left term
-  // is chosen once for each copy of entry 7 and of the lower half. Its
-  // charge copies clear at the end of cycle 4, so the select needs no odd
-  // phase, which reached these adders only through a long route from its
+  // is chosen once for each copy of entry 7 and of the lower half. The
+  // charge copies of both clear at the end of cycle 4, so the select needs no
+  // odd phase, which reached these adders only through a long route from its
   // register. Entry 15 keeps the level-3 join of its own, because the upper
   // entries need its moment in cycle 3.
   logic [1:0][20:0] left_term;
