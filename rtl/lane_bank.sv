@@ -3,7 +3,8 @@
 // timing-command lane. The sweep count and last window of every lane change
 // only while the aligner serves it, and LANE_TAP only by a register write, so
 // they are kept here in LUT RAM and read out one lane at a time (status_lane)
-// for the registers.
+// for the registers. The errored-frame counts live in LUT RAM as well and are
+// brought up to date by one adder that visits a lane per cycle.
 module lane_bank
   import lane_pkg::*;
 #(
@@ -46,13 +47,13 @@ module lane_bank
   output logic [LANES-1:0][3:0]  offset,
   output logic [LANES-1:0][3:0]  label,
   output logic [LANES-1:0][6:0]  tap,
-  output logic [LANES-1:0][15:0] error_count,
 
   input  logic [LANE_BITS-1:0]   status_lane,
   output logic [6:0]             status_tap_setting,
   output logic [7:0]             status_retrain_count,
   output logic [6:0]             status_window_first,
   output logic [6:0]             status_window_last,
+  output logic [15:0]            status_error_count,
 
   output logic [15:0]            disagree_count,
   output logic [15:0]            crc_error_count
@@ -111,6 +112,7 @@ module lane_bank
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0][15:0] lane_disagree, lane_crc_errors;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [LANES-1:0]       frame_errored;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     lane_tracker #(.TIMING(l == TIMING_LANE)) tracker (
@@ -129,7 +131,7 @@ module lane_bank
       .frame_write(frame_write[l]), .frame_index(frame_index[l]), .frame_error(frame_error[l]),
       .locked(locked[l]), .sweeping(sweeping[l]), .zeroed(zeroed[l]),
       .offset(offset[l]), .label(label[l]), .tap(tap[l]),
-      .error_count(error_count[l]),
+      .frame_errored(frame_errored[l]),
       .disagree_count(lane_disagree[l]), .crc_error_count(lane_crc_errors[l])
     );
   end
@@ -190,6 +192,57 @@ module lane_bank
 
   assign status_retrain_count = swept[status_lane] ? counts[status_lane] : 8'd0;
   assign {status_window_last, status_window_first} = swept[status_lane] ? windows[status_lane] : 14'd0;
+
+  // Errored-frame counts
+  // Every lane notes its errored frames in a pending count, and one adder
+  // visits a lane per cycle, adds its pending count to the LUT RAM entry and
+  // clears it. A lane ends a frame every 8 cycles at most, so it gathers at
+  // most 3 between two visits LANES cycles apart (LANES <= 24), and 2 bits
+  // hold them. LANE_ERRORS therefore lags the lane by up to LANES + 1 cycles.
+  // The first round after a reset writes the pending counts alone, and the
+  // registers read 0 until it ends.
+  logic [LANES-1:0][1:0] errors_pending;
+  logic [LANE_BITS-1:0]  count_lane;
+  logic                  counts_clearing;
+  logic [15:0]           error_counts [LANES];
+  logic [15:0]           error_counts_read [LANES];
+  logic [16:0]           count_sum;
+  logic [15:0]           count_value;
+
+  if (LANES > 24) begin : pending_check
+    $error("lane_bank: two pending bits hold the errors of at most 24 cycles");
+  end
+
+  assign count_sum   = {1'b0, error_counts[count_lane]} + 17'(errors_pending[count_lane]);
+  assign count_value = counts_clearing ? 16'(errors_pending[count_lane]) :
+                       count_sum[16]   ? 16'hFFFF : count_sum[15:0];
+
+  always_ff @(posedge clk) begin
+    error_counts[count_lane]      <= count_value;
+    error_counts_read[count_lane] <= count_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_lane      <= '0;
+      counts_clearing <= 1'b1;
+    end else if (count_lane == LANE_BITS'(LANES - 1)) begin
+      count_lane      <= '0;
+      counts_clearing <= 1'b0;
+    end else begin
+      count_lane <= count_lane + 1'b1;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : pending
+    always_ff @(posedge clk) begin
+      if (rst)                              errors_pending[l] <= '0;
+      else if (count_lane == LANE_BITS'(l)) errors_pending[l] <= 2'(frame_errored[l]);
+      else                                  errors_pending[l] <= errors_pending[l] + 2'(frame_errored[l]);
+    end
+  end
+
+  assign status_error_count = counts_clearing ? 16'd0 : error_counts_read[status_lane];
 
   if (TIMING_LANE >= 0) begin : timing
     assign disagree_count  = lane_disagree[TIMING_LANE];

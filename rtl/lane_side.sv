@@ -115,12 +115,12 @@ module lane_side
   logic [LANES-1:0]       locked, sweeping, zeroed, lane_enable, lane_reference;
   logic [LANES-1:0]       lane_realign, lane_retrain;
   logic [LANES-1:0][6:0]  tap;
-  logic [LANES-1:0][15:0] error_count;
   logic [SLOT_BITS-1:0]   slot;
   logic [7:0]             slot_retrain_count;
   logic [6:0]             slot_tap_setting;
   logic                   tap_setting_write;
   logic [6:0]             slot_window_first, slot_window_last;
+  logic [15:0]            slot_error_count;
   logic [LANES-1:0][11:0] lane_read_data;
   logic [LANES-1:0]       lane_read_error, lane_read_locked;
   logic [LANES-1:0][3:0]  lane_write_gray;
@@ -150,9 +150,9 @@ module lane_side
     .frame_write(frame_write), .frame_index(frame_index), .frame_error(frame_error),
     .locked(locked), .sweeping(sweeping), .zeroed(zeroed),
     .offset(offset), .label(label), .tap(tap),
-    .error_count(error_count),
     .status_lane(slot), .status_tap_setting(slot_tap_setting), .status_retrain_count(slot_retrain_count),
     .status_window_first(slot_window_first), .status_window_last(slot_window_last),
+    .status_error_count(slot_error_count),
     .disagree_count, .crc_error_count
   );
 
@@ -390,7 +390,7 @@ module lane_side
           read_value    = {25'd0, slot_tap_setting};
           write_allowed = 1'b1;
         end
-        2'd2: read_value = {16'd0, error_count[slot]};
+        2'd2: read_value = {16'd0, slot_error_count};
         default: read_value = {17'd0, slot_window_last, 1'b0, slot_window_first};
       endcase
     end else if (reg_addr == SIDE_BASE) begin

@@ -1,9 +1,9 @@
 // Word path of one lane whose alignment and sweep are done by lane_aligner.
 // Once the aligner hands over an offset and a label, we take the word at that
 // offset, check every frame's A pattern and CRC, write the frame store and count
-// errors and retrain windows. The bank keeps the lane's sweep count, window
-// and LANE_TAP. A word is built from two 7-bit halves, each selected in the
-// cycle its last bit arrives. The lane asks the aligner again
+// errors in retrain windows. The bank keeps the lane's sweep count, window,
+// LANE_TAP and errored-frame count. A word is built from two 7-bit halves, each
+// selected in the cycle its last bit arrives. The lane asks the aligner again
 // when it loses alignment, must retrain, or is enabled. With TIMING set the lane
 // carries the timing commands: it never sweeps on errors, counts untrusted
 // crossings and CRC errors, and follows drift one tap at a time.
@@ -66,7 +66,7 @@ module lane_tracker
   output logic [3:0]  offset,
   output logic [3:0]  label,
   output logic [6:0]  tap,
-  output logic [15:0] error_count,
+  output logic        frame_errored,
 
   output logic [15:0] disagree_count,
   output logic [15:0] crc_error_count
@@ -224,26 +224,25 @@ module lane_tracker
 
     if (rst || state != LOCKED) loss_count <= '0;
     else if (frame_end)         loss_count <= end_a_bad ? loss_count + 2'd1 : 2'd0;
-
-    if (rst)                                                 error_count <= '0;
-    else if (frame_end && frame_bad && error_count != 16'hFFFF) error_count <= error_count + 16'd1;
   end
 
-  // Retrain window, against the bank's threshold less one
-  logic [7:0] window_frames, window_errors;
-  logic       retrain_due;
+  assign frame_errored = frame_end && frame_bad;
 
+  // Retrain window, against the bank's threshold less one
+  // The last frame of a window clears the error count in the reset term, so
+  // that the clear maps to the flip-flops' LSR and not to LUTs behind the load.
+  logic [7:0] window_frames, window_errors;
+  logic       window_end, retrain_due;
+
+  assign window_end  = frame_end && (window_frames == 8'(RETRAIN_WINDOW - 1));
   assign retrain_due = !TIMING && frame_end && frame_bad && !retrain_off && (window_errors >= retrain_limit);
 
   always_ff @(posedge clk) begin
-    if (rst || state != LOCKED) begin
-      window_frames <= '0;
-      window_errors <= '0;
-    end else if (frame_end) begin
-      window_frames <= window_frames + 8'd1;
-      if (window_frames == 8'(RETRAIN_WINDOW - 1)) window_errors <= '0;
-      else if (frame_bad)                           window_errors <= window_errors + 8'd1;
-    end
+    if (rst || state != LOCKED) window_frames <= '0;
+    else if (frame_end)         window_frames <= window_frames + 8'd1;
+
+    if (rst || state != LOCKED || window_end) window_errors <= '0;
+    else if (frame_end && frame_bad)          window_errors <= window_errors + 8'd1;
   end
 
   // Drift tracking of the timing lane

@@ -23,8 +23,7 @@ module lane_bank_ooc #(
   output logic [LANES-1:0][3:0]  label,
   output logic [LANES-1:0][6:0]  tap,
   input  logic [4:0]             status_lane,
-  output logic [28:0]            status,
-  output logic [LANES-1:0][15:0] error_count
+  output logic [44:0]            status
 );
 
   logic                  rst_q, forget_q, first_half_q;
@@ -52,7 +51,7 @@ module lane_bank_ooc #(
   logic [LANES-1:0][6:0]  tap_d;
   logic [6:0]             first_d, last_d, setting_d;
   logic [7:0]             retrain_count_d;
-  logic [LANES-1:0][15:0] error_count_d;
+  logic [15:0]            error_count_d;
 
   lane_bank #(.LANES(LANES)) bank (
     .clk, .rst(rst_q), .forget(forget_q), .deser(deser_q), .first_half({LANES{first_half_q}}),
@@ -64,10 +63,9 @@ module lane_bank_ooc #(
     .frame_write(frame_write_d), .frame_index(frame_index_d), .frame_error(frame_error_d),
     .locked(locked_d), .sweeping(sweeping_d), .zeroed(zeroed_d),
     .offset(offset_d), .label(label_d), .tap(tap_d),
-    .error_count(error_count_d),
     .status_lane(status_lane_q[$clog2(LANES)-1:0]), .status_tap_setting(setting_d),
     .status_retrain_count(retrain_count_d),
-    .status_window_first(first_d), .status_window_last(last_d)
+    .status_window_first(first_d), .status_window_last(last_d), .status_error_count(error_count_d)
   );
 
   always_ff @(posedge clk) begin
@@ -78,8 +76,7 @@ module lane_bank_ooc #(
       lane_status[l] <= {zeroed_d[l], sweeping_d[l], locked_d[l]};
     end
     offset <= offset_d; label <= label_d; tap <= tap_d;
-    error_count <= error_count_d;
-    status <= {setting_d, retrain_count_d, last_d, first_d};
+    status <= {error_count_d, setting_d, retrain_count_d, last_d, first_d};
   end
 
 endmodule

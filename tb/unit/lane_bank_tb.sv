@@ -61,10 +61,10 @@ module lane_bank_tb #(
   wire  [LANES-1:0] locked, sweeping, zeroed;
   wire  [LANES-1:0][3:0] offset, label;
   wire  [LANES-1:0][6:0] tap;
-  wire  [LANES-1:0][15:0] error_count;
   logic [$clog2(LANES)-1:0] status_lane = '0;
   wire  [7:0] status_retrain_count;
   wire  [6:0] status_window_first, status_window_last;
+  wire  [15:0] status_error_count;
 
   // Sweep count and window of one lane, read through the bank's status port
   int retrain_count, window_first, window_last;
@@ -75,6 +75,15 @@ module lane_bank_tb #(
     retrain_count = int'(status_retrain_count);
     window_first  = int'(status_window_first);
     window_last   = int'(status_window_last);
+  endtask
+
+  // LANE_ERRORS of one lane, which lags the lane by up to LANES + 1 cycles
+  int lane_errors;
+
+  task automatic read_errors(input int l);
+    status_lane = $bits(status_lane)'(l);
+    #1;
+    lane_errors = int'(status_error_count);
   endtask
   logic [LANES-1:0] lane_enable, lane_reference, lane_realign, lane_retrain;
 
@@ -140,9 +149,9 @@ module lane_bank_tb #(
     .frame_write(frame_write), .frame_index(frame_index), .frame_error(frame_error),
     .locked(locked), .sweeping(sweeping), .zeroed(zeroed),
     .offset(offset), .label(label), .tap(tap),
-    .error_count(error_count),
     .status_lane(status_lane), .status_tap_setting(), .status_retrain_count(status_retrain_count),
-    .status_window_first(status_window_first), .status_window_last(status_window_last)
+    .status_window_first(status_window_first), .status_window_last(status_window_last),
+    .status_error_count(status_error_count)
   );
 
   // A lane_receiver on its own delay and gearing next to every data lane, to
@@ -196,9 +205,9 @@ module lane_bank_tb #(
       if (comparing && both_locked[l]) begin
         compared[l]++;
         if ({store_write[l], store_label[l], store_data[l], store_locked[l], frame_write[l],
-             locked[l], offset[l], label[l], error_count[l]} !==
+             locked[l], offset[l], label[l]} !==
             {model_store_write[l], model_store_label[l], model_store_data[l], model_store_locked[l],
-             model_frame_write[l], model_locked[l], model_offset[l], model_label[l], model_error_count[l]})
+             model_frame_write[l], model_locked[l], model_offset[l], model_label[l]})
           differences[l]++;
         else if (both_framed[l] && {frame_index[l], frame_error[l], zeroed[l]} !==
                                    {model_frame_index[l], model_frame_error[l], model_zeroed[l]})
@@ -210,11 +219,24 @@ module lane_bank_tb #(
     end
   end
 
+  // The model's error count LANES + 2 cycles ago, the oldest that LANE_ERRORS may show
+  logic [LANES-1:0][15:0] model_errors_history [LANES + 2];
+
+  always @(posedge sclk) begin
+    model_errors_history[0] <= model_error_count;
+    for (int i = 1; i < LANES + 2; i++) model_errors_history[i] <= model_errors_history[i - 1];
+  end
+
   task automatic check_against_model(input string what);
     for (int l = 1; l < LANES; l++) begin
       if (compared[l] == 0) fail($sformatf("%s: lane %0d never locked next to its lane_receiver", what, l));
       if (differences[l] != 0)
         fail($sformatf("%s: lane %0d differs from lane_receiver in %0d of %0d cycles", what, l, differences[l], compared[l]));
+      read_errors(l);
+      if (both_locked[l] && (lane_errors < int'(model_errors_history[LANES + 1][l]) ||
+                             lane_errors > int'(model_error_count[l])))
+        fail($sformatf("%s: lane %0d LANE_ERRORS %0d, lane_receiver %0d now and %0d %0d cycles before", what, l,
+                       lane_errors, model_error_count[l], model_errors_history[LANES + 1][l], LANES + 2));
     end
   endtask
 
@@ -516,9 +538,10 @@ module lane_bank_tb #(
     for (int l = 0; l < LANES; l++) check_clean_traffic(l, "errors");
     if (frames_flagged[lane_under_test] != 4)
       fail($sformatf("%0d frames flagged, expected 4", frames_flagged[lane_under_test]));
-    if (error_count[lane_under_test] != 16'd4)
-      fail($sformatf("LANE_ERRORS %0d, expected 4", error_count[lane_under_test]));
-    if (frames_flagged[1] != 1 || error_count[1] != 16'd1) fail("lane 1 did not flag exactly its one errored frame");
+    read_errors(lane_under_test);
+    if (lane_errors != 4) fail($sformatf("LANE_ERRORS %0d, expected 4", lane_errors));
+    read_errors(1);
+    if (frames_flagged[1] != 1 || lane_errors != 1) fail("lane 1 did not flag exactly its one errored frame");
     if (!locked[lane_under_test]) fail("lane lost lock on single errors");
 
     // four frames with a wrong A pattern lose alignment, then the lane locks again

@@ -64,9 +64,9 @@ module lane_unit
     .retrain_threshold, .track_threshold,
     .delay_loadn, .delay_move, .delay_direction,
     .store_write, .store_label, .store_data, .store_locked, .frame_write, .frame_index, .frame_error,
-    .locked, .sweeping, .zeroed, .offset, .label, .tap, .error_count,
+    .locked, .sweeping, .zeroed, .offset, .label, .tap,
     .status_lane(1'b0), .status_tap_setting(), .status_retrain_count(retrain_count),
-    .status_window_first(window_first), .status_window_last(window_last),
+    .status_window_first(window_first), .status_window_last(window_last), .status_error_count(error_count),
     .disagree_count, .crc_error_count
   );
 
