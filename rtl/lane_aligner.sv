@@ -195,39 +195,51 @@ module lane_aligner
   end
 
   // Sweep bookkeeping, the same rules as lane_receiver
-  logic [6:0] sweep_tap;
-  logic       tap_clean;
-  logic [6:0] run_first;
-  logic [7:0] run_length;
-  logic       best_found;
-  logic [6:0] best_first, best_last, best_centre;
-  logic [7:0] best_width;
-  logic [6:0] best_distance;
+  // Every sweep point is a multiple of SWEEP_STEP, so runs and windows are kept
+  // as point numbers and a centre in half steps. They become taps only where
+  // they leave the aligner, which saves the tap-wide adders.
+  localparam int POINT_LAST = SWEEP_LAST / SWEEP_STEP;
+  localparam int POINT_BITS = $clog2(POINT_LAST + 1);
+  localparam int HALF_STEP  = SWEEP_STEP / 2;
+  localparam int MIN_SPAN   = (MIN_WINDOW + SWEEP_STEP - 2) / SWEEP_STEP;
 
-  logic       run_close;
-  logic [6:0] close_first, close_last, close_centre;
-  logic [7:0] close_width;
-  logic       closed_valid;
-  logic [6:0] closed_first, closed_last, closed_centre, closed_distance;
-  logic [7:0] closed_width;
-  logic       closed_better;
-
-  // A window runs from its first to its last clean point, so its width counts
-  // the taps between them and the true eye may reach up to SWEEP_STEP - 1 taps
-  // further out on either side
-  always_comb begin
-    run_close    = (!tap_clean && run_length != 8'd0) || (tap_clean && sweep_tap == 7'(SWEEP_LAST));
-    close_first  = (run_length == 8'd0) ? sweep_tap : run_first;
-    close_last   = tap_clean ? sweep_tap : sweep_tap - 7'(SWEEP_STEP);
-    close_width  = 8'(close_last - close_first) + 8'd1;
-    close_centre = close_first + 7'((close_width - 8'd1) >> 1);
+  if (SWEEP_STEP % 2 != 0 || SWEEP_LAST % SWEEP_STEP != 0) begin : step_check
+    $error("lane_aligner: the sweep points must be an even step apart and end on a point");
   end
 
-  assign closed_distance = (closed_centre > commission_selected) ? closed_centre - commission_selected
-                                                                 : commission_selected - closed_centre;
+  logic [POINT_BITS-1:0] sweep_point, run_first;
+  logic                  tap_clean, in_run;
+  logic                  best_found;
+  logic [POINT_BITS-1:0] best_first, best_last, best_span;
+  logic [POINT_BITS:0]   best_centre;
+  logic [6:0]            best_distance;
+
+  logic                  run_close;
+  logic [POINT_BITS-1:0] close_first, close_last, close_span;
+  logic [POINT_BITS:0]   close_centre;
+  logic                  closed_valid;
+  logic [POINT_BITS-1:0] closed_first, closed_last, closed_span;
+  logic [POINT_BITS:0]   closed_centre;
+  logic [6:0]            closed_tap, closed_distance;
+  logic                  closed_better;
+
+  // A window runs from its first to its last clean point, so its width counts
+  // the taps between them (span * SWEEP_STEP + 1) and the true eye may reach
+  // up to SWEEP_STEP - 1 taps further out on either side
+  always_comb begin
+    run_close    = (!tap_clean && in_run) || (tap_clean && sweep_point == POINT_BITS'(POINT_LAST));
+    close_first  = in_run ? run_first : sweep_point;
+    close_last   = tap_clean ? sweep_point : sweep_point - 1'b1;
+    close_span   = close_last - close_first;
+    close_centre = {close_first, 1'b0} + {1'b0, close_span};
+  end
+
+  assign closed_tap      = 7'(closed_centre * HALF_STEP);
+  assign closed_distance = (closed_tap > commission_selected) ? closed_tap - commission_selected
+                                                              : commission_selected - closed_tap;
   assign closed_better   = closed_valid &&
                            (!best_found || (reference_selected ? (closed_distance < best_distance)
-                                                               : (closed_width > best_width)));
+                                                               : (closed_span > best_span)));
 
   // Service state machine
   logic watch_end, watched, clean_seen;
@@ -262,22 +274,22 @@ module lane_aligner
       pointer       <= '0;
       serve         <= '0;
       timer         <= '0;
-      sweep_tap     <= '0;
+      sweep_point   <= '0;
       tap_target    <= '0;
       tap_clean     <= 1'b0;
       run_first     <= '0;
-      run_length    <= '0;
+      in_run        <= 1'b0;
       best_found    <= 1'b0;
       best_first    <= '0;
       best_last     <= '0;
       best_centre   <= '0;
-      best_width    <= '0;
+      best_span     <= '0;
       best_distance <= '0;
       closed_valid  <= 1'b0;
       closed_first  <= '0;
       closed_last   <= '0;
       closed_centre <= '0;
-      closed_width  <= '0;
+      closed_span   <= '0;
       window_first  <= '0;
       window_last   <= '0;
     end else begin
@@ -320,8 +332,8 @@ module lane_aligner
           tap_load    <= 1'b1;
           tap_write   <= 1'b1;
           tap_target  <= 7'd0;
-          sweep_tap   <= 7'd0;
-          run_length  <= '0;
+          sweep_point <= '0;
+          in_run      <= 1'b0;
           best_found  <= 1'b0;
           state       <= SWEEP_SETTLE;
           timer       <= '0;
@@ -350,17 +362,13 @@ module lane_aligner
         end
 
         SWEEP_CLOSE: begin
-          if (tap_clean) begin
-            if (run_length == 8'd0) run_first <= sweep_tap;
-            run_length <= run_length + 8'd1;
-          end else begin
-            run_length <= '0;
-          end
-          closed_valid  <= run_close && (close_width >= 8'(MIN_WINDOW));
+          if (tap_clean && !in_run) run_first <= sweep_point;
+          in_run        <= tap_clean;
+          closed_valid  <= run_close && (close_span >= POINT_BITS'(MIN_SPAN));
           closed_first  <= close_first;
           closed_last   <= close_last;
           closed_centre <= close_centre;
-          closed_width  <= close_width;
+          closed_span   <= close_span;
           state         <= SWEEP_PICK;
         end
 
@@ -370,13 +378,13 @@ module lane_aligner
             best_first    <= closed_first;
             best_last     <= closed_last;
             best_centre   <= closed_centre;
-            best_width    <= closed_width;
+            best_span     <= closed_span;
             best_distance <= closed_distance;
           end
-          if (sweep_tap == 7'(SWEEP_LAST)) state <= SWEEP_END;
+          if (sweep_point == POINT_BITS'(POINT_LAST)) state <= SWEEP_END;
           else begin
-            sweep_tap  <= sweep_tap + 7'(SWEEP_STEP);
-            tap_target <= sweep_tap + 7'(SWEEP_STEP);
+            sweep_point <= sweep_point + 1'b1;
+            tap_target  <= 7'(sweep_point * SWEEP_STEP + SWEEP_STEP);
             tap_write  <= 1'b1;
             state      <= SWEEP_SETTLE;
             timer      <= '0;
@@ -386,10 +394,10 @@ module lane_aligner
         SWEEP_END: begin
           if (best_found) begin
             window_write <= 1'b1;
-            window_first <= best_first;
-            window_last  <= best_last;
+            window_first <= 7'(best_first * SWEEP_STEP);
+            window_last  <= 7'(best_last * SWEEP_STEP);
             tap_load     <= 1'b1;
-            tap_target   <= best_centre;
+            tap_target   <= 7'(best_centre * HALF_STEP);
             tap_write    <= 1'b1;
             state        <= SETTLE;
           end else begin
