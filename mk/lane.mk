@@ -66,6 +66,25 @@ lane-side-test: $(LANE_BUILD)/side_tb0/Vlane_side_tb $(LANE_BUILD)/side_tb1/Vlan
 	  || { echo "lane-side-test: planted LANE_TAP not caught"; exit 1; }
 	@echo "lane-side-test: both sides passed, planted LANE_TAP caught"
 
+# Margin monitors against the safe distances, every pair of labels. With
+# +plant=1 the test takes the read window to end at 11, so it must fail.
+LANE_MARGIN_RTL := rtl/lane_pkg.sv rtl/margin_monitor.sv tb/unit/lane_margin_tb.sv
+
+.PHONY: lane-margin-test
+TEST_TARGETS += lane-margin-test
+
+$(LANE_BUILD)/margin.vvp: $(LANE_MARGIN_RTL)
+	mkdir -p $(LANE_BUILD)
+	iverilog -g2012 -o $@ $(LANE_MARGIN_RTL)
+
+lane-margin-test: $(LANE_BUILD)/margin.vvp
+	timeout 60 vvp -n $< > $(LANE_BUILD)/margin.log 2>&1; grep -q "lane_margin_tb: PASS" $(LANE_BUILD)/margin.log \
+	  || { grep FAIL $(LANE_BUILD)/margin.log | head -5; echo "lane-margin-test: failed"; exit 1; }
+	-timeout 60 vvp -n $< +plant=1 > $(LANE_BUILD)/margin_planted.log 2>&1
+	@grep -q "lane_margin_tb: FAIL" $(LANE_BUILD)/margin_planted.log \
+	  || { echo "lane-margin-test: planted window not caught"; exit 1; }
+	@echo "lane-margin-test: 144 label pairs passed, planted window caught"
+
 # Out-of-context timing of the right side's lane bank with its timing lane (word
 # clock, a third above 80.16 MHz) and of the pipeline-side read with its stores,
 # plus synthesis of both sides. One make job per unit and seed, so make -j3

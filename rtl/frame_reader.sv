@@ -154,10 +154,8 @@ module frame_reader
   logic [32:0][3:0] write_gray;
   logic [32:0]      locked_read;
   logic [32:0]      margin_check;
-  logic [3:0]       frame_minimum;
 
-  assign write_gray    = {timing_write_gray, right_write_gray, left_write_gray};
-  assign frame_minimum = 4'd3 - {2'd0, read_label[1:0]};
+  assign write_gray = {timing_write_gray, right_write_gray, left_write_gray};
 
   always_ff @(posedge clk)
     if (sample) locked_read <= {timing_read_locked, right_locked, left_locked};
@@ -166,10 +164,10 @@ module frame_reader
                         {{17{right_phase_ready}}, {16{left_phase_ready}}};
 
   for (genvar l = 0; l < 33; l++) begin : margins
-    margin_monitor #(.LOCAL_WRITES(1'b0), .MAXIMUM(10)) monitor (
+    margin_monitor #(.LOCAL_WRITES(1'b0)) monitor (
       .clk, .rst,
       .remote_gray(write_gray[l]), .check(margin_check[l]), .local_label(read_label),
-      .minimum(frame_minimum), .fault(margin_fault[l]), .distance()
+      .fault(margin_fault[l])
     );
   end
 

@@ -351,10 +351,10 @@ module lane_side
     ready_sync <= ready_meta;
   end
 
-  margin_monitor #(.LOCAL_WRITES(1'b1), .MAXIMUM(11)) output_monitor (
+  margin_monitor #(.LOCAL_WRITES(1'b1)) output_monitor (
     .clk(clk_pipe), .rst(rst_pipe),
     .remote_gray(output_gray), .check(word_strobe && ready_sync), .local_label(word_label),
-    .minimum(4'd2), .fault(output_margin), .distance()
+    .fault(output_margin)
   );
 
   // Register bus

@@ -2,17 +2,14 @@
 module margin_monitor
   import lane_pkg::*;
 #(
-  parameter bit LOCAL_WRITES = 1'b0,
-  parameter int MAXIMUM      = 10
+  parameter bit LOCAL_WRITES = 1'b0
 ) (
   input  logic       clk,
   input  logic       rst,
   input  logic [3:0] remote_gray,
   input  logic       check,
   input  logic [3:0] local_label,
-  input  logic [3:0] minimum,
-  output logic       fault,
-  output logic [3:0] distance
+  output logic       fault
 );
 
   (* async_reg = "true" *) logic [3:0] gray_meta, gray_sync;
@@ -22,30 +19,29 @@ module margin_monitor
     gray_sync <= gray_meta;
   end
 
-  // Check inputs held next to the compare
-  // Every input of the check is registered together with the decoded remote
-  // label of the same cycle, so the compare sees exactly the labels it saw
-  // before and only the fault comes a cycle later. The local label is shared by
-  // all monitors of a unit and would otherwise cross the die into the compare.
-  logic [3:0] remote_label, local_held, minimum_held;
+  logic [3:0] remote_label, local_held;
   logic       check_held;
 
   always_ff @(posedge clk) begin
     remote_label <= gray12_decode(gray_sync);
     local_held   <= local_label;
-    minimum_held <= minimum;
     check_held   <= rst ? 1'b0 : check;
   end
 
-  assign distance = LOCAL_WRITES ? label_sub(local_held, remote_label)
-                                 : label_sub(remote_label, local_held);
+  logic behind, unsafe;
 
-  // The remote label seen here is one or two cycles older than the access, so
-  // a distance inside the window proves the access safe by that much, and one
-  // outside it is flagged
+  assign behind = (remote_label == label_sub(local_held, 4'd1));
+
+  if (LOCAL_WRITES) begin : writes
+    assign unsafe = behind || (remote_label == local_held);
+  end else begin : reads
+    assign unsafe = behind || (remote_label[3:2] == local_held[3:2] && remote_label[1:0] >= local_held[1:0] &&
+                               remote_label[1:0] != 2'd3);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) fault <= 1'b0;
-    else     fault <= check_held && (distance < minimum_held || distance > 4'(MAXIMUM));
+    else     fault <= check_held && unsafe;
   end
 
 endmodule
