@@ -19,6 +19,11 @@ module margin_monitor
     gray_sync <= gray_meta;
   end
 
+  // Check inputs held next to the compare
+  // Every input of the check is registered together with the decoded remote
+  // label of the same cycle, so the compare sees the labels of one cycle and
+  // only the fault comes a cycle later. The local label is shared by all
+  // monitors of a unit and would otherwise cross the die into the compare.
   logic [3:0] remote_label, local_held;
   logic       check_held;
 
@@ -28,6 +33,14 @@ module margin_monitor
     check_held   <= rst ? 1'b0 : check;
   end
 
+  // Unsafe remote labels
+  // A frame-store read at r is safe while the writer is 3 - r[1:0] to 10
+  // labels ahead, so the writer must be neither one label behind r nor between
+  // r and the last word of its frame. An output-buffer write at w is safe while
+  // the reader is 2 to 11 labels behind, so the reader must be neither at w nor
+  // one label behind it. The remote label seen here is one or two cycles older
+  // than the access, so a label outside these proves the access safe by that
+  // much.
   logic behind, unsafe;
 
   assign behind = (remote_label == label_sub(local_held, 4'd1));
