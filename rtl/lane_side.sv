@@ -217,9 +217,18 @@ module lane_side
       reference_offset = offset[LANES-1];
       reference_label  = label[LANES-1];
     end else begin
-      reference_locked = locked[SLOT_BITS'(reference_index)];
-      reference_offset = offset[SLOT_BITS'(reference_index)];
-      reference_label  = label[SLOT_BITS'(reference_index)];
+      // lane_reference is one-hot, and an OR of the masked lanes takes fewer
+      // LUTs than a multiplexer on REF_LANE
+      reference_locked = 1'b0;
+      reference_offset = '0;
+      reference_label  = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_reference[l]) begin
+          reference_locked = reference_locked | locked[l];
+          reference_offset = reference_offset | offset[l];
+          reference_label  = reference_label | label[l];
+        end
+      end
     end
   end
 
@@ -360,21 +369,20 @@ module lane_side
   // Register bus
   logic [31:0] read_value;
   logic        read_known, write_allowed;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0]  lane_slot;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]  lane_number;
   logic [1:0]  lane_register;
   logic        lane_hit;
 
-  // The lane slot addresses the bank's status RAM, so it is decoded apart from the read
+  // The lane slot addresses the bank's status RAM, so it is decoded apart from
+  // the read. Lane n sits at 0x0100 + 4n, lanes 0 to 15 on the left and 16 to
+  // 32 on the right, so the decode takes address bits and needs no compare of
+  // the whole address. The slot matters only on a hit.
   always_comb begin
-    logic [7:0] lane_offset;
-    lane_offset   = 8'(reg_addr - 16'h0100);
-    lane_slot     = lane_offset[7:2] - 6'(FIRST_LANE);
-    lane_register = lane_offset[1:0];
-    slot          = lane_slot[SLOT_BITS-1:0];
-    lane_hit      = (reg_addr >= 16'h0100) && (reg_addr < 16'h0100 + 16'(4 * (FIRST_LANE + LANES)))
-                    && (reg_addr >= 16'h0100 + 16'(4 * FIRST_LANE));
+    lane_number   = reg_addr[7:2];
+    lane_register = reg_addr[1:0];
+    slot          = (SIDE == 1) ? SLOT_BITS'({lane_number[5], lane_number[3:0]}) : SLOT_BITS'(lane_number[3:0]);
+    lane_hit      = (reg_addr[15:8] == 8'h01) &&
+                    ((lane_number[5:4] == 2'(SIDE)) || (SIDE == 1 && lane_number == 6'd32));
   end
 
   always_comb begin
