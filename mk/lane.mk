@@ -121,15 +121,49 @@ $(LANE_BUILD)/ooc_reader_s%/done: $(LANE_READ_RTL) tb/ooc/frame_reader_ooc.sv
 	-scripts/ooc.sh frame_reader_ooc $(@D) 160 $* $^ > $(@D)/ooc.out 2>&1
 	touch $@
 
+# The sides are synthesized with the whole design's carry map, so that their
+# figures match the unit counts of the whole-design netlist.
+lane_carry_synth = read_slang --empty-blackboxes -v $(ECP5_CELLS_BB) $(2) --top $(1) $(3); hierarchy -top $(1); \
+	  synth_ecp5 -top $(1) -nowidelut $(4) -run begin:map_gates; techmap -map scripts/carry_map.v; \
+	  synth_ecp5 -top $(1) -nowidelut $(4) -run map_gates:
+
 lane-ooc: $(LANE_OOC_RUNS)
 	@$(call lane_ooc_report,$(LANE_OOC_RUNS))
 	for side in 0 1; do \
-	  yosys -q -l $(LANE_BUILD)/side$$side.log -p "read_slang --empty-blackboxes -v $(ECP5_CELLS_BB) \
-	    $(LANE_SIDE_RTL) --top lane_side -G SIDE=$$side; synth_ecp5 -top lane_side -nowidelut; \
-	    tee -o $(LANE_BUILD)/side$$side.stat stat" || exit 1; \
+	  yosys -q -l $(LANE_BUILD)/side$$side.log \
+	    -p "$(call lane_carry_synth,lane_side,$(LANE_SIDE_RTL),-G SIDE=$$side); tee -o $(LANE_BUILD)/side$$side.stat stat" \
+	    || exit 1; \
 	  echo "lane_side SIDE=$$side:"; \
 	  grep -E "^\s+[0-9]+\s+(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|MULT18X18D|DP16KD)\b" $(LANE_BUILD)/side$$side.stat; \
 	done
+
+# Cells per module of both sides, the frame reader and the error latches, each
+# synthesized with its hierarchy kept. The instances of a module are added up.
+LANE_AREA_UNITS := side0 side1 reader errors
+
+.PHONY: lane-area
+
+$(LANE_BUILD)/area_side%.stat: $(LANE_SIDE_RTL) scripts/carry_map.v
+	mkdir -p $(LANE_BUILD)
+	yosys -q -l $(LANE_BUILD)/area_side$*.log \
+	  -p "$(call lane_carry_synth,lane_side,$(LANE_SIDE_RTL),--keep-hierarchy -G SIDE=$*,-noflatten); tee -q -o $@.new stat"
+	mv $@.new $@
+
+$(LANE_BUILD)/area_reader.stat: rtl/lane_pkg.sv rtl/margin_monitor.sv rtl/crossing_mark.sv rtl/frame_reader.sv \
+                                scripts/carry_map.v
+	mkdir -p $(LANE_BUILD)
+	yosys -q -l $(LANE_BUILD)/area_reader.log -p "$(call lane_carry_synth,frame_reader,$(filter %.sv,$^),--keep-hierarchy,-noflatten); \
+	  tee -q -o $@.new stat"
+	mv $@.new $@
+
+$(LANE_BUILD)/area_errors.stat: rtl/error_handling.sv scripts/carry_map.v
+	mkdir -p $(LANE_BUILD)
+	yosys -q -l $(LANE_BUILD)/area_errors.log -p "$(call lane_carry_synth,error_handling,rtl/error_handling.sv,--keep-hierarchy,-noflatten); \
+	  tee -q -o $@.new stat"
+	mv $@.new $@
+
+lane-area: $(foreach unit,$(LANE_AREA_UNITS),$(LANE_BUILD)/area_$(unit).stat)
+	$(PYTHON) tb/ooc/lane_area.py $^
 
 # Crossing control and the timing counters: pull-in wait, mark-error recovery,
 # orbit counter and BCR period check.
