@@ -196,7 +196,7 @@ module lane_bank
   // Errored-frame counts
   // Every lane notes its errored frames in a pending count, and one adder
   // visits a lane per cycle, adds its pending count to the LUT RAM entry and
-  // clears it. A lane ends a frame every 8 cycles at most, so it gathers at
+  // clears it. A lane ends at most one frame in 8 cycles, so it gathers at
   // most 3 between two visits LANES cycles apart (LANES <= 24), and 2 bits
   // hold them. LANE_ERRORS therefore lags the lane by up to LANES + 1 cycles.
   // The first round after a reset writes the pending counts alone, and the
