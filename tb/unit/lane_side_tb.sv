@@ -75,6 +75,8 @@ module lane_side_tb #(
     if (error || value[18:12] !== restored || value[31:24] !== 8'd0 || value[0])
       fail($sformatf("%s: lane %0d LANE_STATUS %08h, expected tap %0d and no sweep", step, FIRST_LANE + l, value,
                      restored));
+    access(1'b0, lane_address(l, 2), '0, value, error);
+    if (error || value !== 32'd0) fail($sformatf("%s: lane %0d LANE_ERRORS %08h", step, FIRST_LANE + l, value));
     access(1'b0, lane_address(l, 3), '0, value, error);
     if (error || value !== 32'd0) fail($sformatf("%s: lane %0d LANE_WINDOW %08h", step, FIRST_LANE + l, value));
   endtask
