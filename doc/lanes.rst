@@ -66,6 +66,19 @@ tracker's last good tap follows every ``LANE_TAP`` write until the lane first
 locks after configuration, so a restore takes its start tap from the tracker
 alone.
 
+``LANE_ERRORS`` lives in LUT RAM as well, with one copy for the adder and one
+for the registers. A tracker only flags each errored frame, and the bank adds
+the flags up in a 2-bit pending count per lane. One adder visits a lane per
+cycle, adds its pending count to the RAM entry, saturating at 65,535, and
+clears it. A lane ends at most one frame every 8 cycles, so it flags at most 3
+frames between two visits of a bank of 17 lanes, which is what the 2 bits
+hold (the bank refuses to build with more than 24 lanes). A register read
+therefore shows an errored frame up to 18 word-clock cycles (0.22 µs) after
+its frame end. The first round after a word-clock reset writes the pending
+counts alone, and the registers read 0 until it ends. A 16-bit counter in
+every tracker, as first built, took about 25 LUT4 a lane and the side's
+register read a 16-bit multiplexer over the lanes.
+
 =============  ==============================================================
 State          Action
 =============  ==============================================================
@@ -94,7 +107,10 @@ only upwards from a load to 0, one tap per two word-clock cycles, so the step
 to the next point takes 8 crossings and a point about 77 crossings. A sweep
 of 16 points takes about 1,230 crossings (31 µs), and with the climb to the
 centre and the lock about 34 µs. A lane that needs a sweep first spends its 16
-frames of search (1.7 µs).
+frames of search (1.7 µs). Every point is a multiple of 8 taps, so the aligner
+keeps its runs and windows as point numbers (4 bits) and a centre in half
+steps, and turns them into taps only for the DELAYF target and
+``LANE_WINDOW``.
 
 We first swept every tap, as the specification then asked. That took 222 µs a
 lane, and one aligner needed about 3.6 ms to sweep the 16 lanes of a side
@@ -345,6 +361,17 @@ output buffer    2 to 11             the side was at least two labels short
                                      of the written label two cycles earlier
 ===============  ==================  =========================================
 
+A window of the table leaves out only a few labels next to the access, so
+the monitor does not subtract the labels. It tests the decoded remote label
+against the labels that are unsafe: for a frame-store read at ``r`` the label
+just behind ``r`` and the labels from ``r`` to the last word of the frame of
+``r`` short of that word (for ``r`` = 4 these are 3, 4, 5 and 6), for an
+output-buffer write at ``w`` the labels ``w`` and ``w - 1``. The subtraction
+and the two compares took 3 CCU2C a monitor, and the frame reader with its 33
+monitors went from 402 LUT4 and 102 CCU2C to 469 LUT4 and 6 CCU2C (flat
+synthesis with the carry map). The monitors still run exactly the checks of
+the table, which ``make lane-margin-test`` shows for every pair of labels.
+
 The frame-store check runs in the cycle after the sample, so the write label
 it sees was taken a cycle before the sample. It skips entries written while
 unlocked, reads while the side is not phase ready and reads before ``p`` has
@@ -458,6 +485,9 @@ transition has a uniform jitter of ±300 ps and a Gaussian jitter of 40 ps rms.
 Frames are encoded in the testbench from the specification with a bit-serial
 CRC. ``make lanebank-test`` runs banks of 4 and 16 lanes next to the
 ``lane_receiver`` model and compares them word for word once both are locked.
+At the end of each test it reads every lane's ``LANE_ERRORS`` through the
+bank's status port, which must lie between the model's count of ``LANES + 2``
+cycles before and its count at the read.
 ``make lane-crossing-test`` checks ``crossing_control`` with the timing
 counters of ``register_pipeline``: the pull-in wait after the move to the bunch
 clock, the recovery from a mark error at the next BCR, the BCR period check
@@ -488,43 +518,51 @@ planted fault        the lock test with data expectations flipped must fail
 ``make lane-side-test`` builds ``tb/unit/lane_side_tb.sv`` for each side and
 checks the register port with the PLL held unlocked, so that the lanes only
 restore their taps. Every lane's ``LANE_TAP`` reads 64 after configuration and
-reads back what was written, a word-clock reset then makes every lane climb to
+reads back what was written, its ``LANE_ERRORS`` and ``LANE_WINDOW`` read 0, a word-clock reset then makes every lane climb to
 its written ``LANE_TAP``, a write to ``LANE_STATUS`` and any access during the
 word-clock reset are answered with ``reg_error``, and the configuration reset
 brings back 64. The right side includes the timing lane (lane 32). With
 ``+plant=1`` the test expects a wrong ``LANE_TAP`` on the first lane and must
 fail.
 
-Results of the unit tests, of ``make lanebank-ooc lane-ooc`` on seeds 1 to 3
-(``make -j3 lanebank-ooc lane-ooc``) and of a synthesis of each side
-alone. The run record is ``runs/2026-12-21-lane-closure``.
+``make lane-margin-test`` holds each of the 144 pairs of a local and a remote
+label at both kinds of margin monitor for five cycles and compares the fault
+flags with the safe distances of the margin-monitor table. With ``+plant=1``
+it takes the frame-store window to end at 11 and must fail.
+
+Results of the unit tests, of ``make -j2 lanebank-ooc lane-ooc`` on seeds 1
+to 3 and of ``make lane-area``, which synthesizes both sides, the frame reader
+and the error latches with the carry map of the whole design. The run record
+is ``runs/2026-12-21-lane-area``.
 
 =============================  ============================================
 Item                           Result
 =============================  ============================================
 unit tests                     ``lane-test`` 9 passed, ``lanebank-test`` 8
-                               passed, ``lane-side-test`` passed,
+                               passed, ``lane-side-test``,
+                               ``lane-margin-test`` and
                                ``lane-crossing-test`` passed
 pad to frame-store write       2.46 crossings (61.4 ns) for the reference
                                lane at ``REF_OFFSET`` 0, 2.32 at 9
 pin to pin, ``tb_smoke``       17.03 crossings (425.0 ns)
 pin to pin,                    17.53 crossings (437.4 ns), reference lanes
 ``tb_latency_skew``            7 bits after the earliest lane
-lane bank, 16 strip lanes,     118.3, 120.4 and 123.2 MHz, 3,681 LUT4,
-107 MHz OOC                    436 CCU2C, 12 DPR16X4
-lane bank, right side with     116.7, 121.4 and 118.3 MHz, 3,986 LUT4,
-the timing lane, 107 MHz OOC   499 CCU2C, 24 DPR16X4
-frame stores and reader,       194.9, 188.4 and 182.8 MHz
+lane bank, 16 strip lanes,     115.0, 113.5 and 118.2 MHz, 3,520 LUT4,
+107 MHz OOC                    294 CCU2C, 20 DPR16X4
+lane bank, right side with     116.1, 113.1 and 119.0 MHz, 3,840 LUT4,
+the timing lane, 107 MHz OOC   352 CCU2C, 40 DPR16X4
+frame stores and reader,       162.7, 176.3 and 189.1 MHz
 160 MHz OOC
-lane_side synthesis only       left 4,668 LUT4, 450 CCU2C, 87 DPR16X4,
-                               right 4,783 LUT4, 524 CCU2C, 103 DPR16X4
+``lane_side`` synthesis        left 4,221 LUT4, 358 CCU2C, 95 DPR16X4,
+                               right 4,423 LUT4, 422 CCU2C, 119 DPR16X4
 =============================  ============================================
 
-The two sides take 11,399 LUT4 with each CCU2C counted as two (13,534 at
-a7fe143), against the 9,600 LUTs of the requirements' estimate, which remains
+The two sides, the frame reader and the error latches take 10,954 LUT4 with
+each CCU2C counted as two in a flat synthesis with the carry map (12,584 at
+7084ef4), against the 9,600 LUTs of the requirements' estimate, which remains
 a known issue. The frame stores, output buffers and margin monitors are part
-of that figure. The largest shares left are the trackers (178 LUT4 and 24
-CCU2C each for a strip lane) and the aligner (749 LUT4 and 42 CCU2C).
+of that figure. The largest shares left are the trackers (157 LUT4 and 19
+CCU2C each for a strip lane) and the aligner (706 LUT4 and 19 CCU2C).
 ``frame_reader``, ``crossing_mark`` and ``error_handling`` have no unit
 testbench yet and are covered by the top-level testbench, synthesis and the
-out-of-context runs.
+out-of-context runs. The margin monitors have ``lane-margin-test``.
