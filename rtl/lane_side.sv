@@ -59,7 +59,6 @@ module lane_side
 );
 
   localparam int LANES      = (SIDE == 1) ? 17 : 16;
-  localparam int FIRST_LANE = 16 * SIDE;
   localparam logic [15:0] SIDE_BASE = (SIDE == 1) ? 16'h01A0 : 16'h0190;
 
   // Configuration registers, cleared only by the configuration reset
