@@ -31,20 +31,18 @@ module error_handling (
   assign clear          = reg_strobe && reg_write && reg_addr == 16'h0036;
   assign global_error   = |error_latch || error_latch_timing;
 
-  // Flags registered twice before the count, which sits far from the reader.
-  // The crossing result is the OR of crossing_error, so it is taken from there.
+  // Flags registered twice before the count, which sits far from the reader
   logic [31:0] lane_error_held;
-  logic        timing_error_held, strobe_held, errored_held, flagged, timing_flagged, saturated;
+  logic        timing_error_held, strobe_held, flagged, timing_flagged, saturated;
   logic [31:0] lane_flagged;
 
   always_ff @(posedge clk) begin
     lane_error_held   <= lane_error;
     timing_error_held <= timing_error;
     strobe_held       <= read_strobe && !rst;
-    errored_held      <= crossing_error && !rst;
     lane_flagged      <= strobe_held ? lane_error_held : '0;
     timing_flagged    <= strobe_held && timing_error_held;
-    flagged           <= errored_held;
+    flagged           <= strobe_held && (|lane_error_held || timing_error_held);
   end
 
   // A flag in the cycle of the clear wins over the clear, so no error is lost
@@ -58,7 +56,7 @@ module error_handling (
       margin_latch       <= '0;
       margin_latch_other <= '0;
     end else begin
-      if (strobe_held)  error_result <= errored_held;
+      if (strobe_held)  error_result <= |lane_error_held || timing_error_held;
       else if (clear)   error_result <= 1'b0;
 
       if (clear) begin
