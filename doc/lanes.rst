@@ -551,13 +551,13 @@ lane bank, 16 strip lanes,     115.0, 113.5 and 118.2 MHz, 3,520 LUT4,
 107 MHz OOC                    294 CCU2C, 20 DPR16X4
 lane bank, right side with     116.1, 113.1 and 119.0 MHz, 3,840 LUT4,
 the timing lane, 107 MHz OOC   352 CCU2C, 40 DPR16X4
-frame stores and reader,       162.7, 176.3 and 189.1 MHz
+frame stores and reader,       187.9, 180.2 and 179.0 MHz
 160 MHz OOC
 ``lane_side`` synthesis        left 4,221 LUT4, 358 CCU2C, 95 DPR16X4,
                                right 4,423 LUT4, 422 CCU2C, 119 DPR16X4
 =============================  ============================================
 
-The two sides, the frame reader and the error latches take 10,954 LUT4 with
+The two sides, the frame reader and the error latches take 10,963 LUT4 with
 each CCU2C counted as two in a flat synthesis with the carry map (12,584 at
 7084ef4), against the 9,600 LUTs of the requirements' estimate, which remains
 a known issue. The frame stores, output buffers and margin monitors are part
