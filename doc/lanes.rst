@@ -518,10 +518,10 @@ planted fault        the lock test with data expectations flipped must fail
 ``make lane-side-test`` builds ``tb/unit/lane_side_tb.sv`` for each side and
 checks the register port with the PLL held unlocked, so that the lanes only
 restore their taps. Every lane's ``LANE_TAP`` reads 64 after configuration and
-reads back what was written, its ``LANE_ERRORS`` and ``LANE_WINDOW`` read 0, a word-clock reset then makes every lane climb to
-its written ``LANE_TAP``, a write to ``LANE_STATUS`` and any access during the
-word-clock reset are answered with ``reg_error``, and the configuration reset
-brings back 64. The right side includes the timing lane (lane 32). With
+reads back what was written, its ``LANE_ERRORS`` and ``LANE_WINDOW`` read 0, a
+word-clock reset then makes every lane climb to its written ``LANE_TAP``, a
+write to ``LANE_STATUS`` and any access during the word-clock reset are
+answered with ``reg_error``, and the configuration reset brings back 64. The right side includes the timing lane (lane 32). With
 ``+plant=1`` the test expects a wrong ``LANE_TAP`` on the first lane and must
 fail.
 
@@ -559,8 +559,8 @@ frame stores and reader,       187.9, 180.2 and 179.0 MHz
 
 The two sides, the frame reader and the error latches take 10,963 LUT4 with
 each CCU2C counted as two in a flat synthesis with the carry map (12,584 at
-7084ef4), against the 9,600 LUTs of the requirements' estimate, which remains
-a known issue. The frame stores, output buffers and margin monitors are part
+7084ef4) and 11,143 in the whole design (12,736), against the 9,600 LUTs of
+the requirements' estimate, which remains a known issue. The frame stores, output buffers and margin monitors are part
 of that figure. The largest shares left are the trackers (157 LUT4 and 19
 CCU2C each for a strip lane) and the aligner (706 LUT4 and 19 CCU2C).
 ``frame_reader``, ``crossing_mark`` and ``error_handling`` have no unit

@@ -54,7 +54,7 @@ The whole design was synthesized with `make synth` (`scripts/synth.sh`) on 9bdb6
 | all units | 40,828 LUT4, 10,341 CCU2C, 323 DPR16X4, 46,312 FF | 40,135 LUT4, 9,880 CCU2C, 347 DPR16X4, 45,781 FF |
 | TRELLIS_COMB after packing (`--pack-only`) | 63,825 of 83,640 (76 %) | 62,330 of 83,640 (74 %) |
 
-The lanes take 1,593 fewer LUT4 with CCU2C counted twice in the whole design and are 1,543 above the 9,600 of the requirements, against 3,136 before. The packed image has 1,495 fewer logic cells. Run 8 counted 12,452 on ba0553a, before the carry map, which moved some of the lanes' adders from LUTs into longer carry chains.
+The lanes take 1,593 fewer LUT4 with CCU2C counted twice in the whole design and are 1,543 above the 9,600 of the requirements, against 3,136 before. The packed image has 1,495 fewer logic cells. Run 8 counted 12,452 on ba0553a, before the carry map. We did not trace how much of the difference to 12,736 comes from the carry map and how much from the way the cells were assigned to units.
 
 ## Timing
 
@@ -75,7 +75,7 @@ right_s2   deser_q -> bank.lane[8].tracker.state (2.02 ns logic, 6.82 ns routing
 right_s3   bank.count_lane -> bank.error_counts RAM write data (2.37 ns logic, 6.03 ns routing)   118.99 MHz
 ```
 
-The store block's worst paths run from the error latches into the register read, as before, and on seed 3 from the held local label of one margin monitor into the fault flag of another, since the flat synthesis keeps one copy of that label for all 33:
+After, the store block's worst paths run from the error latches into the register read, as on seed 2 before, and on seed 3 from the held local label of one margin monitor into the fault flag of another, since the flat synthesis keeps one copy of that label for all 33:
 
 ```
 before_s1  phase_q -> reader.read_address (1.85 ns logic, 3.28 ns routing)   194.93 MHz
@@ -129,6 +129,6 @@ tb-smoke: 0 known failures
 ## Not run or not checked
 
 - The whole design was synthesized and packed but not placed or routed with these changes.
-- The DPR16X4 are not in the LUT4 counts. At about six logic cells each in the placer's count (a placed test of two DPR16X4 took 13 TRELLIS_COMB and 2 TRELLIS_RAMW), the 24 added by the error counts give back about 140 of the 1,621 LUT4 saved.
+- The DPR16X4 are not in the LUT4 counts. At about six logic cells each in the placer's count (a placed test of two DPR16X4 took 13 TRELLIS_COMB and 2 TRELLIS_RAMW), the 24 added by the error counts give back about 140 of the 1,593 LUT4 saved in the whole design.
 - The flat synthesis merges the held local labels of the frame-store monitors, which the previous round added one per monitor to keep the shared label off the compare path. This was already so before, and the store block still meets 160 MHz, but the copies do not survive into the netlist, and seed 3 shows the shared copy on its worst path.
 - `LANE_ERRORS` read over the register bus of a whole side was not simulated with errors. `lane-side-test` now reads it on every lane and expects 0 (a bank that reads 1 fails it on every lane), and `lanebank-test` reads the counts through the bank's status port.
