@@ -59,7 +59,6 @@ module lane_side
 );
 
   localparam int LANES      = (SIDE == 1) ? 17 : 16;
-  localparam int FIRST_LANE = 16 * SIDE;
   localparam logic [15:0] SIDE_BASE = (SIDE == 1) ? 16'h01A0 : 16'h0190;
 
   // Configuration registers, cleared only by the configuration reset
@@ -115,12 +114,12 @@ module lane_side
   logic [LANES-1:0]       locked, sweeping, zeroed, lane_enable, lane_reference;
   logic [LANES-1:0]       lane_realign, lane_retrain;
   logic [LANES-1:0][6:0]  tap;
-  logic [LANES-1:0][15:0] error_count;
   logic [SLOT_BITS-1:0]   slot;
   logic [7:0]             slot_retrain_count;
   logic [6:0]             slot_tap_setting;
   logic                   tap_setting_write;
   logic [6:0]             slot_window_first, slot_window_last;
+  logic [15:0]            slot_error_count;
   logic [LANES-1:0][11:0] lane_read_data;
   logic [LANES-1:0]       lane_read_error, lane_read_locked;
   logic [LANES-1:0][3:0]  lane_write_gray;
@@ -150,9 +149,9 @@ module lane_side
     .frame_write(frame_write), .frame_index(frame_index), .frame_error(frame_error),
     .locked(locked), .sweeping(sweeping), .zeroed(zeroed),
     .offset(offset), .label(label), .tap(tap),
-    .error_count(error_count),
     .status_lane(slot), .status_tap_setting(slot_tap_setting), .status_retrain_count(slot_retrain_count),
     .status_window_first(slot_window_first), .status_window_last(slot_window_last),
+    .status_error_count(slot_error_count),
     .disagree_count, .crc_error_count
   );
 
@@ -217,9 +216,18 @@ module lane_side
       reference_offset = offset[LANES-1];
       reference_label  = label[LANES-1];
     end else begin
-      reference_locked = locked[SLOT_BITS'(reference_index)];
-      reference_offset = offset[SLOT_BITS'(reference_index)];
-      reference_label  = label[SLOT_BITS'(reference_index)];
+      // lane_reference is one-hot, and an OR of the masked lanes takes fewer
+      // LUTs than a multiplexer on REF_LANE
+      reference_locked = 1'b0;
+      reference_offset = '0;
+      reference_label  = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_reference[l]) begin
+          reference_locked = reference_locked | locked[l];
+          reference_offset = reference_offset | offset[l];
+          reference_label  = reference_label | label[l];
+        end
+      end
     end
   end
 
@@ -351,30 +359,29 @@ module lane_side
     ready_sync <= ready_meta;
   end
 
-  margin_monitor #(.LOCAL_WRITES(1'b1), .MAXIMUM(11)) output_monitor (
+  margin_monitor #(.LOCAL_WRITES(1'b1)) output_monitor (
     .clk(clk_pipe), .rst(rst_pipe),
     .remote_gray(output_gray), .check(word_strobe && ready_sync), .local_label(word_label),
-    .minimum(4'd2), .fault(output_margin), .distance()
+    .fault(output_margin)
   );
 
   // Register bus
   logic [31:0] read_value;
   logic        read_known, write_allowed;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0]  lane_slot;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]  lane_number;
   logic [1:0]  lane_register;
   logic        lane_hit;
 
-  // The lane slot addresses the bank's status RAM, so it is decoded apart from the read
+  // The lane slot addresses the bank's status RAM, so it is decoded apart from
+  // the read. Lane n sits at 0x0100 + 4n, lanes 0 to 15 on the left and 16 to
+  // 32 on the right, so the decode takes address bits and needs no compare of
+  // the whole address. The slot matters only on a hit.
   always_comb begin
-    logic [7:0] lane_offset;
-    lane_offset   = 8'(reg_addr - 16'h0100);
-    lane_slot     = lane_offset[7:2] - 6'(FIRST_LANE);
-    lane_register = lane_offset[1:0];
-    slot          = lane_slot[SLOT_BITS-1:0];
-    lane_hit      = (reg_addr >= 16'h0100) && (reg_addr < 16'h0100 + 16'(4 * (FIRST_LANE + LANES)))
-                    && (reg_addr >= 16'h0100 + 16'(4 * FIRST_LANE));
+    lane_number   = reg_addr[7:2];
+    lane_register = reg_addr[1:0];
+    slot          = (SIDE == 1) ? SLOT_BITS'({lane_number[5], lane_number[3:0]}) : SLOT_BITS'(lane_number[3:0]);
+    lane_hit      = (reg_addr[15:8] == 8'h01) &&
+                    ((lane_number[5:4] == 2'(SIDE)) || (SIDE == 1 && lane_number == 6'd32));
   end
 
   always_comb begin
@@ -390,7 +397,7 @@ module lane_side
           read_value    = {25'd0, slot_tap_setting};
           write_allowed = 1'b1;
         end
-        2'd2: read_value = {16'd0, error_count[slot]};
+        2'd2: read_value = {16'd0, slot_error_count};
         default: read_value = {17'd0, slot_window_last, 1'b0, slot_window_first};
       endcase
     end else if (reg_addr == SIDE_BASE) begin
