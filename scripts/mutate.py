@@ -29,7 +29,7 @@ CHECKS = [
     (r'rtl/readout_', 'readout-unit-test'),
     (r'rtl/(monitor_|clock_frequency|frontend_|register_oscillator)', 'monitor-unit-test'),
     (r'rtl/crossing_control', 'lane-crossing-test'),
-    (r'rtl/clock_supervisor', 'monitor-top-test'),
+    (r'rtl/clock_supervisor', 'supervisor-unit-test'),
     (r'scripts/carry_map\.v', 'carry-check'),
     (r'constraints/pins\.lpf', 'pins-check'),
     (r'constraints/clocks\.lpf', 'clocks-check'),
