@@ -509,4 +509,5 @@ Target                      What it checks                                      
 ``readout-unit-test``       readout unit against the readout model                ``doc/readout.rst``
 ``readout-secded-check``    grouped SECDED functions against the code definition  ``doc/readout.rst``
 ``pll-model-test``          coincident PLL model edges, steady and after a step   ``doc/lanes.rst``
+``supervisor-unit-test``    supervisor: lost clock, switching, ``RECOVERY_TIME``  ``doc/clocks.rst``
 ==========================  ====================================================  ======================
