@@ -510,7 +510,7 @@ module tb_top;
   task automatic lost_clock();
     logic [31:0] clocks, trigger, value;
     logic [2:0]  trigger_status;
-    real    stopped, switched, retrained, recovery, lanes_time;
+    real    stopped, switched, retrained, recovery, lanes_time, recovery_error;
     int     valid_before, polls, sweep_polls, valid_polls;
     longint first_back, cleared;
     bit     retrain_done, lanes_back;
@@ -621,6 +621,13 @@ module tb_top;
              retrain_all ? $sformatf(", every lane back %.1f us after the return, the sweeps started at %.1f us",
                                      (lanes_time - clock_returned) / 1.0e6, (retrained - clock_returned) / 1.0e6) : "");
     if (retrain_all) $display("recovery: valid bit set in %0d of %0d polls during the sweeps", valid_polls, sweep_polls);
+
+    // RECOVERY_TIME counts whole microseconds up to the valid bit of the
+    // pipeline, which reaches the pins up to one latency later. Both ends go
+    // through oscillator synchronizers, so 0.2 us is added on either side.
+    recovery_error = recovery / 1.0e6 - value;
+    if (recovery_error < -0.2 || recovery_error > 1.2 + score.reference_latency / 1.0e6)
+      fail($sformatf("RECOVERY_TIME %0d us for a first valid word %.1f us after the return", value, recovery / 1.0e6));
     if (lanes_time - clock_returned > recovery) recovery = lanes_time - clock_returned;
     if (recovery > max_recovery_us * 1.0e6)
       fail($sformatf("recovery took %.1f us, above the limit of %.0f us", recovery / 1.0e6, max_recovery_us));
