@@ -3,9 +3,10 @@
 // A Gray counter on the bunch clock is sampled every oscillator cycle. The clock
 // is present while the count moves within 1 us, qualified after it has moved at
 // the nominal rate for a full 100 us window, and counted over 1 ms for
-// BUNCH_FREQUENCY. A lost clock switches the DCSC to the crystal at once in its
-// multiplexer mode. The way back is taken only while both clocks run: first the
-// DCSC goes to its glitch-free mode, and a few cycles later the select moves.
+// BUNCH_FREQUENCY. A lost clock switches the reference multiplexer to the
+// crystal at once in its plain mode. The way back is taken only while both
+// clocks run: first the multiplexer goes to its glitch-free mode, and a few
+// cycles later the select moves.
 module clock_supervisor (
   input  logic        clk,
   input  logic        rst,
