@@ -280,6 +280,24 @@ Each change was worked through with concrete cases in the same way.
      - The bitonic network carries only charge and slot, and the widths and
        centroids follow the recorded swap decisions.
      - ``make sorter-test`` (``runs/2026-12-21-sorter-area``).
+   * - L13
+     - nextpnr gives every carry chain a CCU2C of its own to feed its carry-in,
+       even a constant one, and another to every connected carry-out, even an
+       unread one: 3,160 cells (6,320 logic cells) in run 8.
+     - medium
+     - A carry map puts the carry-in into the chain's lowest half, and the
+       netlist's unread carry-outs and dead constant carry-ins are opened
+       (``doc/top.rst``, Carry chains).
+     - ``make carry-check`` (``runs/2026-12-21-full-pnr-9``).
+   * - L14
+     - The readout memories were placed in the order of their names, so the
+       three words of each SECDED encoder and decoder were 8 to 16 blocks
+       apart and the readout held 29 % of the wire length of run 8.
+     - high
+     - Each group's twelve blocks sit side by side, the readout uses rows 22,
+       46 and 70, and the cluster finder's multipliers move to row 58
+       (``doc/floorplan.rst``).
+     - ``make full`` (``runs/2026-12-21-full-pnr-9``).
 
 Results
 -------
@@ -364,10 +382,11 @@ testbench figures are from ``make -k -j4 test`` on commit db3b09d and
        conditioning reaches 166.61, 164.12 and 164.93 MHz on seeds 1 to 3, so
        160 MHz is met on all three (``runs/2026-12-21-conditioning-closure-2``).
    * - L9
-     - ``make readout-unit-test`` passes its nine cases. Out of context the
-       readout reaches 155.47, 150.63 and 149.99 MHz, so 160 MHz is not met.
-       The memory outputs no longer limit it; the builder's 20-way select of
-       shaped-sample words and a reset net to 12 memories do.
+     - ``make readout-unit-test`` passes its nine cases. With the EBR
+       addresses and controls registered per memory group and the shaped words
+       selected in two steps, the readout reaches 167.28, 168.44 and
+       163.77 MHz out of context, so 160 MHz is met on all three seeds
+       (``runs/2026-12-21-readout-pipelining``).
    * - L10
      - See ``runs/2026-12-21-full-pnr-8``.
    * - L11
@@ -378,3 +397,12 @@ testbench figures are from ``make -k -j4 test`` on commit db3b09d and
      - ``make sorter-test`` passes, and the sorter with its dividers reaches
        173.22, 180.47 and 170.82 MHz out of context at 9,942 LUTs
        (``runs/2026-12-21-sorter-area``).
+   * - L13
+     - ``make carry-check`` proves the map on 325 cases and fails on a wrong
+       generator LUT and on the stock map. The packer adds 183 feed cells
+       instead of 3,160, and the image packs into 63,825 logic cells instead
+       of 68,465 at the same RTL.
+   * - L14
+     - On one seed router2 comes down to 15,382 overused wires instead of
+       stalling near 43,000, but it still does not finish
+       (``runs/2026-12-21-full-pnr-9``).
