@@ -97,7 +97,7 @@ TRELLIS_COMB includes the DPR16X4 and the carry feed cells, so the 481, 428 and 
 
 ## Tests
 
-On 8e72f93 (the RTL of 1e4dc1e), `make lane-test lanebank-test lane-crossing-test lane-margin-test lane-side-test` pass:
+On 8e72f93 (the RTL of 1e4dc1e), `make lane-test lanebank-test lane-crossing-test lane-margin-test lane-side-test` pass, and `lane-side-test` again on 4c9169d:
 
 ```
 lane-test: 9 passed, 0 failed
@@ -115,7 +115,7 @@ lane-side-test: both sides passed, planted LANE_TAP caught
 lane_bank_tb errors: FAIL (4)
 ```
 
-`make -j2 tb-smoke` passes all 18 cases on 82bcd64, whose RTL is that of 1e4dc1e but for a comment, and the latency is unchanged:
+`make -j2 tb-smoke` passes all 18 cases on 82bcd64 and again on 4c9169d (the RTL of 9bdb611), and the latency is unchanged:
 
 ```
 tb_smoke         latency 424.9 to 425.0 ns, 17.031 to 17.035 crossings, from the earliest input lane
