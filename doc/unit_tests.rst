@@ -503,11 +503,13 @@ Target                      What it checks                                      
 ``lanebank-test``           a bank of 4 and of 16 lanes against the lane model    ``doc/lanes.rst``
 ``lane-side-test``          ``LANE_TAP`` read-back, restore tap, side resets      ``doc/lanes.rst``
 ``lane-crossing-test``      crossing mark and label reload                        ``doc/lanes.rst``
+``lane-margin-test``        margin monitors against all 144 label pairs           ``doc/lanes.rst``
 ``conditioning-test``       64 strips against the model, Icarus and Verilator     ``doc/specification.rst``
 ``cluster-test``            cluster finder against the model, input hold check    ``doc/specification.rst``
 ``sorter-test``             sorter, framer and centroid divider                   ``doc/specification.rst``
 ``readout-unit-test``       readout unit against the readout model                ``doc/readout.rst``
 ``readout-secded-check``    grouped SECDED functions against the code definition  ``doc/readout.rst``
 ``pll-model-test``          coincident PLL model edges, steady and after a step   ``doc/lanes.rst``
+``carry-check``             carry map against the generic ``$alu``, feed cells    ``doc/top.rst``
 ``supervisor-unit-test``    supervisor: lost clock, switching, ``RECOVERY_TIME``  ``doc/clocks.rst``
 ==========================  ====================================================  ======================
