@@ -252,7 +252,11 @@ model, and packs ``tests/cases/carry/chains.sv`` to check that nextpnr adds a
 feed cell only where logic reads a carry-out. It failed as expected with a
 wrong generator LUT (37 of 109 quick cases proved) and with the stock mapping
 (seven feed cells where two were due). The unit runs out of context in
-``mk/*.mk`` still synthesize with the stock mapping.
+``mk/*.mk`` still synthesize with the stock mapping, apart from the
+conditioning, readout, cluster finder and lane sides. ``make netlist-smoke``
+reads the netlist before the trim (``strip_trigger_top_mapped.json``),
+because Yosys will not read back an output port tied to ``x``; the trim
+only opens ports that nothing reads or that cannot reach an output.
 
 The split by unit and the place and route of that netlist are in
 ``runs/2026-12-21-full-pnr-8``. A full place and route of a netlist

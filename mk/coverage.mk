@@ -199,9 +199,12 @@ NETLIST_SMOKE_TIMEOUT ?= 3600
 .PHONY: netlist-smoke netlist-smoke-build
 netlist-smoke-build: $(NETLIST_SMOKE_BUILD)/verilator/Vtb_top
 
+# The netlist before scripts/carry_trim.py, because Yosys will not read an
+# output port tied to x. The trim only opens carry ports that nothing reads.
 $(NETLIST_SMOKE_BUILD)/strip_trigger_top.v: $(BUILD)/synth/strip_trigger_top.json
 	@mkdir -p $(@D)
-	yosys -q -p "read_json $<; hierarchy -top strip_trigger_top; write_verilog -noattr $@"
+	yosys -q -p "read_json $(BUILD)/synth/strip_trigger_top_mapped.json; hierarchy -top strip_trigger_top; \
+	  write_verilog -noattr $@"
 
 $(NETLIST_SMOKE_BUILD)/verilator/Vtb_top: $(NETLIST_SMOKE_BUILD)/strip_trigger_top.v $(wildcard sim/primitives/*.v tb/top/*.sv)
 	@mkdir -p $(@D)
