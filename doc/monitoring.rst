@@ -452,3 +452,11 @@ faults. Both benches, their cases and their results are described in
 top-level cases ``tb_monitor_histograms``, ``tb_monitor_i2c`` and
 ``tb_monitor_relock``, and ``make monitor-top-long`` runs
 ``tb_monitor_frequency`` outside CI (``doc/testbench.rst``).
+
+``make supervisor-unit-test`` drives the clock supervisor alone: a bunch clock
+that stops and returns at an arbitrary phase, the switch to the crystal and
+back, qualification, the relock count, ``BUNCH_FREQUENCY`` and
+``RECOVERY_TIME`` against the time the bench measures itself.
+``make supervisor-unit-test-negative`` must see a supervisor whose recovery
+count runs backwards caught. The top-level lost-clock cases also check
+``RECOVERY_TIME`` against the measured time to the first valid word.
