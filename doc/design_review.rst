@@ -306,7 +306,9 @@ The table below gives what the last runs showed for each finding. The top-level
 testbench figures are from ``make -k -j4 test`` on commit db3b09d and
 ``make -k -j5 test`` on c5c821d, the lost-clock figures from
 ``runs/2026-12-20-lost-clock-ethernet-host`` and
-``runs/2026-12-20-lane-recovery``.
+``runs/2026-12-20-lane-recovery``. The rows that name a run record of
+2026-12-21 come from that record, and ``bash .ci/run`` (``make -j6 test``)
+passed on d8a82df, which holds the RTL of every such row.
 
 .. list-table::
    :header-rows: 1

@@ -51,29 +51,31 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 | Register protocol at the pins: every counterexample trace, lost request and reply, duplicates, stale numbers, an Ethernet-domain reset in mid-access | `tb_protocol`, `tb_reset_ethernet`, `make ethernet-unit-test` (26 cases, seven planted faults caught) |
 | Each domain reset alone in mid-traffic with an access right after it | `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_reset_ethernet`, `tb_readout_reset_pipeline`, `make lane-side-test` |
 | Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 161.0 µs after the return, every lane locked within 812.7 µs with every lane forced to sweep, latency unchanged) | `tb_lost_clock` (`make tb-long`), `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
-| Line coverage of the RTL by the testbenches: 96.1 % (89.6 % from the top-level cases alone) | `make coverage`, `runs/2026-12-20-coverage` (db3b09d, before this round's RTL changes) |
-| Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, cluster finder 166.0 to 174.6 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, store block 182.8 to 194.9, lane banks 116.7 to 123.2 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-cluster-finder-area`, `-sorter-area`, `-lane-closure`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
-| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed on four seeds with the floorplan's fixed block RAM and multiplier sites | `make synth pack`, `make full` (`runs/2026-12-21-full-pnr-8`) |
+| Line coverage of the RTL by the testbenches: 96.1 % (89.6 % from the top-level cases alone) | `make coverage`, `runs/2026-12-20-coverage` (db3b09d, before the RTL changes of the last two rounds) |
+| Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, store block 178.9 to 187.9, lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
+| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed on four seeds with the floorplan's fixed block RAM and multiplier sites | `make synth pack`, `make full` (`runs/2026-12-21-full-pnr-10`) |
 | The smoke test passes on the synthesized netlist of ba0553a: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings | `make netlist-smoke` (run after c6aed8f, which makes its build list each testbench file once; 51 min, most of it the Verilator build) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
-| Planted faults in the RTL (trigger path, MAC, protocol engine, readout) and in both constraint files are caught | `make mutants` |
+| Planted faults in the RTL (trigger path, MAC, protocol engine, readout, monitoring, front-end I2C, frequency counters, crossing control, clock supervision), in both constraint files and in the carry map are caught | `make mutants` (17 rows, one listed as equivalent); rows 13 to 18 were drawn with seed 2112 and each was seen caught alone |
+| Carry chains map without nextpnr's feed cells: 325 `$alu` cases proved equal to the generic mapping by SAT, feed cells only where logic reads a carry-out (53 left in the image, 3,160 at ba0553a) | `make carry-check`, `doc/top.rst` |
+| Clock supervisor: lost clock within 2 µs, switching, qualification, relock count, `BUNCH_FREQUENCY` and `RECOVERY_TIME`, which the top-level lost-clock cases now also check against the measured recovery | `make supervisor-unit-test` (seeds 1 to 6), `tb_lost_clock` (161.0 µs, `RECOVERY_TIME` 160) |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Timing closure | Not met, and not measured on the whole function. Run 8 (ba0553a) placed the image at 81 % on four seeds with the floorplan's fixed block RAM and multiplier sites, but router2 stalled near 43,000 overused wires on every seed and no seed routed. The placer's estimates are 57.0 to 61.1 MHz for the pipeline against 120.24, 69.2 to 73.7 MHz for Ethernet against 125 and 64.4 to 74.9 MHz for the word clocks against 80.16. The last routed figures, before the readout, Ethernet and monitoring units, are run 5's (pipeline 107.7 to 109.6 MHz, word clocks met). `runs/2026-12-21-full-pnr-8` |
-| Units alone at a third above their clock | The readout unit reaches 155.47, 150.63 and 149.99 MHz. `runs/2026-12-21-readout-closure` |
-| Resources against the estimates | The image takes 68,465 of 83,640 logic cells (81 %) at ba0553a, down from 74,617 (89 %) at a7fe143, against about 52,000 LUTs in the requirements. Over their estimates in the whole-design synthesis (LUT4 with carry cells counted as two): cluster finder 10,650 (6,000), sorter with centroid division 10,070 (9,900), lanes with their frame stores, reader and error latches 12,450 (9,600), readout 6,690 (4,000), Ethernet MAC, protocol engine and hub 4,490 (3,800), monitoring, timing and supervision 4,640 (3,000); 60,196 in all against 52,200. Under: conditioning 9,850 (14,700) with 72 multipliers (64), framer 200 (1,200). The register files (1,260) have no line of their own in the estimates. nextpnr adds about 6,500 logic cells of carry feed-in and feed-out cells at packing. `runs/2026-12-21-full-pnr-8` |
+| Timing closure | Not met, and not measured on the whole function. Run 10 (151ab34) placed the image at 72.7 % on four seeds with the floorplan's fixed block RAM and multiplier sites, and router2 came down to 13,000 to 13,900 overused wires on every seed (a third of run 8's 43,000) before it rose again, so no seed routed. The placer's estimates are 61.6 to 65.8 MHz for the pipeline against 120.24, 82.0 to 97.1 MHz for Ethernet against 125 and 63.5 to 78.6 MHz for the word clocks against 80.16. The sorter, split between the two output sides, and the cluster finder's buses to it now have most of the long arcs. The last routed figures, before the readout, Ethernet and monitoring units, are run 5's (pipeline 107.7 to 109.6 MHz, word clocks met). `runs/2026-12-21-full-pnr-10`, `runs/2026-12-21-full-pnr-9` |
+| Resources against the estimates | The image packs into 60,817 of 83,640 logic cells (72.7 %) at 151ab34, down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. Over their estimates in the whole-design synthesis (LUT4 with carry cells counted as two): cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 11,108 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring, timing and supervision 4,746 (3,000); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64). The register files (1,228) have no line of their own in the estimates. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-10` |
 | Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). |
 | Release items | Four routed seeds meeting timing, the bitstream from a clean checkout, and coverage on the current RTL have not been done. |
 
 ### Known issues
 
-* The whole image is too full to route: 68,465 of 83,640 logic cells (81 %) in run 8, against about 52,000 LUTs in the requirements. The cluster finder (10,650 LUT4 with carry cells counted as two, estimate 6,000), the lanes with their frame stores, reader and error latches (12,450 against 9,600), the readout (6,690 against 4,000), the Ethernet MAC with protocol engine and hub (4,490 against 3,800) and monitoring with timing and supervision (4,640 against 3,000) are over. What remains in the cluster finder is structural (80 prefix joins, a 129-slot compaction network 21 bits wide, 31 subtractors of 21 bits). nextpnr inserts a whole CCU2C wherever a carry chain starts from logic or ends in logic, about 6,500 logic cells in run 7; a map that used the free half of odd-width chains saved only 390 and was not kept.
-* router2 does not converge on the whole image. At 89 % it left 36,000 to 41,000 overused wires after seven iterations, and at 81 % with the fixed sites it stalled near 43,000 on all four seeds after five iterations (run 8). A router2 heat map puts 29 % of the congestion in 14 % of the die, at its centre, where the readout stores of rows 46 and 70 meet the sorter, cluster finder and conditioning.
-* The static placer's estimates on the whole image (pipeline 57 to 61 MHz, Ethernet 69 to 74 MHz, word clocks 64 to 75 MHz in run 8) are far below the units alone, because units that exchange wide buses are placed apart (the sorter below the readout stores, far from the cluster finder) and the static placer could not legalise region constraints at this fill.
-* The readout misses 160 MHz out of context on every seed (149.99 to 155.47 MHz), on the builder's 20-way select of shaped-sample words and a reset net to 12 memories. Its three latency pipelines, mostly SECDED encoders and decoders, take 3,200 LUT4 of its 6,690.
+* The image is over its estimates: 58,618 LUT4 with carry cells counted as two against 52,200, and 60,817 of 83,640 logic cells (72.7 %) after packing at 151ab34. The cluster finder (9,297 against 6,000), the lanes with their frame stores, reader and error latches (11,108 against 9,600), the readout (6,854 against 4,000), the Ethernet MAC with protocol engine and hub (4,569 against 3,800) and monitoring with timing and supervision (4,746 against 3,000) are over. What remains in the cluster finder is structural (the running-sum joins, a 22-bit compaction network, the per-slot subtractors); the readout's nine SECDED encoders and decoders are the fewest for 25 words in three cycles.
+* router2 does not converge on the whole image. At 81 % with the memories in name order it stalled near 43,000 overused wires (run 8). With the readout's encoder and decoder groups side by side, the readout out of row 82 and the cluster finder's multipliers in row 58, it reached 15,382 on run 9's netlist and 13,000 to 13,900 on run 10's at 72.7 %, and rose again after nine or ten iterations every time. Putting the largest resets on global networks failed in nextpnr-ecp5 0.11.1, which left the pipeline clock off the global networks (run 9).
+* The placer's estimates on the whole image (pipeline 61.6 to 65.8 MHz, word clocks 63.5 to 78.6 MHz in run 10) are far below the units alone, which meet a third above their clocks, because units that exchange wide buses are placed apart: the sorter is split between the bottom corners next to the two groups of trigger output pins, and the monitoring's register reads cross the die.
+* `LANE_ERRORS` shows an errored frame up to 18 word-clock cycles late, because the counts sit in LUT RAM brought up to date by one adder per side (`doc/lanes.rst`).
+* The out-of-context runs of the sorter, the Ethernet MAC, the protocol engine, the monitoring and the lane banks (`lanebank-ooc`) still synthesize with the stock carry mapping, so their cell counts differ slightly from the whole design's.
 * The conditioning uses 72 multipliers against the 64 of its estimate (88 in the image against 98).
 * nextpnr-ecp5 0.11.1 cannot route a DCSC output, so the reference select is a glitch-free multiplexer in logic (`rtl/clock_reference_mux.sv`).
 * The PLL lock time could not be read from the data sheet. With the assumed 15 ms a full relock alone breaks the 1 ms recovery (`tb_lost_clock_relock`, listed in `tests/known_failures.txt`). That run also counted about 1,880 errors of the testbench's own reply check, which has been corrected since but not run again on this case.
