@@ -53,6 +53,8 @@ Overused wires after each router2 iteration:
 
 Every seed came down to 13,000 to 13,900 overused wires after nine or ten iterations, a third of run 8's level, and then rose again, as run 8 and run 9 did at their own levels. Seeds 2 to 4 were stopped after 13 or 14 iterations, about 20 minutes into routing. Seed 1 ran on for 16 iterations (17,070, 19,357, 21,691 after iterations 14 to 16) and was stopped as well, about 30 minutes into routing.
 
+router1 was tried once more, on seed 1's placement from the placement-only run: it started with 264,521 arcs to route and still had 249,327 after 842 s and 41,000 of its iterations, so it was stopped as at 81 % in run 8.
+
 ## Cause
 
 No routed path exists, so the failing paths are named from seed 1's placement. The arcs between placed cells that span more than 50 tiles:
