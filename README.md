@@ -47,14 +47,14 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 | The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 18 cases pass through the pins, every compared trigger word and readout record equal to the model, and the three top-level monitoring cases pass (d8a82df) |
 | Latency 17.03 crossings (425.0 ns) against the 18-crossing limit, 17.53 at the worst lane skew, the same after each reset and relock, and 17.031 crossings throughout 5.1 ms, 10 ms and 32 ms runs | `tb_smoke`, `tb_latency_skew`, `tb_reset_*`, `tb_relock`; `tb_long_latency`, `tb_rate`, `tb_monitor_frequency` (`runs/2026-12-21-pll-model`) |
 | Overlapping windows (R2), 16 clusters in every crossing of back-to-back windows (R3), pauses with renewal and cancel and the overflow record (R8, S6), SECDED single and double injection, veto, lane mask, input readout mode | `tb_readout_overlap`, `tb_readout_full`, `tb_pause`, `tb_secded`, `tb_readout_select`; `doc/design_review.rst` |
-| Readout at the rate: 10 ms of 100 kHz accepts with four-crossing windows, 999 events equal to the model, no overflow, 536.1 Mb/s on the wire; above the rate every dropped accept is in exactly one overflow record | `tb_rate`, `tb_overrate` (`make tb-long`, `runs/2026-12-21-pll-model`, `runs/2026-12-21-readout-closure`) |
+| Readout at the rate: 10 ms of 100 kHz accepts with four-crossing windows, 999 events equal to the model, no overflow, 536.1 Mb/s on the wire; above the rate every dropped accept is in exactly one overflow record | `tb_rate`, `tb_overrate` (`make tb-long`, `runs/2026-12-21-pll-model`, `runs/2026-12-21-readout-closure`); TB_RATE_NOTE `tb_overrate` passes again on the RTL of 151ab34 (192 events and 71 overflow records for 381 accepts, every record compared) |
 | Register protocol at the pins: every counterexample trace, lost request and reply, duplicates, stale numbers, an Ethernet-domain reset in mid-access | `tb_protocol`, `tb_reset_ethernet`, `make ethernet-unit-test` (26 cases, seven planted faults caught) |
 | Each domain reset alone in mid-traffic with an access right after it | `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_reset_ethernet`, `tb_readout_reset_pipeline`, `make lane-side-test` |
-| Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 161.0 µs after the return, every lane locked within 812.7 µs with every lane forced to sweep, latency unchanged) | `tb_lost_clock` (`make tb-long`), `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
+| Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 161.0 µs after the return, `RECOVERY_TIME` 160 µs, every lane locked within 812.7 µs with every lane forced to sweep, latency 17.031 crossings) | `tb_lost_clock` (`make tb-long`), run again on the RTL of 151ab34; `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
 | Line coverage of the RTL by the testbenches: 96.1 % of 4,083 lines on the RTL of 151ab34 (89.6 % from the top-level cases alone at db3b09d, not measured again) | `make coverage`, `runs/2026-12-21-coverage`, `runs/2026-12-20-coverage` |
 | Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, store block 178.9 to 187.9, lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
 | Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed on four seeds with the floorplan's fixed block RAM and multiplier sites | `make synth pack`, `make full` (`runs/2026-12-21-full-pnr-10`) |
-| The smoke test passes on the synthesized netlist of ba0553a: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings | `make netlist-smoke` (run after c6aed8f, which makes its build list each testbench file once; 51 min, most of it the Verilator build) |
+| The smoke test passes on the synthesized netlist of 151ab34, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings | `make netlist-smoke` (the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
 | Planted faults in the RTL (trigger path, MAC, protocol engine, readout, monitoring, front-end I2C, frequency counters, crossing control, clock supervision), in both constraint files and in the carry map are caught | `make mutants` (17 rows, one listed as equivalent); rows 13 to 18 were drawn with seed 2112 and each was seen caught alone |
 | Carry chains map without nextpnr's feed cells: 325 `$alu` cases proved equal to the generic mapping by SAT, feed cells only where logic reads a carry-out (53 left in the image, 3,160 at ba0553a) | `make carry-check`, `doc/top.rst` |

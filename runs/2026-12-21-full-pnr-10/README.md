@@ -55,6 +55,8 @@ Every seed came down to 13,000 to 13,900 overused wires after nine or ten iterat
 
 router1 was tried once more, on seed 1's placement from the placement-only run: it started with 264,521 arcs to route and still had 249,327 after 842 s and 41,000 of its iterations, so it was stopped as at 81 % in run 8.
 
+A try at next fix 1 below, anchoring the sorter's 304 level-4 registers on the flip-flop sites of columns 54 to 72, rows 87 and 88 from the pre-place script (seed 1, otherwise as above), legalised with 659,386 tiles of wire length against seed 1's 683,497, but nextpnr-ecp5 0.11.1 then stopped in its first simulated-annealing iteration on an assertion (`slot == nullptr`, `ecp5/arch.h:585`). Flip-flops bound from a pre-place script are therefore not usable as anchors with this placer, and the floorplan keeps to block RAMs and multipliers.
+
 ## Cause
 
 No routed path exists, so the failing paths are named from seed 1's placement. The arcs between placed cells that span more than 50 tiles:
