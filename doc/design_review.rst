@@ -238,7 +238,8 @@ Each change was worked through with concrete cases in the same way.
      - medium
      - The window is 4,004 to 4,012 edges in 100 µs (±0.1 %), so 40.00 MHz
        (4,000 edges) is never qualified.
-     - Not run: no case drives a 40.00 MHz bunch clock.
+     - ``make supervisor-unit-test``, which drives 40.00 and 40.20 MHz and
+       must see neither qualified. No top-level case drives 40.00 MHz.
    * - L8
      - The common mode shares the DSPs of strips 0 and 1 with their gains, so
        a select sits between the half-board sum and the DSP input and the

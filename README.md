@@ -67,12 +67,12 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 | Timing closure | Not met, and not measured on the whole function. Run 10 (151ab34) placed the image at 72.7 % on four seeds with the floorplan's fixed block RAM and multiplier sites, and router2 came down to 13,000 to 13,900 overused wires on every seed (a third of run 8's 43,000) before it rose again, so no seed routed. The placer's estimates are 61.6 to 65.8 MHz for the pipeline against 120.24, 82.0 to 97.1 MHz for Ethernet against 125 and 63.5 to 78.6 MHz for the word clocks against 80.16. The sorter, split between the two output sides, and the cluster finder's buses to it now have most of the long arcs. The last routed figures, before the readout, Ethernet and monitoring units, are run 5's (pipeline 107.7 to 109.6 MHz, word clocks met). `runs/2026-12-21-full-pnr-10`, `runs/2026-12-21-full-pnr-9` |
 | Resources against the estimates | The image packs into 60,817 of 83,640 logic cells (72.7 %) at 151ab34, down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. Over their estimates in the whole-design synthesis (LUT4 with carry cells counted as two): cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 11,108 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring, timing and supervision 4,746 (3,000); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64). The register files (1,228) have no line of their own in the estimates. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-10` |
 | Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). |
-| Release items | Four routed seeds meeting timing, the bitstream from a clean checkout, and coverage on the current RTL have not been done. |
+| Release items | Four routed seeds meeting timing and the bitstream from a clean checkout have not been done, because no seed routes. |
 
 ### Known issues
 
 * The image is over its estimates: 58,618 LUT4 with carry cells counted as two against 52,200, and 60,817 of 83,640 logic cells (72.7 %) after packing at 151ab34. The cluster finder (9,297 against 6,000), the lanes with their frame stores, reader and error latches (11,108 against 9,600), the readout (6,854 against 4,000), the Ethernet MAC with protocol engine and hub (4,569 against 3,800) and monitoring with timing and supervision (4,746 against 3,000) are over. What remains in the cluster finder is structural (the running-sum joins, a 22-bit compaction network, the per-slot subtractors); the readout's nine SECDED encoders and decoders are the fewest for 25 words in three cycles.
-* router2 does not converge on the whole image. At 81 % with the memories in name order it stalled near 43,000 overused wires (run 8). With the readout's encoder and decoder groups side by side, the readout out of row 82 and the cluster finder's multipliers in row 58, it reached 15,382 on run 9's netlist and 13,000 to 13,900 on run 10's at 72.7 %, and rose again after nine or ten iterations every time. Putting the largest resets on global networks failed in nextpnr-ecp5 0.11.1, which left the pipeline clock off the global networks (run 9).
+* router2 does not converge on the whole image. At 81 % with the memories in name order it stalled near 43,000 overused wires (run 8). With the readout's encoder and decoder groups side by side, the readout out of row 82 and the cluster finder's multipliers in row 58, it reached 15,382 on run 9's netlist and 13,000 to 13,900 on run 10's at 72.7 %, and rose again after nine or ten iterations every time. Putting the largest resets on global networks failed in nextpnr-ecp5 0.11.1, which left the pipeline clock off the global networks (run 9), and flip-flops fixed from the pre-place script as anchors stop its annealing on an assertion (run 10), so the floorplan fixes only block RAMs and multipliers.
 * The placer's estimates on the whole image (pipeline 61.6 to 65.8 MHz, word clocks 63.5 to 78.6 MHz in run 10) are far below the units alone, which meet a third above their clocks, because units that exchange wide buses are placed apart: the sorter is split between the bottom corners next to the two groups of trigger output pins, and the monitoring's register reads cross the die.
 * `LANE_ERRORS` shows an errored frame up to 18 word-clock cycles late, because the counts sit in LUT RAM brought up to date by one adder per side (`doc/lanes.rst`).
 * The out-of-context runs of the sorter, the Ethernet MAC, the protocol engine, the monitoring and the lane banks (`lanebank-ooc`) still synthesize with the stock carry mapping, so their cell counts differ slightly from the whole design's.
@@ -83,6 +83,6 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 * Event records over 1,464 bytes (windows above six crossings with many raw lanes and clusters, at most 1,680 bytes) need jumbo frames.
 * `scripts/timing_check.py` bounds clock pairs, not single paths, so the Gray pointer of the readout record FIFO falls under the 16 ns bound of the Ethernet-to-pipeline pair, where a Gray code needs less than 8 ns (`doc/clocks.rst`).
 * `rtl/lane_receiver.sv` is no longer part of the image. It stays in `rtl/` as the reference of the lane unit benches and takes lines in the coverage count.
-* No case drives a 40.00 MHz bunch clock against the 0.1 % qualification window.
+* No top-level case drives a 40.00 MHz bunch clock. The supervisor unit test does, with 40.20 MHz as well, and checks that neither is qualified.
 * RGMII pin timing rests on assumed PHY figures (`doc/ethernet.rst`); the out-of-context runs replace the pin cells with fabric registers.
 * A bounded equivalence check of the lane tracker before and after this round's area changes did not finish within 20 minutes, so the changes rest on the unit and top-level tests alone.
