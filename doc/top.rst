@@ -211,14 +211,14 @@ and ``read_slang`` over the list with ``strip_trigger_top`` on top. Read_slang
 needs the cell library as ``-v`` file with ``--empty-blackboxes`` to keep the
 primitives as black boxes.
 
-The pack of the whole design at 7084ef4 (``make synth pack``, synthesis with
+The pack of the whole design at 151ab34 (``make synth pack``, synthesis with
 ``-nowidelut`` and the carry map below) takes:
 
 ==================  ===============  =====
 Resource            Used             Share
 ==================  ===============  =====
-TRELLIS_COMB        63,825 / 83,640  76 %
-TRELLIS_FF          46,312 / 83,640  55 %
+TRELLIS_COMB        60,817 / 83,640  73 %
+TRELLIS_FF          45,380 / 83,640  54 %
 DP16KD              135 / 208        65 %
 MULT18X18D          88 / 156         56 %
 EHXPLLL             4 / 4            100 %
@@ -241,9 +241,10 @@ term, so its own carry-in can stay open, and the bits follow one position up.
 Where this leaves the upper half of the last cell free, that half passes the
 top carry-out to its sum output for logic to read. ``scripts/carry_trim.py``
 then opens unread carry-outs, and constant carry-ins that cannot reach an
-output, in the netlist that nextpnr reads. At 7084ef4 the packer adds 183 feed
-cells, for the chains whose carry-out logic reads at an odd width and for the
-few chains that the map leaves to the stock mapping.
+output, in the netlist that nextpnr reads. At 7084ef4 the packer added 183
+feed cells, for the chains whose carry-out logic reads at an odd width and for
+the few chains that the map leaves to the stock mapping, and at 151ab34 it
+adds 53.
 
 ``make carry-check`` proves the map equal to Yosys' generic ``$alu`` on 325
 cases (widths 5 to 16, signed and unsigned, operands of other widths, a free,
@@ -259,7 +260,7 @@ because Yosys will not read back an output port tied to ``x``; the trim
 only opens ports that nothing reads or that cannot reach an output.
 
 The split by unit and the place and route of that netlist are in
-``runs/2026-12-21-full-pnr-8``. A full place and route of a netlist
+``runs/2026-12-21-full-pnr-10``. A full place and route of a netlist
 with a DCSC stopped in the router: nextpnr-ecp5 0.11.1 finds no route from the
 DCSC output. A ten-line design with one DCSC and a few flip-flops fails the
 same way (router1 asserts, router2 reports no route from ``G_DCSOUT_DCS1``),
