@@ -52,6 +52,9 @@ around the spread position. At 91 % of the logic cells that search did not
 finish within 45 minutes (``runs/2026-12-20-full-pnr-6``), so the regions were
 replaced by fixed sites, which the placer treats as fixed points from its
 first step. ``FLOORPLAN=none scripts/pnr.sh`` places without the script.
+``scripts/conditioning_place.py`` runs the same script on the conditioning out
+of context, with the unit's instance path in place of the image's, so its
+multipliers sit on the same sites there.
 
 Up to run 8 the readout memories filled rows 70 and 82 and part of row 46 in
 the natural order of their names. That put the three words of an encoder and
