@@ -34,7 +34,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of d8a82df, where every stage passed in 36 min 8 s on a machine also running four routing runs, and from the runs named in each row. CI_FINAL The place-and-route figures come from `runs/2026-12-21-full-pnr-10` (netlist of 151ab34, whose RTL is that of the later commits apart from one comment) and `runs/2026-12-21-full-pnr-9`. Every run named here has its record in `runs/` or is a make target that repeats it.
+The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of 9103d9b, where every stage passed in 33 min 10 s on a machine also running a routing run and two long simulations, and from the runs named in each row. An earlier clone, d8a82df, passed in 36 min 8 s beside four routing runs. The commits after 9103d9b change documents, run records and the README only. The place-and-route figures come from `runs/2026-12-21-full-pnr-10` (netlist of 151ab34, whose RTL is that of the later commits apart from one comment) and `runs/2026-12-21-full-pnr-9`. Every run named here has its record in `runs/` or is a make target that repeats it.
 
 ### Met
 
@@ -47,7 +47,7 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 | The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 18 cases pass through the pins, every compared trigger word and readout record equal to the model, and the three top-level monitoring cases pass (d8a82df) |
 | Latency 17.03 crossings (425.0 ns) against the 18-crossing limit, 17.53 at the worst lane skew, the same after each reset and relock, and 17.031 crossings throughout 5.1 ms, 10 ms and 32 ms runs | `tb_smoke`, `tb_latency_skew`, `tb_reset_*`, `tb_relock`; `tb_long_latency`, `tb_rate`, `tb_monitor_frequency` (`runs/2026-12-21-pll-model`) |
 | Overlapping windows (R2), 16 clusters in every crossing of back-to-back windows (R3), pauses with renewal and cancel and the overflow record (R8, S6), SECDED single and double injection, veto, lane mask, input readout mode | `tb_readout_overlap`, `tb_readout_full`, `tb_pause`, `tb_secded`, `tb_readout_select`; `doc/design_review.rst` |
-| Readout at the rate: 10 ms of 100 kHz accepts with four-crossing windows, 999 events equal to the model, no overflow, 536.1 Mb/s on the wire; above the rate every dropped accept is in exactly one overflow record | `tb_rate`, `tb_overrate` (`make tb-long`, `runs/2026-12-21-pll-model`, `runs/2026-12-21-readout-closure`); TB_RATE_NOTE `tb_overrate` passes again on the RTL of 151ab34 (192 events and 71 overflow records for 381 accepts, every record compared) |
+| Readout at the rate: 10 ms of 100 kHz accepts with four-crossing windows, 999 events equal to the model, no overflow, 536.1 Mb/s on the wire; above the rate every dropped accept is in exactly one overflow record | `tb_rate`, `tb_overrate` (`make tb-long`, `runs/2026-12-21-pll-model`, `runs/2026-12-21-readout-closure`); `tb_rate` passes again on the RTL of 151ab34 (999 events equal to the model, 536.1 Mb/s, 17.031 crossings) and `tb_overrate` too (192 events and 71 overflow records for 381 accepts, every record compared) |
 | Register protocol at the pins: every counterexample trace, lost request and reply, duplicates, stale numbers, an Ethernet-domain reset in mid-access | `tb_protocol`, `tb_reset_ethernet`, `make ethernet-unit-test` (26 cases, seven planted faults caught) |
 | Each domain reset alone in mid-traffic with an access right after it | `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_reset_ethernet`, `tb_readout_reset_pipeline`, `make lane-side-test` |
 | Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 161.0 µs after the return, `RECOVERY_TIME` 160 µs, every lane locked within 812.7 µs with every lane forced to sweep, latency 17.031 crossings) | `tb_lost_clock` (`make tb-long`), run again on the RTL of 151ab34; `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
