@@ -5,9 +5,10 @@ carry_check.py MAP OUTDIR [quick]: every $alu case is mapped once by MAP onto
 CCU2C cells and once by the generic techmap, flattened onto the CCU2C
 simulation model and proved equal by SAT. Then tests/cases/carry/chains.sv is
 synthesized with the map and the trim and packed by nextpnr, which must add
-a feed cell only where logic reads a carry-out. Exits non-zero when a case is not proved,
-a case is mapped when it should not be or the reverse, feed cells remain, or
-a tool fails.
+a feed cell only where logic reads a carry-out and route no C or D input of
+a carry half from the ground net. Exits non-zero when a case is not proved, a
+case is mapped when it should not be or the reverse, feed cells or grounded
+carry inputs remain, or a tool fails.
 """
 import concurrent.futures
 import itertools
@@ -114,9 +115,14 @@ synth_ecp5 -top chains -nowidelut -run map_gates: -json {out / 'chains_raw.json'
                 if cell["port_directions"][port] == "input":
                     logic_reads.update(bits)
     expected = sum(1 for c in carry_cells if c["connections"]["COUT"][0] in logic_reads)
-    feeds = sum(1 for n in json.load(open(packed))["modules"]["top"]["cells"]
-                if n.startswith("$nextpnr_CCU2C") and n.endswith("$CCU2_COMB0"))
-    return len(carry_cells), feeds, expected
+    packed_module = json.load(open(packed))["modules"]["top"]
+    feeds = sum(1 for n in packed_module["cells"] if n.startswith("$nextpnr_CCU2C") and n.endswith("$CCU2_COMB0"))
+    # carry halves whose C or D input is routed from the ground net
+    ground = packed_module["netnames"].get("$PACKER_GND_NET", {"bits": [None]})["bits"][0]
+    grounded = sum(1 for cell in packed_module["cells"].values()
+                   if cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "CCU2"
+                   for port in ("C", "D") if cell["connections"].get(port) == [ground])
+    return len(carry_cells), feeds, expected, grounded
 
 
 def main():
@@ -135,11 +141,14 @@ def main():
                 print(f"carry_check: FAIL {name} (see {out / name}.log)")
     print(f"carry_check: {len(CASES) - failed} of {len(CASES)} cases proved")
 
-    cells, feeds, expected = feed_cells(carry_map, out)
+    cells, feeds, expected, grounded = feed_cells(carry_map, out)
     print(f"carry_check: chains.sv packs {cells} carry cells with {feeds} feed cells, "
-          f"{expected} of them for carry-outs read by logic")
+          f"{expected} of them for carry-outs read by logic, and {grounded} C or D inputs on ground")
     if cells == 0 or feeds != expected:
         print("carry_check: FAIL nextpnr added feed cells beyond the carry-outs read by logic")
+        failed += 1
+    if grounded:
+        print("carry_check: FAIL carry halves take C or D from the ground net")
         failed += 1
     sys.exit(1 if failed else 0)
 

@@ -65,10 +65,12 @@ module carry_alu (A, B, CI, BI, X, Y, CO);
         assign pd[i] = 1'b1;
         assign Y[i-1] = sum[i];
       end else begin : spare
+        // C and D high, because nextpnr leaves a high LUT input unrouted
+        // but routes a low C or D of a carry cell from its ground net.
         assign pa[i] = 1'b0;
         assign pb[i] = 1'b0;
-        assign pc[i] = 1'b0;
-        assign pd[i] = 1'b0;
+        assign pc[i] = 1'b1;
+        assign pd[i] = 1'b1;
       end
     end
 
