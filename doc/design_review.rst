@@ -299,6 +299,15 @@ Each change was worked through with concrete cases in the same way.
        46 and 70, and the cluster finder's multipliers move to row 58
        (``doc/floorplan.rst``).
      - ``make full`` (``runs/2026-12-21-full-pnr-9``).
+   * - L15
+     - The carry map tied the C and D inputs of each spare carry half low, and
+       nextpnr routes a low C or D input of a carry cell from its ground net:
+       1,602 inputs at 151ab34, which made the ground net a 2,324-sink net
+       for router2.
+     - medium
+     - The spare halves take C and D high, which nextpnr leaves unrouted
+       (``doc/top.rst``, Carry chains).
+     - ``make carry-check`` (``runs/2026-12-21-full-pnr-11``).
 
 Results
 -------
@@ -409,3 +418,9 @@ passed on d8a82df, which holds the RTL of every such row.
      - On one seed router2 comes down to 15,382 overused wires instead of
        stalling near 43,000, but it still does not finish
        (``runs/2026-12-21-full-pnr-9``).
+   * - L15
+     - ``make carry-check`` finds no grounded carry input in the packed
+       ``tests/cases/carry/chains.sv`` and fails on the map with the spare
+       halves tied low (six grounded inputs). In the image the ground net
+       keeps 722 sinks, none of them a carry input
+       (``runs/2026-12-21-full-pnr-11``).

@@ -246,13 +246,22 @@ feed cells, for the chains whose carry-out logic reads at an odd width and for
 the few chains that the map leaves to the stock mapping, and at 151ab34 it
 adds 53.
 
+The spare upper half of a chain's last cell, where the map leaves one, has a
+LUT of zero. Its C and D inputs are tied high, not low: nextpnr leaves a high
+LUT input unrouted but routes a low C or D input of a carry cell from its
+ground net. With them tied low, the packed netlist of 151ab34 put 1,602 such
+inputs of 801 spare halves on the ground net, which then had 2,324 sinks and
+was routed like any signal net; tied high, 722 sinks remain, none of them a
+carry input (``runs/2026-12-21-full-pnr-11``).
+
 ``make carry-check`` proves the map equal to Yosys' generic ``$alu`` on 325
 cases (widths 5 to 16, signed and unsigned, operands of other widths, a free,
 constant or zero carry-in and B inversion) by SAT over the CCU2C simulation
 model, and packs ``tests/cases/carry/chains.sv`` to check that nextpnr adds a
-feed cell only where logic reads a carry-out. It failed as expected with a
-wrong generator LUT (37 of 109 quick cases proved) and with the stock mapping
-(seven feed cells where two were due). The unit runs out of context in
+feed cell only where logic reads a carry-out and takes no carry C or D input
+from the ground net. It failed as expected with a wrong generator LUT (37 of
+109 quick cases proved), with the stock mapping (seven feed cells where two
+were due) and with the spare halves' C and D tied low (six grounded inputs). The unit runs out of context in
 ``mk/*.mk`` still synthesize with the stock mapping, apart from the
 conditioning, readout, cluster finder and lane sides. ``make netlist-smoke``
 reads the netlist before the trim (``strip_trigger_top_mapped.json``),

@@ -8,9 +8,9 @@ LPF := constraints/pins.lpf constraints/clocks.lpf
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: synth pack pnr pnr-seeds timing-check timing-all timing-check-selftest bitstream placement-png
-FULL_TARGETS += pnr-seeds placement-png bitstream timing-all
-TEST_TARGETS += timing-check-selftest synth pack
+.PHONY: synth pack pnr pnr-seeds timing-check timing-all timing-check-selftest bitstream placement-png area-report wire-report
+FULL_TARGETS += pnr-seeds placement-png wire-report bitstream timing-all
+TEST_TARGETS += timing-check-selftest synth pack area-report
 
 synth:
 	@test -s rtl/files.f || { echo "rtl/files.f is missing"; exit 1; }
@@ -57,6 +57,13 @@ timing-check-selftest:
 
 bitstream:
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/strip_trigger.config $(BUILD)/pnr/seed$(SEED)/strip_trigger.bit
+
+# Resources by unit against the estimates, and wire length and long arcs by unit
+area-report: synth
+	$(PYTHON) scripts/net_report.py area $(NETLIST)
+
+wire-report:
+	$(PYTHON) scripts/net_report.py wires $(BUILD)/pnr/seed$(SEED)/routed.json
 
 placement-png:
 	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
