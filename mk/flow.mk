@@ -8,8 +8,8 @@ LPF := constraints/pins.lpf constraints/clocks.lpf
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: synth pack pnr pnr-seeds timing-check timing-all timing-check-selftest bitstream placement-png area-report wire-report
-FULL_TARGETS += pnr-seeds placement-png wire-report bitstream timing-all
+.PHONY: synth pack pnr pnr-seeds timing-check timing-all timing-check-selftest bitstream placement-png area-report wire-report critical-paths
+FULL_TARGETS += pnr-seeds placement-png wire-report critical-paths bitstream timing-all
 TEST_TARGETS += timing-check-selftest synth pack area-report
 
 synth:
@@ -64,6 +64,9 @@ area-report: synth
 
 wire-report:
 	$(PYTHON) scripts/net_report.py wires $(BUILD)/pnr/seed$(SEED)/routed.json
+
+critical-paths:
+	$(PYTHON) scripts/critical_paths.py --same-clock $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
 
 placement-png:
 	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
