@@ -24,7 +24,7 @@ pack: synth
 	grep -E "Device utilisation" -A 40 $(BUILD)/pack/pack.log | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC|TRELLIS_IO|DCSC|ECLK|CLKDIV" || true
 
 pnr: synth
-	$(PYTHON) scripts/stage.py $(BUILD)/pnr/seed$(SEED)/stamp $(BUILD)/pnr/seed$(SEED)/pnr.log $(NETLIST) $(LPF) scripts/pnr.sh scripts/floorplan.py -- \
+	$(PYTHON) scripts/stage.py $(BUILD)/pnr/seed$(SEED)/stamp $(BUILD)/pnr/seed$(SEED)/pnr.log $(NETLIST) $(LPF) constraints/clocks_routing.lpf scripts/pnr.sh scripts/pnr_settings.py scripts/floorplan.py -- \
 	  scripts/pnr.sh $(NETLIST) $(BUILD)/pnr/seed$(SEED) $(SEED)
 
 # A seed that misses timing still leaves its routed outputs, so every seed runs
@@ -83,5 +83,6 @@ TEST_TARGETS += clocks-check
 
 clocks-check:
 	$(PYTHON) scripts/clocks_check.py constraints/clocks.lpf constraints/timing_targets.txt
+	$(PYTHON) scripts/clocks_check.py constraints/clocks_routing.lpf constraints/timing_targets.txt
 	! $(PYTHON) scripts/clocks_check.py tests/cases/timing/bad_clocks.lpf constraints/timing_targets.txt
-	@echo "clocks-check: constraints match their targets, and a constraint 20 % low fails"
+	@echo "clocks-check: both constraint files match their targets, and a constraint 20 % low fails"

@@ -1,26 +1,40 @@
 #!/usr/bin/env bash
 # Place and route of the whole design: pnr.sh NETLIST OUTDIR SEED [extra nextpnr options]
+#
+# Two nextpnr runs. The first places with the static placer, not timing-driven,
+# and writes OUTDIR/placed.json; its log is OUTDIR/place.log. The second reads
+# that netlist back and routes it timing-driven with router1, with the clock
+# constraints of constraints/clocks_routing.lpf; its log is OUTDIR/pnr.log,
+# which scripts/timing_check.py judges. On the whole image the timing-driven
+# static placer spends about a tenth more wire, router2 turns back up at about
+# 3,000 overused wires after 17 iterations, and router1 finishes in about half
+# an hour (runs/2026-12-21-full-pnr-11).
+#
 # FLOORPLAN=none places without the fixed block RAM and multiplier sites of
-# scripts/floorplan.py, and PLACER and ROUTER replace the static placer and router1.
-# Placement and routing are not timing-driven, and router1 routes: on the
-# whole image the timing-driven static placer spends about a tenth more wire,
-# and router2 turns back up at about 3,000 overused wires after 17
-# iterations, or crawls below 1,000 after 150 with its alternative weights,
-# while router1 finishes in about 25 minutes (runs/2026-12-21-full-pnr-11).
-# TMDRIV=1 turns timing-driven mode back on.
+# scripts/floorplan.py, PLACE_TMDRIV=1 places timing-driven, ROUTE_TMDRIV=0
+# routes without timing, and PLACER and ROUTER replace the static placer and
+# router1. Extra options go to both runs.
 set -euo pipefail
 netlist=$1; out=$2; seed=$3; shift 3
 mkdir -p "$out"
 
 floorplan=(--pre-place scripts/floorplan.py)
 if [ "${FLOORPLAN:-}" = none ]; then floorplan=(); fi
-tmdriv=(--no-tmdriv)
-if [ "${TMDRIV:-}" = 1 ]; then tmdriv=(); fi
+place_tmdriv=(--no-tmdriv)
+if [ "${PLACE_TMDRIV:-0}" = 1 ]; then place_tmdriv=(); fi
+device=(--85k --package CABGA554 --speed 8)
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-  --lpf constraints/pins.lpf --lpf constraints/clocks.lpf \
-  --json "$netlist" --placer "${PLACER:-static}" --seed "$seed" \
-  --router "${ROUTER:-router1}" --threads "${PNR_THREADS:-2}" \
+nextpnr-ecp5 "${device[@]}" --lpf constraints/pins.lpf --lpf constraints/clocks.lpf \
+  --json "$netlist" --placer "${PLACER:-static}" --seed "$seed" --threads "${PNR_THREADS:-2}" \
+  "${place_tmdriv[@]}" --no-route --write "$out/placed.json" \
+  "${floorplan[@]}" -l "$out/place.log" --quiet "$@"
+
+python3 scripts/pnr_settings.py "$out/placed.json" "$out/placed_route.json" \
+  router="${ROUTER:-router1}" timing_driven="${ROUTE_TMDRIV:-1}"
+
+nextpnr-ecp5 "${device[@]}" --lpf constraints/pins.lpf --lpf constraints/clocks_routing.lpf \
+  --json "$out/placed_route.json" --no-pack --no-place --threads "${PNR_THREADS:-2}" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/strip_trigger.config" --write "$out/routed.json" \
-  "${floorplan[@]}" "${tmdriv[@]}" -l "$out/pnr.log" --quiet "$@"
+  -l "$out/pnr.log" --quiet "$@"
+rm -f "$out/placed_route.json"
