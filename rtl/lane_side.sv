@@ -311,17 +311,34 @@ module lane_side
     if (rst_side)                     sending <= 1'b0;
     else if (!rst_word && !draining)  sending <= side_ready;
 
+  // The entry is read into a register in the cycle before a crossing starts,
+  // because output_label has been steady since the last start. The path from
+  // the label through the LUT RAM to the serializers thus takes two cycles in
+  // two steps, at no cost in latency. The gate on sending stays after the
+  // register, so a side starts and stops sending at the same crossing as
+  // before. Two starts in a row, when a realignment moves start_cycle, happen
+  // only while the side is not sending, so they cannot send a stale entry.
+  logic [41:0] entry_read;
+  logic        entry_fresh;
+
   assign output_label = label_sub(side_label, output_delay);
-  assign output_fresh = sending && (output_entries[output_label][42] != read_round[output_label]);
-  assign output_read  = output_fresh ? output_entries[output_label][41:0] : '0;
+
+  always_ff @(posedge sclk)
+    if (!first_half) begin
+      entry_read  <= output_entries[output_label][41:0];
+      entry_fresh <= output_entries[output_label][42] != read_round[output_label];
+    end
+
+  assign output_fresh = sending && entry_fresh;
+  assign output_read  = output_fresh ? entry_read : '0;
 
   always_ff @(posedge sclk)
     if (first_half) read_round[output_label] <= output_entries[output_label][42];
 
-  // The serializers take bits 13 to 7 of each lane straight from the buffer at
-  // the end of the cycle that starts a crossing, and bits 6 to 0 from a register
-  // a cycle later. D0 is sent first. A register in front of the first half would
-  // cost half a crossing of latency.
+  // The serializers take bits 13 to 7 of each lane from the entry read in the
+  // cycle before, at the end of the cycle that starts a crossing, and bits 6 to
+  // 0 from a register a cycle later. D0 is sent first. A register between the
+  // entry read and the first half would cost half a crossing of latency.
   always_ff @(posedge sclk) begin
     if (rst_side) begin
       side_label  <= '0;
