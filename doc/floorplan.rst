@@ -66,3 +66,11 @@ the rows above, the netlist of 7084ef4 measured 130,347 of 603,700 in run 9.
 On that netlist router2 still had 44,347 overused wires after four iterations
 with the old sites, and came down to about 17,400 with the new ones before it
 stopped improving (``runs/2026-12-21-full-pnr-9``).
+
+Run 11 moved the event builder's 18 stores from row 22 (sites 33 to 50) to
+row 82, once to sites 34 to 51 and once to sites 17 to 34, because router2's
+overuse gathered under the right lane side where the builder sits. Both
+placements used less wire (590,879 and 595,852 tiles against 611,278 on
+seed 1) but routed worse from the fourth router2 iteration (8,703 and 10,984
+overused wires after iterations 10 and 8, against 5,163 and 6,879), so the
+stores stay in row 22 (``runs/2026-12-21-full-pnr-11``).

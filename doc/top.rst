@@ -212,7 +212,8 @@ needs the cell library as ``-v`` file with ``--empty-blackboxes`` to keep the
 primitives as black boxes.
 
 The pack of the whole design at 151ab34 (``make synth pack``, synthesis with
-``-nowidelut`` and the carry map below) takes:
+``-nowidelut`` and the carry map below) takes the figures below, and so does
+b18d787, whose carry map differs only in the spare halves' C and D inputs:
 
 ==================  ===============  =====
 Resource            Used             Share
