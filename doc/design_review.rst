@@ -308,6 +308,17 @@ Each change was worked through with concrete cases in the same way.
      - The spare halves take C and D high, which nextpnr leaves unrouted
        (``doc/top.rst``, Carry chains).
      - ``make carry-check`` (``runs/2026-12-21-full-pnr-11``).
+   * - L16
+     - With the timing-driven static placer the image used a tenth more wire
+       (680,492 against 602,640 to 611,278 on the same netlist) and router2
+       stalled near 13,000 overused wires; without it router2 still turned
+       back up near 3,000, so no run routed.
+     - high
+     - Placement is not timing-driven, and the placed netlist is routed by
+       timing-driven router1 in a second nextpnr run, with the packed clock
+       nets constrained by ``constraints/clocks_routing.lpf``
+       (``scripts/pnr.sh``).
+     - ``make full`` (``runs/2026-12-21-full-pnr-11``).
 
 Results
 -------
@@ -423,4 +434,9 @@ passed on d8a82df, which holds the RTL of every such row.
        ``tests/cases/carry/chains.sv`` and fails on the map with the spare
        halves tied low (six grounded inputs). In the image the ground net
        keeps 722 sinks, none of them a carry input
+       (``runs/2026-12-21-full-pnr-11``).
+   * - L16
+     - Seeds 2 to 4 route, in 1,472 to 2,457 s of router1, with no hold
+       violation; timing is not met (pipeline 85.23 to 94.84 MHz, left word
+       clock 57.34 to 58.85 MHz). Seed 1 did not finish routing
        (``runs/2026-12-21-full-pnr-11``).

@@ -23,8 +23,8 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 | Command | What it does |
 |---|---|
-| `make -j6 test` | the test command run by CI: lint, unit testbenches, model tests, pin and clock checks, planted faults, the top-level testbench on short cases, synthesis of the whole design and a pack for the device |
-| `make full` | the full-size runs outside CI: place and route on seeds 1 to 4 with the routed-timing check, placement picture and bitstream |
+| `make -j6 test` | the test command run by CI: lint, unit testbenches, model tests, pin and clock checks, planted faults, the top-level testbench on short cases, synthesis of the whole design with its resources by unit, and a pack for the device |
+| `make full` | the full-size runs outside CI: place and route on seeds 1 to 4 (placement not timing-driven, then timing-driven router1), the routed-timing check, the worst path of each clock, wire length by unit, placement picture and bitstream |
 | `make tb-long`, `make monitor-top-long` | full-length testbench cases (rate, lost clock, long runs), outside CI |
 | `make coverage`, `make netlist-smoke` | line coverage of the RTL by every testbench, and tb_smoke on the synthesized netlist, outside CI |
 | `make model` | Murphi models of the register protocol (installs `rumur`), outside CI |
@@ -34,7 +34,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of 9103d9b, where every stage passed in 33 min 10 s on a machine also running a routing run and two long simulations, and from the runs named in each row. An earlier clone, d8a82df, passed in 36 min 8 s beside four routing runs. The commits after 9103d9b change documents, run records and the README only. The place-and-route figures come from `runs/2026-12-21-full-pnr-10` (netlist of 151ab34, whose RTL is that of the later commits apart from one comment) and `runs/2026-12-21-full-pnr-9`. Every run named here has its record in `runs/` or is a make target that repeats it.
+@@STATUS@@
 
 ### Met
 
@@ -53,27 +53,28 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 | Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 161.0 µs after the return, `RECOVERY_TIME` 160 µs, every lane locked within 812.7 µs with every lane forced to sweep, latency 17.031 crossings) | `tb_lost_clock` (`make tb-long`), run again on the RTL of 151ab34; `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
 | Line coverage of the RTL by the testbenches: 96.1 % of 4,083 lines on the RTL of 151ab34 (89.6 % from the top-level cases alone at db3b09d, not measured again) | `make coverage`, `runs/2026-12-21-coverage`, `runs/2026-12-20-coverage` |
 | Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, store block 178.9 to 187.9, lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
-| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed on four seeds with the floorplan's fixed block RAM and multiplier sites | `make synth pack`, `make full` (`runs/2026-12-21-full-pnr-10`) |
-| The smoke test passes on the synthesized netlist of 151ab34, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings | `make netlist-smoke` (the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
+| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: seeds 2 to 4 route with the committed flow, no hold violation, bitstream written (timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-21-full-pnr-11`) |
+| The smoke test passes on the synthesized netlist, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings, at 151ab34, and again the same at b18d787 (spare carry halves tied high) | `make netlist-smoke` (the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
 | Planted faults in the RTL (trigger path, MAC, protocol engine, readout, monitoring, front-end I2C, frequency counters, crossing control, clock supervision), in both constraint files and in the carry map are caught | `make mutants` (17 rows, one listed as equivalent); rows 13 to 18 were drawn with seed 2112 and each was seen caught alone |
-| Carry chains map without nextpnr's feed cells: 325 `$alu` cases proved equal to the generic mapping by SAT, feed cells only where logic reads a carry-out (53 left in the image, 3,160 at ba0553a) | `make carry-check`, `doc/top.rst` |
+| Carry chains map without nextpnr's feed cells: 325 `$alu` cases proved equal to the generic mapping by SAT, feed cells only where logic reads a carry-out (53 left in the image, 3,160 at ba0553a), and no carry input on the ground net (1,602 at 151ab34) | `make carry-check`, `doc/top.rst` |
 | Clock supervisor: lost clock within 2 µs, switching, qualification, relock count, `BUNCH_FREQUENCY` and `RECOVERY_TIME`, which the top-level lost-clock cases now also check against the measured recovery | `make supervisor-unit-test` (seeds 1 to 6), `tb_lost_clock` (161.0 µs, `RECOVERY_TIME` 160) |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Timing closure | Not met, and not measured on the whole function. Run 10 (151ab34) placed the image at 72.7 % on four seeds with the floorplan's fixed block RAM and multiplier sites, and router2 came down to 13,000 to 13,900 overused wires on every seed (a third of run 8's 43,000) before it rose again, so no seed routed. The placer's estimates are 61.6 to 65.8 MHz for the pipeline against 120.24, 82.0 to 97.1 MHz for Ethernet against 125 and 63.5 to 78.6 MHz for the word clocks against 80.16. The sorter, split between the two output sides, and the cluster finder's buses to it now have most of the long arcs. The last routed figures, before the readout, Ethernet and monitoring units, are run 5's (pipeline 107.7 to 109.6 MHz, word clocks met). `runs/2026-12-21-full-pnr-10`, `runs/2026-12-21-full-pnr-9` |
-| Resources against the estimates | The image packs into 60,817 of 83,640 logic cells (72.7 %) at 151ab34, down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. Over their estimates in the whole-design synthesis (LUT4 with carry cells counted as two): cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 11,108 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring, timing and supervision 4,746 (3,000); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64). The register files (1,228) have no line of their own in the estimates. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-10` |
+| Timing closure | Not met. Run 11 routed the whole image for the first time: with placement that is not timing-driven and timing-driven router1 (`scripts/pnr.sh`), seeds 2 to 4 reach 85.23 to 94.84 MHz on the pipeline against 120.24, 57.34 to 58.85 MHz on the left word clock against 80.16 and 116.93 to 123.08 MHz on Ethernet against 125; the right word clock (87.43 to 87.92), the RGMII receive clock, the oscillator and the references are met, and no seed has a hold violation. The Ethernet-to-pipeline bound is missed on seed 2 (16.44 ns against 16). Seed 1 did not finish routing. The worst paths are the left side's output buffer read, with the buffer placed at the right edge, the rate monitor's 64-way flush and a frame-reader margin monitor. @@RUN12@@ `runs/2026-12-21-full-pnr-11` |
+| Resources against the estimates | The image packs into 60,817 of 83,640 logic cells (72.7 %) at 151ab34 and at b18d787, down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
 | Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). |
-| Release items | Four routed seeds meeting timing and the bitstream from a clean checkout have not been done, because no seed routes. |
+| Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. `make bitstream` works: run 11 made a bitstream from a seed that misses timing. |
 
 ### Known issues
 
-* The image is over its estimates: 58,618 LUT4 with carry cells counted as two against 52,200, and 60,817 of 83,640 logic cells (72.7 %) after packing at 151ab34. The cluster finder (9,297 against 6,000), the lanes with their frame stores, reader and error latches (11,108 against 9,600), the readout (6,854 against 4,000), the Ethernet MAC with protocol engine and hub (4,569 against 3,800) and monitoring with timing and supervision (4,746 against 3,000) are over. What remains in the cluster finder is structural (the running-sum joins, a 22-bit compaction network, the per-slot subtractors); the readout's nine SECDED encoders and decoders are the fewest for 25 words in three cycles.
-* router2 does not converge on the whole image. At 81 % with the memories in name order it stalled near 43,000 overused wires (run 8). With the readout's encoder and decoder groups side by side, the readout out of row 82 and the cluster finder's multipliers in row 58, it reached 15,382 on run 9's netlist and 13,000 to 13,900 on run 10's at 72.7 %, and rose again after nine or ten iterations every time. Putting the largest resets on global networks failed in nextpnr-ecp5 0.11.1, which left the pipeline clock off the global networks (run 9), and flip-flops fixed from the pre-place script as anchors stop its annealing on an assertion (run 10), so the floorplan fixes only block RAMs and multipliers.
-* The placer's estimates on the whole image (pipeline 61.6 to 65.8 MHz, word clocks 63.5 to 78.6 MHz in run 10) are far below the units alone, which meet a third above their clocks, because units that exchange wide buses are placed apart: the sorter is split between the bottom corners next to the two groups of trigger output pins, and the monitoring's register reads cross the die.
+* The image is over its estimates: 58,618 LUT4 with carry cells counted as two against 52,200, and 60,817 of 83,640 logic cells (72.7 %) after packing at b18d787. The cluster finder (9,297 against 6,000), the lanes with their frame stores, reader and error latches (10,293 against 9,600), the readout (6,854 against 4,000), the Ethernet MAC with protocol engine and hub (4,569 against 3,800) and the monitoring (3,309 against 3,000 with timing and supervision) are over. What remains in the cluster finder is structural (the running-sum joins, a 22-bit compaction network, the per-slot subtractors); the readout's nine SECDED encoders and decoders are the fewest for 25 words in three cycles.
+* router2 does not converge on the whole image, so the flow routes with router1. With the timing-driven static placer it stalled near 43,000 overused wires at 81 % (run 8) and 13,000 to 13,900 at 72.7 % (run 10); with placement that is not timing-driven it comes down to 2,885 to 3,403 and turns back up after 16 to 18 iterations, and with `--router2-alt-weights` it crawled to 73 after 818 iterations (run 11). router1 routes the same placements in 24 to 41 minutes, but on seed 1 of the committed flow it had 47,232 arcs left after 67 minutes and was stopped, although the same placement had routed in 28 minutes in an earlier run of the same router and timing mode; the cause was not found. Putting the largest resets on global networks failed in nextpnr-ecp5 0.11.1 (run 9), and flip-flops fixed from the pre-place script stop its annealing on an assertion (run 10), so the floorplan fixes only block RAMs and multipliers.
+* Placement is not timing-driven, because the timing-driven static placer spends a tenth more wire and router2 then stalls four times higher (run 11). Nothing then keeps a unit's cells near the pins or partners its paths reach: the left side's output buffer was placed beside the right side's, across the die from its serializers, and the word-clock and pipeline paths are long by routing, not by logic (run 11, `runs/2026-12-21-full-pnr-11`). nextpnr reads the placed netlist back for routing, which drops the clock constraints derived before packing, so `constraints/clocks_routing.lpf` names the packed global clock nets; a clock that is not among them is routed at nextpnr's 12 MHz default, which `scripts/timing_check.py` fails.
+* nextpnr prints its count of hold violations only when it is not zero, so `scripts/timing_check.py` takes a routed log without that line as free of hold violations. It still fails a log without the routing and timing reports themselves.
 * `LANE_ERRORS` shows an errored frame up to 18 word-clock cycles late, because the counts sit in LUT RAM brought up to date by one adder per side (`doc/lanes.rst`).
 * The out-of-context runs of the sorter, the Ethernet MAC, the protocol engine, the monitoring and the lane banks (`lanebank-ooc`) still synthesize with the stock carry mapping, so their cell counts differ slightly from the whole design's.
 * The conditioning uses 72 multipliers against the 64 of its estimate (88 in the image against 98).
