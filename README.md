@@ -34,7 +34,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-@@STATUS@@
+The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of d5c550d, where every stage passed in 31 min 55 s beside four routing runs, and from the runs named in each row. f3f70aa changes the lane side's output read (`rtl/lane_side.sv`); `make lane-side-test lanebank-test lane-test tb-smoke` pass on it, and a CI run on it had not ended when this was written. The other commits after d5c550d change scripts outside `make test`, constraints checked by `make clocks-check`, documents, run records and the README. The place-and-route figures come from `runs/2026-12-21-full-pnr-11` (netlist of b18d787, the RTL of 151ab34 with the carry map's spare halves tied high). Every run named here has its record in `runs/` or is a make target that repeats it.
 
 ### Met
 
@@ -64,7 +64,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 | Item | State |
 |---|---|
-| Timing closure | Not met. Run 11 routed the whole image for the first time: with placement that is not timing-driven and timing-driven router1 (`scripts/pnr.sh`), seeds 2 to 4 reach 85.23 to 94.84 MHz on the pipeline against 120.24, 57.34 to 58.85 MHz on the left word clock against 80.16 and 116.93 to 123.08 MHz on Ethernet against 125; the right word clock (87.43 to 87.92), the RGMII receive clock, the oscillator and the references are met, and no seed has a hold violation. The Ethernet-to-pipeline bound is missed on seed 2 (16.44 ns against 16). Seed 1 did not finish routing. The worst paths are the left side's output buffer read, with the buffer placed at the right edge, the rate monitor's 64-way flush and a frame-reader margin monitor. @@RUN12@@ `runs/2026-12-21-full-pnr-11` |
+| Timing closure | Not met. Run 11 routed the whole image for the first time: with placement that is not timing-driven and timing-driven router1 (`scripts/pnr.sh`), seeds 2 to 4 reach 85.23 to 94.84 MHz on the pipeline against 120.24, 57.34 to 58.85 MHz on the left word clock against 80.16 and 116.93 to 123.08 MHz on Ethernet against 125; the right word clock (87.43 to 87.92), the RGMII receive clock, the oscillator and the references are met, and no seed has a hold violation. The Ethernet-to-pipeline bound is missed on seed 2 (16.44 ns against 16). Seed 1 did not finish routing. The worst paths are the left side's output buffer read, with the buffer placed at the right edge, the rate monitor's 64-way flush and a frame-reader margin monitor. `runs/2026-12-21-full-pnr-11` |
 | Resources against the estimates | The image packs into 60,817 of 83,640 logic cells (72.7 %) at 151ab34 and at b18d787, down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
 | Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). |
 | Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. `make bitstream` works: run 11 made a bitstream from a seed that misses timing. |
