@@ -61,7 +61,11 @@ VCO at 561.12 MHz (CLKOP /2, CLKOS2 /14 fed back), the pipeline PLL at 480.96
 MHz (CLKOP /4, CLKOS /12 fed back), and the Ethernet PLL at 625 MHz (CLKOP and
 CLKOS /5, ``CLKFB_DIV`` = 5, CLKOS phase 5 + 2/8 against 4 VCO cycles). Because
 nextpnr cannot derive the outputs of a PLL with user feedback or of a CLKDIVF,
-``constraints/clocks.lpf`` gives those nets their frequency.
+``constraints/clocks.lpf`` gives those nets their frequency. The routing run
+of ``scripts/pnr.sh`` reads the placed netlist back, which keeps no clock
+constraint, so ``constraints/clocks_routing.lpf`` gives the packed global clock
+nets (``$glbnet$pipe_clk`` and the others) the same targets. ``make
+clocks-check`` checks both files against ``constraints/timing_targets.txt``.
 
 Each side has one ECLKSYNCB. nextpnr promotes its output to ECLK0 of both banks
 of the side (6 and 7 on the left, 2 and 3 on the right) and reaches the second
