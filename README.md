@@ -34,7 +34,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of d5c550d, where every stage passed in 31 min 55 s beside four routing runs, and from the runs named in each row. f3f70aa changes the lane side's output read (`rtl/lane_side.sv`); `make lane-side-test lanebank-test lane-test tb-smoke` pass on it, and a CI run on it had not ended when this was written. The other commits after d5c550d change scripts outside `make test`, constraints checked by `make clocks-check`, documents, run records and the README. The place-and-route figures come from `runs/2026-12-21-full-pnr-11` (netlist of b18d787, the RTL of 151ab34 with the carry map's spare halves tied high). Every run named here has its record in `runs/` or is a make target that repeats it.
+The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of f3f70aa, where every stage passed in 31 min 22 s beside four routing runs, and from the runs named in each row. An earlier clone, d5c550d, before the lane side's output read change of f3f70aa, passed in 31 min 55 s. The commits after f3f70aa change documents, run records and the README only. The place-and-route figures come from `runs/2026-12-21-full-pnr-11` (netlist of b18d787, the RTL of 151ab34 with the carry map's spare halves tied high). Every run named here has its record in `runs/` or is a make target that repeats it.
 
 ### Met
 
