@@ -319,6 +319,17 @@ Each change was worked through with concrete cases in the same way.
        nets constrained by ``constraints/clocks_routing.lpf``
        (``scripts/pnr.sh``).
      - ``make full`` (``runs/2026-12-21-full-pnr-11``).
+   * - L17
+     - The lane side read its output buffer and fed the serializers in one
+       word-clock cycle, from the side label through the LUT RAM; with the
+       left buffer placed at the right edge that path took 17.0 to 17.4 ns
+       against 12.48 (run 11).
+     - high
+     - The entry and its fresh flag are read into a register in the cycle
+       before a crossing starts, when the label is already steady; the gate
+       on sending stays after the register (``rtl/lane_side.sv``).
+     - ``make lane-side-test``, ``tb-smoke`` with ``tb_relock`` and both side
+       resets; ``make full`` (``runs/2026-12-21-full-pnr-12``).
 
 Results
 -------
@@ -439,4 +450,10 @@ passed on d8a82df, which holds the RTL of every such row.
      - Seeds 2 to 4 route, in 1,472 to 2,457 s of router1, with no hold
        violation; timing is not met (pipeline 85.23 to 94.84 MHz, left word
        clock 57.34 to 58.85 MHz). Seed 1 did not finish routing
-       (``runs/2026-12-21-full-pnr-11``).
+       (``runs/2026-12-21-full-pnr-11``). Run 12 routed all four seeds
+       (``runs/2026-12-21-full-pnr-12``).
+   * - L17
+     - The left word clock rises from 57.34 to 58.85 MHz to 70.16 to 72.24 MHz
+       on four seeds, still short of 80.16; its worst path is now the
+       serializers' half select. The lane and top-level tests pass on
+       f3f70aa (CI) (``runs/2026-12-21-full-pnr-12``).
