@@ -274,7 +274,9 @@ because Yosys will not read back an output port tied to ``x``; the trim
 only opens ports that nothing reads or that cannot reach an output.
 
 The split by unit and the place and route of that netlist are in
-``runs/2026-12-21-full-pnr-10``. A full place and route of a netlist
+``runs/2026-12-21-full-pnr-10``; ``make area-report`` prints the split of the
+current netlist, and the first routed images are in
+``runs/2026-12-21-full-pnr-11`` and ``runs/2026-12-21-full-pnr-12``. A full place and route of a netlist
 with a DCSC stopped in the router: nextpnr-ecp5 0.11.1 finds no route from the
 DCSC output. A ten-line design with one DCSC and a few flip-flops fails the
 same way (router1 asserts, router2 reports no route from ``G_DCSOUT_DCS1``),
