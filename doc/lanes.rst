@@ -299,13 +299,18 @@ Output lanes
 ------------
 
 The pipeline writes its half of the trigger word (42 bits) into a 16 × 43 LUT
-RAM at ``word_label`` with ``word_strobe``. In the cycle that starts a
-crossing, the side reads the entry of its label minus ``OUTPUT_DELAY`` and
-hands bits 13 to 7 of each lane straight to the ODDR71B (D0 first), which
-takes them at the end of that cycle. Bits 6 to 0 are registered and follow a
-cycle later. The first bit leaves one edge-clock half period after the end of
-the cycle (1.7 ns). A register in front of the first half, as first built,
-cost half a crossing.
+RAM at ``word_label`` with ``word_strobe``. The side's label minus
+``OUTPUT_DELAY`` is steady from one crossing start to the next, so in the
+cycle before a crossing starts the side reads that entry and its fresh flag
+into a register. In the cycle that starts the crossing it hands bits 13 to 7
+of each lane from that register to the ODDR71B (D0 first), gated by the side's
+sending flag, and the ODDR71B takes them at the end of that cycle. Bits 6 to 0
+are registered and follow a cycle later. The first bit leaves one edge-clock
+half period after the end of the cycle (1.7 ns). A register between the entry
+and the first half, as first built, cost half a crossing; reading the entry a
+cycle early costs nothing, because the label does not change in between, and
+splits the read from the serializer input, which in run 11 took 17.0 to
+17.4 ns in one cycle of 12.48 (``runs/2026-12-21-full-pnr-12``).
 
 The 43rd bit of an entry is a round bit that flips with every write of its
 label. The side keeps the bit it saw at its last read of each label and sends
