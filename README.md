@@ -65,7 +65,7 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 | Item | State |
 |---|---|
 | Timing closure | Not met. The whole image routes since run 11. Run 12 (f3f70aa: placement not timing-driven, then timing-driven router1, `scripts/pnr.sh`) routed all four seeds: the pipeline reaches 94.97 to 99.69 MHz against 120.24, the left word clock 70.16 to 72.24 and the right one 75.44 to 79.08 against 80.16, Ethernet 117.73 to 123.38 against 125; the RGMII receive clock, the oscillator, the references and every cross-clock bound are met, and no seed has a hold violation. The worst paths are the left serializers' half select from the side control across the die, the right side's register read, the frame reader's margin monitors and the Ethernet receive buffer's decode. On run 11's netlist, HeAP timing-driven placement with the same routing step met both word clocks and reached 102.36 MHz on the pipeline and 122.25 on Ethernet (one seed, 55 min of router1); it is the next flow to run on four seeds. `runs/2026-12-21-full-pnr-12`, `runs/2026-12-21-full-pnr-11` |
-| Resources against the estimates | The image packs into 60,817 of 83,640 logic cells (72.7 %) at 151ab34 and at b18d787, down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`; f3f70aa's figures differ by up to 64 per unit, 58,542 in all, `runs/2026-12-21-full-pnr-12`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
+| Resources against the estimates | The image packs into 60,735 of 83,640 logic cells (72.6 %) and 45,466 flip-flops at f3f70aa (60,817 at 151ab34 and b18d787), down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`; f3f70aa's figures differ by up to 64 per unit, 58,542 in all, `runs/2026-12-21-full-pnr-12`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
 | Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). |
 | Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. `make bitstream` works: run 11 made a bitstream from a seed that misses timing. |
 

@@ -6,7 +6,7 @@ Run 12 is `make synth area-report pnr-seeds` on f3f70aa, whose only RTL change a
 
 ## Resources
 
-`make area-report` on f3f70aa: 58,542 LUT4 (carry cells counted as two) and 45,466 flip-flops, against run 11's 58,618 and 45,380. The 86 new flip-flops are the two sides' registered entries (42 bits and a fresh flag each); the LUT counts of the other units moved by up to 64 from synthesis to synthesis.
+`make area-report` on f3f70aa: 58,542 LUT4 (carry cells counted as two) and 45,466 flip-flops, against run 11's 58,618 and 45,380. The 86 new flip-flops are the two sides' registered entries (42 bits and a fresh flag each); the LUT counts of the other units moved by up to 64 from synthesis to synthesis. After packing the image takes 60,735 of 83,640 logic cells (72.6 %) against run 11's 60,817.
 
 | Unit | LUT4 | FF | Estimate (LUT4) |
 |---|---|---|---|
