@@ -1,6 +1,6 @@
 # Full place and route 11: the first routed image
 
-Run 11 starts from the netlist of b18d787 (`make synth`), whose RTL is that of run 10 (151ab34). The only change in synthesis is the carry map's spare halves, whose C and D inputs are now tied high (`doc/top.rst`, "Carry chains"). Against run 10 it changes how the image is placed and routed. Single-seed experiments came first, each changing one thing, all with the floorplan of 4a80f68, the static placer and two threads. Then `make pnr-seeds` ran the committed flow (`scripts/pnr.sh` of d5c550d: static placement without timing-driven mode, router1) on seeds 1 to 4.
+Run 11 starts from the netlist of b18d787 (`make synth`), whose RTL is that of run 10 (151ab34). The only change in synthesis is the carry map's spare halves, whose C and D inputs are now tied high (`doc/top.rst`, "Carry chains"). Against run 10 it changes how the image is placed and routed. Single-seed experiments came first, each changing one thing, all with the floorplan of 4a80f68, the static placer and two threads. Then `make pnr-seeds` ran on seeds 1 to 4, first with `scripts/pnr.sh` of d5c550d (one nextpnr run, static placement and router1, neither timing-driven) and then with that of e3a4817 (the same placement, then timing-driven router1 on the placed netlist), which is the committed flow.
 
 **Result.** The whole image routes. Seven router1 runs finished, in 24 to 41 minutes each; one (seed 1 of the committed flow) was stopped after 67 minutes of routing without finishing, and two were stopped early when the flow changed. The committed flow routed seeds 2 to 4. No seed meets timing: the pipeline reaches 85.23 to 94.84 MHz against 120.24, the left word clock 57.34 to 58.85 against 80.16, Ethernet 116.93 to 123.08 against 125; the right word clock is met on every seed (87.43 to 87.92), and so are the RGMII receive clock, the oscillator and the reference clocks. There is no hold violation. `scripts/timing_check.py` fails every seed, as it must.
 
