@@ -1,6 +1,6 @@
 # Full place and route 11: the first routed image
 
-Run 11 starts from the netlist of b18d787 (`make synth`), whose RTL is that of run 10 (151ab34). The only change in synthesis is the carry map's spare halves, whose C and D inputs are now tied high (`doc/top.rst`, "Carry chains"). Against run 10 it changes how the image is placed and routed. Single-seed experiments came first, each changing one thing, all with the floorplan of 4a80f68, the static placer and two threads. Then `make pnr-seeds` ran on seeds 1 to 4, first with `scripts/pnr.sh` of d5c550d (one nextpnr run, static placement and router1, neither timing-driven) and then with that of e3a4817 (the same placement, then timing-driven router1 on the placed netlist), which is the committed flow.
+Run 11 starts from the netlist of b18d787 (`make synth`), whose RTL is that of run 10 (151ab34). The only change in synthesis is the carry map's spare halves, whose C and D inputs are now tied high (`doc/top.rst`, "Carry chains"). Against run 10 it changes how the image is placed and routed. Single-seed experiments came first, each changing one thing, all with the floorplan of 4a80f68 and two threads, and with the static placer unless stated. Then `make pnr-seeds` ran on seeds 1 to 4, first with `scripts/pnr.sh` of d5c550d (one nextpnr run, static placement and router1, neither timing-driven) and then with that of e3a4817 (the same placement, then timing-driven router1 on the placed netlist), which is the committed flow.
 
 **Result.** The whole image routes. Seven router1 runs finished, in 24 to 41 minutes each; one (seed 1 of the committed flow) was stopped after 67 minutes of routing without finishing, and two were stopped early when the flow changed. The committed flow routed seeds 2 to 4. No seed meets timing: the pipeline reaches 85.23 to 94.84 MHz against 120.24, the left word clock 57.34 to 58.85 against 80.16, Ethernet 116.93 to 123.08 against 125; the right word clock is met on every seed (87.43 to 87.92), and so are the RGMII receive clock, the oscillator and the reference clocks. There is no hold violation. `scripts/timing_check.py` fails every seed, as it must.
 
@@ -54,7 +54,7 @@ Overused wires after each router2 iteration (default weights unless stated):
 | b1 | 86,405 | 48,420 | 29,015 | 19,428 | 14,781 | 12,011 | 10,402 | 9,419 | 8,703 | | | | | | |
 | b2 | 86,899 | 48,780 | 29,092 | 19,576 | 14,870 | 12,516 | 11,493 | 10,984 | | | | | | | |
 
-Without timing-driven placement router2 comes down to 2,885 to 3,403 overused wires after 16 to 18 iterations, against 13,000 to 13,900 in run 10, and then turns back up as before: s1 to s3 reached 7,616 to 10,021 by iteration 27 or 28 and s4 11,791 by iteration 32, when they were stopped. t1, timing-driven on the same netlist, follows run 10's curve. Moving the builder's stores from row 22 to row 82 (b1, b2) shortened the wire but routed worse from the fourth iteration, and was dropped.
+Without timing-driven placement router2 comes down to 2,885 to 3,403 overused wires after 16 to 18 iterations, against 13,000 to 13,900 in run 10, and then turns back up as before: s1 to s3 reached 7,616 to 10,021 by iteration 27 or 28 and s4 11,791 by iteration 32, when they were stopped. t1, timing-driven on the same netlist, follows run 10's curve. Moving the builder's stores from row 22 to row 82 (b1, b2) shortened the wire but routed worse from the fourth iteration, and was dropped. The HeAP placer with `--placer-heap-beta 0.7`, timing-driven (h1) and not (h2), routed worse still: 14,511 and 15,313 overused wires after nine iterations, when both were stopped.
 
 router2 with `--router2-alt-weights` on s1's placement (a2, routed from the placed netlist of a placement-only run of s1, p1) does not turn back, but crawls: 2,677 overused wires after 50 iterations, 1,710 after 100, 658 after 200, 398 after 400, 156 after 500 and 106 to 180 between iterations 600 and 700, at about 15 s an iteration. It reached its fewest, 73, at iteration 818 and still had 90 at iteration 1,290, about 90 minutes into routing, when it was stopped.
 
