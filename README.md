@@ -34,7 +34,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of f3f70aa, where every stage passed in 31 min 22 s beside four routing runs, and from the runs named in each row. An earlier clone, d5c550d, before the lane side's output read change of f3f70aa, passed in 31 min 55 s. The commits after f3f70aa change documents, run records and the README only. The place-and-route figures come from `runs/2026-12-21-full-pnr-12` (netlist of f3f70aa, the RTL of the later commits) and `runs/2026-12-21-full-pnr-11` (netlist of b18d787, before the lane side's change). Every run named here has its record in `runs/` or is a make target that repeats it.
+The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of c2e2e79, where every stage passed in 33 min 34 s beside four routing runs, and from the runs named in each row. f3f70aa, the last commit that changes the RTL (the lane side's output read), passed the same way in 31 min 22 s, and d5c550d, before it, in 31 min 55 s. The commits after c2e2e79 change run records and the README only. The place-and-route figures come from `runs/2026-12-21-full-pnr-12` (netlist of f3f70aa, the RTL of the later commits) and `runs/2026-12-21-full-pnr-11` (netlist of b18d787, before the lane side's change). Every run named here has its record in `runs/` or is a make target that repeats it.
 
 ### Met
 
