@@ -32,7 +32,7 @@ seed 2  right_clk   9.86 ns, routing 7.74  strip_lane_p[19] input (126,20) -> ri
 
 1. **Pipeline, 89 to 103 MHz.** The timing lane's margin monitor (`reader.margins[32]`) hands its held label to every other lane's monitor, which sit beside their lanes on both edges, so the path crosses the die (110 tiles on seed 2). Register a copy of the label per side, and each monitor's compare, as run 5's record proposed; this path is also the worst on three seeds of run 12.
 2. **Ethernet, 108 to 115 MHz.** The receive request buffer to the protocol engine's bad-operation flag, now 20 to 35 tiles apart: register the buffer's read before the operation decode.
-3. **Flow.** With HeAP timing-driven placement the word clocks are met; the static placer without timing gives the pipeline and Ethernet a few MHz more. The default placement of `scripts/pnr.sh` stays as it is until all four seeds of this flow have routed (seed 3 has not); with fixes 1 and 2 in, HeAP in timing-driven mode is the candidate, since the word clocks are the only ones it fixes without a change to the RTL.
+3. **Flow.** With HeAP timing-driven placement the word clocks are met, and the pipeline and Ethernet stay in the range of run 12's placement. The default placement of `scripts/pnr.sh` stays as it is until all four seeds of this flow have routed (seed 3 has not); with fixes 1 and 2 in, HeAP in timing-driven mode is the candidate, since the word clocks are the only ones it fixes without a change to the RTL.
 
 ## Not done
 
