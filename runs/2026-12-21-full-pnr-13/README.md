@@ -4,7 +4,7 @@ Run 13 takes run 12's netlist (f3f70aa) and places it with the HeAP placer in ti
 
 ## Result
 
-Seeds 1, 2 and 4 finished. Seed 3 still had 21,902 arcs left after 3,108 s of router1 and was stopped with the session, so it has no figures here. `scripts/timing_check.py` on the two routed logs, routed maximum frequencies in MHz (targets 120.24, 125.00, 80.16, 80.16, 125.00):
+Seeds 1, 2 and 4 finished. Seed 3 still had 21,902 arcs left after 3,108 s of router1 and was stopped, so it has no figures here. `scripts/timing_check.py` on the three routed logs, routed maximum frequencies in MHz (targets 120.24, 125.00, 80.16, 80.16, 125.00):
 
 | Seed | HeAP time (s) | Router1 time (s) | pipe_clk | eth_clk | left_clk | right_clk | rgmii_rxc | eth_clk to pipe_clk | Hold | Check |
 |---|---|---|---|---|---|---|---|---|---|---|
