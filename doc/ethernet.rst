@@ -551,7 +551,7 @@ The engine checks a request in a fixed order, the same as
    * - Request
      - Engine
    * - fewer than 12 bytes, magic other than 0x5354, version other than 1, or opcode with bit 7 set
-     - drops it without a reply
+     - drops it without a reply, not counted in ``FRAMES_DROPPED``
    * - SYNC with a count other than 0 or a length other than 12 bytes
      - bad-request
    * - SYNC repeating the one that opened the session

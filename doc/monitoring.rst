@@ -350,7 +350,8 @@ Address         Name                        Access  Reset       Fields
                                                                 2 restart the hit-rate window,
                                                                 3 clear the lane error counts
 0x0503          ``HIT_WINDOW``              RW      1822        23:0 hit-rate window in sweeps of
-                                                                22 crossings (0 is taken as 1)
+                                                                22 crossings (0 reads back as 0
+                                                                and counts as 1)
 0x0504          ``HIT_WINDOW_COUNT``        RO      0           31:0 windows completed since the
                                                                 last restart
 0x0505          ``AMPLITUDE_STRIP``         RW      0           5:0 strip shown at 0x0580

@@ -35,7 +35,9 @@ Address  Name                    Dom.  Access  Reset        Fields
                                                             (40,080 nominal)
 0x0013   ``RELOCK_COUNT``        O     RO      0            detector PLL relocks since configuration
 0x0014   ``RECOVERY_TIME``       O     RO      0            last time from bunch clock return to the
-                                                            first valid trigger word, in µs
+                                                            first valid trigger word, in µs. The first
+                                                            appearance of the bunch clock after the
+                                                            power-on reset counts as a return.
 =======  ======================  ====  ======  ===========  =============================================
 
 Trigger status and timing
@@ -62,7 +64,10 @@ Address  Name                    Dom.  Access  Reset        Fields
 0x0027   ``BCR_ERRORS``          P     RO      0            15:0 BCRs at a label other than 0, or at the
                                                             wrong count, saturating
 0x0028   ``EVENT_COUNTER``       P     RO      0            23:0 event counter (cleared by ECR)
-0x0029   ``TIMING_DISAGREE``     R     RO      0            15:0 untrusted command crossings, saturating
+0x0029   ``TIMING_DISAGREE``     R     RO      0            15:0 untrusted command crossings, counted
+                                                            while the timing lane is locked, including
+                                                            the words moved by the right side's divider
+                                                            slips after each lock, saturating
 0x002A   ``TIMING_CRC_ERRORS``   R     RO      0            15:0 CRC errors on the timing lane, saturating
 0x002B   ``TRACK_CONTROL``       R     RW      0x00000002   7:0 ``TRACK_THRESHOLD``
 0x002C   ``ORBIT_COUNTER``       P     RO      0            31:0 returns of the bunch counter to zero, by
@@ -110,7 +115,8 @@ Address   Name                    Access  Reset       Fields
 +1        ``LANE_TAP``            RW      64          6:0 commissioning tap, used after
                                                       configuration and, on a reference lane, to
                                                       choose the eye
-+2        ``LANE_ERRORS``         RO      0           15:0 errored frames, saturating
++2        ``LANE_ERRORS``         RO      0           15:0 frames with a CRC or A-pattern error
+                                                      while the lane is locked, saturating
 +3        ``LANE_WINDOW``         RO      0           6:0 first and 14:8 last tap of the chosen
                                                       window of the last sweep
 ========  ======================  ======  ==========  ============================================
@@ -258,7 +264,8 @@ Address   Name                        Dom.  Access  Reset       Fields
                                                                 restart the hit-rate window, 3 lane error
                                                                 counts
 0x0503    ``HIT_WINDOW``              P     RW      1822        23:0 hit-rate window in sweeps of 22
-                                                                crossings
+                                                                crossings (0 reads back as 0 and counts
+                                                                as 1)
 0x0504    ``HIT_WINDOW_COUNT``        P     RO      0           31:0 windows completed
 0x0505    ``AMPLITUDE_STRIP``         P     RW      0           5:0 strip shown at 0x0580
 0x0506    ``CLUSTER_PAGE``            P     RW      0           2:0 page shown at 0x05C0
