@@ -282,6 +282,10 @@ Register                           Effect
                                    new value.
 ``FRAME_DELAY``                    from the next crossing read. Meant to be set before the
                                    BCRs start, see "Meeting requests". Values 0 to 11 only.
+                                   Each unit above 3 moves the output-buffer writes a
+                                   crossing later, so both sides need ``OUTPUT_DELAY`` one
+                                   higher per unit, and each unit adds a crossing of
+                                   latency.
 ``ORBIT_LENGTH``                   at the next crossing read, for the next wrap
 ``MARK_CONTROL``                   at the next mark edge, once every 12 crossings. The
                                    hardware learns ``MARK_CYCLE`` only at the first edge
@@ -295,9 +299,13 @@ Register                           Effect
 ``SIDE_CONTROL``                   ``REF_OFFSET`` at once. A side whose reference offset no
                                    longer matches drops phase ready and aligns again, and its
                                    outputs move by the change in bits (values above 13 are
-                                   taken as 13). ``RETRAIN_THRESHOLD`` at the next check of
-                                   a lane's error window (0 turns retraining off). Retrain
-                                   all starts a sweep of every lane of the side at once.
+                                   taken as 13). A higher value makes them leave earlier.
+                                   ``RETRAIN_THRESHOLD`` at the next check of a lane's error
+                                   window (0 turns retraining off). Retrain all queues a
+                                   sweep of every lane of the side, and the sweeps run one
+                                   after the other in round-robin order. On the right the
+                                   trigger words are zero until the timing lane has swept
+                                   and a BCR has synchronized the counter.
 ``OUTPUT_DELAY``                   at the side's next crossing, one crossing of latency per
                                    unit (values above 11 are taken as 11)
 ``REF_LANE``                       at once. Meant to be set before a relock, because a new
@@ -310,7 +318,8 @@ Register                           Effect
                                    reference to the crystal, where every word is invalid.
                                    With bit 0 clear the reference
                                    never moves to the bunch clock, but a lost bunch clock
-                                   still moves it to the crystal.
+                                   still moves it to the crystal. Clearing bit 0 leaves
+                                   the reference where it is.
 ``DOMAIN_RESET``                   the reset is asserted in the next Ethernet cycle, before
                                    the reply leaves, and lasts 16 Ethernet cycles (128 ns)
 ``FRONT_END_RESET``, ``SCRATCH``   at once

@@ -217,7 +217,8 @@ moves its tap by one step in its current direction. If the next window's
 count is higher than the last one, it reverses the direction before stepping.
 The tap never leaves 0 to 127.
 
-The timing lane sweeps only when it loses alignment. From that moment until it
+The timing lane sweeps only when it loses alignment, when its side has not
+reached ready after 14 slips, or by retrain all. From that moment until it
 is locked again, every command bit is forced to 0, the crossing counter runs on
 by itself, and the timing flag is set in every crossing. The flag tells the
 readout which events may have lost commands.
