@@ -78,6 +78,7 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 * `LANE_ERRORS` shows an errored frame up to 18 word-clock cycles late, because the counts sit in LUT RAM brought up to date by one adder per side (`doc/lanes.rst`).
 * The out-of-context runs of the sorter, the Ethernet MAC, the protocol engine, the monitoring and the lane banks (`lanebank-ooc`) still synthesize with the stock carry mapping, so their cell counts differ slightly from the whole design's.
 * The conditioning uses 72 multipliers against the 64 of its estimate (88 in the image against 98).
+* Noisy-strip auto-masking driven by the hit-rate counters, the requirements' later change, is not built. Until it is, the hits of a noisy strip can only be disabled by hand through `STRIP_DISABLE_LOW` and `STRIP_DISABLE_HIGH`.
 * nextpnr-ecp5 0.11.1 cannot route a DCSC output, so the reference select is a glitch-free multiplexer in logic (`rtl/clock_reference_mux.sv`).
 * The PLL lock time could not be read from the data sheet. With the assumed 15 ms a full relock alone breaks the 1 ms recovery (`tb_lost_clock_relock`, listed in `tests/known_failures.txt`). That run also counted about 1,880 errors of the testbench's own reply check, which has been corrected since but not run again on this case.
 * The readout frees a slice when its last event has been built, not sent, so under pauses the overflow records come at other times than the reference model's, and the testbench checks their accounting instead of their bytes.
