@@ -73,7 +73,7 @@ module lane_side
   logic       first_half, start_cycle;
   logic       reference_enable, lanes_enable, reference_realign, reference_retrain;
   logic [3:0] slips;
-  logic       side_ready;
+  logic       side_ready, side_sending;
   logic [3:0] reference_index;
 
   localparam int SLOT_BITS = $clog2(LANES);
@@ -231,12 +231,12 @@ module lane_side
     end
   end
 
-  lane_side_control control (
+  lane_side_control #(.DRAIN_CROSSINGS(DRAIN_CROSSINGS)) control (
     .clk(sclk), .rst(rst_side), .pll_locked,
     .reference_locked, .reference_offset, .target_offset(ref_offset),
     .first_half, .start_cycle, .divider_slip,
     .reference_enable, .lanes_enable, .reference_realign, .reference_retrain,
-    .ready(side_ready), .slips
+    .ready(side_ready), .sending(side_sending), .slips
   );
 
   // Drain sequence
@@ -274,8 +274,9 @@ module lane_side
   end
 
   // Side label and output buffer read
-  logic [3:0]       side_label, output_label;
+  logic [3:0]       read_label;
   logic [42:0]      output_entries [16];
+  logic [42:0]      entry;
   logic [41:0]      output_read;
   logic             output_fresh;
   logic [2:0][6:0]  second_half;
@@ -304,52 +305,53 @@ module lane_side
   // pipeline is the only gate that both halves of a word see alike. A gate on
   // the partner's ready, as first built, closed one side a few cycles before
   // the other and split words at every side reset.
-  // The side keeps sending through a drain even after its PLL has dropped lock
+  // The side keeps sending through a drain even after its PLL has dropped lock,
+  // and through the control's own drain before it realigns.
   logic sending;
 
   always_ff @(posedge sclk)
     if (rst_side)                     sending <= 1'b0;
-    else if (!rst_word && !draining)  sending <= side_ready;
+    else if (!rst_word && !draining)  sending <= side_sending;
 
-  // The entry is read into a register in the cycle before a crossing starts,
-  // because output_label has been steady since the last start. The path from
-  // the label through the LUT RAM to the serializers thus takes two cycles in
-  // two steps, at no cost in latency. The gate on sending stays after the
-  // register, so a side starts and stops sending at the same crossing as
-  // before. Two starts in a row, when a realignment moves start_cycle, happen
-  // only while the side is not sending, so they cannot send a stale entry.
-  logic [41:0] entry_read;
-  logic        entry_fresh;
+  // The entry is read in the cycle that starts a crossing and taken by the
+  // serializers at its end, a pipeline cycle or more after the write
+  // (doc/lanes.rst). The label and the round bit that a fresh entry differs
+  // from are registered a crossing ahead, so the path from the label register
+  // is the LUT RAM, the fresh test and the half select. The round bit is
+  // recorded in the cycle in which it is tested, so a read that comes before
+  // the write finds the entry stale once and not for good.
+  logic read_expected;
 
-  assign output_label = label_sub(side_label, output_delay);
-
-  always_ff @(posedge sclk)
-    if (!first_half) begin
-      entry_read  <= output_entries[output_label][41:0];
-      entry_fresh <= output_entries[output_label][42] != read_round[output_label];
-    end
-
-  assign output_fresh = sending && entry_fresh;
-  assign output_read  = output_fresh ? entry_read : '0;
+  assign entry        = output_entries[read_label];
+  assign output_fresh = sending && (entry[42] != read_expected);
+  assign output_read  = output_fresh ? entry[41:0] : '0;
 
   always_ff @(posedge sclk)
-    if (first_half) read_round[output_label] <= output_entries[output_label][42];
+    if (first_half) read_round[read_label] <= entry[42];
 
-  // The serializers take bits 13 to 7 of each lane from the entry read in the
-  // cycle before, at the end of the cycle that starts a crossing, and bits 6 to
-  // 0 from a register a cycle later. D0 is sent first. A register between the
-  // entry read and the first half would cost half a crossing of latency.
+  // The serializers take bits 13 to 7 of each lane at the end of the cycle that
+  // starts a crossing, and bits 6 to 0 from a register a cycle later. D0 is
+  // sent first. A register between the entry read and the first half would
+  // cost half a crossing of latency.
+  logic [3:0] next_label;
+
+  assign next_label = label_sub(reference_label, output_delay);
+
   always_ff @(posedge sclk) begin
     if (rst_side) begin
-      side_label  <= '0;
       second_half <= '0;
       output_gray <= gray12(4'd0);
     end else if (first_half) begin
-      side_label  <= reference_label;
-      output_gray <= gray12(output_label);
+      output_gray <= gray12(read_label);
       for (int j = 0; j < 3; j++) second_half[j] <= output_read[34 - 14 * j -: 7];
     end
   end
+
+  always_ff @(posedge sclk)
+    if (first_half) begin
+      read_label    <= next_label;
+      read_expected <= (next_label == read_label) ? entry[42] : read_round[next_label];
+    end
 
   for (genvar j = 0; j < 3; j++) begin : trigger
     for (genvar b = 0; b < 7; b++) begin : bits
@@ -364,23 +366,64 @@ module lane_side
     );
   end
 
+  // Read margin, seen by the side
+  //
+  // The round bit of the entry is sampled again on the falling edge in the
+  // middle of the read cycle, and that of the label just read once more a cycle
+  // after the read. A write that lands less than half a word-clock cycle
+  // (6.24 ns) before the serializers take the entry, or after they took it,
+  // shows as a change between two of these samples. Either sets read_short for
+  // a crossing. The samples cross from the pipeline clock and can go
+  // metastable, which only decides the flag. The write_round flip-flops stand in
+  // for bit 42 of the LUT RAM, which has one read port.
+  logic       round_early, round_taken, read_late, read_short;
+  logic [3:0] label_taken;
+
+  always_ff @(negedge sclk)
+    round_early <= write_round[read_label];
+
+  always_ff @(posedge sclk) begin
+    if (first_half) begin
+      label_taken <= read_label;
+      round_taken <= entry[42];
+    end
+
+    if (rst_side) begin
+      read_late  <= 1'b0;
+      read_short <= 1'b0;
+    end else if (first_half) begin
+      read_short <= read_late || (output_fresh && round_early == read_expected);
+    end else begin
+      read_late  <= sending && write_round[label_taken] != round_taken;
+    end
+  end
+
   // Output buffer margin, seen from the pipeline at each write
   //
   // The side's read label arrives two cycles late, so a write is proven safe
   // when the side is still at least two labels short of it. A distance of 0 or
   // 1 means the side reads, or has just read, the entry of the crossing before.
+  // The side's own flag is held for a crossing and taken through two
+  // flip-flops.
   (* async_reg = "true" *) logic ready_meta, ready_sync;
+  (* async_reg = "true" *) logic short_meta, short_sync;
+  logic label_fault;
 
   always_ff @(posedge clk_pipe) begin
     ready_meta <= side_ready;
     ready_sync <= ready_meta;
+    short_meta <= read_short;
+    short_sync <= short_meta;
   end
 
   margin_monitor #(.LOCAL_WRITES(1'b1)) output_monitor (
     .clk(clk_pipe), .rst(rst_pipe),
     .remote_gray(output_gray), .check(word_strobe && ready_sync), .local_label(word_label),
-    .fault(output_margin)
+    .fault(label_fault)
   );
+
+  always_ff @(posedge clk_pipe)
+    output_margin <= label_fault || (short_sync && !rst_pipe);
 
   // Register bus
   logic [31:0] read_value;

@@ -3,9 +3,13 @@
 // with ALIGNWD until the lane's offset agrees with REF_OFFSET modulo 7, and pick
 // the word-clock cycle that starts a crossing so that it agrees exactly. Each
 // slip moves the word boundary by two bits, so seven slips visit every residue.
+// A ready side whose reference offset moves keeps sending for DRAIN_CROSSINGS
+// before it slips, so the words in flight leave whole.
 module lane_side_control
   import lane_pkg::*;
-(
+#(
+  parameter int DRAIN_CROSSINGS = 32
+) (
   input  logic       clk,
   input  logic       rst,
   input  logic       pll_locked,
@@ -22,15 +26,17 @@ module lane_side_control
   output logic       reference_realign,
   output logic       reference_retrain,
   output logic       ready,
+  output logic       sending,
   output logic [3:0] slips
 );
 
-  typedef enum logic [2:0] {WAIT_PLL, TRAIN, CHECK, SLIPPING, TOGGLE_WAIT, READY} state_t;
+  typedef enum logic [2:0] {WAIT_PLL, TRAIN, CHECK, SLIPPING, TOGGLE_WAIT, READY, DRAIN} state_t;
 
   state_t     state;
   logic       parity;
   logic [3:0] slip_count;
   logic [3:0] wait_count;
+  logic [5:0] drain_count;
   logic [2:0] measured_residue, target_residue;
 
   function automatic logic [2:0] residue7(input logic [3:0] value);
@@ -56,11 +62,13 @@ module lane_side_control
       slips            <= '0;
       wait_count       <= '0;
       ready            <= 1'b0;
+      sending          <= 1'b0;
       reference_enable <= 1'b0;
       lanes_enable     <= 1'b0;
     end else if (!pll_locked) begin
       state            <= WAIT_PLL;
       ready            <= 1'b0;
+      sending          <= 1'b0;
       reference_enable <= 1'b0;
       lanes_enable     <= 1'b0;
     end else begin
@@ -83,8 +91,9 @@ module lane_side_control
             state <= TRAIN;
           end else if (measured_residue == target_residue) begin
             if (reference_offset == target_offset) begin
-              state <= READY;
-              ready <= 1'b1;
+              state   <= READY;
+              ready   <= 1'b1;
+              sending <= 1'b1;
               slips <= slip_count;
               lanes_enable <= 1'b1;
             end else begin
@@ -122,9 +131,21 @@ module lane_side_control
         // fresh slip budget, so that a long pull does not end in a sweep.
         READY: begin
           if (reference_locked && reference_offset != target_offset) begin
-            ready      <= 1'b0;
-            slip_count <= '0;
-            state      <= CHECK;
+            ready       <= 1'b0;
+            slip_count  <= '0;
+            drain_count <= '0;
+            state       <= DRAIN;
+          end
+        end
+
+        // Phase ready is down, so the pipeline makes every crossing it reads
+        // from now on invalid, while the words already made valid leave on
+        // both sides at the old boundary
+        DRAIN: begin
+          if (first_half) drain_count <= drain_count + 6'd1;
+          if (first_half && drain_count == 6'(DRAIN_CROSSINGS - 1)) begin
+            sending <= 1'b0;
+            state   <= CHECK;
           end
         end
 
