@@ -23,9 +23,15 @@ pack: synth
 	  --json $(NETLIST) --pack-only -l $(BUILD)/pack/pack.log --quiet
 	grep -E "Device utilisation" -A 40 $(BUILD)/pack/pack.log | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IOLOGIC|TRELLIS_IO|DCSC|ECLK|CLKDIV" || true
 
+# A seed's stage key holds the netlist, the constraints, the scripts and the
+# settings that scripts/pnr.sh reads from the environment.
+PNR_INPUTS = $(NETLIST) $(LPF) constraints/clocks_routing.lpf scripts/pnr.sh scripts/pnr_settings.py scripts/floorplan.py
+PNR_SETTINGS := PLACER,PLACE_TMDRIV,FLOORPLAN,ROUTER,ROUTE_TMDRIV
+pnr_stage = $(PYTHON) scripts/stage.py $(1) --env $(PNR_SETTINGS) $(BUILD)/pnr/seed$(2)/stamp $(BUILD)/pnr/seed$(2)/pnr.log \
+  $(PNR_INPUTS) -- scripts/pnr.sh $(NETLIST) $(BUILD)/pnr/seed$(2) $(2)
+
 pnr: synth
-	$(PYTHON) scripts/stage.py $(BUILD)/pnr/seed$(SEED)/stamp $(BUILD)/pnr/seed$(SEED)/pnr.log $(NETLIST) $(LPF) constraints/clocks_routing.lpf scripts/pnr.sh scripts/pnr_settings.py scripts/floorplan.py -- \
-	  scripts/pnr.sh $(NETLIST) $(BUILD)/pnr/seed$(SEED) $(SEED)
+	$(call pnr_stage,,$(SEED))
 
 # A seed that misses timing still leaves its routed outputs, so every seed runs
 # to the end and timing-all judges them together.
@@ -35,17 +41,21 @@ pnr-seeds: synth
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
 
-# The committed seed (the first of SEEDS) and at least one other must pass.
+# The committed seed (the first of SEEDS) and at least one other must pass. A
+# seed whose routed log does not come from the present netlist, constraints and
+# settings fails.
 timing-all:
 	@status=0; passed=""; for seed in $(SEEDS); do \
 	  echo "== seed $$seed"; \
-	  if $(PYTHON) scripts/timing_check.py $(BUILD)/pnr/seed$$seed/pnr.log --table constraints/timing_targets.txt; \
+	  if $(call pnr_stage,--check,$$seed) && \
+	     $(PYTHON) scripts/timing_check.py $(BUILD)/pnr/seed$$seed/pnr.log --table constraints/timing_targets.txt; \
 	  then passed="$$passed $$seed"; fi; done; \
 	  echo "seeds meeting timing:$${passed:- none}"; \
 	  case " $$passed " in *" $(firstword $(SEEDS)) "*) ;; *) status=1;; esac; \
 	  test $$(echo $$passed | wc -w) -ge 2 || status=1; exit $$status
 
 timing-check:
+	$(call pnr_stage,--check,$(SEED))
 	$(PYTHON) scripts/timing_check.py $(BUILD)/pnr/seed$(SEED)/pnr.log --table constraints/timing_targets.txt
 
 timing-check-selftest:
@@ -53,10 +63,34 @@ timing-check-selftest:
 	! $(PYTHON) scripts/timing_check.py tests/cases/timing/slow.log --table tests/cases/timing/table.txt
 	! $(PYTHON) scripts/timing_check.py tests/cases/timing/hold.log --table tests/cases/timing/table.txt
 	! $(PYTHON) scripts/timing_check.py tests/cases/timing/unlisted.log --table tests/cases/timing/table.txt
-	@echo "timing-check-selftest: good log passes, three bad logs fail"
+	! $(PYTHON) scripts/timing_check.py tests/cases/timing/negedge.log --table tests/cases/timing/table.txt
+	@echo "timing-check-selftest: good log passes, four bad logs fail"
 
-bitstream:
+# Only a seed that passes its timing check is packed
+bitstream: timing-check
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/strip_trigger.config $(BUILD)/pnr/seed$(SEED)/strip_trigger.bit
+
+# The stage check and the bitstream refuse a routed log of another netlist or
+# settings, and the bitstream refuses a seed that misses timing
+.PHONY: stage-selftest
+TEST_TARGETS += stage-selftest
+STAGE_TEST := $(BUILD)/stage_selftest
+
+stage-selftest:
+	@rm -rf $(STAGE_TEST) && mkdir -p $(STAGE_TEST)/pnr/seed1
+	cp tests/cases/timing/good.log $(STAGE_TEST)/netlist.json
+	$(PYTHON) scripts/stage.py --env PLACER $(STAGE_TEST)/stamp $(STAGE_TEST)/out.log $(STAGE_TEST)/netlist.json -- \
+	  cp tests/cases/timing/good.log $(STAGE_TEST)/out.log
+	$(PYTHON) scripts/stage.py --check --env PLACER $(STAGE_TEST)/stamp $(STAGE_TEST)/out.log $(STAGE_TEST)/netlist.json -- \
+	  cp tests/cases/timing/good.log $(STAGE_TEST)/out.log
+	! PLACER=heap $(PYTHON) scripts/stage.py --check --env PLACER $(STAGE_TEST)/stamp $(STAGE_TEST)/out.log $(STAGE_TEST)/netlist.json -- \
+	  cp tests/cases/timing/good.log $(STAGE_TEST)/out.log
+	echo changed >> $(STAGE_TEST)/netlist.json
+	! $(PYTHON) scripts/stage.py --check --env PLACER $(STAGE_TEST)/stamp $(STAGE_TEST)/out.log $(STAGE_TEST)/netlist.json -- \
+	  cp tests/cases/timing/good.log $(STAGE_TEST)/out.log
+	! $(MAKE) --no-print-directory bitstream BUILD=$(STAGE_TEST) NETLIST=$(STAGE_TEST)/netlist.json > $(STAGE_TEST)/bitstream.log 2>&1
+	test ! -e $(STAGE_TEST)/pnr/seed1/strip_trigger.bit
+	@echo "stage-selftest: current output accepted; other settings, changed input and a bitstream without its timing check refused"
 
 # Resources by unit against the estimates, and wire length and long arcs by unit
 area-report: synth

@@ -11,12 +11,12 @@ module reset_controller (
   input  logic left_clk,
   input  logic right_clk,
   input  logic pipe_clk,
-  input  logic crossing_clk,
 
   input  logic eth_locked,
   input  logic left_locked,
   input  logic right_locked,
   input  logic pipe_locked,
+  input  logic phase_known,
 
   input  logic reset_pipe_request,
   input  logic reset_left_request,
@@ -28,7 +28,6 @@ module reset_controller (
   output logic rst_left,
   output logic rst_right,
   output logic rst_pipe,
-  output logic rst_crossing,
   output logic rst_left_config,
   output logic rst_right_config,
   output logic rst_pipe_config
@@ -62,8 +61,7 @@ module reset_controller (
 
   reset_sync left_sync     (.clk(left_clk),     .async_reset(left_hold),  .rst(rst_left));
   reset_sync right_sync    (.clk(right_clk),    .async_reset(right_hold), .rst(rst_right));
-  reset_sync pipe_sync     (.clk(pipe_clk),     .async_reset(pipe_hold),  .rst(rst_pipe));
-  reset_sync crossing_sync (.clk(crossing_clk), .async_reset(pipe_hold),  .rst(rst_crossing));
+  reset_sync pipe_sync     (.clk(pipe_clk),     .async_reset(pipe_hold || !phase_known), .rst(rst_pipe));
 
   // Configuration registers
   reset_sync left_config_sync  (.clk(left_clk),  .async_reset(power_on_reset), .rst(rst_left_config));

@@ -73,7 +73,19 @@ module strip_trigger_top (
   );
 
   // Resets
-  logic rst_osc, rst_eth, rst_rx, rst_left, rst_right, rst_pipe, rst_crossing;
+  logic rst_osc, rst_eth, rst_rx, rst_left, rst_right, rst_pipe;
+
+  // Crossing phase of the pipeline
+  logic [1:0] crossing_phase;
+  logic       phase_known;
+
+  clock_crossing_phase phase (
+    .crossing_clk,
+    .clk           (pipe_clk),
+    .pll_locked    (pipe_locked),
+    .crossing_phase,
+    .phase_known
+  );
   logic rst_left_config, rst_right_config, rst_pipe_config;
   logic reset_pipe_request, reset_left_request, reset_right_request;
 
@@ -84,11 +96,11 @@ module strip_trigger_top (
     .left_clk,
     .right_clk,
     .pipe_clk,
-    .crossing_clk,
     .eth_locked,
     .left_locked,
     .right_locked,
     .pipe_locked,
+    .phase_known,
     .reset_pipe_request,
     .reset_left_request,
     .reset_right_request,
@@ -98,7 +110,6 @@ module strip_trigger_top (
     .rst_left,
     .rst_right,
     .rst_pipe,
-    .rst_crossing,
     .rst_left_config,
     .rst_right_config,
     .rst_pipe_config
@@ -389,17 +400,6 @@ module strip_trigger_top (
     assign fe_scl[b] = scl_low[b] ? 1'b0 : 1'bz;
     assign fe_sda[b] = sda_low[b] ? 1'b0 : 1'bz;
   end
-
-  // Crossing phase of the pipeline
-  logic [1:0] crossing_phase;
-
-  clock_crossing_phase phase (
-    .crossing_clk,
-    .rst_crossing,
-    .clk           (pipe_clk),
-    .rst           (rst_pipe),
-    .crossing_phase
-  );
 
   // Pipeline-domain configuration
   logic [3:0]        frame_delay;

@@ -72,14 +72,16 @@ def main():
             continue
         if clock_a == clock_b:
             continue
-        bound = [b for pa, pb, b in crossings if pa.search(clock_a) and pb.search(clock_b)]
+        # a pattern may name the edge as EDGE:CLOCK, for example negedge:.*pipe_clk
+        source, target = f'{edge_a}:{clock_a}', f'{edge_b}:{clock_b}'
+        bound = [b for pa, pb, b in crossings if pa.search(source) and pb.search(target)]
         if not bound:
             failures.append(f'crossing {clock_a} -> {clock_b} ({delay} ns) is not in the table')
             continue
         status = 'ok' if float(delay) <= min(bound) else 'FAIL'
         if status != 'ok':
             failures.append(f'crossing {clock_a} -> {clock_b}: {delay} ns above {min(bound)} ns')
-        print(f'crossing {clock_a} -> {clock_b}: {delay} ns, bound {min(bound)} ns, {status}')
+        print(f'crossing {edge_a} {clock_a} -> {edge_b} {clock_b}: {delay} ns, bound {min(bound)} ns, {status}')
 
     for line in failures:
         print('FAIL:', line)
