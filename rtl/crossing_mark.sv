@@ -121,8 +121,10 @@ module crossing_mark (
 
   assign label_loaded = !armed;
 
-  // Until MARK_CYCLE is learned the last edge stands in for it
-  assign calibrated_cycle = (mark_auto && !learned) ? mark_cycle_observed : mark_cycle;
+  // Until MARK_CYCLE is learned the last edge stands in for it. In the cycle
+  // of mark_cycle_learned the register file has not yet loaded MARK_CYCLE, so
+  // the observed phase stands in once more.
+  assign calibrated_cycle = ((mark_auto && !learned) || mark_cycle_learned) ? mark_cycle_observed : mark_cycle;
 
   logic tracked;
 

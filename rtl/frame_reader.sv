@@ -95,24 +95,41 @@ module frame_reader
   // and as much again before the output buffer is read (see doc/lanes.rst).
   // For c = 2 that cycle is phase 0 of the next crossing, so r is taken one
   // label further back.
-  logic [1:0] read_phase;
-  logic       read_late;
+  //
+  // A new c is applied only at a sample, and a sample whose address equals the
+  // last one read is skipped. A larger c would otherwise find its phase again
+  // in the crossing just read, and a smaller one applied at once could pass
+  // over the crossing not yet read, so every crossing is read exactly once
+  // while c changes.
+  logic [1:0] applied_cycle, applied_next, read_phase;
+  logic [3:0] address_next;
+  logic       read_repeat, read_seen;
+  logic       sample;
 
-  assign read_phase = (calibrated_cycle == 2'd2) ? 2'd0 : calibrated_cycle + 2'd1;
-  assign read_late  = (calibrated_cycle == 2'd2);
+  assign applied_next = sample ? calibrated_cycle : applied_cycle;
+  assign address_next = label_sub(label_coming, frame_delay + {3'd0, applied_next == 2'd2});
 
-  // Read address follows p, so it is stable through the crossing
   always_ff @(posedge clk) begin
-    if (rst) read_address <= '0;
-    else     read_address <= label_sub(label_coming, frame_delay + {3'd0, read_late});
+    if (rst) begin
+      applied_cycle <= calibrated_cycle;
+      read_phase    <= (calibrated_cycle == 2'd2) ? 2'd0 : calibrated_cycle + 2'd1;
+      read_address  <= '0;
+      read_repeat   <= 1'b0;
+      read_seen     <= 1'b0;
+    end else begin
+      applied_cycle <= applied_next;
+      read_phase    <= (applied_next == 2'd2) ? 2'd0 : applied_next + 2'd1;
+      read_address  <= address_next;
+      read_repeat   <= (read_seen || sample) && address_next == (sample ? read_address : read_label);
+      if (sample) read_seen <= 1'b1;
+    end
   end
 
-  logic              sample;
   logic [31:0][11:0] data;
   logic              timing_locked_read;
   logic [11:0]       timing_payload;
 
-  assign sample = (crossing_phase == read_phase);
+  assign sample = (crossing_phase == read_phase) && !read_repeat;
 
   always_ff @(posedge clk) begin
     read_strobe <= 1'b0;
