@@ -376,11 +376,13 @@ module lane_side
   // a crossing. The samples cross from the pipeline clock and can go
   // metastable, which only decides the flag. The write_round flip-flops stand in
   // for bit 42 of the LUT RAM, which has one read port.
-  logic       round_early, round_taken, read_late, read_short;
-  logic [3:0] label_taken;
+  logic [11:0] rounds_early;
+  logic        round_taken, read_late, read_short;
+  logic [3:0]  label_taken;
 
+  // all twelve bits, so the half cycle to the falling edge has no multiplexer
   always_ff @(negedge sclk)
-    round_early <= write_round[read_label];
+    rounds_early <= write_round;
 
   always_ff @(posedge sclk) begin
     if (first_half) begin
@@ -392,7 +394,7 @@ module lane_side
       read_late  <= 1'b0;
       read_short <= 1'b0;
     end else if (first_half) begin
-      read_short <= read_late || (output_fresh && round_early == read_expected);
+      read_short <= read_late || (output_fresh && rounds_early[read_label] == read_expected);
     end else begin
       read_late  <= sending && write_round[label_taken] != round_taken;
     end
