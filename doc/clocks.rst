@@ -82,10 +82,12 @@ right word              pipeline                crossing mark                two
                                                                              checked against ``MARK_CYCLE``
 left or right word      pipeline                phase ready, locked once,    level, two flip-flops               8
                                                 timing lane locked
-pipeline                left and right word     trigger words                output buffer written by label,     8
+pipeline                left and right word     trigger words                output buffer written by label,     6
                                                                              read at label minus
-                                                                             ``OUTPUT_DELAY``
-crossing                pipeline                crossing phase               same PLL, integer ratio, timed      7
+                                                                             ``OUTPUT_DELAY``, read margin
+                                                                             checked by the side
+crossing                pipeline                crossing phase               same PLL, toggle caught on the      3
+                                                                             falling edge
 Ethernet                pipeline, left and      register requests            request toggle, address and data    16
                         right word                                           held stable (``register_bridge``)
 Ethernet                oscillator              register requests            as above                            8

@@ -325,11 +325,83 @@ Each change was worked through with concrete cases in the same way.
        left buffer placed at the right edge that path took 17.0 to 17.4 ns
        against 12.48 (run 11).
      - high
-     - The entry and its fresh flag are read into a register in the cycle
-       before a crossing starts, when the label is already steady; the gate
-       on sending stays after the register (``rtl/lane_side.sv``).
+     - Replaced by L18. The entry and its fresh flag were read into a
+       register in the cycle before a crossing starts, which left only 0 to
+       8.3 ns after the pipeline's write.
      - ``make lane-side-test``, ``tb-smoke`` with ``tb_relock`` and both side
        resets; ``make full`` (``runs/2026-12-21-full-pnr-12``).
+   * - L18
+     - With the entry read a cycle before the crossing start (L17) and the
+       round bit recorded a cycle later, a read a few nanoseconds before the
+       pipeline's write (a 2 ns phase step after a lost clock, a realignment
+       after a ``REF_OFFSET`` write, a left reference lane 7 bits early)
+       recorded the new round, and that side sent zero halves for good while
+       the other sent valid ones.
+     - high
+     - The entry is read in the cycle that starts the crossing, 12.5 to
+       20.8 ns after the write, with the label and the expected round bit
+       registered a crossing ahead. The round bit is recorded in the cycle in
+       which it is tested, and the side flags a read less than 6.24 ns after
+       the write or before it in ``MARGIN_LATCH_OTHER`` (``doc/lanes.rst``,
+       Output lanes).
+     - ``tb-smoke`` (18 cases), ``make lane-side-test``; ``make full``
+       (``runs/2026-12-22-full-pnr-14``). No top-level case of the phase
+       step or the realignment yet.
+   * - L19
+     - A left reference lane 4 to 7 bits before the timing lane, with equal
+       ``OUTPUT_DELAY``, leaves the left read 0 to 8.3 ns after the write at
+       the worst phase.
+     - high
+     - Not fixed. ``OUTPUT_DELAY`` 2 on both sides would cost a latency of
+       18.03 crossings. The read check flags it (``doc/lanes.rst``, Read
+       delays and latency).
+     - No top-level case yet; the arithmetic is in ``doc/lanes.rst``.
+   * - L20
+     - The frame reader took its read phase from the calibrated mark phase
+       in the same cycle, so a change read one crossing twice or skipped one;
+       at power-on the calibrated phase showed the old ``MARK_CYCLE`` for one
+       cycle when it was learned (``BCR_PERIOD`` 925 and one
+       ``BCR_PERIOD_ERRORS``).
+     - medium
+     - A new phase applies at the next sample, a sample of the address just
+       read is skipped, and the observed phase stands in during the cycle of
+       learning.
+     - ``tb-smoke`` (18 cases). No top-level case of a ``MARK_CONTROL``
+       write or of the learning cycle yet.
+   * - L21
+     - After a pipeline ``DOMAIN_RESET`` the crossing-clock toggle was released
+       some cycles after the pipeline and the phase counted freely meanwhile,
+       so a mark edge then loaded ``p`` a crossing off (one reset in 14).
+     - high
+     - The phase logic is not reset, and the pipeline reset waits for the
+       first toggle after a PLL lock (``doc/lanes.rst``, Crossing phase).
+     - ``tb_reset_pipeline``, ``tb_readout_reset_pipeline``. No case with
+       resets stepped through the crossing yet.
+   * - L22
+     - A ``REF_OFFSET`` write made the side slip at once, so the words in
+       flight left with one half cut or moved.
+     - high
+     - The side controller drops phase ready and keeps the side sending for
+       32 crossings before it aligns again.
+     - ``make lane-side-test``. No top-level case of a ``REF_OFFSET`` write
+       yet.
+   * - L23
+     - The crossing-phase toggle was caught on the pipeline edge that
+       coincides with its launch, a same-edge path that no check bounded.
+     - high
+     - The toggle is caught on the falling edge, and its routed delay is
+       bounded at 3.0 ns.
+     - ``make timing-check-selftest``; ``make full``
+       (``runs/2026-12-22-full-pnr-14``). No case with a skewed crossing
+       clock yet.
+   * - L24
+     - ``make full`` could judge and pack the routed results of an earlier
+       netlist or other settings kept in ``build/``.
+     - medium
+     - A seed's outputs are removed before placement, its stage key holds the
+       placer and router settings, ``timing-all`` and ``timing-check`` require
+       a current stamp, and ``bitstream`` depends on the seed's timing check.
+     - ``make stage-selftest``.
 
 Results
 -------

@@ -177,6 +177,13 @@ when the pipeline reads the frame stores. As long as both margin monitors stay
 clear (the writer 4 to 10 labels ahead of the reader) it does not change the
 latency at the pins. Both sides must hold the same ``OUTPUT_DELAY``.
 
+With the reset value 1, the right side reads each entry 12.5 to 20.8 ns after
+the pipeline writes it. The left side reads at a fixed time after its
+reference lane, so a left reference lane up to 3 bits before the timing lane
+keeps the read at least 6.24 ns after the write. From 4 to 7 bits before it
+the read can come closer, which sets ``MARGIN_LATCH_OTHER``. This part of the
+skew allowance is not met (``doc/lanes.rst``, "Read delays and latency").
+
 Register access
 ---------------
 
@@ -297,9 +304,11 @@ Register                           Effect
                                    lane that has had no good tap since configuration, and on
                                    a reference lane it chooses the eye at the next sweep.
 ``SIDE_CONTROL``                   ``REF_OFFSET`` at once. A side whose reference offset no
-                                   longer matches drops phase ready and aligns again, and its
-                                   outputs move by the change in bits (values above 13 are
-                                   taken as 13). A higher value makes them leave earlier.
+                                   longer matches drops phase ready, so the words read from
+                                   then on are zero on both sides, sends the words in flight
+                                   for 32 crossings and aligns again. Its outputs move by the
+                                   change in bits (values above 13 are taken as 13). A higher
+                                   value makes them leave earlier.
                                    ``RETRAIN_THRESHOLD`` at the next check of a lane's error
                                    window (0 turns retraining off). Retrain all queues a
                                    sweep of every lane of the side, and the sweeps run one

@@ -166,10 +166,13 @@ reference lane sweeps and the count starts again. The side label that drives
 the mark and the output buffer is the reference lane's label, which counts on
 by itself while that lane is unlocked.
 
-A ready side that sees its reference lane lock again at another offset has had
-its word clock moved against the bunch grid, for example while a PLL pulls
-over to a new reference without losing lock. It drops ready and aligns again
-with a fresh budget of 14 slips. Without the fresh budget a pull of several
+A ready side whose reference offset no longer matches ``REF_OFFSET``, because
+``REF_OFFSET`` was written or because its word clock moved against the bunch
+grid while a PLL pulled over to a new reference without losing lock, drops
+phase ready and keeps sending its output buffer for 32 crossings, as before a
+reset (see "Draining before a reset"). Then it aligns again with a fresh
+budget of 14 slips, so every word already made valid leaves whole on both
+sides before the boundary moves. Without the fresh budget a pull of several
 bits used up the slips and ended in a sweep of the reference lane.
 
 Frame store and pipeline read
@@ -185,7 +188,11 @@ of the next crossing, and ``r`` is taken one label further back. The read
 therefore sits at a fixed time after the timing lane's write, whatever the
 phase of the word clocks against the pipeline clock. A fixed phase 0 read
 wandered over a whole crossing with the lane skew, which cost a crossing of
-latency at some skews. Commands are forced to zero when the timing lane's entry
+latency at some skews. A new ``c`` takes effect at the next sample, and a sample
+whose address equals the last one read is skipped, so every crossing is read
+exactly once while ``c`` changes. Applied at once, a larger ``c`` would find
+its phase again in the crossing just read, and a smaller one could pass over
+the crossing not yet read. Commands are forced to zero when the timing lane's entry
 was written while unlocked. ``timing_flag`` is set for an untrusted or unlocked
 entry.
 
@@ -198,27 +205,41 @@ by whole bits while the timing lane stays locked. While
 ``MARK_AUTO`` is set, every edge seen with the right side phase ready is taken
 as calibrated and loads ``p``, and the phase of the last one is stored in
 ``MARK_CYCLE`` at the first BCR read at label 0 (``mark_cycle_learned`` tells the
-register file). Learning at the first edge, as first built, could take the
+register file). In that cycle the register file has not yet loaded
+``MARK_CYCLE``, so the observed phase stays in use for it. Learning at the first edge, as first built, could take the
 phase from the crystal or from a PLL still pulling over to the bunch clock.
 The testbench did this after a reference switch, and every later edge then
 showed ``d`` = +1 and ``p`` one crossing early.
 
-Crossing phase in simulation
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Crossing phase
+~~~~~~~~~~~~~~
 
 The phase ``c`` is counted in ``clock_crossing_phase`` from a toggle on the
 pipeline PLL's 40.08 MHz output, whose rising edge falls on every third
-pipeline clock edge. The toggle is caught one pipeline cycle after it is
-launched, and in hardware the same-edge path is covered by the hold check. In
-a zero-delay simulation the two edges must fall at exactly the same time. A
-40.08 MHz edge only 1 fs early makes the toggle visible a cycle too soon, and
-the pipeline then sees a crossing of two cycles followed by one of four
-(phases 0 2, then 0 1 2 2). The label ``p`` steps at the end of every phase 2,
-so it moves on by three labels in those two crossings and runs one crossing
-ahead of the writers. The next mark edge finds ``p`` a crossing off, reloads it
-and sets the mark error latch. The trigger words move by a
-crossing each time, the bunch counter meets its next BCR at the wrong count,
-and the margin monitors flag every lane.
+pipeline clock edge. The toggle is caught on the falling edge of the pipeline
+clock, 4.16 ns after its launch, and taken into the rising-edge domain half a
+cycle later. The path from the toggle to the falling-edge flip-flop therefore
+has 4.16 ns less its delay for setup and 4.16 ns for hold, and the clock trees
+of the two outputs may be skewed by up to that much either way. The routed
+delay of that path is bounded at 3.0 ns (``constraints/timing_targets.txt``),
+which leaves 1.16 ns for setup and skew. Phase 0 is the pipeline cycle that
+starts at a rising edge of the 40.08 MHz clock.
+
+None of these flip-flops is reset, so the phase is right in every cycle of a
+pipeline reset and after it. After the pipeline PLL locks, ``phase_known``
+rises at the first toggle that the pipeline sees, and the pipeline reset is
+held until then.
+
+The PLL model below matters for a toggle caught on the coincident rising edge.
+In a zero-delay simulation of such a design a 40.08 MHz edge only 1 fs early
+made the toggle visible a cycle too soon, and the
+pipeline then saw a crossing of two cycles followed by one of four (phases 0
+2, then 0 1 2 2). The label ``p`` steps at the end of every phase 2, so it
+moved on by three labels in those two crossings and ran one crossing ahead of
+the writers. The next mark edge found ``p`` a crossing off, reloaded it and
+set the mark error latch. The trigger words moved by a crossing each time, the
+bunch counter met its next BCR at the wrong count, and the margin monitors
+flagged every lane.
 
 This is what moved the latency in long runs. The PLL model placed each output
 edge at the origin plus a whole number of output periods, computed in
@@ -299,32 +320,48 @@ Output lanes
 ------------
 
 The pipeline writes its half of the trigger word (42 bits) into a 16 × 43 LUT
-RAM at ``word_label`` with ``word_strobe``. The side's label minus
-``OUTPUT_DELAY`` is steady from one crossing start to the next, so in the
-cycle before a crossing starts the side reads that entry and its fresh flag
-into a register. In the cycle that starts the crossing it hands bits 13 to 7
-of each lane from that register to the ODDR71B (D0 first), gated by the side's
-sending flag, and the ODDR71B takes them at the end of that cycle. Bits 6 to 0
-are registered and follow a cycle later. The first bit leaves one edge-clock
-half period after the end of the cycle (1.7 ns). A register between the entry
-and the first half, as first built, cost half a crossing; reading the entry a
-cycle early costs nothing, because the label does not change in between, and
-splits the read from the serializer input, which in run 11 took 17.0 to
-17.4 ns in one cycle of 12.48 (``runs/2026-12-21-full-pnr-12``).
+RAM at ``word_label`` with ``word_strobe``. A crossing ahead, at the end of
+the cycle that starts a crossing, the side registers the label it reads next
+(its label minus ``OUTPUT_DELAY``) and the round bit that a fresh entry of that
+label must differ from. In the cycle that starts the crossing it reads the
+entry, and the ODDR71B takes bits 13 to 7 of each lane at the end of that
+cycle (D0 first), gated by the side's sending flag and the fresh test. Bits 6
+to 0 are registered and follow a cycle later. The first bit leaves one
+edge-clock half period after the end of the cycle (1.7 ns). A register
+between the entry and the first half would cost half a crossing of latency,
+and a read a cycle earlier would take the entry only 0 to 8.3 ns after its
+write.
 
 The 43rd bit of an entry is a round bit that flips with every write of its
-label. The side keeps the bit it saw at its last read of each label and sends
-an all-zero word when an entry has not been written since, which happens
-while the pipeline is in reset or when ``OUTPUT_DELAY`` is too small. A side
-that is not phase ready sends zeros too. Neither set of round bits is reset,
+label. The side records the bit of each label in the cycle in which it tests
+it, and sends an all-zero word when an entry has not been written since its
+last read, which happens while the pipeline is in reset or when
+``OUTPUT_DELAY`` is too small. A read that comes before the write therefore
+finds that entry stale once, and the next read of the label finds it fresh. A
+side that is not sending sends zeros too. Neither set of round bits is reset,
 so a reset on one side cannot make a fresh entry look stale.
 
 Both sides read the same entries by label, so the valid bit that the pipeline
 decides when it reads a crossing is the only gate that both halves of a word
-see alike. The first build also closed each side when the other dropped its
-phase ready. That gate reached the two sides a few cycles apart, and together
-with a reset that stopped the outputs at once it left up to three words per
-side reset with a zero half and a valid half.
+see alike. Both halves of a word are whole when both sides read the entry
+after its write, which is what the read margin below provides.
+
+Read margin
+~~~~~~~~~~~
+
+The side also checks its own read against the write. The round bit of the
+entry is sampled again on the falling edge in the middle of the read cycle,
+and that of the label just read once more at the end of the next cycle. A
+write that lands less than half a word-clock cycle (6.24 ns) before the
+serializers take the entry shows as a fresh entry whose bit had not yet
+changed at the falling edge, and a write in the cycle after the read shows as
+a change of the bit taken. Either sets ``read_short`` for a crossing, which the
+pipeline takes through two flip-flops into ``MARGIN_LATCH_OTHER`` together
+with the output-buffer monitor below. The samples cross from the pipeline clock
+and may go metastable, which only decides the flag. The routed delay from the
+pipeline clock to the word clocks is bounded at 6.0 ns
+(``constraints/timing_targets.txt``), so an entry that passes the check has
+settled at the serializers.
 
 Draining before a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +375,11 @@ lanes, controller and outputs are reset for four word-clock cycles, and longer
 if ``rst_word`` still holds. Both sides therefore send zero words from the
 same crossing on, and every word stays whole.
 
-This covers ``DOMAIN_RESET`` and a PLL that loses its reference. In the second
+A ready side that must align again (see "Side controller") drains the same way,
+with the side controller holding its sending flag for the 32 crossings before
+the first slip or start-cycle swap.
+
+The drain covers ``DOMAIN_RESET`` and a PLL that loses its reference. In the second
 case the PLL outputs run on for about 1 µs, until the supervisor moves the
 reference to the crystal, which is why the CLKDIVF is no longer reset while
 its PLL is unlocked. A relock stops the edge clocks at once, so the side can
@@ -364,6 +405,9 @@ frame store      ``3 - r[1:0]`` to   the writer had finished the frame of
                                      sample, and had not come round to ``r``
 output buffer    2 to 11             the side was at least two labels short
                                      of the written label two cycles earlier
+side read        6.24 ns before the  the write landed at least half a
+                 read, none in the   word-clock cycle before the serializers
+                 cycle after         took the entry (see "Read margin")
 ===============  ==================  =========================================
 
 A window of the table leaves out only a few labels next to the access, so
@@ -406,9 +450,23 @@ pipeline then takes 29 cycles from the sample to the output buffer write
 (one to ``read_strobe``, 28 in the units), and the side reads label 0 at
 ``S`` + 14.5 crossings, 12.5 to 20.8 ns after that write. Both margins are
 above the one pipeline cycle that the monitors need at every phase of the
-word clocks. A side whose reference lane arrives up to 7 bits before the
-timing lane reads up to 12.5 ns earlier and needs its own ``OUTPUT_DELAY`` one
-higher. Its words then leave half a crossing after the other side's.
+word clocks. The right side's reference is the timing lane, so its read keeps
+this margin at any lane skew.
+
+The left side reads at a fixed time after its own reference lane. A left
+reference lane ``d`` bits (1.78 ns each) before the timing lane moves the left
+read ``1.78 d`` ns earlier, to 12.5 - 1.78 ``d`` to 20.8 - 1.78 ``d`` ns after the
+write, and a later one moves it later. With equal ``OUTPUT_DELAY`` on both
+sides, as ``doc/interface.rst`` requires, the read margin stays above the
+6.24 ns of the side's check at every phase for ``d`` up to 3. From ``d`` = 4 it
+can fall below, to 0 to 8.3 ns at ``d`` = 7, which the skew allowance of half a
+crossing permits. The words then still leave whole in simulation, but
+``MARGIN_LATCH_OTHER`` is set and the hardware has no margin left. ``OUTPUT_DELAY``
+2 on both sides gives 25 ns more but a latency of 18.03 crossings, over the
+specification's 18, so this part of the skew allowance is not met and is
+listed in the known issues of the README. A ``MARK_CYCLE`` one above the
+observed phase moves the sample and the write 8.3 ns later and takes the same
+8.3 ns off both read margins.
 
 Stages of ``tb_smoke`` (``clkdiv_seed`` 1, lanes within 125 ps), crossing
 10,500 with label 0, taken from a copy of the design with display statements:

@@ -78,8 +78,10 @@ PLL at the upper left, the right lane PLL at the lower right, the pipeline PLL
 at the lower left and the Ethernet PLL at the upper right.
 
 The pipeline gets its crossing phase from a toggle on ``crossing_clk`` caught
-on ``pipe_clk`` one cycle later. Both come from one PLL, so this is a timed
-path, and phase 0 is the first pipeline cycle after a ``crossing_clk`` edge.
+on the falling edge of ``pipe_clk``, half a cycle after its launch, so the path
+has half a pipeline cycle of margin for setup and for hold whatever the skew
+of the two clock trees within that. Both come from one PLL, and phase 0 is the
+pipeline cycle that starts at a ``crossing_clk`` edge (``doc/lanes.rst``).
 
 Reference switching
 ~~~~~~~~~~~~~~~~~~~

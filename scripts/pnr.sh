@@ -5,7 +5,9 @@
 # writes OUTDIR/placed.json; its log is OUTDIR/place.log. The second reads that
 # netlist back and routes it timing-driven with router1, with the clock
 # constraints of constraints/clocks_routing.lpf; its log is OUTDIR/pnr.log,
-# which scripts/timing_check.py judges. Timing-driven HeAP placement keeps the
+# which scripts/timing_check.py judges. nextpnr exits with an error when a
+# clock misses its target, so a routed run that ends normally counts as done
+# and the timing check decides. Timing-driven HeAP placement keeps the
 # lane sides next to their pins and met both word clocks where the static
 # placer without timing did not (runs/2026-12-21-full-pnr-13,
 # runs/2026-12-22-full-pnr-14). router2 does not converge on the whole image
@@ -41,5 +43,6 @@ nextpnr-ecp5 "${device[@]}" --lpf constraints/pins.lpf --lpf constraints/clocks_
   --json "$out/placed_route.json" --no-pack --no-place --threads "${PNR_THREADS:-2}" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/strip_trigger.config" --write "$out/routed.json" \
-  -l "$out/pnr.log" --quiet "$@"
+  -l "$out/pnr.log" --quiet "$@" \
+  || grep -q "Program finished normally" "$out/pnr.log"
 rm -f "$out/placed_route.json"
