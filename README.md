@@ -24,7 +24,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 | Command | What it does |
 |---|---|
 | `make -j6 test` | the test command run by CI: lint, unit testbenches, model tests, pin and clock checks, planted faults, the top-level testbench on short cases, synthesis of the whole design with its resources by unit, and a pack for the device |
-| `make full` | the full-size runs outside CI: place and route on seeds 1 to 4 (placement not timing-driven, then timing-driven router1), the routed-timing check, the worst path of each clock, wire length by unit, placement picture and bitstream |
+| `make -k full` | the full-size runs outside CI: place and route on seeds 1 to 4 (timing-driven HeAP placement, then timing-driven router1), the routed-timing check of every seed against its stage stamp, the worst path of each clock, wire length by unit, placement picture, and the bitstream of a seed that meets timing |
 | `make tb-long`, `make monitor-top-long` | full-length testbench cases (rate, lost clock, long runs), outside CI |
 | `make coverage`, `make netlist-smoke` | line coverage of the RTL by every testbench, and tb_smoke on the synthesized netlist, outside CI |
 | `make model` | Murphi models of the register protocol (installs `rumur`), outside CI |
@@ -34,7 +34,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of c2e2e79, where every stage passed in 33 min 34 s beside four routing runs, and from the runs named in each row. f3f70aa, the last commit that changes the RTL (the lane side's output read), passed the same way in 31 min 22 s, and d5c550d, before it, in 31 min 55 s. The commits after c2e2e79 change run records and the README only. Run 13 (`runs/2026-12-21-full-pnr-13`) tried HeAP timing-driven placement on the netlist of f3f70aa. The place-and-route figures come from `runs/2026-12-21-full-pnr-12` (netlist of f3f70aa, the RTL of the later commits) and `runs/2026-12-21-full-pnr-11` (netlist of b18d787, before the lane side's change). Every run named here has its record in `runs/` or is a make target that repeats it.
+The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of b30e47b, where every stage passed in 21 min 29 s, and from the runs named in each row. The commits after b30e47b change the run record and this README only. The place-and-route figures come from `runs/2026-12-22-full-pnr-14` (`make -k full` on the netlist of 4488828, the RTL of b30e47b). Every run named here has its record in `runs/` or is a make target that repeats it.
 
 ### Met
 
@@ -64,16 +64,18 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 
 | Item | State |
 |---|---|
-| Timing closure | Not met. The whole image routes since run 11. Run 12 (f3f70aa: placement not timing-driven, then timing-driven router1, `scripts/pnr.sh`) routed all four seeds: the pipeline reaches 94.97 to 99.69 MHz against 120.24, the left word clock 70.16 to 72.24 and the right one 75.44 to 79.08 against 80.16, Ethernet 117.73 to 123.38 against 125; the RGMII receive clock, the oscillator, the references and every cross-clock bound are met, and no seed has a hold violation. The worst paths are the left serializers' half select from the side control across the die, the right side's register read, the frame reader's margin monitors and the Ethernet receive buffer's decode. With HeAP timing-driven placement and the same routing step (run 13, f3f70aa) both word clocks are met on the three seeds that finished (94.56 to 101.42 MHz), with the pipeline at 89.17 to 102.54 and Ethernet at 107.98 to 118.25; seed 3 was stopped while routing. `runs/2026-12-21-full-pnr-13`, `runs/2026-12-21-full-pnr-12`, `runs/2026-12-21-full-pnr-11` |
+| Timing closure | Not met. Run 14 (4488828, `make -k full`) routed all four seeds: both word clocks are met (left 88.65 to 92.60 MHz, right 94.81 to 96.51 against 80.16), the pipeline reaches 105.27 to 113.48 MHz against 120.24 and Ethernet 109.75 to 123.38 against 125; every cross-clock bound is met, the crossing-phase toggle at 1.40 to 2.30 ns against 3.0, and no seed has a hold violation. The pipeline's worst paths are the readout's step to waiting flags across the die and a conditioning multiplier; Ethernet's is the receive buffer's decode. No bitstream was written, since `bitstream` now needs a passing timing check. `runs/2026-12-22-full-pnr-14` |
 | Resources against the estimates | The image packs into 60,735 of 83,640 logic cells (72.6 %) and 45,466 flip-flops at f3f70aa (60,817 at 151ab34 and b18d787), down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`; f3f70aa's figures differ by up to 64 per unit, 58,542 in all, `runs/2026-12-21-full-pnr-12`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
 | Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). |
-| Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. `make bitstream` works: run 11 made a bitstream from a seed that misses timing. |
+| Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. In run 14 `timing-all` refused all four seeds for want of a stage stamp (nextpnr exits with an error on a missed clock, fixed in `scripts/pnr.sh` at f492571, not run again). |
+| Output-buffer read margin at the full lane skew | The side reads 12.5 to 20.8 ns after the pipeline's write on the right, and on the left shifted by its reference lane against the timing lane. With equal `OUTPUT_DELAY`, a left reference lane 4 to 7 bits before the timing lane can leave 0 to 8.3 ns, below the side's 6.24 ns check, which sets `MARGIN_LATCH_OTHER`; `OUTPUT_DELAY` 2 would give 18.03 crossings (`doc/lanes.rst`, `doc/design_review.rst` L19). |
+| Top-level cases of the mended faults | The phase step after a lost clock, the `REF_OFFSET` write and realignment, an early left reference, `MARK_CONTROL` writes and learning, pipeline resets stepped through the crossing and a skewed crossing clock have no top-level case yet. The mends are covered by `tb-smoke` (18 cases), the lane unit tests and the timing checks only (`doc/design_review.rst` L18 to L24). |
 
 ### Known issues
 
 * The image is over its estimates: 58,618 LUT4 with carry cells counted as two against 52,200, and 60,817 of 83,640 logic cells (72.7 %) after packing at b18d787. The cluster finder (9,297 against 6,000), the lanes with their frame stores, reader and error latches (10,293 against 9,600), the readout (6,854 against 4,000), the Ethernet MAC with protocol engine and hub (4,569 against 3,800) and the monitoring (3,309 against 3,000 with timing and supervision) are over. What remains in the cluster finder is structural (the running-sum joins, a 22-bit compaction network, the per-slot subtractors); the readout's nine SECDED encoders and decoders are the fewest for 25 words in three cycles.
 * router2 does not converge on the whole image, so the flow routes with router1. With the timing-driven static placer it stalled near 43,000 overused wires at 81 % (run 8) and 13,000 to 13,900 at 72.7 % (run 10); with placement that is not timing-driven it comes down to 2,885 to 3,403 and turns back up after 16 to 18 iterations, and with `--router2-alt-weights` it crawled to 73 after 818 iterations (run 11). router1 routes these placements in 24 to 47 minutes and timing-driven ones in 55 to 80, but on seed 1 of run 11's committed flow it had 47,232 arcs left after 67 minutes and was stopped, although the same placement had routed in 28 minutes in an earlier run of the same router and timing mode; the cause was not found. Putting the largest resets on global networks failed in nextpnr-ecp5 0.11.1 (run 9), and flip-flops fixed from the pre-place script stop its annealing on an assertion (run 10), so the floorplan fixes only block RAMs and multipliers.
-* Placement is not timing-driven, because the timing-driven static placer spends a tenth more wire and router2 then stalls four times higher (run 11). Nothing then keeps a unit's cells near the pins or partners its paths reach: the left side's output buffer is placed beside the right side's, across the die from its serializers, and the word-clock and pipeline paths are long by routing, not by logic (runs 11 and 12). Timing-driven placement routed by router1 met both word clocks in two single-seed runs (run 12) and on the three seeds of run 13 that finished. nextpnr reads the placed netlist back for routing, which drops the clock constraints derived before packing, so `constraints/clocks_routing.lpf` names the packed global clock nets; a clock that is not among them is routed at nextpnr's 12 MHz default, which `scripts/timing_check.py` fails.
+* Placement is timing-driven HeAP since run 14, which met both word clocks on four seeds where the static placer without timing missed them (runs 12 to 14). nextpnr does not time the cross-clock paths while placing, so the crossing-phase toggle's 3.0 ns bound rests on the placer putting the two flip-flops close; a trial seed took 3.10 ns (run 14). nextpnr reads the placed netlist back for routing, which drops the clock constraints derived before packing, so `constraints/clocks_routing.lpf` names the packed global clock nets; a clock that is not among them is routed at nextpnr's 12 MHz default, which `scripts/timing_check.py` fails.
 * nextpnr prints its count of hold violations only when it is not zero, so `scripts/timing_check.py` takes a routed log without that line as free of hold violations. It still fails a log without the routing and timing reports themselves.
 * `LANE_ERRORS` shows an errored frame up to 18 word-clock cycles late, because the counts sit in LUT RAM brought up to date by one adder per side (`doc/lanes.rst`).
 * The out-of-context runs of the sorter, the Ethernet MAC, the protocol engine, the monitoring and the lane banks (`lanebank-ooc`) still synthesize with the stock carry mapping, so their cell counts differ slightly from the whole design's.
