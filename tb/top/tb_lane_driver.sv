@@ -18,7 +18,7 @@ module tb_lane_driver #(
     forever begin
       start = crossing_time(crossing) + skew_at(LANE, crossing_time(crossing));
       if (start > $realtime) #(start - $realtime);
-      word = word_at(crossing, LANE);
+      word = lanes_running ? word_at(crossing, LANE) : '0;
       for (int k = 0; k < WORD_BITS; k++) begin
         if (word[WORD_BITS - 1 - k] != pin) begin
           edge_time = start + k * bit_period;

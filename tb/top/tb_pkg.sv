@@ -13,11 +13,13 @@ package tb_pkg;
   //
   // Crossing g starts at grid_start + g * bunch_period at the bunch clock pin.
   // Every lane and the output receiver work on this grid, so a stopped bunch
-  // clock restarts on it as well.
+  // clock restarts on it as well. A phase step moves grid_start while the
+  // clock and the lanes are stopped.
   real bunch_period = 1.0e6 / 40.08;
   real bit_period   = 1.0e6 / 40.08 / 14.0;
   real grid_start   = 100000.0;
   bit  configured   = 0;
+  bit  lanes_running = 1;
 
   function automatic real crossing_time(input longint g);
     return grid_start + g * bunch_period;
@@ -136,10 +138,12 @@ package tb_pkg;
   endfunction
 
   // Words from the output receiver to the scoreboard
+  // shift is how far the start has moved through requested moves of a side
   typedef struct {
     logic [83:0] word;
     longint      slot;
     real         start;
+    real         shift;
   } received_t;
 
   received_t received [$];

@@ -111,6 +111,8 @@ module tb_scoreboard;
       return;
     end
 
+    // The CRC-10 spans both sides, so a valid left half next to a zero or
+    // moved right half fails here
     valid_words++;
     if (!word_crc_ok(r.word)) begin
       crc_errors++;
@@ -143,7 +145,7 @@ module tb_scoreboard;
     last_valid_crossing = g;
 
     // Latency
-    latency = r.start - crossing_time(g);
+    latency = r.start - r.shift - crossing_time(g);
     pin_latency = r.start - earliest_input(g);
     if (!have_reference) begin
       have_reference = 1;

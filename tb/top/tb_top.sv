@@ -834,15 +834,18 @@ module tb_top;
       write_register(CLOCK_CONTROL, 32'h0000_0005);
     end
     if (clock_stop_at >= 0) lost_clock();
+    lane_sequences();
 
     wait_crossing(end_crossing);
     monitor_finish();
     final_checks();
     ethernet_checks();
     if (clock_stop_at >= 0) lost_clock_final();
+    lane_final();
     finish();
   end
 
 `include "tb_protocol_sequences.sv"
+`include "tb_lane_sequences.sv"
 
 endmodule

@@ -167,18 +167,54 @@ module tb_trigger_receiver (
     end
   endtask
 
+  // Requested moves of a side's word boundary
+  //
+  // A REF_OFFSET write moves one side's half by a known number of bits. The
+  // move is taken at the first word that is all zero at both the old and the
+  // new boundary, so the words in flight are read at the old boundary and the
+  // valid words after the realignment at the new one. A half that moves at any
+  // other time, or by another amount, fails the CRC-10 or the compare.
+  int  move_pending [2] = '{0, 0};
+  bit  move_armed = 0;
+  int  moved [2] = '{0, 0};
+  longint move_slot = -1;
+
+  function automatic void expect_move(input int side, input int bits);
+    move_pending[side] += bits;
+    move_armed = 1;
+  endfunction
+
   task automatic deliver();
     received_t r;
     logic [83:0] word;
-    real left_time, right_time;
+    real left_time, right_time, left_before, right_before;
     while (next_left + WORD_BITS - 1 <= sampled[0]
            && next_left + right_shift + WORD_BITS - 1 <= sampled[1]) begin
       word = {side_bits(0, next_left), side_bits(1, next_left + right_shift)};
+      if (move_armed && word == '0
+          && next_left + move_pending[0] + WORD_BITS - 1 <= sampled[0]
+          && next_left + right_shift + move_pending[1] + WORD_BITS - 1 <= sampled[1]
+          && side_bits(0, next_left + move_pending[0]) == '0
+          && side_bits(1, next_left + right_shift + move_pending[1]) == '0) begin
+        next_left += move_pending[0];
+        right_shift += move_pending[1] - move_pending[0];
+        moved[0] += move_pending[0];
+        moved[1] += move_pending[1];
+        $display("%t trigger receiver: left half moved by %0d bits, right half by %0d, from slot %0d", $realtime,
+                 move_pending[0], move_pending[1], slot);
+        move_pending = '{0, 0};
+        move_armed = 0;
+        move_slot = slot;
+        continue;
+      end
       left_time  = bit_start(0, next_left);
       right_time = bit_start(1, next_left + right_shift);
+      left_before  = left_time - moved[0] * bit_period;
+      right_before = right_time - moved[1] * bit_period;
       r.word  = word;
       r.slot  = slot;
       r.start = left_time < right_time ? left_time : right_time;
+      r.shift = r.start - (left_before < right_before ? left_before : right_before);
       received.push_back(r);
       slot++;
       next_left += WORD_BITS;
