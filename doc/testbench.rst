@@ -30,6 +30,9 @@ File                            Contents
 ``tb_monitor_checks.sv``        monitoring, supervision, timing-counter and
                                 front-end sequences (included in
                                 ``tb_top.sv``)
+``tb_lane_sequences.sv``        phase step of the bunch clock and lanes,
+                                ``REF_OFFSET`` writes (included in
+                                ``tb_top.sv``)
 ``tb_front_end.sv``             I2C byte-register device of one front-end
                                 board, four of them on the ``fe_*`` pins
 ``tb_top.sv``                   pins, clocks, test sequence and final checks
@@ -47,7 +50,8 @@ The time precision is 1 fs, so the grid does not drift against the PLL models.
 Clock              Generation
 =================  ==========================================================
 bunch clock        rises at the start of every crossing. It can be stopped,
-                   and then comes back on the same grid.
+                   and then comes back on the same grid, or with every lane
+                   on a grid moved by ``phase_step_ps``.
 crystal            40.08 MHz, 2 ppm slow, first edge 300 ps ahead of the grid
 25 MHz oscillator  15 ppm fast
 RGMII receive      125 MHz, 20 ppm slow, from the Ethernet host
@@ -284,6 +288,15 @@ errors and mismatches, so this also checks that the output boundary is
 identical after every relock. The words used for the search are delivered to
 the scoreboard as well, up to 64 crossings back.
 
+A ``REF_OFFSET`` write is the one case in which a side's half may move. The
+sequence that writes it tells the receiver by how many bits (the change of
+``REF_OFFSET``, earlier for a higher value), and the receiver takes the move
+at the first word that is all zero at both the old and the new boundary. The
+words in flight are therefore read at the old boundary and the words after the
+realignment at the new one, and a half that moves earlier, later or by another
+amount fails the CRC-10. The scoreboard takes the requested move out of the
+latency before it compares it with the first word.
+
 Scoreboard and latency
 ----------------------
 
@@ -294,7 +307,8 @@ word must carry the crossing number of its crossing, or the latency has moved
 and the run fails. Each word is checked as follows:
 
 * a word with the valid bit clear must be all zero,
-* a valid word must have a correct CRC-10,
+* a valid word must have a correct CRC-10, which covers both halves, so a
+  valid left half next to a zero or moved right half fails it,
 * a valid word of a data crossing whose compare flag in ``expected.hex`` is 1
   must equal the expected word in all 84 bits.
 
@@ -358,6 +372,20 @@ Plusarg                   Meaning
 ``recovery_timeout_us``   time after the return at which the run gives up waiting
                           for valid words and locked lanes, default 2,000
 ``bunch_period_ps``       bunch clock period, default 24,950.1
+``phase_step_at``,        at this data crossing force the reference to the
+``phase_step_ps``,        crystal (``CLOCK_CONTROL`` 3), stop the bunch clock and
+``phase_stop_us``         every lane for ``phase_stop_us`` (5), bring them back
+                          ``phase_step_ps`` (2,000) later on the grid and write
+                          ``CLOCK_CONTROL`` 1 once the clock is qualified
+``offset_write_at``,      write ``REF_OFFSET`` = ``ref_offset`` (2) at these data
+``offset_write_side``,    crossings on side 1 (left) or 2 (right), and move that
+``ref_offset``            side's boundary in the receiver
+``realign_limit_us``      time allowed from the return of the clock, or from a
+                          ``REF_OFFSET`` write, to the first valid word, default
+                          1,000
+``min_valid_after``       valid words required after the phase step, default 96
+``check_margins=1``       valid words, counter synchronized and both margin
+                          latches clear at the end
 ``watch_us``              after bring-up, print the status registers for this
                           long before configuring
 ``print_lanes=1``         print the four registers of every lane with the status
@@ -426,6 +454,21 @@ Case                     What it checks                                         
 ``tb_reset_right``       the same for the right word-clock domain                   smoke
 ``tb_relock``            two relocks through ``CLOCK_CONTROL`` bit 2 with new       smoke
                          divider start phases, latency unchanged
+``tb_phase_step``        reference forced to the crystal, bunch clock and every     smoke
+                         lane stopped for 5 µs and back 2.0 ns later, reference
+                         back to the bunch clock once qualified, on a 924-crossing
+                         orbit. Every word valid or zero, whole words back at the
+                         same latency within 1 ms, margin latches clear. A known
+                         failure.
+``tb_ref_offset``        ``REF_OFFSET`` written from 0 to 2 on the right side and   smoke
+                         later on the left in mid-traffic. Zero words on both
+                         sides from one crossing on, then whole words with that
+                         side's half two bits earlier and the latency otherwise
+                         unchanged
+``tb_reference_early``   left reference lane 7 bits before the timing lane,         smoke
+                         ``OUTPUT_DELAY`` 1 on both sides, whole words and
+                         ``MARGIN_LATCH_OTHER`` clear. A known failure
+                         (``doc/lanes.rst``, "Read delays and latency").
 ``tb_long``              20,000 crossings on the LHC orbit with errors and drift    long
 ``tb_lost_clock``        bunch clock stopped for 20 µs with the PLLs relocking on   long
                          the crystal meanwhile, every lane of both sides swept
@@ -567,7 +610,8 @@ handles by making the process sensitive to the whole vector.
 The long cases, ``monitor-top-negative`` and ``monitor-top-long`` were not run
 for this status. The recovery runs of ``tb_lost_clock`` and
 ``tb_lost_clock_relock`` are recorded in ``doc/clocks.rst``, and
-``tb_lost_clock_relock`` is the one case in ``tests/known_failures.txt``.
+``tb_lost_clock_relock`` was then the one case in ``tests/known_failures.txt``.
+
 Readout and Ethernet cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -618,6 +662,48 @@ from the model. The cause was the PLL simulation model, which put a 40.08 MHz
 edge 1 fs ahead of the coincident pipeline clock edge. With the model fixed
 the case passes with 999 events equal to the model, no invalid word and
 536.1 Mb/s on the wire (``runs/2026-12-21-pll-model``).
+
+Phase step and ``REF_OFFSET`` cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These three cases were run with the testbench of d576878 on the RTL of
+370e973, and in a copy of the tree with only ``rtl/`` taken from 868a4bf,
+which reads the output buffer a word-clock cycle before the crossing starts
+and realigns a side without draining it. On 370e973 ``make -k -j6 tb-smoke``
+took 3.5 minutes and the 18 earlier cases passed with the new receiver.
+``tests/known_failures.txt`` now also lists ``tb_phase_step`` and
+``tb_reference_early``, and with it the judge reports "19 passed, 0 failed"
+and two known failures for those logs. Times are single-core wall times on a
+machine loaded by other builds.
+
+======================  ============================================  ==========================================  ======
+Case                    RTL of 370e973                                RTL of 868a4bf                              Time
+======================  ============================================  ==========================================  ======
+``tb_ref_offset``       pass, whole words 25.8 µs after the right     fail, words cut at the right write          64 s
+                        write and 23.4 µs after the left one, 6,135   (``slot 305 word 8050000000000000001fb
+                        words equal to the model                      fails its CRC-10``), then the right lanes
+                                                                      low for good beside valid left halves,
+                                                                      40,230 errors
+``tb_phase_step``       fail (known), left halves one bit late from   fail, the same from 45 µs after the switch  39 s
+                        31.7 µs after the switch for about 1,650      (``invalid word 4000000000000000003cf is
+                        words, ``MARGIN_LATCH_OTHER`` 6               not all zero``), 1,107 errors
+``tb_reference_early``  fail (known), 296 of 296 words equal to the   fail, left lanes low from the first valid   53 s
+                        model, ``MARGIN_LATCH_OTHER`` 2               word on, no word boundary found
+======================  ============================================  ==========================================  ======
+
+In ``tb_phase_step`` the left reference lane reads unlocked and zeroed from
+the switch back to the bunch clock on, while the left side stays phase ready
+and the valid bit returns after the 1,280-crossing hold. The left halves then
+leave on a boundary one bit late until the side drops phase ready 82 µs after
+the switch and aligns again. The stale output-buffer read that this case was
+written for, a zero half for good, did not appear on 868a4bf at this crystal
+phase, nor at 19 other crystal phases, lane delays and divider seeds that were
+tried. The crystal runs at its nominal rate 300 ps behind the grid, because at
+2 ppm it was 0.8 ns late at the forced move and the last valid words slid up
+to 760 ps off the grid while the PLLs pulled over to it, on either RTL.
+
+The long cases, ``tb-negative`` and the monitoring cases were not run with
+this testbench.
 
 Not covered: a relock or lock loss during a register access at the pins (the
 aborted answer), a reset of one word-clock side with the readout running, and
