@@ -696,11 +696,15 @@ the switch back to the bunch clock on, while the left side stays phase ready
 and the valid bit returns after the 1,280-crossing hold. The left halves then
 leave on a boundary one bit late until the side drops phase ready 82 µs after
 the switch and aligns again. The stale output-buffer read that this case was
-written for, a zero half for good, did not appear on 868a4bf at this crystal
-phase, nor at 19 other crystal phases, lane delays and divider seeds that were
-tried. The crystal runs at its nominal rate 300 ps behind the grid, because at
-2 ppm it was 0.8 ns late at the forced move and the last valid words slid up
-to 760 ps off the grid while the PLLs pulled over to it, on either RTL.
+written for, a zero half beside a valid one, did not appear on 868a4bf at this
+crystal phase. Of 43 other crystal phases and rates, lane delays and divider
+seeds that were tried on 868a4bf, it appeared in one (a crystal 33 ppm slow
+and the lanes 3 bits later, left halves zero for 60 µs), where the forced move
+also slid the last valid words 614 ps off the grid, and not again once the
+crystal phase was set to avoid that slide. The crystal runs at its nominal
+rate 300 ps behind the grid, because at 2 ppm it was 0.8 ns late at the forced
+move and the last valid words slid up to 760 ps off the grid while the PLLs
+pulled over to it, on either RTL.
 
 The long cases, ``tb-negative`` and the monitoring cases were not run with
 this testbench.
