@@ -706,8 +706,9 @@ rate 300 ps behind the grid, because at 2 ppm it was 0.8 ns late at the forced
 move and the last valid words slid up to 760 ps off the grid while the PLLs
 pulled over to it, on either RTL.
 
-The long cases, ``tb-negative`` and the monitoring cases were not run with
-this testbench.
+``make tb-negative`` passed with this testbench (wrong expected word, latency
+limit and wrong readout record each caught). The long cases and the monitoring
+cases were not run with it.
 
 Not covered: a relock or lock loss during a register access at the pins (the
 aborted answer), a reset of one word-clock side with the readout running, and
