@@ -103,8 +103,11 @@ specification's latency table.
 The two phase-reference lanes (``REF_LANE`` on the left, strip lane 0 by
 default, and the timing lane on the right) set the word clock of their side.
 Both must be present and locked before any trigger word can be valid. Every
-strip lane must also have locked once since the last relock or reset of its
-side, so an absent or dead front-end board keeps every trigger word invalid.
+strip lane must also have locked once since the last relock, divider slip or
+reset of its side, so an absent or dead front-end board keeps every trigger
+word invalid. A slip moves the word boundary of every lane of the side, so
+after a realignment the words stay invalid until each of its lanes has locked
+again.
 
 Commands are decided by majority within their own crossing, and the test
 pulse bit is decoded but has no effect at any port of this image. An L1A, BCR

@@ -175,6 +175,12 @@ budget of 14 slips, so every word already made valid leaves whole on both
 sides before the boundary moves. Without the fresh budget a pull of several
 bits used up the slips and ended in a sweep of the reference lane.
 
+A ready side whose reference lane loses its lock does the same, and checks the
+offset again once the lane is back, because an unlocked reference lane cannot
+show a moved word clock. Every slip clears the side's locked-once flags, since
+it moves the boundary of every lane, so the words stay invalid until all lanes
+of the side have locked again.
+
 Frame store and pipeline read
 -----------------------------
 
@@ -357,7 +363,10 @@ serializers take the entry shows as a fresh entry whose bit had not yet
 changed at the falling edge, and a write in the cycle after the read shows as
 a change of the bit taken. Either sets ``read_short`` for a crossing, which the
 pipeline takes through two flip-flops into ``MARGIN_LATCH_OTHER`` together
-with the output-buffer monitor below. The samples cross from the pipeline clock
+with the output-buffer monitor below. A close read can cut only a valid word,
+so the flag counts only while one of the last four words written was valid.
+The reads of zero words while the sides align and before ``p`` is loaded are
+not flagged. The samples cross from the pipeline clock
 and may go metastable, which only decides the flag. The routed delay from the
 pipeline clock to the word clocks is bounded at 6.0 ns
 (``constraints/timing_targets.txt``), so an entry that passes the check has

@@ -733,7 +733,7 @@ The valid bit is set only when all of these hold:
   the reference moved to the bunch clock, while the PLLs pull in their phase
   (``doc/clocks.rst``),
 * both sides' phases are ready and every strip lane has locked once since the
-  last relock,
+  last relock or divider slip of its side,
 * the crossing counter is synchronized, and
 * no mark error has occurred since the last BCR.
 

@@ -51,6 +51,7 @@ module lane_side
 
   input  logic                     word_strobe,
   input  logic              [41:0] trigger_word,
+  input  logic                     word_valid,
   input  logic              [3:0]  word_label,
   output logic                     output_margin,
 
@@ -261,9 +262,10 @@ module lane_side
 
   assign phase_ready = side_ready && !rst_word && !draining;
 
-  // Lock history since the last relock
+  // Lock history since the last relock or slip. A slip moves every lane's
+  // word boundary, so each lane has to lock again before the words are valid.
   always_ff @(posedge sclk) begin
-    if (rst_side || rst_word || !pll_locked) locked_once <= '0;
+    if (rst_side || rst_word || !pll_locked || divider_slip) locked_once <= '0;
     else                         locked_once <= locked_once | locked[15:0];
   end
 
@@ -424,8 +426,17 @@ module lane_side
     .fault(label_fault)
   );
 
+  // A close read can cut only a valid word, so the side's flag counts while
+  // the last four words written include a valid one. Reads of zero words, as
+  // while the sides align and before p is loaded, are not flagged.
+  logic [2:0] valid_recent;
+
   always_ff @(posedge clk_pipe)
-    output_margin <= label_fault || (short_sync && !rst_pipe);
+    if (rst_pipe)         valid_recent <= '0;
+    else if (word_strobe) valid_recent <= word_valid ? 3'd4 : valid_recent - {2'd0, valid_recent != 3'd0};
+
+  always_ff @(posedge clk_pipe)
+    output_margin <= label_fault || (short_sync && valid_recent != 3'd0 && !rst_pipe);
 
   // Register bus
   logic [31:0] read_value;

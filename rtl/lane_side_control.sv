@@ -3,8 +3,9 @@
 // with ALIGNWD until the lane's offset agrees with REF_OFFSET modulo 7, and pick
 // the word-clock cycle that starts a crossing so that it agrees exactly. Each
 // slip moves the word boundary by two bits, so seven slips visit every residue.
-// A ready side whose reference offset moves keeps sending for DRAIN_CROSSINGS
-// before it slips, so the words in flight leave whole.
+// A ready side whose reference lane unlocks or whose reference offset moves
+// keeps sending for DRAIN_CROSSINGS before it checks again, so the words in
+// flight leave whole.
 module lane_side_control
   import lane_pkg::*;
 #(
@@ -128,9 +129,11 @@ module lane_side_control
 
         // A moved offset means the word clock moved against the bunch grid, for
         // example while the PLL pulls over to a new reference. Align again with a
-        // fresh slip budget, so that a long pull does not end in a sweep.
+        // fresh slip budget, so that a long pull does not end in a sweep. A
+        // reference lane that loses its lock can no longer show such a move, so
+        // the side drops ready as well and checks again once the lane is back.
         READY: begin
-          if (reference_locked && reference_offset != target_offset) begin
+          if (!reference_locked || reference_offset != target_offset) begin
             ready       <= 1'b0;
             slip_count  <= '0;
             drain_count <= '0;

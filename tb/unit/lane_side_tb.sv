@@ -29,7 +29,7 @@ module lane_side_tb #(
     .clk_pipe, .rst_pipe(1'b1),
     .read_address('0), .read_data(), .read_error(), .read_locked(), .write_gray(),
     .timing_data(), .timing_error(), .timing_read_locked(), .timing_gray(), .timing_lane_locked(), .mark(),
-    .word_strobe(1'b0), .trigger_word('0), .word_label('0), .output_margin(),
+    .word_strobe(1'b0), .trigger_word('0), .word_valid(1'b0), .word_label('0), .output_margin(),
     .phase_ready(), .locked_once()
   );
 
