@@ -30,6 +30,10 @@ File                            Contents
 ``tb_monitor_checks.sv``        monitoring, supervision, timing-counter and
                                 front-end sequences (included in
                                 ``tb_top.sv``)
+``tb_mark_checks.sv``           learned ``MARK_CYCLE``, ``MARK_CONTROL``
+                                writes, pipeline resets stepped through the
+                                crossing cycle, read strobe spacing and the
+                                usual latency (included in ``tb_top.sv``)
 ``tb_front_end.sv``             I2C byte-register device of one front-end
                                 board, four of them on the ``fe_*`` pins
 ``tb_top.sv``                   pins, clocks, test sequence and final checks
@@ -366,6 +370,8 @@ Plusarg                   Meaning
 ``clkdiv_seed``           divider start phases
 ``pll_first_lock_us``     read by the PLL model: lock time of the first lock after
                           configuration alone, default ``pll_lock_us``
+``crossing_skew_ps``      read by the PLL model: moves the crossing clock (CLKOS
+                          of the pipeline PLL) against the pipeline clock, default 0
 ``readout=1``,            set by the generator for a case with a ``readout``
 ``readout_exact``,        object: records compared in order (1) or accounted
 ``pause_frames``          (0), and the pause frames as ``crossing:quanta`` pairs.
@@ -399,6 +405,21 @@ Plusarg                   Meaning
                           ``SUPERVISION_CLEAR``
 ``monitor_frequency=1``   every frequency register over whole 16 ms gates
 ``monitor_corrupt=1``     add one cluster to the model's multiplicity histogram
+``check_mark_learn=1``    half an orbit after the second BCR, ``BCR_PERIOD`` must
+                          read ``ORBIT_LENGTH`` with no flag and
+                          ``BCR_PERIOD_ERRORS`` 0, and again after the data
+``mark_cycle_expected``   ``MARK_CYCLE`` that the case needs the hardware to learn
+                          at the first BCR, checked with ``MARK_AUTO`` clear
+``mark_write_at``,        ``MARK_CONTROL`` writes at these data crossings, and
+``mark_write``            their values
+``phase_resets``,         pipeline ``DOMAIN_RESET`` rounds, the data crossing of
+``phase_reset_at``,       the first and the crossings between rounds (default
+``phase_reset_spacing``   480). Round ``r`` is sent ``r`` × 12 / ``phase_resets``
+                          crossings later in its crossing cycle.
+``check_read_strobe=1``   fail on two read strobes of the frame reader closer than
+                          three pipeline cycles
+``latency_ps``            latency from the grid that the valid words must have,
+                          within ``latency_tolerance_ps``
 ========================  ========================================================
 
 Tests

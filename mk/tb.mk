@@ -3,7 +3,7 @@ TB_BUILD := $(BUILD)/tb
 TB_SOURCES := tb/top/tb_pkg.sv tb/top/tb_lane_driver.sv tb/top/tb_trigger_receiver.sv \
   tb/top/tb_scoreboard.sv tb/top/tb_ethernet_host.sv tb/top/tb_readout_scoreboard.sv tb/top/tb_front_end.sv \
   tb/top/tb_top.sv
-TB_INCLUDES := tb/top/tb_protocol_sequences.sv tb/top/tb_monitor_checks.sv
+TB_INCLUDES := tb/top/tb_protocol_sequences.sv tb/top/tb_monitor_checks.sv tb/top/tb_mark_checks.sv
 TB_RTL = $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
 TB_PRIMITIVES := $(sort $(wildcard sim/primitives/*.v))
 TB_BINARY := $(TB_BUILD)/verilator/Vtb_top

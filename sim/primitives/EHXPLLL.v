@@ -16,6 +16,12 @@
 // assumed maximum of 15 ms, to be checked against that table. +pll_first_lock_us=N
 // sets the first lock after configuration alone, so that a run can relock at the
 // assumed time without spending it on the bring-up as well.
+//
+// Crossing clock skew: +crossing_skew_ps=N, default 0, moves the CLKOS edges of
+// the pipeline PLL (instance pipe_pll, whose CLKOS drives crossing_clk) by N ps
+// against its other outputs. It stands for a difference between the two clock
+// trees, so the feedback alignment does not see it. The testbench may change
+// os_skew_ps while the PLL runs.
 `timescale 1ns / 1fs
 module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG, STDBY, PLLWAKESYNC,
                 RST, ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3, CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK, INTLOCK, REFCLK,
@@ -100,6 +106,8 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
   integer odd_periods = 0;
   integer lock_us;
   integer first_lock_us;
+  real    os_skew_ps = 0.0;
+  string  instance_path;
 
   assign LOCK     = locked;
   assign INTLOCK  = locked;
@@ -110,6 +118,10 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
     if (!$value$plusargs("pll_lock_us=%d", lock_us)) lock_us = 15000;
     if (!$value$plusargs("pll_first_lock_us=%d", first_lock_us)) first_lock_us = lock_us;
     lock_time = first_lock_us * 1000.0;
+    instance_path = $sformatf("%m");
+    if (instance_path.len() >= 8 && instance_path.substr(instance_path.len() - 8, instance_path.len() - 1) == "pipe_pll")
+      if ($value$plusargs("crossing_skew_ps=%f", os_skew_ps))
+        $display("%m: CLKOS moved by %0.1f ps against the other outputs", os_skew_ps);
   end
 
   always @(posedge locked) begin
@@ -254,7 +266,7 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
     earliest = a < b ? a : b;
   endfunction
 
-  real present, present_fs, next_fs;
+  real present, present_fs, next_fs, os_offset;
   real op_rise, op_fall, os_rise, os_fall, os2_rise, os2_fall, os3_rise, os3_fall;
 
   // $realtime is copied into a real before any arithmetic, because Verilator
@@ -272,8 +284,9 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
       next_fs = earliest(next_fs, earliest(op_rise, op_fall));
     end
     if (CLKOS_ENABLE == "ENABLED") begin
-      os_rise = edge_fs(present, PHASE_OS, CLKOS_DIV, 0.0);
-      os_fall = edge_fs(present, PHASE_OS, CLKOS_DIV, CLKOS_DIV / 2.0);
+      os_offset = os_skew_ps / 1000.0 / vco_period;
+      os_rise = edge_fs(present, PHASE_OS, CLKOS_DIV, os_offset);
+      os_fall = edge_fs(present, PHASE_OS, CLKOS_DIV, CLKOS_DIV / 2.0 + os_offset);
       next_fs = earliest(next_fs, earliest(os_rise, os_fall));
     end
     if (CLKOS2_ENABLE == "ENABLED") begin

@@ -795,6 +795,9 @@ module tb_top;
   // Monitoring, supervision and front-end checks
   `include "tb_monitor_checks.sv"
 
+  // Mark phase, crossing phase and pipeline-reset sequences
+  `include "tb_mark_checks.sv"
+
   // Test sequence
   initial begin
     longint end_crossing;
@@ -818,6 +821,7 @@ module tb_top;
     $display("%t BCR from crossing %0d, data from crossing %0d", $realtime, bcr_base, data_start);
     end_crossing = data_start + crossings + tail_crossings;
     monitor_start();
+    mark_start();
 
     // The first BCR comes at an arbitrary count, so BCR_ERRORS is taken after it
     wait_crossing(bcr_base + CYCLE);
@@ -837,6 +841,7 @@ module tb_top;
 
     wait_crossing(end_crossing);
     monitor_finish();
+    mark_finish();
     final_checks();
     ethernet_checks();
     if (clock_stop_at >= 0) lost_clock_final();
