@@ -447,6 +447,11 @@ Case                     What it checks                                         
 ``tb_reset_right``       the same for the right word-clock domain                   smoke
 ``tb_relock``            two relocks through ``CLOCK_CONTROL`` bit 2 with new       smoke
                          divider start phases, latency unchanged
+``tb_mark_learn``        ``MARK_CYCLE`` learned as 1 at the first BCR of a          smoke
+                         924-crossing orbit, ``BCR_PERIOD`` 924 with no flag and
+                         no ``BCR_PERIOD_ERRORS`` from the second BCR on, every
+                         word valid from the crossing after it, read strobes three
+                         cycles apart
 ``tb_long``              20,000 crossings on the LHC orbit with errors and drift    long
 ``tb_lost_clock``        bunch clock stopped for 20 µs with the PLLs relocking on   long
                          the crystal meanwhile, every lane of both sides swept
