@@ -452,6 +452,10 @@ Case                     What it checks                                         
                          no ``BCR_PERIOD_ERRORS`` from the second BCR on, every
                          word valid from the crossing after it, read strobes three
                          cycles apart
+``tb_mark_control``      ``MARK_CONTROL`` written 2 and, 1,000 crossings later, 1   smoke
+                         while running with ``MARK_CYCLE`` 1, every word valid and
+                         equal to the model, ``BCR_ERRORS`` and the margin
+                         latches unchanged. A known failure.
 ``tb_long``              20,000 crossings on the LHC orbit with errors and drift    long
 ``tb_lost_clock``        bunch clock stopped for 20 µs with the PLLs relocking on   long
                          the crystal meanwhile, every lane of both sides swept
