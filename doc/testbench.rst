@@ -456,6 +456,10 @@ Case                     What it checks                                         
                          while running with ``MARK_CYCLE`` 1, every word valid and
                          equal to the model, ``BCR_ERRORS`` and the margin
                          latches unchanged. A known failure.
+``tb_reset_pipeline_``   14 pipeline ``DOMAIN_RESET`` writes stepped through the    smoke
+``phase``                12-crossing cycle on a 120-crossing orbit. After each, no
+                         mark error and the first valid word that of the crossing
+                         after the second BCR, at the same latency.
 ``tb_long``              20,000 crossings on the LHC orbit with errors and drift    long
 ``tb_lost_clock``        bunch clock stopped for 20 µs with the PLLs relocking on   long
                          the crystal meanwhile, every lane of both sides swept
