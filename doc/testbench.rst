@@ -460,6 +460,11 @@ Case                     What it checks                                         
 ``phase``                12-crossing cycle on a 120-crossing orbit. After each, no
                          mark error and the first valid word that of the crossing
                          after the second BCR, at the same latency.
+``tb_crossing_skew_``    ``tb_smoke`` with the crossing clock 200 ps after          smoke
+``late``, ``_early``     (``late``) or before (``early``) the pipeline clock, no
+                         mark or BCR error and the latency of the unskewed run
+``tb_crossing_skew_``    the crossing clock moved from 200 ps after to 200 ps       smoke
+``step``                 before the pipeline clock at data crossing 100
 ``tb_long``              20,000 crossings on the LHC orbit with errors and drift    long
 ``tb_lost_clock``        bunch clock stopped for 20 µs with the PLLs relocking on   long
                          the crystal meanwhile, every lane of both sides swept

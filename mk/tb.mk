@@ -14,7 +14,8 @@ TB_SMOKE_CASES := tb_smoke tb_orbit_wrap tb_latency_skew tb_timing_errors tb_crc
   tb_reset_pipeline tb_reset_left tb_reset_right tb_relock \
   tb_readout_overlap tb_readout_full tb_readout_select tb_pause tb_protocol \
   tb_reset_ethernet tb_rate_short tb_secded tb_readout_reset_pipeline \
-  tb_mark_learn tb_mark_control tb_reset_pipeline_phase
+  tb_mark_learn tb_mark_control tb_reset_pipeline_phase \
+  tb_crossing_skew_late tb_crossing_skew_early tb_crossing_skew_step
 TB_LONG_CASES := tb_long tb_lost_clock tb_lost_clock_relock mixed long tb_rate tb_overrate tb_long_latency
 
 .PHONY: tb-build tb-smoke tb-negative tb-icarus tb-long tb-force
