@@ -658,6 +658,67 @@ edge 1 fs ahead of the coincident pipeline clock edge. With the model fixed
 the case passes with 999 events equal to the model, no invalid word and
 536.1 Mb/s on the wire (``runs/2026-12-21-pll-model``).
 
+Mark phase, crossing phase and pipeline resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six cases below were run one by one with ``make
+build/tb/cases/<case>/sim.log`` on the RTL of 370e973, and on a copy of the
+tree whose ``rtl/`` was that of 868a4bf, before the frame reader, the crossing
+phase and the reset controller were mended. Testbench, models and cases were
+the same in both. Each case took 45 to 85 s on one core. ``make -j8
+tb-smoke`` on the testbench of ac9a728 then ended with "23 passed, 0 failed"
+and ``tb_mark_control`` as its known failure.
+
+============================  ==============================  ==========================================
+Case                          RTL of 370e973                  RTL of 868a4bf
+============================  ==============================  ==========================================
+``tb_mark_learn``             pass                            fail: read strobes 2 and 1 cycles after
+                                                              the last at the first BCR,
+                                                              ``BCR_PERIOD`` 0x1039D,
+                                                              ``BCR_PERIOD_ERRORS`` 1, valid words only
+                                                              from data crossing 927
+``tb_mark_control``           fail: ``MARGIN_LATCH_OTHER``    fail: the same, and 1,000 zero words
+                              0x6 from the write of 2, one    between the two writes,
+                              read strobe 2 cycles after the  ``BCR_PERIOD_ERRORS`` 1
+                              last at the write of 1
+``tb_reset_pipeline_phase``   pass                            fail: rounds 3 and 4 end with
+                                                              ``TRIGGER_STATUS`` 0xBF and valid words
+                                                              from the crossing after the first BCR
+``tb_crossing_skew_late``     pass                            pass
+``tb_crossing_skew_early``    pass                            fail: read strobes 2 and 1 cycles after
+                                                              the last at the first BCR, words and
+                                                              latency right
+``tb_crossing_skew_step``     pass                            fail: 50 zero words up to the next BCR,
+                                                              ``BCR_ERRORS`` 1
+============================  ==============================  ==========================================
+
+With the default lanes the mark is observed in phase 0, and the learning
+cycle then cannot move the read. ``tb_mark_learn`` and ``tb_mark_control``
+therefore send every lane 4 bits later (``skew_base_ps`` 8,201.6), which
+gives phase 1. Lanes 3, 4 and 5 bits later all gave phase 1 in trial runs of
+``tb_smoke``.
+
+A fixed skew of the crossing clock shows the old same-edge catch only in
+part. In a zero-delay simulation a toggle launched 200 ps after the
+pipeline edge is caught at the next edge, exactly as with no skew, so
+``tb_crossing_skew_late`` passed on 868a4bf. A toggle 200 ps before the edge
+is caught a cycle early for the whole run, which the design absorbs by
+learning ``MARK_CYCLE`` as 1 instead of 0, so only the learning cycle showed
+it. ``tb_crossing_skew_step`` moves the skew across the coincident edge while
+running, and there the phase jumped by a cycle and cost the words up to the
+next BCR.
+
+``tb_mark_control`` fails on the current RTL for two reasons. The interface
+document lets a ``MARK_CONTROL`` write with the same label change only
+``MARK_STATUS`` and the mark margin flag, but ``MARK_CYCLE`` 2 over an
+observed phase of 1 moves the output-buffer write 8.3 ns later, as
+``doc/lanes.rst`` says, and both read monitors then set their bits of
+``MARGIN_LATCH_OTHER``. When ``MARK_CYCLE`` goes back to 1, the frame reader
+samples a cycle earlier in the crossing, two pipeline cycles after the
+previous sample, and ``cluster_finder`` reports a strobe 2 cycles after the
+last one. No crossing was read twice or skipped there, and every word was
+valid and equal to the model.
+
 Not covered: a relock or lock loss during a register access at the pins (the
 aborted answer), a reset of one word-clock side with the readout running, and
 what a pipeline reset does to the events in the stores, which the documents do
