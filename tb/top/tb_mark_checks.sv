@@ -107,19 +107,19 @@
       write_register(MARK_CONTROL, 32'(mark_write[i]));
       read_register(MARK_STATUS, mark);
       read_register(MARGIN_LATCH_OTHER, margin);
-      $display("%t MARK_CONTROL written %08h at data crossing %0d, MARK_STATUS %08h, MARGIN_LATCH_OTHER %08h",
-               $realtime, mark_write[i], now_crossing() - data_start, mark, margin);
+      $display("%t MARK_CONTROL written %08h at data crossing %0d, then MARK_STATUS %08h, MARGIN_LATCH_OTHER %08h",
+               $realtime, mark_write[i], mark_write_at[i], mark, margin);
     end
   endtask
 
   // Pipeline resets stepped through the 12-crossing cycle
   //
-  // Round r is sent r twelfths of a crossing cycle over phase_resets later in
-  // its orbit, so the rounds meet the mark edge at every phase. The reset is
-  // placed by the edge of rst_pipe. After it the counter restarts, the first
-  // BCR clears it and the second synchronizes it, so the first valid word
-  // must be that of the crossing after the second BCR, with no valid word
-  // before it and none missing after it.
+  // Round r is sent r x 12 / phase_resets crossings later in its crossing
+  // cycle than round 0, so the rounds meet the mark edge at every phase. The
+  // reset is placed by the edge of rst_pipe. After it the counter restarts,
+  // the first BCR clears it and the second synchronizes it, so the first
+  // valid word must be that of the crossing after the second BCR, with no
+  // valid word before it and none missing after it.
   task automatic phase_reset_rounds();
     real step, sent;
     longint target, reset_crossing, next_bcr, first_expected, first_seen;
