@@ -665,8 +665,8 @@ The six cases below were run one by one with ``make
 build/tb/cases/<case>/sim.log`` on the RTL of 370e973, and on a copy of the
 tree whose ``rtl/`` was that of 868a4bf, before the frame reader, the crossing
 phase and the reset controller were mended. Testbench, models and cases were
-the same in both. Each case took 45 to 85 s on one core. ``make -j8
-tb-smoke`` on the testbench of ac9a728 then ended with "23 passed, 0 failed"
+the same in both. Each case took 30 to 85 s on one core. ``make -j8
+tb-smoke`` on the testbench of 04b0011 then ended with "23 passed, 0 failed"
 and ``tb_mark_control`` as its known failure.
 
 ============================  ==============================  ==========================================
