@@ -33,6 +33,10 @@ File                            Contents
 ``tb_lane_sequences.sv``        phase step of the bunch clock and lanes,
                                 ``REF_OFFSET`` writes (included in
                                 ``tb_top.sv``)
+``tb_mark_checks.sv``           learned ``MARK_CYCLE``, ``MARK_CONTROL``
+                                writes, pipeline resets stepped through the
+                                crossing cycle, read strobe spacing and the
+                                usual latency (included in ``tb_top.sv``)
 ``tb_front_end.sv``             I2C byte-register device of one front-end
                                 board, four of them on the ``fe_*`` pins
 ``tb_top.sv``                   pins, clocks, test sequence and final checks
@@ -394,6 +398,8 @@ Plusarg                   Meaning
 ``clkdiv_seed``           divider start phases
 ``pll_first_lock_us``     read by the PLL model: lock time of the first lock after
                           configuration alone, default ``pll_lock_us``
+``crossing_skew_ps``      read by the PLL model: moves the crossing clock (CLKOS
+                          of the pipeline PLL) against the pipeline clock, default 0
 ``readout=1``,            set by the generator for a case with a ``readout``
 ``readout_exact``,        object: records compared in order (1) or accounted
 ``pause_frames``          (0), and the pause frames as ``crossing:quanta`` pairs.
@@ -427,6 +433,21 @@ Plusarg                   Meaning
                           ``SUPERVISION_CLEAR``
 ``monitor_frequency=1``   every frequency register over whole 16 ms gates
 ``monitor_corrupt=1``     add one cluster to the model's multiplicity histogram
+``check_mark_learn=1``    half an orbit after the second BCR, ``BCR_PERIOD`` must
+                          read ``ORBIT_LENGTH`` with no flag and
+                          ``BCR_PERIOD_ERRORS`` 0, and again after the data
+``mark_cycle_expected``   ``MARK_CYCLE`` that the case needs the hardware to learn
+                          at the first BCR, checked with ``MARK_AUTO`` clear
+``mark_write_at``,        ``MARK_CONTROL`` writes at these data crossings, and
+``mark_write``            their values
+``phase_resets``,         pipeline ``DOMAIN_RESET`` rounds, the data crossing of
+``phase_reset_at``,       the first and the crossings between rounds (default
+``phase_reset_spacing``   480). Round ``r`` is sent ``r`` × 12 / ``phase_resets``
+                          crossings later in its crossing cycle.
+``check_read_strobe=1``   fail on two read strobes of the frame reader closer than
+                          three pipeline cycles
+``latency_ps``            latency from the grid that the valid words must have,
+                          within ``latency_tolerance_ps``
 ========================  ========================================================
 
 Tests
@@ -458,8 +479,7 @@ Case                     What it checks                                         
                          lane stopped for 5 µs and back 2.0 ns later, reference
                          back to the bunch clock once qualified, on a 924-crossing
                          orbit. Every word valid or zero, whole words back at the
-                         same latency within 1 ms, margin latches clear. A known
-                         failure.
+                         same latency within 1 ms, margin latches clear
 ``tb_ref_offset``        ``REF_OFFSET`` written from 0 to 2 on the right side and   smoke
                          later on the left in mid-traffic. Zero words on both
                          sides from one crossing on, then whole words with that
@@ -469,6 +489,24 @@ Case                     What it checks                                         
                          ``OUTPUT_DELAY`` 1 on both sides, whole words and
                          ``MARGIN_LATCH_OTHER`` clear. A known failure
                          (``doc/lanes.rst``, "Read delays and latency").
+``tb_mark_learn``        ``MARK_CYCLE`` learned as 1 at the first BCR of a          smoke
+                         924-crossing orbit, ``BCR_PERIOD`` 924 with no flag and
+                         no ``BCR_PERIOD_ERRORS`` from the second BCR on, every
+                         word valid from the crossing after it, read strobes three
+                         cycles apart
+``tb_mark_control``      ``MARK_CONTROL`` written 2 and, 1,000 crossings later, 1   smoke
+                         while running with ``MARK_CYCLE`` 1, every word valid and
+                         equal to the model, ``BCR_ERRORS`` and the margin
+                         latches unchanged. A known failure.
+``tb_reset_pipeline_``   14 pipeline ``DOMAIN_RESET`` writes stepped through the    smoke
+``phase``                12-crossing cycle on a 120-crossing orbit. After each, no
+                         mark error and the first valid word that of the crossing
+                         after the second BCR, at the same latency.
+``tb_crossing_skew_``    ``tb_smoke`` with the crossing clock 200 ps after          smoke
+``late``, ``_early``     (``late``) or before (``early``) the pipeline clock, no
+                         mark or BCR error and the latency of the unskewed run
+``tb_crossing_skew_``    the crossing clock moved from 200 ps after to 200 ps       smoke
+``step``                 before the pipeline clock at data crossing 100
 ``tb_long``              20,000 crossings on the LHC orbit with errors and drift    long
 ``tb_lost_clock``        bunch clock stopped for 20 µs with the PLLs relocking on   long
                          the crystal meanwhile, every lane of both sides swept
@@ -663,52 +701,29 @@ edge 1 fs ahead of the coincident pipeline clock edge. With the model fixed
 the case passes with 999 events equal to the model, no invalid word and
 536.1 Mb/s on the wire (``runs/2026-12-21-pll-model``).
 
-Phase step and ``REF_OFFSET`` cases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Phase step, ``REF_OFFSET`` and mark cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These three cases were run with the testbench of d576878 on the RTL of
-370e973, and in a copy of the tree with only ``rtl/`` taken from 868a4bf,
-which reads the output buffer a word-clock cycle before the crossing starts
-and realigns a side without draining it. On 370e973 ``make -k -j6 tb-smoke``
-took 3.5 minutes and the 18 earlier cases passed with the new receiver.
-``tests/known_failures.txt`` now also lists ``tb_phase_step`` and
-``tb_reference_early``, and with it the judge reports "19 passed, 0 failed"
-and two known failures for those logs. Times are single-core wall times on a
-machine loaded by other builds.
+``tb_phase_step`` runs the crystal at its nominal rate, 300 ps behind the
+grid. At the default 2 ppm it is 0.8 ns late at the forced move, and the last
+valid words slide up to 760 ps off the grid while the PLLs pull over to it,
+which the receiver flags.
 
-======================  ============================================  ==========================================  ======
-Case                    RTL of 370e973                                RTL of 868a4bf                              Time
-======================  ============================================  ==========================================  ======
-``tb_ref_offset``       pass, whole words 25.8 µs after the right     fail, words cut at the right write          64 s
-                        write and 23.4 µs after the left one, 6,135   (``slot 305 word 8050000000000000001fb
-                        words equal to the model                      fails its CRC-10``), then the right lanes
-                                                                      low for good beside valid left halves,
-                                                                      40,230 errors
-``tb_phase_step``       fail (known), left halves one bit late from   fail, the same from 45 µs after the switch  39 s
-                        31.7 µs after the switch for about 1,650      (``invalid word 4000000000000000003cf is
-                        words, ``MARGIN_LATCH_OTHER`` 6               not all zero``), 1,107 errors
-``tb_reference_early``  fail (known), 296 of 296 words equal to the   fail, left lanes low from the first valid   53 s
-                        model, ``MARGIN_LATCH_OTHER`` 2               word on, no word boundary found
-======================  ============================================  ==========================================  ======
+With the default lanes the mark is observed in phase 0, and the learning
+cycle then cannot move the read. ``tb_mark_learn`` and ``tb_mark_control``
+therefore send every lane 4 bits later (``skew_base_ps`` 8,201.6), which
+gives phase 1.
 
-In ``tb_phase_step`` the left reference lane reads unlocked and zeroed from
-the switch back to the bunch clock on, while the left side stays phase ready
-and the valid bit returns after the 1,280-crossing hold. The left halves then
-leave on a boundary one bit late until the side drops phase ready 82 µs after
-the switch and aligns again. The stale output-buffer read that this case was
-written for, a zero half beside a valid one, did not appear on 868a4bf at this
-crystal phase. Of 43 other crystal phases and rates, lane delays and divider
-seeds that were tried on 868a4bf, it appeared in one (a crystal 33 ppm slow
-and the lanes 3 bits later, left halves zero for 60 µs), where the forced move
-also slid the last valid words 614 ps off the grid, and not again once the
-crystal phase was set to avoid that slide. The crystal runs at its nominal
-rate 300 ps behind the grid, because at 2 ppm it was 0.8 ns late at the forced
-move and the last valid words slid up to 760 ps off the grid while the PLLs
-pulled over to it, on either RTL.
+A fixed skew of the crossing clock shows a same-edge catch only in part. In a
+zero-delay simulation a toggle launched 200 ps after the pipeline edge is
+caught at the next edge, exactly as with no skew, so ``tb_crossing_skew_late``
+cannot fail on such a catch. A toggle 200 ps before the edge is caught a cycle
+early for the whole run, which the design absorbs by learning ``MARK_CYCLE``
+as 1 instead of 0. ``tb_crossing_skew_step`` moves the skew across the
+coincident edge while running.
 
-``make tb-negative`` passed with this testbench (wrong expected word, latency
-limit and wrong readout record each caught). The long cases and the monitoring
-cases were not run with it.
+The results of these cases on the RTL before their faults were mended, and
+on the present RTL, are in ``runs/2026-12-22-fault-cases``.
 
 Not covered: a relock or lock loss during a register access at the pins (the
 aborted answer), a reset of one word-clock side with the readout running, and

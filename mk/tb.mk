@@ -3,7 +3,8 @@ TB_BUILD := $(BUILD)/tb
 TB_SOURCES := tb/top/tb_pkg.sv tb/top/tb_lane_driver.sv tb/top/tb_trigger_receiver.sv \
   tb/top/tb_scoreboard.sv tb/top/tb_ethernet_host.sv tb/top/tb_readout_scoreboard.sv tb/top/tb_front_end.sv \
   tb/top/tb_top.sv
-TB_INCLUDES := tb/top/tb_protocol_sequences.sv tb/top/tb_monitor_checks.sv tb/top/tb_lane_sequences.sv
+TB_INCLUDES := tb/top/tb_protocol_sequences.sv tb/top/tb_monitor_checks.sv tb/top/tb_lane_sequences.sv \
+  tb/top/tb_mark_checks.sv
 TB_RTL = $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
 TB_PRIMITIVES := $(sort $(wildcard sim/primitives/*.v))
 TB_BINARY := $(TB_BUILD)/verilator/Vtb_top
@@ -14,7 +15,9 @@ TB_SMOKE_CASES := tb_smoke tb_orbit_wrap tb_latency_skew tb_timing_errors tb_crc
   tb_reset_pipeline tb_reset_left tb_reset_right tb_relock \
   tb_readout_overlap tb_readout_full tb_readout_select tb_pause tb_protocol \
   tb_reset_ethernet tb_rate_short tb_secded tb_readout_reset_pipeline \
-  tb_phase_step tb_ref_offset tb_reference_early
+  tb_phase_step tb_ref_offset tb_reference_early \
+  tb_mark_learn tb_mark_control tb_reset_pipeline_phase \
+  tb_crossing_skew_late tb_crossing_skew_early tb_crossing_skew_step
 TB_LONG_CASES := tb_long tb_lost_clock tb_lost_clock_relock mixed long tb_rate tb_overrate tb_long_latency
 
 .PHONY: tb-build tb-smoke tb-negative tb-icarus tb-long tb-force
