@@ -344,9 +344,8 @@ Each change was worked through with concrete cases in the same way.
        which it is tested, and the side flags a read less than 6.24 ns after
        the write or before it in ``MARGIN_LATCH_OTHER`` (``doc/lanes.rst``,
        Output lanes).
-     - ``tb-smoke`` (18 cases), ``make lane-side-test``; ``make full``
-       (``runs/2026-12-22-full-pnr-14``). No top-level case of the phase
-       step or the realignment yet.
+     - ``tb_phase_step``, ``tb_ref_offset``, ``make lane-side-test``;
+       ``make full`` (``runs/2026-12-22-full-pnr-16``).
    * - L19
      - A left reference lane 4 to 7 bits before the timing lane, with equal
        ``OUTPUT_DELAY``, leaves the left read 0 to 8.3 ns after the write at
@@ -355,7 +354,8 @@ Each change was worked through with concrete cases in the same way.
      - Not fixed. ``OUTPUT_DELAY`` 2 on both sides would cost a latency of
        18.03 crossings. The read check flags it (``doc/lanes.rst``, Read
        delays and latency).
-     - No top-level case yet; the arithmetic is in ``doc/lanes.rst``.
+     - ``tb_reference_early`` (a listed failure); the arithmetic is in
+       ``doc/lanes.rst``.
    * - L20
      - The frame reader took its read phase from the calibrated mark phase
        in the same cycle, so a change read one crossing twice or skipped one;
@@ -366,8 +366,7 @@ Each change was worked through with concrete cases in the same way.
      - A new phase applies at the next sample, a sample of the address just
        read is skipped, and the observed phase stands in during the cycle of
        learning.
-     - ``tb-smoke`` (18 cases). No top-level case of a ``MARK_CONTROL``
-       write or of the learning cycle yet.
+     - ``tb_mark_learn``, ``tb_mark_control`` (a listed failure, see L28).
    * - L21
      - After a pipeline ``DOMAIN_RESET`` the crossing-clock toggle was released
        some cycles after the pipeline and the phase counted freely meanwhile,
@@ -375,25 +374,24 @@ Each change was worked through with concrete cases in the same way.
      - high
      - The phase logic is not reset, and the pipeline reset waits for the
        first toggle after a PLL lock (``doc/lanes.rst``, Crossing phase).
-     - ``tb_reset_pipeline``, ``tb_readout_reset_pipeline``. No case with
-       resets stepped through the crossing yet.
+     - ``tb_reset_pipeline_phase``, ``tb_reset_pipeline``,
+       ``tb_readout_reset_pipeline``.
    * - L22
      - A ``REF_OFFSET`` write made the side slip at once, so the words in
        flight left with one half cut or moved.
      - high
      - The side controller drops phase ready and keeps the side sending for
        32 crossings before it aligns again.
-     - ``make lane-side-test``. No top-level case of a ``REF_OFFSET`` write
-       yet.
+     - ``tb_ref_offset``, ``make lane-side-test``.
    * - L23
      - The crossing-phase toggle was caught on the pipeline edge that
        coincides with its launch, a same-edge path that no check bounded.
      - high
      - The toggle is caught on the falling edge, and its routed delay is
        bounded at 3.0 ns.
-     - ``make timing-check-selftest``; ``make full``
-       (``runs/2026-12-22-full-pnr-14``). No case with a skewed crossing
-       clock yet.
+     - ``tb_crossing_skew_early``, ``tb_crossing_skew_step``,
+       ``tb_crossing_skew_late``, ``make timing-check-selftest``; ``make
+       full`` (``runs/2026-12-22-full-pnr-16``).
    * - L24
      - ``make full`` could judge and pack the routed results of an earlier
        netlist or other settings kept in ``build/``.
@@ -401,7 +399,43 @@ Each change was worked through with concrete cases in the same way.
      - A seed's outputs are removed before placement, its stage key holds the
        placer and router settings, ``timing-all`` and ``timing-check`` require
        a current stamp, and ``bitstream`` depends on the seed's timing check.
-     - ``make stage-selftest``.
+     - ``make stage-selftest``; ``make full`` (``runs/2026-12-22-full-pnr-15``).
+   * - L25
+     - A ready side whose reference lane lost its lock stayed phase ready,
+       so a word clock that moved meanwhile went unseen. After a 2 ns phase
+       step the left halves left a bit late beside whole right halves.
+     - high
+     - The side drops phase ready and drains when its reference lane
+       unlocks, and checks the offset again once the lane is back.
+     - ``tb_phase_step``.
+   * - L26
+     - After a slip during a realignment, the words became valid while the
+       side's strip lanes were still aligning again, their strips zeroed, so
+       clusters were missing from valid words.
+     - high
+     - Every slip clears the side's locked-once flags, so the words wait for
+       every lane of the side.
+     - ``tb_lost_clock`` (``make tb-long``).
+   * - L27
+     - The side's read check also flagged reads of zero words while the sides
+       aligned and before ``p`` was loaded, so ``MARGIN_LATCH_OTHER`` was set
+       after every bring-up and realignment.
+     - low
+     - The pipeline counts the flag only while one of the last four words
+       written was valid.
+     - ``tb_lost_clock``, ``tb_phase_step`` (margin latches read 0).
+   * - L28
+     - A ``MARK_CONTROL`` write that moves the read away from the observed
+       mark phase moves the output-buffer write with it. One cycle later
+       takes 8.3 ns off the output read margin, which sets
+       ``MARGIN_LATCH_OTHER``. One cycle earlier gives one read strobe two
+       pipeline cycles after the last, inside the three cycles for which the
+       cluster finder needs its inputs held.
+     - medium
+     - Not fixed. A read a cycle earlier than the crossing before cannot be
+       three cycles after it, and holding the output-buffer write at a fixed
+       phase would take a new pipeline stage.
+     - ``tb_mark_control`` (a listed failure).
 
 Results
 -------
