@@ -209,7 +209,7 @@ $(NETLIST_SMOKE_BUILD)/strip_trigger_top.v: $(BUILD)/synth/strip_trigger_top.jso
 $(NETLIST_SMOKE_BUILD)/verilator/Vtb_top: $(NETLIST_SMOKE_BUILD)/strip_trigger_top.v $(wildcard sim/primitives/*.v tb/top/*.sv)
 	@mkdir -p $(@D)
 	verilator --binary --timing -O2 -j 3 --output-groups 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD +incdir+tb/top \
-	  +incdir+$(shell yosys-config --datdir)/ecp5 -DNO_INCLUDES -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+	  +incdir+$(shell yosys-config --datdir)/ecp5 -DNO_INCLUDES -DNETLIST_SMOKE -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
 	  --top-module tb_top -Mdir $(@D) -o Vtb_top $(TB_PRIMITIVES) $(NETLIST_SMOKE_CELLS) $< \
 	  $(TB_SOURCES) \
 	  > $(NETLIST_SMOKE_BUILD)/verilator.log 2>&1 || { tail -30 $(NETLIST_SMOKE_BUILD)/verilator.log; exit 1; }

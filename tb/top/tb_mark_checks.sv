@@ -37,9 +37,14 @@
   // across the coincident pipeline edge would do
   task automatic crossing_skew_step();
     wait_crossing(data_start + skew_step_at);
+`ifdef NETLIST_SMOKE
+    // The flattened netlist has no plls.pipe_pll scope to write the skew into
+    $fatal(1, "crossing_skew_step needs the RTL");
+`else
     $display("%t crossing clock moved from %.1f to %.1f ps against the pipeline clock at data crossing %0d", $realtime,
              dut.plls.pipe_pll.os_skew_ps, skew_step_ps, now_crossing() - data_start);
     dut.plls.pipe_pll.os_skew_ps = skew_step_ps;
+`endif
   endtask
 
   // Read strobe spacing
