@@ -610,8 +610,11 @@ Logs are written to ``build/tb/cases/<case>/sim.log``.
 Status
 ------
 
-``make -j2 tb-smoke`` on the RTL and testbench of commit db3b09d ended with
-"18 passed, 0 failed" and no known failure. On a machine loaded by other
+``make -j8 -k tb-smoke`` on the RTL and testbench of 7c6a559 ended with
+"25 passed, 0 failed" and ``tb_reference_early`` and ``tb_mark_control`` as
+its listed failures, the new cases taking 28 to 65 s each
+(``runs/2026-12-22-fault-cases``). The figures below are from the earlier
+run of ``make -j2 tb-smoke`` on db3b09d with 18 cases. On a machine loaded by other
 builds (load average about 16 on 15 cores) the Verilator build took about 17
 minutes and the cases 13 minutes, from 48 s (``tb_crc_errors``) to 220 s
 (``tb_rate_short``) each. A few lines of the logs:
