@@ -22,7 +22,7 @@ seed 4  pipe_clk   8.98 ns, routing 7.50  readout.step (91,68) -> readout.waitin
 seed 1  eth_clk    9.43 ns, routing 4.26  mac.receive.request_buffer (75,22) -> protocol.bad_op (84,7)
 ```
 
-On three seeds the pipeline's worst path is again the frame reader's margin monitors, as in runs 5, 12 and 13. Their held local label is one flip-flop shared by all 33 monitors after synthesis, and its loads spread from the timing lane's store to the strip lanes' at the other edge of the die. The placement of this netlist put that flip-flop far from the monitors where run 15's did not. The lane side's change added a few cells, and the placer's result moved with it. Ethernet's worst path is the receive buffer's decode on every seed, as before. `placement.png` is seed 1.
+On three seeds the pipeline's worst path is again the frame reader's margin monitors, as in runs 5, 12 and 13. Their held local label is one flip-flop shared by all 33 monitors after synthesis, and its loads spread from the timing lane's store to the strip lanes' at the other edge of the die. In runs 14 and 15 they led on no seed. Why this netlist's placement moved them was not looked into. Ethernet's worst path is the receive buffer's decode on every seed, as before. `placement.png` is seed 1.
 
 ## What failed or was not done
 
