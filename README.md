@@ -34,7 +34,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of b30e47b, where every stage passed in 21 min 29 s, and from the runs named in each row. The commits after b30e47b change the run record and this README only. The place-and-route figures come from `runs/2026-12-22-full-pnr-14` (`make -k full` on the netlist of 4488828, the RTL of b30e47b). Every run named here has its record in `runs/` or is a make target that repeats it.
+The testbench figures come from `make -j8 -k tb-smoke` on 7c6a559 (the RTL of 3c48770, which is also the RTL of this README's commit), from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of the commit named in the last line of this section, and from the runs named in each row. The place-and-route figures come from `runs/2026-12-22-full-pnr-16` (`make -k full` on a clean clone of 3c48770). Every run named here has its record in `runs/` or is a make target that repeats it.
 
 ### Met
 
@@ -54,7 +54,7 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 | Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 161.0 µs after the return, `RECOVERY_TIME` 160 µs, every lane locked within 812.7 µs with every lane forced to sweep, latency 17.031 crossings) | `tb_lost_clock` (`make tb-long`), run again on the RTL of 3c48770 with no mismatch (`runs/2026-12-22-fault-cases`); `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
 | Line coverage of the RTL by the testbenches: 96.1 % of 4,083 lines on the RTL of 151ab34 (89.6 % from the top-level cases alone at db3b09d, not measured again) | `make coverage`, `runs/2026-12-21-coverage`, `runs/2026-12-20-coverage` |
 | Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, store block 178.9 to 187.9, lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
-| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: all four seeds route with the committed flow at f3f70aa, no hold violation, every cross-clock bound met, bitstream written (timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-21-full-pnr-12`, `runs/2026-12-21-full-pnr-11`) |
+| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: all four seeds route with the committed flow at 3c48770, no hold violation, every cross-clock bound met, and `timing-all` checks every seed against its stage stamp (timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-22-full-pnr-16`, `runs/2026-12-22-full-pnr-15`) |
 | The smoke test passes on the synthesized netlist, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings, at 151ab34, and again the same at b18d787 (spare carry halves tied high) and at 3c48770 (17.031 to 17.035 crossings, 144 s of simulation) | `make netlist-smoke` (the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
 | Planted faults in the RTL (trigger path, MAC, protocol engine, readout, monitoring, front-end I2C, frequency counters, crossing control, clock supervision), in both constraint files and in the carry map are caught | `make mutants` (17 rows, one listed as equivalent); rows 13 to 18 were drawn with seed 2112 and each was seen caught alone |
@@ -65,10 +65,10 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 
 | Item | State |
 |---|---|
-| Timing closure | Not met. Run 14 (4488828, `make -k full`) routed all four seeds: both word clocks are met (left 88.65 to 92.60 MHz, right 94.81 to 96.51 against 80.16), the pipeline reaches 105.27 to 113.48 MHz against 120.24 and Ethernet 109.75 to 123.38 against 125; every cross-clock bound is met, the crossing-phase toggle at 1.40 to 2.30 ns against 3.0, and no seed has a hold violation. The pipeline's worst paths are the readout's step to waiting flags across the die and a conditioning multiplier; Ethernet's is the receive buffer's decode. No bitstream was written, since `bitstream` now needs a passing timing check. `runs/2026-12-22-full-pnr-14` |
+| Timing closure | Not met. Run 16 (3c48770, `make -k full`) routed all four seeds: both word clocks are met (left 86.01 to 89.79 MHz, right 93.62 to 98.04 against 80.16), the pipeline reaches 86.62 to 111.41 MHz against 120.24 and Ethernet 104.92 to 111.14 against 125. Every cross-clock bound is met, the crossing-phase toggle at 0.98 to 1.78 ns against 3.0, and no seed has a hold violation. The pipeline's worst paths are the frame reader's margin monitors, whose shared held label reaches across the die (three seeds), and the readout's step to waiting flags; Ethernet's is the receive buffer's decode. Run 15, on the RTL before the last lane-side mends, reached 105.27 to 113.48 and 109.75 to 123.38 MHz. No bitstream was written, since `bitstream` needs a passing timing check. `runs/2026-12-22-full-pnr-16`, `runs/2026-12-22-full-pnr-15` |
 | Resources against the estimates | The image packs into 60,735 of 83,640 logic cells (72.6 %) and 45,466 flip-flops at f3f70aa (60,817 at 151ab34 and b18d787), down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`; f3f70aa's figures differ by up to 64 per unit, 58,542 in all, `runs/2026-12-21-full-pnr-12`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
 | Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). |
-| Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. In run 14 `timing-all` refused all four seeds for want of a stage stamp (nextpnr exits with an error on a missed clock, fixed in `scripts/pnr.sh` at f492571, not run again). |
+| Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. `make full` now carries every seed through its stage stamp to `timing-all` (runs 15 and 16). |
 | Output-buffer read margin at the full lane skew | `tb_reference_early` fails as listed, with `MARGIN_LATCH_OTHER` 2 and all 296 words whole and equal to the model. The side reads 12.5 to 20.8 ns after the pipeline's write on the right, and on the left shifted by its reference lane against the timing lane. With equal `OUTPUT_DELAY`, a left reference lane 4 to 7 bits before the timing lane can leave 0 to 8.3 ns, below the side's 6.24 ns check, which sets `MARGIN_LATCH_OTHER`; `OUTPUT_DELAY` 2 would give 18.03 crossings (`doc/lanes.rst`, `doc/design_review.rst` L19). |
 | `MARK_CONTROL` written away from the observed mark phase | `tb_mark_control` fails as listed. `MARK_CYCLE` one above the observed phase moves the output-buffer write 8.3 ns later and sets `MARGIN_LATCH_OTHER` 6, where the interface document lets such a write change only `MARK_STATUS` and the mark margin flag. The write back one lower gives one read strobe two pipeline cycles after the last, inside the three cycles for which the cluster finder needs its inputs held. Every word stayed valid and equal to the model and `BCR_ERRORS` stayed 0 (`doc/design_review.rst` L28). |
 
@@ -76,7 +76,7 @@ The testbench figures come from `bash .ci/run` (`make -j6 test`, empty HOME) on 
 
 * The image is over its estimates: 58,618 LUT4 with carry cells counted as two against 52,200, and 60,817 of 83,640 logic cells (72.7 %) after packing at b18d787. The cluster finder (9,297 against 6,000), the lanes with their frame stores, reader and error latches (10,293 against 9,600), the readout (6,854 against 4,000), the Ethernet MAC with protocol engine and hub (4,569 against 3,800) and the monitoring (3,309 against 3,000 with timing and supervision) are over. What remains in the cluster finder is structural (the running-sum joins, a 22-bit compaction network, the per-slot subtractors); the readout's nine SECDED encoders and decoders are the fewest for 25 words in three cycles.
 * router2 does not converge on the whole image, so the flow routes with router1. With the timing-driven static placer it stalled near 43,000 overused wires at 81 % (run 8) and 13,000 to 13,900 at 72.7 % (run 10); with placement that is not timing-driven it comes down to 2,885 to 3,403 and turns back up after 16 to 18 iterations, and with `--router2-alt-weights` it crawled to 73 after 818 iterations (run 11). router1 routes these placements in 24 to 47 minutes and timing-driven ones in 55 to 80, but on seed 1 of run 11's committed flow it had 47,232 arcs left after 67 minutes and was stopped, although the same placement had routed in 28 minutes in an earlier run of the same router and timing mode; the cause was not found. Putting the largest resets on global networks failed in nextpnr-ecp5 0.11.1 (run 9), and flip-flops fixed from the pre-place script stop its annealing on an assertion (run 10), so the floorplan fixes only block RAMs and multipliers.
-* Placement is timing-driven HeAP since run 14, which met both word clocks on four seeds where the static placer without timing missed them (runs 12 to 14). nextpnr does not time the cross-clock paths while placing, so the crossing-phase toggle's 3.0 ns bound rests on the placer putting the two flip-flops close; a trial seed took 3.10 ns (run 14). nextpnr reads the placed netlist back for routing, which drops the clock constraints derived before packing, so `constraints/clocks_routing.lpf` names the packed global clock nets; a clock that is not among them is routed at nextpnr's 12 MHz default, which `scripts/timing_check.py` fails.
+* Placement is timing-driven HeAP since run 14, which met both word clocks on four seeds where the static placer without timing missed them (runs 12 to 14). nextpnr does not time the cross-clock paths while placing, so the crossing-phase toggle's 3.0 ns bound rests on the placer putting the two flip-flops close; a trial seed took 3.10 ns (run 14), and runs 15 and 16 took 0.98 to 2.30 ns. nextpnr reads the placed netlist back for routing, which drops the clock constraints derived before packing, so `constraints/clocks_routing.lpf` names the packed global clock nets; a clock that is not among them is routed at nextpnr's 12 MHz default, which `scripts/timing_check.py` fails.
 * nextpnr prints its count of hold violations only when it is not zero, so `scripts/timing_check.py` takes a routed log without that line as free of hold violations. It still fails a log without the routing and timing reports themselves.
 * When `CLOCK_CONTROL` forces the crystal while valid words flow, the words stay valid while the PLLs pull over to it. With the crystal 2 ppm slow and 0.8 ns late at the write, the last valid words slid up to 760 ps off the bunch grid in a trial of `tb_phase_step` on both the RTL of 868a4bf and of 370e973, so the case runs the crystal at its nominal rate. The pull-in hold of the valid bit covers only the move back to the bunch clock.
 * The top-level scoreboard does not count invalid words before the first valid word against `max_invalid`, so a case that starts late is caught only by its `min_compared`.
