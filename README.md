@@ -36,6 +36,8 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 The testbench figures come from `make -j8 -k tb-smoke` on 7c6a559 (the RTL of 3c48770, which is also the RTL of this README's commit), from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of the commit named in the last line of this section, and from the runs named in each row. The place-and-route figures come from `runs/2026-12-22-full-pnr-16` (`make -k full` on a clean clone of 3c48770). Every run named here has its record in `runs/` or is a make target that repeats it.
 
+`bash .ci/run` with an empty HOME passed on a clean clone of de40af9 in 21 min 15 s, with `tb-smoke` at 25 passed, 0 failed and its two listed failures. The commits after de40af9 change this README and a run record only.
+
 ### Met
 
 | Item | Evidence |
@@ -55,7 +57,7 @@ The testbench figures come from `make -j8 -k tb-smoke` on 7c6a559 (the RTL of 3c
 | Line coverage of the RTL by the testbenches: 96.1 % of 4,083 lines on the RTL of 151ab34 (89.6 % from the top-level cases alone at db3b09d, not measured again) | `make coverage`, `runs/2026-12-21-coverage`, `runs/2026-12-20-coverage` |
 | Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, store block 178.9 to 187.9, lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
 | Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: all four seeds route with the committed flow at 3c48770, no hold violation, every cross-clock bound met, and `timing-all` checks every seed against its stage stamp (timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-22-full-pnr-16`, `runs/2026-12-22-full-pnr-15`) |
-| The smoke test passes on the synthesized netlist, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings, at 151ab34, and again the same at b18d787 (spare carry halves tied high) and at 3c48770 (17.031 to 17.035 crossings, 144 s of simulation) | `make netlist-smoke` (the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
+| The smoke test passes on the synthesized netlist, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings, at 151ab34, and again the same at b18d787 (spare carry halves tied high) and at 3c48770 (17.031 to 17.035 crossings, 144 s of simulation) | `make netlist-smoke` (again passing at de40af9 with the testbench of the new cases; the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
 | Planted faults in the RTL (trigger path, MAC, protocol engine, readout, monitoring, front-end I2C, frequency counters, crossing control, clock supervision), in both constraint files and in the carry map are caught | `make mutants` (17 rows, one listed as equivalent); rows 13 to 18 were drawn with seed 2112 and each was seen caught alone |
 | Carry chains map without nextpnr's feed cells: 325 `$alu` cases proved equal to the generic mapping by SAT, feed cells only where logic reads a carry-out (53 left in the image, 3,160 at ba0553a), and no carry input on the ground net (1,602 at 151ab34) | `make carry-check`, `doc/top.rst` |

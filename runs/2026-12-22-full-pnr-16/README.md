@@ -28,4 +28,4 @@ On three seeds the pipeline's worst path is again the frame reader's margin moni
 
 - Timing is not met on the pipeline or Ethernet clocks, so no bitstream was written.
 - The shared held label of the margin monitors was not duplicated. Timing work beyond the mends was left out of this run.
-- `make netlist-smoke` on this run's netlist passed: `tb_smoke` compared 296 of 296 words, latency 17.031 to 17.035 crossings, 144 s of simulation. It was run with the testbench of 3c48770, before the mark cases were merged.
+- `make netlist-smoke` on this run's netlist passed: `tb_smoke` compared 296 of 296 words, latency 17.031 to 17.035 crossings, 144 s of simulation. It was run with the testbench of 3c48770, and again with that of de40af9, which builds the flattened netlist with `NETLIST_SMOKE`, with the same result.
