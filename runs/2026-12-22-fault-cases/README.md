@@ -38,5 +38,5 @@ The locked-once flags of a side were cleared only by a relock or reset. A slip m
 
 - `tb_reference_early` stays a listed failure: the read margin at a left reference lane 7 bits early is below the side's 6.24 ns check, and `OUTPUT_DELAY` 2 would cost 18.03 crossings.
 - `tb_mark_control` stays a listed failure: a `MARK_CYCLE` one above the observed phase takes 8.3 ns off the output read margin, and a write that lowers it gives one read strobe two cycles after the last (`doc/design_review.rst`, L28).
-- The stale-read zero halves of the first fault report did not appear at the phase of `tb_phase_step` on 868a4bf. Of 43 other crystal phases and rates, lane delays and divider seeds tried there, one showed left halves zero for 60 µs, and not again once the crystal phase was set to avoid the slide of the last valid words.
+- The zero halves of a stale output-buffer read (review row L18) did not appear at the phase of `tb_phase_step` on 868a4bf. Of 43 other crystal phases and rates, lane delays and divider seeds tried there, one showed left halves zero for 60 µs, and not again once the crystal phase was set to avoid the slide of the last valid words.
 - The other long cases (`tb_long`, `tb_rate`, `tb_overrate`, `tb_long_latency`, `mixed`, `long`) were not run on 3c48770.
