@@ -36,7 +36,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 The testbench figures come from `make -j8 -k tb-smoke` on 7c6a559 (the RTL of 3c48770, which is also the RTL of this README's commit), from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of the commit named in the last line of this section, and from the runs named in each row. The place-and-route figures come from `runs/2026-12-22-full-pnr-16` (`make -k full` on a clean clone of 3c48770). Every run named here has its record in `runs/` or is a make target that repeats it.
 
-`bash .ci/run` with an empty HOME passed on a clean clone of de40af9 in 21 min 15 s, with `tb-smoke` at 25 passed, 0 failed and its two listed failures. The commits after de40af9 change this README and a run record only.
+`bash .ci/run` with an empty HOME passed on a clean clone of de40af9 in 21 min 15 s, with `tb-smoke` at 25 passed, 0 failed and its two listed failures. The commits after de40af9 change this README and run records only.
 
 ### Met
 
