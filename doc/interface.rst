@@ -94,8 +94,10 @@ tap (``LANE_TAP``) or from its last good tap within a few frames, and sweeps
 its delay taps when it does not lock within 16 frames. A sweep visits every
 eighth tap and takes about 34 µs, and its frames are errored meanwhile. The
 lanes of a side share one aligner, so they sweep one after the other
-(``doc/lanes.rst``). Once every lane has locked once, a later sweep of one
-lane leaves the trigger words valid with that lane's strips zeroed. The
+(``doc/lanes.rst``). Once every lane has locked once, a later sweep of a
+lane other than the two phase-reference lanes leaves the trigger words valid
+with that lane's strips zeroed. While a phase-reference lane sweeps, every
+word is zero. The
 latency limit assumes that the latest lane arrives no more than half a
 crossing (7 bits) after the earliest, which is the skew allowance in the
 specification's latency table.
@@ -315,9 +317,10 @@ Register                           Effect
                                    ``RETRAIN_THRESHOLD`` at the next check of a lane's error
                                    window (0 turns retraining off). Retrain all queues a
                                    sweep of every lane of the side, and the sweeps run one
-                                   after the other in round-robin order. On the right the
-                                   trigger words are zero until the timing lane has swept
-                                   and a BCR has synchronized the counter.
+                                   after the other in round-robin order. The trigger words
+                                   are zero until the side's reference lane has swept, and
+                                   on the right also until a BCR has synchronized the
+                                   counter.
 ``OUTPUT_DELAY``                   at the side's next crossing, one crossing of latency per
                                    unit (values above 11 are taken as 11)
 ``REF_LANE``                       at once. Meant to be set before a relock, because a new
@@ -563,11 +566,14 @@ that unit in ``doc/ethernet.rst`` and ``doc/monitoring.rst``.
      - Ends a running pause at once, and has no effect otherwise. A frame in
        transmission is always finished first.
    * - ``FRAME_DELAY`` written while running
-     - Takes effect at the next crossing read. Per unit of change, one label
-       is read twice (increase) or skipped (decrease), so the bunch counter
-       slips against the labels. Until the next BCR the valid words carry
-       crossing numbers off by the change, and a skipped label lets the side
-       send that entry's word from 12 crossings earlier. The next BCR is then
+     - Takes effect at the next crossing read. An increase of one reads no
+       label twice: the read that would repeat the last label is skipped, so
+       every crossing is read once and the counter does not slip. Per unit of
+       any larger increase one label is read twice, and per unit of a decrease
+       one is skipped, so the bunch counter slips against the labels. After
+       such a slip the valid words carry crossing numbers off by the change
+       until the next BCR, and a skipped label lets the side send that entry's
+       word from 12 crossings earlier. The next BCR is then
        off the wrap and counts in ``BCR_ERRORS``, and valid words return after
        the BCR after it. The latency at the pins stays as it was while both
        margin monitors stay clear. If the new value moves a read outside 4 to
