@@ -78,7 +78,7 @@ From                    To                      Data                         Met
 left or right word      pipeline                lane words, frame flags,     frame store written by label,       8
                                                 timing commands              read at ``p - FRAME_DELAY``
 left or right word      pipeline                write labels                 12-step Gray code, two flip-flops   8
-right word              pipeline                crossing mark                two flip-flops, edge position       8
+left or right word      pipeline                crossing marks               two flip-flops, edge position       8
                                                                              checked against ``MARK_CYCLE``
 left or right word      pipeline                phase ready, locked once,    level, two flip-flops               8
                                                 timing lane locked

@@ -351,10 +351,12 @@ Each change was worked through with concrete cases in the same way.
        ``OUTPUT_DELAY``, leaves the left read 0 to 8.3 ns after the write at
        the worst phase.
      - high
-     - Not fixed. ``OUTPUT_DELAY`` 2 on both sides would cost a latency of
-       18.03 crossings. The read check flags it (``doc/lanes.rst``, Read
-       delays and latency).
-     - ``tb_reference_early`` (a listed failure); the arithmetic is in
+     - The left side sends a mark from its reference lane, and the pipeline
+       samples the stores one cycle after the earlier of the two mark edges,
+       so the write keeps its distance to the read of the earlier side at
+       every skew inside the allowance, with equal ``OUTPUT_DELAY`` and the
+       same latency (``doc/lanes.rst``, Read anchor).
+     - ``tb_reference_early``, ``tb_latency_skew``; the arithmetic is in
        ``doc/lanes.rst``.
    * - L20
      - The frame reader took its read phase from the calibrated mark phase
@@ -363,10 +365,10 @@ Each change was worked through with concrete cases in the same way.
        cycle when it was learned (``BCR_PERIOD`` 925 and one
        ``BCR_PERIOD_ERRORS``).
      - medium
-     - A new phase applies at the next sample, a sample of the address just
-       read is skipped, and the observed phase stands in during the cycle of
-       learning.
-     - ``tb_mark_learn``, ``tb_mark_control`` (a listed failure, see L28).
+     - A new read phase applies at the next sample and a sample of the
+       address just read is skipped. The phase now follows the mark edge
+       that loads ``p`` and not ``MARK_CYCLE`` (L28).
+     - ``tb_mark_learn``, ``tb_mark_control``.
    * - L21
      - After a pipeline ``DOMAIN_RESET`` the crossing-clock toggle was released
        some cycles after the pipeline and the phase counted freely meanwhile,
@@ -432,10 +434,13 @@ Each change was worked through with concrete cases in the same way.
        pipeline cycles after the last, inside the three cycles for which the
        cluster finder needs its inputs held.
      - medium
-     - Not fixed. A read a cycle earlier than the crossing before cannot be
-       three cycles after it, and holding the output-buffer write at a fixed
-       phase would take a new pipeline stage.
-     - ``tb_mark_control`` (a listed failure).
+     - The read follows the mark edge that loads ``p``, one cycle after the
+       earlier of the two sides' edges, and ``MARK_CYCLE`` only names the
+       labels, so a write of it never moves the read. No read strobe comes
+       less than three cycles after the last. Only a reload after a moved
+       edge can move the read earlier, and then one crossing is passed over
+       while the words are invalid.
+     - ``tb_mark_control``.
 
 Results
 -------

@@ -585,9 +585,9 @@ that unit in ``doc/ethernet.rst`` and ``doc/monitoring.rst``.
        gives the same label, only ``MARK_STATUS`` and the mark margin flag
        change. If not, the mark error latch is set, the label is reloaded and
        words are zero until the next BCR at label 0, that crossing included.
-       The reload moves the reads by one crossing, so that BCR is off the
-       wrap. It synchronizes the counter without counting in
-       ``BCR_ERRORS``, and valid words return from the crossing after it.
+       The reads stay where they were, because they follow the mark edge and
+       not ``MARK_CYCLE``. The BCR synchronizes the counter without counting
+       in ``BCR_ERRORS``, and valid words return from the crossing after it.
    * - ``MARK_CONTROL`` written in the cycle in which the hardware learns
        ``MARK_CYCLE``
      - The write wins.

@@ -189,18 +189,23 @@ bit), written by label, with asynchronous read, plus three frame flags in
 flip-flops written at each frame end. The flags are set by a word-clock reset.
 ``frame_reader`` sets the read address ``r = p - FRAME_DELAY`` together with
 ``p`` and samples all 33 stores once per crossing, at the end of the pipeline
-cycle after the calibrated mark phase ``c``. For ``c`` = 2 that cycle is phase 0
-of the next crossing, and ``r`` is taken one label further back. The read
-therefore sits at a fixed time after the timing lane's write, whatever the
-phase of the word clocks against the pipeline clock. A fixed phase 0 read
-wandered over a whole crossing with the lane skew, which cost a crossing of
-latency at some skews. A new ``c`` takes effect at the next sample, and a sample
-whose address equals the last one read is skipped, so every crossing is read
-exactly once while ``c`` changes. Applied at once, a larger ``c`` would find
-its phase again in the crossing just read, and a smaller one could pass over
-the crossing not yet read. Commands are forced to zero when the timing lane's entry
-was written while unlocked. ``timing_flag`` is set for an untrusted or unlocked
-entry.
+cycle after the earlier of the two mark edges (see "Read anchor" below). When
+that cycle falls into the next crossing, ``r`` is taken one label further
+back. The read therefore sits at a fixed time after the writes of the earlier
+reference lane, whatever the phase of the word clocks against the pipeline
+clock. A fixed phase 0 read wandered over a whole crossing with the lane skew,
+which cost a crossing of latency at some skews. Commands are forced to zero
+when the timing lane's entry was written while unlocked. ``timing_flag`` is
+set for an untrusted or unlocked entry.
+
+A new anchor takes effect at the next sample, a sample whose address equals
+the last one read is skipped, and no sample comes less than three cycles after
+the last, because the cluster finder needs its inputs held for three cycles.
+A later anchor therefore reads every crossing once. An earlier one passes over
+one crossing, whose output-buffer entry then leaves as a zero word. Only a
+load of ``p`` moves the anchor, and that happens while the words are invalid:
+after a lock or a side ready, while ``MARK_CYCLE`` is being learned, or after
+a mark error.
 
 ``crossing_mark`` applies a mark edge one cycle after it sees it, so that the
 phase arithmetic and the label step are not in one path. ``p`` is loaded at the
@@ -211,11 +216,34 @@ by whole bits while the timing lane stays locked. While
 ``MARK_AUTO`` is set, every edge seen with the right side phase ready is taken
 as calibrated and loads ``p``, and the phase of the last one is stored in
 ``MARK_CYCLE`` at the first BCR read at label 0 (``mark_cycle_learned`` tells the
-register file). In that cycle the register file has not yet loaded
-``MARK_CYCLE``, so the observed phase stays in use for it. Learning at the first edge, as first built, could take the
-phase from the crystal or from a PLL still pulling over to the bunch clock.
-The testbench did this after a reference switch, and every later edge then
-showed ``d`` = +1 and ``p`` one crossing early.
+register file). Learning at the first edge could take the phase from the
+crystal or from a PLL still pulling over to the bunch clock, and every later
+edge then showed ``d`` = +1.
+
+Read anchor
+~~~~~~~~~~~
+
+Both sides send a mark, high while their reference lane writes labels 0 to 5,
+and ``crossing_mark`` samples the left one through two flip-flops like the
+right one. The edge that loads ``p`` fixes the anchor. If the left edge was
+seen one or two cycles before the right one, the sample comes that much
+earlier, one cycle after the left edge, and otherwise one cycle after the
+right edge. An offset turns the crossing of the sample into the label read
+there. ``MARK_CYCLE`` only names the labels, and the offset takes the naming
+back out, so the reads never move with a ``MARK_CONTROL`` write. Later edges
+are only compared with ``p``.
+
+A left side that becomes ready after the load arms the marker again. Its phase
+ready reaches the crossing control and the margin monitors only once the next
+right edge has anchored the read with it, up to 12 crossings later, so no
+valid word is read before the anchor has settled.
+
+Following the earlier mark holds both margins at every lane skew inside the
+allowance. Every lane arrives at most 7 bits (12.5 ns) after the earlier
+reference lane, which is the case that the frame-store margin below is worked
+out for, and the output-buffer write keeps its distance to the read of the
+earlier side. The other side reads later by the skew between the two
+reference lanes.
 
 Crossing phase
 ~~~~~~~~~~~~~~
@@ -451,31 +479,26 @@ bit are what catch it. With ``FRAME_DELAY`` written to 2 in ``tb_smoke``, all
 
 The reset values, ``FRAME_DELAY`` = 3 and ``OUTPUT_DELAY`` = 1, are the smallest
 that the monitors accept in the top-level testbench. Let ``S`` be the frame
-store write of label 0 on the timing lane. The mark edge is seen in the
-pipeline 8.3 to 16.6 ns after ``S``, so the sample of ``r`` = 0 falls 24.9 to
-33.3 ns after the write of label 3. A lane half a crossing later than the
-timing lane writes 12.5 ns after it, which leaves 12.4 to 20.8 ns. The
+store write of label 0 on the reference lane that anchors the read (the timing
+lane when both arrive together). Its mark edge is seen in the pipeline 8.3 to
+16.6 ns after ``S``, so the sample of ``r`` = 0 falls 24.9 to 33.3 ns after the
+write of label 3. A lane half a crossing later writes 12.5 ns after it, which
+leaves 12.4 to 20.8 ns. The
 pipeline then takes 29 cycles from the sample to the output buffer write
 (one to ``read_strobe``, 28 in the units), and the side reads label 0 at
 ``S`` + 14.5 crossings, 12.5 to 20.8 ns after that write. Both margins are
 above the one pipeline cycle that the monitors need at every phase of the
-word clocks. The right side's reference is the timing lane, so its read keeps
-this margin at any lane skew.
+word clocks.
 
 The left side reads at a fixed time after its own reference lane. A left
-reference lane ``d`` bits (1.78 ns each) before the timing lane moves the left
-read ``1.78 d`` ns earlier, to 12.5 - 1.78 ``d`` to 20.8 - 1.78 ``d`` ns after the
-write, and a later one moves it later. With equal ``OUTPUT_DELAY`` on both
-sides, as ``doc/interface.rst`` requires, the read margin stays above the
-6.24 ns of the side's check at every phase for ``d`` up to 3. From ``d`` = 4 it
-can fall below, to 0 to 8.3 ns at ``d`` = 7, which the skew allowance of half a
-crossing permits. The words then still leave whole in simulation, but
-``MARGIN_LATCH_OTHER`` is set and the hardware has no margin left. ``OUTPUT_DELAY``
-2 on both sides gives 25 ns more but a latency of 18.03 crossings, over the
-specification's 18, so this part of the skew allowance is not met and is
-listed in the known issues of the README. A ``MARK_CYCLE`` one above the
-observed phase moves the sample and the write 8.3 ns later and takes the same
-8.3 ns off both read margins.
+reference lane ``d`` bits (1.78 ns each) before the timing lane moves the
+anchor to the left mark, so the write moves earlier with the left read and the
+left read stays 12.5 to 20.8 ns after it. The right read then comes 12.5 +
+1.78 ``d`` to 20.8 + 1.78 ``d`` ns after the write, 33.3 ns at most for ``d`` =
+7. A left reference lane after the timing lane leaves the anchor on the right
+mark, and the left read comes later by the skew. Both sides therefore read at
+least 12.5 ns after the write at every skew inside the allowance, with equal
+``OUTPUT_DELAY`` and the latency of the table below.
 
 Stages of ``tb_smoke`` (``clkdiv_seed`` 1, lanes within 125 ps), crossing
 10,500 with label 0, taken from a copy of the design with display statements:
@@ -519,7 +542,7 @@ Signal                           From         To           Method
 frame store entries and flags    word clock   pipeline     written by label, read 3 to 10 labels
                                                            behind the writer (margin monitor)
 lane write labels (33)           word clock   pipeline     12-step Gray code, two flip-flops
-crossing mark                    right word   pipeline     two flip-flops and an edge detector
+crossing marks (2)               word clock   pipeline     two flip-flops and an edge detector
 timing-lane lock                 right word   pipeline     level, two flip-flops
 phase ready (2), locked once     word clock   pipeline     levels, two flip-flops
 (32)

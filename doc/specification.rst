@@ -250,10 +250,18 @@ phase ready, because its slips move the mark by whole bits while the timing
 lane stays locked. ``d`` is reported in
 ``MARK_STATUS``, and a non-zero ``d`` sets the mark margin flag. An edge that
 would give a different ``p`` sets the mark error latch, reloads ``p`` and
-clears the trigger valid bit until the next BCR at label 0. The reload reads
-one crossing twice or skips one, so that BCR is off the counter's wrap. It
+clears the trigger valid bit until the next BCR at label 0. That BCR
 clears the counter and synchronizes it again without a BCR error, and the
-first valid word is that of the crossing after it. The PLLs hold the phase of the
+first valid word is that of the crossing after it.
+
+The edge that loads ``p`` also fixes the read time. The left side sends a
+mark of its own from its reference lane, and the pipeline samples the stores
+one cycle after the earlier of the two edges, whatever ``MARK_CYCLE`` says.
+``MARK_CYCLE`` therefore only names the labels, and a write of it never moves
+the reads. Because every lane arrives within 7 bits after the earlier
+reference lane, the read keeps its margin after the frame writes, and the
+pipeline's write into the output buffer keeps its margin before the reads of
+both sides, at every skew inside the allowance. The PLLs hold the phase of the
 word clocks to the pipeline clock within a few nanoseconds, well inside the
 ±8.3 ns that ``d`` tolerates.
 
@@ -273,7 +281,7 @@ domain, at the address given by its label. Each entry holds the 12 strip bits
 (12 command bits for the timing lane), and each of the three frame slots holds
 an error flag written when the frame's last word arrives. The pipeline reads
 all 33 lanes at label ``r = p - FRAME_DELAY`` (mod 12) once per crossing, at
-the end of the pipeline cycle after the calibrated mark phase. That places the
+the end of the pipeline cycle after the earlier mark edge. That places the
 read 12 to 21 ns after the last write of the frame at every phase of the word
 clocks. An entry is stable for about nine crossings around its read, so
 nothing in the store is synchronized and no synchronizer decides which

@@ -487,8 +487,8 @@ Case                     What it checks                                         
                          unchanged
 ``tb_reference_early``   left reference lane 7 bits before the timing lane,         smoke
                          ``OUTPUT_DELAY`` 1 on both sides, whole words and
-                         ``MARGIN_LATCH_OTHER`` clear. A known failure
-                         (``doc/lanes.rst``, "Read delays and latency").
+                         ``MARGIN_LATCH_OTHER`` clear (``doc/lanes.rst``,
+                         "Read delays and latency").
 ``tb_mark_learn``        ``MARK_CYCLE`` learned as 1 at the first BCR of a          smoke
                          924-crossing orbit, ``BCR_PERIOD`` 924 with no flag and
                          no ``BCR_PERIOD_ERRORS`` from the second BCR on, every
@@ -497,7 +497,7 @@ Case                     What it checks                                         
 ``tb_mark_control``      ``MARK_CONTROL`` written 2 and, 1,000 crossings later, 1   smoke
                          while running with ``MARK_CYCLE`` 1, every word valid and
                          equal to the model, ``BCR_ERRORS`` and the margin
-                         latches unchanged. A known failure.
+                         latches unchanged, read strobes three cycles apart
 ``tb_reset_pipeline_``   14 pipeline ``DOMAIN_RESET`` writes stepped through the    smoke
 ``phase``                12-crossing cycle on a 120-crossing orbit. After each, no
                          mark error and the first valid word that of the crossing
@@ -712,17 +712,17 @@ grid. At the default 2 ppm it is 0.8 ns late at the forced move, and the last
 valid words slide up to 760 ps off the grid while the PLLs pull over to it,
 which the receiver flags.
 
-With the default lanes the mark is observed in phase 0, and the learning
-cycle then cannot move the read. ``tb_mark_learn`` and ``tb_mark_control``
-therefore send every lane 4 bits later (``skew_base_ps`` 8,201.6), which
+With the default lanes the mark is observed in phase 0, where a
+``MARK_CYCLE`` one lower than observed is not a label-keeping write.
+``tb_mark_learn`` and ``tb_mark_control`` therefore send every lane 4 bits later (``skew_base_ps`` 8,201.6), which
 gives phase 1.
 
 A fixed skew of the crossing clock shows a same-edge catch only in part. In a
 zero-delay simulation a toggle launched 200 ps after the pipeline edge is
 caught at the next edge, exactly as with no skew, so ``tb_crossing_skew_late``
 cannot fail on such a catch. A toggle 200 ps before the edge is caught a cycle
-early for the whole run, which the design absorbs by learning ``MARK_CYCLE``
-as 1 instead of 0. ``tb_crossing_skew_step`` moves the skew across the
+early for the whole run, which the design absorbs because the read follows
+the observed mark edge and ``MARK_CYCLE`` is learned as 1 instead of 0. ``tb_crossing_skew_step`` moves the skew across the
 coincident edge while running.
 
 The results of these cases on the RTL before their faults were mended, and

@@ -1,17 +1,21 @@
-// Pipeline crossing label from the right side's crossing mark.
-// The mark is high while the timing lane writes labels 0 to 5. We sample it
-// through two flip-flops and take its rising edge to belong to label 0 when it
-// lies within one pipeline cycle of its calibrated phase MARK_CYCLE. The label
-// p is loaded at the first edge after every timing-lane lock, and every later
-// edge is only compared with it.
+// Pipeline crossing label and read anchor from the two sides' crossing marks.
+// Each mark is high while its side's reference lane writes labels 0 to 5. We
+// sample both through two flip-flops and take the right mark's rising edge to
+// belong to label 0 when it lies within one pipeline cycle of its calibrated
+// phase MARK_CYCLE. The label p is loaded at the first edge after every
+// timing-lane lock or side ready, and every later edge is only compared with it.
+// The loading edge also fixes the read anchor: the sample follows the earlier
+// of the two marks by one pipeline cycle, whatever MARK_CYCLE says.
 module crossing_mark (
   input  logic       clk,
   input  logic       rst,
   input  logic [1:0] crossing_phase,
 
   input  logic       mark_async,
+  input  logic       left_mark_async,
   input  logic       timing_locked_async,
   input  logic       learn_enable,
+  input  logic       left_enable,
   input  logic       learn_freeze,
 
   input  logic [1:0] mark_cycle,
@@ -27,24 +31,34 @@ module crossing_mark (
   output logic       mark_cycle_learned,
   output logic [1:0] mark_cycle_observed,
   output logic [11:0] mark_status,
-  output logic [1:0] calibrated_cycle,
+  output logic [1:0] read_cycle,
+  output logic [3:0] read_offset,
+  output logic       left_anchored,
   output logic       label_loaded
 );
 
   (* async_reg = "true" *) logic mark_meta, mark_sync;
+  (* async_reg = "true" *) logic left_meta, left_sync;
   (* async_reg = "true" *) logic locked_meta, locked_sync;
-  logic mark_last, locked_last, ready_last;
-  logic edge_seen;
+  logic mark_last, left_last, locked_last, ready_last;
+  logic edge_seen, left_edge_seen;
+  logic [1:0] left_history;
 
   always_ff @(posedge clk) begin
-    mark_meta   <= mark_async;
-    mark_sync   <= mark_meta;
-    mark_last   <= mark_sync;
-    locked_meta <= timing_locked_async;
-    locked_sync <= locked_meta;
-    locked_last <= locked_sync;
-    ready_last  <= learn_enable;
+    mark_meta       <= mark_async;
+    mark_sync       <= mark_meta;
+    mark_last       <= mark_sync;
+    left_meta       <= left_mark_async;
+    left_sync       <= left_meta;
+    left_last       <= left_sync;
+    left_history    <= {left_history[0], left_edge_seen};
+    locked_meta     <= timing_locked_async;
+    locked_sync     <= locked_meta;
+    locked_last     <= locked_sync;
+    ready_last      <= learn_enable;
   end
+
+  assign left_edge_seen = left_sync && !left_last;
 
   // Edges count only while the right side is phase ready (learn_enable). While
   // it aligns, its slips and the swap of the cycle that starts a crossing move
@@ -88,6 +102,40 @@ module crossing_mark (
     else                   edge_label = 4'd0;
   end
 
+  // Read anchor
+  // The sample of label -FRAME_DELAY comes one cycle after the earlier of the
+  // two mark edges. A left mark seen one or two cycles before the right one
+  // moves the sample that much earlier, so the pipeline's output-buffer write
+  // keeps its distance to the left side's read when the left reference lane
+  // arrives before the timing lane. The offset converts the sample's crossing
+  // into the label read there, which leaves the reads where they are when
+  // only the label naming changes.
+  logic [1:0] left_lead;
+  logic [1:0] anchor_cycle;
+  logic [3:0] anchor_offset;
+
+  always_comb begin
+    logic signed [3:0] position, shift;
+    if (!left_enable || left_edge_seen) left_lead = 2'd0;
+    else if (left_history[0])           left_lead = 2'd1;
+    else if (left_history[1])           left_lead = 2'd2;
+    else                                left_lead = 2'd0;
+    position = $signed({2'b00, crossing_phase}) + 4'sd1 - $signed({2'b00, left_lead});
+    if (position < 0) begin
+      anchor_cycle = 2'd2;
+      shift        = -4'sd1;
+    end else if (position > 2) begin
+      anchor_cycle = 2'd0;
+      shift        = 4'sd1;
+    end else begin
+      anchor_cycle = 2'(position);
+      shift        = 4'sd0;
+    end
+    if (edge_label == 4'd1)       shift = shift + 4'sd1;
+    else if (edge_label == 4'd11) shift = shift - 4'sd1;
+    anchor_offset = 4'(shift) + ((shift < 0) ? 4'd12 : 4'd0);
+  end
+
   // The edge is applied one cycle after it is seen, to keep the phase
   // arithmetic and the label step out of one path. edge_value is the label of
   // the crossing that the next cycle belongs to.
@@ -96,14 +144,20 @@ module crossing_mark (
   logic       edge_margin;
   logic [1:0] edge_deviation, edge_phase;
   logic       edge_learn;
+  logic [1:0] edge_anchor_cycle;
+  logic [3:0] edge_anchor_offset;
+  logic       edge_left;
 
   always_ff @(posedge clk) begin
-    edge_pending   <= edge_seen && !rst;
-    edge_value     <= (crossing_phase == 2'd2) ? ((edge_label == 4'd11) ? 4'd0 : edge_label + 4'd1) : edge_label;
-    edge_margin    <= (deviation != 3'sd0);
-    edge_deviation <= 2'(deviation);
-    edge_phase     <= crossing_phase;
-    edge_learn     <= learning;
+    edge_pending       <= edge_seen && !rst;
+    edge_value         <= (crossing_phase == 2'd2) ? ((edge_label == 4'd11) ? 4'd0 : edge_label + 4'd1) : edge_label;
+    edge_margin        <= (deviation != 3'sd0);
+    edge_deviation     <= 2'(deviation);
+    edge_phase         <= crossing_phase;
+    edge_learn         <= learning;
+    edge_anchor_cycle  <= anchor_cycle;
+    edge_anchor_offset <= anchor_offset;
+    edge_left          <= left_enable;
   end
 
   // Label of the current crossing, stepped at the end of phase 2
@@ -120,11 +174,6 @@ module crossing_mark (
   end
 
   assign label_loaded = !armed;
-
-  // Until MARK_CYCLE is learned the last edge stands in for it. In the cycle
-  // of mark_cycle_learned the register file has not yet loaded MARK_CYCLE, so
-  // the observed phase stands in once more.
-  assign calibrated_cycle = ((mark_auto && !learned) || mark_cycle_learned) ? mark_cycle_observed : mark_cycle;
 
   logic tracked;
 
@@ -145,10 +194,19 @@ module crossing_mark (
       mark_error_latch    <= 1'b0;
       mark_status         <= '0;
       mark_cycle_observed <= '0;
+      read_cycle          <= 2'd1;
+      read_offset         <= '0;
+      left_anchored       <= 1'b0;
     end else begin
       label <= label_coming;
-      if (locked_sync && !locked_last) armed <= 1'b1;
-      if (learn_enable && !ready_last) armed <= 1'b1;
+      if (locked_sync && !locked_last)   armed <= 1'b1;
+      if (learn_enable && !ready_last)   armed <= 1'b1;
+      if (!left_enable) left_anchored <= 1'b0;
+      if (reload) begin
+        read_cycle    <= edge_anchor_cycle;
+        read_offset   <= edge_anchor_offset;
+        left_anchored <= edge_left && left_enable;
+      end
       if (mark_error_clear) mark_error_latch <= 1'b0;
       if (edge_pending) begin
         armed               <= 1'b0;
@@ -161,6 +219,9 @@ module crossing_mark (
           mark_error_latch <= 1'b1;
         end
       end
+
+      // A left side that became ready since the load is anchored at the next edge
+      if (left_enable && !left_anchored && !(reload && edge_left)) armed <= 1'b1;
     end
   end
 

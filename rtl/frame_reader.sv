@@ -1,9 +1,9 @@
 // Pipeline-side read of all frame stores at label r = p - FRAME_DELAY.
 // The stores are sampled at the end of the pipeline cycle that follows the
-// calibrated mark phase, which puts the read at a fixed time after the timing
-// lane's write of r + FRAME_DELAY whatever the phase of the word clocks. The
-// timing lane's three command copies are decided by majority here, and every
-// lane's write label is checked against r.
+// earlier of the two sides' mark edges, which puts the read at a fixed time
+// after the frame writes whatever the phase of the word clocks. The timing
+// lane's three command copies are decided by majority here, and every lane's
+// write label is checked against r.
 module frame_reader
   import lane_pkg::*;
 (
@@ -30,6 +30,7 @@ module frame_reader
   input  logic [3:0]        timing_write_gray,
   input  logic              timing_locked_async,
   input  logic              mark,
+  input  logic              left_mark,
 
   input  logic              left_ready_async,
   input  logic              right_ready_async,
@@ -60,17 +61,20 @@ module frame_reader
 
   // Crossing label p
   logic [3:0] label, label_coming;
-  logic [1:0] calibrated_cycle;
-  logic       label_loaded;
+  logic       label_loaded, left_anchored;
+  logic       left_ready_sync;
+  logic [1:0] target_cycle;
+  logic [3:0] target_offset;
 
   crossing_mark marker (
     .clk, .rst, .crossing_phase,
-    .mark_async(mark), .timing_locked_async,
-    .learn_enable(right_phase_ready), .learn_freeze(read_strobe && read_label == 4'd0 && command[2]),
+    .mark_async(mark), .left_mark_async(left_mark), .timing_locked_async,
+    .learn_enable(right_phase_ready), .left_enable(left_ready_sync), .learn_freeze(read_strobe && read_label == 4'd0 && command[2]),
     .mark_cycle, .mark_auto, .mark_error_clear,
     .label, .label_coming,
     .mark_seen, .mark_margin, .mark_error, .mark_error_latch,
-    .mark_cycle_learned, .mark_cycle_observed, .mark_status, .calibrated_cycle, .label_loaded
+    .mark_cycle_learned, .mark_cycle_observed, .mark_status,
+    .read_cycle(target_cycle), .read_offset(target_offset), .left_anchored, .label_loaded
   );
 
   assign crossing_label = label;
@@ -83,45 +87,55 @@ module frame_reader
     status_sync <= status_meta;
   end
 
-  assign left_phase_ready  = status_sync[33];
+  // The left side counts as ready once the read is anchored with it
+  assign left_ready_sync   = status_sync[33];
+  assign left_phase_ready  = left_ready_sync && left_anchored;
   assign right_phase_ready = status_sync[32];
   assign lanes_locked_once = &status_sync[31:0];
 
   // Read phase
   //
-  // The mark edge is seen two or three cycles after the write of label 0, in
-  // the calibrated phase c. Sampling at the end of phase c + 1 leaves 12 to 21 ns
-  // after a frame end on a lane half a crossing later than the timing lane,
-  // and as much again before the output buffer is read (see doc/lanes.rst).
-  // For c = 2 that cycle is phase 0 of the next crossing, so r is taken one
-  // label further back.
-  //
-  // A new c is applied only at a sample, and a sample whose address equals the
-  // last one read is skipped. A larger c would otherwise find its phase again
-  // in the crossing just read, and a smaller one applied at once could pass
-  // over the crossing not yet read, so every crossing is read exactly once
-  // while c changes.
-  logic [1:0] applied_cycle, applied_next, read_phase;
-  logic [3:0] address_next;
+  // Every crossing is sampled at the anchor that the marker fixed at its last
+  // load, one cycle after the earlier mark edge, where the frame of r has
+  // been written on every lane within the skew allowance (see doc/lanes.rst).
+  // MARK_CYCLE does not move it. A new anchor is applied at a sample, a sample
+  // whose address equals the last one read is skipped, and no sample comes
+  // less than three cycles after the last, because the cluster finder needs
+  // its inputs held for three cycles. Moving to a later anchor therefore reads
+  // every crossing once, and moving to an earlier one, which only a reload
+  // can do, passes over one crossing.
+  logic [1:0] read_phase;
+  logic [3:0] applied_offset;
+  logic [3:0] read_distance, address_next;
+  logic [4:0] distance_sum;
+  logic [1:0] since_sample;
   logic       read_repeat, read_seen;
   logic       sample;
 
-  assign applied_next = sample ? calibrated_cycle : applied_cycle;
-  assign address_next = label_sub(label_coming, frame_delay + {3'd0, applied_next == 2'd2});
+  assign distance_sum = {1'b0, frame_delay} + {1'b0, applied_offset};
+  assign address_next = label_sub(label_coming, read_distance);
 
   always_ff @(posedge clk) begin
+    if (distance_sum >= 5'd24)      read_distance <= 4'(distance_sum - 5'd24);
+    else if (distance_sum >= 5'd12) read_distance <= 4'(distance_sum - 5'd12);
+    else                            read_distance <= distance_sum[3:0];
+
     if (rst) begin
-      applied_cycle <= calibrated_cycle;
-      read_phase    <= (calibrated_cycle == 2'd2) ? 2'd0 : calibrated_cycle + 2'd1;
-      read_address  <= '0;
-      read_repeat   <= 1'b0;
-      read_seen     <= 1'b0;
+      read_phase     <= target_cycle;
+      applied_offset <= target_offset;
+      read_address   <= '0;
+      read_repeat    <= 1'b0;
+      read_seen      <= 1'b0;
+      since_sample   <= 2'd2;
     end else begin
-      applied_cycle <= applied_next;
-      read_phase    <= (applied_next == 2'd2) ? 2'd0 : applied_next + 2'd1;
-      read_address  <= address_next;
-      read_repeat   <= (read_seen || sample) && address_next == (sample ? read_address : read_label);
-      if (sample) read_seen <= 1'b1;
+      if (sample) begin
+        read_phase     <= target_cycle;
+        applied_offset <= target_offset;
+        read_seen      <= 1'b1;
+      end
+      since_sample <= sample ? 2'd0 : (since_sample == 2'd2) ? 2'd2 : since_sample + 2'd1;
+      read_address <= address_next;
+      read_repeat  <= (read_seen || sample) && address_next == (sample ? read_address : read_label);
     end
   end
 
@@ -129,7 +143,7 @@ module frame_reader
   logic              timing_locked_read;
   logic [11:0]       timing_payload;
 
-  assign sample = (crossing_phase == read_phase) && !read_repeat;
+  assign sample = (crossing_phase == read_phase) && !read_repeat && since_sample == 2'd2;
 
   always_ff @(posedge clk) begin
     read_strobe <= 1'b0;

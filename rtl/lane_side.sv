@@ -269,10 +269,10 @@ module lane_side
     else                         locked_once <= locked_once | locked[15:0];
   end
 
-  // Crossing mark, high while the timing lane writes labels 0 to 5
+  // Crossing mark, high while the reference lane writes labels 0 to 5
   always_ff @(posedge sclk) begin
-    if (rst_side || SIDE != 1) mark <= 1'b0;
-    else                       mark <= (label[LANES-1] < 4'd6);
+    if (rst_side) mark <= 1'b0;
+    else          mark <= (reference_label < 4'd6);
   end
 
   // Side label and output buffer read

@@ -428,7 +428,7 @@ module strip_trigger_top (
   logic              timing_read_locked;
   logic [15:0][3:0]  left_write_gray, right_write_gray;
   logic [3:0]        timing_gray;
-  logic              mark;
+  logic              mark, left_mark;
   logic [1:0]        output_margin;
 
   lane_side #(
@@ -463,7 +463,7 @@ module strip_trigger_top (
     .timing_read_locked(),
     .timing_gray   (),
     .timing_lane_locked(),
-    .mark          (),
+    .mark          (left_mark),
     .word_strobe,
     .trigger_word  (trigger_word[83:42]),
     .word_valid    (trigger_word[83]),
@@ -555,6 +555,7 @@ module strip_trigger_top (
     .timing_write_gray  (timing_gray),
     .timing_locked_async(timing_locked),
     .mark,
+    .left_mark,
     .left_ready_async   (left_ready),
     .right_ready_async  (right_ready),
     .locked_once_async  ({right_locked_once, left_locked_once}),

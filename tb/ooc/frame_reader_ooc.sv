@@ -16,6 +16,7 @@ module frame_reader_ooc (
   input  logic [32:0]       frame_error,
   input  logic              timing_locked,
   input  logic              mark,
+  input  logic              left_mark,
   input  logic [2:0]        status,
   input  logic [31:0]       locked_once,
   input  logic [1:0]        output_margin,
@@ -59,7 +60,7 @@ module frame_reader_ooc (
   end
 
   // Pipeline side
-  logic        rst_q, auto_q, timing_locked_q, mark_q, strobe_q, write_reg_q;
+  logic        rst_q, auto_q, timing_locked_q, mark_q, left_mark_q, strobe_q, write_reg_q;
   logic [1:0]  phase_q, cycle_q, output_margin_q;
   logic [3:0]  delay_q;
   logic [2:0]  status_q;
@@ -68,7 +69,7 @@ module frame_reader_ooc (
 
   always_ff @(posedge clk) begin
     rst_q <= rst; phase_q <= crossing_phase; delay_q <= frame_delay; cycle_q <= mark_cycle; auto_q <= mark_auto;
-    timing_locked_q <= timing_locked; mark_q <= mark; status_q <= status; once_q <= locked_once;
+    timing_locked_q <= timing_locked; mark_q <= mark; left_mark_q <= left_mark; status_q <= status; once_q <= locked_once;
     output_margin_q <= output_margin; strobe_q <= reg_strobe; write_reg_q <= reg_write; addr_q <= reg_addr;
   end
 
@@ -89,7 +90,7 @@ module frame_reader_ooc (
     .right_data(read_data[31:16]), .right_error(read_error[31:16]), .right_locked(read_locked[31:16]),
     .right_write_gray(write_gray[31:16]),
     .timing_data(read_data[32]), .timing_error_in(read_error[32]), .timing_read_locked(read_locked[32]),
-    .timing_write_gray(write_gray[32]), .timing_locked_async(timing_locked_q), .mark(mark_q),
+    .timing_write_gray(write_gray[32]), .timing_locked_async(timing_locked_q), .mark(mark_q), .left_mark(left_mark_q),
     .left_ready_async(status_q[0]), .right_ready_async(status_q[1]), .locked_once_async(once_q),
     .read_address, .read_strobe(strobe_d), .raw(raw_d), .lane_error(lane_error_d), .command(command_d),
     .timing_flag(flag_d), .timing_error(terror_d), .read_label(label_d), .crossing_label(crossing_d),
