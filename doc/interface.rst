@@ -313,7 +313,10 @@ Register                           Effect
                                    then on are zero on both sides, sends the words in flight
                                    for 32 crossings and aligns again. Its outputs move by the
                                    change in bits (values above 13 are taken as 13). A higher
-                                   value makes them leave earlier.
+                                   value makes them leave earlier. Where the change on the left
+                                   moves the pipeline's read a cycle earlier (``doc/lanes.rst``,
+                                   "Read anchor"), one crossing is not read and the words
+                                   stay zero until the next BCR at label 0.
                                    ``RETRAIN_THRESHOLD`` at the next check of a lane's error
                                    window (0 turns retraining off). Retrain all queues a
                                    sweep of every lane of the side, and the sweeps run one

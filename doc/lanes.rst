@@ -202,10 +202,14 @@ A new anchor takes effect at the next sample, a sample whose address equals
 the last one read is skipped, and no sample comes less than three cycles after
 the last, because the cluster finder needs its inputs held for three cycles.
 A later anchor therefore reads every crossing once. An earlier one passes over
-one crossing, whose output-buffer entry then leaves as a zero word. Only a
-load of ``p`` moves the anchor, and that happens while the words are invalid:
-after a lock or a side ready, while ``MARK_CYCLE`` is being learned, or after
-a mark error.
+one crossing, whose output-buffer entry then leaves as a zero word and whose
+commands are not acted on. The crossing control takes such a pass like a mark
+error, so the words stay invalid until the next BCR at label 0, which sets the
+counter afresh without a BCR error. Only a load of ``p`` moves the anchor,
+which happens after a timing-lane lock, after either side becomes ready and
+after a mark error, and it moves only when the mark edges themselves have
+moved against the pipeline clock, as at the first lock after configuration
+or after a ``REF_OFFSET`` write.
 
 ``crossing_mark`` applies a mark edge one cycle after it sees it, so that the
 phase arithmetic and the label step are not in one path. ``p`` is loaded at the
@@ -234,9 +238,11 @@ back out, so the reads never move with a ``MARK_CONTROL`` write. Later edges
 are only compared with ``p``.
 
 A left side that becomes ready after the load arms the marker again. Its phase
-ready reaches the crossing control and the margin monitors only once the next
-right edge has anchored the read with it, up to 12 crossings later, so no
-valid word is read before the anchor has settled.
+ready reaches the crossing control and the margin monitors only from the
+first sample at an anchor taken with it, up to 12 crossings later, so no
+valid word is read at an anchor that did not see the left mark. A load while
+the left side is not ready keeps the left lead of the last anchor, so the
+read does not move while that side aligns again.
 
 Following the earlier mark holds both margins at every lane skew inside the
 allowance. Every lane arrives at most 7 bits (12.5 ns) after the earlier

@@ -109,14 +109,16 @@ module crossing_mark (
   // keeps its distance to the left side's read when the left reference lane
   // arrives before the timing lane. The offset converts the sample's crossing
   // into the label read there, which leaves the reads where they are when
-  // only the label naming changes.
-  logic [1:0] left_lead;
+  // only the label naming changes. A load while the left side is not ready
+  // keeps the lead it had, so the read does not move while that side aligns.
+  logic [1:0] left_lead, lead_kept;
   logic [1:0] anchor_cycle;
   logic [3:0] anchor_offset;
 
   always_comb begin
     logic signed [3:0] position, shift;
-    if (!left_enable || left_edge_seen) left_lead = 2'd0;
+    if (!left_enable)                   left_lead = lead_kept;
+    else if (left_edge_seen)            left_lead = 2'd0;
     else if (left_history[0])           left_lead = 2'd1;
     else if (left_history[1])           left_lead = 2'd2;
     else                                left_lead = 2'd0;
@@ -147,6 +149,7 @@ module crossing_mark (
   logic [1:0] edge_anchor_cycle;
   logic [3:0] edge_anchor_offset;
   logic       edge_left;
+  logic [1:0] edge_lead;
 
   always_ff @(posedge clk) begin
     edge_pending       <= edge_seen && !rst;
@@ -158,6 +161,7 @@ module crossing_mark (
     edge_anchor_cycle  <= anchor_cycle;
     edge_anchor_offset <= anchor_offset;
     edge_left          <= left_enable;
+    edge_lead          <= left_lead;
   end
 
   // Label of the current crossing, stepped at the end of phase 2
@@ -197,6 +201,7 @@ module crossing_mark (
       read_cycle          <= 2'd1;
       read_offset         <= '0;
       left_anchored       <= 1'b0;
+      lead_kept           <= 2'd0;
     end else begin
       label <= label_coming;
       if (locked_sync && !locked_last)   armed <= 1'b1;
@@ -206,6 +211,7 @@ module crossing_mark (
         read_cycle    <= edge_anchor_cycle;
         read_offset   <= edge_anchor_offset;
         left_anchored <= edge_left && left_enable;
+        lead_kept     <= edge_lead;
       end
       if (mark_error_clear) mark_error_latch <= 1'b0;
       if (edge_pending) begin

@@ -56,11 +56,12 @@ module frame_reader
   output logic              left_phase_ready,
   output logic              right_phase_ready,
   output logic              lanes_locked_once,
+  output logic              read_passed,
   output logic [32:0]       margin_fault
 );
 
   // Crossing label p
-  logic [3:0] label, label_coming;
+  logic [3:0] label;
   logic       label_loaded, left_anchored;
   logic       left_ready_sync;
   logic [1:0] target_cycle;
@@ -71,7 +72,7 @@ module frame_reader
     .mark_async(mark), .left_mark_async(left_mark), .timing_locked_async,
     .learn_enable(right_phase_ready), .left_enable(left_ready_sync), .learn_freeze(read_strobe && read_label == 4'd0 && command[2]),
     .mark_cycle, .mark_auto, .mark_error_clear,
-    .label, .label_coming,
+    .label, .label_coming(),
     .mark_seen, .mark_margin, .mark_error, .mark_error_latch,
     .mark_cycle_learned, .mark_cycle_observed, .mark_status,
     .read_cycle(target_cycle), .read_offset(target_offset), .left_anchored, .label_loaded
@@ -87,9 +88,12 @@ module frame_reader
     status_sync <= status_meta;
   end
 
-  // The left side counts as ready once the read is anchored with it
+  // The left side counts as ready from the first sample at an anchor taken
+  // with it
+  logic left_applied;
+
   assign left_ready_sync   = status_sync[33];
-  assign left_phase_ready  = left_ready_sync && left_anchored;
+  assign left_phase_ready  = left_ready_sync && left_applied;
   assign right_phase_ready = status_sync[32];
   assign lanes_locked_once = &status_sync[31:0];
 
@@ -102,23 +106,29 @@ module frame_reader
   // whose address equals the last one read is skipped, and no sample comes
   // less than three cycles after the last, because the cluster finder needs
   // its inputs held for three cycles. Moving to a later anchor therefore reads
-  // every crossing once, and moving to an earlier one, which only a reload
-  // can do, passes over one crossing.
+  // every crossing once. Moving to an earlier one, which only a reload can do,
+  // passes over one crossing, and read_passed makes the crossing control
+  // take the next BCR afresh, as after a mark error.
   logic [1:0] read_phase;
   logic [3:0] applied_offset;
-  logic [3:0] read_distance, address_next;
+  logic [3:0] read_distance, distance_less, distance_mod, address_next;
   logic [4:0] distance_sum;
   logic [1:0] since_sample;
   logic       read_repeat, read_seen;
   logic       sample;
 
+  // The address of the next cycle comes from this cycle's label, one less
+  // distance where the label steps, so the mark reload is not in its path.
+  // A reload therefore reaches the address a cycle later, and the anchor
+  // applied at the next sample takes its offset back out.
   assign distance_sum = {1'b0, frame_delay} + {1'b0, applied_offset};
-  assign address_next = label_sub(label_coming, read_distance);
+  assign distance_mod = (distance_sum >= 5'd24) ? 4'(distance_sum - 5'd24) :
+                        (distance_sum >= 5'd12) ? 4'(distance_sum - 5'd12) : distance_sum[3:0];
+  assign address_next = label_sub(label, (crossing_phase == 2'd2) ? distance_less : read_distance);
 
   always_ff @(posedge clk) begin
-    if (distance_sum >= 5'd24)      read_distance <= 4'(distance_sum - 5'd24);
-    else if (distance_sum >= 5'd12) read_distance <= 4'(distance_sum - 5'd12);
-    else                            read_distance <= distance_sum[3:0];
+    read_distance <= distance_mod;
+    distance_less <= (distance_mod == 4'd0) ? 4'd11 : distance_mod - 4'd1;
 
     if (rst) begin
       read_phase     <= target_cycle;
@@ -127,12 +137,16 @@ module frame_reader
       read_repeat    <= 1'b0;
       read_seen      <= 1'b0;
       since_sample   <= 2'd2;
+      left_applied   <= 1'b0;
+      read_passed    <= 1'b0;
     end else begin
       if (sample) begin
         read_phase     <= target_cycle;
         applied_offset <= target_offset;
+        left_applied   <= left_anchored;
         read_seen      <= 1'b1;
       end
+      read_passed  <= crossing_phase == read_phase && !read_repeat && since_sample != 2'd2;
       since_sample <= sample ? 2'd0 : (since_sample == 2'd2) ? 2'd2 : since_sample + 2'd1;
       read_address <= address_next;
       read_repeat  <= (read_seen || sample) && address_next == (sample ? read_address : read_label);

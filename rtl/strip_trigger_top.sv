@@ -526,7 +526,7 @@ module strip_trigger_top (
   logic              timing_flag;
   logic              timing_error;
   logic [11:0]       mark_status;
-  logic              mark_seen, mark_margin, mark_error, mark_error_latch;
+  logic              mark_seen, mark_margin, mark_error, mark_error_latch, read_passed;
   logic              mark_cycle_learned;
   logic [1:0]        mark_cycle_observed;
   logic              left_phase_ready, right_phase_ready, lanes_locked_once;
@@ -578,8 +578,15 @@ module strip_trigger_top (
     .left_phase_ready,
     .right_phase_ready,
     .lanes_locked_once,
+    .read_passed,
     .margin_fault
   );
+
+  // A crossing passed over by a move of the read anchor slips the counters
+  // against the labels as a mark error does
+  logic read_moved;
+
+  assign read_moved = mark_error || read_passed;
 
   // Crossing control
   logic [11:0] bunch_counter;
@@ -600,7 +607,7 @@ module strip_trigger_top (
     .right_phase_ready,
     .lanes_locked_once,
     .timing_locked_async  (timing_locked),
-    .mark_error,
+    .mark_error          (read_moved),
     .bunch_counter,
     .synchronized,
     .bcr_errors,
@@ -665,7 +672,7 @@ module strip_trigger_top (
     .trigger_status,
     .read_strobe,
     .command,
-    .mark_error,
+    .mark_error         (read_moved),
     .mark_status,
     .bunch_counter,
     .bcr_errors,
