@@ -326,8 +326,11 @@ Register                           Effect
                                    window
 ``CLOCK_CONTROL``                  bit 2 holds the valid bit off for 1 µs and then
                                    resets the detector PLLs for 1 µs (a relock, see
-                                   "Relock and lost bunch clock"). Bit 1 moves the
-                                   reference to the crystal, where every word is invalid.
+                                   "Relock and lost bunch clock"). Bit 1 also holds the
+                                   valid bit off for 1 µs, so the last valid word leaves
+                                   whole on the bunch grid, and then moves the reference
+                                   to the crystal, where every word is invalid. A bunch
+                                   clock lost during that 1 µs moves it at once.
                                    With bit 0 clear the reference
                                    never moves to the bunch clock, but a lost bunch clock
                                    still moves it to the crystal. Clearing bit 0 leaves

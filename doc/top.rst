@@ -103,7 +103,8 @@ the same cycle, which clears the bunch clock's enable asynchronously, because
 a glitch-free switch would wait for an edge of the dead clock.
 A relock written to ``CLOCK_CONTROL`` first takes the reference out of the
 valid condition for 1 µs (25 oscillator cycles), so the words in flight leave
-whole, and only then resets the detector PLLs for 1 µs. The pipeline keeps the
+whole, and only then resets the detector PLLs for 1 µs. A forced move to the
+crystal takes the same 1 µs before the select moves glitch-free. The pipeline keeps the
 valid bit off for 1,280 crossings after every move to the bunch clock, while
 the PLLs pull in their phase, but not after a relock, because a PLL that locks
 afresh lines up at once.

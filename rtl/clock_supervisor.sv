@@ -4,9 +4,10 @@
 // is present while the count moves within 1 us, qualified after it has moved at
 // the nominal rate for a full 100 us window, and counted over 1 ms for
 // BUNCH_FREQUENCY. A lost clock switches the reference multiplexer to the
-// crystal at once in its plain mode. The way back is taken only while both
-// clocks run: first the multiplexer goes to its glitch-free mode, and a few
-// cycles later the select moves.
+// crystal at once in its plain mode. A forced move to the crystal first takes
+// the reference out of the valid condition for 1 us, as a relock does. The way
+// back is taken only while both clocks run: first the multiplexer goes to its
+// glitch-free mode, and a few cycles later the select moves.
 module clock_supervisor (
   input  logic        clk,
   input  logic        rst,
@@ -136,9 +137,10 @@ module clock_supervisor (
   assign trigger_valid   = flags_sync[4];
 
   // Reference switching
-  typedef enum logic [1:0] {ON_CRYSTAL, PREPARE, ON_BUNCH} state_t;
+  typedef enum logic [1:0] {ON_CRYSTAL, PREPARE, ON_BUNCH, LEAVE} state_t;
   state_t state;
   logic [3:0] prepare_cycle;
+  logic [4:0] leave_cycle;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -146,6 +148,7 @@ module clock_supervisor (
       select_crystal <= 1'b1;
       mux_mode       <= 1'b1;
       prepare_cycle  <= '0;
+      leave_cycle    <= '0;
     end else begin
       case (state)
         ON_BUNCH:
@@ -154,8 +157,20 @@ module clock_supervisor (
             select_crystal <= 1'b1;
             mux_mode       <= 1'b1;
           end else if (force_crystal) begin
+            state       <= LEAVE;
+            leave_cycle <= 5'(US_CYCLES - 1);
+          end
+        // Valid held off for 1 us, so the words in flight leave on the bunch grid
+        LEAVE:
+          if (!bunch_present) begin
             state          <= ON_CRYSTAL;
             select_crystal <= 1'b1;
+            mux_mode       <= 1'b1;
+          end else if (leave_cycle == '0) begin
+            state          <= ON_CRYSTAL;
+            select_crystal <= 1'b1;
+          end else begin
+            leave_cycle <= leave_cycle - 5'd1;
           end
         PREPARE:
           if (!bunch_present || force_crystal || !automatic_switching) begin

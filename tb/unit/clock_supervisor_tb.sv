@@ -142,9 +142,15 @@ module clock_supervisor_tb;
 
   // Rules checked every cycle
   logic mux_mode_before, select_before, automatic_before, force_before, qualified_before, present_before;
+  int   valid_off_cycles = 0;
 
   always @(negedge clk)
     if (!rst) begin
+      // Only a lost clock may move the reference off the bunch clock without
+      // first holding the valid bit off for 1 us
+      if (!select_before && select_crystal && present_before && valid_off_cycles < 25)
+        fail($sformatf("reference moved to the crystal %0d cycles after on_bunch_clock fell, expected 25", valid_off_cycles));
+      valid_off_cycles <= on_bunch_clock ? 0 : valid_off_cycles + 1;
       if (select_before && !select_crystal) begin
         moves_to_bunch++;
         if (mux_mode_before) fail("reference moved to the bunch clock in the forced mode");
@@ -381,12 +387,18 @@ module clock_supervisor_tb;
     recover("second return", 40.0);
     if (reset_pulses != 0) $display("lost clock: %0d detector PLL resets from the supervisor", reset_pulses);
 
-    // Forced to the crystal and back
+    // Forced to the crystal and back. The valid bit goes off 1 us ahead of the move.
     value = relock_count;
+    #($urandom_range(39000, 1000) * 1.0);
     force_crystal = 1'b1;
+    request_time = $realtime;
     cycles(3);
-    if (!select_crystal || on_bunch_clock) fail("force: reference not on the crystal");
-    $display("force: crystal selected, mux_mode %b", mux_mode);
+    if (on_bunch_clock) fail("force: on_bunch_clock still set after the write");
+    while (!select_crystal && $realtime < request_time + 3.0 * US) @(negedge clk);
+    if (!select_crystal) fail("force: reference not on the crystal");
+    else if (select_rise - request_time < 0.95 * US || select_rise - request_time > 1.1 * US)
+      fail($sformatf("force: crystal selected %.3f us after the write, expected 1 us", (select_rise - request_time) / US));
+    $display("force: crystal selected %.3f us after the write, mux_mode %b", (select_rise - request_time) / US, mux_mode);
     wait_us(250.0);
     if (!select_crystal) fail("force: reference left the crystal while forced");
     if (!bunch_present || !bunch_qualified) fail("force: bunch clock no longer present and qualified");
