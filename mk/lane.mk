@@ -3,7 +3,7 @@ LANE_BUILD      := $(BUILD)/lane
 LANE_RTL        := rtl/lane_pkg.sv rtl/lane_aligner.sv rtl/lane_tracker.sv rtl/lane_bank.sv \
                    rtl/lane_side_control.sv tb/unit/lane_unit.sv
 LANE_PRIMITIVES := sim/primitives/DELAYF.v sim/primitives/CLKDIVF.v sim/primitives/IDDR71B.v
-LANE_TESTS      := lock errors timing sweep_data sweep_reference retrain drift slip
+LANE_TESTS      := lock errors timing sweep_data sweep_reference retrain drift slip settling
 LANE_VERILATOR  := verilator --binary --timing --timescale 1ps/1fs -O2 -j 2 \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 

@@ -26,16 +26,18 @@ supervisor-unit-test: $(SUPERVISOR_BUILD)/run.log
 	@cat $<
 
 # Planted faults in copies of the supervisor, each of which the testbench
-# must report: the microsecond count of RECOVERY_TIME running down, and a
-# qualification window that lets 40.00 MHz through. The second plant costs
-# another build and runs only with SUPERVISOR_PLANTS="recovery_count qualify_low".
-SUPERVISOR_PLANTS ?= recovery_count
+# must report: the microsecond count of RECOVERY_TIME running down, the
+# reference settling that ends while a detector PLL relocks, and a
+# qualification window that lets 40.00 MHz through. The last plant costs
+# another build and runs only when named in SUPERVISOR_PLANTS.
+SUPERVISOR_PLANTS ?= recovery_count settle_relock
 
 $(SUPERVISOR_BUILD)/plant_%/result: $(SUPERVISOR_RTL) $(SUPERVISOR_TB)
 	@rm -rf $(@D); mkdir -p $(@D)
 	@case $* in \
 	  recovery_count) edit="s/us_count <= us_count + 16'd1;/us_count <= us_count - 16'd1;/";; \
 	  qualify_low)    edit="s/QUALIFY_LOW    = 4004;/QUALIFY_LOW    = 3996;/";; \
+	  settle_relock)  edit="s/reference_settling \&\& !detector_locked \&\&/1'b0 \&\&/";; \
 	  *) echo "plant $*: not defined"; exit 1;; \
 	esac; \
 	sed -e "$$edit" $(SUPERVISOR_RTL) > $(@D)/clock_supervisor.sv; \

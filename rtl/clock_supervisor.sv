@@ -7,7 +7,9 @@
 // crystal at once in its plain mode. A forced move to the crystal first takes
 // the reference out of the valid condition for 1 us, as a relock does. The way
 // back is taken only while both clocks run: first the multiplexer goes to its
-// glitch-free mode, and a few cycles later the select moves.
+// glitch-free mode, and a few cycles later the select moves. Every move of the
+// select raises reference_settling until the PLLs have pulled over to the new
+// reference, and the lane sides train no phase reference meanwhile.
 module clock_supervisor (
   input  logic        clk,
   input  logic        rst,
@@ -27,6 +29,7 @@ module clock_supervisor (
   output logic        mux_mode,
   output logic        detector_pll_reset,
   output logic        on_bunch_clock,
+  output logic        reference_settling,
 
   output logic        bunch_present,
   output logic        bunch_qualified,
@@ -44,6 +47,7 @@ module clock_supervisor (
   localparam int US_CYCLES      = 25;
   localparam int PREPARE_CYCLES = 8;
   localparam int RELOCK_CYCLES  = 25;
+  localparam int SETTLE_CYCLES  = 800;     // 32 us, the 1,280 crossings of the pull-in
 
   // Bunch clock edge counter, Gray coded, free running from its configured state
   /* verilator lint_off PROCASSINIT */
@@ -191,6 +195,33 @@ module clock_supervisor (
             prepare_cycle <= '0;
           end
       endcase
+    end
+
+  // Reference settling
+  // The PLLs keep their lock through a move and pull their phase over to the
+  // new reference for up to SETTLE_CYCLES. We count them in full even when a PLL
+  // relocks, because the other two may still be pulling, and keep at least 1 us
+  // after the lock, so that word clocks stopped by the relock still see the level.
+  logic       select_before;
+  logic [9:0] settle_cycle;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      select_before      <= 1'b1;
+      settle_cycle       <= '0;
+      reference_settling <= 1'b0;
+    end else begin
+      select_before <= select_crystal;
+      if (select_crystal != select_before) begin
+        settle_cycle       <= 10'(SETTLE_CYCLES - 1);
+        reference_settling <= 1'b1;
+      end else if (reference_settling && !detector_locked && settle_cycle < 10'(US_CYCLES)) begin
+        settle_cycle <= 10'(US_CYCLES - 1);
+      end else if (settle_cycle != '0) begin
+        settle_cycle <= settle_cycle - 10'd1;
+      end else begin
+        reference_settling <= 1'b0;
+      end
     end
 
   // Relock pulse to the detector PLLs. The valid bit is dropped 1 us ahead of

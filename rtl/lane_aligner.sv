@@ -4,7 +4,10 @@
 // word reaches us one cycle late through a registered multiplexer, so we name the
 // candidate that can lock a cycle ahead (prepare_index) and the tracker builds
 // its words at that offset until the lock is handed over in the cycle of the next
-// word. The lane's own stepper moves its DELAYF to the targets we send.
+// word. The lane's own stepper moves its DELAYF to the targets we send. While
+// reference_hold is set the reference clock is still moving, so no phase
+// reference lane starts a sweep, and a sweep of one that is under way goes back
+// into the queue.
 module lane_aligner
   import lane_pkg::*;
 #(
@@ -21,6 +24,7 @@ module lane_aligner
   input  logic [LANES-1:0]      realign,
   input  logic [LANES-1:0]      retrain,
   input  logic [LANES-1:0]      phase_reference,
+  input  logic                  reference_hold,
   input  logic [6:0]            commission_served,
   input  logic [LANES-1:0]      step_idle,
 
@@ -58,8 +62,10 @@ module lane_aligner
   logic [SELECT_BITS-1:0] pointer;
   logic [TIMER_BITS-1:0]  timer;
   logic                   tick;
+  logic [LANES-1:0]       request_open;
 
-  assign served_lane = pointer;
+  assign served_lane  = pointer;
+  assign request_open = request & ~(phase_reference & request_sweep & {LANES{reference_hold}});
 
   // Selected lane, one cycle late
   logic [6:0] deser_selected, deser_previous, deser_older;
@@ -298,7 +304,7 @@ module lane_aligner
       case (state)
         // Look at one lane per cycle until one asks
         IDLE: begin
-          if (request[pointer]) begin
+          if (request_open[pointer]) begin
             if (request_sweep[pointer]) state <= SWEEP_START;
             else                        state <= SETTLE;
             serve <= LANES'(1) << pointer;
@@ -419,6 +425,9 @@ module lane_aligner
       if (state != IDLE && state != RELEASE && !release_lane) begin
         if (!holding_selected) begin
           release_lane = 1'b1;
+        end else if (reference_hold && reference_selected && (sweeping || retrain_selected)) begin
+          requeue <= 1'b1;
+          state   <= RELEASE;
         end else if (retrain_selected && state != SWEEP_START) begin
           state <= SWEEP_START;
         end else if (realign_selected && state == SEARCH) begin

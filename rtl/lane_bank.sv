@@ -23,6 +23,7 @@ module lane_bank
   input  logic [LANES-1:0]       realign,
   input  logic [LANES-1:0]       retrain,
   input  logic [LANES-1:0]       phase_reference,
+  input  logic                   reference_hold,
   input  logic                   tap_setting_write,
   input  logic [LANE_BITS-1:0]   tap_setting_lane,
   input  logic [6:0]             tap_setting,
@@ -102,7 +103,7 @@ module lane_bank
   lane_aligner #(.LANES(LANES)) aligner (
     .clk, .rst,
     .deser, .first_half(first_half[0]), .request, .request_sweep, .holding, .realign, .retrain,
-    .phase_reference, .commission_served, .step_idle,
+    .phase_reference, .reference_hold, .commission_served, .step_idle,
     .serve, .served_lane, .prepare, .prepare_index, .handoff, .handoff_frame, .sweeping(aligner_sweeping),
     .tap_load, .tap_write, .tap_target(aligner_target), .sweep_count,
     .window_write, .window_first(aligner_first), .window_last(aligner_last), .retry, .requeue

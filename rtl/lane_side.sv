@@ -20,6 +20,8 @@ module lane_side
   input  logic                     rst_config,
   output logic                     divider_slip,
   input  logic                     pll_locked,
+  input  logic                     reference_settling_async,
+  input  logic                     select_crystal_async,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                     partner_ready_async,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -137,11 +139,24 @@ module lane_side
   end
 
   // Every lane of the side, the timing lane included, shares one aligner
+  // Reference settling and select from the oscillator domain. Neither
+  // flip-flop is reset, so a side reset cannot hide a move.
+  (* async_reg = "true" *) logic [1:0] settling_meta, settling_sync;
+  logic reference_settling, reference_on_crystal;
+
+  always_ff @(posedge sclk) begin
+    settling_meta <= {select_crystal_async, reference_settling_async};
+    settling_sync <= settling_meta;
+  end
+
+  assign reference_settling   = settling_sync[0];
+  assign reference_on_crystal = settling_sync[1];
+
   lane_bank #(.LANES(LANES), .TIMING_LANE((SIDE == 1) ? 16 : -1)) bank (
     .clk(sclk), .rst(rst_side), .forget(rst_config),
     .deser(deser), .first_half({LANES{first_half}}),
     .enable(lane_enable), .realign(lane_realign), .retrain(lane_retrain),
-    .phase_reference(lane_reference),
+    .phase_reference(lane_reference), .reference_hold(reference_settling),
     .tap_setting_write, .tap_setting_lane(slot), .tap_setting(reg_wdata[6:0]),
     .retrain_threshold, .track_threshold,
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
@@ -208,25 +223,28 @@ module lane_side
   assign write_gray  = lane_write_gray[15:0];
 
   // Phase control against the reference lane
-  logic       reference_locked;
+  logic       reference_locked, reference_sweeping;
   logic [3:0] reference_offset, reference_label;
 
   always_comb begin
     if (SIDE == 1) begin
-      reference_locked = locked[LANES-1];
-      reference_offset = offset[LANES-1];
-      reference_label  = label[LANES-1];
+      reference_locked   = locked[LANES-1];
+      reference_sweeping = sweeping[LANES-1];
+      reference_offset   = offset[LANES-1];
+      reference_label    = label[LANES-1];
     end else begin
       // lane_reference is one-hot, and an OR of the masked lanes takes fewer
       // LUTs than a multiplexer on REF_LANE
-      reference_locked = 1'b0;
-      reference_offset = '0;
-      reference_label  = '0;
+      reference_locked   = 1'b0;
+      reference_sweeping = 1'b0;
+      reference_offset   = '0;
+      reference_label    = '0;
       for (int l = 0; l < LANES; l++) begin
         if (lane_reference[l]) begin
-          reference_locked = reference_locked | locked[l];
-          reference_offset = reference_offset | offset[l];
-          reference_label  = reference_label | label[l];
+          reference_locked   = reference_locked | locked[l];
+          reference_sweeping = reference_sweeping | sweeping[l];
+          reference_offset   = reference_offset | offset[l];
+          reference_label    = reference_label | label[l];
         end
       end
     end
@@ -235,6 +253,7 @@ module lane_side
   lane_side_control #(.DRAIN_CROSSINGS(DRAIN_CROSSINGS)) control (
     .clk(sclk), .rst(rst_side), .pll_locked,
     .reference_locked, .reference_offset, .target_offset(ref_offset),
+    .reference_sweeping, .reference_settling, .reference_on_crystal,
     .first_half, .start_cycle, .divider_slip,
     .reference_enable, .lanes_enable, .reference_realign, .reference_retrain,
     .ready(side_ready), .sending(side_sending), .slips

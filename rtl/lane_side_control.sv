@@ -5,7 +5,8 @@
 // slip moves the word boundary by two bits, so seven slips visit every residue.
 // A ready side whose reference lane unlocks or whose reference offset moves
 // keeps sending for DRAIN_CROSSINGS before it checks again, so the words in
-// flight leave whole.
+// flight leave whole. While the reference clock settles after a move we drain
+// and wait, and after a move to the bunch clock the reference lane sweeps again.
 module lane_side_control
   import lane_pkg::*;
 #(
@@ -18,6 +19,9 @@ module lane_side_control
   input  logic       reference_locked,
   input  logic [3:0] reference_offset,
   input  logic [3:0] target_offset,
+  input  logic       reference_sweeping,
+  input  logic       reference_settling,
+  input  logic       reference_on_crystal,
 
   output logic       first_half,
   output logic       start_cycle,
@@ -47,6 +51,24 @@ module lane_side_control
   assign measured_residue = residue7(reference_offset);
   assign target_residue   = residue7(target_offset);
   assign first_half       = parity ^ start_cycle;
+
+  // Sweep due after a move to the bunch clock
+  // A tap found before the move or while the PLLs pulled may lie in another eye
+  // of the settled clock, and the side would then align a bit off. The flag
+  // follows the select while the clock settles and is not reset, so that a
+  // side reset or relock meanwhile does not lose it. Any sweep of the reference
+  // lane queued after the settling serves.
+  logic resweep;
+  /* verilator lint_off PROCASSINIT */
+  logic resweep_due = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign resweep = resweep_due && !reference_settling && reference_locked &&
+                   (state == CHECK || state == READY) && pll_locked && !rst;
+
+  always_ff @(posedge clk)
+    if (reference_settling)                   resweep_due <= !reference_on_crystal;
+    else if (resweep || reference_sweeping)  resweep_due <= 1'b0;
 
   always_ff @(posedge clk) begin
     parity            <= ~parity;
@@ -87,9 +109,17 @@ module lane_side_control
           else if (wait_count == 4'd0) state    <= CHECK;
         end
 
+        // No slip, swap or ready while the reference clock settles
         CHECK: begin
           if (!reference_locked) begin
             state <= TRAIN;
+          end else if (reference_settling) begin
+            state <= CHECK;
+          end else if (resweep) begin
+            slip_count        <= '0;
+            reference_retrain <= 1'b1;
+            wait_count        <= 4'd4;
+            state             <= TRAIN;
           end else if (measured_residue == target_residue) begin
             if (reference_offset == target_offset) begin
               state   <= READY;
@@ -133,11 +163,12 @@ module lane_side_control
         // reference lane that loses its lock can no longer show such a move, so
         // the side drops ready as well and checks again once the lane is back.
         READY: begin
-          if (!reference_locked || reference_offset != target_offset) begin
-            ready       <= 1'b0;
-            slip_count  <= '0;
-            drain_count <= '0;
-            state       <= DRAIN;
+          if (!reference_locked || reference_offset != target_offset || reference_settling || resweep) begin
+            ready             <= 1'b0;
+            slip_count        <= '0;
+            drain_count       <= '0;
+            reference_retrain <= resweep;
+            state             <= DRAIN;
           end
         end
 

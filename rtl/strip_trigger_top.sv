@@ -31,7 +31,7 @@ module strip_trigger_top (
   logic left_pll_clk, right_pll_clk, left_edge_clk, right_edge_clk, left_clk, right_clk;
   logic pipe_clk, crossing_clk, eth_clk, eth_clk_90, rx_clk;
   logic left_locked, right_locked, pipe_locked, eth_locked;
-  logic select_crystal, mux_mode, detector_pll_reset, on_bunch_clock;
+  logic select_crystal, mux_mode, detector_pll_reset, on_bunch_clock, reference_settling;
   logic left_slip, right_slip;
 
   assign osc_clk = osc25_clk;
@@ -138,6 +138,7 @@ module strip_trigger_top (
     .mux_mode,
     .detector_pll_reset,
     .on_bunch_clock,
+    .reference_settling,
     .bunch_present,
     .bunch_qualified,
     .pll_locked,
@@ -444,6 +445,8 @@ module strip_trigger_top (
     .rst_config    (rst_left_config),
     .divider_slip  (left_slip),
     .pll_locked    (left_locked),
+    .reference_settling_async(reference_settling),
+    .select_crystal_async(select_crystal),
     .reg_strobe    (target_strobe[LEFT]),
     .reg_write     (target_write[LEFT]),
     .reg_addr      (target_addr[LEFT]),
@@ -487,6 +490,8 @@ module strip_trigger_top (
     .rst_config    (rst_right_config),
     .divider_slip  (right_slip),
     .pll_locked    (right_locked),
+    .reference_settling_async(reference_settling),
+    .select_crystal_async(select_crystal),
     .reg_strobe    (target_strobe[RIGHT]),
     .reg_write     (target_write[RIGHT]),
     .reg_addr      (target_addr[RIGHT]),

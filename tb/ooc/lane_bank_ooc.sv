@@ -11,6 +11,7 @@ module lane_bank_ooc #(
   input  logic [LANES-1:0]       realign,
   input  logic [LANES-1:0]       retrain,
   input  logic [LANES-1:0]       phase_reference,
+  input  logic                   reference_hold,
   input  logic                   tap_setting_write,
   input  logic [4:0]             tap_setting_lane,
   input  logic [6:0]             tap_setting,
@@ -32,12 +33,14 @@ module lane_bank_ooc #(
   logic [4:0]            setting_lane_q;
   logic [6:0]            setting_q;
   logic [LANES-1:0]      enable_q, realign_q, retrain_q, reference_q;
+  logic                  hold_q;
   logic [4:0]            status_lane_q;
   logic [7:0]            threshold_q;
 
   always_ff @(posedge clk) begin
     rst_q <= rst; forget_q <= forget; first_half_q <= first_half; deser_q <= deser;
     enable_q <= enable; realign_q <= realign; retrain_q <= retrain; reference_q <= phase_reference;
+    hold_q <= reference_hold;
     setting_write_q <= tap_setting_write; setting_lane_q <= tap_setting_lane; setting_q <= tap_setting;
     threshold_q <= retrain_threshold;
     status_lane_q <= status_lane;
@@ -55,7 +58,7 @@ module lane_bank_ooc #(
 
   lane_bank #(.LANES(LANES)) bank (
     .clk, .rst(rst_q), .forget(forget_q), .deser(deser_q), .first_half({LANES{first_half_q}}),
-    .enable(enable_q), .realign(realign_q), .retrain(retrain_q), .phase_reference(reference_q),
+    .enable(enable_q), .realign(realign_q), .retrain(retrain_q), .phase_reference(reference_q), .reference_hold(hold_q),
     .tap_setting_write(setting_write_q), .tap_setting_lane(setting_lane_q[$clog2(LANES)-1:0]),
     .tap_setting(setting_q), .retrain_threshold(threshold_q),
     .delay_loadn(loadn_d), .delay_move(move_d), .delay_direction(direction_d),

@@ -15,6 +15,7 @@ module clock_supervisor_tb;
   localparam real QUALIFY_LATEST   = 201.0;
   localparam int  SWITCH_CYCLES    = 8;
   localparam real SYNCHRONIZER_US  = 0.2;
+  localparam real SETTLE_US        = 32.0;
 
   int unsigned seed = 1;
   int failures;
@@ -94,7 +95,7 @@ module clock_supervisor_tb;
   endtask
 
   // Device under test
-  logic        select_crystal, mux_mode, detector_pll_reset, on_bunch_clock;
+  logic        select_crystal, mux_mode, detector_pll_reset, on_bunch_clock, reference_settling;
   logic        bunch_present, bunch_qualified;
   logic [3:0]  pll_locked;
   logic [15:0] bunch_frequency, relock_count, recovery_time;
@@ -115,6 +116,7 @@ module clock_supervisor_tb;
     .mux_mode,
     .detector_pll_reset,
     .on_bunch_clock,
+    .reference_settling,
     .bunch_present,
     .bunch_qualified,
     .pll_locked,
@@ -139,6 +141,34 @@ module clock_supervisor_tb;
     reset_pulses++;
   end
   always @(negedge detector_pll_reset) reset_fall = $realtime;
+
+  // Reference settling: raised by every move of the select and by nothing
+  // else, held for 32 us after the latest move and for 1 us after the
+  // detector PLLs are locked again
+  realtime settle_rise, settle_fall, detector_lock_time, latest_move;
+  int settle_periods = 0;
+
+  always @(posedge (&locked_async[2:0])) detector_lock_time = $realtime;
+
+  always @(posedge reference_settling) begin
+    settle_rise = $realtime;
+    latest_move = (select_rise > select_fall) ? select_rise : select_fall;
+    if (settle_rise - latest_move > 2.0 * OSC_PS)
+      fail($sformatf("settling raised %.3f us after the last move of the select", (settle_rise - latest_move) / US));
+  end
+
+  always @(negedge reference_settling) if (!rst) begin
+    realtime due;
+    settle_fall = $realtime;
+    settle_periods++;
+    latest_move = (select_rise > select_fall) ? select_rise : select_fall;
+    due = latest_move + SETTLE_US * US;
+    if (detector_lock_time + 1.0 * US > due) due = detector_lock_time + 1.0 * US;
+    if (settle_fall < due || settle_fall > due + 4.0 * OSC_PS)
+      fail($sformatf("settling ended %.3f us after the move and %.3f us after the lock, expected %.3f and %.3f", 
+                     (settle_fall - latest_move) / US, (settle_fall - detector_lock_time) / US,
+                     (due - latest_move) / US, (due - detector_lock_time) / US));
+  end
 
   // Rules checked every cycle
   logic mux_mode_before, select_before, automatic_before, force_before, qualified_before, present_before;
@@ -167,6 +197,18 @@ module clock_supervisor_tb;
       force_before     <= force_crystal;
       qualified_before <= bunch_qualified;
       present_before   <= bunch_present;
+    end
+
+  // The level follows a move within a cycle
+  int   cycles_since_move = 1000;
+  logic select_seen = 1'b1;
+
+  always @(negedge clk)
+    if (!rst) begin
+      select_seen       <= select_crystal;
+      cycles_since_move <= (select_crystal != select_seen) ? 0 : cycles_since_move + 1;
+      if (cycles_since_move >= 1 && cycles_since_move < 790 && !reference_settling)
+        fail($sformatf("settling low %0d cycles after a move", cycles_since_move));
     end
 
   // Case steps
@@ -340,6 +382,7 @@ module clock_supervisor_tb;
     if (!on_bunch_clock) fail("relock: on_bunch_clock clear after the relock");
     if (relock_count != value + 16'd1) fail($sformatf("relock: RELOCK_COUNT %0d, expected %0d", relock_count, value + 1));
     if (reset_pulses != 1) fail($sformatf("%0d detector PLL resets for one request", reset_pulses));
+    if (settle_rise > request_time) fail("relock: settling raised without a move of the reference");
 
     // Edges counted over 1 ms
     while ($realtime < 2.1e3 * US) @(negedge clk);
@@ -412,6 +455,15 @@ module clock_supervisor_tb;
     if (!on_bunch_clock) fail("force: on_bunch_clock clear after the move back");
     if (reset_pulses != 0) fail("force: detector PLL reset without a relock request");
 
+    // The PLLs lose lock in the pull-in and lock again after the 32 us
+    set_locks(4'b1000);
+    wait_us(40.0);
+    if (!reference_settling) fail("relock in the pull-in: settling ended while the PLLs are unlocked");
+    set_locks(4'b1111);
+    wait_us(2.0);
+    if (reference_settling) fail("relock in the pull-in: settling still high 2 us after the lock");
+    $display("relock in the pull-in: settling ended %.3f us after the lock", (settle_fall - detector_lock_time) / US);
+
     // Automatic switching off: a lost clock still moves to the crystal, and
     // the clock is qualified but never taken
     automatic_switching = 1'b0;
@@ -451,7 +503,11 @@ module clock_supervisor_tb;
     if (select_crystal) fail("40.08 MHz again: still on the crystal");
     else $display("40.08 MHz again: on the bunch clock %.2f us after the change", (select_fall - returned) / US);
 
-    $display("moves to the bunch clock %0d, RELOCK_COUNT %0d", moves_to_bunch, relock_count);
+    $display("moves to the bunch clock %0d, RELOCK_COUNT %0d, settling periods %0d", moves_to_bunch, relock_count,
+             settle_periods);
+    // Every move here starts a period of its own, and the last one is still running
+    if (settle_periods != 2 * moves_to_bunch - 1)
+      fail($sformatf("%0d settling periods for %0d moves each way", settle_periods, moves_to_bunch));
     if (failures == 0) $display("clock_supervisor_tb: PASS");
     else $display("clock_supervisor_tb: FAIL, %0d errors", failures);
     if (failures != 0) $fatal(1, "clock_supervisor_tb failed");

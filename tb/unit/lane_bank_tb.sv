@@ -140,7 +140,7 @@ module lane_bank_tb #(
     .clk(sclk), .rst(rst), .forget(1'b0),
     .deser(deser), .first_half({LANES{first_half}}),
     .enable(lane_enable), .realign(lane_realign), .retrain(lane_retrain),
-    .phase_reference(lane_reference),
+    .phase_reference(lane_reference), .reference_hold(1'b0),
     .tap_setting_write(tap_write), .tap_setting_lane(tap_lane), .tap_setting(commission_tap[tap_lane]),
     .retrain_threshold(retrain_threshold),
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),

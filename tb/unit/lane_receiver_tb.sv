@@ -45,6 +45,9 @@ module lane_receiver_tb;
   logic [LANES-1:0][6:0] commission_tap;
   logic [7:0] retrain_threshold = 8'd8;
   logic [7:0] track_threshold   = 8'd2;
+  logic       settling          = 1'b0;
+  logic       on_crystal        = 1'b0;
+  logic       retrain_request   = 1'b0;
 
   // Pads
   logic [LANES-1:0] pad = '0;
@@ -80,6 +83,7 @@ module lane_receiver_tb;
   lane_side_control control (
     .clk(sclk), .rst(rst), .pll_locked(pll_locked),
     .reference_locked(locked[0]), .reference_offset(offset[0]), .target_offset(target_offset),
+    .reference_sweeping(sweeping[0]), .reference_settling(settling), .reference_on_crystal(on_crystal),
     .first_half(first_half), .start_cycle(start_cycle), .divider_slip(divider_slip),
     .reference_enable(reference_enable), .lanes_enable(lanes_enable),
     .reference_realign(reference_realign), .reference_retrain(reference_retrain),
@@ -104,8 +108,8 @@ module lane_receiver_tb;
       .deser(deser[N]), .first_half(first_half), \
       .enable(lane_enable[N]), \
       .realign(N == 0 ? reference_realign : 1'b0), \
-      .retrain(N == 0 ? reference_retrain : 1'b0), \
-      .phase_reference(lane_reference[N]), \
+      .retrain(N == 0 ? reference_retrain || retrain_request : 1'b0), \
+      .phase_reference(lane_reference[N]), .reference_hold(settling), \
       .commission_tap(commission_tap[N]), \
       .retrain_threshold(retrain_threshold), .track_threshold(track_threshold), \
       .delay_loadn(delay_loadn[N]), .delay_move(delay_move[N]), .delay_direction(delay_direction[N]), \
@@ -591,6 +595,97 @@ module lane_receiver_tb;
     if (gaps[2] != 0) fail("timing lane skipped crossings");
   endtask
 
+  // Side events while the reference settles
+  int settle_slips, settle_swaps, settle_sweep_cycles, settle_ready_cycles;
+  logic start_cycle_before;
+
+  always @(posedge sclk) begin
+    if (settling && !rst) begin
+      if (divider_slip) settle_slips++;
+      if (start_cycle != start_cycle_before) settle_swaps++;
+      if (receiver_0.bank.aligner.sweeping) settle_sweep_cycles++;
+      if (side_ready) settle_ready_cycles++;
+    end
+    start_cycle_before <= start_cycle;
+  end
+
+  task automatic clear_settle_counts();
+    settle_slips = 0; settle_swaps = 0; settle_sweep_cycles = 0; settle_ready_cycles = 0;
+  endtask
+
+  task automatic pulse_retrain();
+    @(posedge sclk);
+    retrain_request <= 1'b1;
+    @(posedge sclk);
+    retrain_request <= 1'b0;
+  endtask
+
+  task automatic expect_settled(input string what, input int sweeps);
+    bit ok;
+    wait_locked(0, 2 * (128 * 68 + 800), ok);
+    if (!ok) begin fail($sformatf("%s: side not ready again", what)); return; end
+    if (retrain_count[0] != 8'(sweeps)) fail($sformatf("%s: %0d sweeps, expected %0d", what, retrain_count[0], sweeps));
+    if (int'(tap[0]) < centre[0] - 2 || int'(tap[0]) > centre[0] + 2)
+      fail($sformatf("%s: reference tap %0d, expected %0d", what, tap[0], centre[0]));
+    if (offset[0] != target_offset) fail($sformatf("%s: reference offset %0d, expected %0d", what, offset[0], target_offset));
+    $display("  %s: ready with %0d sweeps, tap %0d, offset %0d, %0d slips", what, retrain_count[0], tap[0], offset[0], slips);
+  endtask
+
+  // While the reference settles the side drains and waits, a reference sweep
+  // waits or is dropped back into the queue, and after a move to the bunch
+  // clock the reference lane sweeps once more
+  task automatic test_settling();
+    bit ok;
+    place_lanes(3, 5);
+    start(4'd0);
+    wait_locked(0, 400, ok);
+    if (!ok) begin fail("reference lane did not lock and reach phase ready"); return; end
+
+    // Move to the crystal, with REF_OFFSET and a sweep request that must wait
+    clear_settle_counts();
+    on_crystal = 1'b1;
+    settling   = 1'b1;
+    target_offset = 4'd9;
+    pulse_retrain();
+    wait_crossings(40);
+    if (side_ready) fail("crystal: side still ready 40 crossings into the settling");
+    wait_crossings(1500);
+    if (retrain_count[0] != 8'd0) fail("crystal: reference sweep started while the reference settles");
+    if (!sweeping[0]) fail("crystal: reference sweep request lost");
+    settling = 1'b0;
+    if (settle_slips != 0 || settle_swaps != 0 || settle_ready_cycles > 4 || settle_sweep_cycles != 0)
+      fail($sformatf("crystal: %0d slips, %0d swaps, %0d ready and %0d sweeping cycles while settling",
+                     settle_slips, settle_swaps, settle_ready_cycles, settle_sweep_cycles));
+    expect_settled("crystal", 1);
+
+    // Move to the bunch clock in the middle of a reference sweep
+    pulse_retrain();
+    wait_crossings(400);
+    if (!receiver_0.bank.aligner.sweeping) fail("bunch: reference lane not sweeping");
+    clear_settle_counts();
+    on_crystal = 1'b0;
+    settling   = 1'b1;
+    wait_crossings(4);
+    clear_settle_counts();
+    wait_crossings(1500);
+    if (settle_sweep_cycles != 0) fail($sformatf("bunch: reference swept for %0d cycles while settling", settle_sweep_cycles));
+    if (settle_slips != 0 || settle_swaps != 0 || settle_ready_cycles != 0)
+      fail($sformatf("bunch: %0d slips, %0d swaps, %0d ready cycles while settling", settle_slips, settle_swaps,
+                     settle_ready_cycles));
+    settling = 1'b0;
+    expect_settled("bunch during a sweep", 3);
+
+    // Move to the bunch clock with the reference locked
+    settling = 1'b1;
+    wait_crossings(40);
+    if (side_ready) fail("bunch: side still ready 40 crossings into the settling");
+    wait_crossings(200);
+    if (retrain_count[0] != 8'd3)
+      fail($sformatf("bunch: %0d sweeps after 240 crossings of settling, expected 3", retrain_count[0]));
+    settling = 1'b0;
+    expect_settled("bunch", 4);
+  endtask
+
   task automatic test_slip();
     bit ok;
     real reference_latency [2];
@@ -655,6 +750,7 @@ module lane_receiver_tb;
       "timing":          test_timing();
       "drift":           test_drift();
       "slip":            test_slip();
+      "settling":        test_settling();
       default:           fail({"unknown test ", test_name});
     endcase
     if (failures == 0) $display("lane_receiver_tb %s: PASS", test_name);

@@ -24,7 +24,8 @@ module lane_side_tb #(
   lane_side #(.SIDE(SIDE)) dut (
     .strip_pad('0), .timing_pad(1'b0), .trigger_pad(),
     .lane_eclk({17{eclk}}), .out_eclk({3{eclk}}), .sclk, .rst_word, .rst_config,
-    .divider_slip(), .pll_locked(1'b0), .partner_ready_async(1'b0),
+    .divider_slip(), .pll_locked(1'b0), .reference_settling_async(1'b0), .select_crystal_async(1'b0),
+    .partner_ready_async(1'b0),
     .reg_strobe, .reg_write, .reg_addr, .reg_wdata, .reg_rdata, .reg_ack, .reg_error,
     .clk_pipe, .rst_pipe(1'b1),
     .read_address('0), .read_data(), .read_error(), .read_locked(), .write_gray(),

@@ -15,6 +15,7 @@ module lane_unit
   input  logic        realign,
   input  logic        retrain,
   input  logic        phase_reference,
+  input  logic        reference_hold,
   input  logic [6:0]  commission_tap,
   input  logic [7:0]  retrain_threshold,
   input  logic [7:0]  track_threshold,
@@ -59,7 +60,7 @@ module lane_unit
 
   lane_bank #(.LANES(1), .TIMING_LANE(TIMING ? 0 : -1)) bank (
     .clk, .rst, .forget, .deser, .first_half,
-    .enable, .realign, .retrain, .phase_reference,
+    .enable, .realign, .retrain, .phase_reference, .reference_hold,
     .tap_setting_write(tap_write), .tap_setting_lane(1'b0), .tap_setting(commission_tap),
     .retrain_threshold, .track_threshold,
     .delay_loadn, .delay_move, .delay_direction,
