@@ -113,6 +113,8 @@ pipeline                oscillator              valid bit (LED, recovery     lev
                                                 time)
 PLL lock outputs        oscillator, pipeline    lock levels                  level, two flip-flops               --
 oscillator              Ethernet, pipeline      switch state, lock levels    level, two flip-flops               8
+oscillator              left and right word     reference settling and       level, two flip-flops, not reset    8
+                                                select
 oscillator              bunch, crystal          reference select             level, two flip-flops on the        8
                                                                              falling edge
 bunch, crystal          crystal, bunch          multiplexer enables          level, two flip-flops               8
@@ -224,14 +226,31 @@ a step of half a crossing (12.5 ns) takes 1,250 edges. The pipeline keeps the
 valid bit off for 1,280 crossings (31.9 µs) after the switch, because the
 output bit cells slide against the bunch grid meanwhile.
 
+The supervisor marks the same pull-in for the lane sides. Every move of the
+select, either way, raises ``reference_settling`` for 800 oscillator cycles
+(32 µs). If a detector PLL loses lock meanwhile, the level stays up until 1 µs
+after all three are locked again. We do not cut the count short at such a
+relock, because the other two PLLs may still be pulling, and the 1 µs lets
+word clocks that stopped for the relock see the level. While it is high no
+phase-reference lane sweeps and neither side aligns, and after a move to the
+bunch clock both reference lanes sweep once more when it falls
+(``doc/lanes.rst``). A tap found against the crystal or during the pull can
+lie in another eye of the settled clock, and the side would then align its
+half of the word one bit off.
+
+``CLOCK_CONTROL`` bit 1 moves the reference to the crystal only after it has
+kept the valid bit off for 1 µs, as a relock does, so the last valid words
+leave before the PLLs start to pull. A lost clock still moves it at once.
+
 Recovery budget
 ~~~~~~~~~~~~~~~
 
 The worst case is a return after which every lane of a side needs a full
-sweep, the reference lane included. The side's one aligner serves its lanes in
-turn. The reference lane must lock before the side can slip its divider, and
-only then are the other lanes enabled. Each of them first searches for 16
-frames from its last good tap and then waits for its sweep. A sweep visits
+sweep. The reference lane always sweeps once the reference has settled. The
+side's one aligner serves its lanes in turn. The reference lane must lock
+before the side can slip its divider, and only then are the other lanes
+enabled. Each of them first searches for 16 frames from its last good tap and
+then waits for its sweep. A sweep visits
 every eighth tap, 16 points of about 77 crossings, and with the climb to the
 centre and the lock it takes about 34 µs (``doc/lanes.rst``). The right side,
 with the timing lane as its reference and 16 strip lanes, is the longer one.
@@ -241,17 +260,19 @@ Recovery step (right side)                             Time
 =====================================================  ==============
 clock qualification                                    100 µs
 glitch-free switch (8 oscillator cycles)               0.3 µs
-phase pull-in of the PLLs, valid held off              31.9 µs
-reference lane: search 16 frames, then sweep           35.7 µs
+phase pull-in of the PLLs (reference settling)         32.0 µs
+reference lane: sweep, climb and lock                  34 µs
 divider slip, up to 14 tries of about 20 crossings     7 µs
 16 strip lanes: search 16 frames each                  27 µs
 16 strip lanes: sweep each                             544 µs
-total                                                  746 µs
+total                                                  744 µs
 =====================================================  ==============
 
-The timing lane locks within the first 140 µs, and the crossing counter needs
-two BCRs after that, at most two LHC orbits (178 µs), so it is synchronized
-long before the last sweep ends. The budget leaves 254 µs of the 1 ms. A sweep
+The reference lane does not search first, because it sweeps after every
+settling anyway. The timing lane locks within the first 170 µs, and the
+crossing counter needs two BCRs after that, at most two LHC orbits (178 µs),
+so it is synchronized long before the last sweep ends. The budget leaves
+256 µs of the 1 ms. A sweep
 of every tap (222 µs a lane), as first built, made the same case about 3.9 ms.
 
 Measured recovery

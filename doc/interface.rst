@@ -330,7 +330,9 @@ Register                           Effect
                                    valid bit off for 1 µs, so the last valid word leaves
                                    whole on the bunch grid, and then moves the reference
                                    to the crystal, where every word is invalid. A bunch
-                                   clock lost during that 1 µs moves it at once.
+                                   clock lost during that 1 µs moves it at once. Every
+                                   move of the reference is followed by 32 µs of
+                                   settling (see "Relock and lost bunch clock").
                                    With bit 0 clear the reference
                                    never moves to the bunch clock, but a lost bunch clock
                                    still moves it to the crystal. Clearing bit 0 leaves
@@ -380,9 +382,11 @@ multiplexer in its forced mode. The bunch clock counts as present while its
 edges keep coming within 1 µs, and as qualified after a 100 µs window with
 4,004 to 4,012 edges. Eight oscillator cycles after qualification the reference moves
 glitch-free to the bunch clock. The sides then align, the lanes lock, the
-first mark edge sets the pipeline's label and ``MARK_CYCLE``, and valid words
-start after the first BCR that falls on the counter's wrap, but not before
-1,280 crossings have passed since the move to the bunch clock. Registers of a
+first mark edge sets the pipeline's label and ``MARK_CYCLE``. The move to the
+bunch clock is followed by the settling of the reference and a sweep of both
+reference lanes (see "Relock and lost bunch clock"), and valid words start
+after the first BCR that falls on the counter's wrap once both sides are ready
+again. Registers of a
 domain answer once its reset is released. The PLL lock time in simulation is
 the assumed 15 ms of ``doc/clocks.rst``.
 
@@ -452,11 +456,34 @@ once. The trigger lanes behave as follows:
    zero words until every condition for the valid bit holds again.
 4. Valid words come back with the same latency and word boundary.
 
+A move of the reference between the bunch clock and the crystal (a lost or
+returning bunch clock, ``CLOCK_CONTROL`` bit 1 or its release) keeps the PLLs
+locked, and they pull their phase over to the new reference. For 32 µs after
+every move, and at least 1 µs after the detector PLLs are locked again if one
+of them relocks, the reference counts as settling. Meanwhile the trigger lanes
+behave as follows:
+
+1. Both sides drop their phase ready (``TRIGGER_STATUS`` bits 2 and 3) and send
+   the words in flight for 32 crossings. Every word is zero from then on.
+2. Neither reference lane (``REF_LANE`` on the left, the timing lane on the
+   right) starts a sweep, and a sweep of one that is under way is dropped and
+   queued again. A sweep requested meanwhile, by retrain all for example, waits
+   until the reference has settled. The sides neither slip their dividers nor
+   swap their start cycles.
+3. When the settling ends after a move to the bunch clock, both reference
+   lanes sweep, so that each takes the eye nearest its ``LANE_TAP`` under the
+   settled clock. Each side then aligns again to its reference lane. Commands
+   are lost while the timing lane sweeps (about 34 µs), so the counter is
+   synchronized again at the next BCR on its wrap. After a move to the crystal
+   the sides align again without a sweep.
+4. Valid words come back with the latency and word boundary of before the
+   loss, once both sides are ready and the counter is synchronized.
+
 Every word at the pins is therefore either valid with a correct CRC-10 or 84
 zero bits. A bunch clock that stops gives no warning, but the PLL outputs run
 on for about 1 µs until the reference moves to the crystal, and the sides use
-that time to finish the words in flight (see the domain resets above). Step 1
-comes from the clock supervisor, which takes the reference out of the valid
+that time to finish the words in flight (see the domain resets above). The
+first step of a relock comes from the clock supervisor, which takes the reference out of the valid
 condition 1 µs (25 oscillator cycles) before it resets the PLLs, so the edge
 clocks never stop inside a valid word. A lost bunch clock is seen
 within about 1.1 µs. The board then runs on the crystal with every word zero,
@@ -537,6 +564,13 @@ that unit in ``doc/ethernet.rst`` and ``doc/monitoring.rst``.
        relock get a domain error. Oscillator and Ethernet registers answer
        normally throughout, and the ``CLOCK_CONTROL`` write that starts a
        relock is answered done.
+   * - ``SIDE_CONTROL`` (retrain all or ``REF_OFFSET``) or ``REF_LANE`` written
+       while the reference settles after a move
+     - Taken at once, but the sweep of the reference lane and the alignment
+       of the side wait until the settling ends. The strip lanes other than
+       the reference sweep in their turn meanwhile. After a move to the bunch
+       clock a reference sweep still queued then is the only one, and no
+       second sweep follows it.
    * - ``DOMAIN_RESET`` written while an earlier pulse runs
      - The new bits replace the old ones and the 16 cycles start again. To
        reset several domains together, write their bits in one access.

@@ -168,8 +168,7 @@ by itself while that lane is unlocked.
 
 A ready side whose reference offset no longer matches ``REF_OFFSET``, because
 ``REF_OFFSET`` was written or because its word clock moved against the bunch
-grid while a PLL pulled over to a new reference without losing lock, drops
-phase ready and keeps sending its output buffer for 32 crossings, as before a
+grid, drops phase ready and keeps sending its output buffer for 32 crossings, as before a
 reset (see "Draining before a reset"). Then it aligns again with a fresh
 budget of 14 slips, so every word already made valid leaves whole on both
 sides before the boundary moves. Without the fresh budget a pull of several
@@ -180,6 +179,37 @@ offset again once the lane is back, because an unlocked reference lane cannot
 show a moved word clock. Every slip clears the side's locked-once flags, since
 it moves the boundary of every lane, so the words stay invalid until all lanes
 of the side have locked again.
+
+Reference settling
+~~~~~~~~~~~~~~~~~~
+
+The clock supervisor raises ``reference_settling`` at every move of the
+reference between the bunch clock and the crystal and holds it while the PLLs
+pull their phase over (``doc/clocks.rst``). Each side takes the level and the
+supervisor's ``select_crystal`` through two flip-flops. While the level is
+high, the aligner starts no sweep of the side's phase-reference lane, and a
+sweep of it that is under way goes back into the queue. Searches and the
+sweeps of the other lanes go on. A ready side drops phase ready and drains as
+for a lost reference lane, and the controller then waits in CHECK without a
+slip or a swap of its start cycle.
+
+The hold is needed because a window measured while the clock moves is not an
+eye of the settled clock. It can be wider than an eye (81 taps against about
+71), and its centre can lie in the neighbouring eye once the pull is over. The
+side would then align its word clock to the wrong bit, and its half of every
+word would leave one bit early or late.
+
+After a move to the bunch clock the reference lane's tap was found against the
+crystal or during the pull, so it can lie in any eye. The controller keeps a
+flag that follows the select while the level is high. It has no reset, so a
+relock or a side reset during the settling does not lose it. Once the level
+has fallen, the controller retrains the reference lane from CHECK or READY as
+soon as that lane is locked, and the side drains and aligns again after the
+sweep. The aligner takes the eye nearest ``LANE_TAP`` for a phase-reference
+lane, so the side's word boundary comes back where it was before the loss. If
+a sweep of the reference lane is already queued when the level falls, that
+sweep serves and the flag is cleared, so the lane sweeps only once. After a
+move to the crystal no sweep follows.
 
 Frame store and pipeline read
 -----------------------------
@@ -527,6 +557,7 @@ output buffer entries            pipeline     word clock   written by label, rea
                                                            labels behind
 output read label (2)            word clock   pipeline     12-step Gray code, two flip-flops
 side ready for the output check  word clock   pipeline     level, two flip-flops
+reference settling and select    oscillator   word clock   levels, two flip-flops, not reset
 ===============================  ===========  ===========  ==========================================
 
 Primitive models
@@ -584,6 +615,13 @@ drift                16 windows of timing-lane drift (8 ps per window), single
                      tap steps that follow it, no false command
 slip                 8 relocks from random divider phases, ``REF_OFFSET`` 0
                      and 9, identical pad-to-store latency in each group
+settling             a sweep request and a ``REF_OFFSET`` write held back
+                     while the reference settles after a move to the
+                     crystal, a reference sweep dropped by a move to the
+                     bunch clock and run once afterwards, a sweep after a
+                     move to the bunch clock with the lane locked, the
+                     side not ready and without slips or swaps while the
+                     level is high, the tap at the eye nearest ``LANE_TAP``
 planted fault        the lock test with data expectations flipped must fail
 ===================  =========================================================
 

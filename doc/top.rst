@@ -107,7 +107,10 @@ whole, and only then resets the detector PLLs for 1 µs. A forced move to the
 crystal takes the same 1 µs before the select moves glitch-free. The pipeline keeps the
 valid bit off for 1,280 crossings after every move to the bunch clock, while
 the PLLs pull in their phase, but not after a relock, because a PLL that locks
-afresh lines up at once.
+afresh lines up at once. Every move of the select also raises
+``reference_settling`` for 32 µs, and for at least 1 µs after a relock of the
+detector PLLs, which keeps the lane sides from training their phase-reference
+lanes while the clock moves (``doc/lanes.rst``).
 ``RELOCK_COUNT`` counts rises of the three detector locks after the first.
 ``RECOVERY_TIME`` runs from the return of the bunch clock to the first valid
 trigger word.
