@@ -101,6 +101,7 @@ module lane_bank_tb #(
   lane_side_control control (
     .clk(sclk), .rst(rst), .pll_locked(pll_locked),
     .reference_locked(locked[0]), .reference_offset(offset[0]), .target_offset(target_offset),
+    .reference_sweeping(sweeping[0]), .reference_settling(1'b0), .reference_on_crystal(1'b0),
     .first_half(first_half), .start_cycle(start_cycle), .divider_slip(divider_slip),
     .reference_enable(reference_enable), .lanes_enable(lanes_enable),
     .reference_realign(reference_realign), .reference_retrain(reference_retrain),
