@@ -178,7 +178,7 @@ module lane_side
     assign is_reference = (SIDE == 1) ? IS_TIMING : (reference_index == 4'(l));
     assign lane_reference[l] = is_reference;
     assign lane_enable[l]    = is_reference ? reference_enable : lanes_enable;
-    assign lane_realign[l]   = is_reference && reference_realign;
+    assign lane_realign[l]   = reference_realign;
     assign lane_retrain[l]   = (is_reference && reference_retrain) || retrain_all;
 
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) input_delay (
@@ -282,10 +282,14 @@ module lane_side
   assign phase_ready = side_ready && !rst_word && !draining;
 
   // Lock history since the last relock or slip. A slip moves every lane's
-  // word boundary, so each lane has to lock again before the words are valid.
+  // word boundary, so every lane searches again at the realign that follows
+  // it and has to lock again before the words are valid. Without the realign a
+  // strip lane still counted as locked at its old boundary for the four frames
+  // it takes to lose its lock, and the words came back valid with its strips
+  // zeroed.
   always_ff @(posedge sclk) begin
-    if (rst_side || rst_word || !pll_locked || divider_slip) locked_once <= '0;
-    else                         locked_once <= locked_once | locked[15:0];
+    if (rst_side || rst_word || !pll_locked || divider_slip || reference_realign) locked_once <= '0;
+    else                                                                          locked_once <= locked_once | locked[15:0];
   end
 
   // Crossing mark, high while the timing lane writes labels 0 to 5

@@ -107,7 +107,7 @@ module lane_receiver_tb;
       .clk(sclk), .rst(rst), .forget(1'b0), \
       .deser(deser[N]), .first_half(first_half), \
       .enable(lane_enable[N]), \
-      .realign(N == 0 ? reference_realign : 1'b0), \
+      .realign(reference_realign), \
       .retrain(N == 0 ? reference_retrain || retrain_request : 1'b0), \
       .phase_reference(lane_reference[N]), .reference_hold(settling), \
       .commission_tap(commission_tap[N]), \
