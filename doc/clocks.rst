@@ -262,17 +262,18 @@ clock qualification                                    100 µs
 glitch-free switch (8 oscillator cycles)               0.3 µs
 phase pull-in of the PLLs (reference settling)         32.0 µs
 reference lane: sweep, climb and lock                  34 µs
-divider slip, up to 14 tries of about 20 crossings     7 µs
+divider slip, up to 14 tries, each with a search of    98 µs
+every enabled lane (about 7 µs)
 16 strip lanes: search 16 frames each                  27 µs
 16 strip lanes: sweep each                             544 µs
-total                                                  744 µs
+total                                                  835 µs
 =====================================================  ==============
 
 The reference lane does not search first, because it sweeps after every
-settling anyway. The timing lane locks within the first 170 µs, and the
+settling anyway. The right side is aligned within the first 265 µs, and the
 crossing counter needs two BCRs after that, at most two LHC orbits (178 µs),
 so it is synchronized long before the last sweep ends. The budget leaves
-256 µs of the 1 ms. A sweep
+165 µs of the 1 ms. A sweep
 of every tap (222 µs a lane), as first built, made the same case about 3.9 ms.
 
 Measured recovery
@@ -304,17 +305,21 @@ side is told and its timing lane drops out.
 Run                                 Switch back   First valid   Every lane    Against 1 ms
                                                   word          locked
 ==================================  ============  ============  ============  ============
-PLLs pull in, no lock lost          110.6 µs      161.0 µs      812.7 µs      met
+PLLs pull in, no lock lost          110.7 µs      197.8 µs      845.0 µs      met
 PLLs relock at the assumed 15 ms    109.4 µs      14,987.8 µs   15,631.1 µs   not met
 ==================================  ============  ============  ============  ============
 
-In the first run every lane locked again from its last good tap once the
-PLLs were through, so valid words came back 161.0 µs after the return and
-``RECOVERY_TIME`` read 160 µs. The testbench then started the sweeps, 175.1 µs
-after the return, and the last lane was found locked 812.7 µs after it. The
-lane poll comes about every 100 µs, so the sweeps ended up to that much
-earlier. While they ran, 10 of 30 reads of ``TRIGGER_STATUS`` showed the valid
-bit set. We take that to be the time after the timing lane had its own sweep
+In the first run the reference settled 32 µs after the switch back, and both
+reference lanes then swept. A copy of the design with display statements
+showed each side slip its divider 5 times after that, each slip followed by a
+search of all its lanes, and the left side ready 47.8 µs after the end of the
+settling and the right side 59.1 µs after it. Valid words came back 197.8 µs
+after the return, and ``RECOVERY_TIME`` read 197 µs. The testbench then
+started the sweeps, 207.3 µs after the return, and the last lane was found
+locked 845.0 µs after it. The lane poll comes about every 100 µs, so the
+sweeps ended up to that much earlier. While they ran, 20 of 30 reads of
+``TRIGGER_STATUS`` showed the valid bit set. We take that to be the time after
+the timing lane had its own sweep
 (the side serves its lanes round robin) and the counter was synchronized
 again. The latency stayed at 17.031 crossings for every valid word before,
 during and after the sweeps, every compared word matched the model, and
@@ -327,7 +332,9 @@ after the timing lane's sweep, at 716.7 µs. The recovery against 1 ms is the
 later of the two times in both cases.
 
 If a PLL loses lock at the switch back and has to relock, the assumed 15 ms
-lock time alone is 15 times the 1 ms limit. In ``tb_lost_clock_relock`` the
+lock time alone is 15 times the 1 ms limit. ``tb_lost_clock_relock`` has not
+been run with the reference settling, so its figures below are those of the
+design before it. In that run the
 lanes locked again from their last good taps once the PLLs were through, and
 the first valid word came 14,987.8 µs after the return (``RECOVERY_TIME`` read
 14,987 µs). The sweeps started 4.4 µs later and the last lane was found

@@ -176,9 +176,12 @@ bits used up the slips and ended in a sweep of the reference lane.
 
 A ready side whose reference lane loses its lock does the same, and checks the
 offset again once the lane is back, because an unlocked reference lane cannot
-show a moved word clock. Every slip clears the side's locked-once flags, since
-it moves the boundary of every lane, so the words stay invalid until all lanes
-of the side have locked again.
+show a moved word clock. Every slip moves the boundary of every lane, so the
+controller's realign after a slip makes every lane of the side search again,
+and the slip and the realign both clear the side's locked-once flags. The
+words stay invalid until all lanes of the side have locked again at the new
+boundary. A lane that only lost its lock by itself would stay locked at the
+old boundary for the four frames it takes to notice, and count as locked.
 
 Reference settling
 ~~~~~~~~~~~~~~~~~~
