@@ -4,9 +4,12 @@
 // is present while the count moves within 1 us, qualified after it has moved at
 // the nominal rate for a full 100 us window, and counted over 1 ms for
 // BUNCH_FREQUENCY. A lost clock switches the reference multiplexer to the
-// crystal at once in its plain mode. The way back is taken only while both
-// clocks run: first the multiplexer goes to its glitch-free mode, and a few
-// cycles later the select moves.
+// crystal at once in its plain mode. A forced move to the crystal first takes
+// the reference out of the valid condition for 1 us, as a relock does. The way
+// back is taken only while both clocks run: first the multiplexer goes to its
+// glitch-free mode, and a few cycles later the select moves. Every move of the
+// select raises reference_settling until the PLLs have pulled over to the new
+// reference, and the lane sides train no phase reference meanwhile.
 module clock_supervisor (
   input  logic        clk,
   input  logic        rst,
@@ -26,6 +29,7 @@ module clock_supervisor (
   output logic        mux_mode,
   output logic        detector_pll_reset,
   output logic        on_bunch_clock,
+  output logic        reference_settling,
 
   output logic        bunch_present,
   output logic        bunch_qualified,
@@ -43,6 +47,7 @@ module clock_supervisor (
   localparam int US_CYCLES      = 25;
   localparam int PREPARE_CYCLES = 8;
   localparam int RELOCK_CYCLES  = 25;
+  localparam int SETTLE_CYCLES  = 800;     // 32 us, the 1,280 crossings of the pull-in
 
   // Bunch clock edge counter, Gray coded, free running from its configured state
   /* verilator lint_off PROCASSINIT */
@@ -136,9 +141,10 @@ module clock_supervisor (
   assign trigger_valid   = flags_sync[4];
 
   // Reference switching
-  typedef enum logic [1:0] {ON_CRYSTAL, PREPARE, ON_BUNCH} state_t;
+  typedef enum logic [1:0] {ON_CRYSTAL, PREPARE, ON_BUNCH, LEAVE} state_t;
   state_t state;
   logic [3:0] prepare_cycle;
+  logic [4:0] leave_cycle;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -146,6 +152,7 @@ module clock_supervisor (
       select_crystal <= 1'b1;
       mux_mode       <= 1'b1;
       prepare_cycle  <= '0;
+      leave_cycle    <= '0;
     end else begin
       case (state)
         ON_BUNCH:
@@ -154,8 +161,20 @@ module clock_supervisor (
             select_crystal <= 1'b1;
             mux_mode       <= 1'b1;
           end else if (force_crystal) begin
+            state       <= LEAVE;
+            leave_cycle <= 5'(US_CYCLES - 1);
+          end
+        // Valid held off for 1 us, so the words in flight leave on the bunch grid
+        LEAVE:
+          if (!bunch_present) begin
             state          <= ON_CRYSTAL;
             select_crystal <= 1'b1;
+            mux_mode       <= 1'b1;
+          end else if (leave_cycle == '0) begin
+            state          <= ON_CRYSTAL;
+            select_crystal <= 1'b1;
+          end else begin
+            leave_cycle <= leave_cycle - 5'd1;
           end
         PREPARE:
           if (!bunch_present || force_crystal || !automatic_switching) begin
@@ -176,6 +195,33 @@ module clock_supervisor (
             prepare_cycle <= '0;
           end
       endcase
+    end
+
+  // Reference settling
+  // The PLLs keep their lock through a move and pull their phase over to the
+  // new reference for up to SETTLE_CYCLES. We count them in full even when a PLL
+  // relocks, because the other two may still be pulling, and keep at least 1 us
+  // after the lock, so that word clocks stopped by the relock still see the level.
+  logic       select_before;
+  logic [9:0] settle_cycle;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      select_before      <= 1'b1;
+      settle_cycle       <= '0;
+      reference_settling <= 1'b0;
+    end else begin
+      select_before <= select_crystal;
+      if (select_crystal != select_before) begin
+        settle_cycle       <= 10'(SETTLE_CYCLES - 1);
+        reference_settling <= 1'b1;
+      end else if (reference_settling && !detector_locked && settle_cycle < 10'(US_CYCLES)) begin
+        settle_cycle <= 10'(US_CYCLES - 1);
+      end else if (settle_cycle != '0) begin
+        settle_cycle <= settle_cycle - 10'd1;
+      end else begin
+        reference_settling <= 1'b0;
+      end
     end
 
   // Relock pulse to the detector PLLs. The valid bit is dropped 1 us ahead of
