@@ -29,9 +29,14 @@ module margin_monitor
 
   always_ff @(posedge clk) begin
     remote_label <= gray12_decode(gray_sync);
-    local_held   <= local_label;
     check_held   <= rst ? 1'b0 : check;
   end
+
+  // Synthesis merges identical registers, which would leave one held label
+  // for all the monitors of a unit. The keep holds one copy in every monitor.
+  (* keep *)
+  always_ff @(posedge clk)
+    local_held <= local_label;
 
   // Unsafe remote labels
   // A frame-store read at r is safe while the writer is 3 - r[1:0] to 10
