@@ -330,8 +330,17 @@ module readout_unit
   logic        event_built;
   logic [3:0]  event_slices;
 
+  // The selection and the event ring take their own copy of step[7], kept
+  // apart from step itself, whose loads spread over the whole readout.
+  logic selection_step;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst) selection_step <= 1'b0;
+    else     selection_step <= step[6];
+
   assign accept_number     = step_command[ECR] ? 24'd0 : event_counter;
-  assign accept            = step[7] && step_command[L1A];
+  assign accept            = selection_step && step_command[L1A];
   assign accept_stored     = accept && step_enable && accept_fits;
   assign accept_dropped    = accept && step_enable && !accept_fits;
   assign accept_new_slices = accept_gap < window_length ? accept_gap : window_length;
@@ -345,7 +354,7 @@ module readout_unit
       slice_pointer  <= '0;
       pointer_row    <= '0;
       row_kept       <= 1'b0;
-    end else if (step[7]) begin
+    end else if (selection_step) begin
       if (step_command[L1A])      event_counter <= accept_number + 24'd1;
       else if (step_command[ECR]) event_counter <= '0;
       stored_history <= {stored_history[5:0], accept_stored};
@@ -443,7 +452,7 @@ module readout_unit
     if (accept_stored) waiting_entry[waiting_write[2:0]] <= {accept_number, slice_pointer, done_next + window_length};
     if (accept_stored)
       waiting_owned[newest] <= 4'(kept);
-    else if (step[7] && kept)
+    else if (selection_step && kept)
       waiting_owned[newest] <= waiting_owned[newest] + 4'd1;
   end
 
