@@ -607,6 +607,10 @@ An oscillator-domain read thus spends about 350 ns in the bridge, most of it
 in the two synchronizer stages at 25 MHz, and a read-modify-write adds its
 second bus cycle there.
 
+These times were taken before the engine registered every request byte a
+second time. That register adds one Ethernet cycle to each read of the
+receive buffer, about 0.5 µs to a request of 64 accesses.
+
 ``SESSION`` and ``PROTOCOL_REJECTS`` are answered by the engine on the
 Ethernet-domain bus. Both are read-only, and a write or read-modify-write is
 answered bad-address. ``SESSION`` bits 15:0 keep their value through an
@@ -987,6 +991,13 @@ fabric registers, because nextpnr places them only next to a pin, so the pin
 timing is covered by the budget above and not by that run. On commit 584e063
 the Ethernet clock reached 173.8 to 181.9 MHz and the receive clock 206.9 to
 235.6 MHz (``runs/2026-12-20-ethernet-out-of-context/README.md``).
+
+The engine reads its requests straight from the request ring, whose block RAM
+output settles about 4.3 ns after the clock. ``make ethernet-protocol-ooc``
+therefore places the MAC and the engine together, joined as at the top, at
+the same 167 MHz on seeds 1 to 3, so that the engine's reads are timed from
+the block RAM itself. The engine registers every request byte once more
+before it checks or stores it.
 
 Inside the unit one crossing is added to those of ``doc/clocks.rst``. The
 receive FIFO entry is written at the same ``rx_clk`` edge as the Gray-coded

@@ -109,11 +109,12 @@ module register_protocol (
 
   // Request reader
   logic [10:0] read_left;
-  logic        read_stride, byte_due;
+  logic        read_stride, byte_due, held_due;
+  logic [7:0]  byte_held;
   logic [95:0] field;
 
   logic        reading;
-  assign reading = read_left != 0 || byte_due;
+  assign reading = read_left != 0 || byte_due || held_due;
 
   // Request header
   logic        header_good;
@@ -161,6 +162,7 @@ module register_protocol (
       request_done           <= 1'b0;
       read_left              <= '0;
       byte_due               <= 1'b0;
+      held_due               <= 1'b0;
       reply_valid            <= 1'b0;
       reply_length           <= '0;
       transient              <= 1'b0;
@@ -172,13 +174,17 @@ module register_protocol (
 
       if (reply_sent) reply_valid <= 1'b0;
 
-      // Fetch one byte per cycle, the byte arriving in the next cycle
+      // Fetch one byte per cycle. A byte comes from the receive buffer in the
+      // next cycle and is registered once more before it is used, because the
+      // block RAM's clock-to-output delay leaves too little of the cycle for
+      // the op check behind it.
       byte_due <= read_left != 0;
+      held_due <= byte_due;
       if (read_left != 0) begin
         read_left       <= read_left - 11'd1;
         request_address <= request_address + (read_stride ? 11'd12 : 11'd1);
       end
-      if (byte_due) field <= {field[87:0], request_byte};
+      if (held_due) field <= {field[87:0], byte_held};
 
       // Write one reply byte per cycle
       if (write_left != 0) begin
@@ -261,7 +267,7 @@ module register_protocol (
 
         // Every op is checked before anything runs
         SCAN: begin
-          if (byte_due && request_byte != OP_READ && request_byte != OP_WRITE && request_byte != OP_RMW)
+          if (held_due && byte_held != OP_READ && byte_held != OP_WRITE && byte_held != OP_RMW)
             bad_op <= 1'b1;
           if (!reading) state <= JUDGE;
         end
@@ -367,6 +373,9 @@ module register_protocol (
         default: state <= IDLE;
       endcase
     end
+
+  always_ff @(posedge clk)
+    byte_held <= request_byte;
 
   // Bytes of an entry and of a header. The count is that of the entries
   // written, zero in a reply without entries.
