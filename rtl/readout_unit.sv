@@ -151,6 +151,7 @@ module readout_unit
       if (record_strobe) late_address   <= late_address + 10'd1;
     end
 
+  (* keep *)
   always_ff @(posedge clk)
     if (rst) step <= '0;
     else     step <= {step[9:0], record_strobe};
@@ -330,8 +331,9 @@ module readout_unit
   logic        event_built;
   logic [3:0]  event_slices;
 
-  // The selection and the event ring take their own copy of step[7], kept
-  // apart from step itself, whose loads spread over the whole readout.
+  // The selection and the event ring take their own copy of step[7], because
+  // step itself has loads all over the readout. Both are kept, or synthesis
+  // would fold step[7] into the copy.
   logic selection_step;
 
   (* keep *)
