@@ -134,16 +134,35 @@ ethernet-ooc: $(ETHERNET_BUILD)/ooc/ethernet_mac_ooc.sv
 	  tee -q -o $(ETHERNET_BUILD)/ooc/stat.txt stat"
 	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$" $(ETHERNET_BUILD)/ooc/stat.txt
 	@grep -qE "^ +4 +DP16KD$$" $(ETHERNET_BUILD)/ooc/stat.txt || { echo "ethernet-ooc: memories not mapped to 4 DP16KD"; exit 1; }
-	@status=0; for seed in $(ETHERNET_SEEDS); do \
-	  log=$(ETHERNET_BUILD)/ooc/pnr_seed$$seed.log; \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(ETHERNET_FREQ) --placer static \
-	    --seed $$seed --json $(ETHERNET_BUILD)/ooc/netlist.json --report $(ETHERNET_BUILD)/ooc/report_seed$$seed.json \
-	    -l $$log --quiet >/dev/null 2>&1 || status=1; \
+	@$(call ethernet_ooc_seeds,ethernet-ooc,$(ETHERNET_BUILD)/ooc)
+
+# Seeds side by side, at most three at a time
+ethernet_ooc_seeds = status=0; \
+	printf '%s\n' $(ETHERNET_SEEDS) | xargs -P 3 -I SEED sh -c \
+	  'nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(ETHERNET_FREQ) --placer static \
+	     --seed $$0 --json $(2)/netlist.json --report $(2)/report_seed$$0.json -l $(2)/pnr_seed$$0.log --quiet \
+	     >/dev/null 2>&1' SEED || status=1; \
+	for seed in $(ETHERNET_SEEDS); do \
+	  log=$(2)/pnr_seed$$seed.log; \
 	  for clock in clk rx_clk; do \
 	    line=$$(grep -E "Max frequency for clock +'$$clock'" $$log | tail -1); \
-	    if [ -z "$$line" ]; then echo "ethernet-ooc: seed $$seed, no figure for $$clock"; status=1; continue; fi; \
-	    echo "ethernet-ooc: seed $$seed $$(echo $$line | sed 's/^[A-Za-z]*: //')"; \
+	    if [ -z "$$line" ]; then echo "$(1): seed $$seed, no figure for $$clock"; status=1; continue; fi; \
+	    echo "$(1): seed $$seed $$(echo $$line | sed 's/^[A-Za-z]*: //')"; \
 	    echo "$$line" | grep -q PASS || status=1; \
 	  done; \
 	done; \
 	exit $$status
+
+# The MAC and the protocol engine together, so that the engine's reads of the
+# receive buffer are timed from the block RAM itself
+.PHONY: ethernet-protocol-ooc
+ETHERNET_PROTOCOL_OOC := $(ETHERNET_BUILD)/protocol_ooc
+ETHERNET_PROTOCOL_RTL := rtl/register_pkg.sv rtl/register_protocol.sv $(ETHERNET_RTL)
+
+ethernet-protocol-ooc: $(ETHERNET_BUILD)/ooc/ethernet_mac_ooc.sv tb/ooc/ethernet_protocol_ooc.sv
+	mkdir -p $(ETHERNET_PROTOCOL_OOC)
+	yosys -q -l $(ETHERNET_PROTOCOL_OOC)/synth.log -p "read_slang $(ETHERNET_PROTOCOL_RTL) $^ \
+	  --top ethernet_protocol_ooc; synth_ecp5 -top ethernet_protocol_ooc -nowidelut \
+	  -json $(ETHERNET_PROTOCOL_OOC)/netlist.json; tee -q -o $(ETHERNET_PROTOCOL_OOC)/stat.txt stat"
+	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$" $(ETHERNET_PROTOCOL_OOC)/stat.txt
+	@$(call ethernet_ooc_seeds,ethernet-protocol-ooc,$(ETHERNET_PROTOCOL_OOC))

@@ -28,7 +28,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 | `make tb-long`, `make monitor-top-long` | full-length testbench cases (rate, lost clock, long runs), outside CI |
 | `make coverage`, `make netlist-smoke` | line coverage of the RTL by every testbench, and tb_smoke on the synthesized netlist, outside CI |
 | `make model` | Murphi models of the register protocol (installs `rumur`), outside CI |
-| `make readout-ooc`, `ethernet-ooc`, `protocol-ooc`, `monitor-ooc`, `cluster-ooc`, `conditioning-ooc`, `sorter-ooc`, `lanebank-ooc`, `lane-ooc` | units placed and routed out of context on seeds 1 to 3 |
+| `make readout-ooc`, `ethernet-ooc`, `ethernet-protocol-ooc`, `protocol-ooc`, `monitor-ooc`, `cluster-ooc`, `conditioning-ooc`, `sorter-ooc`, `lanebank-ooc`, `lane-ooc` | units placed and routed out of context on seeds 1 to 3 |
 
 `build/` is best made a link to a folder outside the checkout before running, for example `ln -s /var/cache/strip-trigger/build build`. CI installs its Debian packages itself and uses the Yosys (with `read_slang`), nextpnr-ecp5, Verilator and Icarus Verilog that come with the machine. `make coverage` also uses `verilator_coverage`, which comes with Verilator.
 
