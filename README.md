@@ -88,6 +88,7 @@ The testbench figures come from `make -j8 -k tb-smoke` on 7c6a559 (the RTL of 3c
 * Noisy-strip auto-masking driven by the hit-rate counters, the requirements' later change, is not built. Until it is, the hits of a noisy strip can only be disabled by hand through `STRIP_DISABLE_LOW` and `STRIP_DISABLE_HIGH`.
 * nextpnr-ecp5 0.11.1 cannot route a DCSC output, so the reference select is a glitch-free multiplexer in logic (`rtl/clock_reference_mux.sv`).
 * The PLL lock time could not be read from the data sheet. With the assumed 15 ms a full relock alone breaks the 1 ms recovery (`tb_lost_clock_relock`, listed in `tests/known_failures.txt`). That run also counted about 1,880 errors of the testbench's own reply check, which has been corrected since but not run again on this case.
+* A pipeline reset 66.071 or 77.174 crossings into the orbit lets the frame reader's first read come inside the frame its stores are writing, which sets every bit of `MARGIN_LATCH` and the timing lane's bit of `MARGIN_LATCH_OTHER`. The words stay equal to the model. `tb_reset_pipeline_phase` meets these phases since the protocol engine registers each request byte twice, and fails as listed in `tests/known_failures.txt` (`runs/2026-12-23-timing-pipeline-ethernet`).
 * The readout frees a slice when its last event has been built, not sent, so under pauses the overflow records come at other times than the reference model's, and the testbench checks their accounting instead of their bytes.
 * Event records over 1,464 bytes (windows above six crossings with many raw lanes and clusters, at most 1,680 bytes) need jumbo frames.
 * `scripts/timing_check.py` bounds clock pairs, not single paths, so the Gray pointer of the readout record FIFO falls under the 16 ns bound of the Ethernet-to-pipeline pair, where a Gray code needs less than 8 ns (`doc/clocks.rst`).
