@@ -58,7 +58,7 @@ module register_hub (
   logic [15:0] hold_address;
   logic [31:0] hold_data, hold_mask;
   domain_t     domain;
-  logic [3:0]  bridge_select;
+  logic [3:0]  bridge_request;
 
   assign accept = request && !busy;
 
@@ -75,24 +75,27 @@ module register_hub (
     if (accept)
       for (int page = 0; page < 8; page++)
         page_domain[page] <= address_domain({5'd0, 3'(page), request_address[7:0]});
-    if (decode) begin
-      domain <= decoded;
+    if (decode) domain <= decoded;
+
+    // The bridge requests come straight from a register, in the cycle of
+    // start, because a gate in front of them was placed far from the bridges.
+    bridge_request <= '0;
+    if (decode && !rst)
       case (decoded)
-        DOMAIN_OSCILLATOR: bridge_select <= 4'b0001;
-        DOMAIN_PIPELINE:   bridge_select <= 4'b0010;
-        DOMAIN_LEFT:       bridge_select <= 4'b0100;
-        DOMAIN_RIGHT:      bridge_select <= 4'b1000;
-        default:           bridge_select <= 4'b0000;
+        DOMAIN_OSCILLATOR: bridge_request <= 4'b0001;
+        DOMAIN_PIPELINE:   bridge_request <= 4'b0010;
+        DOMAIN_LEFT:       bridge_request <= 4'b0100;
+        DOMAIN_RIGHT:      bridge_request <= 4'b1000;
+        default:           bridge_request <= 4'b0000;
       endcase
-    end
   end
 
   always_comb
     if (hold_address[15:11] != 0) decoded = DOMAIN_NONE;
     else                          decoded = page_domain[hold_address[10:8]];
 
-  // Bridges
-  logic [3:0]        bridge_request;
+  // Bridges. A bridge that is not ready, because its domain is in reset or
+  // its clock has stopped, answers the request with a domain error itself.
   logic [3:0]        bridge_reply;
   status_t           bridge_status [4];
   logic [3:0][31:0]  bridge_data;
@@ -122,10 +125,6 @@ module register_hub (
       .reg_error      (target_error[d])
     );
   end
-
-  // A bridge that is not ready, because its domain is in reset or its clock
-  // has stopped, answers the request with a domain error itself.
-  assign bridge_request = {4{start}} & bridge_select;
 
   // Local bus. The answers of its blocks are ORed outside the hub, so we take
   // them into a register first and count the time-out one cycle longer.
