@@ -53,7 +53,7 @@ None of the three paths addressed here is the worst on any routed seed. The pipe
 ## What failed or was not done
 
 - Timing is not met on the pipeline or Ethernet clocks, so no bitstream was written. `make timing-all` fails seeds 1, 2 and 4 on both clocks and refuses seed 3, which has no routed log.
-- Unit tests on the branch: `lane-margin-test` (144 label pairs, planted window caught), `lane-side-test` (both sides, planted tap caught), `readout-unit-test` and `readout-lint` (9 cases judged, corrupted record caught), `protocol-lint`, `ethernet-lint` and `ethernet-unit-test` (261 exchanges, planted faults caught) pass. The last two were run again after the hub change. `tb-smoke` was not run again after it, because the hub is proven equal cycle by cycle.
+- Unit tests on the branch: `lane-margin-test` (144 label pairs, planted window caught), `lane-side-test` (both sides, planted tap caught), `readout-unit-test` and `readout-lint` (9 cases judged, corrupted record caught), `protocol-lint`, `ethernet-lint` and `ethernet-unit-test` (261 exchanges, planted faults caught) pass. `protocol-lint` and `ethernet-unit-test` were run again after the hub change. `tb-smoke` was not run again after it, because the hub is proven equal cycle by cycle.
 - `make tb-smoke` on c046ade: 24 cases pass, `tb_reference_early` and `tb_mark_control` fail as listed, and `tb_reset_pipeline_phase` fails with `MARGIN_LATCH ffffffff` and `MARGIN_LATCH_OTHER 00000001`. Its DOMAIN_RESET writes now reach the pipeline 24 ns later (1,068.9 to 1,079.4 ns after the send against 1,044.9 to 1,055.4), so the resets fall 66.071 to 77.174 crossings into the orbit instead of 65.109 to 76.213. A probe in a copy of the testbench showed all 33 margin monitors fault together 14 and 17 pipeline cycles after the resets of rounds 0 and 13, monitor 0 with the read label at 0 and the writer at 1. The same case on the RTL of ee0fcf6 with each send moved 24 ns later fails with the same two latches, and on that RTL without the move, and on the branch without the engine change, it passes. The frame reader's first read after a pipeline reset is therefore too close to the writer at these phases. The case is listed in `tests/known_failures.txt`. The frame reader and the crossing mark were left alone here.
 - The hub change takes the gate in front of the bridges out of the Ethernet path, but the bridge's own choice of the `reply_data` load, from `request`, `ready` and the acknowledge, can still be placed next to the target side. Its effect on the whole image was not measured. Taking the request terms out of that choice would change what `reply_data` holds on a domain-error reply, and the bridge's handshake is the one `formal/regproto_handshake.m` models, so that was left alone.
 - `make lane-ooc` was run only for its frame reader part (the `ooc_reader_s1` to `s3` runs). The lane bank was not touched.
