@@ -57,6 +57,7 @@ module frame_reader
   output logic              right_phase_ready,
   output logic              lanes_locked_once,
   output logic              read_passed,
+  output logic              read_placed,
   output logic [32:0]       margin_fault
 );
 
@@ -108,13 +109,15 @@ module frame_reader
   // its inputs held for three cycles. Moving to a later anchor therefore reads
   // every crossing once. Moving to an earlier one, which only a reload can do,
   // passes over one crossing, and read_passed makes the crossing control
-  // take the next BCR afresh, as after a mark error.
+  // take the next BCR afresh, as after a mark error. The sample that applies
+  // the anchor of a load is still taken at the old one, so reads count as
+  // placed (read_placed) only from the sample after it.
   logic [1:0] read_phase;
   logic [3:0] applied_offset;
   logic [3:0] read_distance, distance_less, distance_mod, address_next;
   logic [4:0] distance_sum;
   logic [1:0] since_sample;
-  logic       read_repeat, read_seen;
+  logic       read_repeat, read_seen, read_settled;
   logic       sample;
 
   // The address of the next cycle comes from this cycle's label, one less
@@ -139,7 +142,16 @@ module frame_reader
       since_sample   <= 2'd2;
       left_applied   <= 1'b0;
       read_passed    <= 1'b0;
+      read_settled   <= 1'b0;
+      read_placed    <= 1'b0;
     end else begin
+      if (!label_loaded) begin
+        read_settled <= 1'b0;
+        read_placed  <= 1'b0;
+      end else if (sample) begin
+        read_settled <= 1'b1;
+        read_placed  <= read_settled;
+      end
       if (sample) begin
         read_phase     <= target_cycle;
         applied_offset <= target_offset;
@@ -194,8 +206,8 @@ module frame_reader
   // label is the one taken a cycle before the sample. A read is safe when the
   // writer had then finished the frame of r (label r with bits 1:0 set) and not
   // yet come round to r again. Only entries of a locked lane on a side that is
-  // phase ready are checked, and only once p has been loaded from the mark,
-  // because any other read is flagged errored or cannot be placed.
+  // phase ready are checked, and only reads at the anchor of the last load of
+  // p, because any other read is flagged errored or cannot be placed.
   logic [32:0][3:0] write_gray;
   logic [32:0]      locked_read;
   logic [32:0]      margin_check;
@@ -205,7 +217,7 @@ module frame_reader
   always_ff @(posedge clk)
     if (sample) locked_read <= {timing_read_locked, right_locked, left_locked};
 
-  assign margin_check = {33{read_strobe && label_loaded}} & locked_read &
+  assign margin_check = {33{read_strobe && read_placed}} & locked_read &
                         {{17{right_phase_ready}}, {16{left_phase_ready}}};
 
   for (genvar l = 0; l < 33; l++) begin : margins

@@ -531,7 +531,7 @@ module strip_trigger_top (
   logic              timing_flag;
   logic              timing_error;
   logic [11:0]       mark_status;
-  logic              mark_seen, mark_margin, mark_error, mark_error_latch, read_passed;
+  logic              mark_seen, mark_margin, mark_error, mark_error_latch, read_passed, read_placed;
   logic              mark_cycle_learned;
   logic [1:0]        mark_cycle_observed;
   logic              left_phase_ready, right_phase_ready, lanes_locked_once;
@@ -584,6 +584,7 @@ module strip_trigger_top (
     .right_phase_ready,
     .lanes_locked_once,
     .read_passed,
+    .read_placed,
     .margin_fault
   );
 
@@ -609,7 +610,7 @@ module strip_trigger_top (
     .on_bunch_clock_async (on_bunch_clock),
     .detector_locked_async(left_locked && right_locked && pipe_locked),
     .left_phase_ready,
-    .right_phase_ready,
+    .right_phase_ready   (right_phase_ready && read_placed),
     .lanes_locked_once,
     .timing_locked_async  (timing_locked),
     .mark_error          (read_moved),
