@@ -29,6 +29,11 @@ package tb_pkg;
     return longint'($floor((t - grid_start) / bunch_period));
   endfunction
 
+  // Detector reference off the bunch clock, from its first edge elsewhere to
+  // its first edge back on the grid (the end stays 0 while it is off)
+  real reference_off_start [$];
+  real reference_off_end [$];
+
   // Lane skew and drift
   //
   // A lane's skew follows a triangle that starts at lane_skew, moves at
@@ -138,12 +143,23 @@ package tb_pkg;
   endfunction
 
   // Words from the output receiver to the scoreboard
-  // shift is how far the start has moved through requested moves of a side
+  //
+  // shift is how far the start has moved through requested moves of a side,
+  // and left and right are the starts of the two halves with those moves taken
+  // out. A word that is neither zero nor valid is searched for its halves
+  // within half a word of their boundaries, and located tells whether a valid
+  // word with a correct CRC-10 was found there, left_move and right_move by
+  // how many bits each half had moved (later for a positive value).
   typedef struct {
     logic [83:0] word;
     longint      slot;
     real         start;
     real         shift;
+    real         left;
+    real         right;
+    bit          located;
+    int          left_move;
+    int          right_move;
   } received_t;
 
   received_t received [$];

@@ -16,6 +16,7 @@ module tb_scoreboard;
   real latency_limit;
   real latency_tolerance;
   int  search_window = 40;
+  bit  check_reference = 0;
 
   // Results
   int  compared = 0;
@@ -32,8 +33,13 @@ module tb_scoreboard;
   real reference_latency;
   real pin_latency_min = 1.0e30;
   real pin_latency_max = 0.0;
+  real half_min [2] = '{1.0e30, 1.0e30};
+  real half_max [2] = '{-1.0e30, -1.0e30};
+  int  half_moves = 0;
+  int  late_valid = 0;
   longint first_valid_crossing = -1;
   longint last_valid_crossing = -1;
+  real last_valid_end = 0.0;
   longint valid_after [$];
 
   task automatic load(input string path, input int crossings);
@@ -93,14 +99,38 @@ module tb_scoreboard;
                      w[83], w[82], w[81:77], w[76:70], w[69:50], w[49:30], w[29:10], w[9:0]);
   endfunction
 
+  function automatic string bits_moved(input int bits);
+    string direction;
+    direction = bits < 0 ? "earlier" : "later";
+    if (bits == 0) return "in place";
+    if (bits == 1 || bits == -1) return {"1 bit ", direction};
+    return $sformatf("%0d bits %s", bits < 0 ? -bits : bits, direction);
+  endfunction
+
+  function automatic string half_moved(input received_t r);
+    if (!r.located) return "";
+    return $sformatf(", found whole with the left half %s and the right half %s", bits_moved(r.left_move),
+                     bits_moved(r.right_move));
+  endfunction
+
+  // Valid words while the detector reference was off the bunch clock
+  function automatic bit reference_off(input real first, input real last);
+    foreach (reference_off_start[i])
+      if (last > reference_off_start[i] && (reference_off_end[i] == 0.0 || first < reference_off_end[i]))
+        return 1;
+    return 0;
+  endfunction
+
   task automatic check(input received_t r);
     longint g, found;
     int n;
     real latency, pin_latency;
+    real half [2];
 
+    if (r.located) half_moves++;
     if (!r.word[83]) begin
       invalid_words++;
-      if (r.word != '0) fail($sformatf("invalid word %021h is not all zero", r.word));
+      if (r.word != '0) fail($sformatf("invalid word %021h is not all zero%s", r.word, half_moved(r)));
       if (mapped) begin
         g = r.slot + slot_offset;
         if (in_data(g)) begin
@@ -116,7 +146,7 @@ module tb_scoreboard;
     valid_words++;
     if (!word_crc_ok(r.word)) begin
       crc_errors++;
-      fail($sformatf("slot %0d word %021h fails its CRC-10", r.slot, r.word));
+      fail($sformatf("slot %0d word %021h fails its CRC-10%s", r.slot, r.word, half_moved(r)));
       return;
     end
 
@@ -144,17 +174,29 @@ module tb_scoreboard;
     if (last_valid_crossing >= 0 && g != last_valid_crossing + 1) valid_after.push_back(g);
     last_valid_crossing = g;
 
-    // Latency
+    // Latency, of the word and of each half
     latency = r.start - r.shift - crossing_time(g);
     pin_latency = r.start - earliest_input(g);
+    half[0] = r.left - crossing_time(g);
+    half[1] = r.right - crossing_time(g);
     if (!have_reference) begin
       have_reference = 1;
       reference_latency = latency;
-      $display("%t scoreboard: first valid word of %s, latency %.1f ns (%.3f crossings) from the earliest input",
-               $realtime, crossing_name(g), pin_latency / 1000.0, pin_latency / bunch_period);
+      $display("%t scoreboard: first valid word of %s, latency %.1f ns (%.3f crossings) from the earliest input, halves %.1f and %.1f ns from the grid",
+               $realtime, crossing_name(g), pin_latency / 1000.0, pin_latency / bunch_period, half[0] / 1000.0,
+               half[1] / 1000.0);
     end else if (latency > reference_latency + latency_tolerance || latency < reference_latency - latency_tolerance) begin
       latency_moves++;
       fail($sformatf("%s latency %.1f ps, %.1f ps from the first word", crossing_name(g), latency, latency - reference_latency));
+    end
+    for (int side = 0; side < 2; side++) begin
+      if (half[side] < half_min[side]) half_min[side] = half[side];
+      if (half[side] > half_max[side]) half_max[side] = half[side];
+    end
+    last_valid_end = r.start + WORD_BITS * bit_period;
+    if (check_reference && reference_off(r.start, last_valid_end)) begin
+      late_valid++;
+      fail($sformatf("valid word of %s leaves while the reference is off the bunch clock", crossing_name(g)));
     end
     if (pin_latency < pin_latency_min) pin_latency_min = pin_latency;
     if (pin_latency > pin_latency_max) pin_latency_max = pin_latency;

@@ -173,6 +173,7 @@ module tb_top;
   real   recovery_timeout_us = 2000.0;
   bit    retrain_all = 0;
   int    reset_gaps [$];
+  real   half_expected [2] = '{-1.0, -1.0};
 
   function automatic void real_list(input string text, inout real values [LANES]);
     int start, index;
@@ -236,6 +237,17 @@ module tb_top;
     void'($value$plusargs("corrupt_expected=%d", corrupt_expected));
     if ($value$plusargs("max_latency_ps=%f", number)) score.latency_limit = number;
     void'($value$plusargs("latency_tolerance_ps=%f", score.latency_tolerance));
+    void'($value$plusargs("edge_tolerance_ps=%f", receiver.edge_tolerance));
+    if ($value$plusargs("half_latency_ps=%s", text))
+      if ($sscanf(text, "%f,%f", half_expected[0], half_expected[1]) != 2)
+        $fatal(1, "half_latency_ps needs two values, left and right");
+    if ($test$plusargs("check_reference=1")) begin
+`ifdef NETLIST_SMOKE
+      // The flattened netlist has no plls.reference_clk to watch
+      $fatal(1, "check_reference needs the RTL");
+`endif
+      score.check_reference = 1;
+    end
     if ($test$plusargs("readback=1")) readback = 1;
     if ($test$plusargs("print_lanes=1")) print_lanes = 1;
     void'($value$plusargs("watch_us=%f", watch_us));
@@ -776,16 +788,28 @@ module tb_top;
     if (score.wraps < min_wraps)
       fail($sformatf("%0d orbit wraps compared, at least %0d required", score.wraps, min_wraps));
     if (receiver.eye_errors > 0) fail($sformatf("%0d trigger-lane edges off their bit phase", receiver.eye_errors));
+    if (half_expected[0] >= 0.0 && score.have_reference)
+      for (int side = 0; side < 2; side++)
+        if (score.half_min[side] < half_expected[side] - score.latency_tolerance
+            || score.half_max[side] > half_expected[side] + score.latency_tolerance)
+          fail($sformatf("%s half %.1f to %.1f ps from the grid, expected %.1f ps", side == 0 ? "left" : "right",
+                         score.half_min[side], score.half_max[side], half_expected[side]));
     if (host.timeouts > bring_up_timeouts)
       fail($sformatf("%0d register accesses had no reply", host.timeouts - bring_up_timeouts));
     print_status();
 
     $display("compared %0d of %0d comparable words, %0d mismatches, %0d valid and %0d invalid words received, %0d invalid in the data",
              score.compared, comparable, score.mismatches, score.valid_words, score.invalid_words, score.invalid_in_data);
-    if (score.have_reference)
+    if (score.have_reference) begin
       $display("latency %.1f to %.1f ns, %.3f to %.3f crossings, from the earliest input lane",
                score.pin_latency_min / 1000.0, score.pin_latency_max / 1000.0,
                score.pin_latency_min / bunch_period, score.pin_latency_max / bunch_period);
+      $display("halves from the grid: left %.1f to %.1f ps, right %.1f to %.1f ps, right half %.2f bits after the left",
+               score.half_min[0], score.half_max[0], score.half_min[1], score.half_max[1],
+               (score.half_min[1] - score.half_min[0]) / bit_period);
+    end
+    $display("trigger edges at most %.1f ps (left) and %.1f ps (right) off their bit phase once aligned, %0d words found with a half moved",
+             receiver.edge_worst[0], receiver.edge_worst[1], score.half_moves);
     $display("%0d orbit wraps compared, %0d register accesses", score.wraps, host.accesses);
     if (errors == 0) $display("tb_top: PASS %s", case_dir);
     else $display("tb_top: FAIL %s (%0d errors)", case_dir, errors);

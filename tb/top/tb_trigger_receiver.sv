@@ -27,6 +27,9 @@ module tb_trigger_receiver (
   real    phase [2];
   bit     phase_known [2];
   int     eye_errors = 0;
+  real    edge_tolerance = 0.0;
+  real    edge_worst [2] = '{0.0, 0.0};
+  int     edge_faults [2] = '{0, 0};
 
   bit     left_locked = 0;
   bit     right_locked = 0;
@@ -55,12 +58,20 @@ module tb_trigger_receiver (
     moved = offset - phase[side];
     if (moved > bit_period / 2.0) moved = moved - bit_period;
     if (moved < -bit_period / 2.0) moved = moved + bit_period;
+    if (right_locked && (moved > edge_worst[side] || -moved > edge_worst[side]))
+      edge_worst[side] = moved < 0.0 ? -moved : moved;
     if (moved > bit_period / 4.0 || moved < -bit_period / 4.0) begin
       if (!right_locked) phase[side] = offset;
       else begin
         eye_errors++;
         fail($sformatf("trigger side %0d edge %.0f ps away from its bit phase", side, moved));
       end
+    end else if (right_locked && edge_tolerance > 0.0 && (moved > edge_tolerance || -moved > edge_tolerance)) begin
+      // Only the first few are printed, since every edge of a word shows it
+      eye_errors++;
+      if (++edge_faults[side] <= 5)
+        fail($sformatf("trigger side %0d edge %.1f ps off its bit phase, more than %.1f ps", side, moved,
+                       edge_tolerance));
     end
   endtask
 
@@ -167,6 +178,35 @@ module tb_trigger_receiver (
     end
   endtask
 
+  // Halves of a broken word
+  //
+  // Searches both halves within LOCATE bits of their boundaries, the smallest
+  // moves first, for a valid word with a correct CRC-10 followed by a word
+  // that is valid with a correct CRC-10 or all zero at the same moves. One
+  // word alone would match by chance in about one search in ten.
+  localparam int LOCATE = 7;
+
+  function automatic bit whole(input logic [83:0] word);
+    return word[83] && word_crc_ok(word);
+  endfunction
+
+  task automatic locate(input longint first, inout received_t r);
+    logic [83:0] word, next;
+    r.located = 0;
+    for (int total = 1; total <= 2 * LOCATE && !r.located; total++)
+      for (int a = -LOCATE; a <= LOCATE && !r.located; a++)
+        for (int b = -LOCATE; b <= LOCATE && !r.located; b++)
+          if ((a < 0 ? -a : a) + (b < 0 ? -b : b) == total) begin
+            word = {side_bits(0, first + a), side_bits(1, first + right_shift + b)};
+            next = {side_bits(0, first + WORD_BITS + a), side_bits(1, first + WORD_BITS + right_shift + b)};
+            if (whole(word) && (whole(next) || next == '0)) begin
+              r.located = 1;
+              r.left_move = a;
+              r.right_move = b;
+            end
+          end
+  endtask
+
   // Requested moves of a side's word boundary
   //
   // A REF_OFFSET write moves one side's half by a known number of bits. The
@@ -188,8 +228,8 @@ module tb_trigger_receiver (
     received_t r;
     logic [83:0] word;
     real left_time, right_time, left_before, right_before;
-    while (next_left + WORD_BITS - 1 <= sampled[0]
-           && next_left + right_shift + WORD_BITS - 1 <= sampled[1]) begin
+    while (next_left + 2 * WORD_BITS + LOCATE - 1 <= sampled[0]
+           && next_left + right_shift + 2 * WORD_BITS + LOCATE - 1 <= sampled[1]) begin
       word = {side_bits(0, next_left), side_bits(1, next_left + right_shift)};
       if (move_armed && word == '0
           && next_left + move_pending[0] + WORD_BITS - 1 <= sampled[0]
@@ -215,6 +255,10 @@ module tb_trigger_receiver (
       r.slot  = slot;
       r.start = left_time < right_time ? left_time : right_time;
       r.shift = r.start - (left_before < right_before ? left_before : right_before);
+      r.left  = left_before;
+      r.right = right_before;
+      r.located = 0;
+      if (word != '0 && !(word[83] && word_crc_ok(word))) locate(next_left, r);
       received.push_back(r);
       slot++;
       next_left += WORD_BITS;
