@@ -75,6 +75,14 @@ tb-negative: $(TB_BINARY)
 	@grep -q "^tb_top: FAIL" $(TB_BUILD)/negative/latency.log && grep -q "above the limit" $(TB_BUILD)/negative/latency.log \
 	  || { echo "tb-negative: a latency above the limit was not caught"; exit 1; }
 	@echo "tb-negative: wrong expected word and latency limit both caught"
+	-timeout $(TB_TIMEOUT) $(TB_BINARY) +check_read_labels=1 +corrupt_read_label=300 \
+	  +half_latency_ps=425933.8,424151.7 +case_dir=$(TB_BUILD)/negative \
+	  $$(cat $(TB_BUILD)/negative/tb.args) > $(TB_BUILD)/negative/labels.log 2>&1
+	@grep -q "^tb_top: FAIL" $(TB_BUILD)/negative/labels.log && grep -q "not the next one" $(TB_BUILD)/negative/labels.log \
+	  || { echo "tb-negative: a skipped read label was not caught"; exit 1; }
+	@grep -q "right half .* from the grid, expected" $(TB_BUILD)/negative/labels.log \
+	  || { echo "tb-negative: a half off its expected latency was not caught"; exit 1; }
+	@echo "tb-negative: skipped read label and half latency both caught"
 	PYTHONPATH=model $(PYTHON) -m stripmodel.generate tests/cases/tb_readout_overlap.json $(TB_BUILD)/negative/readout
 	-timeout $(TB_TIMEOUT) $(TB_BINARY) +corrupt_record=3 +case_dir=$(TB_BUILD)/negative/readout \
 	  $$(cat $(TB_BUILD)/negative/readout/tb.args) > $(TB_BUILD)/negative/readout.log 2>&1

@@ -12,6 +12,8 @@
   int  phase_reset_at = 0;
   int  phase_reset_spacing = 480;
   bit  check_read_strobe = 0;
+  bit  check_read_labels = 0;
+  int  corrupt_read_label = -1;
   real latency_expected = 0.0;
   int  skew_step_at = -1;
   real skew_step_ps = 0.0;
@@ -21,6 +23,12 @@
     string text;
     check_mark_learn  = $test$plusargs("check_mark_learn=1");
     check_read_strobe = $test$plusargs("check_read_strobe=1");
+    check_read_labels = $test$plusargs("check_read_labels=1");
+    void'($value$plusargs("corrupt_read_label=%d", corrupt_read_label));
+`ifdef NETLIST_SMOKE
+    // The flattened netlist has no reader.marker scope to see a reload of p in
+    if (check_read_labels) $fatal(1, "check_read_labels needs the RTL");
+`endif
     void'($value$plusargs("mark_cycle_expected=%d", mark_cycle_expected));
     if ($value$plusargs("mark_write_at=%s", text)) int_list(text, mark_write_at);
     if ($value$plusargs("mark_write=%s", text)) int_list(text, mark_write);
@@ -72,6 +80,45 @@
       end
     end
 
+  // Read labels
+  //
+  // Each read must take the label after the last one, so that every crossing
+  // is read exactly once. A reload of p or a pipeline reset may move the label,
+  // and the first read after one is not checked.
+  bit  label_watch = 0;
+  bit  label_seen = 0;
+  bit  label_excused = 0;
+  logic [3:0] label_last;
+  int  label_reads = 0;
+  int  label_faults = 0;
+  int  label_reloads = 0;
+
+`ifndef NETLIST_SMOKE
+  always @(posedge dut.pipe_clk)
+    if (label_watch) begin
+      if (dut.read_strobe) begin
+        label_reads++;
+        if (label_seen && !label_excused && dut.read_label != (label_last == 4'd11 ? 4'd0 : label_last + 4'd1)) begin
+          label_faults++;
+          if (label_faults <= 5)
+            fail($sformatf("read label %0d after %0d, not the next one (grid crossing %0d)", dut.read_label,
+                           label_last, now_crossing()));
+        end
+        label_seen = 1;
+        label_excused = 0;
+        label_last = dut.read_label;
+        if (label_reads == corrupt_read_label) begin
+          label_last = label_last == 4'd11 ? 4'd0 : label_last + 4'd1;
+          $display("%t read label %0d taken as %0d on purpose", $realtime, dut.read_label, label_last);
+        end
+      end
+      if (dut.rst_pipe || dut.reader.marker.reload) begin
+        label_excused = 1;
+        if (dut.reader.marker.reload) label_reloads++;
+      end
+    end
+`endif
+
   // Pipeline reset edges, to place each reset against the orbit
   real pipe_reset_time = 0.0;
 
@@ -102,6 +149,9 @@
   endtask
 
   // MARK_CONTROL writes while running
+  //
+  // The two status reads after a write take about 4 us, so they are left out
+  // when the next write is due within 400 crossings.
   task automatic mark_writes();
     logic [31:0] mark, margin;
     foreach (mark_write_at[i]) begin
@@ -110,6 +160,10 @@
                        now_crossing() - data_start));
       wait_crossing(data_start + mark_write_at[i]);
       write_register(MARK_CONTROL, 32'(mark_write[i]));
+      if (i + 1 < mark_write_at.size() && mark_write_at[i + 1] - mark_write_at[i] < 400) begin
+        $display("%t MARK_CONTROL written %08h at data crossing %0d", $realtime, mark_write[i], mark_write_at[i]);
+        continue;
+      end
       read_register(MARK_STATUS, mark);
       read_register(MARGIN_LATCH_OTHER, margin);
       $display("%t MARK_CONTROL written %08h at data crossing %0d, then MARK_STATUS %08h, MARGIN_LATCH_OTHER %08h",
@@ -178,6 +232,7 @@
   task automatic mark_start();
     mark_plusargs();
     strobe_watch = check_read_strobe;
+    label_watch = check_read_labels;
     if (skew_step_at >= 0)
       fork
         crossing_skew_step();
@@ -199,9 +254,15 @@
     logic [31:0] control, mark, period, period_errors;
     wait (mark_done);
     strobe_watch = 0;
+    label_watch = 0;
     if (check_read_strobe) begin
       $display("read strobes: %0d closer than three pipeline cycles", strobe_faults);
       if (!strobe_seen) fail("no read strobe seen");
+    end
+    if (check_read_labels) begin
+      $display("read labels: %0d reads, %0d not the next label, %0d reloads of p", label_reads, label_faults,
+               label_reloads);
+      if (label_reads == 0) fail("no read label seen");
     end
 
     if (mark_write_at.size() > 0 || phase_resets > 0 || skew_step_at >= 0) begin
