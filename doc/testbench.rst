@@ -276,6 +276,12 @@ of it, or the run fails. Since the output serializers run on the edge clocks
 of the device, the phase comes out on the grid bit boundary, and it stays
 there through relocks as long as the PLLs align to the reference.
 
+A quarter bit (445 ps) only catches a gross slide. With ``edge_tolerance_ps``
+every transition after the word boundary is found must lie within that many
+picoseconds of the phase of the first one, so a valid word that leaves while
+a PLL pulls is caught at the first edge that has moved. The largest distance
+seen on each side is printed at the end of every run.
+
 The word boundary is found once per run, from the content of the words:
 
 * On the left, lane 0 carries the valid bit, overflow, count and crossing
@@ -291,6 +297,14 @@ back from a reset or relock with its words on another bit would show CRC
 errors and mismatches, so this also checks that the output boundary is
 identical after every relock. The words used for the search are delivered to
 the scoreboard as well, up to 64 crossings back.
+
+A word that is neither zero nor valid with a correct CRC-10 is searched for
+its halves. Each half is tried up to 7 bits either way of its boundary, the
+smallest moves first, and a move is reported when it gives a valid word with a
+correct CRC-10 followed by a word that is valid and correct, or zero, at the
+same moves. The error message then says how far each half had moved, for
+example "found whole with the left half 1 bit earlier and the right half in
+place". The count of such words is printed at the end.
 
 A ``REF_OFFSET`` write is the one case in which a side's half may move. The
 sequence that writes it tells the receiver by how many bits (the change of
@@ -324,6 +338,20 @@ The device part of it, counted from the grid time of the crossing, must be the
 same for every valid word of the run within ``latency_tolerance_ps`` (5 ps),
 before and after every reset and relock.
 
+The scoreboard also keeps the start of each half against the grid time of
+its crossing, with requested moves taken out. The range of each is printed at
+the end with the distance of the right half behind the left one in bits, and
+with ``half_latency_ps`` both ranges must lie within ``latency_tolerance_ps``
+of the given values. Since the receiver keeps both boundaries, a half that
+moves by whole bits fails the CRC-10 first, and the edge check covers the
+part of a bit.
+
+With ``check_reference=1`` the testbench watches the reference clock of the
+detector PLLs (``plls.reference_clk``, so not in the netlist run). An edge more
+than 1 ps away from a crossing of the bunch grid comes from the crystal, and
+the PLLs start to pull at the first such edge. Any valid word with a bit at the
+pins between that edge and the first edge back on the grid is an error.
+
 A run passes when no check has failed, at least ``min_compared`` words were
 compared (every word with compare flag 1 by default, never zero), at most
 ``max_invalid`` words with compare flag 1 arrived invalid, no trigger-lane edge
@@ -353,6 +381,13 @@ Plusarg                   Meaning
 ``max_invalid``           invalid words allowed where the model has a word, default 0
 ``max_latency_ps``        latency limit, default 18 crossings
 ``latency_tolerance_ps``  allowed change of the latency, default 5
+``edge_tolerance_ps``     largest distance of a trigger-lane edge from its bit
+                          phase once the boundary is found, default a quarter bit
+``half_latency_ps``       starts of the left and right half from the grid that
+                          every valid word must have, within
+                          ``latency_tolerance_ps``
+``check_reference=1``     no valid word while the PLL reference is off the bunch
+                          grid
 ``readback=1``            read every configured register back
 ``check_counters=1``      ``BCR_ERRORS`` unchanged over the data, mark error latch
                           clear, counter synchronized, margin latches clear
@@ -381,6 +416,16 @@ Plusarg                   Meaning
 ``phase_stop_us``         every lane for ``phase_stop_us`` (5), bring them back
                           ``phase_step_ps`` (2,000) later on the grid and write
                           ``CLOCK_CONTROL`` 1 once the clock is qualified
+``phase_switch_us``       write ``CLOCK_CONTROL`` 1 this long after the return of
+                          the clock, or once it is qualified if that is later.
+                          The status watch pauses for the 20 µs before.
+``step_lanes_back=1``     after the phase step, compare words with the model only
+                          from the poll that finds every lane locked again, about
+                          every 100 µs, because a lane that searches again has its
+                          strips zeroed while the words may be valid
+``force_crystal_at``      write ``CLOCK_CONTROL`` 3 at this data crossing and leave
+                          the reference on the crystal (needs
+                          ``check_reference=1``)
 ``offset_write_at``,      write ``REF_OFFSET`` = ``ref_offset`` (2) at these data
 ``offset_write_side``,    crossings on side 1 (left) or 2 (right), and move that
 ``ref_offset``            side's boundary in the receiver
@@ -446,6 +491,10 @@ Plusarg                   Meaning
                           crossings later in its crossing cycle.
 ``check_read_strobe=1``   fail on two read strobes of the frame reader closer than
                           three pipeline cycles
+``check_read_labels=1``   fail on a read label that is not the one after the last
+                          read, except after a reload of ``p`` or a pipeline reset
+``corrupt_read_label``    take that read's label as one further on, so that the
+                          next read must fail the label check
 ``latency_ps``            latency from the grid that the valid words must have,
                           within ``latency_tolerance_ps``
 ========================  ========================================================
@@ -489,6 +538,22 @@ Case                     What it checks                                         
                          ``OUTPUT_DELAY`` 1 on both sides, whole words and
                          ``MARGIN_LATCH_OTHER`` clear. A known failure
                          (``doc/lanes.rst``, "Read delays and latency").
+``tb_reference_early_``  ``tb_reference_early`` with every lane 3 bits later        smoke
+``phase``                (the word clocks 5.35 ns later against the pipeline
+                         clock), divider seed 13 and the other lanes in another
+                         order. Each half at the latency of an equal-skew run. A
+                         known failure.
+``tb_phase_step_``       ``tb_phase_step`` with a 40 µs stop, the crystal on the    smoke
+``sweep``                grid, the lanes sampled late in their bits and
+                         ``CLOCK_CONTROL`` 1 written while lane 0 sweeps. Both
+                         halves at the latency before the loss, every edge within
+                         5 ps. A known failure.
+``tb_phase_step_``       the same with the switch while the timing lane sweeps.     smoke
+``sweep_timing``         A known failure.
+``tb_force_crystal``     ``CLOCK_CONTROL`` 3 while valid words flow, the crystal    smoke
+                         800 ps after the bunch clock. Every edge within 5 ps of
+                         the bit phase, no valid word once the reference has left
+                         the bunch grid. A known failure.
 ``tb_mark_learn``        ``MARK_CYCLE`` learned as 1 at the first BCR of a          smoke
                          924-crossing orbit, ``BCR_PERIOD`` 924 with no flag and
                          no ``BCR_PERIOD_ERRORS`` from the second BCR on, every
@@ -498,6 +563,11 @@ Case                     What it checks                                         
                          while running with ``MARK_CYCLE`` 1, every word valid and
                          equal to the model, ``BCR_ERRORS`` and the margin
                          latches unchanged. A known failure.
+``tb_mark_write_pair``   ``MARK_CONTROL`` written 2 and, 3 µs later, 1, three       smoke
+                         times, with ``MARK_CYCLE`` learned as 1 and about two
+                         tracks a crossing. Every word valid and equal to the
+                         model, read strobes three cycles apart, every label read
+                         once, margin latches clear. A known failure.
 ``tb_reset_pipeline_``   14 pipeline ``DOMAIN_RESET`` writes stepped through the    smoke
 ``phase``                12-crossing cycle on a 120-crossing orbit. After each, no
                          mark error and the first valid word that of the crossing
@@ -573,11 +643,14 @@ Target               What it does
                      runs the smoke cases and prints "N passed, M failed". It
                      fails on any failed case. Cases can run in parallel with
                      ``make -j``.
-``tb-negative``      runs ``tb_smoke`` once with a flipped expected word and once
-                     with a latency limit of 16 crossings, and
-                     ``tb_readout_overlap`` with one byte of an expected record
-                     changed (``corrupt_record``). It passes only if each run
-                     fails for that reason.
+``tb-negative``      runs ``tb_smoke`` once with a flipped expected word, once
+                     with a latency limit of 16 crossings, and once with the read
+                     label check on, one read label taken as one further on
+                     (``corrupt_read_label``) and the right half expected a bit
+                     earlier (``half_latency_ps``), and ``tb_readout_overlap``
+                     with one byte of an expected record changed
+                     (``corrupt_record``). It passes only if each run fails for
+                     its reasons.
 ``tb-icarus``        four-state run of ``tb_fourstate`` with Icarus: from 90 µs,
                      after the power-on reset, to 120 µs no output pin may be X
                      or Z. The open-drain lines and MDIO have pull-ups, as on
@@ -609,6 +682,11 @@ Logs are written to ``build/tb/cases/<case>/sim.log``.
 
 Status
 ------
+
+With the five cases added in ``runs/2026-12-23-fault-cases-2``, ``make -j6 -k
+tb-smoke`` on the RTL of ee0fcf6 ended with "25 passed, 0 failed" and seven
+listed failures, the new cases taking 19 to 79 s each, and ``make
+tb-negative`` passed with the skipped read label and the half latency caught.
 
 ``make -j8 -k tb-smoke`` on the RTL and testbench of 7c6a559 ended with
 "25 passed, 0 failed" and ``tb_reference_early`` and ``tb_mark_control`` as
@@ -727,6 +805,34 @@ coincident edge while running.
 
 The results of these cases on the RTL before their faults were mended, and
 on the present RTL, are in ``runs/2026-12-22-fault-cases``.
+
+``tb_mark_write_pair`` needs clusters in the crossings around each write,
+because a read strobe that comes a cycle early only shows in the words when
+the units behind the frame reader hold data. With the 0.05 tracks a crossing
+of ``tb_mark_control`` every word still matched, so this case sends about two.
+The status reads after each write are left out when the next write is close,
+so the writes can come 3 µs apart.
+
+``tb_phase_step_sweep`` and ``tb_phase_step_sweep_timing`` need a reference
+lane that sweeps while the PLLs pull. The lane models have no jitter, so a
+sweep of a settled clock finds every point clean and takes tap 60. A pull
+during the sweep leaves one point unclean, and with the lanes sampled in the
+middle of their bits the centre nearest ``LANE_TAP`` is still in the right
+eye. These cases therefore send every lane 464 ps after the grid, which puts
+the sample about 1,500 ps into the bit at tap 64 and the eye between taps 53
+and 124. A stop of 40 µs keeps both aligners busy with strip-lane sweeps long
+after the return, and ``phase_switch_us`` places the switch in the second half
+of one reference lane's sweep. The crystal is on the bunch grid, so the forced
+switch moves nothing. The glitch-free handover alone still moves the output
+edges by 4.5 ps, which is within the 5 ps of ``edge_tolerance_ps``.
+
+``tb_force_crystal`` and the sweep cases run the crystal at its nominal rate.
+With an offset of 9 ppm and the crystal in phase with the bunch clock at the
+forced switch, the PLL model moved the output edges by about 600 ps at the
+switch. The cause in the model has not been traced.
+
+The results of the newer cases on the RTL of ee0fcf6 are in
+``runs/2026-12-23-fault-cases-2``.
 
 Not covered: a relock or lock loss during a register access at the pins (the
 aborted answer), a reset of one word-clock side with the readout running, and
