@@ -356,7 +356,8 @@ Each change was worked through with concrete cases in the same way.
        so the write keeps its distance to the read of the earlier side at
        every skew inside the allowance, with equal ``OUTPUT_DELAY`` and the
        same latency (``doc/lanes.rst``, Read anchor).
-     - ``tb_reference_early``, ``tb_latency_skew``; the arithmetic is in
+     - ``tb_reference_early``, ``tb_reference_early_phase``,
+       ``tb_latency_skew``; the arithmetic is in
        ``doc/lanes.rst``.
    * - L20
      - The frame reader took its read phase from the calibrated mark phase
@@ -437,10 +438,53 @@ Each change was worked through with concrete cases in the same way.
      - The read follows the mark edge that loads ``p``, one cycle after the
        earlier of the two sides' edges, and ``MARK_CYCLE`` only names the
        labels, so a write of it never moves the read. No read strobe comes
-       less than three cycles after the last. Only a reload after a moved
-       edge can move the read earlier, and then one crossing is passed over
-       while the words are invalid.
-     - ``tb_mark_control``.
+       less than three cycles after the last. Only a load after the mark
+       edges have moved can move the read earlier, and the crossing then
+       passed over is taken like a mark error, so the counter is set afresh
+       at the next BCR.
+     - ``tb_mark_control``, ``tb_mark_write_pair``.
+   * - L29
+     - After a lost bunch clock, a phase-reference lane swept while the PLLs
+       pulled over to the returned clock took a tap that sampled the
+       neighbouring bit once the pull had settled, and its side aligned to
+       it: the left half left one bit early for good.
+     - high
+     - The supervisor raises ``reference_settling`` for the 32 µs of the
+       pull-in at every move of the reference. Meanwhile no phase-reference
+       lane sweeps, a sweep under way is queued again, and no side aligns or
+       stays ready. After a move to the bunch clock both reference lanes
+       sweep again (``doc/lanes.rst``, Reference settling).
+     - ``tb_phase_step_sweep``, ``tb_phase_step_sweep_timing``,
+       ``tb_lost_clock``, ``tb_phase_step``, ``make lane-test`` (settling),
+       ``make supervisor-unit-test``.
+   * - L30
+     - ``CLOCK_CONTROL`` bit 1 moved the reference to the crystal at once, so
+       the last valid words left while the PLLs pulled over to it, up to
+       760 ps off the bunch grid.
+     - high
+     - A forced move first holds the valid bit off for 1 µs, as a relock
+       does, and then moves the select.
+     - ``tb_force_crystal``, ``make supervisor-unit-test``.
+   * - L31
+     - After a divider slip a strip lane stayed locked at its old word
+       boundary for four frames, so the side's locked-once flags were set
+       again too early and a few valid words carried wrong clusters
+       (``tb_lost_clock`` with the reference settling).
+     - high
+     - The realign after every slip goes to every lane of the side, which
+       then searches its boundary again.
+     - ``tb_lost_clock``.
+   * - L32
+     - After a load of ``p`` the first sample was still taken at the old read
+       anchor, but the margin monitors checked it and the crossing control
+       could count it valid. A pipeline reset at some phases of the orbit
+       then set every bit of ``MARGIN_LATCH``.
+     - medium
+     - Reads count as placed only from the sample after the one that applies
+       the anchor of the load. That gates the margin checks and the right
+       side's phase ready in the crossing control.
+     - ``tb_reset_pipeline_phase`` (with the protocol engine's extra request
+       register, which moves its resets by 24 ns).
 
 Results
 -------

@@ -680,7 +680,7 @@ is ``runs/2026-12-21-lane-area``.
 =============================  ============================================
 Item                           Result
 =============================  ============================================
-unit tests                     ``lane-test`` 9 passed, ``lanebank-test`` 8
+unit tests                     ``lane-test`` 10 passed, ``lanebank-test`` 8
                                passed, ``lane-side-test``,
                                ``lane-margin-test`` and
                                ``lane-crossing-test`` passed
@@ -693,8 +693,8 @@ lane bank, 16 strip lanes,     115.0, 113.5 and 118.2 MHz, 3,520 LUT4,
 107 MHz OOC                    294 CCU2C, 20 DPR16X4
 lane bank, right side with     116.1, 113.1 and 119.0 MHz, 3,840 LUT4,
 the timing lane, 107 MHz OOC   352 CCU2C, 40 DPR16X4
-frame stores and reader,       187.9, 180.2 and 179.0 MHz
-160 MHz OOC
+frame stores and reader,       183.7, 208.9 and 199.7 MHz at c262b16
+160 MHz OOC                    (``make lane-ooc`` reader runs)
 ``lane_side`` synthesis        left 4,221 LUT4, 358 CCU2C, 95 DPR16X4,
                                right 4,423 LUT4, 422 CCU2C, 119 DPR16X4
 =============================  ============================================

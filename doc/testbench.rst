@@ -785,14 +785,13 @@ Phase step, ``REF_OFFSET`` and mark cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tb_phase_step`` runs the crystal at its nominal rate, 300 ps behind the
-grid. At the default 2 ppm it is 0.8 ns late at the forced move, and the last
-valid words slide up to 760 ps off the grid while the PLLs pull over to it,
-which the receiver flags.
+grid, and ``tb_force_crystal`` at its nominal rate 800 ps behind it, so that
+the phase of the crystal at the forced move is the one that the case sets.
 
 With the default lanes the mark is observed in phase 0, where a
 ``MARK_CYCLE`` one lower than observed is not a label-keeping write.
-``tb_mark_learn`` and ``tb_mark_control`` therefore send every lane 4 bits later (``skew_base_ps`` 8,201.6), which
-gives phase 1.
+``tb_mark_learn``, ``tb_mark_control`` and ``tb_mark_write_pair`` therefore
+send every lane 4 bits later (``skew_base_ps`` 8,201.6), which gives phase 1.
 
 A fixed skew of the crossing clock shows a same-edge catch only in part. In a
 zero-delay simulation a toggle launched 200 ps after the pipeline edge is

@@ -34,9 +34,9 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `make -j8 -k tb-smoke` on 7c6a559 (the RTL of 3c48770, which is also the RTL of this README's commit), from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of the commit named in the last line of this section, and from the runs named in each row. The place-and-route figures come from `runs/2026-12-22-full-pnr-16` (`make -k full` on a clean clone of 3c48770). Every run named here has its record in `runs/` or is a make target that repeats it.
+The testbench figures come from `make -j7 -k tb-smoke` on f0ef2da (the RTL of c262b16, which is also the RTL of this README's commit), from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of the commit named in the last line of this section, and from the runs named in each row. The place-and-route figures come from `runs/2026-12-23-full-pnr-17` (`make -k full` on a clean clone of c262b16). Every run named here has its record in `runs/` or is a make target that repeats it.
 
-`bash .ci/run` with an empty HOME passed on a clean clone of de40af9 in 21 min 15 s, with `tb-smoke` at 25 passed, 0 failed and its two listed failures. The commits after de40af9 change this README and run records only.
+`bash .ci/run` has not yet run on the commits since ee0fcf6; its result will be named here.
 
 ### Met
 
@@ -46,33 +46,35 @@ The testbench figures come from `make -j8 -k tb-smoke` on 7c6a559 (the RTL of 3c
 | Pin and bank plan from the Trellis database, checked, with a generated LPF (40 LVDS pairs, 20 per side) | `make pins-check pins-pack`, bad tables fail |
 | Register protocol model-checked before its RTL, 555,625 states, bad variants rejected | `make model`, `runs/model` |
 | Reference model of the trigger words and readout records, with unit tests from the specification | `make model-unit-test` (118 tests), planted faults caught |
-| The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 25 cases pass through the pins, every compared trigger word and readout record equal to the model, and two cases fail as listed in `tests/known_failures.txt` (7c6a559, `runs/2026-12-22-fault-cases`); the three top-level monitoring cases passed at d8a82df |
+| The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 32 cases pass through the pins with none listed as failing, every compared trigger word and readout record equal to the model (f0ef2da); the three top-level monitoring cases passed at d8a82df |
 | Phase step of the bunch clock, `REF_OFFSET` writes on both sides, a learned `MARK_CYCLE`, pipeline resets stepped through the crossing cycle and a crossing clock 200 ps early, late and stepped across the pipeline edge: every word whole or zero, equal to the model, at the usual latency | `tb_phase_step`, `tb_ref_offset`, `tb_mark_learn`, `tb_reset_pipeline_phase`, `tb_crossing_skew_early`, `_late`, `_step`, each failing on the RTL of 868a4bf except `_late` (`runs/2026-12-22-fault-cases`, `doc/design_review.rst` L18 to L27) |
+| `MARK_CONTROL` writes that keep the label, alone and three times in pairs 3 µs apart with many tracks: every word valid and equal to the model, every crossing read once, read strobes three cycles apart, margin latches clear | `tb_mark_control`, `tb_mark_write_pair`, both failing on the RTL of ee0fcf6 (`runs/2026-12-23-fault-cases-2`, `doc/design_review.rst` L20, L28) |
+| Left reference lane 7 bits before the timing lane at two phases of the word clocks, with `OUTPUT_DELAY` 1 on both sides: whole words equal to the model, each half at the latency of an equal-skew run, margin latches clear | `tb_reference_early`, `tb_reference_early_phase`, both failing on ee0fcf6 with `MARGIN_LATCH_OTHER` 2 (`doc/design_review.rst` L19) |
+| A reference lane (lane 0 or the timing lane) sweeping when the reference moves back to the bunch clock after a lost clock: both halves at the latency of before the loss, every edge within 5 ps | `tb_phase_step_sweep`, `tb_phase_step_sweep_timing`, both failing on ee0fcf6 with one half a bit early (`doc/design_review.rst` L29) |
+| `CLOCK_CONTROL` 3 while valid words flow, crystal 800 ps late: every edge within 5 ps of the bit grid, no valid word once the reference has left the bunch clock | `tb_force_crystal`, failing on ee0fcf6 with edges 82.6 ps off (`doc/design_review.rst` L30) |
 | Latency 17.03 crossings (425.0 ns) against the 18-crossing limit, 17.53 at the worst lane skew, the same after each reset and relock, and 17.031 crossings throughout 5.1 ms, 10 ms and 32 ms runs | `tb_smoke`, `tb_latency_skew`, `tb_reset_*`, `tb_relock`; `tb_long_latency`, `tb_rate`, `tb_monitor_frequency` (`runs/2026-12-21-pll-model`) |
 | Overlapping windows (R2), 16 clusters in every crossing of back-to-back windows (R3), pauses with renewal and cancel and the overflow record (R8, S6), SECDED single and double injection, veto, lane mask, input readout mode | `tb_readout_overlap`, `tb_readout_full`, `tb_pause`, `tb_secded`, `tb_readout_select`; `doc/design_review.rst` |
 | Readout at the rate: 10 ms of 100 kHz accepts with four-crossing windows, 999 events equal to the model, no overflow, 536.1 Mb/s on the wire; above the rate every dropped accept is in exactly one overflow record | `tb_rate`, `tb_overrate` (`make tb-long`, `runs/2026-12-21-pll-model`, `runs/2026-12-21-readout-closure`); `tb_rate` passes again on the RTL of 151ab34 (999 events equal to the model, 536.1 Mb/s, 17.031 crossings) and `tb_overrate` too (192 events and 71 overflow records for 381 accepts, every record compared) |
 | Register protocol at the pins: every counterexample trace, lost request and reply, duplicates, stale numbers, an Ethernet-domain reset in mid-access | `tb_protocol`, `tb_reset_ethernet`, `make ethernet-unit-test` (26 cases, seven planted faults caught) |
 | Each domain reset alone in mid-traffic with an access right after it | `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_reset_ethernet`, `tb_readout_reset_pipeline`, `make lane-side-test` |
-| Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 161.0 µs after the return, `RECOVERY_TIME` 160 µs, every lane locked within 812.7 µs with every lane forced to sweep, latency 17.031 crossings) | `tb_lost_clock` (`make tb-long`), run again on the RTL of 3c48770 with no mismatch (`runs/2026-12-22-fault-cases`); `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
+| Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 197.8 µs after the return, `RECOVERY_TIME` 197 µs, every lane locked within 845.0 µs with every lane forced to sweep, latency 17.031 crossings, 4,040 words compared with no mismatch) | `tb_lost_clock` (`make tb-long`) on the RTL of 9d57857, which has the reference settling; `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
 | Line coverage of the RTL by the testbenches: 96.1 % of 4,083 lines on the RTL of 151ab34 (89.6 % from the top-level cases alone at db3b09d, not measured again) | `make coverage`, `runs/2026-12-21-coverage`, `runs/2026-12-20-coverage` |
-| Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, store block 178.9 to 187.9, lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), protocol engine 181.3 to 185.3, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context` |
-| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: all four seeds route with the committed flow at 3c48770, no hold violation, every cross-clock bound met, and `timing-all` checks every seed against its stage stamp (timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-22-full-pnr-16`, `runs/2026-12-22-full-pnr-15`) |
-| The smoke test passes on the synthesized netlist, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings, at 151ab34, and again the same at b18d787 (spare carry halves tied high) and at 3c48770 (17.031 to 17.035 crossings, 144 s of simulation) | `make netlist-smoke` (again passing at de40af9 with the testbench of the new cases; the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
+| Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, frame stores and reader 183.7 to 208.9 at c262b16, lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), MAC with protocol engine 166.1 to 174.2 (167), protocol engine with hub and bridges 180.4 to 189.8, readout with the kept step copy 161.8 to 168.6, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context`, `runs/2026-12-23-timing-pipeline-ethernet` |
+| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: all four seeds route with the committed flow at c262b16, no hold violation, every cross-clock bound met, both word clocks met on every seed and Ethernet on seeds 1 to 3, and `timing-all` checks every seed against its stage stamp (pipeline timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-23-full-pnr-17`) |
+| The smoke test passes on the synthesized netlist, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings, at 151ab34, and again the same at b18d787 (spare carry halves tied high) and at 3c48770 (17.031 to 17.035 crossings, 144 s of simulation); on run 17's netlist (c262b16) it is running | `make netlist-smoke` (again passing at de40af9 with the testbench of the new cases; the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
 | Planted faults in the RTL (trigger path, MAC, protocol engine, readout, monitoring, front-end I2C, frequency counters, crossing control, clock supervision), in both constraint files and in the carry map are caught | `make mutants` (17 rows, one listed as equivalent); rows 13 to 18 were drawn with seed 2112 and each was seen caught alone |
 | Carry chains map without nextpnr's feed cells: 325 `$alu` cases proved equal to the generic mapping by SAT, feed cells only where logic reads a carry-out (53 left in the image, 3,160 at ba0553a), and no carry input on the ground net (1,602 at 151ab34) | `make carry-check`, `doc/top.rst` |
-| Clock supervisor: lost clock within 2 µs, switching, qualification, relock count, `BUNCH_FREQUENCY` and `RECOVERY_TIME`, which the top-level lost-clock cases now also check against the measured recovery | `make supervisor-unit-test` (seeds 1 to 6), `tb_lost_clock` (161.0 µs, `RECOVERY_TIME` 160) |
+| Clock supervisor: lost clock within 2 µs, switching, qualification, relock count, `BUNCH_FREQUENCY` and `RECOVERY_TIME`, the 1 µs valid hold before a forced move to the crystal and the settling level after every move, which the top-level lost-clock cases also check against the measured recovery | `make supervisor-unit-test` (seeds 1 to 6, the settling and forced-move checks failing on ee0fcf6), `tb_lost_clock` (197.8 µs, `RECOVERY_TIME` 197) |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Timing closure | Not met. Run 16 (3c48770, `make -k full`) routed all four seeds: both word clocks are met (left 86.01 to 89.79 MHz, right 93.62 to 98.04 against 80.16), the pipeline reaches 86.62 to 111.41 MHz against 120.24 and Ethernet 104.92 to 111.14 against 125. Every cross-clock bound is met, the crossing-phase toggle at 0.98 to 1.78 ns against 3.0, and no seed has a hold violation. The pipeline's worst paths are the frame reader's margin monitors, whose shared held label reaches across the die (three seeds), and the readout's step to waiting flags; Ethernet's is the receive buffer's decode. Run 15, on the RTL before the last lane-side mends, reached 105.27 to 113.48 and 109.75 to 123.38 MHz. No bitstream was written, since `bitstream` needs a passing timing check. `runs/2026-12-22-full-pnr-16`, `runs/2026-12-22-full-pnr-15` |
+| Timing closure | Not met on the pipeline. Run 17 (c262b16, `make -k full`) routed all four seeds: both word clocks are met (left 88.93 to 92.23 MHz, right 93.81 to 96.91 against 80.16), Ethernet is met on seeds 1 to 3 (126.17 to 135.08 MHz) and misses on seed 4 (115.39), and the pipeline reaches 105.26 to 111.92 MHz against 120.24. Every cross-clock bound is met, the crossing-phase toggle at 1.03 to 1.43 ns against 3.0, and no seed has a hold violation. Against the figures stated before: the pipeline is above run 12's 94.97 to 99.69 MHz on every seed, but Ethernet on seed 4 fell below run 12's 117.73 to 123.38 MHz, to 115.39 MHz (run 16 had 104.92 to 111.14 on every seed). The pipeline's worst paths are long routes: a register bridge's read-modify-write hold into the gain registers' enables (two seeds), the conditioning's gain products and the cluster finder's gap prefix; Ethernet's on seed 4 is the Ethernet register reset into a bridge's reply data. No bitstream was written, since `bitstream` needs a passing timing check. `runs/2026-12-23-full-pnr-17`, `runs/2026-12-22-full-pnr-16` |
 | Resources against the estimates | The image packs into 60,735 of 83,640 logic cells (72.6 %) and 45,466 flip-flops at f3f70aa (60,817 at 151ab34 and b18d787), down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`; f3f70aa's figures differ by up to 64 per unit, 58,542 in all, `runs/2026-12-21-full-pnr-12`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
-| Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). |
-| Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. `make full` now carries every seed through its stage stamp to `timing-all` (runs 15 and 16). |
-| Output-buffer read margin at the full lane skew | `tb_reference_early` fails as listed, with `MARGIN_LATCH_OTHER` 2 and all 296 words whole and equal to the model. The side reads 12.5 to 20.8 ns after the pipeline's write on the right, and on the left shifted by its reference lane against the timing lane. With equal `OUTPUT_DELAY`, a left reference lane 4 to 7 bits before the timing lane can leave 0 to 8.3 ns, below the side's 6.24 ns check, which sets `MARGIN_LATCH_OTHER`; `OUTPUT_DELAY` 2 would give 18.03 crossings (`doc/lanes.rst`, `doc/design_review.rst` L19). |
-| `MARK_CONTROL` written away from the observed mark phase | `tb_mark_control` fails as listed. `MARK_CYCLE` one above the observed phase moves the output-buffer write 8.3 ns later and sets `MARGIN_LATCH_OTHER` 6, where the interface document lets such a write change only `MARK_STATUS` and the mark margin flag. The write back one lower gives one read strobe two pipeline cycles after the last, inside the three cycles for which the cluster finder needs its inputs held. Every word stayed valid and equal to the model and `BCR_ERRORS` stayed 0 (`doc/design_review.rst` L28). |
+| Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). The case has not been run since the reference settling was added. |
+| Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. `make full` carries every seed through its stage stamp to `timing-all` (runs 15 to 17). |
 
 ### Known issues
 
@@ -80,7 +82,10 @@ The testbench figures come from `make -j8 -k tb-smoke` on 7c6a559 (the RTL of 3c
 * router2 does not converge on the whole image, so the flow routes with router1. With the timing-driven static placer it stalled near 43,000 overused wires at 81 % (run 8) and 13,000 to 13,900 at 72.7 % (run 10); with placement that is not timing-driven it comes down to 2,885 to 3,403 and turns back up after 16 to 18 iterations, and with `--router2-alt-weights` it crawled to 73 after 818 iterations (run 11). router1 routes these placements in 24 to 47 minutes and timing-driven ones in 55 to 80, but on seed 1 of run 11's committed flow it had 47,232 arcs left after 67 minutes and was stopped, although the same placement had routed in 28 minutes in an earlier run of the same router and timing mode; the cause was not found. Putting the largest resets on global networks failed in nextpnr-ecp5 0.11.1 (run 9), and flip-flops fixed from the pre-place script stop its annealing on an assertion (run 10), so the floorplan fixes only block RAMs and multipliers.
 * Placement is timing-driven HeAP since run 14, which met both word clocks on four seeds where the static placer without timing missed them (runs 12 to 14). nextpnr does not time the cross-clock paths while placing, so the crossing-phase toggle's 3.0 ns bound rests on the placer putting the two flip-flops close; a trial seed took 3.10 ns (run 14), and runs 15 and 16 took 0.98 to 2.30 ns. nextpnr reads the placed netlist back for routing, which drops the clock constraints derived before packing, so `constraints/clocks_routing.lpf` names the packed global clock nets; a clock that is not among them is routed at nextpnr's 12 MHz default, which `scripts/timing_check.py` fails.
 * nextpnr prints its count of hold violations only when it is not zero, so `scripts/timing_check.py` takes a routed log without that line as free of hold violations. It still fails a log without the routing and timing reports themselves.
-* When `CLOCK_CONTROL` forces the crystal while valid words flow, the words stay valid while the PLLs pull over to it. With the crystal 2 ppm slow and 0.8 ns late at the write, the last valid words slid up to 760 ps off the bunch grid in a trial of `tb_phase_step` on both the RTL of 868a4bf and of 370e973, so the case runs the crystal at its nominal rate. The pull-in hold of the valid bit covers only the move back to the bunch clock.
+* A load of the pipeline label that moves the read anchor to an earlier cycle, which happens only when the mark edges themselves have moved (the first lock after configuration, a `REF_OFFSET` write on the left, a mark error), passes over one crossing. Its word leaves zero and its commands, an L1A among them, are not acted on, and the words stay invalid until the next BCR (`doc/lanes.rst`, Read anchor).
+* Every move of the reference to the bunch clock, power-on included, now ends with a sweep of both phase-reference lanes, which delays the first valid word after a bring-up by about 61 µs (`tb_smoke`) and the recovery after a lost clock to 197.8 µs (`tb_lost_clock`).
+* Some phase-step variants tried while writing `tb_phase_step_sweep` brought valid words back missing a cluster a few microseconds after the return on the RTL of ee0fcf6 (a 7.1 µs stop otherwise as in `tb_phase_step`). This was not traced and not tried again on the present RTL, which also has the realign of every lane after a slip (`runs/2026-12-23-fault-cases-2`).
+* The timing work's own whole-flow run on c046ade could not place seed 3 ("Unable to find legal placement" for an RGMII receive flip-flop, also once in run 6); run 17 placed every seed. The cause was not found (`runs/2026-12-23-timing-pipeline-ethernet`).
 * The top-level scoreboard does not count invalid words before the first valid word against `max_invalid`, so a case that starts late is caught only by its `min_compared`.
 * `LANE_ERRORS` shows an errored frame up to 18 word-clock cycles late, because the counts sit in LUT RAM brought up to date by one adder per side (`doc/lanes.rst`).
 * The out-of-context runs of the sorter, the Ethernet MAC, the protocol engine, the monitoring and the lane banks (`lanebank-ooc`) still synthesize with the stock carry mapping, so their cell counts differ slightly from the whole design's.
@@ -88,7 +93,6 @@ The testbench figures come from `make -j8 -k tb-smoke` on 7c6a559 (the RTL of 3c
 * Noisy-strip auto-masking driven by the hit-rate counters, the requirements' later change, is not built. Until it is, the hits of a noisy strip can only be disabled by hand through `STRIP_DISABLE_LOW` and `STRIP_DISABLE_HIGH`.
 * nextpnr-ecp5 0.11.1 cannot route a DCSC output, so the reference select is a glitch-free multiplexer in logic (`rtl/clock_reference_mux.sv`).
 * The PLL lock time could not be read from the data sheet. With the assumed 15 ms a full relock alone breaks the 1 ms recovery (`tb_lost_clock_relock`, listed in `tests/known_failures.txt`). That run also counted about 1,880 errors of the testbench's own reply check, which has been corrected since but not run again on this case.
-* A pipeline reset 66.071 or 77.174 crossings into the orbit lets the frame reader's first read come inside the frame its stores are writing, which sets every bit of `MARGIN_LATCH` and the timing lane's bit of `MARGIN_LATCH_OTHER`. The words stay equal to the model. `tb_reset_pipeline_phase` meets these phases since the protocol engine registers each request byte twice, and fails as listed in `tests/known_failures.txt` (`runs/2026-12-23-timing-pipeline-ethernet`).
 * The readout frees a slice when its last event has been built, not sent, so under pauses the overflow records come at other times than the reference model's, and the testbench checks their accounting instead of their bytes.
 * Event records over 1,464 bytes (windows above six crossings with many raw lanes and clusters, at most 1,680 bytes) need jumbo frames.
 * `scripts/timing_check.py` bounds clock pairs, not single paths, so the Gray pointer of the readout record FIFO falls under the 16 ns bound of the Ethernet-to-pipeline pair, where a Gray code needs less than 8 ns (`doc/clocks.rst`).
