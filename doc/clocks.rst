@@ -305,26 +305,34 @@ side is told and its timing lane drops out.
 Run                                 Switch back   First valid   Every lane    Against 1 ms
                                                   word          locked
 ==================================  ============  ============  ============  ============
-PLLs pull in, no lock lost          110.7 µs      197.8 µs      845.0 µs      met
+PLLs pull in, no lock lost          111.9 µs      230.7 µs      886.1 µs      met
 PLLs relock at the assumed 15 ms    109.4 µs      14,987.8 µs   15,631.1 µs   not met
 ==================================  ============  ============  ============  ============
 
-In the first run the reference settled 32 µs after the switch back, and both
-reference lanes then swept. A copy of the design with display statements
-showed each side slip its divider 5 times after that, each slip followed by a
-search of all its lanes, and the left side ready 47.8 µs after the end of the
-settling and the right side 59.1 µs after it. Valid words came back 197.8 µs
-after the return, and ``RECOVERY_TIME`` read 197 µs. The testbench then
-started the sweeps, 207.3 µs after the return, and the last lane was found
-locked 845.0 µs after it. The lane poll comes about every 100 µs, so the
-sweeps ended up to that much earlier. While they ran, 20 of 30 reads of
-``TRIGGER_STATUS`` showed the valid bit set. We take that to be the time after
-the timing lane had its own sweep
-(the side serves its lanes round robin) and the counter was synchronized
-again. The latency stayed at 17.031 crossings for every valid word before,
-during and after the sweeps, every compared word matched the model, and
-``EVENT_COUNTER`` counted the 4 accepts after the ECR that followed the
-recovery.
+In the first run (the RTL of c262b16, 44,000 data crossings) the reference
+settled 32 µs after the switch back, and both reference lanes then swept.
+Valid words came back 230.7 µs after the return, and ``RECOVERY_TIME`` read
+230 µs. The testbench then started the sweeps, 241.8 µs after the return, and
+the last lane was found locked 886.1 µs after it. The lane poll comes about
+every 100 µs, so the sweeps ended up to that much earlier. While they ran, 5
+of 30 reads of ``TRIGGER_STATUS`` showed the valid bit set. We take that to be
+the time after the timing lane had its own sweep (the side serves its lanes
+round robin) and the counter was synchronized again. The latency stayed at
+17.031 crossings for every valid word before, during and after the sweeps,
+all 6,469 compared words matched the model, and ``EVENT_COUNTER`` counted
+the 4 accepts after the ECR that followed the recovery.
+
+The recovery time spreads between runs. With 40,000 data crossings the case
+gave the first valid word 197.8 µs and every lane 845.0 µs after the return
+on the RTL of 9d57857, and 266.5 µs and 918.6 µs on that of c262b16, whose
+slower register protocol moves the whole schedule of the case by about 7 µs.
+With 44,000 data crossings and the stop at the same time, the same RTL gave
+230.7 µs and 886.1 µs. The cause of the spread was not traced. With 40,000
+data crossings only 1,037 words were left to compare after every lane was
+back, below the case's 4,000, so the data were made longer. A copy of the 9d57857 design with display
+statements showed each side slip its divider 5 times after the settling, each
+slip followed by a search of all its lanes, and the left side ready 47.8 µs
+after the end of the settling and the right side 59.1 µs after it.
 
 With the register stand-in of the earlier testbench the sweeps started at
 140.2 µs, before the valid bit came back, and the first valid word came only

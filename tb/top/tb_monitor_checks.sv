@@ -279,6 +279,8 @@
     window = (int'(data_start - now_crossing()) + crossings + tail_crossings + 44) / 22 + 1;
     write_register(HIT_WINDOW, window);
     write_register(MONITOR_CLEAR, 32'h4);
+    if (now_crossing() > data_start)
+      fail($sformatf("hit window started at crossing %0d, after the data began at %0d", now_crossing(), data_start));
     hit_window_end = now_crossing() + 22 * (window + 1);
     $display("%t histograms cleared, hit window of %0d sweeps from crossing %0d", $realtime, window, now_crossing());
   endtask

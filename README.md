@@ -57,15 +57,15 @@ The testbench figures come from `make -j7 -k tb-smoke` on f0ef2da (the RTL of c2
 | Readout at the rate: 10 ms of 100 kHz accepts with four-crossing windows, 999 events equal to the model, no overflow, 536.1 Mb/s on the wire; above the rate every dropped accept is in exactly one overflow record | `tb_rate`, `tb_overrate` (`make tb-long`, `runs/2026-12-21-pll-model`, `runs/2026-12-21-readout-closure`); `tb_rate` passes again on the RTL of 151ab34 (999 events equal to the model, 536.1 Mb/s, 17.031 crossings) and `tb_overrate` too (192 events and 71 overflow records for 381 accepts, every record compared) |
 | Register protocol at the pins: every counterexample trace, lost request and reply, duplicates, stale numbers, an Ethernet-domain reset in mid-access | `tb_protocol`, `tb_reset_ethernet`, `make ethernet-unit-test` (26 cases, seven planted faults caught) |
 | Each domain reset alone in mid-traffic with an access right after it | `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_reset_ethernet`, `tb_readout_reset_pipeline`, `make lane-side-test` |
-| Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 197.8 µs after the return, `RECOVERY_TIME` 197 µs, every lane locked within 845.0 µs with every lane forced to sweep, latency 17.031 crossings, 4,040 words compared with no mismatch) | `tb_lost_clock` (`make tb-long`) on the RTL of 9d57857, which has the reference settling; `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
+| Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 230.7 µs after the return, `RECOVERY_TIME` 230 µs, every lane locked within 886.1 µs with every lane forced to sweep, latency 17.031 crossings, 6,469 words compared with no mismatch) | `tb_lost_clock` (`make tb-long`) on the RTL of c262b16; other runs of the case gave 197.8 to 266.5 µs (`doc/clocks.rst`); `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
 | Line coverage of the RTL by the testbenches: 96.1 % of 4,083 lines on the RTL of 151ab34 (89.6 % from the top-level cases alone at db3b09d, not measured again) | `make coverage`, `runs/2026-12-21-coverage`, `runs/2026-12-20-coverage` |
 | Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, frame stores and reader 183.7 to 208.9 at c262b16, lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), MAC with protocol engine 166.1 to 174.2 (167), protocol engine with hub and bridges 180.4 to 189.8, readout with the kept step copy 161.8 to 168.6, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context`, `runs/2026-12-23-timing-pipeline-ethernet` |
 | Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: all four seeds route with the committed flow at c262b16, no hold violation, every cross-clock bound met, both word clocks met on every seed and Ethernet on seeds 1 to 3, and `timing-all` checks every seed against its stage stamp (pipeline timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-23-full-pnr-17`) |
-| The smoke test passes on the synthesized netlist, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings, at 151ab34, and again the same at b18d787 (spare carry halves tied high) and at 3c48770 (17.031 to 17.035 crossings, 144 s of simulation); on run 17's netlist (c262b16) it is running | `make netlist-smoke` (again passing at de40af9 with the testbench of the new cases; the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
+| The smoke test passes on the synthesized netlist, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings, at 151ab34, and again the same at b18d787 (spare carry halves tied high) and at 3c48770 (17.031 to 17.035 crossings, 144 s of simulation), and at c262b16 on run 17's netlist (296 of 296 words, 17.031 to 17.033 crossings) | `make netlist-smoke` (again passing at de40af9 with the testbench of the new cases; the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
 | Planted faults in the RTL (trigger path, MAC, protocol engine, readout, monitoring, front-end I2C, frequency counters, crossing control, clock supervision), in both constraint files and in the carry map are caught | `make mutants` (17 rows, one listed as equivalent); rows 13 to 18 were drawn with seed 2112 and each was seen caught alone |
 | Carry chains map without nextpnr's feed cells: 325 `$alu` cases proved equal to the generic mapping by SAT, feed cells only where logic reads a carry-out (53 left in the image, 3,160 at ba0553a), and no carry input on the ground net (1,602 at 151ab34) | `make carry-check`, `doc/top.rst` |
-| Clock supervisor: lost clock within 2 µs, switching, qualification, relock count, `BUNCH_FREQUENCY` and `RECOVERY_TIME`, the 1 µs valid hold before a forced move to the crystal and the settling level after every move, which the top-level lost-clock cases also check against the measured recovery | `make supervisor-unit-test` (seeds 1 to 6, the settling and forced-move checks failing on ee0fcf6), `tb_lost_clock` (197.8 µs, `RECOVERY_TIME` 197) |
+| Clock supervisor: lost clock within 2 µs, switching, qualification, relock count, `BUNCH_FREQUENCY` and `RECOVERY_TIME`, the 1 µs valid hold before a forced move to the crystal and the settling level after every move, which the top-level lost-clock cases also check against the measured recovery | `make supervisor-unit-test` (seeds 1 to 6, the settling and forced-move checks failing on ee0fcf6), `tb_lost_clock` (230.7 µs, `RECOVERY_TIME` 230) |
 
 ### Open
 
@@ -83,7 +83,8 @@ The testbench figures come from `make -j7 -k tb-smoke` on f0ef2da (the RTL of c2
 * Placement is timing-driven HeAP since run 14, which met both word clocks on four seeds where the static placer without timing missed them (runs 12 to 14). nextpnr does not time the cross-clock paths while placing, so the crossing-phase toggle's 3.0 ns bound rests on the placer putting the two flip-flops close; a trial seed took 3.10 ns (run 14), and runs 15 and 16 took 0.98 to 2.30 ns. nextpnr reads the placed netlist back for routing, which drops the clock constraints derived before packing, so `constraints/clocks_routing.lpf` names the packed global clock nets; a clock that is not among them is routed at nextpnr's 12 MHz default, which `scripts/timing_check.py` fails.
 * nextpnr prints its count of hold violations only when it is not zero, so `scripts/timing_check.py` takes a routed log without that line as free of hold violations. It still fails a log without the routing and timing reports themselves.
 * A load of the pipeline label that moves the read anchor to an earlier cycle, which happens only when the mark edges themselves have moved (the first lock after configuration, a `REF_OFFSET` write on the left, a mark error), passes over one crossing. Its word leaves zero and its commands, an L1A among them, are not acted on, and the words stay invalid until the next BCR (`doc/lanes.rst`, Read anchor).
-* Every move of the reference to the bunch clock, power-on included, now ends with a sweep of both phase-reference lanes, which delays the first valid word after a bring-up by about 61 µs (`tb_smoke`) and the recovery after a lost clock to 197.8 µs (`tb_lost_clock`).
+* Every move of the reference to the bunch clock, power-on included, now ends with a sweep of both phase-reference lanes, which delays the first valid word after a bring-up by about 61 µs (`tb_smoke`). After a lost clock the first valid word came 197.8 to 266.5 µs after the return in runs of `tb_lost_clock` (161.0 µs before the settling), and every lane, all forced to sweep, was back within 845.0 to 918.6 µs, close to the 1 ms limit. The spread was not traced (`doc/clocks.rst`).
+* The protocol engine's extra request-byte register makes register accesses slower. The configuration of a top-level case took about 11 % longer, which left `tb_monitor_histograms` (one orbit of BCRs before its data) starting its hit window after its data began; the case now has two orbits, and the testbench fails a hit window that starts after the data.
 * Some phase-step variants tried while writing `tb_phase_step_sweep` brought valid words back missing a cluster a few microseconds after the return on the RTL of ee0fcf6 (a 7.1 µs stop otherwise as in `tb_phase_step`). This was not traced and not tried again on the present RTL, which also has the realign of every lane after a slip (`runs/2026-12-23-fault-cases-2`).
 * The timing work's own whole-flow run on c046ade could not place seed 3 ("Unable to find legal placement" for an RGMII receive flip-flop, also once in run 6); run 17 placed every seed. The cause was not found (`runs/2026-12-23-timing-pipeline-ethernet`).
 * The top-level scoreboard does not count invalid words before the first valid word against `max_invalid`, so a case that starts late is caught only by its `min_compared`.

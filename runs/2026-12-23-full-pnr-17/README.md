@@ -45,9 +45,10 @@ seed 4  eth_clk   8.67 ns, routing 7.55  eth_registers.rst (123,33) -> hub.g_bri
 
 The frame reader's margin monitors, which led on three seeds of run 16, lead on none. The pipeline now waits on long routes: the register bridge's read-modify-write hold into the gain registers' enables, the conditioning's gain products and the cluster finder's gap prefix, each with 7 to 8 ns of routing. Ethernet's worst path on seed 4 is the Ethernet register reset into a bridge's reply data across the die. `placement.png` is seed 1.
 
+`make netlist-smoke` in the same clone passed on this run's netlist: `tb_smoke` compared 296 of 296 words, latency 17.031 to 17.033 crossings.
+
 ## What failed or was not done
 
 - Timing is not met on the pipeline (any seed) or on Ethernet (seed 4), so no bitstream was written.
 - The seed-3 placement failure that the timing work met on c046ade ("Unable to find legal placement" for an RGMII receive flip-flop) did not occur here. Its cause was not found.
 - The bridge paths that now lead were not worked on: the reply data load depends on the request handshake, which the register protocol's Murphi model covers.
-- `make netlist-smoke` on this run's netlist: see the README status for its result.
