@@ -36,7 +36,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 The testbench figures come from `make -j7 -k tb-smoke` on f0ef2da (the RTL of c262b16, which is also the RTL of this README's commit), from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of the commit named in the last line of this section, and from the runs named in each row. The place-and-route figures come from `runs/2026-12-23-full-pnr-17` (`make -k full` on a clean clone of c262b16). Every run named here has its record in `runs/` or is a make target that repeats it.
 
-`bash .ci/run` has not yet run on the commits since ee0fcf6; its result will be named here.
+`bash .ci/run` with an empty HOME passed on a clean clone of 3fb0933 in 21 min 54 s: `tb-smoke` 32 passed, 0 failed, none listed; `monitor-top-test` 3 passed; 15 planted faults caught and one listed as equivalent. The commits after 3fb0933 change this README only.
 
 ### Met
 
@@ -72,7 +72,7 @@ The testbench figures come from `make -j7 -k tb-smoke` on f0ef2da (the RTL of c2
 | Item | State |
 |---|---|
 | Timing closure | Not met on the pipeline. Run 17 (c262b16, `make -k full`) routed all four seeds: both word clocks are met (left 88.93 to 92.23 MHz, right 93.81 to 96.91 against 80.16), Ethernet is met on seeds 1 to 3 (126.17 to 135.08 MHz) and misses on seed 4 (115.39), and the pipeline reaches 105.26 to 111.92 MHz against 120.24. Every cross-clock bound is met, the crossing-phase toggle at 1.03 to 1.43 ns against 3.0, and no seed has a hold violation. Against the figures stated before: the pipeline is above run 12's 94.97 to 99.69 MHz on every seed, but Ethernet on seed 4 fell below run 12's 117.73 to 123.38 MHz, to 115.39 MHz (run 16 had 104.92 to 111.14 on every seed). The pipeline's worst paths are long routes: a register bridge's read-modify-write hold into the gain registers' enables (two seeds), the conditioning's gain products and the cluster finder's gap prefix; Ethernet's on seed 4 is the Ethernet register reset into a bridge's reply data. No bitstream was written, since `bitstream` needs a passing timing check. `runs/2026-12-23-full-pnr-17`, `runs/2026-12-22-full-pnr-16` |
-| Resources against the estimates | The image packs into 60,735 of 83,640 logic cells (72.6 %) and 45,466 flip-flops at f3f70aa (60,817 at 151ab34 and b18d787), down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`; f3f70aa's figures differ by up to 64 per unit, 58,542 in all, `runs/2026-12-21-full-pnr-12`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
+| Resources against the estimates | The image packs into 61,241 of 83,640 logic cells (73.2 %) and 45,663 flip-flops at c262b16 (run 17), 60,735 and 45,466 at f3f70aa (60,817 cells at 151ab34 and b18d787), down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`; f3f70aa's figures differ by up to 64 per unit, 58,542 in all, `runs/2026-12-21-full-pnr-12`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
 | Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). The case has not been run since the reference settling was added. |
 | Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. `make full` carries every seed through its stage stamp to `timing-all` (runs 15 to 17). |
 
