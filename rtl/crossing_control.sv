@@ -11,6 +11,7 @@ module crossing_control (
   input  logic        rst,
 
   input  logic        read_strobe,
+  input  logic        read_pass,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  command,       // bit 0, test pulse, is not used here
   /* verilator lint_on UNUSEDSIGNAL */
@@ -65,6 +66,9 @@ module crossing_control (
       synchronized  <= 1'b0;
       bcr_errors    <= '0;
     end else begin
+      // A crossing passed over by the frame reader holds no command
+      if (read_pass) bunch_counter <= at_wrap ? '0 : last_bunch + 12'd1;
+
       if (read_strobe) begin
         if (bcr_good || at_wrap) bunch_counter <= '0;
         else                     bunch_counter <= last_bunch + 12'd1;

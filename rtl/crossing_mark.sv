@@ -14,6 +14,8 @@ module crossing_mark (
   input  logic       mark_async,
   input  logic       left_mark_async,
   input  logic       timing_locked_async,
+  input  logic       on_bunch_clock_async,
+  input  logic       reference_settling_async,
   input  logic       learn_enable,
   input  logic       left_enable,
   input  logic       learn_freeze,
@@ -40,6 +42,7 @@ module crossing_mark (
   (* async_reg = "true" *) logic mark_meta, mark_sync;
   (* async_reg = "true" *) logic left_meta, left_sync;
   (* async_reg = "true" *) logic locked_meta, locked_sync;
+  (* async_reg = "true" *) logic [1:0] reference_meta, reference_sync;
   logic mark_last, left_last, locked_last, ready_last;
   logic edge_seen, left_edge_seen;
   logic [1:0] left_history;
@@ -55,6 +58,8 @@ module crossing_mark (
     locked_meta     <= timing_locked_async;
     locked_sync     <= locked_meta;
     locked_last     <= locked_sync;
+    reference_meta  <= {on_bunch_clock_async, reference_settling_async};
+    reference_sync  <= reference_meta;
     ready_last      <= learn_enable;
   end
 
@@ -69,13 +74,18 @@ module crossing_mark (
 
   // MARK_CYCLE is learned once after configuration, later relocks keep it.
   // Until then every edge seen with the right side phase ready is taken as
-  // calibrated and loads p, and the phase of the last one is kept at the first
-  // BCR read at label 0. An earlier choice could come from the crystal or from
-  // a PLL still pulling over to the bunch clock, and the slips that follow such
-  // a pull move the mark against the pipeline clock.
+  // calibrated and loads p. The phase of the last edge is kept at the first
+  // BCR read at label 0 after an edge seen with the bunch clock as the
+  // reference and no settling after a move of it. An edge on the crystal, or
+  // while a PLL still pulls over to the bunch clock, can lie a cycle off the
+  // settled phase, and every later edge then showed d = +1.
   /* verilator lint_off PROCASSINIT */
   logic learned = 1'b0;
   /* verilator lint_on PROCASSINIT */
+
+  logic steady;
+
+  assign steady = reference_sync[1] && !reference_sync[0];
 
   logic       learning;
   logic [1:0] reference_cycle;
@@ -184,9 +194,9 @@ module crossing_mark (
   always_ff @(posedge clk) begin
     mark_error         <= 1'b0;
     mark_cycle_learned <= 1'b0;
-    if (rst) tracked <= 1'b0;
-    else if (edge_pending)              tracked <= edge_learn;
-    if (!rst && learn_freeze && tracked && mark_auto && !learned && learn_enable) begin
+    if (rst || !steady) tracked <= 1'b0;
+    else if (edge_pending)   tracked <= edge_learn;
+    if (!rst && learn_freeze && tracked && steady && mark_auto && !learned && learn_enable) begin
       learned            <= 1'b1;
       mark_cycle_learned <= 1'b1;
     end

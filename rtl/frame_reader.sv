@@ -1,9 +1,10 @@
 // Pipeline-side read of all frame stores at label r = p - FRAME_DELAY.
-// The stores are sampled at the end of the pipeline cycle that follows the
-// earlier of the two sides' mark edges, which puts the read at a fixed time
-// after the frame writes whatever the phase of the word clocks. The timing
-// lane's three command copies are decided by majority here, and every lane's
-// write label is checked against r.
+// Every label is read once and in order. The stores are sampled at the end of
+// the pipeline cycle that follows the earlier of the two sides' mark edges,
+// which puts the read at a fixed time after the frame writes whatever the
+// phase of the word clocks, or later while the reads catch up with a new
+// anchor. The timing lane's three command copies are decided by majority
+// here, and every lane's write label is checked against r.
 module frame_reader
   import lane_pkg::*;
 (
@@ -32,6 +33,8 @@ module frame_reader
   input  logic              mark,
   input  logic              left_mark,
 
+  input  logic              on_bunch_clock_async,
+  input  logic              reference_settling_async,
   input  logic              left_ready_async,
   input  logic              right_ready_async,
   input  logic [31:0]       locked_once_async,
@@ -56,7 +59,9 @@ module frame_reader
   output logic              left_phase_ready,
   output logic              right_phase_ready,
   output logic              lanes_locked_once,
-  output logic              read_passed,
+  output logic              read_pass,
+  output logic              read_skip,
+  output logic              read_jump,
   output logic              read_placed,
   output logic [32:0]       margin_fault
 );
@@ -71,6 +76,7 @@ module frame_reader
   crossing_mark marker (
     .clk, .rst, .crossing_phase,
     .mark_async(mark), .left_mark_async(left_mark), .timing_locked_async,
+    .on_bunch_clock_async, .reference_settling_async,
     .learn_enable(right_phase_ready), .left_enable(left_ready_sync), .learn_freeze(read_strobe && read_label == 4'd0 && command[2]),
     .mark_cycle, .mark_auto, .mark_error_clear,
     .label, .label_coming(),
@@ -98,78 +104,130 @@ module frame_reader
   assign right_phase_ready = status_sync[32];
   assign lanes_locked_once = &status_sync[31:0];
 
-  // Read phase
+  // Read sequence
   //
-  // Every crossing is sampled at the anchor that the marker fixed at its last
-  // load, one cycle after the earlier mark edge, where the frame of r has
-  // been written on every lane within the skew allowance (see doc/lanes.rst).
-  // MARK_CYCLE does not move it. A new anchor is applied at a sample, a sample
-  // whose address equals the last one read is skipped, and no sample comes
-  // less than three cycles after the last, because the cluster finder needs
-  // its inputs held for three cycles. Moving to a later anchor therefore reads
-  // every crossing once. Moving to an earlier one, which only a reload can do,
-  // passes over one crossing, and read_passed makes the crossing control
-  // take the next BCR afresh, as after a mark error. The sample that applies
-  // the anchor of a load is still taken at the old one, so reads count as
-  // placed (read_placed) only from the sample after it.
-  logic [1:0] read_phase;
-  logic [3:0] applied_offset;
-  logic [3:0] read_distance, distance_less, distance_mod, address_next;
+  // Labels are read in order, one per read strobe and never less than three
+  // cycles apart, because the cluster finder needs its inputs held for three
+  // cycles. The anchor only decides when each label is read: slot_address is
+  // the label due at the read phase, and read_address the next label in order.
+  // A label whose slot came too soon after the last read, or went by, is read
+  // late, once three cycles have passed. The reads get back to the anchor by
+  // passing over one such label whose timing-lane entry holds no command, and
+  // the crossing control and the readout count the passed crossing. A move of
+  // the labels by more than one crossing restarts the reads at the anchor and
+  // raises read_jump, which is taken like a mark error.
+  //
+  // The label and the anchor are taken a cycle late, in pairs, so the slot
+  // address never mixes a reloaded label with the offset before the reload.
+  logic [3:0] label_before;
+  logic [1:0] phase_before, cycle_before, read_phase;
+  logic [3:0] distance, distance_less, distance_lesser, distance_mod;
   logic [4:0] distance_sum;
+  logic [3:0] slot_address, slot_after, address_after, address_before;
+  logic       label_steps;
   logic [1:0] since_sample;
-  logic       read_repeat, read_seen, read_settled;
-  logic       sample;
+  logic       read_seen, late, late_long, address_held, peek_free, skip_pending, read_settled;
+  logic       slot, ready, due, overdue, ahead, lost;
+  logic       sample, pass, restart;
 
-  // The address of the next cycle comes from this cycle's label, one less
-  // distance where the label steps, so the mark reload is not in its path.
-  // A reload therefore reaches the address a cycle later, and the anchor
-  // applied at the next sample takes its offset back out.
-  assign distance_sum = {1'b0, frame_delay} + {1'b0, applied_offset};
+  assign distance_sum = {1'b0, frame_delay} + {1'b0, target_offset};
   assign distance_mod = (distance_sum >= 5'd24) ? 4'(distance_sum - 5'd24) :
                         (distance_sum >= 5'd12) ? 4'(distance_sum - 5'd12) : distance_sum[3:0];
-  assign address_next = label_sub(label, (crossing_phase == 2'd2) ? distance_less : read_distance);
+  assign label_steps  = phase_before == 2'd2 || crossing_phase == 2'd2;
 
   always_ff @(posedge clk) begin
-    read_distance <= distance_mod;
-    distance_less <= (distance_mod == 4'd0) ? 4'd11 : distance_mod - 4'd1;
+    label_before    <= label;
+    phase_before    <= crossing_phase;
+    cycle_before    <= target_cycle;
+    read_phase      <= cycle_before;
+    distance        <= distance_mod;
+    distance_less   <= (distance_mod == 4'd0) ? 4'd11 : distance_mod - 4'd1;
+    distance_lesser <= (distance_mod == 4'd0) ? 4'd10 : (distance_mod == 4'd1) ? 4'd11 : distance_mod - 4'd2;
+    slot_address    <= label_sub(label_before, label_steps ? distance_less : distance);
+    slot_after      <= label_sub(label_before, label_steps ? distance_lesser : distance_less);
+  end
+
+  // Slot classes
+  assign slot    = crossing_phase == read_phase;
+  assign ready   = since_sample == 2'd2;
+  assign due     = slot && slot_address == read_address;
+  assign overdue = slot && slot_address == address_after;
+  assign ahead   = slot && slot_address == address_before;
+  assign lost    = slot && (!read_seen || !(due || overdue || ahead));
+
+  // Only a late label whose next one's slot is still to come may be passed
+  assign pass    = read_seen && !lost && late && !late_long && address_held && peek_free;
+  assign sample  = read_seen && !lost && !pass && ready && (due || overdue || late && !ahead);
+  assign restart = lost;
+
+  always_ff @(posedge clk) begin
+    peek_free    <= !timing_read_locked || majority(timing_data) == 4'd0;
+    address_held <= !(sample || pass || restart);
 
     if (rst) begin
-      read_phase     <= target_cycle;
-      applied_offset <= target_offset;
       read_address   <= '0;
-      read_repeat    <= 1'b0;
+      address_after  <= 4'd1;
+      address_before <= 4'd11;
       read_seen      <= 1'b0;
+      late           <= 1'b0;
+      late_long      <= 1'b0;
+      skip_pending   <= 1'b0;
       since_sample   <= 2'd2;
       left_applied   <= 1'b0;
-      read_passed    <= 1'b0;
       read_settled   <= 1'b0;
       read_placed    <= 1'b0;
+      read_skip      <= 1'b0;
+      read_pass      <= 1'b0;
+      read_jump      <= 1'b0;
     end else begin
-      if (!label_loaded) begin
+      read_pass <= pass;
+      read_jump <= restart && read_seen;
+
+      if (sample || pass || restart) begin
+        read_address   <= restart ? slot_after : address_after;
+        address_after  <= label_next(restart ? slot_after : address_after);
+        address_before <= restart ? slot_address : read_address;
+      end
+
+      // A label read at an overdue slot leaves the next one late as well,
+      // because that one's slot is the present one
+      if (restart) begin
+        read_seen <= 1'b1;
+        late      <= 1'b0;
+        late_long <= 1'b0;
+      end else if (sample || pass) begin
+        late      <= sample && overdue;
+        late_long <= 1'b0;
+      end else if (ahead) begin
+        late      <= 1'b0;
+        late_long <= 1'b0;
+      end else if (due || overdue) begin
+        late      <= 1'b1;
+        late_long <= late_long || overdue;
+      end
+
+      if (pass)          skip_pending <= 1'b1;
+      else if (sample)   skip_pending <= 1'b0;
+      if (sample)        read_skip    <= skip_pending;
+
+      // Reads count as placed from the second one at the anchor of the last
+      // load of p, and never while late
+      if (!label_loaded || pass || restart || sample && !due) begin
         read_settled <= 1'b0;
         read_placed  <= 1'b0;
       end else if (sample) begin
         read_settled <= 1'b1;
         read_placed  <= read_settled;
       end
-      if (sample) begin
-        read_phase     <= target_cycle;
-        applied_offset <= target_offset;
-        left_applied   <= left_anchored;
-        read_seen      <= 1'b1;
-      end
-      read_passed  <= crossing_phase == read_phase && !read_repeat && since_sample != 2'd2;
+
+      if (sample) left_applied <= left_anchored;
       since_sample <= sample ? 2'd0 : (since_sample == 2'd2) ? 2'd2 : since_sample + 2'd1;
-      read_address <= address_next;
-      read_repeat  <= (read_seen || sample) && address_next == (sample ? read_address : read_label);
     end
   end
 
   logic [31:0][11:0] data;
   logic              timing_locked_read;
   logic [11:0]       timing_payload;
-
-  assign sample = (crossing_phase == read_phase) && !read_repeat && since_sample == 2'd2;
 
   always_ff @(posedge clk) begin
     read_strobe <= 1'b0;

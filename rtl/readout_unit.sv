@@ -15,6 +15,7 @@ module readout_unit
   input  logic              rst,
 
   input  logic              read_strobe,
+  input  logic              read_skip,
   input  logic [63:0][5:0]  raw,
   input  logic [31:0]       lane_error,
   input  logic              timing_error,
@@ -140,15 +141,42 @@ module readout_unit
   logic [10:0]       step;
   logic [2:0]        raw_inject_done;
 
+  // A crossing that the frame reader passed over has no strobes, so every
+  // running address steps over it at the strobes of the crossing after it.
+  // The skip bits wait in a queue for the shaped and record strobes, which
+  // come in the order of the reads.
+  logic [15:0] skip_queue;
+  logic [3:0]  skip_write, skip_shaped, skip_record;
+  logic [9:0]  raw_write_address, shaped_write_address, record_address;
+
+  assign raw_write_address    = raw_address + 10'(read_skip);
+  assign shaped_write_address = shaped_address + 10'(skip_queue[skip_shaped]);
+  assign record_address       = late_address + 10'(skip_queue[skip_record]);
+
+  always_ff @(posedge clk)
+    if (read_strobe) skip_queue[skip_write] <= read_skip;
+
   always_ff @(posedge clk)
     if (rst) begin
       raw_address    <= '0;
       shaped_address <= '0;
       late_address   <= '0;
+      skip_write     <= '0;
+      skip_shaped    <= '0;
+      skip_record    <= '0;
     end else begin
-      if (read_strobe)   raw_address    <= raw_address + 10'd1;
-      if (shaped_strobe) shaped_address <= shaped_address + 10'd1;
-      if (record_strobe) late_address   <= late_address + 10'd1;
+      if (read_strobe) begin
+        raw_address <= raw_write_address + 10'd1;
+        skip_write  <= skip_write + 4'd1;
+      end
+      if (shaped_strobe) begin
+        shaped_address <= shaped_write_address + 10'd1;
+        skip_shaped    <= skip_shaped + 4'd1;
+      end
+      if (record_strobe) begin
+        late_address <= record_address + 10'd1;
+        skip_record  <= skip_record + 4'd1;
+      end
     end
 
   (* keep *)
@@ -236,7 +264,7 @@ module readout_unit
     .clk, .rst,
     .write_strobe  (read_strobe),
     .write_data    (raw),
-    .write_address (raw_address),
+    .write_address (raw_write_address),
     .inject_armed  (inject_enable[0]),
     .inject_word   (inject_local),
     .inject_flip   (inject_mask[63:0]),
@@ -253,7 +281,7 @@ module readout_unit
     .clk, .rst,
     .write_strobe  (shaped_strobe),
     .write_data    (shaped),
-    .write_address (shaped_address),
+    .write_address (shaped_write_address),
     .inject_armed  (inject_enable[1]),
     .inject_word   (inject_local),
     .inject_flip   (inject_mask[63:0]),
@@ -270,7 +298,7 @@ module readout_unit
     .clk, .rst,
     .write_strobe  (record_strobe),
     .write_data    ({record, status_word}),
-    .write_address (late_address),
+    .write_address (record_address),
     .inject_armed  (inject_enable[2]),
     .inject_word   (inject_local),
     .inject_flip   (inject_mask[63:0]),
@@ -297,7 +325,7 @@ module readout_unit
       taken_enable      <= head_enable;
       taken_bunch       <= head_bunch;
       taken_error_count <= head_error_count;
-      taken_address     <= late_address - readout_latency - 10'(window_before);
+      taken_address     <= record_address - readout_latency - 10'(window_before);
     end
     if (step[2]) begin
       passed_command     <= taken_command;

@@ -531,7 +531,8 @@ module strip_trigger_top (
   logic              timing_flag;
   logic              timing_error;
   logic [11:0]       mark_status;
-  logic              mark_seen, mark_margin, mark_error, mark_error_latch, read_passed, read_placed;
+  logic              mark_seen, mark_margin, mark_error, mark_error_latch, read_placed;
+  logic              read_pass, read_skip, read_jump;
   logic              mark_cycle_learned;
   logic [1:0]        mark_cycle_observed;
   logic              left_phase_ready, right_phase_ready, lanes_locked_once;
@@ -561,6 +562,8 @@ module strip_trigger_top (
     .timing_locked_async(timing_locked),
     .mark,
     .left_mark,
+    .on_bunch_clock_async(on_bunch_clock),
+    .reference_settling_async(reference_settling),
     .left_ready_async   (left_ready),
     .right_ready_async  (right_ready),
     .locked_once_async  ({right_locked_once, left_locked_once}),
@@ -583,16 +586,18 @@ module strip_trigger_top (
     .left_phase_ready,
     .right_phase_ready,
     .lanes_locked_once,
-    .read_passed,
+    .read_pass,
+    .read_skip,
+    .read_jump,
     .read_placed,
     .margin_fault
   );
 
-  // A crossing passed over by a move of the read anchor slips the counters
-  // against the labels as a mark error does
+  // A restart of the reads slips the counters against the labels as a mark
+  // error does
   logic read_moved;
 
-  assign read_moved = mark_error || read_passed;
+  assign read_moved = mark_error || read_jump;
 
   // Crossing control
   logic [11:0] bunch_counter;
@@ -604,6 +609,7 @@ module strip_trigger_top (
     .clk                  (pipe_clk),
     .rst                  (rst_pipe),
     .read_strobe,
+    .read_pass,
     .command,
     .read_label,
     .orbit_length,
@@ -752,6 +758,7 @@ module strip_trigger_top (
     .clk          (pipe_clk),
     .rst          (rst_pipe),
     .read_strobe,
+    .read_skip,
     .raw,
     .lane_error,
     .timing_error,

@@ -17,7 +17,7 @@ module frame_reader_ooc (
   input  logic              timing_locked,
   input  logic              mark,
   input  logic              left_mark,
-  input  logic [2:0]        status,
+  input  logic [4:0]        status,
   input  logic [31:0]       locked_once,
   input  logic [1:0]        output_margin,
   input  logic              reg_strobe,
@@ -63,7 +63,7 @@ module frame_reader_ooc (
   logic        rst_q, auto_q, timing_locked_q, mark_q, left_mark_q, strobe_q, write_reg_q;
   logic [1:0]  phase_q, cycle_q, output_margin_q;
   logic [3:0]  delay_q;
-  logic [2:0]  status_q;
+  logic [4:0]  status_q;
   logic [31:0] once_q;
   logic [15:0] addr_q;
 
@@ -74,6 +74,7 @@ module frame_reader_ooc (
   end
 
   logic              strobe_d, flag_d, terror_d, seen_d, margin_d, merr_d, mlatch_d, learned_d, left_d, right_d, once_d;
+  logic              pass_d, skip_d, jump_d, placed_d;
   logic [63:0][5:0]  raw_d;
   logic [31:0]       lane_error_d;
   logic [3:0]        command_d, label_d, crossing_d;
@@ -91,12 +92,14 @@ module frame_reader_ooc (
     .right_write_gray(write_gray[31:16]),
     .timing_data(read_data[32]), .timing_error_in(read_error[32]), .timing_read_locked(read_locked[32]),
     .timing_write_gray(write_gray[32]), .timing_locked_async(timing_locked_q), .mark(mark_q), .left_mark(left_mark_q),
+    .on_bunch_clock_async(status_q[3]), .reference_settling_async(status_q[4]),
     .left_ready_async(status_q[0]), .right_ready_async(status_q[1]), .locked_once_async(once_q),
     .read_address, .read_strobe(strobe_d), .raw(raw_d), .lane_error(lane_error_d), .command(command_d),
     .timing_flag(flag_d), .timing_error(terror_d), .read_label(label_d), .crossing_label(crossing_d),
     .mark_status(status_d), .mark_seen(seen_d), .mark_margin(margin_d), .mark_error(merr_d),
     .mark_error_latch(mlatch_d), .mark_cycle_learned(learned_d), .mark_cycle_observed(observed_d),
     .left_phase_ready(left_d), .right_phase_ready(right_d), .lanes_locked_once(once_d),
+    .read_pass(pass_d), .read_skip(skip_d), .read_jump(jump_d), .read_placed(placed_d),
     .margin_fault
   );
 
@@ -116,7 +119,7 @@ module frame_reader_ooc (
     read_strobe <= strobe_d; raw <= raw_d; lane_error <= lane_error_d;
     timing <= {command_d, flag_d, terror_d, label_d};
     mark_out <= {crossing_d, status_d, seen_d, margin_d, merr_d, mlatch_d, learned_d, observed_d, left_d, right_d,
-                 once_d, 6'd0};
+                 once_d, pass_d, skip_d, jump_d, placed_d, 2'd0};
     reg_rdata <= rdata_d; reg_done <= {error_d, ack_d}; error_count <= count_d;
   end
 

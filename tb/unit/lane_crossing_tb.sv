@@ -21,7 +21,7 @@ module lane_crossing_tb;
   logic        crossing_valid;
 
   crossing_control dut (
-    .clk, .rst, .read_strobe, .command, .read_label, .orbit_length(12'(ORBIT)),
+    .clk, .rst, .read_strobe, .read_pass(1'b0), .command, .read_label, .orbit_length(12'(ORBIT)),
     .on_bunch_clock_async(on_bunch_clock), .detector_locked_async(1'b1),
     .left_phase_ready(1'b1), .right_phase_ready(1'b1), .lanes_locked_once(1'b1),
     .timing_locked_async(1'b1), .mark_error,

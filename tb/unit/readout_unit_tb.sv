@@ -51,7 +51,7 @@ module readout_unit_tb;
   logic              record_ready = 1'b0;
 
   readout_unit dut (
-    .clk, .rst, .read_strobe, .raw, .lane_error, .timing_error, .command, .timing_flag,
+    .clk, .rst, .read_strobe, .read_skip(1'b0), .raw, .lane_error, .timing_error, .command, .timing_flag,
     .bunch_counter, .error_result, .error_count, .shaped_strobe, .shaped, .record_strobe,
     .record, .record_total, .reg_strobe, .reg_write, .reg_addr, .reg_wdata, .reg_rdata,
     .reg_ack, .reg_error, .eth_clk, .eth_rst, .record_data, .record_valid, .record_last,
