@@ -231,31 +231,61 @@ which cost a crossing of latency at some skews. Commands are forced to zero
 when the timing lane's entry was written while unlocked. ``timing_flag`` is
 set for an untrusted or unlocked entry.
 
-A new anchor takes effect at the next sample, a sample whose address equals
-the last one read is skipped, and no sample comes less than three cycles after
-the last, because the cluster finder needs its inputs held for three cycles.
-A later anchor therefore reads every crossing once. An earlier one passes over
-one crossing, whose output-buffer entry then leaves as a zero word and whose
-commands are not acted on. The crossing control takes such a pass like a mark
-error, so the words stay invalid until the next BCR at label 0, which sets the
-counter afresh without a BCR error. Only a load of ``p`` moves the anchor,
-which happens after a timing-lane lock, after either side becomes ready and
-after a mark error, and it moves only when the mark edges themselves have
-moved against the pipeline clock, as at the first lock after configuration
-or after a ``REF_OFFSET`` write.
+The labels are read in order, one per read strobe, and no read comes less
+than three cycles after the last, because the cluster finder needs its inputs
+held for three cycles. The anchor only decides when each label is read. In
+every cycle of the read phase the reader compares the label due there under
+the anchor with the next label in order, and reads it when they agree and
+three cycles have passed since the last read. When the anchor moves later,
+the next label's slot comes a crossing later and the reader waits for it, so
+no label is read twice. When the anchor moves earlier, the next label's slot
+comes one or two cycles after the last read. That label is then read late, as
+soon as the three cycles have passed, and so are the ones after it. The reader
+gets back to the anchor by passing over the first late label whose timing-lane
+entry holds no command (an unlocked entry counts as empty). The crossing
+control counts the passed crossing in the bunch counter, and the readout's
+running addresses step over it (``read_pass`` and ``read_skip``), so every
+later crossing keeps its number and no BCR is needed. Late reads are not
+placed, so their words are zero and their margins are not checked.
+
+For example, a ``REF_OFFSET`` write of 6 on the left side moves the left mark
+10.7 ns earlier against a timing lane at the same delay. When the left side is
+ready again, the next mark edge moves the anchor two cycles earlier. With an
+L1A in every crossing, every label is read two cycles late, with its L1A,
+until the L1As stop. The first crossing without a command is passed over, the
+reads are back at the anchor from the next one, and valid words return two
+crossings later. Nothing but a load of ``p`` moves the anchor, which happens
+after a timing-lane lock, after either side becomes ready and after a mark
+error, and it moves only when the mark edges themselves have moved against
+the pipeline clock. A move of the labels by more than one crossing (a
+``FRAME_DELAY`` write of more than one unit, or ``p`` reloaded further off)
+restarts the reads at the anchor, which reads labels twice or skips them.
+The crossing control takes that restart (``read_jump``) like a mark error, so
+the words stay invalid until the next BCR at label 0, which sets the counter
+afresh without a BCR error.
+
+The passed crossing has no read of its own. Its output-buffer entry leaves as
+a zero word, and its latency-pipeline entries keep what was written there
+1,024 crossings earlier. An event whose window holds the passed crossing
+therefore carries old data for it, and the crossing that leaves the latency
+pipeline at the passed step is not taken into any event.
 
 ``crossing_mark`` applies a mark edge one cycle after it sees it, so that the
 phase arithmetic and the label step are not in one path. ``p`` is loaded at the
 first edge after every rising edge of the synchronized timing-lane lock or of
 the right side's phase ready, and edges are ignored while that side is not
 ready, because the side's slips and the swap of its start cycle move the mark
-by whole bits while the timing lane stays locked. While
-``MARK_AUTO`` is set, every edge seen with the right side phase ready is taken
-as calibrated and loads ``p``, and the phase of the last one is stored in
-``MARK_CYCLE`` at the first BCR read at label 0 (``mark_cycle_learned`` tells the
-register file). Learning at the first edge could take the phase from the
-crystal or from a PLL still pulling over to the bunch clock, and every later
-edge then showed ``d`` = +1.
+by whole bits while the timing lane stays locked. Until
+``MARK_CYCLE`` has been learned, every edge seen with the right side phase
+ready is taken as calibrated and loads ``p``. ``MARK_CYCLE`` is learned at the
+first BCR read at label 0 after an edge seen with the bunch clock as the
+reference and no reference settling under way, and it takes the phase of the
+last edge before that BCR (``mark_cycle_learned`` tells the register file). The
+two supervisor levels come through two flip-flops. The right side is often
+phase ready while the reference is still the crystal, and an edge seen there,
+or while a PLL still pulls over to the bunch clock, can lie a cycle off the
+settled phase. Learned from such an edge, every later edge showed ``d`` = +1
+and the mark margin flag stayed set.
 
 Read anchor
 ~~~~~~~~~~~

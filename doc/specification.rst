@@ -239,9 +239,10 @@ seen in phase ``c_obs``, the pipeline computes the offset ``d`` of ``c_obs``
 from the calibrated phase ``MARK_CYCLE``, mapped to -1, 0 or +1, and sets ``p``
 so that the cycle ``3p + c_obs - d`` is cycle 0 of label 0. In other words the
 edge is taken to belong to label 0 whenever it lies within one pipeline cycle
-of its calibrated position. The first edge after configuration, with
-``MARK_AUTO`` set (the default), sets ``MARK_CYCLE = c_obs``. Later relocks
-keep ``MARK_CYCLE``.
+of its calibrated position. With ``MARK_AUTO`` set (the default), the
+first BCR read at label 0 after an edge seen with the bunch clock as the
+reference and its settling over sets ``MARK_CYCLE = c_obs`` of the last edge.
+Later relocks keep ``MARK_CYCLE``.
 
 ``p`` is loaded at the first edge after every relock or realignment of the
 timing lane, and after every time the right side becomes phase ready. Every

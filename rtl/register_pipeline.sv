@@ -31,6 +31,7 @@ module register_pipeline (
   input  logic [3:0]  command     = 4'd0,   // only BCR, bit 2, is used
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        mark_error  = 1'b0,
+  input  logic        read_pass   = 1'b0,
   input  logic        mark_cycle_learned,
   input  logic [1:0]  mark_cycle_observed,
 
@@ -71,11 +72,15 @@ module register_pipeline (
       bcr_period_wrong  <= 1'b0;
       bcr_period_errors <= '0;
     end else begin
-      counted <= read_strobe;
+      counted <= read_strobe || read_pass;
       if (counted && bunch_counter == 12'd0) orbit_counter <= orbit_counter + 32'd1;
 
+      // A crossing passed over by the frame reader counts, and holds no BCR
       if (mark_error) begin
         bcr_seen <= 1'b0;
+      end else if (read_pass) begin
+        if (since_bcr != '1) since_bcr <= since_bcr + 12'd1;
+        since_bcr_cycle <= (since_bcr_cycle == 4'd11) ? 4'd0 : since_bcr_cycle + 4'd1;
       end else if (read_strobe) begin
         if (command[2]) begin
           since_bcr       <= 12'd1;

@@ -685,6 +685,7 @@ module strip_trigger_top (
     .read_strobe,
     .command,
     .mark_error         (read_moved),
+    .read_pass,
     .mark_status,
     .bunch_counter,
     .bcr_errors,
