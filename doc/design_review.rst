@@ -438,10 +438,8 @@ Each change was worked through with concrete cases in the same way.
      - The read follows the mark edge that loads ``p``, one cycle after the
        earlier of the two sides' edges, and ``MARK_CYCLE`` only names the
        labels, so a write of it never moves the read. No read strobe comes
-       less than three cycles after the last. Only a load after the mark
-       edges have moved can move the read earlier, and the crossing then
-       passed over is taken like a mark error, so the counter is set afresh
-       at the next BCR.
+       less than three cycles after the last, and the labels are read in
+       order (row L33).
      - ``tb_mark_control``, ``tb_mark_write_pair``.
    * - L29
      - After a lost bunch clock, a phase-reference lane swept while the PLLs
@@ -485,6 +483,33 @@ Each change was worked through with concrete cases in the same way.
        side's phase ready in the crossing control.
      - ``tb_reset_pipeline_phase`` (with the protocol engine's extra request
        register, which moves its resets by 24 ns).
+   * - L33
+     - A load of ``p`` that moved the read anchor earlier passed over one
+       crossing, because no read may come less than three cycles after the
+       last. Its L1A was never acted on, so ``EVENT_COUNTER`` came one short
+       and every later event number was off, and the words stayed zero until
+       the next BCR. A ``REF_OFFSET`` write on the left that moves the left
+       mark earlier does this.
+     - high
+     - The frame reader reads the labels in order and only uses the anchor
+       to decide when. A label whose slot comes too soon is read late, and
+       the reads return to the anchor by passing over the first late label
+       whose timing-lane entry holds no command. The bunch counter, the BCR
+       period and the readout's running addresses count the passed crossing,
+       so no BCR is needed. Late reads are not placed, so their words are
+       zero.
+     - ``tb_ref_offset_accepts``, ``make frame-reader-unit-test``.
+   * - L34
+     - ``MARK_CYCLE`` was learned at the first BCR read at label 0 while the
+       right side was phase ready, which already happens with the reference
+       on the crystal. On some phases of the crystal the learned cycle was
+       one off the settled one, so every later edge showed ``d`` = +1 and the
+       mark margin flag stayed set.
+     - medium
+     - The marker learns only from an edge seen with the bunch clock as the
+       reference and no reference settling under way, both taken through two
+       flip-flops.
+     - ``tb_mark_learn_crystal``, ``tb_mark_learn``.
 
 Results
 -------

@@ -154,7 +154,9 @@ words are zero:
 * while a side or the pipeline is in reset, and until the conditions hold
   again afterwards,
 * from a mark error until the next BCR at label 0, that crossing included
-  (see "Meeting requests"), and
+  (see "Meeting requests"),
+* while the pipeline reads late after its read anchor has moved earlier, up
+  to the first crossing without a command and two crossings after it, and
 * in the crossing of a BCR at label 0 that does not fall on the counter's
   wrap.
 
@@ -300,10 +302,12 @@ Register                           Effect
                                    latency.
 ``ORBIT_LENGTH``                   at the next crossing read, for the next wrap
 ``MARK_CONTROL``                   at the next mark edge, once every 12 crossings. The
-                                   hardware learns ``MARK_CYCLE`` only at the first edge
-                                   after configuration, so setting ``MARK_AUTO`` later has
-                                   no effect beyond reading back as 1. Clearing it before
-                                   that edge keeps the written ``MARK_CYCLE``.
+                                   hardware learns ``MARK_CYCLE`` once after configuration,
+                                   at the first BCR read at label 0 after a mark edge on the
+                                   settled bunch clock (see "Power-on"), so setting
+                                   ``MARK_AUTO`` later has no effect beyond reading back as
+                                   1. Clearing it before then keeps the written
+                                   ``MARK_CYCLE``.
 ``ERROR_CLEAR``                    in its own pipeline cycle
 ``LANE_TAP``                       not applied to a running lane. It is the start tap of a
                                    lane that has had no good tap since configuration, and on
@@ -314,9 +318,11 @@ Register                           Effect
                                    for 32 crossings and aligns again. Its outputs move by the
                                    change in bits (values above 13 are taken as 13). A higher
                                    value makes them leave earlier. Where the change on the left
-                                   moves the pipeline's read a cycle earlier (``doc/lanes.rst``,
-                                   "Read anchor"), one crossing is not read and the words
-                                   stay zero until the next BCR at label 0.
+                                   moves the pipeline's read earlier (``doc/lanes.rst``, "Frame
+                                   store and pipeline read"), the crossings are read late, each
+                                   with its commands, until one without a command comes. That
+                                   one is passed over and counted, and the words are valid
+                                   again from the second crossing read after it.
                                    ``RETRAIN_THRESHOLD`` at the next check of a lane's error
                                    window (0 turns retraining off). Retrain all queues a
                                    sweep of every lane of the side, and the sweeps run one
@@ -387,10 +393,13 @@ configuration. The detector PLLs first lock to the crystal, with the reference
 multiplexer in its forced mode. The bunch clock counts as present while its
 edges keep coming within 1 µs, and as qualified after a 100 µs window with
 4,004 to 4,012 edges. Eight oscillator cycles after qualification the reference moves
-glitch-free to the bunch clock. The sides then align, the lanes lock, the
-first mark edge sets the pipeline's label and ``MARK_CYCLE``. The move to the
-bunch clock is followed by the settling of the reference and a sweep of both
-reference lanes (see "Relock and lost bunch clock"), and valid words start
+glitch-free to the bunch clock. The sides then align, the lanes lock, and
+the first mark edge sets the pipeline's label. The move to the bunch clock is
+followed by the settling of the reference and a sweep of both reference lanes
+(see "Relock and lost bunch clock"). ``MARK_CYCLE`` is learned at the first
+BCR read at label 0 after a mark edge seen once the reference is the bunch
+clock and its settling is over, from the phase of the last edge before that
+BCR. An edge on the crystal can lie a cycle off the settled phase. Valid words start
 after the first BCR that falls on the counter's wrap once both sides are ready
 again. Registers of a
 domain answer once its reset is released. The PLL lock time in simulation is
@@ -607,16 +616,15 @@ that unit in ``doc/ethernet.rst`` and ``doc/monitoring.rst``.
        transmission is always finished first.
    * - ``FRAME_DELAY`` written while running
      - Takes effect at the next crossing read. An increase of one reads no
-       label twice: the read that would repeat the last label is skipped, so
-       every crossing is read once and the counter does not slip. Per unit of
-       any larger increase one label is read twice, and per unit of a decrease
-       one is skipped, so the bunch counter slips against the labels. After
-       such a slip the valid words carry crossing numbers off by the change
-       until the next BCR, and a skipped label lets the side send that entry's
-       word from 12 crossings earlier. The next BCR is then
-       off the wrap and counts in ``BCR_ERRORS``, and valid words return after
-       the BCR after it. The latency at the pins stays as it was while both
-       margin monitors stay clear. If the new value moves a read outside 4 to
+       label twice: the reads wait a crossing, so every crossing is read once
+       and the counter does not slip. A decrease of one reads the labels late,
+       with zero words, until one without a command comes, which is passed
+       over and counted, so the counter does not slip either. A larger change restarts the
+       reads at the new label, which reads some labels twice or skips some,
+       and is taken like a mark error: the words are zero until the next BCR
+       at label 0, which sets the counter afresh without a BCR error. The
+       latency at the pins stays as it was while both margin monitors stay
+       clear. If the new value moves a read outside 4 to
        10 labels, ``MARGIN_LATCH`` or ``MARGIN_LATCH_OTHER`` is set, and if the
        pipeline's write passes the side's read, the latency changes by 12
        crossings.

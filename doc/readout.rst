@@ -72,7 +72,11 @@ Words  Content                                     Bits    EBRs   Written at
 
 Each group is written at its own running crossing address (modulo 1,024) when
 it arrives, a third of its words per cycle, so the encoders are shared over
-the three cycles of a crossing. The status and command fields of a crossing wait in
+the three cycles of a crossing. A crossing that the frame reader passes over
+(``doc/lanes.rst``, "Frame store and pipeline read") has no strobes, so each
+address steps over it at the strobe of the crossing after it. A 16-entry
+queue of skip bits carries that step from ``read_strobe`` to the shaped and
+record strobes. The status and command fields of a crossing wait in
 a 32-entry status queue from three cycles after ``read_strobe`` until its
 ``record_strobe``.
 
