@@ -119,41 +119,75 @@ module frame_reader
   //
   // The label and the anchor are taken a cycle late, in pairs, so the slot
   // address never mixes a reloaded label with the offset before the reload.
+  // The slot classes are decided a cycle ahead, for each way read_address
+  // can move, so that sample fans out from a few flip-flops.
   logic [3:0] label_before;
-  logic [1:0] phase_before, cycle_before, read_phase;
+  logic [1:0] phase_before, cycle_before, phase_next;
   logic [3:0] distance, distance_less, distance_lesser, distance_mod;
   logic [4:0] distance_sum;
-  logic [3:0] slot_address, slot_after, address_after, address_before;
+  logic [3:0] natural_next, natural_after, slot_address, slot_after;
+  logic [3:0] address_after, address_later, address_before;
   logic       label_steps;
   logic [1:0] since_sample;
   logic       read_seen, late, late_long, address_held, peek_free, skip_pending, read_settled;
-  logic       slot, ready, due, overdue, ahead, lost;
-  logic       sample, pass, restart;
+  logic       slot_next, due_next, overdue_next, ahead_next, seen_next;
+  logic       due, overdue, ahead, lost, ready;
+  logic       sample, pass, restart, advance;
 
-  assign distance_sum = {1'b0, frame_delay} + {1'b0, target_offset};
-  assign distance_mod = (distance_sum >= 5'd24) ? 4'(distance_sum - 5'd24) :
-                        (distance_sum >= 5'd12) ? 4'(distance_sum - 5'd12) : distance_sum[3:0];
-  assign label_steps  = phase_before == 2'd2 || crossing_phase == 2'd2;
+  assign distance_sum  = {1'b0, frame_delay} + {1'b0, target_offset};
+  assign distance_mod  = (distance_sum >= 5'd24) ? 4'(distance_sum - 5'd24) :
+                         (distance_sum >= 5'd12) ? 4'(distance_sum - 5'd12) : distance_sum[3:0];
+  assign label_steps   = phase_before == 2'd2 || crossing_phase == 2'd2;
+  assign natural_next  = label_sub(label_before, label_steps ? distance_less : distance);
+  assign natural_after = label_sub(label_before, label_steps ? distance_lesser : distance_less);
+  assign phase_next    = (crossing_phase == 2'd2) ? 2'd0 : crossing_phase + 2'd1;
 
   always_ff @(posedge clk) begin
     label_before    <= label;
     phase_before    <= crossing_phase;
     cycle_before    <= target_cycle;
-    read_phase      <= cycle_before;
     distance        <= distance_mod;
     distance_less   <= (distance_mod == 4'd0) ? 4'd11 : distance_mod - 4'd1;
     distance_lesser <= (distance_mod == 4'd0) ? 4'd10 : (distance_mod == 4'd1) ? 4'd11 : distance_mod - 4'd2;
-    slot_address    <= label_sub(label_before, label_steps ? distance_less : distance);
-    slot_after      <= label_sub(label_before, label_steps ? distance_lesser : distance_less);
+    slot_address    <= natural_next;
+    slot_after      <= natural_after;
   end
 
-  // Slot classes
-  assign slot    = crossing_phase == read_phase;
-  assign ready   = since_sample == 2'd2;
-  assign due     = slot && slot_address == read_address;
-  assign overdue = slot && slot_address == address_after;
-  assign ahead   = slot && slot_address == address_before;
-  assign lost    = slot && (!read_seen || !(due || overdue || ahead));
+  // Slot classes of the next cycle
+  assign advance   = sample || pass;
+  assign slot_next = phase_next == cycle_before;
+  assign seen_next = read_seen || restart;
+
+  always_comb begin
+    if (restart) begin
+      due_next     = natural_next == slot_after;
+      overdue_next = 1'b0;
+      ahead_next   = 1'b0;
+    end else if (advance) begin
+      due_next     = natural_next == address_after;
+      overdue_next = natural_next == address_later;
+      ahead_next   = natural_next == read_address;
+    end else begin
+      due_next     = natural_next == read_address;
+      overdue_next = natural_next == address_after;
+      ahead_next   = natural_next == address_before;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      due     <= 1'b0;
+      overdue <= 1'b0;
+      ahead   <= 1'b0;
+      lost    <= 1'b0;
+    end else begin
+      due     <= slot_next && seen_next && due_next;
+      overdue <= slot_next && seen_next && overdue_next;
+      ahead   <= slot_next && seen_next && ahead_next;
+      lost    <= slot_next && !(seen_next && (due_next || overdue_next || ahead_next));
+    end
+
+  assign ready = since_sample == 2'd2;
 
   // Only a late label whose next one's slot is still to come may be passed
   assign pass    = read_seen && !lost && late && !late_long && address_held && peek_free;
@@ -167,6 +201,7 @@ module frame_reader
     if (rst) begin
       read_address   <= '0;
       address_after  <= 4'd1;
+      address_later  <= 4'd2;
       address_before <= 4'd11;
       read_seen      <= 1'b0;
       late           <= 1'b0;
@@ -183,9 +218,10 @@ module frame_reader
       read_pass <= pass;
       read_jump <= restart && read_seen;
 
-      if (sample || pass || restart) begin
+      if (advance || restart) begin
         read_address   <= restart ? slot_after : address_after;
-        address_after  <= label_next(restart ? slot_after : address_after);
+        address_after  <= restart ? label_next(slot_after) : address_later;
+        address_later  <= label_next(label_next(restart ? slot_after : address_after));
         address_before <= restart ? slot_address : read_address;
       end
 
