@@ -114,8 +114,9 @@ module frame_reader
   // late, once three cycles have passed. The reads get back to the anchor by
   // passing over one such label whose timing-lane entry holds no command, and
   // the crossing control and the readout count the passed crossing. A move of
-  // the labels by more than one crossing restarts the reads at the anchor and
-  // raises read_jump, which is taken like a mark error.
+  // the labels by more than one crossing restarts the reads at the anchor and,
+  // once reads have been placed since the reset, raises read_jump, which is
+  // taken like a mark error.
   //
   // The label and the anchor are taken a cycle late, in pairs, so the slot
   // address never mixes a reloaded label with the offset before the reload.
@@ -129,7 +130,7 @@ module frame_reader
   logic [3:0] address_after, address_later, address_before;
   logic       label_steps;
   logic [1:0] since_sample;
-  logic       read_seen, late, late_long, address_held, peek_free, skip_pending, read_settled;
+  logic       read_seen, late, late_long, address_held, peek_free, skip_pending, read_settled, placed_once;
   logic       slot_next, due_next, overdue_next, ahead_next, seen_next;
   logic       due, overdue, ahead, lost, ready;
   logic       sample, pass, restart, advance;
@@ -214,9 +215,11 @@ module frame_reader
       read_skip      <= 1'b0;
       read_pass      <= 1'b0;
       read_jump      <= 1'b0;
+      placed_once    <= 1'b0;
     end else begin
       read_pass <= pass;
-      read_jump <= restart && read_seen;
+      read_jump <= restart && placed_once;
+      if (read_placed) placed_once <= 1'b1;
 
       if (advance || restart) begin
         read_address   <= restart ? slot_after : address_after;
