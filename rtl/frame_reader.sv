@@ -118,38 +118,38 @@ module frame_reader
   // once reads have been placed since the reset, raises read_jump, which is
   // taken like a mark error.
   //
-  // The label and the anchor are taken a cycle late, in pairs, so the slot
-  // address never mixes a reloaded label with the offset before the reload.
-  // The slot classes are decided a cycle ahead, for each way read_address
-  // can move, so that sample fans out from a few flip-flops.
+  // The label and the anchor are taken two cycles early, in pairs, so the
+  // slot address never mixes a reloaded label with the offset before the
+  // reload. Every three cycles hold exactly one label step, so the label due
+  // in the next cycle is that label plus one, less the distance, with no
+  // look at the phase. The slot classes are then decided a cycle ahead, for
+  // each way read_address can move, so that sample fans out from a few
+  // flip-flops.
   logic [3:0] label_before;
-  logic [1:0] phase_before, cycle_before, phase_next;
-  logic [3:0] distance, distance_less, distance_lesser, distance_mod;
+  logic [1:0] cycle_before, cycle_earlier, phase_next;
+  logic [3:0] distance_less, distance_lesser, distance_mod;
   logic [4:0] distance_sum;
   logic [3:0] natural_next, natural_after, slot_address, slot_after;
   logic [3:0] address_after, address_later, address_before;
-  logic       label_steps;
   logic [1:0] since_sample;
   logic       read_seen, late, late_long, address_held, peek_free, skip_pending, read_settled, placed_once;
   logic       slot_next, due_next, overdue_next, ahead_next, seen_next;
   logic       due, overdue, ahead, lost, ready;
   logic       sample, pass, restart, advance;
 
-  assign distance_sum  = {1'b0, frame_delay} + {1'b0, target_offset};
-  assign distance_mod  = (distance_sum >= 5'd24) ? 4'(distance_sum - 5'd24) :
-                         (distance_sum >= 5'd12) ? 4'(distance_sum - 5'd12) : distance_sum[3:0];
-  assign label_steps   = phase_before == 2'd2 || crossing_phase == 2'd2;
-  assign natural_next  = label_sub(label_before, label_steps ? distance_less : distance);
-  assign natural_after = label_sub(label_before, label_steps ? distance_lesser : distance_less);
-  assign phase_next    = (crossing_phase == 2'd2) ? 2'd0 : crossing_phase + 2'd1;
+  assign distance_sum = {1'b0, frame_delay} + {1'b0, target_offset};
+  assign distance_mod = (distance_sum >= 5'd24) ? 4'(distance_sum - 5'd24) :
+                        (distance_sum >= 5'd12) ? 4'(distance_sum - 5'd12) : distance_sum[3:0];
+  assign phase_next   = (crossing_phase == 2'd2) ? 2'd0 : crossing_phase + 2'd1;
 
   always_ff @(posedge clk) begin
     label_before    <= label;
-    phase_before    <= crossing_phase;
-    cycle_before    <= target_cycle;
-    distance        <= distance_mod;
+    cycle_earlier   <= target_cycle;
+    cycle_before    <= cycle_earlier;
     distance_less   <= (distance_mod == 4'd0) ? 4'd11 : distance_mod - 4'd1;
     distance_lesser <= (distance_mod == 4'd0) ? 4'd10 : (distance_mod == 4'd1) ? 4'd11 : distance_mod - 4'd2;
+    natural_next    <= label_sub(label_before, distance_less);
+    natural_after   <= label_sub(label_before, distance_lesser);
     slot_address    <= natural_next;
     slot_after      <= natural_after;
   end
