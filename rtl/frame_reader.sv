@@ -132,7 +132,7 @@ module frame_reader
   logic [3:0] natural_next, natural_after, slot_address, slot_after;
   logic [3:0] address_after, address_later, address_before;
   logic [1:0] since_sample;
-  logic       read_seen, late, late_long, address_held, peek_free, skip_pending, read_settled, placed_once;
+  logic       read_seen, late, address_held, peek_free, skip_pending, read_settled, placed_once;
   logic       slot_next, due_next, overdue_next, ahead_next, seen_next;
   logic       due, overdue, ahead, lost, ready;
   logic       sample, pass, restart, advance;
@@ -175,6 +175,12 @@ module frame_reader
     end
   end
 
+  // A label a crossing late can only be read at once. If the last read is too
+  // recent for that, the reads are more than a crossing behind and restart.
+  logic ready_next;
+
+  assign ready_next = !sample && since_sample != 2'd0;
+
   always_ff @(posedge clk)
     if (rst) begin
       due     <= 1'b0;
@@ -183,15 +189,14 @@ module frame_reader
       lost    <= 1'b0;
     end else begin
       due     <= slot_next && seen_next && due_next;
-      overdue <= slot_next && seen_next && overdue_next;
+      overdue <= slot_next && seen_next && overdue_next && ready_next;
       ahead   <= slot_next && seen_next && ahead_next;
-      lost    <= slot_next && !(seen_next && (due_next || overdue_next || ahead_next));
+      lost    <= slot_next && !(seen_next && (due_next || overdue_next && ready_next || ahead_next));
     end
 
   assign ready = since_sample == 2'd2;
 
-  // Only a late label whose next one's slot is still to come may be passed
-  assign pass    = read_seen && !lost && late && !late_long && address_held && peek_free;
+  assign pass    = read_seen && !lost && late && address_held && peek_free;
   assign sample  = read_seen && !lost && !pass && ready && (due || overdue || late && !ahead);
   assign restart = lost;
 
@@ -206,7 +211,6 @@ module frame_reader
       address_before <= 4'd11;
       read_seen      <= 1'b0;
       late           <= 1'b0;
-      late_long      <= 1'b0;
       skip_pending   <= 1'b0;
       since_sample   <= 2'd2;
       left_applied   <= 1'b0;
@@ -233,16 +237,12 @@ module frame_reader
       if (restart) begin
         read_seen <= 1'b1;
         late      <= 1'b0;
-        late_long <= 1'b0;
       end else if (sample || pass) begin
-        late      <= sample && overdue;
-        late_long <= 1'b0;
+        late <= sample && overdue;
       end else if (ahead) begin
-        late      <= 1'b0;
-        late_long <= 1'b0;
-      end else if (due || overdue) begin
-        late      <= 1'b1;
-        late_long <= late_long || overdue;
+        late <= 1'b0;
+      end else if (due) begin
+        late <= 1'b1;
       end
 
       if (pass)          skip_pending <= 1'b1;
