@@ -187,3 +187,42 @@ lane-crossing-test: $(LANE_BUILD)/crossing_tb/Vlane_crossing_tb
 	@grep -q "lane_crossing_tb: FAIL" $(LANE_BUILD)/crossing_planted.log \
 	  || { echo "lane-crossing-test: planted expectation not caught"; exit 1; }
 	@echo "lane-crossing-test: passed, planted expectation caught"
+
+# Frame reader with its crossing marker: read order, strobe spacing, passed
+# labels, anchor moves and MARK_CYCLE learning. Every test runs in its own
+# simulation. With +plant=1 the bench takes one read label as one further on,
+# so the steady test must fail.
+FRAME_READER_BUILD := $(BUILD)/frame_reader_unit
+FRAME_READER_RTL   ?= rtl/lane_pkg.sv rtl/margin_monitor.sv rtl/crossing_mark.sv rtl/frame_reader.sv
+FRAME_READER_TESTS := steady left_earlier left_earlier_l1a right_mark mark_cycle learn
+FRAME_READER_SEED  ?= 1
+
+.PHONY: frame-reader-unit-test
+TEST_TARGETS += frame-reader-unit-test
+
+$(FRAME_READER_BUILD)/obj/Vframe_reader_tb: $(FRAME_READER_RTL) tb/unit/frame_reader_tb.sv
+	@mkdir -p $(FRAME_READER_BUILD)
+	verilator --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+	  --top-module frame_reader_tb -Mdir $(abspath $(FRAME_READER_BUILD)/obj) $(abspath $^) \
+	  > $(FRAME_READER_BUILD)/build.log 2>&1 || { tail -20 $(FRAME_READER_BUILD)/build.log; exit 1; }
+
+frame-reader-unit-test: $(FRAME_READER_BUILD)/obj/Vframe_reader_tb
+	@failed=0; \
+	for test in $(FRAME_READER_TESTS); do \
+	  log=$(FRAME_READER_BUILD)/$$test.log; \
+	  if timeout 300 $< +test=$$test +seed=$(FRAME_READER_SEED) > $$log 2>&1 && \
+	     grep -q "frame_reader_tb $$test: PASS" $$log; then \
+	    echo "frame-reader-unit-test $$test: passed ($$(grep -m1 "reads," $$log | sed 's/.*: //'))"; \
+	  else \
+	    failed=$$((failed + 1)); echo "frame-reader-unit-test $$test: FAILED"; grep -E "FAIL|Error|Fatal" $$log | head -5; \
+	  fi; \
+	done; \
+	log=$(FRAME_READER_BUILD)/planted.log; \
+	if timeout 300 $< +test=steady +seed=$(FRAME_READER_SEED) +plant=1 > $$log 2>&1; then \
+	  failed=$$((failed + 1)); echo "frame-reader-unit-test planted label: NOT caught"; \
+	elif grep -q "FAIL at cycle .*: read label" $$log && grep -q "frame_reader_tb steady: FAIL" $$log; then \
+	  echo "frame-reader-unit-test planted label: caught"; \
+	else \
+	  failed=$$((failed + 1)); echo "frame-reader-unit-test planted label: run failed without the label check"; tail -3 $$log; \
+	fi; \
+	test $$failed -eq 0
