@@ -190,12 +190,12 @@ lane-crossing-test: $(LANE_BUILD)/crossing_tb/Vlane_crossing_tb
 
 # Frame reader with its crossing marker: read order, strobe spacing, passed
 # labels, anchor moves and MARK_CYCLE learning. Every test runs in its own
-# simulation. With +plant=1 the bench takes one read label as one further on,
-# so the steady test must fail.
+# simulation, once for each seed. With +plant=1 the bench takes one read label
+# as one further on, so the steady test must fail.
 FRAME_READER_BUILD := $(BUILD)/frame_reader_unit
 FRAME_READER_RTL   ?= rtl/lane_pkg.sv rtl/margin_monitor.sv rtl/crossing_mark.sv rtl/frame_reader.sv
 FRAME_READER_TESTS := steady left_earlier left_earlier_l1a right_mark mark_cycle learn
-FRAME_READER_SEED  ?= 1
+FRAME_READER_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: frame-reader-unit-test
 TEST_TARGETS += frame-reader-unit-test
@@ -206,21 +206,30 @@ $(FRAME_READER_BUILD)/obj/Vframe_reader_tb: $(FRAME_READER_RTL) tb/unit/frame_re
 	  --top-module frame_reader_tb -Mdir $(abspath $(FRAME_READER_BUILD)/obj) $(abspath $^) \
 	  > $(FRAME_READER_BUILD)/build.log 2>&1 || { tail -20 $(FRAME_READER_BUILD)/build.log; exit 1; }
 
+# A run passes only with a zero exit and its PASS line
 frame-reader-unit-test: $(FRAME_READER_BUILD)/obj/Vframe_reader_tb
 	@failed=0; \
 	for test in $(FRAME_READER_TESTS); do \
-	  log=$(FRAME_READER_BUILD)/$$test.log; \
-	  if timeout 300 $< +test=$$test +seed=$(FRAME_READER_SEED) > $$log 2>&1 && \
-	     grep -q "frame_reader_tb $$test: PASS" $$log; then \
-	    echo "frame-reader-unit-test $$test: passed ($$(grep -m1 "reads," $$log | sed 's/.*: //'))"; \
+	  failing=""; \
+	  for seed in $(FRAME_READER_SEEDS); do \
+	    log=$(FRAME_READER_BUILD)/$$test.$$seed.log; \
+	    timeout 300 $< +test=$$test +seed=$$seed > $$log 2>&1 && grep -q "frame_reader_tb $$test: PASS" $$log \
+	      || failing="$$failing $$seed"; \
+	  done; \
+	  if [ -z "$$failing" ]; then echo "frame-reader-unit-test $$test: passed, seeds $(FRAME_READER_SEEDS)"; \
 	  else \
-	    failed=$$((failed + 1)); echo "frame-reader-unit-test $$test: FAILED"; grep -E "FAIL|Error|Fatal" $$log | head -5; \
+	    failed=$$((failed + 1)); echo "frame-reader-unit-test $$test: FAILED with seeds$$failing"; \
+	    for seed in $$failing; do \
+	      log=$(FRAME_READER_BUILD)/$$test.$$seed.log; \
+	      { grep -m 1 "in the bring-up" $$log; grep "FAIL at" $$log | grep -v -m 1 "in the bring-up"; } | sed "s/^ */  seed $$seed: /"; \
+	      grep -q "FAIL at" $$log || tail -2 $$log; \
+	    done; \
 	  fi; \
 	done; \
 	log=$(FRAME_READER_BUILD)/planted.log; \
-	if timeout 300 $< +test=steady +seed=$(FRAME_READER_SEED) +plant=1 > $$log 2>&1; then \
+	if timeout 300 $< +test=steady +seed=1 +plant=1 > $$log 2>&1; then \
 	  failed=$$((failed + 1)); echo "frame-reader-unit-test planted label: NOT caught"; \
-	elif grep -q "FAIL at cycle .*: read label" $$log && grep -q "frame_reader_tb steady: FAIL" $$log; then \
+	elif grep -q "FAIL at cycle [0-9]*: read label" $$log && grep -q "frame_reader_tb steady: FAIL" $$log; then \
 	  echo "frame-reader-unit-test planted label: caught"; \
 	else \
 	  failed=$$((failed + 1)); echo "frame-reader-unit-test planted label: run failed without the label check"; tail -3 $$log; \

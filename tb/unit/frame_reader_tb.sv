@@ -28,7 +28,8 @@ module frame_reader_tb;
   logic              mark = 1'b0, left_mark = 1'b0;
   logic              left_ready_async = 1'b0, right_ready_async = 1'b0;
   logic [31:0]       locked_once_async = '0;
-  logic              reference_steady_async = 1'b0;
+  logic              on_bunch_clock_async = 1'b1;
+  logic              reference_settling_async = 1'b0;
 
   logic [3:0]        read_address, read_label, command, crossing_label;
   logic              read_strobe, timing_flag, timing_error;
@@ -51,12 +52,21 @@ module frame_reader_tb;
   int unsigned seed = 1;
   int unsigned random_state;
   bit          plant = 0;
+  bit          trace = 0;
   int          cycle = 0;
   int          failures = 0;
 
+  // Where the reads are against the anchor
+  typedef enum {ANCHOR_FREE, ANCHOR_SETTLED, ANCHOR_MOVING} anchor_state_t;
+
+  anchor_state_t anchor_state = ANCHOR_FREE;
+
   task automatic fail(input string message);
+    string phase;
+    phase = "";
+    if (anchor_state == ANCHOR_FREE) phase = " in the bring-up";
     failures++;
-    if (failures <= 30) $display("  FAIL at cycle %0d: %s", cycle, message);
+    if (failures <= 30) $display("  FAIL at cycle %0d%s: %s", cycle, phase, message);
   endtask
 
   function automatic int modulo(input int value, input int base);
@@ -204,9 +214,6 @@ module frame_reader_tb;
   // modulo a turn of every read, which is the same for all reads that sit at
   // the same cycle after the earlier mark edge. It learns the value at the
   // first settled read and holds every later settled read to it.
-  typedef enum {ANCHOR_FREE, ANCHOR_SETTLED, ANCHOR_MOVING} anchor_state_t;
-
-  anchor_state_t anchor_state = ANCHOR_FREE;
   int  anchor_position = 0;
   int  anchor_offset = -1;
   int  anchor_old = 0;
@@ -269,16 +276,18 @@ module frame_reader_tb;
   endtask
 
   task automatic check_anchor();
-    int distance, old_distance;
+    int distance, old_distance, lateness;
     distance     = anchor_distance(anchor_position);
     old_distance = anchor_distance(anchor_old);
+    lateness     = modulo(distance - anchor_offset + TURN / 2, TURN) - TURN / 2;
     case (anchor_state)
       ANCHOR_SETTLED: begin
-        if (anchor_offset < 0) begin
+        // The offset is learned from the first placed read
+        if (anchor_offset < 0 && read_placed) begin
           anchor_offset = distance;
-          $display("  reads settled at offset %0d from the earlier mark edge (cycle %0d, label %0d)", anchor_offset,
+          $display("  reads placed at offset %0d from the earlier mark edge (cycle %0d, label %0d)", anchor_offset,
                    cycle, read_label);
-        end else if (distance != anchor_offset)
+        end else if (anchor_offset >= 0 && distance != anchor_offset)
           fail($sformatf("label %0d read at offset %0d from the earlier mark edge, the reads settled at %0d", read_label,
                          distance, anchor_offset));
         if (placed_grace > 0) placed_grace--;
@@ -289,11 +298,11 @@ module frame_reader_tb;
           if (old_distance != anchor_offset)
             fail($sformatf("label %0d read at offset %0d from the old anchor before the reload, expected %0d", read_label,
                            old_distance, anchor_offset));
-        end else if (distance == anchor_offset) begin
+        end else if (lateness == 0) begin
           anchor_state = ANCHOR_SETTLED;
           placed_grace = 3;
           moves_done++;
-          $display("  move of %0d cycles done at cycle %0d, label %0d read at the new anchor (read_skip %0b) after %0d reads at the old one",
+          $display("  move of %0d cycles done at cycle %0d, label %0d read at the new anchor (read_skip %0b) after %0d other reads",
                    move_shift, cycle, read_label, read_skip, move_old_reads);
           if (move_shift > 0 && !move_any && !read_skip)
             fail($sformatf("label %0d read at the earlier anchor without a passed label", read_label));
@@ -302,18 +311,23 @@ module frame_reader_tb;
                            label_sub(read_label, 4'd1), expect_pass_label));
         end else if (move_any) begin
           move_old_reads++;
-        end else if (old_distance == anchor_offset) begin
+        end else if (move_shift > 0) begin
+          // Late reads: after the anchor, with a command and not placed
           move_old_reads++;
-          if (move_shift > 0) begin
-            late_reads++;
-            if (read_placed) fail($sformatf("late read of label %0d with read_placed", read_label));
-            if (move_old_reads > 1 && entry_command(read_label) == 4'd0)
-              fail($sformatf("late read of label %0d, which has no command and should have been passed", read_label));
-          end else if (move_old_reads > 2)
+          late_reads++;
+          if (lateness < 0)
+            fail($sformatf("label %0d read %0d cycles before the new anchor", read_label, -lateness));
+          if (read_placed) fail($sformatf("late read of label %0d with read_placed", read_label));
+          if (move_old_reads > 1 && entry_command(read_label) == 4'd0)
+            fail($sformatf("late read of label %0d, which has no command and should have been passed", read_label));
+        end else begin
+          move_old_reads++;
+          if (old_distance != anchor_offset)
+            fail($sformatf("label %0d read at offset %0d from the new anchor, neither %0d nor the old anchor", read_label,
+                           distance, anchor_offset));
+          else if (move_old_reads > 2)
             fail($sformatf("label %0d still read at the old anchor after a move to a later one", read_label));
-        end else
-          fail($sformatf("label %0d read at offset %0d from the new anchor, neither %0d nor the old anchor", read_label,
-                         distance, anchor_offset));
+        end
       end
       default: ;
     endcase
@@ -411,6 +425,9 @@ module frame_reader_tb;
         $display("  read label %0d taken as %0d on purpose", read_label, label_last);
       end
 
+      if (trace) $display("  read %0d of label %0d at cycle %0d, offset %0d (old %0d), skip %0b placed %0b, command %04b", reads,
+                          read_label, cycle, anchor_distance(anchor_position), anchor_distance(anchor_old), read_skip,
+                          read_placed, command);
       check_data();
       check_anchor();
 
@@ -581,7 +598,7 @@ module frame_reader_tb;
     finish_move(passes_from, skips_from, jumps_from, 4);
     $display("  %0d mark errors, %0d passes, %0d read jumps", mark_errors - errors_from, passes - passes_from,
              jumps - jumps_from);
-    if (mark_errors - errors_from != 1) fail($sformatf("%0d mark errors for a move of a crossing", mark_errors - errors_from));
+    if (mark_errors - errors_from != 1) fail($sformatf("%0d mark errors for a move of the mark", mark_errors - errors_from));
     if (!mark_error_latch) fail("mark error latch clear after the move");
     wait_cycles(2 * TURN);
     mark_error_clear = 1'b1;
@@ -640,6 +657,8 @@ module frame_reader_tb;
     wait_cycles(2 * TURN);
     move_right(3);
     move_right(-3);
+    move_right(6);
+    move_right(-6);
   endtask
 
   task automatic run_mark_cycle();
@@ -673,35 +692,55 @@ module frame_reader_tb;
     end
   endtask
 
+  // The reference is steady while it is the bunch clock and no settling runs
+  task automatic set_reference(input bit on_bunch_clock, input bit settling);
+    bit steady;
+    steady = on_bunch_clock && !settling;
+    on_bunch_clock_async = on_bunch_clock;
+    reference_settling_async = settling;
+    if (!steady) begin
+      steady_since = -1;
+      learn_qualified = 0;
+    end else if (steady_since < 0) steady_since = cycle + 1;
+    $display("  reference on the bunch clock %0b, settling %0b from cycle %0d, %0d BCR reads at label 0 so far", on_bunch_clock,
+             settling, cycle + 1, bcr_reads);
+  endtask
+
   task automatic run_learn();
-    int position, reads_from, bcr_from;
+    int position, bcr_from;
     position = CROSSING * random_below(12) + 1;
     mark_auto = 1'b1;
     mark_cycle = 2'(1 + random_below(2));
+    set_reference(0, 0);
     bring_up(position, 0, 3 + random_below(4));
 
-    // Reference not steady, edges in phase 0 and then 1
-    wait_cycles(10 * TURN);
+    // On the crystal with edges in phase 0, then on the bunch clock while it
+    // settles with edges in phase 1
+    wait_cycles(6 * TURN);
     move_marks(1);
-    wait_cycles(3 * TURN);
-    if (bcr_reads < 10) fail($sformatf("only %0d BCR reads at label 0 while the reference was not steady", bcr_reads));
+    set_reference(1, 1);
+    wait_cycles(6 * TURN);
+    if (bcr_reads < 10) fail($sformatf("only %0d BCR reads at label 0 before the reference was steady", bcr_reads));
 
     // Steady just after an edge, so the BCR read of this turn has no edge seen with it
     wait_until(next_at(right_position + 6));
-    reference_steady_async = 1'b1;
-    steady_since = cycle + 1;
+    set_reference(1, 0);
     bcr_from = bcr_reads;
-    $display("  reference steady from cycle %0d, %0d BCR reads at label 0 before", steady_since, bcr_reads);
     move_marks(1);
     if (bcr_reads == bcr_from) fail("no BCR read at label 0 between the steady reference and the next edge");
     wait_cycles(3 * TURN);
     if (learn_pulses != 1) fail($sformatf("%0d learning pulses after the steady reference", learn_pulses));
 
-    // Later edges, with the level and the right side dropped and raised again
-    wait_cycles(3 * TURN);
-    reference_steady_async = 1'b0;
+    // Later edges, with the reference settling again, on the crystal and with
+    // the right side dropped and raised again
     wait_cycles(2 * TURN);
-    reference_steady_async = 1'b1;
+    set_reference(1, 1);
+    wait_cycles(2 * TURN);
+    set_reference(1, 0);
+    wait_cycles(3 * TURN);
+    set_reference(0, 0);
+    wait_cycles(2 * TURN);
+    set_reference(1, 0);
     wait_cycles(3 * TURN);
     placed_required = 0;
     wait_until(next_at(right_position + 24));
@@ -742,6 +781,7 @@ module frame_reader_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     plant = $test$plusargs("plant=1");
+    trace = $test$plusargs("trace");
     random_state = seed * 32'h9E3779B9 + 32'h7F4A7C15;
     if (random_state == 0) random_state = 1;
     $display("frame_reader_tb %s: seed %0d, plant %0b", test, seed, plant);
