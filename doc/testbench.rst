@@ -492,7 +492,11 @@ Plusarg                   Meaning
 ``check_read_strobe=1``   fail on two read strobes of the frame reader closer than
                           three pipeline cycles
 ``check_read_labels=1``   fail on a read label that is not the one after the last
-                          read, except after a reload of ``p`` or a pipeline reset
+                          read, or the one after that with ``read_skip``, and on a
+                          passed label whose timing-lane entry held a command when
+                          it was last at the read address. Only the first read
+                          after a pipeline reset or a ``read_jump`` may take
+                          another label.
 ``corrupt_read_label``    take that read's label as one further on, so that the
                           next read must fail the label check
 ``latency_ps``            latency from the grid that the valid words must have,

@@ -26,7 +26,7 @@
     check_read_labels = $test$plusargs("check_read_labels=1");
     void'($value$plusargs("corrupt_read_label=%d", corrupt_read_label));
 `ifdef NETLIST_SMOKE
-    // The flattened netlist has no reader.marker scope to see a reload of p in
+    // The flattened netlist has no reader scope to see the passed labels' commands in
     if (check_read_labels) $fatal(1, "check_read_labels needs the RTL");
 `endif
     void'($value$plusargs("mark_cycle_expected=%d", mark_cycle_expected));
@@ -82,27 +82,49 @@
 
   // Read labels
   //
-  // Each read must take the label after the last one, so that every crossing
-  // is read exactly once. A reload of p or a pipeline reset may move the label,
-  // and the first read after one is not checked.
+  // Each read must take the label after the last one, or the one after that
+  // when read_skip says that a label was passed over. A passed label's
+  // timing-lane entry must hold no command. Only the first read after a
+  // pipeline reset or a read_jump may take any other label.
   bit  label_watch = 0;
   bit  label_seen = 0;
   bit  label_excused = 0;
   logic [3:0] label_last;
+  logic [3:0] label_command [12];
+  longint label_seen_at [12];
+  longint label_cycle = 0;
   int  label_reads = 0;
   int  label_faults = 0;
-  int  label_reloads = 0;
+  int  label_skips = 0;
+  int  label_jumps = 0;
 
 `ifndef NETLIST_SMOKE
   always @(posedge dut.pipe_clk)
     if (label_watch) begin
+      logic [3:0] step, passed;
+      label_cycle++;
+      if (dut.read_jump) begin
+        label_excused = 1;
+        label_jumps++;
+      end
       if (dut.read_strobe) begin
         label_reads++;
-        if (label_seen && !label_excused && dut.read_label != (label_last == 4'd11 ? 4'd0 : label_last + 4'd1)) begin
+        step = lane_pkg::label_sub(dut.read_label, label_last);
+        passed = lane_pkg::label_sub(dut.read_label, 4'd1);
+        if (label_seen && !label_excused && step != (dut.read_skip ? 4'd2 : 4'd1)) begin
           label_faults++;
           if (label_faults <= 5)
-            fail($sformatf("read label %0d after %0d, not the next one (grid crossing %0d)", dut.read_label,
-                           label_last, now_crossing()));
+            fail($sformatf("read label %0d after %0d, not the next one (read_skip %0b, grid crossing %0d)", dut.read_label,
+                           label_last, dut.read_skip, now_crossing()));
+        end
+        if (dut.read_skip) begin
+          label_skips++;
+          if (step == 4'd2 && (label_command[passed] != 4'd0 || label_cycle - label_seen_at[passed] > 12)) begin
+            label_faults++;
+            if (label_faults <= 5)
+              fail($sformatf("label %0d passed over with command %04b, at the read address %0d cycles before (grid crossing %0d)",
+                             passed, label_command[passed], label_cycle - label_seen_at[passed], now_crossing()));
+          end
         end
         label_seen = 1;
         label_excused = 0;
@@ -112,9 +134,13 @@
           $display("%t read label %0d taken as %0d on purpose", $realtime, dut.read_label, label_last);
         end
       end
-      if (dut.rst_pipe || dut.reader.marker.reload) begin
-        label_excused = 1;
-        if (dut.reader.marker.reload) label_reloads++;
+      if (dut.rst_pipe) label_excused = 1;
+
+      // Command of the entry at the read address, for a label passed later
+      if (dut.reader.read_address < 4'd12) begin
+        label_command[dut.reader.read_address] = dut.reader.timing_read_locked ?
+                                                 lane_pkg::majority(dut.reader.timing_data) : 4'd0;
+        label_seen_at[dut.reader.read_address] = label_cycle;
       end
     end
 `endif
@@ -260,8 +286,8 @@
       if (!strobe_seen) fail("no read strobe seen");
     end
     if (check_read_labels) begin
-      $display("read labels: %0d reads, %0d not the next label, %0d reloads of p", label_reads, label_faults,
-               label_reloads);
+      $display("read labels: %0d reads, %0d faults, %0d passed labels, %0d read jumps", label_reads, label_faults,
+               label_skips, label_jumps);
       if (label_reads == 0) fail("no read label seen");
     end
 
