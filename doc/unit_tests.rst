@@ -490,6 +490,175 @@ Not checked
 * The SDA sample point of the I2C master, and lock drops shorter than two
   cycles, which may go unseen.
 
+Frame reader
+------------
+
+``tb/unit/frame_reader_tb.sv`` runs ``frame_reader`` with its
+``crossing_mark`` and nothing else, against the read rules of
+``doc/lanes.rst``. A crossing is three pipeline cycles, and ``crossing_phase``
+counts 0, 1, 2 from the bench's cycle count. Each mark is high for 18 cycles of
+every 36, and a mark that rises in cycle ``e`` belongs to label 0 of its side.
+From that edge on, each side writes its frame-store model one label a
+crossing (the right side writes the timing lane too) with fresh random data,
+and the stores answer combinationally at ``read_address``, as the LUT RAMs
+do. The write labels go out in 12-step Gray code, and the levels of the
+timing-lane lock, both sides' ready, ``locked_once``, the bunch-clock select
+and the reference settling come from the test sequence.
+
+Every timing-lane entry has a BCR at label 0, and an L1A with a probability of
+12 %, an ECR with 3 % and a test pulse with 5 %. One of its three copies is
+changed in 5 % of the entries and 3 % are written unlocked. Strip lanes have
+3 % of their entries unlocked and 3 % errored. Nothing else is random, and the
+seed is printed at the start.
+
+Checks
+~~~~~~
+
+The checks run on every cycle of every test.
+
+=============  ================================================================
+Check          Rule
+=============  ================================================================
+order          after the first read that follows a reset, every read takes
+               the label after the last one, or the one after that when
+               ``read_skip`` is set. Any other step is allowed only on the
+               first read at or after a ``read_jump`` pulse.
+spacing        read strobes at least three cycles apart, and none in the
+               cycle after a cycle in reset
+passes         exactly one ``read_pass`` pulse between the two strobes of a
+               ``read_skip``, none otherwise and none together with a strobe.
+               The passed label's timing-lane entry holds no command (it is
+               unlocked or its majority is zero). Outside a move no label is
+               passed and no jump is made.
+data           samples, lane errors, command, timing flag and timing error of
+               every read equal the store entry of ``read_label``
+anchor         once settled, every read lies at one offset from the earlier
+               mark edge (below) and is placed
+moves          before the reload every read is at the old anchor. After a
+               move to an earlier anchor, the reads until the move is done
+               come after the new anchor, are not placed and carry a
+               command, except the first. Exactly one label is passed, and
+               with an L1A in every crossing it is the first label written
+               without one. A move to a later anchor passes and skips nothing
+               and reads at most two labels at the old anchor after the
+               reload. No move of the left mark makes a jump.
+learning       no ``mark_cycle_learned`` pulse except within two cycles of
+               the first BCR read at label 0 after an edge seen at least
+               three cycles into a steady reference (bunch clock selected, no
+               settling), with ``mark_cycle_observed`` equal to the phase in
+               which the last edge was seen, and one pulse in all
+=============  ================================================================
+
+The offset of a read of label ``l`` in cycle ``c`` is
+``(c - e - 3 (l + FRAME_DELAY))`` modulo 36, where ``e`` is the cycle in which
+the earlier mark rises. The left mark counts as the earlier one while it leads
+by zero to two cycles, from the load of ``p`` after its side is ready again.
+The bench learns the offset from the first placed read and holds all later
+settled reads to it. Every passing run has learned 4. The edge rises in
+cycle ``e``, the marker sees it two flip-flops later in ``e + 2``, label
+``-FRAME_DELAY`` is sampled in ``e + 3``, and its strobe comes in ``e + 4``.
+
+Tests
+~~~~~
+
+====================  ==========================================================
+Test                  Sequence
+====================  ==========================================================
+``steady``            three bring-ups from reset, with the right edge seen in
+                      each crossing phase, the left mark 0, 1 and 2 cycles
+                      ahead and ``FRAME_DELAY`` 3 to 6, twelve turns each. The
+                      offset must be the same in all three.
+``left_earlier``      the left side drops ready, its mark moves while it is
+                      not ready, and it is ready again 18 cycles before a
+                      right edge. Lead 0 to 1, back to 0, to 2, then to 1 and
+                      0.
+``left_earlier_l1a``  the same moves with an L1A in every entry and no unlocked
+                      entry from three turns before the move. The L1As stop
+                      with label 4 of the turn after the reload.
+``right_mark``        the right mark and its writes one crossing earlier, back,
+                      two crossings earlier and back. One mark error each, the
+                      latch set and cleared.
+``mark_cycle``        ``MARK_CYCLE`` written to the three values in turn while
+                      the edge is seen in phase 0 or 2, so that two of the
+                      writes name the crossing another label. The reads must
+                      not move, and a mark error follows exactly those two.
+``learn``             ``MARK_AUTO`` set, the reference on the crystal with
+                      edges in phase 0, then on the bunch clock while it
+                      settles with edges in phase 1, then steady just after
+                      an edge, with the marks moved to phase 2 before the
+                      next one. The BCR read of the turn in which the
+                      reference became steady must not learn, and the first
+                      one after the next edge must, with phase 2. Settling,
+                      the crystal and a drop of the right side's ready follow,
+                      and nothing is learned again.
+====================  ==========================================================
+
+Running
+~~~~~~~
+
+``make frame-reader-unit-test`` builds the bench with Verilator (about 20 s,
+the C++ without optimization) and runs each test with seeds 1 to 8
+(``FRAME_READER_SEEDS``) in its own simulation, 48 runs of a few
+milliseconds. A run passes only with a zero exit status and its PASS line.
+The target then runs ``steady`` with ``+plant=1``, which takes the 100th read
+label as one further on, and requires it to fail on the order check. A
+missing tool, a crash and a time-out all fail. ``+trace`` prints every read
+with its offset, and ``FRAME_READER_RTL`` names other reader sources.
+
+Results
+~~~~~~~
+
+On the reader of 90c2db0 the target fails. With seeds 1 to 40 (240 runs),
+183 runs fail the order check in the bring-up, two never place a read, and the
+rest pass.
+
+The order failures all come at the first load of ``p`` after a reset, while
+the reads still follow the label counted from the reset. The reads restart at
+the anchor, which repeats or skips labels, but ``read_jump`` is raised only
+once a read has been placed since the reset:
+
+.. code-block:: text
+
+   FAIL at cycle 66 in the bring-up: read label 10 after 10, read_skip 0
+   FAIL at cycle 809 in the bring-up: read label 0 after 1, read_skip 0
+
+In ``mark_cycle`` with seeds 4 and 35 (right edge seen in phase 0, the left
+mark one or two cycles ahead) the reads settle 4 and 5 cycles after the anchor
+at that first load. They stay there with ``read_placed`` low for the rest of
+the run, more than 12 turns and two mark errors, although command-free labels
+come by. With seed 6 the reader of 7038820 did the same in three tests, and
+for 65 turns in a longer trial.
+
+.. code-block:: text
+
+   FAIL at cycle 269: settled read of label 7 not placed, at offset 8 from the earlier mark edge
+
+Apart from these, the moves behave as the table above requires. After a move
+one cycle earlier the late reads come one cycle after the new anchor. On the
+reader of 7038820 they came a whole crossing after it (offset 7), which the
+bench accepts, since it only requires them after the anchor.
+
+Two faults were caught. The reader before the passes (the reader of 373cc34
+with the new ports added as a stub and ``read_pass`` taken from its
+``read_passed``) passes a label with an L1A in ``left_earlier_l1a``, and a
+copy of the present reader whose ``peek_free`` is held at 1 does the same with
+every seed:
+
+.. code-block:: text
+
+   FAIL at cycle 566: label 10 passed with command 1000
+   FAIL at cycle 566: move done with label 10 passed, the first label without a command is 4
+
+The stub also learns ``MARK_CYCLE`` on the crystal in ``learn``.
+
+Not checked
+~~~~~~~~~~~
+
+The margin monitors, ``left_phase_ready``, ``MARK_STATUS`` and the mark margin
+flag are left to the top-level testbench and ``make lane-margin-test``. The
+bench applies resets only at bring-up and never drops the timing-lane lock,
+and it writes ``FRAME_DELAY`` only before a bring-up.
+
 Other unit targets
 ------------------
 

@@ -291,7 +291,8 @@ module frame_reader_tb;
           fail($sformatf("label %0d read at offset %0d from the earlier mark edge, the reads settled at %0d", read_label,
                          distance, anchor_offset));
         if (placed_grace > 0) placed_grace--;
-        else if (placed_required && !read_placed) fail($sformatf("settled read of label %0d not placed", read_label));
+        else if (placed_required && !read_placed)
+          fail($sformatf("settled read of label %0d not placed, at offset %0d from the earlier mark edge", read_label, distance));
       end
       ANCHOR_MOVING: begin
         if (cycle <= move_reload + 1) begin
@@ -709,6 +710,7 @@ module frame_reader_tb;
   task automatic run_learn();
     int position, bcr_from;
     position = CROSSING * random_below(12) + 1;
+    unlocked_percent = 0;
     mark_auto = 1'b1;
     mark_cycle = 2'(1 + random_below(2));
     set_reference(0, 0);
@@ -799,6 +801,7 @@ module frame_reader_tb;
     $display("frame_reader_tb %s: %0d reads, %0d passes, %0d skips, %0d jumps, %0d late reads, %0d moves, %0d mark errors, offset %0d",
              test, reads, passes, skips, jumps, late_reads, moves_done, mark_errors, anchor_offset);
     if (reads == 0) fail("no read");
+    if (anchor_offset < 0) fail("no placed read");
     if (failures == 0) $display("frame_reader_tb %s: PASS", test);
     else begin
       $display("frame_reader_tb %s: FAIL (%0d errors)", test, failures);
