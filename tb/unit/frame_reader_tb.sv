@@ -213,7 +213,7 @@ module frame_reader_tb;
   // The anchor checker takes the offset (cycle - edge - 3 x (label + FRAME_DELAY))
   // modulo a turn of every read, which is the same for all reads that sit at
   // the same cycle after the earlier mark edge. It learns the value at the
-  // first settled read and holds every later settled read to it.
+  // first placed read and holds every later settled read to it.
   int  anchor_position = 0;
   int  anchor_offset = -1;
   int  anchor_old = 0;
