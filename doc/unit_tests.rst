@@ -596,10 +596,10 @@ Test                  Sequence
 Running
 ~~~~~~~
 
-``make frame-reader-unit-test`` builds the bench with Verilator (about 20 s,
-the C++ without optimization) and runs each test with seeds 1 to 8
+``make frame-reader-unit-test`` builds the bench with Verilator (11 s, the
+C++ without optimization) and runs each test with seeds 1 to 8
 (``FRAME_READER_SEEDS``) in its own simulation, 48 runs of a few
-milliseconds. A run passes only with a zero exit status and its PASS line.
+milliseconds, 13 s in all from a clean build directory. A run passes only with a zero exit status and its PASS line.
 The target then runs ``steady`` with ``+plant=1``, which takes the 100th read
 label as one further on, and requires it to fail on the order check. A
 missing tool, a crash and a time-out all fail. ``+trace`` prints every read
