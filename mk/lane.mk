@@ -187,3 +187,51 @@ lane-crossing-test: $(LANE_BUILD)/crossing_tb/Vlane_crossing_tb
 	@grep -q "lane_crossing_tb: FAIL" $(LANE_BUILD)/crossing_planted.log \
 	  || { echo "lane-crossing-test: planted expectation not caught"; exit 1; }
 	@echo "lane-crossing-test: passed, planted expectation caught"
+
+# Frame reader with its crossing marker: read order, strobe spacing, passed
+# labels, anchor moves and MARK_CYCLE learning. Every test runs in its own
+# simulation, once for each seed. With +plant=1 the bench takes one read label
+# as one further on, so the steady test must fail.
+FRAME_READER_BUILD := $(BUILD)/frame_reader_unit
+FRAME_READER_RTL   ?= rtl/lane_pkg.sv rtl/margin_monitor.sv rtl/crossing_mark.sv rtl/frame_reader.sv
+FRAME_READER_TESTS := steady left_earlier left_earlier_l1a right_mark mark_cycle learn
+FRAME_READER_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: frame-reader-unit-test
+TEST_TARGETS += frame-reader-unit-test
+
+$(FRAME_READER_BUILD)/obj/Vframe_reader_tb: $(FRAME_READER_RTL) tb/unit/frame_reader_tb.sv
+	@mkdir -p $(FRAME_READER_BUILD)
+	verilator --binary --timing -O1 -j 2 -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+	  --top-module frame_reader_tb -Mdir $(abspath $(FRAME_READER_BUILD)/obj) $(abspath $^) \
+	  > $(FRAME_READER_BUILD)/build.log 2>&1 || { tail -20 $(FRAME_READER_BUILD)/build.log; exit 1; }
+
+# A run passes only with a zero exit and its PASS line
+frame-reader-unit-test: $(FRAME_READER_BUILD)/obj/Vframe_reader_tb
+	@failed=0; \
+	for test in $(FRAME_READER_TESTS); do \
+	  failing=""; \
+	  for seed in $(FRAME_READER_SEEDS); do \
+	    log=$(FRAME_READER_BUILD)/$$test.$$seed.log; \
+	    timeout 300 $< +test=$$test +seed=$$seed > $$log 2>&1 && grep -q "frame_reader_tb $$test: PASS" $$log \
+	      || failing="$$failing $$seed"; \
+	  done; \
+	  if [ -z "$$failing" ]; then echo "frame-reader-unit-test $$test: passed, seeds $(FRAME_READER_SEEDS)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "frame-reader-unit-test $$test: FAILED with seeds$$failing"; \
+	    for seed in $$failing; do \
+	      log=$(FRAME_READER_BUILD)/$$test.$$seed.log; \
+	      { grep -m 1 "in the bring-up" $$log; grep "FAIL at" $$log | grep -v -m 1 "in the bring-up"; } | sed "s/^ */  seed $$seed: /"; \
+	      grep -q "FAIL at" $$log || tail -2 $$log; \
+	    done; \
+	  fi; \
+	done; \
+	log=$(FRAME_READER_BUILD)/planted.log; \
+	if timeout 300 $< +test=steady +seed=1 +plant=1 > $$log 2>&1; then \
+	  failed=$$((failed + 1)); echo "frame-reader-unit-test planted label: NOT caught"; \
+	elif grep -q "FAIL at cycle [0-9]*: read label" $$log && grep -q "frame_reader_tb steady: FAIL" $$log; then \
+	  echo "frame-reader-unit-test planted label: caught"; \
+	else \
+	  failed=$$((failed + 1)); echo "frame-reader-unit-test planted label: run failed without the label check"; tail -3 $$log; \
+	fi; \
+	test $$failed -eq 0
