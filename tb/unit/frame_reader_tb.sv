@@ -225,6 +225,7 @@ module frame_reader_tb;
   bit  allow_pass = 1;
   bit  allow_jump = 1;
   bit  placed_required = 0;
+  bit  placed_seen = 0;
   int  placed_grace = 0;
 
   bit          have_label = 0;
@@ -341,6 +342,7 @@ module frame_reader_tb;
       have_label = 0;
       jump_pending = 0;
       passes_since = 0;
+      placed_seen = 0;
     end
 
     // Pulses
@@ -405,8 +407,12 @@ module frame_reader_tb;
         if (passes_since != (read_skip ? 1 : 0))
           fail($sformatf("%0d read_pass pulses before the read of label %0d, read_skip %0b", passes_since, read_label,
                          read_skip));
-        if (jump_pending) begin
-          if (step != 4'd1) $display("  read jump from label %0d to %0d at cycle %0d", label_last, read_label, cycle);
+        // Until a read has been placed after a reset, the first load of p may
+        // restart the reads without read_jump (doc/lanes.rst)
+        if (jump_pending || !placed_seen) begin
+          if (step != 4'd1)
+            $display("  read %s from label %0d to %0d at cycle %0d", jump_pending ? "jump" : "restart before placing",
+                     label_last, read_label, cycle);
         end else if (step != (read_skip ? 4'd2 : 4'd1))
           fail($sformatf("read label %0d after %0d, read_skip %0b", read_label, label_last, read_skip));
         if (read_skip && step == 4'd2) begin
@@ -418,6 +424,7 @@ module frame_reader_tb;
       end
       if (read_skip && !allow_pass) fail($sformatf("read_skip at label %0d while no move is under way", read_label));
       have_label = 1;
+      if (read_placed) placed_seen = 1;
       jump_pending = 0;
       passes_since = 0;
       label_last = read_label;
