@@ -100,7 +100,13 @@ Test sequence
 2. Every line of ``registers.txt`` is written, and with ``+readback=1`` read
    back. ``ERROR_CLEAR`` is written and the timing counters are read.
 3. BCRs start at the next whole orbit. After ``sync_orbits`` orbits (2) the
-   data start, so the bunch counter is synchronized when they arrive.
+   data start, so the bunch counter is synchronized when they arrive. With
+   ``bcr_from_start=1`` the BCRs have run on the same orbit grid since
+   crossing 0, as from front ends that were powered before the board. They
+   then meet the bring-up and the configuration, and until ``ORBIT_LENGTH``
+   is written they miss the counter's wrap and only clear it. The valid words
+   that start during the configuration are checked like any word outside the
+   data, but not compared with the model.
 4. Resets, relocks or a stop of the bunch clock take place at the data
    crossing given by their plusarg.
 5. After the data and ``tail_crossings`` (48) idle crossings the final
@@ -376,6 +382,7 @@ Plusarg                   Meaning
 ``osc_ppm``               25 MHz oscillator offset, default -15
 ``lock_timeout_us``       limit for step 1, default 1,500
 ``sync_orbits``           orbits of BCR before the data, default 2
+``bcr_from_start=1``      BCRs every ``ORBIT_LENGTH`` crossings from crossing 0
 ``tail_crossings``        idle crossings after the data, default 48
 ``min_compared``          words that must be compared, default every comparable one
 ``max_invalid``           invalid words allowed where the model has a word, default 0
@@ -393,6 +400,9 @@ Plusarg                   Meaning
                           clear, counter synchronized, margin latches clear
 ``check_timing=1``        ``TIMING_DISAGREE``, ``TIMING_CRC_ERRORS`` and
                           ``EVENT_COUNTER`` moved by what the stimulus holds
+``check_events=1``        ``EVENT_COUNTER`` after the data equal to the L1As of
+                          the data from the last ECR on. A case without an ECR
+                          fails.
 ``check_errors=1``        ``ERROR_COUNT`` and the latches equal the model, then one
                           ``ERROR_CLEAR`` clears them
 ``min_wraps``             orbit wraps that must be compared
@@ -480,7 +490,10 @@ Plusarg                   Meaning
 ``monitor_corrupt=1``     add one cluster to the model's multiplicity histogram
 ``check_mark_learn=1``    half an orbit after the second BCR, ``BCR_PERIOD`` must
                           read ``ORBIT_LENGTH`` with no flag and
-                          ``BCR_PERIOD_ERRORS`` 0, and again after the data
+                          ``BCR_PERIOD_ERRORS`` 0, ``d`` in ``MARK_STATUS``
+                          must be 0 and the mark margin flag clear, and all
+                          again after the data, with ``MARK_CONTROL`` then
+                          equal to ``mark_cycle_expected``
 ``mark_cycle_expected``   ``MARK_CYCLE`` that the case needs the hardware to learn
                           at the first BCR, checked with ``MARK_AUTO`` clear
 ``mark_write_at``,        ``MARK_CONTROL`` writes at these data crossings, and

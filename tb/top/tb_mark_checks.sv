@@ -119,6 +119,18 @@
     end
 `endif
 
+`ifndef NETLIST_SMOKE
+  // Learning of MARK_CYCLE, for the log
+  always @(posedge dut.pipe_clk)
+    if (dut.mark_cycle_learned) begin
+      string reference;
+      if (dut.select_crystal) reference = "on the crystal";
+      else reference = "on the bunch clock";
+      if (dut.reference_settling) reference = {reference, ", settling"};
+      $display("%t MARK_CYCLE learned as %0d at a BCR, reference %s", $realtime, dut.mark_cycle_observed, reference);
+    end
+`endif
+
   // Pipeline reset edges, to place each reset against the orbit
   real pipe_reset_time = 0.0;
 
@@ -128,10 +140,19 @@
   // Learned MARK_CYCLE and the BCR period
   //
   // MARK_CYCLE is learned at the first BCR, so the second BCR gives the first
-  // period, half an orbit before this read.
+  // period, half an orbit before this read. With bcr_from_start it is learned
+  // during bring-up, and the read comes at the same point. A MARK_CYCLE
+  // learned from the settled bunch clock leaves every later edge at d = 0,
+  // with the mark margin flag clear.
+  task automatic mark_settled_check(input string when, input logic [31:0] mark, input logic [31:0] trigger);
+    if (mark[5:4] != 2'b00)
+      fail($sformatf("MARK_STATUS %08h %s, the last edge at d = %0d", mark, when, $signed(mark[5:4])));
+    if (trigger[6]) fail($sformatf("mark margin flag set %s (TRIGGER_STATUS %08h)", when, trigger));
+  endtask
+
   task automatic mark_learn_checks();
-    logic [31:0] control, mark, period, period_errors;
-    wait_crossing(bcr_base + orbit_length + orbit_length / 2);
+    logic [31:0] control, mark, period, period_errors, trigger;
+    wait_crossing(first_bcr + orbit_length + orbit_length / 2);
     read_register(MARK_CONTROL, control);
     read_register(MARK_STATUS, mark);
     read_register(BCR_PERIOD, period);
@@ -145,6 +166,10 @@
       if (period[11:0] != 12'(orbit_length) || period[16])
         fail($sformatf("BCR_PERIOD %08h after the second BCR, expected %0d and no flag", period, orbit_length));
       if (period_errors != 0) fail($sformatf("BCR_PERIOD_ERRORS %0d after the second BCR", period_errors));
+      // Read here only, since a read takes about 2 us and the MARK_CONTROL
+      // writes of a case may follow closely
+      read_register(TRIGGER_STATUS, trigger);
+      mark_settled_check("after the second BCR", mark, trigger);
     end
   endtask
 
@@ -251,7 +276,7 @@
   endtask
 
   task automatic mark_finish();
-    logic [31:0] control, mark, period, period_errors;
+    logic [31:0] control, mark, period, period_errors, trigger;
     wait (mark_done);
     strobe_watch = 0;
     label_watch = 0;
@@ -283,6 +308,12 @@
       if (period_errors != 0) fail($sformatf("BCR_PERIOD_ERRORS %0d at the end", period_errors));
       if (mark_write.size() > 0 && control != 32'(mark_write[mark_write.size() - 1]))
         fail($sformatf("MARK_CONTROL reads %08h after the last write of %08h", control, mark_write[mark_write.size() - 1]));
+      if (check_mark_learn && mark_write.size() == 0) begin
+        read_register(TRIGGER_STATUS, trigger);
+        if (mark_cycle_expected >= 0 && control != 32'(mark_cycle_expected))
+          fail($sformatf("MARK_CONTROL reads %08h at the end, expected %08h", control, mark_cycle_expected));
+        mark_settled_check("at the end", mark, trigger);
+      end
     end
 
     if (latency_expected > 0.0) begin

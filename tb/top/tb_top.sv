@@ -162,6 +162,9 @@ module tb_top;
   real   watch_us = 0.0;
   bit    check_counters = 0;
   bit    check_timing = 0;
+  bit    check_events = 0;
+  bit    bcr_from_start = 0;
+  longint first_bcr;
   bit    check_errors = 0;
   int    reset_domain = -1;
   int    reset_at = -1;
@@ -253,6 +256,8 @@ module tb_top;
     void'($value$plusargs("watch_us=%f", watch_us));
     if ($test$plusargs("check_counters=1")) check_counters = 1;
     if ($test$plusargs("check_timing=1")) check_timing = 1;
+    if ($test$plusargs("check_events=1")) check_events = 1;
+    if ($test$plusargs("bcr_from_start=1")) bcr_from_start = 1;
     if ($test$plusargs("check_errors=1")) check_errors = 1;
     void'($value$plusargs("reset_domain=%d", reset_domain));
     void'($value$plusargs("reset_at=%d", reset_at));
@@ -645,9 +650,9 @@ module tb_top;
       fail($sformatf("recovery took %.1f us, above the limit of %.0f us", recovery / 1.0e6, max_recovery_us));
   endtask
 
-  // After the data: event numbers count from the last ECR, and the timing counters
-  task automatic lost_clock_final();
-    logic [31:0] value, orbits;
+  // Event numbers count from the last ECR of the data
+  task automatic event_counter_check();
+    logic [31:0] value;
     int expected, last_ecr;
     logic [11:0] payload;
     logic [3:0] command;
@@ -665,9 +670,15 @@ module tb_top;
     end
     read_register(EVENT_COUNTER, value);
     $display("EVENT_COUNTER %0d, %0d accepts since the last ECR (data crossing %0d)", value, expected, last_ecr);
-    if (last_ecr < 0) fail("the case has no ECR after the return, so event numbers are not checked");
+    if (last_ecr < 0) fail("the case has no ECR in its data, so event numbers are not checked");
     else if (value != expected) fail("EVENT_COUNTER differs from the accepts since the last ECR");
+  endtask
 
+  // After a lost clock: event numbers and the timing counters
+  task automatic lost_clock_final();
+    logic [31:0] value, orbits;
+
+    event_counter_check();
     read_register(BCR_PERIOD, value);
     read_register(ORBIT_COUNTER, orbits);
     $display("BCR_PERIOD %08h, ORBIT_COUNTER %0d", value, orbits);
@@ -710,6 +721,8 @@ module tb_top;
         fail($sformatf("EVENT_COUNTER moved by %0d, the stimulus has %0d accepts", value - events_before, expected));
       $display("EVENT_COUNTER moved by %0d (stimulus %0d)", value - events_before, expected);
     end
+
+    if (check_events && clock_stop_at < 0) event_counter_check();
 
     if (check_errors) begin
       load_model_errors();
@@ -831,6 +844,7 @@ module tb_top;
     read_plusargs();
     configured = 1;
     load_case();
+    if (bcr_from_start) bcr_base = 0;
     if (check_errors) load_model_errors();
 
     wait_ready("bring-up");
@@ -839,16 +853,18 @@ module tb_top;
     write_register(ERROR_CLEAR, 32'd1);
     snapshot();
 
-    // BCRs from the next whole orbit, data after sync_orbits more
-    bcr_base = ((now_crossing() + 24) / orbit_length + 1) * orbit_length;
-    data_start = bcr_base + sync_orbits * orbit_length;
+    // BCRs from the next whole orbit, data after sync_orbits more. With
+    // bcr_from_start they have run on the same orbit grid since crossing 0.
+    first_bcr = ((now_crossing() + 24) / orbit_length + 1) * orbit_length;
+    if (!bcr_from_start) bcr_base = first_bcr;
+    data_start = first_bcr + sync_orbits * orbit_length;
     $display("%t BCR from crossing %0d, data from crossing %0d", $realtime, bcr_base, data_start);
     end_crossing = data_start + crossings + tail_crossings;
     monitor_start();
     mark_start();
 
     // The first BCR comes at an arbitrary count, so BCR_ERRORS is taken after it
-    wait_crossing(bcr_base + CYCLE);
+    wait_crossing(first_bcr + CYCLE);
     read_register(BCR_ERRORS, bcr_errors_before);
 
     if (reset_at >= 0) begin
