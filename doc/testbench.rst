@@ -547,6 +547,12 @@ Case                     What it checks                                         
                          sides from one crossing on, then whole words with that
                          side's half two bits earlier and the latency otherwise
                          unchanged
+``tb_ref_offset_``       an ECR and then an L1A in each of 8,000 crossings on a     smoke
+``accepts``              924-crossing orbit, with ``REF_OFFSET`` written from 0
+                         to 6 on the left 252 crossings into the train. Every
+                         word valid or zero, whole words back within 1 ms,
+                         ``EVENT_COUNTER`` 8,000 after the train, read strobes
+                         three cycles apart, every label read once
 ``tb_reference_early``   left reference lane 7 bits before the timing lane,         smoke
                          ``OUTPUT_DELAY`` 1 on both sides, whole words and
                          ``MARGIN_LATCH_OTHER`` clear (``doc/lanes.rst``,
@@ -841,6 +847,14 @@ edges by 4.5 ps, which is within the 5 ps of ``edge_tolerance_ps``.
 With an offset of 9 ppm and the crystal in phase with the bunch clock at the
 forced switch, the PLL model moved the output edges by about 600 ps at the
 switch. The cause in the model has not been traced.
+
+``tb_ref_offset_accepts`` counts accepts rather than words. An ``l1a_rate``
+of 1.0 from ``l1a_start`` gives an L1A in every crossing up to the end of the
+data, so a crossing that the pipeline never reads leaves ``EVENT_COUNTER``
+one short of the L1As sent since the ECR (``check_events``), whatever the
+words show. The left side aligns again for the new offset with its mark
+earlier than before, so the read anchor taken when it is ready again lies
+earlier than the old one (``doc/lanes.rst``, "Read anchor").
 
 The results of the newer cases on the RTL of ee0fcf6 are in
 ``runs/2026-12-23-fault-cases-2``.
