@@ -577,6 +577,12 @@ Case                     What it checks                                         
                          no ``BCR_PERIOD_ERRORS`` from the second BCR on, every
                          word valid from the crossing after it, read strobes three
                          cycles apart
+``tb_mark_learn_``       BCRs from crossing 0, so that ``MARK_CYCLE`` is learned    smoke
+``crystal``              during bring-up, with the crystal 150 ps after the bunch
+                         clock and the lanes sampled late in their bits.
+                         ``MARK_CYCLE`` learned as 1, the value of the settled
+                         bunch clock, with ``d`` 0 and the mark margin flag clear
+                         after the second BCR and at the end
 ``tb_mark_control``      ``MARK_CONTROL`` written 2 and, 1,000 crossings later, 1   smoke
                          while running with ``MARK_CYCLE`` 1, every word valid and
                          equal to the model, ``BCR_ERRORS`` and the margin
@@ -855,6 +861,19 @@ one short of the L1As sent since the ECR (``check_events``), whatever the
 words show. The left side aligns again for the new offset with its mark
 earlier than before, so the read anchor taken when it is ready again lies
 earlier than the old one (``doc/lanes.rst``, "Read anchor").
+
+``tb_mark_learn_crystal`` needs a BCR while the right side is ready on the
+crystal, which the usual sequence never gives because its BCRs start after
+the configuration. With ``bcr_from_start`` they run from crossing 0. The
+crystal also has to put the mark into another pipeline cycle than the settled
+bunch clock does, and a crystal 150 ps late moves every clock of the device by
+the same amount, so this happens only where the reference lanes are sampled in
+another bit. At tap 64 the lanes of the case (``skew_base_ps`` 5,653) are
+sampled 125 ps before the end of a bit. On the crystal that sample falls 25 ps
+into the next bit, while the reference-lane sweeps after the move take tap 60,
+which leaves it 25 ps before the end of the same bit. The sides then align
+with the mark in another pipeline cycle. Lanes one bit later (7,435 ps) are
+sampled alike, but their mark stays in phase 1 on both clocks.
 
 The results of the newer cases on the RTL of ee0fcf6 are in
 ``runs/2026-12-23-fault-cases-2``.
