@@ -876,7 +876,9 @@ with the mark in another pipeline cycle. Lanes one bit later (7,435 ps) are
 sampled alike, but their mark stays in phase 1 on both clocks.
 
 The results of the newer cases on the RTL of ee0fcf6 are in
-``runs/2026-12-23-fault-cases-2``.
+``runs/2026-12-23-fault-cases-2``, and those of ``tb_ref_offset_accepts`` and
+``tb_mark_learn_crystal`` on the RTL of 373cc34 in
+``runs/2026-12-23-fault-cases-3``.
 
 Not covered: a relock or lock loss during a register access at the pins (the
 aborted answer), a reset of one word-clock side with the readout running, and
