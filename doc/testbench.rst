@@ -100,7 +100,13 @@ Test sequence
 2. Every line of ``registers.txt`` is written, and with ``+readback=1`` read
    back. ``ERROR_CLEAR`` is written and the timing counters are read.
 3. BCRs start at the next whole orbit. After ``sync_orbits`` orbits (2) the
-   data start, so the bunch counter is synchronized when they arrive.
+   data start, so the bunch counter is synchronized when they arrive. With
+   ``bcr_from_start=1`` the BCRs have run on the same orbit grid since
+   crossing 0, as from front ends that were powered before the board. They
+   then meet the bring-up and the configuration, and until ``ORBIT_LENGTH``
+   is written they miss the counter's wrap and only clear it. The valid words
+   that start during the configuration are checked like any word outside the
+   data, but not compared with the model.
 4. Resets, relocks or a stop of the bunch clock take place at the data
    crossing given by their plusarg.
 5. After the data and ``tail_crossings`` (48) idle crossings the final
@@ -376,6 +382,7 @@ Plusarg                   Meaning
 ``osc_ppm``               25 MHz oscillator offset, default -15
 ``lock_timeout_us``       limit for step 1, default 1,500
 ``sync_orbits``           orbits of BCR before the data, default 2
+``bcr_from_start=1``      BCRs every ``ORBIT_LENGTH`` crossings from crossing 0
 ``tail_crossings``        idle crossings after the data, default 48
 ``min_compared``          words that must be compared, default every comparable one
 ``max_invalid``           invalid words allowed where the model has a word, default 0
@@ -393,6 +400,9 @@ Plusarg                   Meaning
                           clear, counter synchronized, margin latches clear
 ``check_timing=1``        ``TIMING_DISAGREE``, ``TIMING_CRC_ERRORS`` and
                           ``EVENT_COUNTER`` moved by what the stimulus holds
+``check_events=1``        ``EVENT_COUNTER`` after the data equal to the L1As of
+                          the data from the last ECR on. A case without an ECR
+                          fails.
 ``check_errors=1``        ``ERROR_COUNT`` and the latches equal the model, then one
                           ``ERROR_CLEAR`` clears them
 ``min_wraps``             orbit wraps that must be compared
@@ -480,7 +490,10 @@ Plusarg                   Meaning
 ``monitor_corrupt=1``     add one cluster to the model's multiplicity histogram
 ``check_mark_learn=1``    half an orbit after the second BCR, ``BCR_PERIOD`` must
                           read ``ORBIT_LENGTH`` with no flag and
-                          ``BCR_PERIOD_ERRORS`` 0, and again after the data
+                          ``BCR_PERIOD_ERRORS`` 0, ``d`` in ``MARK_STATUS``
+                          must be 0 and the mark margin flag clear, and all
+                          again after the data, with ``MARK_CONTROL`` then
+                          equal to ``mark_cycle_expected``
 ``mark_cycle_expected``   ``MARK_CYCLE`` that the case needs the hardware to learn
                           at the first BCR, checked with ``MARK_AUTO`` clear
 ``mark_write_at``,        ``MARK_CONTROL`` writes at these data crossings, and
@@ -538,6 +551,12 @@ Case                     What it checks                                         
                          sides from one crossing on, then whole words with that
                          side's half two bits earlier and the latency otherwise
                          unchanged
+``tb_ref_offset_``       an ECR and then an L1A in each of 8,000 crossings on a     smoke
+``accepts``              924-crossing orbit, with ``REF_OFFSET`` written from 0
+                         to 6 on the left 252 crossings into the train. Every
+                         word valid or zero, whole words back within 1 ms,
+                         ``EVENT_COUNTER`` 8,000 after the train, read strobes
+                         three cycles apart, every label read once
 ``tb_reference_early``   left reference lane 7 bits before the timing lane,         smoke
                          ``OUTPUT_DELAY`` 1 on both sides, whole words and
                          ``MARGIN_LATCH_OTHER`` clear (``doc/lanes.rst``,
@@ -562,6 +581,12 @@ Case                     What it checks                                         
                          no ``BCR_PERIOD_ERRORS`` from the second BCR on, every
                          word valid from the crossing after it, read strobes three
                          cycles apart
+``tb_mark_learn_``       BCRs from crossing 0, so that ``MARK_CYCLE`` is learned    smoke
+``crystal``              during bring-up, with the crystal 150 ps after the bunch
+                         clock and the lanes sampled late in their bits.
+                         ``MARK_CYCLE`` learned as 1, the value of the settled
+                         bunch clock, with ``d`` 0 and the mark margin flag clear
+                         after the second BCR and at the end
 ``tb_mark_control``      ``MARK_CONTROL`` written 2 and, 1,000 crossings later, 1   smoke
                          while running with ``MARK_CYCLE`` 1, every word valid and
                          equal to the model, ``BCR_ERRORS`` and the margin
@@ -833,8 +858,31 @@ With an offset of 9 ppm and the crystal in phase with the bunch clock at the
 forced switch, the PLL model moved the output edges by about 600 ps at the
 switch. The cause in the model has not been traced.
 
+``tb_ref_offset_accepts`` counts accepts rather than words. An ``l1a_rate``
+of 1.0 from ``l1a_start`` gives an L1A in every crossing up to the end of the
+data, so a crossing that the pipeline never reads leaves ``EVENT_COUNTER``
+one short of the L1As sent since the ECR (``check_events``), whatever the
+words show. The left side aligns again for the new offset with its mark
+earlier than before, so the read anchor taken when it is ready again lies
+earlier than the old one (``doc/lanes.rst``, "Read anchor").
+
+``tb_mark_learn_crystal`` needs a BCR while the right side is ready on the
+crystal, which the usual sequence never gives because its BCRs start after
+the configuration. With ``bcr_from_start`` they run from crossing 0. The
+crystal also has to put the mark into another pipeline cycle than the settled
+bunch clock does, and a crystal 150 ps late moves every clock of the device by
+the same amount, so this happens only where the reference lanes are sampled in
+another bit. At tap 64 the lanes of the case (``skew_base_ps`` 5,653) are
+sampled 125 ps before the end of a bit. On the crystal that sample falls 25 ps
+into the next bit, while the reference-lane sweeps after the move take tap 60,
+which leaves it 25 ps before the end of the same bit. The sides then align
+with the mark in another pipeline cycle. Lanes one bit later (7,435 ps) are
+sampled alike, but their mark stays in phase 1 on both clocks.
+
 The results of the newer cases on the RTL of ee0fcf6 are in
-``runs/2026-12-23-fault-cases-2``.
+``runs/2026-12-23-fault-cases-2``, and those of ``tb_ref_offset_accepts`` and
+``tb_mark_learn_crystal`` on the RTL of 373cc34 in
+``runs/2026-12-23-fault-cases-3``.
 
 Not covered: a relock or lock loss during a register access at the pins (the
 aborted answer), a reset of one word-clock side with the readout running, and
