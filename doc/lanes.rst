@@ -258,8 +258,9 @@ crossings later. Nothing but a load of ``p`` moves the anchor, which happens
 after a timing-lane lock, after either side becomes ready and after a mark
 error, and it moves only when the mark edges themselves have moved against
 the pipeline clock. A move of the labels by more than one crossing (a
-``FRAME_DELAY`` write of more than one unit, or ``p`` reloaded further off)
-restarts the reads at the anchor, which reads labels twice or skips them.
+``FRAME_DELAY`` write of more than one unit, or ``p`` reloaded further off),
+or by one crossing while the reads are already late, restarts the reads at
+the anchor, which reads labels twice or skips them with their commands.
 The crossing control takes that restart (``read_jump``) like a mark error, so
 the words stay invalid until the next BCR at label 0, which sets the counter
 afresh without a BCR error.

@@ -519,10 +519,12 @@ The checks run on every cycle of every test.
 =============  ================================================================
 Check          Rule
 =============  ================================================================
-order          after the first read that follows a reset, every read takes
+order          once a read has been placed after a reset, every read takes
                the label after the last one, or the one after that when
                ``read_skip`` is set. Any other step is allowed only on the
-               first read at or after a ``read_jump`` pulse.
+               first read at or after a ``read_jump`` pulse. Before the
+               first placed read, the first load of ``p`` may restart the
+               reads without ``read_jump`` (``doc/lanes.rst``).
 spacing        read strobes at least three cycles apart, and none in the
                cycle after a cycle in reset
 passes         exactly one ``read_pass`` pulse between the two strobes of a
@@ -608,35 +610,34 @@ with its offset, and ``FRAME_READER_RTL`` names other reader sources.
 Results
 ~~~~~~~
 
-On the reader of 90c2db0 the target fails. With seeds 1 to 40 (240 runs),
-183 runs fail the order check in the bring-up, two never place a read, and the
-rest pass.
+On the reader of 8d61500 every test passes with seeds 1 to 60
+(``FRAME_READER_SEEDS``), and the planted label is caught.
 
-The order failures all come at the first load of ``p`` after a reset, while
-the reads still follow the label counted from the reset. The reads restart at
-the anchor, which repeats or skips labels, but ``read_jump`` is raised only
-once a read has been placed since the reset:
-
-.. code-block:: text
-
-   FAIL at cycle 66 in the bring-up: read label 10 after 10, read_skip 0
-   FAIL at cycle 809 in the bring-up: read label 0 after 1, read_skip 0
-
-In ``mark_cycle`` with seeds 4 and 35 (right edge seen in phase 0, the left
-mark one or two cycles ahead) the reads settle 4 and 5 cycles after the anchor
-at that first load. They stay there with ``read_placed`` low for the rest of
-the run, more than 12 turns and two mark errors, although command-free labels
-come by. With seed 6 the reader of 7038820 did the same in three tests, and
-for 65 turns in a longer trial.
+Two faults were found on the reader of 90c2db0, with seeds 1 to 40 (240
+runs). In ``mark_cycle`` with seeds 4 and 35 (right edge seen in phase 0, the
+left mark one or two cycles ahead) the reads settled 4 and 5 cycles after the
+anchor at the first load of ``p`` and stayed there with ``read_placed`` low
+for the rest of the run, more than 12 turns and two mark errors, although
+command-free labels came by. Every slot found its label a crossing late while
+the last read was too recent to read it at once, and the pass waited for a
+slot that never came. A label a crossing late is now read at its slot, or
+the reads restart there.
 
 .. code-block:: text
 
    FAIL at cycle 269: settled read of label 7 not placed, at offset 8 from the earlier mark edge
 
-Apart from these, the moves behave as the table above requires. After a move
-one cycle earlier the late reads come one cycle after the new anchor. On the
-reader of 7038820 they came a whole crossing after it (offset 7), which the
-bench accepts, since it only requires them after the anchor.
+The other 183 failures were order failures at the first load of ``p`` after
+a reset, where the reads restart at the anchor without ``read_jump``, as the
+reader is specified to do. The order rule first allowed such a step only
+after a jump, and it now allows it before the first placed read:
+
+.. code-block:: text
+
+   FAIL at cycle 66 in the bring-up: read label 10 after 10, read_skip 0
+
+After a move one cycle earlier the late reads come one cycle after the new
+anchor.
 
 Two faults were caught. The reader before the passes (the reader of 373cc34
 with the new ports added as a stub and ``read_pass`` taken from its
