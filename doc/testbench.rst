@@ -864,7 +864,10 @@ data, so a crossing that the pipeline never reads leaves ``EVENT_COUNTER``
 one short of the L1As sent since the ECR (``check_events``), whatever the
 words show. The left side aligns again for the new offset with its mark
 earlier than before, so the read anchor taken when it is ready again lies
-earlier than the old one (``doc/lanes.rst``, "Read anchor").
+earlier than the old one (``doc/lanes.rst``, "Read anchor"). The reads then
+stay late, with zero words, until the first crossing without a command, which
+here is the first one after the train, so the case allows 8,000 invalid words
+and needs only 12,000 compared.
 
 ``tb_mark_learn_crystal`` needs a BCR while the right side is ready on the
 crystal, which the usual sequence never gives because its BCRs start after
@@ -881,7 +884,7 @@ sampled alike, but their mark stays in phase 1 on both clocks.
 
 The results of the newer cases on the RTL of ee0fcf6 are in
 ``runs/2026-12-23-fault-cases-2``, and those of ``tb_ref_offset_accepts`` and
-``tb_mark_learn_crystal`` on the RTL of 373cc34 in
+``tb_mark_learn_crystal`` on the RTL of 373cc34 and of 8d61500 in
 ``runs/2026-12-23-fault-cases-3``.
 
 Not covered: a relock or lock loss during a register access at the pins (the

@@ -34,7 +34,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `make -j7 -k tb-smoke` on f0ef2da (the RTL of c262b16, which is also the RTL of this README's commit), from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of the commit named in the last line of this section, and from the runs named in each row. The place-and-route figures come from `runs/2026-12-23-full-pnr-17` (`make -k full` on a clean clone of c262b16). Every run named here has its record in `runs/` or is a make target that repeats it.
+The testbench figures come from `make -j8 -k tb-smoke` on the RTL of 8d61500, which is also the RTL of this README's commit, from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of the commit named in the last line of this section, and from the runs named in each row. The place-and-route figures come from `runs/2026-12-23-full-pnr-18` (`make -k full` on a clean clone of ef87408, the RTL of 8d61500). Every run named here has its record in `runs/` or is a make target that repeats it.
 
 `bash .ci/run` with an empty HOME passed on a clean clone of 3fb0933 in 21 min 54 s: `tb-smoke` 32 passed, 0 failed, none listed; `monitor-top-test` 3 passed; 15 planted faults caught and one listed as equivalent. The commits after 3fb0933 change this README only.
 
@@ -46,8 +46,10 @@ The testbench figures come from `make -j7 -k tb-smoke` on f0ef2da (the RTL of c2
 | Pin and bank plan from the Trellis database, checked, with a generated LPF (40 LVDS pairs, 20 per side) | `make pins-check pins-pack`, bad tables fail |
 | Register protocol model-checked before its RTL, 555,625 states, bad variants rejected | `make model`, `runs/model` |
 | Reference model of the trigger words and readout records, with unit tests from the specification | `make model-unit-test` (118 tests), planted faults caught |
-| The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 32 cases pass through the pins with none listed as failing, every compared trigger word and readout record equal to the model (f0ef2da); the three top-level monitoring cases passed at d8a82df |
+| The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 34 cases pass through the pins with none listed as failing, every compared trigger word and readout record equal to the model (RTL of 8d61500); the three top-level monitoring cases passed at d8a82df |
 | Phase step of the bunch clock, `REF_OFFSET` writes on both sides, a learned `MARK_CYCLE`, pipeline resets stepped through the crossing cycle and a crossing clock 200 ps early, late and stepped across the pipeline edge: every word whole or zero, equal to the model, at the usual latency | `tb_phase_step`, `tb_ref_offset`, `tb_mark_learn`, `tb_reset_pipeline_phase`, `tb_crossing_skew_early`, `_late`, `_step`, each failing on the RTL of 868a4bf except `_late` (`runs/2026-12-22-fault-cases`, `doc/design_review.rst` L18 to L27) |
+| `REF_OFFSET` 0 to 6 on the left in the middle of 8,000 L1As in a row: `EVENT_COUNTER` 8,000, every crossing that carries a command read with it, one crossing without a command passed over and counted, every word whole or zero and equal to the model | `tb_ref_offset_accepts`, failing on the RTL of 373cc34 with 7,999 (`runs/2026-12-23-fault-cases-3`, `doc/design_review.rst` L33); `make frame-reader-unit-test` (six tests, seeds 1 to 60 passed on 8d61500, a planted label caught) |
+| `MARK_CYCLE` learned with BCRs from power-on and the crystal 150 ps late: learned on the settled bunch clock, `MARK_CONTROL` 1, `d` = 0 and the mark margin flag clear after bring-up | `tb_mark_learn_crystal`, failing on the RTL of 373cc34 with `MARK_CYCLE` 0 learned on the crystal (`doc/design_review.rst` L34) |
 | `MARK_CONTROL` writes that keep the label, alone and three times in pairs 3 µs apart with many tracks: every word valid and equal to the model, every crossing read once, read strobes three cycles apart, margin latches clear | `tb_mark_control`, `tb_mark_write_pair`, both failing on the RTL of ee0fcf6 (`runs/2026-12-23-fault-cases-2`, `doc/design_review.rst` L20, L28) |
 | Left reference lane 7 bits before the timing lane at two phases of the word clocks, with `OUTPUT_DELAY` 1 on both sides: whole words equal to the model, each half at the latency of an equal-skew run, margin latches clear | `tb_reference_early`, `tb_reference_early_phase`, both failing on ee0fcf6 with `MARGIN_LATCH_OTHER` 2 (`doc/design_review.rst` L19) |
 | A reference lane (lane 0 or the timing lane) sweeping when the reference moves back to the bunch clock after a lost clock: both halves at the latency of before the loss, every edge within 5 ps | `tb_phase_step_sweep`, `tb_phase_step_sweep_timing`, both failing on ee0fcf6 with one half a bit early (`doc/design_review.rst` L29) |
@@ -57,11 +59,11 @@ The testbench figures come from `make -j7 -k tb-smoke` on f0ef2da (the RTL of c2
 | Readout at the rate: 10 ms of 100 kHz accepts with four-crossing windows, 999 events equal to the model, no overflow, 536.1 Mb/s on the wire; above the rate every dropped accept is in exactly one overflow record | `tb_rate`, `tb_overrate` (`make tb-long`, `runs/2026-12-21-pll-model`, `runs/2026-12-21-readout-closure`); `tb_rate` passes again on the RTL of 151ab34 (999 events equal to the model, 536.1 Mb/s, 17.031 crossings) and `tb_overrate` too (192 events and 71 overflow records for 381 accepts, every record compared) |
 | Register protocol at the pins: every counterexample trace, lost request and reply, duplicates, stale numbers, an Ethernet-domain reset in mid-access | `tb_protocol`, `tb_reset_ethernet`, `make ethernet-unit-test` (26 cases, seven planted faults caught) |
 | Each domain reset alone in mid-traffic with an access right after it | `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_reset_ethernet`, `tb_readout_reset_pipeline`, `make lane-side-test` |
-| Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 230.7 µs after the return, `RECOVERY_TIME` 230 µs, every lane locked within 886.1 µs with every lane forced to sweep, latency 17.031 crossings, 6,469 words compared with no mismatch) | `tb_lost_clock` (`make tb-long`) on the RTL of c262b16; other runs of the case gave 197.8 to 266.5 µs (`doc/clocks.rst`); `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
+| Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 230.7 µs after the return, `RECOVERY_TIME` 230 µs, every lane locked within 886.1 µs with every lane forced to sweep, latency 17.031 crossings, 6,469 words compared with no mismatch) | `tb_lost_clock` (`make tb-long`) on the RTL of c262b16, and the same figures on 90c2db0 (not run on 8d61500, whose reader differs from 90c2db0 in the restart for a label a crossing late); other runs of the case gave 197.8 to 266.5 µs (`doc/clocks.rst`); `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
 | Line coverage of the RTL by the testbenches: 96.1 % of 4,083 lines on the RTL of 151ab34 (89.6 % from the top-level cases alone at db3b09d, not measured again) | `make coverage`, `runs/2026-12-21-coverage`, `runs/2026-12-20-coverage` |
-| Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, frame stores and reader 183.7 to 208.9 at c262b16, lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), MAC with protocol engine 166.1 to 174.2 (167), protocol engine with hub and bridges 180.4 to 189.8, readout with the kept step copy 161.8 to 168.6, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context`, `runs/2026-12-23-timing-pipeline-ethernet` |
-| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: all four seeds route with the committed flow at c262b16, no hold violation, every cross-clock bound met, both word clocks met on every seed and Ethernet on seeds 1 to 3, and `timing-all` checks every seed against its stage stamp (pipeline timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-23-full-pnr-17`) |
-| The smoke test passes on the synthesized netlist, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings, at 151ab34, and again the same at b18d787 (spare carry halves tied high) and at 3c48770 (17.031 to 17.035 crossings, 144 s of simulation), and at c262b16 on run 17's netlist (296 of 296 words, 17.031 to 17.033 crossings) | `make netlist-smoke` (again passing at de40af9 with the testbench of the new cases; the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
+| Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, frame stores and reader 166.0 to 183.1 on the RTL of 8d61500 (183.7 to 208.9 at c262b16), lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), MAC with protocol engine 166.1 to 174.2 (167), protocol engine with hub and bridges 180.4 to 189.8, readout with the kept step copy 161.8 to 168.6, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context`, `runs/2026-12-23-timing-pipeline-ethernet` |
+| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: all four seeds route with the committed flow on the RTL of 8d61500, no hold violation, every cross-clock bound met, both word clocks met on every seed and Ethernet on seeds 1 and 3, and `timing-all` checks every seed against its stage stamp (pipeline timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-23-full-pnr-18`) |
+| The smoke test passes on the synthesized netlist, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings, at 151ab34, and again the same at b18d787 (spare carry halves tied high) and at 3c48770 (17.031 to 17.035 crossings, 144 s of simulation), at c262b16 on run 17's netlist and on run 18's netlist (RTL of 8d61500), each 296 of 296 words, 17.031 to 17.033 crossings | `make netlist-smoke` (again passing at de40af9 with the testbench of the new cases; the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
 | Planted faults in the RTL (trigger path, MAC, protocol engine, readout, monitoring, front-end I2C, frequency counters, crossing control, clock supervision), in both constraint files and in the carry map are caught | `make mutants` (17 rows, one listed as equivalent); rows 13 to 18 were drawn with seed 2112 and each was seen caught alone |
 | Carry chains map without nextpnr's feed cells: 325 `$alu` cases proved equal to the generic mapping by SAT, feed cells only where logic reads a carry-out (53 left in the image, 3,160 at ba0553a), and no carry input on the ground net (1,602 at 151ab34) | `make carry-check`, `doc/top.rst` |
@@ -71,8 +73,8 @@ The testbench figures come from `make -j7 -k tb-smoke` on f0ef2da (the RTL of c2
 
 | Item | State |
 |---|---|
-| Timing closure | Not met on the pipeline. Run 17 (c262b16, `make -k full`) routed all four seeds: both word clocks are met (left 88.93 to 92.23 MHz, right 93.81 to 96.91 against 80.16), Ethernet is met on seeds 1 to 3 (126.17 to 135.08 MHz) and misses on seed 4 (115.39), and the pipeline reaches 105.26 to 111.92 MHz against 120.24. Every cross-clock bound is met, the crossing-phase toggle at 1.03 to 1.43 ns against 3.0, and no seed has a hold violation. Against the figures stated before: the pipeline is above run 12's 94.97 to 99.69 MHz on every seed, but Ethernet on seed 4 fell below run 12's 117.73 to 123.38 MHz, to 115.39 MHz (run 16 had 104.92 to 111.14 on every seed). The pipeline's worst paths are long routes: a register bridge's read-modify-write hold into the gain registers' enables (two seeds), the conditioning's gain products and the cluster finder's gap prefix; Ethernet's on seed 4 is the Ethernet register reset into a bridge's reply data. No bitstream was written, since `bitstream` needs a passing timing check. `runs/2026-12-23-full-pnr-17`, `runs/2026-12-22-full-pnr-16` |
-| Resources against the estimates | The image packs into 61,241 of 83,640 logic cells (73.2 %) and 45,663 flip-flops at c262b16 (run 17), 60,735 and 45,466 at f3f70aa (60,817 cells at 151ab34 and b18d787), down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`; f3f70aa's figures differ by up to 64 per unit, 58,542 in all, `runs/2026-12-21-full-pnr-12`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
+| Timing closure | Not met on the pipeline. Run 18 (RTL of 8d61500, `make -k full`) routed all four seeds: both word clocks are met (left 88.68 to 92.20 MHz, right 92.33 to 94.19 against 80.16), Ethernet is met on seeds 1 and 3 (131.29 and 127.28 MHz) and misses on seeds 2 and 4 (114.03 and 123.87), and the pipeline reaches 102.30 to 108.31 MHz against 120.24. Every cross-clock bound is met, the crossing-phase toggle at 1.38 to 1.70 ns against 3.0, and no seed has a hold violation. Both clocks fell against run 17 (c262b16): the pipeline from 105.26 to 111.92 MHz to 102.30 to 108.31, and Ethernet from 126.17 to 135.08 MHz on seeds 1 to 3 and 115.39 on seed 4 to 114.03 to 131.29, met on two seeds instead of three. The worst paths are those of run 17, in units that this RTL change left alone: a register bridge's read-modify-write hold into the gain registers' enables, the cluster finder's gap prefix, and on Ethernet the Ethernet register reset into a bridge's reply data. No bitstream was written, since `bitstream` needs a passing timing check. `runs/2026-12-23-full-pnr-18`, `runs/2026-12-23-full-pnr-17` |
+| Resources against the estimates | The image packs into 61,433 of 83,640 logic cells (73.4 %) and 45,734 flip-flops on the RTL of 8d61500 (run 18), 61,241 and 45,663 at c262b16 (run 17), 60,735 and 45,466 at f3f70aa (60,817 cells at 151ab34 and b18d787), down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`; f3f70aa's figures differ by up to 64 per unit, 58,542 in all, `runs/2026-12-21-full-pnr-12`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
 | Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). The case has not been run since the reference settling was added. |
 | Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. `make full` carries every seed through its stage stamp to `timing-all` (runs 15 to 17). |
 
