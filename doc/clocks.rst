@@ -112,7 +112,8 @@ bunch                   oscillator              edge count                   Gra
 pipeline                oscillator              valid bit (LED, recovery     level, two flip-flops               8
                                                 time)
 PLL lock outputs        oscillator, pipeline    lock levels                  level, two flip-flops               --
-oscillator              Ethernet, pipeline      switch state, lock levels    level, two flip-flops               8
+oscillator              Ethernet, pipeline      switch state, lock levels,   level, two flip-flops               8
+                                                reference settling
 oscillator              left and right word     reference settling and       level, two flip-flops, not reset    8
                                                 select
 oscillator              bunch, crystal          reference select             level, two flip-flops on the        8
