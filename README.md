@@ -36,7 +36,7 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 The testbench figures come from `make -j8 -k tb-smoke` on the RTL of 8d61500, which is also the RTL of this README's commit, from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of the commit named in the last line of this section, and from the runs named in each row. The place-and-route figures come from `runs/2026-12-23-full-pnr-18` (`make -k full` on a clean clone of ef87408, the RTL of 8d61500). Every run named here has its record in `runs/` or is a make target that repeats it.
 
-`bash .ci/run` with an empty HOME passed on a clean clone of 55c43bc in 30 min 55 s, over the 20 minutes aimed at: `tb-smoke` 34 passed, 0 failed, none listed; `frame-reader-unit-test` six tests on seeds 1 to 8 and the planted label caught; `monitor-top-test` 3 passed; 15 planted faults caught and one listed as equivalent. The commits after 55c43bc change this README only.
+`bash .ci/run` with an empty HOME passed on a clean clone of 55c43bc in 30 min 55 s, over the 20 minutes aimed at: `tb-smoke` 34 passed, 0 failed, none listed; `frame-reader-unit-test` six tests on seeds 1 to 8 and the planted label caught; `monitor-top-test` 3 passed; 15 planted faults caught and one listed as equivalent. The commits after 55c43bc change this README and one table of `doc/clocks.rst` only.
 
 ### Met
 
