@@ -59,7 +59,7 @@ The testbench figures come from `make -j8 -k tb-smoke` on the RTL of 8d61500, wh
 | Readout at the rate: 10 ms of 100 kHz accepts with four-crossing windows, 999 events equal to the model, no overflow, 536.1 Mb/s on the wire; above the rate every dropped accept is in exactly one overflow record | `tb_rate`, `tb_overrate` (`make tb-long`, `runs/2026-12-21-pll-model`, `runs/2026-12-21-readout-closure`); `tb_rate` passes again on the RTL of 151ab34 (999 events equal to the model, 536.1 Mb/s, 17.031 crossings) and `tb_overrate` too (192 events and 71 overflow records for 381 accepts, every record compared) |
 | Register protocol at the pins: every counterexample trace, lost request and reply, duplicates, stale numbers, an Ethernet-domain reset in mid-access | `tb_protocol`, `tb_reset_ethernet`, `make ethernet-unit-test` (26 cases, seven planted faults caught) |
 | Each domain reset alone in mid-traffic with an access right after it | `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_reset_ethernet`, `tb_readout_reset_pipeline`, `make lane-side-test` |
-| Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 230.7 µs after the return, `RECOVERY_TIME` 230 µs, every lane locked within 886.1 µs with every lane forced to sweep, latency 17.031 crossings, 6,469 words compared with no mismatch) | `tb_lost_clock` (`make tb-long`) on the RTL of c262b16, and the same figures on 90c2db0 (not run on 8d61500, whose reader differs from 90c2db0 in the restart for a label a crossing late); other runs of the case gave 197.8 to 266.5 µs (`doc/clocks.rst`); `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
+| Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 230.7 µs after the return, `RECOVERY_TIME` 230 µs, every lane locked within 886.1 µs with every lane forced to sweep, latency 17.031 crossings, 6,469 words compared with no mismatch) | `tb_lost_clock` (`make tb-long`) on the RTL of c262b16, and the same figures on 90c2db0 and on 8d61500; other runs of the case gave 197.8 to 266.5 µs (`doc/clocks.rst`); `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
 | Line coverage of the RTL by the testbenches: 96.1 % of 4,083 lines on the RTL of 151ab34 (89.6 % from the top-level cases alone at db3b09d, not measured again) | `make coverage`, `runs/2026-12-21-coverage`, `runs/2026-12-20-coverage` |
 | Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, frame stores and reader 166.0 to 183.1 on the RTL of 8d61500 (183.7 to 208.9 at c262b16), lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), MAC with protocol engine 166.1 to 174.2 (167), protocol engine with hub and bridges 180.4 to 189.8, readout with the kept step copy 161.8 to 168.6, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context`, `runs/2026-12-23-timing-pipeline-ethernet` |
 | Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: all four seeds route with the committed flow on the RTL of 8d61500, no hold violation, every cross-clock bound met, both word clocks met on every seed and Ethernet on seeds 1 and 3, and `timing-all` checks every seed against its stage stamp (pipeline timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-23-full-pnr-18`) |
@@ -89,7 +89,7 @@ The testbench figures come from `make -j8 -k tb-smoke` on the RTL of 8d61500, wh
 * The protocol engine's extra request-byte register makes register accesses slower. The configuration of a top-level case took about 11 % longer, which left `tb_monitor_histograms` (one orbit of BCRs before its data) starting its hit window after its data began; the case now has two orbits, and the testbench fails a hit window that starts after the data.
 * Some phase-step variants tried while writing `tb_phase_step_sweep` brought valid words back missing a cluster a few microseconds after the return on the RTL of ee0fcf6 (a 7.1 µs stop otherwise as in `tb_phase_step`). This was not traced and not tried again on the present RTL, which also has the realign of every lane after a slip (`runs/2026-12-23-fault-cases-2`).
 * The timing work's own whole-flow run on c046ade could not place seed 3 ("Unable to find legal placement" for an RGMII receive flip-flop, also once in run 6); run 17 placed every seed. The cause was not found (`runs/2026-12-23-timing-pipeline-ethernet`).
-* The long cases `mixed` and `long` (`make tb-long`) fail at bring-up on the RTL of c262b16: they set no `pll_lock_us`, so the PLL model takes its assumed 15 ms to lock, beyond the testbench's 1,500 µs bring-up limit, and no register is answered. With `pll_lock_us` 5 as in the other cases, `mixed` got past the bring-up but its first valid words came at 33.03 crossings and the receiver matched one crossing number twice. Neither was traced, and the cases are unchanged. On the same RTL `tb_long`, `tb_overrate` and `tb_long_latency` passed (19,996, 39,996 and 196 comparable words, no mismatch, 17.031 to 17.039 crossings; 192 events and 71 overflow records compared), and `tb_rate` was not finished.
+* The long cases `mixed` and `long` (`make tb-long`) fail at bring-up on the RTL of c262b16: they set no `pll_lock_us`, so the PLL model takes its assumed 15 ms to lock, beyond the testbench's 1,500 µs bring-up limit, and no register is answered. With `pll_lock_us` 5 as in the other cases, `mixed` got past the bring-up but its first valid words came at 33.03 crossings and the receiver matched one crossing number twice. Neither was traced, and the cases are unchanged. On the same RTL `tb_long`, `tb_overrate` and `tb_long_latency` passed (19,996, 39,996 and 196 comparable words, no mismatch, 17.031 to 17.039 crossings; 192 events and 71 overflow records compared), and again with the same figures on the RTL of 8d61500.
 * The top-level scoreboard does not count invalid words before the first valid word against `max_invalid`, so a case that starts late is caught only by its `min_compared`.
 * `LANE_ERRORS` shows an errored frame up to 18 word-clock cycles late, because the counts sit in LUT RAM brought up to date by one adder per side (`doc/lanes.rst`).
 * The out-of-context runs of the sorter, the Ethernet MAC, the protocol engine, the monitoring and the lane banks (`lanebank-ooc`) still synthesize with the stock carry mapping, so their cell counts differ slightly from the whole design's.
