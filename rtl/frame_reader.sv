@@ -133,6 +133,8 @@ module frame_reader
   logic [3:0] address_after, address_later, address_before;
   logic [1:0] since_sample;
   logic       read_seen, late, address_held, peek_free, skip_pending, read_settled, placed_once;
+  logic [1:0] history_wait;
+  logic       read_anchored;
   logic       slot_next, due_next, overdue_next, ahead_next, seen_next;
   logic       due, overdue, ahead, lost, ready;
   logic       sample, pass, restart, advance;
@@ -215,6 +217,8 @@ module frame_reader
       since_sample   <= 2'd2;
       left_applied   <= 1'b0;
       read_settled   <= 1'b0;
+      history_wait   <= 2'd0;
+      read_anchored  <= 1'b0;
       read_placed    <= 1'b0;
       read_skip      <= 1'b0;
       read_pass      <= 1'b0;
@@ -250,13 +254,22 @@ module frame_reader
       if (sample)        read_skip    <= skip_pending;
 
       // Reads count as placed from the second one at the anchor of the last
-      // load of p, and never while late
+      // load of p, and never while late. After a passed or repeated label the
+      // shaping and the peak test of the next three crossings see a history
+      // that is not the crossings' own, so those three are not placed either.
+      if (pass || restart)
+        history_wait <= 2'd3;
+      else if (sample && history_wait != 2'd0)
+        history_wait <= history_wait - 2'd1;
+
       if (!label_loaded || pass || restart || sample && !due) begin
-        read_settled <= 1'b0;
-        read_placed  <= 1'b0;
+        read_settled  <= 1'b0;
+        read_anchored <= 1'b0;
+        read_placed   <= 1'b0;
       end else if (sample) begin
-        read_settled <= 1'b1;
-        read_placed  <= read_settled;
+        read_settled  <= 1'b1;
+        read_anchored <= read_settled;
+        read_placed   <= read_settled && history_wait == 2'd0;
       end
 
       if (sample) left_applied <= left_anchored;
@@ -314,7 +327,7 @@ module frame_reader
   always_ff @(posedge clk)
     if (sample) locked_read <= {timing_read_locked, right_locked, left_locked};
 
-  assign margin_check = {33{read_strobe && read_placed}} & locked_read &
+  assign margin_check = {33{read_strobe && read_anchored}} & locked_read &
                         {{17{right_phase_ready}}, {16{left_phase_ready}}};
 
   for (genvar l = 0; l < 33; l++) begin : margins
