@@ -510,6 +510,22 @@ Each change was worked through with concrete cases in the same way.
        reference and no reference settling under way, both taken through two
        flip-flops.
      - ``tb_mark_learn_crystal``, ``tb_mark_learn``.
+   * - L35
+     - The crossing passed over on the way back to an earlier anchor is never
+       read. The shaping and the peak test of the next three crossings are
+       made without it, so the first valid word after the pass could carry
+       clusters that were not in the data. Its latency-pipeline entries keep
+       the data of 1,024 crossings earlier, the next two crossings' shaped
+       samples are made without it, and the crossing that leaves the latency
+       pipeline at its step is in no event.
+     - high
+     - The three crossings read after a passed or repeated label are not
+       placed, so the valid words stay equal to the model. The readout loss
+       is not mended. Reading the passed crossing needs a second strip
+       pipeline (176 multipliers of 156) or a later side read, which adds
+       latency, and it remains a known issue.
+     - ``tb_pass_words``, ``tb_pass_readout`` (listed as failing),
+       ``make frame-reader-unit-test``.
 
 Results
 -------

@@ -156,7 +156,7 @@ words are zero:
 * from a mark error until the next BCR at label 0, that crossing included
   (see "Meeting requests"),
 * while the pipeline reads late after its read anchor has moved earlier, up
-  to the first crossing without a command and two crossings after it, and
+  to the first crossing without a command and three crossings after it, and
 * in the crossing of a BCR at label 0 that does not fall on the counter's
   wrap.
 
@@ -322,7 +322,8 @@ Register                           Effect
                                    store and pipeline read"), the crossings are read late, each
                                    with its commands, until one without a command comes. That
                                    one is passed over and counted, and the words are valid
-                                   again from the second crossing read after it.
+                                   again from the fourth crossing read after it. The passed
+                                   crossing is in no event with its own data.
                                    ``RETRAIN_THRESHOLD`` at the next check of a lane's error
                                    window (0 turns retraining off). Retrain all queues a
                                    sweep of every lane of the side, and the sweeps run one

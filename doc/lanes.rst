@@ -253,8 +253,8 @@ For example, a ``REF_OFFSET`` write of 6 on the left side moves the left mark
 ready again, the next mark edge moves the anchor two cycles earlier. With an
 L1A in every crossing, every label is read two cycles late, with its L1A,
 until the L1As stop. The first crossing without a command is passed over, the
-reads are back at the anchor from the next one, and valid words return two
-crossings later. Nothing but a load of ``p`` moves the anchor, which happens
+reads are back at the anchor from the next one, and valid words return four
+crossings after the passed one. Nothing but a load of ``p`` moves the anchor, which happens
 after a timing-lane lock, after either side becomes ready and after a mark
 error, and it moves only when the mark edges themselves have moved against
 the pipeline clock. A move of the labels by more than one crossing (a
@@ -269,7 +269,28 @@ The passed crossing has no read of its own. Its output-buffer entry leaves as
 a zero word, and its latency-pipeline entries keep what was written there
 1,024 crossings earlier. An event whose window holds the passed crossing
 therefore carries old data for it, and the crossing that leaves the latency
-pipeline at the passed step is not taken into any event.
+pipeline at the passed step is not taken into any event. The conditioning
+also shapes the next two crossings without it, so their shaped samples in
+the readout differ from the lanes' data.
+
+The hit decision of crossing ``n`` takes the gain outputs of ``n - 3`` to
+``n + 1`` (the shaped samples of ``n - 1``, ``n`` and ``n + 1``). After a
+passed label, and after a restart, the first three reads therefore decide
+their hits on a history that is not their own, and the reader does not place
+them (``history_wait``), so their words are zero. With the label passed at
+``P``, the first valid word is that of ``P + 4``. The margin monitors still
+check every read at the anchor from the second one after a load
+(``read_anchored``).
+
+Nothing short of a second strip pipeline could read the passed crossing. The
+pipeline runs exactly three cycles per crossing, and every unit from the
+conditioning to the latency-pipeline encoders shares its logic over those
+three cycles, so no unit can take two crossings in the four cycles that a
+move of two cycles earlier leaves. A second pipeline would need another 88
+multipliers, 176 of the device's 156. Reads kept late instead would bring the
+side's read of the output buffer closer than 12.5 ns to the write (12.5 to
+20.8 ns at the anchor, less 8.3 ns per cycle of lateness), and a later side
+read adds latency.
 
 ``crossing_mark`` applies a mark edge one cycle after it sees it, so that the
 phase arithmetic and the label step are not in one path. ``p`` is loaded at the
