@@ -515,9 +515,9 @@ Each change was worked through with concrete cases in the same way.
        read. The shaping and the peak test of the next three crossings are
        made without it, so the first valid word after the pass could carry
        clusters that were not in the data. Its latency-pipeline entries keep
-       the data of 1,024 crossings earlier, the next two crossings' shaped
-       samples are made without it, and the crossing that leaves the latency
-       pipeline at its step is in no event.
+       the data of 1,024 crossings earlier, the shaped samples and records
+       of the crossings around it are made without it, and the crossing that
+       leaves the latency pipeline at its step is in no event.
      - high
      - The three crossings read after a passed or repeated label are not
        placed, so the valid words stay equal to the model. The readout loss

@@ -270,8 +270,9 @@ a zero word, and its latency-pipeline entries keep what was written there
 1,024 crossings earlier. An event whose window holds the passed crossing
 therefore carries old data for it, and the crossing that leaves the latency
 pipeline at the passed step is not taken into any event. The conditioning
-also shapes the next two crossings without it, so their shaped samples in
-the readout differ from the lanes' data.
+also shapes the next two crossings without it, and the hits of the crossing
+before it and of the three after it are decided without it, so their shaped
+samples and cluster records in the readout can differ from the lanes' data.
 
 The hit decision of crossing ``n`` takes the gain outputs of ``n - 3`` to
 ``n + 1`` (the shaped samples of ``n - 1``, ``n`` and ``n + 1``). After a
