@@ -173,7 +173,9 @@ Key                Contents
                    list or a slice such as ``"0:64:2"``, ``amplitude`` one
                    value or one per strip
 ``timing``         ``l1a_rate``, ``l1a``, ``ecr``, ``test_pulse`` (lists of
-                   crossings), ``bcr_skip_orbits``
+                   crossings, where a pair ``[first, last]`` stands for
+                   every crossing from ``first`` to ``last``),
+                   ``bcr_skip_orbits``
 ``errors``         ``start`` (first crossing for random errors),
                    ``random_frames``, ``frames`` (list of ``{crossing, lanes,
                    bit}``), ``random_timing``, ``timing`` (list of
@@ -255,8 +257,10 @@ the frame functions, the timing majority for every command and flip, the
 common mode with errored strips, shaping and peak timing of a known pulse, the
 bunch counter, error count and status word, the five-clusters-in-bank-0 case,
 bank-edge merges and the 64-strip cluster, the trigger-word layout and CRC,
-that a case is generated identically twice, and that ``mixed`` and ``wide``
-contain the cases listed above. The target then plants three faults in turn
+that a case is generated identically twice, that a ``[first, last]`` pair in
+a command list gives every crossing from ``first`` to ``last`` and that a
+reversed pair, a pair of three or a crossing past the case is refused, and
+that ``mixed`` and ``wide`` contain the cases listed above. The target then plants three faults in turn
 (a wrong CRC-4, a common mode over errored strips and a centroid rounded
 down) and fails unless each one makes the selftest fail.
 

@@ -247,6 +247,18 @@ def generator_is_deterministic():
 
 
 @check
+def command_ranges():
+    listed = generate.crossing_list([3, [5, 8], 10], 12)
+    expect(listed == [3, 5, 6, 7, 8, 10], f"crossing list {listed}")
+    for bad in ([[8, 5]], [[5, 6, 7]], [[10, 12]]):
+        try:
+            generate.crossing_list(bad, 12)
+        except ValueError:
+            continue
+        raise AssertionError(f"crossing list {bad} accepted")
+
+
+@check
 def generated_cases_cover_the_plan():
     case = generate.load_case(os.path.join(CASES, "mixed.json"))
     s = generate.summary(generate.generate(case))

@@ -195,9 +195,26 @@ def make_commands(case, rng, orbit_length):
         random[:spec["l1a_start"]] = False
         command[random] |= L1A
     for key, bit in (("l1a", L1A), ("ecr", ECR), ("test_pulse", TEST_PULSE)):
-        for crossing in spec[key]:
+        for crossing in crossing_list(spec[key], crossings):
             command[crossing] |= bit
     return command
+
+
+def crossing_list(entries, crossings):
+    """Crossings of a command list, where a [first, last] pair stands for
+    every crossing from first to last."""
+    listed = []
+    for entry in entries:
+        if isinstance(entry, list):
+            if len(entry) != 2 or not 0 <= entry[0] <= entry[1]:
+                raise ValueError(f"crossing range {entry} is not [first, last]")
+            listed += range(int(entry[0]), int(entry[1]) + 1)
+        else:
+            listed.append(int(entry))
+    outside = [n for n in listed if not 0 <= n < crossings]
+    if outside:
+        raise ValueError(f"command crossings outside the case: {outside[:4]}")
+    return listed
 
 
 # error injection
