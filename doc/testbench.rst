@@ -194,7 +194,11 @@ sequence number counts up by one with no gap, and restarts at 0 after an
 Ethernet-domain reset, and the event number equals the record's) and the
 record's length field. Without pauses and without overflow in the model,
 every record must equal the next line of ``records.hex``, and the number of
-records must match at the end. With pauses or full stores the hardware frees
+records must match at the end. A record that differs is reported with its
+first differing byte and, for an event, with the header fields and the fields
+of each crossing block that differ (bunch counter, cluster total, flags, lane
+errors, the number of strips with other shaped samples, of lanes with other
+raw samples and of other cluster records). With pauses or full stores the hardware frees
 slices at other times than the model, so there every event must equal its
 event in ``records_all.hex``, no event may arrive twice, and every accept must
 be in one event or counted in one overflow record. The overflow records, in
@@ -439,6 +443,9 @@ Plusarg                   Meaning
 ``offset_write_at``,      write ``REF_OFFSET`` = ``ref_offset`` (2) at these data
 ``offset_write_side``,    crossings on side 1 (left) or 2 (right), and move that
 ``ref_offset``            side's boundary in the receiver
+``error_clear_at``        write ``ERROR_CLEAR`` at these data crossings. A side
+                          that aligns again counts errors that the model does not
+                          see, and the readout headers carry the count.
 ``realign_limit_us``      time allowed from the return of the clock, or from a
                           ``REF_OFFSET`` write, to the first valid word, default
                           1,000
@@ -509,7 +516,10 @@ Plusarg                   Meaning
                           passed label whose timing-lane entry held a command when
                           it was last at the read address. Only the first read
                           after a pipeline reset or a ``read_jump`` may take
-                          another label.
+                          another label. Each passed label is printed with the
+                          data crossing that its label and the time of the next
+                          read give, and the crossings at which valid words
+                          restarted are listed at the end.
 ``corrupt_read_label``    take that read's label as one further on, so that the
                           next read must fail the label check
 ``latency_ps``            latency from the grid that the valid words must have,

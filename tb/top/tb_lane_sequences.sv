@@ -18,6 +18,7 @@
   longint lanes_cleared;
   bit  lanes_locked = 1;
   int  force_crystal_at = -1;
+  int  error_clear_at [$];
 
   task automatic lane_plusargs();
     string text;
@@ -33,6 +34,7 @@
     if ($test$plusargs("step_lanes_back=1")) step_lanes_back = 1;
     void'($value$plusargs("force_crystal_at=%d", force_crystal_at));
     if ($test$plusargs("check_margins=1")) check_margins = 1;
+    if ($value$plusargs("error_clear_at=%s", text)) int_list(text, error_clear_at);
     if (force_crystal_at >= 0 && !score.check_reference) $fatal(1, "force_crystal_at needs check_reference=1");
     if (offset_write_at.size() != offset_write_side.size())
       $fatal(1, "offset_write_at and offset_write_side differ in length");
@@ -44,21 +46,23 @@
   // Valid words after an event
   //
   // Waits until a valid word of a crossing after first_crossing has reached
-  // the scoreboard, and returns the time of that crossing's word at the pins
-  // counted from since, or a negative value after limit_us.
+  // the scoreboard, and returns that crossing and the time of its word at the
+  // pins counted from since, or a negative time after limit_us.
   task automatic await_valid(input longint first_crossing, input real since, input real limit_us,
-                             output real taken);
+                             output real taken, output longint crossing);
     real deadline;
     deadline = since + limit_us * 1.0e6;
     taken = -1.0;
+    crossing = -1;
     while ($realtime < deadline) begin
       if (score.last_valid_crossing > first_crossing) begin
+        crossing = score.last_valid_crossing;
         foreach (score.valid_after[i])
           if (score.valid_after[i] > first_crossing) begin
-            taken = crossing_time(score.valid_after[i]) + score.reference_latency - since;
+            crossing = score.valid_after[i];
             break;
           end
-        if (taken < 0.0) taken = crossing_time(score.last_valid_crossing) + score.reference_latency - since;
+        taken = crossing_time(crossing) + score.reference_latency - since;
         return;
       end
       wait_us(1.0);
@@ -101,7 +105,7 @@
   task automatic phase_step();
     logic [31:0] clocks;
     real stopped, returned, switched, taken, deadline;
-    longint stop_crossing;
+    longint stop_crossing, back_crossing;
 
     wait_crossing(data_start + phase_step_at);
     write_register(CLOCK_CONTROL, 32'h0000_0003);
@@ -175,7 +179,7 @@
     $display("%t bunch clock qualified, reference back to it %.1f us after the return", $realtime,
              (switched - returned) / 1.0e6);
 
-    await_valid(stop_crossing, returned, realign_limit_us, taken);
+    await_valid(stop_crossing, returned, realign_limit_us, taken, back_crossing);
     if (taken < 0.0) begin
       fail($sformatf("no valid word within %.0f us of the return", realign_limit_us));
       return;
@@ -252,7 +256,7 @@
     logic [15:0] address;
     logic [31:0] value;
     real written, taken;
-    longint write_crossing;
+    longint write_crossing, back_crossing;
     int side, change, valid_before;
 
     foreach (offset_write_at[i]) begin
@@ -276,19 +280,33 @@
         fail($sformatf("no zero word within %.0f us of the REF_OFFSET write", realign_limit_us));
         return;
       end
-      await_valid(receiver.move_slot + score.slot_offset, written, realign_limit_us, taken);
+      await_valid(receiver.move_slot + score.slot_offset, written, realign_limit_us, taken, back_crossing);
       if (taken < 0.0) begin
         fail($sformatf("no valid word within %.0f us of the REF_OFFSET write", realign_limit_us));
         return;
       end
-      $display("%t zero words from grid crossing %0d, first valid word at the new boundary %.1f us after the write",
-               $realtime, receiver.move_slot + score.slot_offset, taken / 1.0e6);
+      $display("%t zero words from grid crossing %0d, first valid word at the new boundary that of %s, %.1f us after the write",
+               $realtime, receiver.move_slot + score.slot_offset, score.crossing_name(back_crossing), taken / 1.0e6);
       if (score.valid_words - valid_before < 1) fail("no valid word after the REF_OFFSET write");
+    end
+  endtask
+
+  // A realigning side counts errors that the model does not know of, and the
+  // readout headers carry the count
+  task automatic error_clears();
+    foreach (error_clear_at[i]) begin
+      wait_crossing(data_start + error_clear_at[i]);
+      write_register(ERROR_CLEAR, 32'd1);
+      $display("%t ERROR_CLEAR written at data crossing %0d", $realtime, now_crossing() - data_start);
     end
   endtask
 
   task automatic lane_sequences();
     lane_plusargs();
+    if (error_clear_at.size() > 0)
+      fork
+        error_clears();
+      join_none
     if (force_crystal_at >= 0) force_crystal();
     if (phase_step_at >= 0) phase_step();
     if (offset_write_at.size() > 0) offset_writes();

@@ -102,6 +102,7 @@
   always @(posedge dut.pipe_clk)
     if (label_watch) begin
       logic [3:0] step, passed;
+      longint passed_crossing;
       label_cycle++;
       if (dut.read_jump) begin
         label_excused = 1;
@@ -119,6 +120,11 @@
         end
         if (dut.read_skip) begin
           label_skips++;
+          // The read of the label after the passed one comes well within 12
+          // crossings of its crossing at the pins, so the label names it
+          passed_crossing = now_crossing() - 1 - (now_crossing() - 1 - longint'(passed)) % 12;
+          if (label_skips <= 5)
+            $display("%t label %0d passed over, %s by its label", $realtime, passed, score.crossing_name(passed_crossing));
           if (step == 4'd2 && (label_command[passed] != 4'd0 || label_cycle - label_seen_at[passed] > 12)) begin
             label_faults++;
             if (label_faults <= 5)
@@ -316,7 +322,7 @@
       if (label_reads == 0) fail("no read label seen");
     end
 
-    if (mark_write_at.size() > 0 || phase_resets > 0 || skew_step_at >= 0) begin
+    if (mark_write_at.size() > 0 || phase_resets > 0 || skew_step_at >= 0 || label_skips > 0) begin
       $write("valid words restarted at");
       foreach (score.valid_after[i]) $write(" %s", score.crossing_name(score.valid_after[i]));
       $display("%s", score.valid_after.size() == 0 ? " no crossing" : "");

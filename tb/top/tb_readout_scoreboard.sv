@@ -83,10 +83,88 @@ module tb_readout_scoreboard;
     at = first_difference(got, want);
     if (at >= 0) begin
       mismatches++;
-      fail($sformatf("readout %s: %0d bytes, expected %0d, first difference at byte %0d (%02h, expected %02h)",
+      fail($sformatf("readout %s: %0d bytes, expected %0d, first difference at byte %0d (%02h, expected %02h)%s",
                      what, got.size(), want.size(), at, at < got.size() ? got[at] : 8'h00,
-                     at < want.size() ? want[at] : 8'h00));
+                     at < want.size() ? want[at] : 8'h00, event_difference(got, want)));
     end
+  endfunction
+
+  // Fields of two event records that differ, block by block
+  function automatic int block_length(input bytes_t record, input int at);
+    int lanes, clusters;
+    lanes = $countones(get32(record, at + 9));
+    clusters = record[at + 2] > 16 ? 16 : int'(record[at + 2]);
+    return 16 + 80 + (12 * lanes + 31) / 32 * 4 + 4 * clusters;
+  endfunction
+
+  // A field of a most-significant-bit-first stream
+  function automatic logic [11:0] stream_field(input bytes_t record, input int at, input int first, input int width);
+    logic [11:0] value;
+    value = '0;
+    for (int k = first; k < first + width; k++) value = {value[10:0], record[at + k / 8][7 - k % 8]};
+    return value;
+  endfunction
+
+  function automatic string count_of(input int count, input string noun);
+    string text;
+    text = $sformatf("%0d %s", count, noun);
+    if (count != 1) text = {text, "s"};
+    return text;
+  endfunction
+
+  function automatic string event_difference(input bytes_t got, input bytes_t want);
+    string text, parts;
+    int got_at, want_at, strips, lanes, clusters, records;
+
+    if (got.size() < 16 || want.size() < 16 || got[0] != 8'h01 || want[0] != 8'h01) return "";
+    text = "";
+    if (got[1] != want[1]) text = {text, $sformatf(", header flags %02h", got[1])};
+    if (get16(got, 8) != get16(want, 8)) text = {text, $sformatf(", L1A bunch %0d", get16(got, 8))};
+    if (get32(got, 12) != get32(want, 12)) text = {text, ", input error count"};
+    if (got[2] != want[2]) return {text, $sformatf(", window of %0d crossings", got[2])};
+
+    got_at = 16;
+    want_at = 16;
+    for (int c = 0; c < got[2]; c++) begin
+      if (got_at + 16 > got.size() || want_at + 16 > want.size()
+          || got_at + block_length(got, got_at) > got.size() || want_at + block_length(want, want_at) > want.size())
+        return {text, $sformatf("; block %0d cut short", c)};
+      parts = "";
+      if (get16(got, got_at) != get16(want, want_at)) parts = {parts, $sformatf(", bunch counter %0d", get16(got, got_at))};
+      if (got[got_at + 2] != want[want_at + 2])
+        parts = {parts, $sformatf(", %0d clusters (expected %0d)", got[got_at + 2], want[want_at + 2])};
+      if (got[got_at + 3] != want[want_at + 3]) parts = {parts, $sformatf(", flags %02h", got[got_at + 3])};
+      if (get32(got, got_at + 4) != get32(want, want_at + 4) || got[got_at + 8] != want[want_at + 8])
+        parts = {parts, ", lane error flags"};
+
+      strips = 0;
+      for (int strip = 0; strip < 64; strip++)
+        if (stream_field(got, got_at + 16, 10 * strip, 10) != stream_field(want, want_at + 16, 10 * strip, 10)) strips++;
+      if (strips > 0) parts = {parts, $sformatf(", shaped samples of %s", count_of(strips, "strip"))};
+
+      if (get32(got, got_at + 9) != get32(want, want_at + 9)) parts = {parts, ", raw lanes included"};
+      else begin
+        lanes = 0;
+        for (int l = 0; l < $countones(get32(got, got_at + 9)); l++)
+          if (stream_field(got, got_at + 96, 12 * l, 12) != stream_field(want, want_at + 96, 12 * l, 12)) lanes++;
+        if (lanes > 0) parts = {parts, $sformatf(", raw samples of %s", count_of(lanes, "lane"))};
+      end
+
+      if (got[got_at + 2] == want[want_at + 2]) begin
+        clusters = got[got_at + 2] > 16 ? 16 : int'(got[got_at + 2]);
+        records = 0;
+        for (int r = 0; r < clusters; r++)
+          if (get32(got, got_at + block_length(got, got_at) - 4 * (clusters - r))
+              != get32(want, want_at + block_length(want, want_at) - 4 * (clusters - r))) records++;
+        if (records > 0) parts = {parts, $sformatf(", %s", count_of(records, "cluster record"))};
+      end
+
+      if (parts != "")
+        text = {text, $sformatf("; block %0d (bunch %0d): %s", c, get16(want, want_at), parts.substr(2, parts.len() - 1))};
+      got_at += block_length(got, got_at);
+      want_at += block_length(want, want_at);
+    end
+    return text;
   endfunction
 
   // SECDED injections into the shaped-sample words (7 to 16), as written to
