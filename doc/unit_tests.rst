@@ -536,6 +536,12 @@ data           samples, lane errors, command, timing flag and timing error of
                every read equal the store entry of ``read_label``
 anchor         once settled, every read lies at one offset from the earlier
                mark edge (below) and is placed
+gap            after a passed label, a ``read_jump`` or a restart before the
+               first placed read (a label step that the order check does not
+               allow), the next three reads are not placed. The fourth must
+               be placed when it and the three before it lie at the anchor.
+               ``left_earlier``, ``left_earlier_l1a`` and ``right_mark``
+               fail without such a fourth read.
 moves          before the reload every read is at the old anchor. After a
                move to an earlier anchor, the reads until the move is done
                come after the new anchor, are not placed and carry a
@@ -610,8 +616,19 @@ with its offset, and ``FRAME_READER_RTL`` names other reader sources.
 Results
 ~~~~~~~
 
-On the reader of 8d61500 every test passes with seeds 1 to 60
-(``FRAME_READER_SEEDS``), and the planted label is caught.
+On the reader of f6549e8 every test passes with seeds 1 to 30, with two or
+three fourth reads checked in each run of ``left_earlier`` and
+``left_earlier_l1a`` and three in each run of ``right_mark``. On the reader
+of 48c3f1a, which placed the second read at the anchor after a gap, the gap
+check fails 45 of the 48 runs with seeds 1 to 8, every test among them (for
+example "read 2 after a passed label placed, label 0" in ``left_earlier``).
+A copy of the f6549e8 reader that holds back four reads instead of three
+fails ``left_earlier``, ``left_earlier_l1a`` and ``right_mark`` with "read 4
+after a passed label not placed" on seeds 1 to 3.
+
+On the reader of 8d61500 every test passed with seeds 1 to 60
+(``FRAME_READER_SEEDS``), before the gap check, and the planted label is
+caught.
 
 Two faults were found on the reader of 90c2db0, with seeds 1 to 40 (240
 runs). In ``mark_cycle`` with seeds 4 and 35 (right edge seen in phase 0, the

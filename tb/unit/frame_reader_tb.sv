@@ -238,6 +238,16 @@ module frame_reader_tb;
   int          moves_done = 0;
   int          corrupt_at = -1;
 
+  // Reads after a gap in the order
+  //
+  // After a passed label or a restart the shaping history of the next three
+  // crossings read is not their own, so those reads must not be placed. The
+  // fourth must be placed when all four sit at the anchor.
+  int          gap_reads = -1;
+  string       gap_cause = "";
+  bit          gap_anchored = 0;
+  int          gaps = 0, fourth_checks = 0;
+
   // Learning
   int  steady_since = -1;
   bit  learn_qualified = 0;
@@ -335,6 +345,31 @@ module frame_reader_tb;
     endcase
   endtask
 
+  task automatic start_gap(input string cause);
+    gap_reads = 0;
+    gap_cause = cause;
+    gap_anchored = 1;
+    gaps++;
+  endtask
+
+  task automatic check_gap();
+    if (gap_reads < 0) return;
+    gap_reads++;
+    if (anchor_state == ANCHOR_FREE || anchor_offset < 0 || anchor_distance(anchor_position) != anchor_offset)
+      gap_anchored = 0;
+    if (gap_reads <= 3 && read_placed)
+      fail($sformatf("read %0d after a %s placed, label %0d", gap_reads, gap_cause, read_label));
+    if (gap_reads == 4) begin
+      if (gap_anchored) begin
+        fourth_checks++;
+        if (!read_placed)
+          fail($sformatf("read 4 after a %s not placed, label %0d at the anchor like the three before", gap_cause,
+                         read_label));
+      end
+      gap_reads = -1;
+    end
+  endtask
+
   task automatic check_outputs();
     logic [3:0] step;
 
@@ -343,6 +378,7 @@ module frame_reader_tb;
       jump_pending = 0;
       passes_since = 0;
       placed_seen = 0;
+      gap_reads = -1;
     end
 
     // Pulses
@@ -355,10 +391,12 @@ module frame_reader_tb;
       passes_since++;
       if (read_strobe) fail("read_pass together with read_strobe");
       if (!allow_pass) fail("label passed while no move is under way");
+      start_gap("passed label");
     end
     if (read_jump) begin
       jumps++;
       jump_pending = 1;
+      start_gap("read jump");
       if (!allow_jump) fail("read jump while no move is under way");
     end
     if (mark_error) mark_errors++;
@@ -415,6 +453,8 @@ module frame_reader_tb;
                      label_last, read_label, cycle);
         end else if (step != (read_skip ? 4'd2 : 4'd1))
           fail($sformatf("read label %0d after %0d, read_skip %0b", read_label, label_last, read_skip));
+        // A restart before the first placed read raises no read_jump
+        if (!jump_pending && step != 4'd1 && !(read_skip && step == 4'd2)) start_gap("restart");
         if (read_skip && step == 4'd2) begin
           skips++;
           if (entry_command(label_sub(read_label, 4'd1)) != 4'd0)
@@ -437,6 +477,7 @@ module frame_reader_tb;
                           read_label, cycle, anchor_distance(anchor_position), anchor_distance(anchor_old), read_skip,
                           read_placed, command);
       check_data();
+      check_gap();
       check_anchor();
 
       if (read_label == 4'd0 && command[2]) begin
@@ -807,8 +848,12 @@ module frame_reader_tb;
 
     $display("frame_reader_tb %s: %0d reads, %0d passes, %0d skips, %0d jumps, %0d late reads, %0d moves, %0d mark errors, offset %0d",
              test, reads, passes, skips, jumps, late_reads, moves_done, mark_errors, anchor_offset);
+    $display("frame_reader_tb %s: %0d gaps in the order, %0d fourth reads after a gap checked at the anchor", test, gaps,
+             fourth_checks);
     if (reads == 0) fail("no read");
     if (anchor_offset < 0) fail("no placed read");
+    if ((test == "left_earlier" || test == "left_earlier_l1a" || test == "right_mark") && fourth_checks == 0)
+      fail("no fourth read after a gap at the anchor");
     if (failures == 0) $display("frame_reader_tb %s: PASS", test);
     else begin
       $display("frame_reader_tb %s: FAIL (%0d errors)", test, failures);
