@@ -616,8 +616,8 @@ with its offset, and ``FRAME_READER_RTL`` names other reader sources.
 Results
 ~~~~~~~
 
-On the reader of f6549e8 every test passes with seeds 1 to 30, with two or
-three fourth reads checked in each run of ``left_earlier`` and
+On the reader of f6549e8 every test passes with seeds 1 to 30, with two
+fourth reads checked in each run of ``left_earlier`` and
 ``left_earlier_l1a`` and three in each run of ``right_mark``. On the reader
 of 48c3f1a, which placed the second read at the anchor after a gap, the gap
 check fails 45 of the 48 runs with seeds 1 to 8, every test among them (for
