@@ -567,6 +567,17 @@ Case                     What it checks                                         
                          word valid or zero, whole words back within 1 ms,
                          ``EVENT_COUNTER`` 8,000 after the train, read strobes
                          three cycles apart, every label read once
+``tb_pass_readout``      an ECR, a test pulse in each of the next 3,400 crossings   smoke
+                         and ``REF_OFFSET`` 0 to 6 on the left, so that the first
+                         crossing after the pulses is passed over, with L1As
+                         around it and 1,000 crossings later read out at a
+                         latency of 1,000. Every valid word and every event
+                         equal to the model, ``EVENT_COUNTER`` 15, every label
+                         read once. A known failure, because the passed
+                         crossing is never read.
+``tb_pass_words``        the same stimulus on the words alone, with a seed whose    smoke
+                         clusters change when the passed crossing is missing
+                         from the shaping history
 ``tb_reference_early``   left reference lane 7 bits before the timing lane,         smoke
                          ``OUTPUT_DELAY`` 1 on both sides, whole words and
                          ``MARGIN_LATCH_OTHER`` clear (``doc/lanes.rst``,
@@ -878,6 +889,36 @@ earlier than the old one (``doc/lanes.rst``, "Read anchor"). The reads then
 stay late, with zero words, until the first crossing without a command, which
 here is the first one after the train, so the case allows 8,000 invalid words
 and needs only 12,000 compared.
+
+``tb_pass_readout`` and ``tb_pass_words`` know the passed crossing in
+advance. After the ECR at data crossing ``N`` every crossing up to ``N +
+3,400`` carries a test pulse, which only fills its timing-lane entry, so the
+reads that run late after the left ``REF_OFFSET`` write pass over ``P = N +
+3,401``. With 1.5 tracks a crossing, about four crossings in five hold a
+cluster, and the crossings after ``P`` are shaped and tested for peaks
+without it. The present reader keeps their words zero up to ``P + 3``. The
+reader of 48c3f1a gave valid words from ``P + 2``, and in both cases those of
+``P + 2`` and ``P + 3`` differed from the model. ``tb_pass_words`` takes the seed and the ECR crossing at which a
+model run with ``P`` left out changed the clusters after it.
+``tb_pass_readout`` writes ``ERROR_CLEAR`` once the left side is aligned
+again (``error_clear_at``), because a realigning side counts errors that the
+model does not see and every later event header carries the count. Its
+events still differ where the documents say they must, with crossing
+``P - 1,001`` in no event and ``P`` carrying the data of ``P - 1,024``
+(``doc/lanes.rst``, "Frame store and pipeline read"). The figures of both
+runs are in the case descriptions.
+
+========================  ===============  ======================  ===================
+Case                      RTL              First valid word        Result
+                                           after ``P``
+========================  ===============  ======================  ===================
+``tb_pass_readout``       48c3f1a          ``P + 2``, differs      fail, words and
+                                                                   10 of 15 events
+``tb_pass_readout``       f6549e8          ``P + 4``               fail, 10 of 15
+                                                                   events (listed)
+``tb_pass_words``         48c3f1a          ``P + 2``, differs      fail, 2 words
+``tb_pass_words``         f6549e8          ``P + 4``               pass
+========================  ===============  ======================  ===================
 
 ``tb_mark_learn_crystal`` needs a BCR while the right side is ready on the
 crystal, which the usual sequence never gives because its BCRs start after

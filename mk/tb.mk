@@ -20,7 +20,7 @@ TB_SMOKE_CASES := tb_smoke tb_orbit_wrap tb_latency_skew tb_timing_errors tb_crc
   tb_crossing_skew_late tb_crossing_skew_early tb_crossing_skew_step \
   tb_mark_write_pair tb_reference_early_phase tb_force_crystal \
   tb_phase_step_sweep tb_phase_step_sweep_timing \
-  tb_ref_offset_accepts tb_mark_learn_crystal
+  tb_ref_offset_accepts tb_mark_learn_crystal tb_pass_readout tb_pass_words
 TB_LONG_CASES := tb_long tb_lost_clock tb_lost_clock_relock mixed long tb_rate tb_overrate tb_long_latency
 
 .PHONY: tb-build tb-smoke tb-negative tb-icarus tb-long tb-force
