@@ -732,6 +732,10 @@ Logs are written to ``build/tb/cases/<case>/sim.log``.
 Status
 ------
 
+``make -k -j4 tb-smoke tb-negative`` on 324e959 (the RTL of f6549e8) ended
+with "35 passed, 0 failed" and ``tb_pass_readout`` as its one listed failure,
+and ``tb-negative`` caught all five of its faults.
+
 With the five cases added in ``runs/2026-12-23-fault-cases-2``, ``make -j6 -k
 tb-smoke`` on the RTL of ee0fcf6 ended with "25 passed, 0 failed" and seven
 listed failures, the new cases taking 19 to 79 s each, and ``make
