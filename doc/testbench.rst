@@ -194,7 +194,11 @@ sequence number counts up by one with no gap, and restarts at 0 after an
 Ethernet-domain reset, and the event number equals the record's) and the
 record's length field. Without pauses and without overflow in the model,
 every record must equal the next line of ``records.hex``, and the number of
-records must match at the end. With pauses or full stores the hardware frees
+records must match at the end. A record that differs is reported with its
+first differing byte and, for an event, with the header fields and the fields
+of each crossing block that differ (bunch counter, cluster total, flags, lane
+errors, the number of strips with other shaped samples, of lanes with other
+raw samples and of other cluster records). With pauses or full stores the hardware frees
 slices at other times than the model, so there every event must equal its
 event in ``records_all.hex``, no event may arrive twice, and every accept must
 be in one event or counted in one overflow record. The overflow records, in
@@ -439,6 +443,9 @@ Plusarg                   Meaning
 ``offset_write_at``,      write ``REF_OFFSET`` = ``ref_offset`` (2) at these data
 ``offset_write_side``,    crossings on side 1 (left) or 2 (right), and move that
 ``ref_offset``            side's boundary in the receiver
+``error_clear_at``        write ``ERROR_CLEAR`` at these data crossings. A side
+                          that aligns again counts errors that the model does not
+                          see, and the readout headers carry the count.
 ``realign_limit_us``      time allowed from the return of the clock, or from a
                           ``REF_OFFSET`` write, to the first valid word, default
                           1,000
@@ -509,7 +516,10 @@ Plusarg                   Meaning
                           passed label whose timing-lane entry held a command when
                           it was last at the read address. Only the first read
                           after a pipeline reset or a ``read_jump`` may take
-                          another label.
+                          another label. Each passed label is printed with the
+                          data crossing that its label and the time of the next
+                          read give, and the crossings at which valid words
+                          restarted are listed at the end.
 ``corrupt_read_label``    take that read's label as one further on, so that the
                           next read must fail the label check
 ``latency_ps``            latency from the grid that the valid words must have,
@@ -557,6 +567,17 @@ Case                     What it checks                                         
                          word valid or zero, whole words back within 1 ms,
                          ``EVENT_COUNTER`` 8,000 after the train, read strobes
                          three cycles apart, every label read once
+``tb_pass_readout``      an ECR, a test pulse in each of the next 3,400 crossings   smoke
+                         and ``REF_OFFSET`` 0 to 6 on the left, so that the first
+                         crossing after the pulses is passed over, with L1As
+                         around it and 1,000 crossings later read out at a
+                         latency of 1,000. Every valid word and every event
+                         equal to the model, ``EVENT_COUNTER`` 15, every label
+                         read once. A known failure, because the passed
+                         crossing is never read.
+``tb_pass_words``        the same stimulus on the words alone, with a seed whose    smoke
+                         clusters change when the passed crossing is missing
+                         from the shaping history
 ``tb_reference_early``   left reference lane 7 bits before the timing lane,         smoke
                          ``OUTPUT_DELAY`` 1 on both sides, whole words and
                          ``MARGIN_LATCH_OTHER`` clear (``doc/lanes.rst``,
@@ -710,6 +731,10 @@ Logs are written to ``build/tb/cases/<case>/sim.log``.
 
 Status
 ------
+
+``make -k -j4 tb-smoke tb-negative`` on 324e959 (the RTL of f6549e8) ended
+with "35 passed, 0 failed" and ``tb_pass_readout`` as its one listed failure,
+and ``tb-negative`` caught all five of its faults.
 
 With the five cases added in ``runs/2026-12-23-fault-cases-2``, ``make -j6 -k
 tb-smoke`` on the RTL of ee0fcf6 ended with "25 passed, 0 failed" and seven
@@ -868,6 +893,36 @@ earlier than the old one (``doc/lanes.rst``, "Read anchor"). The reads then
 stay late, with zero words, until the first crossing without a command, which
 here is the first one after the train, so the case allows 8,000 invalid words
 and needs only 12,000 compared.
+
+``tb_pass_readout`` and ``tb_pass_words`` know the passed crossing in
+advance. After the ECR at data crossing ``N`` every crossing up to ``N +
+3,400`` carries a test pulse, which only fills its timing-lane entry, so the
+reads that run late after the left ``REF_OFFSET`` write pass over ``P = N +
+3,401``. With 1.5 tracks a crossing, about four crossings in five hold a
+cluster, and the crossings after ``P`` are shaped and tested for peaks
+without it. The present reader keeps their words zero up to ``P + 3``. The
+reader of 48c3f1a gave valid words from ``P + 2``, and in both cases those of
+``P + 2`` and ``P + 3`` differed from the model. ``tb_pass_words`` takes the seed and the ECR crossing at which a
+model run with ``P`` left out changed the clusters after it.
+``tb_pass_readout`` writes ``ERROR_CLEAR`` once the left side is aligned
+again (``error_clear_at``), because a realigning side counts errors that the
+model does not see and every later event header carries the count. Its
+events still differ where the documents say they must, with crossing
+``P - 1,001`` in no event and ``P`` carrying the data of ``P - 1,024``
+(``doc/lanes.rst``, "Frame store and pipeline read"). The figures of both
+runs are in the case descriptions.
+
+========================  ===============  ======================  ===================
+Case                      RTL              First valid word        Result
+                                           after ``P``
+========================  ===============  ======================  ===================
+``tb_pass_readout``       48c3f1a          ``P + 2``, differs      fail, words and
+                                                                   10 of 15 events
+``tb_pass_readout``       f6549e8          ``P + 4``               fail, 10 of 15
+                                                                   events (listed)
+``tb_pass_words``         48c3f1a          ``P + 2``, differs      fail, 2 words
+``tb_pass_words``         f6549e8          ``P + 4``               pass
+========================  ===============  ======================  ===================
 
 ``tb_mark_learn_crystal`` needs a BCR while the right side is ready on the
 crystal, which the usual sequence never gives because its BCRs start after
