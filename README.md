@@ -34,7 +34,9 @@ Production image of a 64-strip cluster trigger for micro-pattern gas detectors, 
 
 ## Status
 
-The testbench figures come from `make -j8 -k tb-smoke` on the RTL of 8d61500, which is also the RTL of this README's commit, from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of the commit named in the last line of this section, and from the runs named in each row. The place-and-route figures come from `runs/2026-12-23-full-pnr-18` (`make -k full` on a clean clone of ef87408, the RTL of 8d61500). Every run named here has its record in `runs/` or is a make target that repeats it.
+The testbench figures come from `make -k -j4 tb-smoke tb-negative` on 324e959, whose RTL (that of f6549e8) is also the RTL of this README's commit, from `bash .ci/run` (`make -j6 test`, empty HOME) on a clean clone of the commit named in the paragraph below, and from the runs named in each row. The place-and-route figures come from `runs/2026-12-26-full-pnr-19` (`make -k full` on a clean clone of f6549e8). Every run named here has its record in `runs/` or is a make target that repeats it.
+
+Not run on the RTL of f6549e8: the full-length cases of `make tb-long`, `make coverage` and the top-level monitoring cases. Their figures below name the RTL they come from.
 
 `bash .ci/run` with an empty HOME passed on a clean clone of 55c43bc in 30 min 55 s, over the 20 minutes aimed at: `tb-smoke` 34 passed, 0 failed, none listed; `frame-reader-unit-test` six tests on seeds 1 to 8 and the planted label caught; `monitor-top-test` 3 passed; 15 planted faults caught and one listed as equivalent. The commits after 55c43bc change this README and one table of `doc/clocks.rst` only.
 
@@ -46,9 +48,10 @@ The testbench figures come from `make -j8 -k tb-smoke` on the RTL of 8d61500, wh
 | Pin and bank plan from the Trellis database, checked, with a generated LPF (40 LVDS pairs, 20 per side) | `make pins-check pins-pack`, bad tables fail |
 | Register protocol model-checked before its RTL, 555,625 states, bad variants rejected | `make model`, `runs/model` |
 | Reference model of the trigger words and readout records, with unit tests from the specification | `make model-unit-test` (118 tests), planted faults caught |
-| The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 34 cases pass through the pins with none listed as failing, every compared trigger word and readout record equal to the model (RTL of 8d61500); the three top-level monitoring cases passed at d8a82df |
+| The whole function at full size: 32 strip lanes and the timing lane, 64 strips, 16 clusters, 6 output lanes, the SECDED latency pipeline with accept selection, stores and event builder, the RGMII MAC with ARP, ICMP, UDP, pause and MDIO, the register protocol engine, clock supervision with frequency counters, monitoring histograms and front-end I2C | `make tb-smoke`: 35 of 36 cases pass through the pins, every compared trigger word and readout record equal to the model, and `tb_pass_readout` is the one listed failure (RTL of f6549e8, `runs/2026-12-26-pass-cases`); the three top-level monitoring cases passed at d8a82df |
 | Phase step of the bunch clock, `REF_OFFSET` writes on both sides, a learned `MARK_CYCLE`, pipeline resets stepped through the crossing cycle and a crossing clock 200 ps early, late and stepped across the pipeline edge: every word whole or zero, equal to the model, at the usual latency | `tb_phase_step`, `tb_ref_offset`, `tb_mark_learn`, `tb_reset_pipeline_phase`, `tb_crossing_skew_early`, `_late`, `_step`, each failing on the RTL of 868a4bf except `_late` (`runs/2026-12-22-fault-cases`, `doc/design_review.rst` L18 to L27) |
 | `REF_OFFSET` 0 to 6 on the left in the middle of 8,000 L1As in a row: `EVENT_COUNTER` 8,000, every crossing that carries a command read with it, one crossing without a command passed over and counted, every word whole or zero and equal to the model | `tb_ref_offset_accepts`, failing on the RTL of 373cc34 with 7,999 (`runs/2026-12-23-fault-cases-3`, `doc/design_review.rst` L33); `make frame-reader-unit-test` (six tests, seeds 1 to 60 passed on 8d61500, a planted label caught) |
+| Valid words after a passed crossing equal to the model: the three crossings read after it are not placed and valid words resume at the fourth | `tb_pass_words`, failing on the RTL of 48c3f1a with two wrong valid words at `P + 2` and `P + 3`; the gap check of `make frame-reader-unit-test` (seeds 1 to 30 on f6549e8, 45 of 48 runs failing on 48c3f1a); `runs/2026-12-26-pass-cases`, `doc/design_review.rst` L35 |
 | `MARK_CYCLE` learned with BCRs from power-on and the crystal 150 ps late: learned on the settled bunch clock, `MARK_CONTROL` 1, `d` = 0 and the mark margin flag clear after bring-up | `tb_mark_learn_crystal`, failing on the RTL of 373cc34 with `MARK_CYCLE` 0 learned on the crystal (`doc/design_review.rst` L34) |
 | `MARK_CONTROL` writes that keep the label, alone and three times in pairs 3 µs apart with many tracks: every word valid and equal to the model, every crossing read once, read strobes three cycles apart, margin latches clear | `tb_mark_control`, `tb_mark_write_pair`, both failing on the RTL of ee0fcf6 (`runs/2026-12-23-fault-cases-2`, `doc/design_review.rst` L20, L28) |
 | Left reference lane 7 bits before the timing lane at two phases of the word clocks, with `OUTPUT_DELAY` 1 on both sides: whole words equal to the model, each half at the latency of an equal-skew run, margin latches clear | `tb_reference_early`, `tb_reference_early_phase`, both failing on ee0fcf6 with `MARGIN_LATCH_OTHER` 2 (`doc/design_review.rst` L19) |
@@ -61,8 +64,8 @@ The testbench figures come from `make -j8 -k tb-smoke` on the RTL of 8d61500, wh
 | Each domain reset alone in mid-traffic with an access right after it | `tb_reset_pipeline`, `tb_reset_left`, `tb_reset_right`, `tb_reset_ethernet`, `tb_readout_reset_pipeline`, `make lane-side-test` |
 | Lost bunch clock: registers answered throughout, every word invalid while the clock is lost, and all 33 lanes realigned within the 1 ms recovery when the PLLs only pull in phase (first valid word 230.7 µs after the return, `RECOVERY_TIME` 230 µs, every lane locked within 886.1 µs with every lane forced to sweep, latency 17.031 crossings, 6,469 words compared with no mismatch) | `tb_lost_clock` (`make tb-long`) on the RTL of c262b16, and the same figures on 90c2db0 and on 8d61500; other runs of the case gave 197.8 to 266.5 µs (`doc/clocks.rst`); `runs/2026-12-20-lost-clock-ethernet-host`, `runs/2026-12-20-lane-recovery` |
 | Line coverage of the RTL by the testbenches: 96.1 % of 4,083 lines on the RTL of 151ab34 (89.6 % from the top-level cases alone at db3b09d, not measured again) | `make coverage`, `runs/2026-12-21-coverage`, `runs/2026-12-20-coverage` |
-| Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, frame stores and reader 166.0 to 183.1 on the RTL of 8d61500 (183.7 to 208.9 at c262b16), lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), MAC with protocol engine 166.1 to 174.2 (167), protocol engine with hub and bridges 180.4 to 189.8, readout with the kept step copy 161.8 to 168.6, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context`, `runs/2026-12-23-timing-pipeline-ethernet` |
-| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: all four seeds route with the committed flow on the RTL of 8d61500, no hold violation, every cross-clock bound met, both word clocks met on every seed and Ethernet on seeds 1 and 3, and `timing-all` checks every seed against its stage stamp (pipeline timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-23-full-pnr-18`) |
+| Units out of context at a third above their clock, three seeds each: conditioning 164.1 to 166.6 MHz with its multipliers on the floorplan sites, readout 163.8 to 168.4 MHz, cluster finder 163.7 to 171.7 MHz, sorter with dividers 170.8 to 180.5, framer 240.5 to 275.4, frame stores and reader 161.6 to 180.0 on the RTL of f6549e8 (166.0 to 183.1 at 8d61500), lane banks 113.1 to 119.0 (107 target), Ethernet MAC 173.8 to 181.9 (167 target), MAC with protocol engine 166.1 to 174.2 (167), protocol engine with hub and bridges 180.4 to 189.8, readout with the kept step copy 161.8 to 168.6, monitoring 163.3 to 167.8 | `runs/2026-12-21-conditioning-closure-2`, `runs/2026-12-21-readout-pipelining`, `runs/2026-12-21-cluster-finder-area-2`, `-sorter-area`, `-lane-closure`, `-lane-area`, `runs/2026-12-20-pipeline-out-of-context`, `-ethernet-`, `-protocol-`, `-monitor-out-of-context`, `runs/2026-12-23-timing-pipeline-ethernet` |
+| Whole design synthesized and packed for LFE5U-85F, CABGA554, grade 8 in CI, and placed and routed with the floorplan's fixed block RAM and multiplier sites: all four seeds route with the committed flow on the RTL of f6549e8, no hold violation, every cross-clock bound met, both word clocks met on every seed and Ethernet on seeds 1 and 2, and `timing-all` checks every seed against its stage stamp (pipeline timing not met, see Open) | `make synth pack`, `make full` (`runs/2026-12-26-full-pnr-19`) |
 | The smoke test passes on the synthesized netlist, with the carry map: `tb_smoke` compares 296 of 296 words, latency 17.031 to 17.035 crossings, at 151ab34, and again the same at b18d787 (spare carry halves tied high) and at 3c48770 (17.031 to 17.035 crossings, 144 s of simulation), at c262b16 on run 17's netlist and on run 18's netlist (RTL of 8d61500), each 296 of 296 words, 17.031 to 17.033 crossings | `make netlist-smoke` (again passing at de40af9 with the testbench of the new cases; the netlist before `carry_trim.py`, `doc/top.rst`; 40 min, most of it the Verilator build) |
 | No unknown control output after reset in a four-state run | `make tb-icarus` (Icarus, 24,302 samples from 90 to 120 µs) |
 | Planted faults in the RTL (trigger path, MAC, protocol engine, readout, monitoring, front-end I2C, frequency counters, crossing control, clock supervision), in both constraint files and in the carry map are caught | `make mutants` (17 rows, one listed as equivalent); rows 13 to 18 were drawn with seed 2112 and each was seen caught alone |
@@ -73,8 +76,8 @@ The testbench figures come from `make -j8 -k tb-smoke` on the RTL of 8d61500, wh
 
 | Item | State |
 |---|---|
-| Timing closure | Not met on the pipeline. Run 18 (RTL of 8d61500, `make -k full`) routed all four seeds: both word clocks are met (left 88.68 to 92.20 MHz, right 92.33 to 94.19 against 80.16), Ethernet is met on seeds 1 and 3 (131.29 and 127.28 MHz) and misses on seeds 2 and 4 (114.03 and 123.87), and the pipeline reaches 102.30 to 108.31 MHz against 120.24. Every cross-clock bound is met, the crossing-phase toggle at 1.38 to 1.70 ns against 3.0, and no seed has a hold violation. Both clocks fell against run 17 (c262b16): the pipeline from 105.26 to 111.92 MHz to 102.30 to 108.31, and Ethernet from 126.17 to 135.08 MHz on seeds 1 to 3 and 115.39 on seed 4 to 114.03 to 131.29, met on two seeds instead of three. The worst paths are those of run 17, in units that this RTL change left alone: a register bridge's read-modify-write hold into the gain registers' enables, the cluster finder's gap prefix, and on Ethernet the Ethernet register reset into a bridge's reply data. No bitstream was written, since `bitstream` needs a passing timing check. `runs/2026-12-23-full-pnr-18`, `runs/2026-12-23-full-pnr-17` |
-| Resources against the estimates | The image packs into 61,433 of 83,640 logic cells (73.4 %) and 45,734 flip-flops on the RTL of 8d61500 (run 18), 61,241 and 45,663 at c262b16 (run 17), 60,735 and 45,466 at f3f70aa (60,817 cells at 151ab34 and b18d787), down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`; f3f70aa's figures differ by up to 64 per unit, 58,542 in all, `runs/2026-12-21-full-pnr-12`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
+| Timing closure | Not met on the pipeline. Run 19 (RTL of f6549e8, `make -k full`) routed all four seeds: both word clocks are met (left 89.07 to 92.67 MHz, right 93.40 to 96.41 against 80.16), Ethernet is met on seeds 1 and 2 (140.10 and 125.71 MHz) and misses on seeds 3 and 4 (123.79 and 123.93), and the pipeline reaches 106.41 to 112.60 MHz against 120.24. Every cross-clock bound is met, the crossing-phase toggle at 1.19 to 1.60 ns against 3.0, and no seed has a hold violation. Against run 18 (RTL of 8d61500) the pipeline rose on every seed, from 102.30 to 108.31 MHz. Ethernet fell on seed 3, from 127.28 to 123.79 MHz, which now misses, rose on seed 2 from 114.03 to 125.71, which now meets, and moved on seeds 1 and 4 from 131.29 to 140.10 and from 123.87 to 123.93. The worst pipeline paths are the readout's skip queue into the accept selection's address (seeds 1 and 3, 33 to 35 logic steps) and the cluster finder's gap prefix (seeds 2 and 4); on Ethernet the readout stream FIFO's Gray pointer into the MAC's event-number RAM and the Ethernet register reset into a bridge's reply data. None was worked on here. No bitstream was written, since `bitstream` needs a passing timing check. `runs/2026-12-26-full-pnr-19`, `runs/2026-12-23-full-pnr-18` |
+| Resources against the estimates | The image packs into 61,386 of 83,640 logic cells (73.4 %) and 45,737 flip-flops on the RTL of f6549e8 (run 19), 61,433 and 45,734 on the RTL of 8d61500 (run 18), 61,241 and 45,663 at c262b16 (run 17), 60,735 and 45,466 at f3f70aa (60,817 cells at 151ab34 and b18d787), down from 68,465 (81 %) at ba0553a, against about 52,000 LUTs in the requirements. `make area-report` on b18d787 (LUT4 with carry cells counted as two; units as in `scripts/placement_png.py`; f3f70aa's figures differ by up to 64 per unit, 58,542 in all, `runs/2026-12-21-full-pnr-12`), over their estimates: cluster finder 9,297 (6,000), sorter with centroid division 10,291 (9,900), lanes with their frame stores, reader and error latches 10,293 (9,600), readout 6,854 (4,000), Ethernet MAC, protocol engine and hub 4,569 (3,800), monitoring 3,309 (3,000 with timing and supervision, which sit among the register files and crossing control, 3,546 in all); 58,618 in all against 52,200. Under: conditioning 10,439 (14,700) with 72 multipliers (64), and the framer, whose logic is counted in the lane sides. The carry map adds half a carry cell to each chain, which these figures include, and saves the packer's feed cells. `runs/2026-12-21-full-pnr-11` |
 | Lost bunch clock with a full PLL relock | With the assumed 15 ms lock time (the data sheet's figure could not be read), `tb_lost_clock_relock` gives the first valid word 14,987.8 µs after the return, against 1 ms, with the latency at 17.031 crossings throughout (`tests/known_failures.txt`, `runs/2026-12-21-pll-model`). The case has not been run since the reference settling was added. |
 | Release items | Four routed seeds meeting timing and the release bitstream from a clean checkout have not been done, because no seed meets timing. `make full` carries every seed through its stage stamp to `timing-all` (runs 15 to 17). |
 
