@@ -521,9 +521,10 @@ Each change was worked through with concrete cases in the same way.
      - high
      - The three crossings read after a passed or repeated label are not
        placed, so the valid words stay equal to the model. The readout loss
-       is not mended. Reading the passed crossing needs a second strip
-       pipeline (176 multipliers of 156) or a later side read, which adds
-       latency, and it remains a known issue.
+       is not mended. Reading the passed crossing needs a second copy of
+       the units shared over the three cycles of a crossing, which does not
+       fit the device, or a later side read, which adds latency, and it
+       remains a known issue.
      - ``tb_pass_words``, ``tb_pass_readout`` (listed as failing),
        ``make frame-reader-unit-test``.
 

@@ -283,12 +283,15 @@ them (``history_wait``), so their words are zero. With the label passed at
 check every read at the anchor from the second one after a load
 (``read_anchored``).
 
-Nothing short of a second strip pipeline could read the passed crossing. The
-pipeline runs exactly three cycles per crossing, and every unit from the
-conditioning to the latency-pipeline encoders shares its logic over those
-three cycles, so no unit can take two crossings in the four cycles that a
-move of two cycles earlier leaves. A second pipeline would need another 88
-multipliers, 176 of the device's 156. Reads kept late instead would bring the
+Reading the passed crossing would take two crossings through the strip
+pipeline in the four cycles that a move of two cycles earlier leaves, and
+the pipeline runs exactly three cycles per crossing. The conditioning holds
+each step's registers for the three cycles, the cluster finder's paths are
+three cycles long, and the sorter network and the latency-pipeline encoders
+and decoders are shared over those cycles. The finder, the sorter with the
+centroid division and the readout take about 26,000 LUT4 (``make
+area-report`` on b18d787), so a second copy would not fit the 22,000 logic
+cells left on the device after the packing of run 19. Reads kept late instead would bring the
 side's read of the output buffer closer than 12.5 ns to the write (12.5 to
 20.8 ns at the anchor, less 8.3 ns per cycle of lateness), and a later side
 read adds latency.

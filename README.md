@@ -87,7 +87,7 @@ Not run on the RTL of f6549e8: the full-length cases of `make tb-long`, `make co
 * router2 does not converge on the whole image, so the flow routes with router1. With the timing-driven static placer it stalled near 43,000 overused wires at 81 % (run 8) and 13,000 to 13,900 at 72.7 % (run 10); with placement that is not timing-driven it comes down to 2,885 to 3,403 and turns back up after 16 to 18 iterations, and with `--router2-alt-weights` it crawled to 73 after 818 iterations (run 11). router1 routes these placements in 24 to 47 minutes and timing-driven ones in 55 to 80, but on seed 1 of run 11's committed flow it had 47,232 arcs left after 67 minutes and was stopped, although the same placement had routed in 28 minutes in an earlier run of the same router and timing mode; the cause was not found. Putting the largest resets on global networks failed in nextpnr-ecp5 0.11.1 (run 9), and flip-flops fixed from the pre-place script stop its annealing on an assertion (run 10), so the floorplan fixes only block RAMs and multipliers.
 * Placement is timing-driven HeAP since run 14, which met both word clocks on four seeds where the static placer without timing missed them (runs 12 to 14). nextpnr does not time the cross-clock paths while placing, so the crossing-phase toggle's 3.0 ns bound rests on the placer putting the two flip-flops close; a trial seed took 3.10 ns (run 14), and runs 15 and 16 took 0.98 to 2.30 ns. nextpnr reads the placed netlist back for routing, which drops the clock constraints derived before packing, so `constraints/clocks_routing.lpf` names the packed global clock nets; a clock that is not among them is routed at nextpnr's 12 MHz default, which `scripts/timing_check.py` fails.
 * nextpnr prints its count of hold violations only when it is not zero, so `scripts/timing_check.py` takes a routed log without that line as free of hold violations. It still fails a log without the routing and timing reports themselves.
-* When a load of the pipeline label moves the read anchor earlier (a `REF_OFFSET` or `REF_LANE` change on the left, `FRAME_DELAY` lowered by one, a mark error, a side ready again with its mark moved), the reads come back to the anchor by passing over one crossing without a command, and that crossing is never read. Its word leaves zero, its latency-pipeline entries keep the data of 1,024 crossings earlier, so an event whose window holds it carries another crossing's data under that crossing's bunch number, the next two crossings' shaped samples and the cluster records of the crossing before it and the three after it are made without it, and the crossing that leaves the latency pipeline at its step is in no event (`tb_pass_readout`, listed in `tests/known_failures.txt`). The pipeline runs exactly three cycles per crossing with every unit shared over those cycles, so reading that crossing needs a second strip pipeline (its 88 multipliers alone would bring the image to 176 of the device's 156), or a later output-buffer read by the sides, which adds latency; neither was done (`doc/lanes.rst`, "Frame store and pipeline read"). The trigger words are kept right: the three crossings after the passed one are not placed, and valid words resume at the fourth (`tb_pass_words`). Until such a crossing comes, every crossing is read late with its commands and the words are zero, so an L1A in every crossing keeps the words zero until the L1As stop. A label move of more than one crossing, or of one while the reads are late, restarts the reads, which reads labels twice or skips them with their commands, and is taken like a mark error.
+* When a load of the pipeline label moves the read anchor earlier (a `REF_OFFSET` or `REF_LANE` change on the left, `FRAME_DELAY` lowered by one, a mark error, a side ready again with its mark moved), the reads come back to the anchor by passing over one crossing without a command, and that crossing is never read. Its word leaves zero, its latency-pipeline entries keep the data of 1,024 crossings earlier, so an event whose window holds it carries another crossing's data under that crossing's bunch number, the next two crossings' shaped samples and the cluster records of the crossing before it and the three after it are made without it, and the crossing that leaves the latency pipeline at its step is in no event (`tb_pass_readout`, listed in `tests/known_failures.txt`). The pipeline runs exactly three cycles per crossing with every unit shared over those cycles, so reading that crossing needs a second copy of the cluster finder, the sorter and the readout's encoders (about 26,000 LUT4 by `make area-report` on b18d787, against the 22,000 logic cells left after run 19's packing), or a later output-buffer read by the sides, which adds latency. Neither was done (`doc/lanes.rst`, "Frame store and pipeline read"). The trigger words are kept right: the three crossings after the passed one are not placed, and valid words resume at the fourth (`tb_pass_words`). Until such a crossing comes, every crossing is read late with its commands and the words are zero, so an L1A in every crossing keeps the words zero until the L1As stop. A label move of more than one crossing, or of one while the reads are late, restarts the reads, which reads labels twice or skips them with their commands, and is taken like a mark error.
 * Every move of the reference to the bunch clock, power-on included, now ends with a sweep of both phase-reference lanes, which delays the first valid word after a bring-up by about 61 µs (`tb_smoke`). After a lost clock the first valid word came 197.8 to 266.5 µs after the return in runs of `tb_lost_clock` (161.0 µs before the settling), and every lane, all forced to sweep, was back within 845.0 to 918.6 µs, close to the 1 ms limit. The spread was not traced (`doc/clocks.rst`).
 * The protocol engine's extra request-byte register makes register accesses slower. The configuration of a top-level case took about 11 % longer, which left `tb_monitor_histograms` (one orbit of BCRs before its data) starting its hit window after its data began; the case now has two orbits, and the testbench fails a hit window that starts after the data.
 * Some phase-step variants tried while writing `tb_phase_step_sweep` brought valid words back missing a cluster a few microseconds after the return on the RTL of ee0fcf6 (a 7.1 µs stop otherwise as in `tb_phase_step`). This was not traced and not tried again on the present RTL, which also has the realign of every lane after a slip (`runs/2026-12-23-fault-cases-2`).
