@@ -39,7 +39,7 @@ The readout's skip queue, which came with run 18's RTL, is now the worst pipelin
 
 The frame reader alone, out of context at 160 MHz on the same RTL (`ooc_reader` runs of `make lane-ooc`), routed at 161.55, 173.04 and 179.95 MHz on seeds 1 to 3 (run 18's RTL: 183.08, 166.00 and 167.93).
 
-`placement.png` is seed 1.
+`make netlist-smoke` in the same clone passed on this run's netlist: `tb_smoke` compared 296 of 296 words, latency 17.031 to 17.033 crossings (43 min 41 s with the Verilator build). `placement.png` is seed 1.
 
 ## What failed or was not done
 
