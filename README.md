@@ -93,7 +93,7 @@ Not run on the RTL of f6549e8: the full-length cases of `make tb-long`, `make co
 * Some phase-step variants tried while writing `tb_phase_step_sweep` brought valid words back missing a cluster a few microseconds after the return on the RTL of ee0fcf6 (a 7.1 µs stop otherwise as in `tb_phase_step`). This was not traced and not tried again on the present RTL, which also has the realign of every lane after a slip (`runs/2026-12-23-fault-cases-2`).
 * The timing work's own whole-flow run on c046ade could not place seed 3 ("Unable to find legal placement" for an RGMII receive flip-flop, also once in run 6); run 17 placed every seed. The cause was not found (`runs/2026-12-23-timing-pipeline-ethernet`).
 * The long cases `mixed` and `long` (`make tb-long`) fail at bring-up on the RTL of c262b16: they set no `pll_lock_us`, so the PLL model takes its assumed 15 ms to lock, beyond the testbench's 1,500 µs bring-up limit, and no register is answered. With `pll_lock_us` 5 as in the other cases, `mixed` got past the bring-up but its first valid words came at 33.03 crossings and the receiver matched one crossing number twice. Neither was traced, and the cases are unchanged. On the same RTL `tb_long`, `tb_overrate` and `tb_long_latency` passed (19,996, 39,996 and 196 comparable words, no mismatch, 17.031 to 17.039 crossings; 192 events and 71 overflow records compared), and again with the same figures on the RTL of 8d61500. `tb_rate` did not finish on c262b16, and on 8d61500 its case rule's 1,200 s time-out stopped it as a failure (status 124, no result line), so it has no result on either RTL. It last passed on 151ab34.
-* CI takes 33 min 45 s against the 20 minutes aimed at (clean clone of 95621bb). Most of it is the Verilator build of the top-level testbench and the 36 smoke cases; no case was shortened or moved out of CI to save time.
+* CI takes 33 min 45 s against the 20 minutes aimed at (clean clone of 95621bb). The stages were not timed one by one in that run. The Verilator build of the top-level testbench took 11 to 20 minutes in earlier builds, and no case was shortened or moved out of CI to save time.
 * The top-level scoreboard does not count invalid words before the first valid word against `max_invalid`, so a case that starts late is caught only by its `min_compared`.
 * `LANE_ERRORS` shows an errored frame up to 18 word-clock cycles late, because the counts sit in LUT RAM brought up to date by one adder per side (`doc/lanes.rst`).
 * The out-of-context runs of the sorter, the Ethernet MAC, the protocol engine, the monitoring and the lane banks (`lanebank-ooc`) still synthesize with the stock carry mapping, so their cell counts differ slightly from the whole design's.
